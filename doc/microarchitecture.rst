@@ -1,0 +1,245 @@
+Unit interfaces
+===============
+
+The proxy is split into three groups of units that meet at the signals
+below. The link layer of each lane (``ssp_link``) turns PHY dwords into
+checked frames and back. The transport layer (frame assembly, frame build,
+tag engine, page allocator and resequencer) owns the tag contexts and decides
+what is sent. The buffer and backend side (data buffer, target port, backend
+port, register file and resets) stores the data and talks to the backend and
+the register bus. Every signal here is on ``core_clk`` unless its table says
+otherwise, and every output named here comes from a register unless noted.
+
+Module names
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Modules
+   * - link (one per lane)
+     - ``ssp_link``, ``ssp_rx_front``, ``ssp_elastic_buffer``,
+       ``ssp_rx_framer``, ``ssp_crc32``, ``ssp_scrambler``,
+       ``ssp_connection``, ``ssp_tx_framer``
+   * - transport
+     - ``ssp_transport``, ``ssp_frame_assembly`` (one per lane),
+       ``ssp_frame_build`` (one per lane), ``ssp_tag_engine``,
+       ``ssp_page_allocator``, ``ssp_resequencer``
+   * - buffer and backend
+     - ``paterna_ssp`` (top), ``ssp_resets``, ``ssp_data_buffer``,
+       ``ssp_bank_arbiter``, ``ssp_target_port``, ``ssp_async_fifo``,
+       ``ssp_backend_port``, ``ssp_register_file``, ``ssp_core_registers``
+   * - shared wrappers
+     - ``ssp_sync``, ``ssp_reset_sync``, ``ssp_clock_gate``,
+       ``ssp_sram_256x64``, ``ssp_sram_64x64``
+
+The top ``paterna_ssp`` instantiates ``u_resets``, ``u_link_a``,
+``u_link_b``, ``u_transport``, ``u_data_buffer``, ``u_target_port``,
+``u_backend_port`` and ``u_registers``, and nothing else.
+
+Resets and lane state
+---------------------
+
+``ssp_resets`` makes every domain's reset and the synchronous lane and
+backend levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``core_rst_n``
+     - core
+     - core domain reset
+   * - ``rx_a_rst_n``, ``rx_b_rst_n``
+     - rx_X
+     - asserted by ``rst_n`` or ``phy_X_lock`` low
+   * - ``tgt_rst_n``
+     - tgt
+     - asserted by ``rst_n`` or ``be_idle``
+   * - ``tgt_ptr_rst_n``
+     - tgt
+     - asserted by ``rst_n`` alone: FIFO pointers, accepted-record count,
+       response stream register
+   * - ``hclk_rst_n``
+     - hclk
+     - asserted by ``hresetn``
+   * - ``lane_a_down``, ``lane_b_down``
+     - core
+     - high while the lane is lost or disabled; from a pulse-catching
+       synchronizer, so a lock drop of any length gives at least one cycle
+   * - ``backend_idle``
+     - core
+     - high while ``be_idle`` is seen, by the same kind of synchronizer
+
+Link to transport
+-----------------
+
+One set per lane. The link sends ACK, NAK, RRDY and the connection
+primitives on its own; the transport never sees a primitive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rx_valid``, ``rx_data[31:0]``, ``rx_first``
+     - link to transport
+     - Descrambled content dwords of an SSP frame, header first
+       (``rx_first`` on dword 0), CRC dword removed, at most one a cycle
+   * - ``rx_end``, ``rx_good``
+     - link to transport
+     - One cycle after the frame's last content dword; ``rx_good`` is
+       valid with it. A frame cut by ``lane_down`` gets no ``rx_end``
+   * - ``rx_credit_ok``
+     - transport to link
+     - Level: one more credit may be granted. The link sends an RRDY only
+       when it was high in this and the previous cycle, and no ``rx_end``
+       came in those two cycles
+   * - ``rx_credit_granted``
+     - link to transport
+     - Pulse: an RRDY was sent
+   * - ``credits_outstanding[1:0]``
+     - link to transport
+     - Credits granted and not yet used in this connection; drops at each
+       frame's ``rx_end`` and to zero when the connection closes
+   * - ``tx_req``
+     - transport to link
+     - Level: a frame is waiting; held until ``tx_start``
+   * - ``tx_start``
+     - link to transport
+     - Pulse: SOF of the frame has been sent
+   * - ``tx_valid``, ``tx_data[31:0]``, ``tx_last``
+     - transport to link
+     - Content dwords of the frame, CRC excluded; taken when ``tx_ready``
+       is high. A gap is filled with ALIGN by the link
+   * - ``tx_ready``
+     - link to transport
+     - The link takes ``tx_data`` in this cycle (may be combinational)
+   * - ``tx_acked``, ``tx_naked``, ``tx_timeout``
+     - link to transport
+     - Pulses, one per frame in transmit order: ACK, NAK or ACK timeout
+   * - ``identified``, ``connected``, ``peer_hashed_addr[23:0]``
+     - link to transport
+     - Lane state and the initiator's hashed address from its IDENTIFY
+   * - ``cfg_sas_addr[63:0]``, ``cfg_ack_timeout[19:0]``,
+       ``cfg_done_timeout[11:0]``
+     - registers to link
+     - Configuration
+
+Frames that the transport has started but not seen answered when the lane
+goes down are forgotten by both sides: the transport flushes on
+``lane_down``.
+
+Data buffer ports
+-----------------
+
+Word address ``addr[10:0] = page * 128 + word``; bank ``addr[2:0]``, row
+``addr[10:3]``. Bytes run from bits 63:56 down, so the dword at an even
+dword offset is in bits 63:32 (``mask[1]``) and the odd one in bits 31:0
+(``mask[0]``). The command slot of tag t is at ``1536 + 4t`` (four words),
+response slot s at ``1792 + 16s`` (sixteen words).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Port
+     - Owner
+     - Signals
+   * - write A, write B
+     - frame assembly A, B
+     - ``wr_valid``, ``wr_ready``, ``wr_addr[10:0]``, ``wr_data[63:0]``,
+       ``wr_mask[1:0]``
+   * - response write
+     - target port
+     - the same
+   * - data read
+     - target port
+     - ``rd_valid``, ``rd_ready``, ``rd_addr[10:0]``; returns
+       ``rd_data_valid``, ``rd_data[63:0]`` in request order
+   * - response read
+     - transport (both frame builds)
+     - the same
+
+Each bank serves one access a cycle, chosen round-robin among the requesters
+that address it. A requester that is refused keeps its request and is
+served within five cycles. Writes are done in order per port. A write and a
+later read of the same word by different ports are ordered only by the units
+that issue them.
+
+Transport to target port
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Signals
+     - Dir
+     - Meaning
+   * - ``cmd_rec_valid``, ``cmd_rec_ready``, ``cmd_rec_tag[5:0]``,
+       ``cmd_rec_lane``, ``cmd_rec_length[31:0]``
+     - to port
+     - Send a COMMAND record from the tag's command slot
+   * - ``data_rec_valid``, ``data_rec_ready``, ``data_rec_tag[5:0]``,
+       ``data_rec_lane``, ``data_rec_page[3:0]``,
+       ``data_rec_offset[31:0]``, ``data_rec_bytes[10:0]``
+     - to port
+     - Send a DATA record from a complete page
+   * - ``abort_rec_valid``, ``abort_rec_ready``, ``abort_rec_tag[5:0]``,
+       ``abort_rec_lane``
+     - to port
+     - Send an ABORT record
+   * - ``rec_done_valid``, ``rec_done_type[3:0]``, ``rec_done_tag[5:0]``,
+       ``rec_done_page[3:0]``
+     - from port
+     - A record was wholly accepted by the backend (record type codes);
+       for DATA the page may be granted again
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_tag[5:0]``, ``rsp_slot[3:0]``,
+       ``rsp_bytes[7:0]``
+     - from port
+     - A RESPONSE record is stored in a response slot
+   * - ``abort_done_valid``, ``abort_done_ready``, ``abort_done_tag[5:0]``
+     - from port
+     - An ABORT_DONE record arrived
+   * - ``rsp_slot_free_valid``, ``rsp_slot_free[3:0]``
+     - to port
+     - The response slot may be used again
+
+The target port takes at most one record request a cycle and reports at most
+one ``rec_done`` a cycle. It keeps every issued record until the backend has
+wholly accepted it, and sends them again after backend idle.
+
+Registers to core
+-----------------
+
+``ssp_core_registers`` holds the core copies of the configuration, the
+counters and the status, and talks to ``ssp_register_file`` on hclk by
+request and acknowledge handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signal
+     - Meaning
+   * - ``cfg_lane_enable[1:0]``, ``cfg_max_burst[2:0]``,
+       ``cfg_reseq_limit[4:0]``, ``cfg_ack_timeout[19:0]``,
+       ``cfg_done_timeout[11:0]``, ``cfg_port_a_addr[63:0]``,
+       ``cfg_port_b_addr[63:0]``
+     - Configuration, already clamped to its legal range
+   * - ``ev_crc_error[1:0]``, ``ev_nak_received[1:0]``,
+       ``ev_ack_timeout[1:0]``
+     - Event pulses from the links, one bit per lane
+   * - ``ev_command[1:0]``, ``ev_xfer_rdy[1:0]``, ``ev_data_frame[1:0]``,
+       ``ev_task_set_full[1:0]``, ``ev_data_dropped[1:0]``
+     - Event pulses from the transport, one bit per lane
+   * - ``ev_response_cut``, ``ev_record_resent``
+     - Event pulses from the target port
+   * - ``tags_in_use[6:0]``, ``pages_free[3:0]``, ``reseq_in_use[4:0]``
+     - Status from the transport
