@@ -1,0 +1,945 @@
+Specification
+=============
+
+paterna_ssp is the SSP target proxy of a SAS drive-emulator chip. It
+terminates two 6 Gb/s SAS lanes (ports A and B) at the link and transport
+layers for one emulated dual-ported drive. It answers every WRITE with an
+XFER_RDY that it generates itself from free buffer pages, holds the write data
+in 16 KB of SRAM and passes every command and its data, in offset order, to a
+slower emulation backend over a 64-bit stream. RESPONSE records from the
+backend wait in the buffer until the tag's data has been accepted, and are
+then sent on the lane that carried the command.
+
+The block is built in IHP SG13G2 as one flat level, ``paterna_ssp``, and is
+signed off at 150 MHz at the slow corner (1.08 V, 125 C) in two modes,
+``func`` and ``shift``. It holds about 32,000 standard cells and ten SRAM
+macros.
+
+What you see at the ports and registers is given in the Interface document,
+and the signals between the unit groups in the Unit interfaces document. This
+document gives the structure, the budgets and the physical plan behind them.
+
+Scope
+-----
+
+The block has no read path. Every COMMAND, with or without data, is
+forwarded to the backend as a COMMAND record as soon as it has a tag, and the
+backend answers each one with exactly one RESPONSE record. The block never
+sends a DATA frame to an initiator. A COMMAND that finds no free tag is
+answered on its own lane with TASK SET FULL and never reaches the backend.
+
+Data flow
+---------
+
+A dword from lane A is registered on ``rx_a_clk``. ALIGN and NOTIFY are
+dropped there, and the rest is written into the lane's elastic buffer. On the
+core clock the dword is read, descrambled and checked, and frame assembly
+sorts address frames to the connection manager and SSP frames by type.
+
+A good COMMAND frame gets a tag from the tag engine. Its information unit is
+written into the tag's command slot, and the target port sends the COMMAND
+record from that slot at once. For a WRITE, the tag engine waits for a
+resequencer entry and free data pages, then sends an XFER_RDY for the burst.
+The DATA frames of the burst are checked against the tag's context, packed
+into 64-bit words and written into the granted pages.
+
+The resequencer passes each tag's complete pages, in offset order, to the
+target port, which streams them to the backend as DATA records through the
+core-to-tgt FIFO. A page or command slot is freed only when the backend has
+wholly accepted its record, which the target port learns from the
+accepted-record count that crosses back from the tgt domain.
+
+RESPONSE records from the backend cross the tgt-to-core FIFO and are written
+into a response slot. Frame build sends the RESPONSE frame on the tag's lane
+once every record of that tag has been accepted, and the tag is released when
+the initiator acknowledges it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Unit
+     - Clock
+     - Function
+   * - rx front end (one per lane)
+     - rx_X
+     - Input register, ALIGN and NOTIFY drop, elastic buffer write
+   * - elastic buffer (one per lane)
+     - rx_X to core
+     - 8 x 36-bit asynchronous FIFO with Gray pointers
+   * - descrambler, CRC check (one per lane)
+     - core
+     - Scrambler sequence reset at SOF and SOAF, CRC-32 checked at EOF
+   * - frame assembly (one per lane)
+     - core
+     - Framing, header decode, DATA check, 32 to 64-bit packing, page writes
+   * - connection manager (one per lane)
+     - core
+     - IDENTIFY, OPEN, OPEN_ACCEPT, DONE, CLOSE, ACK and NAK with timeout,
+       RRDY credit in both directions
+   * - frame build (one per lane)
+     - core
+     - XFER_RDY, RESPONSE and address frames, CRC-32
+   * - scrambler, primitive insertion (one per lane)
+     - core
+     - Scrambling, ALIGN rotation, ACK, NAK, RRDY and connection
+       primitives, output register
+   * - tag engine
+     - core
+     - 64 contexts in two 64x64 SRAMs, XFER_RDY generation, retry of
+       XFER_RDY and DATA, release scan on lane loss
+   * - page allocator
+     - core
+     - Twelve 1 KB data pages, two grants and any number of releases per
+       cycle
+   * - data buffer
+     - core
+     - Eight 256x64 banks, word-interleaved, one access per bank per cycle
+   * - resequencer
+     - core
+     - ``RESEQ_DEPTH`` bursts reordered at once, pages released in offset
+       order
+   * - target port
+     - core
+     - COMMAND, DATA and ABORT records out, RESPONSE and ABORT_DONE records
+       in, resend after backend idle
+   * - backend port
+     - tgt
+     - Stream registers, count of records wholly accepted
+   * - register file
+     - hclk
+     - AHB-Lite slave, configuration, status, counters, interrupt
+
+Pipelines and cycle budgets
+---------------------------
+
+Every unit is pipelined for its own clock, and no path crosses a unit
+boundary without a register at one end. The latencies below are the budgets
+that the RTL is built to. They are counted in cycles of the unit's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Stages
+     - Latency
+   * - rx front end
+     - input register, primitive decode and drop, buffer write with the Gray
+       write pointer
+     - 3 rx cycles
+   * - elastic buffer read
+     - two synchronizer stages, read register
+     - 3 core cycles
+   * - descrambler, CRC check
+     - descrambled dword, CRC compare at EOF
+     - 2
+   * - frame assembly
+     - header decode, then one payload dword a cycle into the packer
+     - 1 a dword
+   * - page allocator
+     - free map, two grants and the releases of the cycle
+     - 1
+   * - tag engine
+     - request, macro input register, macro access, output register,
+       modify, write request
+     - 5 for a read-modify-write
+   * - bank write
+     - requester register, register at the column edge, register in the
+       channel, macro input register, macro
+     - 4 to the macro edge
+   * - bank read
+     - the same four stages in, macro output register, register in the
+       channel, register at the column edge
+     - 7 to the requester
+   * - frame build to PHY
+     - SOF, primitive insertion, output register
+     - 3
+   * - backend port
+     - stream register in each direction
+     - 1 tgt cycle
+
+Tag engine
+~~~~~~~~~~
+
+The tag RAM is single-ported, so the tag engine reads, modifies and writes a
+context in one pipeline. A context read is issued in the first stage and
+returns from the macro's output register three cycles later. The new value is
+formed in the next cycle and written in the one after. An access to a context
+that is still between its read and its write takes the newest value from the
+pipeline (bypass), never the RAM. The XFER_RDY is built from staged context
+registers, never from a tag RAM read, so a grant does not wait for the RAM.
+
+Page allocator
+~~~~~~~~~~~~~~
+
+Both lanes' grants and every release of a cycle are settled in one core
+cycle on one free map, so a page is never granted twice. Releases come from
+``rec_done`` and from the release scan after a lane loss, and a released page
+can be granted in the next cycle. Pages 12 to 15 never pass through the
+allocator.
+
+XFER_RDY turnaround
+~~~~~~~~~~~~~~~~~~~
+
+With pages and a resequencer entry free, the connection open and the lane
+idle, the XFER_RDY must leave within 24 core cycles of the COMMAND's EOF. The
+bench measures from the rx edge that presents EOF at ``phy_X_rx_*`` to the
+core edge that presents the XFER_RDY's SOF at ``phy_X_tx_*``
+(``FIGURE xfer_rdy_cycles``). The rx and core clocks both run at 150 MHz, so
+rx cycles are counted as core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Cycles
+     - Total
+   * - rx input register, primitive drop, buffer write
+     - 3
+     - 3
+   * - write pointer through the synchronizer, buffer read
+     - 3
+     - 6
+   * - descrambler, CRC check at EOF
+     - 2
+     - 8
+   * - frame assembly, WRITE decoded
+     - 1
+     - 9
+   * - tag and page grant, context staged
+     - 2
+     - 11
+   * - XFER_RDY request, ACK of the COMMAND sent ahead of it
+     - 2
+     - 13
+   * - SOF, primitive insertion, output register
+     - 3
+     - 16
+   * - two ALIGNs in the way (worst case)
+     - 2
+     - 18
+
+The budget is 18 cycles against the limit of 24. The margin of 6 cycles
+covers the phase of the rx clock at the synchronizer, which can add one
+cycle, and leaves 5 for the RTL. The operation code and transfer length are
+decoded while the CDB passes, so the WRITE is known when the frame's
+``rx_end`` arrives. The COMMAND's information unit goes to its command slot in
+parallel and does not delay the XFER_RDY.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 8 34
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - data buffer
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8
+     - 784.48 x 118.78 um, word w of page p in bank (w mod 8), row
+       16p + (w div 8)
+   * - tag contexts
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2
+     - 784.48 x 64.36 um, low and high 64 bits of a context at one
+       address
+
+Every macro sits behind a wrapper (``ssp_sram_256x64`` or
+``ssp_sram_64x64``) that ties the BIST pins off, ties ``A_DLY`` to 1, drives
+``A_BM`` in two 32-bit halves and registers ``A_DIN``, ``A_ADDR`` and the
+controls. Every ``A_DOUT`` bit goes straight into a register beside its pin.
+
+Page map
+~~~~~~~~
+
+The buffer is 16 KB, or sixteen 1 KB pages of 128 words. The word address is
+``page * 128 + word``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Pages
+     - Word addresses
+     - Use
+   * - 0 to 11
+     - 0 to 1535
+     - Write data, granted by the page allocator
+   * - 12, 13
+     - 1536 to 1791
+     - 64 command slots of 32 bytes, tag t at ``1536 + 4t``
+   * - 14, 15
+     - 1792 to 2047
+     - 16 response slots of 128 bytes, slot s at ``1792 + 16s``
+
+The slot pages are fixed at reset. A command slot holds the 28-byte COMMAND
+information unit and 4 zero bytes, which is exactly the 4-beat payload of
+the COMMAND record. A response slot holds the longest RESPONSE record that
+the interface allows.
+
+Bank interleave
+~~~~~~~~~~~~~~~
+
+Bank ``addr[2:0]`` holds row ``addr[10:3]``, so consecutive words fall in
+consecutive banks. A stream of one requester visits each bank once every
+eight words. Each bank has a round-robin arbiter over five requesters: the
+two lane writers, the response writer, the target port reader and the
+response reader. A requester that is refused keeps its request and is served
+within five cycles, and sequential streams fall into step after one conflict.
+
+The load is light. The two lanes write at most one word every two core cycles
+each, and the target port reads at most 8 bytes per tgt cycle, or 0.67 words
+per core cycle. That is at most 1.67 accesses per core cycle against eight
+banks.
+
+Tag context
+~~~~~~~~~~~
+
+A context is 128 bits, split over the two tag RAMs at the tag's index. This
+is the planned layout. The tag engine's RTL holds the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Bits
+     - Width
+     - Field
+   * - 127:125
+     - 3
+     - state (free, command, write waiting, burst announced, response
+       pending, released awaiting ABORT_DONE)
+   * - 124
+     - 1
+     - lane
+   * - 123:122
+     - 2
+     - lane epoch at allocation
+   * - 121:112
+     - 10
+     - generation of the target port transfer tag
+   * - 111:96
+     - 16
+     - initiator TAG
+   * - 95:64
+     - 32
+     - write data length in bytes
+   * - 63:42
+     - 22
+     - current burst start, in 1 KB units
+   * - 41:29
+     - 13
+     - bytes accepted in the current burst (next expected offset is start
+       plus this)
+   * - 28:13
+     - 16
+     - burst pages, four 4-bit page numbers
+   * - 12:10
+     - 3
+     - burst page count
+   * - 9:6
+     - 4
+     - response slot
+   * - 5
+     - 1
+     - response stored
+   * - 4
+     - 1
+     - COMMAND record issued
+   * - 3
+     - 1
+     - ABORT pending
+   * - 2:0
+     - 3
+     - unused, written as zero
+
+The generation is advanced when the XFER_RDY is sent again and when the tag
+is released, and an allocation never clears it. A burst always starts on a
+1 KB offset, because every burst but the last of a write ends on a page
+boundary.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at the slow corner
+     - ns
+   * - period
+     - 6.666
+   * - setup uncertainty
+     - -0.20
+   * - ``A_CLK`` to ``A_DOUT`` (5.15 to 5.29), with 5% late derate
+     - -5.41 to -5.55
+   * - setup of the capture register
+     - about -0.25 to -0.30
+   * - left before clock skew
+     - 0.65 to 0.75
+
+The path closes only because the capture register sits beside the pin with no
+logic in between, and because each macro's clock pin hangs on the same leaf
+as its registers, so the skew between them is small. No part of this margin
+may be spent on a mux or a long wire. The figures come from the kit's Liberty
+views of the macros.
+
+Buffers and FIFOs
+-----------------
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The write side writes at most one dword per rx cycle, and the read side reads
+whenever the buffer is not empty. The transmitter of the far side removes two
+dwords in every 2,048 by sending ALIGNs, which are dropped before the buffer.
+That is about 980 ppm, more than the frequency offset between two SAS clocks,
+so the write side can never outrun the reader.
+
+The depth is set by the pointer round trip. A dword written at one rx edge is
+visible to the reader after the write pointer register, two synchronizer
+stages and up to one cycle of phase, and is read in the cycle after that. The
+read pointer returns to the writer the same way. In a continuous stream the
+writer therefore sees about 3 entries in flight towards the reader and up to
+3 more that have been read but not yet reported, plus the one being written.
+Seven entries are needed, and 8 leaves one spare, so the buffer never
+reports full in normal operation.
+
+Core and tgt FIFOs
+~~~~~~~~~~~~~~~~~~
+
+The request FIFO carries 65 bits (data and ``last``) from core to tgt. The
+response FIFO carries 66 bits (data, ``last`` and a first-beat mark) from tgt
+to core. Both use Gray pointers.
+
+The request FIFO must keep the backend busy at one beat per tgt cycle. When
+the backend pops an entry, the core learns of it after the read pointer
+register (one tgt cycle, 10 ns), two core synchronizer stages and up to one
+cycle of phase (20 ns). It writes the next entry in the following core cycle
+(6.7 ns), and the backend sees it after two tgt synchronizer stages and up to
+one cycle of phase (30 ns). The round trip is about 67 ns, or 6.7 beats, so
+the request FIFO needs at least 8 entries.
+The plan takes 16 to ride out bank conflicts and the gaps between records.
+
+The response FIFO is drained by the faster clock, so the same round trip only
+decides whether the backend ever waits for ``be_rsp_ready``. It uses the same
+depth.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rate
+     - Value
+   * - one lane, one dword per core cycle
+     - 600 MB/s
+   * - two lanes, payload after framing, ALIGN and ACK
+     - about 1,150 MB/s
+   * - backend, 8 bytes per tgt cycle
+     - 800 MB/s
+   * - one 1 KB page to the backend (128 beats)
+     - 1.28 us
+   * - twelve buffered data pages
+     - 15.4 us
+   * - credit loop
+     - about 5 us
+
+The lanes offer more than the backend takes, so page credit throttles them. A
+1 KB DATA frame is 265 dwords on the lane (SOF, 6 header dwords, 256 payload
+dwords, CRC and EOF), which leaves about 575 MB/s of payload a lane after the
+primitives. The credit loop is the time from a page's release to the first
+new data in it. It is the accepted-record count crossing to core and the grant
+(about 0.1 us), the XFER_RDY (about 0.1 us), the initiator's turnaround (taken
+as 3 us, an assumption about the host adapter) and one 1 KB DATA frame
+(1.77 us). About 5 us against 15.4 us of buffered pages means that the
+backend never waits for data.
+
+The sustained workload uses writes of 4 KB to 64 KB on both lanes. Each write
+costs a 5-beat COMMAND record and one header beat per 1 KB DATA record, which
+is about 2% of the beats for a 4 KB write and less for longer ones. The bench
+prints ``FIGURE backend_write_pct N``, the write-data beats accepted on
+``be_req`` as a percentage of tgt cycles over the measured window, and the
+target is 95 at the built ``RESEQ_DEPTH``. Note that 512-byte writes would cap
+the figure at 91% (64 data beats in 70), so the workload keeps to 4 KB and
+more.
+
+Resequencer depth
+~~~~~~~~~~~~~~~~~
+
+A burst holds one resequencer entry and 1 to ``MAX_BURST`` pages until its
+pages are released. A second workload run sets RESEQ_LIMIT to 8, the low end
+of the accepted range of 8 to 24. Even if every one of the 8 bursts held a
+single page, 8 buffered pages last 10.2 us, which is still twice the credit
+loop, so 8 entries keep the backend busy.
+
+The rest of the range follows without a run. With more entries the page pool
+and the grant order are unchanged, and a waiting burst is never granted later
+than with fewer entries, so the figure at 8 is a lower bound for every depth
+up to 24. Above 12 entries the pages run out before the entries do, because
+every burst holds at least one of the 12 data pages. This is an argument, not
+a measurement. Only depth 8 and the built depth are run.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - two lanes, with TASK SET FULL
+     - 16,600
+     - 3,100
+   * - tag engine and page allocator
+     - 4,400
+     - 740
+   * - data buffer and crossbar
+     - 3,800
+     - 1,140
+   * - resequencer (depth 16)
+     - 2,500
+     - 960
+   * - target port, FIFOs, backend port, resend
+     - 4,800
+     - 1,780
+   * - register file, clocks, resets
+     - 1,700
+     - 560
+   * - total
+     - 33,800
+     - 8,280
+
+Cells are counted in the synthesized netlist, buffers and ties aside. The
+hold delay cells on the macro inputs (about 1,500) come on top. The data
+buffer counts two mask registers per bank, one for each 32-bit half.
+
+A resequencer entry costs about 150 cells. ``RESEQ_DEPTH`` is set after the
+first synthesis to the value in the range 8 to 24 that brings the count
+nearest 32,000 cells. At the estimates above that is depth 8 (about 32,600
+cells), since each step of 150 cells below 16 brings the count closer. If the
+count is still off at either end of the range, the planned size is corrected
+and recorded, and the function is neither padded nor cut. The run record of
+the first synthesis gives the count and the chosen depth.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 10 12 12 12 16
+
+   * - Clock
+     - Period (func)
+     - Setup uncertainty
+     - Hold uncertainty
+     - Insertion max
+     - Skew max
+     - Source
+     - Stops
+   * - rx_a, rx_b
+     - 6.666 ns
+     - 0.20 ns
+     - 0.05 ns
+     - 2.7 ns
+     - 0.6 ns
+     - PHY recovered
+     - while lock is low
+   * - core
+     - 6.666 ns
+     - 0.20 ns
+     - 0.05 ns
+     - 3.0 ns
+     - 0.6 ns
+     - chip PLL
+     - never
+   * - tgt
+     - 10.0 ns
+     - 0.30 ns
+     - 0.05 ns
+     - 2.7 ns
+     - 0.6 ns
+     - backend
+     - while ``be_idle`` is high
+   * - hclk
+     - 13.333 ns
+     - 0.40 ns
+     - 0.05 ns
+     - 2.7 ns
+     - 0.6 ns
+     - fabric
+     - never
+
+In ``shift`` every clock port carries the 25 MHz test clock (40 ns), with a
+setup uncertainty of 1.2 ns. Setup uncertainty is 3% of the period in both
+modes. All five clocks are asynchronous to each other.
+
+Crossings
+~~~~~~~~~
+
+These are the only crossings between clock domains:
+
+* the two elastic buffers (rx_X to core), with Gray pointers in both
+  directions
+* the request FIFO (core to tgt) and the response FIFO (tgt to core), with
+  Gray pointers
+* the count of records wholly accepted by the backend (Gray, tgt to core)
+* the handshakes between the register file and its core side, which carry
+  the configuration copies, the counter and status fetches and the interrupt
+  events
+* the synchronizers on ``phy_a_lock``, ``phy_b_lock``, ``be_idle`` and every
+  reset
+
+Every Gray bus is launched from a register and enters an ``ssp_sync`` first
+stage with no logic in between. Its data path is bounded with
+``set_max_delay`` of 1.0 ns (clock latency ignored), and the project's own
+script measures the bit-to-bit arrival spread, launch clock included, against
+1.5 ns at every corner. The bound on the data path alone does not limit the
+spread, because the launch registers of one bus can sit on different clock
+leaves. Words that are stored on one clock and read on another (FIFO
+entries, the register copies) are read only after a synchronized pointer or
+handshake has said they are stable, two or more edges later. Their data paths
+are bounded by one period of the reading clock.
+
+Resets
+------
+
+Each domain's reset asserts asynchronously and is released through that
+domain's own ``ssp_reset_sync``. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Asserted by
+     - Released through
+   * - core
+     - ``rst_n`` low
+     - core synchronizer
+   * - rx_X
+     - ``rst_n`` low or ``phy_X_lock`` low
+     - rx_X synchronizer
+   * - tgt
+     - ``rst_n`` low or ``be_idle`` high
+     - tgt synchronizer
+   * - tgt FIFO pointers, accepted-record count, response stream register
+     - ``rst_n`` low
+     - tgt synchronizer
+   * - hclk
+     - ``hresetn`` low
+     - hclk synchronizer
+
+Lane loss and backend idle reach the core only as synchronous levels
+(``lane_X_down``, ``backend_idle``) from a pulse-catching flop (asynchronous
+set, synchronous release) followed by two flops, so even a short loss is seen
+and every path from it is timed. No core flop is cleared by ``phy_X_lock`` or
+``be_idle``. The core side of a lane is flushed synchronously on that level.
+The request and response FIFO pointers and the accepted-record count are on
+``rst_n`` alone, so they never jump when the backend idles.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each minimum length below is set by what the reset must clear and how long
+that takes. The specified value in the Interface document, section Resets,
+covers the derived need with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14 14
+
+   * - Reset
+     - What it must clear
+     - Needs
+     - Specified
+   * - ``rst_n``
+     - Every flop is cleared asynchronously. The SRAM wrappers' input and
+       read-data registers have no reset and are cleared by clocking the idle
+       requests through them (3 core cycles, 20 ns). The register file must
+       see the core reset through its hclk synchronizer, so that it ends a
+       pending fetch and copies the configuration again when the reset ends
+       (2 stages and one cycle of phase, 3 hclk cycles, 40 ns).
+     - 40 ns
+     - 300 ns
+   * - ``hresetn``
+     - Every hclk flop is cleared asynchronously. A configuration copy that
+       the reset cuts short must be dropped on the core side before the hclk
+       side starts the next one. The core sees the request fall after 3 core
+       cycles and drops its acknowledge in the next (27 ns, about 2 hclk
+       cycles).
+     - 2 hclk cycles
+     - 4 hclk cycles
+   * - ``be_idle``
+     - The core must see idle (3 core cycles), wait until the last tgt read
+       pointer and count change has passed its synchronizers (4 cycles),
+       sample them (2 cycles) and set its write pointer to the tgt read
+       pointer (1 cycle) before the tgt side leaves reset. That is 10 core
+       cycles, 67 ns. ``tgt_clk`` must run for 8 cycles before the fall, so
+       that the tgt synchronizers on ``rst_n`` alone have caught up with the
+       core (3 cycles needed).
+     - 67 ns
+     - 300 ns
+   * - ``phy_X_lock``
+     - Any drop is caught by the pulse-catching flop, so there is no minimum.
+       The lane is ready again within 256 ``rx_X_clk`` cycles of lock
+       returning.
+     - none
+     - none
+
+Modes
+-----
+
+``func`` is normal operation, with ``test_mode`` and ``scan_en`` low. In
+``shift`` both are high and every clock port carries the 25 MHz test clock.
+
+With ``test_mode`` high every clock gate is open through its test enable, and
+every asynchronous reset or set pin is driven straight from ``rst_n``,
+bypassing the reset synchronizers, ``phy_X_lock`` and ``be_idle``. Every flop
+is a scan flop.
+
+There are twelve scan chains: one each for rx_a, rx_b, tgt and hclk, and
+eight for core. No chain mixes clocks, because the trees of the five clocks
+are built apart and a chain across two of them would need hold fixing between
+trees. No chain ends on a synchronizer's first stage, because that flop
+captures a value from another domain in the capture cycle and would put an
+unpredictable bit straight onto ``scan_out``. The clock gates are
+``sg13g2_slgcp_1`` behind ``ssp_clock_gate``, placed on the wide registers of
+every domain: buffer and FIFO storage, resequencer entries, bank input
+registers and the register file.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Area
+   * - 33,800 cells, of which 8,280 scan flops at 63.5 um2
+     - 0.78 mm2
+   * - the same after clock tree, hold cells and repair (about 14% more)
+     - 0.89 mm2
+   * - 8 banks at 93,181 um2 and 2 tag RAMs at 50,490 um2
+     - 0.85 mm2
+   * - core at 52% utilization, (0.89 + 0.85) / 0.52
+     - 3.35 mm2
+
+Utilization counts standard cells without fill, plus macros, over the core
+area, on the routed layout. A 3:2 rectangle of 3.35 mm2 is 2,240 x 1,495 um.
+The outline is fixed from the first full pass at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+   north edge: ahb_* and test ports (west half)                    y = 1495
+   +-----------------+----------------------------------+-----------+
+   | register file   |  bank 7 (R0, pins down)          |           |
+   |                 |  == channel 6/7 ==               |           |
+   | tag RAM high R0 |  bank 6 (MX, pins up)            |  target   |
+   | == tag chan ==  |  bank 5 ... channel 4/5          |  port,    |
+   | tag RAM low MX  |  bank 4                          |  reseq-   | be_req_*
+   | tag engine,     |  bank 3 ... channel 2/3          |  uencer,  | be_rsp_*
+   | page allocator  |  bank 2                          |  FIFOs,   | tgt_clk
+   | lane B | lane A |  bank 1 ... channel 0/1          |  backend  | be_idle
+   |                 |  bank 0                          |  port     | (east)
+   +-----------------+----------------------------------+-----------+ y = 0
+   x = 0            ~1000                             ~1784        2240
+
+The data flows from west to east. The lanes sit in the southwest corner next
+to their pins, the bank column (784.5 um wide) lies between them and the
+target port, and the target port and backend port sit against the east edge.
+The tag RAM pair lies in the west region above the lanes, beside the tag
+engine, face to face around its own channel. The register file lies under the
+AHB pins.
+
+Macros are placed in R0 or MX only, never turned by 90 degrees. All signal
+pins of both macro types lie on one long edge, so the banks are paired face
+to face (the lower one in MX, pins up, and the upper one in R0, pins down).
+Each pair shares one channel of standard cells that holds both banks' input
+and output registers and the channel pipeline stage. Bank data enters each
+channel from its west end and leaves from its east end.
+
+Eight banks take 950 um of the 1,495 um height, and four channels of
+90.72 um take 363 um more. That leaves 182 um for the gaps between pairs and
+the margins at the top and bottom. If a pair needs more than about 130 um of
+channel, the column no longer fits, and the banks are split into two columns
+of two pairs each and the area is checked again. Signals that cross the
+column between the west and east regions run on Metal5 over the macros, whose
+obstructions stop at Metal4, or through the gaps between pairs.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Place
+   * - ``phy_a_*``, ``rx_a_clk``
+     - lower half of the west edge, ``rx_a_clk`` in the middle of the
+       receive pins
+   * - ``phy_b_*``, ``rx_b_clk``
+     - left half of the south edge, ``rx_b_clk`` in the middle of the
+       receive pins
+   * - ``core_clk``
+     - southwest corner
+   * - ``be_*``, ``tgt_clk``
+     - centred on the east edge
+   * - ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_*``
+     - west half of the north edge
+
+Layers
+~~~~~~
+
+Signals use Metal1 to Metal5. The block's grid uses Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, which are the block's
+``VDD`` and ``VSS`` pins. TopMetal2 is left to the chip.
+
+Channel width
+~~~~~~~~~~~~~
+
+Writes enter a channel from its west end and reads leave from its east end.
+``A_DIN[i]`` and ``A_DOUT[i]`` of one macro lie within 8 um of each other, so
+at any section of the channel exactly one of the two crosses it, the write bit
+if the pin lies east of the section and the read bit if it lies west. Each
+bank therefore puts 64 data wires through every section, and a pair puts 128.
+In the west half of the channel the address, the three controls and the two
+mask halves of both banks add about 26, so the worst section carries about
+154 wires and the east half about 130.
+
+Metal3 and Metal5 run horizontally at a 0.42 um pitch. After the router's
+layer adjustments for this kit, and with the Metal5 straps, about 2.7 tracks
+per um of channel height are usable. With at most 65% of them taken by wires
+that only pass through, the channel needs 154 / (2.7 x 0.65) = 88 um. The
+cells agree. A pair holds about 440 flops (286 in the wrappers and about 154
+in the channel stage) and their muxes, about 35,000 um2, which fills 90 um of
+784.5 um to about 50%. The channel starts at 90.72 um (24 rows) and is then
+set from a trial global route of one bank pair.
+
+Power grid
+~~~~~~~~~~
+
+The static drop limit is 3% of the supply on each rail, 36 mV at the typical
+corner (1.2 V). The sign-off analysis feeds each net along its TopMetal1
+pins, so the drop builds up in the Metal1 rails, the via stacks and the Metal5
+straps.
+
+The power figure used here is an estimate from the kit's Liberty data, to be
+replaced by the first measured figure. It assumes every flop's clock pin
+toggles at 150 MHz with no credit for clock gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part (estimate, typical corner)
+     - mW
+   * - 8,280 flop clock pins at about 0.026 pJ a cycle
+     - 32
+   * - clock tree buffers and wires, about 40 pF
+     - 9
+   * - logic, 25,500 cells at 10% activity
+     - 8
+   * - banks, 144 M writes and 100 M reads a second at 63 and 50 pJ
+     - 14
+   * - leakage
+     - under 0.1
+   * - total
+     - about 63
+
+The cells draw about 42 mA over about 2.5 mm2 of rows. Taken three times
+denser where the cells are packed, that is 5.0e-8 A/um2, and each Metal1
+rail (0.44 um wide, 0.307 ohm/um) feeds a 3.78 um band, or 1.9e-7 A per um of
+rail. A rail segment fed from one end only, beside a macro or the core edge,
+drops ``i r d^2 / 2``. It stays within 36 mV up to d = 1,100 um, and within
+9 mV, a quarter of the limit, up to 550 um.
+
+The plan takes TopMetal1 strap pairs at a pitch of 151.2 um. That puts
+about 0.7 mV on the worst one-sided rail segment and 0.2 mV on a rail fed
+from both ends, and it crosses every macro at least five times. A bank at one access
+every cycle draws 9 mA. Spread over 784 um and two Metal5 straps 2 um wide,
+it drops under 1 mV between TopMetal1 crossings. The estimate can be off by a
+factor of 20 before the drop reaches the limit, so the pitch is not what
+decides it.
+
+The Metal5 strap pairs sit at a pitch of 30.24 um (8 rows), 2 um wide. That
+takes 16% of the Metal5 tracks, within the quarter allowed, and lands a VDD
+strap on the 38.8 um ``VDD`` band of every bank wherever the bank sits. The
+tag RAM's ``VDDARRAY`` band is only 18.9 um tall, so the tag RAMs are placed
+on the strap grid.
+
+Hold on the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' input hold is about 1.0 ns at the slow corner and 0.4 ns at the
+fast one, against about 0.4 ns of clock-to-output from the wrapper's input
+registers at the slow corner and 0.17 ns at the fast one. Note that the slow
+corner needs more delay here, not the fast one. Each input net needs about
+0.7 ns more at the slow corner and 0.3 ns at the fast corner, which is one or
+two delay cells (``sg13g2_dlygate4sd3_1`` gives 0.66 to 0.73 ns at the slow
+corner and 0.29 to 0.32 ns at the fast one).
+
+A macro has 64 data, 8 or 6 address and 3 control nets, and its 64 mask pins
+are driven by two nets, one for each half. Ten macros give about 750 nets,
+and about 1,500 delay cells are budgeted. If synthesis keeps all 64 mask
+registers of a wrapper, the count rises to about 1,390 nets, and the size and
+the channel cells must be checked again.
+
+Clock trees
+-----------
+
+The core tree starts at ``core_clk`` in the southwest corner and must reach
+the northeast corner of the east region, 3.7 mm away along the routes. Its
+trunk is built by script from large buffers on Metal4 and Metal5 with double
+width and spacing, to three taps: the west region, the bank column and the
+east region. The tree builder then makes the leaves with a fanout of 8 or
+less and a skew bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Core insertion
+     - ns
+   * - trunk to a tap
+     - 1.4
+   * - leaves below a tap
+     - 1.2
+   * - margin
+     - 0.4
+   * - limit
+     - 3.0
+
+Each macro's clock pin hangs on the same leaf as its registers, with no
+advance, and counts in the skew measurement. The transmit output registers
+sit near the root, but they and the other port registers must still land
+within the sign-off window of the mean arrival, so they take a leaf of the
+normal depth and are not fed from the trunk. Keep clock gates near the root
+of their branch, because the tree builder balances gated against free branches
+only coarsely.
+
+The rx, tgt and hclk trees are local to their regions. Every tree has a skew
+of 0.6 ns at most. The project's own script measures insertion and skew per
+domain at every corner.
