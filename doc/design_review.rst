@@ -1,0 +1,227 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements. Each
+finding came with a concrete case worked step by step through the plan, and
+each fix is part of the Specification and the Interface document. R1 to R11
+are serious, m1 to m6 are minor.
+
+The last column names the bench run or the flow step that covers the
+finding. Results are recorded in runs/, not here. The clock skew script and
+the sign-off hold check need a routed layout, so R10 has not been run at the
+trial netlist.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An idle reset cleared the tgt read pointer from Gray 0110 to 0000
+       while core held write pointer 6, so core could sample a false pointer
+       and the backend received COMMAND records 0 to 5 twice after restart.
+     - serious
+     - The FIFO pointers and the accepted-record count are on ``rst_n``
+       alone. Core rewinds its write pointer to the tgt read pointer while
+       the tgt synchronizers are held in reset, and response records carry a
+       first-beat mark so that a cut record is discarded.
+     - backend_idle, stop_restart
+   * - R2
+     - Page 3 was freed when its last beat entered the FIFO and was granted
+       to tag 9, and when idle cut the record at beat 120 of 129 the resend
+       read tag 9's data.
+     - serious
+     - The accepted-record count crosses to core in Gray code. A page or
+       command slot is freed only when the count passes its record, and the
+       resend starts at the oldest record not passed.
+     - stop_restart, backend_idle
+   * - R3
+     - A raw ``phy_a_lock`` clearing core logic at a random phase could
+       corrupt shared arbiters (tag 45 read as tag 5), a 4 ns drop could be
+       missed, and the release scan could free a tag that a new COMMAND on
+       the returned lane had just taken.
+     - serious
+     - Loss and idle reach core only as one synchronous level from a
+       pulse-catching flop and two flops, and no core flop is cleared by
+       them. Each context holds the lane epoch, the scan frees only older
+       epochs, and ABORTs wait in a pending vector.
+     - lane_loss
+   * - R4
+     - With the transfer tag equal to the tag index, an XFER_RDY sent again
+       after a lost ACK let DATA frames for the same offsets arrive twice
+       under one tag.
+     - serious
+     - The transfer tag is {generation, index}. The generation is advanced
+       at each retransmission, and DATA frames with an old generation are
+       dropped.
+     - link_errors
+   * - R5
+     - A RESPONSE for tag 12 already on ``be_rsp`` when lane A was lost was
+       taken as the answer to ABORT(12), index 12 was reused, and a second
+       RESPONSE(12) landed on the new command.
+     - serious
+     - ABORT is answered by its own ABORT_DONE record, exactly once and
+       after any RESPONSE of the tag. The index stays reserved until it
+       arrives, and a RESPONSE for a released tag is dropped.
+     - lane_loss
+   * - R6
+     - A WRITE's COMMAND information unit had nowhere to wait while every
+       page was granted, and a command without data never reached the
+       backend and was never answered.
+     - serious
+     - Pages 12 and 13 hold one 32-byte command slot per tag, and the
+       COMMAND record goes out as soon as the tag is allocated, with or
+       without data.
+     - credit
+   * - R7
+     - With all 64 tags in use, withholding RRDY also blocked the DATA
+       frames that would free tags, and granting it let a 65th COMMAND
+       arrive with no context and no answer.
+     - serious
+     - That COMMAND is answered on its lane with TASK SET FULL from a header
+       register of the lane, and RRDY is withheld only while that register
+       is busy.
+     - credit
+   * - R8
+     - The allocator's two grant ports both served the lanes, so under
+       throttled load a response slot page was either granted twice or
+       never.
+     - serious
+     - Command and response slot pages are fixed at reset and never pass
+       through the allocator.
+     - reseq_depth
+   * - R9
+     - A 1,020-byte DATA frame left its last bytes in the high half of word
+       127, and the next frame of the tag rewrote the whole word.
+     - serious
+     - The write mask is driven in two 32-bit halves, so a frame that
+       starts or ends on an odd dword writes only its own half.
+     - reseq_depth, workload
+   * - R10
+     - A designed 0.4 ns advance on the macro clocks plus the 0.27 to
+       0.33 ns left between gated and free branches came to 0.67 to 0.73 ns
+       of skew, over the 0.6 ns limit.
+     - serious
+     - Macro clock pins hang on their registers' leaves with no advance and
+       count in the skew. The input hold is met with delay cells, budgeted
+       on about 750 macro input nets.
+     - the project's clock skew script at every corner, the sign-off hold
+       check (not run yet at the trial netlist)
+   * - R11
+     - With writes entering at the west end and reads leaving at both ends,
+       214 to 278 wires ran along a 70 um channel against about 189 usable
+       tracks.
+     - serious
+     - Writes enter from the west and reads leave to the east only, about
+       130 data wires at any section. The lanes read responses over one
+       shared bus, and channels start at 90 um and are set from a trial
+       global route of one pair.
+     - the global-route congestion report of the trial floorplan
+   * - m1
+     - A RESPONSE with more than 104 bytes of descriptor sense overran its
+       128-byte slot.
+     - minor
+     - 128 bytes is an interface rule. A longer record is cut and counted in
+       RESPONSES_CUT.
+     - backend_idle, credit
+   * - m2
+     - Writes of 512 bytes cap the backend figure at 91%.
+     - minor
+     - The sustained workload uses writes of 4 KB to 64 KB, and the figure
+       is stated with them.
+     - workload
+   * - m3
+     - ``set_max_delay`` on a Gray bus bounds each bit's data path but not
+       the arrival spread with launch skew.
+     - minor
+     - The data path is bounded at 1.0 ns, and the project's script measures
+       the spread, launch clock included, against 1.5 ns.
+     - the Gray skew script
+   * - m4
+     - The SRAM read margin left out the 5% late derate.
+     - minor
+     - Restated as 0.65 to 0.75 ns, and closed by the capture registers
+       beside the pins.
+     - the sign-off slack report (read path)
+   * - m5
+     - One build cannot show throughput across resequencer depths 8 to 24.
+     - minor
+     - The RESEQ_LIMIT register and a second workload run at 8, with the
+       rest of the range argued in the Specification, section Throughput.
+     - workload_limit8
+   * - m6
+     - The core trunk reaches 3.7 mm, not 3.2 mm, so its delay budget was
+       short.
+     - minor
+     - Trunk budget 1.4 ns, leaving a margin of 0.4 ns against 3.0 ns.
+     - the clock tree run
+
+Second review
+-------------
+
+A second review worked six cases through the fixed rules for DATA frames,
+tags and backend idle. Each is closed by a rule of the Interface document or
+the Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 36 20
+
+   * - Case
+     - Failing sequence
+     - Rule that handles it
+     - Covered by
+   * - 1
+     - The ACK of an accepted DATA frame is lost, and the initiator sends
+       the frame again after the tag's page has been released and granted to
+       another tag. The copy would be written into the other tag's data.
+     - A DATA frame is accepted only at its tag's next expected offset. The
+       copy's offset lies below it, so it is discarded, counted in
+       DATA_DROPPED and still acknowledged.
+     - link_errors
+   * - 2
+     - A DATA frame with a damaged header points at another tag. Its payload
+       would be written as it arrives, over data already accepted, before
+       the bad CRC is found at EOF.
+     - Tag, lane, generation, TAG and offset are checked against the context
+       before the first word is written. A frame that fails the check writes
+       nothing.
+     - link_errors
+   * - 3
+     - A lane is lost, a released tag index is given to a new command, and a
+       late DATA frame of the old command arrives with the old transfer tag.
+       It would be accepted into the new command's pages.
+     - The generation is advanced when a tag is released, and the frame's
+       TAG must equal the initiator TAG kept in the context.
+     - lane_loss
+   * - 4
+     - Two COMMANDs arrive back to back on one lane while every tag is in
+       use. One TASK SET FULL register holds the first, and the second has
+       nowhere to go.
+     - Each lane keeps CREDIT_MAX places for TASK SET FULL and sends an RRDY
+       only when it has reserved a place for the frame it invites.
+     - credit
+   * - 5
+     - ``be_idle`` rises in the tgt cycle in which the last beat of a
+       RESPONSE is accepted. The idle reset clears the beat before it
+       reaches the FIFO, and the backend, which saw it accepted, never sends
+       it again.
+     - The response stream register, its valid bit and its first-beat mark
+       are on the ``rst_n``-only reset, so an accepted beat is kept.
+     - backend_idle
+   * - 6
+     - Core samples the tgt read pointer and the accepted-record count as
+       soon as it sees idle, while their last change can still be on its way
+       to the synchronizers. After restart the tgt copies of the write
+       pointer leave reset at zero, and the tgt side pops stale entries.
+     - Core samples the pointer and the count several cycles after idle is
+       seen, and the tgt side pops nothing until the write pointer
+       synchronizers have refilled after the idle reset.
+     - backend_idle
