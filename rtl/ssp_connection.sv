@@ -1,0 +1,364 @@
+// Connection manager
+
+module ssp_connection
+  import ssp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        lane_down,
+  input  logic [19:0] cfg_ack_timeout,
+  input  logic [11:0] cfg_done_timeout,
+  input  logic        tx_req,
+  input  logic        rx_credit_ok,
+  input  logic        rx_end,
+  input  logic        frame_end,
+  input  logic        frame_good,
+  input  logic        prim_ack,
+  input  logic        prim_nak,
+  input  logic        prim_rrdy,
+  input  logic        prim_open_accept,
+  input  logic        prim_open_reject,
+  input  logic        prim_done,
+  input  logic        prim_close,
+  input  logic        identify_received,
+  input  logic        open_received,
+  input  logic        open_match,
+  input  logic        take_ack_nak,
+  input  logic        take_open_answer,
+  input  logic        take_rrdy,
+  input  logic        take_close,
+  input  logic        take_done,
+  input  logic        take_address,
+  input  logic        address_sent,
+  input  logic        take_frame,
+  input  logic        frame_sent,
+  output logic        ack_nak_request,
+  output logic        ack_nak_negative,
+  output logic        open_answer_request,
+  output logic        open_answer_accept,
+  output logic        rrdy_request,
+  output logic        close_request,
+  output logic        done_request,
+  output logic        address_request,
+  output logic        address_open,
+  output logic        frame_permit,
+  output logic        identified,
+  output logic        connected,
+  output logic        peer_locked,
+  output logic        rx_credit_granted,
+  output logic [1:0]  credits_outstanding,
+  output logic        tx_acked,
+  output logic        tx_naked,
+  output logic        tx_timeout
+);
+
+  localparam logic [6:0] OPEN_RETRY_CYCLES = 7'd64;
+
+  typedef enum logic [1:0] {
+    CLOSED,
+    OPENING,
+    OPEN
+  } connection_state_t;
+
+  connection_state_t state;
+
+  logic        identify_pending;
+  logic        identify_in_flight;
+  logic        identify_sent;
+  logic        identify_seen;
+  logic [6:0]  retry_count;
+  logic        done_sent;
+  logic        done_received;
+  logic        close_sent;
+  logic        close_received;
+  logic        closing_done;
+  logic [11:0] idle_count;
+  logic        idle;
+  logic [2:0]  tx_credit;
+  logic        frame_active;
+  logic        credit_ok_last;
+  logic        rx_end_last;
+  logic        granted_last;
+  logic        grant_allowed;
+  logic [1:0]  answer_count;
+  logic [1:0]  answer_negative;
+  logic        answer_push;
+  logic [1:0]  sent_valid;
+  logic [19:0] sent_timer [2];
+  logic        sent_expired;
+  logic        sent_pop;
+
+  // bring-up: IDENTIFY goes out as soon as the lane is up
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      identify_pending <= 1'b1;
+      identify_in_flight <= 1'b0;
+      identify_sent <= 1'b0;
+      identify_seen <= 1'b0;
+    end else if (lane_down) begin
+      identify_pending <= 1'b1;
+      identify_in_flight <= 1'b0;
+      identify_sent <= 1'b0;
+      identify_seen <= 1'b0;
+    end else begin
+      if (take_address && identify_pending) begin
+        identify_pending <= 1'b0;
+        identify_in_flight <= 1'b1;
+      end
+      if (address_sent && identify_in_flight) begin
+        identify_in_flight <= 1'b0;
+        identify_sent <= 1'b1;
+      end
+      if (identify_received) begin
+        identify_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign identified = identify_sent && identify_seen;
+  assign peer_locked = identify_seen;
+  assign connected = state == OPEN;
+
+  // our own OPEN when a frame waits and no connection is open
+  assign address_request = identify_pending || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request);
+  assign address_open = !identify_pending;
+
+  // connection state
+  assign closing_done = close_sent && close_received;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= CLOSED;
+      retry_count <= '0;
+      open_answer_request <= 1'b0;
+      open_answer_accept <= 1'b0;
+    end else if (lane_down) begin
+      state <= CLOSED;
+      retry_count <= '0;
+      open_answer_request <= 1'b0;
+      open_answer_accept <= 1'b0;
+    end else begin
+      if (retry_count != 7'd0) begin
+        retry_count <= retry_count - 7'd1;
+      end
+      if (take_open_answer) begin
+        open_answer_request <= 1'b0;
+      end
+
+      // An OPEN that meets our own unanswered OPEN wins, so ours is withdrawn.
+      if (open_received && (state != OPEN)) begin
+        open_answer_request <= 1'b1;
+        open_answer_accept <= identified && open_match;
+        if (identified && open_match) begin
+          state <= OPEN;
+        end
+      end else if (take_address && !identify_pending) begin
+        state <= OPENING;
+      end else if (prim_open_accept && (state == OPENING)) begin
+        state <= OPEN;
+      end else if (prim_open_reject && (state == OPENING)) begin
+        state <= CLOSED;
+        retry_count <= OPEN_RETRY_CYCLES;
+      end else if (closing_done) begin
+        state <= CLOSED;
+      end
+    end
+  end
+
+  // DONE after an idle spell, CLOSE once both sides are done
+  assign idle = (state == OPEN) && !tx_req && !frame_active && (sent_valid == 2'b00) && !done_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+      done_request <= 1'b0;
+      done_sent <= 1'b0;
+      done_received <= 1'b0;
+      close_request <= 1'b0;
+      close_sent <= 1'b0;
+      close_received <= 1'b0;
+    end else if (lane_down || closing_done || (state != OPEN)) begin
+      idle_count <= '0;
+      done_request <= 1'b0;
+      done_sent <= 1'b0;
+      done_received <= 1'b0;
+      close_request <= 1'b0;
+      close_sent <= 1'b0;
+      close_received <= 1'b0;
+    end else begin
+      if (!idle) begin
+        idle_count <= '0;
+      end else if (idle_count != 12'hFFF) begin
+        idle_count <= idle_count + 12'd1;
+      end
+      if (take_frame || take_done) begin
+        done_request <= 1'b0;
+      end else if (idle && (idle_count >= cfg_done_timeout)) begin
+        done_request <= 1'b1;
+      end
+      if (take_done) begin
+        done_sent <= 1'b1;
+      end
+      if (prim_done) begin
+        done_received <= 1'b1;
+      end
+      if (take_close) begin
+        close_request <= 1'b0;
+        close_sent <= 1'b1;
+      end else if (done_sent && done_received && !close_sent) begin
+        close_request <= 1'b1;
+      end
+      if (prim_close) begin
+        close_received <= 1'b1;
+      end
+    end
+  end
+
+  // Grant a credit only when rx_credit_ok has been high for two cycles with
+  // no rx_end and no grant in them, so the transport has seen every change.
+  assign grant_allowed = (state == OPEN) && !done_received && !close_sent && !closing_done
+                         && rx_credit_ok && credit_ok_last && !rx_end && !rx_end_last
+                         && !rx_credit_granted && !granted_last && !rrdy_request
+                         && (credits_outstanding < 2'(CREDIT_MAX));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_ok_last <= 1'b0;
+      rx_end_last <= 1'b0;
+      granted_last <= 1'b0;
+      rrdy_request <= 1'b0;
+      rx_credit_granted <= 1'b0;
+      credits_outstanding <= '0;
+    end else if (lane_down || closing_done) begin
+      credit_ok_last <= 1'b0;
+      rx_end_last <= 1'b0;
+      granted_last <= 1'b0;
+      rrdy_request <= 1'b0;
+      rx_credit_granted <= 1'b0;
+      credits_outstanding <= '0;
+    end else begin
+      credit_ok_last <= rx_credit_ok;
+      rx_end_last <= rx_end;
+      granted_last <= rx_credit_granted;
+      rx_credit_granted <= take_rrdy;
+      if (take_rrdy) begin
+        rrdy_request <= 1'b0;
+      end else if (grant_allowed) begin
+        rrdy_request <= 1'b1;
+      end
+      if (take_rrdy && !rx_end) begin
+        credits_outstanding <= credits_outstanding + 2'd1;
+      end else if (!take_rrdy && rx_end && (credits_outstanding != 2'd0)) begin
+        credits_outstanding <= credits_outstanding - 2'd1;
+      end
+    end
+  end
+
+  // ACK or NAK of received frames, in order
+  assign answer_push = frame_end && (answer_count != 2'd2 || take_ack_nak);
+  assign ack_nak_request = answer_count != 2'd0;
+  assign ack_nak_negative = answer_negative[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_count <= '0;
+      answer_negative <= '0;
+    end else if (lane_down) begin
+      answer_count <= '0;
+      answer_negative <= '0;
+    end else begin
+      case ({take_ack_nak, answer_push})
+        2'b10: begin
+          answer_count <= answer_count - 2'd1;
+          answer_negative <= {1'b0, answer_negative[1]};
+        end
+        2'b01: begin
+          answer_count <= answer_count + 2'd1;
+          answer_negative[answer_count[0]] <= !frame_good;
+        end
+        2'b11: begin
+          answer_negative <= {1'b0, answer_negative[1]};
+          answer_negative[answer_count[0] ^ 1'b1] <= !frame_good;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // credit from the initiator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_credit <= '0;
+      frame_active <= 1'b0;
+    end else if (lane_down) begin
+      tx_credit <= '0;
+      frame_active <= 1'b0;
+    end else begin
+      if (closing_done || (state != OPEN)) begin
+        tx_credit <= '0;
+      end else if (prim_rrdy && !take_frame && (tx_credit != 3'd7)) begin
+        tx_credit <= tx_credit + 3'd1;
+      end else if (take_frame && !prim_rrdy) begin
+        tx_credit <= tx_credit - 3'd1;
+      end
+      if (take_frame) begin
+        frame_active <= 1'b1;
+      end else if (frame_sent) begin
+        frame_active <= 1'b0;
+      end
+    end
+  end
+
+  assign frame_permit = (state == OPEN) && (tx_credit != 3'd0) && !frame_active && !sent_valid[1] && !done_sent;
+
+  // frames sent and not yet answered, oldest first
+  assign sent_expired = sent_valid[0] && (sent_timer[0] >= cfg_ack_timeout);
+  assign sent_pop = sent_valid[0] && (prim_ack || prim_nak || sent_expired);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_valid <= '0;
+      tx_acked <= 1'b0;
+      tx_naked <= 1'b0;
+      tx_timeout <= 1'b0;
+    end else if (lane_down) begin
+      sent_valid <= '0;
+      tx_acked <= 1'b0;
+      tx_naked <= 1'b0;
+      tx_timeout <= 1'b0;
+    end else begin
+      tx_acked <= sent_valid[0] && prim_ack;
+      tx_naked <= sent_valid[0] && prim_nak;
+      tx_timeout <= sent_valid[0] && !prim_ack && !prim_nak && sent_expired;
+      case ({sent_pop, frame_sent})
+        2'b10: sent_valid <= {1'b0, sent_valid[1]};
+        2'b01: sent_valid <= {sent_valid[0], 1'b1};
+        2'b11: sent_valid <= {1'b0, 1'b1} | {sent_valid[1], 1'b0};
+        default: ;
+      endcase
+    end
+  end
+
+  // The timers run freely and are only read while their entry is valid.
+  always_ff @(posedge clk) begin
+    case ({sent_pop, frame_sent})
+      2'b10: begin
+        sent_timer[0] <= sent_timer[1] + 20'd1;
+        sent_timer[1] <= sent_timer[1] + 20'd1;
+      end
+      2'b01: begin
+        sent_timer[0] <= sent_valid[0] ? sent_timer[0] + 20'd1 : 20'd0;
+        sent_timer[1] <= 20'd0;
+      end
+      2'b11: begin
+        sent_timer[0] <= sent_valid[1] ? sent_timer[1] + 20'd1 : 20'd0;
+        sent_timer[1] <= 20'd0;
+      end
+      default: begin
+        sent_timer[0] <= sent_timer[0] + 20'd1;
+        sent_timer[1] <= sent_timer[1] + 20'd1;
+      end
+    endcase
+  end
+
+endmodule
