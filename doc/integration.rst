@@ -3,11 +3,8 @@ Integration
 
 paterna_ssp is delivered as one hard block, flat, for IHP SG13G2. It sits
 between the two SAS PHY macros at its southwest corner and the emulation
-backend at its east edge, with the AHB-Lite fabric at its north edge. This
-chapter gives what you need to place it in the chip: the pin order, the clocks
-and resets that the chip provides, the behaviour of ``phy_X_lock`` and
-``be_idle``, the test ports and the views in the hand-off. The ports and
-their protocols are specified in the Interface document.
+backend at its east edge, with the AHB-Lite fabric at its north edge. The
+ports and their protocols are specified in the Interface document.
 
 Pins
 ----
@@ -120,7 +117,7 @@ Lane lock
 ---------
 
 ``phy_X_lock`` is high while the PHY's recovered clock is valid. A low level
-of any length, even shorter than a core cycle, is a lane loss: every frame in
+of any length, even shorter than a core cycle, is a lane loss. Every frame in
 flight on that lane is dropped, its connection is closed and its tags are
 released. The other lane goes on. ``rx_X_clk`` may stop while lock is low.
 Once lock returns, the block sends its IDENTIFY on that lane within 256

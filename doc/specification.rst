@@ -16,8 +16,7 @@ signed off at 150 MHz at the slow corner (1.08 V, 125 C) in two modes,
 macros.
 
 What you see at the ports and registers is given in the Interface document,
-and the signals between the unit groups in the Unit interfaces document. This
-document gives the structure, the budgets and the physical plan behind them.
+and the signals between the unit groups in the Unit interfaces document.
 
 Scope
 -----
@@ -31,7 +30,7 @@ answered on its own lane with TASK SET FULL and never reaches the backend.
 Data flow
 ---------
 
-A dword from lane A is registered on ``rx_a_clk``. ALIGN and NOTIFY are
+A received dword is registered on its lane's rx clock. ALIGN and NOTIFY are
 dropped there, and the rest is written into the lane's elastic buffer. On the
 core clock the dword is read, descrambled and checked, and frame assembly
 sorts address frames to the connection manager and SSP frames by type.
