@@ -24,20 +24,23 @@ clock tree and the block's core tree start at the same place.
    * - ``phy_b_rx_*``, ``phy_b_tx_*``, ``phy_b_lock``, ``rx_b_clk``
      - left half of the south edge, ``rx_b_clk`` in the middle of lane B's
        receive pins
-   * - ``core_clk``
-     - at the southwest corner
+   * - ``core_clk``, ``rst_n``
+     - at the southwest corner, on the west edge
    * - ``be_req_*``, ``be_rsp_*``, ``be_idle``, ``tgt_clk``
      - centred on the east edge
    * - ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - west half of the north edge
 
-The order of the pins within each group is produced by the floorplan script,
-and the hand-off lists it with every pin's edge, offset and layer. Use that
-list, not this table, to route the PHY side.
+On each PHY edge the pins run outwards from the corner: the transmit pins
+first, nearest the core clock root, then ``phy_X_lock``, then the receive pins
+with ``rx_X_clk`` in their middle. The exact order is produced by the
+floorplan script, and the hand-off lists it with every pin's edge, offset and
+layer. Use that list, not this table, to route the PHY side.
 
 Signal pins and wires use Metal1 to Metal5. The supply pins ``VDD`` and
-``VSS`` are the block's vertical TopMetal1 straps, in pairs every 151.2 um.
+``VSS`` are the block's vertical TopMetal1 straps, 6 um wide, one of each
+net every 100 um.
 TopMetal2 is free over the whole block, so your TopMetal2 grid can cross it
 and connect to every strap.
 

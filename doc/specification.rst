@@ -763,14 +763,17 @@ Placement
    | lane B | lane A |  bank 1 ... channel 0/1          |  backend  | be_idle
    |                 |  bank 0                          |  port     | (east)
    +-----------------+----------------------------------+-----------+ y = 0
-   x = 0            ~1000                             ~1784        2240
+   x = 0            ~1100                             ~1880        2240
 
 The data flows from west to east. The lanes sit in the southwest corner next
 to their pins, the bank column (784.5 um wide) lies between them and the
 target port, and the target port and backend port sit against the east edge.
-The tag RAM pair lies in the west region above the lanes, beside the tag
-engine, face to face around its own channel. The register file lies under the
-AHB pins.
+The width beside the column is shared in proportion to the planned cells of
+each side, 22,700 in the west (lanes, tag engine, register file) against 7,300
+in the east (target port, resequencer, FIFOs), so the column starts about
+1,100 um from the west edge. The tag RAM pair lies in the west region above
+the lanes, face to face around a 60 um channel that holds the tag engine's
+macro registers. The register file lies under the AHB pins.
 
 Macros are placed in R0 or MX only, never turned by 90 degrees. All signal
 pins of both macro types lie on one long edge, so the banks are paired face
@@ -779,9 +782,9 @@ Each pair shares one channel of standard cells that holds both banks' input
 and output registers and the channel pipeline stage. Bank data enters each
 channel from its west end and leaves from its east end.
 
-Eight banks take 950 um of the 1,495 um height, and four channels of
-90.72 um take 363 um more. That leaves 182 um for the gaps between pairs and
-the margins at the top and bottom. If a pair needs more than about 130 um of
+Eight banks take 950 um of the 1,495 um height, and four channels of 90 um
+take 360 um more. That leaves 185 um for the gaps between pairs, with a 10 um
+halo on each macro, and the margins at the top and bottom. If a pair needs more than about 130 um of
 channel, the column no longer fits, and the banks are split into two columns
 of two pairs each and the area is checked again. Signals that cross the
 column between the west and east regions run on Metal5 over the macros, whose
@@ -834,8 +837,8 @@ per um of channel height are usable. With at most 65% of them taken by wires
 that only pass through, the channel needs 154 / (2.7 x 0.65) = 88 um. The
 cells agree. A pair holds about 440 flops (286 in the wrappers and about 154
 in the channel stage) and their muxes, about 35,000 um2, which fills 90 um of
-784.5 um to about 50%. The channel starts at 90.72 um (24 rows) and is then
-set from a trial global route of one bank pair.
+784.5 um to about 50%. The channel starts at 90 um and is then set from a
+trial global route of one bank pair.
 
 Power grid
 ~~~~~~~~~~
@@ -873,21 +876,25 @@ denser where the cells are packed, that is 5.0e-8 A/um2, and each Metal1
 rail (0.44 um wide, 0.307 ohm/um) feeds a 3.78 um band, or 1.9e-7 A per um of
 rail. A rail segment fed from one end only, beside a macro or the core edge,
 drops ``i r d^2 / 2``. It stays within 36 mV up to d = 1,100 um, and within
-9 mV, a quarter of the limit, up to 550 um.
+9 mV, a quarter of the limit, up to 550 um. That is the largest pitch that the
+drop alone allows.
 
-The plan takes TopMetal1 strap pairs at a pitch of 151.2 um. That puts
-about 0.7 mV on the worst one-sided rail segment and 0.2 mV on a rail fed
-from both ends, and it crosses every macro at least five times. A bank at one access
-every cycle draws 9 mA. Spread over 784 um and two Metal5 straps 2 um wide,
-it drops under 1 mV between TopMetal1 crossings. The estimate can be off by a
-factor of 20 before the drop reaches the limit, so the pitch is not what
-decides it.
+The grid takes a TopMetal1 strap of each net every 100 um, 6 um wide. That
+puts about 0.3 mV on the worst one-sided rail segment and 0.1 mV on a rail fed
+from both ends. A via stack from Metal1 to TopMetal1 carries the 19 uA of
+100 um of rail through about 6 ohm, another 0.1 mV.
 
-The Metal5 strap pairs sit at a pitch of 30.24 um (8 rows), 2 um wide. That
-takes 16% of the Metal5 tracks, within the quarter allowed, and lands a VDD
-strap on the 38.8 um ``VDD`` band of every bank wherever the bank sits. The
-tag RAM's ``VDDARRAY`` band is only 18.9 um tall, so the tag RAMs are placed
-on the strap grid.
+The macros are fed from their Metal4 supply pins through Metal5 straps that
+are drawn over each macro only, 2 um wide at a 20 um pitch and placed from
+the macro's own outline, so that a strap of each net crosses every supply
+band of the macro. They take a fifth of the Metal5 tracks over the macros and
+none elsewhere. A bank at one access every cycle draws 9 mA. Spread over
+784 um and two straps, it drops about 0.4 mV between TopMetal1 crossings.
+
+The estimated drop is about 1 mV on either rail, so the estimate can be off by
+a factor of 30 before the limit binds. The pitch is not what decides the drop
+here, and 100 um keeps every rail segment short wherever the macros cut the
+rows.
 
 Hold on the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
