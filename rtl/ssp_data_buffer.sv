@@ -1,0 +1,240 @@
+// Data buffer and bank crossbar
+
+module ssp_data_buffer
+  import ssp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+
+  // write A
+  input  logic                      lane_a_wr_valid,
+  output logic                      lane_a_wr_ready,
+  input  logic [WORD_ADDR_BITS-1:0] lane_a_wr_addr,
+  input  logic [63:0]               lane_a_wr_data,
+  input  logic [1:0]                lane_a_wr_mask,
+
+  // write B
+  input  logic                      lane_b_wr_valid,
+  output logic                      lane_b_wr_ready,
+  input  logic [WORD_ADDR_BITS-1:0] lane_b_wr_addr,
+  input  logic [63:0]               lane_b_wr_data,
+  input  logic [1:0]                lane_b_wr_mask,
+
+  // response write
+  input  logic                      rsp_wr_valid,
+  output logic                      rsp_wr_ready,
+  input  logic [WORD_ADDR_BITS-1:0] rsp_wr_addr,
+  input  logic [63:0]               rsp_wr_data,
+  input  logic [1:0]                rsp_wr_mask,
+
+  // data read
+  input  logic                      data_rd_valid,
+  output logic                      data_rd_ready,
+  input  logic [WORD_ADDR_BITS-1:0] data_rd_addr,
+  output logic                      data_rd_data_valid,
+  output logic [63:0]               data_rd_data,
+
+  // response read
+  input  logic                      rsp_rd_valid,
+  output logic                      rsp_rd_ready,
+  input  logic [WORD_ADDR_BITS-1:0] rsp_rd_addr,
+  output logic                      rsp_rd_data_valid,
+  output logic [63:0]               rsp_rd_data
+);
+
+  localparam int PORTS = 5;
+  localparam int WRITERS = 3;
+  localparam int RESPONSE_READER = 4;
+  localparam int WRITE_WIDTH = WORD_ADDR_BITS + 64 + 2;
+
+  logic [WRITE_WIDTH-1:0]    write_in [WRITERS];
+  logic [WRITERS-1:0]        write_in_valid;
+  logic [WRITERS-1:0]        write_in_ready;
+  logic [WRITE_WIDTH-1:0]    write_head [WRITERS];
+  logic [WORD_ADDR_BITS-1:0] read_in [2];
+  logic [1:0]                read_in_valid;
+  logic [1:0]                read_in_ready;
+  logic [WORD_ADDR_BITS-1:0] read_head [2];
+
+  logic [PORTS-1:0]          head_valid;
+  logic [WORD_ADDR_BITS-1:0] head_addr [PORTS];
+  logic [PORTS-1:0]          head_pop;
+  logic [PORTS-1:0]          bank_request [BANKS];
+  logic [PORTS-1:0]          bank_grant [BANKS];
+
+  logic [BANKS-1:0]          bank_req;
+  logic [BANKS-1:0]          bank_write;
+  logic [7:0]                bank_row [BANKS];
+  logic [63:0]               bank_wdata [BANKS];
+  logic [1:0]                bank_wmask [BANKS];
+  logic [BANKS-1:0]          bank_rvalid;
+  logic [63:0]               bank_rdata [BANKS];
+  logic [BANKS-1:0]          owner_granted;
+  logic [BANKS-1:0]          owner_sampled;
+  logic [BANKS-1:0]          owner_read;
+  logic [BANKS-1:0]          owner_out;
+
+  logic [BANKS-1:0]          data_return;
+  logic [BANKS-1:0]          rsp_return;
+  logic [63:0]               data_return_word;
+  logic [63:0]               rsp_return_word;
+
+  // port queues at the column edge
+  assign write_in[0] = {lane_a_wr_addr, lane_a_wr_mask, lane_a_wr_data};
+  assign write_in[1] = {lane_b_wr_addr, lane_b_wr_mask, lane_b_wr_data};
+  assign write_in[2] = {rsp_wr_addr, rsp_wr_mask, rsp_wr_data};
+  assign write_in_valid = {rsp_wr_valid, lane_b_wr_valid, lane_a_wr_valid};
+  assign lane_a_wr_ready = write_in_ready[0];
+  assign lane_b_wr_ready = write_in_ready[1];
+  assign rsp_wr_ready = write_in_ready[2];
+
+  for (genvar port = 0; port < WRITERS; port++) begin : g_write_queue
+    ssp_buffer_queue #(
+      .WIDTH(WRITE_WIDTH)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .in_valid(write_in_valid[port]),
+      .in_ready(write_in_ready[port]),
+      .in_data(write_in[port]),
+      .out_valid(head_valid[port]),
+      .out_data(write_head[port]),
+      .out_pop(head_pop[port])
+    );
+
+    assign head_addr[port] = write_head[port][WRITE_WIDTH-1 -: WORD_ADDR_BITS];
+  end
+
+  assign read_in[0] = data_rd_addr;
+  assign read_in[1] = rsp_rd_addr;
+  assign read_in_valid = {rsp_rd_valid, data_rd_valid};
+  assign data_rd_ready = read_in_ready[0];
+  assign rsp_rd_ready = read_in_ready[1];
+
+  for (genvar port = 0; port < 2; port++) begin : g_read_queue
+    ssp_buffer_queue #(
+      .WIDTH(WORD_ADDR_BITS)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .in_valid(read_in_valid[port]),
+      .in_ready(read_in_ready[port]),
+      .in_data(read_in[port]),
+      .out_valid(head_valid[WRITERS+port]),
+      .out_data(read_head[port]),
+      .out_pop(head_pop[WRITERS+port])
+    );
+
+    assign head_addr[WRITERS+port] = read_head[port];
+  end
+
+  // one arbiter per bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar port = 0; port < PORTS; port++) begin : g_request
+      assign bank_request[bank][port] = head_valid[port] && head_addr[port][2:0] == 3'(bank);
+    end
+
+    ssp_bank_arbiter #(
+      .REQUESTERS(PORTS)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(bank_request[bank]),
+      .grant(bank_grant[bank])
+    );
+
+    // select the granted port onto the bank inputs
+    always_comb begin
+      bank_req[bank] = bank_grant[bank] != '0;
+      bank_write[bank] = bank_grant[bank][WRITERS-1:0] != '0;
+      bank_row[bank] = '0;
+      bank_wdata[bank] = '0;
+      bank_wmask[bank] = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (bank_grant[bank][port]) begin
+          bank_row[bank] = head_addr[port][WORD_ADDR_BITS-1:3];
+        end
+      end
+      for (int port = 0; port < WRITERS; port++) begin
+        if (bank_grant[bank][port]) begin
+          bank_wdata[bank] = write_head[port][63:0];
+          bank_wmask[bank] = write_head[port][65:64];
+        end
+      end
+    end
+
+    assign owner_granted[bank] = bank_grant[bank][RESPONSE_READER];
+
+    ssp_sram_256x64 u_bank (
+      .clk(clk),
+      .req(bank_req[bank]),
+      .write(bank_write[bank]),
+      .addr(bank_row[bank]),
+      .wdata(bank_wdata[bank]),
+      .wmask(bank_wmask[bank]),
+      .rvalid(bank_rvalid[bank]),
+      .rdata(bank_rdata[bank])
+    );
+  end
+
+  always_comb begin
+    head_pop = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      head_pop = head_pop | bank_grant[bank];
+    end
+  end
+
+  // Carry the reader of each bank access along the macro pipeline, so the
+  // read data can be steered at the east end without a tag on the bus.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_sampled <= '0;
+      owner_read <= '0;
+      owner_out <= '0;
+    end else begin
+      owner_sampled <= owner_granted;
+      owner_read <= owner_sampled;
+      owner_out <= owner_read;
+    end
+  end
+
+  // east read mux
+  assign data_return = bank_rvalid & ~owner_out;
+  assign rsp_return = bank_rvalid & owner_out;
+
+  always_comb begin
+    data_return_word = '0;
+    rsp_return_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      data_return_word = data_return_word | (bank_rdata[bank] & {64{data_return[bank]}});
+      rsp_return_word = rsp_return_word | (bank_rdata[bank] & {64{rsp_return[bank]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_rd_data_valid <= 1'b0;
+      rsp_rd_data_valid <= 1'b0;
+    end else begin
+      data_rd_data_valid <= data_return != '0;
+      rsp_rd_data_valid <= rsp_return != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_return != '0) begin
+      data_rd_data <= data_return_word;
+    end
+    if (rsp_return != '0) begin
+      rsp_rd_data <= rsp_return_word;
+    end
+  end
+
+  // at most one bank returns to each reader in a cycle
+  assert property (@(posedge clk) data_return != '0 |-> (data_return & (data_return - 1'b1)) == '0);
+  assert property (@(posedge clk) rsp_return != '0 |-> (rsp_return & (rsp_return - 1'b1)) == '0);
+
+endmodule
