@@ -106,6 +106,7 @@ module ssp_link
   ssp_rx_framer u_rx_framer (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lane_down(lane_down),
     .read_valid(read_valid),
     .read_dword(read_dword),
@@ -193,6 +194,7 @@ module ssp_link
   ssp_tx_framer u_tx_framer (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lane_down(lane_down),
     .cfg_sas_addr(cfg_sas_addr),
     .peer_addr(peer_addr),

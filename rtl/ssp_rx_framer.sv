@@ -5,6 +5,7 @@ module ssp_rx_framer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        lane_down,
   input  logic        read_valid,
   input  logic [35:0] read_dword,
@@ -87,7 +88,16 @@ module ssp_rx_framer
   logic        ssp_good;
   logic        address_good;
 
+  logic        hold_clock;
+  logic        pending_load;
+  logic        pending_clock;
   logic [2:0]  address_index;
+  logic        peer_high_load;
+  logic        peer_low_load;
+  logic        peer_high_clock;
+  logic        peer_low_clock;
+  logic [31:0] peer_high;
+  logic [31:0] peer_low;
   logic [7:0]  address_type;
   logic        dest_high_match;
   logic        dest_low_match;
@@ -252,13 +262,28 @@ module ssp_rx_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_here) begin
-      hold_data <= d_data;
-    end
-    if (data_here && hold_valid && !next_known) begin
-      pending_data <= hold_data;
-    end
+  assign pending_load = data_here && hold_valid && !next_known;
+
+  ssp_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(data_here),
+    .test_enable(test_mode),
+    .gclk(hold_clock)
+  );
+
+  ssp_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(pending_load),
+    .test_enable(test_mode),
+    .gclk(pending_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= d_data;
+  end
+
+  always_ff @(posedge pending_clock) begin
+    pending_data <= hold_data;
   end
 
   // frame content to the transport
@@ -292,31 +317,59 @@ module ssp_rx_framer
       address_type <= '0;
       dest_high_match <= 1'b0;
       dest_low_match <= 1'b0;
-      peer_addr <= '0;
     end else if (d_valid && d_soaf) begin
       address_index <= '0;
     end else if (emit && in_address) begin
       if (address_index != 3'd7) begin
         address_index <= address_index + 3'd1;
       end
-      case (address_index)
-        3'd0: address_type <= emit_data[31:24];
-        3'd1: dest_high_match <= emit_data == cfg_sas_addr[63:32];
-        3'd2: dest_low_match <= emit_data == cfg_sas_addr[31:0];
-        3'd3: begin
-          if (address_type == AF_IDENTIFY && !peer_locked) begin
-            peer_addr[63:32] <= emit_data;
-          end
-        end
-        3'd4: begin
-          if (address_type == AF_IDENTIFY && !peer_locked) begin
-            peer_addr[31:0] <= emit_data;
-          end
-        end
-        default: ;
-      endcase
+      if (address_index == 3'd0) begin
+        address_type <= emit_data[31:24];
+      end
+      if (address_index == 3'd1) begin
+        dest_high_match <= emit_data == cfg_sas_addr[63:32];
+      end
+      if (address_index == 3'd2) begin
+        dest_low_match <= emit_data == cfg_sas_addr[31:0];
+      end
     end
   end
+
+  // The peer address is taken from IDENTIFY frames only until one is good.
+  assign peer_high_load = emit && in_address && (address_index == 3'd3) && (address_type == AF_IDENTIFY) && !peer_locked;
+  assign peer_low_load = emit && in_address && (address_index == 3'd4) && (address_type == AF_IDENTIFY) && !peer_locked;
+
+  ssp_clock_gate u_peer_high_gate (
+    .clk(clk),
+    .enable(peer_high_load),
+    .test_enable(test_mode),
+    .gclk(peer_high_clock)
+  );
+
+  ssp_clock_gate u_peer_low_gate (
+    .clk(clk),
+    .enable(peer_low_load),
+    .test_enable(test_mode),
+    .gclk(peer_low_clock)
+  );
+
+  always_ff @(posedge peer_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_high <= '0;
+    end else begin
+      peer_high <= emit_data;
+    end
+  end
+
+  always_ff @(posedge peer_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      peer_low <= '0;
+    end else begin
+      peer_low <= emit_data;
+    end
+  end
+
+  assign peer_addr = {peer_high, peer_low};
 
   // good address frames for the connection manager
   always_ff @(posedge clk or negedge rst_n) begin

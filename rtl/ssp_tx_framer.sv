@@ -5,6 +5,7 @@ module ssp_tx_framer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        lane_down,
   input  logic [63:0] cfg_sas_addr,
   input  logic [63:0] peer_addr,
@@ -76,6 +77,9 @@ module ssp_tx_framer
   logic        last_content;
   logic        send_align;
   logic [31:0] address_dword;
+  logic [31:0] address_next;
+  logic        address_load;
+  logic        address_clock;
   logic [31:0] content;
   logic [31:0] scrambled;
   logic        send_primitive;
@@ -110,16 +114,33 @@ module ssp_tx_framer
   assign address_sent = send_end && address_mode;
   assign frame_sent = send_end && !address_mode;
 
-  // address frame content
+  // Stage the next address frame dword in a register, so the CRC sees no
+  // content multiplexer on the address frame path.
   always_comb begin
     case (address_index)
-      3'd0: address_dword = {(address_kind_open ? AF_OPEN : AF_IDENTIFY), 24'h0};
-      3'd1: address_dword = address_kind_open ? peer_addr[63:32] : 32'h0;
-      3'd2: address_dword = address_kind_open ? peer_addr[31:0] : 32'h0;
-      3'd3: address_dword = cfg_sas_addr[63:32];
-      3'd4: address_dword = cfg_sas_addr[31:0];
-      default: address_dword = 32'h0;
+      3'd0: address_next = address_kind_open ? peer_addr[63:32] : 32'h0;
+      3'd1: address_next = address_kind_open ? peer_addr[31:0] : 32'h0;
+      3'd2: address_next = cfg_sas_addr[63:32];
+      3'd3: address_next = cfg_sas_addr[31:0];
+      default: address_next = 32'h0;
     endcase
+  end
+
+  assign address_load = take_address || (send_content && address_mode);
+
+  ssp_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(address_load),
+    .test_enable(test_mode),
+    .gclk(address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    if (take_address) begin
+      address_dword <= {(address_open ? AF_OPEN : AF_IDENTIFY), 24'h0};
+    end else begin
+      address_dword <= address_next;
+    end
   end
 
   assign content = address_mode ? address_dword : tx_data;
