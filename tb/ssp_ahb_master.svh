@@ -1,0 +1,91 @@
+// AHB-Lite master model
+
+module ssp_ahb_master (
+  input  logic        hclk,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic [31:0] hrdata,
+  input  logic        hresp
+);
+
+  import ssp_ref_model::*;
+
+  int wait_states = 0;
+  int max_wait_states = 0;
+  int transfers = 0;
+  bit busy = 0;
+
+  initial begin
+    hsel = 0;
+    haddr = 12'h0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+  end
+
+  // one transfer, started right after a rising edge of hclk
+  task automatic transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
+                          input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit first_error_cycle = 0;
+    while (busy) @(posedge hclk);
+    busy = 1;
+
+    // address phase
+    hsel <= 1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= size;
+    do @(posedge hclk); while (!hreadyout);
+
+    // data phase
+    hsel <= 0;
+    htrans <= 2'b00;
+    hwdata <= write ? wdata : 32'h0;
+    wait_states = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout) break;
+      if (hresp) first_error_cycle = 1;
+      wait_states++;
+    end
+    rdata = hrdata;
+    error = hresp;
+    if (error && !first_error_cycle)
+      fail($sformatf("AHB ERROR response at 0x%03h without its first cycle", address));
+    if (wait_states > max_wait_states) max_wait_states = wait_states;
+    transfers++;
+    busy = 0;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    @(posedge hclk);
+    transfer(address, 1, 3'd2, data, rdata, error);
+    if (error) fail($sformatf("AHB write to 0x%03h got ERROR", address));
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    @(posedge hclk);
+    transfer(address, 0, 3'd2, 32'h0, data, error);
+    if (error) fail($sformatf("AHB read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    logic [31:0] data;
+    read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h %s reads %08h, expected %08h (mask %08h)", address, what, data,
+                     expected, mask));
+  endtask
+
+endmodule

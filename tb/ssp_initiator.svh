@@ -1,0 +1,923 @@
+// SAS initiator model
+
+module ssp_initiator #(
+  parameter bit LANE = 0,
+  parameter logic [63:0] SAS_ADDRESS = 64'h0
+) (
+  input  logic        clk,
+  input  logic        core_clk,
+  input  logic        lock,
+  input  logic        rst_n,
+  output logic [31:0] phy_data,
+  output logic [3:0]  phy_ctrl,
+  input  logic [31:0] target_data,
+  input  logic [3:0]  target_ctrl
+);
+
+  import ssp_ref_model::*;
+
+  typedef enum int {CLOSED, OPENING, CONNECTED} connection_e;
+
+  string name = LANE ? "initiator B" : "initiator A";
+  real clk_period = 6.666;
+  real core_period = 6.666;
+
+  // options set by the tests
+  int max_outstanding = 16;
+  int credit_window = 2;
+  int gap_percent = 0;
+  bit eager_identify = 0;
+  int open_retry_cycles = 40;
+  bit hold_data = 0;
+  bit nak_next_xfer_rdy = 0;
+  bit lose_next_xfer_rdy_ack = 0;
+  int late_frames = -1;
+  bit nak_next_response = 0;
+  int corrupt_next_frames = 0;
+  int corrupt_percent = 0;
+  int invalid_percent = 0;
+  int lose_ack_next_data = 0;
+  bit open_wrong_address = 0;
+  bit hold_commands = 0;
+
+  // link state
+  bit target_identify_seen = 0;
+  bit identify_sent = 0;
+  bit identify_queued = 0;
+  connection_e connection = CLOSED;
+  bit done_sent = 0;
+  bit done_received = 0;
+  bit close_sent = 0;
+  bit close_received = 0;
+  int credit = 0;
+  int granted = 0;
+  int open_backoff = 0;
+  bit collision_seen = 0;
+  int connections = 0;
+  int open_rejects = 0;
+
+  // transmit state
+  ssp_frame address_queue[$];
+  ssp_frame current;
+  int position = 0;
+  logic [15:0] tx_scrambler;
+  logic [31:0] tx_crc;
+  logic [7:0] urgent[$];
+  logic [7:0] control[$];
+  int align_count = 0;
+  int align_left = 0;
+  int align_phase = 0;
+  ssp_frame unacked[$];
+  ssp_frame resend[$];
+  ssp_frame late[$];
+  int data_turn = 0;
+
+  // receive state
+  bit rx_in_frame = 0;
+  bit rx_address = 0;
+  bit rx_bad = 0;
+  logic [15:0] rx_scrambler;
+  logic [31:0] rx_content[$];
+  realtime rx_sof_time = 0;
+  int rx_run = 0;
+  bit target_sending = 0;
+  bit target_done = 0;
+
+  // transport state
+  ssp_command queued[$];
+  ssp_command outstanding[$];
+  logic [15:0] next_tag;
+  bit tag_used[logic [15:0]];
+
+  // figures and counts
+  realtime lock_rise_time = 0;
+  bit ready_pending = 0;
+  int ready_cycles_max = 0;
+  int turnaround_max = -1;
+  int turnaround_samples = 0;
+  realtime previous_sof_time = 0;
+  bit lose_next_response_ack = 0;
+  bit skip_ack = 0;
+  bit measure_turnaround = 0;
+  int frames_sent = 0;
+  int frames_received = 0;
+  int responses = 0;
+  int task_set_full = 0;
+  int naks_sent = 0;
+  int naks_received = 0;
+  int xfer_rdys = 0;
+  int retransmitted_responses = 0;
+  int ack_latency_max = 0;
+  int link_resets = 0;
+
+  initial begin
+    next_tag = LANE ? 16'h4000 : 16'h1000;
+    phy_data = 32'h0;
+    phy_ctrl = 4'h0;
+  end
+
+  function automatic logic [23:0] own_hashed();
+    return SAS_ADDRESS[23:0];
+  endfunction
+
+  function automatic logic [23:0] port_hashed();
+    return model.port_addr[LANE][23:0];
+  endfunction
+
+  // build frames
+  function automatic ssp_frame address_frame(logic [7:0] kind);
+    ssp_frame frame = new();
+    logic [63:0] destination = open_wrong_address ? model.port_addr[LANE] ^ 64'h100 : model.port_addr[LANE];
+    frame.address = 1;
+    frame.kind = kind;
+    frame.content.push_back({kind, 24'h0});
+    frame.content.push_back(kind == AF_OPEN ? destination[63:32] : 32'h0);
+    frame.content.push_back(kind == AF_OPEN ? destination[31:0] : 32'h0);
+    frame.content.push_back(SAS_ADDRESS[63:32]);
+    frame.content.push_back(SAS_ADDRESS[31:0]);
+    frame.content.push_back(32'h0);
+    frame.content.push_back(32'h0);
+    return frame;
+  endfunction
+
+  function automatic void ssp_header(ssp_frame frame, logic [7:0] kind, logic [15:0] tag,
+                                     logic [15:0] transfer_tag, logic [31:0] offset);
+    frame.kind = kind;
+    frame.content.push_back({kind, port_hashed()});
+    frame.content.push_back({8'h00, own_hashed()});
+    frame.content.push_back(32'h0);
+    frame.content.push_back(32'h0);
+    frame.content.push_back({tag, transfer_tag});
+    frame.content.push_back(offset);
+  endfunction
+
+  function automatic ssp_frame command_frame(ssp_command command);
+    ssp_frame frame = new();
+    logic [31:0] iu[$];
+    ssp_header(frame, FT_COMMAND, command.tag, 16'hFFFF, 32'h0);
+    command.information_unit(iu);
+    foreach (iu[i]) frame.content.push_back(iu[i]);
+    frame.command = command;
+    return frame;
+  endfunction
+
+  function automatic ssp_frame data_frame(ssp_command command, int offset, int bytes,
+                                          logic [15:0] transfer_tag, int unsigned pattern_serial);
+    ssp_frame frame = new();
+    ssp_header(frame, FT_DATA, command.tag, transfer_tag, offset);
+    for (int i = 0; i < bytes; i += 4) frame.content.push_back(data_dword(pattern_serial, offset + i));
+    frame.command = command;
+    frame.offset = offset;
+    frame.bytes = bytes;
+    frame.transfer_tag = transfer_tag;
+    return frame;
+  endfunction
+
+  // commands from the tests
+  function automatic ssp_command add_command(logic [7:0] opcode, int unsigned length, int frame_bytes = 1024);
+    ssp_command command;
+    while (tag_used.exists(next_tag) && tag_used[next_tag]) next_tag++;
+    command = model.new_command(LANE, next_tag, opcode, length);
+    command.frame_bytes = frame_bytes;
+    tag_used[next_tag] = 1;
+    next_tag++;
+    queued.push_back(command);
+    return command;
+  endfunction
+
+  function automatic ssp_command add_command_with_tag(logic [15:0] tag, logic [7:0] opcode,
+                                                      int unsigned length);
+    ssp_command command = model.new_command(LANE, tag, opcode, length);
+    tag_used[tag] = 1;
+    queued.push_back(command);
+    return command;
+  endfunction
+
+  function automatic int busy();
+    return queued.size() + outstanding.size();
+  endfunction
+
+  function automatic ssp_command find_tag(logic [15:0] tag);
+    foreach (outstanding[i]) if (outstanding[i].tag == tag) return outstanding[i];
+    return null;
+  endfunction
+
+  function automatic void retire(ssp_command command, bit keep_tag = 0);
+    foreach (outstanding[i]) begin
+      if (outstanding[i] == command) begin
+        outstanding.delete(i);
+        break;
+      end
+    end
+    if (!keep_tag) tag_used[command.tag] = 0;
+  endfunction
+
+  // link reset: lock lost or the target identified again
+  function automatic void link_down(bit core_reset);
+    link_resets++;
+    foreach (outstanding[i]) begin
+      outstanding[i].state = CMD_LOST;
+      outstanding[i].reset_lost = core_reset;
+      tag_used[outstanding[i].tag] = 0;
+    end
+    foreach (model.commands[serial]) begin
+      ssp_command command = model.commands[serial];
+      if (command.lane == LANE && command.state == CMD_DONE && $realtime - command.done_time < 3000.0)
+        command.lost_after_response = 1;
+    end
+    outstanding.delete();
+    address_queue.delete();
+    unacked.delete();
+    resend.delete();
+    late.delete();
+    urgent.delete();
+    control.delete();
+    current = null;
+    rx_in_frame = 0;
+    target_identify_seen = 0;
+    identify_sent = 0;
+    identify_queued = 0;
+    close_connection();
+    model.counters_exact = 0;
+  endfunction
+
+  function automatic void close_connection();
+    connection = CLOSED;
+    done_sent = 0;
+    done_received = 0;
+    close_sent = 0;
+    close_received = 0;
+    credit = 0;
+    granted = 0;
+    target_done = 0;
+    target_sending = 0;
+    for (int i = urgent.size() - 1; i >= 0; i--) if (urgent[i] == P_RRDY) urgent.delete(i);
+  endfunction
+
+  // lock edges
+  always @(negedge lock) begin
+    link_down(0);
+    ready_pending = 0;
+  end
+
+  always @(posedge lock) begin
+    lock_rise_time = $realtime;
+    ready_pending = 1;
+    if (eager_identify) queue_identify();
+  end
+
+  function automatic void queue_identify();
+    if (!identify_queued) begin
+      address_queue.push_back(address_frame(AF_IDENTIFY));
+      identify_queued = 1;
+    end
+  endfunction
+
+  function automatic bit identified();
+    return target_identify_seen && identify_sent;
+  endfunction
+
+  // work available for a connection
+  function automatic bit data_ready(output ssp_command chosen);
+    int count = outstanding.size();
+    chosen = null;
+    if (hold_data) return 0;
+    for (int k = 0; k < count; k++) begin
+      ssp_command command = outstanding[(data_turn + k) % count];
+      if (command.burst_valid && !command.hold &&
+          command.send_offset < command.burst_offset + command.burst_length &&
+          !(late_frames == 0 && command.retransmit_expected)) begin
+        chosen = command;
+        data_turn = (data_turn + k + 1) % (count == 0 ? 1 : count);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit late_ready();
+    foreach (late[i]) if (late[i].late_copy) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit have_work();
+    ssp_command chosen;
+    if (resend.size() > 0 || late_ready()) return 1;
+    if (queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands) return 1;
+    return data_ready(chosen);
+  endfunction
+
+  // next SSP frame to send
+  function automatic ssp_frame next_frame();
+    ssp_command command;
+    ssp_frame frame;
+    if (resend.size() > 0) return resend.pop_front();
+    foreach (late[i]) begin
+      if (late[i].late_copy) begin
+        frame = late[i];
+        late.delete(i);
+        return frame;
+      end
+    end
+    if (data_ready(command)) begin
+      int end_offset = command.burst_offset + command.burst_length;
+      int bytes = command.frame_bytes;
+      if (command.send_offset + bytes > end_offset) bytes = end_offset - command.send_offset;
+      frame = data_frame(command, command.send_offset, bytes, command.transfer_tag, command.serial);
+      command.send_offset += bytes;
+      if (corrupt_next_frames > 0) begin
+        corrupt_next_frames--;
+        frame.flip_dword = $urandom_range(frame.content.size() - 1);
+      end
+      if (lose_ack_next_data > 0) begin
+        lose_ack_next_data--;
+        frame.lose_ack = 1;
+      end
+      random_damage(frame);
+      if (late_frames > 0) begin
+        late_frames--;
+        if (late_frames == 0) command.retransmit_expected = 1;
+      end
+      return frame;
+    end
+    if (queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands) begin
+      command = queued.pop_front();
+      command.state = CMD_SENT;
+      outstanding.push_back(command);
+      frame = command_frame(command);
+      random_damage(frame);
+      return frame;
+    end
+    return null;
+  endfunction
+
+  // random CRC errors and invalid dwords
+  function automatic void random_damage(ssp_frame frame);
+    if (corrupt_percent > 0 && $urandom_range(99) < corrupt_percent)
+      frame.flip_dword = $urandom_range(frame.content.size() - 1);
+    else if (invalid_percent > 0 && $urandom_range(99) < invalid_percent)
+      frame.invalid_dword = 1;
+  endfunction
+
+  // a DATA frame with a good CRC on a damaged header
+  function automatic void inject_damaged(ssp_command command, int offset, logic [15:0] transfer_tag,
+                                         int unsigned pattern_serial);
+    ssp_frame frame = data_frame(command, offset, 1024, transfer_tag, pattern_serial);
+    frame.damaged = 1;
+    resend.push_back(frame);
+  endfunction
+
+  // transmit one dword a cycle
+  always @(posedge clk) begin
+    logic [31:0] data;
+    logic [3:0] ctrl;
+    if (!lock) begin
+      data = 32'h0;
+      ctrl = 4'h0;
+    end else begin
+      next_dword(data, ctrl);
+    end
+    phy_data <= data;
+    phy_ctrl <= ctrl;
+  end
+
+  function automatic void next_dword(output logic [31:0] data, output logic [3:0] ctrl);
+    ctrl = CTRL_PRIMITIVE;
+
+    // clock compensation
+    if (align_left == 0 && align_count >= ALIGN_INTERVAL) begin
+      align_left = 2;
+      align_count = 0;
+    end
+    if (align_left > 0) begin
+      data = primitive_dword(P_ALIGN0 + 8'(align_phase));
+      align_phase = (align_phase + 1) % 4;
+      align_left--;
+      return;
+    end
+    align_count++;
+
+    // primitives allowed inside frames
+    if (urgent.size() > 0) begin
+      logic [7:0] code = urgent.pop_front();
+      data = primitive_dword(code);
+      if (code == P_NAK) naks_sent++;
+      return;
+    end
+
+    // frame in progress
+    if (current != null) begin
+      if (position > 0 && position <= current.content.size() && gap_percent > 0 &&
+          $urandom_range(99) < gap_percent) begin
+        data = primitive_dword($urandom_range(1) ? P_NOTIFY : P_ALIGN0 + 8'($urandom_range(3)));
+        return;
+      end
+      frame_dword(data, ctrl);
+      return;
+    end
+
+    // connection primitives
+    if (control.size() > 0) begin
+      data = primitive_dword(control.pop_front());
+      return;
+    end
+
+    // start a frame
+    if (start_frame()) begin
+      frame_dword(data, ctrl);
+      return;
+    end
+
+    data = 32'h0;
+    ctrl = CTRL_DATA;
+  endfunction
+
+  function automatic bit start_frame();
+    ssp_frame frame;
+    if (open_backoff > 0) open_backoff--;
+    if (address_queue.size() > 0) begin
+      current = address_queue.pop_front();
+      position = 0;
+      return 1;
+    end
+    if (!identified()) return 0;
+    case (connection)
+      CLOSED: begin
+        if (have_work() && open_backoff == 0) begin
+          current = address_frame(AF_OPEN);
+          position = 0;
+          connection = OPENING;
+          collision_seen = 0;
+          return 1;
+        end
+      end
+      CONNECTED: begin
+        if (!done_sent && credit > 0) begin
+          frame = next_frame();
+          if (frame != null) begin
+            credit--;
+            current = frame;
+            position = 0;
+            return 1;
+          end
+        end
+        if (!done_sent && done_received && unacked.size() == 0 && !have_work()) begin
+          control.push_back(P_DONE);
+          control.push_back(P_CLOSE);
+          done_sent = 1;
+          close_sent = 1;
+        end
+      end
+      default: ;
+    endcase
+    return 0;
+  endfunction
+
+  function automatic void frame_dword(output logic [31:0] data, output logic [3:0] ctrl);
+    int size = current.content.size();
+    ctrl = CTRL_DATA;
+    if (position == 0) begin
+      data = primitive_dword(current.address ? P_SOAF : P_SOF);
+      ctrl = CTRL_PRIMITIVE;
+      tx_scrambler = 16'hFFFF;
+      tx_crc = 32'hFFFF_FFFF;
+    end else if (position <= size) begin
+      logic [31:0] word = current.content[position-1];
+      tx_crc = crc_step(tx_crc, word);
+      data = word ^ scramble_mask(tx_scrambler);
+      if (current.flip_dword == position - 1) data = data ^ 32'h0000_0100;
+      if (current.invalid_dword && position == size) ctrl = 4'b0010;
+    end else if (position == size + 1) begin
+      data = ~tx_crc ^ scramble_mask(tx_scrambler);
+    end else begin
+      data = primitive_dword(current.address ? P_EOAF : P_EOF);
+      ctrl = CTRL_PRIMITIVE;
+      current.eof_time = $realtime;
+      frame_sent(current);
+      current = null;
+      return;
+    end
+    position++;
+  endfunction
+
+  function automatic void frame_sent(ssp_frame frame);
+    frames_sent++;
+    if (frame.address) begin
+      if (frame.kind == AF_IDENTIFY) identify_sent = 1;
+      return;
+    end
+    if (frame.kind == FT_COMMAND) begin
+      frame.command.eof_time = frame.eof_time;
+      frame.command.turnaround_valid = connection == CONNECTED && !target_done && !target_sending;
+      frame.command.eof_connection = connections;
+    end
+    unacked.push_back(frame);
+  endfunction
+
+  // ACK or NAK from the target, in frame order
+  function automatic void frame_answered(bit nak, realtime presented);
+    ssp_frame frame;
+    int latency;
+    if (unacked.size() == 0) begin
+      fail($sformatf("%s: %s with no frame outstanding", name, nak ? "NAK" : "ACK"));
+      return;
+    end
+    frame = unacked.pop_front();
+    latency = $ceil((presented - frame.eof_time) / core_period - 0.01);
+    if (latency > ack_latency_max) ack_latency_max = latency;
+    if (latency > ACK_LATENCY_LIMIT)
+      fail($sformatf("%s: %s left %0d core cycles after the frame's EOF", name, nak ? "NAK" : "ACK", latency));
+    if (nak) naks_received++;
+    if (nak != frame.bad())
+      fail($sformatf("%s: %s for a %s frame (type 0x%02h offset %0d)", name, nak ? "NAK" : "ACK",
+                     frame.bad() ? "bad" : "good", frame.kind, frame.offset));
+    if (nak) begin
+      model.count_crc_errors++;
+      case (frame.kind)
+        FT_DATA: begin
+          if (frame.command.state == CMD_SENT && frame.offset < frame.command.send_offset &&
+              frame.transfer_tag == frame.command.transfer_tag)
+            frame.command.send_offset = frame.offset;
+        end
+        default: begin
+          ssp_frame again = frame.copy();
+          resend.push_back(again);
+        end
+      endcase
+      return;
+    end
+    case (frame.kind)
+      FT_COMMAND: model.count_commands++;
+      FT_DATA: data_acked(frame);
+      default: ;
+    endcase
+  endfunction
+
+  // target's check of a good DATA frame, as the model sees it
+  function automatic void data_acked(ssp_frame frame);
+    ssp_command command = frame.command;
+    bit accepted = !frame.damaged && command.state == CMD_SENT && command.burst_valid &&
+                   frame.transfer_tag == command.transfer_tag &&
+                   frame.offset == command.target_offset &&
+                   frame.offset + frame.bytes <= command.burst_offset + command.burst_length;
+    if (accepted) begin
+      model.count_data_frames++;
+      command.target_offset += frame.bytes;
+      command.acked_bytes = command.target_offset;
+      if (frame.lose_ack) begin
+        ssp_frame again = frame.copy();
+        late.push_back(again);
+      end
+    end else begin
+      model.count_data_dropped++;
+    end
+  endfunction
+
+  // release the held copies of frames whose ACK was lost
+  function automatic void send_late_copies();
+    foreach (late[i]) late[i].late_copy = 1;
+  endfunction
+
+  // receive one dword a core cycle
+  always @(posedge core_clk) begin
+    if (!rst_n) rx_run = 0;
+    else if (lock) receive(target_data, target_ctrl);
+  end
+
+  function automatic void receive(logic [31:0] data, logic [3:0] ctrl);
+    realtime presented = $realtime - core_period;
+    if (ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && known_code(data[23:16])) begin
+      logic [7:0] code = data[23:16];
+      if (code >= P_ALIGN0 && code <= P_ALIGN3) begin
+        rx_run = 0;
+        return;
+      end
+      rx_run++;
+      if (rx_run > ALIGN_INTERVAL)
+        fail($sformatf("%s: %0d dwords from the target without ALIGN", name, rx_run));
+      if (code == P_NOTIFY) return;
+      if (rx_in_frame && !(code inside {P_ACK, P_NAK, P_RRDY, P_EOF, P_EOAF, P_SOF, P_SOAF}))
+        fail($sformatf("%s: primitive 0x%02h inside a target frame", name, code));
+      case (code)
+        P_SOF, P_SOAF: begin
+          if (rx_in_frame) fail($sformatf("%s: SOF inside a target frame", name));
+          rx_in_frame = 1;
+          rx_address = code == P_SOAF;
+          rx_bad = 0;
+          rx_scrambler = 16'hFFFF;
+          rx_content.delete();
+          if (!rx_address) begin
+            previous_sof_time = rx_sof_time;
+            target_sending = 1;
+          end
+          rx_sof_time = presented;
+          if (rx_address && ready_pending) begin
+            int cycles = $ceil((presented - lock_rise_time) / clk_period - 0.01);
+            ready_pending = 0;
+            if (cycles > ready_cycles_max) ready_cycles_max = cycles;
+            if (cycles > READY_LIMIT_RX_CYCLES)
+              fail($sformatf("%s: IDENTIFY SOAF %0d rx cycles after lock rose", name, cycles));
+          end
+        end
+        P_EOF, P_EOAF: begin
+          if (!rx_in_frame) fail($sformatf("%s: EOF outside a target frame", name));
+          else if ((code == P_EOAF) != rx_address)
+            fail($sformatf("%s: frame closed by the wrong primitive", name));
+          else frame_received(presented);
+          rx_in_frame = 0;
+          target_sending = 0;
+        end
+        P_ACK, P_NAK: frame_answered(code == P_NAK, presented);
+        P_RRDY: begin
+          if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection", name));
+          else credit++;
+        end
+        P_OPEN_ACCEPT: begin
+          if (connection != OPENING) fail($sformatf("%s: OPEN_ACCEPT with no OPEN pending", name));
+          else open_connection();
+        end
+        P_OPEN_REJECT: begin
+          if (connection != OPENING) fail($sformatf("%s: OPEN_REJECT with no OPEN pending", name));
+          else begin
+            open_rejects++;
+            connection = CLOSED;
+            open_backoff = open_retry_cycles;
+            if (!open_wrong_address && identified())
+              fail($sformatf("%s: OPEN_REJECT on an identified lane", name));
+            open_wrong_address = 0;
+          end
+        end
+        P_DONE: begin
+          if (connection != CONNECTED) fail($sformatf("%s: DONE outside a connection", name));
+          done_received = 1;
+          target_done = 1;
+        end
+        P_CLOSE: begin
+          if (!(done_sent && done_received)) fail($sformatf("%s: CLOSE before both DONEs", name));
+          close_received = 1;
+          if (close_sent) close_connection();
+        end
+        default: ;
+      endcase
+      return;
+    end
+    rx_run++;
+    if (rx_run > ALIGN_INTERVAL)
+      fail($sformatf("%s: %0d dwords from the target without ALIGN", name, rx_run));
+    if (ctrl != CTRL_DATA) begin
+      fail($sformatf("%s: invalid dword %08h ctrl %b from the target", name, data, ctrl));
+      rx_bad = 1;
+      return;
+    end
+    if (!rx_in_frame) begin
+      if (data != 32'h0) fail($sformatf("%s: data dword %08h outside a frame", name, data));
+      return;
+    end
+    rx_content.push_back(data ^ scramble_mask(rx_scrambler));
+    if (rx_content.size() > 300) begin
+      fail($sformatf("%s: target frame longer than 300 dwords", name));
+      rx_in_frame = 0;
+    end
+  endfunction
+
+  function automatic void open_connection();
+    connection = CONNECTED;
+    connections++;
+    done_sent = 0;
+    done_received = 0;
+    close_sent = 0;
+    close_received = 0;
+    credit = 0;
+    granted = 0;
+    target_done = 0;
+    grant_credit();
+  endfunction
+
+  function automatic void grant_credit();
+    while (connection == CONNECTED && granted < credit_window) begin
+      urgent.push_back(P_RRDY);
+      granted++;
+    end
+  endfunction
+
+  // a whole frame from the target
+  function automatic void frame_received(realtime presented);
+    logic [31:0] crc_dword;
+    bit good;
+    frames_received++;
+    if (rx_content.size() < 2) begin
+      fail($sformatf("%s: target frame with %0d dwords", name, rx_content.size()));
+      return;
+    end
+    crc_dword = rx_content.pop_back();
+    good = !rx_bad && crc_dword == frame_crc(rx_content);
+    if (!good) fail($sformatf("%s: target frame with a bad CRC or dword", name));
+    if (rx_address) address_received();
+    else ssp_received(good);
+  endfunction
+
+  function automatic void address_received();
+    logic [63:0] source;
+    if (rx_content.size() != 7) begin
+      fail($sformatf("%s: address frame of %0d dwords", name, rx_content.size()));
+      return;
+    end
+    source = {rx_content[3], rx_content[4]};
+    if (source != model.port_addr[LANE])
+      fail($sformatf("%s: address frame source %016h, port address %016h", name, source,
+                     model.port_addr[LANE]));
+    if (rx_content[5] != 0 || rx_content[6] != 0 || rx_content[0][23:0] != 0)
+      fail($sformatf("%s: address frame reserved dwords not zero", name));
+    case (rx_content[0][31:24])
+      AF_IDENTIFY: begin
+        if (rx_content[1] != 0 || rx_content[2] != 0)
+          fail($sformatf("%s: IDENTIFY dwords 1 and 2 not zero", name));
+        if (target_identify_seen) fail($sformatf("%s: IDENTIFY again with no reset or loss", name));
+        target_identify_seen = 1;
+        queue_identify();
+      end
+      AF_OPEN: begin
+        if ({rx_content[1], rx_content[2]} != SAS_ADDRESS)
+          fail($sformatf("%s: target OPEN to %016h", name, {rx_content[1], rx_content[2]}));
+        case (connection)
+          CLOSED: begin
+            control.push_back(P_OPEN_ACCEPT);
+            open_connection();
+          end
+          OPENING: collision_seen = 1;
+          default: fail($sformatf("%s: target OPEN inside a connection", name));
+        endcase
+      end
+      default: fail($sformatf("%s: address frame type 0x%02h", name, rx_content[0][31:24]));
+    endcase
+  endfunction
+
+  function automatic void ssp_received(bit good);
+    logic [7:0] kind = rx_content[0][31:24];
+    logic [15:0] tag = rx_content[4][31:16];
+    ssp_command command;
+    bit nak = 0;
+    if (connection != CONNECTED) fail($sformatf("%s: target frame outside a connection", name));
+    if (done_received) fail($sformatf("%s: target frame after its DONE", name));
+    if (granted <= 0) fail($sformatf("%s: target frame with no credit granted", name));
+    else granted--;
+    if (rx_content.size() < 6) begin
+      fail($sformatf("%s: target frame of %0d dwords", name, rx_content.size()));
+      return;
+    end
+    if (rx_content[0][23:0] != own_hashed() || rx_content[1] != {8'h00, port_hashed()} ||
+        rx_content[3] != 0 || rx_content[2][31:16] != 0 || rx_content[2][7:2] != 0)
+      fail($sformatf("%s: target frame header %08h %08h %08h %08h", name, rx_content[0], rx_content[1],
+                     rx_content[2], rx_content[3]));
+    command = find_tag(tag);
+    case (kind)
+      FT_XFER_RDY: begin
+        xfer_rdys++;
+        model.count_xfer_rdys++;
+        if (rx_content.size() != 9 || rx_content[8] != 0)
+          fail($sformatf("%s: XFER_RDY of %0d dwords", name, rx_content.size()));
+        if (command == null) fail($sformatf("%s: XFER_RDY for unknown tag 0x%04h", name, tag));
+        else if (nak_next_xfer_rdy) begin
+          nak_next_xfer_rdy = 0;
+          nak = 1;
+          model.count_naks_received++;
+          command.retransmit_expected = 1;
+          if (command.burst_offset < 0) begin
+            command.burst_offset = rx_content[6];
+            command.burst_length = rx_content[7];
+            command.transfer_tag = rx_content[4][15:0];
+          end
+        end else begin
+          int offset = rx_content[6];
+          int length = rx_content[7];
+          bit again = command.retransmit_expected;
+          if (command.xfer_rdys == 0) command.first_xfer_rdy_time = presented_time();
+          model.check_xfer_rdy(command, offset, length, rx_content[4][15:0]);
+          command.xfer_rdys++;
+          command.burst_valid = 1;
+          command.send_offset = offset;
+          if (!again) command.target_offset = offset;
+          turnaround(command);
+          if (lose_next_xfer_rdy_ack) begin
+            lose_next_xfer_rdy_ack = 0;
+            command.retransmit_expected = 1;
+            model.count_ack_timeouts++;
+            grant_credit();
+            return;
+          end
+        end
+      end
+      FT_RESPONSE: begin
+        response_received(command, tag, nak);
+      end
+      default: fail($sformatf("%s: target frame type 0x%02h", name, kind));
+    endcase
+    if (skip_ack) skip_ack = 0;
+    else urgent.push_back((nak || !good) ? P_NAK : P_ACK);
+    grant_credit();
+  endfunction
+
+  function automatic realtime presented_time();
+    return $realtime - core_period;
+  endfunction
+
+  function automatic void turnaround(ssp_command command);
+    int cycles;
+    if (!measure_turnaround || command.xfer_rdys != 1 || !command.turnaround_valid) return;
+    if (previous_sof_time > command.eof_time || command.eof_connection != connections) return;
+    turnaround_samples++;
+    cycles = $ceil((rx_sof_time - command.eof_time) / core_period - 0.01);
+    if (cycles > turnaround_max) turnaround_max = cycles;
+    if (cycles > TURNAROUND_LIMIT)
+      fail($sformatf("%s: XFER_RDY SOF %0d core cycles after the COMMAND EOF (serial %0d)", name, cycles,
+                     command.serial));
+  endfunction
+
+  function automatic void response_received(ssp_command command, logic [15:0] tag, output bit nak);
+    int fill = rx_content[2][1:0];
+    bit retransmit = rx_content[2][9];
+    int bytes = 4 * (rx_content.size() - 6) - fill;
+    logic [7:0] iu[$];
+    nak = 0;
+    for (int i = 6; i < rx_content.size(); i++)
+      for (int k = 3; k >= 0; k--) iu.push_back(rx_content[i][8*k +: 8]);
+    if (command == null) begin
+      if (retransmit) begin
+        retransmitted_responses++;
+        return;
+      end
+      fail($sformatf("%s: RESPONSE for tag 0x%04h with no command", name, tag));
+      return;
+    end
+    if (nak_next_response) begin
+      nak_next_response = 0;
+      nak = 1;
+      model.count_naks_received++;
+      command.response_retransmit_expected = 1;
+      return;
+    end
+    if (retransmit) retransmitted_responses++;
+    if (retransmit != command.response_retransmit_expected)
+      fail($sformatf("%s: RESPONSE RETRANSMIT flag %0d (serial %0d)", name, retransmit, command.serial));
+    if (bytes >= 12 && iu[11] == STATUS_TASK_SET_FULL) begin
+      if (bytes != 24) fail($sformatf("%s: TASK SET FULL of %0d bytes", name, bytes));
+      foreach (iu[i]) if (i < 24 && i != 11 && iu[i] != 0)
+        fail($sformatf("%s: TASK SET FULL byte %0d is %02h", name, i, iu[i]));
+      if (command.command_records != 0)
+        fail($sformatf("%s: TASK SET FULL for serial %0d, whose COMMAND reached the backend", name,
+                       command.serial));
+      task_set_full++;
+      model.count_task_set_full++;
+      command.state = CMD_TASK_SET_FULL;
+      command.retries++;
+      retire(command, 1);
+      return;
+    end
+    if (!command.response_planned) begin
+      fail($sformatf("%s: RESPONSE for serial %0d before the backend sent one", name, command.serial));
+      return;
+    end
+    if (command.has_data() && command.acked_bytes != command.length)
+      fail($sformatf("%s: RESPONSE for serial %0d after %0d of %0d bytes", name, command.serial,
+                     command.acked_bytes, command.length));
+    begin
+      int expected = command.response_length > RESPONSE_MAX_BYTES ? RESPONSE_MAX_BYTES : command.response_length;
+      if (bytes != expected)
+        fail($sformatf("%s: RESPONSE of %0d bytes, backend sent %0d (serial %0d)", name, bytes,
+                       command.response_length, command.serial));
+      for (int i = 0; i < bytes && i < expected; i++) begin
+        if (iu[i] != response_byte(command.serial, i)) begin
+          fail($sformatf("%s: RESPONSE byte %0d is %02h, expected %02h (serial %0d)", name, i, iu[i],
+                         response_byte(command.serial, i), command.serial));
+          break;
+        end
+      end
+    end
+    responses++;
+    if (lose_next_response_ack) begin
+      lose_next_response_ack = 0;
+      skip_ack = 1;
+      model.count_ack_timeouts++;
+    end
+    command.state = CMD_DONE;
+    command.done_time = $realtime;
+    command.response_ack_sent = 1;
+    retire(command);
+  endfunction
+
+  // retry commands answered with TASK SET FULL
+  function automatic int requeue_task_set_full();
+    int count = 0;
+    foreach (model.commands[serial]) begin
+      ssp_command command = model.commands[serial];
+      if (command.lane == LANE && command.state == CMD_TASK_SET_FULL) begin
+        command.state = CMD_QUEUED;
+        command.response_retransmit_expected = 0;
+        queued.push_back(command);
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+endmodule

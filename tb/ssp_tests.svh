@@ -1,0 +1,807 @@
+// Bench runs
+
+  // sustained writes on both lanes
+  task automatic test_workload(bit limit8);
+    real window_us = 200.0;
+    longint unsigned beats_start;
+    longint unsigned cycles_start;
+    longint unsigned beats;
+    longint unsigned cycles;
+    real percent;
+    power_on();
+    if (limit8) begin
+      set_register(R_RESEQ_LIMIT, 8);
+      u_ahb.expect_read(R_RESEQ_LIMIT, 8);
+    end
+    u_backend.stall_percent = 0;
+    u_backend.response_delay_max = 20;
+    feed_keep = 8;
+    feed_min_kb = 4;
+    feed_max_kb = 64;
+    feed_enable = '{1, 1};
+    progress("writes of 4 KB to 64 KB started on both lanes");
+    while (model.data_beats == 0) core_cycles(100);
+    wait_ns(20000.0);
+    beats_start = model.data_beats;
+    cycles_start = u_backend.cycles;
+    for (int step = 0; step < 4; step++) begin
+      wait_ns(window_us * 250.0);
+      progress($sformatf("%0d commands completed, %0d data beats", completed(), model.data_beats));
+    end
+    beats = model.data_beats - beats_start;
+    cycles = u_backend.cycles - cycles_start;
+    feed_enable = '{0, 0};
+    percent = 100.0 * beats / cycles;
+    $display("FIGURE backend_write_pct %0d", int'($floor(percent)));
+    progress($sformatf("%0d write beats in %0d tgt cycles (%0.2f%%)", beats, cycles, percent));
+    if (percent < 95.0) progress("backend_write_pct is below its target of 95");
+    final_checks();
+  endtask
+
+  // COMMAND EOF to XFER_RDY SOF
+  task automatic test_turnaround();
+    int samples;
+    int worst;
+    power_on();
+    u_init_a.measure_turnaround = 1;
+    u_init_b.measure_turnaround = 1;
+    u_backend.response_delay_max = 5;
+    model.exact_bursts = 1;
+    fork
+      for (int i = 0; i < 30; i++) begin
+        ssp_command command = issue(0, write_opcode(), 4096);
+        while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
+        core_cycles($urandom_range(200));
+      end
+      for (int i = 0; i < 30; i++) begin
+        ssp_command command = issue(1, write_opcode(), 4096);
+        while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
+        core_cycles($urandom_range(200));
+      end
+    join
+    samples = u_init_a.turnaround_samples + u_init_b.turnaround_samples;
+    worst = u_init_a.turnaround_max > u_init_b.turnaround_max ? u_init_a.turnaround_max : u_init_b.turnaround_max;
+    progress($sformatf("%0d turnarounds measured", samples));
+    if (samples < 20) fail($sformatf("only %0d turnarounds could be measured", samples));
+    $display("FIGURE xfer_rdy_cycles %0d", worst);
+    final_checks();
+  endtask
+
+  // stop and restart of rx_a, rx_b and tgt under load
+  task automatic lane_restart(bit lane);
+    wait_ns(8000.0 + $urandom_range(12000));
+    while ((lane ? u_init_b.current : u_init_a.current) == null) @(posedge core_clk);
+    wait_ns($urandom_range(400));
+    lane_stop(lane, 300.0 + $urandom_range(1500), 1);
+    wait_identified(lane);
+  endtask
+
+  task automatic test_stop_restart();
+    power_on();
+    u_init_a.eager_identify = $urandom_range(1);
+    u_init_b.eager_identify = $urandom_range(1);
+    u_backend.stall_percent = 5;
+    feed_keep = 6;
+    feed_min_kb = 4;
+    feed_max_kb = 16;
+    feed_enable = '{1, 1};
+    fork
+      for (int i = 0; i < 8; i++) begin
+        lane_restart(0);
+        progress($sformatf("rx_a stop %0d done", i + 1));
+      end
+      for (int i = 0; i < 8; i++) begin
+        lane_restart(1);
+        progress($sformatf("rx_b stop %0d done", i + 1));
+      end
+      for (int i = 0; i < 8; i++) begin
+        wait_ns(8000.0 + $urandom_range(12000));
+        while (!be_req_valid) @(posedge tgt_clk);
+        repeat ($urandom_range(60)) @(posedge tgt_clk);
+        backend_idle(300 + $urandom_range(400), 1);
+        progress($sformatf("tgt stop %0d done", i + 1));
+      end
+    join
+    feed_enable = '{0, 0};
+    progress($sformatf("ready time at most %0d and %0d rx cycles", u_init_a.ready_cycles_max,
+                       u_init_b.ready_cycles_max));
+    final_checks();
+  endtask
+
+  // one write used to see the core's copy of MAX_BURST
+  task automatic probe_burst(int pages);
+    ssp_command command;
+    model.max_burst = pages;
+    model.exact_bursts = 1;
+    command = issue(0, OP_WRITE10, 8192);
+    while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(16);
+    if (command.state == CMD_DONE && command.xfer_rdys != (8 + pages - 1) / pages)
+      fail($sformatf("%0d XFER_RDYs for 8 KB with MAX_BURST %0d", command.xfer_rdys, pages));
+    model.exact_bursts = 0;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    power_on();
+    feed_keep = 4;
+    feed_min_kb = 4;
+    feed_max_kb = 16;
+    feed_enable = '{1, 1};
+    u_backend.stall_percent = 10;
+    wait_ns(15000.0);
+
+    // register bus reset alone, then an access in its first cycle
+    progress("hresetn alone in mid-traffic");
+    set_register(R_MAX_BURST, 2);
+    set_register(R_IRQ_ENABLE, 32'h1FF);
+    @(posedge hclk);
+    #1 hresetn = 0;
+    repeat (4) @(posedge hclk);
+    #1 hresetn = 1;
+    registers_reset();
+    model.counters_exact = 0;
+    @(posedge hclk);
+    u_ahb.transfer(R_DONE_TIMEOUT, 1, 3'd2, 32'd80, rdata, error);
+    if (error) fail("write in the first cycle after hresetn got ERROR");
+    u_ahb.expect_read(R_DONE_TIMEOUT, 80, 32'hFFFF_FFFF, "written in the first cycle after hresetn");
+    u_ahb.expect_read(R_MAX_BURST, 4, 32'hFFFF_FFFF, "after hresetn");
+    u_ahb.expect_read(R_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "after hresetn");
+    wait_ns(10000.0);
+
+    // backend idle alone, with a transfer in the first cycle after it
+    progress("be_idle alone in mid-traffic");
+    u_backend.stall_percent = 0;
+    backend_idle(300, 0);
+    wait_ns(10000.0);
+
+    // one lane's lock alone, with an IDENTIFY in its first cycle
+    progress("phy_a_lock alone in mid-traffic");
+    u_init_a.eager_identify = 1;
+    while (u_init_a.current == null) @(posedge core_clk);
+    lane_stop(0, 200.0, 0);
+    wait_identified(0);
+    wait_ns(10000.0);
+
+    // chip reset alone, with a register write while it is low
+    progress("rst_n alone in mid-traffic");
+    feed_enable = '{0, 0};
+    fork
+      chip_reset(300.0);
+      begin
+        wait_ns(20.0);
+        set_register(R_MAX_BURST, 2);
+        u_ahb.wait_states = 0;
+        @(posedge hclk);
+        u_ahb.transfer(R_COMMANDS, 0, 3'd2, 0, rdata, error);
+        if (rst_n == 0 && (rdata != 0 || u_ahb.wait_states != 0))
+          fail($sformatf("COMMANDS read %0d with %0d wait states while rst_n is low", rdata, u_ahb.wait_states));
+      end
+    join
+    @(posedge hclk);
+    u_ahb.transfer(R_STATUS, 0, 3'd2, 0, rdata, error);
+    if (error) fail("read in the first cycle after rst_n got ERROR");
+    wait_identified(0, 2000);
+    wait_identified(1, 2000);
+    u_ahb.expect_read(R_MAX_BURST, 2, 32'hFFFF_FFFF, "written while rst_n was low");
+    probe_burst(2);
+
+    // every reset together at its minimum length
+    progress("all resets together at their minimum lengths");
+    feed_enable = '{1, 1};
+    wait_ns(8000.0);
+    fork
+      chip_reset(300.0);
+      bus_reset(4);
+      backend_idle(300, 0);
+      lane_stop(0, 2.0, 0);
+      lane_stop(1, 2.0, 0);
+    join
+    feed_enable = '{0, 0};
+    wait_identified(0, 2000);
+    wait_identified(1, 2000);
+    u_ahb.expect_read(R_MAX_BURST, 4, 32'hFFFF_FFFF, "after all resets");
+    u_ahb.expect_read(R_COMMANDS, 0, 32'hFFFF_FFFF, "after all resets");
+    feed_enable = '{1, 1};
+    wait_ns(5000.0);
+
+    // random start states
+    for (int i = 0; i < 4; i++) begin
+      int kind = $urandom_range(3);
+      wait_ns(2000.0 + $urandom_range(8000));
+      progress($sformatf("reset kind %0d from a random state", kind));
+      case (kind)
+        0: chip_reset(300.0 + $urandom_range(200));
+        1: bus_reset(4 + $urandom_range(4));
+        2: backend_idle(300 + $urandom_range(300), $urandom_range(1));
+        default: lane_stop($urandom_range(1), 2.0 + $urandom_range(300), $urandom_range(1));
+      endcase
+      wait_identified(0, 2000);
+      wait_identified(1, 2000);
+    end
+    feed_enable = '{0, 0};
+    wait_quiet(300.0);
+
+    // chip reset in each core cycle of a register crossing
+    for (int k = 0; k < 8; k++) begin
+      int pages = 1 + k % 4;
+      progress($sformatf("rst_n %0d core cycles after a MAX_BURST write", k));
+      set_register(R_MAX_BURST, pages);
+      core_cycles(k);
+      chip_reset(300.0);
+      wait_identified(0, 2000);
+      wait_identified(1, 2000);
+      probe_burst(pages);
+    end
+
+    // register bus reset in each hclk cycle of a crossing
+    for (int k = 0; k < 6; k++) begin
+      progress($sformatf("hresetn %0d hclk cycles after a MAX_BURST write", k));
+      set_register(R_MAX_BURST, 1);
+      repeat (k) @(posedge hclk);
+      bus_reset(4);
+      core_cycles(40);
+      probe_burst(4);
+    end
+    final_checks();
+  endtask
+
+  // CRC errors, NAKs, lost ACKs and damaged headers
+  task automatic test_link_errors();
+    ssp_command command;
+    ssp_command other;
+    power_on();
+    set_register(R_ACK_TIMEOUT, 3000);
+    u_ahb.expect_read(R_ACK_TIMEOUT, 3000);
+
+    // random CRC errors and invalid dwords
+    progress("CRC errors and invalid dwords on both lanes");
+    u_init_a.corrupt_percent = 8;
+    u_init_b.corrupt_percent = 8;
+    u_init_a.invalid_percent = 4;
+    u_init_b.invalid_percent = 4;
+    u_init_a.gap_percent = 1;
+    u_init_b.gap_percent = 1;
+    for (int i = 0; i < 12; i++) begin
+      void'(issue(0, write_opcode(), 1024 * $urandom_range(16, 4)));
+      void'(issue(1, write_opcode(), 1024 * $urandom_range(16, 4)));
+    end
+    wait_quiet(400.0);
+    u_init_a.corrupt_percent = 0;
+    u_init_b.corrupt_percent = 0;
+    u_init_a.invalid_percent = 0;
+    u_init_b.invalid_percent = 0;
+
+    // NAK of the target's frames
+    progress("NAK of XFER_RDY and RESPONSE frames");
+    for (int i = 0; i < 4; i++) begin
+      u_init_a.nak_next_xfer_rdy = 1;
+      u_init_b.nak_next_response = 1;
+      void'(issue(0, write_opcode(), 8192));
+      void'(issue(1, write_opcode(), 4096));
+      wait_quiet(200.0);
+    end
+
+    // lost ACK of an XFER_RDY with a late initiator
+    progress("lost XFER_RDY ACK, DATA sent again below the expected offset");
+    u_init_a.lose_next_xfer_rdy_ack = 1;
+    u_init_a.late_frames = 2;
+    command = issue(0, OP_WRITE10, 4096);
+    wait_quiet(200.0);
+    u_init_a.late_frames = -1;
+    if (command.xfer_rdys != 2) fail($sformatf("lost ACK: %0d XFER_RDYs seen, expected 2", command.xfer_rdys));
+
+    // lost ACK of a RESPONSE
+    progress("lost RESPONSE ACK");
+    u_init_b.lose_next_response_ack = 1;
+    command = issue(1, OP_WRITE10, 4096);
+    wait_quiet(200.0);
+    if (u_init_b.retransmitted_responses == 0) fail("RESPONSE not sent again after its ACK was lost");
+
+    // damaged headers with a good CRC
+    progress("DATA frames with damaged offset or index and a good CRC");
+    other = issue(0, OP_WRITE10, 16384);
+    command = issue(0, OP_WRITE10, 8192);
+    other.hold = 1;
+    command.hold = 1;
+    while (command.xfer_rdys == 0 || other.xfer_rdys == 0) core_cycles(16);
+    command.hold = 0;
+    while (command.acked_bytes < 2048) core_cycles(4);
+    command.hold = 1;
+    core_cycles(600);
+    u_init_a.inject_damaged(command, 1024, command.transfer_tag, command.serial + 1000);
+    u_init_a.inject_damaged(command, 0, command.transfer_tag, command.serial + 1001);
+    u_init_a.inject_damaged(command, 3072, command.transfer_tag, command.serial + 1002);
+    u_init_a.inject_damaged(command, command.target_offset, other.transfer_tag, command.serial + 1003);
+    u_init_a.inject_damaged(command, command.target_offset, {command.transfer_tag[15:6] + 10'd1,
+                                                              command.transfer_tag[5:0]}, command.serial + 1004);
+    core_cycles(2000);
+    command.hold = 0;
+    other.hold = 0;
+    wait_quiet(200.0);
+
+    // DATA sent again after its page went to another tag
+    progress("DATA sent again after a lost ACK, its page regranted");
+    u_init_a.lose_ack_next_data = 1;
+    command = issue(0, OP_WRITE10, 4096);
+    while (command.state != CMD_DONE) core_cycles(16);
+    other = issue(0, OP_WRITE10, 8192);
+    other.hold = 1;
+    while (other.xfer_rdys == 0) core_cycles(16);
+    u_init_a.send_late_copies();
+    core_cycles(1500);
+    other.hold = 0;
+    wait_quiet(200.0);
+    final_checks();
+  endtask
+
+  // TASK SET FULL and non-data commands
+  task automatic test_credit();
+    int held;
+    logic [31:0] status;
+    power_on();
+    u_backend.stall_percent = 10;
+
+    // both initiators queue 40 WRITEs
+    progress("40 WRITEs queued on each lane");
+    u_init_a.max_outstanding = 40;
+    u_init_b.max_outstanding = 40;
+    for (int i = 0; i < 40; i++) begin
+      void'(issue(0, write_opcode(), 4096));
+      void'(issue(1, write_opcode(), 4096));
+      if (i % 8 == 0) begin
+        void'(issue(0, OP_TEST_UNIT_READY, 0));
+        void'(issue(1, OP_WRITE16, 0));
+      end
+    end
+    for (int round = 0; round < 20; round++) begin
+      wait_ns(10000.0);
+      held = u_init_a.requeue_task_set_full() + u_init_b.requeue_task_set_full();
+      progress($sformatf("%0d completed, %0d TASK SET FULL so far, %0d sent again", completed(),
+                         u_init_a.task_set_full + u_init_b.task_set_full, held));
+      if (u_init_a.busy() + u_init_b.busy() == 0) break;
+    end
+    wait_quiet(400.0);
+    if (u_init_a.task_set_full + u_init_b.task_set_full == 0)
+      fail("80 queued WRITEs met no TASK SET FULL");
+
+    // all tags held, then two COMMANDs back to back on two credits
+    progress("64 tags held, two COMMANDs back to back");
+    u_backend.hold_responses = 1;
+    u_init_a.max_outstanding = 64;
+    u_init_b.max_outstanding = 64;
+    for (int i = 0; i < 32; i++) begin
+      void'(issue(0, OP_TEST_UNIT_READY, 0));
+      void'(issue(1, OP_TEST_UNIT_READY, 0));
+    end
+    held = 0;
+    for (int guard = 0; guard < 400 && held < 64; guard++) begin
+      core_cycles(64);
+      held = 0;
+      foreach (model.commands[serial]) if (model.commands[serial].index_busy) held++;
+    end
+    if (held < 64) fail($sformatf("only %0d tags held before the TASK SET FULL case", held));
+    read_register(R_STATUS, status);
+    if (status[14:8] != 64) fail($sformatf("STATUS shows %0d tags in use with 64 held", status[14:8]));
+    u_init_a.hold_commands = 1;
+    held = u_init_a.task_set_full;
+    begin
+      ssp_command first = issue(0, OP_TEST_UNIT_READY, 0);
+      ssp_command second = issue(0, OP_WRITE10, 4096);
+      for (int guard = 0; guard < 2000 && u_init_a.credit < 2; guard++) core_cycles(1);
+      if (u_init_a.credit < 2) fail($sformatf("only %0d credits granted with every tag in use", u_init_a.credit));
+      u_init_a.hold_commands = 0;
+      for (int guard = 0; guard < 2000 && u_init_a.task_set_full < held + 2; guard++) core_cycles(1);
+      if (first.state != CMD_TASK_SET_FULL || second.state != CMD_TASK_SET_FULL)
+        fail($sformatf("back-to-back COMMANDs with every tag in use ended %s and %s", first.state.name(),
+                       second.state.name()));
+    end
+    u_backend.hold_responses = 0;
+    wait_quiet(200.0);
+    void'(u_init_a.requeue_task_set_full());
+    void'(u_init_b.requeue_task_set_full());
+    wait_quiet(200.0);
+    final_checks();
+  endtask
+
+  // resequencer limit, page collisions and odd frame lengths
+  task automatic test_reseq_depth();
+    int entries_max = 0;
+    int pages_min = DATA_PAGES;
+    logic [31:0] status;
+    power_on();
+    set_register(R_RESEQ_LIMIT, 8);
+    set_register(R_MAX_BURST, 1);
+    u_ahb.expect_read(R_RESEQ_LIMIT, 8);
+    u_backend.response_delay_max = 0;
+    u_backend.stall_percent = 20;
+    feed_frame_bytes = '{1020, 508};
+    feed_keep = 12;
+    feed_min_kb = 4;
+    feed_max_kb = 8;
+    feed_enable = '{1, 1};
+    progress("RESEQ_LIMIT 8, one page a burst, frames of 1,020 and 508 bytes");
+    for (int i = 0; i < 120; i++) begin
+      read_register(R_STATUS, status);
+      if (status[28:24] > 8) fail($sformatf("%0d resequencer entries in use with RESEQ_LIMIT 8", status[28:24]));
+      if (status[28:24] > entries_max) entries_max = status[28:24];
+      if (status[19:16] < pages_min) pages_min = status[19:16];
+      if (status[19:16] > DATA_PAGES) fail($sformatf("STATUS shows %0d pages free", status[19:16]));
+      wait_ns(500.0);
+    end
+    progress($sformatf("at most %0d entries in use, at least %0d pages free", entries_max, pages_min));
+    if (entries_max < 8) fail($sformatf("writes never filled the 8 resequencer entries (at most %0d)", entries_max));
+
+    progress("full depth, four pages a burst, responses racing both lanes");
+    set_register(R_RESEQ_LIMIT, 31);
+    u_ahb.expect_read(R_RESEQ_LIMIT, reseq_depth);
+    set_register(R_MAX_BURST, 4);
+    feed_frame_bytes = '{1024, 1020};
+    feed_other_percent = 20;
+    feed_max_kb = 32;
+    entries_max = 0;
+    for (int i = 0; i < 60; i++) begin
+      read_register(R_STATUS, status);
+      if (status[28:24] > reseq_depth) fail($sformatf("%0d resequencer entries in use", status[28:24]));
+      if (status[28:24] > entries_max) entries_max = status[28:24];
+      wait_ns(1000.0);
+    end
+    progress($sformatf("at most %0d entries in use", entries_max));
+    feed_enable = '{0, 0};
+    final_checks();
+  endtask
+
+  // lane loss cases
+  task automatic test_lane_loss();
+    ssp_command command;
+    ssp_command old_write;
+    int old_index;
+    int phases = 12;
+    power_on();
+    u_init_a.eager_identify = 1;
+    u_init_b.eager_identify = 1;
+
+    // short drops in every core phase
+    feed_keep = 4;
+    feed_min_kb = 4;
+    feed_max_kb = 16;
+    feed_enable = '{1, 1};
+    for (int k = 0; k < phases; k++) begin
+      bit lane = k % 2;
+      wait_ns(3000.0 + $urandom_range(3000));
+      @(posedge core_clk);
+      wait_ns(core_period * k / phases);
+      progress($sformatf("lock %s drop of %0.2f ns at core phase %0d/%0d", lane ? "B" : "A",
+                         core_period * (0.2 + 0.06 * k), k, phases));
+      lane_stop(lane, core_period * (0.2 + 0.06 * k), 0);
+      wait_identified(lane, 400);
+    end
+
+    // COMMAND during the release scan
+    progress("COMMAND arriving during the release scan");
+    feed_enable = '{0, 1};
+    for (int i = 0; i < 24; i++) begin
+      command = issue(0, OP_WRITE10, 8192);
+      command.hold = 1;
+    end
+    wait_ns(15000.0);
+    lane_stop(0, 3.0, 0);
+    command = issue(0, OP_TEST_UNIT_READY, 0);
+    old_write = issue(0, OP_WRITE10, 4096);
+    wait_identified(0, 400);
+    while (command.state == CMD_QUEUED || command.state == CMD_SENT) core_cycles(8);
+    while (old_write.state == CMD_QUEUED || old_write.state == CMD_SENT) core_cycles(8);
+    if (command.state != CMD_DONE || old_write.state != CMD_DONE)
+      fail("a command sent during the release scan did not complete");
+
+    // RESPONSE in flight when the lane is lost
+    for (int beat = 0; beat < 4; beat++) begin
+      progress($sformatf("lane A lost at beat %0d of a RESPONSE record", beat));
+      command = issue(0, OP_WRITE10, 4096);
+      u_backend.watch_lane = 0;
+      u_backend.watch_beat = beat;
+      u_backend.watch_lane_valid = 1;
+      @(u_backend.response_beat_event);
+      wait_ns($urandom_range(30));
+      lane_stop(0, 50.0, 0);
+      wait_identified(0, 400);
+      wait_ns(4000.0);
+    end
+    for (int delay = 0; delay < 4; delay++) begin
+      progress($sformatf("lane A lost %0d ns after a RESPONSE record", 200 * delay));
+      command = issue(0, OP_TEST_UNIT_READY, 0);
+      while (!command.response_sent && command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(1);
+      wait_ns(200.0 * delay);
+      lane_stop(0, 50.0, 0);
+      wait_identified(0, 400);
+    end
+    feed_enable = '{0, 0};
+    wait_quiet(200.0);
+
+    // tag reused after loss must not take the old write's DATA
+    progress("old DATA on a tag reused after lane loss");
+    old_write = issue(0, OP_WRITE10, 8192);
+    old_write.hold = 1;
+    while (old_write.xfer_rdys == 0) core_cycles(8);
+    old_index = old_write.transfer_tag[5:0];
+    lane_stop(0, 50.0, 0);
+    wait_identified(0, 400);
+    wait_ns(3000.0);
+    command = null;
+    for (int attempt = 0; attempt < 70; attempt++) begin
+      command = u_init_a.add_command_with_tag(old_write.tag, OP_WRITE10, 8192);
+      command.hold = 1;
+      while (command.xfer_rdys == 0 && command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
+      if (command.transfer_tag[5:0] == old_index) break;
+      command.hold = 0;
+      while (command.state == CMD_SENT) core_cycles(8);
+      command = null;
+    end
+    if (command == null) fail($sformatf("index %0d never given again after the loss", old_index));
+    else begin
+      progress($sformatf("index %0d given again, old transfer tag %04h, new %04h", old_index,
+                         old_write.transfer_tag, command.transfer_tag));
+      u_init_a.inject_damaged(command, 0, old_write.transfer_tag, old_write.serial);
+      core_cycles(1500);
+      command.hold = 0;
+    end
+    final_checks();
+  endtask
+
+  // backend idle at every beat of a record
+  task automatic test_backend_idle();
+    int positions[10] = '{0, 1, 2, 3, 4, 5, 63, 64, 127, 128};
+    power_on();
+    set_register(R_MAX_BURST, 1);
+    feed_keep = 6;
+    feed_min_kb = 4;
+    feed_max_kb = 16;
+    feed_other_percent = 10;
+    feed_enable = '{1, 1};
+    u_backend.stall_percent = 15;
+    wait_ns(10000.0);
+
+    // request records, beat accepted and beat stalled
+    for (int i = 0; i < 10; i++) begin
+      for (int stalled = 0; stalled < 2; stalled++) begin
+        u_backend.idle_at_request_stalled = stalled;
+        u_backend.idle_at_request_beat = positions[i];
+        wait_backend_running();
+        wait_ns(2000.0);
+      end
+    end
+    progress($sformatf("request idles done, %0d partial records dropped", u_backend.partial_drops));
+
+    // around the edge that completes a request record
+    for (int delay = 0; delay < 4; delay++) begin
+      u_backend.idle_after_request_last = delay;
+      wait_backend_running();
+      wait_ns(2000.0);
+    end
+
+    // response records at every beat
+    u_backend.long_response_percent = 20;
+    for (int beat = 0; beat < 17; beat++) begin
+      u_backend.idle_at_response_beat = beat;
+      for (int guard = 0; guard < 20000 && u_backend.idle_at_response_beat >= 0; guard++) core_cycles(1);
+      u_backend.idle_at_response_beat = -1;
+      wait_backend_running();
+      wait_ns(1000.0);
+    end
+    u_backend.long_response_percent = 0;
+    progress("response idles done");
+
+    // idle in the edge that takes the last beat of a RESPONSE
+    for (int i = 0; i < 6; i++) begin
+      u_backend.idle_at_response_last = 1;
+      for (int guard = 0; guard < 20000 && u_backend.idle_at_response_last; guard++) core_cycles(1);
+      wait_backend_running();
+      wait_ns(1500.0);
+    end
+    progress("idle with the last RESPONSE beat done");
+
+    // clock stopped while idle, pages regranted under load
+    for (int i = 0; i < 6; i++) begin
+      wait_ns(2000.0 + $urandom_range(3000));
+      backend_idle(300 + $urandom_range(300), 1);
+    end
+    feed_enable = '{0, 0};
+    final_checks();
+    begin
+      logic [31:0] value;
+      read_register(R_RECORDS_RESENT, value);
+      progress($sformatf("RECORDS_RESENT %0d, %0d partial records dropped", value, u_backend.partial_drops));
+      if (value < u_backend.partial_drops)
+        fail($sformatf("RECORDS_RESENT %0d below the %0d records cut by idle", value, u_backend.partial_drops));
+    end
+  endtask
+
+  // register map, interrupts and bus rules
+  task automatic test_registers();
+    logic [11:0] config_registers[5] = '{R_MAX_BURST, R_RESEQ_LIMIT, R_ACK_TIMEOUT, R_DONE_TIMEOUT, R_IRQ_ENABLE};
+    logic [31:0] config_values[5] = '{32'hFFFF_FFFF, 32'h0, 32'h0000_0005, 32'hA5A5_A5A5, 32'h0000_000C};
+    logic [11:0] read_only[4] = '{R_ID, R_STATUS, R_COMMANDS, R_DATA_DROPPED};
+    logic [11:0] unmapped[7] = '{12'h028, 12'h030, 12'h03C, 12'h04C, 12'h078, 12'h100, 12'hFFC};
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    logic [11:0] address;
+    power_on();
+
+    // reset values
+    progress("reset values");
+    u_ahb.expect_read(R_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    u_ahb.expect_read(R_CONTROL, CONTROL_RESET, 32'hFFFF_FFFF, "CONTROL");
+    u_ahb.expect_read(R_MAX_BURST, MAX_BURST_RESET, 32'hFFFF_FFFF, "MAX_BURST");
+    u_ahb.expect_read(R_ACK_TIMEOUT, ACK_TIMEOUT_RESET, 32'hFFFF_FFFF, "ACK_TIMEOUT");
+    u_ahb.expect_read(R_DONE_TIMEOUT, DONE_TIMEOUT_RESET, 32'hFFFF_FFFF, "DONE_TIMEOUT");
+    u_ahb.expect_read(R_PORT_A_ADDR_LO, PORT_A_ADDR_RESET[31:0], 32'hFFFF_FFFF, "PORT_A_ADDR_LO");
+    u_ahb.expect_read(R_PORT_A_ADDR_HI, PORT_A_ADDR_RESET[63:32], 32'hFFFF_FFFF, "PORT_A_ADDR_HI");
+    u_ahb.expect_read(R_PORT_B_ADDR_LO, PORT_B_ADDR_RESET[31:0], 32'hFFFF_FFFF, "PORT_B_ADDR_LO");
+    u_ahb.expect_read(R_PORT_B_ADDR_HI, PORT_B_ADDR_RESET[63:32], 32'hFFFF_FFFF, "PORT_B_ADDR_HI");
+    u_ahb.expect_read(R_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    for (address = R_COMMANDS; address <= R_RECORDS_RESENT; address += 4)
+      u_ahb.expect_read(address, 0, 32'hFFFF_FFFF, "counter");
+    u_ahb.expect_read(R_STATUS, 32'h000C_0003, 32'hFFFF_FFFF, "STATUS at rest");
+    if (ahb_irq) fail("ahb_irq high with IRQ_ENABLE zero");
+
+    // fields, clamps and read-only registers
+    progress("fields, clamps and read-only registers");
+    for (int i = 0; i < 5; i++) begin
+      for (int k = 0; k < 5; k++) begin
+        set_register(config_registers[i], config_values[k]);
+        u_ahb.expect_read(config_registers[i], config_readback(config_registers[i], config_values[k], reseq_depth));
+      end
+    end
+    set_register(R_MAX_BURST, 4);
+    set_register(R_RESEQ_LIMIT, reseq_depth);
+    set_register(R_ACK_TIMEOUT, ACK_TIMEOUT_RESET);
+    set_register(R_DONE_TIMEOUT, DONE_TIMEOUT_RESET);
+    set_register(R_IRQ_ENABLE, 0);
+    for (int i = 0; i < 4; i++) begin
+      read_register(read_only[i], value);
+      u_ahb.write(read_only[i], ~value);
+      u_ahb.expect_read(read_only[i], value, 32'hFFFF_FFFF, "read-only after a write");
+    end
+    for (int i = 0; i < 7; i++) begin
+      u_ahb.write(unmapped[i], 32'hFFFF_FFFF);
+      u_ahb.expect_read(unmapped[i], 0, 32'hFFFF_FFFF, "unmapped");
+    end
+
+    // transfers narrower than 32 bits
+    progress("8-bit and 16-bit transfers");
+    for (int size = 0; size < 2; size++) begin
+      @(posedge hclk);
+      u_ahb.transfer(R_DONE_TIMEOUT, 1, 3'(size), 32'h0000_0123, rdata, error);
+      if (!error) fail($sformatf("write of size %0d got no ERROR", size));
+      @(posedge hclk);
+      u_ahb.transfer(R_ID, 0, 3'(size), 0, rdata, error);
+      if (!error) fail($sformatf("read of size %0d got no ERROR", size));
+    end
+    u_ahb.expect_read(R_DONE_TIMEOUT, DONE_TIMEOUT_RESET, 32'hFFFF_FFFF, "after narrow writes");
+
+    // traffic and counters
+    progress("counters after clean traffic");
+    for (int i = 0; i < 6; i++) begin
+      void'(issue(0, write_opcode(), 1024 * $urandom_range(12, 4)));
+      void'(issue(1, write_opcode(), 1024 * $urandom_range(12, 4)));
+    end
+    void'(issue(0, OP_TEST_UNIT_READY, 0));
+    wait_quiet(300.0);
+    check_counters();
+
+    // interrupts
+    progress("interrupt bits, enable and W1C");
+    u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
+    u_ahb.expect_read(R_IRQ_STATUS, 0, 32'hFFFF_FFFF, "after clearing");
+    set_register(R_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
+    u_init_a.corrupt_next_frames = 1;
+    void'(issue(0, OP_WRITE10, 4096));
+    wait_quiet(100.0);
+    u_ahb.expect_read(R_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1FF, "after a CRC error");
+    if (!ahb_irq) fail("ahb_irq low with CRC error enabled and set");
+    set_register(R_IRQ_ENABLE, 32'h1 << IRQ_NAK_RECEIVED);
+    core_cycles(20);
+    if (ahb_irq) fail("ahb_irq high with only a disabled bit set");
+    u_init_a.nak_next_xfer_rdy = 1;
+    void'(issue(0, OP_WRITE10, 4096));
+    wait_quiet(100.0);
+    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_CRC_ERROR) | (32'h1 << IRQ_NAK_RECEIVED), 32'h1FF, "after a NAK");
+    if (!ahb_irq) fail("ahb_irq low with NAK received enabled and set");
+    u_ahb.write(R_IRQ_STATUS, 32'h1 << IRQ_NAK_RECEIVED);
+    u_ahb.expect_read(R_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1FF, "after W1C of one bit");
+    core_cycles(20);
+    if (ahb_irq) fail("ahb_irq high after its bit was cleared");
+    u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
+
+    // events behind the other bits
+    set_register(R_IRQ_ENABLE, 32'h1FF);
+    set_register(R_ACK_TIMEOUT, 2000);
+    u_init_b.lose_next_response_ack = 1;
+    void'(issue(1, OP_TEST_UNIT_READY, 0));
+    u_backend.long_response_percent = 100;
+    void'(issue(0, OP_TEST_UNIT_READY, 0));
+    wait_quiet(100.0);
+    u_backend.long_response_percent = 0;
+    begin
+      ssp_command command = issue(0, OP_WRITE10, 8192);
+      command.hold = 1;
+      while (command.xfer_rdys == 0) core_cycles(8);
+      u_init_a.inject_damaged(command, 4096, command.transfer_tag, command.serial);
+      core_cycles(1000);
+      command.hold = 0;
+    end
+    wait_quiet(100.0);
+    backend_idle(300, 0);
+    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_ACK_TIMEOUT) | (32'h1 << IRQ_RESPONSE_CUT) |
+                      (32'h1 << IRQ_DATA_DROPPED) | (32'h1 << IRQ_BACKEND_IDLE), 32'h1FF,
+                      "after ACK timeout, cut response, dropped DATA and backend idle");
+    check_counters();
+    u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
+    lane_stop(1, 100.0, 0);
+    wait_identified(1);
+    core_cycles(50);
+    u_ahb.expect_read(R_IRQ_STATUS, 32'h1 << IRQ_PORT_B_LOST, 32'h1FF, "after losing port B");
+    if (!ahb_irq) fail("ahb_irq low with port B lost enabled and set");
+    u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
+    set_register(R_IRQ_ENABLE, 0);
+    set_register(R_ACK_TIMEOUT, ACK_TIMEOUT_RESET);
+
+    // lane enable and port address
+    progress("lane enable and port address");
+    u_init_a.link_down(0);
+    set_register(R_CONTROL, 32'h2);
+    core_cycles(100);
+    u_ahb.expect_read(R_STATUS, 32'h2, 32'h3, "with port A disabled");
+    set_register(R_PORT_A_ADDR_LO, 32'h1234_5678);
+    set_register(R_PORT_A_ADDR_HI, 32'h5000_C501);
+    set_register(R_CONTROL, 32'h3);
+    wait_identified(0, 1000);
+    u_init_a.open_wrong_address = 1;
+    void'(issue(0, OP_TEST_UNIT_READY, 0));
+    wait_quiet(100.0);
+    if (u_init_a.open_rejects == 0) fail("OPEN to another address was not rejected");
+
+    // write while the core domain is in reset
+    progress("register writes while rst_n is low");
+    rst_n = 0;
+    model.core_reset();
+    u_init_a.link_down(1);
+    u_init_b.link_down(1);
+    wait_ns(100.0);
+    set_register(R_MAX_BURST, 2);
+    set_register(R_DONE_TIMEOUT, 100);
+    @(posedge hclk);
+    u_ahb.transfer(R_STATUS, 0, 3'd2, 0, rdata, error);
+    if ((rdata & ~32'h30) != 0 || u_ahb.wait_states != 0)
+      fail($sformatf("STATUS read %08h with %0d wait states while rst_n is low", rdata, u_ahb.wait_states));
+    @(posedge hclk);
+    u_ahb.transfer(R_DATA_FRAMES, 0, 3'd2, 0, rdata, error);
+    if (rdata != 0 || u_ahb.wait_states != 0)
+      fail($sformatf("DATA_FRAMES read %0d with %0d wait states while rst_n is low", rdata, u_ahb.wait_states));
+    wait_ns(300.0);
+    rst_n = 1;
+    wait_identified(0, 2000);
+    wait_identified(1, 2000);
+    u_ahb.expect_read(R_MAX_BURST, 2, 32'hFFFF_FFFF, "written while rst_n was low");
+    u_ahb.expect_read(R_PORT_A_ADDR_LO, 32'h1234_5678, 32'hFFFF_FFFF, "kept through rst_n");
+    probe_burst(2);
+    final_checks();
+  endtask
+
+  // connection and framing rules
+  task automatic test_link_rules();
+    power_on();
+    progress("frames with ALIGN and NOTIFY inside, OPEN collisions, idle closes");
+    u_init_a.gap_percent = 5;
+    u_init_b.gap_percent = 5;
+    u_init_a.open_retry_cycles = 1;
+    for (int i = 0; i < 20; i++) begin
+      void'(issue(i % 2, write_opcode(), 1024 * $urandom_range(8, 1)));
+      wait_ns($urandom_range(3000));
+    end
+    wait_quiet(300.0);
+    progress($sformatf("%0d and %0d connections", u_init_a.connections, u_init_b.connections));
+    final_checks();
+  endtask
