@@ -442,6 +442,20 @@ module tb_link;
     end
   end
 
+  // Transport credit places, with rx_credit_ok two registers behind each grant.
+  logic credit_model = 1'b0;
+  int   credit_places = 0;
+  int   credit_taken = 0;
+  logic [2:0] grant_delay = '0;
+
+  always @(negedge core_clk) begin
+    if (credit_model) begin
+      grant_delay = {grant_delay[1:0], rx_credit_granted};
+      credit_taken += int'(grant_delay[2]);
+      rx_credit_ok = credit_taken < credit_places;
+    end
+  end
+
   // event pulses seen by the transport
   int acked_count = 0;
   int naked_count = 0;
@@ -878,6 +892,23 @@ module tb_link;
     if (!connected) begin
       error("not connected");
     end
+    end_test();
+
+    begin_test("rrdy_credit_slow_transport");
+    granted_count = 0;
+    credit_taken = 0;
+    credit_places = 1;
+    credit_model = 1'b1;
+    wait_cycles(40);
+    if (granted_count != 1 || credits_outstanding != 2'd1) begin
+      error($sformatf("%0d grants for one place", granted_count));
+    end
+    credit_places = 2;
+    wait_cycles(40);
+    if (granted_count != 2 || credits_outstanding != 2'd2) begin
+      error($sformatf("%0d grants for two places", granted_count));
+    end
+    credit_model = 1'b0;
     end_test();
 
     begin_test("lane_down_mid_frame");
