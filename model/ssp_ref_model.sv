@@ -50,7 +50,7 @@ package ssp_ref_model;
   localparam int DATA_PAGES = 12;
   localparam int PAGE_BYTES = 1024;
   localparam int CREDIT_MAX = 2;
-  localparam int MAX_CONTENT_DWORDS = 263;
+  localparam int MAX_CONTENT_DWORDS = 262;
   localparam int ALIGN_INTERVAL = 2046;
   localparam int ACK_LATENCY_LIMIT = 16;
   localparam int TURNAROUND_LIMIT = 24;
@@ -442,6 +442,7 @@ package ssp_ref_model;
         if (generation != command.transfer_tag[15:6] + 10'd1)
           fail($sformatf("XFER_RDY sent again with generation %0d after %0d (%s)", generation,
                          command.transfer_tag[15:6], name));
+        command.next_burst_offset = burst_end;
       end else begin
         if (offset != command.next_burst_offset)
           fail($sformatf("XFER_RDY offset %0d, expected %0d (%s)", offset, command.next_burst_offset, name));
@@ -511,6 +512,9 @@ package ssp_ref_model;
       if (by_index[index] != null && by_index[index].index_busy)
         fail($sformatf("COMMAND record on index %0d while serial %0d still holds it (serial %0d)",
                        index, by_index[index].serial, serial));
+      if (command.burst_offset >= 0 && command.transfer_tag[5:0] != index)
+        fail($sformatf("COMMAND record on index %0d, its XFER_RDY named index %0d (serial %0d)", index,
+                       command.transfer_tag[5:0], serial));
       command.index = index;
       command.index_busy = 1;
       by_index[index] = command;

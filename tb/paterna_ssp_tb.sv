@@ -28,6 +28,7 @@ module paterna_ssp_tb;
   bit rx_b_run = 1;
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.666;
     core_period = period_ns;
@@ -310,10 +311,16 @@ module paterna_ssp_tb;
   // registers
   int reseq_depth = 16;
 
+  // a lower MAX_BURST takes effect in the model only once XFER_RDYs under the old one are out
   task automatic set_register(logic [11:0] address, logic [31:0] value);
+    int pages;
     u_ahb.write(address, value);
     case (address)
-      R_MAX_BURST: model.max_burst = config_readback(address, value, reseq_depth);
+      R_MAX_BURST: begin
+        pages = config_readback(address, value, reseq_depth);
+        if (pages < model.max_burst) wait_ns(3000.0);
+        model.max_burst = pages;
+      end
       R_PORT_A_ADDR_LO: model.port_addr[0][31:0] = value;
       R_PORT_A_ADDR_HI: model.port_addr[0][63:32] = value;
       R_PORT_B_ADDR_LO: model.port_addr[1][31:0] = value;

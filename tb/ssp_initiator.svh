@@ -39,6 +39,10 @@ module ssp_initiator #(
   int lose_ack_next_data = 0;
   bit open_wrong_address = 0;
   bit hold_commands = 0;
+  bit reject_next_open = 0;
+  realtime reject_time = 0;
+  int open_retry_min = 1000000;
+  int open_retries_seen = 0;
 
   // link state
   bit target_identify_seen = 0;
@@ -303,7 +307,7 @@ module ssp_initiator #(
   function automatic bit have_work();
     ssp_command chosen;
     if (resend.size() > 0 || late_ready()) return 1;
-    if (queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands) return 1;
+    if (queued.size() > 0 && outstanding.size() < max_outstanding) return 1;
     return data_ready(chosen);
   endfunction
 
@@ -357,6 +361,21 @@ module ssp_initiator #(
       frame.flip_dword = $urandom_range(frame.content.size() - 1);
     else if (invalid_percent > 0 && $urandom_range(99) < invalid_percent)
       frame.invalid_dword = 1;
+  endfunction
+
+  // a TASK frame, and a frame longer than the limit
+  function automatic void inject_task(logic [15:0] tag);
+    ssp_frame frame = new();
+    ssp_header(frame, FT_TASK, tag, 16'hFFFF, 32'h0);
+    for (int i = 0; i < 7; i++) frame.content.push_back(32'h0101_0000 * i);
+    resend.push_back(frame);
+  endfunction
+
+  function automatic void inject_long(logic [15:0] tag, int dwords);
+    ssp_frame frame = new();
+    ssp_header(frame, FT_TASK, tag, 16'hFFFF, 32'h0);
+    while (frame.content.size() < dwords) frame.content.push_back(32'hC0DE_0000 + frame.content.size());
+    resend.push_back(frame);
   endfunction
 
   // a DATA frame with a good CRC on a damaged header
@@ -539,6 +558,7 @@ module ssp_initiator #(
               frame.transfer_tag == frame.command.transfer_tag)
             frame.command.send_offset = frame.offset;
         end
+        FT_TASK: ;
         default: begin
           ssp_frame again = frame.copy();
           resend.push_back(again);
@@ -593,8 +613,7 @@ module ssp_initiator #(
         return;
       end
       rx_run++;
-      if (rx_run > ALIGN_INTERVAL)
-        fail($sformatf("%s: %0d dwords from the target without ALIGN", name, rx_run));
+      if (rx_run > ALIGN_INTERVAL && target_identify_seen) align_missing();
       if (code == P_NOTIFY) return;
       if (rx_in_frame && !(code inside {P_ACK, P_NAK, P_RRDY, P_EOF, P_EOAF, P_SOF, P_SOAF}))
         fail($sformatf("%s: primitive 0x%02h inside a target frame", name, code));
@@ -631,6 +650,7 @@ module ssp_initiator #(
         P_RRDY: begin
           if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection", name));
           else credit++;
+          if (credit > CREDIT_MAX) fail($sformatf("%s: %0d credits outstanding from the target", name, credit));
         end
         P_OPEN_ACCEPT: begin
           if (connection != OPENING) fail($sformatf("%s: OPEN_ACCEPT with no OPEN pending", name));
@@ -662,8 +682,7 @@ module ssp_initiator #(
       return;
     end
     rx_run++;
-    if (rx_run > ALIGN_INTERVAL)
-      fail($sformatf("%s: %0d dwords from the target without ALIGN", name, rx_run));
+    if (rx_run > ALIGN_INTERVAL && target_identify_seen) align_missing();
     if (ctrl != CTRL_DATA) begin
       fail($sformatf("%s: invalid dword %08h ctrl %b from the target", name, data, ctrl));
       rx_bad = 1;
@@ -678,6 +697,11 @@ module ssp_initiator #(
       fail($sformatf("%s: target frame longer than 300 dwords", name));
       rx_in_frame = 0;
     end
+  endfunction
+
+  function automatic void align_missing();
+    fail($sformatf("%s: more than %0d dwords from the target without ALIGN", name, ALIGN_INTERVAL));
+    rx_run = 0;
   endfunction
 
   function automatic void open_connection();
@@ -732,6 +756,7 @@ module ssp_initiator #(
       AF_IDENTIFY: begin
         if (rx_content[1] != 0 || rx_content[2] != 0)
           fail($sformatf("%s: IDENTIFY dwords 1 and 2 not zero", name));
+        rx_run = 0;
         if (target_identify_seen) fail($sformatf("%s: IDENTIFY again with no reset or loss", name));
         target_identify_seen = 1;
         queue_identify();
@@ -741,8 +766,20 @@ module ssp_initiator #(
           fail($sformatf("%s: target OPEN to %016h", name, {rx_content[1], rx_content[2]}));
         case (connection)
           CLOSED: begin
-            control.push_back(P_OPEN_ACCEPT);
-            open_connection();
+            if (reject_time > 0) begin
+              int cycles = $floor((rx_sof_time - reject_time) / core_period + 0.01);
+              open_retries_seen++;
+              if (cycles < open_retry_min) open_retry_min = cycles;
+              reject_time = 0;
+            end
+            if (reject_next_open) begin
+              reject_next_open = 0;
+              control.push_back(P_OPEN_REJECT);
+              reject_time = $realtime + 4 * clk_period;
+            end else begin
+              control.push_back(P_OPEN_ACCEPT);
+              open_connection();
+            end
           end
           OPENING: collision_seen = 1;
           default: fail($sformatf("%s: target OPEN inside a connection", name));
@@ -782,11 +819,10 @@ module ssp_initiator #(
           nak = 1;
           model.count_naks_received++;
           command.retransmit_expected = 1;
-          if (command.burst_offset < 0) begin
-            command.burst_offset = rx_content[6];
-            command.burst_length = rx_content[7];
-            command.transfer_tag = rx_content[4][15:0];
-          end
+          command.burst_valid = 0;
+          command.burst_offset = rx_content[6];
+          command.burst_length = rx_content[7];
+          command.transfer_tag = rx_content[4][15:0];
         end else begin
           int offset = rx_content[6];
           int length = rx_content[7];

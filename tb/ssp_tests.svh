@@ -171,7 +171,8 @@
       chip_reset(300.0);
       begin
         wait_ns(20.0);
-        set_register(R_MAX_BURST, 2);
+        u_ahb.write(R_MAX_BURST, 2);
+        model.max_burst = 2;
         u_ahb.wait_states = 0;
         @(posedge hclk);
         u_ahb.transfer(R_COMMANDS, 0, 3'd2, 0, rdata, error);
@@ -792,6 +793,7 @@
 
   // connection and framing rules
   task automatic test_link_rules();
+    ssp_command command;
     power_on();
     progress("frames with ALIGN and NOTIFY inside, OPEN collisions, idle closes");
     u_init_a.gap_percent = 5;
@@ -802,6 +804,33 @@
       wait_ns($urandom_range(3000));
     end
     wait_quiet(300.0);
-    progress($sformatf("%0d and %0d connections", u_init_a.connections, u_init_b.connections));
+    progress($sformatf("%0d and %0d connections, %0d collisions seen", u_init_a.connections,
+                       u_init_b.connections, u_init_a.collision_seen + u_init_b.collision_seen));
+
+    // TASK frames and a frame over the length limit
+    progress("TASK frame and a frame of 300 dwords");
+    command = issue(0, OP_WRITE10, 4096);
+    command.hold = 1;
+    while (command.xfer_rdys == 0) core_cycles(8);
+    u_init_a.inject_task(command.tag);
+    u_init_a.inject_long(command.tag, 300);
+    core_cycles(1500);
+    command.hold = 0;
+    wait_quiet(100.0);
+
+    // the target opens again after OPEN_REJECT
+    progress("OPEN_REJECT of the target's OPEN");
+    u_backend.response_delay_max = 300;
+    command = issue(1, OP_WRITE10, 4096);
+    command.hold = 1;
+    while (command.xfer_rdys == 0) core_cycles(8);
+    u_init_b.reject_next_open = 1;
+    command.hold = 0;
+    wait_quiet(100.0);
+    u_backend.response_delay_max = 40;
+    if (u_init_b.reject_next_open) fail("no target OPEN came to be rejected");
+    if (u_init_b.open_retries_seen == 0) fail("the target never opened again after OPEN_REJECT");
+    else if (u_init_b.open_retry_min < 64)
+      fail($sformatf("the target opened again %0d core cycles after OPEN_REJECT", u_init_b.open_retry_min));
     final_checks();
   endtask
