@@ -1,0 +1,633 @@
+// Frame assembly
+
+module ssp_frame_assembly
+  import ssp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      lane_down,
+
+  // link receive side
+  input  logic                      rx_valid,
+  input  logic [31:0]               rx_data,
+  input  logic                      rx_first,
+  input  logic                      rx_end,
+  input  logic                      rx_good,
+  output logic                      rx_credit_ok,
+  input  logic [1:0]                credits_outstanding,
+
+  // speculative tag
+  output logic                      pick_req,
+  input  logic                      pick_ok,
+  input  logic [TAG_BITS-1:0]       pick_index,
+  output logic                      unpick_valid,
+  output logic [TAG_BITS-1:0]       unpick_index,
+  output logic                      unpick_late_valid,
+  output logic [TAG_BITS-1:0]       unpick_late_index,
+
+  // tag engine requests and results
+  output logic                      req_valid,
+  input  logic                      req_ready,
+  output logic [1:0]                req_op,
+  output logic [TAG_BITS-1:0]       req_index,
+  output logic [15:0]               req_tag,
+  output logic [GEN_BITS-1:0]       req_gen,
+  output logic [31:0]               req_value,
+  input  logic                      check_valid,
+  input  logic                      check_accept,
+  input  logic [15:0]               check_pages,
+  input  logic [12:0]               check_next_rel,
+  input  logic [12:0]               check_bytes,
+  input  logic                      commit_valid,
+  input  logic                      commit_ok,
+  input  logic                      complete_valid,
+  input  logic [4:0]                complete_entry,
+  input  logic [TAG_BITS-1:0]       complete_tag,
+  input  logic [2:0]                complete_pages,
+
+  // complete pages to the resequencer
+  output logic                      done_valid,
+  output logic [4:0]                done_entry,
+  output logic [TAG_BITS-1:0]       done_tag,
+  output logic [2:0]                done_pages,
+
+  // TASK SET FULL places
+  output logic                      tsf_push,
+  output logic [15:0]               tsf_tag,
+  input  logic [1:0]                tsf_used,
+
+  // data buffer write port
+  output logic                      wr_valid,
+  input  logic                      wr_ready,
+  output logic [WORD_ADDR_BITS-1:0] wr_addr,
+  output logic [63:0]               wr_data,
+  output logic [1:0]                wr_mask,
+
+  // events
+  output logic                      ev_command,
+  output logic                      ev_data_frame,
+  output logic                      ev_data_dropped
+);
+
+  localparam logic [1:0] REQ_ALLOC = 2'd0;
+  localparam logic [1:0] REQ_CHECK = 2'd1;
+  localparam logic [1:0] REQ_COMMIT = 2'd2;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int SETTLE_CYCLES = 8;
+  localparam logic [10:0] CMD_SLOT_BASE = 11'd1536;
+
+  // frame header
+  logic [8:0]          dword_count;
+  logic [8:0]          index_now;
+  logic                in_frame;
+  logic                is_command;
+  logic                is_data;
+  logic                has_tag;
+  logic [TAG_BITS-1:0] cmd_index;
+  logic [15:0]         hdr_tag;
+  logic [15:0]         hdr_transfer_tag;
+  logic                odd_start;
+  logic                check_issued;
+  logic [7:0]          cdb_opcode;
+  logic [7:0]          cdb_byte7;
+  logic [7:0]          cdb_byte8;
+  logic [15:0]         cdb_bytes10;
+  logic [15:0]         cdb_word12;
+  logic [31:0]         write_blocks;
+  logic [22:0]         blocks_clamped;
+  logic [21:0]         write_pages;
+  logic                writes_frame;
+  logic                payload;
+  logic                command_whole;
+
+  // packer
+  logic                half_valid;
+  logic [31:0]         half_data;
+  logic                push;
+  logic [63:0]         push_data;
+  logic [1:0]          push_mask;
+  logic                push_last;
+  logic                frame_id;
+
+  // word queue
+  logic [63:0]         queue_data [QUEUE_DEPTH];
+  logic [1:0]          queue_mask [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic [QUEUE_DEPTH-1:0] queue_frame;
+  logic [3:0]          queue_head;
+  logic [3:0]          queue_tail;
+  logic [3:0]          queue_count;
+  logic                queue_clk;
+  logic                pop;
+  logic                head_last;
+  logic                head_frame;
+  logic [1:0]          head_mask;
+
+  // per frame write decisions
+  logic [1:0]          decision_valid;
+  logic [1:0]          decision_accept;
+  logic [1:0]          decision_command;
+  logic [TAG_BITS-1:0] decision_index [2];
+  logic [15:0]         decision_pages [2];
+  logic [9:0]          decision_start [2];
+  logic [9:0]          decision_limit [2];
+  logic                check_frame;
+  logic [9:0]          words_done;
+  logic [9:0]          word_rel;
+  logic                head_ready;
+  logic                head_writes;
+  logic                out_free;
+  logic [WORD_ADDR_BITS-1:0] head_addr;
+  logic [1:0]          finished;
+
+  // requests
+  logic                check_want;
+  logic [TAG_BITS-1:0] check_index;
+  logic [GEN_BITS-1:0] check_gen;
+  logic [15:0]         check_tag;
+  logic [31:0]         check_offset;
+  logic                action_want;
+  logic [1:0]          action_op;
+  logic [TAG_BITS-1:0] action_index;
+  logic [15:0]         action_tag;
+  logic [GEN_BITS-1:0] action_gen;
+  logic [31:0]         action_value;
+  logic                check_issued_pending;
+  logic                issued_frame;
+  logic                resolve;
+  logic                result_known;
+  logic                result_accept;
+  logic [12:0]         result_next_rel;
+  logic [12:0]         result_bytes;
+  logic                end_pending;
+  logic                end_good;
+  logic [8:0]          end_dwords;
+  logic [TAG_BITS-1:0] end_index;
+  logic [GEN_BITS-1:0] end_gen;
+  logic [15:0]         end_tag;
+  logic [12:0]         end_rel;
+  logic                end_fits;
+
+  // completions waiting for their words to reach the banks
+  logic [1:0]          hold_valid;
+  logic [4:0]          hold_entry [2];
+  logic [TAG_BITS-1:0] hold_tag [2];
+  logic [2:0]          hold_pages [2];
+  logic [4:0]          hold_words [2];
+  logic [3:0]          hold_settle [2];
+  logic [4:0]          words_outstanding;
+
+  // header decode
+  assign index_now = rx_first ? 9'd0 : dword_count;
+  assign payload = rx_valid && in_frame && (index_now >= 9'd6);
+  assign writes_frame = (is_command && has_tag) || (is_data && check_issued);
+  assign command_whole = dword_count >= 9'd13;
+  assign pick_req = rx_valid && rx_first && !lane_down && (rx_data[31:24] == FT_COMMAND);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dword_count <= '0;
+      in_frame <= 1'b0;
+      is_command <= 1'b0;
+      is_data <= 1'b0;
+      has_tag <= 1'b0;
+      check_issued <= 1'b0;
+    end else if (lane_down) begin
+      dword_count <= '0;
+      in_frame <= 1'b0;
+      is_command <= 1'b0;
+      is_data <= 1'b0;
+      has_tag <= 1'b0;
+      check_issued <= 1'b0;
+    end else if (rx_valid && (rx_first || in_frame)) begin
+      if (dword_count != 9'h1FF) begin
+        dword_count <= index_now + 9'd1;
+      end
+      if (rx_first) begin
+        in_frame <= 1'b1;
+        is_command <= rx_data[31:24] == FT_COMMAND;
+        is_data <= rx_data[31:24] == FT_DATA;
+        has_tag <= pick_ok;
+        check_issued <= 1'b0;
+      end
+      if (is_data && (index_now == 9'd5)) begin
+        check_issued <= 1'b1;
+      end
+    end else if (rx_end) begin
+      in_frame <= 1'b0;
+      has_tag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_first) begin
+      cmd_index <= pick_index;
+    end
+    if (rx_valid && in_frame) begin
+      case (index_now)
+        9'd4: begin
+          hdr_tag <= rx_data[31:16];
+          hdr_transfer_tag <= rx_data[15:0];
+        end
+        9'd5: odd_start <= rx_data[2];
+        9'd9: cdb_opcode <= rx_data[31:24];
+        9'd10: cdb_byte7 <= rx_data[7:0];
+        9'd11: begin
+          cdb_byte8 <= rx_data[31:24];
+          cdb_bytes10 <= rx_data[15:0];
+        end
+        9'd12: cdb_word12 <= rx_data[31:16];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // transfer length of a WRITE, in 512-byte blocks
+  always_comb begin
+    if (cdb_opcode == OP_WRITE10) begin
+      write_blocks = {16'd0, cdb_byte7, cdb_byte8};
+    end else if (cdb_opcode == OP_WRITE16) begin
+      write_blocks = {cdb_bytes10, cdb_word12};
+    end else begin
+      write_blocks = '0;
+    end
+    if ((write_blocks[31:23] != '0) || (write_blocks[22:1] == '1)) begin
+      blocks_clamped = 23'h7FFFFE;
+    end else begin
+      blocks_clamped = write_blocks[22:0];
+    end
+    write_pages = blocks_clamped[22:1] + 22'(blocks_clamped[0]);
+  end
+
+  // pack dwords in pairs, with an odd start or end in its own half
+  always_comb begin
+    push = 1'b0;
+    push_data = {half_data, rx_data};
+    push_mask = 2'b11;
+    push_last = 1'b0;
+    if (payload && writes_frame && (!is_command || (index_now <= 9'd12))) begin
+      if (half_valid) begin
+        push = 1'b1;
+      end else if (is_data && (index_now == 9'd6) && odd_start) begin
+        push = 1'b1;
+        push_data = {32'd0, rx_data};
+        push_mask = 2'b01;
+      end
+    end else if (rx_end && in_frame && writes_frame) begin
+      push = 1'b1;
+      push_last = 1'b1;
+      push_data = {half_data, 32'd0};
+      if (!half_valid) begin
+        push_mask = 2'b00;
+      end else if (!is_command) begin
+        push_mask = 2'b10;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      frame_id <= 1'b0;
+    end else if (lane_down) begin
+      half_valid <= 1'b0;
+      frame_id <= 1'b0;
+    end else begin
+      if (push) begin
+        half_valid <= 1'b0;
+      end else if (payload && writes_frame && (!is_command || (index_now <= 9'd12))) begin
+        half_valid <= 1'b1;
+      end
+      if (push && push_last) begin
+        frame_id <= !frame_id;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload) begin
+      half_data <= rx_data;
+    end
+  end
+
+  // word queue, storage behind a clock gate
+  ssp_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(push),
+    .test_enable(test_mode),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data[queue_tail[2:0]] <= push_data;
+    queue_mask[queue_tail[2:0]] <= push_mask;
+    queue_last[queue_tail[2:0]] <= push_last;
+    queue_frame[queue_tail[2:0]] <= frame_id;
+  end
+
+  assign head_last = queue_last[queue_head[2:0]];
+  assign head_frame = queue_frame[queue_head[2:0]];
+  assign head_mask = queue_mask[queue_head[2:0]];
+
+  // writer: place the head word once its frame is decided
+  assign word_rel = decision_start[head_frame] + words_done;
+  assign head_ready = (queue_count != '0) && decision_valid[head_frame] && !lane_down;
+  assign out_free = !wr_valid || wr_ready;
+
+  always_comb begin
+    if (decision_command[head_frame]) begin
+      head_writes = decision_accept[head_frame] && (words_done < 10'd4);
+      head_addr = CMD_SLOT_BASE + {3'd0, decision_index[head_frame], 2'd0} + 11'(words_done[1:0]);
+    end else begin
+      head_writes = decision_accept[head_frame] && (head_mask != 2'b00) && (word_rel < decision_limit[head_frame]);
+      head_addr = {decision_pages[head_frame][4*word_rel[8:7] +: 4], word_rel[6:0]};
+    end
+  end
+
+  assign pop = head_ready && (!head_writes || out_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      words_done <= '0;
+      wr_valid <= 1'b0;
+    end else if (lane_down) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      words_done <= '0;
+      if (wr_ready) begin
+        wr_valid <= 1'b0;
+      end
+    end else begin
+      if (push) begin
+        queue_tail <= queue_tail + 4'd1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 4'd1;
+      end
+      queue_count <= queue_count + 4'(push) - 4'(pop);
+      if (pop) begin
+        words_done <= head_last ? 10'd0 : words_done + 10'd1;
+      end
+      if (pop && head_writes) begin
+        wr_valid <= 1'b1;
+      end else if (wr_ready) begin
+        wr_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && head_writes) begin
+      wr_addr <= head_addr;
+      wr_data <= queue_data[queue_head[2:0]];
+      wr_mask <= decision_command[head_frame] ? 2'b11 : head_mask;
+    end
+  end
+
+  // decisions: a COMMAND slot at once, DATA after the context check
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_valid <= '0;
+    end else if (lane_down) begin
+      decision_valid <= '0;
+    end else begin
+      if (pop && head_last) begin
+        decision_valid[head_frame] <= 1'b0;
+      end
+      if (rx_valid && rx_first && pick_ok) begin
+        decision_valid[frame_id] <= 1'b1;
+      end
+      if (check_valid && check_issued_pending) begin
+        decision_valid[issued_frame] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && rx_first && pick_ok) begin
+      decision_accept[frame_id] <= 1'b1;
+      decision_command[frame_id] <= 1'b1;
+      decision_index[frame_id] <= pick_index;
+      decision_start[frame_id] <= '0;
+    end
+    if (check_valid && check_issued_pending) begin
+      decision_accept[issued_frame] <= check_accept;
+      decision_command[issued_frame] <= 1'b0;
+      decision_pages[issued_frame] <= check_pages;
+      decision_start[issued_frame] <= check_next_rel[12:3];
+      decision_limit[issued_frame] <= check_bytes[12:3];
+    end
+  end
+
+  // requests to the tag engine, one frame's action ahead of the next check
+
+  assign req_valid = action_want || (check_want && !end_pending);
+  assign req_op = action_want ? action_op : REQ_CHECK;
+  assign req_index = action_want ? action_index : check_index;
+  assign req_tag = action_want ? action_tag : check_tag;
+  assign req_gen = action_want ? action_gen : check_gen;
+  assign req_value = action_want ? action_value : check_offset;
+
+  assign end_rel = result_next_rel + {2'd0, end_dwords[8:0], 2'd0} - 13'd24;
+  assign end_fits = (end_dwords > 9'd6) && (end_rel <= result_bytes);
+
+  assign resolve = end_pending && result_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_want <= 1'b0;
+      check_issued_pending <= 1'b0;
+      check_frame <= 1'b0;
+      issued_frame <= 1'b0;
+      result_known <= 1'b0;
+      action_want <= 1'b0;
+      action_op <= REQ_ALLOC;
+      end_pending <= 1'b0;
+      tsf_push <= 1'b0;
+      ev_command <= 1'b0;
+      ev_data_frame <= 1'b0;
+      ev_data_dropped <= 1'b0;
+      unpick_valid <= 1'b0;
+      unpick_late_valid <= 1'b0;
+    end else if (lane_down) begin
+      check_want <= 1'b0;
+      check_issued_pending <= 1'b0;
+      result_known <= 1'b0;
+      action_want <= 1'b0;
+      end_pending <= 1'b0;
+      tsf_push <= 1'b0;
+      ev_command <= 1'b0;
+      ev_data_frame <= 1'b0;
+      ev_data_dropped <= 1'b0;
+      unpick_valid <= has_tag;
+      unpick_late_valid <= action_want && (action_op == REQ_ALLOC);
+    end else begin
+      ev_command <= rx_end && in_frame && is_command && rx_good && command_whole;
+      ev_data_frame <= commit_valid && commit_ok;
+      ev_data_dropped <= (commit_valid && !commit_ok) || (resolve && end_good && !(result_accept && end_fits));
+      tsf_push <= rx_end && in_frame && is_command && !has_tag && rx_good && command_whole;
+      unpick_valid <= rx_end && in_frame && is_command && has_tag && !(rx_good && command_whole);
+      unpick_late_valid <= 1'b0;
+
+      // DATA header complete, check issued, result back
+      if (rx_valid && in_frame && is_data && (index_now == 9'd5)) begin
+        check_want <= 1'b1;
+        check_frame <= frame_id;
+        result_known <= 1'b0;
+      end else if (check_want && req_ready && !action_want) begin
+        check_want <= 1'b0;
+        check_issued_pending <= 1'b1;
+        issued_frame <= check_frame;
+      end
+      if (check_valid && check_issued_pending) begin
+        check_issued_pending <= 1'b0;
+        result_known <= 1'b1;
+      end
+
+      // frame end and the action it needs
+      if (action_want && req_ready) begin
+        action_want <= 1'b0;
+      end
+      if (rx_end && in_frame && is_command && has_tag && rx_good && command_whole) begin
+        action_want <= 1'b1;
+        action_op <= REQ_ALLOC;
+      end
+      if (rx_end && in_frame && is_data && check_issued) begin
+        end_pending <= 1'b1;
+      end else if (resolve) begin
+        end_pending <= 1'b0;
+        if (end_good && result_accept && end_fits) begin
+          action_want <= 1'b1;
+          action_op <= REQ_COMMIT;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && in_frame && is_data && (index_now == 9'd5)) begin
+      check_index <= hdr_transfer_tag[5:0];
+      check_gen <= hdr_transfer_tag[15:6];
+      check_tag <= hdr_tag;
+      check_offset <= rx_data;
+    end
+    if (check_valid && check_issued_pending) begin
+      result_accept <= check_accept;
+      result_next_rel <= check_next_rel;
+      result_bytes <= check_bytes;
+    end
+    if (rx_end && in_frame) begin
+      end_good <= rx_good;
+      end_dwords <= dword_count;
+      end_index <= check_index;
+      end_gen <= check_gen;
+      end_tag <= check_tag;
+      tsf_tag <= hdr_tag;
+    end
+    if (rx_end && in_frame && is_command) begin
+      action_index <= cmd_index;
+      action_tag <= hdr_tag;
+      action_gen <= '0;
+      action_value <= {9'd0, blocks_clamped[0], write_pages};
+    end else if (resolve) begin
+      action_index <= end_index;
+      action_tag <= end_tag;
+      action_gen <= end_gen;
+      action_value <= {6'd0, result_next_rel, end_rel};
+    end
+    if (lane_down) begin
+      unpick_index <= cmd_index;
+      unpick_late_index <= action_index;
+    end else if (rx_end && in_frame && is_command) begin
+      unpick_index <= cmd_index;
+    end
+  end
+
+  // credit only with a free TASK SET FULL place behind it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_credit_ok <= 1'b0;
+    end else begin
+      rx_credit_ok <= !lane_down && ((3'(credits_outstanding) + 3'(tsf_used) + 3'(tsf_push)) < 3'(CREDIT_MAX));
+    end
+  end
+
+  // hold each complete page report until the words before it are written
+  assign words_outstanding = 5'(queue_count) + 5'(wr_valid);
+  assign finished = 2'(pop && !head_writes) + 2'(wr_valid && wr_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      done_valid <= 1'b0;
+      done_entry <= '0;
+      done_tag <= '0;
+      done_pages <= '0;
+      for (int h = 0; h < 2; h++) begin
+        hold_entry[h] <= '0;
+        hold_tag[h] <= '0;
+        hold_pages[h] <= '0;
+        hold_words[h] <= '0;
+        hold_settle[h] <= '0;
+      end
+    end else if (lane_down) begin
+      hold_valid <= '0;
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        if (hold_words[h] > 5'(finished)) begin
+          hold_words[h] <= hold_words[h] - 5'(finished);
+        end else begin
+          hold_words[h] <= '0;
+          if (hold_settle[h] != '0) begin
+            hold_settle[h] <= hold_settle[h] - 4'd1;
+          end
+        end
+      end
+      if (hold_valid[0] && (hold_words[0] == '0) && (hold_settle[0] == '0)) begin
+        done_valid <= 1'b1;
+        done_entry <= hold_entry[0];
+        done_tag <= hold_tag[0];
+        done_pages <= hold_pages[0];
+        hold_valid[0] <= hold_valid[1];
+        hold_entry[0] <= hold_entry[1];
+        hold_tag[0] <= hold_tag[1];
+        hold_pages[0] <= hold_pages[1];
+        hold_words[0] <= (hold_words[1] > 5'(finished)) ? hold_words[1] - 5'(finished) : 5'd0;
+        hold_settle[0] <= hold_settle[1];
+        hold_valid[1] <= 1'b0;
+        if (complete_valid) begin
+          hold_valid[hold_valid[1]] <= 1'b1;
+          hold_entry[hold_valid[1]] <= complete_entry;
+          hold_tag[hold_valid[1]] <= complete_tag;
+          hold_pages[hold_valid[1]] <= complete_pages;
+          hold_words[hold_valid[1]] <= words_outstanding;
+          hold_settle[hold_valid[1]] <= 4'(SETTLE_CYCLES);
+        end
+      end else if (complete_valid) begin
+        hold_valid[hold_valid[0]] <= 1'b1;
+        hold_entry[hold_valid[0]] <= complete_entry;
+        hold_tag[hold_valid[0]] <= complete_tag;
+        hold_pages[hold_valid[0]] <= complete_pages;
+        hold_words[hold_valid[0]] <= words_outstanding;
+        hold_settle[hold_valid[0]] <= 4'(SETTLE_CYCLES);
+      end
+    end
+  end
+
+  // the receive path cannot stall, so the queues must never fill
+  queue_room: assert property (@(posedge clk) disable iff (lane_down) !push || (queue_count != 4'(QUEUE_DEPTH)) || pop);
+  hold_room: assert property (@(posedge clk) disable iff (lane_down) !complete_valid || (hold_valid != 2'b11));
+  one_action: assert property (@(posedge clk) disable iff (lane_down) !(action_want && !req_ready && ((rx_end && in_frame && is_command && has_tag && rx_good) || resolve)));
+  one_check: assert property (@(posedge clk) disable iff (lane_down) !(check_want && rx_valid && in_frame && is_data && (index_now == 9'd5)));
+  one_end: assert property (@(posedge clk) disable iff (lane_down) !(end_pending && !resolve && rx_end && in_frame && is_data && check_issued));
+  end_apart: assert property (@(posedge clk) disable iff (lane_down) !(rx_end && rx_valid && rx_first));
+
+endmodule

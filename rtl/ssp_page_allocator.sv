@@ -1,0 +1,110 @@
+// Data page allocator
+
+module ssp_page_allocator
+  import ssp_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // burst grant
+  input  logic                 grant_valid,
+  input  logic [2:0]           grant_count,
+  input  logic [TAG_BITS-1:0]  grant_tag,
+  output logic [2:0]           free_count,
+  output logic [15:0]          free_pages,
+
+  // releases
+  input  logic                 done_valid,
+  input  logic [PAGE_BITS-1:0] done_page,
+  input  logic [11:0]          cancel_mask,
+
+  // owner query
+  input  logic [TAG_BITS-1:0]  query_tag,
+  output logic                 query_busy,
+
+  // status
+  output logic [3:0]           pages_free
+);
+
+  logic [DATA_PAGES-1:0] free_map;
+  logic [DATA_PAGES-1:0] free_next;
+  logic [DATA_PAGES-1:0] grant_mask;
+  logic [DATA_PAGES-1:0] release_mask;
+  logic [DATA_PAGES-1:0] owned;
+  logic [TAG_BITS-1:0]   owner [DATA_PAGES];
+  logic [2:0]            rank [DATA_PAGES];
+  logic [3:0]            free_total;
+
+  // rank each free page among the free pages below it
+  always_comb begin
+    logic [2:0] below;
+    below = 3'd0;
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      rank[p] = below;
+      if (free_map[p] && (below != 3'd4)) begin
+        below = below + 3'd1;
+      end
+    end
+    free_count = below;
+  end
+
+  // list the four lowest free pages
+  always_comb begin
+    free_pages = '0;
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      for (int k = 0; k < MAX_BURST_PAGES; k++) begin
+        if (free_map[p] && (rank[p] == 3'(k))) begin
+          free_pages[4*k +: 4] = 4'(p);
+        end
+      end
+    end
+  end
+
+  // settle grants and releases of this cycle on one map
+  always_comb begin
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      grant_mask[p] = grant_valid && free_map[p] && (rank[p] < grant_count);
+      release_mask[p] = cancel_mask[p] || (done_valid && (done_page == 4'(p)));
+    end
+    free_next = (free_map & ~grant_mask) | release_mask;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      pages_free <= 4'(DATA_PAGES);
+    end else begin
+      free_map <= free_next;
+      pages_free <= free_total;
+    end
+  end
+
+  always_comb begin
+    free_total = '0;
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      free_total = free_total + 4'(free_next[p]);
+    end
+  end
+
+  // record the owner of every granted page
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      if (grant_mask[p]) begin
+        owner[p] <= grant_tag;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < DATA_PAGES; p++) begin
+      owned[p] = !free_map[p] && (owner[p] == query_tag);
+    end
+  end
+
+  assign query_busy = owned != '0;
+
+  // a page is released only while it is held, and granted only while free
+  release_held: assert property (@(posedge clk) (release_mask & free_map) == '0);
+  grant_free: assert property (@(posedge clk) !grant_valid || (grant_count <= free_count));
+
+endmodule

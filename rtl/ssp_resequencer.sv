@@ -1,0 +1,269 @@
+// Resequencer
+
+module ssp_resequencer
+  import ssp_pkg::*;
+#(
+  parameter int DEPTH = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic [4:0]           cfg_reseq_limit,
+
+  // burst allocation
+  output logic                 alloc_ready,
+  output logic [4:0]           alloc_entry,
+  input  logic                 alloc_valid,
+  input  logic [TAG_BITS-1:0]  alloc_tag,
+  input  logic                 alloc_lane,
+  input  logic [21:0]          alloc_base,
+  input  logic [15:0]          alloc_pages,
+  input  logic [2:0]           alloc_count,
+  input  logic                 alloc_half,
+  input  logic [4:0]           alloc_prev_entry,
+  input  logic                 alloc_prev_valid,
+
+  // complete pages, one port per lane
+  input  logic                 done_a_valid,
+  input  logic [4:0]           done_a_entry,
+  input  logic [TAG_BITS-1:0]  done_a_tag,
+  input  logic [2:0]           done_a_pages,
+  input  logic                 done_b_valid,
+  input  logic [4:0]           done_b_entry,
+  input  logic [TAG_BITS-1:0]  done_b_tag,
+  input  logic [2:0]           done_b_pages,
+
+  // release of a tag
+  input  logic                 cancel_valid,
+  input  logic [TAG_BITS-1:0]  cancel_tag,
+  output logic [11:0]          cancel_pages,
+
+  // tags whose COMMAND record is not issued yet
+  input  logic [TAGS-1:0]      cmd_wait,
+
+  // DATA record requests
+  output logic                 data_rec_valid,
+  input  logic                 data_rec_ready,
+  output logic [TAG_BITS-1:0]  data_rec_tag,
+  output logic                 data_rec_lane,
+  output logic [PAGE_BITS-1:0] data_rec_page,
+  output logic [31:0]          data_rec_offset,
+  output logic [10:0]          data_rec_bytes,
+
+  // status
+  output logic [4:0]           in_use
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  // per entry state
+  logic [DEPTH-1:0]    valid;
+  logic [DEPTH-1:0]    after_valid;
+  logic [2:0]          complete [DEPTH];
+  logic [2:0]          issued [DEPTH];
+
+  // per entry fields, written once at allocation
+  logic [TAG_BITS-1:0] tag [DEPTH];
+  logic [DEPTH-1:0]    lane;
+  logic [21:0]         base [DEPTH];
+  logic [15:0]         pages [DEPTH];
+  logic [2:0]          count [DEPTH];
+  logic [DEPTH-1:0]    half;
+  logic [4:0]          after [DEPTH];
+
+  logic [DEPTH-1:0]    free_slot;
+  logic [DEPTH-1:0]    alloc_hit;
+  logic [DEPTH-1:0]    cancel_hit;
+  logic [DEPTH-1:0]    candidate;
+  logic [DEPTH-1:0]    issue_hit;
+  logic [DEPTH-1:0]    retire;
+  logic [DEPTH-1:0]    leaving;
+  logic [11:0]         cancel_release;
+  logic [4:0]          pointer;
+  logic [4:0]          pick;
+  logic [INDEX_BITS-1:0] pick_at;
+  logic [INDEX_BITS-1:0] prev_at;
+  logic                pick_found;
+  logic                pick_blocked;
+  logic                load;
+  logic                prev_stays;
+  logic [4:0]          used_next;
+
+  // first free entry
+  always_comb begin
+    alloc_entry = '0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      free_slot[e] = !valid[e];
+      if (!valid[e]) begin
+        alloc_entry = 5'(e);
+      end
+    end
+  end
+
+  assign alloc_ready = (free_slot != '0) && (in_use < cfg_reseq_limit);
+
+  // entries that may send a page now
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      cancel_hit[e] = cancel_valid && valid[e] && (tag[e] == cancel_tag);
+      candidate[e] = valid[e] && !after_valid[e] && (issued[e] < complete[e]) && !cancel_hit[e];
+    end
+  end
+
+  // pick round-robin from the pointer
+  always_comb begin
+    pick = '0;
+    pick_found = 1'b0;
+    for (int step = DEPTH - 1; step >= 0; step--) begin
+      if (candidate[(int'(pointer) + step) % DEPTH]) begin
+        pick = 5'((int'(pointer) + step) % DEPTH);
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  assign pick_at = pick[INDEX_BITS-1:0];
+  assign prev_at = alloc_prev_entry[INDEX_BITS-1:0];
+
+  assign pick_blocked = cmd_wait[tag[pick_at]];
+  assign load = pick_found && !pick_blocked && (!data_rec_valid || data_rec_ready);
+
+  // entries that retire or are cancelled this cycle
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      issue_hit[e] = load && (pick == 5'(e));
+      retire[e] = issue_hit[e] && ((issued[e] + 3'd1) == count[e]);
+      leaving[e] = retire[e] || cancel_hit[e];
+      alloc_hit[e] = alloc_valid && (alloc_entry == 5'(e));
+    end
+  end
+
+  assign prev_stays = alloc_prev_valid && valid[prev_at] && !leaving[prev_at] && (tag[prev_at] == alloc_tag);
+
+  // pages given back by a cancelled entry that were never sent
+  always_comb begin
+    cancel_release = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int k = 0; k < MAX_BURST_PAGES; k++) begin
+        if (cancel_hit[e] && (3'(k) >= issued[e]) && (3'(k) < count[e])) begin
+          cancel_release[pages[e][4*k +: 4]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      after_valid <= '0;
+      pointer <= '0;
+      cancel_pages <= '0;
+      in_use <= '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        complete[e] <= '0;
+        issued[e] <= '0;
+      end
+    end else begin
+      cancel_pages <= cancel_release;
+      in_use <= used_next;
+      if (pick_found) begin
+        pointer <= (pick == 5'(DEPTH - 1)) ? 5'd0 : pick + 5'd1;
+      end
+      for (int e = 0; e < DEPTH; e++) begin
+        if (alloc_hit[e]) begin
+          valid[e] <= 1'b1;
+          after_valid[e] <= prev_stays;
+          complete[e] <= '0;
+          issued[e] <= '0;
+        end else begin
+          if (leaving[e]) begin
+            valid[e] <= 1'b0;
+          end
+          if (after_valid[e] && leaving[after[e][INDEX_BITS-1:0]]) begin
+            after_valid[e] <= 1'b0;
+          end
+          if (issue_hit[e]) begin
+            issued[e] <= issued[e] + 3'd1;
+          end
+          if (done_a_valid && (done_a_entry == 5'(e)) && (done_a_tag == tag[e]) && (done_a_pages > complete[e])) begin
+            complete[e] <= done_a_pages;
+          end
+          if (done_b_valid && (done_b_entry == 5'(e)) && (done_b_tag == tag[e]) && (done_b_pages > complete[e])) begin
+            complete[e] <= done_b_pages;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    used_next = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      used_next = used_next + 5'((valid[e] && !leaving[e]) || alloc_hit[e]);
+    end
+  end
+
+  // entry fields behind one clock gate each
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(alloc_hit[e]),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    logic [TAG_BITS-1:0] entry_tag;
+    logic                entry_lane;
+    logic [21:0]         entry_base;
+    logic [15:0]         entry_pages;
+    logic [2:0]          entry_count;
+    logic                entry_half;
+    logic [4:0]          entry_after;
+
+    always_ff @(posedge entry_clk) begin
+      entry_tag <= alloc_tag;
+      entry_lane <= alloc_lane;
+      entry_base <= alloc_base;
+      entry_pages <= alloc_pages;
+      entry_count <= alloc_count;
+      entry_half <= alloc_half;
+      entry_after <= alloc_prev_entry;
+    end
+
+    assign tag[e] = entry_tag;
+    assign lane[e] = entry_lane;
+    assign base[e] = entry_base;
+    assign pages[e] = entry_pages;
+    assign count[e] = entry_count;
+    assign half[e] = entry_half;
+    assign after[e] = entry_after;
+  end
+
+  // DATA record register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_rec_valid <= 1'b0;
+    end else if (load) begin
+      data_rec_valid <= 1'b1;
+    end else if (data_rec_ready) begin
+      data_rec_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      data_rec_tag <= tag[pick_at];
+      data_rec_lane <= lane[pick_at];
+      data_rec_page <= pages[pick_at][4*issued[pick_at] +: 4];
+      data_rec_offset <= {base[pick_at] + 22'(issued[pick_at]), 10'd0};
+      data_rec_bytes <= (half[pick_at] && ((issued[pick_at] + 3'd1) == count[pick_at])) ? 11'd512 : 11'd1024;
+    end
+  end
+
+  // allocate only into a free entry within the limit
+  alloc_free: assert property (@(posedge clk) !alloc_valid || alloc_ready);
+
+endmodule

@@ -1,0 +1,867 @@
+// Tag engine
+
+module ssp_tag_engine
+  import ssp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic [1:0]                lane_down,
+  input  logic [1:0]                writer_busy,
+  input  logic [2:0]                cfg_max_burst,
+
+  // speculative tag for a COMMAND in reception, one port per lane
+  input  logic [1:0]                pick_req,
+  output logic [1:0]                pick_ok,
+  output logic [TAG_BITS-1:0]       pick_index [2],
+  input  logic [1:0]                unpick_valid,
+  input  logic [TAG_BITS-1:0]       unpick_index [2],
+  input  logic [1:0]                unpick_late_valid,
+  input  logic [TAG_BITS-1:0]       unpick_late_index [2],
+
+  // frame assembly requests
+  input  logic [1:0]                fa_req_valid,
+  output logic [1:0]                fa_req_ready,
+  input  logic [1:0]                fa_req_op [2],
+  input  logic [TAG_BITS-1:0]       fa_req_index [2],
+  input  logic [15:0]               fa_req_tag [2],
+  input  logic [GEN_BITS-1:0]       fa_req_gen [2],
+  input  logic [31:0]               fa_req_value [2],
+
+  // frame assembly results, valid in the cycle they are formed
+  output logic [1:0]                check_valid,
+  output logic                      check_accept,
+  output logic [15:0]               check_pages,
+  output logic [12:0]               check_next_rel,
+  output logic [12:0]               check_bytes,
+  output logic [1:0]                commit_valid,
+  output logic                      commit_ok,
+  output logic [1:0]                complete_valid,
+  output logic [4:0]                complete_entry,
+  output logic [TAG_BITS-1:0]       complete_tag,
+  output logic [2:0]                complete_pages,
+
+  // frame build requests
+  input  logic [1:0]                fb_req_valid,
+  output logic [1:0]                fb_req_ready,
+  input  logic [1:0]                fb_req_op [2],
+  input  logic [TAG_BITS-1:0]       fb_req_index [2],
+
+  // XFER_RDY staging, valid in the cycle it is formed
+  input  logic [1:0]                stage_busy,
+  output logic [1:0]                stage_valid,
+  output logic [TAG_BITS-1:0]       stage_index,
+  output logic [15:0]               stage_tag,
+  output logic [GEN_BITS-1:0]       stage_gen,
+  output logic [31:0]               stage_offset,
+  output logic [12:0]               stage_length,
+
+  // RESPONSE record check
+  input  logic                      rsp_check_valid,
+  output logic                      rsp_check_ready,
+  input  logic [TAG_BITS-1:0]       rsp_check_index,
+  output logic                      rsp_result_valid,
+  output logic                      rsp_result_keep,
+  output logic                      rsp_result_lane,
+  output logic [15:0]               rsp_result_tag,
+
+  // records of a tag still with the backend
+  input  logic [TAG_BITS-1:0]       query_index,
+  output logic                      query_cmd_busy,
+
+  // resequencer
+  input  logic                      reseq_ready,
+  input  logic [4:0]                reseq_entry,
+  output logic                      reseq_alloc,
+  output logic [21:0]               reseq_base,
+  output logic [15:0]               reseq_pages,
+  output logic [2:0]                reseq_count,
+  output logic                      reseq_half,
+  output logic [4:0]                reseq_prev_entry,
+  output logic                      reseq_prev_valid,
+  output logic                      reseq_cancel,
+  output logic [TAG_BITS-1:0]       reseq_tag,
+  output logic                      reseq_lane,
+  output logic [TAGS-1:0]           cmd_wait,
+
+  // page allocator
+  input  logic [2:0]                free_count,
+  input  logic [15:0]               free_pages,
+  output logic                      grant_valid,
+  output logic [2:0]                grant_count,
+
+  // target port
+  output logic                      cmd_rec_valid,
+  input  logic                      cmd_rec_ready,
+  output logic [TAG_BITS-1:0]       cmd_rec_tag,
+  output logic                      cmd_rec_lane,
+  output logic [31:0]               cmd_rec_length,
+  output logic                      abort_rec_valid,
+  input  logic                      abort_rec_ready,
+  output logic [TAG_BITS-1:0]       abort_rec_tag,
+  output logic                      abort_rec_lane,
+  input  logic                      data_rec_valid,
+  input  logic [TAG_BITS-1:0]       data_rec_tag,
+  input  logic                      rec_done_valid,
+  input  logic [3:0]                rec_done_type,
+  input  logic [TAG_BITS-1:0]       rec_done_tag,
+  input  logic                      abort_done_valid,
+  output logic                      abort_done_ready,
+  input  logic [TAG_BITS-1:0]       abort_done_tag,
+
+  // status
+  output logic [6:0]                tags_in_use
+);
+
+  // operations
+  localparam logic [3:0] OP_ALLOC = 4'd0;
+  localparam logic [3:0] OP_CHECK = 4'd1;
+  localparam logic [3:0] OP_COMMIT = 4'd2;
+  localparam logic [3:0] OP_XACK = 4'd3;
+  localparam logic [3:0] OP_XRETRY = 4'd4;
+  localparam logic [3:0] OP_RELEASE = 4'd5;
+  localparam logic [3:0] OP_GRANT = 4'd6;
+  localparam logic [3:0] OP_CMD = 4'd7;
+  localparam logic [3:0] OP_SCAN = 4'd8;
+  localparam logic [3:0] OP_RSP = 4'd9;
+
+  localparam logic [1:0] FB_XRETRY = 2'd1;
+
+  typedef struct packed {
+    logic [15:0]         init_tag;
+    logic [GEN_BITS-1:0] gen;
+    logic                lane;
+    logic [1:0]          epoch;
+    logic                active;
+    logic                burst_active;
+    logic                acked;
+    logic                last_half;
+    logic [21:0]         pages_left;
+    logic [21:0]         base;
+    logic [15:0]         pages;
+    logic [2:0]          npages;
+    logic                burst_half;
+    logic [12:0]         next_rel;
+    logic [4:0]          entry;
+    logic [12:0]         spare;
+  } context_t;
+
+  typedef struct packed {
+    logic                valid;
+    logic [3:0]          op;
+    logic [TAG_BITS-1:0] index;
+    logic                lane;
+    logic                stage;
+    logic [1:0]          epoch;
+    logic [15:0]         tag;
+    logic [GEN_BITS-1:0] gen;
+    logic [31:0]         value;
+  } slot_t;
+
+  // tag state vectors
+  logic [TAGS-1:0]     busy;
+  logic [TAGS-1:0]     cmd_pending;
+  logic [TAGS-1:0]     cmd_out;
+  logic [TAGS-1:0]     abort_pending;
+  logic [TAGS-1:0]     abort_wait;
+  logic [TAGS-1:0]     zombie;
+  logic [TAGS-1:0]     tag_lane;
+  logic [TAGS-1:0]     queued;
+
+  // lane epochs and release scan
+  logic [1:0]          epoch [2];
+  logic [1:0]          down_last;
+  logic [1:0]          bump;
+  logic                scan_running;
+  logic [TAG_BITS-1:0] scan_index;
+  logic [1:0]          scan_wait;
+  logic                scan_step;
+
+  // pipeline
+  slot_t               s0;
+  slot_t               s1;
+  slot_t               s2;
+  slot_t               s3;
+  logic                ram_free;
+  logic                s3_writes;
+  logic [1:0]          stage_reserved;
+  logic [1:0]          stage_free;
+  logic                grant_inflight;
+  logic                cmd_inflight;
+  logic                rsp_inflight;
+
+  // bypass history
+  logic                hist0_valid;
+  logic [TAG_BITS-1:0] hist0_index;
+  context_t            hist0_data;
+  context_t            hist1_data;
+  logic                take_hist0;
+  logic                take_hist1;
+
+  // tag RAM
+  logic                ram_req;
+  logic                ram_write;
+  logic [TAG_BITS-1:0] ram_addr;
+  logic [127:0]        ram_wdata;
+  logic                ram_rvalid_low;
+  logic                ram_rvalid_high;
+  logic [63:0]         ram_rdata_low;
+  logic [63:0]         ram_rdata_high;
+
+  // wait queue
+  logic                queue_empty;
+  logic [TAG_BITS-1:0] queue_head;
+  logic                queue_push;
+  logic                queue_pop;
+  logic                head_lane;
+
+  // modify stage
+  context_t            ctx;
+  context_t            next_ctx;
+  logic [TAG_BITS-1:0] t3;
+  logic [12:0]         ctx_bytes;
+  logic [21:0]         expected_high;
+  logic                lane_current;
+  logic                owner_match;
+  logic [21:0]         grant_left;
+  logic                grant_last_half;
+  logic [21:0]         grant_base;
+  logic [2:0]          grant_want;
+  logic [2:0]          grant_take;
+  logic                grant_possible;
+  logic                grant_half;
+  logic                do_grant;
+  logic                burst_done;
+  logic [12:0]         end_rel;
+  logic [12:0]         start_rel;
+  logic [21:0]         total_pages;
+
+  // vector updates from the modify stage
+  logic                set_cmd_pending;
+  logic                clear_cmd_pending;
+  logic                set_cmd_out;
+  logic                free_now;
+  logic                make_zombie;
+  logic                load_cmd;
+
+  // abort issue
+  logic [TAG_BITS-1:0] abort_pick;
+  logic                abort_found;
+  logic                abort_blocked;
+  logic                load_abort;
+
+  // tag picks
+  logic [TAG_BITS-1:0] low_free;
+  logic [TAG_BITS-1:0] high_free;
+  logic                any_free;
+  logic [6:0]          busy_count;
+
+  assign stage_free = ~stage_busy & ~stage_reserved;
+  assign head_lane = tag_lane[queue_head];
+
+  // speculative picks: lane A from the bottom, lane B from the top
+  always_comb begin
+    low_free = '0;
+    high_free = '0;
+    any_free = 1'b0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (!busy[t]) begin
+        low_free = 6'(t);
+        any_free = 1'b1;
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      if (!busy[t]) begin
+        high_free = 6'(t);
+      end
+    end
+  end
+
+  assign pick_ok[0] = pick_req[0] && any_free;
+  assign pick_ok[1] = pick_req[1] && any_free && !(pick_req[0] && (low_free == high_free));
+  assign pick_index[0] = low_free;
+  assign pick_index[1] = high_free;
+
+  // issue one operation a cycle while the RAM port is free
+  assign s3_writes = s3.valid && (s3.op != OP_CHECK) && (s3.op != OP_CMD) && (s3.op != OP_RSP);
+  assign ram_free = !s3_writes;
+  assign scan_step = scan_running && (scan_wait == 2'b00);
+
+  always_comb begin
+    s0 = '0;
+    fa_req_ready = '0;
+    fb_req_ready = '0;
+    rsp_check_ready = 1'b0;
+    if (ram_free) begin
+      if (fa_req_valid[0] && !lane_down[0]) begin
+        fa_req_ready[0] = 1'b1;
+        s0.valid = 1'b1;
+        s0.op = {2'b00, fa_req_op[0]};
+        s0.index = fa_req_index[0];
+        s0.lane = 1'b0;
+        s0.stage = (fa_req_op[0] == 2'd0) && stage_free[0];
+        s0.epoch = epoch[0];
+        s0.tag = fa_req_tag[0];
+        s0.gen = fa_req_gen[0];
+        s0.value = fa_req_value[0];
+      end else if (fa_req_valid[1] && !lane_down[1]) begin
+        fa_req_ready[1] = 1'b1;
+        s0.valid = 1'b1;
+        s0.op = {2'b00, fa_req_op[1]};
+        s0.index = fa_req_index[1];
+        s0.lane = 1'b1;
+        s0.stage = (fa_req_op[1] == 2'd0) && stage_free[1];
+        s0.epoch = epoch[1];
+        s0.tag = fa_req_tag[1];
+        s0.gen = fa_req_gen[1];
+        s0.value = fa_req_value[1];
+      end else if (fb_req_valid[0] && !lane_down[0] && ((fb_req_op[0] != FB_XRETRY) || stage_free[0])) begin
+        fb_req_ready[0] = 1'b1;
+        s0.valid = 1'b1;
+        s0.op = OP_XACK + 4'(fb_req_op[0]);
+        s0.index = fb_req_index[0];
+        s0.lane = 1'b0;
+        s0.stage = fb_req_op[0] == FB_XRETRY;
+      end else if (fb_req_valid[1] && !lane_down[1] && ((fb_req_op[1] != FB_XRETRY) || stage_free[1])) begin
+        fb_req_ready[1] = 1'b1;
+        s0.valid = 1'b1;
+        s0.op = OP_XACK + 4'(fb_req_op[1]);
+        s0.index = fb_req_index[1];
+        s0.lane = 1'b1;
+        s0.stage = fb_req_op[1] == FB_XRETRY;
+      end else if (rsp_check_valid && !rsp_inflight) begin
+        rsp_check_ready = 1'b1;
+        s0.valid = 1'b1;
+        s0.op = OP_RSP;
+        s0.index = rsp_check_index;
+      end else if (!queue_empty && !grant_inflight && (lane_down[head_lane] || ((free_count != 3'd0) && reseq_ready && stage_free[head_lane]))) begin
+        s0.valid = 1'b1;
+        s0.op = OP_GRANT;
+        s0.index = queue_head;
+        s0.lane = head_lane;
+        s0.stage = !lane_down[head_lane];
+      end else if ((cmd_pending != '0) && !cmd_rec_valid && !cmd_inflight) begin
+        s0.valid = 1'b1;
+        s0.op = OP_CMD;
+        for (int t = TAGS - 1; t >= 0; t--) begin
+          if (cmd_pending[t]) begin
+            s0.index = 6'(t);
+          end
+        end
+      end else if (scan_step && busy[scan_index]) begin
+        s0.valid = 1'b1;
+        s0.op = OP_SCAN;
+        s0.index = scan_index;
+      end
+    end
+  end
+
+  // pipeline registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+    end else begin
+      s1 <= s0;
+      s2 <= s1;
+      s3 <= s2;
+    end
+  end
+
+  // operations that must stay single in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_reserved <= '0;
+      grant_inflight <= 1'b0;
+      cmd_inflight <= 1'b0;
+      rsp_inflight <= 1'b0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (s0.valid && s0.stage && (s0.lane == 1'(l))) begin
+          stage_reserved[l] <= 1'b1;
+        end else if (s3.valid && s3.stage && (s3.lane == 1'(l))) begin
+          stage_reserved[l] <= 1'b0;
+        end
+      end
+      if (s0.valid && (s0.op == OP_GRANT)) begin
+        grant_inflight <= 1'b1;
+      end else if (s3.valid && (s3.op == OP_GRANT)) begin
+        grant_inflight <= 1'b0;
+      end
+      if (s0.valid && (s0.op == OP_CMD)) begin
+        cmd_inflight <= 1'b1;
+      end else if (s3.valid && (s3.op == OP_CMD)) begin
+        cmd_inflight <= 1'b0;
+      end
+      if (s0.valid && (s0.op == OP_RSP)) begin
+        rsp_inflight <= 1'b1;
+      end else if (s3.valid && (s3.op == OP_RSP)) begin
+        rsp_inflight <= 1'b0;
+      end
+    end
+  end
+
+  // tag RAM, low and high halves of each context at one address
+  assign ram_req = s0.valid || s3_writes;
+  assign ram_write = s3_writes;
+  assign ram_addr = s3_writes ? s3.index : s0.index;
+  assign ram_wdata = next_ctx;
+
+  ssp_sram_64x64 u_ram_low (
+    .clk(clk),
+    .req(ram_req),
+    .write(ram_write),
+    .addr(ram_addr),
+    .wdata(ram_wdata[63:0]),
+    .wmask(2'b11),
+    .rvalid(ram_rvalid_low),
+    .rdata(ram_rdata_low)
+  );
+
+  ssp_sram_64x64 u_ram_high (
+    .clk(clk),
+    .req(ram_req),
+    .write(ram_write),
+    .addr(ram_addr),
+    .wdata(ram_wdata[127:64]),
+    .wmask(2'b11),
+    .rvalid(ram_rvalid_high),
+    .rdata(ram_rdata_high)
+  );
+
+  // Keep the last two writes, because a read issued one or two cycles
+  // before a write to its context returns the old value from the macro.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist0_valid <= 1'b0;
+      take_hist0 <= 1'b0;
+      take_hist1 <= 1'b0;
+    end else begin
+      hist0_valid <= s3_writes;
+      take_hist0 <= s2.valid && s3_writes && (s3.index == s2.index);
+      take_hist1 <= s2.valid && hist0_valid && (hist0_index == s2.index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist0_index <= s3.index;
+    hist0_data <= next_ctx;
+    hist1_data <= hist0_data;
+  end
+
+  always_comb begin
+    if (take_hist0) begin
+      ctx = hist0_data;
+    end else if (take_hist1) begin
+      ctx = hist1_data;
+    end else begin
+      ctx = {ram_rdata_high, ram_rdata_low};
+    end
+  end
+
+  // context checks
+  assign t3 = s3.index;
+  assign ctx_bytes = {ctx.npages, 10'd0} - (ctx.burst_half ? 13'd512 : 13'd0);
+  assign expected_high = ctx.base + 22'(ctx.next_rel[12:10]);
+  assign lane_current = ctx.epoch == epoch[ctx.lane];
+  assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
+  assign start_rel = s3.value[25:13];
+  assign end_rel = s3.value[12:0];
+  assign total_pages = ctx.base + 22'(ctx.npages) + ctx.pages_left;
+
+  // burst size for a grant
+  always_comb begin
+    if (s3.op == OP_ALLOC) begin
+      grant_left = s3.value[21:0];
+      grant_last_half = s3.value[22];
+      grant_base = '0;
+    end else begin
+      grant_left = ctx.pages_left;
+      grant_last_half = ctx.last_half;
+      grant_base = ctx.base + 22'(ctx.npages);
+    end
+    if (grant_left > 22'(cfg_max_burst)) begin
+      grant_want = cfg_max_burst;
+    end else begin
+      grant_want = grant_left[2:0];
+    end
+    if (grant_want < free_count) begin
+      grant_take = grant_want;
+    end else begin
+      grant_take = free_count;
+    end
+    grant_possible = (grant_take != 3'd0) && reseq_ready && s3.stage;
+    grant_half = grant_last_half && (grant_left == 22'(grant_take));
+  end
+
+  // modify
+  always_comb begin
+    next_ctx = ctx;
+    do_grant = 1'b0;
+    burst_done = 1'b0;
+    queue_push = 1'b0;
+    queue_pop = 1'b0;
+    set_cmd_pending = 1'b0;
+    clear_cmd_pending = 1'b0;
+    set_cmd_out = 1'b0;
+    free_now = 1'b0;
+    make_zombie = 1'b0;
+    load_cmd = 1'b0;
+    check_valid = '0;
+    check_accept = 1'b0;
+    commit_valid = '0;
+    commit_ok = 1'b0;
+    complete_valid = '0;
+    complete_pages = '0;
+    stage_valid = '0;
+    stage_gen = ctx.gen;
+    stage_offset = {ctx.base, 10'd0};
+    stage_length = ctx_bytes;
+    reseq_cancel = 1'b0;
+    rsp_result_valid = 1'b0;
+    rsp_result_keep = 1'b0;
+
+    if (s3.valid) begin
+      case (s3.op)
+        OP_ALLOC: begin
+          next_ctx = '0;
+          next_ctx.gen = ctx.gen;
+          next_ctx.init_tag = s3.tag;
+          next_ctx.lane = s3.lane;
+          next_ctx.epoch = s3.epoch;
+          next_ctx.active = 1'b1;
+          next_ctx.pages_left = grant_left;
+          next_ctx.last_half = grant_last_half;
+          set_cmd_pending = 1'b1;
+          if (grant_left != '0) begin
+            if (queue_empty && grant_possible) begin
+              do_grant = 1'b1;
+            end else if (!queued[t3]) begin
+              queue_push = 1'b1;
+            end
+          end
+        end
+
+        OP_CHECK: begin
+          check_valid[s3.lane] = 1'b1;
+          check_accept = owner_match && ctx.burst_active && (s3.value[9:0] == ctx.next_rel[9:0]) && (s3.value[31:10] == expected_high);
+        end
+
+        OP_COMMIT: begin
+          commit_valid[s3.lane] = 1'b1;
+          commit_ok = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && (end_rel <= ctx_bytes);
+          if (commit_ok) begin
+            next_ctx.next_rel = end_rel;
+            if (ctx.acked) begin
+              complete_valid[s3.lane] = 1'b1;
+              complete_pages = (end_rel == ctx_bytes) ? ctx.npages : end_rel[12:10];
+              burst_done = end_rel == ctx_bytes;
+            end
+          end
+        end
+
+        OP_XACK: begin
+          if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
+            next_ctx.acked = 1'b1;
+            complete_valid[s3.lane] = ctx.next_rel != '0;
+            complete_pages = (ctx.next_rel == ctx_bytes) ? ctx.npages : ctx.next_rel[12:10];
+            burst_done = ctx.next_rel == ctx_bytes;
+          end
+        end
+
+        OP_XRETRY: begin
+          if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
+            next_ctx.gen = ctx.gen + 1'b1;
+            next_ctx.next_rel = '0;
+            stage_valid[s3.lane] = 1'b1;
+            stage_gen = ctx.gen + 1'b1;
+          end
+        end
+
+        OP_RELEASE: begin
+          if (busy[t3] && ctx.active && (ctx.lane == s3.lane)) begin
+            next_ctx.gen = ctx.gen + 1'b1;
+            next_ctx.active = 1'b0;
+            next_ctx.burst_active = 1'b0;
+            reseq_cancel = 1'b1;
+            free_now = 1'b1;
+          end
+        end
+
+        OP_GRANT: begin
+          if (!(busy[t3] && ctx.active && lane_current && !ctx.burst_active && (ctx.pages_left != '0))) begin
+            queue_pop = 1'b1;
+          end else if (grant_possible) begin
+            queue_pop = 1'b1;
+            do_grant = 1'b1;
+          end
+        end
+
+        OP_CMD: begin
+          if (cmd_pending[t3] && ctx.active) begin
+            load_cmd = 1'b1;
+            clear_cmd_pending = 1'b1;
+            set_cmd_out = 1'b1;
+          end
+        end
+
+        OP_SCAN: begin
+          if (ctx.active && !lane_current) begin
+            next_ctx.gen = ctx.gen + 1'b1;
+            next_ctx.active = 1'b0;
+            next_ctx.burst_active = 1'b0;
+            reseq_cancel = 1'b1;
+            if (cmd_pending[t3]) begin
+              clear_cmd_pending = 1'b1;
+              free_now = 1'b1;
+            end else begin
+              make_zombie = 1'b1;
+            end
+          end
+        end
+
+        OP_RSP: begin
+          rsp_result_valid = 1'b1;
+          rsp_result_keep = busy[t3] && ctx.active && lane_current;
+        end
+
+        default: begin
+        end
+      endcase
+
+      // new burst
+      if (do_grant) begin
+        next_ctx.base = grant_base;
+        next_ctx.npages = grant_take;
+        next_ctx.burst_half = grant_half;
+        next_ctx.pages_left = grant_left - 22'(grant_take);
+        next_ctx.next_rel = '0;
+        next_ctx.acked = 1'b0;
+        next_ctx.burst_active = 1'b1;
+        next_ctx.entry = reseq_entry;
+        for (int k = 0; k < MAX_BURST_PAGES; k++) begin
+          next_ctx.pages[4*k +: 4] = (3'(k) < grant_take) ? free_pages[4*k +: 4] : 4'd0;
+        end
+        stage_valid[s3.lane] = 1'b1;
+        stage_gen = ctx.gen;
+        stage_offset = {grant_base, 10'd0};
+        stage_length = {grant_take, 10'd0} - (grant_half ? 13'd512 : 13'd0);
+      end
+
+      // burst complete and announced
+      if (burst_done) begin
+        next_ctx.burst_active = 1'b0;
+        if ((ctx.pages_left != '0) && !queued[t3]) begin
+          queue_push = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign check_pages = ctx.pages;
+  assign check_next_rel = ctx.next_rel;
+  assign check_bytes = ctx_bytes;
+  assign complete_entry = ctx.entry;
+  assign complete_tag = t3;
+  assign stage_index = t3;
+  assign stage_tag = next_ctx.init_tag;
+  assign rsp_result_lane = ctx.lane;
+  assign rsp_result_tag = ctx.init_tag;
+
+  assign grant_valid = do_grant;
+  assign grant_count = grant_take;
+  assign reseq_alloc = do_grant;
+  assign reseq_base = grant_base;
+  assign reseq_pages = next_ctx.pages;
+  assign reseq_count = grant_take;
+  assign reseq_half = grant_half;
+  assign reseq_prev_entry = ctx.entry;
+  assign reseq_prev_valid = (s3.op == OP_GRANT) && (ctx.npages != 3'd0);
+  assign reseq_tag = t3;
+  assign reseq_lane = s3.op == OP_ALLOC ? s3.lane : ctx.lane;
+  assign cmd_wait = cmd_pending;
+
+  // burst wait queue in COMMAND order
+  ssp_tag_wait_queue u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(queue_push),
+    .push_tag(t3),
+    .pop(queue_pop),
+    .empty(queue_empty),
+    .head_tag(queue_head)
+  );
+
+  // lane epochs and the release scan
+  assign bump = lane_down & ~down_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      down_last <= '0;
+      epoch[0] <= '0;
+      epoch[1] <= '0;
+      scan_running <= 1'b0;
+      scan_index <= '0;
+      scan_wait <= '0;
+    end else begin
+      down_last <= lane_down;
+      for (int l = 0; l < 2; l++) begin
+        if (bump[l]) begin
+          epoch[l] <= epoch[l] + 2'd1;
+          scan_wait[l] <= 1'b1;
+        end else if (!writer_busy[l]) begin
+          scan_wait[l] <= 1'b0;
+        end
+      end
+      if (bump != 2'b00) begin
+        scan_running <= 1'b1;
+        scan_index <= '0;
+      end else if (scan_step && (!busy[scan_index] || (s0.valid && (s0.op == OP_SCAN)))) begin
+        scan_index <= scan_index + 1'b1;
+        if (scan_index == 6'(TAGS - 1)) begin
+          scan_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // tag state vectors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+      cmd_pending <= '0;
+      cmd_out <= '0;
+      abort_pending <= '0;
+      abort_wait <= '0;
+      zombie <= '0;
+      tag_lane <= '0;
+      queued <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if ((pick_ok[0] && (low_free == 6'(t))) || (pick_ok[1] && (high_free == 6'(t)))) begin
+          busy[t] <= 1'b1;
+        end else if ((unpick_valid[0] && (unpick_index[0] == 6'(t))) || (unpick_valid[1] && (unpick_index[1] == 6'(t)))) begin
+          busy[t] <= 1'b0;
+        end else if ((unpick_late_valid[0] && (unpick_late_index[0] == 6'(t))) || (unpick_late_valid[1] && (unpick_late_index[1] == 6'(t)))) begin
+          busy[t] <= 1'b0;
+        end else if (free_now && (t3 == 6'(t))) begin
+          busy[t] <= 1'b0;
+        end else if (zombie[t] && !abort_wait[t] && !abort_pending[t] && !cmd_out[t]) begin
+          busy[t] <= 1'b0;
+        end
+        if (zombie[t] && !abort_wait[t] && !abort_pending[t] && !cmd_out[t]) begin
+          zombie[t] <= 1'b0;
+        end else if (make_zombie && (t3 == 6'(t))) begin
+          zombie[t] <= 1'b1;
+        end
+        if (set_cmd_pending && (t3 == 6'(t))) begin
+          cmd_pending[t] <= 1'b1;
+          tag_lane[t] <= s3.lane;
+        end else if (clear_cmd_pending && (t3 == 6'(t))) begin
+          cmd_pending[t] <= 1'b0;
+        end
+        if (set_cmd_out && (t3 == 6'(t))) begin
+          cmd_out[t] <= 1'b1;
+        end else if (rec_done_valid && (rec_done_type == REC_COMMAND) && (rec_done_tag == 6'(t))) begin
+          cmd_out[t] <= 1'b0;
+        end
+        if (make_zombie && (t3 == 6'(t))) begin
+          abort_pending[t] <= 1'b1;
+          abort_wait[t] <= 1'b1;
+        end else begin
+          if (load_abort && (abort_pick == 6'(t))) begin
+            abort_pending[t] <= 1'b0;
+          end
+          if (abort_done_valid && (abort_done_tag == 6'(t))) begin
+            abort_wait[t] <= 1'b0;
+          end
+        end
+        if (queue_push && (t3 == 6'(t))) begin
+          queued[t] <= 1'b1;
+        end else if (queue_pop && (t3 == 6'(t))) begin
+          queued[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign query_cmd_busy = cmd_pending[query_index] || cmd_out[query_index];
+
+  // COMMAND record register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_rec_valid <= 1'b0;
+    end else if (load_cmd) begin
+      cmd_rec_valid <= 1'b1;
+    end else if (cmd_rec_ready) begin
+      cmd_rec_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_cmd) begin
+      cmd_rec_tag <= t3;
+      cmd_rec_lane <= ctx.lane;
+      cmd_rec_length <= {total_pages, 10'd0} - (ctx.last_half ? 32'd512 : 32'd0);
+    end
+  end
+
+  // ABORT records, lowest pending tag first, never ahead of a record of the same tag
+  always_comb begin
+    abort_pick = '0;
+    abort_found = 1'b0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (abort_pending[t]) begin
+        abort_pick = 6'(t);
+        abort_found = 1'b1;
+      end
+    end
+  end
+
+  assign abort_blocked = (data_rec_valid && (data_rec_tag == abort_pick)) || (cmd_rec_valid && (cmd_rec_tag == abort_pick));
+  assign load_abort = abort_found && !abort_blocked && (!abort_rec_valid || abort_rec_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_rec_valid <= 1'b0;
+      abort_done_ready <= 1'b0;
+    end else begin
+      abort_done_ready <= 1'b1;
+      if (load_abort) begin
+        abort_rec_valid <= 1'b1;
+      end else if (abort_rec_ready) begin
+        abort_rec_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_abort) begin
+      abort_rec_tag <= abort_pick;
+      abort_rec_lane <= tag_lane[abort_pick];
+    end
+  end
+
+  // tags in use
+  always_comb begin
+    busy_count = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      busy_count = busy_count + 7'(busy[t]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tags_in_use <= '0;
+    end else begin
+      tags_in_use <= busy_count;
+    end
+  end
+
+  // the macros answer every read exactly three cycles after it is issued
+  read_latency: assert property (@(posedge clk) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
+  grant_lane: assert property (@(posedge clk) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
+
+endmodule
