@@ -261,6 +261,7 @@ package ssp_ref_model;
     int eof_connection = 0;
     bit response_retransmit_expected = 0;
     realtime done_time = 0;
+    realtime lost_time = 0;
     int retries = 0;
 
     // backend side
@@ -579,6 +580,21 @@ package ssp_ref_model;
         fail($sformatf("ABORT record for serial %0d whose lane was not lost (state %s)", command.serial,
                        command.state.name()));
       command.index_busy = 1;
+    endfunction
+
+    // upper bound of the tags in use, for a TASK SET FULL
+    function int tags_possibly_held(ssp_command refused);
+      int count = 0;
+      foreach (commands[serial]) begin
+        ssp_command command = commands[serial];
+        if (command == refused) continue;
+        if (command.state == CMD_SENT || command.index_busy ||
+            (command.state == CMD_DONE && $realtime - command.done_time < 3000.0) ||
+            (command.state == CMD_LOST && command.abort_records > 0 && !command.abort_done_sent) ||
+            (command.state == CMD_LOST && $realtime - command.lost_time < 3000.0))
+          count++;
+      end
+      return count;
     endfunction
 
     // index is free from the backend's side

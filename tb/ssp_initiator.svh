@@ -222,6 +222,7 @@ module ssp_initiator #(
     foreach (outstanding[i]) begin
       outstanding[i].state = CMD_LOST;
       outstanding[i].reset_lost = core_reset;
+      outstanding[i].lost_time = $realtime;
       tag_used[outstanding[i].tag] = 0;
     end
     foreach (model.commands[serial]) begin
@@ -902,6 +903,9 @@ module ssp_initiator #(
       if (command.command_records != 0)
         fail($sformatf("%s: TASK SET FULL for serial %0d, whose COMMAND reached the backend", name,
                        command.serial));
+      if (model.tags_possibly_held(command) < TAGS)
+        fail($sformatf("%s: TASK SET FULL with at most %0d tags in use (serial %0d)", name,
+                       model.tags_possibly_held(command), command.serial));
       task_set_full++;
       model.count_task_set_full++;
       command.state = CMD_TASK_SET_FULL;

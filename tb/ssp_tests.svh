@@ -266,7 +266,7 @@
     u_init_b.gap_percent = 1;
     for (int i = 0; i < 12; i++) begin
       void'(issue(0, write_opcode(), 1024 * $urandom_range(16, 4)));
-      void'(issue(1, write_opcode(), 1024 * $urandom_range(16, 4)));
+      void'(issue(1, write_opcode(), 1024 * $urandom_range(16, 4), 1020));
     end
     wait_quiet(400.0);
     u_init_a.corrupt_percent = 0;
