@@ -27,6 +27,13 @@ module paterna_ssp_tb;
   bit rx_a_run = 1;
   bit rx_b_run = 1;
 
+  // start both resets with an edge, so that a netlist from a random state is cleared at once
+  initial begin
+    #0.5;
+    rst_n = 0;
+    hresetn = 0;
+  end
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -82,8 +89,8 @@ module paterna_ssp_tb;
   end
 
   // design and models
-  logic rst_n = 0;
-  logic hresetn = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
   logic phy_a_lock = 0;
   logic phy_b_lock = 0;
   logic [31:0] phy_a_rx_data;

@@ -59,6 +59,7 @@ module ssp_backend (
   logic [63:0] held_data;
   bit held_valid = 0;
   int countdown = -1;
+  int reset_edges = 0;
 
   // counts
   longint unsigned cycles = 0;
@@ -102,15 +103,19 @@ module ssp_backend (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (req_valid) fail("be_req_valid high while rst_n is low");
-      if (rsp_ready) fail("be_rsp_ready high while rst_n is low");
+      if (reset_edges < 2) reset_edges++;
+      else begin
+        if (req_valid !== 1'b0) fail("be_req_valid not low while rst_n is low");
+        if (rsp_ready !== 1'b0) fail("be_rsp_ready not low while rst_n is low");
+      end
     end else begin
+      reset_edges = 0;
       cycles++;
       if (countdown == 0) raise_idle();
       if (countdown >= 0) countdown--;
       if (idle) begin
-        if (req_valid) fail("be_req_valid high while be_idle is high");
-        if (rsp_ready) fail("be_rsp_ready high while be_idle is high");
+        if (req_valid !== 1'b0) fail("be_req_valid not low while be_idle is high");
+        if (rsp_ready !== 1'b0) fail("be_rsp_ready not low while be_idle is high");
         if (request.size() > 0) partial_drops++;
         request.delete();
         if (sending != null) begin
