@@ -103,7 +103,7 @@ Findings
      - serious
      - The write mask is driven in two 32-bit halves, so a frame that
        starts or ends on an odd dword writes only its own half.
-     - reseq_depth, workload
+     - reseq_depth, link_errors
    * - R10
      - A designed 0.4 ns advance on the macro clocks plus the 0.27 to
        0.33 ns left between gated and free branches came to 0.67 to 0.73 ns
@@ -130,7 +130,7 @@ Findings
      - minor
      - 128 bytes is an interface rule. A longer record is cut and counted in
        RESPONSES_CUT.
-     - backend_idle, credit
+     - backend_idle, registers
    * - m2
      - Writes of 512 bytes cap the backend figure at 91%.
      - minor
