@@ -147,13 +147,13 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
        modify, write request
      - 5 for a read-modify-write
    * - bank write
-     - requester register, register at the column edge, register in the
-       channel, macro input register, macro
-     - 4 to the macro edge
+     - two-entry port queue at the column edge, arbiter and bank input
+       register in the channel, macro
+     - 3 to the macro edge
    * - bank read
-     - the same four stages in, macro output register, register in the
-       channel, register at the column edge
-     - 7 to the requester
+     - the same three stages in, macro output register, east read mux and
+       return register
+     - 5 to the requester
    * - frame build to PHY
      - SOF, primitive insertion, output register
      - 3
@@ -430,8 +430,9 @@ the request FIFO needs at least 8 entries.
 The plan takes 16 to ride out bank conflicts and the gaps between records.
 
 The response FIFO is drained by the faster clock, so the same round trip only
-decides whether the backend ever waits for ``be_rsp_ready``. It uses the same
-depth.
+decides whether the backend ever waits for ``be_rsp_ready``. RESPONSE records
+are short (at most 17 beats) and rare next to the write data, so 8 entries,
+the round trip and no more, are enough.
 
 Throughput
 ----------
@@ -684,14 +685,16 @@ covers the derived need with margin.
      - 2 hclk cycles
      - 4 hclk cycles
    * - ``be_idle``
-     - The core must see idle (3 core cycles), wait until the last tgt read
-       pointer and count change has passed its synchronizers (4 cycles),
-       sample them (2 cycles) and set its write pointer to the tgt read
-       pointer (1 cycle) before the tgt side leaves reset. That is 10 core
-       cycles, 67 ns. ``tgt_clk`` must run for 8 cycles before the fall, so
-       that the tgt synchronizers on ``rst_n`` alone have caught up with the
-       core (3 cycles needed).
-     - 67 ns
+     - The core must see idle (3 core cycles and 1 to register it), wait 8
+       cycles until the last change of the tgt read pointer and the count has
+       passed its synchronizers, let its outstanding buffer reads return
+       (up to 5 cycles) and set its write pointer to the tgt read pointer
+       (1 cycle, and 1 more to launch it), all before the tgt side leaves
+       reset. That is 19 core cycles, 127 ns. ``tgt_clk`` must run for 8
+       cycles before the fall, so that the tgt synchronizers on ``rst_n``
+       alone have caught up with the core (3 cycles needed) on a settled
+       clock.
+     - 127 ns
      - 300 ns
    * - ``phy_X_lock``
      - Any drop is caught by the pulse-catching flop, so there is no minimum.
@@ -779,7 +782,7 @@ Macros are placed in R0 or MX only, never turned by 90 degrees. All signal
 pins of both macro types lie on one long edge, so the banks are paired face
 to face (the lower one in MX, pins up, and the upper one in R0, pins down).
 Each pair shares one channel of standard cells that holds both banks' input
-and output registers and the channel pipeline stage. Bank data enters each
+and output registers and their arbiters. Bank data enters each
 channel from its west end and leaves from its east end.
 
 Eight banks take 950 um of the 1,495 um height, and four channels of 90 um
@@ -835,9 +838,10 @@ Metal3 and Metal5 run horizontally at a 0.42 um pitch. After the router's
 layer adjustments for this kit, and with the Metal5 straps, about 2.7 tracks
 per um of channel height are usable. With at most 65% of them taken by wires
 that only pass through, the channel needs 154 / (2.7 x 0.65) = 88 um. The
-cells agree. A pair holds about 440 flops (286 in the wrappers and about 154
-in the channel stage) and their muxes, about 35,000 um2, which fills 90 um of
-784.5 um to about 50%. The channel starts at 90 um and is then set from a
+cells agree. A pair holds the two wrappers' registers and the bank
+arbiters and muxes, about 290 flops if synthesis merges the 32 equal mask
+registers of each half and about 410 if it keeps them. That is at most about
+32,000 um2, which fills 90 um of 784.5 um to about 45%. The channel starts at 90 um and is then set from a
 trial global route of one bank pair.
 
 Power grid
