@@ -132,8 +132,8 @@ Each rx and tx port carries one dword per clock. ``ctrl[n]`` marks byte n
      - ``{8'hBC, CODE, 16'h4A4A}``
 
 Any other ``ctrl`` value, or a primitive with an unknown code, is an invalid
-dword. Inside a frame it makes the frame bad (it is answered with NAK);
-outside a frame it is ignored.
+dword. Inside a frame it makes the frame bad, and the frame is answered with
+NAK. Outside a frame it is ignored.
 
 .. list-table:: Primitive codes
    :header-rows: 1
@@ -204,7 +204,7 @@ advances only on data dwords::
 
 A received frame is good when its CRC matches, it holds no invalid dword, and
 it is no longer than 263 content dwords (6 header dwords, 1,024 bytes of
-payload and the CRC dword, 264 in all); any other frame is bad.
+payload and the CRC dword, 264 in all). Any other frame is bad.
 
 Lane operation
 --------------
@@ -387,20 +387,21 @@ Write data
 A DATA frame is checked against its tag's context, found by INDEX. It is
 accepted when all of these hold:
 
-* the tag holds a write whose current burst has been announced;
-* the frame arrived on the tag's lane;
-* GENERATION and TAG equal the context's;
+* the tag holds a write whose current burst has been announced
+* the frame arrived on the tag's lane
+* GENERATION and TAG equal the context's
 * DATA_OFFSET equals the tag's next expected offset (the burst's start, then
-  the end of the last accepted frame);
-* the frame ends at or before the end of the burst.
+  the end of the last accepted frame)
+* the frame ends at or before the end of the burst
 
 An accepted frame's payload is written to the burst's pages, and at a good
 EOF the next expected offset moves to the frame's end. A frame that fails
 the check is discarded and counted in DATA_DROPPED, and nothing of it is
-written; this covers a frame sent again after a lost ACK, whose offset lies
+written. This covers a frame sent again after a lost ACK, whose offset lies
 below the expected one, and a frame whose header was damaged. ACK or NAK
 depend only on the frame being good, so a discarded good frame is still
-acknowledged. A bad frame changes no state; the initiator sends it again.
+acknowledged. A bad frame changes no state, and the initiator sends it
+again.
 
 A burst's pages are passed to the backend in offset order, one DATA record a
 page, as each page is complete. A page is free again once the backend has
@@ -519,11 +520,11 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Only 32-bit transfers are
-supported; a transfer of another size gets an ERROR response. An unmapped
+supported, and a transfer of another size gets an ERROR response. An unmapped
 address reads zero and ignores writes. Configuration registers live on
-``hclk`` and are copied to the core domain after each write; a write while
+``hclk`` and are copied to the core domain after each write. A write while
 the core domain is in reset is kept and copied when that reset ends. Counter
-and status reads are fetched from the core domain, with wait states; while
+and status reads are fetched from the core domain, with wait states. While
 the core domain is in reset they read zero with no wait state.
 
 .. list-table::
@@ -677,11 +678,15 @@ it is in reset.
      - Registers return to their reset values and are copied to the core
        domain again; traffic goes on with the new values
 
-Minimum lengths: ``rst_n`` low for 300 ns with ``core_clk`` and ``hclk``
-running (the rx and tgt domains are released on their own clocks once they
-run); ``hresetn`` low for 4 ``hclk`` cycles; ``be_idle`` high for 300 ns as
-above. A ``phy_X_lock`` drop of any length, even shorter than a core cycle,
-is seen as a lane loss.
+Each reset has a minimum length:
+
+* ``rst_n`` low for 300 ns with ``core_clk`` and ``hclk`` running (the rx and
+  tgt domains are released on their own clocks once they run)
+* ``hresetn`` low for 4 ``hclk`` cycles
+* ``be_idle`` high for 300 ns, as above
+
+A ``phy_X_lock`` drop of any length, even shorter than a core cycle, is seen
+as a lane loss.
 
 While the core domain is in reset, ``be_rsp_ready`` and ``be_req_valid`` are
 low and register writes still complete. In the first cycle after a reset
