@@ -118,7 +118,6 @@ module ssp_frame_assembly
   logic [3:0]          queue_head;
   logic [3:0]          queue_tail;
   logic [3:0]          queue_count;
-  logic                queue_clk;
   logic                pop;
   logic                head_last;
   logic                head_frame;
@@ -312,19 +311,32 @@ module ssp_frame_assembly
     end
   end
 
-  // word queue, storage behind a clock gate
-  ssp_clock_gate u_queue_gate (
-    .clk(clk),
-    .enable(push),
-    .test_enable(test_mode),
-    .gclk(queue_clk)
-  );
+  // word queue, each entry behind its own clock gate
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic [1:0]  entry_mask;
+    logic        entry_last;
+    logic        entry_frame;
 
-  always_ff @(posedge queue_clk) begin
-    queue_data[queue_tail[2:0]] <= push_data;
-    queue_mask[queue_tail[2:0]] <= push_mask;
-    queue_last[queue_tail[2:0]] <= push_last;
-    queue_frame[queue_tail[2:0]] <= frame_id;
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (queue_tail[2:0] == 3'(e))),
+      .test_enable(test_mode),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= push_data;
+      entry_mask <= push_mask;
+      entry_last <= push_last;
+      entry_frame <= frame_id;
+    end
+
+    assign queue_data[e] = entry_data;
+    assign queue_mask[e] = entry_mask;
+    assign queue_last[e] = entry_last;
+    assign queue_frame[e] = entry_frame;
   end
 
   assign head_last = queue_last[queue_head[2:0]];
@@ -409,21 +421,43 @@ module ssp_frame_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_valid && rx_first && pick_ok) begin
-      decision_accept[frame_id] <= 1'b1;
-      decision_command[frame_id] <= 1'b1;
-      decision_index[frame_id] <= pick_index;
-      decision_start[frame_id] <= '0;
+  for (genvar f = 0; f < 2; f++) begin : g_decision
+    logic                decision_clk;
+    logic                from_command;
+
+    assign from_command = rx_valid && rx_first && pick_ok && (frame_id == 1'(f));
+
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(from_command || (check_valid && check_issued_pending && (issued_frame == 1'(f)))),
+      .test_enable(test_mode),
+      .gclk(decision_clk)
+    );
+
+    logic                saved_accept;
+    logic                saved_command;
+    logic [TAG_BITS-1:0] saved_index;
+    logic [15:0]         saved_pages;
+    logic [9:0]          saved_start;
+    logic [9:0]          saved_limit;
+
+    always_ff @(posedge decision_clk) begin
+      saved_accept <= from_command || check_accept;
+      saved_command <= from_command;
+      saved_index <= pick_index;
+      saved_pages <= check_pages;
+      saved_start <= from_command ? 10'd0 : check_next_rel[12:3];
+      saved_limit <= check_bytes[12:3];
     end
-    if (check_valid && check_issued_pending) begin
-      decision_accept[issued_frame] <= check_accept;
-      decision_command[issued_frame] <= 1'b0;
-      decision_pages[issued_frame] <= check_pages;
-      decision_start[issued_frame] <= check_next_rel[12:3];
-      decision_limit[issued_frame] <= check_bytes[12:3];
-    end
+
+    assign decision_accept[f] = saved_accept;
+    assign decision_command[f] = saved_command;
+    assign decision_index[f] = saved_index;
+    assign decision_pages[f] = saved_pages;
+    assign decision_start[f] = saved_start;
+    assign decision_limit[f] = saved_limit;
   end
+
 
   // requests to the tag engine, one frame's action ahead of the next check
 

@@ -5,6 +5,7 @@ module ssp_frame_build
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      lane_down,
   input  logic [23:0]               own_hashed_addr,
   input  logic [23:0]               peer_hashed_addr,
@@ -34,12 +35,13 @@ module ssp_frame_build
   input  logic                      req_ready,
   output logic [1:0]                req_op,
   output logic [TAG_BITS-1:0]       req_index,
+  input  logic                      tag_result_valid,
+  input  logic [15:0]               context_tag,
 
   // response slots of this lane
   input  logic [RSP_SLOTS-1:0]      rsp_ready_mask,
   output logic                      rsp_take,
   output logic [3:0]                rsp_slot,
-  input  logic [15:0]               rsp_info_tag,
   input  logic [7:0]                rsp_info_bytes,
   input  logic [TAG_BITS-1:0]       rsp_info_index,
   input  logic                      rsp_info_retransmit,
@@ -70,10 +72,12 @@ module ssp_frame_build
   localparam logic [1:0] REQ_XACK = 2'd0;
   localparam logic [1:0] REQ_XRETRY = 2'd1;
   localparam logic [1:0] REQ_RELEASE = 2'd2;
+  localparam logic [1:0] REQ_TAG = 2'd3;
   localparam logic [10:0] RSP_SLOT_BASE = 11'd1792;
 
   // staged XFER_RDY
   logic                stage_valid;
+  logic                stage_clk;
   logic [TAG_BITS-1:0] staged_index;
   logic [15:0]         staged_tag;
   logic [GEN_BITS-1:0] staged_gen;
@@ -91,6 +95,8 @@ module ssp_frame_build
 
   // frame being sent
   logic                active;
+  logic                tag_want;
+  logic                tag_wait;
   logic [1:0]          cur_kind;
   logic [TAG_BITS-1:0] cur_index;
   logic [15:0]         cur_tag;
@@ -189,31 +195,50 @@ module ssp_frame_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      staged_index <= stage_index;
-      staged_tag <= stage_tag;
-      staged_gen <= stage_gen;
-      staged_offset <= stage_offset;
-      staged_length <= stage_length;
-    end
+  ssp_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_enable(test_mode),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_index <= stage_index;
+    staged_tag <= stage_tag;
+    staged_gen <= stage_gen;
+    staged_offset <= stage_offset;
+    staged_length <= stage_length;
   end
 
-  // frame selection
+  // frame selection; a RESPONSE waits for its initiator TAG from the context
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       tx_req <= 1'b0;
+      tag_want <= 1'b0;
+      tag_wait <= 1'b0;
       cur_kind <= KIND_XFER;
     end else if (lane_down) begin
       active <= 1'b0;
       tx_req <= 1'b0;
+      tag_want <= 1'b0;
+      tag_wait <= 1'b0;
     end else begin
-      if (choose_xfer || choose_rsp || choose_tsf) begin
+      if (choose_xfer || choose_tsf) begin
         active <= 1'b1;
+        tx_req <= 1'b1;
+      end else if (choose_rsp) begin
+        active <= 1'b1;
+        tag_want <= 1'b1;
+        tag_wait <= 1'b1;
+      end else if (tag_wait && tag_result_valid) begin
+        tag_wait <= 1'b0;
         tx_req <= 1'b1;
       end else if (tx_start) begin
         tx_req <= 1'b0;
+      end
+      if (tag_want && req_ready) begin
+        tag_want <= 1'b0;
       end
       if (choose_xfer) begin
         cur_kind <= KIND_XFER;
@@ -250,7 +275,6 @@ module ssp_frame_build
     end else if (choose_rsp) begin
       cur_type <= FT_RESPONSE;
       cur_index <= rsp_info_index;
-      cur_tag <= rsp_info_tag;
       cur_transfer_tag <= 16'hFFFF;
       cur_slot <= ready_slot;
       cur_retransmit <= rsp_info_retransmit;
@@ -264,6 +288,9 @@ module ssp_frame_build
       cur_retransmit <= place_retransmit[place_pick];
       cur_fill <= 2'd0;
       cur_total <= 6'd12;
+    end
+    if (tag_wait && tag_result_valid) begin
+      cur_tag <= context_tag;
     end
   end
 
@@ -296,7 +323,7 @@ module ssp_frame_build
     endcase
   end
 
-  assign load_dword = active && (next_index < cur_total) && next_available && (!tx_valid || tx_ready);
+  assign load_dword = active && !tag_wait && (next_index < cur_total) && next_available && (!tx_valid || tx_ready);
   assign word_pop = load_dword && (cur_kind == KIND_RSP) && (next_index >= 6'd6) && (next_index[0] || ((next_index + 6'd1) == cur_total));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -362,10 +389,22 @@ module ssp_frame_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_data_valid) begin
-      word_fifo[word_tail] <= rd_data;
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic        word_clk;
+    logic [63:0] word_data;
+
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(rd_data_valid && (word_tail == 1'(w))),
+      .test_enable(test_mode),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data <= rd_data;
     end
+
+    assign word_fifo[w] = word_data;
   end
 
   // frames sent and not yet answered
@@ -435,10 +474,10 @@ module ssp_frame_build
       if (request_push && !rsp_naked) begin
         request_tail <= request_tail + 2'd1;
       end
-      if (req_valid && req_ready) begin
+      if (!tag_want && req_valid && req_ready) begin
         request_head <= request_head + 2'd1;
       end
-      request_count <= request_count + 3'(request_push && !rsp_naked) - 3'(req_valid && req_ready);
+      request_count <= request_count + 3'(request_push && !rsp_naked) - 3'(!tag_want && req_valid && req_ready);
     end
   end
 
@@ -449,9 +488,9 @@ module ssp_frame_build
     end
   end
 
-  assign req_valid = request_count != '0;
-  assign req_op = queued_op[request_head];
-  assign req_index = queued_index[request_head];
+  assign req_valid = tag_want || (request_count != '0);
+  assign req_op = tag_want ? REQ_TAG : queued_op[request_head];
+  assign req_index = tag_want ? cur_index : queued_index[request_head];
 
   // TASK SET FULL places
   assign place_free = place_valid[0];
@@ -507,6 +546,6 @@ module ssp_frame_build
   stage_free: assert property (@(posedge clk) disable iff (lane_down) !stage_load || !stage_valid);
   place_room: assert property (@(posedge clk) disable iff (lane_down) !tsf_push || (place_valid != 2'b11));
   answer_known: assert property (@(posedge clk) disable iff (lane_down) !answered || (sent_count != '0));
-  request_room: assert property (@(posedge clk) disable iff (lane_down) !request_push || (request_count != 3'd4) || req_ready);
+  request_room: assert property (@(posedge clk) disable iff (lane_down) !request_push || (request_count != 3'd4) || (req_ready && !tag_want));
 
 endmodule

@@ -5,6 +5,7 @@ module ssp_frame_response_table
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic [1:0]                lane_down,
 
   // RESPONSE records stored by the target port
@@ -21,7 +22,6 @@ module ssp_frame_response_table
   input  logic                      result_valid,
   input  logic                      result_keep,
   input  logic                      result_lane,
-  input  logic [15:0]               result_tag,
 
   // records of the tag still with the backend
   output logic [TAG_BITS-1:0]       query_index,
@@ -32,7 +32,6 @@ module ssp_frame_response_table
   output logic [RSP_SLOTS-1:0]      a_ready_mask,
   input  logic                      a_take,
   input  logic [3:0]                a_slot,
-  output logic [15:0]               a_info_tag,
   output logic [7:0]                a_info_bytes,
   output logic [TAG_BITS-1:0]       a_info_index,
   output logic                      a_info_retransmit,
@@ -44,7 +43,6 @@ module ssp_frame_response_table
   output logic [RSP_SLOTS-1:0]      b_ready_mask,
   input  logic                      b_take,
   input  logic [3:0]                b_slot,
-  output logic [15:0]               b_info_tag,
   output logic [7:0]                b_info_bytes,
   output logic [TAG_BITS-1:0]       b_info_index,
   output logic                      b_info_retransmit,
@@ -64,7 +62,6 @@ module ssp_frame_response_table
   logic [RSP_SLOTS-1:0] retransmit;
   logic [RSP_SLOTS-1:0] lane;
   logic [TAG_BITS-1:0]  index [RSP_SLOTS];
-  logic [15:0]          tag [RSP_SLOTS];
   logic [7:0]           bytes [RSP_SLOTS];
 
   // intake
@@ -170,12 +167,26 @@ module ssp_frame_response_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && result_keep) begin
-      index[hold_slot] <= hold_tag;
-      tag[hold_slot] <= result_tag;
-      bytes[hold_slot] <= hold_bytes;
+  // slot fields, each slot behind its own clock gate
+  for (genvar s = 0; s < RSP_SLOTS; s++) begin : g_slot
+    logic                slot_clk;
+    logic [TAG_BITS-1:0] slot_index;
+    logic [7:0]          slot_bytes;
+
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(result_valid && result_keep && (hold_slot == 4'(s))),
+      .test_enable(test_mode),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_index <= hold_tag;
+      slot_bytes <= hold_bytes;
     end
+
+    assign index[s] = slot_index;
+    assign bytes[s] = slot_bytes;
   end
 
   // offers and lookups for each lane
@@ -186,11 +197,9 @@ module ssp_frame_response_table
     end
   end
 
-  assign a_info_tag = tag[a_slot];
   assign a_info_bytes = bytes[a_slot];
   assign a_info_index = index[a_slot];
   assign a_info_retransmit = retransmit[a_slot];
-  assign b_info_tag = tag[b_slot];
   assign b_info_bytes = bytes[b_slot];
   assign b_info_index = index[b_slot];
   assign b_info_retransmit = retransmit[b_slot];

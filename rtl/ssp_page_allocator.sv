@@ -13,10 +13,15 @@ module ssp_page_allocator
   output logic [2:0]           free_count,
   output logic [15:0]          free_pages,
 
+  // pages handed to the target port
+  input  logic                 issue_valid,
+  input  logic [PAGE_BITS-1:0] issue_page,
+
   // releases
   input  logic                 done_valid,
   input  logic [PAGE_BITS-1:0] done_page,
-  input  logic [11:0]          cancel_mask,
+  input  logic                 cancel_valid,
+  input  logic [TAG_BITS-1:0]  cancel_tag,
 
   // owner query
   input  logic [TAG_BITS-1:0]  query_tag,
@@ -31,6 +36,7 @@ module ssp_page_allocator
   logic [DATA_PAGES-1:0] grant_mask;
   logic [DATA_PAGES-1:0] release_mask;
   logic [DATA_PAGES-1:0] owned;
+  logic [DATA_PAGES-1:0] issued;
   logic [TAG_BITS-1:0]   owner [DATA_PAGES];
   logic [2:0]            rank [DATA_PAGES];
   logic [3:0]            free_total;
@@ -64,18 +70,28 @@ module ssp_page_allocator
   always_comb begin
     for (int p = 0; p < DATA_PAGES; p++) begin
       grant_mask[p] = grant_valid && free_map[p] && (rank[p] < grant_count);
-      release_mask[p] = cancel_mask[p] || (done_valid && (done_page == 4'(p)));
+      release_mask[p] = (done_valid && (done_page == 4'(p))) || (cancel_valid && !free_map[p] && !issued[p] && (owner[p] == cancel_tag));
     end
     free_next = (free_map & ~grant_mask) | release_mask;
   end
 
+  // A page that went to the target port is freed only by its rec_done, so a
+  // release of its tag leaves it alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
+      issued <= '0;
       pages_free <= 4'(DATA_PAGES);
     end else begin
       free_map <= free_next;
       pages_free <= free_total;
+      for (int p = 0; p < DATA_PAGES; p++) begin
+        if (grant_mask[p]) begin
+          issued[p] <= 1'b0;
+        end else if (issue_valid && (issue_page == 4'(p))) begin
+          issued[p] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -105,6 +121,7 @@ module ssp_page_allocator
 
   // a page is released only while it is held, and granted only while free
   release_held: assert property (@(posedge clk) (release_mask & free_map) == '0);
+  issue_held: assert property (@(posedge clk) !issue_valid || !free_map[issue_page]);
   grant_free: assert property (@(posedge clk) !grant_valid || (grant_count <= free_count));
 
 endmodule

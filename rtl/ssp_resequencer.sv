@@ -36,7 +36,10 @@ module ssp_resequencer
   // release of a tag
   input  logic                 cancel_valid,
   input  logic [TAG_BITS-1:0]  cancel_tag,
-  output logic [11:0]          cancel_pages,
+
+  // page handed to the target port
+  output logic                 issue_valid,
+  output logic [PAGE_BITS-1:0] issue_page,
 
   // tags whose COMMAND record is not issued yet
   input  logic [TAGS-1:0]      cmd_wait,
@@ -78,7 +81,6 @@ module ssp_resequencer
   logic [DEPTH-1:0]    issue_hit;
   logic [DEPTH-1:0]    retire;
   logic [DEPTH-1:0]    leaving;
-  logic [11:0]         cancel_release;
   logic [4:0]          pointer;
   logic [4:0]          pick;
   logic [INDEX_BITS-1:0] pick_at;
@@ -87,6 +89,8 @@ module ssp_resequencer
   logic                pick_blocked;
   logic                load;
   logic                prev_stays;
+  logic                done_a_hit;
+  logic                done_b_hit;
   logic [4:0]          used_next;
 
   // first free entry
@@ -110,14 +114,19 @@ module ssp_resequencer
     end
   end
 
-  // pick round-robin from the pointer
+  // pick round-robin: the lowest candidate at or above the pointer, else the lowest
   always_comb begin
     pick = '0;
     pick_found = 1'b0;
-    for (int step = DEPTH - 1; step >= 0; step--) begin
-      if (candidate[(int'(pointer) + step) % DEPTH]) begin
-        pick = 5'((int'(pointer) + step) % DEPTH);
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (candidate[e]) begin
+        pick = 5'(e);
         pick_found = 1'b1;
+      end
+    end
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (candidate[e] && (5'(e) >= pointer)) begin
+        pick = 5'(e);
       end
     end
   end
@@ -127,6 +136,8 @@ module ssp_resequencer
 
   assign pick_blocked = cmd_wait[tag[pick_at]];
   assign load = pick_found && !pick_blocked && (!data_rec_valid || data_rec_ready);
+  assign issue_valid = load;
+  assign issue_page = pages[pick_at][4*issued[pick_at] +: 4];
 
   // entries that retire or are cancelled this cycle
   always_comb begin
@@ -138,19 +149,12 @@ module ssp_resequencer
     end
   end
 
-  assign prev_stays = alloc_prev_valid && valid[prev_at] && !leaving[prev_at] && (tag[prev_at] == alloc_tag);
+  // Reports come in order for each entry, so the newest count stands. A
+  // report for an entry that was released and taken again is ignored.
+  assign done_a_hit = done_a_valid && valid[done_a_entry[INDEX_BITS-1:0]] && (tag[done_a_entry[INDEX_BITS-1:0]] == done_a_tag);
+  assign done_b_hit = done_b_valid && valid[done_b_entry[INDEX_BITS-1:0]] && (tag[done_b_entry[INDEX_BITS-1:0]] == done_b_tag);
 
-  // pages given back by a cancelled entry that were never sent
-  always_comb begin
-    cancel_release = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      for (int k = 0; k < MAX_BURST_PAGES; k++) begin
-        if (cancel_hit[e] && (3'(k) >= issued[e]) && (3'(k) < count[e])) begin
-          cancel_release[pages[e][4*k +: 4]] = 1'b1;
-        end
-      end
-    end
-  end
+  assign prev_stays = alloc_prev_valid && valid[prev_at] && !leaving[prev_at] && (tag[prev_at] == alloc_tag);
 
   // entry state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,14 +162,12 @@ module ssp_resequencer
       valid <= '0;
       after_valid <= '0;
       pointer <= '0;
-      cancel_pages <= '0;
       in_use <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         complete[e] <= '0;
         issued[e] <= '0;
       end
     end else begin
-      cancel_pages <= cancel_release;
       in_use <= used_next;
       if (pick_found) begin
         pointer <= (pick == 5'(DEPTH - 1)) ? 5'd0 : pick + 5'd1;
@@ -186,10 +188,10 @@ module ssp_resequencer
           if (issue_hit[e]) begin
             issued[e] <= issued[e] + 3'd1;
           end
-          if (done_a_valid && (done_a_entry == 5'(e)) && (done_a_tag == tag[e]) && (done_a_pages > complete[e])) begin
+          if (done_a_hit && (done_a_entry == 5'(e))) begin
             complete[e] <= done_a_pages;
           end
-          if (done_b_valid && (done_b_entry == 5'(e)) && (done_b_tag == tag[e]) && (done_b_pages > complete[e])) begin
+          if (done_b_hit && (done_b_entry == 5'(e))) begin
             complete[e] <= done_b_pages;
           end
         end
@@ -257,7 +259,7 @@ module ssp_resequencer
     if (load) begin
       data_rec_tag <= tag[pick_at];
       data_rec_lane <= lane[pick_at];
-      data_rec_page <= pages[pick_at][4*issued[pick_at] +: 4];
+      data_rec_page <= issue_page;
       data_rec_offset <= {base[pick_at] + 22'(issued[pick_at]), 10'd0};
       data_rec_bytes <= (half[pick_at] && ((issued[pick_at] + 3'd1) == count[pick_at])) ? 11'd512 : 11'd1024;
     end

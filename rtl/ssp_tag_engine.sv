@@ -63,7 +63,10 @@ module ssp_tag_engine
   output logic                      rsp_result_valid,
   output logic                      rsp_result_keep,
   output logic                      rsp_result_lane,
-  output logic [15:0]               rsp_result_tag,
+
+  // initiator TAG of a context, for a RESPONSE frame
+  output logic [1:0]                tag_result_valid,
+  output logic [15:0]               context_tag,
 
   // records of a tag still with the backend
   input  logic [TAG_BITS-1:0]       query_index,
@@ -124,8 +127,10 @@ module ssp_tag_engine
   localparam logic [3:0] OP_CMD = 4'd7;
   localparam logic [3:0] OP_SCAN = 4'd8;
   localparam logic [3:0] OP_RSP = 4'd9;
+  localparam logic [3:0] OP_TAG = 4'd10;
 
   localparam logic [1:0] FB_XRETRY = 2'd1;
+  localparam logic [1:0] FB_TAG = 2'd3;
 
   typedef struct packed {
     logic [15:0]         init_tag;
@@ -283,7 +288,7 @@ module ssp_tag_engine
   assign pick_index[1] = high_free;
 
   // issue one operation a cycle while the RAM port is free
-  assign s3_writes = s3.valid && (s3.op != OP_CHECK) && (s3.op != OP_CMD) && (s3.op != OP_RSP);
+  assign s3_writes = s3.valid && (s3.op != OP_CHECK) && (s3.op != OP_CMD) && (s3.op != OP_RSP) && (s3.op != OP_TAG);
   assign ram_free = !s3_writes;
   assign scan_step = scan_running && (scan_wait == 2'b00);
 
@@ -318,14 +323,14 @@ module ssp_tag_engine
       end else if (fb_req_valid[0] && !lane_down[0] && ((fb_req_op[0] != FB_XRETRY) || stage_free[0])) begin
         fb_req_ready[0] = 1'b1;
         s0.valid = 1'b1;
-        s0.op = OP_XACK + 4'(fb_req_op[0]);
+        s0.op = (fb_req_op[0] == FB_TAG) ? OP_TAG : OP_XACK + 4'(fb_req_op[0]);
         s0.index = fb_req_index[0];
         s0.lane = 1'b0;
         s0.stage = fb_req_op[0] == FB_XRETRY;
       end else if (fb_req_valid[1] && !lane_down[1] && ((fb_req_op[1] != FB_XRETRY) || stage_free[1])) begin
         fb_req_ready[1] = 1'b1;
         s0.valid = 1'b1;
-        s0.op = OP_XACK + 4'(fb_req_op[1]);
+        s0.op = (fb_req_op[1] == FB_TAG) ? OP_TAG : OP_XACK + 4'(fb_req_op[1]);
         s0.index = fb_req_index[1];
         s0.lane = 1'b1;
         s0.stage = fb_req_op[1] == FB_XRETRY;
@@ -521,6 +526,7 @@ module ssp_tag_engine
     reseq_cancel = 1'b0;
     rsp_result_valid = 1'b0;
     rsp_result_keep = 1'b0;
+    tag_result_valid = '0;
 
     if (s3.valid) begin
       case (s3.op)
@@ -626,6 +632,10 @@ module ssp_tag_engine
           rsp_result_keep = busy[t3] && ctx.active && lane_current;
         end
 
+        OP_TAG: begin
+          tag_result_valid[s3.lane] = 1'b1;
+        end
+
         default: begin
         end
       endcase
@@ -667,7 +677,7 @@ module ssp_tag_engine
   assign stage_index = t3;
   assign stage_tag = next_ctx.init_tag;
   assign rsp_result_lane = ctx.lane;
-  assign rsp_result_tag = ctx.init_tag;
+  assign context_tag = ctx.init_tag;
 
   assign grant_valid = do_grant;
   assign grant_count = grant_take;

@@ -16,7 +16,6 @@ module ssp_tag_wait_queue
   logic [TAG_BITS-1:0] slots [TAGS];
   logic [TAG_BITS:0]   head;
   logic [TAG_BITS:0]   tail;
-  logic                slots_clk;
 
   // pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,16 +35,23 @@ module ssp_tag_wait_queue
   assign empty = head == tail;
   assign head_tag = slots[head[TAG_BITS-1:0]];
 
-  // storage behind a clock gate
-  ssp_clock_gate u_gate (
-    .clk(clk),
-    .enable(push),
-    .test_enable(test_mode),
-    .gclk(slots_clk)
-  );
+  // each slot behind its own clock gate
+  for (genvar e = 0; e < TAGS; e++) begin : g_slot
+    logic                slot_clk;
+    logic [TAG_BITS-1:0] slot_tag;
 
-  always_ff @(posedge slots_clk) begin
-    slots[tail[TAG_BITS-1:0]] <= push_tag;
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (tail[TAG_BITS-1:0] == 6'(e))),
+      .test_enable(test_mode),
+      .gclk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_tag <= push_tag;
+    end
+
+    assign slots[e] = slot_tag;
   end
 
   // every tag waits at most once, so the queue never overflows

@@ -195,7 +195,8 @@ module ssp_transport
   logic                      reseq_cancel;
   logic [TAG_BITS-1:0]       reseq_tag;
   logic                      reseq_lane;
-  logic [11:0]               cancel_pages;
+  logic                      issue_valid;
+  logic [PAGE_BITS-1:0]      issue_page;
   logic [TAGS-1:0]           cmd_wait;
   logic [2:0]                free_count;
   logic [15:0]               free_pages;
@@ -210,14 +211,14 @@ module ssp_transport
   logic                      rsp_result_valid;
   logic                      rsp_result_keep;
   logic                      rsp_result_lane;
-  logic [15:0]               rsp_result_tag;
+  logic [1:0]                tag_result_valid;
+  logic [15:0]               context_tag;
   logic [TAG_BITS-1:0]       query_index;
   logic                      query_cmd_busy;
   logic                      query_page_busy;
   logic [RSP_SLOTS-1:0]      ready_mask [2];
   logic [1:0]                rsp_take;
   logic [3:0]                lane_slot [2];
-  logic [15:0]               info_tag [2];
   logic [7:0]                info_bytes [2];
   logic [TAG_BITS-1:0]       info_index [2];
   logic [1:0]                info_retransmit;
@@ -357,6 +358,7 @@ module ssp_transport
   ssp_frame_build u_build_a (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lane_down(lane_a_down),
     .own_hashed_addr(cfg_port_a_addr[23:0]),
     .peer_hashed_addr(a_peer_hashed_addr),
@@ -380,10 +382,11 @@ module ssp_transport
     .req_ready(fb_req_ready[0]),
     .req_op(fb_req_op[0]),
     .req_index(fb_req_index[0]),
+    .tag_result_valid(tag_result_valid[0]),
+    .context_tag(context_tag),
     .rsp_ready_mask(ready_mask[0]),
     .rsp_take(rsp_take[0]),
     .rsp_slot(lane_slot[0]),
-    .rsp_info_tag(info_tag[0]),
     .rsp_info_bytes(info_bytes[0]),
     .rsp_info_index(info_index[0]),
     .rsp_info_retransmit(info_retransmit[0]),
@@ -405,6 +408,7 @@ module ssp_transport
   ssp_frame_build u_build_b (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lane_down(lane_b_down),
     .own_hashed_addr(cfg_port_b_addr[23:0]),
     .peer_hashed_addr(b_peer_hashed_addr),
@@ -428,10 +432,11 @@ module ssp_transport
     .req_ready(fb_req_ready[1]),
     .req_op(fb_req_op[1]),
     .req_index(fb_req_index[1]),
+    .tag_result_valid(tag_result_valid[1]),
+    .context_tag(context_tag),
     .rsp_ready_mask(ready_mask[1]),
     .rsp_take(rsp_take[1]),
     .rsp_slot(lane_slot[1]),
-    .rsp_info_tag(info_tag[1]),
     .rsp_info_bytes(info_bytes[1]),
     .rsp_info_index(info_index[1]),
     .rsp_info_retransmit(info_retransmit[1]),
@@ -502,7 +507,8 @@ module ssp_transport
     .rsp_result_valid(rsp_result_valid),
     .rsp_result_keep(rsp_result_keep),
     .rsp_result_lane(rsp_result_lane),
-    .rsp_result_tag(rsp_result_tag),
+    .tag_result_valid(tag_result_valid),
+    .context_tag(context_tag),
     .query_index(query_index),
     .query_cmd_busy(query_cmd_busy),
     .reseq_ready(reseq_ready),
@@ -550,9 +556,12 @@ module ssp_transport
     .grant_tag(reseq_tag),
     .free_count(free_count),
     .free_pages(free_pages),
+    .issue_valid(issue_valid),
+    .issue_page(issue_page),
     .done_valid(page_done),
     .done_page(rec_done_page),
-    .cancel_mask(cancel_pages),
+    .cancel_valid(reseq_cancel),
+    .cancel_tag(reseq_tag),
     .query_tag(query_index),
     .query_busy(query_page_busy),
     .pages_free(pages_free)
@@ -586,7 +595,8 @@ module ssp_transport
     .done_b_pages(done_pages[1]),
     .cancel_valid(reseq_cancel),
     .cancel_tag(reseq_tag),
-    .cancel_pages(cancel_pages),
+    .issue_valid(issue_valid),
+    .issue_page(issue_page),
     .cmd_wait(cmd_wait),
     .data_rec_valid(data_rec_valid),
     .data_rec_ready(data_rec_ready),
@@ -602,6 +612,7 @@ module ssp_transport
   ssp_frame_response_table u_responses (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .lane_down(lane_down),
     .rsp_valid(rsp_valid),
     .rsp_ready(rsp_ready),
@@ -614,14 +625,12 @@ module ssp_transport
     .result_valid(rsp_result_valid),
     .result_keep(rsp_result_keep),
     .result_lane(rsp_result_lane),
-    .result_tag(rsp_result_tag),
     .query_index(query_index),
     .query_cmd_busy(query_cmd_busy),
     .query_page_busy(query_page_busy),
     .a_ready_mask(ready_mask[0]),
     .a_take(rsp_take[0]),
     .a_slot(lane_slot[0]),
-    .a_info_tag(info_tag[0]),
     .a_info_bytes(info_bytes[0]),
     .a_info_index(info_index[0]),
     .a_info_retransmit(info_retransmit[0]),
@@ -631,7 +640,6 @@ module ssp_transport
     .b_ready_mask(ready_mask[1]),
     .b_take(rsp_take[1]),
     .b_slot(lane_slot[1]),
-    .b_info_tag(info_tag[1]),
     .b_info_bytes(info_bytes[1]),
     .b_info_index(info_index[1]),
     .b_info_retransmit(info_retransmit[1]),
