@@ -92,8 +92,8 @@ Units
        XFER_RDY and DATA, release scan on lane loss
    * - page allocator
      - core
-     - Twelve 1 KB data pages, two grants and any number of releases per
-       cycle
+     - Twelve 1 KB data pages, one grant of up to four pages and the
+       releases of the cycle on one free map
    * - data buffer
      - core
      - Eight 256x64 banks, word-interleaved, one access per bank per cycle
@@ -134,18 +134,20 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
      - two synchronizer stages, read register
      - 3 core cycles
    * - descrambler, CRC check
-     - descrambled dword, CRC compare at EOF
+     - primitive decode and descrambled dword, framing with the CRC compare
+       at EOF
      - 2
    * - frame assembly
-     - header decode, then one payload dword a cycle into the packer
+     - header decode, then one payload dword a cycle into the packer, tag
+       engine request registered at ``rx_end``
      - 1 a dword
-   * - page allocator
-     - free map, two grants and the releases of the cycle
-     - 1
    * - tag engine
-     - request, macro input register, macro access, output register,
-       modify, write request
-     - 5 for a read-modify-write
+     - issue into the macro input register, macro access, output register,
+       modify with the write issued in the same cycle
+     - 4 for a read-modify-write
+   * - page allocator
+     - free map, the grant and the releases of the cycle
+     - 1
    * - bank write
      - two-entry port queue at the column edge, arbiter and bank input
        register in the channel, macro
@@ -155,8 +157,8 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
        return register
      - 5 to the requester
    * - frame build to PHY
-     - SOF, primitive insertion, output register
-     - 3
+     - ``tx_req`` register, SOF chosen and output register
+     - 2
    * - backend port
      - stream register in each direction
      - 1 tgt cycle
@@ -164,20 +166,37 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
 Tag engine
 ~~~~~~~~~~
 
-The tag RAM is single-ported, so the tag engine reads, modifies and writes a
-context in one pipeline. A context read is issued in the first stage and
-returns from the macro's output register three cycles later. The new value is
-formed in the next cycle and written in the one after. An access to a context
-that is still between its read and its write takes the newest value from the
-pipeline (bypass), never the RAM. The XFER_RDY is built from staged context
-registers, never from a tag RAM read, so a grant does not wait for the RAM.
+The tag RAM is single-ported, so the tag engine runs every operation on a
+context through one four-stage pipeline. An operation is issued into the
+macro's input registers, the context returns from the output registers three
+cycles later, and the new value is formed and written in that same fourth
+cycle. The write takes the RAM port, so nothing is issued in a cycle in which
+a write is due. A read issued one or two cycles before a write to the same
+context would return the old value from the macro, so the last two written
+contexts are kept and take the place of the RAM data (bypass).
+
+The operations are allocation, the DATA check at header dword 5, the commit
+at a good EOF, the XFER_RDY ACK and retry, release, burst grant, COMMAND
+record issue, the release scan and the RESPONSE check. Per-tag flags that
+are needed every cycle (in use, COMMAND record pending or issued, ABORT
+pending or awaited, waiting for a burst) are kept in flops beside the RAM.
+
+A COMMAND frame takes a free tag speculatively when its first dword arrives
+(lane A the lowest free index, lane B the highest), and gives it back if the
+frame turns out bad. The allocation at ``rx_end`` therefore needs no search.
+When pages and a resequencer entry are free and no burst is waiting, the
+allocation grants the first burst in its modify stage and stages the
+XFER_RDY into a register in frame build. The XFER_RDY is built from that
+register, never from a tag RAM read.
 
 Page allocator
 ~~~~~~~~~~~~~~
 
-Both lanes' grants and every release of a cycle are settled in one core
-cycle on one free map, so a page is never granted twice. Releases come from
-``rec_done`` and from the release scan after a lane loss, and a released page
+Bursts for both lanes are granted by the tag engine's one pipeline, so the
+allocator takes at most one grant a cycle, of up to ``MAX_BURST`` pages.
+That grant and every release of the cycle (the page of a DATA record that
+``rec_done`` reports and the pages of cancelled bursts) are settled in one
+core cycle on one free map, so a page is never granted twice. A released page
 can be granted in the next cycle. Pages 12 to 15 never pass through the
 allocator.
 
@@ -189,7 +208,7 @@ idle, the XFER_RDY must leave within 24 core cycles of the COMMAND's EOF. The
 bench measures from the rx edge that presents EOF at ``phy_X_rx_*`` to the
 core edge that presents the XFER_RDY's SOF at ``phy_X_tx_*``
 (``FIGURE xfer_rdy_cycles``). The rx and core clocks both run at 150 MHz, so
-rx cycles are counted as core cycles.
+rx cycles are counted as core cycles. The steps below follow the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -198,37 +217,39 @@ rx cycles are counted as core cycles.
    * - Step
      - Cycles
      - Total
-   * - rx input register, primitive drop, buffer write
+   * - rx input register, primitive drop, buffer entry and Gray write
+       pointer
      - 3
      - 3
-   * - write pointer through the synchronizer, buffer read
+   * - write pointer through two synchronizer stages, buffer read register
      - 3
      - 6
-   * - descrambler, CRC check at EOF
+   * - primitive decode and descrambler register, EOF and CRC give
+       ``rx_end``
      - 2
      - 8
-   * - frame assembly, WRITE decoded
+   * - allocation request registered in frame assembly
      - 1
      - 9
-   * - tag and page grant, context staged
-     - 2
-     - 11
-   * - XFER_RDY request, ACK of the COMMAND sent ahead of it
-     - 2
+   * - tag engine issue, two macro stages, modify with the page grant and
+       the XFER_RDY staged, ``tx_req`` registered
+     - 4
      - 13
-   * - SOF, primitive insertion, output register
-     - 3
-     - 16
+   * - SOF chosen and output register
+     - 1
+     - 14
    * - two ALIGNs in the way (worst case)
      - 2
-     - 18
+     - 16
 
-The budget is 18 cycles against the limit of 24. The margin of 6 cycles
-covers the phase of the rx clock at the synchronizer, which can add one
-cycle, and leaves 5 for the RTL. The operation code and transfer length are
-decoded while the CDB passes, so the WRITE is known when the frame's
-``rx_end`` arrives. The COMMAND's information unit goes to its command slot in
-parallel and does not delay the XFER_RDY.
+The path takes 16 cycles against the limit of 24. The margin of 8 cycles
+covers the phase of the rx clock at the synchronizer (up to one cycle), an
+RRDY that goes out ahead of the SOF (one cycle), and a tag RAM write or a
+DATA check of the other lane that delays the allocation by a cycle or two.
+The ACK of the COMMAND leaves at about cycle 10, while the tag engine works,
+so it is not on the path. The operation code and transfer length are decoded
+while the CDB passes, and the information unit goes to its command slot in
+parallel.
 
 Memories
 --------
@@ -303,8 +324,8 @@ banks.
 Tag context
 ~~~~~~~~~~~
 
-A context is 128 bits, split over the two tag RAMs at the tag's index. This
-is the planned layout. The tag engine's RTL holds the final one.
+A context is 128 bits, split over the two tag RAMs at the tag's index, bits
+63:0 in the low RAM and 127:64 in the high one.
 
 .. list-table::
    :header-rows: 1
@@ -313,58 +334,61 @@ is the planned layout. The tag engine's RTL holds the final one.
    * - Bits
      - Width
      - Field
-   * - 127:125
-     - 3
-     - state (free, command, write waiting, burst announced, response
-       pending, released awaiting ABORT_DONE)
-   * - 124
-     - 1
-     - lane
-   * - 123:122
-     - 2
-     - lane epoch at allocation
-   * - 121:112
-     - 10
-     - generation of the target port transfer tag
-   * - 111:96
+   * - 127:112
      - 16
      - initiator TAG
-   * - 95:64
-     - 32
-     - write data length in bytes
-   * - 63:42
+   * - 111:102
+     - 10
+     - generation of the target port transfer tag
+   * - 101
+     - 1
+     - lane
+   * - 100:99
+     - 2
+     - lane epoch at allocation
+   * - 98
+     - 1
+     - context active
+   * - 97
+     - 1
+     - burst granted and not yet complete
+   * - 96
+     - 1
+     - XFER_RDY of the burst acknowledged
+   * - 95
+     - 1
+     - write ends on a half page
+   * - 94:73
      - 22
-     - current burst start, in 1 KB units
-   * - 41:29
-     - 13
-     - bytes accepted in the current burst (next expected offset is start
-       plus this)
-   * - 28:13
+     - pages of the write not yet granted
+   * - 72:51
+     - 22
+     - burst start, in 1 KB units
+   * - 50:35
      - 16
      - burst pages, four 4-bit page numbers
-   * - 12:10
+   * - 34:32
      - 3
      - burst page count
-   * - 9:6
-     - 4
-     - response slot
-   * - 5
+   * - 31
      - 1
-     - response stored
-   * - 4
-     - 1
-     - COMMAND record issued
-   * - 3
-     - 1
-     - ABORT pending
-   * - 2:0
-     - 3
+     - burst ends on a half page
+   * - 30:18
+     - 13
+     - bytes accepted in the burst (the next expected offset is the start
+       plus this)
+   * - 17:13
+     - 5
+     - resequencer entry of the burst
+   * - 12:0
+     - 13
      - unused, written as zero
 
 The generation is advanced when the XFER_RDY is sent again and when the tag
 is released, and an allocation never clears it. A burst always starts on a
 1 KB offset, because every burst but the last of a write ends on a page
-boundary.
+boundary. Writes are counted in pages with a half-page flag, because a write
+is a whole number of 512-byte blocks.
 
 SRAM read path
 ~~~~~~~~~~~~~~
