@@ -809,13 +809,13 @@ Each pair shares one channel of standard cells that holds both banks' input
 and output registers and their arbiters. Bank data enters each
 channel from its west end and leaves from its east end.
 
-Eight banks take 950 um of the 1,495 um height, and four channels of 90 um
-take 360 um more. That leaves 185 um for the gaps between pairs, with a 10 um
-halo on each macro, and the margins at the top and bottom. If a pair needs more than about 130 um of
-channel, the column no longer fits, and the banks are split into two columns
-of two pairs each and the area is checked again. Signals that cross the
-column between the west and east regions run on Metal5 over the macros, whose
-obstructions stop at Metal4, or through the gaps between pairs.
+Eight banks take 950 um of the 1,495 um height, and four channels of 90 um take
+360 um more. That leaves 185 um for the gaps between pairs, with a 10 um halo
+on each macro, and the margins at the top and bottom. If a pair needs more than
+about 130 um of channel, the column no longer fits, and the banks are split
+into two columns of two pairs each and the area is checked again. Signals that
+cross the column between the west and east regions run on Metal5 over the
+macros, whose obstructions stop at Metal4, or through the gaps between pairs.
 
 Pins
 ~~~~
@@ -858,15 +858,15 @@ In the west half of the channel the address, the three controls and the two
 mask halves of both banks add about 26, so the worst section carries about
 154 wires and the east half about 130.
 
-Metal3 and Metal5 run horizontally at a 0.42 um pitch. After the router's
-layer adjustments for this kit, and with the Metal5 straps, about 2.7 tracks
-per um of channel height are usable. With at most 65% of them taken by wires
-that only pass through, the channel needs 154 / (2.7 x 0.65) = 88 um. The
-cells agree. A pair holds the two wrappers' registers and the bank
-arbiters and muxes, about 290 flops if synthesis merges the 32 equal mask
-registers of each half and about 410 if it keeps them. That is at most about
-32,000 um2, which fills 90 um of 784.5 um to about 45%. The channel starts at 90 um and is then set from a
-trial global route of one bank pair.
+Metal3 and Metal5 run horizontally at a 0.42 um pitch. After the router's layer
+adjustments for this kit, about 2.7 tracks per um of channel height are usable.
+The Metal5 straps lie over the macros only and take none of them. With at most
+65% of them taken by wires that only pass through, the channel needs 154 / (2.7
+x 0.65) = 88 um. The cells agree. A pair holds the two wrappers' registers and
+the bank arbiters and muxes, about 290 flops if synthesis merges the 32 equal
+mask registers of each half and about 410 if it keeps them. That is at most
+about 32,000 um2, which fills 90 um of 784.5 um to about 45%. The channel
+starts at 90 um and is then set from a trial global route of one bank pair.
 
 Power grid
 ~~~~~~~~~~
