@@ -177,7 +177,8 @@ contexts are kept and take the place of the RAM data (bypass).
 
 The operations are allocation, the DATA check at header dword 5, the commit
 at a good EOF, the XFER_RDY ACK and retry, release, burst grant, COMMAND
-record issue, the release scan and the RESPONSE check. Per-tag flags that
+record issue, the release scan, the RESPONSE check and the TAG fetch for a
+RESPONSE frame. Per-tag flags that
 are needed every cycle (in use, COMMAND record pending or issued, ABORT
 pending or awaited, waiting for a burst) are kept in flops beside the RAM.
 
