@@ -978,3 +978,25 @@ only coarsely.
 The rx, tgt and hclk trees are local to their regions. Every tree has a skew
 of 0.6 ns at most. The project's own script measures insertion and skew per
 domain at every corner.
+
+Open points
+-----------
+
+These were found by reading the RTL against this document and are not
+covered by any run yet.
+
+* The lane epoch is 2 bits, and a context counts as current when its epoch
+  equals its lane's. If one lane is lost four times before the release scan
+  reaches a tag of that lane, the tag's epoch matches again and the tag is
+  never released. Each loss needs only a few core cycles of ``lane_X_down``,
+  and the scan of 64 tags takes at least 64 cycles.
+* The two-entry port queues of the data buffer sit at the column edge and
+  drive the arbiters and bank input registers of all eight banks in one core
+  cycle, across about 1.3 mm of the column. There is no register stage in
+  the channel, so this path is the first to watch in placed timing.
+* STATUS bit 5 (core in reset) is fetched from the core domain, and every
+  fetch reads zero while the core is in reset, so the bit can never read as
+  one.
+* In test mode the hclk domain takes its reset from ``hresetn``, while the
+  Interface document, section Test, says that every register's reset comes
+  from ``rst_n``.
