@@ -992,8 +992,9 @@ covered by any run yet.
   and the scan of 64 tags takes at least 64 cycles.
 * The two-entry port queues of the data buffer sit at the column edge and
   drive the arbiters and bank input registers of all eight banks in one core
-  cycle, across about 1.3 mm of the column. There is no register stage in
-  the channel, so this path is the first to watch in placed timing.
+  cycle, across about 1.3 mm of the column, and the eight grants come back
+  to pop the queue in the same cycle. There is no register stage in the
+  channel, so this path is the first to watch in placed timing.
 * STATUS bit 5 (core in reset) is fetched from the core domain, and every
   fetch reads zero while the core is in reset, so the bit can never read as
   one.
