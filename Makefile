@@ -1,0 +1,117 @@
+# paterna_ssp build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# design
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FUNC_SDC := constraints/paterna_ssp.func.sdc
+SHIFT_SDC := constraints/paterna_ssp.shift.sdc
+
+# build folders
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+PLACE_DIR := $(BUILD)/place
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(FLOW_DIR)/5_place.def
+SIGNOFF_CONFIG := signoff/paterna_ssp.toml
+
+# write a stamp whose date moves only when its inputs' content changes
+# Stages depend on these stamps, so a rebuild restarts at the first stage
+# whose inputs differ, however often the files were touched.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+FORCE:
+.PHONY: FORCE help synth floorplan grid place report equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+
+# stage inputs
+$(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/scan_swap.inputs: $(FLOW_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/grid.inputs: $(FLOW_DIR)/2_scan.odb flow/settings.tcl flow/grid.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_grid.odb $(FUNC_SDC) flow/settings.tcl flow/global_place.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb $(FUNC_SDC) flow/settings.tcl flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/report.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/report.tcl FORCE
+	$(content_stamp)
+
+include tools/flow.mk
+
+# the Murphi models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing" >&2; exit 1
+endif
+
+help:
+	@echo "make synth        synthesize $(TOP) and count its cells"
+	@echo "make floorplan    die, macros, pins and scan flops"
+	@echo "make grid         power grid"
+	@echo "make place        global placement, scan stitch, legal placement and a DEF"
+	@echo "make report       placed timing, congestion and a picture"
+	@echo "make equivalence  prove the placed netlist equal to the RTL"
+	@echo "make early        sign-off's early checks on the placed DEF"
+	@echo "make check-layout floorplan and scan rules on the placed DEF"
+	@echo "make ci-flow      all of the above, as CI runs them"
+	@echo "make model        the protocol models"
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/2_scan.odb
+grid: $(FLOW_DIR)/3_grid.odb
+place: $(PLACED_DEF)
+report: $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/placed.png
+equivalence: $(BUILD)/equivalence/result.txt
+
+# sign-off's constraint and tap checks on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# the project's floorplan and scan rules
+check-layout: $(PLACED_DEF)
+	@mkdir -p $(PLACE_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
+	  2>&1 | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_layout.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same rules must fail on a layout with a turned macro
+check-layout-fails: $(PLACED_DEF)
+	@sed -E '0,/(RM_IHPSG13_1P_256x64_c2_bm_bist \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)) (N|FS)/s//\1 W/' \
+	  $(PLACED_DEF) > $(PLACE_DIR)/turned.def
+	@if LAYOUT_DEF=$(PLACE_DIR)/turned.def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
+	  > $(PLACE_DIR)/check_layout_fails.log 2>&1; then \
+	  echo "check-layout-fails: the check passed a turned macro"; exit 1; \
+	else grep "FAIL" $(PLACE_DIR)/check_layout_fails.log; echo "check-layout-fails: caught"; fi
+
+# a picture of the placed layout
+$(PLACE_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl \
+	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+picture: $(PLACE_DIR)/placed.png
+
+# CI: the flow through placement and its checks
+ci-flow:
+	$(MAKE) place
+	$(MAKE) report
+	$(MAKE) check-layout
+	$(MAKE) equivalence
+	$(MAKE) early
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(BUILD)/equivalence

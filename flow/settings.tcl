@@ -1,0 +1,78 @@
+# paterna_ssp layout settings
+
+set design paterna_ssp
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# libraries
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set bank_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set tag_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs [list $platform/lef/$bank_macro.lef $platform/lef/$tag_macro.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/${bank_macro}_slow_1p08V_125C.lib $platform/lib/${tag_macro}_slow_1p08V_125C.lib]
+set func_sdc $::env(FUNC_SDC)
+
+# floorplan
+# Utilization counts standard cells without fill plus macros over the core, on
+# the routed layout. The clock tree and repair add about 15% to the cell area
+# of the scan netlist, so the core is sized for that.
+set utilization 0.52
+set aspect_ratio 1.5
+set layout_growth 1.15
+set core_margin 10.0
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# macros
+# Banks stand in face-to-face pairs around a channel for their registers. The
+# channel starts at 90 um and is widened from the trial route of one pair.
+set bank_channel 90.0
+set tag_channel 60.0
+set macro_halo 10.0
+set bank_pairs 4
+
+# Share of the width beside the bank column that goes to the west region: the
+# lanes, tag engine and register file (22,700 planned cells) against the target
+# port and resequencer in the east (7,300).
+set west_share 0.757
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# power grid
+# Metal5 straps lie over the SRAMs only, where they take a fifth of the tracks.
+set rail_width 0.44
+set strap_metal5_width 2.0
+set strap_metal5_pitch 20.0
+set strap_top_width 6.0
+set strap_top_pitch 100.0
+
+# routing
+set signal_layers Metal1-Metal5
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+
+# placement
+set place_density 0.60
+set scan_chains 12
+
+# load the kit and the design's views
+proc load_views {} {
+  foreach lef [list $::tech_lef $::cell_lef {*}$::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# set wire parasitics and the signal layers
+proc set_wires {} {
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+}
