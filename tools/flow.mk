@@ -1,0 +1,72 @@
+# Tool commands of the build: synthesis, layout stages and the equivalence check
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 1800
+
+LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBERTY_SLOW := $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(macro)_slow_1p08V_125C.lib)
+
+# synthesis
+$(SYNTH_DIR)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	@echo "synthesis: $(TOP) from $(words $(RTL_FILES)) files"
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_FILES="$(RTL_FILES)" timeout 1800 gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@$(PYTHON) scripts/count_cells.py $(NETLIST) | tee $(SYNTH_DIR)/count.txt
+
+# layout stages
+# Each stage reads the database of the one before and writes its own.
+LAYOUT_ENV = RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(PLACE_DIR) FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST)
+define layout_stage
+	@echo "layout: $(1)"
+	@mkdir -p $(FLOW_DIR) $(PLACE_DIR)
+	$(LAYOUT_ENV) timeout 1800 laypnr -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { grep -v "^read \|ODB-0227" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
+	@grep -h "^$(subst _, ,$(1)):\|^floorplan:\|^scan \|LPN-0001\|ERROR" $(FLOW_DIR)/$(1).log || true
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call layout_stage,floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan_swap.inputs
+	$(call layout_stage,scan_swap)
+
+$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/grid.inputs
+	$(call layout_stage,grid)
+
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/global_place.inputs
+	$(call layout_stage,global_place)
+
+$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_DIR)/scan_stitch.inputs
+	$(call layout_stage,scan_stitch)
+
+$(PLACE_DIR)/timing.rpt: $(FLOW_DIR)/report.inputs
+	$(call layout_stage,report)
+
+# equivalence of the placed netlist with the RTL
+# The check refuses inputs in its working folder and paths through links, so it
+# runs in the real folder with its inputs one folder below. Scan is held off and
+# the scan outputs are taken off both designs.
+EQUIV_DIR = $(realpath $(BUILD))/equivalence
+$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml
+	@echo "equivalence: placed netlist against the RTL"
+	@rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/inputs
+	timeout 900 gatesyn ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTY_SLOW),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/reference.findings \
+	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(BUILD)/equivalence/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
+	$(PYTHON) scripts/remove_port.py scan_out $(FLOW_DIR)/5_place.v $(EQUIV_DIR)/inputs/placed.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(LIBERTY_SLOW)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
+	  status=$$?; tail -5 check.log; echo "exit $$status" > result.txt; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	@echo "equivalence: PASS"
