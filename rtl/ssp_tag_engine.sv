@@ -2,7 +2,9 @@
 
 module ssp_tag_engine
   import ssp_pkg::*;
-(
+#(
+  parameter int RESEQ_DEPTH = 16
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_mode,
@@ -218,6 +220,15 @@ module ssp_tag_engine
   logic [TAG_BITS-1:0] queue_head;
   logic                queue_push;
   logic                queue_pop;
+  logic                order_append;
+  logic                order_mark;
+  logic                order_take;
+  logic                order_remove;
+  logic                order_valid;
+  logic [TAG_BITS-1:0] order_tag;
+  logic                next_valid;
+  logic [TAG_BITS-1:0] next_tag;
+  logic                next_started;
   logic                head_lane;
 
   // modify stage
@@ -262,7 +273,11 @@ module ssp_tag_engine
   logic [6:0]          busy_count;
 
   assign stage_free = ~stage_busy & ~stage_reserved;
-  assign head_lane = tag_lane[queue_head];
+  // next burst: the oldest started write that waits, else the oldest new one
+  assign next_started = order_valid;
+  assign next_valid = order_valid || !queue_empty;
+  assign next_tag = order_valid ? order_tag : queue_head;
+  assign head_lane = tag_lane[next_tag];
 
   // speculative picks: lane A from the bottom, lane B from the top
   always_comb begin
@@ -339,12 +354,13 @@ module ssp_tag_engine
         s0.valid = 1'b1;
         s0.op = OP_RSP;
         s0.index = rsp_check_index;
-      end else if (!queue_empty && !grant_inflight && (lane_down[head_lane] || ((free_count != 3'd0) && reseq_ready && stage_free[head_lane]))) begin
+      end else if (next_valid && !grant_inflight && (lane_down[head_lane] || ((free_count != 3'd0) && reseq_ready && stage_free[head_lane]))) begin
         s0.valid = 1'b1;
         s0.op = OP_GRANT;
-        s0.index = queue_head;
+        s0.index = next_tag;
         s0.lane = head_lane;
         s0.stage = !lane_down[head_lane];
+        s0.value[0] = next_started;
       end else if ((cmd_pending != '0) && !cmd_rec_valid && !cmd_inflight) begin
         s0.valid = 1'b1;
         s0.op = OP_CMD;
@@ -507,6 +523,10 @@ module ssp_tag_engine
     burst_done = 1'b0;
     queue_push = 1'b0;
     queue_pop = 1'b0;
+    order_append = 1'b0;
+    order_mark = 1'b0;
+    order_take = 1'b0;
+    order_remove = 1'b0;
     set_cmd_pending = 1'b0;
     clear_cmd_pending = 1'b0;
     set_cmd_out = 1'b0;
@@ -541,8 +561,9 @@ module ssp_tag_engine
           next_ctx.last_half = grant_last_half;
           set_cmd_pending = 1'b1;
           if (grant_left != '0) begin
-            if (queue_empty && grant_possible) begin
+            if (queue_empty && !order_valid && grant_possible) begin
               do_grant = 1'b1;
+              order_append = grant_left != 22'(grant_take);
             end else if (!queued[t3]) begin
               queue_push = 1'b1;
             end
@@ -592,15 +613,20 @@ module ssp_tag_engine
             next_ctx.burst_active = 1'b0;
             reseq_cancel = 1'b1;
             free_now = 1'b1;
+            order_remove = 1'b1;
           end
         end
 
         OP_GRANT: begin
           if (!(busy[t3] && ctx.active && lane_current && !ctx.burst_active && (ctx.pages_left != '0))) begin
-            queue_pop = 1'b1;
+            queue_pop = !s3.value[0];
+            order_remove = s3.value[0];
           end else if (grant_possible) begin
-            queue_pop = 1'b1;
             do_grant = 1'b1;
+            queue_pop = !s3.value[0];
+            order_append = !s3.value[0] && (grant_left != 22'(grant_take));
+            order_take = s3.value[0] && (grant_left != 22'(grant_take));
+            order_remove = s3.value[0] && (grant_left == 22'(grant_take));
           end
         end
 
@@ -618,6 +644,7 @@ module ssp_tag_engine
             next_ctx.active = 1'b0;
             next_ctx.burst_active = 1'b0;
             reseq_cancel = 1'b1;
+            order_remove = 1'b1;
             if (cmd_pending[t3]) begin
               clear_cmd_pending = 1'b1;
               free_now = 1'b1;
@@ -662,9 +689,7 @@ module ssp_tag_engine
       // burst complete and announced
       if (burst_done) begin
         next_ctx.burst_active = 1'b0;
-        if ((ctx.pages_left != '0) && !queued[t3]) begin
-          queue_push = 1'b1;
-        end
+        order_mark = ctx.pages_left != '0;
       end
     end
   end
@@ -692,7 +717,22 @@ module ssp_tag_engine
   assign reseq_lane = s3.op == OP_ALLOC ? s3.lane : ctx.lane;
   assign cmd_wait = cmd_pending;
 
-  // burst wait queue in COMMAND order
+  // Bursts go to waiting writes in COMMAND order: started writes first, in
+  // the order of their first burst, then new writes from the queue.
+  ssp_tag_order #(
+    .DEPTH(RESEQ_DEPTH)
+  ) u_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .append(order_append),
+    .mark(order_mark),
+    .take(order_take),
+    .remove(order_remove),
+    .tag(t3),
+    .pick_valid(order_valid),
+    .pick_tag(order_tag)
+  );
+
   ssp_tag_wait_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),

@@ -458,7 +458,9 @@ module ssp_transport
   // tag engine
   assign page_done = rec_done_valid && (rec_done_type == REC_DATA);
 
-  ssp_tag_engine u_tag_engine (
+  ssp_tag_engine #(
+    .RESEQ_DEPTH(RESEQ_DEPTH)
+  ) u_tag_engine (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),

@@ -39,6 +39,7 @@ sources=(
   "$root/rtl/ssp_clock_gate.sv"
   "$root/rtl/ssp_sram_64x64.sv"
   "$root/rtl/ssp_tag_wait_queue.sv"
+  "$root/rtl/ssp_tag_order.sv"
   "$root/rtl/ssp_page_allocator.sv"
   "$root/rtl/ssp_resequencer.sv"
   "$root/rtl/ssp_tag_engine.sv"

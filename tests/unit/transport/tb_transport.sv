@@ -388,6 +388,7 @@ module tb_transport;
   int           abort_done_due [$];
   logic [3:0]   slot_free_log [$];
   bit           hold_abort_done = 1'b0;
+  bit           hold_rec_done = 1'b0;
 
   assign cmd_rec_ready = 1'b1;
   assign data_rec_ready = 1'b1;
@@ -422,7 +423,7 @@ module tb_transport;
         abort_done_due.push_back(cycle + 30);
       end
       rec_done_valid <= 1'b0;
-      if ((done_queue.size() != 0) && (done_queue[0].due <= cycle)) begin
+      if (!hold_rec_done && (done_queue.size() != 0) && (done_queue[0].due <= cycle)) begin
         done_t done;
         done = done_queue.pop_front();
         rec_done_valid <= 1'b1;
@@ -802,6 +803,48 @@ module tb_transport;
     wait_cycles(20);
     check(events_data == 1, "DATA of the new write was not accepted");
     finish_test("reused_index");
+
+    // a started write gets its next burst ahead of a newer write
+    $display("test burst order: a started write and a new one both wait for pages");
+    @(negedge core_clk);
+    lane_down[1] = 1'b1;
+    @(negedge core_clk);
+    lane_down[1] = 1'b0;
+    wait_cycles(300);
+    tx_log[0].delete();
+    tx_log[1].delete();
+    data_log.delete();
+    send_frame(0, command_frame(16'h0A01, OP_WRITE10, 16'd16), 1'b1);
+    send_frame(0, command_frame(16'h0A02, OP_WRITE10, 16'd16), 1'b1);
+    send_frame(1, command_frame(16'h0B01, OP_WRITE10, 16'd16), 1'b1);
+    wait_cycles(40);
+    check(pages_free == 0, $sformatf("%0d pages free after three bursts, expected 0", pages_free));
+    send_frame(1, command_frame(16'h0B02, OP_WRITE10, 16'd8), 1'b1);
+    wait_cycles(40);
+    check(tx_log[0].size() == 2 && tx_log[1].size() == 1, "first bursts not announced");
+    hold_rec_done = 1'b1;
+    if (tx_log[0].size() == 2) begin
+      transfer_tag = frame_transfer_tag(tx_log[0][0]);
+      check(tx_log[0][0].content[7] == 32'd4096, "first burst is not MAX_BURST pages");
+      for (int f = 0; f < 4; f++) begin
+        send_frame(0, data_frame(16'h0A01, transfer_tag, 1024 * f, 256), 1'b1);
+      end
+    end
+    wait_cycles(100);
+    check(tx_log[1].size() == 1, "the new write was granted while no page was free");
+    hold_rec_done = 1'b0;
+    wait_cycles(300);
+    check(data_log.size() == 4, $sformatf("%0d DATA records of the first burst, expected 4", data_log.size()));
+    for (int r = 0; r < data_log.size(); r++) begin
+      check(data_log[r].offset == 32'(1024 * r), "DATA records out of offset order");
+      check_data_record(data_log[r], 16'h0A01);
+    end
+    check(tx_log[0].size() == 3, "the started write got no second burst");
+    check(tx_log[1].size() == 1, "the new write was granted ahead of the started one");
+    if (tx_log[0].size() == 3) begin
+      check(frame_tag(tx_log[0][2]) == 16'h0A01 && tx_log[0][2].content[6] == 32'd4096, "second burst offset");
+    end
+    finish_test("burst_order");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
