@@ -406,10 +406,10 @@ module paterna_ssp_tb;
         if (lane) @(posedge rx_b_clk);
         else @(posedge rx_a_clk);
       end
+      wait_ns($urandom_range(7000) / 1000.0);
     end else begin
       wait_ns(down_ns);
     end
-    wait_ns($urandom_range(7000) / 1000.0);
     if (lane) phy_b_lock = 1;
     else phy_a_lock = 1;
   endtask

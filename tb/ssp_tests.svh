@@ -71,7 +71,7 @@
   task automatic lane_restart(bit lane);
     wait_ns(8000.0 + $urandom_range(12000));
     while ((lane ? u_init_b.current : u_init_a.current) == null) @(posedge core_clk);
-    wait_ns($urandom_range(400));
+    wait_ns($urandom_range(1000));
     lane_stop(lane, 300.0 + $urandom_range(1500), 1);
     wait_identified(lane);
   endtask
