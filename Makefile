@@ -101,7 +101,9 @@ check-layout-fails: $(PLACED_DEF)
 
 # a picture of the placed layout
 $(PLACE_DIR)/placed.png: $(PLACED_DEF) scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl \
+	@mkdir -p $(PLACE_DIR)
+	LAYOUT_DEF=$(PLACED_DEF) PICTURE_DIR=$(PLACE_DIR) QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit scripts/picture.tcl \
 	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 picture: $(PLACE_DIR)/placed.png
 
