@@ -5,6 +5,9 @@ PNR_THREADS ?= 8
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 1800
 
+comma := ,
+empty :=
+space := $(empty) $(empty)
 LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBERTY_SLOW := $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -64,9 +67,11 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 	  || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_port.py scan_out $(FLOW_DIR)/5_place.v $(EQUIV_DIR)/inputs/placed.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(LIBERTY_SLOW)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW),'$(lib)'))|g" \
+	  -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
 	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
-	  status=$$?; tail -5 check.log; echo "exit $$status" > result.txt; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
-	@echo "equivalence: PASS"
+	  status=$$?; grep -h "Verdict\|PASS\|FAIL" check.log | tail -5; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; \
+	  echo "equivalence: PASS" > result.txt
+	@cat $(BUILD)/equivalence/result.txt
