@@ -1,0 +1,269 @@
+Implementation flow
+===================
+
+paterna_ssp is implemented flat, as one level, from the RTL that
+``design.json`` lists. The flow is a chain of make targets. Synthesis maps the
+RTL to the IHP SG13G2 cells at the slow corner, and the layout stages in
+``flow/`` are plain Tcl scripts in OpenROAD's commands, each reading the
+database of the stage before it. The tool behind each step, and its version,
+is given in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+Run every target from the repository root. Results go to ``build/synth``,
+``build/flow`` and ``build/place``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - Synthesizes the RTL with the functional constraints and prints the
+       cell count, buffers and ties aside.
+   * - ``make floorplan``
+     - Sizes the core, places the ten SRAMs and the pins, and swaps every
+       flop for its scan twin.
+   * - ``make grid``
+     - Builds the power grid.
+   * - ``make place``
+     - Places the cells, stitches the scan chains by location, buffers the
+       high-fanout nets and legalizes. It writes ``build/flow/5_place.def``.
+   * - ``make report``
+     - Times the placed layout per clock at the slow corner, runs a trial
+       global route, and draws ``placed.png`` and ``congestion.png``.
+   * - ``make check-layout``
+     - Holds the placed DEF and ``flow/settings.tcl`` to the floorplan and
+       scan rules below.
+   * - ``make equivalence``
+     - Proves the placed netlist equal to the RTL.
+   * - ``make early``
+     - Runs sign-off's early checks (constraints, exceptions, locked files)
+       on the placed DEF.
+   * - ``make ci-flow``
+     - All of the above, as CI runs them.
+
+Each stage depends on a stamp that holds the checksums of its inputs: the
+previous stage's database, its script, ``flow/settings.tcl`` and the SDC.
+The stamp changes only when that content changes, so after an edit you can
+run ``make place`` again and the flow restarts at the first stage whose
+inputs differ. A stage whose output comes out unchanged stops the rebuild
+there. ``make clean-flow`` removes every result.
+
+Constraints
+-----------
+
+``constraints/paterna_ssp.func.sdc`` and ``constraints/paterna_ssp.shift.sdc``
+are arranged by clock and then by interface. Both create the five clocks
+``rx_a``, ``rx_b``, ``core``, ``tgt`` and ``hclk`` on their ports, at the
+functional periods in ``func`` and at 40 ns in ``shift``. Port budgets count
+from the mean clock arrival at the registers (``at_mean_arrival``), and every
+input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+
+.. list-table:: Functional port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (min, max)
+     - Output (min, max)
+   * - ``phy_a_rx_*``, ``phy_b_rx_*``
+     - ``rx_a``, ``rx_b``
+     - 0.4, 2.7 ns
+     -
+   * - ``phy_a_tx_*``, ``phy_b_tx_*``
+     - ``core``
+     -
+     - 0.0, 2.7 ns
+   * - ``be_req_*``, ``be_rsp_*``, ``be_idle``
+     - ``tgt``
+     - 0.0, 5.0 ns
+     - 0.0, 5.0 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 0.0, 6.0 ns
+     - 0.0, 6.0 ns
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - clock of chain n
+     - 0.0, 2.0 ns
+     - 0.0, 2.0 ns
+
+In ``shift`` every port gets a quarter of the test period (10 ns) on the
+clock of the registers behind it, and ``rst_n`` gets a delay on all five
+clocks, because test mode takes every reset pin straight from it.
+
+The exceptions are the same in both modes, and each has its reason above it
+in the SDC:
+
+* ``test_mode`` and ``scan_en`` are held by case analysis, low in ``func`` and
+  high in ``shift``.
+* ``rst_n``, ``hresetn`` and the lock inputs are asynchronous. Their paths
+  are bounded at 3.0 ns and have no hold check. In ``shift`` only the lock
+  inputs stay asynchronous.
+* Every first stage of ``ssp_sync`` takes a Gray pointer bit or a handshake
+  level from another domain. Its data path from the launching register is
+  bounded at 1.0 ns, which keeps a Gray word within its skew budget.
+* FIFO words, elastic buffer entries and register copies are read on the
+  other clock only after a synchronized pointer or handshake. Their paths
+  between each pair of clocks that exchange data are bounded at one period
+  of the reading clock, and have no hold check.
+
+No path is false in full, and no clock groups are declared.
+
+Synthesis
+---------
+
+Synthesis reads the slow-corner Liberty of the cells and SRAMs and the
+technology LEF for its wire estimate. It keeps every register under its RTL
+name and polarity, so that sign-off can pair registers with the RTL, and it
+bars scan flops, clock gates and latches from inference. The clock gates
+that the RTL instantiates through ``ssp_clock_gate`` are kept. The cell count
+that ``make synth`` prints leaves buffers and tie cells aside, as the
+specification counts them.
+
+Floorplan
+---------
+
+``flow/floorplan.tcl`` derives the outline from the netlist. It adds up the
+cell area with every flop counted at the area of its scan twin, allows 15%
+for the clock tree and repair, adds the macros, and divides by the 52%
+utilization. The core is then a 3:2 rectangle of that area, with a margin of
+about 10 um to the die, rounded to whole rows and sites. The script stops if the bank column does
+not fit the core height. The sizes themselves are derived in the
+specification, section Floorplan.
+
+The eight banks stand in one column of four face-to-face pairs. In each pair
+the lower bank is mirrored (``MX``, pins up) and the upper bank is upright
+(``R0``, pins down), around a 90 um channel that holds both banks' registers.
+The pairs are spread evenly over the core height, and the gaps behind them
+are closed to cells. The column's x position shares the remaining width
+between the west and east regions in proportion to their planned cells. The
+two tag RAMs form a second pair against the west edge, just above mid height,
+around a 60 um channel for the tag engine.
+
+Macros are found by their master name and put in the order of the index in
+their instance names, so bank n of the RTL lands in pair n / 2. Every macro
+gets a 10 um keep-out, and the rows under it are cut.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins, in order along the edge
+   * - West, lower half, from the corner up
+     - ``core_clk``, ``rst_n``, ``phy_a_tx_data[0:31]``, ``phy_a_tx_ctrl[0:3]``,
+       ``phy_a_lock``, ``phy_a_rx_data[0:17]``, ``rx_a_clk``,
+       ``phy_a_rx_data[18:31]``, ``phy_a_rx_ctrl[0:3]``
+   * - South, west half, from the corner east
+     - ``phy_b_tx_data[0:31]``, ``phy_b_tx_ctrl[0:3]``, ``phy_b_lock``,
+       ``phy_b_rx_data[0:17]``, ``rx_b_clk``, ``phy_b_rx_data[18:31]``,
+       ``phy_b_rx_ctrl[0:3]``
+   * - East, centred, from the bottom up
+     - ``be_req_data[0:63]``, ``be_req_last``, ``be_req_valid``,
+       ``be_req_ready``, ``be_idle``, ``tgt_clk``, ``be_rsp_ready``,
+       ``be_rsp_valid``, ``be_rsp_last``, ``be_rsp_data[0:63]``
+   * - North, west half, from the corner east
+     - ``test_mode``, ``scan_en``, ``scan_in[0:11]``, ``scan_out[0:11]``,
+       ``hresetn``, the AHB inputs with ``hclk`` in the middle of
+       ``ahb_hwdata``, then ``ahb_hrdata[0:31]``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_irq``
+
+Side pins are on Metal3 and top and bottom pins on Metal4, each snapped to
+the nearest free track.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every ``sg13g2_dfrbpq`` and ``sg13g2_dfrbp``
+flop by its ``sg13g2_sdfrbpq`` or ``sg13g2_sdfrbp`` twin, under the same name
+and with the same connections, and ties its scan enable to ``scan_en``. It
+runs on the database, before the power grid exists, and stops if any flop or
+latch is left without a twin.
+
+``flow/scan_stitch.tcl`` runs after the first global placement. It traces
+each flop's clock pin back through buffers and clock gates to its clock port,
+and builds twelve chains, none of which mixes clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 7
+     - ``core_clk``, in eight stripes of equal count from west to east
+   * - 8
+     - ``rx_a_clk``
+   * - 9
+     - ``rx_b_clk``
+   * - 10
+     - ``tgt_clk``
+   * - 11
+     - ``hclk``
+
+Each chain runs as a serpentine over 50 um bands of rows, from north to
+south. A synchronizer's first stage is never left at the end of a chain. The
+chain's tail drives its ``scan_out`` in place of the tie cell of the RTL.
+``repair_design`` then gives ``scan_en`` its own buffer tree.
+
+Power grid
+----------
+
+``flow/grid.tcl`` draws Metal1 rails along the rows and TopMetal1 vertical
+straps, 6 um wide at a 100 um pitch, which are the block's ``VDD`` and
+``VSS`` pins. The rails and the Metal5 straps both run horizontally, so the
+rails are fed from TopMetal1 through via stacks. Over each SRAM, Metal5
+straps 2 um wide at a 20 um pitch cross the macro's upright Metal4 supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, all joined to the block's two
+nets) and meet the TopMetal1 straps. Nothing is drawn on TopMetal2. The
+grid must pass ``check_power_grid`` on both nets before the stage writes its
+database.
+
+Placement
+---------
+
+Before global placement, ``flow/global_place.tcl`` puts each SRAM pin
+register beside its pin: the register that captures an ``A_DOUT`` bit, with
+the gates of its load enable, and the register that drives each other input.
+They sit at the pin's x, just outside the keep-out, in rows of their own, and
+stay fixed while the rest of the cells are placed for timing. This keeps the
+SRAM read path free of wire, since the read leaves under a nanosecond of the
+core period.
+
+Checks
+------
+
+``scripts/check_layout.tcl`` reads the placed DEF in OpenROAD and prints
+``PASS`` or ``FAIL`` for each rule. It exits with an error if any rule fails.
+
+* The settings hold the specification's targets: 52% utilization, a 3:2
+  core, Metal1 to Metal5 for signals and a bank channel of 90 um or more.
+* The core is a 3:2 rectangle, every instance is placed, and the placed
+  utilization leaves room for the clock tree and repair below 52%.
+* There are eight banks and two tag RAMs, all in ``R0`` or ``MX``. Each bank
+  pair faces its channel, and the tag RAMs lie west of the column and above
+  the lanes.
+* No cell lies within the 10 um keep-out of a macro.
+* Every pin is on its edge and half, on Metal5 or below. The backend pins
+  are centred on the east edge, and each receive clock sits in the middle of
+  its lane's receive pins.
+* The grid is drawn on Metal1, Metal5 and TopMetal1 alone, and the supply
+  pins are on TopMetal1.
+* Every flop is a scan flop. Each chain runs from its ``scan_in`` to its
+  ``scan_out`` on one clock and does not end on a synchronizer's first
+  stage. Every scan flop is on a chain, and ``scan_en`` reaches every scan
+  enable through buffers of its own.
+
+``make check-layout-fails`` turns one bank by 90 degrees in a copy of the DEF
+and makes sure that the check fails on it.
+
+What is not done yet
+--------------------
+
+The flow ends at legal placement. The clock tree (with its scripted core
+trunk), hold repair with the SRAM input margin, routing, the final timing
+at both corners and the views for hand-off are still to come, so the
+sign-off configuration names a placed DEF for now. The results of each run
+are recorded in ``runs/``.
