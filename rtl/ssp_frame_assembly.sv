@@ -594,7 +594,14 @@ module ssp_frame_assembly
 
   // hold each complete page report until the words before it are written
   assign words_outstanding = 5'(queue_count) + 5'(wr_valid);
-  assign finished = 2'(pop && !head_writes) + 2'(wr_valid && wr_ready);
+  // Count finished words a cycle late, which only holds a report longer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished <= '0;
+    end else begin
+      finished <= 2'(pop && !head_writes) + 2'(wr_valid && wr_ready);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

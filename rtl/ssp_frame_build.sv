@@ -78,6 +78,7 @@ module ssp_frame_build
   // staged XFER_RDY
   logic                stage_valid;
   logic                stage_clk;
+  logic                xfer_copy;
   logic [TAG_BITS-1:0] staged_index;
   logic [15:0]         staged_tag;
   logic [GEN_BITS-1:0] staged_gen;
@@ -157,7 +158,7 @@ module ssp_frame_build
   assign frame_room = !active && !lane_down && ((sent_count + 3'd1) <= 3'd4);
   assign place_ready = (place_valid[0] && !place_sent[0]) || (place_valid[1] && !place_sent[1]);
   assign place_pick = !(place_valid[0] && !place_sent[0]);
-  assign choose_xfer = frame_room && (stage_valid || stage_load);
+  assign choose_xfer = frame_room && ((stage_valid && !xfer_copy) || stage_load);
   assign choose_rsp = frame_room && !choose_xfer && (rsp_ready_mask != '0);
   assign choose_tsf = frame_room && !choose_xfer && !choose_rsp && place_ready;
 
@@ -180,18 +181,25 @@ module ssp_frame_build
     end
   end
 
-  // staging register, filled only while a frame is in the way
+  // Every XFER_RDY passes the staging register. The frame can be chosen in
+  // the cycle that the tag engine stages it, and its fields are copied from
+  // the register one cycle later, so the grant logic drives only a few flops.
   assign stage_busy = stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      xfer_copy <= 1'b0;
     end else if (lane_down) begin
       stage_valid <= 1'b0;
-    end else if (stage_load && !choose_xfer) begin
-      stage_valid <= 1'b1;
-    end else if (choose_xfer) begin
-      stage_valid <= 1'b0;
+      xfer_copy <= 1'b0;
+    end else begin
+      xfer_copy <= choose_xfer;
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+      end else if (xfer_copy) begin
+        stage_valid <= 1'b0;
+      end
     end
   end
 
@@ -259,19 +267,12 @@ module ssp_frame_build
       cur_retransmit <= 1'b0;
       cur_fill <= 2'd0;
       cur_total <= 6'd9;
-      if (stage_valid) begin
-        cur_index <= staged_index;
-        cur_tag <= staged_tag;
-        cur_transfer_tag <= {staged_gen, staged_index};
-        cur_offset <= staged_offset;
-        cur_length <= staged_length;
-      end else begin
-        cur_index <= stage_index;
-        cur_tag <= stage_tag;
-        cur_transfer_tag <= {stage_gen, stage_index};
-        cur_offset <= stage_offset;
-        cur_length <= stage_length;
-      end
+    end else if (xfer_copy) begin
+      cur_index <= staged_index;
+      cur_tag <= staged_tag;
+      cur_transfer_tag <= {staged_gen, staged_index};
+      cur_offset <= staged_offset;
+      cur_length <= staged_length;
     end else if (choose_rsp) begin
       cur_type <= FT_RESPONSE;
       cur_index <= rsp_info_index;
@@ -323,7 +324,7 @@ module ssp_frame_build
     endcase
   end
 
-  assign load_dword = active && !tag_wait && (next_index < cur_total) && next_available && (!tx_valid || tx_ready);
+  assign load_dword = active && !tag_wait && !xfer_copy && (next_index < cur_total) && next_available && (!tx_valid || tx_ready);
   assign word_pop = load_dword && (cur_kind == KIND_RSP) && (next_index >= 6'd6) && (next_index[0] || ((next_index + 6'd1) == cur_total));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -543,7 +544,7 @@ module ssp_frame_build
   end
 
   // the tag engine stages only into a free register, and credit keeps a place free
-  stage_free: assert property (@(posedge clk) disable iff (lane_down) !stage_load || !stage_valid);
+  stage_free: assert property (@(posedge clk) disable iff (lane_down) !stage_load || (!stage_valid && !xfer_copy));
   place_room: assert property (@(posedge clk) disable iff (lane_down) !tsf_push || (place_valid != 2'b11));
   answer_known: assert property (@(posedge clk) disable iff (lane_down) !answered || (sent_count != '0));
   request_room: assert property (@(posedge clk) disable iff (lane_down) !request_push || (request_count != 3'd4) || (req_ready && !tag_want));

@@ -98,7 +98,7 @@ module ssp_page_allocator
   always_comb begin
     free_total = '0;
     for (int p = 0; p < DATA_PAGES; p++) begin
-      free_total = free_total + 4'(free_next[p]);
+      free_total = free_total + 4'(free_map[p]);
     end
   end
 

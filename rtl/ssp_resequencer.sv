@@ -14,6 +14,7 @@ module ssp_resequencer
   output logic                 alloc_ready,
   output logic [4:0]           alloc_entry,
   input  logic                 alloc_valid,
+  input  logic [4:0]           alloc_index,
   input  logic [TAG_BITS-1:0]  alloc_tag,
   input  logic                 alloc_lane,
   input  logic [21:0]          alloc_base,
@@ -81,6 +82,7 @@ module ssp_resequencer
   logic [DEPTH-1:0]    issue_hit;
   logic [DEPTH-1:0]    retire;
   logic [DEPTH-1:0]    leaving;
+  logic [DEPTH-1:0]    leaving_last;
   logic [4:0]          pointer;
   logic [4:0]          pick;
   logic [INDEX_BITS-1:0] pick_at;
@@ -91,20 +93,24 @@ module ssp_resequencer
   logic                prev_stays;
   logic                done_a_hit;
   logic                done_b_hit;
-  logic [4:0]          used_next;
+  logic [4:0]          used_count;
+  logic                alloc_last;
 
   // first free entry
   always_comb begin
     alloc_entry = '0;
     for (int e = DEPTH - 1; e >= 0; e--) begin
-      free_slot[e] = !valid[e];
-      if (!valid[e]) begin
+      free_slot[e] = !valid[e] && !alloc_hit[e];
+      if (free_slot[e]) begin
         alloc_entry = 5'(e);
       end
     end
   end
 
-  assign alloc_ready = (free_slot != '0) && (in_use < cfg_reseq_limit);
+  // Count the entries from the registered valid bits, a cycle late, and add
+  // the allocations of this and the last cycle, to keep the count off the
+  // grant path. The tag engine picks the entry a cycle before it allocates.
+  assign alloc_ready = (free_slot != '0) && ((in_use + 5'(alloc_last) + 5'(alloc_valid)) < cfg_reseq_limit);
 
   // entries that may send a page now
   always_comb begin
@@ -145,7 +151,7 @@ module ssp_resequencer
       issue_hit[e] = load && (pick == 5'(e));
       retire[e] = issue_hit[e] && ((issued[e] + 3'd1) == count[e]);
       leaving[e] = retire[e] || cancel_hit[e];
-      alloc_hit[e] = alloc_valid && (alloc_entry == 5'(e));
+      alloc_hit[e] = alloc_valid && (alloc_index == 5'(e));
     end
   end
 
@@ -154,21 +160,27 @@ module ssp_resequencer
   assign done_a_hit = done_a_valid && valid[done_a_entry[INDEX_BITS-1:0]] && (tag[done_a_entry[INDEX_BITS-1:0]] == done_a_tag);
   assign done_b_hit = done_b_valid && valid[done_b_entry[INDEX_BITS-1:0]] && (tag[done_b_entry[INDEX_BITS-1:0]] == done_b_tag);
 
-  assign prev_stays = alloc_prev_valid && valid[prev_at] && !leaving[prev_at] && (tag[prev_at] == alloc_tag);
+  // An entry that leaves in the cycle of an allocation behind it is seen
+  // through leaving_last one cycle later, which keeps leaving off this path.
+  assign prev_stays = alloc_prev_valid && valid[prev_at] && (tag[prev_at] == alloc_tag);
 
   // entry state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       after_valid <= '0;
+      leaving_last <= '0;
       pointer <= '0;
       in_use <= '0;
+      alloc_last <= 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         complete[e] <= '0;
         issued[e] <= '0;
       end
     end else begin
-      in_use <= used_next;
+      in_use <= used_count;
+      leaving_last <= leaving;
+      alloc_last <= alloc_valid;
       if (pick_found) begin
         pointer <= (pick == 5'(DEPTH - 1)) ? 5'd0 : pick + 5'd1;
       end
@@ -182,7 +194,7 @@ module ssp_resequencer
           if (leaving[e]) begin
             valid[e] <= 1'b0;
           end
-          if (after_valid[e] && leaving[after[e][INDEX_BITS-1:0]]) begin
+          if (after_valid[e] && leaving_last[after[e][INDEX_BITS-1:0]]) begin
             after_valid[e] <= 1'b0;
           end
           if (issue_hit[e]) begin
@@ -200,9 +212,9 @@ module ssp_resequencer
   end
 
   always_comb begin
-    used_next = '0;
+    used_count = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      used_next = used_next + 5'((valid[e] && !leaving[e]) || alloc_hit[e]);
+      used_count = used_count + 5'(valid[e]);
     end
   end
 
@@ -266,6 +278,6 @@ module ssp_resequencer
   end
 
   // allocate only into a free entry within the limit
-  alloc_free: assert property (@(posedge clk) !alloc_valid || alloc_ready);
+  alloc_free: assert property (@(posedge clk) !alloc_valid || !valid[alloc_index[INDEX_BITS-1:0]]);
 
 endmodule

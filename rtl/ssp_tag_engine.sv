@@ -78,6 +78,7 @@ module ssp_tag_engine
   input  logic                      reseq_ready,
   input  logic [4:0]                reseq_entry,
   output logic                      reseq_alloc,
+  output logic [4:0]                reseq_alloc_entry,
   output logic [21:0]               reseq_base,
   output logic [15:0]               reseq_pages,
   output logic [2:0]                reseq_count,
@@ -94,6 +95,7 @@ module ssp_tag_engine
   input  logic [15:0]               free_pages,
   output logic                      grant_valid,
   output logic [2:0]                grant_count,
+  output logic [TAG_BITS-1:0]       grant_tag,
 
   // target port
   output logic                      cmd_rec_valid,
@@ -252,6 +254,28 @@ module ssp_tag_engine
   logic [12:0]         start_rel;
   logic [21:0]         total_pages;
 
+  // results of the modify stage, registered
+  logic [1:0]          check_now;
+  logic                accept_now;
+  logic [1:0]          commit_now;
+  logic                commit_ok_now;
+  logic [1:0]          complete_now;
+  logic [2:0]          complete_pages_now;
+  logic [1:0]          stage_now;
+  logic                cancel_now;
+  logic                rsp_now;
+  logic                keep_now;
+  logic [1:0]          tag_now;
+  logic                s4_grant;
+  logic [4:0]          s4_prev_entry;
+  logic                s4_prev_valid;
+  logic                s4_stage;
+  logic                s4_lane;
+  logic                s4_rsp;
+  logic                s4_grant_op;
+  logic [2:0]          s4_complete_pages;
+  logic [12:0]         hist0_bytes;
+
   // vector updates from the modify stage
   logic                set_cmd_pending;
   logic                clear_cmd_pending;
@@ -270,30 +294,67 @@ module ssp_tag_engine
   logic [TAG_BITS-1:0] low_free;
   logic [TAG_BITS-1:0] high_free;
   logic                any_free;
+  logic [TAGS-1:0]     free_after;
+  logic [TAG_BITS-1:0] low_next;
+  logic [TAG_BITS-1:0] high_next;
+  logic                any_next;
+  logic                cmd_load_last;
+  logic                grant_room;
   logic [6:0]          busy_count;
 
   assign stage_free = ~stage_busy & ~stage_reserved;
-  // next burst: the oldest started write that waits, else the oldest new one
-  assign next_started = order_valid;
-  assign next_valid = order_valid || !queue_empty;
-  assign next_tag = order_valid ? order_tag : queue_head;
-  assign head_lane = tag_lane[next_tag];
+  // Next burst: the oldest started write that waits, else the oldest new
+  // one. The choice is registered, and a grant stays in flight until it is
+  // a cycle past its modify stage, so the register always shows the lists
+  // after that grant.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_started <= 1'b0;
+      next_tag <= '0;
+      head_lane <= 1'b0;
+      grant_room <= 1'b0;
+    end else begin
+      grant_room <= (free_count != 3'd0) && reseq_ready;
+      next_valid <= order_valid || !queue_empty;
+      next_started <= order_valid;
+      next_tag <= order_valid ? order_tag : queue_head;
+      head_lane <= tag_lane[order_valid ? order_tag : queue_head];
+    end
+  end
 
-  // speculative picks: lane A from the bottom, lane B from the top
+  // Speculative picks, lane A from the bottom and lane B from the top. The
+  // candidates are registered; the search leaves out the picks of this
+  // cycle, so a candidate is always free when it is used.
   always_comb begin
-    low_free = '0;
-    high_free = '0;
-    any_free = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      free_after[t] = !busy[t] && !((pick_ok[0] && (low_free == 6'(t))) || (pick_ok[1] && (high_free == 6'(t))));
+    end
+    low_next = '0;
+    high_next = '0;
+    any_next = 1'b0;
     for (int t = TAGS - 1; t >= 0; t--) begin
-      if (!busy[t]) begin
-        low_free = 6'(t);
-        any_free = 1'b1;
+      if (free_after[t]) begin
+        low_next = 6'(t);
+        any_next = 1'b1;
       end
     end
     for (int t = 0; t < TAGS; t++) begin
-      if (!busy[t]) begin
-        high_free = 6'(t);
+      if (free_after[t]) begin
+        high_next = 6'(t);
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_free <= '0;
+      high_free <= 6'(TAGS - 1);
+      any_free <= 1'b1;
+    end else begin
+      low_free <= low_next;
+      high_free <= high_next;
+      any_free <= any_next;
     end
   end
 
@@ -354,7 +415,7 @@ module ssp_tag_engine
         s0.valid = 1'b1;
         s0.op = OP_RSP;
         s0.index = rsp_check_index;
-      end else if (next_valid && !grant_inflight && (lane_down[head_lane] || ((free_count != 3'd0) && reseq_ready && stage_free[head_lane]))) begin
+      end else if (next_valid && !grant_inflight && (lane_down[head_lane] || (grant_room && stage_free[head_lane]))) begin
         s0.valid = 1'b1;
         s0.op = OP_GRANT;
         s0.index = next_tag;
@@ -401,23 +462,23 @@ module ssp_tag_engine
       for (int l = 0; l < 2; l++) begin
         if (s0.valid && s0.stage && (s0.lane == 1'(l))) begin
           stage_reserved[l] <= 1'b1;
-        end else if (s3.valid && s3.stage && (s3.lane == 1'(l))) begin
+        end else if (s4_stage && (s4_lane == 1'(l))) begin
           stage_reserved[l] <= 1'b0;
         end
       end
       if (s0.valid && (s0.op == OP_GRANT)) begin
         grant_inflight <= 1'b1;
-      end else if (s3.valid && (s3.op == OP_GRANT)) begin
+      end else if (s4_grant_op) begin
         grant_inflight <= 1'b0;
       end
       if (s0.valid && (s0.op == OP_CMD)) begin
         cmd_inflight <= 1'b1;
-      end else if (s3.valid && (s3.op == OP_CMD)) begin
+      end else if (cmd_load_last || (s3.valid && (s3.op == OP_CMD) && !load_cmd)) begin
         cmd_inflight <= 1'b0;
       end
       if (s0.valid && (s0.op == OP_RSP)) begin
         rsp_inflight <= 1'b1;
-      end else if (s3.valid && (s3.op == OP_RSP)) begin
+      end else if (s4_rsp) begin
         rsp_inflight <= 1'b0;
       end
     end
@@ -489,7 +550,6 @@ module ssp_tag_engine
   assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
   assign start_rel = s3.value[25:13];
   assign end_rel = s3.value[12:0];
-  assign total_pages = ctx.base + 22'(ctx.npages) + ctx.pages_left;
 
   // burst size for a grant
   always_comb begin
@@ -533,20 +593,17 @@ module ssp_tag_engine
     free_now = 1'b0;
     make_zombie = 1'b0;
     load_cmd = 1'b0;
-    check_valid = '0;
-    check_accept = 1'b0;
-    commit_valid = '0;
-    commit_ok = 1'b0;
-    complete_valid = '0;
-    complete_pages = '0;
-    stage_valid = '0;
-    stage_gen = ctx.gen;
-    stage_offset = {ctx.base, 10'd0};
-    stage_length = ctx_bytes;
-    reseq_cancel = 1'b0;
-    rsp_result_valid = 1'b0;
-    rsp_result_keep = 1'b0;
-    tag_result_valid = '0;
+    check_now = '0;
+    accept_now = 1'b0;
+    commit_now = '0;
+    commit_ok_now = 1'b0;
+    complete_now = '0;
+    complete_pages_now = '0;
+    stage_now = '0;
+    cancel_now = 1'b0;
+    rsp_now = 1'b0;
+    keep_now = 1'b0;
+    tag_now = '0;
 
     if (s3.valid) begin
       case (s3.op)
@@ -571,18 +628,18 @@ module ssp_tag_engine
         end
 
         OP_CHECK: begin
-          check_valid[s3.lane] = 1'b1;
-          check_accept = owner_match && ctx.burst_active && (s3.value[9:0] == ctx.next_rel[9:0]) && (s3.value[31:10] == expected_high);
+          check_now[s3.lane] = 1'b1;
+          accept_now = owner_match && ctx.burst_active && (s3.value[9:0] == ctx.next_rel[9:0]) && (s3.value[31:10] == expected_high);
         end
 
         OP_COMMIT: begin
-          commit_valid[s3.lane] = 1'b1;
-          commit_ok = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && (end_rel <= ctx_bytes);
-          if (commit_ok) begin
+          commit_now[s3.lane] = 1'b1;
+          commit_ok_now = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && (end_rel <= ctx_bytes);
+          if (commit_ok_now) begin
             next_ctx.next_rel = end_rel;
             if (ctx.acked) begin
-              complete_valid[s3.lane] = 1'b1;
-              complete_pages = (end_rel == ctx_bytes) ? ctx.npages : end_rel[12:10];
+              complete_now[s3.lane] = 1'b1;
+              complete_pages_now = (end_rel == ctx_bytes) ? ctx.npages : end_rel[12:10];
               burst_done = end_rel == ctx_bytes;
             end
           end
@@ -591,8 +648,8 @@ module ssp_tag_engine
         OP_XACK: begin
           if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
             next_ctx.acked = 1'b1;
-            complete_valid[s3.lane] = ctx.next_rel != '0;
-            complete_pages = (ctx.next_rel == ctx_bytes) ? ctx.npages : ctx.next_rel[12:10];
+            complete_now[s3.lane] = ctx.next_rel != '0;
+            complete_pages_now = (ctx.next_rel == ctx_bytes) ? ctx.npages : ctx.next_rel[12:10];
             burst_done = ctx.next_rel == ctx_bytes;
           end
         end
@@ -601,8 +658,7 @@ module ssp_tag_engine
           if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
             next_ctx.gen = ctx.gen + 1'b1;
             next_ctx.next_rel = '0;
-            stage_valid[s3.lane] = 1'b1;
-            stage_gen = ctx.gen + 1'b1;
+            stage_now[s3.lane] = 1'b1;
           end
         end
 
@@ -611,7 +667,7 @@ module ssp_tag_engine
             next_ctx.gen = ctx.gen + 1'b1;
             next_ctx.active = 1'b0;
             next_ctx.burst_active = 1'b0;
-            reseq_cancel = 1'b1;
+            cancel_now = 1'b1;
             free_now = 1'b1;
             order_remove = 1'b1;
           end
@@ -643,7 +699,7 @@ module ssp_tag_engine
             next_ctx.gen = ctx.gen + 1'b1;
             next_ctx.active = 1'b0;
             next_ctx.burst_active = 1'b0;
-            reseq_cancel = 1'b1;
+            cancel_now = 1'b1;
             order_remove = 1'b1;
             if (cmd_pending[t3]) begin
               clear_cmd_pending = 1'b1;
@@ -655,12 +711,12 @@ module ssp_tag_engine
         end
 
         OP_RSP: begin
-          rsp_result_valid = 1'b1;
-          rsp_result_keep = busy[t3] && ctx.active && lane_current;
+          rsp_now = 1'b1;
+          keep_now = busy[t3] && ctx.active && lane_current;
         end
 
         OP_TAG: begin
-          tag_result_valid[s3.lane] = 1'b1;
+          tag_now[s3.lane] = 1'b1;
         end
 
         default: begin
@@ -680,10 +736,7 @@ module ssp_tag_engine
         for (int k = 0; k < MAX_BURST_PAGES; k++) begin
           next_ctx.pages[4*k +: 4] = (3'(k) < grant_take) ? free_pages[4*k +: 4] : 4'd0;
         end
-        stage_valid[s3.lane] = 1'b1;
-        stage_gen = ctx.gen;
-        stage_offset = {grant_base, 10'd0};
-        stage_length = {grant_take, 10'd0} - (grant_half ? 13'd512 : 13'd0);
+        stage_now[s3.lane] = 1'b1;
       end
 
       // burst complete and announced
@@ -694,27 +747,79 @@ module ssp_tag_engine
     end
   end
 
-  assign check_pages = ctx.pages;
-  assign check_next_rel = ctx.next_rel;
-  assign check_bytes = ctx_bytes;
-  assign complete_entry = ctx.entry;
-  assign complete_tag = t3;
-  assign stage_index = t3;
-  assign stage_tag = next_ctx.init_tag;
-  assign rsp_result_lane = ctx.lane;
-  assign context_tag = ctx.init_tag;
+  // Every result leaves the engine from the registered copy of the context
+  // (hist0) and a few registered flags, a cycle after the modify stage, so
+  // the other units never see the modify logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+      check_accept <= 1'b0;
+      commit_valid <= '0;
+      commit_ok <= 1'b0;
+      complete_valid <= '0;
+      s4_complete_pages <= '0;
+      stage_valid <= '0;
+      reseq_cancel <= 1'b0;
+      rsp_result_valid <= 1'b0;
+      rsp_result_keep <= 1'b0;
+      tag_result_valid <= '0;
+      s4_grant <= 1'b0;
+      s4_prev_entry <= '0;
+      s4_prev_valid <= 1'b0;
+      s4_stage <= 1'b0;
+      s4_lane <= 1'b0;
+      s4_rsp <= 1'b0;
+      s4_grant_op <= 1'b0;
+    end else begin
+      check_valid <= check_now;
+      check_accept <= accept_now;
+      commit_valid <= commit_now;
+      commit_ok <= commit_ok_now;
+      complete_valid <= complete_now;
+      s4_complete_pages <= complete_pages_now;
+      stage_valid <= stage_now;
+      reseq_cancel <= cancel_now;
+      rsp_result_valid <= rsp_now;
+      rsp_result_keep <= keep_now;
+      tag_result_valid <= tag_now;
+      s4_grant <= do_grant;
+      s4_prev_entry <= ctx.entry;
+      s4_prev_valid <= (s3.op == OP_GRANT) && (ctx.npages != 3'd0);
+      s4_stage <= s3.valid && s3.stage;
+      s4_lane <= s3.lane;
+      s4_rsp <= s3.valid && (s3.op == OP_RSP);
+      s4_grant_op <= s3.valid && (s3.op == OP_GRANT);
+    end
+  end
+
+  assign hist0_bytes = {hist0_data.npages, 10'd0} - (hist0_data.burst_half ? 13'd512 : 13'd0);
+  assign check_pages = hist0_data.pages;
+  assign check_next_rel = hist0_data.next_rel;
+  assign check_bytes = hist0_bytes;
+  assign complete_entry = hist0_data.entry;
+  assign complete_tag = hist0_index;
+  assign complete_pages = s4_complete_pages;
+  assign stage_index = hist0_index;
+  assign stage_tag = hist0_data.init_tag;
+  assign stage_gen = hist0_data.gen;
+  assign stage_offset = {hist0_data.base, 10'd0};
+  assign stage_length = hist0_bytes;
+  assign rsp_result_lane = hist0_data.lane;
+  assign context_tag = hist0_data.init_tag;
 
   assign grant_valid = do_grant;
   assign grant_count = grant_take;
-  assign reseq_alloc = do_grant;
-  assign reseq_base = grant_base;
-  assign reseq_pages = next_ctx.pages;
-  assign reseq_count = grant_take;
-  assign reseq_half = grant_half;
-  assign reseq_prev_entry = ctx.entry;
-  assign reseq_prev_valid = (s3.op == OP_GRANT) && (ctx.npages != 3'd0);
-  assign reseq_tag = t3;
-  assign reseq_lane = s3.op == OP_ALLOC ? s3.lane : ctx.lane;
+  assign grant_tag = t3;
+  assign reseq_alloc = s4_grant;
+  assign reseq_alloc_entry = hist0_data.entry;
+  assign reseq_base = hist0_data.base;
+  assign reseq_pages = hist0_data.pages;
+  assign reseq_count = hist0_data.npages;
+  assign reseq_half = hist0_data.burst_half;
+  assign reseq_prev_entry = s4_prev_entry;
+  assign reseq_prev_valid = s4_prev_valid;
+  assign reseq_tag = hist0_index;
+  assign reseq_lane = hist0_data.lane;
   assign cmd_wait = cmd_pending;
 
   // Bursts go to waiting writes in COMMAND order: started writes first, in
@@ -839,22 +944,29 @@ module ssp_tag_engine
 
   assign query_cmd_busy = cmd_pending[query_index] || cmd_out[query_index];
 
-  // COMMAND record register
+  // COMMAND record register, loaded a cycle after the modify stage from
+  // the registered context
+  assign total_pages = hist0_data.base + 22'(hist0_data.npages) + hist0_data.pages_left;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cmd_load_last <= 1'b0;
       cmd_rec_valid <= 1'b0;
-    end else if (load_cmd) begin
-      cmd_rec_valid <= 1'b1;
-    end else if (cmd_rec_ready) begin
-      cmd_rec_valid <= 1'b0;
+    end else begin
+      cmd_load_last <= load_cmd;
+      if (cmd_load_last) begin
+        cmd_rec_valid <= 1'b1;
+      end else if (cmd_rec_ready) begin
+        cmd_rec_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_cmd) begin
-      cmd_rec_tag <= t3;
-      cmd_rec_lane <= ctx.lane;
-      cmd_rec_length <= {total_pages, 10'd0} - (ctx.last_half ? 32'd512 : 32'd0);
+    if (cmd_load_last) begin
+      cmd_rec_tag <= hist0_index;
+      cmd_rec_lane <= hist0_data.lane;
+      cmd_rec_length <= {total_pages, 10'd0} - (hist0_data.last_half ? 32'd512 : 32'd0);
     end
   end
 

@@ -186,6 +186,8 @@ module ssp_transport
   logic                      reseq_ready;
   logic [4:0]                reseq_entry;
   logic                      reseq_alloc;
+  logic [4:0]                reseq_alloc_entry;
+  logic [TAG_BITS-1:0]       grant_tag;
   logic [21:0]               reseq_base;
   logic [15:0]               reseq_pages;
   logic [2:0]                reseq_count;
@@ -516,6 +518,7 @@ module ssp_transport
     .reseq_ready(reseq_ready),
     .reseq_entry(reseq_entry),
     .reseq_alloc(reseq_alloc),
+    .reseq_alloc_entry(reseq_alloc_entry),
     .reseq_base(reseq_base),
     .reseq_pages(reseq_pages),
     .reseq_count(reseq_count),
@@ -530,6 +533,7 @@ module ssp_transport
     .free_pages(free_pages),
     .grant_valid(grant_valid),
     .grant_count(grant_count),
+    .grant_tag(grant_tag),
     .cmd_rec_valid(cmd_rec_valid),
     .cmd_rec_ready(cmd_rec_ready),
     .cmd_rec_tag(cmd_rec_tag),
@@ -555,7 +559,7 @@ module ssp_transport
     .rst_n(core_rst_n),
     .grant_valid(grant_valid),
     .grant_count(grant_count),
-    .grant_tag(reseq_tag),
+    .grant_tag(grant_tag),
     .free_count(free_count),
     .free_pages(free_pages),
     .issue_valid(issue_valid),
@@ -579,6 +583,7 @@ module ssp_transport
     .alloc_ready(reseq_ready),
     .alloc_entry(reseq_entry),
     .alloc_valid(reseq_alloc),
+    .alloc_index(reseq_alloc_entry),
     .alloc_tag(reseq_tag),
     .alloc_lane(reseq_lane),
     .alloc_base(reseq_base),
