@@ -7,6 +7,13 @@ read_sdc $func_sdc
 set_wires
 estimate_parasitics -placement
 
+# every endpoint must be constrained
+with_output_to_variable text {check_setup -unconstrained_endpoints}
+if {[string match -nocase *unconstrained* $text]} {
+  puts $text
+  error "report: unconstrained endpoints in the placed layout"
+}
+
 # worst and total slack of each capture clock
 # Clocks are ideal before the tree, so hold figures are only a first look.
 set summary [open $reports/timing_summary.txt w]

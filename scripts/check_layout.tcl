@@ -80,6 +80,25 @@ foreach inst [concat $banks $tags] {
   check [expr {[$inst getOrient] in {R0 MX}}] "[$inst getName] is R0 or MX ([$inst getOrient])"
 }
 
+# macros inside the core, on the manufacturing grid, apart from each other
+set macros [concat $banks $tags]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
+    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+  set apart 1
+  foreach other $macros {
+    set far [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$far xMax] && [$far xMin] < [$box xMax] \
+      && [$box yMin] < [$far yMax] && [$far yMin] < [$box yMax]} {
+      set apart 0
+    }
+  }
+  check [expr {$inside && $on_grid && $apart && [$macro getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] \
+    "[$macro getName] is fixed inside the core, on the grid and apart from the others"
+}
+
 # bank pairs face to face around their channel
 for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
   set lower [lindex $banks [expr {2 * $pair}]]
@@ -207,6 +226,23 @@ foreach supply {VDD VSS} {
   }
   check [expr {[llength $layers] > 0 && [lsort -unique $layers] eq "TopMetal1"}] "$supply pins on TopMetal1 ([lsort -unique $layers])"
 }
+
+# supply pins
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $loose] == 0}] "every supply pin is on VDD or VSS ([llength $loose] not, such as [lrange $loose 0 2])"
 
 # clock port behind a clock pin, through buffers and gates
 proc clock_port {net} {
