@@ -33,6 +33,8 @@ define layout_stage
 	$(LAYOUT_ENV) timeout 1800 laypnr -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { grep -v "^read \|ODB-0227" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
 	@grep -h "^$(subst _, ,$(1)):\|^floorplan:\|^scan \|LPN-0001\|ERROR" $(FLOW_DIR)/$(1).log || true
+	@if grep -h "STA-0366\|STA-0471\|STA-0101\|not found\.\|does nothing" $(FLOW_DIR)/$(1).log; then \
+	  echo "layout: $(1) read a constraint that matches nothing"; rm -f $@; exit 1; fi
 endef
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.inputs
