@@ -58,4 +58,4 @@ report_design_area
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
+global_route -verbose -congestion_report_file $reports/congestion.rpt -allow_congestion
