@@ -209,6 +209,8 @@ module ssp_tag_engine
 
   // tag RAM
   logic                ram_req;
+  logic                clearing;
+  logic [TAG_BITS-1:0] clear_index;
   logic                ram_write;
   logic [TAG_BITS-1:0] ram_addr;
   logic [127:0]        ram_wdata;
@@ -365,7 +367,7 @@ module ssp_tag_engine
 
   // issue one operation a cycle while the RAM port is free
   assign s3_writes = s3.valid && (s3.op != OP_CHECK) && (s3.op != OP_CMD) && (s3.op != OP_RSP) && (s3.op != OP_TAG);
-  assign ram_free = !s3_writes;
+  assign ram_free = !s3_writes && !clearing;
   assign scan_step = scan_running && (scan_wait == 2'b00);
 
   always_comb begin
@@ -485,10 +487,25 @@ module ssp_tag_engine
   end
 
   // tag RAM, low and high halves of each context at one address
-  assign ram_req = s0.valid || s3_writes;
-  assign ram_write = s3_writes;
-  assign ram_addr = s3_writes ? s3.index : s0.index;
-  assign ram_wdata = next_ctx;
+  assign ram_req = s0.valid || s3_writes || clearing;
+  assign ram_write = s3_writes || clearing;
+  assign ram_addr = clearing ? clear_index : (s3_writes ? s3.index : s0.index);
+  assign ram_wdata = clearing ? '0 : next_ctx;
+
+  // Clear every context once after reset, because an allocation keeps the
+  // generation that it finds and the macro powers up unknown. Nothing is
+  // issued for these 64 cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_index <= '0;
+    end else if (clearing) begin
+      clear_index <= clear_index + 1'b1;
+      if (clear_index == 6'(TAGS - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
 
   ssp_sram_64x64 u_ram_low (
     .clk(clk),

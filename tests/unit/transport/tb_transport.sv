@@ -555,6 +555,133 @@ module tb_transport;
     return frame.content[4][15:0];
   endfunction
 
+
+  // reset the unit and every model between runs
+  task automatic reset_unit();
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    hold_abort_done = 1'b0;
+    hold_rec_done = 1'b0;
+    wait_cycles(4);
+    done_queue.delete();
+    abort_done_queue.delete();
+    abort_done_due.delete();
+    cmd_log.delete();
+    data_log.delete();
+    abort_log.delete();
+    slot_free_log.delete();
+    for (int l = 0; l < 2; l++) begin
+      tx_log[l].delete();
+      answer_policy[l].delete();
+      credits[l] = 2'd0;
+    end
+    rst_n = 1'b1;
+    wait_cycles(80);
+  endtask
+
+  // initiator of one lane: commands first, then DATA for every XFER_RDY
+  localparam int RANDOM_WRITES = 12;
+  int          completed [2];
+  int          expected_bytes;
+  int          record_bytes;
+  logic [15:0] record_tag [$];
+  logic [15:0] index_tag [64];
+  int unsigned random_seed = 32'h2468_ACE1;
+
+  function automatic int random_below(input int limit);
+    random_seed = random_seed * 1664525 + 1013904223;
+    return int'(random_seed[30:8] % 23'(limit));
+  endfunction
+
+  task automatic initiator(input int lane);
+    int handled;
+    int start;
+    completed[lane] = 0;
+    handled = 0;
+    for (int i = 0; i < RANDOM_WRITES; i++) begin
+      int blocks;
+      blocks = 1 + random_below(16);
+      expected_bytes += 512 * blocks;
+      send_frame(lane, command_frame({8'(lane), 8'(i)}, OP_WRITE10, 16'(blocks)), 1'b1);
+    end
+    start = cycle;
+    while ((completed[lane] < RANDOM_WRITES) && ((cycle - start) < 60000)) begin
+      if (handled < tx_log[lane].size()) begin
+        tx_frame_t got;
+        got = tx_log[lane][handled];
+        handled++;
+        if (got.content[0][31:24] == FT_XFER_RDY) begin
+          int offset;
+          int remaining;
+          offset = int'(got.content[6]);
+          remaining = int'(got.content[7]);
+          index_tag[frame_transfer_tag(got)[5:0]] = frame_tag(got);
+          while (remaining > 0) begin
+            int dwords;
+            dwords = 1 + random_below(256);
+            if (4 * dwords > remaining) begin
+              dwords = remaining / 4;
+            end
+            send_frame(lane, data_frame(frame_tag(got), frame_transfer_tag(got), offset, dwords), 1'b1);
+            offset += 4 * dwords;
+            remaining -= 4 * dwords;
+          end
+        end else if (got.content[0][31:24] == FT_RESPONSE) begin
+          completed[lane]++;
+        end
+      end else begin
+        @(negedge core_clk);
+      end
+    end
+  endtask
+
+  // backend: one RESPONSE once every byte of a write has come as records
+  task automatic backend();
+    int seen_records;
+    int seen_commands;
+    int bytes [64];
+    int length [64];
+    logic [15:0] free_slots;
+    int start;
+    seen_records = 0;
+    seen_commands = 0;
+    record_bytes = 0;
+    record_tag.delete();
+    free_slots = '1;
+    start = cycle;
+    while (((completed[0] < RANDOM_WRITES) || (completed[1] < RANDOM_WRITES)) && ((cycle - start) < 60000)) begin
+      while (slot_free_log.size() != 0) begin
+        free_slots[slot_free_log.pop_front()] = 1'b1;
+      end
+      if (seen_commands < cmd_log.size()) begin
+        length[cmd_log[seen_commands].tag] = int'(cmd_log[seen_commands].length);
+        bytes[cmd_log[seen_commands].tag] = 0;
+        seen_commands++;
+      end else if (seen_records < data_log.size()) begin
+        data_record_t record;
+        record = data_log[seen_records];
+        seen_records++;
+        record_tag.push_back(index_tag[record.tag]);
+        record_bytes += int'(record.bytes);
+        check(int'(record.offset) == bytes[record.tag], $sformatf("tag %0d record at offset %0d, expected %0d", record.tag, record.offset, bytes[record.tag]));
+        bytes[record.tag] += int'(record.bytes);
+        if ((bytes[record.tag] == length[record.tag]) && (free_slots != '0)) begin
+          int slot;
+          slot = 0;
+          while (!free_slots[slot]) begin
+            slot++;
+          end
+          free_slots[slot] = 1'b0;
+          backend_response(record.tag, 4'(slot), 24);
+        end else if (bytes[record.tag] == length[record.tag]) begin
+          check(1'b0, "no free response slot in the model");
+        end
+      end else begin
+        @(negedge core_clk);
+      end
+    end
+  endtask
+
   // tests
   logic [15:0] transfer_tag;
   logic [15:0] old_transfer_tag;
@@ -592,7 +719,7 @@ module tb_transport;
     end
     wait_cycles(10);
     rst_n = 1'b1;
-    wait_cycles(10);
+    wait_cycles(80);
 
     // write of 2 KB on lane A, with an odd-dword frame boundary
     $display("test write: WRITE(10) of 4 blocks on lane A");
@@ -845,6 +972,24 @@ module tb_transport;
       check(frame_tag(tx_log[0][2]) == 16'h0A01 && tx_log[0][2].content[6] == 32'd4096, "second burst offset");
     end
     finish_test("burst_order");
+
+    // both lanes at once, random write sizes and frame lengths
+    $display("test sustained: %0d random writes on each lane, both lanes at once", RANDOM_WRITES);
+    reset_unit();
+    fork
+      initiator(0);
+      initiator(1);
+      backend();
+    join
+    $display("  %0d bytes in %0d DATA records, %0d cycles", record_bytes, data_log.size(), cycle);
+    check(completed[0] == RANDOM_WRITES && completed[1] == RANDOM_WRITES, $sformatf("%0d and %0d writes completed, expected %0d each", completed[0], completed[1], RANDOM_WRITES));
+    check(record_bytes == expected_bytes, $sformatf("%0d bytes in DATA records, expected %0d", record_bytes, expected_bytes));
+    foreach (data_log[r]) begin
+      check_data_record(data_log[r], record_tag[r]);
+    end
+    wait_cycles(100);
+    check(tags_in_use == 0 && pages_free == 12 && reseq_in_use == 0, "tags, pages or entries left in use");
+    finish_test("sustained_random");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
