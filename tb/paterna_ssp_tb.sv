@@ -476,7 +476,10 @@ module paterna_ssp_tb;
           task_set_full++;
           if (command.command_records != 0) fail($sformatf("TASK SET FULL command reached the backend (%s)", name));
         end
-        default: if (expect_all_done) fail($sformatf("command never completed, state %s (%s)", command.state.name(), name));
+        default: if (expect_all_done)
+          fail($sformatf("command never completed, state %s, %0d XFER_RDYs, burst %0d+%0d, sent to %0d, accepted to %0d, backend has %0d of %0d (%s)",
+                         command.state.name(), command.xfer_rdys, command.burst_offset, command.burst_length,
+                         command.send_offset, command.target_offset, command.data_next, command.length, name));
       endcase
     end
     progress($sformatf("%0d commands completed, %0d lost, %0d TASK SET FULL", done, lost, task_set_full));
@@ -501,6 +504,7 @@ module paterna_ssp_tb;
   endtask
 
   task automatic check_counters();
+    int errors_before = errors;
     check_counter(R_COMMANDS, "COMMANDS", model.count_commands);
     check_counter(R_XFER_RDYS, "XFER_RDYS", model.count_xfer_rdys);
     check_counter(R_DATA_FRAMES, "DATA_FRAMES", model.count_data_frames);
@@ -510,7 +514,7 @@ module paterna_ssp_tb;
     check_counter(R_TASK_SET_FULL, "TASK_SET_FULL", model.count_task_set_full);
     check_counter(R_RESPONSES_CUT, "RESPONSES_CUT", model.count_responses_cut);
     check_counter(R_DATA_DROPPED, "DATA_DROPPED", model.count_data_dropped);
-    progress("counters match the model");
+    if (errors == errors_before) progress("counters match the model");
   endtask
 
   `include "tb/ssp_tests.svh"

@@ -778,7 +778,7 @@ module ssp_initiator #(
               control.push_back(P_OPEN_REJECT);
               reject_time = $realtime + 4 * clk_period;
             end else begin
-              control.push_back(P_OPEN_ACCEPT);
+              urgent.push_back(P_OPEN_ACCEPT);
               open_connection();
             end
           end

@@ -310,13 +310,17 @@
     command.hold = 0;
     while (command.acked_bytes < 2048) core_cycles(4);
     command.hold = 1;
-    core_cycles(600);
-    u_init_a.inject_damaged(command, 1024, command.transfer_tag, command.serial + 1000);
-    u_init_a.inject_damaged(command, 0, command.transfer_tag, command.serial + 1001);
-    u_init_a.inject_damaged(command, 3072, command.transfer_tag, command.serial + 1002);
-    u_init_a.inject_damaged(command, command.target_offset, other.transfer_tag, command.serial + 1003);
-    u_init_a.inject_damaged(command, command.target_offset, {command.transfer_tag[15:6] + 10'd1,
-                                                              command.transfer_tag[5:0]}, command.serial + 1004);
+    core_cycles(100);
+    while (u_init_a.unacked.size() > 0 || u_init_a.current != null) core_cycles(4);
+    begin
+      int expected = command.target_offset;
+      u_init_a.inject_damaged(command, expected - 1024, command.transfer_tag, command.serial + 1000);
+      u_init_a.inject_damaged(command, 0, command.transfer_tag, command.serial + 1001);
+      u_init_a.inject_damaged(command, expected + 1024, command.transfer_tag, command.serial + 1002);
+      u_init_a.inject_damaged(command, expected, other.transfer_tag, command.serial + 1003);
+      u_init_a.inject_damaged(command, expected, {command.transfer_tag[15:6] + 10'd1, command.transfer_tag[5:0]},
+                              command.serial + 1004);
+    end
     core_cycles(2000);
     command.hold = 0;
     other.hold = 0;
