@@ -18,10 +18,13 @@ module ssp_bank_arbiter #(
   assign masked = request & after_last;
   assign grant = (masked != '0) ? (masked & (~masked + REQUESTERS'(1))) : (request & (~request + REQUESTERS'(1)));
 
+  // Move the pointer only when two or more requesters meet. Moving it on a
+  // lone request let a lane writer that was refused once win every later
+  // meeting with the page reader on each bank, which then read at half rate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= REQUESTERS'(1) << (REQUESTERS - 1);
-    end else if (request != '0) begin
+    end else if ((request & (request - REQUESTERS'(1))) != '0) begin
       last_grant <= grant;
     end
   end
