@@ -80,7 +80,10 @@ module backend_tb;
   logic [10:0] slot_rd_addr = '0;
   logic        slot_rd_data_valid;
   logic [63:0] slot_rd_data;
-  logic        unused_b_ready;
+  logic        lane_b_valid = 1'b0;
+  logic        lane_b_ready;
+  logic [10:0] lane_b_addr = '0;
+  logic [63:0] lane_b_data = '0;
 
   ssp_data_buffer u_buffer (
     .clk(core_clk),
@@ -91,11 +94,11 @@ module backend_tb;
     .lane_a_wr_addr(fill_addr),
     .lane_a_wr_data(fill_data),
     .lane_a_wr_mask(2'b11),
-    .lane_b_wr_valid(1'b0),
-    .lane_b_wr_ready(unused_b_ready),
-    .lane_b_wr_addr('0),
-    .lane_b_wr_data('0),
-    .lane_b_wr_mask('0),
+    .lane_b_wr_valid(lane_b_valid),
+    .lane_b_wr_ready(lane_b_ready),
+    .lane_b_wr_addr(lane_b_addr),
+    .lane_b_wr_data(lane_b_data),
+    .lane_b_wr_mask(2'b11),
     .rsp_wr_valid(rsp_wr_valid),
     .rsp_wr_ready(rsp_wr_ready),
     .rsp_wr_addr(rsp_wr_addr),
@@ -289,6 +292,11 @@ module backend_tb;
   int        abort_dones_checked = 0;
   logic [11:0] page_busy = '0;
   string     fault = "none";
+  bit        throughput = 1'b0;
+  int        lane_gap = -1;
+  int        responses = RESPONSES;
+  int        window_cycles = 0;
+  int        window_data_beats = 0;
   bit        stimulus_done = 1'b0;
 
   function automatic logic [63:0] buffer_word(input logic [10:0] address);
@@ -338,6 +346,12 @@ module backend_tb;
 
   // backend model: requests
   always @(negedge tgt_clk) begin
+    if (accepted_count >= 2 && accepted_count < RECORDS - 2) begin
+      window_cycles++;
+      if (be_req_valid && be_req_ready && partial.size() != 0) begin
+        window_data_beats++;
+      end
+    end
     if (be_idle) begin
       partial = {};
     end else if (be_req_valid && be_req_ready) begin
@@ -372,7 +386,7 @@ module backend_tb;
 
   always @(posedge tgt_clk) begin
     #0.1;
-    be_req_ready = !be_idle && ($urandom_range(0, 9) < 7);
+    be_req_ready = !be_idle && (throughput || $urandom_range(0, 9) < 7);
   end
 
   // backend model: responses, sent again from the header after idle
@@ -457,6 +471,23 @@ module backend_tb;
     end
     if (core_rst_n && ev_response_cut) begin
       cut_events++;
+    end
+  end
+
+  // a refused buffer request is served within five cycles
+  int refused [5] = '{default: 0};
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 5; port++) begin
+      if (u_buffer.head_valid[port] && !u_buffer.head_pop[port]) begin
+        refused[port]++;
+        // the injected fault tightens the bound to two cycles
+        if (refused[port] == (fault == "service" ? 2 : 5)) begin
+          fail($sformatf("buffer port %0d refused %0d cycles in a row", port, refused[port]));
+        end
+      end else begin
+        refused[port] = 0;
+      end
     end
   end
 
@@ -595,10 +626,46 @@ module backend_tb;
     repeat (20) @(posedge core_clk);
   endtask
 
+  // In the throughput run both lane ports rewrite the data pages with
+  // their own contents at random gaps, to load the bank arbiters.
+  task automatic lane_traffic(input bit lane_b);
+    int address;
+    address = lane_b ? 768 : 0;
+    @(negedge core_clk);
+    forever begin
+      if (lane_b) begin
+        lane_b_valid = 1'b1;
+        lane_b_addr = 11'(address);
+        lane_b_data = buffer_word(11'(address));
+        wait_ready(lane_b_ready);
+        lane_b_valid = 1'b0;
+      end else begin
+        fill_valid = 1'b1;
+        fill_addr = 11'(address);
+        fill_data = buffer_word(11'(address));
+        wait_ready(fill_ready);
+        fill_valid = 1'b0;
+      end
+      address = (address + 1) % 1536;
+      if (lane_gap < 0) begin
+        while ($urandom_range(0, 3) == 0) begin
+          @(negedge core_clk);
+        end
+      end else begin
+        repeat (lane_gap) @(negedge core_clk);
+      end
+    end
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("fault=%s", fault));
-    $display("backend unit test, fault injection: %s", fault);
+    throughput = $test$plusargs("throughput");
+    void'($value$plusargs("lane_gap=%d", lane_gap));
+    if (throughput) begin
+      responses = 0;
+    end
+    $display("backend unit test, fault injection: %s, throughput run: %0d", fault, throughput);
 
     // an edge on the reset, so every register takes its reset value
     #1;
@@ -616,8 +683,15 @@ module backend_tb;
       check_responses();
     join_none
 
+    if (throughput) begin
+      fork
+        lane_traffic(1'b0);
+        lane_traffic(1'b1);
+      join_none
+    end
+
     // responses queued for the backend model
-    for (int serial = 0; serial < RESPONSES; serial++) begin
+    for (int serial = 0; serial < responses; serial++) begin
       response_t response;
       response.serial = serial;
       response.tag = 6'($urandom_range(0, 63));
@@ -639,7 +713,7 @@ module backend_tb;
     // idle episodes in the background
     fork
       begin
-        for (int episode = 0; episode < 8; episode++) begin
+        for (int episode = 0; episode < (throughput ? 0 : 8); episode++) begin
           #($urandom_range(2000, 9000));
           backend_idle_episode();
         end
@@ -650,7 +724,7 @@ module backend_tb;
     for (int count = 0; count < RECORDS; count++) begin
       record_t record;
       int pick;
-      pick = $urandom_range(0, 99);
+      pick = throughput ? 50 : $urandom_range(0, 99);
       record.tag = 6'($urandom_range(0, 63));
       record.lane = 1'($urandom_range(0, 1));
       record.page = '0;
@@ -669,7 +743,7 @@ module backend_tb;
         end while (page_busy[record.page]);
         page_busy[record.page] = 1'b1;
         record.value = 32'($urandom_range(0, 1023)) * 1024;
-        record.bytes = $urandom_range(0, 1) == 1 ? 11'd1024 : 11'd512;
+        record.bytes = (throughput || $urandom_range(0, 1) == 1) ? 11'd1024 : 11'd512;
       end else begin
         record.kind = REC_ABORT;
       end
@@ -688,7 +762,7 @@ module backend_tb;
     wait (stimulus_done);
     fork
       begin
-        wait (done_count == RECORDS && responses_checked + abort_dones_checked == RESPONSES && !be_idle);
+        wait (done_count == RECORDS && responses_checked + abort_dones_checked == responses && !be_idle);
       end
       begin
         #2_000_000;
@@ -703,8 +777,16 @@ module backend_tb;
     if (cut_events != cut_expected) begin
       fail($sformatf("%0d response cuts counted, expected %0d", cut_events, cut_expected));
     end
-    if (idle_events == 0) begin
+    if (idle_events == 0 && !throughput) begin
       fail("no backend idle episode ran");
+    end
+    // A DATA record of 128 payload beats and its header bound this at 99.2%.
+    if (throughput) begin
+      $display("throughput: %0d write data beats in %0d tgt cycles (%0d%%)", window_data_beats, window_cycles,
+               window_cycles == 0 ? 0 : window_data_beats * 100 / window_cycles);
+      if (window_cycles == 0 || window_data_beats * 100 < 95 * window_cycles) begin
+        fail("backend write data below 95% of tgt cycles with the backend always ready");
+      end
     end
     $display("records: %0d issued, %0d accepted, %0d done, %0d resent over %0d idle episodes",
              issued.size(), accepted_count, done_count, resent_events, idle_events);

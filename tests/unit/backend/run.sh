@@ -43,7 +43,7 @@ run_bench() {
   echo "running $name (seed $seed)"
   timeout 120 "$build/$top/V$top" +verilator+seed+$seed "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(resend|records|responses|registers):" "$log" | sed 's/^/  /'
+  grep -E "^(resend|records|responses|registers|throughput):" "$log" | sed 's/^/  /'
   local verdict
   verdict=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
   if [ "$expect" = pass ]; then
@@ -71,10 +71,13 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb pass records_1 -
   run_bench backend_tb pass records_2 -
   run_bench backend_tb pass records_3 -
+  run_bench backend_tb pass throughput_lanes_half_rate - +throughput +lane_gap=1
+  run_bench backend_tb pass throughput_lanes_random - +throughput
   run_bench backend_tb fault fault_early_done 'before the backend accepted' +fault=early_done
   run_bench backend_tb fault fault_corrupt 'record 3 beat 2' +fault=corrupt
+  run_bench backend_tb fault fault_service 'refused 2 cycles' +fault=service +throughput +lane_gap=1
 else
-  failed=$((failed + 5))
+  failed=$((failed + 8))
 fi
 
 if build_bench registers_tb rtl/ssp_core_registers.sv rtl/ssp_register_file.sv \
