@@ -172,10 +172,7 @@ module ssp_target_port
   logic                    head_is_abort_done;
   logic                    store_beat;
 
-  // ---------------------------------------------------------------------
   // request side
-  // ---------------------------------------------------------------------
-
   assign list_full = (list_tail - list_done) == COUNT_BITS'(LIST_ENTRIES);
   assign idle_rise = backend_idle && !idle_seen;
 
@@ -423,10 +420,7 @@ module ssp_target_port
     end
   end
 
-  // ---------------------------------------------------------------------
   // response side
-  // ---------------------------------------------------------------------
-
   assign head_type = fifo_rsp_data[63:60];
   assign head_is_response = head_type == REC_RESPONSE;
   assign head_is_abort_done = head_type == REC_ABORT_DONE;
