@@ -301,6 +301,8 @@ module ssp_tag_engine
   logic [TAG_BITS-1:0] high_next;
   logic                any_next;
   logic                cmd_load_last;
+  logic                cmd_hold_valid;
+  logic [TAG_BITS-1:0] cmd_hold_tag;
   logic                grant_room;
   logic [6:0]          busy_count;
 
@@ -837,7 +839,24 @@ module ssp_tag_engine
   assign reseq_prev_valid = s4_prev_valid;
   assign reseq_tag = hist0_index;
   assign reseq_lane = hist0_data.lane;
-  assign cmd_wait = cmd_pending;
+  // A tag waits for its COMMAND record from allocation until the target
+  // port has taken that record, so no DATA or ABORT record can pass it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_hold_valid <= 1'b0;
+      cmd_hold_tag <= '0;
+    end else if (load_cmd) begin
+      cmd_hold_valid <= 1'b1;
+      cmd_hold_tag <= t3;
+    end else if (cmd_rec_valid && cmd_rec_ready) begin
+      cmd_hold_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    cmd_wait = cmd_pending;
+    cmd_wait[cmd_hold_tag] = cmd_pending[cmd_hold_tag] || cmd_hold_valid;
+  end
 
   // Bursts go to waiting writes in COMMAND order: started writes first, in
   // the order of their first burst, then new writes from the queue.
@@ -999,7 +1018,7 @@ module ssp_tag_engine
     end
   end
 
-  assign abort_blocked = (data_rec_valid && (data_rec_tag == abort_pick)) || (cmd_rec_valid && (cmd_rec_tag == abort_pick));
+  assign abort_blocked = (data_rec_valid && (data_rec_tag == abort_pick)) || (cmd_hold_valid && (cmd_hold_tag == abort_pick));
   assign load_abort = abort_found && !abort_blocked && (!abort_rec_valid || abort_rec_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -43,6 +43,7 @@ module tb_transport;
   localparam int ANSWER_ACK = 0;
   localparam int ANSWER_NAK = 1;
   localparam int ANSWER_TIMEOUT = 2;
+  localparam int ANSWER_HELD = 3;
 
   // clock, reset, cycle count
   logic core_clk = 1'b0;
@@ -266,6 +267,8 @@ module tb_transport;
   int        answer_due [2][$];
   int        answer_kind [2][$];
   int        tx_req_cycle [2];
+  int        answer_release [2];
+  int        answer_release_kind [2];
   int        rx_end_cycle [2];
   int        events_command;
   int        events_xfer_rdy;
@@ -313,10 +316,15 @@ module tb_transport;
               if (tx_last[l]) begin
                 tx_log[l].push_back(frame);
                 tx_ready[l] <= 1'b0;
-                answer_due[l].push_back(cycle + 10);
-                if (answer_policy[l].size() != 0) begin
+                if ((answer_policy[l].size() != 0) && (answer_policy[l][0] == ANSWER_HELD)) begin
+                  void'(answer_policy[l].pop_front());
+                  answer_due[l].push_back(-1);
+                  answer_kind[l].push_back(ANSWER_ACK);
+                end else if (answer_policy[l].size() != 0) begin
+                  answer_due[l].push_back(cycle + 10);
                   answer_kind[l].push_back(answer_policy[l].pop_front());
                 end else begin
+                  answer_due[l].push_back(cycle + 10);
                   answer_kind[l].push_back(ANSWER_ACK);
                 end
                 state = 0;
@@ -324,7 +332,13 @@ module tb_transport;
             end
           end
         endcase
-        if ((answer_due[l].size() != 0) && (answer_due[l][0] <= cycle)) begin
+        if ((answer_due[l].size() != 0) && (answer_due[l][0] < 0) && (answer_release[l] != 0) && (answer_release[l] <= cycle)) begin
+          answer_due[l][0] = cycle;
+          answer_kind[l][0] = answer_release_kind[l];
+          answer_release[l] = 0;
+          answer_release_kind[l] = ANSWER_ACK;
+        end
+        if ((answer_due[l].size() != 0) && (answer_due[l][0] >= 0) && (answer_due[l][0] <= cycle)) begin
           void'(answer_due[l].pop_front());
           case (answer_kind[l].pop_front())
             ANSWER_NAK: tx_naked[l] <= 1'b1;
@@ -390,21 +404,36 @@ module tb_transport;
   bit           hold_abort_done = 1'b0;
   bit           hold_rec_done = 1'b0;
 
-  assign cmd_rec_ready = 1'b1;
-  assign data_rec_ready = 1'b1;
+  bit           hold_cmd_rec = 1'b0;
+  bit           record_stalls = 1'b0;
+  bit           cmd_open [64];
+  int unsigned  record_seed = 32'h1357_9BDF;
+
+  assign cmd_rec_ready = !hold_cmd_rec;
   assign abort_rec_ready = 1'b1;
+
+  // DATA record requests stall for random stretches when asked to
+  always @(posedge core_clk) begin
+    record_seed = record_seed * 1103515245 + 12345;
+    data_rec_ready <= !record_stalls || (record_seed[22:20] == 3'd0);
+  end
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       rec_done_valid <= 1'b0;
       abort_done_valid <= 1'b0;
     end else begin
-      if (cmd_rec_valid) begin
+      if (cmd_rec_valid && cmd_rec_ready) begin
+        cmd_open[cmd_rec_tag] = 1'b1;
         cmd_log.push_back('{cmd_rec_tag, cmd_rec_lane, cmd_rec_length});
         done_queue.push_back('{cycle + 20, REC_COMMAND, cmd_rec_tag, 4'd0});
       end
-      if (data_rec_valid) begin
+      if (data_rec_valid && data_rec_ready) begin
         data_record_t record;
+        if (!cmd_open[data_rec_tag]) begin
+          $display("  error: DATA record of tag %0d ahead of its COMMAND record", data_rec_tag);
+          errors++;
+        end
         record.tag = data_rec_tag;
         record.lane = data_rec_lane;
         record.page = data_rec_page;
@@ -416,7 +445,8 @@ module tb_transport;
         data_log.push_back(record);
         done_queue.push_back('{cycle + 20, REC_DATA, data_rec_tag, data_rec_page});
       end
-      if (abort_rec_valid) begin
+      if (abort_rec_valid && abort_rec_ready) begin
+        cmd_open[abort_rec_tag] = 1'b0;
         abort_log.push_back(abort_rec_tag);
         done_queue.push_back('{cycle + 20, REC_ABORT, abort_rec_tag, 4'd0});
         abort_done_queue.push_back(abort_rec_tag);
@@ -520,6 +550,7 @@ module tb_transport;
       memory[11'd1792 + {3'd0, slot, 4'd0} + 11'(w)] = {8'hC0 | 8'(slot), 8'(w), 16'h0, 8'hD0, 8'(w), 16'h1};
     end
     @(negedge core_clk);
+    cmd_open[tag] = 1'b0;
     rsp_valid = 1'b1;
     rsp_tag = tag;
     rsp_slot = slot;
@@ -682,9 +713,55 @@ module tb_transport;
     end
   endtask
 
+  // one DATA frame, with the held answer released some cycles after its end
+  int answer_delay = -1;
+
+  always @(posedge core_clk) begin
+    if ((answer_delay >= 0) && rx_end[0]) begin
+      answer_release[0] = cycle + answer_delay;
+      answer_delay = -1;
+    end
+  end
+
+  task automatic data_with_answer(input logic [15:0] tag, input logic [15:0] transfer, input int delay);
+    answer_delay = delay;
+    send_frame(0, data_frame(tag, transfer, 0, 128), 1'b1);
+  endtask
+
+  // both initiators and the backend at once, in processes of their own
+  event sustained_start;
+  int   sustained_running = 0;
+
+  for (genvar l = 0; l < 2; l++) begin : g_initiator
+    initial begin
+      forever begin
+        @(sustained_start);
+        initiator(l);
+        sustained_running--;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(sustained_start);
+      backend();
+      sustained_running--;
+    end
+  end
+
+  task automatic run_sustained();
+    sustained_running = 3;
+    -> sustained_start;
+    while (sustained_running != 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   // tests
   logic [15:0] transfer_tag;
   logic [15:0] old_transfer_tag;
+  logic [15:0] first_transfer_tag;
   int          turnaround;
   int          count;
   int          writes_before;
@@ -751,12 +828,19 @@ module tb_transport;
     send_frame(0, data_frame(16'h1234, transfer_tag ^ 16'h0001, 1020, 200), 1'b1);
     wait_cycles(20);
     check(writes[0] == writes_before, "a frame with a damaged index was written");
+    send_frame(0, data_frame(16'h1235, transfer_tag, 1020, 200), 1'b1);
+    wait_cycles(20);
+    check(writes[0] == writes_before, "a frame with a damaged TAG was written");
+    writes_before = writes[1];
+    send_frame(1, data_frame(16'h1234, transfer_tag, 1020, 200), 1'b1);
+    wait_cycles(20);
+    check(writes[1] == writes_before, "a frame on the other lane was written");
     send_frame(0, data_frame(16'h1234, transfer_tag, 1020, 200), 1'b0);
     send_frame(0, data_frame(16'h1234, transfer_tag, 1020, 200), 1'b1);
     send_frame(0, data_frame(16'h1234, transfer_tag, 1820, 57), 1'b1);
     wait_cycles(100);
     check(events_data == 4, $sformatf("%0d DATA frames accepted, expected 4", events_data));
-    check(events_dropped == 2, $sformatf("%0d DATA frames dropped, expected 2", events_dropped));
+    check(events_dropped == 4, $sformatf("%0d DATA frames dropped, expected 4", events_dropped));
     check(data_log.size() == 2, $sformatf("%0d DATA records, expected 2", data_log.size()));
     if (data_log.size() == 2) begin
       check(data_log[0].offset == 0 && data_log[1].offset == 1024, "DATA record offsets");
@@ -783,33 +867,52 @@ module tb_transport;
     finish_test("write");
 
     // retransmitted XFER_RDY after a NAK and after a timeout
-    $display("test retransmit: XFER_RDY answered with NAK, then timeout");
+    $display("test retransmit: XFER_RDY answered with NAK, then an ACK lost after data came");
     tx_log[0].delete();
     data_log.delete();
     cmd_log.delete();
     slot_free_log.delete();
     events_data = 0;
     events_dropped = 0;
+    first_transfer_tag = transfer_tag;
     answer_policy[0].push_back(ANSWER_NAK);
-    answer_policy[0].push_back(ANSWER_TIMEOUT);
+    answer_policy[0].push_back(ANSWER_HELD);
     send_frame(0, command_frame(16'h2222, OP_WRITE10, 16'd2), 1'b1);
-    wait_frames(0, 3, 300);
-    check(tx_log[0].size() == 3, $sformatf("%0d XFER_RDY frames, expected 3", tx_log[0].size()));
-    if (tx_log[0].size() == 3) begin
+    wait_frames(0, 2, 300);
+    check(tx_log[0].size() == 2, $sformatf("%0d XFER_RDY frames, expected 2", tx_log[0].size()));
+    if (tx_log[0].size() == 2) begin
       old_transfer_tag = frame_transfer_tag(tx_log[0][0]);
-      transfer_tag = frame_transfer_tag(tx_log[0][2]);
-      check(frame_transfer_tag(tx_log[0][1]) == old_transfer_tag + 16'h0040, "first resend did not advance the generation");
-      check(transfer_tag == old_transfer_tag + 16'h0080, "second resend did not advance the generation");
-      check(tx_log[0][2].content[6] == 32'd0 && tx_log[0][2].content[7] == 32'd1024, "resent XFER_RDY offset and length");
+      check(old_transfer_tag == first_transfer_tag + 16'h0040, "the release of the first write did not advance the generation of its index");
+      check(frame_transfer_tag(tx_log[0][1]) == old_transfer_tag + 16'h0040, "the resend after NAK did not advance the generation");
       check(tx_log[0][1].content[2] == 32'd0, "XFER_RDY carries no RETRANSMIT flag");
+      old_transfer_tag = frame_transfer_tag(tx_log[0][1]);
     end
+
+    // the initiator saw the second XFER_RDY, but its ACK is lost
+    wait_cycles(20);
+    send_frame(0, data_frame(16'h2222, old_transfer_tag, 0, 256), 1'b1);
+    wait_cycles(40);
+    check(events_data == 1, "DATA before the lost ACK was not accepted");
+    check(data_log.size() == 0, "a page went out before its XFER_RDY was acknowledged");
+    answer_release_kind[0] = ANSWER_TIMEOUT;
+    answer_release[0] = cycle;
+    wait_frames(0, 3, 300);
+    check(tx_log[0].size() == 3, "no XFER_RDY after the ACK timeout");
+    if (tx_log[0].size() == 3) begin
+      transfer_tag = frame_transfer_tag(tx_log[0][2]);
+      check(transfer_tag == old_transfer_tag + 16'h0040, "the resend after the timeout did not advance the generation");
+      check(tx_log[0][2].content[6] == 32'd0 && tx_log[0][2].content[7] == 32'd1024, "resent XFER_RDY offset and length");
+    end
+
+    // the old copy's second frame is dropped, the new copy is taken from its start
     wait_cycles(20);
     send_frame(0, data_frame(16'h2222, old_transfer_tag, 0, 256), 1'b1);
     check(events_dropped == 1, "DATA under the old generation was not dropped");
-    send_frame(0, data_frame(16'h2222, transfer_tag, 0, 256), 1'b1);
+    send_frame(0, data_frame(16'h2222, transfer_tag, 0, 100), 1'b1);
+    send_frame(0, data_frame(16'h2222, transfer_tag, 400, 156), 1'b1);
     wait_cycles(60);
-    check(events_data == 1, "DATA under the new generation was not accepted");
-    check(data_log.size() == 1, "no DATA record after the resend");
+    check(events_data == 3, "DATA under the new generation was not accepted");
+    check(data_log.size() == 1, $sformatf("%0d DATA records after the resend, expected 1", data_log.size()));
     if (data_log.size() == 1) begin
       check_data_record(data_log[0], 16'h2222);
     end
@@ -898,17 +1001,23 @@ module tb_transport;
     // a reused index must not take the old write's DATA
     $display("test lane loss: a write released by the loss, its index reused");
     tx_log[1].delete();
-    send_frame(1, command_frame(16'h5555, OP_WRITE10, 16'd2), 1'b1);
+    send_frame(1, command_frame(16'h5555, OP_WRITE10, 16'd4), 1'b1);
     wait_frames(1, 1, 100);
     if (tx_log[1].size() == 1) begin
       old_transfer_tag = frame_transfer_tag(tx_log[1][0]);
     end
     wait_cycles(20);
+    hold_rec_done = 1'b1;
+    send_frame(1, data_frame(16'h5555, old_transfer_tag, 0, 256), 1'b1);
+    wait_cycles(40);
     @(negedge core_clk);
     lane_down[1] = 1'b1;
     @(negedge core_clk);
     lane_down[1] = 1'b0;
     wait_cycles(300);
+    check(pages_free == 11, $sformatf("%0d pages free with one record in flight, expected 11", pages_free));
+    hold_rec_done = 1'b0;
+    wait_cycles(100);
     check(tags_in_use == 0, "the write of the lost lane was not released");
     check(pages_free == 12, "the pages of the released write were not freed");
     tx_log[1].delete();
@@ -973,14 +1082,75 @@ module tb_transport;
     end
     finish_test("burst_order");
 
+    // the target port takes no COMMAND record for a while
+    $display("test command first: COMMAND records stall, DATA and a lane loss meet them");
+    reset_unit();
+    hold_cmd_rec = 1'b1;
+    send_frame(0, command_frame(16'h4401, OP_WRITE10, 16'd2), 1'b1);
+    wait_frames(0, 1, 100);
+    if (tx_log[0].size() == 1) begin
+      send_frame(0, data_frame(16'h4401, frame_transfer_tag(tx_log[0][0]), 0, 256), 1'b1);
+    end
+    wait_cycles(60);
+    check(data_log.size() == 0, "a DATA record went out while its COMMAND record waited");
+    hold_cmd_rec = 1'b0;
+    wait_cycles(60);
+    check(cmd_log.size() == 1 && data_log.size() == 1, "records not sent once the port took them");
+    hold_cmd_rec = 1'b1;
+    send_frame(1, command_frame(16'h4402, 8'h00, 16'd0), 1'b1);
+    send_frame(1, command_frame(16'h4403, 8'h00, 16'd0), 1'b1);
+    wait_cycles(20);
+    abort_log.delete();
+    @(negedge core_clk);
+    lane_down[1] = 1'b1;
+    @(negedge core_clk);
+    lane_down[1] = 1'b0;
+    wait_cycles(100);
+    hold_cmd_rec = 1'b0;
+    wait_cycles(200);
+    check(abort_log.size() == 1, $sformatf("%0d ABORT records, expected 1 for the presented COMMAND only", abort_log.size()));
+    check(cmd_log.size() == 2, $sformatf("%0d COMMAND records, expected 2", cmd_log.size()));
+    if ((abort_log.size() == 1) && (cmd_log.size() == 2)) begin
+      check(abort_log[0] == cmd_log[1].tag, "the ABORT is not for the COMMAND that was presented");
+    end
+    check(tags_in_use == 1, $sformatf("%0d tags in use, expected only the write on lane A", tags_in_use));
+    finish_test("command_first");
+
+    // the XFER_RDY's ACK lands next to the commit of its data
+    $display("test ack meets commit: the XFER_RDY ACK comes 0 to 7 cycles after the DATA frame ends");
+    reset_unit();
+    data_log.delete();
+    for (int delay = 0; delay < 8; delay++) begin
+      tx_log[0].delete();
+      answer_policy[0].push_back(ANSWER_HELD);
+      send_frame(0, command_frame(16'h3300 + 16'(delay), OP_WRITE10, 16'd1), 1'b1);
+      wait_frames(0, 1, 100);
+      if (tx_log[0].size() == 1) begin
+        transfer_tag = frame_transfer_tag(tx_log[0][0]);
+        data_with_answer(16'h3300 + 16'(delay), transfer_tag, delay);
+      end
+      wait_cycles(80);
+      check(data_log.size() == delay + 1, $sformatf("no DATA record with the ACK %0d cycles after the frame", delay));
+      if (cmd_log.size() == delay + 1) begin
+        backend_response(cmd_log[delay].tag, 4'd0, 24);
+      end
+      wait_frames(0, 2, 200);
+      wait_cycles(40);
+      check(tags_in_use == 0, $sformatf("write not completed with the ACK %0d cycles after the frame", delay));
+    end
+    foreach (data_log[r]) begin
+      check_data_record(data_log[r], 16'h3300 + 16'(r));
+    end
+    finish_test("ack_meets_commit");
+
     // both lanes at once, random write sizes and frame lengths
     $display("test sustained: %0d random writes on each lane, both lanes at once", RANDOM_WRITES);
     reset_unit();
-    fork
-      initiator(0);
-      initiator(1);
-      backend();
-    join
+    record_stalls = 1'b1;
+    cfg_max_burst = 3'd2;
+    run_sustained();
+    record_stalls = 1'b0;
+    cfg_max_burst = 3'd4;
     $display("  %0d bytes in %0d DATA records, %0d cycles", record_bytes, data_log.size(), cycle);
     check(completed[0] == RANDOM_WRITES && completed[1] == RANDOM_WRITES, $sformatf("%0d and %0d writes completed, expected %0d each", completed[0], completed[1], RANDOM_WRITES));
     check(record_bytes == expected_bytes, $sformatf("%0d bytes in DATA records, expected %0d", record_bytes, expected_bytes));
