@@ -14,51 +14,55 @@ module ssp_buffer_queue #(
   input  logic             out_pop
 );
 
-  logic [1:0]       count;
-  logic             write_select;
-  logic             read_select;
+  logic             head_valid;
+  logic             spare_valid;
   logic             push;
-  logic [1:0]       entry_clk;
-  logic [WIDTH-1:0] entry [2];
+  logic             load_head;
+  logic             load_spare;
+  logic             head_clk;
+  logic             spare_clk;
+  logic [WIDTH-1:0] spare;
 
-  assign in_ready = count != 2'd2;
+  // The head entry drives the bank side straight from its flops, which keeps
+  // a select mux off the long path into the bank channels.
+  assign in_ready = !spare_valid;
   assign push = in_valid && in_ready;
-  assign out_valid = count != 2'd0;
-  assign out_data = entry[read_select];
+  assign out_valid = head_valid;
+  assign load_head = (push || spare_valid) && (!head_valid || out_pop);
+  assign load_spare = push && head_valid && !out_pop;
 
-  // occupancy and pointers
+  // occupancy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-      write_select <= 1'b0;
-      read_select <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(out_pop);
-      if (push) begin
-        write_select <= ~write_select;
-      end
-      if (out_pop) begin
-        read_select <= ~read_select;
-      end
+      head_valid <= load_head || (head_valid && !out_pop);
+      spare_valid <= load_spare || (spare_valid && !load_head);
     end
   end
 
-  // two entries behind their own clock gates
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    ssp_clock_gate u_gate (
-      .clk(clk),
-      .enable(push && write_select == 1'(slot)),
-      .test_enable(test_mode),
-      .gclk(entry_clk[slot])
-    );
+  // entries behind their own clock gates
+  ssp_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(load_head),
+    .test_enable(test_mode),
+    .gclk(head_clk)
+  );
 
-    logic [WIDTH-1:0] word;
+  ssp_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(load_spare),
+    .test_enable(test_mode),
+    .gclk(spare_clk)
+  );
 
-    always_ff @(posedge entry_clk[slot]) begin
-      word <= in_data;
-    end
+  always_ff @(posedge head_clk) begin
+    out_data <= spare_valid ? spare : in_data;
+  end
 
-    assign entry[slot] = word;
+  always_ff @(posedge spare_clk) begin
+    spare <= in_data;
   end
 
   assert property (@(posedge clk) out_pop |-> out_valid);
