@@ -728,6 +728,13 @@ covers the derived need with margin.
      - none
      - none
 
+After the core reset ends, the tag engine writes zero into every context
+before it issues anything, because the macros power up unknown and an
+allocation keeps the generation that it finds. The clear takes 64 core
+cycles. The earliest COMMAND after a reset, which must follow both IDENTIFY
+frames and an OPEN, ends near the end of the clear, so at worst its
+allocation waits a few cycles.
+
 Modes
 -----
 
