@@ -514,7 +514,9 @@ and the grant order are unchanged, and a waiting burst is never granted later
 than with fewer entries, so the figure at 8 is a lower bound for every depth
 up to 24. Above 12 entries the pages run out before the entries do, because
 every burst holds at least one of the 12 data pages. This is an argument, not
-a measurement. Only depth 8 and the built depth are run.
+a measurement. Only depth 8 and the built depth are run, and with the built
+depth at 8 (section Size) both workload runs measure the same configuration,
+so every depth above 8 rests on the argument alone.
 
 Size
 ----
