@@ -175,12 +175,12 @@ a write is due. A read issued one or two cycles before a write to the same
 context would return the old value from the macro, so the last two written
 contexts are kept and take the place of the RAM data (bypass).
 
-The operations are allocation, the DATA check at header dword 5, the commit
-at a good EOF, the XFER_RDY ACK and retry, release, burst grant, COMMAND
-record issue, the release scan, the RESPONSE check and the TAG fetch for a
-RESPONSE frame. Per-tag flags that
-are needed every cycle (in use, COMMAND record pending or issued, ABORT
-pending or awaited, waiting for a burst) are kept in flops beside the RAM.
+The operations are allocation, the DATA check at header dword 5, the commit at
+a good EOF, the XFER_RDY ACK and retry, release, burst grant, COMMAND record
+issue, the release scan, the RESPONSE check and the TAG fetch for a RESPONSE
+frame. Per-tag flags that are needed every cycle (in use, COMMAND record
+pending or issued, ABORT pending or awaited, waiting for a burst) are kept in
+flops beside the RAM.
 
 A COMMAND frame takes a free tag speculatively when its first dword arrives
 (lane A the lowest free index, lane B the highest), and gives it back if the
