@@ -82,17 +82,19 @@ proc macros_of {master} {
 
 # place the bank column
 # Pair p holds banks 2p (MX, pins up) and 2p+1 (R0, pins down) around their
-# channel. The pairs are spread evenly over the core height.
+# channel. The pairs stand back to back, two keep-outs apart, and the column is
+# centred on the core height, so that the bands above and below it stay open
+# for cells and for wires between the west and east regions.
 set free_width [expr {$core_width - $bank_width - 2 * $macro_halo}]
 set column_x [snap [expr {$core_x + $free_width * $west_share + $macro_halo}] $site_width $core_x]
-set spare_height [expr {$core_height - $bank_pairs * $pair_height}]
-set pair_pitch [expr {$pair_height + $spare_height / $bank_pairs}]
+set pair_pitch [expr {$pair_height + 2 * $macro_halo}]
+set column_y [expr {$core_y + ($core_height - $column_height) / 2}]
 set banks [macros_of $bank_macro]
 if {[llength $banks] != 2 * $bank_pairs} {
   error "floorplan: found [llength $banks] banks, expected [expr {2 * $bank_pairs}]"
 }
 for {set pair 0} {$pair < $bank_pairs} {incr pair} {
-  set lower_y [snap [expr {$core_y + $spare_height / (2 * $bank_pairs) + $pair * $pair_pitch}] $row_height $core_y]
+  set lower_y [snap [expr {$column_y + $pair * $pair_pitch}] $row_height $core_y]
   set upper_y [expr {$lower_y + $bank_height + $bank_channel}]
   set lower [lindex $banks [expr {2 * $pair}]]
   set upper [lindex $banks [expr {2 * $pair + 1}]]

@@ -11,11 +11,13 @@ set_wires
 # of the wrapper. The read leaves too little of the period for a wire between
 # pin and register, so each such register, with the gates of its load enable,
 # is put at its pin's x just outside the keep-out, in rows of its own so that
-# neighbours do not overlap. They stay fixed while the rest is placed.
+# neighbours do not overlap. They stay fixed while the rest is placed. The read
+# side is also kept from repair, which would buffer or rebuild it away from
+# the pin. The input side stays open to repair, which must add hold delay there.
 proc pin_cells {iterm} {
   set cells {}
   set net [$iterm getNet]
-  for {set hop 0} {$hop < 4} {incr hop} {
+  for {set hop 0} {$hop < 6} {incr hop} {
     if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
       return {}
     }
@@ -69,12 +71,24 @@ foreach macro [$block getInsts] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set lane [expr {$index % 2}]
     incr index
-    foreach cell [pin_cells $iterm] {
+    set cells [pin_cells $iterm]
+    foreach cell $cells {
       set x [expr {$pin_x - $pin_x % $site}]
       $cell setLocation $x [expr {$first_row + $lane * $step}]
       $cell setPlacementStatus FIRM
       lappend pin_cells $cell
       set lane [expr {$lane + 2}]
+    }
+    if {[$iterm isOutputSignal] && [llength $cells]} {
+      [$iterm getNet] setDoNotTouch 1
+      foreach cell [lrange $cells 0 end-1] {
+        $cell setDoNotTouch 1
+        foreach term [$cell getITerms] {
+          if {[$term isOutputSignal]} {
+            [$term getNet] setDoNotTouch 1
+          }
+        }
+      }
     }
   }
 }

@@ -116,12 +116,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set chains($port) [lrange $chains($port) 1 end]
 
   # a chain must never end on a synchronizer's first stage
-  for {set tries 0} {[string match *.stage1* [[lindex $order end] getName]]} {incr tries} {
-    if {$tries > [llength $order]} {
-      error "scan stitch: chain $chain holds only synchronizer first stages"
-    }
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  set last [llength $order]
+  while {[incr last -1] >= 0 && [string match *.stage1* [[lindex $order $last] getName]]} {}
+  if {$last < 0} {
+    error "scan stitch: chain $chain holds only synchronizer first stages"
   }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # scan_in feeds the head
   set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -157,6 +157,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # again, and the SRAM pin registers stay beside their pins.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# repair setup on the legal placement
+# Legalizing after this repair instead moved cells by up to 250 um, out of
+# the keep-outs that the repair had filled, and lost a nanosecond.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
