@@ -30,7 +30,8 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Builds the power grid.
    * - ``make place``
      - Places the cells, stitches the scan chains by location, buffers the
-       high-fanout nets and legalizes. It writes ``build/flow/5_place.def``.
+       high-fanout nets, legalizes and repairs setup. It writes
+       ``build/flow/5_place.def``.
    * - ``make report``
      - Times the placed layout per clock at the slow corner, runs a trial
        global route, and draws ``placed.png`` and ``congestion.png``.
@@ -137,8 +138,11 @@ specification, section Floorplan.
 The eight banks stand in one column of four face-to-face pairs. In each pair
 the lower bank is mirrored (``MX``, pins up) and the upper bank is upright
 (``R0``, pins down), around a 90 um channel that holds both banks' registers.
-The pairs are spread evenly over the core height, and the gaps behind them
-are closed to cells. The column's x position shares the remaining width
+The pairs stand back to back, two keep-outs (20 um) apart, and the column is
+centred on the core height. The bands above and below it stay open for cells
+and for wires between the west and east regions. An earlier version spread the
+pairs over the whole height, and cells that the setup repair put into the wide
+gaps behind them were later moved by up to 250 um. The column's x position shares the remaining width
 between the west and east regions in proportion to their planned cells. The
 two tag RAMs form a second pair against the west edge, just above mid height,
 around a 60 um channel for the tag engine.
@@ -230,7 +234,13 @@ the gates of its load enable, and the register that drives each other input.
 They sit at the pin's x, just outside the keep-out, in rows of their own, and
 stay fixed while the rest of the cells are placed for timing. This keeps the
 SRAM read path free of wire, since the read leaves under a nanosecond of the
-core period.
+core period. The read side (the ``A_DOUT`` nets and the gates up to the
+register) is also marked so that no repair buffers or rebuilds it. The input
+side is left open, because hold repair must add delay there later.
+
+After the scan stitch, ``repair_design`` buffers the high-fanout nets (the
+scan enable among them) and the placement is legalized. Setup is then
+repaired on the legal placement, once, with ideal clocks.
 
 Checks
 ------
