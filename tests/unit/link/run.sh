@@ -65,6 +65,18 @@ fi
 passed=$((passed + $(grep -c '^PASS ' "$build/run.log")))
 failed=$((failed + $(grep -c '^FAIL ' "$build/run.log")))
 
+# The link must also work with a lane level that leads the pointers.
+echo "running the link tests with the lane level one flop behind the catch flop"
+timeout 300 "$build/obj/tb_link" +fast_lane_level > "$build/fast.log"
+if grep -Eq '^[0-9]+ passed, 0 failed$' "$build/fast.log"; then
+  echo "PASS fast_lane_level"
+  passed=$((passed + 1))
+else
+  grep '^FAIL ' "$build/fast.log"
+  echo "FAIL fast_lane_level"
+  failed=$((failed + 1))
+fi
+
 # The bench must catch a bad CRC that it expects to be good.
 echo "running the bench against a frame with a damaged CRC"
 timeout 300 "$build/obj/tb_link" +bad_crc > "$build/fault.log"

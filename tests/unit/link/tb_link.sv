@@ -47,8 +47,10 @@ module tb_link;
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
 
+  int rx_half_period = RX_PERIOD / 2;
+
   always begin
-    #(RX_PERIOD / 2);
+    #(rx_half_period);
     if (rx_running) begin
       rx_clk = !rx_clk;
     end
@@ -93,11 +95,15 @@ module tb_link;
     .q(lock_lost)
   );
 
+  // Optionally the lane level comes one flop behind the catch flop, ahead
+  // of the pointer synchronizers, to exercise the buffer's flush tail.
+  logic fast_lane_level = 1'b0;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_down <= 1'b1;
     end else begin
-      lane_down <= lock_lost;
+      lane_down <= fast_lane_level ? lock_caught : lock_lost;
     end
   end
 
@@ -238,17 +244,31 @@ module tb_link;
   int          last_end_cycle = 0;
   logic        inject_bad_crc = 1'b0;
 
+  // The initiator sends two clock-compensation dwords after every
+  // align_spacing others, NOTIFY as the second one on request.
+  int   align_spacing = 2046;
+  logic align_notify = 1'b0;
+  int   last_primitive_cycle[256];
+
   always @(posedge rx_clk) begin
     logic [35:0] dword;
-    if (rx_sent_since_align >= 2046) begin
-      dword = prim_dword(P_ALIGN0 + 8'(rx_sent_since_align - 2046));
-      rx_sent_since_align = (rx_sent_since_align == 2047) ? 0 : rx_sent_since_align + 1;
+    if (rx_sent_since_align >= align_spacing) begin
+      if (rx_sent_since_align == align_spacing) begin
+        dword = prim_dword(P_ALIGN0);
+        rx_sent_since_align++;
+      end else begin
+        dword = prim_dword(align_notify ? P_NOTIFY : P_ALIGN1);
+        rx_sent_since_align = 0;
+      end
     end else begin
       dword = (rx_queue.size() != 0) ? rx_queue.pop_front() : IDLE_DWORD;
       rx_sent_since_align++;
     end
     if (dword == prim_dword(P_EOF) || dword == prim_dword(P_EOAF)) begin
       last_end_cycle = cycle;
+    end
+    if (dword[35:32] == CTRL_PRIM) begin
+      last_primitive_cycle[dword[23:16]] = cycle;
     end
     phy_rx_ctrl <= dword[35:32];
     phy_rx_data <= dword[31:0];
@@ -259,7 +279,7 @@ module tb_link;
   endtask
 
   // Build a frame: ALIGN at every index in align_before, CRC damaged on request.
-  task automatic send_frame(logic address, dword_list_t content, logic bad_crc = 1'b0, int align_before = -1, int align_before_end = 0);
+  task automatic send_frame(logic address, dword_list_t content, logic bad_crc = 1'b0, int align_before = -1, int align_before_end = 0, int invalid_before = -1);
     logic [15:0] state;
     logic [31:0] crc;
     crc = CRC_SEED;
@@ -269,6 +289,10 @@ module tb_link;
       if (i == align_before) begin
         rx_queue.push_back(prim_dword(P_ALIGN1));
         rx_queue.push_back(prim_dword(P_NOTIFY));
+      end
+      if (i == invalid_before) begin
+        rx_queue.push_back({4'b0100, content[i]});
+        rx_queue.push_back(prim_dword(8'h7E));
       end
       crc = crc_step(crc, content[i]);
       rx_queue.push_back({4'b0000, content[i] ^ scramble_step(state)});
@@ -317,6 +341,8 @@ module tb_link;
   logic          check_align = 1'b1;
   int            align_pairs = 0;
   logic          lane_down_last = 1'b1;
+  int            align_last_code = -1;
+  int            inserted_in_frame = 0;
 
   // The output seen in a cycle was chosen in the cycle before it.
   always @(negedge core_clk) begin
@@ -326,7 +352,14 @@ module tb_link;
     if (!lane_down_last && core_rst_n) begin
       is_primitive = phy_tx_ctrl == CTRL_PRIM && phy_tx_data[31:24] == K28_5 && phy_tx_data[15:0] == PRIM_FILL;
       code = phy_tx_data[23:16];
+      if (tx_start != (is_primitive && code == P_SOF)) begin
+        protocol_error("tx_start not with the SOF");
+      end
       if (is_primitive && code >= P_ALIGN0 && code <= P_ALIGN3) begin
+        if (align_last_code >= 0 && int'(code - P_ALIGN0) != (align_last_code + 1) % 4) begin
+          protocol_error($sformatf("ALIGN(%0d) after ALIGN(%0d)", code - P_ALIGN0, align_last_code));
+        end
+        align_last_code = int'(code - P_ALIGN0);
         if (tx_align_run == 1) begin
           tx_align_run = 2;
           align_pairs++;
@@ -379,6 +412,7 @@ module tb_link;
               if (tx_in_frame && !(tx_last_was_data && (code == P_ACK || code == P_NAK || code == P_RRDY))) begin
                 protocol_error($sformatf("primitive %02h inside a frame", code));
               end
+              inserted_in_frame += int'(tx_in_frame);
               tx_primitives.push_back('{code: code, cycle: cycle});
             end
             default: protocol_error($sformatf("unknown primitive %02h", code));
@@ -653,6 +687,10 @@ module tb_link;
     begin_test(name);
     cfg_done_timeout = 12'd64;
     wait_primitive(P_DONE, 200, seen);
+    wait_cycles(40);
+    if (primitive_seen(P_CLOSE)) begin
+      error("CLOSE before the initiator's DONE");
+    end
     send_primitive(P_DONE);
     wait_primitive(P_CLOSE, 60, seen);
     if (!connected) begin
@@ -672,11 +710,18 @@ module tb_link;
     int seen;
     int request;
     int eof_pin;
+    int reject_cycle;
     logic found;
     tx_frame_t sent;
+    tx_frame_t second;
     rx_frame_t got;
     dword_list_t content;
+    dword_list_t long_frame;
 
+    if ($test$plusargs("fast_lane_level")) begin
+      fast_lane_level = 1'b1;
+      $display("lane level taken one flop behind the catch flop");
+    end
     if ($test$plusargs("bad_crc")) begin
       inject_bad_crc = 1'b1;
       $display("fault injected: the good frame of rx_frame carries a bad CRC");
@@ -688,12 +733,16 @@ module tb_link;
     rst_n = 1'b1;
     wait_cycles(8);
 
+    // bring-up and identification
     lane_up("bring_up_identify_sent");
 
-    begin_test("bad_address_frame_ignored");
-    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, 64'h1111_2222_3333_4444), 1'b1);
+    begin_test("bad_address_frames_ignored");
+    content = address_frame(AF_IDENTIFY, 64'h0, 64'h1111_2222_3333_4444);
+    send_frame(1'b1, content, 1'b1);
+    content.push_back(32'h0);
+    send_frame(1'b1, content);
     wait_idle_queue();
-    if (identified || crc_error_count != 1) begin
+    if (identified || crc_error_count != 2) begin
       error("a bad IDENTIFY was taken or not counted");
     end
     end_test();
@@ -705,7 +754,18 @@ module tb_link;
 
     identify("identify_received");
 
+    begin_test("frame_outside_connection_dropped");
+    send_frame(1'b0, ssp_content(8, 20));
+    wait_idle_queue();
+    wait_cycles(30);
+    if (rx_frames.size() != 0 || primitive_seen(P_ACK) || primitive_seen(P_NAK)) begin
+      error("frame outside a connection delivered or answered");
+    end
+    end_test();
+
     begin_test("open_rejected_wrong_destination");
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR ^ 64'h1_0000_0000, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_REJECT, 60, seen);
     send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR ^ 64'h1, INITIATOR_ADDR));
     wait_primitive(P_OPEN_REJECT, 60, seen);
     if (connected) begin
@@ -715,7 +775,9 @@ module tb_link;
 
     open_from_initiator("open_accepted");
 
+    // credit and received frames
     begin_test("rrdy_credit");
+    granted_count = 0;
     rx_credit_ok = 1'b1;
     wait_cycles(40);
     if (credits_outstanding != 2'(CREDIT_MAX) || granted_count != CREDIT_MAX) begin
@@ -750,8 +812,7 @@ module tb_link;
 
     begin_test("rx_crc_error_nak");
     crc_error_count = 0;
-    content = ssp_content(9, 2);
-    send_frame(1'b0, content, 1'b1);
+    send_frame(1'b0, ssp_content(9, 2), 1'b1);
     wait_rx_frame(200, got, found);
     if (found && got.good) begin
       error("bad CRC reported good");
@@ -762,11 +823,52 @@ module tb_link;
     end
     end_test();
 
+    begin_test("rx_invalid_dword_nak");
+    send_frame(1'b0, ssp_content(9, 3), 1'b0, -1, 0, 4);
+    wait_rx_frame(200, got, found);
+    if (found && got.good) begin
+      error("frame with an invalid dword reported good");
+    end
+    wait_primitive(P_NAK, 30, seen);
+    end_test();
+
+    begin_test("rx_length_limit");
+    long_frame = ssp_content(263, 4);
+    send_frame(1'b0, long_frame);
+    wait_rx_frame(400, got, found);
+    if (found && (!got.good || !same_content(got.content, long_frame))) begin
+      error("263 content dwords not delivered good");
+    end
+    wait_primitive(P_ACK, 30, seen);
+    long_frame.push_back(32'h1234_5678);
+    send_frame(1'b0, long_frame);
+    wait_rx_frame(400, got, found);
+    if (found && got.good) begin
+      error("264 content dwords reported good");
+    end
+    wait_primitive(P_NAK, 30, seen);
+    end_test();
+
+    // transmitted frames
+    begin_test("frame_waits_for_credit");
+    fork
+      transport_send(ssp_content(5, 5), -1, request);
+    join_none
+    wait_cycles(60);
+    if (tx_frames.size() != 0) begin
+      error("frame sent without credit");
+    end
+    send_primitive(P_RRDY);
+    wait_tx_frame(60, sent, found);
+    send_primitive(P_ACK);
+    wait_idle_queue();
+    end_test();
+
     begin_test("tx_frame_acked");
     acked_count = 0;
     send_primitive(P_RRDY);
     wait_idle_queue();
-    content = ssp_content(7, 3);
+    content = ssp_content(7, 6);
     transport_send(content, -1, request);
     wait_tx_frame(100, sent, found);
     if (found) begin
@@ -790,7 +892,7 @@ module tb_link;
     nak_event_count = 0;
     send_primitive(P_RRDY);
     wait_idle_queue();
-    content = ssp_content(6, 4);
+    content = ssp_content(6, 7);
     transport_send(content, 3, request);
     wait_tx_frame(100, sent, found);
     if (found && (!sent.crc_ok || !same_content(sent.content, content))) begin
@@ -803,13 +905,24 @@ module tb_link;
     end
     end_test();
 
+    begin_test("nak_without_frame_ignored");
+    naked_count = 0;
+    nak_event_count = 0;
+    send_primitive(P_NAK);
+    send_primitive(P_ACK);
+    wait_idle_queue();
+    if (naked_count != 0 || nak_event_count != 0 || acked_count != 1) begin
+      error("answer without a frame reported");
+    end
+    end_test();
+
     begin_test("ack_timeout");
     timeout_count = 0;
     timeout_event_count = 0;
     cfg_ack_timeout = 20'd200;
     send_primitive(P_RRDY);
     wait_idle_queue();
-    transport_send(ssp_content(5, 5), -1, request);
+    transport_send(ssp_content(5, 8), -1, request);
     wait_tx_frame(100, sent, found);
     wait_cycles(150);
     if (timeout_count != 0) begin
@@ -822,15 +935,41 @@ module tb_link;
     cfg_ack_timeout = 20'd150000;
     end_test();
 
+    // The ACK of the first frame meets the end of the second at some length.
+    begin_test("two_frames_outstanding");
+    for (int length = 1; length < 14; length++) begin
+      acked_count = 0;
+      naked_count = 0;
+      send_primitive(P_RRDY);
+      send_primitive(P_RRDY);
+      wait_idle_queue();
+      fork
+        begin
+          transport_send(ssp_content(6, 30 + length), -1, request);
+          transport_send(ssp_content(length, 60 + length), -1, request);
+        end
+        begin
+          wait_tx_frame(100, sent, found);
+          send_primitive(P_ACK);
+          wait_tx_frame(100, second, found);
+          send_primitive(P_NAK);
+        end
+      join
+      wait_idle_queue();
+      if (acked_count != 1 || naked_count != 1) begin
+        error($sformatf("length %0d: %0d ACKs and %0d NAKs reported", length, acked_count, naked_count));
+      end
+    end
+    end_test();
+
     begin_test("ack_ahead_of_sof");
     send_primitive(P_RRDY);
-    content = ssp_content(8, 6);
-    send_frame(1'b0, content);
+    send_frame(1'b0, ssp_content(8, 9));
     while (!rx_end) begin
       @(negedge core_clk);
     end
     fork
-      transport_send(ssp_content(4, 7), -1, request);
+      transport_send(ssp_content(4, 10), -1, request);
     join_none
     wait_tx_frame(100, sent, found);
     wait_primitive(P_ACK, 0, seen);
@@ -845,13 +984,43 @@ module tb_link;
     void'(rx_frames.pop_front());
     end_test();
 
+    begin_test("ack_inserted_in_frame");
+    inserted_in_frame = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      send_primitive(P_RRDY);
+      wait_idle_queue();
+      send_frame(1'b0, ssp_content(4, 80 + offset));
+      fork
+        begin
+          wait_cycles(offset);
+          transport_send(ssp_content(30, 100 + offset), -1, request);
+        end
+        begin
+          wait_rx_frame(200, got, found);
+          eof_pin = last_end_cycle;
+          wait_primitive(P_ACK, 30, seen);
+          if (seen >= 0 && seen - eof_pin > 16) begin
+            error($sformatf("offset %0d: ACK %0d cycles after EOF", offset, seen - eof_pin));
+          end
+        end
+      join
+      wait_tx_frame(100, sent, found);
+      send_primitive(P_ACK);
+      wait_idle_queue();
+    end
+    if (inserted_in_frame == 0) begin
+      error("no ACK was inserted inside a frame");
+    end
+    end_test();
+
     rx_credit_ok = 1'b0;
     wait_cycles(4);
     close_both("done_close");
 
+    // connections opened by the target
     begin_test("target_open_rejected_then_retried");
     fork
-      transport_send(ssp_content(3, 8), -1, request);
+      transport_send(ssp_content(3, 11), -1, request);
     join_none
     wait_tx_frame(100, sent, found);
     if (found && (!sent.address || !same_content(sent.content, address_frame(AF_OPEN, INITIATOR_ADDR, TARGET_ADDR)))) begin
@@ -860,8 +1029,9 @@ module tb_link;
     send_primitive(P_OPEN_REJECT);
     wait_idle_queue();
     wait_tx_frame(120, sent, found);
-    if (found && sent.start_cycle - last_end_cycle < 60) begin
-      error("OPEN retried too soon");
+    reject_cycle = last_primitive_cycle[P_OPEN_REJECT];
+    if (found && (sent.start_cycle - reject_cycle < 64 || sent.start_cycle - reject_cycle > 80)) begin
+      error($sformatf("OPEN retried %0d cycles after OPEN_REJECT", sent.start_cycle - reject_cycle));
     end
     send_primitive(P_OPEN_ACCEPT);
     send_primitive(P_RRDY);
@@ -877,7 +1047,7 @@ module tb_link;
 
     begin_test("open_collision");
     fork
-      transport_send(ssp_content(3, 9), -1, request);
+      transport_send(ssp_content(3, 12), -1, request);
     join_none
     wait_tx_frame(100, sent, found);
     send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
@@ -911,12 +1081,12 @@ module tb_link;
     credit_model = 1'b0;
     end_test();
 
+    // lane loss
     begin_test("lane_down_mid_frame");
     rx_credit_ok = 1'b1;
     wait_cycles(10);
     rx_frames = {};
-    content = ssp_content(40, 10);
-    send_frame(1'b0, content);
+    send_frame(1'b0, ssp_content(40, 13));
     wait_cycles(20);
     lock = 1'b0;
     #3000;
@@ -938,7 +1108,7 @@ module tb_link;
 
     begin_test("rx_frame_after_loss");
     wait_cycles(20);
-    content = ssp_content(20, 11);
+    content = ssp_content(20, 14);
     send_frame(1'b0, content);
     wait_rx_frame(200, got, found);
     if (found && (!got.good || !same_content(got.content, content))) begin
@@ -947,7 +1117,94 @@ module tb_link;
     wait_primitive(P_ACK, 40, seen);
     end_test();
 
+    begin_test("tx_fill_after_loss");
+    send_primitive(P_RRDY);
+    wait_idle_queue();
+    content = ssp_content(9, 15);
+    transport_send(content, 5, request);
+    wait_tx_frame(100, sent, found);
+    if (found && (!sent.crc_ok || !same_content(sent.content, content))) begin
+      error("frame with a gap sent wrong");
+    end
+    send_primitive(P_ACK);
+    wait_idle_queue();
+    end_test();
+
+    // A faster initiator clock leans on the dropped ALIGN and NOTIFY.
+    begin_test("clock_compensation");
+    rx_frames = {};
+    rx_half_period = (CORE_PERIOD * 191) / 400;
+    align_spacing = 30;
+    align_notify = 1'b1;
+    for (int index = 0; index < 40; index++) begin
+      send_frame(1'b0, ssp_content(20, 200 + index));
+    end
+    wait_idle_queue();
+    wait_cycles(40);
+    if (rx_frames.size() != 40) begin
+      error($sformatf("%0d of 40 frames delivered", rx_frames.size()));
+    end
+    foreach (rx_frames[index]) begin
+      if (!rx_frames[index].good || !same_content(rx_frames[index].content, ssp_content(20, 200 + index))) begin
+        error($sformatf("frame %0d damaged", index));
+      end
+    end
+    rx_half_period = RX_PERIOD / 2;
+    align_spacing = 2046;
+    align_notify = 1'b0;
+    end_test();
+
+    // Lock drops shorter than a core cycle, at several phases and at every
+    // buffer position, in traffic, with the initiator's IDENTIFY right behind.
+    begin_test("short_lock_drops");
+    crc_error_count = 0;
+    rx_frames = {};
+    for (int phase = 0; phase < 16; phase++) begin
+      send_frame(1'b0, ssp_content(30, 300 + phase));
+      wait_cycles(8);
+      while (u_dut.u_elastic_buffer.write_binary != 4'(phase)) begin
+        @(posedge rx_clk);
+      end
+      #((phase % 6) * 1111);
+      lock = 1'b0;
+      #2000;
+      rx_queue = {IDLE_DWORD, IDLE_DWORD, IDLE_DWORD, IDLE_DWORD};
+      send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+      tx_frames = {};
+      lock = 1'b1;
+      wait_cycles(40);
+      if (rx_frames.size() != 0) begin
+        error($sformatf("phase %0d: cut frame reached rx_end", phase));
+      end
+      found = tx_frames.size() != 0;
+      for (int waited = 0; waited < 300 && !found; waited++) begin
+        @(negedge core_clk);
+        found = tx_frames.size() != 0;
+      end
+      if (!found) begin
+        error($sformatf("phase %0d: no IDENTIFY after the drop", phase));
+      end
+      wait_idle_queue();
+      if (!identified) begin
+        error($sformatf("phase %0d: IDENTIFY sent at relock was lost", phase));
+      end
+      send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+      wait_primitive(P_OPEN_ACCEPT, 100, seen);
+      content = ssp_content(10, 320 + phase);
+      send_frame(1'b0, content);
+      wait_rx_frame(200, got, found);
+      if (found && (!got.good || !same_content(got.content, content))) begin
+        error($sformatf("phase %0d: frame after the drop wrong", phase));
+      end
+      wait_primitive(P_ACK, 40, seen);
+    end
+    if (crc_error_count != 0) begin
+      error($sformatf("%0d bad frames seen after short drops", crc_error_count));
+    end
+    end_test();
+
     begin_test("align_rotation");
+    align_pairs = 0;
     wait_cycles(4200);
     if (align_pairs < 2) begin
       error($sformatf("only %0d ALIGN pairs seen", align_pairs));
