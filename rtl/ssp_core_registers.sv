@@ -113,9 +113,11 @@ module ssp_core_registers
     end
   end
 
+  // Gates of flops with a reset value also open in reset, for a simulator
+  // that starts with the reset already low and so sees no reset edge.
   ssp_clock_gate u_cfg_gate (
     .clk(clk),
-    .enable(cfg_load),
+    .enable(cfg_load || !rst_n),
     .test_enable(test_mode),
     .gclk(cfg_clk)
   );
@@ -170,7 +172,7 @@ module ssp_core_registers
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     ssp_clock_gate u_gate (
       .clk(clk),
-      .enable(event_held[index] != 2'b00),
+      .enable(event_held[index] != 2'b00 || !rst_n),
       .test_enable(test_mode),
       .gclk(counter_clk[index])
     );

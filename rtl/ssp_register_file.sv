@@ -71,6 +71,7 @@ module ssp_register_file
   } phase_t;
 
   phase_t       phase;
+  logic         bus_ready;
   logic [11:2]  phase_addr;
   logic         phase_config;
   logic         address_valid;
@@ -185,28 +186,28 @@ module ssp_register_file
       phase <= PHASE_IDLE;
       phase_addr <= '0;
       phase_config <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      bus_ready <= 1'b1;
       ahb_hresp <= 1'b0;
       fetch_req <= 1'b0;
       fetch_index <= '0;
     end else if (ahb_hready) begin
       ahb_hresp <= 1'b0;
-      ahb_hreadyout <= 1'b1;
+      bus_ready <= 1'b1;
       phase <= PHASE_IDLE;
       if (address_valid) begin
         phase_addr <= ahb_haddr[11:2];
         phase_config <= address_config;
         if (ahb_hsize != 3'b010) begin
           phase <= PHASE_ERROR_FIRST;
-          ahb_hreadyout <= 1'b0;
+          bus_ready <= 1'b0;
           ahb_hresp <= 1'b1;
         end else if (ahb_hwrite) begin
           phase <= (address_config && cfg_busy) ? PHASE_WRITE_WAIT : PHASE_WRITE;
-          ahb_hreadyout <= !(address_config && cfg_busy);
+          bus_ready <= !(address_config && cfg_busy);
         end else if (address_fetch && core_active_seen) begin
           phase <= PHASE_FETCH;
           fetch_index <= ahb_haddr[6:2];
-          ahb_hreadyout <= 1'b0;
+          bus_ready <= 1'b0;
         end else begin
           phase <= PHASE_READ;
         end
@@ -215,29 +216,29 @@ module ssp_register_file
       case (phase)
         PHASE_ERROR_FIRST: begin
           phase <= PHASE_ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
+          bus_ready <= 1'b1;
         end
         PHASE_WRITE_WAIT: begin
           if (!cfg_busy) begin
             phase <= PHASE_WRITE;
-            ahb_hreadyout <= 1'b1;
+            bus_ready <= 1'b1;
           end
         end
         PHASE_FETCH: begin
           if (!core_active_seen) begin
             fetch_req <= 1'b0;
             phase <= PHASE_FETCH_DONE;
-            ahb_hreadyout <= 1'b1;
+            bus_ready <= 1'b1;
           end else if (fetch_req && fetch_ack_seen) begin
             fetch_req <= 1'b0;
             phase <= PHASE_FETCH_DONE;
-            ahb_hreadyout <= 1'b1;
+            bus_ready <= 1'b1;
           end else if (!fetch_ack_seen) begin
             fetch_req <= 1'b1;
           end
         end
         default: begin
-          ahb_hreadyout <= 1'b1;
+          bus_ready <= 1'b1;
         end
       endcase
     end
@@ -251,9 +252,12 @@ module ssp_register_file
   end
 
   // configuration registers
+  // The gate also opens in reset. A simulator that starts with the reset
+  // already low sees no reset edge, and these flops get no clock edge
+  // either until the first write.
   ssp_clock_gate u_config_gate (
     .clk(hclk),
-    .enable(write_commit),
+    .enable(write_commit || !hclk_rst_n),
     .test_enable(test_mode),
     .gclk(config_clk)
   );
@@ -372,6 +376,10 @@ module ssp_register_file
       default: read_word = '0;
     endcase
   end
+
+  // Hold the bus while the domain is in reset, so a transfer presented as
+  // hresetn rises waits for the synchronizer instead of being lost.
+  assign ahb_hreadyout = bus_ready && hclk_rst_n;
 
   assign ahb_hrdata = phase == PHASE_FETCH_DONE ? fetch_hold : (phase == PHASE_READ ? read_word : '0);
 
