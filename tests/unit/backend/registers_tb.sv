@@ -7,11 +7,30 @@ module registers_tb;
 
   logic hclk = 1'b0;
   logic core_clk = 1'b0;
-  logic hclk_rst_n = 1'b1;
-  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b0;
+  logic rst_n = 1'b0;
+  logic hclk_rst_n;
+  logic core_rst_n;
 
   always #6.666 hclk = ~hclk;
   always #3.333 core_clk = ~core_clk;
+
+  // domain resets through their own synchronizers
+  ssp_reset_sync u_hclk_reset (
+    .clk(hclk),
+    .arst_n(hresetn),
+    .test_mode(1'b0),
+    .test_rst_n(hresetn),
+    .rst_n(hclk_rst_n)
+  );
+
+  ssp_reset_sync u_core_reset (
+    .clk(core_clk),
+    .arst_n(rst_n),
+    .test_mode(1'b0),
+    .test_rst_n(rst_n),
+    .rst_n(core_rst_n)
+  );
 
   logic        ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
@@ -167,14 +186,11 @@ module registers_tb;
     void'($value$plusargs("fault=%s", fault));
     $display("register smoke test, fault injection: %s", fault);
 
-    // an edge on each reset, so every register takes its reset value
-    #1;
-    hclk_rst_n = 1'b0;
-    core_rst_n = 1'b0;
+    // Both resets start low with no edge, as a two-state simulator sees them.
 
     repeat (4) @(posedge hclk);
-    hclk_rst_n <= 1'b1;
-    core_rst_n <= 1'b1;
+    hresetn <= 1'b1;
+    rst_n <= 1'b1;
     repeat (10) @(posedge hclk);
 
     $display("reset values");
@@ -255,7 +271,7 @@ module registers_tb;
     expect_core(!ahb_irq, "ahb_irq high after clearing");
 
     $display("core domain in reset");
-    core_rst_n <= 1'b0;
+    rst_n <= 1'b0;
     repeat (4) @(posedge hclk);
     transfer(1'b0, R_CNT_COMMANDS, 3'b010, 32'd0, value, error, waits);
     checks++;
@@ -264,11 +280,26 @@ module registers_tb;
     end
     write_register(R_CONTROL, 32'h1);
     repeat (4) @(posedge hclk);
-    core_rst_n <= 1'b1;
+    rst_n <= 1'b1;
     repeat (20) @(posedge hclk);
     expect_core(cfg_lane_enable == 2'b01, $sformatf("core CONTROL %b after reset", cfg_lane_enable));
     expect_core(cfg_max_burst == 3'd2, $sformatf("core MAX_BURST %0d after reset", cfg_max_burst));
     expect_read(R_CNT_COMMANDS, 32'd0, "COMMANDS after core reset");
+
+    $display("transfer in the first cycle after the register reset");
+    write_register(R_MAX_BURST, 32'd3);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    write_register(R_DONE_TIMEOUT, 32'd80);
+    expect_read(R_DONE_TIMEOUT, 32'd80, "DONE_TIMEOUT written as hresetn rose");
+    expect_read(R_MAX_BURST, 32'd4, "MAX_BURST after hresetn");
+    repeat (20) @(posedge hclk);
+    expect_core(cfg_max_burst == 3'd4, $sformatf("core MAX_BURST %0d after hresetn", cfg_max_burst));
+    expect_core(cfg_done_timeout == 12'd80, $sformatf("core DONE_TIMEOUT %0d after hresetn", cfg_done_timeout));
 
     $display("registers: %0d checks", checks);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
