@@ -74,7 +74,7 @@ module ssp_frame_assembly
   localparam logic [1:0] REQ_CHECK = 2'd1;
   localparam logic [1:0] REQ_COMMIT = 2'd2;
   localparam int QUEUE_DEPTH = 8;
-  localparam int SETTLE_CYCLES = 8;
+  localparam int SETTLE_CYCLES = 12;
   localparam logic [10:0] CMD_SLOT_BASE = 11'd1536;
 
   // frame header
@@ -592,7 +592,10 @@ module ssp_frame_assembly
     end
   end
 
-  // hold each complete page report until the words before it are written
+  // Hold each complete page report until the words before it have left the
+  // write port, and then for SETTLE_CYCLES more: a word can wait behind
+  // another in the buffer's port queue and for the bank, up to 12 cycles
+  // from the port to the macro, and only then may the target port read it.
   assign words_outstanding = 5'(queue_count) + 5'(wr_valid);
   // Count finished words a cycle late, which only holds a report longer.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -181,7 +181,7 @@ module ssp_resequencer
       in_use <= used_count;
       leaving_last <= leaving;
       alloc_last <= alloc_valid;
-      if (pick_found) begin
+      if (load || (pick_found && pick_blocked)) begin
         pointer <= (pick == 5'(DEPTH - 1)) ? 5'd0 : pick + 5'd1;
       end
       for (int e = 0; e < DEPTH; e++) begin

@@ -361,26 +361,56 @@ module tb_transport;
     end
   end
 
-  // data buffer model, with a refused write now and then
+  // Data buffer model: a write reaches memory 12 cycles after it is taken,
+  // the longest way through the buffer's port queue and bank arbiter, and
+  // the port is now and then refused for 5 cycles in a row, at most once in
+  // 16 cycles.
+  localparam int WRITE_LATENCY = 12;
+
   logic [63:0] memory [2048];
   int          writes [2];
   logic [63:0] read_pipe [5];
   logic [4:0]  read_valid_pipe;
   int unsigned stall_seed = 32'h1234_5678;
+  int          refused [2];
+  int          since_refusal [2];
+  logic [WRITE_LATENCY-1:0] write_pipe_valid [2];
+  logic [10:0] write_pipe_addr [2][WRITE_LATENCY];
+  logic [63:0] write_pipe_data [2][WRITE_LATENCY];
+  logic [1:0]  write_pipe_mask [2][WRITE_LATENCY];
 
   always @(posedge core_clk) begin
     for (int l = 0; l < 2; l++) begin
+      if (write_pipe_valid[l][WRITE_LATENCY - 1]) begin
+        if (write_pipe_mask[l][WRITE_LATENCY - 1][1]) begin
+          memory[write_pipe_addr[l][WRITE_LATENCY - 1]][63:32] = write_pipe_data[l][WRITE_LATENCY - 1][63:32];
+        end
+        if (write_pipe_mask[l][WRITE_LATENCY - 1][0]) begin
+          memory[write_pipe_addr[l][WRITE_LATENCY - 1]][31:0] = write_pipe_data[l][WRITE_LATENCY - 1][31:0];
+        end
+      end
+      for (int s = WRITE_LATENCY - 1; s > 0; s--) begin
+        write_pipe_valid[l][s] <= write_pipe_valid[l][s - 1];
+        write_pipe_addr[l][s] <= write_pipe_addr[l][s - 1];
+        write_pipe_data[l][s] <= write_pipe_data[l][s - 1];
+        write_pipe_mask[l][s] <= write_pipe_mask[l][s - 1];
+      end
+      write_pipe_valid[l][0] <= wr_valid[l] && wr_ready[l];
+      write_pipe_addr[l][0] <= wr_addr[l];
+      write_pipe_data[l][0] <= wr_data[l];
+      write_pipe_mask[l][0] <= wr_mask[l];
       if (wr_valid[l] && wr_ready[l]) begin
-        if (wr_mask[l][1]) begin
-          memory[wr_addr[l]][63:32] = wr_data[l][63:32];
-        end
-        if (wr_mask[l][0]) begin
-          memory[wr_addr[l]][31:0] = wr_data[l][31:0];
-        end
         writes[l]++;
       end
       stall_seed = stall_seed * 1103515245 + 12345;
-      wr_ready[l] <= !buffer_stalls || (stall_seed[20:18] != 3'd0);
+      since_refusal[l]++;
+      if (refused[l] > 0) begin
+        refused[l]--;
+      end else if (buffer_stalls && (since_refusal[l] >= 16) && (stall_seed[20:18] == 3'd0)) begin
+        refused[l] = 5;
+        since_refusal[l] = 0;
+      end
+      wr_ready[l] <= refused[l] == 0;
     end
     read_valid_pipe <= {read_valid_pipe[3:0], rsp_rd_valid && rsp_rd_ready};
     read_pipe[0] <= memory[rsp_rd_addr];
@@ -406,6 +436,7 @@ module tb_transport;
 
   bit           hold_cmd_rec = 1'b0;
   bit           record_stalls = 1'b0;
+  bit           hold_data_rec = 1'b0;
   bit           cmd_open [64];
   int unsigned  record_seed = 32'h1357_9BDF;
 
@@ -415,7 +446,7 @@ module tb_transport;
   // DATA record requests stall for random stretches when asked to
   always @(posedge core_clk) begin
     record_seed = record_seed * 1103515245 + 12345;
-    data_rec_ready <= !record_stalls || (record_seed[22:20] == 3'd0);
+    data_rec_ready <= !hold_data_rec && (!record_stalls || (record_seed[22:20] == 3'd0));
   end
 
   always @(posedge core_clk) begin
@@ -476,9 +507,15 @@ module tb_transport;
   end
 
   // drive one frame on a lane's receive side
+  int refuse_before_end [2] = '{-1, -1};
+
   task automatic send_frame(input int lane, input dword_list_t content, input bit good);
     foreach (content[i]) begin
       @(negedge core_clk);
+      if ((content.size() - i) == refuse_before_end[lane]) begin
+        refused[lane] = 5;
+        refuse_before_end[lane] = -1;
+      end
       rx_valid[lane] = 1'b1;
       rx_first[lane] = i == 0;
       rx_data[lane] = content[i];
@@ -531,6 +568,15 @@ module tb_transport;
     end
     return d;
   endfunction
+
+  task automatic wait_writer_idle(input int lane);
+    int quiet;
+    quiet = 0;
+    while (quiet < 8) begin
+      @(negedge core_clk);
+      quiet = wr_valid[lane] ? 0 : quiet + 1;
+    end
+  endtask
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
@@ -820,6 +866,7 @@ module tb_transport;
     wait_cycles(20);
     send_frame(0, data_frame(16'h1234, transfer_tag, 0, 100), 1'b1);
     send_frame(0, data_frame(16'h1234, transfer_tag, 400, 155), 1'b1);
+    wait_writer_idle(0);
     writes_before = writes[0];
     send_frame(0, data_frame(16'h1234, transfer_tag, 0, 100), 1'b1);
     wait_cycles(20);
@@ -1082,6 +1129,42 @@ module tb_transport;
     end
     finish_test("burst_order");
 
+    // bursts of one write wait together behind a stalled target port
+    $display("test burst sequence: four one-page bursts of a write wait for the target port");
+    reset_unit();
+    cfg_max_burst = 3'd1;
+    send_frame(0, command_frame(16'h6601, OP_WRITE10, 16'd2), 1'b1);
+    wait_frames(0, 1, 100);
+    if (tx_log[0].size() == 1) begin
+      send_frame(0, data_frame(16'h6601, frame_transfer_tag(tx_log[0][0]), 0, 256), 1'b1);
+    end
+    wait_cycles(60);
+    backend_response(cmd_log[0].tag, 4'd0, 24);
+    wait_frames(0, 2, 200);
+    wait_cycles(40);
+    tx_log[0].delete();
+    data_log.delete();
+    hold_data_rec = 1'b1;
+    send_frame(0, command_frame(16'h6602, OP_WRITE10, 16'd8), 1'b1);
+    for (int b = 0; b < 4; b++) begin
+      wait_frames(0, b + 1, 200);
+      if (tx_log[0].size() == b + 1) begin
+        check(tx_log[0][b].content[6] == 32'(1024 * b), "burst offset");
+        send_frame(0, data_frame(16'h6602, frame_transfer_tag(tx_log[0][b]), 1024 * b, 256), 1'b1);
+      end
+    end
+    wait_cycles(60);
+    check(reseq_in_use == 3, $sformatf("%0d resequencer entries in use, expected 3 behind the waiting record", reseq_in_use));
+    hold_data_rec = 1'b0;
+    wait_cycles(60);
+    check(data_log.size() == 4, $sformatf("%0d DATA records, expected 4", data_log.size()));
+    foreach (data_log[r]) begin
+      check(data_log[r].offset == 32'(1024 * r), $sformatf("record %0d at offset %0d", r, data_log[r].offset));
+      check_data_record(data_log[r], 16'h6602);
+    end
+    cfg_max_burst = 3'd4;
+    finish_test("burst_sequence");
+
     // the target port takes no COMMAND record for a while
     $display("test command first: COMMAND records stall, DATA and a lane loss meet them");
     reset_unit();
@@ -1115,6 +1198,33 @@ module tb_transport;
     end
     check(tags_in_use == 1, $sformatf("%0d tags in use, expected only the write on lane A", tags_in_use));
     finish_test("command_first");
+
+    // the port refuses the last words of a page just before the frame ends
+    $display("test drain: the buffer refuses the write port 1 to 8 dwords before a page ends");
+    reset_unit();
+    buffer_stalls = 1'b0;
+    data_log.delete();
+    for (int k = 1; k <= 8; k++) begin
+      tx_log[0].delete();
+      send_frame(0, command_frame(16'h7700 + 16'(k), OP_WRITE10, 16'd2), 1'b1);
+      wait_frames(0, 1, 100);
+      if (tx_log[0].size() == 1) begin
+        refuse_before_end[0] = k;
+        send_frame(0, data_frame(16'h7700 + 16'(k), frame_transfer_tag(tx_log[0][0]), 0, 256), 1'b1);
+      end
+      wait_cycles(80);
+      if (cmd_log.size() == k) begin
+        backend_response(cmd_log[k - 1].tag, 4'd0, 24);
+      end
+      wait_frames(0, 2, 200);
+      wait_cycles(40);
+    end
+    check(data_log.size() == 8, $sformatf("%0d DATA records, expected 8", data_log.size()));
+    foreach (data_log[r]) begin
+      check_data_record(data_log[r], 16'h7701 + 16'(r));
+    end
+    buffer_stalls = 1'b1;
+    finish_test("drain_before_report");
 
     // the XFER_RDY's ACK lands next to the commit of its data
     $display("test ack meets commit: the XFER_RDY ACK comes 0 to 7 cycles after the DATA frame ends");
