@@ -14,7 +14,7 @@ module backend_tb;
   logic core_clk = 1'b0;
   logic tgt_clk = 1'b0;
   logic tgt_running = 1'b1;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic be_idle = 1'b0;
 
   always #(CORE_HALF) core_clk = ~core_clk;
@@ -667,9 +667,7 @@ module backend_tb;
     end
     $display("backend unit test, fault injection: %s, throughput run: %0d", fault, throughput);
 
-    // an edge on the reset, so every register takes its reset value
-    #1;
-    rst_n = 1'b0;
+    // The reset starts low with no edge, as a two-state simulator sees it.
 
     repeat (10) @(posedge core_clk);
     rst_n = 1'b1;
