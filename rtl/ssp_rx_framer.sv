@@ -84,6 +84,7 @@ module ssp_rx_framer
   logic [31:0] emit_data;
   logic        data_here;
   logic        end_here;
+  logic        cut_here;
   logic        crc_match;
   logic        ssp_good;
   logic        address_good;
@@ -194,6 +195,7 @@ module ssp_rx_framer
   assign in_frame = in_ssp || in_address;
   assign data_here = d_valid && d_data_dword && in_frame;
   assign end_here = d_valid && (d_eof || d_eoaf) && in_frame;
+  assign cut_here = d_valid && (d_sof || d_soaf) && in_ssp;
   assign crc_match = crc == CRC_RESIDUE;
   assign ssp_good = crc_match && d_eof && !frame_bad && !too_long && (dword_count != 9'd0);
   assign address_good = crc_match && d_eoaf && !frame_bad && (dword_count == ADDRESS_DWORDS);
@@ -286,8 +288,9 @@ module ssp_rx_framer
     pending_data <= hold_data;
   end
 
-  // frame content to the transport
-  assign frame_end = end_here && in_ssp && deliver && !lane_down;
+  // A frame cut by a new SOF or SOAF, after a lost EOF, is ended as bad, so
+  // its credit is returned and the initiator gets a NAK for it.
+  assign frame_end = (end_here || cut_here) && in_ssp && deliver && !lane_down;
   assign frame_good = ssp_good;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,7 +305,7 @@ module ssp_rx_framer
       rx_first <= emit && first_pending && in_ssp && deliver && !lane_down;
       rx_end <= frame_end;
       rx_good <= ssp_good;
-      crc_error <= end_here && !lane_down && (in_ssp ? (deliver && !ssp_good) : !address_good);
+      crc_error <= (end_here || cut_here) && !lane_down && (in_ssp ? (deliver && !ssp_good) : !address_good);
     end
   end
 
