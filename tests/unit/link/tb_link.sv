@@ -439,6 +439,14 @@ module tb_link;
     lane_down_last = lane_down;
   end
 
+  // The buffer must never overwrite an entry that core has not read.
+  always @(posedge rx_clk) begin
+    if (u_dut.u_elastic_buffer.write_accept && rx_rst_n && !lane_down
+        && 4'(u_dut.u_elastic_buffer.write_binary - u_dut.u_elastic_buffer.read_binary) >= 4'd8) begin
+      protocol_error("elastic buffer entry overwritten before it was read");
+    end
+  end
+
   // transport receive side
   rx_frame_t rx_frames[$];
   rx_frame_t rx_current;
@@ -463,7 +471,7 @@ module tb_link;
       rx_last_valid = cycle;
     end
     if (rx_end && !lane_down) begin
-      if (rx_in_frame && rx_last_valid != cycle - 1) begin
+      if (rx_good && rx_in_frame && rx_last_valid != cycle - 1) begin
         protocol_error($sformatf("rx_end %0d cycles after the last content dword", cycle - rx_last_valid));
       end
       if (!rx_in_frame) begin
@@ -1152,6 +1160,42 @@ module tb_link;
     rx_half_period = RX_PERIOD / 2;
     align_spacing = 2046;
     align_notify = 1'b0;
+    end_test();
+
+    // An initiator clock 10% fast with no ALIGN overflows the buffer. Frames
+    // may be lost then, but the buffer must never deliver one twice or late.
+    begin_test("buffer_overflow_keeps_order");
+    rx_frames = {};
+    rx_half_period = (CORE_PERIOD * 45) / 100;
+    align_spacing = 1_000_000;
+    for (int index = 0; index < 150; index++) begin
+      send_frame(1'b0, ssp_content(1, 400 + index));
+    end
+    wait_idle_queue();
+    wait_cycles(40);
+    rx_half_period = RX_PERIOD / 2;
+    align_spacing = 2046;
+    reject_cycle = -1;
+    seen = 0;
+    foreach (rx_frames[index]) begin
+      if (rx_frames[index].good) begin
+        seen++;
+        for (int sent_index = 0; sent_index < 150; sent_index++) begin
+          if (same_content(rx_frames[index].content, ssp_content(1, 400 + sent_index))) begin
+            if (sent_index <= reject_cycle) begin
+              error($sformatf("frame %0d delivered after frame %0d", sent_index, reject_cycle));
+            end
+            reject_cycle = sent_index;
+          end
+        end
+      end
+    end
+    $display("  %0d of 150 frames delivered good through the overflow", seen);
+    if (seen < 30) begin
+      error("too few frames delivered");
+    end
+    rx_frames = {};
+    tx_primitives = {};
     end_test();
 
     // Lock drops shorter than a core cycle, at several phases and at every
