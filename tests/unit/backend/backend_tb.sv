@@ -357,7 +357,8 @@ module backend_tb;
     end else if (be_req_valid && be_req_ready) begin
       logic [63:0] beat;
       beat = be_req_data;
-      if (fault == "corrupt" && accepted_count == 3 && partial.size() == 2) begin
+      // the injected fault flips a bit of the third beat of every record
+      if (fault == "corrupt" && partial.size() == 2) begin
         beat[0] = ~beat[0];
       end
       partial.push_back(beat);
