@@ -345,7 +345,10 @@ module backend_tb;
   // one, so nothing they do depends on the order of events at that edge.
 
   // backend model: requests
+  bit record_end_taken = 1'b0;
+
   always @(negedge tgt_clk) begin
+    record_end_taken = be_req_valid && be_req_ready && be_req_last && !be_idle;
     if (accepted_count >= 2 && accepted_count < RECORDS - 2) begin
       window_cycles++;
       if (be_req_valid && be_req_ready && partial.size() != 0) begin
@@ -387,6 +390,7 @@ module backend_tb;
 
   always @(posedge tgt_clk) begin
     #0.1;
+    record_end_taken = 1'b0;
     be_req_ready = !be_idle && (throughput || $urandom_range(0, 9) < 7);
   end
 
@@ -433,9 +437,27 @@ module backend_tb;
   // backend idle at random times, clock stopped in the middle
   // It rises just after a rising edge, as from a backend register, so a
   // beat taken at that edge still counts.
-  task automatic backend_idle_episode();
+  // Episodes 1, 4 and 7 rise on an edge that takes a response beat, and 2,
+  // 5 and 8 on an edge that takes the last beat of a request record, when
+  // one comes within 2000 cycles.
+  int idle_on_response_beat = 0;
+  int idle_on_record_end = 0;
+
+  task automatic backend_idle_episode(input int episode);
     int hold;
+    int patience;
+    patience = 2000;
     @(posedge tgt_clk);
+    while (patience > 0 && ((episode % 3 == 1 && !rsp_taken) || (episode % 3 == 2 && !record_end_taken))) begin
+      patience--;
+      @(posedge tgt_clk);
+    end
+    if (rsp_taken) begin
+      idle_on_response_beat++;
+    end
+    if (record_end_taken) begin
+      idle_on_record_end++;
+    end
     #0.2;
     be_idle = 1'b1;
     idle_events++;
@@ -714,7 +736,7 @@ module backend_tb;
       begin
         for (int episode = 0; episode < (throughput ? 0 : 8); episode++) begin
           #($urandom_range(2000, 9000));
-          backend_idle_episode();
+          backend_idle_episode(episode + 1);
         end
       end
     join_none
@@ -790,6 +812,7 @@ module backend_tb;
     $display("records: %0d issued, %0d accepted, %0d done, %0d resent over %0d idle episodes",
              issued.size(), accepted_count, done_count, resent_events, idle_events);
     $display("responses: %0d checked, %0d ABORT_DONE, %0d cut", responses_checked, abort_dones_checked, cut_events);
+    $display("idle edges: %0d took a response beat, %0d took the last beat of a record", idle_on_response_beat, idle_on_record_end);
     passed = errors == 0 ? 1 : 0;
     failed = errors == 0 ? 0 : 1;
     $display("%0d passed, %0d failed", passed, failed);

@@ -43,7 +43,7 @@ run_bench() {
   echo "running $name (seed $seed)"
   timeout 120 "$build/$top/V$top" +verilator+seed+$seed "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(resend|records|responses|registers|throughput):" "$log" | sed 's/^/  /'
+  grep -E "^(resend|records|responses|idle edges|registers|throughput):" "$log" | sed 's/^/  /'
   local verdict
   verdict=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
   if [ "$expect" = pass ]; then
