@@ -462,6 +462,13 @@ module backend_tb;
     be_idle = 1'b1;
     idle_events++;
     hold = $urandom_range(300, 700);
+    // the injected fault drops be_idle after one cycle, below its minimum
+    if (fault == "short_idle") begin
+      @(posedge tgt_clk);
+      #0.2;
+      be_idle = 1'b0;
+      return;
+    end
     #(hold / 2);
     if ($urandom_range(0, 1) == 1) begin
       tgt_running = 1'b0;
@@ -511,6 +518,13 @@ module backend_tb;
       end else begin
         refused[port] = 0;
       end
+    end
+  end
+
+  // the write pointer moves back only while tgt is held in reset
+  always @(negedge core_clk) begin
+    if (core_rst_n && fifo_req_rewind && tgt_rst_n) begin
+      fail("request FIFO rewound after tgt left the idle reset");
     end
   end
 

@@ -75,9 +75,10 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb pass throughput_lanes_random - +throughput
   run_bench backend_tb fault fault_early_done 'before the backend accepted' +fault=early_done
   run_bench backend_tb fault fault_corrupt 'beat 2:' +fault=corrupt
+  run_bench backend_tb fault fault_short_idle 'rewound after' +fault=short_idle
   run_bench backend_tb fault fault_service 'refused 2 cycles' +fault=service +throughput +lane_gap=1
 else
-  failed=$((failed + 8))
+  failed=$((failed + 9))
 fi
 
 if build_bench registers_tb rtl/ssp_core_registers.sv rtl/ssp_register_file.sv \
