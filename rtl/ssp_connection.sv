@@ -88,7 +88,7 @@ module ssp_connection
   logic        sent_expired;
   logic        sent_pop;
 
-  // bring-up: IDENTIFY goes out as soon as the lane is up
+  // send IDENTIFY once the lane is up
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       identify_pending <= 1'b1;
@@ -119,11 +119,11 @@ module ssp_connection
   assign peer_locked = identify_seen;
   assign connected = state == OPEN;
 
-  // our own OPEN when a frame waits and no connection is open
+  // open a connection when a frame waits
   assign address_request = identify_pending || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request);
   assign address_open = !identify_pending;
 
-  // connection state
+  // track the connection
   assign closing_done = close_sent && close_received;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +165,7 @@ module ssp_connection
     end
   end
 
-  // DONE after an idle spell, CLOSE once both sides are done
+  // send DONE when idle and CLOSE after both DONEs
   assign idle = (state == OPEN) && !tx_req && !frame_active && (sent_valid == 2'b00) && !done_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,7 +254,7 @@ module ssp_connection
     end
   end
 
-  // ACK or NAK of received frames, in order
+  // queue ACK and NAK in frame order
   assign answer_push = frame_end && (answer_count != 2'd2 || take_ack_nak);
   assign ack_nak_request = answer_count != 2'd0;
   assign ack_nak_negative = answer_negative[0];
@@ -285,7 +285,7 @@ module ssp_connection
     end
   end
 
-  // credit from the initiator
+  // count the initiator's credit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_credit <= '0;
@@ -311,7 +311,7 @@ module ssp_connection
 
   assign frame_permit = (state == OPEN) && (tx_credit != 3'd0) && !frame_active && !sent_valid[1] && !done_sent;
 
-  // frames sent and not yet answered, oldest first
+  // track unanswered frames, oldest first
   assign sent_expired = sent_valid[0] && (sent_timer[0] >= cfg_ack_timeout);
   assign sent_pop = sent_valid[0] && (prim_ack || prim_nak || sent_expired);
 

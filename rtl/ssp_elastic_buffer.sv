@@ -31,7 +31,7 @@ module ssp_elastic_buffer (
   logic        flush;
   logic        empty;
 
-  // rx side: full when the writer is one lap ahead
+  // stop writing one lap ahead of the reader
   ssp_sync #(
     .WIDTH(4)
   ) u_read_pointer_sync (
@@ -55,7 +55,7 @@ module ssp_elastic_buffer (
     end
   end
 
-  // one gated clock per entry
+  // clock each entry through its own gate
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     logic [35:0] entry_dword;
 
@@ -75,7 +75,7 @@ module ssp_elastic_buffer (
     assign storage[entry] = entry_dword;
   end
 
-  // core side
+  // synchronize the write pointer to core
   ssp_sync #(
     .WIDTH(4)
   ) u_write_pointer_sync (
@@ -90,8 +90,8 @@ module ssp_elastic_buffer (
   assign write_binary_core[1] = ^write_gray_core[3:1];
   assign write_binary_core[0] = ^write_gray_core[3:0];
 
-  // A pointer reset by lane loss can be sampled mid-change for a cycle or
-  // two after lane_down rises, so the flush is held two cycles beyond it.
+  // Hold the flush two cycles past lane_down, so the reader takes the write
+  // pointer reset by lane loss even when the lane level leads its synchronizer.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flush_tail <= '0;

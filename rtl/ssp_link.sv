@@ -79,7 +79,7 @@ module ssp_link
   logic        take_frame;
   logic        frame_sent;
 
-  // receive clock side
+  // receive on the rx clock
   ssp_rx_front u_rx_front (
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
@@ -102,7 +102,7 @@ module ssp_link
     .read_dword(read_dword)
   );
 
-  // receive framing
+  // frame and check on core
   ssp_rx_framer u_rx_framer (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -136,7 +136,7 @@ module ssp_link
 
   assign peer_hashed_addr = peer_addr[23:0];
 
-  // connection state, credit and acknowledgement
+  // manage the connection
   ssp_connection u_connection (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -190,7 +190,7 @@ module ssp_link
   assign ev_nak_received = tx_naked;
   assign ev_ack_timeout = tx_timeout;
 
-  // transmit framing
+  // build the transmit stream
   ssp_tx_framer u_tx_framer (
     .clk(core_clk),
     .rst_n(core_rst_n),

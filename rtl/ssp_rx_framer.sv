@@ -176,7 +176,7 @@ module ssp_rx_framer
     d_data <= raw_data ^ scramble_mask;
   end
 
-  // received primitives for the connection manager
+  // pass primitives to the connection manager
   assign prim_ack = d_valid && d_ack;
   assign prim_nak = d_valid && d_nak;
   assign prim_rrdy = d_valid && d_rrdy;
@@ -185,7 +185,7 @@ module ssp_rx_framer
   assign prim_done = d_valid && d_done;
   assign prim_close = d_valid && d_close;
 
-  // CRC over every data dword, the CRC dword included
+  // check the CRC over every data dword
   ssp_crc32 u_crc (
     .crc(crc),
     .data(d_data),
@@ -313,7 +313,7 @@ module ssp_rx_framer
     rx_data <= emit_data;
   end
 
-  // address frame fields
+  // capture the address frame fields
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_index <= '0;
@@ -374,7 +374,7 @@ module ssp_rx_framer
 
   assign peer_addr = {peer_high, peer_low};
 
-  // good address frames for the connection manager
+  // report good address frames
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       identify_received <= 1'b0;

@@ -31,7 +31,7 @@ module ssp_rx_front
   assign frame_open = is_primitive && ((in_data[23:16] == P_SOF) || (in_data[23:16] == P_SOAF));
   assign frame_close = is_primitive && ((in_data[23:16] == P_EOF) || (in_data[23:16] == P_EOAF));
 
-  // Keep every is_primitive but ALIGN and NOTIFY, and any other dword only
+  // Keep every primitive but ALIGN and NOTIFY, and any other dword only
   // inside a frame, so idle data never reaches the buffer.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin

@@ -114,8 +114,8 @@ module ssp_tx_framer
   assign address_sent = send_end && address_mode;
   assign frame_sent = send_end && !address_mode;
 
-  // Stage the next address frame dword in a register, so the CRC sees no
-  // content multiplexer on the address frame path.
+  // Stage the next address frame dword in a register, which keeps the
+  // address multiplexer out of the CRC path.
   always_comb begin
     case (address_index)
       3'd0: address_next = address_kind_open ? peer_addr[63:32] : 32'h0;
@@ -145,7 +145,7 @@ module ssp_tx_framer
 
   assign content = address_mode ? address_dword : tx_data;
 
-  // CRC and scrambler
+  // extend the CRC and scramble
   ssp_crc32 u_crc (
     .crc(crc),
     .data(content),
@@ -160,7 +160,7 @@ module ssp_tx_framer
 
   assign scrambled = (send_check ? ~crc : content) ^ scramble_mask;
 
-  // frame progress
+  // step through the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -198,7 +198,7 @@ module ssp_tx_framer
     end
   end
 
-  // two ALIGNs after every 2,046 other dwords
+  // insert two ALIGNs after every 2,046 other dwords
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_count <= '0;
@@ -224,7 +224,7 @@ module ssp_tx_framer
     end
   end
 
-  // send_primitive code
+  // pick the primitive code
   always_comb begin
     send_primitive = 1'b1;
     primitive_code = P_ALIGN0 + {6'd0, align_code};
@@ -251,7 +251,7 @@ module ssp_tx_framer
     end
   end
 
-  // output register
+  // register the outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phy_tx_data <= '0;
