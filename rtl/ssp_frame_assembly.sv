@@ -89,7 +89,8 @@ module ssp_frame_assembly
   logic [15:0]         hdr_transfer_tag;
   logic                odd_start;
   logic                check_issued;
-  logic [7:0]          cdb_opcode;
+  logic                cdb_write10;
+  logic                cdb_write16;
   logic [7:0]          cdb_byte7;
   logic [7:0]          cdb_byte8;
   logic [15:0]         cdb_bytes10;
@@ -230,7 +231,10 @@ module ssp_frame_assembly
           hdr_transfer_tag <= rx_data[15:0];
         end
         9'd5: odd_start <= rx_data[2];
-        9'd9: cdb_opcode <= rx_data[31:24];
+        9'd9: begin
+          cdb_write10 <= rx_data[31:24] == OP_WRITE10;
+          cdb_write16 <= rx_data[31:24] == OP_WRITE16;
+        end
         9'd10: cdb_byte7 <= rx_data[7:0];
         9'd11: begin
           cdb_byte8 <= rx_data[31:24];
@@ -245,9 +249,9 @@ module ssp_frame_assembly
 
   // transfer length of a WRITE, in 512-byte blocks
   always_comb begin
-    if (cdb_opcode == OP_WRITE10) begin
+    if (cdb_write10) begin
       write_blocks = {16'd0, cdb_byte7, cdb_byte8};
-    end else if (cdb_opcode == OP_WRITE16) begin
+    end else if (cdb_write16) begin
       write_blocks = {cdb_bytes10, cdb_word12};
     end else begin
       write_blocks = '0;

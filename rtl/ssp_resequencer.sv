@@ -88,6 +88,9 @@ module ssp_resequencer
   logic [INDEX_BITS-1:0] pick_at;
   logic [INDEX_BITS-1:0] prev_at;
   logic                pick_found;
+  logic [4:0]          chosen;
+  logic                chosen_valid;
+  logic                chosen_ready;
   logic                pick_blocked;
   logic                load;
   logic                prev_stays;
@@ -137,18 +140,31 @@ module ssp_resequencer
     end
   end
 
-  assign pick_at = pick[INDEX_BITS-1:0];
   assign prev_at = alloc_prev_entry[INDEX_BITS-1:0];
 
+  // The pick is registered and checked again before the send, which keeps
+  // the round-robin search and the send in separate cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+      chosen <= '0;
+    end else begin
+      chosen_valid <= pick_found;
+      chosen <= pick;
+    end
+  end
+
+  assign pick_at = chosen[INDEX_BITS-1:0];
+  assign chosen_ready = chosen_valid && candidate[pick_at];
   assign pick_blocked = cmd_wait[tag[pick_at]];
-  assign load = pick_found && !pick_blocked && (!data_rec_valid || data_rec_ready);
+  assign load = chosen_ready && !pick_blocked && (!data_rec_valid || data_rec_ready);
   assign issue_valid = load;
   assign issue_page = pages[pick_at][4*issued[pick_at] +: 4];
 
   // entries that retire or are cancelled this cycle
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      issue_hit[e] = load && (pick == 5'(e));
+      issue_hit[e] = load && (chosen == 5'(e));
       retire[e] = issue_hit[e] && ((issued[e] + 3'd1) == count[e]);
       leaving[e] = retire[e] || cancel_hit[e];
       alloc_hit[e] = alloc_valid && (alloc_index == 5'(e));
@@ -181,8 +197,8 @@ module ssp_resequencer
       in_use <= used_count;
       leaving_last <= leaving;
       alloc_last <= alloc_valid;
-      if (load || (pick_found && pick_blocked)) begin
-        pointer <= (pick == 5'(DEPTH - 1)) ? 5'd0 : pick + 5'd1;
+      if (load || (chosen_ready && pick_blocked)) begin
+        pointer <= (chosen == 5'(DEPTH - 1)) ? 5'd0 : chosen + 5'd1;
       end
       for (int e = 0; e < DEPTH; e++) begin
         if (alloc_hit[e]) begin

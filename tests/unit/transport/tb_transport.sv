@@ -556,6 +556,19 @@ module tb_transport;
     return d;
   endfunction
 
+  function automatic dword_list_t command16_frame(input logic [15:0] tag, input logic [31:0] blocks);
+    dword_list_t d;
+    d = header(FT_COMMAND, tag, 16'hFFFF, 32'h0);
+    d.push_back(32'h0);
+    d.push_back(32'h0);
+    d.push_back(32'h0);
+    d.push_back({OP_WRITE16, 8'h00, 16'h1111});
+    d.push_back(32'h2222_3333);
+    d.push_back({16'h4444, blocks[31:16]});
+    d.push_back({blocks[15:0], 16'h0000});
+    return d;
+  endfunction
+
   function automatic logic [31:0] pattern(input logic [15:0] tag, input int offset);
     return {tag ^ 16'h5A5A, 16'(offset)};
   endfunction
@@ -679,7 +692,11 @@ module tb_transport;
       int blocks;
       blocks = 1 + random_below(16);
       expected_bytes += 512 * blocks;
-      send_frame(lane, command_frame({8'(lane), 8'(i)}, OP_WRITE10, 16'(blocks)), 1'b1);
+      if (i % 2 == 1) begin
+        send_frame(lane, command16_frame({8'(lane), 8'(i)}, 32'(blocks)), 1'b1);
+      end else begin
+        send_frame(lane, command_frame({8'(lane), 8'(i)}, OP_WRITE10, 16'(blocks)), 1'b1);
+      end
     end
     start = cycle;
     while ((completed[lane] < RANDOM_WRITES) && ((cycle - start) < 60000)) begin
@@ -1254,7 +1271,7 @@ module tb_transport;
     finish_test("ack_meets_commit");
 
     // both lanes at once, random write sizes and frame lengths
-    $display("test sustained: %0d random writes on each lane, both lanes at once", RANDOM_WRITES);
+    $display("test sustained: %0d random WRITE(10) and WRITE(16) on each lane, both lanes at once", RANDOM_WRITES);
     reset_unit();
     record_stalls = 1'b1;
     cfg_max_burst = 3'd2;
