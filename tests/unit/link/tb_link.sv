@@ -439,6 +439,16 @@ module tb_link;
     lane_down_last = lane_down;
   end
 
+  // No control output may be unknown once core is out of reset. Only a
+  // four-state simulator can fail this check.
+  always @(negedge core_clk) begin
+    if (core_rst_n && $isunknown({rx_valid, rx_first, rx_end, rx_good, rx_credit_granted, credits_outstanding,
+                                  tx_start, tx_ready, tx_acked, tx_naked, tx_timeout, identified, connected,
+                                  ev_crc_error, ev_nak_received, ev_ack_timeout, phy_tx_ctrl, phy_tx_data})) begin
+      protocol_error("control output unknown");
+    end
+  end
+
   // The buffer must never overwrite an entry that core has not read.
   always @(posedge rx_clk) begin
     if (u_dut.u_elastic_buffer.write_accept && rx_rst_n && !lane_down
