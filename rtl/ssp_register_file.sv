@@ -186,7 +186,7 @@ module ssp_register_file
       phase <= PHASE_IDLE;
       phase_addr <= '0;
       phase_config <= 1'b0;
-      bus_ready <= 1'b1;
+      bus_ready <= 1'b0;
       ahb_hresp <= 1'b0;
       fetch_req <= 1'b0;
       fetch_index <= '0;
@@ -377,9 +377,10 @@ module ssp_register_file
     endcase
   end
 
-  // Hold the bus while the domain is in reset, so a transfer presented as
-  // hresetn rises waits for the synchronizer instead of being lost.
-  assign ahb_hreadyout = bus_ready && hclk_rst_n;
+  // The bus is held from reset until the first edge after the synchronizer
+  // releases it, so a transfer presented as hresetn rises waits instead of
+  // being lost.
+  assign ahb_hreadyout = bus_ready;
 
   assign ahb_hrdata = phase == PHASE_FETCH_DONE ? fetch_hold : (phase == PHASE_READ ? read_word : '0);
 
