@@ -91,7 +91,7 @@ module ssp_elastic_buffer (
   assign write_binary_core[0] = ^write_gray_core[3:0];
 
   // Hold the flush two cycles past lane_down, so the reader takes the write
-  // pointer reset by lane loss even when the lane level leads its synchronizer.
+  // pointer reset by lane loss even when the lane level arrives ahead of it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flush_tail <= '0;
