@@ -65,7 +65,7 @@ fi
 passed=$((passed + $(grep -c '^PASS ' "$build/run.log")))
 failed=$((failed + $(grep -c '^FAIL ' "$build/run.log")))
 
-# The link must also work with a lane level that leads the pointers.
+# The link must also work with a lane level that arrives ahead of the pointers.
 echo "running the link tests with the lane level one flop behind the catch flop"
 timeout 300 "$build/obj/tb_link" +fast_lane_level > "$build/fast.log"
 if grep -Eq '^[0-9]+ passed, 0 failed$' "$build/fast.log"; then
