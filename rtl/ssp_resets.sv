@@ -92,9 +92,9 @@ module ssp_resets (
   // Catch lock loss and idle with an asynchronous set, so a drop shorter
   // than a core cycle still reaches core. In test mode the set pin follows
   // rst_n like every other reset pin.
-  assign lock_a_set_n = test_mode ? rst_n : (rst_n & phy_a_lock);
-  assign lock_b_set_n = test_mode ? rst_n : (rst_n & phy_b_lock);
-  assign idle_set_n = test_mode ? rst_n : (rst_n & ~be_idle);
+  assign lock_a_set_n = rst_n & (phy_a_lock | test_mode);
+  assign lock_b_set_n = rst_n & (phy_b_lock | test_mode);
+  assign idle_set_n = rst_n & (~be_idle | test_mode);
 
   always_ff @(posedge core_clk or negedge lock_a_set_n) begin
     if (!lock_a_set_n) begin
