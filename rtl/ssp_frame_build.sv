@@ -105,6 +105,7 @@ module ssp_frame_build
   logic [31:0]         cur_offset;
   logic [12:0]         cur_length;
   logic [3:0]          cur_slot;
+  logic [4:0]          cur_words;
   logic                cur_place;
   logic                cur_retransmit;
   logic [1:0]          cur_fill;
@@ -278,6 +279,7 @@ module ssp_frame_build
       cur_index <= rsp_info_index;
       cur_transfer_tag <= 16'hFFFF;
       cur_slot <= ready_slot;
+      cur_words <= words_total;
       cur_retransmit <= rsp_info_retransmit;
       cur_fill <= 2'd0 - rsp_info_bytes[1:0];
       cur_total <= 6'd6 + 6'(rsp_info_bytes[7:2]) + 6'(rsp_info_bytes[1:0] != 2'd0);
@@ -358,7 +360,7 @@ module ssp_frame_build
   // response slot reads, two words ahead at most
   assign words_total = 5'(rsp_info_bytes[7:3]) + 5'(rsp_info_bytes[2:0] != 3'd0);
   assign rd_req = active && (cur_kind == KIND_RSP) && (words_requested != 5'd0) && ((word_count + reads_inflight) < 2'd2);
-  assign rd_addr = RSP_SLOT_BASE + {3'd0, cur_slot, 4'd0} + 11'(words_total - words_requested);
+  assign rd_addr = RSP_SLOT_BASE + {3'd0, cur_slot, 4'd0} + 11'(cur_words - words_requested);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

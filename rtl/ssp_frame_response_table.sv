@@ -192,8 +192,8 @@ module ssp_frame_response_table
   // offers and lookups for each lane
   always_comb begin
     for (int s = 0; s < RSP_SLOTS; s++) begin
-      a_ready_mask[s] = valid[s] && cleared[s] && offered[s] && !lane[s] && !lane_down[0];
-      b_ready_mask[s] = valid[s] && cleared[s] && offered[s] && lane[s] && !lane_down[1];
+      a_ready_mask[s] = valid[s] && cleared[s] && offered[s] && !lane[s];
+      b_ready_mask[s] = valid[s] && cleared[s] && offered[s] && lane[s];
     end
   end
 

@@ -40,8 +40,15 @@ module ssp_page_allocator
   logic [TAG_BITS-1:0]   owner [DATA_PAGES];
   logic [2:0]            rank [DATA_PAGES];
   logic [3:0]            free_total;
+  logic [2:0]            list_count;
+  logic [15:0]           list_pages;
+  logic [2:0]            offered_count;
+  logic [15:0]           offered_pages;
+  logic                  granted_last;
 
-  // rank each free page among the free pages below it
+  // The four lowest free pages are listed in registers from the map of the
+  // last cycle. A release only adds pages, so the list stays free, except
+  // after a grant: then the list is stale and nothing is offered for a cycle.
   always_comb begin
     logic [2:0] below;
     below = 3'd0;
@@ -51,25 +58,41 @@ module ssp_page_allocator
         below = below + 3'd1;
       end
     end
-    free_count = below;
-  end
-
-  // list the four lowest free pages
-  always_comb begin
-    free_pages = '0;
+    list_count = below;
+    list_pages = '0;
     for (int p = 0; p < DATA_PAGES; p++) begin
       for (int k = 0; k < MAX_BURST_PAGES; k++) begin
         if (free_map[p] && (rank[p] == 3'(k))) begin
-          free_pages[4*k +: 4] = 4'(p);
+          list_pages[4*k +: 4] = 4'(p);
         end
       end
     end
   end
 
-  // settle grants and releases of this cycle on one map
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered_count <= '0;
+      offered_pages <= '0;
+      granted_last <= 1'b0;
+    end else begin
+      offered_count <= list_count;
+      offered_pages <= list_pages;
+      granted_last <= grant_valid;
+    end
+  end
+
+  assign free_count = granted_last ? 3'd0 : offered_count;
+  assign free_pages = offered_pages;
+
+  // settle the grant and the releases of this cycle on one map
   always_comb begin
+    grant_mask = '0;
+    for (int k = 0; k < MAX_BURST_PAGES; k++) begin
+      if (grant_valid && (3'(k) < grant_count)) begin
+        grant_mask[offered_pages[4*k +: 4]] = 1'b1;
+      end
+    end
     for (int p = 0; p < DATA_PAGES; p++) begin
-      grant_mask[p] = grant_valid && free_map[p] && (rank[p] < grant_count);
       release_mask[p] = (done_valid && (done_page == 4'(p))) || (cancel_valid && !free_map[p] && !issued[p] && (owner[p] == cancel_tag));
     end
     free_next = (free_map & ~grant_mask) | release_mask;
@@ -123,5 +146,6 @@ module ssp_page_allocator
   release_held: assert property (@(posedge clk) (release_mask & free_map) == '0);
   issue_held: assert property (@(posedge clk) !issue_valid || !free_map[issue_page]);
   grant_free: assert property (@(posedge clk) !grant_valid || (grant_count <= free_count));
+  grant_unused: assert property (@(posedge clk) (grant_mask & ~free_map) == '0);
 
 endmodule

@@ -250,6 +250,12 @@ module ssp_tag_engine
   logic [2:0]          grant_take;
   logic                grant_possible;
   logic                grant_half;
+  logic [21:0]         alloc_left;
+  logic                alloc_possible;
+  logic [21:0]         offset_sum;
+  logic [20:0]         offset_carry;
+  logic [3:0]          ctx_halves;
+  logic                end_fits;
   logic                do_grant;
   logic                burst_done;
   logic [12:0]         end_rel;
@@ -564,7 +570,17 @@ module ssp_tag_engine
   // context checks
   assign t3 = s3.index;
   assign ctx_bytes = {ctx.npages, 10'd0} - (ctx.burst_half ? 13'd512 : 13'd0);
-  assign expected_high = ctx.base + 22'(ctx.next_rel[12:10]);
+  assign expected_high = 22'(ctx.next_rel[12:10]);
+
+  // Check offset[31:10] == base + next_rel[12:10] without a carry chain:
+  // a + b == z exactly when a ^ b ^ z equals the carries that a, b and z
+  // imply, shifted up by one.
+  assign offset_sum = ctx.base ^ expected_high ^ s3.value[31:10];
+  assign offset_carry = (ctx.base[20:0] & expected_high[20:0]) | ((ctx.base[20:0] | expected_high[20:0]) & ~s3.value[30:10]);
+
+  // end of a frame against the burst, in 512-byte halves
+  assign ctx_halves = {ctx.npages, 1'b0} - 4'(ctx.burst_half);
+  assign end_fits = (end_rel[12:9] < ctx_halves) || ((end_rel[12:9] == ctx_halves) && (end_rel[8:0] == '0));
   assign lane_current = ctx.epoch == epoch[ctx.lane];
   assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
   assign start_rel = s3.value[25:13];
@@ -594,6 +610,11 @@ module ssp_tag_engine
     grant_possible = (grant_take != 3'd0) && reseq_ready && s3.stage;
     grant_half = grant_last_half && (grant_left == 22'(grant_take));
   end
+
+  // The same decision for an allocation, from the request alone, which
+  // keeps the tag RAM data off the paths into the wait lists.
+  assign alloc_left = s3.value[21:0];
+  assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage;
 
   // modify
   always_comb begin
@@ -636,8 +657,8 @@ module ssp_tag_engine
           next_ctx.pages_left = grant_left;
           next_ctx.last_half = grant_last_half;
           set_cmd_pending = 1'b1;
-          if (grant_left != '0) begin
-            if (queue_empty && !order_valid && grant_possible) begin
+          if (alloc_left != '0) begin
+            if (queue_empty && !order_valid && alloc_possible) begin
               do_grant = 1'b1;
               order_append = grant_left != 22'(grant_take);
             end else if (!queued[t3]) begin
@@ -648,12 +669,12 @@ module ssp_tag_engine
 
         OP_CHECK: begin
           check_now[s3.lane] = 1'b1;
-          accept_now = owner_match && ctx.burst_active && (s3.value[9:0] == ctx.next_rel[9:0]) && (s3.value[31:10] == expected_high);
+          accept_now = owner_match && ctx.burst_active && (s3.value[9:0] == ctx.next_rel[9:0]) && (offset_sum == {offset_carry, 1'b0});
         end
 
         OP_COMMIT: begin
           commit_now[s3.lane] = 1'b1;
-          commit_ok_now = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && (end_rel <= ctx_bytes);
+          commit_ok_now = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && end_fits;
           if (commit_ok_now) begin
             next_ctx.next_rel = end_rel;
             if (ctx.acked) begin
