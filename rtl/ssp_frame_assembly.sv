@@ -671,11 +671,14 @@ module ssp_frame_assembly
   end
 
   // the receive path cannot stall, so the queues must never fill
-  queue_room: assert property (@(posedge clk) disable iff (lane_down) !push || (queue_count != 4'(QUEUE_DEPTH)) || pop);
-  hold_room: assert property (@(posedge clk) disable iff (lane_down) !complete_valid || (hold_valid != 2'b11));
-  one_action: assert property (@(posedge clk) disable iff (lane_down) !(action_want && !req_ready && ((rx_end && in_frame && is_command && has_tag && rx_good) || resolve)));
-  one_check: assert property (@(posedge clk) disable iff (lane_down) !(check_want && rx_valid && in_frame && is_data && (index_now == 9'd5)));
-  one_end: assert property (@(posedge clk) disable iff (lane_down) !(end_pending && !resolve && rx_end && in_frame && is_data && check_issued));
-  end_apart: assert property (@(posedge clk) disable iff (lane_down) !(rx_end && rx_valid && rx_first));
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !push || (queue_count != 4'(QUEUE_DEPTH)) || pop);
+  hold_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !complete_valid || (hold_valid != 2'b11));
+  one_action: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(action_want && !req_ready && ((rx_end && in_frame && is_command && has_tag && rx_good) || resolve)));
+  one_check: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_want && rx_valid && in_frame && is_data && (index_now == 9'd5)));
+  one_end: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(end_pending && !resolve && rx_end && in_frame && is_data && check_issued));
+  end_apart: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(rx_end && rx_valid && rx_first));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -546,9 +546,12 @@ module ssp_frame_build
   end
 
   // the tag engine stages only into a free register, and credit keeps a place free
-  stage_free: assert property (@(posedge clk) disable iff (lane_down) !stage_load || (!stage_valid && !xfer_copy));
-  place_room: assert property (@(posedge clk) disable iff (lane_down) !tsf_push || (place_valid != 2'b11));
-  answer_known: assert property (@(posedge clk) disable iff (lane_down) !answered || (sent_count != '0));
-  request_room: assert property (@(posedge clk) disable iff (lane_down) !request_push || (request_count != 3'd4) || (req_ready && !tag_want));
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  stage_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !stage_load || (!stage_valid && !xfer_copy));
+  place_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !tsf_push || (place_valid != 2'b11));
+  answer_known: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !answered || (sent_count != '0));
+  request_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !request_push || (request_count != 3'd4) || (req_ready && !tag_want));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

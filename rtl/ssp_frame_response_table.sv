@@ -229,6 +229,9 @@ module ssp_frame_response_table
   end
 
   // a slot comes back from the target port only once it is free here
-  slot_unused: assert property (@(posedge clk) !(result_valid && result_keep) || !valid[hold_slot]);
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  slot_unused: assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && result_keep) || !valid[hold_slot]);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -143,9 +143,12 @@ module ssp_page_allocator
   assign query_busy = owned != '0;
 
   // a page is released only while it is held, and granted only while free
-  release_held: assert property (@(posedge clk) (release_mask & free_map) == '0);
-  issue_held: assert property (@(posedge clk) !issue_valid || !free_map[issue_page]);
-  grant_free: assert property (@(posedge clk) !grant_valid || (grant_count <= free_count));
-  grant_unused: assert property (@(posedge clk) (grant_mask & ~free_map) == '0);
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  release_held: assert property (@(posedge clk) disable iff (!rst_n) (release_mask & free_map) == '0);
+  issue_held: assert property (@(posedge clk) disable iff (!rst_n) !issue_valid || !free_map[issue_page]);
+  grant_free: assert property (@(posedge clk) disable iff (!rst_n) !grant_valid || (grant_count <= free_count));
+  grant_unused: assert property (@(posedge clk) disable iff (!rst_n) (grant_mask & ~free_map) == '0);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

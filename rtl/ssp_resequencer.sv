@@ -294,6 +294,9 @@ module ssp_resequencer
   end
 
   // allocate only into a free entry within the limit
-  alloc_free: assert property (@(posedge clk) !alloc_valid || !valid[alloc_index[INDEX_BITS-1:0]]);
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  alloc_free: assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !valid[alloc_index[INDEX_BITS-1:0]]);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -1080,7 +1080,10 @@ module ssp_tag_engine
   end
 
   // the macros answer every read exactly three cycles after it is issued
-  read_latency: assert property (@(posedge clk) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
-  grant_lane: assert property (@(posedge clk) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  read_latency: assert property (@(posedge clk) disable iff (!rst_n) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
+  grant_lane: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -88,8 +88,11 @@ module ssp_tag_order
   end
 
   // a started write is never added twice, and there is always room
-  order_room: assert property (@(posedge clk) !append || !used[DEPTH - 1]);
-  order_single: assert property (@(posedge clk) !append || (match == '0));
-  order_known: assert property (@(posedge clk) !(mark || take) || (match != '0));
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  order_room: assert property (@(posedge clk) disable iff (!rst_n) !append || !used[DEPTH - 1]);
+  order_single: assert property (@(posedge clk) disable iff (!rst_n) !append || (match == '0));
+  order_known: assert property (@(posedge clk) disable iff (!rst_n) !(mark || take) || (match != '0));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -55,7 +55,10 @@ module ssp_tag_wait_queue
   end
 
   // every tag waits at most once, so the queue never overflows
-  no_overflow: assert property (@(posedge clk) !push || pop || ((tail - head) != 7'(TAGS)));
-  no_underflow: assert property (@(posedge clk) !pop || !empty);
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !push || pop || ((tail - head) != 7'(TAGS)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !pop || !empty);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
