@@ -931,7 +931,7 @@ module tb_transport;
     finish_test("write");
 
     // retransmitted XFER_RDY after a NAK and after a timeout
-    $display("test retransmit: XFER_RDY answered with NAK, then an ACK lost after data came");
+    $display("test retransmit: XFER_RDY answered with NAK, an ACK lost after data came, a RESPONSE timed out");
     tx_log[0].delete();
     data_log.delete();
     cmd_log.delete();
@@ -980,10 +980,22 @@ module tb_transport;
     if (data_log.size() == 1) begin
       check_data_record(data_log[0], 16'h2222);
     end
-    backend_response(cmd_log[0].tag, 4'd5, 24);
-    wait_frames(0, 4, 200);
+    answer_policy[0].push_back(ANSWER_TIMEOUT);
+    backend_response(cmd_log[0].tag, 4'd5, 128);
+    wait_frames(0, 5, 300);
+    check(tx_log[0].size() == 5, "the RESPONSE was not sent twice");
+    if (tx_log[0].size() == 5) begin
+      check(tx_log[0][3].content.size() == 38 && tx_log[0][4].content.size() == 38, "RESPONSE of 128 bytes is not 32 dwords");
+      check(tx_log[0][3].content[2][9] == 1'b0 && tx_log[0][4].content[2][9] == 1'b1, "RETRANSMIT flag of the RESPONSE and its resend");
+      count = 0;
+      for (int d = 6; d < 38; d++) begin
+        count += int'(tx_log[0][3].content[d] != tx_log[0][4].content[d]);
+      end
+      check(count == 0, "the resent RESPONSE differs from the first");
+      check(tx_log[0][4].content[37] == {8'hD0, 8'd15, 16'h1}, "last RESPONSE dword");
+    end
     wait_cycles(100);
-    check(tags_in_use == 0, "tag not released after the resent burst");
+    check(tags_in_use == 0, "tag not released after the resent RESPONSE");
     finish_test("xfer_rdy_retransmit");
 
     // TASK SET FULL with all tags in use
