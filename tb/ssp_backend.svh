@@ -54,6 +54,7 @@ module ssp_backend (
   logic [63:0] request[$];
   backend_record responses[$];
   backend_record sending;
+  bit sending_valid = 0;
   int sending_beat = 0;
   bit clock_run = 1;
   logic [63:0] held_data;
@@ -82,17 +83,10 @@ module ssp_backend (
   function automatic void flush();
     request.delete();
     responses.delete();
-    sending = null;
+    sending_valid = 0;
     sending_beat = 0;
     held_valid = 0;
   endfunction
-
-  // a chip reset clears the backend as well
-  always @(negedge rst_n) begin
-    flush();
-    req_ready <= 0;
-    rsp_valid <= 0;
-  end
 
   function automatic void raise_idle();
     if (!idle) begin
@@ -101,9 +95,14 @@ module ssp_backend (
     end
   endfunction
 
-  always @(posedge clk) begin
+  // a chip reset clears the backend as well
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      if (reset_edges < 2) reset_edges++;
+      flush();
+      req_ready <= 0;
+      rsp_valid <= 0;
+      rsp_last <= 0;
+      if (reset_edges < 3) reset_edges++;
       else begin
         if (req_valid !== 1'b0) fail("be_req_valid not low while rst_n is low");
         if (rsp_ready !== 1'b0) fail("be_rsp_ready not low while rst_n is low");
@@ -118,12 +117,12 @@ module ssp_backend (
         if (rsp_ready !== 1'b0) fail("be_rsp_ready not low while be_idle is high");
         if (request.size() > 0) partial_drops++;
         request.delete();
-        if (sending != null) begin
+        if (sending_valid) begin
           if (sending_beat > 0 && sending.command != null && sending.command.response_length > RESPONSE_MAX_BYTES)
             model.counters_exact = 0;
           sending_beat = 0;
           responses.push_front(sending);
-          sending = null;
+          sending_valid = 0;
         end
         held_valid = 0;
         req_ready <= 0;
@@ -265,7 +264,7 @@ module ssp_backend (
 
   // response side
   function automatic void response_edge();
-    if (rsp_valid && rsp_ready && sending != null) begin
+    if (rsp_valid && rsp_ready && sending_valid) begin
       if (idle_at_response_beat == sending_beat ||
           (idle_at_response_last && sending_beat == sending.beats.size() - 1 && !sending.abort_done)) begin
         idle_at_response_beat = -1;
@@ -280,19 +279,20 @@ module ssp_backend (
       sending_beat++;
       if (sending_beat == sending.beats.size()) begin
         response_done(sending);
-        sending = null;
+        sending_valid = 0;
       end
     end
     present_response();
   endfunction
 
   function automatic void present_response();
-    if (sending == null && responses.size() > 0 && !hold_responses &&
+    if (!sending_valid && responses.size() > 0 && !hold_responses &&
         responses[0].ready_time <= $realtime) begin
       sending = responses.pop_front();
+      sending_valid = 1;
       sending_beat = 0;
     end
-    if (sending != null && (rsp_valid || $urandom_range(99) >= response_gap_percent)) begin
+    if (sending_valid && (rsp_valid || $urandom_range(99) >= response_gap_percent)) begin
       rsp_valid <= 1;
       rsp_data <= sending.beats[sending_beat];
       rsp_last <= sending_beat == sending.beats.size() - 1;
@@ -334,7 +334,7 @@ module ssp_backend (
 
   // the number of responses not yet sent
   function automatic int pending();
-    return responses.size() + (sending != null ? 1 : 0);
+    return responses.size() + (sending_valid ? 1 : 0);
   endfunction
 
 endmodule

@@ -63,6 +63,7 @@ module ssp_initiator #(
   // transmit state
   ssp_frame address_queue[$];
   ssp_frame current;
+  bit frame_active = 0;
   int position = 0;
   logic [15:0] tx_scrambler;
   logic [31:0] tx_crc;
@@ -237,7 +238,7 @@ module ssp_initiator #(
     late.delete();
     urgent.delete();
     control.delete();
-    current = null;
+    frame_active = 0;
     rx_in_frame = 0;
     target_identify_seen = 0;
     identify_sent = 0;
@@ -426,7 +427,7 @@ module ssp_initiator #(
     end
 
     // frame in progress
-    if (current != null) begin
+    if (frame_active) begin
       if (position > 0 && position <= current.content.size() && gap_percent > 0 &&
           $urandom_range(99) < gap_percent) begin
         data = primitive_dword($urandom_range(1) ? P_NOTIFY : P_ALIGN0 + 8'($urandom_range(3)));
@@ -457,6 +458,7 @@ module ssp_initiator #(
     if (open_backoff > 0) open_backoff--;
     if (address_queue.size() > 0) begin
       current = address_queue.pop_front();
+      frame_active = 1;
       position = 0;
       return 1;
     end
@@ -465,6 +467,7 @@ module ssp_initiator #(
       CLOSED: begin
         if (have_work() && open_backoff == 0) begin
           current = address_frame(AF_OPEN);
+          frame_active = 1;
           position = 0;
           connection = OPENING;
           collision_seen = 0;
@@ -477,6 +480,7 @@ module ssp_initiator #(
           if (frame != null) begin
             credit--;
             current = frame;
+            frame_active = 1;
             position = 0;
             return 1;
           end
@@ -514,7 +518,7 @@ module ssp_initiator #(
       ctrl = CTRL_PRIMITIVE;
       current.eof_time = $realtime;
       frame_sent(current);
-      current = null;
+      frame_active = 0;
       return;
     end
     position++;

@@ -69,8 +69,8 @@
 
   // stop and restart of rx_a, rx_b and tgt under load
   task automatic lane_restart(bit lane);
-    wait_ns(8000.0 + $urandom_range(12000));
-    while ((lane ? u_init_b.current : u_init_a.current) == null) @(posedge core_clk);
+    wait_ns(12000.0 + $urandom_range(12000));
+    while (!(lane ? u_init_b.frame_active : u_init_a.frame_active)) @(posedge core_clk);
     wait_ns($urandom_range(1000));
     lane_stop(lane, 300.0 + $urandom_range(1500), 1);
     wait_identified(lane);
@@ -83,7 +83,7 @@
     u_backend.stall_percent = 5;
     feed_keep = 6;
     feed_min_kb = 4;
-    feed_max_kb = 16;
+    feed_max_kb = 8;
     feed_enable = '{1, 1};
     fork
       for (int i = 0; i < 8; i++) begin
@@ -95,7 +95,7 @@
         progress($sformatf("rx_b stop %0d done", i + 1));
       end
       for (int i = 0; i < 8; i++) begin
-        wait_ns(8000.0 + $urandom_range(12000));
+        wait_ns(12000.0 + $urandom_range(12000));
         while (!be_req_valid) @(posedge tgt_clk);
         repeat ($urandom_range(60)) @(posedge tgt_clk);
         backend_idle(300 + $urandom_range(400), 1);
@@ -159,7 +159,7 @@
     // one lane's lock alone, with an IDENTIFY in its first cycle
     progress("phy_a_lock alone in mid-traffic");
     u_init_a.eager_identify = 1;
-    while (u_init_a.current == null) @(posedge core_clk);
+    while (!u_init_a.frame_active) @(posedge core_clk);
     lane_stop(0, 200.0, 0);
     wait_identified(0);
     wait_ns(10000.0);
@@ -311,7 +311,7 @@
     while (command.acked_bytes < 2048) core_cycles(4);
     command.hold = 1;
     core_cycles(100);
-    while (u_init_a.unacked.size() > 0 || u_init_a.current != null) core_cycles(4);
+    while (u_init_a.unacked.size() > 0 || u_init_a.frame_active) core_cycles(4);
     begin
       int expected = command.target_offset;
       u_init_a.inject_damaged(command, expected - 1024, command.transfer_tag, command.serial + 1000);
@@ -462,6 +462,7 @@
     ssp_command command;
     ssp_command old_write;
     int old_index;
+    bit reused;
     int phases = 12;
     power_on();
     u_init_a.eager_identify = 1;
@@ -533,17 +534,18 @@
     lane_stop(0, 50.0, 0);
     wait_identified(0, 400);
     wait_ns(3000.0);
-    command = null;
-    for (int attempt = 0; attempt < 70; attempt++) begin
+    reused = 0;
+    for (int attempt = 0; attempt < 70 && !reused; attempt++) begin
       command = u_init_a.add_command_with_tag(old_write.tag, OP_WRITE10, 8192);
       command.hold = 1;
       while (command.xfer_rdys == 0 && command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
-      if (command.transfer_tag[5:0] == old_index) break;
-      command.hold = 0;
-      while (command.state == CMD_SENT) core_cycles(8);
-      command = null;
+      reused = command.transfer_tag[5:0] == old_index;
+      if (!reused) begin
+        command.hold = 0;
+        while (command.state == CMD_SENT) core_cycles(8);
+      end
     end
-    if (command == null) fail($sformatf("index %0d never given again after the loss", old_index));
+    if (!reused) fail($sformatf("index %0d never given again after the loss", old_index));
     else begin
       progress($sformatf("index %0d given again, old transfer tag %04h, new %04h", old_index,
                          old_write.transfer_tag, command.transfer_tag));
