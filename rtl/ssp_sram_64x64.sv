@@ -16,6 +16,7 @@ module ssp_sram_64x64 (
   logic        mem_read;
   logic [5:0]  mem_addr;
   logic [63:0] mem_din;
+  logic [1:0]  mem_mask;
   logic [63:0] mem_bm;
   logic [63:0] mem_dout;
   logic        read_pending;
@@ -27,8 +28,11 @@ module ssp_sram_64x64 (
     mem_read <= req & ~write;
     mem_addr <= addr;
     mem_din <= wdata;
-    mem_bm <= {{32{wmask[1]}}, {32{wmask[0]}}};
+    mem_mask <= wmask;
   end
+
+  // expand the two half-word enables after the register
+  assign mem_bm = {{32{mem_mask[1]}}, {32{mem_mask[0]}}};
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
