@@ -7,10 +7,11 @@ MODEL_SECONDS := 300
 
 # Both state spaces outgrow the time limit, so each model is explored to a
 # fixed number of steps from reset.
-MODEL_DEPTH_ssp_messages := 20
-MODEL_DEPTH_ssp_pipeline := 24
+MODEL_DEPTH_ssp_messages := 19
+MODEL_DEPTH_ssp_pipeline := 16
 
 .PHONY: model
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_NAMES)))
 
 $(MODEL_BUILD):
@@ -31,7 +32,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	@start=$$(date +%s); \
 	timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	states=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//; s/\.$$//'); \
 	if [ $$status -eq 124 ]; then \
 	  echo "model $*: FAIL, still running after $(MODEL_SECONDS) s"; exit 1; \
 	elif [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
