@@ -12,7 +12,7 @@ then sent on the lane that carried the command.
 
 The block is built in IHP SG13G2 as one flat level, ``paterna_ssp``, and is
 signed off at 150 MHz at the slow corner (1.08 V, 125 C) in two modes,
-``func`` and ``shift``. It holds about 47,000 standard cells and ten SRAM
+``func`` and ``shift``. It holds about 46,000 standard cells and ten SRAM
 macros.
 
 What you see at the ports and registers is given in the Interface document,
@@ -522,7 +522,7 @@ Size
 ----
 
 The plan set the block at about 32,000 cells. The first synthesis of the
-whole design (``make synth`` on commit 15a8073, with the top's
+whole design (``make synth`` on commit ee8233a, with the top's
 ``RESEQ_DEPTH`` set in a copy of the checkout) gives far more.
 
 .. list-table::
@@ -534,24 +534,21 @@ whole design (``make synth`` on commit 15a8073, with the top's
      - Flops
      - Clock gates
    * - 8
-     - 47,225
-     - 13,985
-     - 194
+     - 46,022
+     - 13,117
+     - 190
    * - 16
-     - 49,477
-     - 14,554
-     - 202
-   * - 24
-     - 53,887
-     - 15,139
-     - 210
+     - 47,864
+     - 13,686
+     - 198
 
-Cells are counted in the synthesized netlist, buffers and ties aside, and
-the hold delay cells on the macro inputs come on top. ``RESEQ_DEPTH`` is the
-value in the range 8 to 24 that brings the count nearest the planned size,
-which is 8. A resequencer entry costs about 280 cells, not the 150 of the
-plan. Even at depth 8 the count is 48% over the plan, so the planned size is
-corrected to about 47,000 cells and 14,000 flops. The function is neither
+Cells are counted in the synthesized netlist, buffers and ties aside, and the
+hold delay cells on the macro inputs come on top. ``RESEQ_DEPTH`` is the value
+in the range 8 to 24 that brings the count nearest the planned size, which is
+8. A resequencer entry costs about 230 cells, not the 150 of the plan. Even at
+depth 8 the count is 44% over the plan, so the planned size is corrected to
+about 46,000 cells and 13,000 flops. A run at depth 24 on an earlier commit
+(15a8073) gave about 4,400 cells more than depth 16. The function is neither
 padded nor cut to meet the old figure.
 
 .. list-table::
@@ -566,47 +563,46 @@ padded nor cut to meet the old figure.
    * - two lanes: links, frame assembly, frame build, TASK SET FULL
      - 16,600
      - 3,100
-     - 17,674
-     - 5,292
+     - 17,736
+     - 5,290
    * - tag engine and page allocator
      - 4,400
      - 740
-     - 10,381
-     - 2,169
+     - 10,295
+     - 2,065
    * - data buffer and crossbar
      - 3,800
      - 1,140
-     - 6,669
-     - 2,342
+     - 6,130
+     - 1,846
    * - resequencer (plan at depth 16, synthesis at 8)
      - 2,500
      - 960
-     - 2,153
-     - 554
+     - 1,992
+     - 560
    * - target port, response slots, FIFOs, backend port, resend
      - 4,800
      - 1,780
-     - 6,978
-     - 2,768
+     - 6,473
+     - 2,496
    * - register file, resets
      - 1,700
      - 560
-     - 2,892
+     - 2,908
      - 889
    * - total
      - 33,800
      - 8,280
-     - 46,747
-     - 14,014
+     - 45,534
+     - 13,146
 
 The unit figures come from synthesizing each unit alone at the same commit
 and settings, which is why they add up to a little less than the whole. Most
 of the growth is in flops. The tag engine keeps eight 64-bit flag vectors,
 two bypass contexts, three pipeline stages, and the burst wait queue and
-COMMAND order of 64 tags in flops. Synthesis keeps all 64 mask registers of
-every bank wrapper (205 registers a bank), and each of the five buffer ports
-has a two-entry queue. Frame assembly holds payload words while a DATA check
-is in flight.
+COMMAND order of 64 tags in flops. Each of the five buffer ports has a
+two-entry queue, and frame assembly holds payload words while a DATA check is
+in flight.
 
 Clocks
 ------
@@ -819,19 +815,19 @@ Outline
      - Synthesis, depth 8
    * - cells, every flop counted as a scan flop
      - 0.78 mm2
-     - 1.23 mm2
+     - 1.17 mm2
    * - the same after clock tree, hold cells and repair (15% more)
      - 0.89 mm2
-     - 1.42 mm2
+     - 1.35 mm2
    * - 8 banks at 93,181 um2 and 2 tag RAMs at 50,490 um2
      - 0.85 mm2
      - 0.85 mm2
    * - core at 52% utilization
      - 3.35 mm2
-     - 4.36 mm2
+     - 4.22 mm2
    * - 3:2 core
      - 2,240 x 1,495 um
-     - 2,556 x 1,704 um
+     - 2,517 x 1,678 um
 
 Utilization counts standard cells without fill, plus macros, over the core
 area, on the routed layout. The plan's cells were 33,800 with 8,280 scan flops
@@ -845,7 +841,7 @@ Placement
 
 .. code-block:: text
 
-   north edge: ahb_* and test ports (west half)                    y = 1704
+   north edge: ahb_* and test ports (west half)                    y = 1678
    +-----------------+----------------------------------+-----------+
    | register file   |  bank 7 (R0, pins down)          |           |
    |                 |  == channel 6/7 ==               |           |
@@ -857,7 +853,7 @@ Placement
    | lane B | lane A |  bank 1 ... channel 0/1          |  backend  | be_idle
    |                 |  bank 0                          |  port     | (east)
    +-----------------+----------------------------------+-----------+ y = 0
-   x = 0            ~1350                             ~2130        2556
+   x = 0            ~1300                             ~2090        2517
 
 The data flows from west to east. The lanes sit in the southwest corner next
 to their pins, the bank column (784.5 um wide) lies between them and the
@@ -865,7 +861,7 @@ target port, and the target port and backend port sit against the east edge.
 The width beside the column is shared in proportion to the planned cells of
 each side, 22,700 in the west (lanes, tag engine, register file) against 7,300
 in the east (target port, resequencer, FIFOs), so the column starts about
-1,350 um from the west edge. The tag RAM pair lies in the west region above
+1,300 um from the west edge. The tag RAM pair lies in the west region above
 the lanes, face to face around a 60 um channel that holds the tag engine's
 macro registers. The register file lies under the AHB pins.
 
@@ -876,11 +872,11 @@ Each pair shares one channel of standard cells that holds both banks' input
 and output registers and their arbiters. Bank data enters each
 channel from its west end and leaves from its east end.
 
-Eight banks take 950 um of the 1,704 um height, and four channels of 90 um take
-360 um more. That leaves 394 um for the gaps between pairs, with a 10 um halo
+Eight banks take 950 um of the 1,678 um height, and four channels of 90 um take
+360 um more. That leaves 368 um for the gaps between pairs, with a 10 um halo
 on each macro, and the margins at the top and bottom. With the halos counted,
 the column stopped fitting above about 120 um of channel at the plan's 1,495
-um, and at this outline it stops at about 170 um. Beyond that the banks are
+um, and at this outline it stops at about 160 um. Beyond that the banks are
 split into two columns of two pairs each and the area is checked again. Signals
 that cross the column between the west and east regions run on Metal5 over the
 macros, whose obstructions stop at Metal4, or through the gaps between pairs.
@@ -931,10 +927,9 @@ adjustments for this kit, about 2.7 tracks per um of channel height are usable.
 The Metal5 straps lie over the macros only and take none of them. With at most
 65% of them taken by wires that only pass through, the channel needs 154 / (2.7
 x 0.65) = 88 um. The cells agree. A pair holds the two wrappers' registers and
-the bank arbiters and muxes, about 410 flops, because synthesis keeps every
-mask register. That is at most about 32,000 um2, which fills 90 um of 784.5 um
-to about 45%. The channel starts at 90 um and is then set from a trial global
-route of one bank pair.
+the bank arbiters and muxes, about 290 flops. That is at most about 26,000 um2,
+which fills 90 um of 784.5 um to about 40%. The channel starts at 90 um and is
+then set from a trial global route of one bank pair.
 
 Power grid
 ~~~~~~~~~~
@@ -954,8 +949,8 @@ toggles at 150 MHz with no credit for clock gating.
 
    * - Part (estimate, typical corner)
      - mW
-   * - 13,985 flop clock pins at about 0.026 pJ a cycle
-     - 55
+   * - 13,117 flop clock pins at about 0.026 pJ a cycle
+     - 51
    * - clock tree buffers and wires, about 65 pF
      - 14
    * - logic, 33,000 cells at 10% activity
@@ -965,16 +960,15 @@ toggles at 150 MHz with no credit for clock gating.
    * - leakage
      - under 0.1
    * - total
-     - about 93
+     - about 89
 
-The flop count is that of the synthesis at depth 8. The cells draw about
-66 mA over about 3.5 mm2 of rows. Taken three times denser where the cells are
-packed, that is 5.7e-8 A/um2, and each Metal1 rail (0.44 um wide,
-0.307 ohm/um) feeds a 3.78 um band, or 2.1e-7 A per um of rail. A rail
-segment fed from one end only, beside a macro or the core edge, drops
-``i r d^2 / 2``. It stays within 36 mV up to d = 1,050 um, and within 9 mV, a
-quarter of the limit, up to 520 um. That is the largest pitch that the
-drop alone allows.
+The flop count is that of the synthesis at depth 8. The cells draw about 63 mA
+over about 3.4 mm2 of rows. Taken three times denser where the cells are
+packed, that is 5.7e-8 A/um2, and each Metal1 rail (0.44 um wide, 0.307 ohm/um)
+feeds a 3.78 um band, or 2.1e-7 A per um of rail. A rail segment fed from one
+end only, beside a macro or the core edge, drops ``i r d^2 / 2``. It stays
+within 36 mV up to d = 1,050 um, and within 9 mV, a quarter of the limit, up to
+520 um. That is the largest pitch that the drop alone allows.
 
 The grid takes a TopMetal1 strap of each net every 100 um, 6 um wide. That
 puts about 0.3 mV on the worst one-sided rail segment and 0.1 mV on a rail fed
@@ -1004,18 +998,16 @@ corner needs more delay here, not the fast one. Each input net needs about
 two delay cells (``sg13g2_dlygate4sd3_1`` gives 0.66 to 0.73 ns at the slow
 corner and 0.29 to 0.32 ns at the fast one).
 
-A macro has 64 data, 64 mask, 8 or 6 address and 3 control nets, because
-synthesis keeps a mask register for every pin. Ten macros give about 1,390
-nets, and about 2,000 delay cells are budgeted. The plan counted 2 mask nets a
-macro, about 750 nets in all, which holds only if the 32 equal mask registers
-of each half are merged.
+A macro has 64 data, 8 or 6 address and 3 control nets, and its 64 mask pins
+are driven by two registered nets, one for each half. Ten macros give about
+750 nets, and about 1,500 delay cells are budgeted.
 
 Clock trees
 -----------
 
 The core tree starts at ``core_clk`` in the southwest corner and must reach
 the northeast corner of the east region, 3.7 mm away along the routes at the
-plan's outline and 4.3 mm at the synthesis outline. Its
+plan's outline and 4.2 mm at the synthesis outline. Its
 trunk is built by script from large buffers on Metal4 and Metal5 with double
 width and spacing, to three taps: the west region, the bank column and the
 east region. The tree builder then makes the leaves with a fanout of 8 or
