@@ -110,8 +110,8 @@ Findings
        of skew, over the 0.6 ns limit.
      - serious
      - Macro clock pins hang on their registers' leaves with no advance and
-       count in the skew. The input hold is met with delay cells on every
-       macro input net, about 1,390 of them.
+       count in the skew. The input hold is met with delay cells
+       on about 750 macro input nets.
      - the project's clock skew script at every corner, the sign-off hold
        check (not run yet at the trial netlist)
    * - R11

@@ -1045,17 +1045,44 @@ The rx, tgt and hclk trees are local to their regions. Every tree has a skew
 of 0.6 ns at most. The project's own script measures insertion and skew per
 domain at every corner.
 
+Ordering and replay rules
+-------------------------
+
+The two protocol models (see the Protocol models document, section Findings)
+settled these rules, which the RTL must keep:
+
+* A lane that is lost while its own release scan is still running stays down
+  until that scan has ended. At most three epochs of a lane are then live,
+  and the 2-bit epoch never wraps.
+* No frame is built for a context whose epoch is not its lane's current
+  epoch. The grant and the RESPONSE check test the epoch, and an XFER_RDY
+  retry relies on frame build dropping every frame of a lost lane.
+* The next burst of a tag is granted only once the XFER_RDY of the current
+  burst has been acknowledged, so a retried XFER_RDY never makes a newer
+  burst's generation stale.
+* After backend idle, the core takes the resend point only once the
+  synchronized accepted-record count has settled. The minimum high time of
+  ``be_idle`` covers the idle synchronizer, the count synchronizer and this
+  flush (section Resets).
+* The first-beat flag of the response stream is cleared by the idle reset,
+  while the stream register that holds a beat already taken keeps it across
+  idle, because the backend counts a record as sent once its last beat is
+  taken.
+* A RESPONSE frame sent again, TASK SET FULL included, has RETRANSMIT set.
+
 Open points
 -----------
 
-These were found by reading the RTL against this document and are not
-covered by any run yet.
+These were found by reading the RTL against this document and the models'
+findings. No run covers them yet.
 
 * The lane epoch is 2 bits, and a context counts as current when its epoch
   equals its lane's. If one lane is lost four times before the release scan
   reaches a tag of that lane, the tag's epoch matches again and the tag is
   never released. Each loss needs only a few core cycles of ``lane_X_down``,
-  and the scan of 64 tags takes at least 64 cycles.
+  and the scan of 64 tags takes at least 64 cycles. The first rule of
+  section Ordering and replay rules closes this, and the tag engine does not
+  apply it yet.
 * The two-entry port queues of the data buffer sit at the column edge and
   drive the arbiters and bank input registers of all eight banks in one core
   cycle, across about 1.3 mm of the column, and the eight grants come back
@@ -1064,6 +1091,12 @@ covered by any run yet.
 * STATUS bit 5 (core in reset) is fetched from the core domain, and every
   fetch reads zero while the core is in reset, so the bit can never read as
   one.
+* When an XFER_RDY is sent again, the tag engine sets the next expected offset
+  back to the burst start, so data already taken is written again. The
+  Interface document, section Write data, keeps the end of the last accepted
+  frame and discards frames below it. Both are safe, because no page of a
+  burst is passed on before its XFER_RDY is acknowledged, but DATA_DROPPED
+  counts differ between them.
 * The top still builds ``RESEQ_DEPTH`` 16 by default, while the size rule
   above gives 8.
 * In test mode the hclk domain takes its reset from ``hresetn``, while the
