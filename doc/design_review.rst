@@ -225,3 +225,66 @@ the Specification.
        seen, and the tgt side pops nothing until the write pointer
        synchronizers have refilled after the idle reset.
      - backend_idle
+
+Changes from the plan
+---------------------
+
+The Specification departs from the reviewed plan where the RTL or the first
+synthesis showed a better or a necessary choice. These changes have not had a
+review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 26 18
+
+   * - Item
+     - Plan
+     - Specification
+     - Reason
+     - Covered by
+   * - page grants
+     - two grants, one per lane, and any number of releases a cycle
+     - one grant of up to MAX_BURST pages a cycle, with the releases of the
+       cycle on one free map
+     - Every grant is decided in the tag engine's single-ported pipeline,
+       which issues one operation a cycle, so a second grant port would
+       never be used.
+     - pipeline model, reseq_depth
+   * - size
+     - 33,800 cells, 8,280 flops
+     - about 46,000 cells, 13,000 flops
+     - The first synthesis of the whole design. The function is neither
+       padded nor cut.
+     - the synthesis run named in the Specification, section Size
+   * - RESEQ_DEPTH
+     - 16
+     - 8
+     - The size rule takes the depth nearest the planned size within 8 to
+       24.
+     - workload, workload_limit8
+   * - outline and core trunk
+     - 2,240 x 1,495 um, trunk 3.7 mm in 1.4 ns
+     - 2,517 x 1,678 um, trunk 4.2 mm in about 1.6 ns
+     - The outline follows the synthesized cell area, and the trunk grows
+       with it, leaving 0.2 ns of margin.
+     - the floorplan run, the clock tree run
+   * - XFER_RDY turnaround
+     - 18 of 24 cycles
+     - 16 of 24 cycles
+     - A COMMAND takes its tag while it is received, so the allocation at
+       ``rx_end`` needs no search.
+     - turnaround
+   * - Metal5 straps
+     - across the core, crossing every macro
+     - over the macros only
+     - The Metal1 rails are fed from TopMetal1, and Metal5 straps over the
+       cells would run beside the rails and take tracks from the bank
+       channels.
+     - the sign-off grid and drop checks
+   * - lane loss
+     - a lane epoch in each context, the scan frees older epochs
+     - the same, and a lane lost during its own scan stays down until the
+       scan ends
+     - A chattering lock wraps the 2-bit epoch (the Protocol models
+       document, section Findings).
+     - not covered yet, the RTL does not apply it
