@@ -170,8 +170,9 @@ clocks. The hand-off lists the length of every chain.
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout. The Flow document
-gives the targets.
+The Makefile is to build every view below from a clean checkout, once the
+flow reaches a routed layout. The flow does not build them yet, and the
+Implementation flow document lists the targets that exist.
 
 .. list-table::
    :header-rows: 1
