@@ -153,8 +153,8 @@ package ssp_ref_model;
     return ~crc;
   endfunction
 
-  // scrambler mask for the next data dword; advances the state
-  function automatic logic [31:0] scramble_mask(inout logic [15:0] state);
+  // scrambler mask for one data dword, and the state that follows it
+  function automatic logic [31:0] scramble_mask(logic [15:0] state);
     logic [31:0] mask;
     logic feedback;
     for (int i = 0; i < 32; i++) begin
@@ -163,6 +163,15 @@ package ssp_ref_model;
       state = {state[14:0], feedback};
     end
     return mask;
+  endfunction
+
+  function automatic logic [15:0] scramble_next(logic [15:0] state);
+    logic feedback;
+    for (int i = 0; i < 32; i++) begin
+      feedback = state[15] ^ state[14] ^ state[12] ^ state[3];
+      state = {state[14:0], feedback};
+    end
+    return state;
   endfunction
 
   // write data and response payload patterns
@@ -225,6 +234,8 @@ package ssp_ref_model;
       default: return 32'h0;
     endcase
   endfunction
+
+  typedef logic [31:0] information_unit_t[7];
 
   // one command as the bench follows it
   typedef enum int {
@@ -289,7 +300,8 @@ package ssp_ref_model;
     endfunction
 
     // COMMAND information unit, byte 0 first
-    function void information_unit(ref logic [31:0] iu[$]);
+    function information_unit_t information_unit();
+      information_unit_t iu;
       logic [7:0] bytes[28];
       int unsigned blocks = length / 512;
       foreach (bytes[i]) bytes[i] = 8'h00;
@@ -315,8 +327,8 @@ package ssp_ref_model;
         bytes[24] = blocks[15:8];
         bytes[25] = blocks[7:0];
       end
-      iu.delete();
-      for (int i = 0; i < 7; i++) iu.push_back({bytes[4*i], bytes[4*i+1], bytes[4*i+2], bytes[4*i+3]});
+      for (int i = 0; i < 7; i++) iu[i] = {bytes[4*i], bytes[4*i+1], bytes[4*i+2], bytes[4*i+3]};
+      return iu;
     endfunction
   endclass
 
@@ -482,7 +494,7 @@ package ssp_ref_model;
                                   logic [63:0] payload[$]);
       int unsigned serial = payload[0][31:0];
       ssp_command command = find(serial);
-      logic [31:0] iu[$];
+      information_unit_t iu;
       if (command == null) begin
         fail($sformatf("COMMAND record with unknown serial %0d on index %0d", serial, index));
         return;
@@ -503,7 +515,7 @@ package ssp_ref_model;
       if (write_length != (command.has_data() ? command.length : 0))
         fail($sformatf("COMMAND record write length %0d, expected %0d (serial %0d)", write_length,
                        command.has_data() ? command.length : 0, serial));
-      command.information_unit(iu);
+      iu = command.information_unit();
       for (int beat = 0; beat < 4; beat++) begin
         logic [63:0] expected = {iu[2*beat], (beat == 3) ? 32'h0 : iu[2*beat+1]};
         if (payload[beat] !== expected)

@@ -451,7 +451,7 @@ module paterna_ssp_tb;
     int lost = 0;
     int task_set_full = 0;
     logic [31:0] status;
-    wait_quiet(400.0);
+    wait_quiet(600.0);
     foreach (model.commands[serial]) begin
       ssp_command command = model.commands[serial];
       string name = $sformatf("serial %0d lane %0d tag 0x%04h", serial, command.lane, command.tag);

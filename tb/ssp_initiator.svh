@@ -158,9 +158,8 @@ module ssp_initiator #(
 
   function automatic ssp_frame command_frame(ssp_command command);
     ssp_frame frame = new();
-    logic [31:0] iu[$];
+    information_unit_t iu = command.information_unit();
     ssp_header(frame, FT_COMMAND, command.tag, 16'hFFFF, 32'h0);
-    command.information_unit(iu);
     foreach (iu[i]) frame.content.push_back(iu[i]);
     frame.command = command;
     return frame;
@@ -506,13 +505,16 @@ module ssp_initiator #(
       tx_scrambler = 16'hFFFF;
       tx_crc = 32'hFFFF_FFFF;
     end else if (position <= size) begin
-      logic [31:0] word = current.content[position-1];
+      logic [31:0] word;
+      word = current.content[position-1];
       tx_crc = crc_step(tx_crc, word);
       data = word ^ scramble_mask(tx_scrambler);
+      tx_scrambler = scramble_next(tx_scrambler);
       if (current.flip_dword == position - 1) data = data ^ 32'h0000_0100;
       if (current.invalid_dword && position == size) ctrl = 4'b0010;
     end else if (position == size + 1) begin
       data = ~tx_crc ^ scramble_mask(tx_scrambler);
+      tx_scrambler = scramble_next(tx_scrambler);
     end else begin
       data = primitive_dword(current.address ? P_EOAF : P_EOF);
       ctrl = CTRL_PRIMITIVE;
@@ -698,6 +700,7 @@ module ssp_initiator #(
       return;
     end
     rx_content.push_back(data ^ scramble_mask(rx_scrambler));
+    rx_scrambler = scramble_next(rx_scrambler);
     if (rx_content.size() > 300) begin
       fail($sformatf("%s: target frame longer than 300 dwords", name));
       rx_in_frame = 0;

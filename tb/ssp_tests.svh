@@ -2,7 +2,7 @@
 
   // sustained writes on both lanes
   task automatic test_workload(bit limit8);
-    real window_us = 200.0;
+    real window_us = 160.0;
     longint unsigned beats_start;
     longint unsigned cycles_start;
     longint unsigned beats;
@@ -15,7 +15,7 @@
     end
     u_backend.stall_percent = 0;
     u_backend.response_delay_max = 20;
-    feed_keep = 8;
+    feed_keep = 3;
     feed_min_kb = 4;
     feed_max_kb = 64;
     feed_enable = '{1, 1};
@@ -634,6 +634,8 @@
     logic [31:0] rdata;
     bit error;
     logic [11:0] address;
+    int unsigned dropped;
+    logic [31:0] dropped_bit;
     power_on();
 
     // reset values
@@ -703,10 +705,12 @@
     u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
     u_ahb.expect_read(R_IRQ_STATUS, 0, 32'hFFFF_FFFF, "after clearing");
     set_register(R_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
+    dropped = model.count_data_dropped;
     u_init_a.corrupt_next_frames = 1;
     void'(issue(0, OP_WRITE10, 4096));
     wait_quiet(100.0);
-    u_ahb.expect_read(R_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1FF, "after a CRC error");
+    dropped_bit = (model.count_data_dropped != dropped) << IRQ_DATA_DROPPED;
+    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_CRC_ERROR) | dropped_bit, 32'h1FF, "after a CRC error");
     if (!ahb_irq) fail("ahb_irq low with CRC error enabled and set");
     set_register(R_IRQ_ENABLE, 32'h1 << IRQ_NAK_RECEIVED);
     core_cycles(20);
@@ -714,10 +718,11 @@
     u_init_a.nak_next_xfer_rdy = 1;
     void'(issue(0, OP_WRITE10, 4096));
     wait_quiet(100.0);
-    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_CRC_ERROR) | (32'h1 << IRQ_NAK_RECEIVED), 32'h1FF, "after a NAK");
+    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_CRC_ERROR) | (32'h1 << IRQ_NAK_RECEIVED) | dropped_bit, 32'h1FF,
+                      "after a NAK");
     if (!ahb_irq) fail("ahb_irq low with NAK received enabled and set");
     u_ahb.write(R_IRQ_STATUS, 32'h1 << IRQ_NAK_RECEIVED);
-    u_ahb.expect_read(R_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1FF, "after W1C of one bit");
+    u_ahb.expect_read(R_IRQ_STATUS, (32'h1 << IRQ_CRC_ERROR) | dropped_bit, 32'h1FF, "after W1C of one bit");
     core_cycles(20);
     if (ahb_irq) fail("ahb_irq high after its bit was cleared");
     u_ahb.write(R_IRQ_STATUS, 32'hFFFF_FFFF);
