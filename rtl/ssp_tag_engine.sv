@@ -239,7 +239,6 @@ module ssp_tag_engine
   context_t            ctx;
   context_t            next_ctx;
   logic [TAG_BITS-1:0] t3;
-  logic [12:0]         ctx_bytes;
   logic [21:0]         expected_high;
   logic                lane_current;
   logic                owner_match;
@@ -256,6 +255,8 @@ module ssp_tag_engine
   logic [20:0]         offset_carry;
   logic [3:0]          ctx_halves;
   logic                end_fits;
+  logic                end_at_burst;
+  logic                next_at_burst;
   logic                do_grant;
   logic                burst_done;
   logic [12:0]         end_rel;
@@ -569,7 +570,6 @@ module ssp_tag_engine
 
   // context checks
   assign t3 = s3.index;
-  assign ctx_bytes = {ctx.npages, 10'd0} - (ctx.burst_half ? 13'd512 : 13'd0);
   assign expected_high = 22'(ctx.next_rel[12:10]);
 
   // Check offset[31:10] == base + next_rel[12:10] without a carry chain:
@@ -581,6 +581,8 @@ module ssp_tag_engine
   // end of a frame against the burst, in 512-byte halves
   assign ctx_halves = {ctx.npages, 1'b0} - 4'(ctx.burst_half);
   assign end_fits = (end_rel[12:9] < ctx_halves) || ((end_rel[12:9] == ctx_halves) && (end_rel[8:0] == '0));
+  assign end_at_burst = (end_rel[12:9] == ctx_halves) && (end_rel[8:0] == '0);
+  assign next_at_burst = (ctx.next_rel[12:9] == ctx_halves) && (ctx.next_rel[8:0] == '0);
   assign lane_current = ctx.epoch == epoch[ctx.lane];
   assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
   assign start_rel = s3.value[25:13];
@@ -677,27 +679,26 @@ module ssp_tag_engine
           commit_ok_now = owner_match && ctx.burst_active && (ctx.next_rel == start_rel) && end_fits;
           if (commit_ok_now) begin
             next_ctx.next_rel = end_rel;
-            if (ctx.acked) begin
-              complete_now[s3.lane] = 1'b1;
-              complete_pages_now = (end_rel == ctx_bytes) ? ctx.npages : end_rel[12:10];
-              burst_done = end_rel == ctx_bytes;
-            end
+            complete_now[s3.lane] = 1'b1;
+            complete_pages_now = end_at_burst ? ctx.npages : end_rel[12:10];
+            burst_done = ctx.acked && end_at_burst;
           end
         end
 
+        // The next burst waits for the ACK of this one's XFER_RDY, because
+        // a resend after an ACK timeout must still find this burst.
         OP_XACK: begin
           if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
             next_ctx.acked = 1'b1;
-            complete_now[s3.lane] = ctx.next_rel != '0;
-            complete_pages_now = (ctx.next_rel == ctx_bytes) ? ctx.npages : ctx.next_rel[12:10];
-            burst_done = ctx.next_rel == ctx_bytes;
+            burst_done = next_at_burst;
           end
         end
 
+        // A resend keeps the expected offset, so data taken under the old
+        // generation stands and its copies below that offset are dropped.
         OP_XRETRY: begin
           if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
             next_ctx.gen = ctx.gen + 1'b1;
-            next_ctx.next_rel = '0;
             stage_now[s3.lane] = 1'b1;
           end
         end

@@ -954,10 +954,9 @@ module tb_transport;
 
     // the initiator saw the second XFER_RDY, but its ACK is lost
     wait_cycles(20);
-    send_frame(0, data_frame(16'h2222, old_transfer_tag, 0, 256), 1'b1);
+    send_frame(0, data_frame(16'h2222, old_transfer_tag, 0, 128), 1'b1);
     wait_cycles(40);
     check(events_data == 1, "DATA before the lost ACK was not accepted");
-    check(data_log.size() == 0, "a page went out before its XFER_RDY was acknowledged");
     answer_release_kind[0] = ANSWER_TIMEOUT;
     answer_release[0] = cycle;
     wait_frames(0, 3, 300);
@@ -968,14 +967,16 @@ module tb_transport;
       check(tx_log[0][2].content[6] == 32'd0 && tx_log[0][2].content[7] == 32'd1024, "resent XFER_RDY offset and length");
     end
 
-    // the old copy's second frame is dropped, the new copy is taken from its start
+    // the old copy's next frame and the new copy's first are dropped, the
+    // new copy is taken from the expected offset
     wait_cycles(20);
-    send_frame(0, data_frame(16'h2222, old_transfer_tag, 0, 256), 1'b1);
-    check(events_dropped == 1, "DATA under the old generation was not dropped");
-    send_frame(0, data_frame(16'h2222, transfer_tag, 0, 100), 1'b1);
-    send_frame(0, data_frame(16'h2222, transfer_tag, 400, 156), 1'b1);
+    send_frame(0, data_frame(16'h2222, old_transfer_tag, 512, 128), 1'b1);
+    send_frame(0, data_frame(16'h2222, transfer_tag, 0, 128), 1'b1);
+    check(events_dropped == 2, $sformatf("%0d DATA frames dropped, expected 2", events_dropped));
+    check(data_log.size() == 0, "a page went out before it was complete");
+    send_frame(0, data_frame(16'h2222, transfer_tag, 512, 128), 1'b1);
     wait_cycles(60);
-    check(events_data == 3, "DATA under the new generation was not accepted");
+    check(events_data == 2, "DATA at the expected offset under the new generation was not accepted");
     check(data_log.size() == 1, $sformatf("%0d DATA records after the resend, expected 1", data_log.size()));
     if (data_log.size() == 1) begin
       check_data_record(data_log[0], 16'h2222);
