@@ -788,7 +788,7 @@ module tb_transport;
 
   task automatic data_with_answer(input logic [15:0] tag, input logic [15:0] transfer, input int delay);
     answer_delay = delay;
-    send_frame(0, data_frame(tag, transfer, 0, 128), 1'b1);
+    send_frame(0, data_frame(tag, transfer, 0, 256), 1'b1);
   endtask
 
   // both initiators and the backend at once, in processes of their own
@@ -1195,6 +1195,42 @@ module tb_transport;
     cfg_max_burst = 3'd4;
     finish_test("burst_sequence");
 
+    // a burst's data is complete before its XFER_RDY's lost ACK times out
+    $display("test lost ack after data: the burst waits for the resent XFER_RDY's ACK");
+    reset_unit();
+    cfg_max_burst = 3'd1;
+    answer_policy[0].push_back(ANSWER_HELD);
+    send_frame(0, command_frame(16'h8801, OP_WRITE10, 16'd4), 1'b1);
+    wait_frames(0, 1, 100);
+    if (tx_log[0].size() == 1) begin
+      old_transfer_tag = frame_transfer_tag(tx_log[0][0]);
+      send_frame(0, data_frame(16'h8801, old_transfer_tag, 0, 256), 1'b1);
+    end
+    wait_cycles(100);
+    check(tx_log[0].size() == 1, "the next burst came before the first burst's XFER_RDY was acknowledged");
+    check(data_log.size() == 1, "the complete page did not go out");
+    answer_release_kind[0] = ANSWER_TIMEOUT;
+    answer_release[0] = cycle;
+    wait_frames(0, 2, 200);
+    if (tx_log[0].size() == 2) begin
+      check(tx_log[0][1].content[6] == 32'd0 && tx_log[0][1].content[7] == 32'd1024, "the resent XFER_RDY is not the first burst's");
+      send_frame(0, data_frame(16'h8801, frame_transfer_tag(tx_log[0][1]), 0, 256), 1'b1);
+    end
+    wait_frames(0, 3, 200);
+    check(tx_log[0].size() == 3, "no second burst after the resent XFER_RDY was acknowledged");
+    if (tx_log[0].size() == 3) begin
+      check(tx_log[0][2].content[6] == 32'd1024, "second burst offset");
+      send_frame(0, data_frame(16'h8801, frame_transfer_tag(tx_log[0][2]), 1024, 256), 1'b1);
+    end
+    wait_cycles(80);
+    check(data_log.size() == 2, $sformatf("%0d DATA records, expected 2", data_log.size()));
+    foreach (data_log[r]) begin
+      check(data_log[r].offset == 32'(1024 * r), "DATA record offset");
+      check_data_record(data_log[r], 16'h8801);
+    end
+    cfg_max_burst = 3'd4;
+    finish_test("lost_ack_after_data");
+
     // the target port takes no COMMAND record for a while
     $display("test command first: COMMAND records stall, DATA and a lane loss meet them");
     reset_unit();
@@ -1260,27 +1296,34 @@ module tb_transport;
     $display("test ack meets commit: the XFER_RDY ACK comes 0 to 7 cycles after the DATA frame ends");
     reset_unit();
     data_log.delete();
+    cfg_max_burst = 3'd1;
     for (int delay = 0; delay < 8; delay++) begin
       tx_log[0].delete();
       answer_policy[0].push_back(ANSWER_HELD);
-      send_frame(0, command_frame(16'h3300 + 16'(delay), OP_WRITE10, 16'd1), 1'b1);
+      send_frame(0, command_frame(16'h3300 + 16'(delay), OP_WRITE10, 16'd3), 1'b1);
       wait_frames(0, 1, 100);
       if (tx_log[0].size() == 1) begin
         transfer_tag = frame_transfer_tag(tx_log[0][0]);
         data_with_answer(16'h3300 + 16'(delay), transfer_tag, delay);
       end
+      wait_frames(0, 2, 200);
+      check(tx_log[0].size() == 2, $sformatf("no second burst with the ACK %0d cycles after the frame", delay));
+      if (tx_log[0].size() == 2) begin
+        send_frame(0, data_frame(16'h3300 + 16'(delay), frame_transfer_tag(tx_log[0][1]), 1024, 128), 1'b1);
+      end
       wait_cycles(80);
-      check(data_log.size() == delay + 1, $sformatf("no DATA record with the ACK %0d cycles after the frame", delay));
+      check(data_log.size() == 2 * (delay + 1), $sformatf("DATA records missing with the ACK %0d cycles after the frame", delay));
       if (cmd_log.size() == delay + 1) begin
         backend_response(cmd_log[delay].tag, 4'd0, 24);
       end
-      wait_frames(0, 2, 200);
+      wait_frames(0, 3, 200);
       wait_cycles(40);
       check(tags_in_use == 0, $sformatf("write not completed with the ACK %0d cycles after the frame", delay));
     end
     foreach (data_log[r]) begin
-      check_data_record(data_log[r], 16'h3300 + 16'(r));
+      check_data_record(data_log[r], 16'h3300 + 16'(r / 2));
     end
+    cfg_max_burst = 3'd4;
     finish_test("ack_meets_commit");
 
     // both lanes at once, random write sizes and frame lengths
