@@ -261,7 +261,6 @@ module ssp_tag_engine
   logic                burst_done;
   logic [12:0]         end_rel;
   logic [12:0]         start_rel;
-  logic [21:0]         total_pages;
 
   // results of the modify stage, registered
   logic [1:0]          check_now;
@@ -308,6 +307,10 @@ module ssp_tag_engine
   logic [TAG_BITS-1:0] high_next;
   logic                any_next;
   logic                cmd_load_last;
+  logic                cmd_load_sum;
+  logic [21:0]         cmd_pages_before;
+  logic [21:0]         cmd_pages_left;
+  logic                cmd_last_half;
   logic                cmd_hold_valid;
   logic [TAG_BITS-1:0] cmd_hold_tag;
   logic                grant_room;
@@ -484,7 +487,7 @@ module ssp_tag_engine
       end
       if (s0.valid && (s0.op == OP_CMD)) begin
         cmd_inflight <= 1'b1;
-      end else if (cmd_load_last || (s3.valid && (s3.op == OP_CMD) && !load_cmd)) begin
+      end else if (cmd_load_sum || (s3.valid && (s3.op == OP_CMD) && !load_cmd)) begin
         cmd_inflight <= 1'b0;
       end
       if (s0.valid && (s0.op == OP_RSP)) begin
@@ -1002,17 +1005,17 @@ module ssp_tag_engine
 
   assign query_cmd_busy = cmd_pending[query_index] || cmd_out[query_index];
 
-  // COMMAND record register, loaded a cycle after the modify stage from
-  // the registered context
-  assign total_pages = hist0_data.base + 22'(hist0_data.npages) + hist0_data.pages_left;
-
+  // COMMAND record register, loaded two cycles after the modify stage: the
+  // write length is summed from the registered context in two steps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_load_last <= 1'b0;
+      cmd_load_sum <= 1'b0;
       cmd_rec_valid <= 1'b0;
     end else begin
       cmd_load_last <= load_cmd;
-      if (cmd_load_last) begin
+      cmd_load_sum <= cmd_load_last;
+      if (cmd_load_sum) begin
         cmd_rec_valid <= 1'b1;
       end else if (cmd_rec_ready) begin
         cmd_rec_valid <= 1'b0;
@@ -1024,7 +1027,12 @@ module ssp_tag_engine
     if (cmd_load_last) begin
       cmd_rec_tag <= hist0_index;
       cmd_rec_lane <= hist0_data.lane;
-      cmd_rec_length <= {total_pages, 10'd0} - (hist0_data.last_half ? 32'd512 : 32'd0);
+      cmd_pages_before <= hist0_data.base + 22'(hist0_data.npages);
+      cmd_pages_left <= hist0_data.pages_left;
+      cmd_last_half <= hist0_data.last_half;
+    end
+    if (cmd_load_sum) begin
+      cmd_rec_length <= {cmd_pages_before + cmd_pages_left, 10'd0} - (cmd_last_half ? 32'd512 : 32'd0);
     end
   end
 
