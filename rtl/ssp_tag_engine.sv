@@ -30,7 +30,7 @@ module ssp_tag_engine
   input  logic [GEN_BITS-1:0]       fa_req_gen [2],
   input  logic [31:0]               fa_req_value [2],
 
-  // frame assembly results, valid in the cycle they are formed
+  // frame assembly results
   output logic [1:0]                check_valid,
   output logic                      check_accept,
   output logic [15:0]               check_pages,
@@ -49,7 +49,7 @@ module ssp_tag_engine
   input  logic [1:0]                fb_req_op [2],
   input  logic [TAG_BITS-1:0]       fb_req_index [2],
 
-  // XFER_RDY staging, valid in the cycle it is formed
+  // XFER_RDY staging
   input  logic [1:0]                stage_busy,
   output logic [1:0]                stage_valid,
   output logic [TAG_BITS-1:0]       stage_index,
@@ -783,7 +783,7 @@ module ssp_tag_engine
         stage_now[s3.lane] = 1'b1;
       end
 
-      // burst complete and announced
+      // burst complete and acknowledged
       if (burst_done) begin
         next_ctx.burst_active = 1'b0;
         order_mark = ctx.pages_left != '0;
