@@ -11,8 +11,11 @@ built with Rumur and run outside CI:
 
    make -f model/model.mk model
 
-The target generates each verifier with two threads, compiles it with
-``cc -O2 -mcx16`` into ``build/model/`` and runs it for at most 300 s. A
+The target generates each verifier, compiles it with ``cc -O2 -mcx16`` into
+``build/model/`` and runs it for at most 300 s. The search runs on one
+thread, because a depth-bounded search on several threads can reach a state
+first by a longer path and then leave out its successors. Two runs on two
+threads gave 13.9 and 9.7 million states for the same pipeline model. A
 model fails when the verifier reports an error, finds a deadlock, stops on a
 time-out or never prints its final summary. The log of each run is
 ``build/model/NAME.log`` and holds the counterexample trace of a failure.
@@ -22,8 +25,10 @@ Message model
 
 ``model/murphi/ssp_messages.m`` holds one lane, the tag contexts, the data
 pages, the request records with the accepted-record count, the response
-stream and an abstract initiator and backend. Every message that arrives in
-a state that does not expect it stops the check with an error.
+stream and an abstract initiator and backend. A backend record, a response
+beat or an answer to the initiator that arrives in a state which does not
+expect it stops the check with an error. A DATA frame that fails its check
+is discarded and acknowledged, as the interface requires.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -115,11 +120,13 @@ Each DATA commit may carry the current or a stale generation.
 What the models leave out
 -------------------------
 
-Both state spaces run far past 300 s at these sizes. The message model grew
-past 19 million states without an error, and the pipeline model past 19
-million. Each is therefore checked to a fixed depth from reset, which covers
-every scenario of up to that many steps. The depth of each is set in
-``model/model.mk``.
+Both state spaces run far past 300 s at these sizes. Without a bound the
+message model grew past 19 million states in 300 s without an error, and the
+pipeline model reached 15 million states at a depth of 24 in 170 s. Each is
+therefore checked to a fixed depth from reset, which covers every scenario
+of up to that many steps and no longer one. The depth of each is set in
+``model/model.mk``. Longer scenarios, such as several lane losses or idle
+periods around one write, are left to the testbench.
 
 Because of the depth bound, neither model checks liveness. That every tag
 and page is freed again in the end is not shown.
@@ -132,15 +139,18 @@ RESPONSE sent again after a lost ACK could otherwise meet a later command
 with the same TAG. This is a property of the protocol, not of the proxy.
 
 The pipeline model reduces a context to the fields that steer the pipeline.
-It leaves out the XFER_RDY staging registers, the frame assembly check that
+Lane B is never lost, and its requests are limited to COMMANDs and tag
+releases. The model leaves out the XFER_RDY staging registers, the frame assembly check that
 does not write the context, the resequencer (any granted page may be issued
 at any time) and MAX_BURST above 1.
 
 Results
 -------
 
-The figures below come from one run of ``make -f model/model.mk model`` on
-the committed models, with two threads.
+The figures below come from ``make -f model/model.mk model`` on the
+committed models and ``model/model.mk``, on one thread. The pipeline row is
+from a second run of its own target after its depth was raised from 15
+(6,056,384 states in 63 s) to 16.
 
 .. list-table::
    :header-rows: 1
@@ -153,15 +163,15 @@ the committed models, with two threads.
      - Result
    * - ``ssp_messages``
      - 19
-     - 4,692,679
-     - 20,308,105
-     - 70 s
+     - 4,829,645
+     - 21,963,500
+     - 150 s
      - pass
    * - ``ssp_pipeline``
      - 16
-     - 13,877,223
-     - 37,116,376
-     - 87 s
+     - 15,131,527
+     - 41,526,602
+     - 172 s
      - pass
 
 A step of the message model is one message or one internal action. A step

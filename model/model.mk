@@ -2,7 +2,9 @@
 
 MODEL_BUILD := build/model
 MODEL_NAMES := ssp_messages ssp_pipeline
-MODEL_THREADS := 2
+# Run on one thread, because a bounded search on several threads can reach a
+# state first by a longer path and then leave out its successors.
+MODEL_THREADS := 1
 MODEL_SECONDS := 300
 
 # Both state spaces outgrow the time limit, so each model is explored to a
