@@ -27,6 +27,7 @@ module ssp_initiator #(
   int credit_window = 2;
   int gap_percent = 0;
   bit eager_identify = 0;
+  int identify_delay = 0;
   int open_retry_cycles = 40;
   bit hold_data = 0;
   bit nak_next_xfer_rdy = 0;
@@ -76,6 +77,7 @@ module ssp_initiator #(
   ssp_frame resend[$];
   ssp_frame late[$];
   int data_turn = 0;
+  bit command_turn = 0;
 
   // receive state
   bit rx_in_frame = 0;
@@ -87,6 +89,7 @@ module ssp_initiator #(
   int rx_run = 0;
   bit target_sending = 0;
   bit target_done = 0;
+  bit rx_resync = 0;
 
   // transport state
   ssp_command queued[$];
@@ -239,6 +242,7 @@ module ssp_initiator #(
     control.delete();
     frame_active = 0;
     rx_in_frame = 0;
+    rx_resync = 1;
     target_identify_seen = 0;
     identify_sent = 0;
     identify_queued = 0;
@@ -268,7 +272,10 @@ module ssp_initiator #(
   always @(posedge lock) begin
     lock_rise_time = $realtime;
     ready_pending = 1;
-    if (eager_identify) queue_identify();
+    if (eager_identify) begin
+      repeat (identify_delay) @(posedge clk);
+      if (lock) queue_identify();
+    end
   end
 
   function automatic void queue_identify();
@@ -324,6 +331,10 @@ module ssp_initiator #(
         return frame;
       end
     end
+    // alternate COMMAND and DATA frames, so that neither starves the other
+    command_turn = !command_turn;
+    if (command_turn && queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands)
+      return next_command_frame();
     if (data_ready(command)) begin
       int end_offset = command.burst_offset + command.burst_length;
       int bytes = command.frame_bytes;
@@ -345,15 +356,19 @@ module ssp_initiator #(
       end
       return frame;
     end
-    if (queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands) begin
-      command = queued.pop_front();
-      command.state = CMD_SENT;
-      outstanding.push_back(command);
-      frame = command_frame(command);
-      random_damage(frame);
-      return frame;
-    end
+    if (queued.size() > 0 && outstanding.size() < max_outstanding && !hold_commands)
+      return next_command_frame();
     return null;
+  endfunction
+
+  function automatic ssp_frame next_command_frame();
+    ssp_command command = queued.pop_front();
+    ssp_frame frame;
+    command.state = CMD_SENT;
+    outstanding.push_back(command);
+    frame = command_frame(command);
+    random_damage(frame);
+    return frame;
   endfunction
 
   // random CRC errors and invalid dwords
@@ -611,8 +626,13 @@ module ssp_initiator #(
     else if (lock) receive(target_data, target_ctrl);
   end
 
+  // after a link reset the rest of a frame cut by the loss may still arrive, so wait for an address frame
   function automatic void receive(logic [31:0] data, logic [3:0] ctrl);
     realtime presented = $realtime - core_period;
+    if (rx_resync) begin
+      if (!(ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && data[23:16] == P_SOAF)) return;
+      rx_resync = 0;
+    end
     if (ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && known_code(data[23:16])) begin
       logic [7:0] code = data[23:16];
       if (code >= P_ALIGN0 && code <= P_ALIGN3) begin

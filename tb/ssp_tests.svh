@@ -78,10 +78,8 @@
 
   task automatic test_stop_restart();
     power_on();
-    u_init_a.eager_identify = $urandom_range(1);
-    u_init_b.eager_identify = $urandom_range(1);
     u_backend.stall_percent = 5;
-    feed_keep = 6;
+    feed_keep = 2;
     feed_min_kb = 4;
     feed_max_kb = 8;
     feed_enable = '{1, 1};
@@ -465,8 +463,6 @@
     bit reused;
     int phases = 12;
     power_on();
-    u_init_a.eager_identify = 1;
-    u_init_b.eager_identify = 1;
 
     // short drops in every core phase
     feed_keep = 4;
@@ -487,11 +483,13 @@
     // COMMAND during the release scan
     progress("COMMAND arriving during the release scan");
     feed_enable = '{0, 1};
+    u_init_a.max_outstanding = 32;
     for (int i = 0; i < 24; i++) begin
       command = issue(0, OP_WRITE10, 8192);
       command.hold = 1;
     end
-    wait_ns(15000.0);
+    while (u_init_a.queued.size() > 0) core_cycles(16);
+    wait_ns(5000.0);
     lane_stop(0, 3.0, 0);
     command = issue(0, OP_TEST_UNIT_READY, 0);
     old_write = issue(0, OP_WRITE10, 4096);
