@@ -252,6 +252,18 @@ so it is not on the path. The operation code and transfer length are decoded
 while the CDB passes, and the information unit goes to its command slot in
 parallel.
 
+The bench's turnaround run on commit 73cf2a6 gives 21 cycles as its worst of
+54 samples. The same run with the events of both lanes printed (a copy of the
+bench with a probe module, which is not part of the repository) shows 50
+samples at 15 cycles, two at 14, one at 16 and one at 21. The bench rounds up
+from the edge that presents EOF, so its 14 and 15 are the 14-cycle path of
+the table without ALIGNs. The 16 had two ALIGNs and an RRDY ahead of the SOF.
+The 21 came when the COMMANDs of both lanes ended in the same cycle. The
+second allocation reached its modify stage while the first grant was still
+updating the allocator's page list, so it went to the burst wait queue, and
+its grant was issued behind the first lane's COMMAND record, six cycles
+later. That case leaves 3 cycles of margin.
+
 Memories
 --------
 
@@ -1091,12 +1103,6 @@ findings. No run covers them yet.
 * STATUS bit 5 (core in reset) is fetched from the core domain, and every
   fetch reads zero while the core is in reset, so the bit can never read as
   one.
-* When an XFER_RDY is sent again, the tag engine sets the next expected offset
-  back to the burst start, so data already taken is written again. The
-  Interface document, section Write data, keeps the end of the last accepted
-  frame and discards frames below it. Both are safe, because no page of a
-  burst is passed on before its XFER_RDY is acknowledged, but DATA_DROPPED
-  counts differ between them.
 * The top still builds ``RESEQ_DEPTH`` 16 by default, while the size rule
   above gives 8.
 * In test mode the hclk domain takes its reset from ``hresetn``, while the
