@@ -252,10 +252,10 @@ so it is not on the path. The operation code and transfer length are decoded
 while the CDB passes, and the information unit goes to its command slot in
 parallel.
 
-The bench's turnaround run on commit 73cf2a6 gives 21 cycles as its worst of
-54 samples. The same run with the events of both lanes printed (a copy of the
-bench with a probe module, which is not part of the repository) shows 50
-samples at 15 cycles, two at 14, one at 16 and one at 21. The bench rounds up
+The bench's turnaround run on commit 73cf2a6, in a copy with a probe module
+that prints the events of both lanes (the probe is not part of the
+repository), gives 21 cycles as its worst of 54 samples. 50 samples took 15
+cycles, two took 14, one 16 and one 21. The bench rounds up
 from the edge that presents EOF, so its 14 and 15 are the 14-cycle path of
 the table without ALIGNs. The 16 had two ALIGNs and an RRDY ahead of the SOF.
 The 21 came when the COMMANDs of both lanes ended in the same cycle. The
