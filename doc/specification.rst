@@ -254,15 +254,15 @@ parallel.
 
 The bench's turnaround run on commit 73cf2a6, in a copy with a probe module
 that prints the events of both lanes (the probe is not part of the
-repository), gives 21 cycles as its worst of 54 samples. 50 samples took 15
-cycles, two took 14, one 16 and one 21. The bench rounds up
-from the edge that presents EOF, so its 14 and 15 are the 14-cycle path of
-the table without ALIGNs. The 16 had two ALIGNs and an RRDY ahead of the SOF.
-The 21 came when the COMMANDs of both lanes ended in the same cycle. The
-second allocation reached its modify stage while the first grant was still
-updating the allocator's page list, so it went to the burst wait queue, and
-its grant was issued behind the first lane's COMMAND record, six cycles
-later. That case leaves 3 cycles of margin.
+repository), gives 21 cycles as its worst of 54 samples. Fifty samples took 15
+cycles, two took 14, one 16 and one 21. The bench rounds up from the edge that
+presents EOF, so its 14 and 15 are the 14-cycle path of the table without
+ALIGNs. The 16 had two ALIGNs and an RRDY ahead of the SOF. The 21 came when
+the COMMANDs of both lanes ended in the same cycle. The second allocation
+reached its modify stage while the first grant was still updating the
+allocator's page list, so it went to the burst wait queue, and its grant was
+issued behind the first lane's COMMAND record, six cycles later. That case
+leaves 3 cycles of margin.
 
 Memories
 --------
