@@ -39,6 +39,7 @@ module ssp_initiator #(
   int invalid_percent = 0;
   int lose_ack_next_data = 0;
   bit open_wrong_address = 0;
+  bit reject_reported = 0;
   bit hold_commands = 0;
   bit reject_next_open = 0;
   realtime reject_time = 0;
@@ -77,6 +78,8 @@ module ssp_initiator #(
   ssp_frame resend[$];
   ssp_frame late[$];
   int data_turn = 0;
+  int stalled_cycles = 0;
+  localparam int STALL_LIMIT = 200;
   bit command_turn = 0;
 
   // receive state
@@ -246,6 +249,7 @@ module ssp_initiator #(
     target_identify_seen = 0;
     identify_sent = 0;
     identify_queued = 0;
+    reject_reported = 0;
     close_connection();
     model.counters_exact = 0;
   endfunction
@@ -499,7 +503,11 @@ module ssp_initiator #(
             return 1;
           end
         end
-        if (!done_sent && done_received && unacked.size() == 0 && !have_work()) begin
+        // close after the target's DONE once nothing can be sent, also when only credit is missing
+        if (done_received && credit == 0 && !frame_active) stalled_cycles++;
+        else stalled_cycles = 0;
+        if (!done_sent && done_received && unacked.size() == 0 &&
+            (!have_work() || stalled_cycles > STALL_LIMIT)) begin
           control.push_back(P_DONE);
           control.push_back(P_CLOSE);
           done_sent = 1;
@@ -689,8 +697,10 @@ module ssp_initiator #(
             open_rejects++;
             connection = CLOSED;
             open_backoff = open_retry_cycles;
-            if (!open_wrong_address && identified())
+            if (!open_wrong_address && identified() && !reject_reported) begin
               fail($sformatf("%s: OPEN_REJECT on an identified lane", name));
+              reject_reported = 1;
+            end
             open_wrong_address = 0;
           end
         end

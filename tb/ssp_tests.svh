@@ -160,6 +160,16 @@
     while (!u_init_a.frame_active) @(posedge core_clk);
     lane_stop(0, 200.0, 0);
     wait_identified(0);
+    begin
+      ssp_command probe = issue(0, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 3000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      u_init_a.eager_identify = 0;
+      if (probe.state != CMD_DONE) begin
+        fail("IDENTIFY sent in the first rx cycle after phy_a_lock rose was not taken");
+        lane_stop(0, 200.0, 0);
+        wait_identified(0);
+      end
+    end
     wait_ns(10000.0);
 
     // chip reset alone, with a register write while it is low
@@ -350,16 +360,19 @@
     progress("40 WRITEs queued on each lane");
     u_init_a.max_outstanding = 40;
     u_init_b.max_outstanding = 40;
+    u_backend.hold_responses = 1;
     for (int i = 0; i < 40; i++) begin
-      void'(issue(0, write_opcode(), 4096));
-      void'(issue(1, write_opcode(), 4096));
+      void'(issue(0, write_opcode(), 512 * $urandom_range(2, 1)));
+      void'(issue(1, write_opcode(), 512 * $urandom_range(2, 1)));
       if (i % 8 == 0) begin
         void'(issue(0, OP_TEST_UNIT_READY, 0));
         void'(issue(1, OP_WRITE16, 0));
       end
     end
-    for (int round = 0; round < 20; round++) begin
-      wait_ns(10000.0);
+    wait_ns(15000.0);
+    u_backend.hold_responses = 0;
+    for (int round = 0; round < 40; round++) begin
+      wait_ns(5000.0);
       held = u_init_a.requeue_task_set_full() + u_init_b.requeue_task_set_full();
       progress($sformatf("%0d completed, %0d TASK SET FULL so far, %0d sent again", completed(),
                          u_init_a.task_set_full + u_init_b.task_set_full, held));
