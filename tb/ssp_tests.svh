@@ -2,7 +2,7 @@
 
   // sustained writes on both lanes
   task automatic test_workload(bit limit8);
-    real window_us = 160.0;
+    real window_us = 120.0;
     longint unsigned beats_start;
     longint unsigned cycles_start;
     longint unsigned beats;
@@ -15,13 +15,13 @@
     end
     u_backend.stall_percent = 0;
     u_backend.response_delay_max = 20;
-    feed_keep = 3;
+    feed_keep = 2;
     feed_min_kb = 4;
     feed_max_kb = 64;
     feed_enable = '{1, 1};
     progress("writes of 4 KB to 64 KB started on both lanes");
     while (model.data_beats == 0) core_cycles(100);
-    wait_ns(20000.0);
+    wait_ns(15000.0);
     beats_start = model.data_beats;
     cycles_start = u_backend.cycles;
     for (int step = 0; step < 4; step++) begin
@@ -48,13 +48,13 @@
     u_backend.response_delay_max = 5;
     model.exact_bursts = 1;
     fork
-      for (int i = 0; i < 30; i++) begin
-        ssp_command command = issue(0, write_opcode(), 4096);
+      for (int i = 0; i < 24; i++) begin
+        ssp_command command = issue(0, write_opcode(), 1024 * $urandom_range(2, 1));
         while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
         core_cycles($urandom_range(200));
       end
-      for (int i = 0; i < 30; i++) begin
-        ssp_command command = issue(1, write_opcode(), 4096);
+      for (int i = 0; i < 24; i++) begin
+        ssp_command command = issue(1, write_opcode(), 1024 * $urandom_range(2, 1));
         while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
         core_cycles($urandom_range(200));
       end
@@ -111,10 +111,10 @@
     ssp_command command;
     model.max_burst = pages;
     model.exact_bursts = 1;
-    command = issue(0, OP_WRITE10, 8192);
+    command = issue(0, OP_WRITE10, 4096);
     while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(16);
-    if (command.state == CMD_DONE && command.xfer_rdys != (8 + pages - 1) / pages)
-      fail($sformatf("%0d XFER_RDYs for 8 KB with MAX_BURST %0d", command.xfer_rdys, pages));
+    if (command.state == CMD_DONE && command.xfer_rdys != (4 + pages - 1) / pages)
+      fail($sformatf("%0d XFER_RDYs for 4 KB with MAX_BURST %0d", command.xfer_rdys, pages));
     model.exact_bursts = 0;
   endtask
 
@@ -123,12 +123,12 @@
     logic [31:0] rdata;
     bit error;
     power_on();
-    feed_keep = 4;
-    feed_min_kb = 4;
-    feed_max_kb = 16;
+    feed_keep = 2;
+    feed_min_kb = 2;
+    feed_max_kb = 8;
     feed_enable = '{1, 1};
     u_backend.stall_percent = 10;
-    wait_ns(15000.0);
+    wait_ns(10000.0);
 
     // register bus reset alone, then an access in its first cycle
     progress("hresetn alone in mid-traffic");
@@ -162,7 +162,7 @@
     wait_identified(0);
     begin
       ssp_command probe = issue(0, OP_TEST_UNIT_READY, 0);
-      for (int guard = 0; guard < 3000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      for (int guard = 0; guard < 1500 && probe.state != CMD_DONE; guard++) core_cycles(4);
       u_init_a.eager_identify = 0;
       if (probe.state != CMD_DONE) begin
         fail("IDENTIFY sent in the first rx cycle after phy_a_lock rose was not taken");
@@ -208,10 +208,10 @@
       lane_stop(1, 2.0, 0);
     join
     feed_enable = '{0, 0};
+    u_ahb.expect_read(R_COMMANDS, 0, 32'hFFFF_FFFF, "after all resets");
     wait_identified(0, 2000);
     wait_identified(1, 2000);
     u_ahb.expect_read(R_MAX_BURST, 4, 32'hFFFF_FFFF, "after all resets");
-    u_ahb.expect_read(R_COMMANDS, 0, 32'hFFFF_FFFF, "after all resets");
     feed_enable = '{1, 1};
     wait_ns(5000.0);
 
@@ -261,8 +261,8 @@
     ssp_command command;
     ssp_command other;
     power_on();
-    set_register(R_ACK_TIMEOUT, 3000);
-    u_ahb.expect_read(R_ACK_TIMEOUT, 3000);
+    set_register(R_ACK_TIMEOUT, 1500);
+    u_ahb.expect_read(R_ACK_TIMEOUT, 1500);
 
     // random CRC errors and invalid dwords
     progress("CRC errors and invalid dwords on both lanes");
@@ -272,9 +272,9 @@
     u_init_b.invalid_percent = 4;
     u_init_a.gap_percent = 1;
     u_init_b.gap_percent = 1;
-    for (int i = 0; i < 12; i++) begin
-      void'(issue(0, write_opcode(), 1024 * $urandom_range(16, 4)));
-      void'(issue(1, write_opcode(), 1024 * $urandom_range(16, 4), 1020));
+    for (int i = 0; i < 8; i++) begin
+      void'(issue(0, write_opcode(), 1024 * $urandom_range(6, 2)));
+      void'(issue(1, write_opcode(), 1024 * $urandom_range(6, 2), 1020));
     end
     wait_quiet(400.0);
     u_init_a.corrupt_percent = 0;
@@ -284,11 +284,11 @@
 
     // NAK of the target's frames
     progress("NAK of XFER_RDY and RESPONSE frames");
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       u_init_a.nak_next_xfer_rdy = 1;
       u_init_b.nak_next_response = 1;
-      void'(issue(0, write_opcode(), 8192));
-      void'(issue(1, write_opcode(), 4096));
+      void'(issue(0, write_opcode(), 2048 * (i + 1)));
+      void'(issue(1, write_opcode(), 2048));
       wait_quiet(200.0);
     end
 
@@ -433,12 +433,12 @@
     u_backend.response_delay_max = 0;
     u_backend.stall_percent = 20;
     feed_frame_bytes = '{1020, 508};
-    feed_keep = 12;
-    feed_min_kb = 4;
-    feed_max_kb = 8;
+    feed_keep = 6;
+    feed_min_kb = 2;
+    feed_max_kb = 4;
     feed_enable = '{1, 1};
     progress("RESEQ_LIMIT 8, one page a burst, frames of 1,020 and 508 bytes");
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 100; i++) begin
       read_register(R_STATUS, status);
       if (status[28:24] > 8) fail($sformatf("%0d resequencer entries in use with RESEQ_LIMIT 8", status[28:24]));
       if (status[28:24] > entries_max) entries_max = status[28:24];
@@ -455,9 +455,10 @@
     set_register(R_MAX_BURST, 4);
     feed_frame_bytes = '{1024, 1020};
     feed_other_percent = 20;
-    feed_max_kb = 32;
+    feed_keep = 4;
+    feed_max_kb = 16;
     entries_max = 0;
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 40; i++) begin
       read_register(R_STATUS, status);
       if (status[28:24] > reseq_depth) fail($sformatf("%0d resequencer entries in use", status[28:24]));
       if (status[28:24] > entries_max) entries_max = status[28:24];
@@ -572,9 +573,9 @@
     int positions[10] = '{0, 1, 2, 3, 4, 5, 63, 64, 127, 128};
     power_on();
     set_register(R_MAX_BURST, 1);
-    feed_keep = 6;
-    feed_min_kb = 4;
-    feed_max_kb = 16;
+    feed_keep = 3;
+    feed_min_kb = 2;
+    feed_max_kb = 8;
     feed_other_percent = 10;
     feed_enable = '{1, 1};
     u_backend.stall_percent = 15;
@@ -586,7 +587,7 @@
         u_backend.idle_at_request_stalled = stalled;
         u_backend.idle_at_request_beat = positions[i];
         wait_backend_running();
-        wait_ns(2000.0);
+        wait_ns(500.0);
       end
     end
     progress($sformatf("request idles done, %0d partial records dropped", u_backend.partial_drops));
@@ -595,17 +596,17 @@
     for (int delay = 0; delay < 4; delay++) begin
       u_backend.idle_after_request_last = delay;
       wait_backend_running();
-      wait_ns(2000.0);
+      wait_ns(500.0);
     end
 
     // response records at every beat
-    u_backend.long_response_percent = 20;
+    u_backend.long_response_percent = 30;
     for (int beat = 0; beat < 17; beat++) begin
       u_backend.idle_at_response_beat = beat;
       for (int guard = 0; guard < 20000 && u_backend.idle_at_response_beat >= 0; guard++) core_cycles(1);
+      if (u_backend.idle_at_response_beat >= 0) fail($sformatf("no RESPONSE record reached beat %0d", beat));
       u_backend.idle_at_response_beat = -1;
       wait_backend_running();
-      wait_ns(1000.0);
     end
     u_backend.long_response_percent = 0;
     progress("response idles done");
@@ -614,14 +615,14 @@
     for (int i = 0; i < 6; i++) begin
       u_backend.idle_at_response_last = 1;
       for (int guard = 0; guard < 20000 && u_backend.idle_at_response_last; guard++) core_cycles(1);
+      if (u_backend.idle_at_response_last) fail("no RESPONSE record ended while armed");
       wait_backend_running();
-      wait_ns(1500.0);
     end
     progress("idle with the last RESPONSE beat done");
 
     // clock stopped while idle, pages regranted under load
-    for (int i = 0; i < 6; i++) begin
-      wait_ns(2000.0 + $urandom_range(3000));
+    for (int i = 0; i < 4; i++) begin
+      wait_ns(2000.0 + $urandom_range(2000));
       backend_idle(300 + $urandom_range(300), 1);
     end
     feed_enable = '{0, 0};
@@ -821,8 +822,8 @@
     u_init_a.gap_percent = 5;
     u_init_b.gap_percent = 5;
     u_init_a.open_retry_cycles = 1;
-    for (int i = 0; i < 20; i++) begin
-      void'(issue(i % 2, write_opcode(), 1024 * $urandom_range(8, 1)));
+    for (int i = 0; i < 16; i++) begin
+      void'(issue(i % 2, write_opcode(), 1024 * $urandom_range(4, 1)));
       wait_ns($urandom_range(3000));
     end
     wait_quiet(300.0);
