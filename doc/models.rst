@@ -149,8 +149,9 @@ Results
 
 The figures below come from ``make -f model/model.mk model`` on the
 committed models and ``model/model.mk``, on one thread. The pipeline row is
-from a second run of its own target after its depth was raised from 15
-(6,056,384 states in 63 s) to 16.
+from a later run of its own target, after its depth was raised from 15
+(6,056,384 states in 63 s) to 16 and its XFER_RDY resend was brought in line
+with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +170,9 @@ from a second run of its own target after its depth was raised from 15
      - pass
    * - ``ssp_pipeline``
      - 16
-     - 15,131,527
-     - 41,526,602
-     - 172 s
+     - 15,131,611
+     - 41,526,686
+     - 171 s
      - pass
 
 A step of the message model is one message or one internal action. A step
@@ -262,13 +263,11 @@ Each decision must be kept by the specification and the RTL.
        Reuse of a TAG is the initiator's concern and is assumed in the
        model.
    * - 8
-     - After a resent XFER_RDY, ``ssp_tag_engine`` sets the next expected
-       offset back to the burst start, so that data already taken is
-       written again. The interface keeps the end of the last accepted
-       frame and discards frames below it.
-     - Both are safe, because no page of a burst is passed on before its
-       XFER_RDY is acknowledged. The specification must state the RTL's
-       rule.
+     - After a resent XFER_RDY the next expected offset could either stay or
+       go back to the burst start.
+     - It stays, and copies below it are dropped, as the interface says.
+       ``ssp_tag_engine`` first went back to the burst start and now keeps
+       the offset, which the pipeline model follows.
    * - 9
      - ``ssp_tag_engine`` grants at most one burst at a time through its
        pipeline (one GRANT in flight), and ``ssp_page_allocator`` takes one

@@ -510,7 +510,6 @@ begin
     case OP_XRETRY:
       if busy[s3.index] & ctx.active & ctx.burst & !ctx.acked & ctx.lane = s3.lane then
         next.gen := (ctx.gen + 1) % GEN_COUNT;
-        next.written := false;
       endif;
     case OP_RELEASE:
       if busy[s3.index] & ctx.active & ctx.lane = s3.lane then
