@@ -273,6 +273,7 @@ package ssp_ref_model;
     bit response_retransmit_expected = 0;
     realtime done_time = 0;
     realtime lost_time = 0;
+    realtime abort_done_time = 0;
     int retries = 0;
 
     // backend side
@@ -426,6 +427,7 @@ package ssp_ref_model;
           command.state = CMD_LOST;
           command.reset_lost = 1;
         end
+        if (command.state == CMD_LOST && command.abort_records == 0) command.reset_lost = 1;
         command.index_busy = 0;
       end
       foreach (by_index[i]) begin
@@ -594,17 +596,18 @@ package ssp_ref_model;
       command.index_busy = 1;
     endfunction
 
-    // upper bound of the tags in use, for a TASK SET FULL
+    // upper bound of the tags in use when a refused COMMAND arrived
     function int tags_possibly_held(ssp_command refused);
+      realtime arrival = refused.eof_time;
       int count = 0;
       foreach (commands[serial]) begin
         ssp_command command = commands[serial];
-        if (command == refused) continue;
-        if (command.state == CMD_SENT || command.index_busy ||
-            (command.state == CMD_DONE && $realtime - command.done_time < 3000.0) ||
-            (command.state == CMD_LOST && command.abort_records > 0 && !command.abort_done_sent) ||
-            (command.state == CMD_LOST && $realtime - command.lost_time < 3000.0))
-          count++;
+        if (command == refused || command.eof_time == 0 || command.eof_time > arrival + 300.0) continue;
+        if (command.state == CMD_TASK_SET_FULL || command.state == CMD_QUEUED) continue;
+        if (command.state == CMD_DONE && command.done_time < arrival - 300.0) continue;
+        if (command.state == CMD_LOST && command.abort_records == 0 && command.lost_time < arrival - 3000.0) continue;
+        if (command.state == CMD_LOST && command.abort_done_sent && command.abort_done_time < arrival - 300.0) continue;
+        count++;
       end
       return count;
     endfunction

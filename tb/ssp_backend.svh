@@ -307,6 +307,7 @@ module ssp_backend (
     if (record.abort_done) begin
       abort_done_records++;
       command.abort_done_sent = 1;
+      command.abort_done_time = $realtime;
       if (model.by_index[command.index] == command) model.backend_index_free(command.index);
     end else begin
       response_records++;

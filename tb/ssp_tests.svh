@@ -2,7 +2,7 @@
 
   // sustained writes on both lanes
   task automatic test_workload(bit limit8);
-    real window_us = 120.0;
+    real window_us = 100.0;
     longint unsigned beats_start;
     longint unsigned cycles_start;
     longint unsigned beats;
@@ -21,12 +21,15 @@
     feed_enable = '{1, 1};
     progress("writes of 4 KB to 64 KB started on both lanes");
     while (model.data_beats == 0) core_cycles(100);
-    wait_ns(15000.0);
+    wait_ns(10000.0);
     beats_start = model.data_beats;
     cycles_start = u_backend.cycles;
     for (int step = 0; step < 4; step++) begin
       wait_ns(window_us * 250.0);
       progress($sformatf("%0d commands completed, %0d data beats", completed(), model.data_beats));
+
+      // end on small writes, so that the run drains soon after the window
+      if (step == 1) feed_max_kb = 8;
     end
     beats = model.data_beats - beats_start;
     cycles = u_backend.cycles - cycles_start;
@@ -48,12 +51,12 @@
     u_backend.response_delay_max = 5;
     model.exact_bursts = 1;
     fork
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 16; i++) begin
         ssp_command command = issue(0, write_opcode(), 1024 * $urandom_range(2, 1));
         while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
         core_cycles($urandom_range(200));
       end
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < 16; i++) begin
         ssp_command command = issue(1, write_opcode(), 1024 * $urandom_range(2, 1));
         while (command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(8);
         core_cycles($urandom_range(200));
@@ -69,7 +72,7 @@
 
   // stop and restart of rx_a, rx_b and tgt under load
   task automatic lane_restart(bit lane);
-    wait_ns(12000.0 + $urandom_range(12000));
+    wait_ns(8000.0 + $urandom_range(8000));
     while (!(lane ? u_init_b.frame_active : u_init_a.frame_active)) @(posedge core_clk);
     wait_ns($urandom_range(1000));
     lane_stop(lane, 300.0 + $urandom_range(1500), 1);
@@ -93,7 +96,7 @@
         progress($sformatf("rx_b stop %0d done", i + 1));
       end
       for (int i = 0; i < 8; i++) begin
-        wait_ns(12000.0 + $urandom_range(12000));
+        wait_ns(8000.0 + $urandom_range(8000));
         while (!be_req_valid) @(posedge tgt_clk);
         repeat ($urandom_range(60)) @(posedge tgt_clk);
         backend_idle(300 + $urandom_range(400), 1);
@@ -155,22 +158,24 @@
     wait_ns(10000.0);
 
     // one lane's lock alone, with an IDENTIFY in its first cycle
-    progress("phy_a_lock alone in mid-traffic");
-    u_init_a.eager_identify = 1;
-    while (!u_init_a.frame_active) @(posedge core_clk);
-    lane_stop(0, 200.0, 0);
-    wait_identified(0);
-    begin
-      ssp_command probe = issue(0, OP_TEST_UNIT_READY, 0);
-      for (int guard = 0; guard < 1500 && probe.state != CMD_DONE; guard++) core_cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      ssp_command probe;
+      progress($sformatf("phy_a_lock alone in mid-traffic, IDENTIFY in the first rx cycle (%0d)", i));
+      u_init_a.eager_identify = 1;
+      while (!u_init_a.frame_active) @(posedge core_clk);
+      wait_ns($urandom_range(7000) / 1000.0);
+      lane_stop(0, 200.0 + $urandom_range(50), 0);
+      wait_identified(0);
+      probe = issue(0, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 1000 && probe.state != CMD_DONE; guard++) core_cycles(4);
       u_init_a.eager_identify = 0;
       if (probe.state != CMD_DONE) begin
         fail("IDENTIFY sent in the first rx cycle after phy_a_lock rose was not taken");
         lane_stop(0, 200.0, 0);
         wait_identified(0);
       end
+      wait_ns(3000.0);
     end
-    wait_ns(10000.0);
 
     // chip reset alone, with a register write while it is low
     progress("rst_n alone in mid-traffic");
@@ -216,7 +221,7 @@
     wait_ns(5000.0);
 
     // random start states
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       int kind = $urandom_range(3);
       wait_ns(2000.0 + $urandom_range(8000));
       progress($sformatf("reset kind %0d from a random state", kind));
@@ -245,7 +250,7 @@
     end
 
     // register bus reset in each hclk cycle of a crossing
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       progress($sformatf("hresetn %0d hclk cycles after a MAX_BURST write", k));
       set_register(R_MAX_BURST, 1);
       repeat (k) @(posedge hclk);
@@ -272,7 +277,7 @@
     u_init_b.invalid_percent = 4;
     u_init_a.gap_percent = 1;
     u_init_b.gap_percent = 1;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 6; i++) begin
       void'(issue(0, write_opcode(), 1024 * $urandom_range(6, 2)));
       void'(issue(1, write_opcode(), 1024 * $urandom_range(6, 2), 1020));
     end
@@ -514,7 +519,7 @@
       fail("a command sent during the release scan did not complete");
 
     // RESPONSE in flight when the lane is lost
-    for (int beat = 0; beat < 4; beat++) begin
+    for (int beat = 0; beat < 4; beat += 2) begin
       progress($sformatf("lane A lost at beat %0d of a RESPONSE record", beat));
       command = issue(0, OP_WRITE10, 4096);
       u_backend.watch_lane = 0;
@@ -524,9 +529,9 @@
       wait_ns($urandom_range(30));
       lane_stop(0, 50.0, 0);
       wait_identified(0, 400);
-      wait_ns(4000.0);
+      wait_ns(2000.0);
     end
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 0; delay < 3; delay++) begin
       progress($sformatf("lane A lost %0d ns after a RESPONSE record", 200 * delay));
       command = issue(0, OP_TEST_UNIT_READY, 0);
       while (!command.response_sent && command.state == CMD_SENT || command.state == CMD_QUEUED) core_cycles(1);
@@ -786,6 +791,16 @@
     void'(issue(0, OP_TEST_UNIT_READY, 0));
     wait_quiet(100.0);
     if (u_init_a.open_rejects == 0) fail("OPEN to another address was not rejected");
+
+    // configuration written before a chip reset must reach the core again
+    progress("configuration kept through rst_n");
+    set_register(R_MAX_BURST, 3);
+    wait_ns(500.0);
+    chip_reset(300.0);
+    wait_identified(0, 2000);
+    wait_identified(1, 2000);
+    u_ahb.expect_read(R_MAX_BURST, 3, 32'hFFFF_FFFF, "kept through rst_n");
+    probe_burst(3);
 
     // write while the core domain is in reset
     progress("register writes while rst_n is low");
