@@ -53,6 +53,7 @@ module ssp_connection
 );
 
   localparam logic [6:0] OPEN_RETRY_CYCLES = 7'd64;
+  localparam logic [4:0] CONFIG_SETTLE_CYCLES = 5'd31;
 
   typedef enum logic [1:0] {
     CLOSED,
@@ -67,6 +68,7 @@ module ssp_connection
   logic        identify_sent;
   logic        identify_seen;
   logic [6:0]  retry_count;
+  logic [4:0]  settle_count;
   logic        done_sent;
   logic        done_received;
   logic        close_sent;
@@ -87,6 +89,17 @@ module ssp_connection
   logic [19:0] sent_timer [2];
   logic        sent_expired;
   logic        sent_pop;
+
+  // The first IDENTIFY after core reset waits 32 cycles. The port address is
+  // copied from the register bus only after core leaves reset, which takes
+  // up to about 18 cycles, and IDENTIFY must carry the copied value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= CONFIG_SETTLE_CYCLES;
+    end else if (settle_count != 5'd0) begin
+      settle_count <= settle_count - 5'd1;
+    end
+  end
 
   // send IDENTIFY once the lane is up
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +133,7 @@ module ssp_connection
   assign connected = state == OPEN;
 
   // open a connection when a frame waits
-  assign address_request = identify_pending || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request);
+  assign address_request = (identify_pending && (settle_count == 5'd0)) || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request);
   assign address_open = !identify_pending;
 
   // track the connection
