@@ -29,6 +29,9 @@ module ssp_elastic_buffer (
   logic [3:0]  read_binary_next;
   logic [1:0]  flush_tail;
   logic        flush;
+  logic [1:0]  flush_age;
+  logic        writer_reset_seen;
+  logic        writer_zero_last;
   logic        empty;
 
   // stop writing one lap ahead of the reader
@@ -106,6 +109,37 @@ module ssp_elastic_buffer (
   assign empty = read_gray == write_gray_core;
   assign read_binary_next = read_binary + 4'd1;
 
+  // A lane loss resets the writer to zero, and dwords written after the
+  // relock must survive the flush, because the initiator may send its
+  // IDENTIFY in the first cycle after lock rises. So the reader stops
+  // following the writer once it has seen the writer at zero for two cycles
+  // early in the flush. A writer that merely passes zero, or a lane disabled
+  // with lock held, is followed throughout.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      writer_zero_last <= 1'b0;
+    end else begin
+      writer_zero_last <= write_gray_core == 4'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_age <= '0;
+      writer_reset_seen <= 1'b0;
+    end else if (!flush) begin
+      flush_age <= '0;
+      writer_reset_seen <= 1'b0;
+    end else begin
+      if (flush_age != 2'd3) begin
+        flush_age <= flush_age + 2'd1;
+      end
+      if ((flush_age != 2'd3) && writer_zero_last && (write_gray_core == 4'd0)) begin
+        writer_reset_seen <= 1'b1;
+      end
+    end
+  end
+
   // read one dword a cycle, or follow the writer while flushing
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -113,8 +147,10 @@ module ssp_elastic_buffer (
       read_gray <= '0;
       read_valid <= 1'b0;
     end else if (flush) begin
-      read_binary <= write_binary_core;
-      read_gray <= write_gray_core;
+      if (!writer_reset_seen) begin
+        read_binary <= write_binary_core;
+        read_gray <= write_gray_core;
+      end
       read_valid <= 1'b0;
     end else begin
       read_valid <= !empty;
