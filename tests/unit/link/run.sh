@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/link
+build=${LINK_BUILD:-$root/build/link}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 passed=0
 failed=0

@@ -8,6 +8,7 @@ module tb_link;
   localparam int CORE_PERIOD = 6666;
   localparam int RX_PERIOD = 6672;
   localparam logic [63:0] TARGET_ADDR = 64'h5000_C500_1234_5670;
+  localparam logic [63:0] WRITTEN_ADDR = 64'h5000_C501_1234_5678;
   localparam logic [63:0] INITIATOR_ADDR = 64'h5000_C500_AAAA_BB01;
   localparam logic [35:0] IDLE_DWORD = 36'h0;
 
@@ -76,12 +77,13 @@ module tb_link;
     .rst_n(rx_rst_n)
   );
 
-  // lane level as the chip makes it: caught, synchronized, registered
+  // Lane level as the chip makes it: caught, synchronized, registered. The
+  // catch flop holds until its synchronized level is high.
   always_ff @(posedge core_clk or negedge (rst_n && lock)) begin
     if (!(rst_n && lock)) begin
       lock_caught <= 1'b1;
     end else begin
-      lock_caught <= 1'b0;
+      lock_caught <= lock_caught && !lock_lost;
     end
   end
 
@@ -112,6 +114,7 @@ module tb_link;
   logic [3:0]  phy_rx_ctrl = '0;
   logic [31:0] phy_tx_data;
   logic [3:0]  phy_tx_ctrl;
+  logic [63:0] cfg_sas_addr = TARGET_ADDR;
   logic [19:0] cfg_ack_timeout = 20'd150000;
   logic [11:0] cfg_done_timeout = 12'd4095;
   logic        rx_valid;
@@ -149,7 +152,7 @@ module tb_link;
     .phy_rx_ctrl(phy_rx_ctrl),
     .phy_tx_data(phy_tx_data),
     .phy_tx_ctrl(phy_tx_ctrl),
-    .cfg_sas_addr(TARGET_ADDR),
+    .cfg_sas_addr(cfg_sas_addr),
     .cfg_ack_timeout(cfg_ack_timeout),
     .cfg_done_timeout(cfg_done_timeout),
     .rx_valid(rx_valid),
@@ -349,6 +352,9 @@ module tb_link;
     logic [7:0] code;
     logic       is_primitive;
     logic [31:0] crc;
+    if (!core_rst_n) begin
+      align_last_code = -1;
+    end
     if (!lane_down_last && core_rst_n) begin
       is_primitive = phy_tx_ctrl == CTRL_PRIM && phy_tx_data[31:24] == K28_5 && phy_tx_data[15:0] == PRIM_FILL;
       code = phy_tx_data[23:16];
@@ -729,6 +735,7 @@ module tb_link;
     int request;
     int eof_pin;
     int reject_cycle;
+    int start_before;
     logic found;
     tx_frame_t sent;
     tx_frame_t second;
@@ -1099,6 +1106,45 @@ module tb_link;
     credit_model = 1'b0;
     end_test();
 
+    // A frame requested after the target's DONE waits for both CLOSEs and
+    // then goes out in a connection of the target's own.
+    begin_test("frame_after_done_waits_for_close");
+    cfg_done_timeout = 12'd64;
+    wait_primitive(P_DONE, 200, seen);
+    tx_frames = {};
+    tx_primitives = {};
+    start_before = tx_start_cycle;
+    fork
+      transport_send(ssp_content(5, 15), -1, request);
+    join_none
+    wait_cycles(80);
+    if (tx_frames.size() != 0 || tx_start_cycle != start_before) begin
+      error("frame or OPEN sent in the connection after DONE");
+    end
+    send_primitive(P_DONE);
+    wait_primitive(P_CLOSE, 60, seen);
+    if (tx_frames.size() != 0) begin
+      error("frame or OPEN sent before the initiator's CLOSE");
+    end
+    send_primitive(P_CLOSE);
+    wait_tx_frame(100, sent, found);
+    if (found && (!sent.address || !same_content(sent.content, address_frame(AF_OPEN, INITIATOR_ADDR, TARGET_ADDR)))) begin
+      error("no OPEN of the target's own after the close");
+    end
+    send_primitive(P_OPEN_ACCEPT);
+    send_primitive(P_RRDY);
+    wait_tx_frame(100, sent, found);
+    if (found && (sent.address || !sent.crc_ok || !same_content(sent.content, ssp_content(5, 15)))) begin
+      error("frame in the new connection wrong");
+    end
+    send_primitive(P_ACK);
+    wait_idle_queue();
+    if (!connected) begin
+      error("not connected after the target's OPEN");
+    end
+    cfg_done_timeout = 12'd4095;
+    end_test();
+
     // lane loss
     begin_test("lane_down_mid_frame");
     rx_credit_ok = 1'b1;
@@ -1255,6 +1301,64 @@ module tb_link;
     if (crc_error_count != 0) begin
       error($sformatf("%0d bad frames seen after short drops", crc_error_count));
     end
+    end_test();
+
+    // The initiator's IDENTIFY starts in the first rx cycle after lock
+    // rises, after short and long drops at several phases.
+    begin_test("identify_in_first_cycle_after_relock");
+    for (int drop = 0; drop < 12; drop++) begin
+      wait_cycles(20);
+      #((drop % 6) * 1111);
+      lock = 1'b0;
+      if (drop < 6) begin
+        #2000;
+      end else begin
+        #200000;
+      end
+      rx_queue = {};
+      @(negedge rx_clk);
+      tx_frames = {};
+      send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+      lock = 1'b1;
+      wait_idle_queue();
+      wait_cycles(60);
+      if (!identified) begin
+        error($sformatf("drop %0d: IDENTIFY in the first rx cycle after lock rose was lost", drop));
+      end
+      send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+      wait_primitive(P_OPEN_ACCEPT, 100, seen);
+    end
+    end_test();
+
+    // The register copy lands in core some cycles after core reset ends, and
+    // the IDENTIFY after that reset must carry the copied address.
+    begin_test("identify_after_reset_carries_copied_address");
+    rst_n = 1'b0;
+    wait_cycles(4);
+    tx_frames = {};
+    rst_n = 1'b1;
+    @(posedge core_rst_n);
+    wait_cycles(18);
+    cfg_sas_addr = WRITTEN_ADDR;
+    found = 1'b0;
+    for (int waited = 0; waited < 300 && !found; waited++) begin
+      @(negedge core_clk);
+      found = tx_frames.size() != 0;
+    end
+    if (!found) begin
+      error("no IDENTIFY after core reset");
+    end else begin
+      sent = tx_frames.pop_front();
+      if (!same_content(sent.content, address_frame(AF_IDENTIFY, 64'h0, WRITTEN_ADDR))) begin
+        error($sformatf("IDENTIFY carries %08h%08h", sent.content[3], sent.content[4]));
+      end
+    end
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    wait_idle_queue();
+    if (!identified) begin
+      error("lane not identified after core reset");
+    end
+    cfg_sas_addr = TARGET_ADDR;
     end_test();
 
     begin_test("align_rotation");
