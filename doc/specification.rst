@@ -787,9 +787,10 @@ covers the derived need with margin.
 After the core reset ends, the tag engine writes zero into every context
 before it issues anything, because the macros power up unknown and an
 allocation keeps the generation that it finds. The clear takes 64 core
-cycles. The earliest COMMAND after a reset, which must follow both IDENTIFY
-frames and an OPEN, ends near the end of the clear, so at worst its
-allocation waits a few cycles.
+cycles. The first IDENTIFY after a core reset waits 32 cycles, so
+that it carries the port address copied from the register bus. The earliest
+COMMAND, which must follow both IDENTIFY frames and an OPEN, therefore
+reaches the tag engine after the clear has ended.
 
 Modes
 -----
