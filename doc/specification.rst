@@ -786,11 +786,12 @@ covers the derived need with margin.
 
 After the core reset ends, the tag engine writes zero into every context
 before it issues anything, because the macros power up unknown and an
-allocation keeps the generation that it finds. The clear takes 64 core
-cycles. The first IDENTIFY after a core reset waits 32 cycles, so
-that it carries the port address copied from the register bus. The earliest
-COMMAND, which must follow both IDENTIFY frames and an OPEN, therefore
-reaches the tag engine after the clear has ended.
+allocation keeps the generation that it finds. The clear takes 64 core cycles.
+The first IDENTIFY after a core reset waits 32 cycles, so that it carries the
+port address copied from the register bus. The earliest COMMAND, which must
+follow both IDENTIFY frames and an OPEN, therefore reaches the tag engine
+about 80 core cycles after the reset at the earliest, after the clear has
+ended.
 
 Modes
 -----
