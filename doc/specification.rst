@@ -463,8 +463,9 @@ register (one tgt cycle, 10 ns), two core synchronizer stages and up to one
 cycle of phase (20 ns). It writes the next entry in the following core cycle
 (6.7 ns), and the backend sees it after two tgt synchronizer stages and up to
 one cycle of phase (30 ns). The round trip is about 67 ns, or 6.7 beats, so
-the request FIFO needs at least 8 entries.
-The plan takes 16 to ride out bank conflicts and the gaps between records.
+the request FIFO needs at least 8 entries. It has 16, to ride out the gap
+between records, because the target port sends a record's header only when
+every buffer read of the record before it has come back.
 
 The response FIFO is drained by the faster clock, so the same round trip only
 decides whether the backend ever waits for ``be_rsp_ready``. RESPONSE records
