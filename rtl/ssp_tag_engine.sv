@@ -175,6 +175,8 @@ module ssp_tag_engine
   logic [TAGS-1:0]     abort_wait;
   logic [TAGS-1:0]     zombie;
   logic [TAGS-1:0]     tag_lane;
+  logic [TAGS-1:0]     allocated;
+  logic [TAGS-1:0]     stale;
   logic [TAGS-1:0]     queued;
 
   // lane epochs and release scan
@@ -586,7 +588,7 @@ module ssp_tag_engine
   assign end_fits = (end_rel[12:9] < ctx_halves) || ((end_rel[12:9] == ctx_halves) && (end_rel[8:0] == '0));
   assign end_at_burst = (end_rel[12:9] == ctx_halves) && (end_rel[8:0] == '0);
   assign next_at_burst = (ctx.next_rel[12:9] == ctx_halves) && (ctx.next_rel[8:0] == '0);
-  assign lane_current = ctx.epoch == epoch[ctx.lane];
+  assign lane_current = (ctx.epoch == epoch[ctx.lane]) && !stale[t3];
   assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
   assign start_rel = s3.value[25:13];
   assign end_rel = s3.value[12:0];
@@ -938,6 +940,29 @@ module ssp_tag_engine
         scan_index <= scan_index + 1'b1;
         if (scan_index == 6'(TAGS - 1)) begin
           scan_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Mark every allocated tag of a lost lane at once. The scan frees marked
+  // contexts whatever their epoch, because a lock that drops four times
+  // before the scan reaches a context wraps the two-bit epoch back to it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      stale <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (!busy[t]) begin
+          allocated[t] <= 1'b0;
+        end else if (set_cmd_pending && (t3 == 6'(t))) begin
+          allocated[t] <= 1'b1;
+        end
+        if (!busy[t]) begin
+          stale[t] <= 1'b0;
+        end else if (allocated[t] && bump[tag_lane[t]]) begin
+          stale[t] <= 1'b1;
         end
       end
     end
