@@ -100,12 +100,13 @@ module tb_link;
   // Optionally the lane level comes one flop behind the catch flop, ahead
   // of the pointer synchronizers, to exercise the buffer's flush tail.
   logic fast_lane_level = 1'b0;
+  logic lane_hold = 1'b0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_down <= 1'b1;
     end else begin
-      lane_down <= fast_lane_level ? lock_caught : lock_lost;
+      lane_down <= (fast_lane_level ? lock_caught : lock_lost) || lane_hold;
     end
   end
 
@@ -1328,6 +1329,35 @@ module tb_link;
       send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
       wait_primitive(P_OPEN_ACCEPT, 100, seen);
     end
+    end_test();
+
+    // A lane held down well past the relock fills the buffer with the start
+    // of a frame that it cannot finish. That start must neither count as a
+    // bad frame nor stop the next IDENTIFY.
+    begin_test("frame_cut_by_long_hold_dropped");
+    crc_error_count = 0;
+    wait_cycles(20);
+    lock = 1'b0;
+    lane_hold = 1'b1;
+    #200000;
+    rx_queue = {};
+    @(negedge rx_clk);
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    lock = 1'b1;
+    wait_cycles(40);
+    lane_hold = 1'b0;
+    wait_idle_queue();
+    wait_cycles(40);
+    if (crc_error_count != 0) begin
+      error("part of a frame cut by the hold was read");
+    end
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    wait_idle_queue();
+    if (!identified) begin
+      error("IDENTIFY after the hold was not taken");
+    end
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 100, seen);
     end_test();
 
     // The register copy lands in core some cycles after core reset ends, and
