@@ -1,7 +1,7 @@
 // SSP target proxy
 
 module paterna_ssp #(
-  parameter int RESEQ_DEPTH = 16
+  parameter int RESEQ_DEPTH = 8
 ) (
   // clocks and resets
   input  logic        rx_a_clk,
