@@ -96,7 +96,8 @@
       "+test=reseq_depth",
       "+test=lane_loss",
       "+test=backend_idle",
-      "+test=registers"
+      "+test=registers",
+      "+test=link_rules"
     ]
   },
   "spec": "doc/specification.rst",
