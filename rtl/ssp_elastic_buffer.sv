@@ -113,8 +113,8 @@ module ssp_elastic_buffer (
   // relock must survive the flush, because the initiator may send its
   // IDENTIFY in the first cycle after lock rises. So the reader stops
   // following the writer once it has seen the writer at zero for two cycles
-  // early in the flush. A writer that merely passes zero, or a lane disabled
-  // with lock held, is followed throughout.
+  // early in the flush. A writer that only passes zero is still followed,
+  // but one that rests at zero on a lane disabled with lock held is not.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       writer_zero_last <= 1'b0;
