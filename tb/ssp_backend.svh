@@ -151,6 +151,10 @@ module ssp_backend (
     if (req_valid && req_ready) begin
       request.push_back(req_data);
       held_valid = 0;
+      if (request.size() > 129) begin
+        fail($sformatf("request record of more than 129 beats, header %016h", request[0]));
+        request.delete();
+      end
       if (idle_at_request_beat == request.size() - 1 && !idle_at_request_stalled) begin
         idle_at_request_beat = -1;
         raise_idle();
