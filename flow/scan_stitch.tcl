@@ -156,13 +156,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # The chains are left to the router at 40 ns, so the cells are not placed
 # again, and the SRAM pin registers stay beside their pins.
 estimate_parasitics -placement
+set_max_transition $repair_max_slew [current_design]
 repair_design
 detailed_placement
 
 # repair setup on the legal placement
 # Legalizing after this repair instead moved cells by up to 250 um, out of
-# the keep-outs that the repair had filled, and lost a nanosecond.
+# the keep-outs that the repair had filled, and lost a nanosecond. Without
+# close_reachable the repair judged the worst end out of reach and took all
+# of its work back.
 estimate_parasitics -placement
+set_opt_config -close_reachable 1
 repair_timing -setup
 detailed_placement
 check_placement

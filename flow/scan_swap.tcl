@@ -19,7 +19,7 @@ set left {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^sg13g2_(dfrbpq?)_([12])$} $name -> kind drive]} {
-    if {[regexp {^sg13g2_(df|dl|sdf)} $name] && ![string match sg13g2_sdf* $name]} {
+    if {[regexp {^sg13g2_(df|dl[hl])} $name]} {
       lappend left [$inst getName]
     }
     continue

@@ -58,8 +58,11 @@ set min_signal_layer Metal1
 set max_signal_layer Metal5
 
 # placement
+# Repair holds slews to 0.75 ns, well inside the kit's limits, because a weak
+# gate left on a long wire cost over a nanosecond of setup at placement.
 set place_density 0.60
 set scan_chains 12
+set repair_max_slew 0.75
 
 # load the kit and the design's views
 proc load_views {} {

@@ -267,7 +267,7 @@ proc clock_port {net} {
 
 # cells that repair puts on a net without changing its function
 proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
 
 # loads behind a net, through repeaters, with their inversion count
@@ -305,7 +305,13 @@ proc loads_behind {net} {
 
 # whether a net reaches a port, uninverted
 proc drives_port {net name} {
-  expr {[lsearch -exact [loads_behind $net] [list port $name 0]] >= 0}
+  foreach load [loads_behind $net] {
+    lassign $load kind port inversions
+    if {$kind eq "port" && $port eq $name && $inversions % 2 == 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # next scan flop after a net
@@ -327,7 +333,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+  } elseif {[regexp {^sg13g2_(df|dl[hl])} $master]} {
     lappend plain_flops [$inst getName]
   }
 }
@@ -365,7 +371,7 @@ foreach load [loads_behind [[$block findBTerm scan_en] getNet]] {
   lassign $load inst pin inversions
   if {$pin eq "SCE" && $inversions % 2 == 0} {
     incr reached
-  } elseif {$load ne {port scan_en 0}} {
+  } elseif {[lrange $load 0 1] ne {port scan_en}} {
     lappend foreign $load
   }
 }
