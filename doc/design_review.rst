@@ -283,8 +283,8 @@ review of their own.
      - the sign-off grid and drop checks
    * - lane loss
      - a lane epoch in each context, the scan frees older epochs
-     - the same, and a lane lost during its own scan stays down until the
-       scan ends
+     - the same, and every allocated tag of a lost lane is marked stale at
+       once, so the scan frees it whatever its epoch
      - A chattering lock wraps the 2-bit epoch (the Protocol models
        document, section Findings).
-     - not covered yet, the RTL does not apply it
+     - not covered yet, no run drops one lock four times within a scan

@@ -1066,9 +1066,12 @@ Ordering and replay rules
 The two protocol models (see the Protocol models document, section Findings)
 settled these rules, which the RTL must keep:
 
-* A lane that is lost while its own release scan is still running stays down
-  until that scan has ended. At most three epochs of a lane are then live,
-  and the 2-bit epoch never wraps.
+* When a lane is lost, every allocated tag of that lane is marked stale at
+  once, and the release scan frees a context that is marked or carries an
+  older epoch. Four losses of one lane before the scan reaches a context
+  would otherwise wrap the 2-bit epoch back to the context's value and leave
+  it looking current. The models proposed holding the lane down until its
+  scan ends, and the RTL closes the same case with the mark instead.
 * No frame is built for a context whose epoch is not its lane's current
   epoch. The grant and the RESPONSE check test the epoch, and an XFER_RDY
   retry relies on frame build dropping every frame of a lost lane.
@@ -1089,15 +1092,11 @@ Open points
 -----------
 
 These were found by reading the RTL against this document and the models'
-findings. No run covers them yet.
+findings.
 
-* The lane epoch is 2 bits, and a context counts as current when its epoch
-  equals its lane's. If one lane is lost four times before the release scan
-  reaches a tag of that lane, the tag's epoch matches again and the tag is
-  never released. Each loss needs only a few core cycles of ``lane_X_down``,
-  and the scan of 64 tags takes at least 64 cycles. The first rule of
-  section Ordering and replay rules closes this, and the tag engine does not
-  apply it yet.
+* No run drops one lane's lock four times before the release scan reaches a
+  tag, so the stale mark of the first rule in section Ordering and replay
+  rules is not exercised.
 * The two-entry port queues of the data buffer sit at the column edge and
   drive the arbiters and bank input registers of all eight banks in one core
   cycle, across about 1.3 mm of the column, and the eight grants come back
@@ -1106,8 +1105,6 @@ findings. No run covers them yet.
 * STATUS bit 5 (core in reset) is fetched from the core domain, and every
   fetch reads zero while the core is in reset, so the bit can never read as
   one.
-* The top still builds ``RESEQ_DEPTH`` 16 by default, while the size rule
-  above gives 8.
 * In test mode the hclk domain takes its reset from ``hresetn``, while the
   Interface document, section Test, says that every register's reset comes
   from ``rst_n``.
