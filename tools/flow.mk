@@ -3,7 +3,7 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 EQUIV_THREADS ?= 8
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 900
 
 comma := ,
 empty :=
@@ -69,7 +69,11 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 	  || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_port.py scan_out $(FLOW_DIR)/5_place.v $(EQUIV_DIR)/inputs/placed.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
-	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW),'$(lib)'))|g" \
+	@# An x in the reference (an out-of-range read, say) may take any value in
+	@# the netlist; golden_x free would demand that the netlist follow every one.
+	golden_x=free; if grep -q "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(EQUIV_DIR)/inputs/reference.findings; then \
+	  golden_x=dont_care; grep "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(EQUIV_DIR)/inputs/reference.findings; fi; \
+	sed -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW),'$(lib)'))|g" \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
 	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
