@@ -37,7 +37,7 @@ for run in "${runs[@]}"; do
   echo "run $run: started"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 900 poppy sim -f "$files" --top paterna_ssp_tb --timescale 1ns/1ps --seed "$seed" \
+  timeout 900 poppy sim -f "$files" --top paterna_ssp_tb --timescale 1ns/1ps --seed "$seed" --threads 2 --build-threads 2 \
     $run +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
