@@ -143,9 +143,14 @@ centred on the core height. The bands above and below it stay open for cells
 and for wires between the west and east regions. An earlier version spread the
 pairs over the whole height, and cells that the setup repair put into the wide
 gaps behind them were later moved by up to 250 um. The column's x position shares the remaining width
-between the west and east regions in proportion to their planned cells. The
-two tag RAMs form a second pair against the west edge, just above mid height,
-around a 60 um channel for the tag engine.
+between the west region (lanes, transport, registers) and the east region
+(target port, backend port) in proportion to the register area of those
+units in the netlist, which keep their instance names through synthesis. The
+two tag RAMs form a second pair just above mid height, around a 90 um channel
+for the tag engine, with a 60 um strip free on their west side. That strip
+opens the channel at both ends: with the pair against the west edge and a
+60 um channel, the closed end of the channel was the most crowded place of
+the trial route.
 
 Macros are found by their master name and put in the order of the index in
 their instance names, so bank n of the RTL lands in pair n / 2. Every macro

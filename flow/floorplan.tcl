@@ -10,6 +10,8 @@ read_sdc $func_sdc
 # Each flop is counted at the area of the scan flop that replaces it.
 set cell_area 0.0
 set macro_area 0.0
+set west_registers 0.0
+set east_registers 0.0
 set block [ord::get_db_block]
 set database [ord::get_db]
 foreach inst [$block getInsts] {
@@ -23,9 +25,23 @@ foreach inst [$block getInsts] {
   set scan_master [$database findMaster $scan_name]
   if {$scan_master ne "NULL"} {
     set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / 1e6}]
+    set unit [lindex [split [$inst getName] .] 0]
+    foreach side {west east} {
+      if {$unit in [set ${side}_units]} {
+        set ${side}_registers [expr {[set ${side}_registers] + $area}]
+      }
+    }
   }
   set cell_area [expr {$cell_area + $area}]
 }
+
+# share the width beside the column by register area
+if {$west_registers == 0.0 || $east_registers == 0.0} {
+  error "floorplan: no registers found in the west units ($west_units) or the east units ($east_units)"
+}
+set west_share [expr {$west_registers / ($west_registers + $east_registers)}]
+puts [format "floorplan: registers %.0f um2 west, %.0f um2 east, west share %.3f" \
+  $west_registers $east_registers $west_share]
 
 # size the core
 set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
@@ -105,8 +121,10 @@ for {set pair 0} {$pair < $bank_pairs} {incr pair} {
 }
 
 # place the tag RAM pair
-# The pair sits against the west edge just above the lanes, low half MX and
-# high half R0, with the tag engine in its channel.
+# The pair sits near the west edge just above the lanes, low half MX and high
+# half R0, with the tag engine in its channel. A strip is left free on its west
+# side so that the channel opens at both ends; closed at the west, its far end
+# was the most crowded place of the trial route.
 set tags [macros_of $tag_macro]
 if {[llength $tags] != 2} {
   error "floorplan: found [llength $tags] tag RAMs, expected 2"
@@ -114,7 +132,7 @@ if {[llength $tags] != 2} {
 if {[string match *high* [[lindex $tags 0] getName]]} {
   set tags [lreverse $tags]
 }
-set tag_x $core_x
+set tag_x [snap [expr {$core_x + $tag_west_gap}] $site_width $core_x]
 set tag_pair_height [expr {2 * $tag_height + $tag_channel}]
 set tag_y [snap [expr {$core_y + 0.55 * $core_height - $tag_pair_height / 2}] $row_height $core_y]
 place_macro -macro_name [[lindex $tags 0] getName] -location [list $tag_x $tag_y] -orientation MX -exact

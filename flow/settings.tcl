@@ -31,14 +31,16 @@ set site_width 0.48
 # Banks stand in face-to-face pairs around a channel for their registers. The
 # channel starts at 90 um and is widened from the trial route of one pair.
 set bank_channel 90.0
-set tag_channel 60.0
+set tag_channel 90.0
+set tag_west_gap 60.0
 set macro_halo 10.0
 set bank_pairs 4
 
-# Share of the width beside the bank column that goes to the west region: the
-# lanes, tag engine and register file (22,700 planned cells) against the target
-# port and resequencer in the east (7,300).
-set west_share 0.757
+# The width beside the bank column is shared between the west region (lanes,
+# transport and registers) and the east region (target port and backend port)
+# in proportion to the register area of their units in the netlist.
+set west_units {u_link_a u_link_b u_transport u_registers u_resets}
+set east_units {u_target_port u_backend_port}
 
 # pins
 set pin_layer_horizontal Metal3
