@@ -372,6 +372,8 @@ package ssp_ref_model;
     ssp_command by_index[TAGS];
     int unsigned next_serial = 1;
     int max_burst = 4;
+    int ack_timeout = 150000;
+    int done_timeout = 64;
     int reseq_depth = 16;
     bit exact_bursts = 0;
     logic [63:0] port_addr[2];

@@ -328,6 +328,14 @@ module paterna_ssp_tb;
         if (pages < model.max_burst) wait_ns(3000.0);
         model.max_burst = pages;
       end
+      R_DONE_TIMEOUT: begin
+        if (value[11:0] > model.done_timeout) wait_ns(1000.0);
+        model.done_timeout = value[11:0];
+      end
+      R_ACK_TIMEOUT: begin
+        if (value[19:0] > model.ack_timeout) wait_ns(1000.0);
+        model.ack_timeout = value[19:0];
+      end
       R_PORT_A_ADDR_LO: model.port_addr[0][31:0] = value;
       R_PORT_A_ADDR_HI: model.port_addr[0][63:32] = value;
       R_PORT_B_ADDR_LO: model.port_addr[1][31:0] = value;
@@ -342,6 +350,8 @@ module paterna_ssp_tb;
 
   function automatic void registers_reset();
     model.max_burst = 4;
+    model.ack_timeout = ACK_TIMEOUT_RESET;
+    model.done_timeout = DONE_TIMEOUT_RESET;
     model.port_addr[0] = PORT_A_ADDR_RESET;
     model.port_addr[1] = PORT_B_ADDR_RESET;
   endfunction
@@ -483,6 +493,7 @@ module paterna_ssp_tb;
       endcase
     end
     progress($sformatf("%0d commands completed, %0d lost, %0d TASK SET FULL", done, lost, task_set_full));
+    check_grant_order();
 
     // status at rest
     read_register(R_STATUS, status);
@@ -496,6 +507,25 @@ module paterna_ssp_tb;
     if (model.counters_exact) check_counters();
     else progress("counters not compared: a lane loss or reset in this run makes them inexact");
   endtask
+
+  // first XFER_RDYs of one lane follow the order in which its COMMANDs arrived
+  function automatic void check_grant_order();
+    ssp_command writes[$];
+    foreach (model.commands[serial]) begin
+      ssp_command command = model.commands[serial];
+      if (command.state == CMD_DONE && command.has_data() && command.first_xfer_rdy_time > 0) writes.push_back(command);
+    end
+    foreach (writes[i]) begin
+      foreach (writes[k]) begin
+        if (writes[i].lane == writes[k].lane && writes[i].eof_time < writes[k].eof_time &&
+            writes[i].first_xfer_rdy_time > writes[k].first_xfer_rdy_time) begin
+          fail($sformatf("serial %0d got its first XFER_RDY after serial %0d, whose COMMAND came later on lane %0d",
+                         writes[i].serial, writes[k].serial, writes[i].lane));
+          return;
+        end
+      end
+    end
+  endfunction
 
   task automatic check_counter(logic [11:0] address, string name, int unsigned expected);
     logic [31:0] value;

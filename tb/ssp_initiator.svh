@@ -108,6 +108,9 @@ module ssp_initiator #(
   int turnaround_samples = 0;
   realtime previous_sof_time = 0;
   bit lose_next_response_ack = 0;
+  realtime withheld_eof_time = 0;
+  realtime rx_eof_time = 0;
+  realtime target_activity_time = 0;
   bit skip_ack = 0;
   bit measure_turnaround = 0;
   int frames_sent = 0;
@@ -677,7 +680,11 @@ module ssp_initiator #(
           if (!rx_in_frame) fail($sformatf("%s: EOF outside a target frame", name));
           else if ((code == P_EOAF) != rx_address)
             fail($sformatf("%s: frame closed by the wrong primitive", name));
-          else frame_received(presented);
+          else begin
+            rx_eof_time = presented;
+            if (!rx_address) target_activity_time = presented;
+            frame_received(presented);
+          end
           rx_in_frame = 0;
           target_sending = 0;
         end
@@ -705,7 +712,11 @@ module ssp_initiator #(
           end
         end
         P_DONE: begin
+          int quiet = $floor((presented - target_activity_time) / core_period + 0.01);
           if (connection != CONNECTED) fail($sformatf("%s: DONE outside a connection", name));
+          else if (quiet + 1 < model.done_timeout)
+            fail($sformatf("%s: DONE %0d core cycles after the target's last frame, DONE_TIMEOUT is %0d", name,
+                           quiet, model.done_timeout));
           done_received = 1;
           target_done = 1;
         end
@@ -743,6 +754,7 @@ module ssp_initiator #(
   endfunction
 
   function automatic void open_connection();
+    target_activity_time = $realtime - core_period;
     connection = CONNECTED;
     connections++;
     done_sent = 0;
@@ -851,6 +863,8 @@ module ssp_initiator #(
         model.count_xfer_rdys++;
         if (rx_content.size() != 9 || rx_content[8] != 0)
           fail($sformatf("%s: XFER_RDY of %0d dwords", name, rx_content.size()));
+        if (command != null && command.xfer_rdys == 0 && command.first_xfer_rdy_time == 0)
+          command.first_xfer_rdy_time = rx_sof_time;
         if (command == null) fail($sformatf("%s: XFER_RDY for unknown tag 0x%04h", name, tag));
         else if (nak_next_xfer_rdy) begin
           nak_next_xfer_rdy = 0;
@@ -865,7 +879,7 @@ module ssp_initiator #(
           int offset = rx_content[6];
           int length = rx_content[7];
           bit again = command.retransmit_expected;
-          if (command.xfer_rdys == 0) command.first_xfer_rdy_time = presented_time();
+          if (again) ack_timeout_elapsed("XFER_RDY");
           model.check_xfer_rdy(command, offset, length, rx_content[4][15:0]);
           command.xfer_rdys++;
           command.burst_valid = 1;
@@ -876,6 +890,7 @@ module ssp_initiator #(
             lose_next_xfer_rdy_ack = 0;
             command.retransmit_expected = 1;
             model.count_ack_timeouts++;
+            withheld_eof_time = rx_eof_time;
             grant_credit();
             return;
           end
@@ -893,6 +908,17 @@ module ssp_initiator #(
 
   function automatic realtime presented_time();
     return $realtime - core_period;
+  endfunction
+
+  // a frame whose ACK was withheld comes again no sooner than ACK_TIMEOUT after its EOF
+  function automatic void ack_timeout_elapsed(string kind);
+    int cycles;
+    if (withheld_eof_time == 0) return;
+    cycles = $floor((rx_sof_time - withheld_eof_time) / core_period + 0.01);
+    withheld_eof_time = 0;
+    if (cycles < model.ack_timeout)
+      fail($sformatf("%s: %s sent again %0d core cycles after its EOF, ACK_TIMEOUT is %0d", name, kind, cycles,
+                     model.ack_timeout));
   endfunction
 
   function automatic void turnaround(ssp_command command);
@@ -918,6 +944,7 @@ module ssp_initiator #(
     if (command == null) begin
       if (retransmit) begin
         retransmitted_responses++;
+        ack_timeout_elapsed("RESPONSE");
         return;
       end
       fail($sformatf("%s: RESPONSE for tag 0x%04h with no command", name, tag));
@@ -975,6 +1002,7 @@ module ssp_initiator #(
       lose_next_response_ack = 0;
       skip_ack = 1;
       model.count_ack_timeouts++;
+      withheld_eof_time = rx_eof_time;
     end
     command.state = CMD_DONE;
     command.done_time = $realtime;

@@ -147,6 +147,7 @@
     u_ahb.transfer(R_DONE_TIMEOUT, 1, 3'd2, 32'd80, rdata, error);
     if (error) fail("write in the first cycle after hresetn got ERROR");
     u_ahb.expect_read(R_DONE_TIMEOUT, 80, 32'hFFFF_FFFF, "written in the first cycle after hresetn");
+    model.done_timeout = 80;
     u_ahb.expect_read(R_MAX_BURST, 4, 32'hFFFF_FFFF, "after hresetn");
     u_ahb.expect_read(R_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "after hresetn");
     wait_ns(10000.0);
