@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow from a clean copy of the named commit. Slack
+is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
+clocks until the clock tree exists. Overflow is the total of the trial global
+route, in tracks. Area is the core area with the placed utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 10 10 8 24
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`placement_7ffb35e`
+     - placement
+     - +0.121
+     - 0.000
+     - -0.706
+     - 9,199
+     - not routed
+     - 4.26 mm2, 50%
