@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean copy of the named commit. Slack
+Each row is one run of the flow from a clean copy of the named commit, and
+its record is the file of the same name. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Area is the core area with the placed utilization.
@@ -18,7 +19,7 @@ route, in tracks. Area is the core area with the placed utilization.
      - Overflow
      - DRC
      - Area
-   * - :doc:`placement_7ffb35e`
+   * - placement_7ffb35e
      - placement
      - +0.121
      - 0.000
