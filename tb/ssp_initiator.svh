@@ -40,6 +40,15 @@ module ssp_initiator #(
   int lose_ack_next_data = 0;
   bit open_wrong_address = 0;
   bit reject_reported = 0;
+  bit corrupt_next_open = 0;
+  bit bad_open_pending = 0;
+  int bad_opens_ignored = 0;
+  int open_wait = 0;
+  int noise_percent = 0;
+  bit collide_next_open = 0;
+  bit open_now = 0;
+  int collisions = 0;
+  localparam int OPEN_WAIT_LIMIT = 300;
   bit hold_commands = 0;
   bit reject_next_open = 0;
   realtime reject_time = 0;
@@ -470,8 +479,13 @@ module ssp_initiator #(
       return;
     end
 
+    // idle, with data and invalid dwords that the target must ignore
     data = 32'h0;
     ctrl = CTRL_DATA;
+    if (noise_percent > 0 && $urandom_range(99) < noise_percent) begin
+      data = $urandom;
+      if ($urandom_range(1)) ctrl = 4'b0100;
+    end
   endfunction
 
   function automatic bit start_frame();
@@ -486,13 +500,29 @@ module ssp_initiator #(
     if (!identified()) return 0;
     case (connection)
       CLOSED: begin
-        if (have_work() && open_backoff == 0) begin
+        if ((have_work() || open_now) && open_backoff == 0) begin
+          open_now = 0;
           current = address_frame(AF_OPEN);
           frame_active = 1;
           position = 0;
           connection = OPENING;
           collision_seen = 0;
+          open_wait = 0;
+          if (corrupt_next_open) begin
+            corrupt_next_open = 0;
+            current.flip_dword = 2;
+            bad_open_pending = 1;
+          end
           return 1;
+        end
+      end
+      OPENING: begin
+        // a bad OPEN gets no answer, so give up on it and open again
+        open_wait++;
+        if (bad_open_pending && open_wait > OPEN_WAIT_LIMIT) begin
+          bad_open_pending = 0;
+          bad_opens_ignored++;
+          connection = CLOSED;
         end
       end
       CONNECTED: begin
@@ -556,6 +586,7 @@ module ssp_initiator #(
     frames_sent++;
     if (frame.address) begin
       if (frame.kind == AF_IDENTIFY) identify_sent = 1;
+      if (frame.bad()) model.count_crc_errors++;
       return;
     end
     if (frame.kind == FT_COMMAND) begin
@@ -668,6 +699,12 @@ module ssp_initiator #(
             target_sending = 1;
           end
           rx_sof_time = presented;
+
+          // open at once when the target starts its own OPEN, so that the two collide
+          if (rx_address && collide_next_open && connection == CLOSED && identified()) begin
+            collide_next_open = 0;
+            open_now = 1;
+          end
           if (rx_address && ready_pending) begin
             int cycles = $ceil((presented - lock_rise_time) / clk_period - 0.01);
             ready_pending = 0;
@@ -695,10 +732,12 @@ module ssp_initiator #(
           if (credit > CREDIT_MAX) fail($sformatf("%s: %0d credits outstanding from the target", name, credit));
         end
         P_OPEN_ACCEPT: begin
+          if (bad_open_pending) fail($sformatf("%s: OPEN with a bad CRC was accepted", name));
           if (connection != OPENING) fail($sformatf("%s: OPEN_ACCEPT with no OPEN pending", name));
           else open_connection();
         end
         P_OPEN_REJECT: begin
+          if (bad_open_pending) fail($sformatf("%s: OPEN with a bad CRC was answered", name));
           if (connection != OPENING) fail($sformatf("%s: OPEN_REJECT with no OPEN pending", name));
           else begin
             open_rejects++;
@@ -831,7 +870,10 @@ module ssp_initiator #(
               open_connection();
             end
           end
-          OPENING: collision_seen = 1;
+          OPENING: begin
+            collision_seen = 1;
+            collisions++;
+          end
           default: fail($sformatf("%s: target OPEN inside a connection", name));
         endcase
       end

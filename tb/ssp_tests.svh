@@ -334,6 +334,7 @@
       u_init_a.inject_damaged(command, expected, other.transfer_tag, command.serial + 1003);
       u_init_a.inject_damaged(command, expected, {command.transfer_tag[15:6] + 10'd1, command.transfer_tag[5:0]},
                               command.serial + 1004);
+      u_init_b.inject_damaged(command, expected, command.transfer_tag, command.serial + 1005);
     end
     core_cycles(2000);
     command.hold = 0;
@@ -668,6 +669,7 @@
     u_ahb.expect_read(R_PORT_B_ADDR_LO, PORT_B_ADDR_RESET[31:0], 32'hFFFF_FFFF, "PORT_B_ADDR_LO");
     u_ahb.expect_read(R_PORT_B_ADDR_HI, PORT_B_ADDR_RESET[63:32], 32'hFFFF_FFFF, "PORT_B_ADDR_HI");
     u_ahb.expect_read(R_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    u_ahb.expect_read(R_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS");
     for (address = R_COMMANDS; address <= R_RECORDS_RESENT; address += 4)
       u_ahb.expect_read(address, 0, 32'hFFFF_FFFF, "counter");
     u_ahb.expect_read(R_STATUS, 32'h000C_0003, 32'hFFFF_FFFF, "STATUS at rest");
@@ -843,8 +845,18 @@
       wait_ns($urandom_range(3000));
     end
     wait_quiet(300.0);
-    progress($sformatf("%0d and %0d connections, %0d collisions seen", u_init_a.connections,
-                       u_init_b.connections, u_init_a.collision_seen + u_init_b.collision_seen));
+    progress($sformatf("%0d and %0d connections", u_init_a.connections, u_init_b.connections));
+
+    // both sides open at once
+    progress("OPEN collision");
+    u_backend.response_delay_max = 200;
+    for (int i = 0; i < 3; i++) begin
+      u_init_a.collide_next_open = 1;
+      void'(issue(0, OP_TEST_UNIT_READY, 0));
+      wait_quiet(100.0);
+    end
+    u_backend.response_delay_max = 40;
+    if (u_init_a.collisions == 0) fail("no OPEN collision came about");
 
     // TASK frames and a frame over the length limit
     progress("TASK frame and a frame of 300 dwords");
@@ -856,6 +868,17 @@
     core_cycles(1500);
     command.hold = 0;
     wait_quiet(100.0);
+
+    // an OPEN with a bad CRC gets no answer, and idle noise is ignored
+    progress("OPEN with a bad CRC, noise between frames");
+    u_init_a.corrupt_next_open = 1;
+    u_init_a.noise_percent = 3;
+    u_init_b.noise_percent = 3;
+    for (int i = 0; i < 4; i++) void'(issue(i % 2, write_opcode(), 2048));
+    wait_quiet(100.0);
+    u_init_a.noise_percent = 0;
+    u_init_b.noise_percent = 0;
+    if (u_init_a.bad_opens_ignored != 1) fail("the OPEN with a bad CRC was not sent or not left unanswered");
 
     // the target opens again after OPEN_REJECT
     progress("OPEN_REJECT of the target's OPEN");
