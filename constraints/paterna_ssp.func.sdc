@@ -96,6 +96,12 @@ set_false_path -hold -from $async_in
 set first_stages [get_pins -hierarchical {*.stage1*/D}]
 set_max_delay 1.0 -ignore_clock_latency -from [all_registers] -to $first_stages
 
+# backend idle into core
+# be_idle sets its core catch flop asynchronously and is held high for 300 ns,
+# so its path only needs a bound. It carries the backend budget from the mean
+# tgt arrival, so allow one tgt period for budget and wire.
+set_max_delay $tgt_period -ignore_clock_latency -from [get_ports be_idle] -to [get_clocks core]
+
 # crossings of stored words
 # FIFO storage, the elastic buffers and the register copies are read on the
 # other clock only once a synchronized pointer or handshake says they are
