@@ -35,7 +35,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts equivalence early check-layout check-layout-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -49,6 +49,8 @@ $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_grid.odb $(FUNC_SDC) flow/setting
 $(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb $(FUNC_SDC) flow/settings.tcl flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 $(FLOW_DIR)/report.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/report.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/clock_tree.tcl FORCE
 	$(content_stamp)
 
 include tools/flow.mk
@@ -67,6 +69,7 @@ help:
 	@echo "make grid         power grid"
 	@echo "make place        global placement, scan stitch, legal placement and a DEF"
 	@echo "make report       placed timing, congestion and a picture"
+	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
@@ -78,6 +81,7 @@ floorplan: $(FLOW_DIR)/2_scan.odb
 grid: $(FLOW_DIR)/3_grid.odb
 place: $(PLACED_DEF)
 report: $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/placed.png
+cts: $(FLOW_DIR)/6_clock_tree.odb
 equivalence: $(BUILD)/equivalence/result.txt
 
 # sign-off's constraint and tap checks on the placed layout

@@ -13,6 +13,8 @@ set tag_macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_lefs [list $platform/lef/$bank_macro.lef $platform/lef/$tag_macro.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/${bank_macro}_slow_1p08V_125C.lib $platform/lib/${tag_macro}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/${bank_macro}_fast_1p32V_m55C.lib $platform/lib/${tag_macro}_fast_1p32V_m55C.lib]
 set func_sdc $::env(FUNC_SDC)
 
 # floorplan
@@ -66,13 +68,33 @@ set place_density 0.60
 set scan_chains 12
 set repair_max_slew 0.75
 
-# load the kit and the design's views
-proc load_views {} {
+# clock tree
+# The kit's fanout limit of 8 binds the leaves, and each SRAM clock pin joins
+# a leaf of its own registers after the tree is built, so leaves take 7 sinks.
+# The SRAM inputs need hold margin beyond their Liberty tables.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 7
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+set hold_margin 0.1
+
+# load the kit and the design's views, at the slow corner or at several
+proc load_views {{corners slow}} {
   foreach lef [list $::tech_lef $::cell_lef {*}$::macro_lefs] {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

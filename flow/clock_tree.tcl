@@ -1,0 +1,133 @@
+# Clock tree and timing repair
+
+source [file dirname [info script]]/settings.tcl
+load_views {slow fast}
+read_db $results/5_place.odb
+read_sdc $func_sdc
+set_wires
+set block [ord::get_db_block]
+
+# leave the scan enable free so that the shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# take the SRAM clock pins off their nets
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of their registers. Each pin joins a leaf of its registers instead.
+set macro_clocks {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set pin [$macro findITerm A_CLK]
+    lappend macro_clocks $macro [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# build the trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+# hang each SRAM clock pin on the leaf of its read registers nearest the pin
+# Launch and capture of the read then share one leaf, since the read path has
+# the least slack of all, and the short wire keeps the macro from being the
+# latest sink of that leaf.
+proc read_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set hop 0} {$hop < 6 && [llength $nets]} {incr hop} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || $cell eq $macro} {
+            continue
+          }
+          if {[string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+            lappend found $cell
+          } else {
+            foreach out [$cell getITerms] {
+              if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend next [$out getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+foreach {macro root} $macro_clocks {
+  lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach flop [read_registers $macro] {
+    set leaf [[$flop findITerm CLK] getNet]
+    set load [llength [$leaf getITerms]]
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$load < $clock_cluster_size + 1 && $distance < $best_distance} {
+      set best $leaf
+      set best_load $load
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no read register leaf found for [$macro getName]"
+  }
+  [$macro findITerm A_CLK] connect $best
+  puts [format "clock tree: %s clocked from %s, %d sinks before it, driver %.0f um away" \
+    [$macro getName] [$best getName] [expr {$best_load - 1}] [expr {$best_distance / 1000.0}]]
+}
+
+# time the ports against the built trees
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair setup, then hold with margin
+set_max_transition $repair_max_slew [current_design]
+set_opt_config -close_reachable 1
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# latency and skew at each corner
+foreach corner {slow fast} {
+  report_clock_latency -scene $corner -digits 3 > $reports/clock_latency_$corner.rpt
+  report_clock_skew -scene $corner -digits 3 > $reports/clock_skew_$corner.rpt
+}
+
+# worst and total slack of each capture clock over both corners
+set summary [open $reports/clock_tree_summary.txt w]
+puts $summary [format "%-6s %9s %9s %9s %9s" clock setup_wns setup_tns hold_wns hold_tns]
+foreach clock {rx_a rx_b core tgt hclk} {
+  set figures {}
+  foreach side {max min} {
+    set worst 1e9
+    set total 0.0
+    foreach pin [all_registers -clock $clock -data_pins] {
+      set slack [get_property $pin slack_$side]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + min(0.0, $slack)}]
+      }
+    }
+    lappend figures $worst $total
+  }
+  puts $summary [format "%-6s %9.3f %9.3f %9.3f %9.3f" $clock {*}$figures]
+}
+close $summary
+puts [read [open $reports/clock_tree_summary.txt]]
+
+write_db $results/6_clock_tree.odb
