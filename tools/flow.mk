@@ -32,7 +32,7 @@ define layout_stage
 	@mkdir -p $(FLOW_DIR) $(PLACE_DIR)
 	$(LAYOUT_ENV) timeout 1800 laypnr -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { grep -v "^read \|ODB-0227" $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
-	@grep -h "^$(subst _, ,$(1)):\|^floorplan:\|^scan \|LPN-0001\|ERROR" $(FLOW_DIR)/$(1).log || true
+	@grep -h "^$(subst _, ,$(1)):\|^floorplan:\|^scan \|^clock tree:\|LPN-0001\|ERROR" $(FLOW_DIR)/$(1).log || true
 	@if grep -h "STA-0366\|STA-0471\|STA-0101\|not found\.\|does nothing" $(FLOW_DIR)/$(1).log; then \
 	  echo "layout: $(1) read a constraint that matches nothing"; rm -f $@; exit 1; fi
 endef
@@ -54,6 +54,10 @@ $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v &: $(FLOW_
 
 $(PLACE_DIR)/timing.rpt: $(FLOW_DIR)/report.inputs
 	$(call layout_stage,report)
+
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/clock_tree.inputs
+	$(call layout_stage,clock_tree)
+	@cat $(PLACE_DIR)/clock_tree_summary.txt
 
 # equivalence of the placed netlist with the RTL
 # The check refuses inputs in its working folder and paths through links, so it
