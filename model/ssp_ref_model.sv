@@ -500,7 +500,8 @@ package ssp_ref_model;
       ssp_command command = find(serial);
       information_unit_t iu;
       if (command == null) begin
-        fail($sformatf("COMMAND record with unknown serial %0d on index %0d", serial, index));
+        fail($sformatf("COMMAND record with unknown serial %0d on index %0d, payload %016h %016h %016h %016h",
+                       serial, index, payload[0], payload[1], payload[2], payload[3]));
         return;
       end
       command.command_records++;

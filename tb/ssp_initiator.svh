@@ -116,7 +116,7 @@ module ssp_initiator #(
   int turnaround_max = -1;
   int turnaround_samples = 0;
   realtime previous_sof_time = 0;
-  bit lose_next_response_ack = 0;
+  int lose_response_acks = 0;
   realtime withheld_eof_time = 0;
   realtime rx_eof_time = 0;
   realtime target_activity_time = 0;
@@ -1040,11 +1040,11 @@ module ssp_initiator #(
       end
     end
     responses++;
-    if (lose_next_response_ack) begin
-      lose_next_response_ack = 0;
+    if (lose_response_acks > 0) begin
+      lose_response_acks--;
       skip_ack = 1;
       model.count_ack_timeouts++;
-      withheld_eof_time = rx_eof_time;
+      if (withheld_eof_time == 0) withheld_eof_time = rx_eof_time;
     end
     command.state = CMD_DONE;
     command.done_time = $realtime;

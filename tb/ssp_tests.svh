@@ -250,6 +250,22 @@
       probe_burst(pages);
     end
 
+    // chip reset in each core cycle of a counter fetch
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value;
+      progress($sformatf("rst_n %0d core cycles into a COMMANDS read", k));
+      fork
+        read_register(R_COMMANDS, value);
+        begin
+          @(posedge hclk);
+          core_cycles(k + 1);
+          chip_reset(300.0);
+        end
+      join
+      wait_identified(0, 2000);
+      wait_identified(1, 2000);
+    end
+
     // register bus reset in each hclk cycle of a crossing
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("hresetn %0d hclk cycles after a MAX_BURST write", k));
@@ -309,10 +325,27 @@
 
     // lost ACK of a RESPONSE
     progress("lost RESPONSE ACK");
-    u_init_b.lose_next_response_ack = 1;
+    u_init_b.lose_response_acks = 1;
     command = issue(1, OP_WRITE10, 4096);
     wait_quiet(200.0);
+    for (int guard = 0; guard < 100 && u_init_b.retransmitted_responses == 0; guard++) wait_ns(500.0);
     if (u_init_b.retransmitted_responses == 0) fail("RESPONSE not sent again after its ACK was lost");
+
+    // two RESPONSEs back to back, neither acknowledged
+    progress("two RESPONSE ACKs lost");
+    u_backend.hold_responses = 1;
+    command = issue(1, OP_TEST_UNIT_READY, 0);
+    other = issue(1, OP_TEST_UNIT_READY, 0);
+    while (!command.response_planned || !other.response_planned) core_cycles(16);
+    u_init_b.lose_response_acks = 2;
+    begin
+      int resent = u_init_b.retransmitted_responses;
+      u_backend.hold_responses = 0;
+      wait_quiet(200.0);
+      for (int guard = 0; guard < 100 && u_init_b.retransmitted_responses < resent + 2; guard++) wait_ns(500.0);
+      if (u_init_b.retransmitted_responses != resent + 2)
+        fail($sformatf("%0d RESPONSEs sent again after two ACKs were lost", u_init_b.retransmitted_responses - resent));
+    end
 
     // damaged headers with a good CRC
     progress("DATA frames with damaged offset or index and a good CRC");
@@ -414,6 +447,9 @@
       ssp_command second = issue(0, OP_WRITE10, 4096);
       for (int guard = 0; guard < 2000 && u_init_a.credit < 2; guard++) core_cycles(1);
       if (u_init_a.credit < 2) fail($sformatf("only %0d credits granted with every tag in use", u_init_a.credit));
+
+      // the first TASK SET FULL is answered with NAK and must come again
+      u_init_a.nak_next_response = 1;
       u_init_a.hold_commands = 0;
       for (int guard = 0; guard < 2000 && u_init_a.task_set_full < held + 2; guard++) core_cycles(1);
       if (first.state != CMD_TASK_SET_FULL || second.state != CMD_TASK_SET_FULL)
@@ -750,7 +786,7 @@
     // events behind the other bits
     set_register(R_IRQ_ENABLE, 32'h1FF);
     set_register(R_ACK_TIMEOUT, 2000);
-    u_init_b.lose_next_response_ack = 1;
+    u_init_b.lose_response_acks = 1;
     void'(issue(1, OP_TEST_UNIT_READY, 0));
     u_backend.long_response_percent = 100;
     void'(issue(0, OP_TEST_UNIT_READY, 0));
@@ -790,6 +826,17 @@
     set_register(R_PORT_A_ADDR_HI, 32'h5000_C501);
     set_register(R_CONTROL, 32'h3);
     wait_identified(0, 1000);
+    u_init_b.link_down(0);
+    set_register(R_CONTROL, 32'h1);
+    core_cycles(100);
+    u_ahb.expect_read(R_STATUS, 32'h1, 32'h3, "with port B disabled");
+    set_register(R_PORT_B_ADDR_LO, 32'h8765_4321);
+    set_register(R_PORT_B_ADDR_HI, 32'h5000_C502);
+    u_ahb.expect_read(R_PORT_B_ADDR_LO, 32'h8765_4321);
+    u_ahb.expect_read(R_PORT_B_ADDR_HI, 32'h5000_C502);
+    set_register(R_CONTROL, 32'h3);
+    wait_identified(1, 1000);
+    void'(issue(1, OP_TEST_UNIT_READY, 0));
     u_init_a.open_wrong_address = 1;
     void'(issue(0, OP_TEST_UNIT_READY, 0));
     wait_quiet(100.0);
@@ -847,6 +894,14 @@
     wait_quiet(300.0);
     progress($sformatf("%0d and %0d connections", u_init_a.connections, u_init_b.connections));
 
+    // the longest DONE_TIMEOUT
+    progress("DONE_TIMEOUT 4095");
+    set_register(R_DONE_TIMEOUT, 4095);
+    void'(issue(0, OP_TEST_UNIT_READY, 0));
+    wait_quiet(100.0);
+    wait_ns(25000.0);
+    set_register(R_DONE_TIMEOUT, DONE_TIMEOUT_RESET);
+
     // both sides open at once
     progress("OPEN collision");
     u_backend.response_delay_max = 200;
@@ -865,6 +920,7 @@
     while (command.xfer_rdys == 0) core_cycles(8);
     u_init_a.inject_task(command.tag);
     u_init_a.inject_long(command.tag, 300);
+    u_init_a.inject_long(command.tag, 600);
     core_cycles(1500);
     command.hold = 0;
     wait_quiet(100.0);
