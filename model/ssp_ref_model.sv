@@ -366,7 +366,7 @@ package ssp_ref_model;
     endfunction
   endclass
 
-  // shared state of the bench
+  // state that the initiators, backend and runs all see
   class ssp_model;
     ssp_command commands[int unsigned];
     ssp_command by_index[TAGS];
