@@ -6,6 +6,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 OPENROAD ?= openroad
 
 # design
@@ -35,7 +36,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route gds signoff equivalence early check-layout check-layout-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -51,6 +52,8 @@ $(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb $(FUNC_SDC) flow/
 $(FLOW_DIR)/report.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/report.tcl FORCE
 	$(content_stamp)
 $(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/clock_tree.tcl FORCE
+	$(content_stamp)
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_clock_tree.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl FORCE
 	$(content_stamp)
 
 include tools/flow.mk
@@ -70,6 +73,9 @@ help:
 	@echo "make place        global placement, scan stitch, legal placement and a DEF"
 	@echo "make report       placed timing, congestion and a picture"
 	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
+	@echo "make route        global and detailed routing, fill and the routed DEF"
+	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
+	@echo "make signoff      the whole sign-off run on the routed layout"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
@@ -82,6 +88,20 @@ grid: $(FLOW_DIR)/3_grid.odb
 place: $(PLACED_DEF)
 report: $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/placed.png
 cts: $(FLOW_DIR)/6_clock_tree.odb
+route: $(FLOW_DIR)/7_route.def
+gds: $(FLOW_DIR)/$(TOP).gds
+
+# merge the routed layout with the kit's GDS
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/7_route.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(KIT_DIR)/sg13g2.map \
+	  $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
+	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# the whole sign-off run, outside CI
+signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG)
 equivalence: $(BUILD)/equivalence/result.txt
 
 # sign-off's constraint and tap checks on the placed layout
