@@ -59,6 +59,10 @@ $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/clock_tree.inputs
 	$(call layout_stage,clock_tree)
 	@cat $(PLACE_DIR)/clock_tree_summary.txt
 
+$(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.def $(FLOW_DIR)/7_route.v &: $(FLOW_DIR)/route.inputs
+	$(call layout_stage,route)
+	@if [ -s $(PLACE_DIR)/route_drc.rpt ]; then echo "route: violations left, see $(PLACE_DIR)/route_drc.rpt"; rm -f $(FLOW_DIR)/7_route.def; exit 1; fi
+
 # equivalence of the placed netlist with the RTL
 # The check refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs one folder below. Scan is held off and
