@@ -45,6 +45,17 @@ Run every target from the repository root. Results go to ``build/synth``,
        on the placed DEF.
    * - ``make ci-flow``
      - All of the above, as CI runs them.
+   * - ``make cts``
+     - Builds the clock trees, hangs each SRAM clock pin on a leaf of its
+       registers and repairs setup and hold at both corners.
+   * - ``make route``
+     - Routes globally and in detail, repairs antennas and fills the rows.
+       It writes ``build/flow/7_route.def`` and fails on any violation that
+       the router leaves.
+   * - ``make gds``
+     - Merges the routed DEF with the cells' and SRAMs' GDS in KLayout.
+   * - ``make signoff``
+     - Runs the whole sign-off on the routed layout, outside CI.
 
 Each stage depends on a stamp that holds the checksums of its inputs: the
 previous stage's database, its script, ``flow/settings.tcl`` and the SDC.
@@ -274,11 +285,40 @@ Checks
 ``make check-layout-fails`` turns one bank by 90 degrees in a copy of the DEF
 and makes sure that the check fails on it.
 
+Clock tree
+----------
+
+``flow/clock_tree.tcl`` builds one tree for each of the five clocks, with
+leaf clusters of at most seven sinks within 60 um, a skew bound of 0.3 ns and
+buffers of drive 2 to 16. The SRAM clock pins are taken off the clock net
+before the trees are built, since the tree builder would otherwise give the
+macros a shorter tree of their own. Each pin then joins the leaf of its read
+registers that lies nearest the pin, so that launch and capture of the SRAM
+read share one leaf, and that leaf reaches at most eight sinks, the kit's
+fanout limit.
+
+The SDC is read again once the trees exist, so that the port budgets count
+from the mean clock arrival at the port registers. The scan enable is left
+free in this and the later stages, so that hold repair also covers the shift
+paths from each flop to the next. Setup is repaired first, then hold at both
+corners with a margin of 0.1 ns, which the SRAM inputs need beyond their
+Liberty tables.
+
+Routing
+-------
+
+``flow/route.tcl`` routes globally with Metal2 and Metal3 keeping 65% and
+50% of their tracks for pin access and the upper layers 15%, repairs slew,
+setup, hold and antennas on the global routes, and routes in detail on
+Metal1 to Metal5. The rows are filled with filler cells alone, since decap
+cells break the kit's Metal1 spacing where they meet the rails.
+``scripts/merge_gds.py`` streams the routed DEF through the kit's layer map
+and fills every cell from the kit's GDS. It fails if any placed cell is left
+without a layout.
+
 What is not done yet
 --------------------
 
-The flow ends at legal placement. The clock tree (with its scripted core
-trunk), hold repair with the SRAM input margin, routing, the final timing
-at both corners and the views for hand-off are still to come, so the
-sign-off configuration names a placed DEF for now. The results of each run
-are recorded in ``runs/``.
+The core clock trunk is left to the tree builder, not yet built by script.
+The views for hand-off (LEF, Liberty, SPEF and the netlist) are not yet
+written. The results of each run are recorded in ``runs/``.
