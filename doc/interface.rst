@@ -213,7 +213,8 @@ Bring-up
 ~~~~~~~~
 
 A lane is down while its ``phy_X_lock`` is low, while the chip reset is
-asserted, or while its enable bit in CONTROL is clear. Once it comes up, the
+asserted, or while its enable bit in CONTROL is clear (disabling a lane
+raises its port-lost interrupt, as a loss does). Once it comes up, the
 target sends its IDENTIFY address frame and waits for the initiator's
 IDENTIFY. The lane is identified when it has both sent and received an
 IDENTIFY. The target sends the SOAF of its IDENTIFY within 256 ``rx_X_clk``
@@ -260,6 +261,8 @@ When the target has no frame to send, all its frames are answered and
 DONE_TIMEOUT core cycles have passed since its last frame, it sends DONE.
 After DONE it sends no frame in that connection, but still grants credit
 and answers frames. A side that has both sent and received DONE sends CLOSE.
+The target never closes a connection on its own, so a frame that it has to
+send after its DONE waits for the initiator's DONE and the CLOSE.
 The connection is closed when CLOSE has been both sent and received. A
 connection is also closed when its lane goes down.
 
@@ -333,8 +336,11 @@ Every SSP frame begins with a six-dword header:
 
 The target fills the header of its own frames with the initiator's hashed
 address as destination and its port's hashed address as source. TAG is the
-initiator's tag from the COMMAND. The target ignores the hashed addresses of
-received frames.
+initiator's tag from the COMMAND. In a RESPONSE the target port transfer tag
+is 0xFFFF and DATA_OFFSET is zero. The target ignores the hashed addresses of
+received frames. DATA frames carry whole dwords, and their FILL_BYTES field
+is ignored. A COMMAND frame with fewer than 13 content dwords is acknowledged
+(if good) and discarded.
 
 Commands
 ~~~~~~~~
@@ -354,6 +360,9 @@ CDB selects a write:
    * - 0x8A WRITE(16)
      - CDB bytes 10 to 13, in 512-byte blocks
 
+A WRITE(16) transfer length above 8,388,606 blocks is taken as 8,388,606
+blocks, so that the write data length fits the COMMAND record's 32-bit field.
+
 A write of length zero, and any other command, moves no data and is
 answered once the backend's RESPONSE arrives. Read data is not part of this
 block: the backend answers every command with one RESPONSE record, and the
@@ -371,7 +380,8 @@ one is complete. A write waits while no page or no entry is free, and
 bursts are granted to waiting tags in the order in which their COMMANDs
 arrived.
 
-With pages and an entry free, the connection open and the lane idle, the
+With pages and an entry free, the connection open, the initiator's credit in
+hand and the lane idle, the
 XFER_RDY's SOF appears at ``phy_X_tx_*`` within 24 core cycles of the rx
 edge that presents the COMMAND's EOF at ``phy_X_rx_*``.
 
@@ -581,7 +591,7 @@ the core domain is in reset they read zero with no wait state.
      - RO
      - 
      - [0] A identified, [1] B identified, [2] A connected, [3] B
-       connected, [4] backend idle, [5] core in reset, [14:8] tags in use,
+       connected, [4] backend idle, [14:8] tags in use,
        [19:16] data pages free, [28:24] resequencer entries in use
    * - 0x044
      - IRQ_STATUS
@@ -646,8 +656,11 @@ the core domain is in reset they read zero with no wait state.
      - 0
      - request records sent again after backend idle
 
-Counters are 32 bits and wrap. An event sets its IRQ_STATUS bit in the same
-way whether or not it is enabled.
+Counters are 32 bits, wrap, and are cleared by the core reset only.
+TASK_SET_FULL counts each TASK SET FULL once, however often its RESPONSE is
+sent. RESPONSES_CUT counts every over-long RESPONSE record received, a record
+sent again after backend idle included. An event sets its IRQ_STATUS bit in
+the same way whether or not it is enabled.
 
 Resets
 ------
@@ -695,8 +708,10 @@ ends, a port may present a transfer and it is handled normally.
 Test
 ----
 
-With ``test_mode`` high every clock gate is open and every register's reset
-comes straight from ``rst_n``. With ``scan_en`` high as well, the twelve
-chains shift from ``scan_in[n]`` to ``scan_out[n]`` on the 25 MHz test clock
-applied to every clock port. In functional operation ``test_mode`` and
+With ``test_mode`` high every clock gate is open, every core, rx and tgt
+register's reset comes straight from ``rst_n`` and every hclk register's from
+``hresetn``. With ``scan_en`` high as well, the twelve chains shift from
+``scan_in[n]`` to ``scan_out[n]`` on the 25 MHz test clock applied to every
+clock port: chains 0 to 7 hold core registers, 8 rx_a, 9 rx_b, 10 tgt and 11
+hclk. In functional operation ``test_mode`` and
 ``scan_en`` are low.

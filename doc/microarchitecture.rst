@@ -135,6 +135,12 @@ Frames that the transport has started but not seen answered when the lane
 goes down are forgotten by both sides: the transport flushes on
 ``lane_down``.
 
+A frame cut short by a new SOF or SOAF (its EOF lost) ends with ``rx_end``
+and ``rx_good`` low when the new delimiter arrives, so that ``rx_end`` can
+come more than one cycle after the frame's last content dword. The link keeps
+at most two of its own frames unanswered, so a third ``tx_req`` waits. Each
+transmitted frame times out ``cfg_ack_timeout`` cycles after its own EOF.
+
 Data buffer ports
 -----------------
 
