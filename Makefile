@@ -67,6 +67,7 @@ model:
 endif
 
 help:
+	@echo "make test         the CI suite: unit benches, sign-off function checks, flow through placement"
 	@echo "make synth        synthesize $(TOP) and count its cells"
 	@echo "make floorplan    die, macros, pins and scan flops"
 	@echo "make grid         power grid"
@@ -141,3 +142,8 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(BUILD)/equivalence
+
+# the CI suite
+.PHONY: test
+test:
+	bash scripts/run_tests.sh
