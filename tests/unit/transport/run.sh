@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/transport
+build=${TRANSPORT_BUILD:-$root/build/transport}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 passed=0
 failed=0

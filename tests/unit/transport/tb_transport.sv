@@ -830,6 +830,9 @@ module tb_transport;
   int          writes_before;
   tx_frame_t   frame;
   logic [5:0]  lost_tag;
+  dword_list_t long_frame;
+  dword_list_t lun_frame;
+  logic [10:0] slot_addr;
 
   initial begin
     if ($test$plusargs("break_data")) begin
@@ -1326,6 +1329,47 @@ module tb_transport;
     cfg_max_burst = 3'd4;
     finish_test("ack_meets_commit");
 
+    // bad frames past the length limit, then a write on the same lane
+    $display("test over_long: bad TASK frames of 300 and 600 dwords, then a WRITE(10) and its DATA on lane A");
+    reset_unit();
+    for (int size = 300; size <= 600; size += 300) begin
+      long_frame = header(FT_TASK, 16'h5500, 16'hFFFF, 32'h0);
+      while (long_frame.size() < size) begin
+        long_frame.push_back(32'hC0DE_0000 + 32'(long_frame.size()));
+      end
+      send_frame(0, long_frame, 1'b0);
+    end
+    lun_frame = command_frame(16'h5501, OP_WRITE10, 16'd2);
+    lun_frame[7] = 32'h5501_A5C3;
+    lun_frame[10] = 32'h1700_0000;
+    send_frame(0, lun_frame, 1'b1);
+    wait_frames(0, 1, 100);
+    wait_cycles(20);
+    check(tx_log[0].size() == 1, "no XFER_RDY after the long frames");
+    check(cmd_log.size() == 1, $sformatf("%0d COMMAND records after the long frames, expected 1", cmd_log.size()));
+    if (cmd_log.size() == 1) begin
+      check(cmd_log[0].length == 32'd1024, $sformatf("COMMAND record length %0d, expected 1024", cmd_log[0].length));
+      slot_addr = 11'd1536 + {3'd0, cmd_log[0].tag, 2'd0};
+      check(memory[slot_addr] === {32'h0, 32'h5501_A5C3}, $sformatf("command slot word 0 (LUN) %h", memory[slot_addr]));
+      check(memory[slot_addr + 11'd1] === {32'h0, OP_WRITE10, 24'h0}, $sformatf("command slot word 1 %h", memory[slot_addr + 11'd1]));
+      check(memory[slot_addr + 11'd2] === {32'h1700_0000, 32'h0200_0000}, $sformatf("command slot word 2 (LBA and length) %h", memory[slot_addr + 11'd2]));
+    end
+    if (tx_log[0].size() == 1) begin
+      send_frame(0, data_frame(16'h5501, frame_transfer_tag(tx_log[0][0]), 0, 256), 1'b1);
+    end
+    wait_cycles(80);
+    check(data_log.size() == 1, $sformatf("%0d DATA records after the long frames, expected 1", data_log.size()));
+    if (data_log.size() == 1) begin
+      check_data_record(data_log[0], 16'h5501);
+    end
+    if (cmd_log.size() == 1) begin
+      backend_response(cmd_log[0].tag, 4'd0, 24);
+    end
+    wait_frames(0, 2, 200);
+    wait_cycles(40);
+    check(tags_in_use == 0, "write not completed after the long frames");
+    finish_test("over_long_frame");
+
     // both lanes at once, random write sizes and frame lengths
     $display("test sustained: %0d random WRITE(10) and WRITE(16) on each lane, both lanes at once", RANDOM_WRITES);
     reset_unit();
@@ -1350,7 +1394,7 @@ module tb_transport;
 
   // stop a hung run
   initial begin
-    #(CORE_PERIOD * 40000);
+    #(CORE_PERIOD * 50000);
     $display("FAIL timeout");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
