@@ -201,7 +201,9 @@ module ssp_frame_assembly
       has_tag <= 1'b0;
       check_issued <= 1'b0;
     end else if (rx_valid && (rx_first || in_frame)) begin
-      if (dword_count != 9'h1FF) begin
+      // Saturate on this dword's index, not on the count left by the last
+      // frame, so a frame past 511 dwords cannot hold the count at the top.
+      if (index_now != 9'h1FF) begin
         dword_count <= index_now + 9'd1;
       end
       if (rx_first) begin
