@@ -203,8 +203,8 @@ advances only on data dwords::
       sent = dword ^ mask
 
 A received frame is good when its CRC matches, it holds no invalid dword, and
-it is no longer than 263 content dwords (6 header dwords, 1,024 bytes of
-payload and the CRC dword, 264 in all). Any other frame is bad.
+it holds at most 262 content dwords (6 header dwords and 1,024 bytes of
+payload) before its CRC dword. Any other frame is bad.
 
 Lane operation
 --------------

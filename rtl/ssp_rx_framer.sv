@@ -34,7 +34,7 @@ module ssp_rx_framer
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hC704DD7B;
-  localparam logic [8:0]  SSP_MAX_DWORDS = 9'd264;
+  localparam logic [8:0]  SSP_MAX_DWORDS = 9'd263;
   localparam logic [8:0]  ADDRESS_DWORDS = 9'd8;
 
   logic [31:0] raw_data;

@@ -859,18 +859,18 @@ module tb_link;
     end_test();
 
     begin_test("rx_length_limit");
-    long_frame = ssp_content(263, 4);
+    long_frame = ssp_content(262, 4);
     send_frame(1'b0, long_frame);
     wait_rx_frame(400, got, found);
     if (found && (!got.good || !same_content(got.content, long_frame))) begin
-      error("263 content dwords not delivered good");
+      error("262 content dwords not delivered good");
     end
     wait_primitive(P_ACK, 30, seen);
     long_frame.push_back(32'h1234_5678);
     send_frame(1'b0, long_frame);
     wait_rx_frame(400, got, found);
     if (found && got.good) begin
-      error("264 content dwords reported good");
+      error("263 content dwords reported good");
     end
     wait_primitive(P_NAK, 30, seen);
     end_test();
