@@ -274,6 +274,7 @@ package ssp_ref_model;
     realtime done_time = 0;
     realtime lost_time = 0;
     realtime abort_done_time = 0;
+    realtime next_xfer_rdy_time = 0;
     int retries = 0;
 
     // backend side

@@ -460,11 +460,13 @@ module paterna_ssp_tb;
     int done = 0;
     int lost = 0;
     int task_set_full = 0;
+    int refusals = 0;
     logic [31:0] status;
     wait_quiet(600.0);
     foreach (model.commands[serial]) begin
       ssp_command command = model.commands[serial];
       string name = $sformatf("serial %0d lane %0d tag 0x%04h", serial, command.lane, command.tag);
+      refusals += command.retries;
       case (command.state)
         CMD_DONE: begin
           done++;
@@ -492,7 +494,8 @@ module paterna_ssp_tb;
                          command.send_offset, command.target_offset, command.data_next, command.length, name));
       endcase
     end
-    progress($sformatf("%0d commands completed, %0d lost, %0d TASK SET FULL", done, lost, task_set_full));
+    progress($sformatf("%0d commands completed, %0d lost, %0d TASK SET FULL answers, %0d still refused", done, lost,
+                       refusals, task_set_full));
     check_grant_order();
 
     // status at rest

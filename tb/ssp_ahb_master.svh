@@ -64,6 +64,55 @@ module ssp_ahb_master (
     busy = 0;
   endtask
 
+  // two reads, pipelined for gap 0, else with gap - 1 idle cycles between them
+  task automatic read_two(input logic [11:0] first, input logic [11:0] second, input int gap,
+                          output logic [31:0] first_data, output logic [31:0] second_data,
+                          output int first_waits, output int second_waits);
+    while (busy) @(posedge hclk);
+    busy = 1;
+    @(posedge hclk);
+    hsel <= 1;
+    haddr <= first;
+    htrans <= 2'b10;
+    hwrite <= 0;
+    hsize <= 3'd2;
+    do @(posedge hclk); while (!hreadyout);
+
+    // second address phase in the first data phase
+    if (gap == 0) haddr <= second;
+    else begin
+      hsel <= 0;
+      htrans <= 2'b00;
+    end
+    first_waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout) break;
+      first_waits++;
+    end
+    first_data = hrdata;
+    if (hresp) fail($sformatf("AHB read of 0x%03h got ERROR", first));
+    if (gap > 0) begin
+      repeat (gap - 1) @(posedge hclk);
+      hsel <= 1;
+      haddr <= second;
+      htrans <= 2'b10;
+      do @(posedge hclk); while (!hreadyout);
+    end
+    hsel <= 0;
+    htrans <= 2'b00;
+    second_waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout) break;
+      second_waits++;
+    end
+    second_data = hrdata;
+    if (hresp) fail($sformatf("AHB read of 0x%03h got ERROR", second));
+    transfers += 2;
+    busy = 0;
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] rdata;
     bit error;

@@ -48,6 +48,7 @@ module ssp_backend (
   int watch_beat = -1;
   event response_beat_event;
   int idle_after_request_last = -1;
+  logic [3:0] idle_after_kind = 4'd0;
   bit idle_now = 0;
 
   // state
@@ -160,11 +161,14 @@ module ssp_backend (
         raise_idle();
       end
       if (req_last) begin
+        logic [3:0] kind = request[0][63:60];
         request_record();
         request.delete();
-        if (idle_after_request_last == 0) raise_idle();
-        else if (idle_after_request_last > 0) countdown = idle_after_request_last - 1;
-        idle_after_request_last = -1;
+        if (idle_after_kind == 4'd0 || kind == idle_after_kind) begin
+          if (idle_after_request_last == 0) raise_idle();
+          else if (idle_after_request_last > 0) countdown = idle_after_request_last - 1;
+          idle_after_request_last = -1;
+        end
       end
     end else if (req_valid) begin
       held_valid = 1;

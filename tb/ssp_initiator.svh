@@ -50,6 +50,10 @@ module ssp_initiator #(
   int collisions = 0;
   localparam int OPEN_WAIT_LIMIT = 300;
   bit hold_commands = 0;
+  int corrupt_commands = 0;
+  bit dead_tag[logic [15:0]];
+  int response_frames[logic [15:0]];
+  int response_starts = 0;
   bit reject_next_open = 0;
   realtime reject_time = 0;
   int open_retry_min = 1000000;
@@ -384,6 +388,11 @@ module ssp_initiator #(
     outstanding.push_back(command);
     frame = command_frame(command);
     random_damage(frame);
+    if (corrupt_commands > 0) begin
+      corrupt_commands--;
+      if (corrupt_commands % 2) frame.flip_dword = $urandom_range(frame.content.size() - 1);
+      else frame.invalid_dword = 1;
+    end
     return frame;
   endfunction
 
@@ -727,7 +736,7 @@ module ssp_initiator #(
         end
         P_ACK, P_NAK: frame_answered(code == P_NAK, presented);
         P_RRDY: begin
-          if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection", name));
+          if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection (%s)", name, connection.name()));
           else credit++;
           if (credit > CREDIT_MAX) fail($sformatf("%s: %0d credits outstanding from the target", name, credit));
         end
@@ -781,6 +790,7 @@ module ssp_initiator #(
     end
     rx_content.push_back(data ^ scramble_mask(rx_scrambler));
     rx_scrambler = scramble_next(rx_scrambler);
+    if (!rx_address && rx_content.size() == 1 && rx_content[0][31:24] == FT_RESPONSE) response_starts++;
     if (rx_content.size() > 300) begin
       fail($sformatf("%s: target frame longer than 300 dwords", name));
       rx_in_frame = 0;
@@ -899,6 +909,13 @@ module ssp_initiator #(
       fail($sformatf("%s: target frame header %08h %08h %08h %08h", name, rx_content[0], rx_content[1],
                      rx_content[2], rx_content[3]));
     command = find_tag(tag);
+    if (dead_tag.exists(tag) && dead_tag[tag])
+      fail($sformatf("%s: %s with TAG 0x%04h of a command lost with its lane", name,
+                     kind == FT_XFER_RDY ? "XFER_RDY" : "frame", tag));
+    if (kind == FT_RESPONSE && good) begin
+      if (response_frames.exists(tag)) response_frames[tag]++;
+      else response_frames[tag] = 1;
+    end
     case (kind)
       FT_XFER_RDY: begin
         xfer_rdys++;
@@ -922,6 +939,7 @@ module ssp_initiator #(
           int length = rx_content[7];
           bit again = command.retransmit_expected;
           if (again) ack_timeout_elapsed("XFER_RDY");
+          else command.next_xfer_rdy_time = rx_sof_time;
           model.check_xfer_rdy(command, offset, length, rx_content[4][15:0]);
           command.xfer_rdys++;
           command.burst_valid = 1;

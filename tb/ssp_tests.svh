@@ -37,7 +37,7 @@
     percent = 100.0 * beats / cycles;
     $display("FIGURE backend_write_pct %0d", int'($floor(percent)));
     progress($sformatf("%0d write beats in %0d tgt cycles (%0.2f%%)", beats, cycles, percent));
-    if (percent < 95.0) progress("backend_write_pct is below its target of 95");
+    if (percent < 95.0) fail($sformatf("backend_write_pct %0d is below its target of 95", int'($floor(percent))));
     final_checks();
   endtask
 
@@ -266,6 +266,35 @@
       wait_identified(1, 2000);
     end
 
+    // chip reset while a RESPONSE frame is read from its slot
+    u_backend.response_length_min = 120;
+    u_backend.response_delay_max = 0;
+    for (int k = 0; k < 8; k++) begin
+      bit lane = k % 2;
+      int started = lane ? u_init_b.response_starts : u_init_a.response_starts;
+      ssp_command probe;
+      progress($sformatf("rst_n %0d core cycles into a RESPONSE frame on lane %s", 3 * k, lane ? "B" : "A"));
+      void'(issue(lane, OP_TEST_UNIT_READY, 0));
+      for (int guard = 0; guard < 4000 && (lane ? u_init_b.response_starts : u_init_a.response_starts) == started;
+           guard++)
+        core_cycles(1);
+      if ((lane ? u_init_b.response_starts : u_init_a.response_starts) == started)
+        fail("no RESPONSE frame started before the reset");
+      core_cycles(3 * k);
+      chip_reset(300.0);
+      wait_identified(0, 2000);
+      wait_identified(1, 2000);
+
+      // the next RESPONSEs on both lanes carry their own bytes
+      probe = issue(lane, OP_TEST_UNIT_READY, 0);
+      void'(issue(!lane, OP_WRITE10, 2048));
+      for (int guard = 0; guard < 4000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      if (probe.state != CMD_DONE) fail($sformatf("no RESPONSE after a reset in a RESPONSE frame (%0d)", k));
+      wait_quiet(100.0);
+    end
+    u_backend.response_length_min = 24;
+    u_backend.response_delay_max = 40;
+
     // register bus reset in each hclk cycle of a crossing
     for (int k = 0; k < 4; k++) begin
       progress($sformatf("hresetn %0d hclk cycles after a MAX_BURST write", k));
@@ -322,6 +351,17 @@
     wait_quiet(200.0);
     u_init_a.late_frames = -1;
     if (command.xfer_rdys != 2) fail($sformatf("lost ACK: %0d XFER_RDYs seen, expected 2", command.xfer_rdys));
+
+    // ACK of an XFER_RDY withheld while the whole burst is sent
+    progress("XFER_RDY ACK withheld until ACK_TIMEOUT while its data flows, next burst after the resend");
+    u_init_a.lose_next_xfer_rdy_ack = 1;
+    command = issue(0, OP_WRITE10, 8192);
+    wait_quiet(200.0);
+    progress($sformatf("%0d XFER_RDYs, %0d of %0d bytes at the backend", command.xfer_rdys, command.data_next,
+                       command.length));
+    if (command.state != CMD_DONE || command.xfer_rdys != 3 || command.data_next != command.length)
+      fail($sformatf("withheld XFER_RDY ACK: %s with %0d XFER_RDYs, expected the first, its resend and the next burst",
+                     command.state.name(), command.xfer_rdys));
 
     // lost ACK of a RESPONSE
     progress("lost RESPONSE ACK");
@@ -422,6 +462,37 @@
     if (u_init_a.task_set_full + u_init_b.task_set_full == 0)
       fail("80 queued WRITEs met no TASK SET FULL");
 
+    // bad COMMAND frames on both lanes while 40 and more tags are held
+    progress("bad COMMAND frames with 40 tags held");
+    u_backend.hold_responses = 1;
+    u_init_a.max_outstanding = 64;
+    u_init_b.max_outstanding = 64;
+    for (int i = 0; i < 40; i++) void'(issue(i < 20 ? 0 : 1, OP_TEST_UNIT_READY, 0));
+    held = 0;
+    for (int guard = 0; guard < 400 && held < 40; guard++) begin
+      core_cycles(64);
+      held = 0;
+      foreach (model.commands[serial]) if (model.commands[serial].index_busy) held++;
+    end
+    if (held < 40) fail($sformatf("only %0d tags held before the bad COMMAND frames", held));
+    for (int round = 0; round < 3; round++) begin
+      u_init_a.corrupt_commands = 2;
+      u_init_b.corrupt_commands = 2;
+      for (int i = 0; i < 3; i++) begin
+        void'(issue(0, OP_TEST_UNIT_READY, 0));
+        void'(issue(1, OP_TEST_UNIT_READY, 0));
+      end
+      while (u_init_a.queued.size() + u_init_b.queued.size() > 0) core_cycles(16);
+      core_cycles(500);
+    end
+    read_register(R_STATUS, status);
+    progress($sformatf("%0d tags in use after 12 bad COMMAND frames", status[14:8]));
+    if (status[14:8] != 58) fail($sformatf("STATUS shows %0d tags in use with 58 commands held", status[14:8]));
+    u_backend.hold_responses = 0;
+    wait_quiet(200.0);
+    read_register(R_STATUS, status);
+    if (status[14:8] != 0) fail($sformatf("STATUS shows %0d tags in use after the bad COMMAND frames", status[14:8]));
+
     // all tags held, then two COMMANDs back to back on two credits
     progress("64 tags held, two COMMANDs back to back");
     u_backend.hold_responses = 1;
@@ -445,6 +516,10 @@
     begin
       ssp_command first = issue(0, OP_TEST_UNIT_READY, 0);
       ssp_command second = issue(0, OP_WRITE10, 4096);
+      logic [31:0] refused_before;
+      logic [31:0] refused_after;
+      int answers;
+      read_register(R_TASK_SET_FULL, refused_before);
       for (int guard = 0; guard < 2000 && u_init_a.credit < 2; guard++) core_cycles(1);
       if (u_init_a.credit < 2) fail($sformatf("only %0d credits granted with every tag in use", u_init_a.credit));
 
@@ -452,9 +527,19 @@
       u_init_a.nak_next_response = 1;
       u_init_a.hold_commands = 0;
       for (int guard = 0; guard < 2000 && u_init_a.task_set_full < held + 2; guard++) core_cycles(1);
-      if (first.state != CMD_TASK_SET_FULL || second.state != CMD_TASK_SET_FULL)
-        fail($sformatf("back-to-back COMMANDs with every tag in use ended %s and %s", first.state.name(),
-                       second.state.name()));
+      answers = u_init_a.task_set_full - held;
+      progress($sformatf("back-to-back COMMANDs (serial %0d and %0d) ended %s and %s, %0d TASK SET FULL answers",
+                         first.serial, second.serial, first.state.name(), second.state.name(), answers));
+      if (first.state != CMD_TASK_SET_FULL || second.state != CMD_TASK_SET_FULL || answers != 2)
+        fail($sformatf("back-to-back COMMANDs with every tag in use ended %s and %s, %0d TASK SET FULL answers",
+                       first.state.name(), second.state.name(), answers));
+      else if (first.retries != 1 || second.retries != 1 || first.command_records != 0 || second.command_records != 0)
+        fail($sformatf("back-to-back COMMANDs refused %0d and %0d times, %0d and %0d COMMAND records", first.retries,
+                       second.retries, first.command_records, second.command_records));
+      else progress("both back-to-back COMMANDs got TASK SET FULL, the first after a NAK and a resend");
+      read_register(R_TASK_SET_FULL, refused_after);
+      if (refused_after - refused_before != 2)
+        fail($sformatf("TASK_SET_FULL counter rose by %0d for the two back-to-back COMMANDs", refused_after - refused_before));
     end
     u_backend.hold_responses = 0;
     wait_quiet(200.0);
@@ -509,6 +594,63 @@
     end
     progress($sformatf("at most %0d entries in use", entries_max));
     feed_enable = '{0, 0};
+    wait_quiet(200.0);
+
+    // started writes waiting for their next burst get it in COMMAND order
+    progress("two blockers hold eight pages, four writes finish their first burst in reverse order");
+    u_init_a.max_outstanding = 16;
+    begin
+      ssp_command blockers[2];
+      ssp_command writes[6];
+      int guard;
+      int granted;
+      set_register(R_MAX_BURST, 4);
+      foreach (blockers[i]) begin
+        blockers[i] = issue(0, OP_WRITE10, 4096);
+        blockers[i].hold = 1;
+      end
+      for (guard = 0; guard < 4000 && (blockers[0].xfer_rdys == 0 || blockers[1].xfer_rdys == 0); guard++)
+        core_cycles(8);
+      set_register(R_MAX_BURST, 1);
+      foreach (writes[i]) begin
+        writes[i] = issue(0, OP_WRITE10, 2048);
+        writes[i].hold = 1;
+      end
+      for (guard = 0; guard < 4000 && writes[3].xfer_rdys == 0; guard++) core_cycles(8);
+      core_cycles(200);
+      u_backend.stall_percent = 100;
+      for (int i = 3; i >= 0; i--) begin
+        writes[i].hold = 0;
+        for (guard = 0; guard < 4000 && writes[i].target_offset < 1024; guard++) core_cycles(4);
+        writes[i].hold = 1;
+      end
+      core_cycles(500);
+      foreach (writes[i])
+        if (writes[i].xfer_rdys != (i < 4) || writes[i].target_offset != (i < 4 ? 1024 : 0))
+          fail($sformatf("write %0d of the order case: %0d XFER_RDYs, %0d bytes accepted with no page free", i,
+                         writes[i].xfer_rdys, writes[i].target_offset));
+
+      // each of the four pages that the backend frees goes to the oldest waiting write
+      u_backend.stall_percent = 0;
+      for (guard = 0; guard < 4000; guard++) begin
+        granted = 0;
+        foreach (writes[i]) if (writes[i].xfer_rdys > (i < 4)) granted++;
+        if (granted == 4) break;
+        core_cycles(8);
+      end
+      core_cycles(500);
+      progress($sformatf("%0d bursts granted after the backend ran, to writes %0d %0d %0d %0d %0d %0d", granted,
+                         writes[0].xfer_rdys - 1, writes[1].xfer_rdys - 1, writes[2].xfer_rdys - 1,
+                         writes[3].xfer_rdys - 1, writes[4].xfer_rdys, writes[5].xfer_rdys));
+      for (int i = 0; i < 4; i++)
+        if (writes[i].xfer_rdys != 2 || (i > 0 && writes[i - 1].next_xfer_rdy_time > writes[i].next_xfer_rdy_time))
+          fail($sformatf("second burst of write %0d (serial %0d): %0d XFER_RDYs, at %0.1f ns, after the younger ones",
+                         i, writes[i].serial, writes[i].xfer_rdys, writes[i].next_xfer_rdy_time));
+      if (writes[4].xfer_rdys != 0 || writes[5].xfer_rdys != 0)
+        fail("a younger write got a page while older started writes waited");
+      foreach (blockers[i]) blockers[i].hold = 0;
+      foreach (writes[i]) writes[i].hold = 0;
+    end
     final_checks();
   endtask
 
@@ -608,6 +750,33 @@
       core_cycles(1500);
       command.hold = 0;
     end
+    wait_quiet(200.0);
+
+    // lock A chatters after a WRITE's COMMAND record, with ABORT_DONE up to 4 us late
+    progress("lock A drops twice within 40 core cycles, then four times, after a WRITE's COMMAND record");
+    u_backend.response_delay_max = 400;
+    old_write = issue(0, OP_WRITE10, 8192);
+    old_write.hold = 1;
+    for (int guard = 0; guard < 4000 && old_write.command_records == 0; guard++) core_cycles(1);
+    if (old_write.command_records == 0) fail("the WRITE's COMMAND record never reached the backend");
+    old_index = old_write.index;
+    u_init_a.dead_tag[old_write.tag] = 1;
+    lane_stop(0, 3.0, 0);
+    core_cycles(20);
+    lane_stop(0, 3.0, 0);
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(40);
+      lane_stop(0, 3.0, 0);
+    end
+    wait_identified(0, 600);
+    for (int i = 0; i < 8; i++) void'(issue(0, i % 2 ? OP_TEST_UNIT_READY : OP_WRITE10, 2048));
+    wait_quiet(200.0);
+    u_backend.response_delay_max = 40;
+    progress($sformatf("chattered WRITE on index %0d ended %s with %0d ABORT, ABORT_DONE %0s", old_index,
+                       old_write.state.name(), old_write.abort_records, old_write.abort_done_sent ? "sent" : "missing"));
+    if (old_write.state != CMD_LOST || old_write.abort_records != 1 || !old_write.abort_done_sent)
+      fail($sformatf("WRITE lost to a chattering lock ended %s with %0d ABORT records", old_write.state.name(),
+                     old_write.abort_records));
     final_checks();
   endtask
 
@@ -669,6 +838,53 @@
       backend_idle(300 + $urandom_range(300), 1);
     end
     feed_enable = '{0, 0};
+    wait_quiet(200.0);
+
+    // idle in the cycles after the last beat of a lone COMMAND record
+    for (int delay = 0; delay < 3; delay++) begin
+      logic [31:0] resent_before;
+      logic [31:0] resent_after;
+      ssp_command probe;
+      read_register(R_RECORDS_RESENT, resent_before);
+      u_backend.idle_after_kind = REC_COMMAND;
+      u_backend.idle_after_request_last = delay;
+      probe = issue(delay % 2, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 20000 && u_backend.idle_after_request_last >= 0; guard++) core_cycles(1);
+      if (u_backend.idle_after_request_last >= 0) fail("no COMMAND record ended while armed");
+      u_backend.idle_after_request_last = -1;
+      wait_backend_running();
+      for (int guard = 0; guard < 4000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      read_register(R_RECORDS_RESENT, resent_after);
+      progress($sformatf("idle %0d tgt cycles after a COMMAND record: %0d COMMAND records, RECORDS_RESENT +%0d",
+                         delay + 1, probe.command_records, resent_after - resent_before));
+      if (probe.state != CMD_DONE || probe.command_records != 1)
+        fail($sformatf("COMMAND taken before idle: %s with %0d COMMAND records", probe.state.name(),
+                       probe.command_records));
+      if (resent_after != resent_before)
+        fail($sformatf("RECORDS_RESENT rose by %0d with only a wholly taken COMMAND record before idle",
+                       resent_after - resent_before));
+    end
+    u_backend.idle_after_kind = 4'd0;
+
+    // idle after the header beat of a lone RESPONSE record
+    for (int i = 0; i < 2; i++) begin
+      ssp_command probe;
+      int frames;
+      u_backend.idle_at_response_beat = 0;
+      probe = issue(i, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 20000 && u_backend.idle_at_response_beat >= 0; guard++) core_cycles(1);
+      if (u_backend.idle_at_response_beat >= 0) fail("no RESPONSE record started while armed");
+      u_backend.idle_at_response_beat = -1;
+      wait_backend_running();
+      for (int guard = 0; guard < 4000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      wait_ns(5000.0);
+      frames = i ? (u_init_b.response_frames.exists(probe.tag) ? u_init_b.response_frames[probe.tag] : 0) :
+                   (u_init_a.response_frames.exists(probe.tag) ? u_init_a.response_frames[probe.tag] : 0);
+      progress($sformatf("idle after a RESPONSE header on lane %s: %s, %0d RESPONSE frames", i ? "B" : "A",
+                         probe.state.name(), frames));
+      if (probe.state != CMD_DONE || frames != 1)
+        fail($sformatf("RESPONSE cut by idle after its header: %s, %0d RESPONSE frames", probe.state.name(), frames));
+    end
     final_checks();
     begin
       logic [31:0] value;
@@ -755,6 +971,36 @@
     void'(issue(0, OP_TEST_UNIT_READY, 0));
     wait_quiet(300.0);
     check_counters();
+
+    // counter fetches pipelined, back to back and after short gaps
+    progress("counter fetches pipelined and back to back");
+    begin
+      logic [11:0] counters[3] = '{R_COMMANDS, R_XFER_RDYS, R_DATA_FRAMES};
+      int unsigned counts[3] = '{model.count_commands, model.count_xfer_rdys, model.count_data_frames};
+      int pairs = 0;
+      for (int gap = 0; gap < 5; gap++) begin
+        for (int first = 0; first < 3; first++) begin
+          for (int second = 0; second < 3; second++) begin
+            logic [31:0] first_data;
+            logic [31:0] second_data;
+            int first_waits;
+            int second_waits;
+            if (first == second) continue;
+            u_ahb.read_two(counters[first], counters[second], gap, first_data, second_data, first_waits,
+                           second_waits);
+            pairs++;
+            if (first_data != counts[first] || second_data != counts[second])
+              fail($sformatf("reads of 0x%03h then 0x%03h with gap %0d gave %0d and %0d, expected %0d and %0d",
+                             counters[first], counters[second], gap, first_data, second_data, counts[first],
+                             counts[second]));
+            if (first_waits == 0 || second_waits == 0)
+              fail($sformatf("counter fetches of 0x%03h then 0x%03h with gap %0d took %0d and %0d wait states",
+                             counters[first], counters[second], gap, first_waits, second_waits));
+          end
+        end
+      end
+      progress($sformatf("%0d pairs of counter reads match the model", pairs));
+    end
 
     // interrupts
     progress("interrupt bits, enable and W1C");
