@@ -33,6 +33,12 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_signal_layer \
   -top_routing_layer $max_signal_layer
 
+# repair on extracted parasitics
+# Sign-off extracts with the maximum RC at the slow corner, a little over the
+# nominal rules used here, so setup keeps a small margin.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+
 # fill the rows with filler cells alone
 # Decap cells break the kit's Metal1 spacing rule where they meet the rails.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -152,11 +152,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts [format "scan stitch: chain %2d on %-8s %5d flops, ends at %s" $chain $port [llength $order] [[lindex $order end] getName]]
 }
 
-# buffer the scan enable and legalize
+# buffer the ports, the scan enable and long nets, and legalize
 # The chains are left to the router at 40 ns, so the cells are not placed
 # again, and the SRAM pin registers stay beside their pins.
 estimate_parasitics -placement
 set_max_transition $repair_max_slew [current_design]
+buffer_ports
 repair_design
 detailed_placement
 
