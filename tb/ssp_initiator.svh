@@ -53,7 +53,6 @@ module ssp_initiator #(
   int corrupt_commands = 0;
   bit dead_tag[logic [15:0]];
   int response_frames[logic [15:0]];
-  int response_starts = 0;
   bit reject_next_open = 0;
   realtime reject_time = 0;
   int open_retry_min = 1000000;
@@ -790,7 +789,6 @@ module ssp_initiator #(
     end
     rx_content.push_back(data ^ scramble_mask(rx_scrambler));
     rx_scrambler = scramble_next(rx_scrambler);
-    if (!rx_address && rx_content.size() == 1 && rx_content[0][31:24] == FT_RESPONSE) response_starts++;
     if (rx_content.size() > 300) begin
       fail($sformatf("%s: target frame longer than 300 dwords", name));
       rx_in_frame = 0;

@@ -266,21 +266,18 @@
       wait_identified(1, 2000);
     end
 
-    // chip reset while a RESPONSE frame is read from its slot
+    // chip reset while a RESPONSE is read from its slot and sent
     u_backend.response_length_min = 120;
     u_backend.response_delay_max = 0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       bit lane = k % 2;
-      int started = lane ? u_init_b.response_starts : u_init_a.response_starts;
+      int records = u_backend.response_records;
       ssp_command probe;
-      progress($sformatf("rst_n %0d core cycles into a RESPONSE frame on lane %s", 3 * k, lane ? "B" : "A"));
+      progress($sformatf("rst_n %0d core cycles after a RESPONSE record for lane %s", 4 * k, lane ? "B" : "A"));
       void'(issue(lane, OP_TEST_UNIT_READY, 0));
-      for (int guard = 0; guard < 4000 && (lane ? u_init_b.response_starts : u_init_a.response_starts) == started;
-           guard++)
-        core_cycles(1);
-      if ((lane ? u_init_b.response_starts : u_init_a.response_starts) == started)
-        fail("no RESPONSE frame started before the reset");
-      core_cycles(3 * k);
+      for (int guard = 0; guard < 4000 && u_backend.response_records == records; guard++) core_cycles(1);
+      if (u_backend.response_records == records) fail("no RESPONSE record before the reset");
+      core_cycles(4 * k);
       chip_reset(300.0);
       wait_identified(0, 2000);
       wait_identified(1, 2000);
@@ -289,7 +286,7 @@
       probe = issue(lane, OP_TEST_UNIT_READY, 0);
       void'(issue(!lane, OP_WRITE10, 2048));
       for (int guard = 0; guard < 4000 && probe.state != CMD_DONE; guard++) core_cycles(4);
-      if (probe.state != CMD_DONE) fail($sformatf("no RESPONSE after a reset in a RESPONSE frame (%0d)", k));
+      if (probe.state != CMD_DONE) fail($sformatf("no RESPONSE after a reset around a RESPONSE (%0d)", k));
       wait_quiet(100.0);
     end
     u_backend.response_length_min = 24;
@@ -519,6 +516,7 @@
       logic [31:0] refused_before;
       logic [31:0] refused_after;
       int answers;
+      int errors_before = errors;
       read_register(R_TASK_SET_FULL, refused_before);
       for (int guard = 0; guard < 2000 && u_init_a.credit < 2; guard++) core_cycles(1);
       if (u_init_a.credit < 2) fail($sformatf("only %0d credits granted with every tag in use", u_init_a.credit));
@@ -533,13 +531,14 @@
       if (first.state != CMD_TASK_SET_FULL || second.state != CMD_TASK_SET_FULL || answers != 2)
         fail($sformatf("back-to-back COMMANDs with every tag in use ended %s and %s, %0d TASK SET FULL answers",
                        first.state.name(), second.state.name(), answers));
-      else if (first.retries != 1 || second.retries != 1 || first.command_records != 0 || second.command_records != 0)
+      if (first.retries != 1 || second.retries != 1 || first.command_records != 0 || second.command_records != 0)
         fail($sformatf("back-to-back COMMANDs refused %0d and %0d times, %0d and %0d COMMAND records", first.retries,
                        second.retries, first.command_records, second.command_records));
-      else progress("both back-to-back COMMANDs got TASK SET FULL, the first after a NAK and a resend");
       read_register(R_TASK_SET_FULL, refused_after);
       if (refused_after - refused_before != 2)
         fail($sformatf("TASK_SET_FULL counter rose by %0d for the two back-to-back COMMANDs", refused_after - refused_before));
+      if (errors == errors_before)
+        progress("both back-to-back COMMANDs got TASK SET FULL, the first after a NAK and a resend, counted twice");
     end
     u_backend.hold_responses = 0;
     wait_quiet(200.0);
@@ -597,7 +596,7 @@
     wait_quiet(200.0);
 
     // started writes waiting for their next burst get it in COMMAND order
-    progress("two blockers hold eight pages, four writes finish their first burst in reverse order");
+    progress("two blockers hold eight pages, four of six 4 KB writes finish their first burst in reverse order");
     u_init_a.max_outstanding = 16;
     begin
       ssp_command blockers[2];
@@ -613,7 +612,7 @@
         core_cycles(8);
       set_register(R_MAX_BURST, 1);
       foreach (writes[i]) begin
-        writes[i] = issue(0, OP_WRITE10, 2048);
+        writes[i] = issue(0, OP_WRITE10, 4096);
         writes[i].hold = 1;
       end
       for (guard = 0; guard < 4000 && writes[3].xfer_rdys == 0; guard++) core_cycles(8);
@@ -750,6 +749,31 @@
       core_cycles(1500);
       command.hold = 0;
     end
+    wait_quiet(200.0);
+
+    // lane A lost while a COMMAND's tag is being allocated, 40 tags held on lane B
+    progress("lane A lost 0 to 15 core cycles after a COMMAND frame, 40 tags held on lane B");
+    u_backend.hold_responses = 1;
+    u_init_b.max_outstanding = 64;
+    for (int i = 0; i < 40; i++) void'(issue(1, OP_TEST_UNIT_READY, 0));
+    for (int guard = 0; guard < 400 && u_init_b.queued.size() > 0; guard++) core_cycles(64);
+    core_cycles(500);
+    for (int k = 0; k < 16; k++) begin
+      command = issue(0, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 4000 && command.eof_time == 0; guard++) core_cycles(1);
+      core_cycles(k);
+      lane_stop(0, 3.0, 0);
+      wait_identified(0, 600);
+    end
+
+    // new COMMANDs on both lanes must find no index that lane B still holds
+    for (int i = 0; i < 6; i++) begin
+      void'(issue(0, OP_TEST_UNIT_READY, 0));
+      void'(issue(1, OP_TEST_UNIT_READY, 0));
+    end
+    for (int guard = 0; guard < 400 && u_init_a.queued.size() + u_init_b.queued.size() > 0; guard++) core_cycles(64);
+    core_cycles(500);
+    u_backend.hold_responses = 0;
     wait_quiet(200.0);
 
     // lock A chatters after a WRITE's COMMAND record, with ABORT_DONE up to 4 us late
@@ -978,6 +1002,7 @@
       logic [11:0] counters[3] = '{R_COMMANDS, R_XFER_RDYS, R_DATA_FRAMES};
       int unsigned counts[3] = '{model.count_commands, model.count_xfer_rdys, model.count_data_frames};
       int pairs = 0;
+      int errors_before = errors;
       for (int gap = 0; gap < 5; gap++) begin
         for (int first = 0; first < 3; first++) begin
           for (int second = 0; second < 3; second++) begin
@@ -999,7 +1024,7 @@
           end
         end
       end
-      progress($sformatf("%0d pairs of counter reads match the model", pairs));
+      progress($sformatf("%0d pairs of counter reads, %0d mismatches", pairs, errors - errors_before));
     end
 
     // interrupts
