@@ -909,7 +909,7 @@ module ssp_initiator #(
     command = find_tag(tag);
     if (dead_tag.exists(tag) && dead_tag[tag])
       fail($sformatf("%s: %s with TAG 0x%04h of a command lost with its lane", name,
-                     kind == FT_XFER_RDY ? "XFER_RDY" : "frame", tag));
+                     kind == FT_XFER_RDY ? "XFER_RDY" : "RESPONSE", tag));
     if (kind == FT_RESPONSE && good) begin
       if (response_frames.exists(tag)) response_frames[tag]++;
       else response_frames[tag] = 1;
