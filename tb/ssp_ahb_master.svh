@@ -78,8 +78,14 @@ module ssp_ahb_master (
     hsize <= 3'd2;
     do @(posedge hclk); while (!hreadyout);
 
-    // second address phase in the first data phase
-    if (gap == 0) haddr <= second;
+    // Second address phase in the first data phase. The address changes 1 ns
+    // after the edge, as a real master's output would: changed in the edge's
+    // own time step, Verilator let the slave's address register take the new
+    // value at that edge.
+    if (gap == 0) begin
+      #1;
+      haddr <= second;
+    end
     else begin
       hsel <= 0;
       htrans <= 2'b00;
