@@ -36,7 +36,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route gds signoff equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route gds signoff check-clocks equivalence early check-layout check-layout-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -76,7 +76,8 @@ help:
 	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
 	@echo "make route        global and detailed routing, fill and the routed DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
-	@echo "make signoff      the whole sign-off run on the routed layout"
+	@echo "make signoff      the whole sign-off run on the routed layout, then check-clocks"
+	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
@@ -100,9 +101,21 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/7_route.def scripts/merge_gds.py
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# the whole sign-off run, outside CI
+# the whole sign-off run, outside CI, then the project's own clock rules on
+# the parasitics that it extracted
+SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) check-clocks || status=1; exit $$status
+
+# insertion, skew and Gray bus spread at the slow and fast corners
+check-clocks:
+	@mkdir -p $(PLACE_DIR)
+	@status=0; for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  LAYOUT_DEF=$(FLOW_DIR)/7_route.def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
+	    timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl 2>&1 \
+	    | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_clocks_$${corner%%:*}.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 equivalence: $(BUILD)/equivalence/result.txt
 
 # sign-off's constraint and tap checks on the placed layout
