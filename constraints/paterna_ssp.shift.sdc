@@ -72,10 +72,14 @@ dict for {clock names} $port_clocks {
 
 # resets
 # test_mode takes every reset pin straight from rst_n, so rst_n is a tester
-# input here and gets a delay on every clock. hresetn stays on hclk.
+# input here and gets a delay on every clock. The tester holds rst_n high
+# while it shifts and changes it only between bursts, at least 1 ns after the
+# test clock edge, which sets the removal check of every reset pin. hresetn
+# stays on hclk.
+set tester_reset_hold 1.0
 foreach clock {rx_a rx_b core tgt hclk} {
   set_input_delay {*}[at_mean_arrival $clock] -max $tester -add_delay [get_ports rst_n]
-  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival $clock] -min $tester_reset_hold -add_delay [get_ports rst_n]
 }
 set_input_delay {*}[at_mean_arrival hclk] -max $tester [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]

@@ -34,8 +34,9 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_sig
   -top_routing_layer $max_signal_layer
 
 # repair on extracted parasitics
-# Sign-off extracts with the maximum RC at the slow corner, a little over the
-# nominal rules used here, so setup keeps a small margin.
+# Sign-off extracts with 1.12 times the nominal capacitance at the slow
+# corner, which cost 0.1 ns more than the margin of a first routed run, so
+# setup keeps 0.2 ns here.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 
