@@ -43,6 +43,13 @@ load_ff = 20
 name = ["rx_a_clk", "rx_b_clk", "core_clk", "tgt_clk", "hclk", "rst_n", "hresetn", "phy_a_lock", "phy_b_lock", "test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
+# rst_n in scan shift: the tester changes it only between bursts, 1 ns after the test clock edge
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+driver = "sg13g2_buf_4"
+
 # every port in scan shift: a quarter of the test period on the tester's side
 [[timing.port]]
 name = "*"
