@@ -5,7 +5,8 @@ Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
-route, in tracks. Area is the core area with the placed utilization.
+route, in tracks. Routed runs give sign-off's slack with extracted parasitics
+over every mode and corner. Area is the core area with the placed utilization.
 
 .. list-table::
    :header-rows: 1
@@ -27,3 +28,11 @@ route, in tracks. Area is the core area with the placed utilization.
      - 9,199
      - not routed
      - 4.26 mm2, 50%
+   * - route_7bec612
+     - routed
+     - -0.073
+     - -0.200
+     - +0.054
+     - 12,327
+     - not run (router: 0)
+     - 4.26 mm2, 53%
