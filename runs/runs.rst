@@ -35,4 +35,4 @@ over every mode and corner. Area is the core area with the placed utilization.
      - +0.054
      - 12,327
      - not run (router: 0)
-     - 4.26 mm2, 53%
+     - 4.26 mm2, 50% placed
