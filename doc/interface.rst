@@ -698,8 +698,8 @@ Each reset has a minimum length:
 * ``hresetn`` low for 4 ``hclk`` cycles
 * ``be_idle`` high for 300 ns, as above
 
-A ``phy_X_lock`` drop of any length, even shorter than a core cycle, is seen
-as a lane loss.
+A ``phy_X_lock`` drop of 0.5 ns or more, even far shorter than a core cycle,
+is seen as a lane loss.
 
 While the core domain is in reset, ``be_rsp_ready`` and ``be_req_valid`` are
 low and register writes still complete. In the first cycle after a reset
