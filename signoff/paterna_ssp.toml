@@ -66,21 +66,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches twelve chains after the first placement"
 
-# resets and asynchronous inputs
+# pulse catchers
+# A lock drop, backend idle or the chip reset sets its core catch flop at
+# once, and the flop is cleared on the next core edge and read through two
+# more flops. The catch flop therefore reads its own output as well, which no
+# plain synchronizer does, so the scheme is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "phy_a_lock", "phy_b_lock", "be_idle"]
+to = ["u_resets.lock_a_caught", "u_resets.lock_b_caught", "u_resets.idle_caught"]
+modes = ["func"]
+reason = "pulse catchers: asynchronous set, clear on the core edge, then two flops"
+
+# resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n", "hresetn", "phy_a_lock", "phy_b_lock"]
 modes = ["func"]
-reason = "chip and fabric resets, each released through its domain's reset synchronizer"
+reason = "chip and fabric resets, and the lock inputs that assert their lane's reset, each released through its domain's reset synchronizer"
 
+# Gray pointers, the accepted-record count and handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["phy_a_lock", "phy_b_lock", "be_idle"]
+from = ["u_backend_port.count_gray", "u_backend_port.u_request_fifo.rd_gray", "u_backend_port.u_request_fifo.wr_gray",
+  "u_backend_port.u_response_fifo.rd_gray", "u_backend_port.u_response_fifo.wr_gray",
+  "u_link_a.u_elastic_buffer.read_gray", "u_link_a.u_elastic_buffer.write_gray",
+  "u_link_b.u_elastic_buffer.read_gray", "u_link_b.u_elastic_buffer.write_gray",
+  "u_registers.cfg_req", "u_registers.fetch_req", "u_registers.irq_ack",
+  "u_registers.u_core.cfg_ack", "u_registers.u_core.fetch_ack", "u_registers.u_core.irq_req", "u_registers.u_core.core_active"]
 modes = ["func"]
-reason = "lock and idle are caught by an asynchronous set and pass two flops into core"
+reason = "each bit comes straight from a register of its own domain into a two-stage ssp_sync"
 
+# stored words read after a synchronized pointer or handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_a.u_elastic_buffer.g_entry[*].entry_dword", "u_link_b.u_elastic_buffer.g_entry[*].entry_dword",
+  "u_backend_port.u_request_fifo.g_entry[*].word", "u_backend_port.u_response_fifo.g_entry[*].word",
+  "u_registers.fetch_index", "u_registers.reseq_limit", "u_registers.port_a_addr", "u_registers.port_b_addr",
+  "u_registers.max_burst", "u_registers.lane_enable", "u_registers.done_timeout", "u_registers.ack_timeout",
+  "u_registers.u_core.fetch_data"]
+modes = ["func"]
+reason = "FIFO and elastic buffer entries are read behind the synchronized write pointer; register copies and fetched counters are held from request to acknowledge"
+
+# test mode
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn", "phy_a_lock", "phy_b_lock", "be_idle"]
 modes = ["shift"]
 reason = "test mode takes every reset pin straight from rst_n, and the tester holds the lock and idle inputs"
+
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY neither, so only htrans[1] decides"
