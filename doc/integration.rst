@@ -120,7 +120,7 @@ Lane lock
 ---------
 
 ``phy_X_lock`` is high while the PHY's recovered clock is valid. A low level
-of any length, even shorter than a core cycle, is a lane loss. Every frame in
+of 0.5 ns or more, even far shorter than a core cycle, is a lane loss. Every frame in
 flight on that lane is dropped, its connection is closed and its tags are
 released. The other lane goes on. ``rx_X_clk`` may stop while lock is low.
 Once lock returns, the block sends its IDENTIFY on that lane within 256

@@ -69,7 +69,7 @@ backend levels.
    * - ``lane_a_down``, ``lane_b_down``
      - core
      - high while the lane is lost or disabled; from a pulse-catching
-       synchronizer, so a lock drop of any length gives at least one cycle
+       synchronizer, so a lock drop of 0.5 ns or more gives at least one cycle
    * - ``backend_idle``
      - core
      - high while ``be_idle`` is seen, by the same kind of synchronizer
