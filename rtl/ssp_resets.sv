@@ -90,8 +90,10 @@ module ssp_resets (
   );
 
   // Catch lock loss and idle with an asynchronous set, so a drop shorter
-  // than a core cycle still reaches core. In test mode the set pin follows
-  // rst_n like every other reset pin.
+  // than a core cycle still reaches core. Each catch flop holds until its
+  // synchronized level is high, because a set just ahead of an edge could
+  // otherwise be cleared before the first stage samples it. In test mode
+  // the set pin follows rst_n like every other reset pin.
   assign lock_a_set_n = rst_n & (phy_a_lock | test_mode);
   assign lock_b_set_n = rst_n & (phy_b_lock | test_mode);
   assign idle_set_n = rst_n & (~be_idle | test_mode);
@@ -100,7 +102,7 @@ module ssp_resets (
     if (!lock_a_set_n) begin
       lock_a_caught <= 1'b1;
     end else begin
-      lock_a_caught <= 1'b0;
+      lock_a_caught <= lock_a_caught & ~lock_a_lost;
     end
   end
 
@@ -108,7 +110,7 @@ module ssp_resets (
     if (!lock_b_set_n) begin
       lock_b_caught <= 1'b1;
     end else begin
-      lock_b_caught <= 1'b0;
+      lock_b_caught <= lock_b_caught & ~lock_b_lost;
     end
   end
 
@@ -116,7 +118,7 @@ module ssp_resets (
     if (!idle_set_n) begin
       idle_caught <= 1'b1;
     end else begin
-      idle_caught <= 1'b0;
+      idle_caught <= idle_caught & ~backend_idle;
     end
   end
 
