@@ -254,8 +254,9 @@ core period. The read side (the ``A_DOUT`` nets and the gates up to the
 register) is also marked so that no repair buffers or rebuilds it. The input
 side is left open, because hold repair must add delay there later.
 
-After the scan stitch, ``repair_design`` buffers the high-fanout nets (the
-scan enable among them) and the placement is legalized. Setup is then
+After the scan stitch, every port gets a buffer, ``repair_design`` buffers
+the high-fanout nets (the scan enable among them) with slews held to 0.75 ns,
+and the placement is legalized. Setup is then
 repaired on the legal placement, once, with ideal clocks.
 
 Checks
@@ -285,6 +286,31 @@ Checks
 ``make check-layout-fails`` turns one bank by 90 degrees in a copy of the DEF
 and makes sure that the check fails on it.
 
+``scripts/check_clocks.tcl`` measures what sign-off does not: the insertion
+delay and skew of every domain, and the arrival spread of every Gray bus at
+its synchronizer, launch clock included. ``make check-clocks`` runs it on the
+routed DEF with sign-off's parasitics, once at the slow and once at the fast
+corner, and ``make signoff`` runs it after the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - Insertion delay, core
+     - 3.0 ns
+   * - Insertion delay, rx_a, rx_b, tgt, hclk
+     - 2.7 ns
+   * - Skew, every domain, SRAM clock pins included
+     - 0.6 ns
+   * - Arrival spread of a Gray bus
+     - 1.5 ns
+
+The insertion delay is the latest rising-edge arrival at a register or SRAM
+clock pin, and the skew is the spread of those arrivals. A Gray bus is the set
+of first stages of one multi-bit ``ssp_sync`` whose bits are launched by
+registers named ``*gray*``.
+
 Clock tree
 ----------
 
@@ -310,7 +336,10 @@ Routing
 ``flow/route.tcl`` routes globally with Metal2 and Metal3 keeping 65% and
 50% of their tracks for pin access and the upper layers 15%, repairs slew,
 setup, hold and antennas on the global routes, and routes in detail on
-Metal1 to Metal5. The rows are filled with filler cells alone, since decap
+Metal1 to Metal5. The routed layout is then repaired on extracted
+parasitics, with 0.2 ns of setup margin, because sign-off extracts with 1.12
+times the nominal capacitance at the slow corner. The rows are filled with
+filler cells alone, since decap
 cells break the kit's Metal1 spacing where they meet the rails.
 ``scripts/merge_gds.py`` streams the routed DEF through the kit's layer map
 and fills every cell from the kit's GDS. It fails if any placed cell is left
