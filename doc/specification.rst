@@ -1094,17 +1094,25 @@ Open points
 These were found by reading the RTL against this document and the models'
 findings.
 
-* No run drops one lane's lock four times before the release scan reaches a
-  tag, so the stale mark of the first rule in section Ordering and replay
-  rules is not exercised.
+* The lane loss run now drops one lane's lock twice within 20 core cycles
+  and then four more times 40 cycles apart, with ABORT_DONE held back, and no
+  old TAG reappears; whether the scan had not yet reached the tag at the
+  fourth drop is not observed at the ports.
 * The two-entry port queues of the data buffer sit at the column edge and
   drive the arbiters and bank input registers of all eight banks in one core
   cycle, across about 1.3 mm of the column, and the eight grants come back
   to pop the queue in the same cycle. There is no register stage in the
-  channel, so this path is the first to watch in placed timing.
-* STATUS bit 5 (core in reset) is fetched from the core domain, and every
-  fetch reads zero while the core is in reset, so the bit can never read as
-  one.
-* In test mode the hclk domain takes its reset from ``hresetn``, while the
-  Interface document, section Test, says that every register's reset comes
-  from ``rst_n``.
+  channel. On the routed layout this is the one path that misses setup
+  (0.073 ns at the slow corner, run route_7bec612 in runs/).
+* Three mutants of the sign-off mutant run survive within its bars: the
+  round-robin order bit of one bank's arbiter (a mutant on every bank drops
+  the workload to 84%, one bank leaves it at 99%), the late release of a tag
+  picked for a COMMAND frame that turns out bad, for indexes 32 and above,
+  and the reset of the response read's valid flag across a core reset. No
+  run reaches the last two yet.
+* Connection close depends on the initiator: a frame that the target must
+  send after its own DONE waits until the initiator sends DONE, with no
+  timeout.
+* The first IDENTIFY after a core reset waits 32 core cycles, so that it
+  carries the port address copied from the register bus at 75 MHz; a slower
+  hclk is not covered.
