@@ -257,7 +257,7 @@ module paterna_ssp_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  // lane helpers
+  // lane tasks
   function automatic bit lane_identified(bit lane);
     return lane ? u_init_b.identified() : u_init_a.identified();
   endfunction

@@ -169,7 +169,7 @@ var
   writer_instance: Instance;
   slots_used: SlotCount;
 
--- helpers
+-- common procedures
 
 procedure clear_beat(var beat: Beat);
 begin

@@ -117,7 +117,7 @@ var
   shadow: array[TagIndex] of Context;
   stale: array[TagIndex] of boolean;
 
--- helpers
+-- common procedures
 
 procedure idle_context(var c: Context; gen: Generation);
 begin
