@@ -139,7 +139,7 @@ Floorplan
 ---------
 
 ``flow/floorplan.tcl`` derives the outline from the netlist. It adds up the
-cell area with every flop counted at the area of its scan twin, allows 15%
+cell area with every flop counted at the area of its scan twin, allows 18.6%
 for the clock tree and repair, adds the macros, and divides by the 52%
 utilization. The core is then a 3:2 rectangle of that area, with a margin of
 about 10 um to the die, rounded to whole rows and sites. The script stops if the bank column does

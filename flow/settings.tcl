@@ -19,11 +19,11 @@ set func_sdc $::env(FUNC_SDC)
 
 # floorplan
 # Utilization counts standard cells without fill plus macros over the core, on
-# the routed layout. The clock tree and repair add about 15% to the cell area
-# of the scan netlist, so the core is sized for that.
+# the routed layout. Ports, the clock tree and repair added 18.6% to the cell
+# area of the scan netlist in run 21c55ba, so the core is sized for that.
 set utilization 0.52
 set aspect_ratio 1.5
-set layout_growth 1.15
+set layout_growth 1.186
 set core_margin 10.0
 set site CoreSite
 set row_height 3.78
