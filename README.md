@@ -39,7 +39,7 @@ lock,design,bench,coverage,mutants` at commit e1c1234.
 | Router violations, antennas | none | 0, passed | runs/route_7bec612.rst |
 | Utilization, cells and macros over the core | 52% | 53.0% routed (run 21c55ba) | runs/route_7bec612.rst |
 | Equivalence, netlist to RTL | proved | equivalent (scan enable held at 0) | runs/route_7bec612.rst |
-| DRC, LVS | clean | LVS passed on the layout of 21c55ba; DRC see Status | |
+| DRC (main and extra rules), LVS | clean | both passed on the routed layout of 21c55ba | sign-off drc and lvs, run with --only on that layout |
 | Power, bench workload | | 87.2 mW | runs/route_7bec612.rst |
 
 ## Using it
