@@ -136,11 +136,23 @@ The clock check was seen to fail on a bad input: with one bank's clock pin
 moved onto the clock root in a copy of the routed DEF of run 21c55ba, it
 reported a core skew of 2.550 ns against 0.6 and exited with an error.
 
+Decks and logic
+---------------
+
+A later sign-off run on the same layout, ``signoff run signoff/paterna_ssp.toml
+--only decks``, passed DRC (3 of 3 items, 2,725 s) and LVS (11 of 11 items,
+696 s). The kit's SRAMs are black boxes there and are not checked inside, and
+density was not checked. A run with ``--only logic`` passed size, equiv and
+rtl; rtl rests on 20,000 random cycles for 6 of 42,911 compare points (the
+tag engine's ``tags_in_use``). Structure and crossings failed until the
+configuration listed the crossings and the unread ``ahb_htrans[0]``, and then
+passed (commit ab1da54, on this layout).
+
 Not done
 --------
 
-DRC and LVS, the function and logic groups and the project group of sign-off
-were not run on this layout. The routed utilization of run 21c55ba was 53.0%
+The function group (bench, coverage, mutants, gate simulation) and the
+project group of sign-off were not run on this layout. The routed utilization of run 21c55ba was 53.0%
 by sign-off's count (this run's figure was lost when the next sign-off run
 emptied its report), a point over the 52% target, so the growth allowance of
 the floorplan needs a small raise at RTL freeze.

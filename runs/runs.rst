@@ -34,5 +34,5 @@ over every mode and corner. Area is the core area with the placed utilization.
      - -0.200
      - +0.054
      - 12,327
-     - not run (router: 0)
+     - 0 (DRC and LVS pass)
      - 4.26 mm2, 50% placed
