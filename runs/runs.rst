@@ -36,3 +36,11 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 12,327
      - 0 (DRC and LVS pass)
      - 4.26 mm2, 50% placed
+   * - route_89717f7
+     - routed
+     - -0.163
+     - -0.842
+     - +0.051
+     - 11,629
+     - 0 (router); decks not run
+     - 4.35 mm2, 51.7% routed
