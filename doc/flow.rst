@@ -350,4 +350,10 @@ What is not done yet
 
 The core clock trunk is left to the tree builder, not yet built by script.
 The views for hand-off (LEF, Liberty, SPEF and the netlist) are not yet
-written. The results of each run are recorded in ``runs/``.
+written, and the trial global route of a single bank pair that the
+specification asks for to set the channel width was not run on its own: the
+channels stay at 90 um because the whole layout routes with no violation. The
+data buffer's paths from a queue head to the bank inputs, and from a bank's
+read register to the read return, still miss setup at the slow corner after
+routing. The results of each run, and what failed in it, are recorded in
+``runs/``.
