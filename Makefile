@@ -21,6 +21,7 @@ BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 PLACE_DIR := $(BUILD)/place
+VIEWS_DIR := $(FLOW_DIR)/views
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/5_place.def
 SIGNOFF_CONFIG := signoff/paterna_ssp.toml
@@ -36,7 +37,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route gds signoff check-clocks equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route gds views signoff check-clocks equivalence early check-layout check-layout-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -76,6 +77,7 @@ help:
 	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
 	@echo "make route        global and detailed routing, fill and the routed DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
+	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC"
 	@echo "make signoff      the whole sign-off run on the routed layout, then check-clocks"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
@@ -92,6 +94,9 @@ report: $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/placed.png
 cts: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/7_route.def
 gds: $(FLOW_DIR)/$(TOP).gds
+views: $(VIEW_FILES) $(FLOW_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
 
 # merge the routed layout with the kit's GDS
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

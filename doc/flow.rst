@@ -54,6 +54,10 @@ Run every target from the repository root. Results go to ``build/synth``,
        the router leaves.
    * - ``make gds``
      - Merges the routed DEF with the cells' and SRAMs' GDS in KLayout.
+   * - ``make views``
+     - Writes the hand-off views to ``build/flow/views``: GDS, LEF
+       abstract, routed netlist, both SDC files, and a Liberty model and SPEF
+       for each of the typical, slow and fast corners.
    * - ``make signoff``
      - Runs the whole sign-off on the routed layout, outside CI.
 
@@ -345,12 +349,25 @@ cells break the kit's Metal1 spacing where they meet the rails.
 and fills every cell from the kit's GDS. It fails if any placed cell is left
 without a layout.
 
+Hand-off views
+--------------
+
+``flow/views.tcl`` writes the views of one corner in a session of its own,
+because a timing model written with several corners loaded takes the slow
+corner's delays. The inputs get ideal drivers there, since the chip, not the
+SDC's ``sg13g2_buf_4``, drives the ports, and the model would otherwise count
+that cell into every input arc. The SPEF files are extracted with the kit's
+nominal rules at every corner, whereas sign-off scales the capacitance by
+1.12 at the slow corner and 0.88 at the fast one. The timing models leave
+out the exceptions that name ``-through`` or ``-to`` points, so they can be
+tighter than the block's own timing.
+
 What is not done yet
 --------------------
 
 The core clock trunk is left to the tree builder, not yet built by script.
-The views for hand-off (LEF, Liberty, SPEF and the netlist) are not yet
-written, and the trial global route of a single bank pair that the
+The hand-off views have not been read back by a top level, and the trial
+global route of a single bank pair that the
 specification asks for to set the channel width was not run on its own: the
 channels stay at 90 um because the whole layout routes with no violation. The
 data buffer's paths from a queue head to the bank inputs, and from a bank's

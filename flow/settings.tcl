@@ -15,6 +15,8 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/${bank_macro}_slow_1p08V_125C.lib $platform/lib/${tag_macro}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform/lib/${bank_macro}_fast_1p32V_m55C.lib $platform/lib/${tag_macro}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/${bank_macro}_typ_1p20V_25C.lib $platform/lib/${tag_macro}_typ_1p20V_25C.lib]
 set func_sdc $::env(FUNC_SDC)
 
 # floorplan
@@ -86,7 +88,7 @@ proc load_views {{corners slow}} {
     read_lef $lef
   }
   if {[llength $corners] == 1} {
-    foreach lib $::slow_libs {
+    foreach lib [set ::${corners}_libs] {
       read_liberty $lib
     }
     return
