@@ -89,3 +89,16 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; \
 	  echo "equivalence: PASS" > result.txt
 	@cat $(BUILD)/equivalence/result.txt
+
+# hand-off views, one session a corner
+# With several corners loaded, every timing model would take the slow
+# corner's delays, so each corner is written alone.
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,typ slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+$(VIEW_FILES) &: $(FLOW_DIR)/7_route.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in typ slow fast; do \
+	  echo "views: $$corner"; \
+	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner SHIFT_SDC=$(SHIFT_SDC) timeout 1800 \
+	    laypnr -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
