@@ -9,7 +9,7 @@ over two 64-bit streams. Backend RESPONSE records go back to the initiator on
 the command's lane. Registers are on AHB-Lite. The block is signed off flat as
 one level, `paterna_ssp`, in modes `func` and `shift`.
 
-![Routed layout](runs/route_7bec612.png)
+![Routed layout](runs/route_89717f7.png)
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow
 to a routed GDS are complete, and the routed layout passes most of sign-off;
@@ -30,17 +30,17 @@ lock,design,bench,coverage,mutants` at commit e1c1234.
 | Coverage, lines and branches | 90% each | passed (98.5%, 96.2% at 95f89ab) | function checks at e1c1234 |
 | Mutants caught | 26 of 30, 14 of 20 in control | passed, 3 survivors | same run |
 | Cells, synthesized, buffers and ties aside | about 32,000 planned | 46,912 | runs/route_7bec612.rst |
-| Setup slack, every mode and corner | 0 or more | -0.073 ns (func, slow, 8 endpoints) | runs/route_7bec612.rst |
-| Hold, recovery, removal slack | 0 or more | +0.054 ns | runs/route_7bec612.rst |
-| Core clock insertion, skew (slow) | 3.0 ns, 0.6 ns | 2.588 ns, 0.501 ns | runs/route_7bec612.rst |
-| Other clocks insertion, skew (slow) | 2.7 ns, 0.6 ns | at most 1.392 ns, 0.152 ns | runs/route_7bec612.rst |
-| Gray bus bit-to-bit spread | 1.5 ns | 0.091 ns | runs/route_7bec612.rst |
-| Static IR drop per rail | 3% | passed | sign-off ir, runs/route_7bec612.rst |
-| Router violations, antennas | none | 0, passed | runs/route_7bec612.rst |
-| Utilization, cells and macros over the core | 52% | 53.0% routed (run 21c55ba) | runs/route_7bec612.rst |
+| Setup slack, every mode and corner | 0 or more | -0.163 ns (func, slow, 14 endpoints) | runs/route_89717f7.rst |
+| Hold, recovery, removal slack | 0 or more | +0.051 ns | runs/route_89717f7.rst |
+| Core clock insertion, skew (slow) | 3.0 ns, 0.6 ns | 2.400 ns, 0.411 ns | runs/route_89717f7.rst |
+| Other clocks insertion, skew (slow) | 2.7 ns, 0.6 ns | at most 1.062 ns insertion | runs/route_89717f7.rst |
+| Gray bus bit-to-bit spread | 1.5 ns | 0.058 ns | runs/route_89717f7.rst |
+| Static IR drop per rail | 3% | 0.13% (1.6 mV) | runs/route_89717f7.rst |
+| Router violations, antennas | none | 0, passed | runs/route_89717f7.rst |
+| Utilization, cells and macros over the core | 52% | 51.7% routed | runs/route_89717f7.rst |
 | Equivalence, netlist to RTL | proved | equivalent (scan enable held at 0) | runs/route_7bec612.rst |
-| DRC (main and extra rules), LVS | clean | both passed on the routed layout of 21c55ba | sign-off drc and lvs, run with --only on that layout |
-| Power, bench workload | | 87.2 mW | runs/route_7bec612.rst |
+| DRC (main and extra rules), LVS | clean | both passed on the routed layouts of 21c55ba and 7bec612; not run on 89717f7 | runs/route_7bec612.rst |
+| Power, bench workload | | 87.3 mW | runs/route_89717f7.rst |
 
 ## Using it
 
@@ -78,17 +78,17 @@ their versions and the step each one runs. Everything is built under `build/`.
 Open items, each listed in `signoff/pending` with its figure where sign-off
 judges it:
 
-- Setup misses by 0.073 ns on eight endpoints at the slow corner, where a
-  read queue's head decides a bank grant and then the 64-bit write data
-  select.
-- The routed utilization is 53.0% against 52%.
+- Setup misses by 0.163 ns on 14 endpoints at the slow corner (run
+  route_89717f7), on the data buffer's read return across the bank column;
+  the write side has the same shape. Both need a register stage in the
+  channels.
 - The design is about 46,900 cells against the planned 32,000. The
   resequencer is built at depth 8, the legal depth nearest the plan, and the
   corrected planned size is recorded in the specification. The locked limit
   of 64,000 cells states twice the required size, and is listed as such.
 - No single whole sign-off run has been made yet: the groups were run
-  separately on the layouts named above, and the `rtl` check needs a layout
-  of the current RTL (the frame length limit changed after run 7bec612).
+  separately on the layouts named above, and DRC and LVS were not rerun on
+  the latest layout.
 - Three mutants survive (a bank arbiter order bit that the drawn mutant
   changes on one bank only, a late tag release on a bad COMMAND frame, and a
   read-valid flag's reset), within the bars; they are listed in the
