@@ -149,13 +149,14 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
      - free map, the grant and the releases of the cycle
      - 1
    * - bank write
-     - two-entry port queue at the column edge, arbiter and bank input
-       register in the channel, macro
-     - 3 to the macro edge
+     - two-entry port queue at the column edge, arbiter into the held grant
+       with the popped head's held copy, bank input register in the channel,
+       macro
+     - 4 to the macro edge
    * - bank read
-     - the same three stages in, macro output register, east read mux and
-       return register
-     - 5 to the requester
+     - the same four stages in, macro output register, pair register at the
+       channel's east end, east read mux and return register
+     - 7 to the requester
    * - frame build to PHY
      - ``tx_req`` register, SOF chosen and output register
      - 2
@@ -942,8 +943,10 @@ adjustments for this kit, about 2.7 tracks per um of channel height are usable.
 The Metal5 straps lie over the macros only and take none of them. With at most
 65% of them taken by wires that only pass through, the channel needs 154 / (2.7
 x 0.65) = 88 um. The cells agree. A pair holds the two wrappers' registers and
-the bank arbiters and muxes, about 290 flops. That is at most about 26,000 um2,
-which fills 90 um of 784.5 um to about 40%. The channel starts at 90 um and is
+the bank arbiters and muxes, about 290 flops, and the two held grants and
+the pair's two 64-bit return registers (one for each reader) at its east end
+add 138. That is at most about 38,000 um2, which fills 90 um of 784.5 um to
+about 54%. The channel starts at 90 um and is
 then set from a trial global route of one bank pair.
 
 Power grid

@@ -47,6 +47,7 @@ module ssp_data_buffer
   localparam int WRITERS = 3;
   localparam int RESPONSE_READER = 4;
   localparam int WRITE_WIDTH = WORD_ADDR_BITS + 64 + 2;
+  localparam int PAIRS = BANKS / 2;
 
   logic [WRITE_WIDTH-1:0]    write_in [WRITERS];
   logic [WRITERS-1:0]        write_in_valid;
@@ -70,13 +71,22 @@ module ssp_data_buffer
   logic [1:0]                bank_wmask [BANKS];
   logic [BANKS-1:0]          bank_rvalid;
   logic [63:0]               bank_rdata [BANKS];
-  logic [BANKS-1:0]          owner_granted;
+  logic [PORTS-1:0]          grant_held [BANKS];
+  logic [WRITE_WIDTH-1:0]    write_held [WRITERS];
+  logic [WORD_ADDR_BITS-1:0] read_held [2];
+  logic [WORD_ADDR_BITS-1:0] held_addr [PORTS];
+  logic [WRITERS-1:0]        write_held_clk;
+  logic [1:0]                read_held_clk;
   logic [BANKS-1:0]          owner_sampled;
   logic [BANKS-1:0]          owner_read;
   logic [BANKS-1:0]          owner_out;
 
   logic [BANKS-1:0]          data_return;
   logic [BANKS-1:0]          rsp_return;
+  logic [PAIRS-1:0]          pair_data_valid;
+  logic [PAIRS-1:0]          pair_rsp_valid;
+  logic [63:0]               pair_data_word [PAIRS];
+  logic [63:0]               pair_rsp_word [PAIRS];
   logic [63:0]               data_return_word;
   logic [63:0]               rsp_return_word;
 
@@ -146,27 +156,37 @@ module ssp_data_buffer
       .grant(bank_grant[bank])
     );
 
-    // select the granted port onto the bank inputs
+    // The grant is held for one cycle in the channel, and the bank inputs are
+    // selected from the held heads in the next cycle. The long wires from the
+    // column edge then end at registers: the arbiter to the held grant, the
+    // queue heads to their held copies, and the held values to the bank input
+    // registers.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_held[bank] <= '0;
+      end else begin
+        grant_held[bank] <= bank_grant[bank];
+      end
+    end
+
     always_comb begin
-      bank_req[bank] = bank_grant[bank] != '0;
-      bank_write[bank] = bank_grant[bank][WRITERS-1:0] != '0;
+      bank_req[bank] = grant_held[bank] != '0;
+      bank_write[bank] = grant_held[bank][WRITERS-1:0] != '0;
       bank_row[bank] = '0;
       bank_wdata[bank] = '0;
       bank_wmask[bank] = '0;
       for (int port = 0; port < PORTS; port++) begin
-        if (bank_grant[bank][port]) begin
-          bank_row[bank] = head_addr[port][WORD_ADDR_BITS-1:3];
+        if (grant_held[bank][port]) begin
+          bank_row[bank] = held_addr[port][WORD_ADDR_BITS-1:3];
         end
       end
       for (int port = 0; port < WRITERS; port++) begin
-        if (bank_grant[bank][port]) begin
-          bank_wdata[bank] = write_head[port][63:0];
-          bank_wmask[bank] = write_head[port][65:64];
+        if (grant_held[bank][port]) begin
+          bank_wdata[bank] = write_held[port][63:0];
+          bank_wmask[bank] = write_held[port][65:64];
         end
       end
     end
-
-    assign owner_granted[bank] = bank_grant[bank][RESPONSE_READER];
 
     ssp_sram_256x64 u_bank (
       .clk(clk),
@@ -187,6 +207,46 @@ module ssp_data_buffer
     end
   end
 
+  // Each queue head is copied as it is popped. A port is granted at most one
+  // bank a cycle, so the copy is the word that its held grant selects.
+  for (genvar port = 0; port < WRITERS; port++) begin : g_write_held
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(head_pop[port]),
+      .test_enable(test_mode),
+      .gclk(write_held_clk[port])
+    );
+
+    logic [WRITE_WIDTH-1:0] held;
+
+    always_ff @(posedge write_held_clk[port]) begin
+      held <= write_head[port];
+    end
+
+    assign write_held[port] = held;
+
+    assign held_addr[port] = write_held[port][WRITE_WIDTH-1 -: WORD_ADDR_BITS];
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_read_held
+    ssp_clock_gate u_gate (
+      .clk(clk),
+      .enable(head_pop[WRITERS+port]),
+      .test_enable(test_mode),
+      .gclk(read_held_clk[port])
+    );
+
+    logic [WORD_ADDR_BITS-1:0] held;
+
+    always_ff @(posedge read_held_clk[port]) begin
+      held <= read_head[port];
+    end
+
+    assign read_held[port] = held;
+
+    assign held_addr[WRITERS+port] = read_held[port];
+  end
+
   // Carry the reader of each bank access along the macro pipeline, so the
   // read data can be steered at the east end without a tag on the bus.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,22 +255,68 @@ module ssp_data_buffer
       owner_read <= '0;
       owner_out <= '0;
     end else begin
-      owner_sampled <= owner_granted;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        owner_sampled[bank] <= grant_held[bank][RESPONSE_READER];
+      end
       owner_read <= owner_sampled;
       owner_out <= owner_read;
     end
   end
 
-  // east read mux
+  // east read mux, in two stages: the two banks of a pair meet in a register
+  // at the east end of their channel, and the four pairs in the return
+  // register
   assign data_return = bank_rvalid & ~owner_out;
   assign rsp_return = bank_rvalid & owner_out;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic        data_clk;
+    logic        rsp_clk;
+    logic [63:0] data_word;
+    logic [63:0] rsp_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_data_valid[pair] <= 1'b0;
+        pair_rsp_valid[pair] <= 1'b0;
+      end else begin
+        pair_data_valid[pair] <= data_return[2*pair+:2] != 2'b00;
+        pair_rsp_valid[pair] <= rsp_return[2*pair+:2] != 2'b00;
+      end
+    end
+
+    ssp_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(data_return[2*pair+:2] != 2'b00),
+      .test_enable(test_mode),
+      .gclk(data_clk)
+    );
+
+    ssp_clock_gate u_rsp_gate (
+      .clk(clk),
+      .enable(rsp_return[2*pair+:2] != 2'b00),
+      .test_enable(test_mode),
+      .gclk(rsp_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_word <= data_return[2*pair] ? bank_rdata[2*pair] : bank_rdata[2*pair+1];
+    end
+
+    always_ff @(posedge rsp_clk) begin
+      rsp_word <= rsp_return[2*pair] ? bank_rdata[2*pair] : bank_rdata[2*pair+1];
+    end
+
+    assign pair_data_word[pair] = data_word;
+    assign pair_rsp_word[pair] = rsp_word;
+  end
 
   always_comb begin
     data_return_word = '0;
     rsp_return_word = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      data_return_word = data_return_word | (bank_rdata[bank] & {64{data_return[bank]}});
-      rsp_return_word = rsp_return_word | (bank_rdata[bank] & {64{rsp_return[bank]}});
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      data_return_word = data_return_word | (pair_data_word[pair] & {64{pair_data_valid[pair]}});
+      rsp_return_word = rsp_return_word | (pair_rsp_word[pair] & {64{pair_rsp_valid[pair]}});
     end
   end
 
@@ -219,16 +325,16 @@ module ssp_data_buffer
       data_rd_data_valid <= 1'b0;
       rsp_rd_data_valid <= 1'b0;
     end else begin
-      data_rd_data_valid <= data_return != '0;
-      rsp_rd_data_valid <= rsp_return != '0;
+      data_rd_data_valid <= pair_data_valid != '0;
+      rsp_rd_data_valid <= pair_rsp_valid != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_return != '0) begin
+    if (pair_data_valid != '0) begin
       data_rd_data <= data_return_word;
     end
-    if (rsp_return != '0) begin
+    if (pair_rsp_valid != '0) begin
       rsp_rd_data <= rsp_return_word;
     end
   end
@@ -236,5 +342,7 @@ module ssp_data_buffer
   // at most one bank returns to each reader in a cycle
   assert property (@(posedge clk) data_return != '0 |-> (data_return & (data_return - 1'b1)) == '0);
   assert property (@(posedge clk) rsp_return != '0 |-> (rsp_return & (rsp_return - 1'b1)) == '0);
+  assert property (@(posedge clk) pair_data_valid != '0 |-> (pair_data_valid & (pair_data_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) pair_rsp_valid != '0 |-> (pair_rsp_valid & (pair_rsp_valid - 1'b1)) == '0);
 
 endmodule

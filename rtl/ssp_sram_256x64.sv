@@ -54,13 +54,13 @@ module ssp_sram_256x64 (
     .A_BIST_BM(64'd0)
   );
 
-  // capture the read data beside the macro pins
+  // Capture the read data beside the macro pins, with no logic between the
+  // output pins and the register. The macro holds its output from one read
+  // to the next, so the register holds the last word read as well.
   always_ff @(posedge clk) begin
     read_pending <= mem_read;
     rvalid <= read_pending;
-    if (read_pending) begin
-      rdata <= mem_dout;
-    end
+    rdata <= mem_dout;
   end
 
 endmodule
