@@ -56,8 +56,9 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Merges the routed DEF with the cells' and SRAMs' GDS in KLayout.
    * - ``make views``
      - Writes the hand-off views to ``build/flow/views``: GDS, LEF
-       abstract, routed netlist, both SDC files, and a Liberty model and SPEF
-       for each of the typical, slow and fast corners.
+       abstract, routed netlist, both SDC files, the PHY-side pin order, and
+       a Liberty model and SPEF for each of the typical, slow and fast
+       corners.
    * - ``make signoff``
      - Runs the whole sign-off on the routed layout, outside CI.
 
@@ -361,6 +362,11 @@ nominal rules at every corner, whereas sign-off scales the capacitance by
 1.12 at the slow corner and 0.88 at the fast one. The timing models leave
 out the exceptions that name ``-through`` or ``-to`` points, so they can be
 tighter than the block's own timing.
+
+``paterna_ssp_phy_pins.csv`` lists the PHY-side ports with their edge,
+position and layer: lane A's pins (with ``core_clk`` and ``rst_n``) in order
+up the west edge, and lane B's in order along the south edge. The PHY places
+its own pins in the same order, so that no lane wire crosses another.
 
 What is not done yet
 --------------------

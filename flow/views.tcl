@@ -25,4 +25,38 @@ if {$corner eq "typ"} {
   write_verilog $views/$design.v
   file copy -force $func_sdc $views/$design.func.sdc
   file copy -force $::env(SHIFT_SDC) $views/$design.shift.sdc
+
+  # PHY-side pin order
+  # Lane A pins run up the west edge and lane B pins along the south edge, so
+  # each lane's list is sorted along its edge for the PHY's pin placement.
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set order [open $views/${design}_phy_pins.csv w]
+  puts $order "port,edge,x_um,y_um,layer"
+  foreach {pattern edge axis} {{phy_a_* rx_a_clk core_clk rst_n} west 1 {phy_b_* rx_b_clk} south 0} {
+    set rows {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set wanted 0
+      foreach glob $pattern {
+        if {[string match $glob $name]} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+        lappend rows [list $name $edge $x $y [[$box getTechLayer] getName]]
+      }
+    }
+    foreach row [lsort -real -index [expr {2 + $axis}] $rows] {
+      lassign $row name side x y layer
+      puts $order [format "%s,%s,%.3f,%.3f,%s" $name $side $x $y $layer]
+    }
+  }
+  close $order
 }
