@@ -77,7 +77,7 @@ help:
 	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
 	@echo "make route        global and detailed routing, fill and the routed DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
-	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC"
+	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
 	@echo "make signoff      the whole sign-off run on the routed layout, then check-clocks"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"

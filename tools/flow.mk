@@ -93,7 +93,7 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 # hand-off views, one session a corner
 # With several corners loaded, every timing model would take the slow
 # corner's delays, so each corner is written alone.
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(foreach corner,typ slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_phy_pins.csv $(foreach corner,typ slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 $(VIEW_FILES) &: $(FLOW_DIR)/7_route.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	@for corner in typ slow fast; do \
