@@ -1,7 +1,9 @@
 // Buffer port queue
 
 module ssp_buffer_queue #(
-  parameter int WIDTH = 77
+  parameter int WIDTH = 77,
+  parameter int BANKS = 8,
+  parameter int BANK_LSB = 66
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,8 +13,11 @@ module ssp_buffer_queue #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [BANKS-1:0] out_request,
   input  logic             out_pop
 );
+
+  localparam int BANK_BITS = $clog2(BANKS);
 
   logic             head_valid;
   logic             spare_valid;
@@ -22,6 +27,7 @@ module ssp_buffer_queue #(
   logic             head_clk;
   logic             spare_clk;
   logic [WIDTH-1:0] spare;
+  logic [WIDTH-1:0] next_head;
 
   // The head entry drives the bank side straight from its flops, which keeps
   // a select mux off the long path into the bank channels.
@@ -57,8 +63,23 @@ module ssp_buffer_queue #(
     .gclk(spare_clk)
   );
 
+  assign next_head = spare_valid ? spare : in_data;
+
   always_ff @(posedge head_clk) begin
-    out_data <= spare_valid ? spare : in_data;
+    out_data <= next_head;
+  end
+
+  // The head's bank request is decoded as the head loads, and kept on the
+  // free-running clock. The arbiters and the pop that they return then start
+  // from flops ahead of the head's clock gate and leaf, with no decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_request <= '0;
+    end else if (load_head) begin
+      out_request <= BANKS'(1) << next_head[BANK_LSB +: BANK_BITS];
+    end else if (out_pop) begin
+      out_request <= '0;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
@@ -66,5 +87,7 @@ module ssp_buffer_queue #(
   end
 
   assert property (@(posedge clk) out_pop |-> out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid == (out_request != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid |-> out_request == BANKS'(1) << out_data[BANK_LSB +: BANK_BITS]);
 
 endmodule

@@ -59,7 +59,7 @@ module ssp_data_buffer
   logic [WORD_ADDR_BITS-1:0] read_head [2];
 
   logic [PORTS-1:0]          head_valid;
-  logic [WORD_ADDR_BITS-1:0] head_addr [PORTS];
+  logic [BANKS-1:0]          head_request [PORTS];
   logic [PORTS-1:0]          head_pop;
   logic [PORTS-1:0]          bank_request [BANKS];
   logic [PORTS-1:0]          bank_grant [BANKS];
@@ -101,7 +101,9 @@ module ssp_data_buffer
 
   for (genvar port = 0; port < WRITERS; port++) begin : g_write_queue
     ssp_buffer_queue #(
-      .WIDTH(WRITE_WIDTH)
+      .WIDTH(WRITE_WIDTH),
+      .BANKS(BANKS),
+      .BANK_LSB(WRITE_WIDTH - WORD_ADDR_BITS)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -111,10 +113,9 @@ module ssp_data_buffer
       .in_data(write_in[port]),
       .out_valid(head_valid[port]),
       .out_data(write_head[port]),
+      .out_request(head_request[port]),
       .out_pop(head_pop[port])
     );
-
-    assign head_addr[port] = write_head[port][WRITE_WIDTH-1 -: WORD_ADDR_BITS];
   end
 
   assign read_in[0] = data_rd_addr;
@@ -125,7 +126,9 @@ module ssp_data_buffer
 
   for (genvar port = 0; port < 2; port++) begin : g_read_queue
     ssp_buffer_queue #(
-      .WIDTH(WORD_ADDR_BITS)
+      .WIDTH(WORD_ADDR_BITS),
+      .BANKS(BANKS),
+      .BANK_LSB(0)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
@@ -135,16 +138,15 @@ module ssp_data_buffer
       .in_data(read_in[port]),
       .out_valid(head_valid[WRITERS+port]),
       .out_data(read_head[port]),
+      .out_request(head_request[WRITERS+port]),
       .out_pop(head_pop[WRITERS+port])
     );
-
-    assign head_addr[WRITERS+port] = read_head[port];
   end
 
   // one arbiter per bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar port = 0; port < PORTS; port++) begin : g_request
-      assign bank_request[bank][port] = head_valid[port] && head_addr[port][2:0] == 3'(bank);
+      assign bank_request[bank][port] = head_request[port][bank];
     end
 
     ssp_bank_arbiter #(
