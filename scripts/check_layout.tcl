@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 check [expr {[llength $unplaced] == 0}] "every instance is placed ([llength $unplaced] are not)"
 check [expr {$used <= $utilization && $used >= $utilization / $layout_growth - 0.05}] \
-  [format "placed utilization %.1f%% leaves the tree and repair room below %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+  [format "utilization %.1f%% lies below %.0f%%, and on a placed layout leaves the tree and repair room" [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # macros by kind, in index order
 proc macros_of {name} {
@@ -226,6 +226,64 @@ foreach supply {VDD VSS} {
   }
   check [expr {[llength $layers] > 0 && [lsort -unique $layers] eq "TopMetal1"}] "$supply pins on TopMetal1 ([lsort -unique $layers])"
 }
+
+# nothing on TopMetal2
+# The chip keeps TopMetal2 for itself, so no wire, via, pin or blockage of
+# the block may touch it.
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+set on_top 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getTopLayer] eq $top_metal || [$via getBottomLayer] eq $top_metal} {
+          incr on_top
+        }
+      } elseif {[$box getTechLayer] eq $top_metal} {
+        incr on_top
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      if {[$path cget -layer] eq $top_metal} {
+        incr on_top
+      }
+      while {[$paths getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$shape cget -layer] eq $top_metal} {
+          incr on_top
+        } elseif {[$item isVia]} {
+          set via [expr {[$item getTechVia] ne "NULL" ? [$item getTechVia] : [$item getVia]}]
+          if {[$via getTopLayer] eq $top_metal} {
+            incr on_top
+          }
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $top_metal} {
+        incr on_top
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $top_metal} {
+    incr on_top
+  }
+}
+check [expr {$on_top == 0}] "no shape on TopMetal2 ($on_top found)"
 
 # supply pins
 set loose {}
