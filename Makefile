@@ -37,7 +37,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route gds views signoff check-clocks equivalence early check-layout check-layout-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -78,12 +78,18 @@ help:
 	@echo "make route        global and detailed routing, fill and the routed DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
-	@echo "make signoff      the whole sign-off run on the routed layout, then check-clocks"
+	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
+	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
+	@echo "make check-resets recovery and removal on every reset pin, and the drop on each rail"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
 	@echo "make ci-flow      all of the above, as CI runs them"
+	@echo "make scan-shift   shift patterns through every scan chain of the routed netlist"
+	@echo "make reset-x      reset the routed netlist from X and look for unknown outputs"
+	@echo "make scan-shift-fails  the shift check on two broken copies of the netlist, which must fail"
+	@echo "make reset-x-fails     the reset check on a broken copy of the netlist, which must fail"
 	@echo "make model        the protocol models"
 
 synth: $(NETLIST)
@@ -110,7 +116,34 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/7_route.def scripts/merge_gds.py
 # the parasitics that it extracted
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) check-clocks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	  for check in check-clocks check-final check-resets; do $(MAKE) $$check || status=1; done; exit $$status
+
+# the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
+check-final: $(FLOW_DIR)/7_route.def
+	@mkdir -p $(PLACE_DIR)
+	LAYOUT_DEF=$(FLOW_DIR)/7_route.def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
+	  2>&1 | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# recovery and removal on every reset pin, and the drop on each rail, from sign-off's reports
+SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)
+check-resets:
+	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FLOW_DIR)/7_route.v \
+	  | tee $(PLACE_DIR)/check_resets.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same must fail where one reset pin has lost its removal check
+check-resets-fails:
+	@rm -rf $(PLACE_DIR)/resets_bad && mkdir -p $(PLACE_DIR)/resets_bad
+	@cp -r $(SIGNOFF_REPORTS)/ir $(PLACE_DIR)/resets_bad/ir
+	@for table in $(SIGNOFF_REPORTS)/timing/*/*/sta.tsv; do \
+	  folder=$(PLACE_DIR)/resets_bad/$${table#$(SIGNOFF_REPORTS)/}; mkdir -p $$(dirname $$folder); \
+	  awk -F'\t' '!dropped && $$1 == "slack" && $$3 == "removal" && $$6 !~ /^u_resets/ { dropped = 1; next } { print }' \
+	    $$table > $$folder; \
+	done
+	@if $(PYTHON) scripts/check_resets.py --signoff $(PLACE_DIR)/resets_bad --netlist $(FLOW_DIR)/7_route.v \
+	  > $(PLACE_DIR)/check_resets_fails.log 2>&1; then \
+	  echo "check-resets-fails: the check passed a missing removal check"; exit 1; \
+	else grep "FAIL" $(PLACE_DIR)/check_resets_fails.log; echo "check-resets-fails: caught"; fi
 
 # insertion, skew and Gray bus spread at the slow and fast corners
 check-clocks:

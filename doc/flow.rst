@@ -61,6 +61,12 @@ Run every target from the repository root. Results go to ``build/synth``,
        corners.
    * - ``make signoff``
      - Runs the whole sign-off on the routed layout, outside CI.
+   * - ``make scan-shift``
+     - Traces the scan chains of the routed netlist and shifts patterns
+       through all of them in simulation.
+   * - ``make reset-x``
+     - Resets the routed netlist from an unknown state and fails on any
+       checked output that stays unknown.
 
 Each stage depends on a stamp that holds the checksums of its inputs: the
 previous stage's database, its script, ``flow/settings.tcl`` and the SDC.
@@ -368,6 +374,166 @@ position and layer: lane A's pins (with ``core_clk`` and ``rst_n``) in order
 up the west edge, and lane B's in order along the south edge. The PHY places
 its own pins in the same order, so that no lane wire crosses another.
 
+Scan and reset checks
+---------------------
+
+Sign-off does not trace the scan chains, so two short gate-level simulations
+check the routed netlist. Both run it in four states with the kit's cell and
+SRAM models, at zero delay and with no timing checks. Run them from the
+repository root::
+
+    make scan-shift
+    make reset-x
+
+They take the netlist from ``GATE_NETLIST``, by default
+``build/flow/7_route.v``, and write their logs to ``build/gate``. Set the
+variable on the command line to check the netlist of another run.
+``make scan-shift-fails`` and ``make reset-x-fails`` run the same checks on
+broken copies of the netlist and fail unless the checks catch the fault.
+
+The flops of the netlist get no delay on ``Q``. Before either check, a small
+testbench puts two flops behind twenty zero-delay buffers of a clock tree and
+fails if they take the new value of a flop at the root in the same edge. The
+simulator passes it. Icarus Verilog 13.0 fails it with the kit's models, so
+that simulator would need a ``Q`` delay for these checks.
+
+Scan shift
+~~~~~~~~~~
+
+``tests/gate/scan_chains.py`` first traces every chain in the netlist. It
+starts at ``scan_in[n]``, follows buffers, delay cells and inverters to the
+next scan data pin (``SCD``), and goes on from that flop's ``Q`` until it
+reaches ``scan_out[n]``. A chain that breaks, forks, loops, ends on another
+``scan_out`` or mixes clocks fails the check, and so does a scan flop that is
+on no chain. Each flop's clock is traced back through the tree and the clock
+gates to its port.
+
+The testbench then holds ``test_mode``, ``scan_en`` and ``rst_n`` high and
+drives one 25 MHz clock into all five clock ports. Each ``scan_in`` gets its
+own pattern of 1,064 bits: a ``0011`` flush of 64 bits, 400 pseudo-random
+bits, 100 zeros, another 400 pseudo-random bits and 100 ones. Every bit at
+``scan_out[n]`` must equal the bit that entered ``scan_in[n]`` as many cycles
+earlier as the traced chain is long, and an unknown bit counts as wrong.
+
+Note that you must also hold ``hresetn``, ``phy_a_lock`` and ``phy_b_lock``
+high and ``be_idle`` low while you shift, as the Interface document says in
+section Test. The two flops of each reset synchronizer sit on the chains, and
+test mode does not bypass their own reset pins. On the routed netlist of
+run_43c43f1, chains 8, 9 and 10 failed with both locks low and ``be_idle``
+high, and chain 11 failed with ``hresetn`` low.
+
+.. list-table:: Scan shift, routed netlist of run_43c43f1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Result
+   * - 0 to 6
+     - ``core_clk``
+     - 1,578 each
+     - pass
+   * - 7
+     - ``core_clk``
+     - 1,574
+     - pass
+   * - 8
+     - ``rx_a_clk``
+     - 380
+     - pass
+   * - 9
+     - ``rx_b_clk``
+     - 380
+     - pass
+   * - 10
+     - ``tgt_clk``
+     - 445
+     - pass
+   * - 11
+     - ``hclk``
+     - 280
+     - pass
+
+All 14,105 scan flops are on a chain, and no chain inverts. The trace
+matches the lengths that the scan stitch reported. ``make scan-shift`` took
+4 s, of which the simulation of 2,642 test clock cycles took 1 s.
+
+Reset from X
+~~~~~~~~~~~~
+
+The testbench starts every register and SRAM word at X and holds ``rst_n`` and
+``hresetn`` low from time 0, with the clocks at their functional periods
+(6.666 ns for core, rx_a and rx_b, 10.0 ns for tgt and 13.333 ns for hclk).
+It releases ``hresetn`` at 201.7 ns and ``rst_n`` at 401.3 ns, and runs 500
+core cycles after that. ``test_mode`` and ``scan_en`` are low, both lanes are
+locked and receive idle dwords, ``be_idle`` is low, ``be_req_ready`` is high,
+no response arrives and the register bus is idle. From 100 ns on, every output
+is sampled at each falling edge of ``core_clk``, where no other clock rises
+within the run, and any X or Z on a checked output fails the check. Each
+lane sent two primitives after the reset, so the transmitters ran.
+
+.. list-table:: Outputs of the reset check
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Outputs
+     - Checked
+     - Reason
+   * - ``phy_a_tx_data``, ``phy_a_tx_ctrl``, ``phy_b_tx_data``,
+       ``phy_b_tx_ctrl``
+     - always
+     - A dword leaves every cycle, the idle dword outside frames.
+   * - ``be_req_valid``, ``be_rsp_ready``
+     - always
+     - Handshake controls, low while the core domain is in reset.
+   * - ``be_req_data``, ``be_req_last``
+     - while ``be_req_valid`` is high
+     - The data and ``last`` of a beat carry no meaning while valid is low
+       (Interface, section Ports).
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+     - always
+     - Bus controls and the interrupt.
+   * - ``ahb_hrdata``
+     - always
+     - The interface gives it no don't-care condition.
+   * - ``scan_out``
+     - never
+     - It follows the last flop of each chain and carries no meaning in
+       functional operation (Interface, section Test).
+
+On the routed netlist of run_43c43f1, ``be_req_last`` and ``scan_out[3]`` to
+``scan_out[8]`` were unknown in every sample, which the first version of the
+check counted as failures. The request stream register that drives
+``be_req_last`` has no reset and is loaded only when a beat is popped, and
+those scan outputs come from storage registers without a reset. The Interface
+document now states that neither output carries meaning at those times, and
+the check judges them accordingly. On the routed netlist of run_78d5c56 every
+checked output was known, and ``be_req_valid`` stayed low, so ``be_req_data``
+and ``be_req_last`` were never judged.
+
+Failing runs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Fault in the copy
+     - How the check failed on run_43c43f1
+   * - ``scan-shift-fails``
+     - ``SCD`` of the middle flop of chain 3 (position 789) tied low
+     - The trace broke chain 3 after 789 flops and left 789 on no chain.
+   * - ``scan-shift-fails``
+     - ``SCE`` of the same flop tied low
+     - Chain 3 traced at 1,578 flops, and all 1,064 bits came out wrong.
+   * - ``reset-x-fails``
+     - Input of the output buffer of ``be_req_valid`` left open
+     - ``be_req_valid`` was unknown in every sample.
+
+Neither check covers timing, the capture cycle, reset of the chains in test
+mode, or traffic through the lanes and the data buffer.
+
 What is not done yet
 --------------------
 
@@ -378,5 +544,5 @@ specification asks for to set the channel width was not run on its own: the
 channels stay at 90 um because the whole layout routes with no violation. The
 data buffer's paths from a queue head to the bank inputs, and from a bank's
 read register to the read return, still miss setup at the slow corner after
-routing. The results of each run, and what failed in it, are recorded in
-``runs/``.
+routing. The results of each run, and what failed in it,
+are recorded in ``runs/``.

@@ -154,8 +154,9 @@ Test
    * - Port
      - Use
    * - ``test_mode``
-     - Static. High opens every clock gate and drives every reset straight
-       from ``rst_n``. Low in functional operation.
+     - Static. High opens every clock gate and drives every core, rx and tgt
+       reset straight from ``rst_n`` and every hclk reset from ``hresetn``.
+       Low in functional operation.
    * - ``scan_en``
      - High shifts the chains. Low in functional operation and during
        capture.
@@ -164,7 +165,9 @@ Test
        9 on rx_b, 10 on tgt and 11 on hclk.
 
 For shift, hold ``test_mode`` and ``scan_en`` high and apply the 25 MHz test
-clock to all five clock ports. Every flop is a scan flop, and no chain mixes
+clock to all five clock ports. Hold ``rst_n``, ``hresetn``, ``phy_a_lock``
+and ``phy_b_lock`` high and ``be_idle`` low as well, because the reset
+synchronizers' own flops lie on the chains and keep their functional reset. Every flop is a scan flop, and no chain mixes
 clocks. The hand-off lists the length of every chain.
 
 Hand-off

@@ -98,7 +98,7 @@ Ports
    * - ``test_mode``
      - in
      - static
-     - Test mode: clock gates open, resets taken from ``rst_n``
+     - Test mode: clock gates open, resets taken from ``rst_n`` (hclk: ``hresetn``)
    * - ``scan_en``, ``scan_in[11:0]``
      - in
      - shift
@@ -111,6 +111,8 @@ Ports
 A handshake transfer takes place on a rising clock edge where valid and ready
 are both high. Once valid is raised it stays high, and the data stays
 unchanged, until the transfer. ``last`` marks the final beat of a record.
+While valid is low, data and ``last`` carry no meaning, and they can be
+unknown after a reset until the first beat.
 
 PHY dwords
 ----------
@@ -710,7 +712,12 @@ Test
 
 With ``test_mode`` high every clock gate is open, every core, rx and tgt
 register's reset comes straight from ``rst_n`` and every hclk register's from
-``hresetn``. With ``scan_en`` high as well, the twelve chains shift from
+``hresetn``. The flops of the reset synchronizers themselves keep their
+functional reset (``rst_n`` with ``phy_a_lock``, ``phy_b_lock`` or ``be_idle``,
+and ``hresetn``), so for shift ``rst_n`` and ``hresetn`` must be high,
+``phy_a_lock`` and ``phy_b_lock`` high and ``be_idle`` low. ``scan_out[n]``
+follows the last flop of chain n and carries no meaning in functional
+operation. With ``scan_en`` high as well, the twelve chains shift from
 ``scan_in[n]`` to ``scan_out[n]`` on the 25 MHz test clock applied to every
 clock port: chains 0 to 7 hold core registers, 8 rx_a, 9 rx_b, 10 tgt and 11
 hclk. In functional operation ``test_mode`` and

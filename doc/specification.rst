@@ -802,9 +802,12 @@ Modes
 ``shift`` both are high and every clock port carries the 25 MHz test clock.
 
 With ``test_mode`` high every clock gate is open through its test enable, and
-every asynchronous reset or set pin is driven straight from ``rst_n``,
-bypassing the reset synchronizers, ``phy_X_lock`` and ``be_idle``. Every flop
-is a scan flop.
+every asynchronous reset or set pin of the core, rx and tgt registers is
+driven straight from ``rst_n``, bypassing the reset synchronizers,
+``phy_X_lock`` and ``be_idle``, and every hclk register's from ``hresetn``.
+The synchronizers' own flops keep their functional reset, so the tester holds
+``rst_n`` and ``hresetn`` high, both locks high and ``be_idle`` low while it
+shifts. Every flop is a scan flop.
 
 There are twelve scan chains: one each for rx_a, rx_b, tgt and hclk, and
 eight for core. No chain mixes clocks, because the trees of the five clocks
