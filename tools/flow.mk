@@ -102,3 +102,46 @@ $(VIEW_FILES) &: $(FLOW_DIR)/7_route.odb flow/views.tcl flow/settings.tcl $(FUNC
 	    laypnr -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+
+# gate-level scan shift and reset checks on the final netlist
+GATE_DIR := $(BUILD)/gate
+GATE_NETLIST ?= $(FLOW_DIR)/7_route.v
+GATE_THREADS ?= 4
+GATE_SIM = GATE_THREADS=$(GATE_THREADS) PYTHON=$(PYTHON) bash tools/gate_sim.sh
+
+scan-shift: $(GATE_NETLIST)
+	$(GATE_SIM) scan-shift $(GATE_NETLIST) $(GATE_DIR)/scan_shift
+
+reset-x: $(GATE_NETLIST)
+	$(GATE_SIM) reset-x $(GATE_NETLIST) $(GATE_DIR)/reset_x
+
+# The shift check must fail on chain 3 with a scan input tied low, in the
+# trace, and with a scan enable tied low, which traces but cannot shift.
+SHIFT_FAILS := $(GATE_DIR)/scan_shift_fails
+scan-shift-fails: $(GATE_NETLIST)
+	@mkdir -p $(SHIFT_FAILS)
+	@for fault in scan-input:"^    3 .*FAIL" scan-enable:"^chain  3 .*FAIL"; do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; \
+	  $(PYTHON) tests/gate/break_netlist.py $$name 3 $(GATE_NETLIST) $(SHIFT_FAILS)/$$name.v || exit 1; \
+	  if $(GATE_SIM) scan-shift $(SHIFT_FAILS)/$$name.v $(SHIFT_FAILS)/$$name > $(SHIFT_FAILS)/$$name.log 2>&1; then \
+	    echo "scan-shift-fails: the check passed chain 3 with its $$name tied low"; exit 1; fi; \
+	  grep "^    3 \|^chain  3 " $(SHIFT_FAILS)/$$name.log; \
+	  if ! grep -q "$$expected" $(SHIFT_FAILS)/$$name.log; then \
+	    echo "scan-shift-fails: the check failed, but not where $$name must fail it"; exit 1; fi; \
+	  echo "scan-shift-fails: $$name caught"; \
+	done
+	@rm -f $(SHIFT_FAILS)/*.v
+
+# The reset check must find be_req_valid unknown when its output buffer's
+# input is left open.
+RESET_FAILS := $(GATE_DIR)/reset_x_fails
+reset-x-fails: $(GATE_NETLIST)
+	@mkdir -p $(RESET_FAILS)
+	$(PYTHON) tests/gate/break_netlist.py open-output be_req_valid $(GATE_NETLIST) $(RESET_FAILS)/open_output.v
+	@if $(GATE_SIM) reset-x $(RESET_FAILS)/open_output.v $(RESET_FAILS)/open_output > $(RESET_FAILS)/open_output.log 2>&1; then \
+	  echo "reset-x-fails: the check passed an open be_req_valid"; exit 1; fi
+	@grep "be_req_valid: \|RESET X" $(RESET_FAILS)/open_output.log
+	@if ! grep -q "be_req_valid: UNKNOWN" $(RESET_FAILS)/open_output.log; then \
+	  echo "reset-x-fails: the check failed, but did not find be_req_valid unknown"; exit 1; fi
+	@echo "reset-x-fails: caught"
+	@rm -f $(RESET_FAILS)/open_output.v
