@@ -29,6 +29,8 @@ SIGNOFF_CONFIG := signoff/paterna_ssp.toml
 # write a stamp whose date moves only when its inputs' content changes
 # Stages depend on these stamps, so a rebuild restarts at the first stage
 # whose inputs differ, however often the files were touched.
+HOOKS := $(wildcard tools/hooks/*.tcl)
+
 define content_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -48,13 +50,13 @@ $(FLOW_DIR)/grid.inputs: $(FLOW_DIR)/2_scan.odb flow/settings.tcl flow/grid.tcl 
 	$(content_stamp)
 $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/3_grid.odb $(FUNC_SDC) flow/settings.tcl flow/global_place.tcl FORCE
 	$(content_stamp)
-$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb $(FUNC_SDC) flow/settings.tcl flow/scan_stitch.tcl FORCE
+$(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/4_global_place.odb $(FUNC_SDC) flow/settings.tcl flow/scan_stitch.tcl $(HOOKS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/report.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/report.tcl FORCE
 	$(content_stamp)
-$(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/clock_tree.tcl FORCE
+$(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/clock_tree.tcl $(HOOKS) FORCE
 	$(content_stamp)
-$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_clock_tree.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_clock_tree.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl $(HOOKS) FORCE
 	$(content_stamp)
 
 include tools/flow.mk

@@ -37,8 +37,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_sig
 # Sign-off extracts with 1.12 times the nominal capacitance at the slow
 # corner, which cost 0.1 ns more than the margin of a first routed run, so
 # setup keeps 0.2 ns here.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+run_hook routed_repair
 
 # fill the rows with filler cells alone
 # Decap cells break the kit's Metal1 spacing rule where they meet the rails.

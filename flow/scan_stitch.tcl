@@ -163,11 +163,11 @@ detailed_placement
 
 # repair setup on the legal placement
 # Legalizing after this repair instead moved cells by up to 250 um, out of
-# the keep-outs that the repair had filled, and lost a nanosecond. Without
-# close_reachable the repair judged the worst end out of reach and took all
-# of its work back.
+# the keep-outs that the repair had filled, and lost a nanosecond. Unless the
+# repair options hook tells it to close the ends that it can reach, the
+# repair judged the worst end out of reach and took all of its work back.
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+run_hook repair_options
 repair_timing -setup
 detailed_placement
 check_placement

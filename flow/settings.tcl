@@ -106,3 +106,19 @@ proc set_wires {} {
   source $::platform/setRC.tcl
   set_routing_layers -signal $::signal_layers
 }
+
+# run a stage's hook
+# Steps that only the team's layout tool offers stay out of these scripts.
+# The make include names the folder of hook scripts, and a stage sources the
+# one for its step there.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    puts "hook: $name left out, since no hook folder is given"
+    return
+  }
+  set script [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {![file exists $script]} {
+    error "hook: $script is missing"
+  }
+  uplevel #0 [list source $script]
+}
