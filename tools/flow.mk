@@ -26,7 +26,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 
 # layout stages
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_ENV = RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(PLACE_DIR) FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST)
+LAYOUT_ENV = RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(PLACE_DIR) FUNC_SDC=$(FUNC_SDC) NETLIST=$(NETLIST) FLOW_HOOKS=tools/hooks
 define layout_stage
 	@echo "layout: $(1)"
 	@mkdir -p $(FLOW_DIR) $(PLACE_DIR)
