@@ -40,6 +40,9 @@ step signoff_function signoff run signoff/paterna_ssp.toml --only lock,design,be
 # the flow through placement, its checks, equivalence and the early sign-off checks
 step flow make ci-flow
 
+# scan shift through every chain and reset from X, on the placed netlist
+step gate make scan-shift reset-x GATE_NETLIST=build/flow/5_place.v
+
 grep -h "^SIGNOFF\|^PASS \|^FAIL " "$log_dir/signoff_function.log" || true
 echo "failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
