@@ -39,7 +39,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -57,6 +57,8 @@ $(FLOW_DIR)/report.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl
 $(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/5_place.odb $(FUNC_SDC) flow/settings.tcl flow/clock_tree.tcl $(HOOKS) FORCE
 	$(content_stamp)
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_clock_tree.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl $(HOOKS) FORCE
+	$(content_stamp)
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/7_route.odb $(FUNC_SDC) flow/settings.tcl flow/eco.tcl $(HOOKS) FORCE
 	$(content_stamp)
 
 include tools/flow.mk
@@ -77,7 +79,8 @@ help:
 	@echo "make place        global placement, scan stitch, legal placement and a DEF"
 	@echo "make report       placed timing, congestion and a picture"
 	@echo "make cts          clock trees, SRAM clock pins, setup and hold repair"
-	@echo "make route        global and detailed routing, fill and the routed DEF"
+	@echo "make route        global and detailed routing and the routed DEF"
+	@echo "make eco          repair on extracted parasitics, fill and the final DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
@@ -101,6 +104,7 @@ place: $(PLACED_DEF)
 report: $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/placed.png
 cts: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/7_route.def
+eco: $(FLOW_DIR)/8_eco.def
 gds: $(FLOW_DIR)/$(TOP).gds
 views: $(VIEW_FILES) $(FLOW_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/$(TOP).gds $(VIEWS_DIR)/
@@ -108,7 +112,7 @@ views: $(VIEW_FILES) $(FLOW_DIR)/$(TOP).gds
 
 # merge the routed layout with the kit's GDS
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/7_route.def scripts/merge_gds.py
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(KIT_DIR)/sg13g2.map \
 	  $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
@@ -122,15 +126,15 @@ signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	  for check in check-clocks check-final check-resets; do $(MAKE) $$check || status=1; done; exit $$status
 
 # the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
-check-final: $(FLOW_DIR)/7_route.def
+check-final: $(FLOW_DIR)/8_eco.def
 	@mkdir -p $(PLACE_DIR)
-	LAYOUT_DEF=$(FLOW_DIR)/7_route.def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
+	LAYOUT_DEF=$(FLOW_DIR)/8_eco.def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
 	  2>&1 | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # recovery and removal on every reset pin, and the drop on each rail, from sign-off's reports
 SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)
 check-resets:
-	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FLOW_DIR)/7_route.v \
+	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FLOW_DIR)/8_eco.v \
 	  | tee $(PLACE_DIR)/check_resets.log; test $${PIPESTATUS[0]} -eq 0
 
 # the same must fail where one reset pin has lost its removal check
@@ -142,7 +146,7 @@ check-resets-fails:
 	  awk -F'\t' '!dropped && $$1 == "slack" && $$3 == "removal" && $$6 !~ /^u_resets/ { dropped = 1; next } { print }' \
 	    $$table > $$folder; \
 	done
-	@if $(PYTHON) scripts/check_resets.py --signoff $(PLACE_DIR)/resets_bad --netlist $(FLOW_DIR)/7_route.v \
+	@if $(PYTHON) scripts/check_resets.py --signoff $(PLACE_DIR)/resets_bad --netlist $(FLOW_DIR)/8_eco.v \
 	  > $(PLACE_DIR)/check_resets_fails.log 2>&1; then \
 	  echo "check-resets-fails: the check passed a missing removal check"; exit 1; \
 	else grep "FAIL" $(PLACE_DIR)/check_resets_fails.log; echo "check-resets-fails: caught"; fi
@@ -151,7 +155,7 @@ check-resets-fails:
 check-clocks:
 	@mkdir -p $(PLACE_DIR)
 	@status=0; for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  LAYOUT_DEF=$(FLOW_DIR)/7_route.def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
+	  LAYOUT_DEF=$(FLOW_DIR)/8_eco.def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
 	    timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl 2>&1 \
 	    | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_clocks_$${corner%%:*}.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \

@@ -49,11 +49,14 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Builds the clock trees, hangs each SRAM clock pin on a leaf of its
        registers and repairs setup and hold at both corners.
    * - ``make route``
-     - Routes globally and in detail, repairs antennas and fills the rows.
-       It writes ``build/flow/7_route.def`` and fails on any violation that
-       the router leaves.
+     - Routes globally and in detail and repairs antennas. It writes
+       ``build/flow/7_route.def`` and fails on any violation that the router
+       leaves.
+   * - ``make eco``
+     - Repairs the routed layout on extracted parasitics, fills the rows and
+       writes ``build/flow/8_eco.def``.
    * - ``make gds``
-     - Merges the routed DEF with the cells' and SRAMs' GDS in KLayout.
+     - Merges the final DEF with the cells' and SRAMs' GDS in KLayout.
    * - ``make views``
      - Writes the hand-off views to ``build/flow/views``: GDS, LEF
        abstract, routed netlist, both SDC files, the PHY-side pin order, and
@@ -347,12 +350,20 @@ Routing
 ``flow/route.tcl`` routes globally with Metal2 and Metal3 keeping 65% and
 50% of their tracks for pin access and the upper layers 15%, repairs slew,
 setup, hold and antennas on the global routes, and routes in detail on
-Metal1 to Metal5. The routed layout is then repaired on extracted
-parasitics, with 0.2 ns of setup margin, because sign-off extracts with 1.12
-times the nominal capacitance at the slow corner. The rows are filled with
-filler cells alone, since decap
-cells break the kit's Metal1 spacing where they meet the rails.
-``scripts/merge_gds.py`` streams the routed DEF through the kit's layer map
+Metal1 to Metal5. It writes ``build/flow/7_route.odb`` and fails on any
+violation that the router leaves.
+
+``flow/eco.tcl`` is the ECO stage on that routed database. It repairs setup
+and hold on extracted parasitics, with 0.2 ns of setup margin because
+sign-off extracts with 1.12 times the nominal capacitance at the slow corner,
+and reroutes only the nets that the repair changes. It then fills the rows
+with filler cells alone, since decap cells break the kit's Metal1 spacing
+where they meet the rails, and writes ``build/flow/8_eco.def``, which the GDS,
+the hand-off views and sign-off read. When a later change leaves a few
+violations, you rerun this stage alone with ``make eco`` rather than the
+whole route.
+
+``scripts/merge_gds.py`` streams the final DEF through the kit's layer map
 and fills every cell from the kit's GDS. It fails if any placed cell is left
 without a layout.
 
@@ -386,7 +397,7 @@ repository root::
     make reset-x
 
 They take the netlist from ``GATE_NETLIST``, by default
-``build/flow/7_route.v``, and write their logs to ``build/gate``. Set the
+``build/flow/8_eco.v``, and write their logs to ``build/gate``. Set the
 variable on the command line to check the netlist of another run.
 ``make scan-shift-fails`` and ``make reset-x-fails`` run the same checks on
 broken copies of the netlist and fail unless the checks catch the fault.

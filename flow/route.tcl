@@ -33,18 +33,6 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_signal_layer \
   -top_routing_layer $max_signal_layer
 
-# repair on extracted parasitics
-# Sign-off extracts with 1.12 times the nominal capacitance at the slow
-# corner, which cost 0.1 ns more than the margin of a first routed run, so
-# setup keeps 0.2 ns here.
-run_hook routed_repair
-
-# fill the rows with filler cells alone
-# Decap cells break the kit's Metal1 spacing rule where they meet the rails.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
 write_db $results/7_route.odb
 write_def $results/7_route.def
 write_verilog $results/7_route.v

@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 load_views $corner
-read_db $results/7_route.odb
+read_db $results/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

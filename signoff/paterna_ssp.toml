@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/paterna_ssp.v"
-def = "build/flow/7_route.def"
+def = "build/flow/8_eco.def"
 gds = "build/flow/paterna_ssp.gds"
 
 [[mode]]
