@@ -63,6 +63,9 @@ $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.def $(FLOW_DIR)/7_route.v &: $(FLOW_
 	$(call layout_stage,route)
 	@if [ -s $(PLACE_DIR)/route_drc.rpt ]; then echo "route: violations left, see $(PLACE_DIR)/route_drc.rpt"; rm -f $(FLOW_DIR)/7_route.def; exit 1; fi
 
+$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/eco.inputs
+	$(call layout_stage,eco)
+
 # equivalence of the placed netlist with the RTL
 # The check refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs one folder below. Scan is held off and
@@ -94,7 +97,7 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 # With several corners loaded, every timing model would take the slow
 # corner's delays, so each corner is written alone.
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_phy_pins.csv $(foreach corner,typ slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-$(VIEW_FILES) &: $(FLOW_DIR)/7_route.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_FILES) &: $(FLOW_DIR)/8_eco.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	@for corner in typ slow fast; do \
 	  echo "views: $$corner"; \
@@ -105,7 +108,7 @@ $(VIEW_FILES) &: $(FLOW_DIR)/7_route.odb flow/views.tcl flow/settings.tcl $(FUNC
 
 # gate-level scan shift and reset checks on the final netlist
 GATE_DIR := $(BUILD)/gate
-GATE_NETLIST ?= $(FLOW_DIR)/7_route.v
+GATE_NETLIST ?= $(FLOW_DIR)/8_eco.v
 GATE_THREADS ?= 4
 GATE_SIM = GATE_THREADS=$(GATE_THREADS) PYTHON=$(PYTHON) bash tools/gate_sim.sh
 
