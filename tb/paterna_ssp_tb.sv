@@ -292,6 +292,13 @@ module paterna_ssp_tb;
     return count;
   endfunction
 
+  // indexes in use at the backend, from a COMMAND record to its RESPONSE or ABORT_DONE
+  function automatic int tags_held();
+    int count = 0;
+    foreach (model.commands[serial]) if (model.commands[serial].index_busy) count++;
+    return count;
+  endfunction
+
   // sustained load
   bit feed_enable[2] = '{0, 0};
   int feed_keep = 8;

@@ -660,6 +660,7 @@
     int old_index;
     bit reused;
     int phases = 12;
+    logic [31:0] status;
     power_on();
 
     // short drops in every core phase
@@ -773,6 +774,74 @@
     end
     for (int guard = 0; guard < 400 && u_init_a.queued.size() + u_init_b.queued.size() > 0; guard++) core_cycles(64);
     core_cycles(500);
+    u_backend.hold_responses = 0;
+    wait_quiet(200.0);
+
+    // drop each lane around the allocation of every index in turn
+    u_init_a.max_outstanding = 64;
+    u_init_b.max_outstanding = 64;
+    for (int lane = 0; lane < 2; lane++) begin
+      int delay = 0;
+      int drops = 0;
+      string name = lane ? "B" : "A";
+      string order = "lowest";
+      if (lane) order = "highest";
+      progress($sformatf("lane %s lost around the allocation of a COMMAND on each index, ABORT_DONEs held", name));
+
+      // hold ABORT_DONE, so that every index lost with a COMMAND record stays in use
+      u_backend.hold_responses = 1;
+      for (int step = 0; step < TAGS; step++) begin
+        int index = lane ? TAGS - 1 - step : step;
+        bit taken = 0;
+
+        // A COMMAND lost without a record moves the next drop one core cycle later, and each index starts two
+        // cycles before the drop that let the last one through, so that some drop falls between the frame's end
+        // and its allocation.
+        for (int attempt = 0; attempt < 12 && !taken; attempt++) begin
+          command = issue(lane, OP_TEST_UNIT_READY, 0);
+          for (int guard = 0; guard < 4000 && command.eof_time == 0; guard++) core_cycles(1);
+          core_cycles(delay);
+          lane_stop(lane, 3.0, 0);
+          drops++;
+          wait_identified(lane, 600);
+          core_cycles(40);
+          for (int guard = 0; guard < 400 && command.command_records > 0 && command.abort_records == 0; guard++)
+            core_cycles(1);
+          taken = command.command_records > 0;
+          if (!taken) delay++;
+        end
+        if (!taken) begin
+          fail($sformatf("no COMMAND of lane %s reached the backend in 12 drops at index %0d", name, index));
+          break;
+        end
+        if (command.index != index) begin
+          fail($sformatf("lane %s COMMAND took index %0d, where the %s free index is %0d", name, command.index, order,
+                         index));
+          break;
+        end
+        delay = delay > 2 ? delay - 2 : 0;
+      end
+      read_register(R_STATUS, status);
+      progress($sformatf("%0d drops, STATUS shows %0d tags in use, the backend holds %0d", drops, status[14:8],
+                         tags_held()));
+      if (status[14:8] != tags_held())
+        fail($sformatf("STATUS shows %0d tags in use while the backend holds %0d", status[14:8], tags_held()));
+      u_backend.hold_responses = 0;
+      wait_quiet(200.0);
+    end
+
+    // take all 64 tags again after the drops
+    progress("64 COMMANDs held after the drops");
+    u_backend.hold_responses = 1;
+    for (int i = 0; i < 32; i++) begin
+      void'(issue(0, OP_TEST_UNIT_READY, 0));
+      void'(issue(1, OP_TEST_UNIT_READY, 0));
+    end
+    for (int guard = 0; guard < 400 && tags_held() < 64; guard++) core_cycles(64);
+    read_register(R_STATUS, status);
+    if (tags_held() != 64 || status[14:8] != 64)
+      fail($sformatf("%0d of 64 COMMANDs took a tag after the drops, STATUS shows %0d in use", tags_held(),
+                     status[14:8]));
     u_backend.hold_responses = 0;
     wait_quiet(200.0);
 
