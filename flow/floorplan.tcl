@@ -52,6 +52,12 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
+# take the frozen outline
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+  puts [format "floorplan: core frozen at %.2f x %.2f um" $core_width $core_height]
+}
+
 # check that the bank column fits
 set bank_master [$database findMaster $bank_macro]
 set tag_master [$database findMaster $tag_macro]

@@ -27,6 +27,12 @@ set utilization 0.52
 set aspect_ratio 1.5
 set layout_growth 1.186
 set core_margin 10.0
+
+# The outline is frozen with the RTL. The routed layout of run 78d5c56 holds
+# 2,294,317 um2 of cells and macros, which fill 52% of a 3:2 core of
+# 2,572.6 x 1,715.1 um, or 2,573.76 x 1,716.12 um on the site and row grid.
+# An empty value sizes the core from the netlist as above.
+set frozen_core {2573.76 1716.12}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
