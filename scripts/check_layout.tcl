@@ -346,6 +346,10 @@ proc loads_behind {net} {
         continue
       }
       set inst [$iterm getInst]
+      # an antenna diode has no function, so it counts as no load
+      if {[string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+        continue
+      }
       if {[is_repeater $inst]} {
         set flip [string match *_inv_* [[$inst getMaster] getName]]
         foreach out [$inst getITerms] {
@@ -430,7 +434,7 @@ foreach load [loads_behind [[$block findBTerm scan_en] getNet]] {
   if {$pin eq "SCE" && $inversions % 2 == 0} {
     incr reached
   } elseif {[lrange $load 0 1] ne {port scan_en}} {
-    lappend foreign $load
+    lappend foreign [list [expr {$inst eq "port" ? "port" : [$inst getName]}] $pin]
   }
 }
 check [expr {$reached == [llength $scan_flops] && [llength $foreign] == 0}] \
