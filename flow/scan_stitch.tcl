@@ -161,6 +161,30 @@ buffer_ports
 repair_design
 detailed_placement
 
+# hold the SRAM read registers where they are
+# Later legalizing, with the hold cells of the macro inputs in the channels,
+# moved one read register of run 5721c83 150 um round its bank, and its A_DOUT
+# wire then broke the pin's load limit. The read registers are firm from here.
+set read_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $macro} {
+        [$load getInst] setPlacementStatus FIRM
+        incr read_registers
+      }
+    }
+  }
+}
+puts "scan stitch: $read_registers SRAM read registers held in place"
+
 # repair setup on the legal placement
 # Legalizing after this repair instead moved cells by up to 250 um, out of
 # the keep-outs that the repair had filled, and lost a nanosecond. Unless the
