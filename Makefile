@@ -39,7 +39,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails check-views check-views-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -83,6 +83,7 @@ help:
 	@echo "make eco          repair on extracted parasitics, fill and the final DEF"
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
+	@echo "make check-views  read the views back as a top would: abstract, models and netlist agree"
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
@@ -124,6 +125,20 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  for check in check-clocks check-final check-resets; do $(MAKE) $$check || status=1; done; exit $$status
+
+# the hand-off views read back as a top would read them
+check-views: $(VIEW_FILES)
+	VIEWS_DIR=$(VIEWS_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl \
+	  2>&1 | grep -v "^\[INFO\|^read " | tee $(VIEWS_DIR)/check_views.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same must fail on an abstract that has lost a pin
+check-views-fails: $(VIEW_FILES)
+	@rm -rf $(VIEWS_DIR)_bad && cp -r $(VIEWS_DIR) $(VIEWS_DIR)_bad
+	@sed -i '0,/^  PIN ahb_haddr\[0\]$$/s//  PIN ahb_haddr_lost/' $(VIEWS_DIR)_bad/$(TOP).lef
+	@if VIEWS_DIR=$(VIEWS_DIR)_bad timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl \
+	  > $(VIEWS_DIR)_bad/check_views.log 2>&1; then \
+	  echo "check-views-fails: the check passed an abstract without ahb_haddr[0]"; exit 1; \
+	else grep "FAIL" $(VIEWS_DIR)_bad/check_views.log; echo "check-views-fails: caught"; fi
 
 # the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
 check-final: $(FLOW_DIR)/8_eco.def

@@ -380,6 +380,14 @@ nominal rules at every corner, whereas sign-off scales the capacitance by
 out the exceptions that name ``-through`` or ``-to`` points, so they can be
 tighter than the block's own timing.
 
+``make check-views`` reads the views back as a top would. It reads the kit,
+the SRAMs and the block's LEF abstract, checks that the abstract's pins are
+exactly the routed netlist's ports and the two supplies, with the same
+directions, reads each corner's Liberty model and checks that it has every
+port, and links a top of one instance against them. ``make check-views-fails``
+renames one pin in a copy of the abstract and must fail. On the views of run
+5346140 every rule passed. No timing of a top was run on them.
+
 ``paterna_ssp_phy_pins.csv`` lists the PHY-side ports with their edge,
 position and layer: lane A's pins (with ``core_clk`` and ``rst_n``) in order
 up the west edge, and lane B's in order along the south edge. The PHY places
@@ -548,12 +556,20 @@ mode, or traffic through the lanes and the data buffer.
 What is not done yet
 --------------------
 
-The core clock trunk is left to the tree builder, not yet built by script.
-The hand-off views have not been read back by a top level, and the trial
-global route of a single bank pair that the
-specification asks for to set the channel width was not run on its own: the
-channels stay at 90 um because the whole layout routes with no violation. The
-data buffer's paths from a queue head to the bank inputs, and from a bank's
-read register to the read return, still miss setup at the slow corner after
-routing. The results of each run, and what failed in it,
-are recorded in ``runs/``.
+The core clock trunk is left to the tree builder. A scripted trunk from the
+southwest corner on Metal4 and Metal5, at double width and spacing, to taps
+in the west region, the bank column and the east region was tried on the
+placed layout of run 43c43f1. It met the limits at the clock tree stage, but
+after routing its core insertion at the slow corner was 3.095 ns against the
+limit of 3.0, where the tree builder's own tree of the same placement gave
+2.820 ns (both measured by ``scripts/check_clocks.tcl`` on OpenROAD's
+extraction with the capacitance scaled by 1.12, not on sign-off's). The trees below the taps took 1.5 to 1.8 ns, over the plan's
+1.2 ns for the leaves, the bank tap was the latest, and the layer range that
+held the trunk on Metal4 and Metal5 held every inner clock net there too, so
+the clock tree stage's estimate was 0.6 ns too early. The stock tree stays,
+and the trunk is listed in ``signoff/pending``.
+
+The trial global route of a single bank pair that the specification asks for
+to set the channel width was not run on its own. The channels stay at 90 um,
+because the whole layout routes with no violation. The results of each run,
+and what failed in it, are recorded in ``runs/``.
