@@ -342,9 +342,12 @@ module ssp_data_buffer
   end
 
   // at most one bank returns to each reader in a cycle
-  assert property (@(posedge clk) data_return != '0 |-> (data_return & (data_return - 1'b1)) == '0);
-  assert property (@(posedge clk) rsp_return != '0 |-> (rsp_return & (rsp_return - 1'b1)) == '0);
-  assert property (@(posedge clk) pair_data_valid != '0 |-> (pair_data_valid & (pair_data_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) pair_rsp_valid != '0 |-> (pair_rsp_valid & (pair_rsp_valid - 1'b1)) == '0);
+  // The wrappers' read flags have no reset and clear three cycles into a
+  // reset, while the reader of each access is reset at once, so the rule
+  // holds only outside reset.
+  assert property (@(posedge clk) disable iff (!rst_n) data_return != '0 |-> (data_return & (data_return - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) rsp_return != '0 |-> (rsp_return & (rsp_return - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) pair_data_valid != '0 |-> (pair_data_valid & (pair_data_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) pair_rsp_valid != '0 |-> (pair_rsp_valid & (pair_rsp_valid - 1'b1)) == '0);
 
 endmodule

@@ -55,8 +55,8 @@ module ssp_sram_256x64 (
   );
 
   // Capture the read data beside the macro pins, with no logic between the
-  // output pins and the register. The macro holds its output from one read
-  // to the next, so the register holds the last word read as well.
+  // output pins and the register. The word counts only with rvalid, so the
+  // register may take whatever the pins hold between reads.
   always_ff @(posedge clk) begin
     read_pending <= mem_read;
     rvalid <= read_pending;
