@@ -463,10 +463,13 @@ the backend pops an entry, the core learns of it after the read pointer
 register (one tgt cycle, 10 ns), two core synchronizer stages and up to one
 cycle of phase (20 ns). It writes the next entry in the following core cycle
 (6.7 ns), and the backend sees it after two tgt synchronizer stages and up to
-one cycle of phase (30 ns). The round trip is about 67 ns, or 6.7 beats, so
-the request FIFO needs at least 8 entries. It has 16, to ride out the gap
-between records, because the target port sends a record's header only when
-every buffer read of the record before it has come back.
+one cycle of phase (30 ns). The round trip is about 67 ns, or 6.7 beats.
+The target port also issues each buffer read only against a free entry, and
+a read takes 7 core cycles to return (47 ns), so the loop is about 113 ns and
+the request FIFO needs at least 12 entries. It has 16, which also rides out
+the gap between records (about 15 core cycles), because the target port sends
+a record's header only when every buffer read of the record before it has
+come back.
 
 The response FIFO is drained by the faster clock, so the same round trip only
 decides whether the backend ever waits for ``be_rsp_ready``. RESPONSE records
@@ -504,6 +507,11 @@ new data in it. It is the accepted-record count crossing to core and the grant
 as 3 us, an assumption about the host adapter) and one 1 KB DATA frame
 (1.77 us). About 5 us against 15.4 us of buffered pages means that the
 backend never waits for data.
+
+A RESPONSE frame reads its slot two words ahead, and each slot read takes
+about 11 core cycles from request to the word in the frame build, so a long
+RESPONSE frame is sent at about 36% of the line rate, with ALIGN between its
+dwords (the turnaround run's longest, 36 dwords, took 113 cycles).
 
 The sustained workload uses writes of 4 KB to 64 KB on both lanes. Each write
 costs a 5-beat COMMAND record and one header beat per 1 KB DATA record, which
@@ -771,13 +779,14 @@ covers the derived need with margin.
      - The core must see idle (3 core cycles and 1 to register it), wait 8
        cycles until the last change of the tgt read pointer and the count has
        passed its synchronizers, let its outstanding buffer reads return
-       (up to 5 cycles) and set its write pointer to the tgt read pointer
+       (7 cycles, and up to 15 when a read waits the five cycles that a bank
+       may refuse it) and set its write pointer to the tgt read pointer
        (1 cycle, and 1 more to launch it), all before the tgt side leaves
-       reset. That is 19 core cycles, 127 ns. ``tgt_clk`` must run for 8
+       reset. That is at most 29 core cycles, 193 ns. ``tgt_clk`` must run for 8
        cycles before the fall, so that the tgt synchronizers on ``rst_n``
        alone have caught up with the core (3 cycles needed) on a settled
        clock.
-     - 127 ns
+     - 193 ns
      - 300 ns
    * - ``phy_X_lock``
      - Any drop is caught by the pulse-catching flop, so there is no minimum.
@@ -851,9 +860,15 @@ Outline
 Utilization counts standard cells without fill, plus macros, over the core
 area, on the routed layout. The plan's cells were 33,800 with 8,280 scan flops
 at 63.5 um2. The synthesis column is from the same run as the size table. The
-floorplan script derives the outline from the netlist in the same way, and
-the outline is fixed from the first full pass at RTL freeze. The figures
-below use the synthesis outline.
+figures below use the synthesis outline.
+
+The outline is frozen with the RTL. The routed layout of run route_78d5c56,
+the first that passed the whole sign-off, holds 2,294,317 um2 of standard
+cells without fill and macros. At 52% utilization and 3:2 that takes a core
+of 2,572.6 x 1,715.1 um, which the site and row grid rounds to
+2,573.76 x 1,716.12 um (5,362 sites by 454 rows), inside a die of
+2,593.92 x 1,738.80 um. The floorplan takes this core from the settings
+instead of sizing it from the netlist.
 
 Placement
 ~~~~~~~~~
@@ -1094,6 +1109,28 @@ settled these rules, which the RTL must keep:
   taken.
 * A RESPONSE frame sent again, TASK SET FULL included, has RETRANSMIT set.
 
+The data buffer orders a write and a later read of the same word by
+different ports only through the units that issue them. A bank may refuse a
+request for up to five cycles, so a word can wait behind the head of its
+queue and reach the macro up to 12 cycles after the buffer accepted it. Frame
+assembly reports a page 14 cycles after its last word is accepted, and the
+target port releases a response slot 17 cycles after its last beat, so both
+settle counts rest on the bank write latency and must grow with it. The
+command slot has no settle count of its own: the tag engine's pipeline
+delays the target port's first read of it enough that, with all four slot
+words refused for the full five cycles, the last word still reaches the
+macro 2 cycles before that read.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 78d5c56, on which the whole sign-off first
+passed. The channel register stages of the data buffer and the queue heads'
+bank request flops were the last changes, both made for setup misses in
+sign-off's slack report. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message, and the
+function checks of sign-off, coverage among them, run in CI on every change.
+
 Open points
 -----------
 
@@ -1104,18 +1141,20 @@ findings.
   and then four more times 40 cycles apart, with ABORT_DONE held back, and no
   old TAG reappears; whether the scan had not yet reached the tag at the
   fourth drop is not observed at the ports.
-* The two-entry port queues of the data buffer sit at the column edge and
-  drive the arbiters and bank input registers of all eight banks in one core
-  cycle, across about 1.3 mm of the column, and the eight grants come back
-  to pop the queue in the same cycle. There is no register stage in the
-  channel. On the routed layout this is the one path that misses setup
-  (0.073 ns at the slow corner, run route_7bec612 in runs/).
-* Three mutants of the sign-off mutant run survive within its bars: the
-  round-robin order bit of one bank's arbiter (a mutant on every bank drops
-  the workload to 84%, one bank leaves it at 99%), the late release of a tag
-  picked for a COMMAND frame that turns out bad, for indexes 32 and above,
-  and the reset of the response read's valid flag across a core reset. No
-  run reaches the last two yet.
+* Two mutants of the sign-off mutant run survive within its bars. One
+  inverts a round-robin order bit of bank 2's arbiter alone: it changes the
+  order in which that bank serves the target port's reader against the other
+  requesters by a cycle or so, which the FIFOs absorb, and no rule that shows
+  at the ports tells the two orders apart (a mutant of the same bit on every
+  bank drops the workload to 84%). The other removes the reset of the
+  response read's valid flag. Its input is the OR of flops that the core
+  reset clears, and the core clock runs through every reset of the minimum
+  length, so the first edge of any legal reset clears the flag as well, and
+  no legal stimulus tells it apart.
+* The tag engine's modify stage, from the context in the third stage into
+  the tag RAMs' input registers, is the block's closest setup path at the
+  slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
+  pipelined.
 * Connection close depends on the initiator: a frame that the target must
   send after its own DONE waits until the initiator sends DONE, with no
   timeout.
