@@ -266,7 +266,11 @@ stay fixed while the rest of the cells are placed for timing. This keeps the
 SRAM read path free of wire, since the read leaves under a nanosecond of the
 core period. The read side (the ``A_DOUT`` nets and the gates up to the
 register) is also marked so that no repair buffers or rebuilds it. The input
-side is left open, because hold repair must add delay there later.
+side is left open, because hold repair must add delay there later. Once the
+scan stitch has legalized them, the 640 ``A_DOUT`` registers are held firm,
+because a later legalization among the hold cells of the channels once moved
+one of them 150 um round its bank (run 5721c83), and its pin's wire then
+broke the pin's load limit.
 
 After the scan stitch, every port gets a buffer, ``repair_design`` buffers
 the high-fanout nets (the scan enable among them) with slews held to 0.75 ns,
