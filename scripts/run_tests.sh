@@ -32,6 +32,7 @@ step() {
 step unit_link env LINK_BUILD=build/tests/link bash tests/unit/link/run.sh
 step unit_transport bash tests/unit/transport/run.sh
 step unit_backend bash tests/unit/backend/run.sh
+step unit_buffer bash tests/unit/buffer/run.sh
 
 # sign-off's function checks: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/paterna_ssp.toml --only lock,design,bench,coverage,mutants \

@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Data buffer unit test runner
+
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUFFER_BUILD:-$root/build/tests/buffer}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+passed=0
+failed=0
+
+# check the tools and the kit models
+for tool in verilator make; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+for model in "${models[@]}"; do
+  if [ ! -f "$model" ]; then
+    echo "FAIL kit model $model not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# build the bench
+mkdir -p "$build"
+echo "building the data buffer testbench in $build"
+sources=(
+  "$root/rtl/ssp_pkg.sv"
+  "$root/rtl/ssp_clock_gate.sv"
+  "$root/rtl/ssp_sram_256x64.sv"
+  "$root/rtl/ssp_bank_arbiter.sv"
+  "$root/rtl/ssp_buffer_queue.sv"
+  "$root/rtl/ssp_data_buffer.sv"
+  "$root/tests/unit/buffer/buffer_tb.sv"
+  "${models[@]}"
+)
+if ! timeout 600 verilator --binary --timing --assert -j 4 --threads 1 -DFUNCTIONAL \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+    --top-module buffer_tb --Mdir "$build/obj" -o buffer_tb \
+    "${sources[@]}" > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "FAIL testbench build"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# run the tests
+seed=$((RANDOM * 32768 + RANDOM))
+echo "running the data buffer tests (seed $seed)"
+timeout 300 "$build/obj/buffer_tb" +verilator+seed+$seed | tee "$build/run.log"
+status=${PIPESTATUS[0]}
+if [ "$status" -ne 0 ]; then
+  echo "FAIL testbench exited with status $status"
+  failed=$((failed + 1))
+fi
+if ! grep -Eq '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log"; then
+  echo "FAIL testbench ended without a summary"
+  failed=$((failed + 1))
+fi
+passed=$((passed + $(grep -c '^PASS ' "$build/run.log")))
+failed=$((failed + $(grep -c '^FAIL ' "$build/run.log")))
+
+# Each fault run gives the bench one wrong expectation or bad input, and one
+# test must fail on it with the given error.
+expect_fault() {
+  local fault=$1
+  local test=$2
+  local pattern=$3
+  shift 3
+  local log="$build/fault_$fault.log"
+  echo "running the bench with fault $fault"
+  timeout 300 "$build/obj/buffer_tb" +verilator+seed+$seed +fault="$fault" "$@" > "$log" 2>&1
+  if grep -q "^FAIL $test\$" "$log" && grep -q "error.*$pattern" "$log"; then
+    echo "PASS bench_detects_$fault"
+    grep -m1 "error.*$pattern" "$log"
+    passed=$((passed + 1))
+  else
+    echo "FAIL bench_detects_$fault, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+expect_fault word fill_readback 'word 1234 taken .* returned'
+expect_fault service one_bank_saturated 'waited more than 4 cycles'
+expect_fault write_latency_min fill_readback 'write latency 4, below 5'
+expect_fault write_latency_max one_bank_saturated 'write latency 12, above 11'
+expect_fault read_latency_min fill_readback 'read latency 7, below 8'
+expect_fault read_latency_max one_bank_saturated 'read latency 15, above 14'
+expect_fault order random_all_banks 'data read of word .* returned'
+expect_fault write_record random_all_banks 'matches no writer'
+expect_fault pair_skew reader_pair 'cycles with both readers returning from one pair'
+expect_fault reader_rate page_read_rate 'below 2 in 3'
+
+# A reset one cycle short leaves a stale word, which the design's own
+# assertions may also see, so they are let run on for this fault alone.
+expect_fault short_reset reset_traffic 'read latency [0-6], below 7' +verilator+error+limit+100000
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
