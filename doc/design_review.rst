@@ -7,9 +7,9 @@ each fix is part of the Specification and the Interface document. R1 to R11
 are serious, m1 to m6 are minor.
 
 The last column names the bench run or the flow step that covers the
-finding. Results are recorded in runs/, not here. The clock skew script and
-the sign-off hold check need a routed layout, so R10 has not been run at the
-trial netlist.
+finding. Results are recorded in runs/, not here. R10 and R11 were covered on
+the routed layout of run route_78d5c56, the first that passed the whole
+sign-off.
 
 Findings
 --------
@@ -112,8 +112,8 @@ Findings
      - Macro clock pins hang on their registers' leaves with no advance and
        count in the skew. The input hold is met with delay cells
        on about 750 macro input nets.
-     - the project's clock skew script at every corner, the sign-off hold
-       check (not run yet at the trial netlist)
+     - ``make check-clocks`` at the slow and fast corners and the sign-off
+       hold check in every mode and corner, on run route_78d5c56
    * - R11
      - With writes entering at the west end and reads leaving at both ends,
        214 to 278 wires ran along a 70 um channel against about 189 usable
@@ -123,7 +123,9 @@ Findings
        130 data wires at any section. The lanes read responses over one
        shared bus, and channels start at 90 um and are set from a trial
        global route of one pair.
-     - the global-route congestion report of the trial floorplan
+     - the trial global route at placement and the routed layout with no
+       router violation, on run route_78d5c56 (the single-pair trial route
+       was not run)
    * - m1
      - A RESPONSE with more than 104 bytes of descriptor sense overran its
        128-byte slot.
@@ -226,12 +228,84 @@ the Specification.
        synchronizers have refilled after the idle reset.
      - backend_idle
 
+Third review
+------------
+
+The channel register stages of the data buffer (each bank's held grant and
+the held queue heads, the pair return registers and the queue heads' bank
+request flops) changed the plan's bank latencies, so they had a review of
+their own. It worked six cases through the RTL cycle by cycle: a page's last
+lane write against the target port's first read of it, a response slot
+write against the lane's first read, five ports on one bank, resets and
+backend idle in mid-traffic, the reader of each access through the new
+stage, and throughput. It found one minor fault and seven points that the
+documents did not state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - t1
+     - Both readers are granted banks of one pair, and a core reset comes two
+       or three cycles later. The reader of each access is reset at once,
+       while the wrappers' read flags clear three cycles later, so the
+       one-return-per-reader assertions fire during reset. Nothing reaches
+       the ports.
+     - minor
+     - The assertions hold only outside reset.
+     - unit_buffer (resets in mid-traffic)
+   * - t2
+     - The request FIFO's sizing left out the 7-cycle buffer read. The loop
+       needs about 12 entries where the Specification said 8.
+     - note
+     - Sizing restated, 16 entries built.
+     - workload, workload_limit8 (99%)
+   * - t3
+     - The minimum ``be_idle`` length counted 5 cycles for the outstanding
+       reads, now 7 and up to 15.
+     - note
+     - 193 ns against the 300 ns minimum.
+     - backend_idle
+   * - t4
+     - The page and response slot settle counts rest on the bank write
+       latency, and a queued word can reach its macro 12 cycles after it was
+       accepted. The command slot's order rests on the tag engine's
+       pipeline, with 2 cycles to spare in the worst case.
+     - note
+     - Stated in the Specification, section Ordering and replay rules.
+     - unit_buffer for the bank latencies; the margins are an argument, and
+       no run forces the worst case
+   * - t5
+     - A long RESPONSE frame now runs at about 36% of the line rate, with
+       ALIGN between its dwords.
+     - note
+     - Stated in the Specification, section Throughput.
+     - turnaround
+   * - t6
+     - The SRAM wrappers' comment relied on the macro model holding its
+       output between reads.
+     - note
+     - Comment rewritten. Every user takes the word only with its valid
+       flag.
+     - none needed
+   * - t7
+     - "Served within five cycles" holds for each request at the bank, not
+       from the buffer's acceptance of a word.
+     - note
+     - Stated with t4.
+     - unit_buffer
+
 Changes from the plan
 ---------------------
 
 The Specification departs from the reviewed plan where the RTL or the first
-synthesis showed a better or a necessary choice. These changes have not had a
-review of their own.
+synthesis showed a better or a necessary choice. Only the data buffer's
+channel register stages have had a review of their own (Third review).
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +337,20 @@ review of their own.
        24.
      - workload, workload_limit8
    * - outline and core trunk
-     - 2,240 x 1,495 um, trunk 3.7 mm in 1.4 ns
-     - 2,517 x 1,678 um, trunk 4.2 mm in about 1.6 ns
-     - The outline follows the synthesized cell area, and the trunk grows
-       with it, leaving 0.2 ns of margin.
-     - the floorplan run, the clock tree run
+     - 2,240 x 1,495 um, trunk 3.7 mm in 1.4 ns, built by script
+     - 2,573.76 x 1,716.12 um, frozen at RTL freeze; the core tree is the
+       tree builder's
+     - The outline follows the measured cell area. A scripted trunk missed
+       the insertion limit after routing (Implementation flow, section What
+       is not done yet).
+     - the floorplan run, ``make check-clocks``
+   * - data buffer pipeline
+     - one register stage at the column edge and one in the channel
+     - also a held grant and held heads before the bank inputs, and a pair
+       register for each reader at each channel's east end
+     - Sign-off setup misses across the bank column on the routed layouts
+       of runs 89717f7 and 43c43f1.
+     - Third review, unit_buffer, every bench run
    * - XFER_RDY turnaround
      - 18 of 24 cycles
      - 16 of 24 cycles

@@ -1124,10 +1124,12 @@ macro 2 cycles before that read.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 78d5c56, on which the whole sign-off first
-passed. The channel register stages of the data buffer and the queue heads'
-bank request flops were the last changes, both made for setup misses in
-sign-off's slack report. A later RTL change needs a reason from a report, a
+The RTL is frozen at commit e494d22. The whole sign-off first passed on the
+RTL of commit 78d5c56, whose channel register stages of the data buffer and
+queue heads' bank request flops were the last functional changes, both made
+for setup misses in sign-off's slack report. Commit e494d22 changed only
+assertions and comments, for a review finding (Design review, section Third
+review). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message, and the
 function checks of sign-off, coverage among them, run in CI on every change.
 
