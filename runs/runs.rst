@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. ``signoff.csv`` holds the main
-figures of the last whole sign-off run, written by ``signoff run
-signoff/paterna_ssp.toml --record``, against which sign-off's record check
-compares every later whole run. Slack
+figures of the current layout, written by ``signoff run
+signoff/paterna_ssp.toml --record`` (the figures of run 158600f, recorded on
+the groups that carry them), against which sign-off's record check compares
+every later whole run. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Routed runs give sign-off's slack with extracted parasitics
