@@ -17,17 +17,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-set failures 0
-
-# print one rule's verdict
-proc check {passed message} {
-  if {$passed} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] rules.tcl]
 
 # latest arrival of a rising edge at a pin, or nothing
 # Every register and SRAM of the design takes the rising edge, whose ideal

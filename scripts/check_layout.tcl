@@ -8,17 +8,7 @@ load_views
 read_def $env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
-set failures 0
-
-# print one rule's verdict
-proc check {passed message} {
-  if {$passed} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] rules.tcl]
 
 proc microns {value} {
   expr {$value / double([$::block getDbUnitsPerMicron])}

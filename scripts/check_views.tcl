@@ -5,17 +5,7 @@ set env(RESULTS_DIR) $views
 set env(REPORTS_DIR) $views
 set env(FUNC_SDC) constraints/paterna_ssp.func.sdc
 source flow/settings.tcl
-set failures 0
-
-# print one rule's verdict
-proc check {passed message} {
-  if {$passed} {
-    puts "PASS $message"
-  } else {
-    puts "FAIL $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] rules.tcl]
 
 # ports of the routed netlist, by name and direction
 set netlist [open $views/$design.v]
