@@ -62,8 +62,21 @@ Run every target from the repository root. Results go to ``build/synth``,
        abstract, routed netlist, both SDC files, the PHY-side pin order, and
        a Liberty model and SPEF for each of the typical, slow and fast
        corners.
+   * - ``make check-views``
+     - Reads the hand-off views back as a top would.
    * - ``make signoff``
-     - Runs the whole sign-off on the routed layout, outside CI.
+     - Runs the whole sign-off on the routed layout, outside CI, and then
+       ``check-clocks``, ``check-final`` and ``check-resets``.
+   * - ``make check-clocks``
+     - Measures insertion and skew in every domain and the Gray bus spread
+       on sign-off's parasitics, at the slow and fast corners.
+   * - ``make check-final``
+     - Holds the final DEF to the floorplan, grid and TopMetal2 rules and
+       measures its utilization.
+   * - ``make check-resets``
+     - Reads recovery and removal on every reset pin, in both modes at the
+       slow and fast corners, and the drop of each rail from sign-off's
+       reports.
    * - ``make scan-shift``
      - Traces the scan chains of the routed netlist and shifts patterns
        through all of them in simulation.
@@ -72,8 +85,9 @@ Run every target from the repository root. Results go to ``build/synth``,
        checked output that stays unknown.
 
 Each stage depends on a stamp that holds the checksums of its inputs: the
-previous stage's database, its script, ``flow/settings.tcl`` and the SDC.
-The stamp changes only when that content changes, so after an edit you can
+previous stage's database, its script, ``flow/settings.tcl``, the hook
+scripts and the SDC. The stamp changes only when that content changes, so
+after an edit you can
 run ``make place`` again and the flow restarts at the first stage whose
 inputs differ. A stage whose output comes out unchanged stops the rebuild
 there. ``make clean-flow`` removes every result.
@@ -156,9 +170,11 @@ Floorplan
 cell area with every flop counted at the area of its scan twin, allows 18.6%
 for the clock tree and repair, adds the macros, and divides by the 52%
 utilization. The core is then a 3:2 rectangle of that area, with a margin of
-about 10 um to the die, rounded to whole rows and sites. The script stops if the bank column does
-not fit the core height. The sizes themselves are derived in the
-specification, section Floorplan.
+about 10 um to the die, rounded to whole rows and sites. Since RTL freeze,
+``frozen_core`` in ``flow/settings.tcl`` overrides that size with the frozen
+outline, 2,573.76 x 1,716.12 um, and the script prints both. It stops if the
+bank column does not fit the core height. The sizes themselves are derived
+in the specification, sections Floorplan and Outline.
 
 The eight banks stand in one column of four face-to-face pairs. In each pair
 the lower bank is mirrored (``MX``, pins up) and the upper bank is upright
@@ -295,14 +311,26 @@ Checks
   are centred on the east edge, and each receive clock sits in the middle of
   its lane's receive pins.
 * The grid is drawn on Metal1, Metal5 and TopMetal1 alone, and the supply
-  pins are on TopMetal1.
+  pins are on TopMetal1. No wire, via, pin or blockage touches TopMetal2.
 * Every flop is a scan flop. Each chain runs from its ``scan_in`` to its
   ``scan_out`` on one clock and does not end on a synchronizer's first
   stage. Every scan flop is on a chain, and ``scan_en`` reaches every scan
   enable through buffers of its own.
 
 ``make check-layout-fails`` turns one bank by 90 degrees in a copy of the DEF
-and makes sure that the check fails on it.
+and makes sure that the check fails on it. ``make check-final`` runs the same
+rules on the final DEF, where the utilization is the routed one that the
+specification's target counts.
+
+``make check-resets`` lists the reset and set pins of the final netlist,
+leaving out those tied off, and requires a recovery and a removal slack of
+zero or more for each in sign-off's slack tables, in both modes at the slow
+and fast corners. The two flops of each reset synchronizer and the pulse
+catchers take their reset straight from a port, asynchronously to their
+clock by design, so in ``func`` they carry no removal check and are counted
+apart. It also reads the static drop of each rail from sign-off's report
+against 3%. ``make check-resets-fails`` removes one removal line from copies
+of the slack tables and must fail.
 
 ``scripts/check_clocks.tcl`` measures what sign-off does not: the insertion
 delay and skew of every domain, and the arrival spread of every Gray bus at
