@@ -48,3 +48,19 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 11,629
      - 0 (router); decks not run
      - 4.35 mm2, 51.7% routed
+   * - route_78d5c56
+     - routed, whole sign-off
+     - +0.022
+     - 0.000
+     - +0.047
+     - 1,439
+     - 0 (DRC and LVS pass)
+     - 4.43 mm2, 51.7% routed
+   * - route_a97e068
+     - routed, whole sign-off
+     - +0.137
+     - 0.000
+     - +0.015
+     - 1,635
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 51.7% routed

@@ -9,38 +9,42 @@ over two 64-bit streams. Backend RESPONSE records go back to the initiator on
 the command's lane. Registers are on AHB-Lite. The block is signed off flat as
 one level, `paterna_ssp`, in modes `func` and `shift`.
 
-![Routed layout](runs/route_89717f7.png)
+![Routed layout](runs/route_a97e068.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-to a routed GDS are complete, and the routed layout passes most of sign-off;
-the misses stand in `signoff/pending` and under Status below.
+The whole sign-off run on the routed layout of run route_a97e068 ends
+**SIGNOFF PASS**, and so do the project's own checks. The RTL is frozen at
+commit e494d22. Two project items stay open in `signoff/pending`: the locked
+size limit, which misstates the requirement, and the scripted core clock
+trunk, which missed its insertion limit and is not used (see Status).
 
 ## Targets and results
 
-Figures name the run that made them: `runs/` holds the flow runs, and the
-function checks were run with `signoff run signoff/paterna_ssp.toml --only
-lock,design,bench,coverage,mutants` at commit e1c1234.
+All figures are from the whole sign-off run of run route_a97e068
+(`make signoff` from a clean copy of commit a97e068) unless the Run column says
+otherwise. `runs/` holds the run records.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Backend write data, sustained workload | at least 95% of tgt cycles | 99% | bench `workload`, function checks at e1c1234 |
-| XFER_RDY turnaround, pages free, lane idle | at most 24 core cycles | 21 | bench `turnaround`, same run |
-| Bench runs passing, Verilator | all 12 | 12 | same run |
-| Gate-level bench, synthesized and routed netlists | all runs | 24 of 24 | sign-off gatesim on the layout of 21c55ba |
-| Coverage, lines and branches | 90% each | passed (98.5%, 96.2% at 95f89ab) | function checks at e1c1234 |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed, 3 survivors | same run |
-| Cells, synthesized, buffers and ties aside | about 32,000 planned | 46,912 | runs/route_7bec612.rst |
-| Setup slack, every mode and corner | 0 or more | -0.163 ns (func, slow, 14 endpoints) | runs/route_89717f7.rst |
-| Hold, recovery, removal slack | 0 or more | +0.051 ns | runs/route_89717f7.rst |
-| Core clock insertion, skew (slow) | 3.0 ns, 0.6 ns | 2.400 ns, 0.411 ns | runs/route_89717f7.rst |
-| Other clocks insertion, skew (slow) | 2.7 ns, 0.6 ns | at most 1.062 ns insertion | runs/route_89717f7.rst |
-| Gray bus bit-to-bit spread | 1.5 ns | 0.058 ns | runs/route_89717f7.rst |
-| Static IR drop per rail | 3% | 0.13% (1.6 mV) | runs/route_89717f7.rst |
-| Router violations, antennas | none | 0, passed | runs/route_89717f7.rst |
-| Utilization, cells and macros over the core | 52% | 51.7% routed | runs/route_89717f7.rst |
-| Equivalence, netlist to RTL | proved | equivalent (scan enable held at 0) | runs/route_7bec612.rst |
-| DRC (main and extra rules), LVS | clean | both passed on the routed layouts of 21c55ba and 7bec612; not run on 89717f7 | runs/route_7bec612.rst |
-| Power, bench workload | | 87.3 mW | runs/route_89717f7.rst |
+| Backend write data, sustained workload | at least 95% of tgt cycles | 99% | bench `workload` |
+| XFER_RDY turnaround, pages free, lane idle | at most 24 core cycles | 21 | bench `turnaround` |
+| Bench runs passing, Verilator | all 12 | 12 | sign-off bench |
+| Gate-level bench, synthesized and final netlists | all runs, four starts | 24 of 24 | sign-off gatesim |
+| Coverage, lines and branches | 90% each | 99.0%, 97.2% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
+| Cells, synthesized, buffers and ties aside | about 32,000 planned | 47,233 | sign-off size |
+| Setup slack, every mode and corner | 0 or more | +0.137 ns (func, slow) | sign-off slack |
+| Hold, recovery, removal slack | 0 or more | +0.015 ns (shift, fast) | sign-off slack, `make check-resets` |
+| Core clock insertion, skew | 3.0 ns, 0.6 ns | 2.823 ns, 0.471 ns (slow) | `make check-clocks` |
+| Other clocks insertion, skew | 2.7 ns, 0.6 ns | at most 1.222 ns, 0.111 ns (slow) | `make check-clocks` |
+| Gray bus bit-to-bit spread | 1.5 ns | 0.056 ns (slow) | `make check-clocks` |
+| Static IR drop per rail | 3% | 0.11% (VDD), 0.08% (VSS) | sign-off ir, `make check-resets` |
+| Router violations, antennas | none | 0, 0 | sign-off routing, antenna |
+| DRC (main and extra rules), LVS | clean | clean | sign-off drc, lvs |
+| Utilization, cells and macros over the core | 52% | 51.7% | `make check-final` |
+| Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um | the Specification, section Outline |
+| Equivalence, final netlist to RTL | proved | proved (scan enable held at 0) | sign-off equiv, rtl |
+| Scan shift through all twelve chains | every bit | 1,064 of 1,064 on each chain | `make scan-shift` |
+| Power, bench workload, typical corner | | 88.3 mW | sign-off power |
 
 ## Using it
 
@@ -49,11 +53,17 @@ The test command, which CI runs, is
     make test
 
 It runs the unit benches, sign-off's function checks (lock, design, bench,
-coverage and mutants), and the flow through placement with its checks,
-equivalence and sign-off's early checks, and ends with a count of passed and
-failed steps. `make model` runs the protocol models (outside CI, with the
-`rumur` package). `make help` lists the flow's other targets, which are
-described in [doc/flow.rst](doc/flow.rst).
+coverage and mutants), the flow through placement with its checks,
+equivalence and sign-off's early checks, and the scan shift and reset checks
+on the placed netlist, and ends with a count of passed and failed steps.
+
+`make signoff` builds the block from the checkout to the routed GDS, runs the
+whole sign-off and then the project's own checks of the final layout
+(`check-clocks`, `check-final`, `check-resets`). A clean build and run take
+about 50 minutes. `make views` writes the hand-off views and `make
+check-views` reads them back. `make model` runs the protocol models (outside
+CI, with the `rumur` package). `make help` lists the other targets, which
+[doc/flow.rst](doc/flow.rst) describes.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Verilator, OpenROAD and KLayout, and the team's synthesis, layout, simulation
@@ -63,7 +73,7 @@ their versions and the step each one runs. Everything is built under `build/`.
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the specification, with
-  floorplan, clocking and the derived sizes
+  floorplan, clocking, the derived sizes and RTL freeze
 - [doc/interface.rst](doc/interface.rst): ports, frames, records and registers
 - [doc/microarchitecture.rst](doc/microarchitecture.rst): unit boundaries
 - [doc/design_review.rst](doc/design_review.rst): review findings and their
@@ -75,22 +85,28 @@ their versions and the step each one runs. Everything is built under `build/`.
 
 ## Status
 
-Open items, each listed in `signoff/pending` with its figure where sign-off
-judges it:
+Open items, each listed in `signoff/pending` with its figures:
 
-- Setup misses by 0.163 ns on 14 endpoints at the slow corner (run
-  route_89717f7), on the data buffer's read return across the bank column;
-  the write side has the same shape. Both need a register stage in the
-  channels.
-- The design is about 46,900 cells against the planned 32,000. The
-  resequencer is built at depth 8, the legal depth nearest the plan, and the
-  corrected planned size is recorded in the specification. The locked limit
-  of 64,000 cells states twice the required size, and is listed as such.
-- No single whole sign-off run has been made yet: the groups were run
-  separately on the layouts named above, and DRC and LVS were not rerun on
-  the latest layout.
-- Three mutants survive (a bank arbiter order bit that the drawn mutant
-  changes on one bank only, a late tag release on a bad COMMAND frame, and a
-  read-valid flag's reset), within the bars; they are listed in the
-  specification's open points for better tests.
-- RTL freeze has not been declared.
+- The locked limit of 64,000 cells states twice the required planned size of
+  about 32,000. The design is 47,233 cells with the resequencer at depth 8,
+  the legal depth nearest the plan, and the corrected planned size is
+  recorded in the specification.
+- The core clock tree is the tree builder's. A scripted trunk to three taps
+  on Metal4 and Metal5 reached 3.095 ns of core insertion at the slow corner
+  after routing, against the limit of 3.0 ns, so it is not used.
+
+Also not done or not checked:
+
+- The single-pair trial global route that the plan asks for to set the
+  channel width was not run; the channels stay at 90 um, and the whole
+  layout routes with no violation.
+- Sign-off's DRC does not check metal density, which the chip's fill
+  settles. The static drop is the block's own, fed from every TopMetal1 pin,
+  so the chip's grid adds to it.
+- The hand-off views were read back and linked, but no top was timed with
+  them.
+- Two mutants survive within the bars (a bank arbiter order bit on one bank,
+  and a valid flag's reset that no legal reset can reach); the
+  specification's open points give the reasons.
+- The setup margin is thin on the tag engine's modify path (+0.137 ns at the
+  slow corner), and hold is +0.015 ns in shift at the fast corner.
