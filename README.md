@@ -42,7 +42,8 @@ otherwise. `runs/` holds the run records.
 | DRC (main and extra rules), LVS | clean | clean | sign-off drc, lvs |
 | Utilization, cells and macros over the core | 52% | 51.7% | `make check-final` |
 | Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um | the Specification, section Outline |
-| Equivalence, final netlist to RTL | proved | proved (scan enable held at 0) | sign-off equiv, rtl |
+| Equivalence, final netlist | proved | proved equal to the synthesized netlist; to the RTL by proof except 7 of 45,374 compare points, which rest on 20,000 random cycles (scan enable held at 0) | sign-off equiv, rtl |
+| Equivalence, placed netlist to RTL | proved | proved (scan enable held at 0) | `make equivalence` |
 | Scan shift through all twelve chains | every bit | 1,064 of 1,064 on each chain | `make scan-shift` |
 | Power, bench workload, typical corner | | 88.3 mW | sign-off power |
 
@@ -105,6 +106,9 @@ Also not done or not checked:
   so the chip's grid adds to it.
 - The hand-off views were read back and linked, but no top was timed with
   them.
+- Sign-off's comparison of the final netlist with the RTL is a proof except
+  for 7 of 45,374 compare points (a CRC bit and the tag engine's tags in use
+  count), which rest on 20,000 random cycles.
 - Two mutants survive within the bars (a bank arbiter order bit on one bank,
   and a valid flag's reset that no legal reset can reach); the
   specification's open points give the reasons.
