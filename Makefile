@@ -39,7 +39,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails check-views check-views-fails scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -89,6 +89,7 @@ help:
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
 	@echo "make check-resets recovery and removal on every reset pin, and the drop on each rail"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
+	@echo "make equivalence-final  prove the final netlist equal to the RTL"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
 	@echo "make ci-flow      all of the above, as CI runs them"
@@ -124,7 +125,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  for check in check-clocks check-final check-resets; do $(MAKE) $$check || status=1; done; exit $$status
+	  for check in check-clocks check-final check-resets equivalence-final; do $(MAKE) $$check || status=1; done; exit $$status
 
 # the hand-off views read back as a top would read them
 check-views: $(VIEW_FILES)
@@ -176,6 +177,7 @@ check-clocks:
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; exit $$status
 equivalence: $(BUILD)/equivalence/result.txt
+equivalence-final: $(BUILD)/equivalence_final/result.txt
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(PLACED_DEF)
