@@ -66,32 +66,38 @@ $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.def $(FLOW_DIR)/7_route.v &: $(FLOW_
 $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/eco.inputs
 	$(call layout_stage,eco)
 
-# equivalence of the placed netlist with the RTL
+# equivalence of a netlist with the RTL
 # The check refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs one folder below. Scan is held off and
 # the scan outputs are taken off both designs.
-EQUIV_DIR = $(realpath $(BUILD))/equivalence
-$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml
-	@echo "equivalence: placed netlist against the RTL"
-	@rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/inputs
+define equivalence_check
+	@echo "equivalence: $(3) netlist against the RTL"
+	@rm -rf $(BUILD)/$(2) && mkdir -p $(BUILD)/$(2)/inputs
 	timeout 900 gatesyn ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTY_SLOW),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/reference.findings \
-	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(BUILD)/equivalence/reference.log 2>&1 \
-	  || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
-	$(PYTHON) scripts/remove_port.py scan_out $(FLOW_DIR)/5_place.v $(EQUIV_DIR)/inputs/placed.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/inputs/hints
+	  --remove-port scan_out --findings $(realpath $(BUILD))/$(2)/inputs/reference.findings \
+	  -o $(realpath $(BUILD))/$(2)/inputs/reference.v $(RTL_FILES) > $(BUILD)/$(2)/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(2)/reference.log; exit 1; }
+	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(2)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(realpath $(BUILD))/$(2)/inputs/hints
 	@# An x in the reference (an out-of-range read, say) may take any value in
 	@# the netlist; golden_x free would demand that the netlist follow every one.
-	golden_x=free; if grep -q "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(EQUIV_DIR)/inputs/reference.findings; then \
-	  golden_x=dont_care; grep "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(EQUIV_DIR)/inputs/reference.findings; fi; \
+	golden_x=free; if grep -q "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(realpath $(BUILD))/$(2)/inputs/reference.findings; then \
+	  golden_x=dont_care; grep "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(realpath $(BUILD))/$(2)/inputs/reference.findings; fi; \
 	sed -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW),'$(lib)'))|g" \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
-	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence.yaml > $(realpath $(BUILD))/$(2)/job.yaml
+	cd $(realpath $(BUILD))/$(2) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
 	  status=$$?; grep -h "Verdict\|PASS\|FAIL" check.log | tail -5; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; \
 	  echo "equivalence: PASS" > result.txt
-	@cat $(BUILD)/equivalence/result.txt
+	@cat $(BUILD)/$(2)/result.txt
+endef
+
+$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml
+	$(call equivalence_check,$(FLOW_DIR)/5_place.v,equivalence,placed)
+
+$(BUILD)/equivalence_final/result.txt: $(FLOW_DIR)/8_eco.v $(RTL_FILES) tools/equivalence.yaml
+	$(call equivalence_check,$(FLOW_DIR)/8_eco.v,equivalence_final,final)
 
 # hand-off views, one session a corner
 # With several corners loaded, every timing model would take the slow
