@@ -66,13 +66,17 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Reads the hand-off views back as a top would.
    * - ``make signoff``
      - Runs the whole sign-off on the routed layout, outside CI, and then
-       ``check-clocks``, ``check-final`` and ``check-resets``.
+       ``check-clocks``, ``check-final``, ``check-resets`` and
+       ``equivalence-final``.
    * - ``make check-clocks``
      - Measures insertion and skew in every domain and the Gray bus spread
        on sign-off's parasitics, at the slow and fast corners.
    * - ``make check-final``
      - Holds the final DEF to the floorplan, grid and TopMetal2 rules and
        measures its utilization.
+   * - ``make equivalence-final``
+     - Proves the final netlist equal to the RTL, as ``make equivalence``
+       does for the placed one.
    * - ``make check-resets``
      - Reads recovery and removal on every reset pin, in both modes at the
        slow and fast corners, and the drop of each rail from sign-off's

@@ -98,7 +98,10 @@ Lines from the sign-off report:
    figures: ... power_mw=88.315 period_ns=6.666 setup_slack_ns=0.13726 hold_slack_ns=0.015041 ...
    SIGNOFF PASS paterna_ssp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The project's checks of the final layout:
+The project's checks of the final layout. The scan shift, reset, views and
+final equivalence checks were run on the same build after the sign-off, with
+the make targets of the commits that followed, which changed no layout
+input:
 
 .. code-block:: text
 
@@ -113,6 +116,8 @@ The project's checks of the final layout:
    check_resets: VDD static drop 0.11%, VSS 0.08% (at most 3%); 0 rules failed
    scan shift: twelve chains of 1,581 (seven), 1,578, 380, 380, 445 and 280 flops, 1064 of 1064 bits each
    reset x: no checked output unknown after reset
+   equivalence-final: Verdict: EQUIVALENT (exit 0), scan_en held at 0, 10 macros compared at their pins
+   check_views: abstract pins = netlist ports and supplies, three corner models, a top links; 0 rules failed
 
 Notes
 -----

@@ -43,7 +43,7 @@ otherwise. `runs/` holds the run records.
 | Utilization, cells and macros over the core | 52% | 51.7% | `make check-final` |
 | Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um | the Specification, section Outline |
 | Equivalence, final netlist | proved | proved equal to the synthesized netlist; to the RTL by proof except 7 of 45,374 compare points, which rest on 20,000 random cycles (scan enable held at 0) | sign-off equiv, rtl |
-| Equivalence, placed netlist to RTL | proved | proved (scan enable held at 0) | `make equivalence` |
+| Equivalence, placed and final netlists to RTL | proved | proved (scan enable held at 0) | `make equivalence`, `make equivalence-final` |
 | Scan shift through all twelve chains | every bit | 1,064 of 1,064 on each chain | `make scan-shift` |
 | Power, bench workload, typical corner | | 88.3 mW | sign-off power |
 
@@ -60,8 +60,8 @@ on the placed netlist, and ends with a count of passed and failed steps.
 
 `make signoff` builds the block from the checkout to the routed GDS, runs the
 whole sign-off and then the project's own checks of the final layout
-(`check-clocks`, `check-final`, `check-resets`). A clean build and run take
-about 50 minutes. `make views` writes the hand-off views and `make
+(`check-clocks`, `check-final`, `check-resets`, `equivalence-final`). A
+clean build and run take about 65 minutes. `make views` writes the hand-off views and `make
 check-views` reads them back. `make model` runs the protocol models (outside
 CI, with the `rumur` package). `make help` lists the other targets, which
 [doc/flow.rst](doc/flow.rst) describes.
