@@ -408,9 +408,10 @@ Hand-off views
 
 ``flow/views.tcl`` writes the views of one corner in a session of its own,
 because a timing model written with several corners loaded takes the slow
-corner's delays. The inputs get ideal drivers there, since the chip, not the
-SDC's ``sg13g2_buf_4``, drives the ports, and the model would otherwise count
-that cell into every input arc. The SPEF files are extracted with the kit's
+corner's delays. It reads a copy of the functional SDC without its
+``set_driving_cell`` line and gives the inputs ideal drivers, since the chip,
+not the SDC's ``sg13g2_buf_4``, drives the ports, and the model would
+otherwise count that cell into every input arc. The SPEF files are extracted with the kit's
 nominal rules at every corner, whereas sign-off scales the capacitance by
 1.12 at the slow corner and 0.88 at the fast one. The timing models leave
 out the exceptions that name ``-through`` or ``-to`` points, so they can be

@@ -6,12 +6,21 @@ set views $::env(VIEWS_DIR)
 load_views $corner
 read_db $results/8_eco.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 
-# ideal drivers on the inputs
+# read the constraints without their driving cell
 # The chip drives the ports, so the model must not count the SDC's driving
-# cell into every input arc.
+# cell into every input arc. The inputs get ideal drivers instead.
+set source [open $func_sdc]
+set constraints [open $views/view_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $views/view_$corner.sdc
+set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
 # parasitics and the timing model
