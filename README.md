@@ -13,7 +13,9 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 
 The whole sign-off run on the routed layout of run route_a97e068 ends
 **SIGNOFF PASS**, and so do the project's own checks. The RTL is frozen at
-commit e494d22. Two project items stay open in `signoff/pending`: the locked
+commit e494d22: a later RTL change needs a reason from a report, a review
+finding or a failing test, and coverage runs in CI with the other function
+checks. Two project items stay open in `signoff/pending`: the locked
 size limit, which misstates the requirement, and the scripted core clock
 trunk, which missed its insertion limit and is not used (see Status).
 
