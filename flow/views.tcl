@@ -24,8 +24,10 @@ set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
 # parasitics and the timing model
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
+# The views take the parasitics that sign-off extracted for this corner, so
+# that the models and SPEF agree with the sign-off timing.
+read_spef $::env(VIEW_SPEF)
+file copy -force $::env(VIEW_SPEF) $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # abstract, netlist and constraints, once
