@@ -103,11 +103,15 @@ $(BUILD)/equivalence_final/result.txt: $(FLOW_DIR)/8_eco.v $(RTL_FILES) tools/eq
 # With several corners loaded, every timing model would take the slow
 # corner's delays, so each corner is written alone.
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_phy_pins.csv $(foreach corner,typ slow fast,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+# Each corner reads the SPEF that sign-off extracted, so make signoff comes first.
+VIEW_SPEF_NAMES := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
 $(VIEW_FILES) &: $(FLOW_DIR)/8_eco.odb flow/views.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in typ slow fast; do \
+	@for pair in $(VIEW_SPEF_NAMES); do \
+	  corner=$${pair%%:*}; spef=$(SIGNOFF_SPEF)/$${pair#*:}.spef; \
+	  test -f $$spef || { echo "views: $$spef is missing; run make signoff first"; exit 1; }; \
 	  echo "views: $$corner"; \
-	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner SHIFT_SDC=$(SHIFT_SDC) timeout 1800 \
+	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SPEF=$$spef SHIFT_SDC=$(SHIFT_SDC) timeout 1800 \
 	    laypnr -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
