@@ -373,6 +373,52 @@ registers that lies nearest the pin, so that launch and capture of the SRAM
 read share one leaf, and that leaf reaches at most eight sinks, the kit's
 fanout limit.
 
+The core tree is left to the tree builder from the core_clk pin, without a
+scripted trunk. A trunk on Metal4 and Metal5 at double width and spacing,
+from the pin to three taps with a repeater every 1.2 mm, was tried on the
+placement of run 43c43f1 and measured at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 18 32
+
+   * - Tap
+     - Place (um)
+     - Sinks
+     - Tap drives at
+     - Its sinks arrive, after balancing
+   * - west
+     - 789, 979
+     - 5,026
+     - 0.833 ns
+     - 2.403 to 2.525 ns
+   * - bank
+     - 1,854, 1,045
+     - 1,397
+     - 1.138 ns
+     - 2.392 to 2.491 ns
+   * - east
+     - 2,293, 623
+     - 127
+     - 1.093 ns
+     - 2.440 to 2.513 ns
+
+The trunk itself took 0.7 to 1.1 ns to reach the taps, because its first leg
+runs 1.8 mm across the die. The trees below the taps then took 1.3 to 1.7 ns
+at tree synthesis and 1.5 to 1.8 ns after routing, against the 1.2 ns that the
+plan gave them. The west tap serves two thirds of the sinks spread over about
+1.7 by 1.7 mm, so its tree is nearly as deep as a tree of the whole clock: at
+a fanout of at most 8 it needs five buffer levels, and its farthest leaves
+sit about 900 um from the tap. The layer range that held the trunk on Metal4
+and Metal5 also held every inner clock net there, so the estimate at tree
+synthesis came out 0.6 ns early. After routing, the core insertion was
+3.095 ns against the limit of 3.0 ns, where the stock tree of the same
+placement gave 2.820 ns (both from ``scripts/check_clocks.tcl`` on OpenROAD's
+extraction with the capacitance scaled by 1.12, not on sign-off's). The stock
+tree starts its own trunk on large buffers at the pin and branches early, so
+it spends less on the long first leg. The trunk script is not kept in the
+flow.
+
 The SDC is read again once the trees exist, so that the port budgets count
 from the mean clock arrival at the port registers. The scan enable is left
 free in this and the later stages, so that hold repair also covers the shift
@@ -592,19 +638,6 @@ mode, or traffic through the lanes and the data buffer.
 
 What is not done yet
 --------------------
-
-The core clock trunk is left to the tree builder. A scripted trunk from the
-southwest corner on Metal4 and Metal5, at double width and spacing, to taps
-in the west region, the bank column and the east region was tried on the
-placed layout of run 43c43f1. It met the limits at the clock tree stage, but
-after routing its core insertion at the slow corner was 3.095 ns against the
-limit of 3.0, where the tree builder's own tree of the same placement gave
-2.820 ns (both measured by ``scripts/check_clocks.tcl`` on OpenROAD's
-extraction with the capacitance scaled by 1.12, not on sign-off's). The trees below the taps took 1.5 to 1.8 ns, over the plan's
-1.2 ns for the leaves, the bank tap was the latest, and the layer range that
-held the trunk on Metal4 and Metal5 held every inner clock net there too, so
-the clock tree stage's estimate was 0.6 ns too early. The stock tree stays,
-and the trunk is listed in ``signoff/pending``.
 
 The trial global route of a single bank pair that the specification asks for
 to set the channel width was not run on its own. The channels stay at 90 um,

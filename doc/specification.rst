@@ -573,6 +573,13 @@ about 46,000 cells and 13,000 flops. A run at depth 24 on an earlier commit
 (15a8073) gave about 4,400 cells more than depth 16. The function is neither
 padded nor cut to meet the old figure.
 
+The planned size and the sign-off ceiling are two separate figures. The
+planned size is the corrected figure of about 46,000 cells, which the layout
+and the run records are judged against. The ceiling of sign-off's size check
+is 64,000 cells, twice the first estimate of 32,000, since synthesis settings
+alone move the count by half. Nothing fails under the ceiling, so it bounds
+growth only.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 14 14 14 14
