@@ -84,6 +84,8 @@ help:
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
 	@echo "make check-views  read the views back as a top would: abstract, models and netlist agree"
+	@echo "make check-views-gds    the views' GDS: top cell, SRAM layouts or references, nothing on TopMetal2"
+	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
@@ -135,11 +137,36 @@ check-views: $(VIEW_FILES)
 # the same must fail on an abstract that has lost a pin
 check-views-fails: $(VIEW_FILES)
 	@rm -rf $(VIEWS_DIR)_bad && cp -r $(VIEWS_DIR) $(VIEWS_DIR)_bad
-	@sed -i '0,/^  PIN ahb_haddr\[0\]$$/s//  PIN ahb_haddr_lost/' $(VIEWS_DIR)_bad/$(TOP).lef
+	@sed -i -e '0,/^  PIN ahb_haddr\[0\]$$/s//  PIN ahb_haddr_lost/' \
+	  -e '0,/^  END ahb_haddr\[0\]$$/s//  END ahb_haddr_lost/' $(VIEWS_DIR)_bad/$(TOP).lef
 	@if VIEWS_DIR=$(VIEWS_DIR)_bad timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl \
 	  > $(VIEWS_DIR)_bad/check_views.log 2>&1; then \
 	  echo "check-views-fails: the check passed an abstract without ahb_haddr[0]"; exit 1; \
 	else grep "FAIL" $(VIEWS_DIR)_bad/check_views.log; echo "check-views-fails: caught"; fi
+
+# the same must fail on an abstract whose ahb_haddr[0] is mirrored from the
+# north edge to the south edge
+check-views-lef-fails: $(VIEW_FILES)
+	@rm -rf $(VIEWS_DIR)_moved && mkdir -p $(VIEWS_DIR)_moved && cp $(VIEW_FILES) $(VIEWS_DIR)_moved/
+	@awk '/^  SIZE / { height = $$4 } \
+	  /^  PIN ahb_haddr\[0\]$$/ { moving = 1 } /^  END ahb_haddr\[0\]$$/ { moving = 0 } \
+	  moving && $$1 == "RECT" { low = height - $$5; $$5 = height - $$3; $$3 = low; $$0 = "        " $$0; moved++ } \
+	  { print } END { exit moved ? 0 : 1 }' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)_moved/$(TOP).lef
+	@grep -A 12 "^  PIN ahb_haddr\[0\]$$" $(VIEWS_DIR)_moved/$(TOP).lef | grep " RECT "
+	@if VIEWS_DIR=$(VIEWS_DIR)_moved timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl \
+	  > $(VIEWS_DIR)_moved/check_views.log 2>&1; then \
+	  echo "check-views-lef-fails: the check passed ahb_haddr[0] on the south edge"; exit 1; fi
+	@grep "FAIL" $(VIEWS_DIR)_moved/check_views.log
+	@if ! grep -q "^FAIL registers: .*ahb_haddr\[0\] (Metal4 at the south edge)" $(VIEWS_DIR)_moved/check_views.log \
+	  || ! grep -q "^FAIL registers: every pin shape reaches .*ahb_haddr\[0\]" $(VIEWS_DIR)_moved/check_views.log; then \
+	  echo "check-views-lef-fails: the check failed, but not on ahb_haddr[0]"; exit 1; fi
+	@echo "check-views-lef-fails: caught"
+
+# the GDS of the views: its top, the SRAM layouts and nothing on TopMetal2
+.PHONY: check-views-gds check-views-lef-fails
+check-views-gds: $(VIEWS_DIR)/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --def $(FLOW_DIR)/8_eco.def --layer-map $(KIT_DIR)/sg13g2.map \
+	  $(foreach macro,$(MACROS),--macro $(macro)) | tee $(VIEWS_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
 check-final: $(FLOW_DIR)/8_eco.def

@@ -32,7 +32,9 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # abstract, netlist and constraints, once
 if {$corner eq "typ"} {
-  write_abstract_lef $views/$design.lef
+  # cover every routing layer over the whole block, pins aside, so that a chip
+  # router never reaches the block's own wiring
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
   file copy -force $func_sdc $views/$design.func.sdc
   file copy -force $::env(SHIFT_SDC) $views/$design.shift.sdc
