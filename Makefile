@@ -39,7 +39,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -89,6 +89,8 @@ help:
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
+	@echo "make margins      the five worst setup and hold endpoints of each mode and corner, from sign-off"
+	@echo "make margins-fails     the same on a copy without one corner's table, which must fail"
 	@echo "make check-resets recovery and removal on every reset pin, and the drop on each rail"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make equivalence-final  prove the final netlist equal to the RTL"
@@ -179,6 +181,21 @@ SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)
 check-resets:
 	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FLOW_DIR)/8_eco.v \
 	  | tee $(PLACE_DIR)/check_resets.log; test $${PIPESTATUS[0]} -eq 0
+
+# the five worst setup and hold endpoints of each mode and corner
+margins:
+	@mkdir -p $(PLACE_DIR)
+	$(PYTHON) scripts/worst_endpoints.py --signoff $(SIGNOFF_REPORTS) | tee $(PLACE_DIR)/margins.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# the same must fail where one corner's timing table is missing
+margins-fails:
+	@rm -rf $(PLACE_DIR)/margins_bad && mkdir -p $(PLACE_DIR)/margins_bad
+	@cp -r $(SIGNOFF_REPORTS)/timing $(PLACE_DIR)/margins_bad/timing
+	@rm $(PLACE_DIR)/margins_bad/timing/shift/fast_1p32V_m40C/sta.tsv
+	@if $(PYTHON) scripts/worst_endpoints.py --signoff $(PLACE_DIR)/margins_bad > $(PLACE_DIR)/margins_fails.log 2>&1; then \
+	  echo "margins-fails: the report passed without the shift fast table"; exit 1; \
+	else grep "FAIL" $(PLACE_DIR)/margins_fails.log; echo "margins-fails: caught"; fi
 
 # the same must fail where one reset pin has lost its removal check
 check-resets-fails:
