@@ -127,9 +127,11 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 # the whole sign-off run, outside CI, then the project's own clock rules on
 # the parasitics that it extracted
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	  for check in check-clocks check-final check-resets equivalence-final; do $(MAKE) $$check || status=1; done; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  for check in check-clocks check-final check-resets margins equivalence-final; do $(MAKE) $$check || status=1; done; exit $$status
 
 # the hand-off views read back as a top would read them
 check-views: $(VIEW_FILES)
