@@ -341,8 +341,8 @@ channel register stages have had a review of their own (Third review).
      - 2,573.76 x 1,716.12 um, frozen at RTL freeze; the core tree is the
        tree builder's
      - The outline follows the measured cell area. A scripted trunk missed
-       the insertion limit after routing (Implementation flow, section What
-       is not done yet).
+       the insertion limit after routing (Implementation flow, section Clock
+       tree).
      - the floorplan run, ``make check-clocks``
    * - data buffer pipeline
      - one register stage at the column edge and one in the channel
