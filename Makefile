@@ -86,6 +86,7 @@ help:
 	@echo "make check-views  read the views back as a top would: abstract, models and netlist agree"
 	@echo "make check-views-gds    the views' GDS: top cell, SRAM layouts or references, nothing on TopMetal2"
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
+	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
@@ -137,6 +138,8 @@ signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 check-views: $(VIEW_FILES)
 	VIEWS_DIR=$(VIEWS_DIR) timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl \
 	  2>&1 | grep -v "^\[INFO\|^read " | tee $(VIEWS_DIR)/check_views.log; test $${PIPESTATUS[0]} -eq 0
+	VIEWS_DIR=$(VIEWS_DIR) OPENROAD=$(OPENROAD) timeout 3600 $(OPENROAD) -no_init -no_splash -exit scripts/check_view_timing.tcl \
+	  2>&1 | tee $(VIEWS_DIR)/check_view_timing.log; test $${PIPESTATUS[0]} -eq 0
 
 # the same must fail on an abstract that has lost a pin
 check-views-fails: $(VIEW_FILES)
@@ -147,6 +150,23 @@ check-views-fails: $(VIEW_FILES)
 	  > $(VIEWS_DIR)_bad/check_views.log 2>&1; then \
 	  echo "check-views-fails: the check passed an abstract without ahb_haddr[0]"; exit 1; \
 	else grep "FAIL" $(VIEWS_DIR)_bad/check_views.log; echo "check-views-fails: caught"; fi
+
+# the timing check must fail on a hand-off SDC that has lost the input delays
+# of ahb_hwdata
+.PHONY: check-views-sdc-fails
+check-views-sdc-fails: $(VIEW_FILES)
+	@rm -rf $(VIEWS_DIR)_sdc_bad && cp -r $(VIEWS_DIR) $(VIEWS_DIR)_sdc_bad
+	@sed -i '/^set_input_delay .* \[get_ports {ahb_hwdata\[[0-9]*\]}\]$$/d' $(VIEWS_DIR)_sdc_bad/$(TOP).func.slow.sdc
+	@removed=$$(( $$(grep -c "" $(VIEWS_DIR)/$(TOP).func.slow.sdc) - $$(grep -c "" $(VIEWS_DIR)_sdc_bad/$(TOP).func.slow.sdc) )); \
+	  echo "check-views-sdc-fails: $$removed input delays of ahb_hwdata removed from the func slow SDC"; test $$removed -gt 0
+	@if VIEWS_DIR=$(VIEWS_DIR)_sdc_bad OPENROAD=$(OPENROAD) timeout 3600 $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_view_timing.tcl > $(VIEWS_DIR)_sdc_bad/check_view_timing.log 2>&1; then \
+	  echo "check-views-sdc-fails: the check passed an SDC without the ahb_hwdata input delays"; exit 1; fi
+	@grep "FAIL" $(VIEWS_DIR)_sdc_bad/check_view_timing.log
+	@if ! grep -q "^FAIL func slow: .* single ports .*ahb_hwdata" $(VIEWS_DIR)_sdc_bad/check_view_timing.log \
+	  || grep "^FAIL" $(VIEWS_DIR)_sdc_bad/check_view_timing.log | grep -qv "^FAIL func slow: "; then \
+	  echo "check-views-sdc-fails: the check failed, but not on the ahb_hwdata slacks of func slow alone"; exit 1; fi
+	@echo "check-views-sdc-fails: caught"
 
 # the same must fail on an abstract whose ahb_haddr[0] is mirrored from the
 # north edge to the south edge

@@ -30,14 +30,12 @@ read_spef $::env(VIEW_SPEF)
 file copy -force $::env(VIEW_SPEF) $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
-# abstract, netlist and constraints, once
+# abstract and netlist, once
 if {$corner eq "typ"} {
   # cover every routing layer over the whole block, pins aside, so that a chip
   # router never reaches the block's own wiring
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
-  file copy -force $func_sdc $views/$design.func.sdc
-  file copy -force $::env(SHIFT_SDC) $views/$design.shift.sdc
 
   # PHY-side pin order
   # Lane A pins run up the west edge and lane B pins along the south edge, so
