@@ -87,6 +87,7 @@ help:
 	@echo "make check-views-gds    the views' GDS: top cell, SRAM layouts or references, nothing on TopMetal2"
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
+	@echo "make time-top     a top of the block's Liberty models against the flat block, at each corner"
 	@echo "make signoff      the whole sign-off run on the routed layout, then the three checks below"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
@@ -191,6 +192,13 @@ check-views-lef-fails: $(VIEW_FILES)
 check-views-gds: $(VIEWS_DIR)/$(TOP).gds
 	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --def $(FLOW_DIR)/8_eco.def --layer-map $(KIT_DIR)/sg13g2.map \
 	  $(foreach macro,$(MACROS),--macro $(macro)) | tee $(VIEWS_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# a top of one instance timed with the block's Liberty models, against the flat
+# block on its SPEF at each corner
+.PHONY: time-top
+time-top:
+	VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) timeout 3600 sta -no_init -no_splash -exit scripts/time_top.tcl \
+	  2>&1 | tee $(VIEWS_DIR)/time_top.log; test $${PIPESTATUS[0]} -eq 0
 
 # the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
 check-final: $(FLOW_DIR)/8_eco.def
