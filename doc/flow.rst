@@ -58,16 +58,26 @@ Run every target from the repository root. Results go to ``build/synth``,
    * - ``make gds``
      - Merges the final DEF with the cells' and SRAMs' GDS in KLayout.
    * - ``make views``
-     - Writes the hand-off views to ``build/flow/views``: GDS, LEF
-       abstract, routed netlist, both SDC files, the PHY-side pin order, and
-       a Liberty model and SPEF for each of the typical, slow and fast
-       corners.
+     - Writes the hand-off views to ``build/flow/views`` after ``make
+       signoff``: GDS, LEF abstract, routed netlist, the PHY-side pin order,
+       and a Liberty model, SPEF and an SDC of each mode for each of the
+       typical, slow and fast corners.
    * - ``make check-views``
-     - Reads the hand-off views back as a top would.
+     - Reads the hand-off views back as a top would, abstract, models and
+       the timing of the written SDCs.
+   * - ``make check-views-gds``
+     - Checks the GDS's top cell, its SRAM layouts and TopMetal2.
+   * - ``make time-top``
+     - Times a top built on the block's Liberty models against the flat
+       block.
    * - ``make signoff``
      - Runs the whole sign-off on the routed layout, outside CI, and then
-       ``check-clocks``, ``check-final``, ``check-resets`` and
-       ``equivalence-final``.
+       ``check-clocks``, ``check-final``, ``check-resets``, ``margins`` and
+       ``equivalence-final``. ``SIGNOFF_ARGS=--release`` applies the release
+       bars.
+   * - ``make margins``
+     - Lists the five worst setup and hold endpoints of each mode and corner
+       from sign-off's timing tables.
    * - ``make check-clocks``
      - Measures insertion and skew in every domain and the Gray bus spread
        on sign-off's parasitics, at the slow and fast corners.
@@ -452,24 +462,71 @@ without a layout.
 Hand-off views
 --------------
 
-``flow/views.tcl`` writes the views of one corner in a session of its own,
-because a timing model written with several corners loaded takes the slow
-corner's delays. It reads a copy of the functional SDC without its
-``set_driving_cell`` line and gives the inputs ideal drivers, since the chip,
-not the SDC's ``sg13g2_buf_4``, drives the ports, and the model would
-otherwise count that cell into every input arc. The SPEF files are extracted with the kit's
-nominal rules at every corner, whereas sign-off scales the capacitance by
-1.12 at the slow corner and 0.88 at the fast one. The timing models leave
-out the exceptions that name ``-through`` or ``-to`` points, so they can be
-tighter than the block's own timing.
+``make views`` runs after ``make signoff``, because every view of a corner is
+built on the parasitics that sign-off extracted for it. ``flow/views.tcl``
+writes the views of one corner in a session of its own, because a timing
+model written with several corners loaded takes the slow corner's delays. It
+reads a copy of the functional SDC without its ``set_driving_cell`` line and
+gives the inputs ideal drivers, since the chip, not the SDC's
+``sg13g2_buf_4``, drives the ports, and the model would otherwise count that
+cell into every input arc. The timing models fold the 5% derates into their
+setup and hold arcs, but not into their delay arcs. They leave out the
+exceptions that name ``-through`` or ``-to`` points, so they can be tighter
+than the block's own timing. The abstract covers every routing layer over
+the whole block except at the pins, since the routed shapes alone left up to
+48% of Metal5 open to a chip router.
 
-``make check-views`` reads the views back as a top would. It reads the kit,
-the SRAMs and the block's LEF abstract, checks that the abstract's pins are
-exactly the routed netlist's ports and the two supplies, with the same
-directions, reads each corner's Liberty model and checks that it has every
-port, and links a top of one instance against them. ``make check-views-fails``
-renames one pin in a copy of the abstract and must fail. On the views of run
-5346140 every rule passed. No timing of a top was run on them.
+``flow/views_sdc.tcl`` writes the hand-off constraints, one file for each
+mode and corner (``paterna_ssp.func.slow.sdc`` and so on). It reads the
+project's SDC on the routed database and that corner's SPEF, so that
+``at_mean_arrival`` picks the reference pins as sign-off does, and writes
+every clock, uncertainty, derate, case value, port delay with its
+``-reference_pin`` and exception as plain SDC under a header that names the
+run, the mode and the corner. The reference pins differ between corners,
+which is why each corner has its own file.
+
+``make check-views`` reads the views back as a top would:
+
+* the abstract's pins are exactly the routed netlist's ports and the two
+  supplies, with the same directions, and each signal pin lies on the edge
+  and layer that the floorplan's pin plan gives its interface;
+* ``VDD`` and ``VSS`` are on TopMetal1, obstructions cover Metal1 to Metal5
+  and TopMetal1 except within 2 um of a pin, and nothing is on TopMetal2;
+* each corner's model has every port, and a top of one instance links;
+* ``scripts/check_view_timing.tcl`` times each written SDC of ``func`` and
+  ``shift`` at slow and fast in a fresh session that reads only the hand-off
+  netlist, SPEF and SDC and the kit's and SRAMs' Liberty, and the project's
+  own SDC on the same netlist and SPEF in a second one. The worst setup and
+  hold slack of every clock, every port group and every port must agree
+  within 1 ps, and both sessions must leave the same ports unconstrained.
+
+``make check-views-gds`` checks that the GDS has the top cell
+``paterna_ssp``, that each SRAM placed in the DEF is there with its layout,
+and that nothing is drawn on TopMetal2.
+
+``make time-top`` builds a top of one block cell on the Liberty models, with
+the block's budgets at the top's ports (``tests/top/top.sdc``), and times it
+at slow, typical and fast. Each port group's worst setup and hold slack is
+compared with the flat block's in the same corner, and a difference above
+10 ps, or a group that the model cannot time, is a miss. The top's clocks are
+propagated through the port drivers, so the model's arcs keep the block's own
+clock latency, and each budget is moved by the block's derated mean clock
+arrival, from which the flat block counts it.
+
+Each check has a target that must fail on a broken copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Broken copy
+   * - ``check-views-fails``
+     - ``ahb_haddr[0]`` renamed in the abstract
+   * - ``check-views-lef-fails``
+     - ``ahb_haddr[0]`` moved from the north edge to the south edge
+   * - ``check-views-sdc-fails``
+     - the input delays of ``ahb_hwdata`` removed from the func slow SDC
 
 ``paterna_ssp_phy_pins.csv`` lists the PHY-side ports with their edge,
 position and layer: lane A's pins (with ``core_clk`` and ``rst_n``) in order
