@@ -1050,31 +1050,41 @@ Clock trees
 
 The core tree starts at ``core_clk`` in the southwest corner and must reach
 the northeast corner of the east region, 3.7 mm away along the routes at the
-plan's outline and 4.2 mm at the synthesis outline. Its
-trunk is built by script from large buffers on Metal4 and Metal5 with double
-width and spacing, to three taps: the west region, the bank column and the
-east region. The tree builder then makes the leaves with a fanout of 8 or
-less and a skew bound.
+plan's outline and 4.2 mm at the synthesis outline. The plan built its trunk
+by script from large buffers on Metal4 and Metal5, with double width and
+spacing, to three taps (the west region, the bank column and the east
+region), and left the leaves to the tree builder. That trunk missed the
+insertion limit after routing (the Implementation flow document, section
+Clock tree), so the whole core tree is the tree builder's, with a fanout of 8
+or less and a skew bound.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 20 40
 
-   * - Core insertion
-     - ns
-   * - trunk to a tap
-     - 1.4
-   * - leaves below a tap
-     - 1.2
-   * - margin
+   * - Core insertion, slow corner
+     - Plan
+     - Routed, stock tree (run route_a97e068)
+   * - to the first branch point
+     - 1.4 (trunk to a tap)
+     - 0.64
+   * - below it
+     - 1.2 (leaves below a tap)
+     - 1.72 to 2.19
+   * - margin to the limit
      - 0.4
+     - 0.18
    * - limit
      - 3.0
+     - 3.0
 
-The trunk budget of 1.4 ns was set for 3.7 mm. Scaled with the length, the
-trunk to the far corner of the synthesis outline takes about 1.6 ns, which
-leaves about 0.2 ns of margin. The clock tree run decides whether the east
-region's tap needs a faster trunk.
+The tree builder balances every branch to its slowest, which sits below the
+clock gates whose registers are spread widest (a resequencer entry's 52
+registers over about 1.1 mm, a pair register's 64 over 1.2 mm). Those need
+1.1 to 1.2 ns below the gate, so the insertion is about the time at which the
+builder reaches the first of these gates plus that. The number of buffer
+levels that the builder places before the gates depends on the placement,
+and the Implementation flow document records the figures of each try.
 
 Each macro's clock pin hangs on the same leaf as its registers, with no
 advance, and counts in the skew measurement. The transmit output registers
