@@ -7,9 +7,9 @@ each fix is part of the Specification and the Interface document. R1 to R11
 are serious, m1 to m6 are minor.
 
 The last column names the bench run or the flow step that covers the
-finding. Results are recorded in runs/, not here. R10 and R11 were covered on
-the routed layout of run route_78d5c56, the first that passed the whole
-sign-off.
+finding. Results are recorded in runs/, not here. R10 and R11 were first
+covered on the routed layout of run route_78d5c56, the first that passed the
+whole sign-off, and are covered now on the release run, route_b766c5f.
 
 Findings
 --------
@@ -113,7 +113,7 @@ Findings
        count in the skew. The input hold is met with delay cells
        on about 750 macro input nets.
      - ``make check-clocks`` at the slow and fast corners and the sign-off
-       hold check in every mode and corner, on run route_78d5c56
+       hold check in every mode and corner, on run route_b766c5f
    * - R11
      - With writes entering at the west end and reads leaving at both ends,
        214 to 278 wires ran along a 70 um channel against about 189 usable
@@ -124,7 +124,7 @@ Findings
        shared bus, and channels start at 90 um and are set from a trial
        global route of one pair.
      - the trial global route at placement and the routed layout with no
-       router violation, on run route_78d5c56 (the single-pair trial route
+       router violation, on run route_b766c5f (the single-pair trial route
        was not run)
    * - m1
      - A RESPONSE with more than 104 bytes of descriptor sense overran its

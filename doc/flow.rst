@@ -429,6 +429,17 @@ tree starts its own trunk on large buffers at the pin and branches early, so
 it spends less on the long first leg. The trunk script is not kept in the
 flow.
 
+The tree builder's own slew aim at the register clock pins is left as it
+is. On the placement of the released layout it builds the core tree 13 to 15
+cells deep, against 9 to 11 on the placement of run 78d5c56, and that depth
+accounts for the 0.47 ns of insertion between those runs (runs/, the record
+of run route_b766c5f). An aim of 0.1 ns gave a tree 9 to 11 cells deep on the
+same placement and 0.4 ns less latency at tree synthesis. After routing its
+core insertion was 2.552 ns, but its skew rose to 0.571 ns against the
+stock tree's 0.471 ns, and the removal check of ``hresetn`` in shift at the
+fast corner failed by 0.041 ns. The same aim lengthened the tree on the
+placement of run 78d5c56, so it is not kept.
+
 The SDC is read again once the trees exist, so that the port budgets count
 from the mean clock arrival at the port registers. The scan enable is left
 free in this and the later stages, so that hold repair also covers the shift

@@ -35,14 +35,43 @@ clock tree and the block's core tree start at the same place.
 On each PHY edge the pins run outwards from the corner: the transmit pins
 first, nearest the core clock root, then ``phy_X_lock``, then the receive pins
 with ``rx_X_clk`` in their middle. The exact order is produced by the
-floorplan script, and the hand-off lists it with every pin's edge, offset and
-layer. Use that list, not this table, to route the PHY side.
+floorplan script and written by ``make views`` to
+``paterna_ssp_phy_pins.csv``, one row per pin with its port, edge, centre
+(x and y in um from the block's lower left corner) and layer. Lane A's rows,
+with ``core_clk`` and ``rst_n``, are sorted up the west edge by y, and lane
+B's rows along the south edge by x, so each list is in the order in which the
+PHY's pins should face them. Use that file, not this table, to route the PHY
+side.
 
-Signal pins and wires use Metal1 to Metal5. The supply pins ``VDD`` and
-``VSS`` are the block's vertical TopMetal1 straps, 6 um wide, one of each
-net every 100 um.
-TopMetal2 is free over the whole block, so your TopMetal2 grid can cross it
-and connect to every strap.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Edge
+     - Layer
+     - Pins
+     - Interface
+   * - west
+     - Metal3
+     - 76
+     - lane A, ``core_clk``, ``rst_n``
+   * - south
+     - Metal4
+     - 74
+     - lane B
+   * - east
+     - Metal3
+     - 136
+     - backend
+   * - north
+     - Metal4
+     - 115
+     - AHB-Lite and test
+
+Every signal pin is a 0.20 x 0.72 um shape that touches its edge. Signal
+wires inside the block use Metal1 to Metal5, and the abstract covers Metal1
+to Metal5 and TopMetal1 over the whole block except at the pins, so your
+router reaches the block only at its pins.
 
 Clocks
 ------
@@ -73,13 +102,70 @@ Clocks
      - Never stops.
 
 All five clocks are asynchronous to each other. The block's core insertion
-delay is at most 3.0 ns and the others at most 2.7 ns. Balance the PHY
-cluster's transmit clock against the block's measured core insertion, which
-the hand-off reports at each corner.
+delay is at most 3.0 ns and the others at most 2.7 ns. The table gives each
+tree's insertion delay (latest register clock pin) and skew on the routed
+layout of run route_b766c5f, on sign-off's parasitics. Balance the PHY
+cluster's transmit clock against the block's core insertion at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, slow
+     - Skew, slow
+     - Mean arrival, slow
+     - Insertion, fast
+     - Skew, fast
+     - Mean arrival, fast
+   * - core
+     - 2.823 ns
+     - 0.471 ns
+     - 2.399 ns
+     - 1.215 ns
+     - 0.214 ns
+     - 1.032 ns
+   * - rx_a
+     - 0.956 ns
+     - 0.032 ns
+     - 0.893 ns
+     - 0.412 ns
+     - 0.017 ns
+     - 0.385 ns
+   * - rx_b
+     - 0.938 ns
+     - 0.029 ns
+     - 0.879 ns
+     - 0.407 ns
+     - 0.018 ns
+     - 0.381 ns
+   * - tgt
+     - 1.042 ns
+     - 0.111 ns
+     - 0.925 ns
+     - 0.474 ns
+     - 0.067 ns
+     - 0.408 ns
+   * - hclk
+     - 1.222 ns
+     - 0.027 ns
+     - 1.153 ns
+     - 0.559 ns
+     - 0.045 ns
+     - 0.513 ns
+
+The mean arrival is the mean clock latency over the registers of the tree,
+from the clock port with an ``sg13g2_buf_4`` driving it. At the typical
+corner the mean arrivals are 1.528 ns (core), 0.569 ns (rx_a), 0.561 ns
+(rx_b), 0.597 ns (tgt) and 0.746 ns (hclk).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, with an ``sg13g2_buf_4`` driving each input and 20 fF on each
-output.
+output. In the hand-off SDC each budget names a register clock pin whose
+arrival lies nearest that mean (``-reference_pin``), chosen at each corner,
+which is why each corner has its own SDC file. Every budget carries the
+period's setup uncertainty and 5% derates, early and late, on cells and
+nets.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +186,73 @@ output.
    * - ``ahb_*``
      - hclk
      - 6.0 ns in and out
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - chain n's clock
+     - 2.0 ns in and out (10.0 ns in shift)
+   * - ``rst_n``, ``hresetn``, ``phy_X_lock``
+     - none
+     - 3.0 ns from the port to every synchronizer, no hold check
+
+Timing with the models
+----------------------
+
+A top that instantiates the block as its Liberty cell must time it as the
+flat block is timed:
+
+* Propagate the top's clocks. The model's arcs hold the block's own clock
+  latency, and with ideal clocks the timer takes the model's shortest or
+  longest clock path off every arc instead of the mean.
+* Count each budget from the block's mean clock arrival above, derated as
+  the flat block derates it: add 1.05 times the mean to a ``-max`` input
+  delay and 0.95 times the mean to a ``-min`` one, and take them off output
+  delays.
+* Apply the 5% derates with ``-cell_delay`` and ``-net_delay`` only. The
+  models already carry them in their setup and hold arcs, so a
+  ``-cell_check`` derate would count them twice.
+
+``tests/top/top.sdc`` does this, and ``make time-top`` compares each port
+group's worst slack on the models with the flat block's at slow, typical and
+fast (run route_b766c5f). 49 of the 54 figures agree within 10 ps. The five
+that do not are listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Group, check, corner
+     - Flat block
+     - Top on models
+     - Cause
+   * - ``async_in`` setup, slow
+     - 1.900 ns
+     - 2.214 ns
+     - The flat figure ends at a reset mux input that only test mode
+       selects, where the 3.0 ns bound stops. The model has no such pin.
+       The worst register path of the flat block (2.207 ns) lies within
+       7 ps of the top's.
+   * - ``async_in`` setup, typical
+     - 2.329 ns
+     - 2.450 ns
+     - The same mux input.
+   * - ``backend_in`` setup, slow
+     - 1.849 ns
+     - 1.763 ns
+     - ``be_idle``'s bound into core ignores clock latency in the block.
+       The model holds the catch flop's latency inside its check, so the
+       top cuts the bound by the early mean core arrival, which is 67 ps
+       later than that flop's clock and holds the port driver's 43 ps.
+       The top is pessimistic.
+   * - ``backend_in`` setup, typical
+     - 3.063 ns
+     - 3.001 ns
+     - The same bound.
+   * - ``backend_out`` setup, slow
+     - 3.916 ns
+     - 3.905 ns
+     - 11.0 ps. The port driver sees the ``tgt_clk`` pin's lumped load at
+       the top and the port's wiring in the block, and the model reads
+       ``be_req_data[0]`` 14 ps late at the resulting clock slew. With a
+       clean clock edge the two agree within 1.5 ps.
 
 Resets
 ------
@@ -164,39 +317,126 @@ Test
      - Twelve chains, each on one clock: chains 0 to 7 on core, 8 on rx_a,
        9 on rx_b, 10 on tgt and 11 on hclk.
 
-For shift, hold ``test_mode`` and ``scan_en`` high and apply the 25 MHz test
-clock to all five clock ports. Hold ``rst_n``, ``hresetn``, ``phy_a_lock``
-and ``phy_b_lock`` high and ``be_idle`` low as well, because the reset
-synchronizers' own flops lie on the chains and keep their functional reset. Every flop is a scan flop, and no chain mixes
-clocks. The hand-off lists the length of every chain.
+For shift, hold ``test_mode`` and ``scan_en`` high and apply the test clock
+to all five clock ports at up to 25 MHz, the rate at which shift is signed
+off. Hold ``rst_n``, ``hresetn``, ``phy_a_lock`` and ``phy_b_lock`` high and
+``be_idle`` low as well, because the reset synchronizers' own flops lie on
+the chains and keep their functional reset. Every flop is a scan flop, no
+chain mixes clocks, and no chain inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chain
+     - Clock port
+     - Flops
+   * - 0 to 6
+     - ``core_clk``
+     - 1,581 each
+   * - 7
+     - ``core_clk``
+     - 1,578
+   * - 8
+     - ``rx_a_clk``
+     - 380
+   * - 9
+     - ``rx_b_clk``
+     - 380
+   * - 10
+     - ``tgt_clk``
+     - 445
+   * - 11
+     - ``hclk``
+     - 280
+
+The twelve chains hold all 14,130 flops. A full load of the longest chain
+takes 1,581 test clock cycles, 63 us at 25 MHz. ``scan_out`` carries the
+chains' last flops only in shift mode, and its value in functional mode has
+no meaning.
+
+Power
+-----
+
+The block has one supply. ``VDD`` and ``VSS`` are its vertical TopMetal1
+straps, 6 um wide and running the full height of the block: 25 ``VDD``
+straps at x = 110.08 um and every 100 um after, and 26 ``VSS`` straps at
+x = 60.08 um and every 100 um after. Inside the block, Metal1 rails are fed
+from these straps, and Metal5 straps over each SRAM join its Metal4 supply
+pins to TopMetal1.
+
+The static drop of the block's own grid, fed at every TopMetal1 strap, is
+0.11% on ``VDD`` and 0.08% on ``VSS`` at the bench workload (run route_b766c5f).
+Of the 3% limit per rail, the remaining 2.89% on ``VDD`` and 2.92% on
+``VSS`` is left to the chip's grid and bumps down to the straps.
+
+TopMetal2 belongs to the chip: the block draws nothing on it. Your TopMetal2
+grid can cross the block anywhere and drop vias to every strap. Keep the
+kit's rule TM2.bR in those straps: 5 um between TopMetal2 lines where one is
+wider than 5 um and they run side by side for more than 50 um. Metal density
+and fill are the chip's as well, since the block carries filler cells only
+and no metal fill.
 
 Hand-off
 --------
 
-The Makefile is to build every view below from a clean checkout, once the
-flow reaches a routed layout. The flow does not build them yet, and the
-Implementation flow document lists the targets that exist.
+``make signoff`` and then ``make views`` build every view from a clean
+checkout into ``build/flow/views``. The views below come from run
+route_b766c5f.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 40 18
 
    * - View
+     - File
      - Content
+     - Size
    * - GDS
-     - The routed block with its macros merged
+     - ``paterna_ssp.gds``
+     - the routed block with the ten SRAMs' and the cells' layouts
+     - 103.4 MB
    * - LEF
-     - Outline, pins, obstructions up to Metal5 and the TopMetal1 supply
-       straps
-   * - Liberty
-     - Timing at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C) corners
+     - ``paterna_ssp.lef``
+     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1, the TopMetal1 supply straps
+     - 148.2 kB
    * - netlist
-     - The final Verilog netlist with the scan chains stitched
+     - ``paterna_ssp.v``
+     - the final Verilog netlist with the scan chains stitched
+     - 16.6 MB
+   * - Liberty
+     - ``paterna_ssp_typ.lib``, ``_slow.lib``, ``_fast.lib``
+     - timing models at typical (1.20 V, 25 C), slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - 1.3 MB each
    * - SPEF
-     - Parasitics for each corner
+     - ``paterna_ssp_typ.spef``, ``_slow.spef``, ``_fast.spef``
+     - sign-off's parasitics of each corner
+     - 89.7 MB each
    * - SDC
-     - Constraints for ``func`` and ``shift``
+     - ``paterna_ssp.MODE.CORNER.sdc``, six files
+     - the constraints of func and shift at each corner, as plain SDC
+     - 1.3 MB each
    * - pin order
-     - Every pin with its edge, offset and layer, the scan chain lengths and
-       the core insertion delay at each corner
+     - ``paterna_ssp_phy_pins.csv``
+     - the PHY-side pins with edge, centre and layer
+     - 6.6 kB
+
+``make check-views`` reads them back: the abstract's pins against the
+netlist's ports and the floorplan's pin plan, its supplies and obstructions,
+the three models, a top that links the block, and the timing of each written
+SDC against the project's constraints. ``make check-views-gds`` checks the
+GDS and ``make time-top`` times a top built on the models.
+
+The GDS contains the layouts of all ten SRAMs and of every standard cell, so
+the chip supplies no cell for the block. Four of the kit's SRAM structures
+are empty in the kit's own GDS as well.
+
+Not checked at block level
+--------------------------
+
+* The SRAMs are black boxes to DRC and LVS. Their layouts come from the kit
+  unchanged.
+* Metal density, which the chip's fill settles.
+* Timing with the real PHY and backend. The block's budgets assume an
+  ``sg13g2_buf_4`` driving each input and 20 fF on each output.
+* The drop across the chip's grid and bumps, which adds to the block's own.

@@ -64,3 +64,16 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 1,635
      - 0 (DRC and LVS pass)
      - 4.42 mm2 (frozen), 51.7% routed
+   * - route_b766c5f
+     - routed, release sign-off, views
+     - +0.137
+     - 0.000
+     - +0.015
+     - 1,635
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 51.7% routed
+
+Run route_b766c5f is the release run. Its routed DEF is the same file as
+that of run route_a97e068, and so is that of run 328bf8b, the first whole
+sign-off under the limits with the outline goal, which is not recorded
+apart.
