@@ -874,8 +874,9 @@ the first that passed the whole sign-off, holds 2,294,317 um2 of standard
 cells without fill and macros. At 52% utilization and 3:2 that takes a core
 of 2,572.6 x 1,715.1 um, which the site and row grid rounds to
 2,573.76 x 1,716.12 um (5,362 sites by 454 rows), inside a die of
-2,593.92 x 1,738.80 um. The floorplan takes this core from the settings
-instead of sizing it from the netlist.
+2,593.92 x 1,738.80 um, 4,510,308 um2 against the goal of at most
+4,510,400 um2. The floorplan takes this core from the settings instead of
+sizing it from the netlist.
 
 Placement
 ~~~~~~~~~
