@@ -1175,6 +1175,12 @@ findings.
   the tag RAMs' input registers, is the block's closest setup path at the
   slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
   pipelined.
+* The data buffer's unit bench finds the data reader at half rate on some
+  seeds of its page read test: with both lanes writing every other cycle
+  through the banks in the same order, the reader falls into step with them
+  and takes 1,509 words in 3,000 cycles, against the 2 in 3 that the
+  backend's rate needs (3 of seeds 100 to 400). How the queues and bank
+  arbiters hold that step was not traced.
 * Connection close depends on the initiator: a frame that the target must
   send after its own DONE waits until the initiator sends DONE, with no
   timeout.

@@ -127,6 +127,11 @@ Known weaknesses:
   open points give the reasons.
 - Connection close depends on the initiator: a frame that the target must
   send after its own DONE waits for the initiator's DONE, with no timeout.
+- The data buffer's unit bench fails its page read rate test on 3 of seeds
+  100 to 400: the data reader falls into step with both lanes writing every
+  other cycle and takes 1,509 words in 3,000 cycles, against the 2,000 that
+  the backend's rate needs. The bench runs that seed as a known miss
+  (tests/unit/buffer/README.rst), and its other runs use a fixed seed.
 - The margins are thin: setup +0.137 ns on the tag engine's modify path at
   the slow corner, removal +0.015 ns from `hresetn` into its synchronizer in
   shift at the fast corner, and core insertion 0.18 ns under its limit. The
