@@ -99,6 +99,50 @@ set_max_transition $repair_max_slew [current_design]
 set_opt_config -close_reachable 1
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# keep every switching input behind a cell of its own
+# Repair can leave an input driving a register pin beside the buffer that
+# serves its other loads (hresetn reached its synchronizer's reset pin so on
+# one tree), and sign-off wants a buffer between each switching port and the
+# logic. test_mode is static in every mode and keeps its direct loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer_cell sg13g2_buf_4
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $port eq "test_mode" || $port in $clock_ports} {
+    continue
+  }
+  set direct {}
+  foreach iterm [$net getITerms] {
+    set inputs 0
+    foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        incr inputs
+      }
+    }
+    if {$inputs > 1} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "clock tree: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend direct $pin
+    }
+  }
+  if {[llength $direct]} {
+    incr port_buffers
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins $direct \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    puts "clock tree: $port drove [llength $direct] pin(s) directly, now behind port_buffer_$port_buffers"
+  }
+}
+puts "clock tree: $port_buffers input(s) given a buffer of their own"
 detailed_placement
 check_placement
 
