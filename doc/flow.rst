@@ -440,6 +440,12 @@ stock tree's 0.471 ns, and the removal check of ``hresetn`` in shift at the
 fast corner failed by 0.041 ns. The same aim lengthened the tree on the
 placement of run 78d5c56, so it is not kept.
 
+After the tree stage's repair every switching input, clocks and
+``test_mode`` aside, must reach the logic only through single-input cells.
+A load pin with more inputs, such as a register's reset pin, gets a buffer of
+its own at the port, since sign-off wants a buffer between each switching
+port and the logic and the repair can move a port's loads off its buffer.
+
 The SDC is read again once the trees exist, so that the port budgets count
 from the mean clock arrival at the port registers. The scan enable is left
 free in this and the later stages, so that hold repair also covers the shift

@@ -220,10 +220,17 @@ stage). The stock tree is kept. The target is met with 0.18 ns to spare,
 and the cause, the builder's depth before the widest clock gates, is not
 fixed by a setting that holds on every placement.
 
-The trial also showed that ``hresetn`` keeps its input buffer by chance.
+The trial also showed that ``hresetn`` kept its input buffer by chance.
 After placement the port drives its synchronizer's reset pin directly and
-its other loads through a buffer. In the released layout a later repair put
-the reset pin behind that buffer, and in the trial it did not.
+its other loads through a buffer. In the released layout the tree stage's
+repair put the reset pin behind that buffer, and in the trial it did not.
+The tree stage now gives every switching input a buffer of its own after its
+repair (commit eb427d0). On the released placement the step adds nothing: a
+rebuild at that commit gave the same tree database and the same routed DEF.
+On the trial's tree it put ``hresetn`` behind a buffer, and sign-off's
+electrical check then passed with hold at +0.021 ns, while setup missed by
+0.025 ns on a data buffer queue path (two endpoints), so the trial stays
+out.
 
 Margins
 -------

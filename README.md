@@ -18,7 +18,9 @@ release bars ends **SIGNOFF PASS** with nothing open, and so do the project's
 own checks of the final layout and the hand-off views, apart from the five
 listed differences of the top timed on the models. The RTL is frozen at
 commit e494d22, and the routed DEF of the release run is the same file as
-that of run route_a97e068.
+that of run route_a97e068. The commits after b766c5f change documents,
+checks and one flow step that adds nothing on this placement: a rebuild
+with that step gave the same routed DEF.
 
 ## Targets and results
 
@@ -136,10 +138,3 @@ Known weaknesses:
   the slow corner, removal +0.015 ns from `hresetn` into its synchronizer in
   shift at the fast corner, and core insertion 0.18 ns under its limit. The
   run record lists the five worst endpoints of each mode and corner.
-- After placement `hresetn` drives its synchronizer's reset pin directly and
-  the rest of its loads through a buffer. In the released layout a later
-  repair moved that pin behind the buffer, which sign-off's port buffer check
-  needs. A trial of the clock tree with a 0.1 ns slew aim kept the direct
-  connection, failed that check and missed removal there by 0.041 ns in
-  shift at the fast corner. The flow does not yet hold every port behind a
-  buffer by itself.
