@@ -74,6 +74,8 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 4.42 mm2 (frozen), 51.7% routed
 
 Run route_b766c5f is the release run. Its routed DEF is the same file as
-that of run route_a97e068, and so is that of run 328bf8b, the first whole
-sign-off under the limits with the outline goal, which is not recorded
-apart.
+that of run route_a97e068, and so are those of run 328bf8b, the first whole
+sign-off under the limits with the outline goal, and of run 746f257, which
+repeated the release run's commands and checks on the flow with the tree stage's port
+buffer step. Both ended SIGNOFF PASS, 746f257 under the release bars with
+its views and their checks passing, and neither is recorded apart.
