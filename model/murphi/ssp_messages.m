@@ -12,6 +12,20 @@ const
   EPOCH_COUNT: 4;
   RECORD_DEPTH: 2;
   RESPONSE_SLOTS: 1;
+  LINK_DEPTH: 3;
+  DOWN_DEPTH: 3;
+
+  -- Close rules: 0 is release 1.1. Each other value brings back one earlier
+  -- or naive rule, to show the check that catches it:
+  -- 1 sends CLOSE at the expiry and still takes frames after it,
+  -- 2 leaves the tag of a frame cut by BREAK picked,
+  -- 3 lets the target open at once after its own BREAK,
+  -- 4 has the initiator send again a COMMAND whose answer a BREAK overtook.
+  CLOSE_RULES: 0;
+
+  -- An OPEN in the BREAK window is left unanswered (0), rejected (1) or
+  -- accepted (2). The rules leave this open, and 1 and 2 both fail.
+  OPEN_IN_WINDOW: 0;
 
 type
   TagIndex: scalarset(TAG_COUNT);
@@ -28,8 +42,9 @@ type
   PageSlot: 0..WRITE_PAGES-1;
   SlotCount: 0..RESPONSE_SLOTS;
 
-  -- frames between initiator and target
-  FrameKind: enum { F_COMMAND, F_DATA };
+  -- frames and primitives from the initiator, in line order
+  FrameKind: enum { F_COMMAND, F_DATA, F_DONE, F_CLOSE, F_BREAK,
+                    F_OPEN, F_OPEN_ACCEPT };
   Frame: record
     kind: FrameKind;
     task: Task;
@@ -38,13 +53,26 @@ type
     tag: TagIndex;
     gen: Generation;
     offset: Offset;
+    cut: boolean;
   end;
+
+  -- answers and primitives from the target, in line order
+  SignalKind: enum { D_ACK, D_NAK, D_DONE, D_CLOSE, D_BREAK,
+                     D_OPEN, D_OPEN_ACCEPT, D_OPEN_REJECT };
+  Signal: record
+    kind: SignalKind;
+    frame: Frame;
+  end;
+
+  -- each side's view of the connection
+  TargetLink: enum { TL_CLOSED, TL_OPENING, TL_OPEN, TL_CLOSE_WAIT, TL_BREAK_WAIT };
+  InitiatorLink: enum { IL_CLOSED, IL_OPENING, IL_OPEN, IL_BREAK };
 
   -- a target frame: waiting to be sent, sent and received, or sent and lost
   TxState: enum { TX_IDLE, TX_READY, TX_DELIVERED, TX_LOST };
 
   -- tag contexts
-  ContextState: enum { C_FREE, C_LIVE, C_ABORTING };
+  ContextState: enum { C_FREE, C_PICKED, C_LIVE, C_ABORTING };
   Context: record
     state: ContextState;
     gen: Generation;
@@ -141,8 +169,24 @@ var
   scan_pending: array[TagIndex] of boolean;
   lane_hold: boolean;
 
-  link: array[0..CREDIT_MAX-1] of Frame;
-  link_count: 0..CREDIT_MAX;
+  link: array[0..LINK_DEPTH-1] of Frame;
+  link_count: 0..LINK_DEPTH;
+  down: array[0..DOWN_DEPTH-1] of Signal;
+  down_count: 0..DOWN_DEPTH;
+
+  target_link: TargetLink;
+  target_done_sent: boolean;
+  target_done_received: boolean;
+  target_close_received: boolean;
+  target_expired: boolean;
+  target_reply_expected: boolean;
+
+  initiator_link: InitiatorLink;
+  initiator_done_sent: boolean;
+  initiator_done_received: boolean;
+  initiator_close_sent: boolean;
+  break_reply_due: boolean;
+  break_drop: boolean;
   credit: Places;
   places_used: Places;
   task_set_full: array[PlaceIndex] of TaskSetFull;
@@ -347,15 +391,201 @@ begin
   endif;
 end;
 
+-- line order in both directions
+
 procedure drop_link_head();
 begin
-  for i: PlaceIndex do
-    if i < CREDIT_MAX - 1 then
+  for i: 0..LINK_DEPTH-1 do
+    if i < LINK_DEPTH - 1 then
       link[i] := link[i + 1];
     endif;
   endfor;
-  undefine link[CREDIT_MAX - 1];
+  undefine link[LINK_DEPTH - 1];
   link_count := link_count - 1;
+end;
+
+procedure send_up(kind: FrameKind);
+begin
+  assert link_count < LINK_DEPTH "initiator line overflow";
+  undefine link[link_count];
+  link[link_count].kind := kind;
+  link_count := link_count + 1;
+end;
+
+procedure drop_down_head();
+begin
+  for i: 0..DOWN_DEPTH-1 do
+    if i < DOWN_DEPTH - 1 then
+      down[i] := down[i + 1];
+    endif;
+  endfor;
+  undefine down[DOWN_DEPTH - 1];
+  down_count := down_count - 1;
+end;
+
+procedure send_down(kind: SignalKind);
+begin
+  assert down_count < DOWN_DEPTH "target line overflow";
+  undefine down[down_count];
+  down[down_count].kind := kind;
+  down_count := down_count + 1;
+end;
+
+-- The answer goes on the line at once, so an answer that is queued is always
+-- ahead of the target's next DONE, CLOSE or BREAK.
+procedure send_answer(ack: boolean; frame: Frame);
+begin
+  if ack then
+    send_down(D_ACK);
+  else
+    send_down(D_NAK);
+  endif;
+  down[down_count - 1].frame := frame;
+end;
+
+function is_frame(kind: FrameKind): boolean;
+begin
+  return kind = F_COMMAND | kind = F_DATA;
+end;
+
+function frames_in_link(): 0..LINK_DEPTH;
+var count: 0..LINK_DEPTH;
+begin
+  count := 0;
+  for i: 0..LINK_DEPTH-1 do
+    if i < link_count & is_frame(link[i].kind) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- connections
+
+-- Credit does not carry into the next connection, so credit still held by the
+-- initiator is dropped together with its places.
+procedure revoke_credit();
+begin
+  places_used := places_used - credit;
+  credit := 0;
+end;
+
+function target_has_frame(): boolean;
+begin
+  for t: TagIndex do
+    if context[t].state = C_LIVE & context[t].epoch = lane_epoch then
+      if context[t].xfer = TX_READY then
+        return true;
+      endif;
+      if context[t].response_stored & context[t].response_tx = TX_IDLE & !records_pending(t) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for i: PlaceIndex do
+    if task_set_full[i].tx = TX_READY then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function target_frames_answered(): boolean;
+begin
+  for t: TagIndex do
+    if context[t].state = C_LIVE then
+      if context[t].xfer = TX_DELIVERED | context[t].xfer = TX_LOST
+         | context[t].response_tx = TX_DELIVERED | context[t].response_tx = TX_LOST then
+        return false;
+      endif;
+    endif;
+  endfor;
+  for i: PlaceIndex do
+    if task_set_full[i].tx = TX_DELIVERED | task_set_full[i].tx = TX_LOST then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function target_may_send(): boolean;
+begin
+  return lane_up & target_link = TL_OPEN & !target_done_sent & down_count = 0;
+end;
+
+function target_takes_frames(): boolean;
+begin
+  return target_link = TL_OPEN | (CLOSE_RULES = 1 & target_link = TL_CLOSE_WAIT);
+end;
+
+-- Frames of the target that were sent and not answered go again in a later
+-- connection, as after an ACK timeout.
+procedure target_ends();
+begin
+  target_link := TL_CLOSED;
+  target_done_sent := false;
+  target_done_received := false;
+  target_close_received := false;
+  target_expired := false;
+  revoke_credit();
+  for t: TagIndex do
+    if context[t].state = C_LIVE then
+      if context[t].xfer = TX_DELIVERED | context[t].xfer = TX_LOST then
+        context[t].gen := (context[t].gen + 1) % GEN_COUNT;
+        context[t].xfer := TX_READY;
+      endif;
+      if context[t].response_tx = TX_DELIVERED | context[t].response_tx = TX_LOST then
+        context[t].response_tx := TX_IDLE;
+        context[t].response_retransmit := true;
+      endif;
+    endif;
+  endfor;
+  for i: PlaceIndex do
+    if task_set_full[i].tx = TX_DELIVERED | task_set_full[i].tx = TX_LOST then
+      task_set_full[i].tx := TX_READY;
+      task_set_full[i].retransmit := true;
+    endif;
+  endfor;
+end;
+
+procedure target_opens();
+begin
+  target_link := TL_OPEN;
+  target_done_sent := false;
+  target_done_received := false;
+  target_close_received := false;
+  target_expired := false;
+end;
+
+-- A frame that got no answer before the connection ended is sent again,
+-- except a COMMAND that a BREAK overtook after its EOF: the target may hold
+-- its task, so the initiator keeps the command open and waits for the answer.
+procedure initiator_unanswered(frame: Frame; by_break: boolean);
+begin
+  if frame.kind = F_DATA | !by_break | CLOSE_RULES = 4 then
+    initiator_retry(frame);
+  endif;
+end;
+
+procedure initiator_ends(by_break: boolean);
+begin
+  for i: 0..LINK_DEPTH-1 do
+    if i < link_count & is_frame(link[i].kind) then
+      if !link[i].cut then
+        initiator_unanswered(link[i], by_break);
+      endif;
+    endif;
+  endfor;
+  for i: 0..DOWN_DEPTH-1 do
+    if i < down_count & (down[i].kind = D_ACK | down[i].kind = D_NAK) then
+      initiator_unanswered(down[i].frame, by_break);
+    endif;
+  endfor;
+  initiator_link := IL_CLOSED;
+  initiator_done_sent := false;
+  initiator_done_received := false;
+  initiator_close_sent := false;
+  revoke_credit();
 end;
 
 -- target checks a DATA frame against its context
@@ -498,6 +728,20 @@ begin
   lane_hold := false;
   undefine link;
   link_count := 0;
+  undefine down;
+  down_count := 0;
+  target_link := TL_CLOSED;
+  target_done_sent := false;
+  target_done_received := false;
+  target_close_received := false;
+  target_expired := false;
+  target_reply_expected := false;
+  initiator_link := IL_CLOSED;
+  initiator_done_sent := false;
+  initiator_done_received := false;
+  initiator_close_sent := false;
+  break_reply_due := false;
+  break_drop := false;
   credit := 0;
   places_used := 0;
   for i: PlaceIndex do
@@ -544,8 +788,11 @@ end;
 
 -- link credit
 
+-- RRDY reaches the initiator at once, so it waits for the line to empty to
+-- keep its place behind the target's DONE.
 rule "target grants RRDY"
-  lane_up & places_used < CREDIT_MAX
+  lane_up & target_link = TL_OPEN & !target_expired & initiator_link = IL_OPEN
+  & down_count = 0 & places_used < CREDIT_MAX
 ==>
 begin
   places_used := places_used + 1;
@@ -554,10 +801,16 @@ end;
 
 -- initiator
 
+function initiator_may_send(): boolean;
+begin
+  return lane_up & initiator_link = IL_OPEN & !initiator_done_sent
+         & link_count < LINK_DEPTH;
+end;
+
 -- Tasks 0 and 1 send writes and the probe task sends commands without data.
 ruleset task: Task do
   rule "initiator sends a new COMMAND"
-    lane_up & initiator[task].state = T_IDLE & credit > 0
+    initiator_may_send() & initiator[task].state = T_IDLE & credit > 0
   ==>
   var write: boolean;
   begin
@@ -569,6 +822,7 @@ ruleset task: Task do
     credit := credit - 1;
     undefine link[link_count];
     link[link_count].kind := F_COMMAND;
+    link[link_count].cut := false;
     link[link_count].task := task;
     link[link_count].instance := initiator[task].instance;
     link[link_count].write := write;
@@ -578,13 +832,15 @@ endruleset;
 
 ruleset task: Task do
   rule "initiator sends its COMMAND again"
-    lane_up & initiator[task].state = T_OPEN & initiator[task].command_due & credit > 0
+    initiator_may_send() & initiator[task].state = T_OPEN & initiator[task].command_due
+    & credit > 0
   ==>
   begin
     initiator[task].command_due := false;
     credit := credit - 1;
     undefine link[link_count];
     link[link_count].kind := F_COMMAND;
+    link[link_count].cut := false;
     link[link_count].task := task;
     link[link_count].instance := initiator[task].instance;
     link[link_count].write := initiator[task].write;
@@ -592,13 +848,14 @@ ruleset task: Task do
   end;
 
   rule "initiator sends DATA"
-    lane_up & initiator[task].state = T_OPEN & initiator[task].window
+    initiator_may_send() & initiator[task].state = T_OPEN & initiator[task].window
     & initiator[task].next < initiator[task].window_end & credit > 0
   ==>
   begin
     credit := credit - 1;
     undefine link[link_count];
     link[link_count].kind := F_DATA;
+    link[link_count].cut := false;
     link[link_count].task := task;
     link[link_count].instance := initiator[task].instance;
     link[link_count].tag := initiator[task].tag;
@@ -611,18 +868,24 @@ endruleset;
 
 -- target receives frames
 
+function target_receives(): boolean;
+begin
+  return lane_up & link_count > 0 & is_frame(link[0].kind) & !link[0].cut
+         & target_takes_frames() & down_count < DOWN_DEPTH;
+end;
+
 rule "target receives a bad frame and sends NAK"
-  lane_up & link_count > 0
+  target_receives()
 ==>
 begin
-  initiator_retry(link[0]);
+  send_answer(false, link[0]);
   drop_link_head();
   places_used := places_used - 1;
 end;
 
 ruleset t: TagIndex do
   rule "target allocates a tag for a COMMAND"
-    lane_up & link_count > 0 & link[0].kind = F_COMMAND & context[t].state = C_FREE
+    target_receives() & link[0].kind = F_COMMAND & context[t].state = C_FREE
   ==>
   var gen: Generation;
   begin
@@ -646,6 +909,7 @@ ruleset t: TagIndex do
       context[t].burst_end := 0;
       context[t].announced := false;
     endif;
+    send_answer(true, link[0]);
     drop_link_head();
     places_used := places_used - 1;
   end;
@@ -653,7 +917,7 @@ endruleset;
 
 ruleset i: PlaceIndex do
   rule "target answers a COMMAND with TASK SET FULL"
-    lane_up & link_count > 0 & link[0].kind = F_COMMAND & !free_tag_exists()
+    target_receives() & link[0].kind = F_COMMAND & !free_tag_exists()
     & task_set_full[i].tx = TX_IDLE
   ==>
   begin
@@ -661,13 +925,14 @@ ruleset i: PlaceIndex do
     task_set_full[i].retransmit := false;
     task_set_full[i].task := link[0].task;
     task_set_full[i].instance := link[0].instance;
+    send_answer(true, link[0]);
     drop_link_head();
   end;
 endruleset;
 
 ruleset acked: boolean do
   rule "target receives DATA"
-    lane_up & link_count > 0 & link[0].kind = F_DATA
+    target_receives() & link[0].kind = F_DATA
   ==>
   var frame: Frame;
   begin
@@ -675,7 +940,9 @@ ruleset acked: boolean do
     receive_data(frame);
     drop_link_head();
     places_used := places_used - 1;
-    if !acked then
+    if acked then
+      send_answer(true, frame);
+    else
       initiator_retry(frame);
     endif;
   end;
@@ -713,7 +980,8 @@ ruleset t: TagIndex do
   end;
 
   rule "target sends XFER_RDY and the initiator receives it"
-    lane_up & context[t].state = C_LIVE & context[t].epoch = lane_epoch
+    target_may_send() & initiator_link = IL_OPEN
+    & context[t].state = C_LIVE & context[t].epoch = lane_epoch
     & context[t].xfer = TX_READY
   ==>
   begin
@@ -723,7 +991,7 @@ ruleset t: TagIndex do
   end;
 
   rule "target sends XFER_RDY and it is lost"
-    lane_up & context[t].state = C_LIVE & context[t].epoch = lane_epoch
+    target_may_send() & context[t].state = C_LIVE & context[t].epoch = lane_epoch
     & context[t].xfer = TX_READY
   ==>
   begin
@@ -732,7 +1000,8 @@ ruleset t: TagIndex do
   end;
 
   rule "XFER_RDY is acknowledged"
-    context[t].state = C_LIVE & context[t].xfer = TX_DELIVERED
+    target_link = TL_OPEN & initiator_link = IL_OPEN
+    & context[t].state = C_LIVE & context[t].xfer = TX_DELIVERED
   ==>
   begin
     context[t].xfer := TX_IDLE;
@@ -935,12 +1204,12 @@ end;
 
 ruleset t: TagIndex; delivered: boolean do
   rule "target sends a RESPONSE frame"
-    lane_up & context[t].state = C_LIVE & context[t].epoch = lane_epoch
+    target_may_send() & context[t].state = C_LIVE & context[t].epoch = lane_epoch
     & context[t].response_stored & context[t].response_tx = TX_IDLE
     & !records_pending(t)
   ==>
   begin
-    if delivered then
+    if delivered & initiator_link = IL_OPEN then
       context[t].response_tx := TX_DELIVERED;
       if context[t].response_task != context[t].task then
         error "RESPONSE payload of another command";
@@ -954,7 +1223,8 @@ endruleset;
 
 ruleset t: TagIndex do
   rule "RESPONSE frame is acknowledged and the tag released"
-    context[t].state = C_LIVE & context[t].response_tx = TX_DELIVERED
+    target_link = TL_OPEN & initiator_link = IL_OPEN
+    & context[t].state = C_LIVE & context[t].response_tx = TX_DELIVERED
   ==>
   begin
     initiator_close(context[t].task, context[t].response_instance);
@@ -974,10 +1244,10 @@ endruleset;
 
 ruleset i: PlaceIndex; delivered: boolean do
   rule "target sends TASK SET FULL"
-    lane_up & task_set_full[i].tx = TX_READY
+    target_may_send() & task_set_full[i].tx = TX_READY
   ==>
   begin
-    if delivered then
+    if delivered & initiator_link = IL_OPEN then
       task_set_full[i].tx := TX_DELIVERED;
       initiator_answer(task_set_full[i].task, task_set_full[i].instance, task_set_full[i].retransmit);
     else
@@ -988,7 +1258,7 @@ endruleset;
 
 ruleset i: PlaceIndex do
   rule "TASK SET FULL is acknowledged"
-    task_set_full[i].tx = TX_DELIVERED
+    target_link = TL_OPEN & initiator_link = IL_OPEN & task_set_full[i].tx = TX_DELIVERED
   ==>
   begin
     initiator_close(task_set_full[i].task, task_set_full[i].instance);
@@ -1008,6 +1278,369 @@ ruleset i: PlaceIndex do
   end;
 endruleset;
 
+-- target side of the connection
+
+rule "target opens a connection for a frame that waits"
+  lane_up & target_link = TL_CLOSED & target_has_frame() & down_count < DOWN_DEPTH
+==>
+begin
+  send_down(D_OPEN);
+  target_link := TL_OPENING;
+end;
+
+rule "target sends DONE"
+  lane_up & target_link = TL_OPEN & !target_done_sent & !target_has_frame()
+  & target_frames_answered() & down_count < DOWN_DEPTH
+==>
+begin
+  send_down(D_DONE);
+  target_done_sent := true;
+end;
+
+-- Time is abstract: the close wait may expire at any point while it runs,
+-- since every frame received only restarts it.
+rule "close wait expires"
+  lane_up & target_link = TL_OPEN & target_done_sent & !target_done_received
+  & !target_expired & (CLOSE_RULES != 1 | down_count < DOWN_DEPTH)
+==>
+begin
+  target_expired := true;
+  if CLOSE_RULES = 1 then
+    send_down(D_CLOSE);
+    target_link := TL_CLOSE_WAIT;
+  endif;
+end;
+
+-- Every answer is already on the line, so CLOSE leaves behind it.
+rule "target sends CLOSE"
+  lane_up & target_link = TL_OPEN & down_count < DOWN_DEPTH
+  & ((target_done_sent & target_done_received) | target_expired)
+==>
+begin
+  send_down(D_CLOSE);
+  if target_close_received then
+    target_ends();
+  else
+    target_link := TL_CLOSE_WAIT;
+  endif;
+end;
+
+rule "CLOSE wait expires and the target sends BREAK"
+  lane_up & target_link = TL_CLOSE_WAIT & down_count < DOWN_DEPTH
+==>
+begin
+  send_down(D_BREAK);
+  target_ends();
+  if CLOSE_RULES = 3 then
+    target_reply_expected := true;
+  else
+    target_link := TL_BREAK_WAIT;
+  endif;
+end;
+
+-- The window is longer than a round trip on the line, so it ends only once
+-- both lines are empty.
+rule "BREAK window ends"
+  target_link = TL_BREAK_WAIT & link_count = 0 & down_count = 0
+==>
+begin
+  target_link := TL_CLOSED;
+end;
+
+-- frames that the target does not take
+
+rule "target drops a frame outside its connection"
+  lane_up & link_count > 0 & is_frame(link[0].kind) & !link[0].cut & !target_takes_frames()
+==>
+begin
+  drop_link_head();
+  places_used := places_used - 1;
+end;
+
+-- The cut frame and the BREAK behind it are taken in one step. A COMMAND cut
+-- after its first dword picks a tag, and the bad end of frame releases it.
+rule "target receives a frame cut by BREAK"
+  lane_up & link_count > 1 & is_frame(link[0].kind) & link[0].cut & down_count < DOWN_DEPTH
+==>
+var picked: boolean;
+begin
+  assert link[1].kind = F_BREAK "cut frame without its BREAK";
+  picked := false;
+  if target_link = TL_OPEN & link[0].kind = F_COMMAND then
+    for t: TagIndex do
+      if !picked & context[t].state = C_FREE then
+        picked := true;
+        if CLOSE_RULES = 2 then
+          context[t].state := C_PICKED;
+        endif;
+      endif;
+    endfor;
+  endif;
+  drop_link_head();
+  places_used := places_used - 1;
+end;
+
+rule "target receives DONE"
+  lane_up & link_count > 0 & link[0].kind = F_DONE
+==>
+begin
+  if target_link = TL_OPEN then
+    target_done_received := true;
+  endif;
+  drop_link_head();
+end;
+
+rule "target receives CLOSE"
+  lane_up & link_count > 0 & link[0].kind = F_CLOSE
+==>
+begin
+  if target_link = TL_OPEN then
+    target_close_received := true;
+  elsif target_link = TL_CLOSE_WAIT then
+    target_ends();
+  endif;
+  drop_link_head();
+end;
+
+rule "target receives BREAK"
+  lane_up & link_count > 0 & link[0].kind = F_BREAK & down_count < DOWN_DEPTH
+==>
+begin
+  if target_link = TL_BREAK_WAIT then
+    target_link := TL_CLOSED;
+  elsif target_reply_expected then
+    target_reply_expected := false;
+    if target_link = TL_OPENING then
+      target_link := TL_CLOSED;
+    endif;
+  else
+    send_down(D_BREAK);
+    target_ends();
+  endif;
+  drop_link_head();
+end;
+
+-- An OPEN in the CLOSE wait means that the initiator's CLOSE was lost. An
+-- OPEN in the BREAK window may have crossed the target's BREAK, which closes
+-- it at the initiator, so it gets no answer and the window goes on. An
+-- OPEN_REJECT there could reach a later OPEN of the initiator and close it.
+rule "target receives OPEN"
+  lane_up & link_count > 0 & link[0].kind = F_OPEN & down_count < DOWN_DEPTH
+==>
+begin
+  if target_link = TL_OPEN then
+    error "OPEN received inside the target's connection";
+  endif;
+  if target_link = TL_BREAK_WAIT then
+    if OPEN_IN_WINDOW = 1 then
+      send_down(D_OPEN_REJECT);
+    elsif OPEN_IN_WINDOW = 2 then
+      send_down(D_OPEN_ACCEPT);
+      target_opens();
+    endif;
+  else
+    if target_link = TL_CLOSE_WAIT then
+      target_ends();
+    endif;
+    send_down(D_OPEN_ACCEPT);
+    target_opens();
+  endif;
+  drop_link_head();
+end;
+
+rule "target receives OPEN_ACCEPT"
+  lane_up & link_count > 0 & link[0].kind = F_OPEN_ACCEPT
+==>
+begin
+  if target_link = TL_OPENING then
+    target_opens();
+  endif;
+  drop_link_head();
+end;
+
+-- initiator side of the connection
+
+rule "initiator opens a connection"
+  lane_up & initiator_link = IL_CLOSED & link_count < LINK_DEPTH
+==>
+begin
+  send_up(F_OPEN);
+  initiator_link := IL_OPENING;
+  break_reply_due := false;
+end;
+
+rule "initiator sends DONE"
+  lane_up & initiator_link = IL_OPEN & !initiator_done_sent & link_count < LINK_DEPTH
+==>
+begin
+  send_up(F_DONE);
+  initiator_done_sent := true;
+end;
+
+ruleset lost: boolean do
+  rule "initiator sends CLOSE"
+    lane_up & initiator_link = IL_OPEN & initiator_done_sent & initiator_done_received
+    & !initiator_close_sent & link_count < LINK_DEPTH
+  ==>
+  begin
+    if !lost then
+      send_up(F_CLOSE);
+    endif;
+    initiator_close_sent := true;
+  end;
+endruleset;
+
+-- A BREAK may cut the frame that is still being sent, the last one on the line.
+ruleset cut: boolean do
+  rule "initiator starts BREAK"
+    lane_up & initiator_link = IL_OPEN & link_count < LINK_DEPTH
+    & (!cut | (link_count > 0 & is_frame(link[link_count - 1].kind)))
+  ==>
+  begin
+    if cut then
+      link[link_count - 1].cut := true;
+      initiator_retry(link[link_count - 1]);
+    endif;
+    initiator_ends(true);
+    initiator_link := IL_BREAK;
+    send_up(F_BREAK);
+  end;
+endruleset;
+
+-- The time-out is longer than the target's answer, so it ends the wait only
+-- once the BREAK has arrived and nothing more is on its way back. The target
+-- answers a BREAK that came after its window, so a BREAK that arrives after
+-- the initiator's own reply or time-out is taken as that answer.
+rule "initiator's BREAK times out"
+  initiator_link = IL_BREAK & down_count = 0
+  & !exists i: 0..LINK_DEPTH-1 do i < link_count & link[i].kind = F_BREAK endexists
+==>
+begin
+  initiator_link := IL_CLOSED;
+  break_drop := true;
+end;
+
+rule "initiator replies BREAK"
+  lane_up & break_reply_due & initiator_link = IL_CLOSED & link_count < LINK_DEPTH
+==>
+begin
+  send_up(F_BREAK);
+  break_reply_due := false;
+  break_drop := true;
+end;
+
+rule "initiator never replies BREAK"
+  break_reply_due
+==>
+begin
+  break_reply_due := false;
+end;
+
+-- initiator receives from the target
+
+rule "initiator receives ACK or NAK"
+  lane_up & down_count > 0 & (down[0].kind = D_ACK | down[0].kind = D_NAK)
+==>
+begin
+  if initiator_link = IL_OPEN then
+    if down[0].kind = D_NAK then
+      initiator_retry(down[0].frame);
+    endif;
+  elsif initiator_link != IL_BREAK then
+    error "ACK or NAK outside a connection";
+  endif;
+  drop_down_head();
+end;
+
+rule "initiator receives DONE"
+  lane_up & down_count > 0 & down[0].kind = D_DONE
+==>
+begin
+  if initiator_link = IL_OPEN then
+    initiator_done_received := true;
+  endif;
+  drop_down_head();
+end;
+
+ruleset lost: boolean do
+  rule "initiator receives CLOSE"
+    lane_up & down_count > 0 & down[0].kind = D_CLOSE
+    & (lost | initiator_close_sent | initiator_link != IL_OPEN | link_count < LINK_DEPTH)
+  ==>
+  begin
+    if initiator_link = IL_OPEN then
+      if !initiator_close_sent & !lost then
+        send_up(F_CLOSE);
+      endif;
+      initiator_ends(false);
+    endif;
+    drop_down_head();
+  end;
+endruleset;
+
+rule "initiator receives BREAK"
+  lane_up & down_count > 0 & down[0].kind = D_BREAK
+==>
+begin
+  if initiator_link = IL_BREAK then
+    initiator_link := IL_CLOSED;
+  elsif break_drop then
+    break_drop := false;
+  else
+    if initiator_link = IL_OPEN then
+      initiator_ends(true);
+    endif;
+    initiator_link := IL_CLOSED;
+    break_reply_due := true;
+  endif;
+  drop_down_head();
+end;
+
+rule "initiator receives OPEN"
+  lane_up & down_count > 0 & down[0].kind = D_OPEN
+  & (initiator_link != IL_CLOSED | link_count < LINK_DEPTH)
+==>
+begin
+  if initiator_link = IL_OPEN then
+    error "OPEN from the target inside the initiator's connection";
+  elsif initiator_link = IL_CLOSED then
+    send_up(F_OPEN_ACCEPT);
+    initiator_link := IL_OPEN;
+    break_reply_due := false;
+  endif;
+  drop_down_head();
+end;
+
+-- The time-out is longer than a round trip, so it ends only an OPEN that has
+-- arrived and got no answer.
+rule "initiator's OPEN times out"
+  initiator_link = IL_OPENING & down_count = 0
+  & !exists i: 0..LINK_DEPTH-1 do i < link_count & link[i].kind = F_OPEN endexists
+==>
+begin
+  initiator_link := IL_CLOSED;
+end;
+
+rule "initiator receives OPEN_REJECT"
+  lane_up & down_count > 0 & down[0].kind = D_OPEN_REJECT
+==>
+begin
+  if initiator_link = IL_OPENING then
+    initiator_link := IL_CLOSED;
+  endif;
+  drop_down_head();
+end;
+
+rule "initiator receives OPEN_ACCEPT"
+  lane_up & down_count > 0 & down[0].kind = D_OPEN_ACCEPT
+==>
+begin
+  if initiator_link = IL_OPENING then
+    initiator_link := IL_OPEN;
+  endif;
+  drop_down_head();
+end;
+
 -- lane loss and the release scan
 
 rule "lane is lost"
@@ -1024,6 +1657,20 @@ begin
   endfor;
   undefine link;
   link_count := 0;
+  undefine down;
+  down_count := 0;
+  target_link := TL_CLOSED;
+  target_done_sent := false;
+  target_done_received := false;
+  target_close_received := false;
+  target_expired := false;
+  target_reply_expected := false;
+  initiator_link := IL_CLOSED;
+  initiator_done_sent := false;
+  initiator_done_received := false;
+  initiator_close_sent := false;
+  break_reply_due := false;
+  break_drop := false;
   credit := 0;
   places_used := 0;
   for i: PlaceIndex do
@@ -1083,5 +1730,26 @@ invariant "no page is held by two tags or records"
   endforall;
 
 invariant "TASK SET FULL places are reserved"
-  credit + link_count
+  credit + frames_in_link()
   + (exists i: PlaceIndex do task_set_full[i].tx != TX_IDLE endexists ? 1 : 0) <= CREDIT_MAX;
+
+invariant "no COMMAND holds two tags"
+  forall t: TagIndex do
+    forall u: TagIndex do
+      t = u | context[t].state != C_LIVE | context[u].state != C_LIVE
+      | context[t].task != context[u].task | context[t].instance != context[u].instance
+    endforall
+  endforall;
+
+invariant "no tag is held by a cut frame"
+  forall t: TagIndex do
+    context[t].state != C_PICKED
+  endforall;
+
+-- With the line quiet and no timed wait running, both sides must see the
+-- connection the same way.
+invariant "both sides agree on the connection when the line is quiet"
+  !lane_up | link_count > 0 | down_count > 0
+  | !(target_link = TL_CLOSED | target_link = TL_OPEN)
+  | !(initiator_link = IL_CLOSED | initiator_link = IL_OPEN)
+  | ((target_link = TL_OPEN) = (initiator_link = IL_OPEN));
