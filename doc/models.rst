@@ -3,9 +3,10 @@ Protocol models
 
 Two Murphi models check the ordering and replay rules of the proxy before the
 tag engine and target port are final. The message model follows frames,
-records and answers between the initiator, the proxy and the backend. The
-pipeline model follows the tag engine one core clock at a time. Both are
-built with Rumur and run outside CI:
+records and answers between the initiator, the proxy and the backend, and
+the connections that carry them on the lane. The pipeline model follows the
+tag engine one core clock at a time. Both are built with Rumur and run
+outside CI:
 
 .. code-block:: sh
 
@@ -20,6 +21,13 @@ model fails when the verifier reports an error, finds a deadlock, stops on a
 time-out or never prints its final summary. The log of each run is
 ``build/model/NAME.log`` and holds the counterexample trace of a failure.
 
+The same target then runs six variants of the message model (see Close rule
+variants below). Each sets one constant in a copy under ``build/model/`` and
+must stop on its own error within 300 s. A variant that finds no error,
+finds another error or names a constant that is not in the model fails the
+target. You can run them alone with ``make -f model/model.mk
+model-variants``.
+
 Message model
 -------------
 
@@ -29,6 +37,44 @@ stream and an abstract initiator and backend. A backend record, a response
 beat or an answer to the initiator that arrives in a state which does not
 expect it stops the check with an error. A DATA frame that fails its check
 is discarded and acknowledged, as the interface requires.
+
+Frames travel inside connections. Each direction of the lane is an ordered
+line that holds frames and primitives. An ACK or NAK is put on the line when
+its frame is received, so it always leaves ahead of the target's next DONE,
+CLOSE or BREAK. RRDY and the target's own frames are delivered at once, and
+only while the target's line is empty, so they keep their place in line
+order. Each side keeps its own view of the connection. The target follows
+the release 1.1 close rules of the Interface document, section Connections:
+
+* after its DONE, the close wait may expire at any point, because every
+  received frame only restarts it, and after the expiry no RRDY is granted;
+* CLOSE leaves after both DONEs, or after the expiry, and always behind
+  every answer;
+* a frame that reaches the target after its CLOSE, or outside a
+  connection, is dropped with no tag, record or answer;
+* in the CLOSE wait, an OPEN is taken as the close and accepted;
+* when the CLOSE wait expires, the target sends BREAK and opens nothing in
+  the BREAK window, takes the first BREAK received there as the reply, and
+  answers every other BREAK with BREAK;
+* a COMMAND cut by BREAK after its first dword picks a tag, and the bad end
+  of frame releases it without an answer;
+* frames of the target that were sent and not answered when a connection
+  ends go again in a later connection, which the target opens for any frame
+  that waits.
+
+The initiator may open a connection, send DONE, send CLOSE or lose it on
+the line, reply to a BREAK at once, late or never, start its own BREAK
+(also while its last frame is still being sent, which cuts that frame) and
+time out its own BREAK or OPEN. After a close it sends again every frame
+that got no answer. After a BREAK it sends again DATA frames and the frame
+that it cut, but not a COMMAND whose EOF it had sent, because the target
+may already hold that task (finding 12).
+
+Time is abstract. An expiry can happen at any step in which its wait runs,
+with three exceptions that stand for bounds longer than a round trip on the
+line: the BREAK window ends only with both lines empty, and the initiator's
+BREAK and OPEN time out only once they have arrived and nothing is on its
+way back.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -51,6 +97,8 @@ is discarded and acknowledged, as the interface requires.
      - 2
    * - response slots
      - 1
+   * - line from the initiator, from the target
+     - 3 frames or primitives each
 
 The model covers:
 
@@ -67,7 +115,9 @@ The model covers:
   that the count has not passed, and pages freed only when the count passes
   their record;
 * response records with a first-beat mark, cut by idle and sent again, and a
-  stream register that keeps its beat across idle.
+  stream register that keeps its beat across idle;
+* connections opened by either side, with crossing OPENs, the close and
+  BREAK rules above, and lane loss in any of their waits.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -84,8 +134,19 @@ The model covers:
      - initiator check of each answer
    * - Every backend record matches the state of its tag
      - backend and response writer checks
+   * - No ACK or NAK reaches the initiator outside its connection
+     - initiator check of each answer
+   * - No COMMAND holds two tags (no task is started twice)
+     - invariant on every state
+   * - No tag is held by a frame cut by BREAK
+     - invariant on every state
+   * - With both lines empty and no timed wait running, the target and the
+       initiator agree on whether the connection is open
+     - invariant on every state
+   * - Neither side receives an OPEN inside its own connection
+     - target and initiator checks of each OPEN
    * - No state without a next step
-     - deadlock detection
+     - deadlock detection (see What the models leave out)
 
 Pipeline model
 --------------
@@ -121,7 +182,8 @@ What the models leave out
 -------------------------
 
 Both state spaces run far past 300 s at these sizes. Without a bound the
-message model grew past 19 million states in 300 s without an error, and the
+message model grew past 19 million states in 300 s without an error, before
+connections were added, and the
 pipeline model reached 15 million states at a depth of 24 in 170 s. Each is
 therefore checked to a fixed depth from reset, which covers every scenario
 of up to that many steps and no longer one. The depth of each is set in
@@ -129,14 +191,31 @@ of up to that many steps and no longer one. The depth of each is set in
 periods around one write, are left to the testbench.
 
 Because of the depth bound, neither model checks liveness. That every tag
-and page is freed again in the end is not shown.
+and page is freed again in the end is not shown, and neither is the bound on
+the close (the target's CLOSE within B + 64 core cycles, its OPEN within 64
+core cycles after a close). The deadlock check finds nothing in the message
+model, because lane loss, backend idle and the initiator's own moves are
+enabled in every state. A target that waits forever on the initiator would
+therefore go unnoticed.
+
+The connections cost depth. Opening a connection and granting the first
+credit takes four steps, so a scenario of the message model is that much
+shorter than before. Within 20 steps the model reaches a target that opens a
+new connection for an XFER_RDY after its own BREAK (16 steps), but not a
+RESPONSE that became ready after the target's DONE, because the backend's
+records take too many steps. The RESPONSE case is left to the testbench.
 
 The message model also leaves out the second lane (the check that a DATA
-frame arrived on the tag's lane), connections and DONE and CLOSE, the
-resequencer limit, and bursts of more than one page. The initiator reuses a
-TAG only after its ACK of the answer has reached the target, because a
-RESPONSE sent again after a lost ACK could otherwise meet a later command
-with the same TAG. This is a property of the protocol, not of the proxy.
+frame arrived on the tag's lane), the resequencer limit, bursts of more than
+one page, core reset, the ACK_TIMEOUT register and its changes during a
+wait, OPEN_REJECT from the target, and a lost ACK of a COMMAND inside a
+connection. Because answers go on the line as soon as their frame is
+received, a target that sends CLOSE with answers still queued cannot be
+expressed, and the rule that CLOSE waits for an empty answer queue is
+assumed, not checked. The initiator reuses a TAG only after its ACK of the
+answer has reached the target, because a RESPONSE sent again after a lost
+ACK could otherwise meet a later command with the same TAG. This is a
+property of the protocol, not of the proxy.
 
 The pipeline model reduces a context to the fields that steer the pipeline.
 Lane B is never lost, and its requests are limited to COMMANDs and tag
@@ -147,11 +226,10 @@ at any time) and MAX_BURST above 1.
 Results
 -------
 
-The figures below come from ``make -f model/model.mk model`` on the
-committed models and ``model/model.mk``, on one thread. The pipeline row is
-from a later run of its own target, after its depth was raised from 15
-(6,056,384 states in 63 s) to 16 and its XFER_RDY resend was brought in line
-with the RTL.
+The figures below come from one run of ``make -f model/model.mk model`` on
+commit 52904de, on one thread, which took 6 min 38 s with the variants.
+Before connections were added, the message model reached 4,829,645 states at
+a depth of 19 in 150 s (figures recorded at commit 73cf2a6).
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +241,25 @@ with the RTL.
      - Time
      - Result
    * - ``ssp_messages``
-     - 19
-     - 4,829,645
-     - 21,963,500
-     - 150 s
+     - 20
+     - 2,828,683
+     - 12,981,678
+     - 106 s
      - pass
    * - ``ssp_pipeline``
      - 16
      - 15,131,611
      - 41,526,686
-     - 171 s
+     - 162 s
      - pass
 
-A step of the message model is one message or one internal action. A step
-of the pipeline model is one clock edge or one new request, so a depth of 16
-holds about eight core cycles of traffic.
+A step of the message model is one message, one primitive or one internal
+action. A step of the pipeline model is one clock edge or one new request,
+so a depth of 16 holds about eight core cycles of traffic.
 
 Each model was also seen to fail on a seeded fault, in a copy under
-``build/model/``:
+``build/model/``. The message model rows are from copies of commit 52904de,
+run to a depth of 20:
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +269,84 @@ Each model was also seen to fail on a seeded fault, in a copy under
      - Error reported
    * - Message model: a page is freed when its DATA record is issued, not
        when the count passes it
-     - ``no page is held by two tags or records``, after 12 steps
+     - ``DATA record carries another write's data``, after 16 steps
    * - Message model: XFER_RDY sent for a context of an older epoch
-     - ``XFER_RDY for a task that has no open write``, after 7 steps
+     - ``XFER_RDY for a task that has no open write``, after 13 steps
        (lane lost and back before the scan)
    * - Pipeline model: the bypass from the write two cycles back removed
      - ``the modify stage read a context older than its last write``, after
        8 steps
+
+Close rule variants
+-------------------
+
+Two constants at the top of the message model select the variants. The
+value 0 of each is the rule that the model checks. ``make -f
+model/model.mk model`` runs every variant below and passes only when each
+stops on its own error. The figures are from the run on commit 52904de.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 25 20
+
+   * - Variant
+     - Rule brought back
+     - Error reported
+     - Steps, states, time
+   * - ``close_at_expiry`` (``CLOSE_RULES`` 1)
+     - CLOSE at the expiry of the close wait, and frames received after it
+       are taken and answered (Design review, E-R1)
+     - ``ACK or NAK outside a connection``
+     - 11, 6,542, 0 s
+   * - ``cut_keeps_tag`` (``CLOSE_RULES`` 2)
+     - A COMMAND cut by BREAK keeps the tag picked at its first dword
+       (E-R4)
+     - ``no tag is held by a cut frame``
+     - 7, 243, 0 s
+   * - ``open_after_break`` (``CLOSE_RULES`` 3)
+     - No BREAK window: the target may open or accept an OPEN at once after
+       its own BREAK, and takes the next BREAK as the reply (E-R5)
+     - ``both sides agree on the connection when the line is quiet``
+     - 13, 27,942, 1 s
+   * - ``resend_after_break`` (``CLOSE_RULES`` 4)
+     - The initiator sends again a COMMAND whose answer a BREAK overtook
+     - ``no COMMAND holds two tags``
+     - 16, 262,120, 10 s
+   * - ``window_reject`` (``OPEN_IN_WINDOW`` 1)
+     - An OPEN received in the BREAK window gets OPEN_REJECT
+     - ``both sides agree on the connection when the line is quiet``
+     - 18, 625,950, 23 s
+   * - ``window_accept`` (``OPEN_IN_WINDOW`` 2)
+     - An OPEN received in the BREAK window is accepted
+     - ``both sides agree on the connection when the line is quiet``
+     - 13, 27,944, 1 s
+
+The search is breadth first, so each trace is a shortest one. In
+``close_at_expiry`` the initiator sends a COMMAND on a credit granted after
+the target's DONE, the close wait expires and CLOSE leaves, and the COMMAND
+arrives behind it. The target answers it (here with NAK), the initiator
+replies to CLOSE, and the answer reaches it after the connection has
+closed. In ``open_after_break`` the initiator lost its CLOSE and opens again
+while the target's BREAK is on the line. The target accepts the OPEN, the
+initiator takes the BREAK as closing its own OPEN, drops the OPEN_ACCEPT,
+and the target is left in a connection that the initiator does not hold.
+The case of the review, where the target itself opens for a frame that
+waits and the initiator's BREAK closes that OPEN, takes 20 steps. It was
+seen on the same check in a copy of commit 52904de in which the initiator
+opens only once: the target sends BREAK with an XFER_RDY waiting, the
+initiator's own BREAK crosses it, the target opens at once, takes the
+initiator's BREAK as the reply and closes its OPEN, and then drops the
+OPEN_ACCEPT that the initiator sent.
+
+The model was also checked for reach, with a probe in a copy of commit
+52904de that stops at the first state of a kind. Within the depth it
+reaches a COMMAND dropped after CLOSE (9 steps), CLOSE after the expiry
+right behind a COMMAND's ACK
+(9), a cut COMMAND whose tag is picked and released (7), an OPEN taken as
+the close (10), a late BREAK reply that the target answers (13), the
+initiator's BREAK received in the window with a frame waiting (15), and the
+target opening for that frame after its own BREAK (16). It does not reach
+the target opening for a RESPONSE.
 
 Findings
 --------
@@ -281,11 +431,53 @@ Each decision must be kept by the specification and the RTL.
        must cover the two writes still inside the memory wrapper.
      - The pipeline model shows no lost update within its depth with the
        two-entry history of the RTL.
+   * - 11
+     - An OPEN that the initiator sends just before it receives the
+       target's BREAK reaches the target in its BREAK window. Accepting it
+       leaves the target in a connection that the initiator has closed
+       (variant ``window_accept``). Rejecting it lets the OPEN_REJECT reach
+       the initiator's next OPEN, sent after its reply, and close that one
+       while the target accepts it (variant ``window_reject``). The release
+       1.1 close rules do not say how such an OPEN is answered.
+     - The model leaves an OPEN in the BREAK window unanswered, and the
+       initiator's OPEN times out. The Interface document must state this,
+       and the window must be longer than a round trip on the line.
+   * - 12
+     - When the initiator starts BREAK after a COMMAND's EOF but before its
+       ACK has arrived, the target already holds the task. An initiator that
+       sends the COMMAND again, as after an ACK timeout, starts it under a
+       second tag (variant ``resend_after_break``). The target cannot tell
+       the copy from a new command. The release 1.1 close rules also do not
+       say whether an ACK still queued when a BREAK arrives is sent or
+       dropped. The initiator cannot receive it in either case.
+     - Assumed of the initiator in the model: after a BREAK it sends again
+       only DATA and a frame that it cut itself. A NAK lost to the BREAK
+       then leaves the command open at the initiator with no task at the
+       target, which the model does not check. The Integration document must
+       state the rule for the initiator.
+   * - 13
+     - A BREAK reply that arrives after the BREAK window is a BREAK that the
+       target did not start, so the target answers it (reached in 13
+       steps). An initiator that applies the same rule answers that BREAK
+       again, and the two sides exchange BREAKs without end. This is found
+       by reading the rules, because the model does not check liveness.
+     - The model's initiator takes the first BREAK after its own reply or
+       time-out as the answer to it and does not reply. A separate reply
+       primitive would remove the case.
+   * - 14
+     - With expiries that may fire at any step, the BREAK window could end
+       while the target's BREAK was still on the line, and an OPEN that
+       crossed it was accepted. The two sides then disagreed.
+     - The model ends the window only with both lines empty. The
+       Interface document must state that the floor of 64 core cycles of
+       the close bound covers a round trip on the line.
 
 Testbench scenarios
 -------------------
 
-Each finding that a counterexample showed is replayed at the top level:
+Each finding that a counterexample showed is replayed at the top level.
+Scenarios 5 to 10 come from the close rules and their variants, and are not
+yet in the testbench:
 
 #. Lane A takes a WRITE, its COMMAND record is sent, and ``phy_a_lock``
    drops twice within 40 core cycles, then once more per 40 cycles up to
@@ -302,3 +494,25 @@ Each finding that a counterexample showed is replayed at the top level:
    initiator sends the data. The XFER_RDY is sent again with the next
    generation, the data reaches the backend once, and the next burst's
    XFER_RDY follows only after the ACK.
+#. The close wait expires while the initiator sends a COMMAND, and then a
+   DATA frame, on a credit granted after the target's DONE, with the SOF
+   placed in each cycle around the expiry. A frame whose SOF reaches the
+   framer after CLOSE has left gets no tag, no record and no ACK or NAK,
+   and is sent again in the next connection under one tag. A frame whose
+   SOF arrived before is answered ahead of CLOSE.
+#. The initiator sends BREAK after the first dword of a COMMAND, and then
+   of a DATA frame. The COMMAND's tag is free again, neither frame gets an
+   answer, and a workload that then uses all 64 tags gets no TASK SET FULL.
+#. The initiator loses its CLOSE and sends OPEN in the cycle before the
+   target's BREAK reaches it. The target does not accept that OPEN, and
+   after the initiator's reply (at once, late and never) both sides are
+   closed, or both open, once the line is quiet.
+#. The target sends BREAK with an XFER_RDY waiting, and the initiator
+   replies at once, late and never, and in a fourth run sends its own BREAK
+   instead. The target opens for the XFER_RDY only after the reply or the
+   end of the window, and the initiator accepts that OPEN.
+#. The initiator starts BREAK after a COMMAND's EOF and before its ACK. The
+   target keeps the task and sends its RESPONSE in a later connection. The
+   bench's initiator must not send that COMMAND again.
+#. A BREAK reply arrives after the target's window. The target answers it
+   within 16 core cycles, and the bench's initiator does not answer again.
