@@ -63,6 +63,120 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/7_route.odb $(FUNC_SDC) flow/settings.tcl fl
 
 include tools/flow.mk
 
+# release 1.1 ECO on the final layout of release 1.0
+# The ECO never edits the release's RTL or scripts. It patches a copy of the
+# sources, synthesizes that copy and patches the release's final database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SOURCES := $(shell find rtl tb model tests -type f ! -name '*.pyc' 2>/dev/null | sort)
+ECO_START := $(ECO_DIR)/start.txt
+ECO_SIGNOFF_CONFIG := signoff/paterna_ssp_eco.toml
+
+$(ECO_DIR)/src.inputs: $(ECO_SOURCES) $(wildcard eco/rtl.patch eco/tests.patch) FORCE
+	$(content_stamp)
+$(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py FORCE
+	$(content_stamp)
+$(ECO_DIR)/patch.inputs: $(ECO_START) $(ECO_DIR)/cone.tcl flow/settings.tcl eco/settings.tcl eco/patch.tcl FORCE
+	$(content_stamp)
+$(ECO_DIR)/route.inputs: $(ECO_FLOW_DIR)/9_1_patch.odb flow/settings.tcl eco/settings.tcl eco/route.tcl FORCE
+	$(content_stamp)
+$(ECO_DIR)/repair.inputs: $(ECO_FLOW_DIR)/9_2_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl eco/settings.tcl \
+  eco/repair.tcl $(HOOKS) FORCE
+	$(content_stamp)
+$(ECO_DIR)/fill.inputs: $(ECO_FLOW_DIR)/9_3_repair.odb flow/settings.tcl eco/settings.tcl eco/fill.tcl FORCE
+	$(content_stamp)
+
+include tools/eco.mk
+
+# check the rebuilt start against the release's checksums
+# The rule runs every time, and rewrites its record only when the result
+# changes, so the patch stage restarts only on a new start.
+$(ECO_START): FORCE
+	@echo "eco start: building release 1.0 to its final DEF and GDS"
+	@$(MAKE) --no-print-directory gds
+	@mkdir -p $(ECO_DIR)
+	@echo "eco start: checking the DEF and GDS against eco/release_1_0.sha256"
+	@$(PYTHON) scripts/gds_digest.py --check eco/release_1_0.sha256 $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
+	  > $@.new; status=$$?; cat $@.new; \
+	  if [ $$status -ne 0 ]; then rm -f $@.new; echo "eco start: FAIL, the rebuilt release differs from its checksums"; exit 1; fi
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+	@echo "eco start: PASS"
+
+# the same check must fail on a start with one moved cell
+ECO_START_BAD := $(ECO_DIR)/start_bad
+eco-start-fails: $(ECO_START)
+	@rm -rf $(ECO_START_BAD) && mkdir -p $(ECO_START_BAD)
+	@awk '!moved && /^    - .* \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)/ { \
+	  match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  sub(/\( [0-9]+ /, "( " (x + 480) " "); moved = 1; print "eco-start-fails: " $$2 " moved by one site" > "/dev/stderr" } \
+	  { print } END { exit moved ? 0 : 1 }' $(FLOW_DIR)/8_eco.def > $(ECO_START_BAD)/8_eco.def
+	@if $(PYTHON) scripts/gds_digest.py --check eco/release_1_0.sha256 $(ECO_START_BAD)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
+	  > $(ECO_START_BAD)/check.log 2>&1; then \
+	  cat $(ECO_START_BAD)/check.log; echo "eco-start-fails: the check passed a start with a moved cell"; exit 1; fi
+	@cat $(ECO_START_BAD)/check.log
+	@if ! grep -q "^FAIL $(ECO_START_BAD)/8_eco.def: sha256 " $(ECO_START_BAD)/check.log \
+	  || grep -q "^FAIL $(FLOW_DIR)/$(TOP).gds" $(ECO_START_BAD)/check.log; then \
+	  echo "eco-start-fails: the check failed, but not on the changed DEF alone"; exit 1; fi
+	@rm -f $(ECO_START_BAD)/8_eco.def
+	@echo "eco-start-fails: caught"
+
+# copy the sources and apply the ECO's RTL and test patches
+$(ECO_DIR)/src.txt: $(ECO_DIR)/src.inputs
+	@echo "eco src: copying rtl, tb, model and tests to $(ECO_SRC)"
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb model tests $(ECO_SRC).new/
+	@for patch in eco/rtl.patch eco/tests.patch; do \
+	  if [ ! -s $$patch ]; then echo "eco src: $$patch is missing or empty, nothing applied"; continue; fi; \
+	  echo "eco src: applying $$patch"; \
+	  patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch --forward --batch < $$patch | sed 's/^/eco src:   /'; \
+	  test $${PIPESTATUS[0]} -eq 0 || { echo "eco src: $$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@(cd $(ECO_SRC) && find . -type f | sort | xargs sha256sum) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+	@echo "eco src: $$(grep -c '' $@) files, $$(cd $(ECO_SRC) && for file in $$(find rtl tb model tests -type f); do \
+	  cmp -s $$file $(CURDIR)/$$file || echo $$file; done | wc -l) changed from the release"
+
+# compare the release netlist with the patched one and write the patch data
+ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+$(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.inputs
+	@echo "eco cone: comparing $(NETLIST) with $(ECO_NETLIST)"
+	@$(PYTHON) eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --final $(FLOW_DIR)/8_eco.v \
+	  --lef $(ECO_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(ECO_LEF)/$(macro).lef) \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --log $(ECO_DIR)/cone_proof.log --out $@ > $(ECO_DIR)/cone.log 2>&1; status=$$?; \
+	  grep -v "^cone:   " $(ECO_DIR)/cone.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; echo "eco cone: FAIL, see $(ECO_DIR)/cone.log"; exit 1; fi
+
+# the merged GDS of the ECO
+$(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/9_eco.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(KIT_DIR)/sg13g2.map \
+	  $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
+	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The release flow's last stage is already called eco, so the whole ECO
+# layout is eco-layout.
+.PHONY: eco-start eco-start-fails eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
+eco-start: $(ECO_START)
+eco-src: $(ECO_DIR)/src.txt
+eco-synth: $(ECO_NETLIST)
+eco-cone: $(ECO_DIR)/cone.tcl
+eco-patch: $(ECO_FLOW_DIR)/9_1_patch.odb
+eco-route: $(ECO_FLOW_DIR)/9_2_route.odb
+eco-repair: $(ECO_FLOW_DIR)/9_3_repair.odb
+eco-layout: $(ECO_FLOW_DIR)/9_eco.def
+eco-gds: $(ECO_FLOW_DIR)/$(TOP).gds
+eco-timing: $(ECO_TIMING)
+	@cat $(ECO_TIMING) > $(ECO_REPORTS)/timing_$(ECO_TIMING_STAGE).txt
+
 # the Murphi models
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
