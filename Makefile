@@ -162,9 +162,14 @@ $(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/9_eco.def scripts/merge_gds.py
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# the release 1.1 unit benches on the patched copy
+eco-unit: $(ECO_DIR)/src.txt
+	cd $(ECO_SRC) && mkdir -p build && LINK_BUILD=build/link bash tests/unit/link/run.sh
+	cd $(ECO_SRC) && bash tests/unit/buffer/run.sh
+
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-start eco-start-fails eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
+.PHONY: eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
 eco-synth: $(ECO_NETLIST)
