@@ -300,6 +300,117 @@ documents did not state.
      - Stated with t4.
      - unit_buffer
 
+Release 1.1 functional ECO
+--------------------------
+
+The plan of release 1.1 (a bounded connection close with BREAK, and the data
+reader's rate in the banks, placed and routed into the final database of
+release 1.0) was reviewed in the same way before its RTL was written.
+E-R1 to E-R5 are serious, E-m1 to E-m3 minor. Each new test was first seen
+to fail on the release 1.0 RTL (``make eco-tests-1v0``). The system
+testbench's close tests (close_timeout, close_break, close_cuts and
+close_resets) run one after another in its run link_rules_close, the unit
+tests are named by their bench, and the message model's variants are those
+that ``make model`` requires to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-R1
+     - The initiator, holding a credit granted after the target's DONE,
+       starts a COMMAND about 6 cycles before the wait expires. The framer
+       sees the SOF 2 cycles after CLOSE has left and queues its ACK behind
+       the CLOSE, the ACK leaves outside the connection, and the COMMAND is
+       sent again under a second tag.
+     - serious
+     - No RRDY after the expiry. CLOSE leaves only once no frame is being
+       received and no answer is left to send, and a frame whose SOF is seen
+       after CLOSE is dropped with no tag, record or answer.
+     - close_timeout (COMMAND and DATA started in each cycle around the
+       expiry),
+       link unit tests frames_around_expiry and frame_after_close_dropped,
+       message model variant close_at_expiry
+   * - E-R2
+     - With lane A, lane B, the response writer and the data reader waiting
+       on one bank, a rule that lets the reader win after a loss grants A,
+       R, B, R, W, R, R, A, so lane A waits 7 cycles and the ordering margins
+       that rest on the five-cycle bound fail.
+     - serious
+     - The five-cycle bound stays the first rule. The reader goes first only
+       where every other requester keeps its bound, and such a grant leaves
+       the rotation pointer where it is.
+     - data buffer unit tests one_bank_saturated (unchanged),
+       page_read_sweep (seeds 100 to 400) and page_read_phase (48 fixed
+       phases)
+   * - E-R3
+     - Leaves hold up to 7 sinks against a fanout limit of 8, so three new
+       flops on the nearest leaf fail the fanout check, a leaf buffer is a
+       clock cell that the frozen check rejects unless listed, and a new sink
+       moves its leaf's other sinks by more than the 0.015 ns hold margin.
+     - serious
+     - Each new flop goes on a leaf with room or on an added leaf buffer,
+       listed under the frozen exceptions. Every path is timed and repaired
+       after the reroute, and antenna repair and detailed routing are
+       repeated until clean.
+     - the release 1.1 run's sign-off (fanout, slack in both modes at every
+       corner, antenna, frozen)
+   * - E-R4
+     - A BREAK after a COMMAND's first dword leaves the tag picked at that
+       dword busy, and after 64 such BREAKs every COMMAND gets TASK SET FULL.
+     - serious
+     - A frame cut by BREAK ends towards the transport as a bad frame, so
+       its tag is released, and it gets no answer.
+     - close_cuts (BREAK after the first dword of a COMMAND and of a DATA
+       frame, then all 64 tags in use), link unit test frame_cut_by_break_ended_bad,
+       message model variant cut_keeps_tag
+   * - E-R5
+     - The target sends BREAK and at once OPEN, the initiator's BREAK reply
+       closes that OPEN, the initiator accepts it all the same, and the
+       target opens into a connection that the initiator holds open.
+     - serious
+     - After its own BREAK the target opens nothing until the first BREAK
+       comes back or the bound passes, takes that BREAK as the reply, and
+       answers any other BREAK. An OPEN received in that window gets no
+       answer.
+     - close_break (reply at once, late and never, and the initiator's own
+       BREAK),
+       link unit tests break_reply_at_once, break_reply_late,
+       break_reply_never and break_reply_after_window, message model
+       variants open_after_break and window_accept
+   * - E-m1
+     - ACK_TIMEOUT has no floor and can change during a wait. At 0, CLOSE and
+       BREAK would follow DONE at once.
+     - minor
+     - The waits compare with ``>=`` against max(ACK_TIMEOUT, 64), read in
+       every cycle.
+     - close_timeout (ACK_TIMEOUT lowered, raised and set to 0 in a wait),
+       link unit tests ack_timeout_lowered_in_wait,
+       ack_timeout_raised_in_wait, ack_timeout_floor and
+       ack_timeout_floor_edge
+   * - E-m2
+     - The released layout is the final database after the release's own
+       repair and fill, and no checksum showed that a rebuild equals it. New
+       flops change the chain lengths that the chip's patterns depend on.
+     - minor
+     - The ECO starts from the rebuilt final database and stops when its DEF
+       or GDS differs from the release run's committed checksums. The
+       Integration notes give the new chain lengths.
+     - ``make eco-start``, ``make eco-start-fails``
+   * - E-m3
+     - An OPEN received while the target waits for CLOSE (the initiator's
+       CLOSE lost to a bit error) got no answer for a whole bound.
+     - minor
+     - Such an OPEN is taken as the close and answered as in a closed
+       connection.
+     - close_timeout (CLOSE dropped on the line, then OPEN), link unit tests
+       open_in_close_wait_accepted and open_in_close_wait_rejected
+
 Changes from the plan
 ---------------------
 

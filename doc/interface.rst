@@ -167,6 +167,9 @@ NAK. Outside a frame it is ignored.
    * - DONE, CLOSE
      - 0x32, 0x33
      - Connection closing
+   * - BREAK
+     - 0x34
+     - Ends the connection at once, or answers a BREAK (release 1.1)
 
 Outside frames the transmitter sends the idle dword ``32'h00000000`` with
 ``ctrl`` zero, and the receiver ignores data dwords outside frames.
@@ -262,11 +265,100 @@ OPEN_ACCEPT. After OPEN_REJECT it tries again 64 core cycles later.
 When the target has no frame to send, all its frames are answered and
 DONE_TIMEOUT core cycles have passed since its last frame, it sends DONE.
 After DONE it sends no frame in that connection, but still grants credit
-and answers frames. A side that has both sent and received DONE sends CLOSE.
-The target never closes a connection on its own, so a frame that it has to
-send after its DONE waits for the initiator's DONE and the CLOSE.
-The connection is closed when CLOSE has been both sent and received. A
-connection is also closed when its lane goes down.
+and answers frames. A side that has both sent and received DONE sends CLOSE,
+and the target sends it with no ACK or NAK left to send. The connection is
+closed when CLOSE has been both sent and received. A connection is also
+closed when its lane goes down or the core is reset, and either ends every
+wait below at once. Backend idle does not change the close.
+
+Closing with a bound
+^^^^^^^^^^^^^^^^^^^^
+
+The rules in this section are those of release 1.1. Release 1.0 waited for
+the initiator's DONE with no bound, so a frame that the target had to send
+after its DONE waited as long as the initiator kept the connection open.
+
+Every wait of the close ends after B core cycles, where
+B = max(ACK_TIMEOUT, 64). The target reads ACK_TIMEOUT in every cycle and
+ends a wait once its count is at least B, so a value lowered during a wait
+ends it in the next cycle, a raised one extends it, and 0 gives the floor of
+64. Each count starts in the cycle in which the target sends the primitive
+that opens the wait. The target sees a dword about 7 core cycles after it is
+on the rx pins, and its counts see received dwords at that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - Wait
+     - Starts with the target's
+     - Ends with
+     - After B core cycles
+   * - DONE wait
+     - DONE
+     - the initiator's DONE; each SSP frame received (its EOF, good or bad)
+       starts the count again
+     - no more RRDY, then CLOSE
+   * - CLOSE wait
+     - CLOSE
+     - the initiator's CLOSE or OPEN
+     - BREAK, and the connection is closed
+   * - BREAK window
+     - BREAK after a CLOSE wait
+     - the first BREAK received
+     - the target may open again
+
+When the DONE wait ends without the initiator's DONE, the target grants no
+more RRDY. A frame whose SOF the target sees within 16 core cycles after
+that is received to its end and answered with ACK or NAK. The target sends
+CLOSE once no frame is being received and no answer is left to send, at most
+B + 64 core cycles after the later of its DONE and the EOF of the last frame
+it received. An SSP frame whose SOF the target sees after it has sent CLOSE,
+on either path, is dropped: it gets no tag, no record and no ACK or NAK.
+
+An OPEN address frame received in the CLOSE wait is taken as the close,
+because the initiator's CLOSE was lost, and it is answered as in a closed
+connection (OPEN_ACCEPT when the lane is identified and the destination is
+the port's, else OPEN_REJECT). If neither CLOSE nor OPEN arrives within B,
+the target sends BREAK within 16 core cycles and takes the connection as
+closed. It then opens nothing until a BREAK arrives or B more core cycles
+have passed. The first BREAK received in that window is the reply and gets
+no answer. An OPEN received in the window gets no answer. The line keeps
+its order, so an OPEN that arrives ahead of the reply left the initiator
+before it saw the target's BREAK, and the initiator has given it up. The
+initiator's own open time-out ends such an OPEN.
+
+A BREAK that the target did not start, received at any other time (in a
+connection, while opening, while closed or in the close waits), is answered
+with BREAK within 16 core cycles of its arrival at the rx pins and closes
+the connection at once. ACK and NAK that the target has not yet sent are
+dropped with it. A frame being received when the BREAK arrives is cut. It
+ends towards the transport as a bad frame, so a tag picked at its first
+dword is released, and it gets neither ACK nor NAK.
+
+The target's own frames that were sent and not answered when a connection
+ends by BREAK are sent again in a later connection, as after an ACK timeout,
+and each counts as an ACK timeout in ACK_TIMEOUTS and IRQ_STATUS. A frame of
+the target that is still being sent when the target must send BREAK is cut
+without its EOF. It counts as not sent and is sent again in the same way. An
+IDENTIFY cut by BREAK is sent again at once.
+
+The initiator must keep three rules for the close to end on both sides.
+It answers the target's BREAK with BREAK, and it takes the first BREAK that
+arrives within B after its own BREAK, started or answered, as the reply and
+sends nothing back, so that a late reply does not start a second exchange.
+It does not send again a COMMAND whose ACK a BREAK overtook, because the
+target holds that task and will answer it; DATA may be sent again, since
+DATA below the expected offset is acknowledged and discarded. The floor of
+64 core cycles must also cover a round trip on the line, so that a BREAK
+cannot end a wait while the reply to an earlier primitive is still on the
+way.
+
+A frame that waits, for example a RESPONSE that became ready after the
+target's DONE, goes out in a new connection that the target opens, as after
+any close. Its OPEN leaves within 64 core cycles after the close ends, which
+is when CLOSE has gone both ways, the BREAK window has passed or the reply to
+the target's BREAK has arrived.
 
 Credit and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +664,8 @@ the core domain is in reset they read zero with no wait state.
      - ACK_TIMEOUT
      - RW
      - 150000
-     - [19:0] core cycles (1 ms)
+     - [19:0] core cycles (1 ms); bounds the answer to each frame sent and,
+       as max(ACK_TIMEOUT, 64), every close wait (release 1.1)
    * - 0x014
      - DONE_TIMEOUT
      - RW
@@ -636,7 +729,8 @@ the core domain is in reset they read zero with no wait state.
      - ACK_TIMEOUTS
      - RO
      - 0
-     -
+     - frames of the target not answered within ACK_TIMEOUT or when a
+       BREAK ended their connection
    * - 0x068
      - TASK_SET_FULL
      - RO

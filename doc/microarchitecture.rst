@@ -94,7 +94,8 @@ primitives on its own; the transport never sees a primitive.
    * - ``rx_end``, ``rx_good``
      - link to transport
      - One cycle after the frame's last content dword; ``rx_good`` is
-       valid with it. A frame cut by ``lane_down`` gets no ``rx_end``
+       valid with it. A frame cut by ``lane_down`` gets no ``rx_end``, and
+       one cut by BREAK ends with ``rx_good`` low
    * - ``rx_credit_ok``
      - transport to link
      - Level: one more credit may be granted. The link sends an RRDY only
@@ -122,7 +123,8 @@ primitives on its own; the transport never sees a primitive.
      - The link takes ``tx_data`` in this cycle (may be combinational)
    * - ``tx_acked``, ``tx_naked``, ``tx_timeout``
      - link to transport
-     - Pulses, one per frame in transmit order: ACK, NAK or ACK timeout
+     - Pulses, one per frame in transmit order: ACK, NAK or ACK timeout.
+       Frames left unanswered by a BREAK time out at once
    * - ``identified``, ``connected``, ``peer_hashed_addr[23:0]``
      - link to transport
      - Lane state and the initiator's hashed address from its IDENTIFY
@@ -137,9 +139,73 @@ goes down are forgotten by both sides: the transport flushes on
 
 A frame cut short by a new SOF or SOAF (its EOF lost) ends with ``rx_end``
 and ``rx_good`` low when the new delimiter arrives, so that ``rx_end`` can
-come more than one cycle after the frame's last content dword. The link keeps
-at most two of its own frames unanswered, so a third ``tx_req`` waits. Each
-transmitted frame times out ``cfg_ack_timeout`` cycles after its own EOF.
+come more than one cycle after the frame's last content dword. A frame cut
+by BREAK ends in the same way, one cycle after the BREAK, but gets no ACK or
+NAK. The link keeps at most two of its own frames unanswered, so a third
+``tx_req`` waits. Each transmitted frame times out ``cfg_ack_timeout``
+cycles after its own EOF.
+
+Connection manager
+------------------
+
+``ssp_connection`` holds the lane's connection state (closed, opening,
+open), the credit in both directions, the queue of ACK and NAK to send and
+the ACK timers of the target's two frames that may be unanswered. The
+framers ask it for each primitive through a request and take pair, such as
+``close_request`` and ``take_close``. The transmitter serves the requests in
+a fixed order and puts BREAK ahead of all of them.
+
+Release 1.1 bounds the close as the Interface, section Connections, states.
+These signals inside the link carry it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``prim_break``
+     - receiver to manager
+     - A BREAK was received
+   * - ``frame_receiving``
+     - receiver to manager
+     - An SSP frame is being received, or its SOF is at the framer in this
+       cycle (combinational)
+   * - ``frame_accept``
+     - manager to receiver
+     - An SSP frame whose SOF arrives now goes to the transport; low from
+       the cycle after ``take_close``
+   * - ``break_request``, ``take_break``
+     - manager to transmitter and back
+     - Send BREAK; the transmitter cuts any frame in that slot
+
+The close waits have no counter of their own. They use the ACK timer of the
+oldest frame (``sent_timer[0]``), which is free from DONE to the end of the
+connection, because DONE waits for every answer and no frame follows it.
+The timer is set to 1 when DONE, CLOSE or BREAK is taken, when an EOF
+arrives after DONE and when the DONE wait ends, so it counts the cycles
+since that event. A wait ends once the timer is at least ``cfg_ack_timeout``
+and 64, and the drain after the DONE wait once it is at least 16. Three new
+flops hold the rest: ``close_expired`` (the DONE wait has ended, so no RRDY
+and CLOSE after the drain), ``break_request`` and ``break_window``.
+
+CLOSE is requested combinationally and withheld in every cycle in which
+``frame_receiving`` is high. A frame whose SOF met a registered request
+would otherwise be delivered and answered after the CLOSE.
+
+A received BREAK or the end of the CLOSE wait clears the connection's
+credit, its answer queue and any OPEN answer not yet sent, in that cycle.
+While the state is not open, every frame left in the list of unanswered
+frames, and the frame being sent when BREAK is taken, times out at once, one
+``tx_timeout`` a cycle in transmit order, so the transport sends it again.
+The transmitter takes the rest of a cut frame from the transport with
+``tx_ready`` high and sends none of it (its ``discard`` flag). The receive
+front end ends its frame on BREAK as on EOF, so idle dwords after a cut
+frame stay out of the elastic buffer.
+
+An OPEN received in the BREAK window is not answered, so no connection
+opens inside the window and the shared timer runs undisturbed to B.
 
 Data buffer ports
 -----------------
@@ -172,11 +238,33 @@ response slot s at ``1792 + 16s`` (sixteen words).
      - transport (both frame builds)
      - the same
 
-Each bank serves one access a cycle, chosen round-robin among the requesters
-that address it. A requester that is refused keeps its request and is
-served within five cycles. Writes are done in order per port. A write and a
-later read of the same word by different ports are ordered only by the units
-that issue them.
+Each bank serves one access a cycle, chosen by its arbiter
+(``ssp_bank_arbiter``) among the requesters that address it. A requester that
+is refused keeps its request and is served within five cycles. Writes are
+done in order per port. A write and a later read of the same word by
+different ports are ordered only by the units that issue them.
+
+The arbiter is a round robin over the five ports, indexed 0 to 4 as lane A,
+lane B, response write, data read and response read. Its pointer L is the
+port last granted in a cycle where two or more requesters met, and the ports
+after L come first. In release 1.1 the data reader may also take the bank out
+of turn. Each port counts the cycles in which its queue head was refused
+(``head_waited``, 3 bits, cleared when the head is empty or popped), and the
+data reader is granted ahead of the rotation when every other requester p at
+the bank meets ``waited(p) + 1 + ((p - L - 1) mod 5) <= 4``. Such a grant
+leaves the pointer where it is. In every other cycle the rotation decides.
+Release 1.0 used the rotation alone, and there the data reader could fall
+into step with both lanes writing every other cycle and read one word in two
+cycles.
+
+The term ``(p - L - 1) mod 5`` is the number of places between the pointer
+and p, which is the most that the rotation can still refuse p while the
+pointer stays. A rotation grant to another port moves the pointer past that
+port, so p loses at least one place for each refusal. An out-of-turn grant
+costs p one refusal and leaves its places unchanged, and the rule allows it
+only while refusals and places add up to four or fewer. No requester is
+therefore refused more than four times, the same bound as plain rotation, so
+the page, response slot and command slot ordering margins are unchanged.
 
 Transport to target port
 ------------------------

@@ -330,6 +330,17 @@ two lane writers, the response writer, the target port reader and the
 response reader. A requester that is refused keeps its request and is served
 within five cycles, and sequential streams fall into step after one conflict.
 
+In release 1.1 the target port reader (the data reader) may also take a bank
+out of turn. Each port counts the refusals of its queue head, and the reader
+goes first only where every other requester at that bank would still be
+served within its five cycles, counting its refusals so far, this one and
+its places behind the rotation pointer. Such a grant leaves the pointer where
+it is. With plain rotation, as in release 1.0, the reader could fall into
+step with both lane writers at half rate (1,509 words in 3,000 cycles, where
+the backend's rate needs 2 in 3), because the rotation gave every meeting of
+the reader and one lane to the lane. The Unit interfaces document, section
+Data buffer ports, gives the argument for the bound.
+
 The load is light. The two lanes write at most one word every two core cycles
 each, and the target port reads at most 8 bytes per tgt cycle, or 0.67 words
 per core cycle. That is at most 1.67 accesses per core cycle against eight
@@ -1127,6 +1138,15 @@ settled these rules, which the RTL must keep:
   taken.
 * A RESPONSE frame sent again, TASK SET FULL included, has RETRANSMIT set.
 
+The connection close of release 1.1 follows the rules of the Interface
+document, section Closing with a bound. The message model settled three of
+them. A frame whose SOF the target sees after its CLOSE is dropped with no
+tag, record or answer, since an answer queued behind the CLOSE would leave
+outside the connection. A frame cut by BREAK releases its tag and gets no
+answer. An OPEN that arrives in the window after the target's own BREAK gets
+no answer, since it left the initiator before the BREAK reached it, and
+accepting it split the two sides' view of the connection.
+
 The data buffer orders a write and a later read of the same word by
 different ports only through the units that issue them. A bank may refuse a
 request for up to five cycles, so a word can wait behind the head of its
@@ -1150,6 +1170,15 @@ assertions and comments, for a review finding (Design review, section Third
 review). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message, and the
 function checks of sign-off, coverage among them, run in CI on every change.
+
+Release 1.1 is a functional ECO on the layout of release 1.0, so ``rtl/``
+stays at the release 1.0 RTL and make still rebuilds that release's final
+database from it. The release 1.1 RTL is the 1.0 RTL with the patch
+``eco/rtl.patch`` applied to a copy (``make eco-src``), and its test changes
+are the patch ``eco/tests.patch``. The patch bounds the connection close and
+adds BREAK (section Ordering and replay rules) and lets the data reader take
+a bank out of turn (section Bank interleave), the two functional open points
+of release 1.0.
 
 Open points
 -----------
@@ -1175,15 +1204,16 @@ findings.
   the tag RAMs' input registers, is the block's closest setup path at the
   slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
   pipelined.
-* The data buffer's unit bench finds the data reader at half rate on some
-  seeds of its page read test: with both lanes writing every other cycle
-  through the banks in the same order, the reader falls into step with them
-  and takes 1,509 words in 3,000 cycles, against the 2 in 3 that the
-  backend's rate needs (3 of seeds 100 to 400). How the queues and bank
-  arbiters hold that step was not traced.
-* Connection close depends on the initiator: a frame that the target must
-  send after its own DONE waits until the initiator sends DONE, with no
-  timeout.
+* The close of release 1.1 rests on three rules of the initiator (Interface
+  document, section Closing with a bound). An initiator that answers a late
+  BREAK reply with another BREAK starts a second exchange, one that sends a
+  COMMAND again after a BREAK overtook its ACK opens a second task, and one
+  that never answers BREAK keeps its next OPEN unanswered until the window
+  ends. A COMMAND whose NAK a BREAK overtook is not sent again by such an
+  initiator, and the target holds no task for it, so that command waits for
+  the initiator's own recovery.
+* A BREAK flushes the target's unanswered frames as ACK timeouts, so
+  ACK_TIMEOUTS and its interrupt count them.
 * The first IDENTIFY after a core reset waits 32 core cycles, so that it
   carries the port address copied from the register bus at 75 MHz; a slower
   hclk is not covered.
