@@ -42,10 +42,16 @@ sed -n 's/^FAIL \([a-z0-9_]*\).*/buffer \1/p' ../unit_buffer.log >> "$failures"
 for run in $(sed -n 's/^bench //p' "$root/$expected"); do
   echo "tests on 1.0: bench run $run"
   bash tools/poppy_bench.sh "+test=$run" > "../bench_$run.log" 2>&1
+  log=build/bench/poppy/test=$run.log
+  # count only a run that was built and failed its own checks
+  if ! grep -q "BENCH FAIL" "$log" 2>/dev/null; then
+    echo "FAIL bench run $run did not fail a check of its own on the 1.0 RTL:"
+    tail -5 "../bench_$run.log" "$log" 2>/dev/null | sed "s/^/  $run: /"
+    continue
+  fi
   if grep -q "^run +test=$run: FAIL" "../bench_$run.log"; then
     echo "bench $run" >> "$failures"
-    log=build/bench/poppy/test=$run.log
-    grep -m 3 "error\|FAIL" "$log" | sed "s/^/  $run: /"
+    grep -m 3 "BENCH FAIL" "$log" | sed "s/^/  $run: /"
   fi
 done
 

@@ -75,7 +75,7 @@ define equivalence_check
 	@rm -rf $(BUILD)/$(2) && mkdir -p $(BUILD)/$(2)/inputs
 	timeout 900 gatesyn ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTY_SLOW),--lib $(lib)) \
 	  --remove-port scan_out --findings $(realpath $(BUILD))/$(2)/inputs/reference.findings \
-	  -o $(realpath $(BUILD))/$(2)/inputs/reference.v $(RTL_FILES) > $(BUILD)/$(2)/reference.log 2>&1 \
+	  -o $(realpath $(BUILD))/$(2)/inputs/reference.v $(or $(4),$(RTL_FILES)) > $(BUILD)/$(2)/reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(2)/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(2)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/hints $(realpath $(BUILD))/$(2)/inputs/hints
@@ -96,8 +96,9 @@ endef
 $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml
 	$(call equivalence_check,$(FLOW_DIR)/5_place.v,equivalence,placed)
 
-$(BUILD)/equivalence_final/result.txt: $(FLOW_DIR)/8_eco.v $(RTL_FILES) tools/equivalence.yaml
-	$(call equivalence_check,$(FLOW_DIR)/8_eco.v,equivalence_final,final)
+FINAL_RTL_FILES ?= $(RTL_FILES)
+$(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(FINAL_RTL_FILES) tools/equivalence.yaml
+	$(call equivalence_check,$(FINAL_STEM).v,equivalence_final,final,$(FINAL_RTL_FILES))
 
 # hand-off views, one session a corner
 # With several corners loaded, every timing model would take the slow
