@@ -26,6 +26,10 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/5_place.def
 SIGNOFF_CONFIG := signoff/paterna_ssp.toml
 
+# the final layout that the checks of the final layout read: release 1.0's
+# by default, release 1.1's when make signoff passes FINAL_STEM
+FINAL_STEM ?= $(FLOW_DIR)/8_eco
+
 # write a stamp whose date moves only when its inputs' content changes
 # Stages depend on these stamps, so a rebuild restarts at the first stage
 # whose inputs differ, however often the files were touched.
@@ -39,7 +43,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-1.0 check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -207,7 +211,13 @@ help:
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
 	@echo "make time-top     a top of the block's Liberty models against the flat block, at each corner"
-	@echo "make signoff      the whole sign-off run on the routed layout, then the own checks of the final layout"
+	@echo "make signoff      release 1.1: release 1.0 rebuilt and checked, the ECO patch laid out, the whole sign-off and the own checks"
+	@echo "make signoff-1.0  release 1.0's whole sign-off on its own final layout, then the own checks of that layout"
+	@echo "make eco-start    release 1.0's final DEF and GDS rebuilt and checked against their committed checksums"
+	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"
+	@echo "make eco-unit     the patched copy's link and data buffer unit benches"
+	@echo "make eco-tests-1v0  the release 1.1 tests on the release 1.0 RTL, where each listed one must fail"
+	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.0's final database"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
 	@echo "make margins      the five worst setup and hold endpoints of each mode and corner, from sign-off"
@@ -250,7 +260,15 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
+# Release 1.1 is the ECO on release 1.0's final layout, so make signoff builds
+# release 1.0, checks it against its checksums, patches it and signs off the
+# result. signoff-1.0 runs release 1.0's own sign-off on its final layout.
+signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  for check in check-clocks check-final check-resets margins equivalence-final; do \
+	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" || status=1; done; exit $$status
+
+signoff-1.0: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in check-clocks check-final check-resets margins equivalence-final; do $(MAKE) $$check || status=1; done; exit $$status
 
@@ -309,7 +327,7 @@ check-views-lef-fails: $(VIEW_FILES)
 # the GDS of the views: its top, the SRAM layouts and nothing on TopMetal2
 .PHONY: check-views-gds check-views-lef-fails
 check-views-gds: $(VIEWS_DIR)/$(TOP).gds
-	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --def $(FLOW_DIR)/8_eco.def --layer-map $(KIT_DIR)/sg13g2.map \
+	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --def $(FINAL_STEM).def --layer-map $(KIT_DIR)/sg13g2.map \
 	  $(foreach macro,$(MACROS),--macro $(macro)) | tee $(VIEWS_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # a top of one instance timed with the block's Liberty models, against the flat
@@ -320,15 +338,15 @@ time-top:
 	  2>&1 | tee $(VIEWS_DIR)/time_top.log; test $${PIPESTATUS[0]} -eq 0
 
 # the floorplan, grid and TopMetal2 rules and the utilization on the routed DEF
-check-final: $(FLOW_DIR)/8_eco.def
+check-final: $(FINAL_STEM).def
 	@mkdir -p $(PLACE_DIR)
-	LAYOUT_DEF=$(FLOW_DIR)/8_eco.def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
+	LAYOUT_DEF=$(FINAL_STEM).def timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
 	  2>&1 | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # recovery and removal on every reset pin, and the drop on each rail, from sign-off's reports
 SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)
 check-resets:
-	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FLOW_DIR)/8_eco.v \
+	$(PYTHON) scripts/check_resets.py --signoff $(SIGNOFF_REPORTS) --netlist $(FINAL_STEM).v \
 	  | tee $(PLACE_DIR)/check_resets.log; test $${PIPESTATUS[0]} -eq 0
 
 # the five worst setup and hold endpoints of each mode and corner
@@ -355,7 +373,7 @@ check-resets-fails:
 	  awk -F'\t' '!dropped && $$1 == "slack" && $$3 == "removal" && $$6 !~ /^u_resets/ { dropped = 1; next } { print }' \
 	    $$table > $$folder; \
 	done
-	@if $(PYTHON) scripts/check_resets.py --signoff $(PLACE_DIR)/resets_bad --netlist $(FLOW_DIR)/8_eco.v \
+	@if $(PYTHON) scripts/check_resets.py --signoff $(PLACE_DIR)/resets_bad --netlist $(FINAL_STEM).v \
 	  > $(PLACE_DIR)/check_resets_fails.log 2>&1; then \
 	  echo "check-resets-fails: the check passed a missing removal check"; exit 1; \
 	else grep "FAIL" $(PLACE_DIR)/check_resets_fails.log; echo "check-resets-fails: caught"; fi
@@ -364,7 +382,7 @@ check-resets-fails:
 check-clocks:
 	@mkdir -p $(PLACE_DIR)
 	@status=0; for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  LAYOUT_DEF=$(FLOW_DIR)/8_eco.def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
+	  LAYOUT_DEF=$(FINAL_STEM).def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
 	    timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_clocks.tcl 2>&1 \
 	    | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_clocks_$${corner%%:*}.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
