@@ -347,11 +347,13 @@ class Patch:
                 pairs.append((label, found[0][0], new_net))
                 candidates[label] = (new_net, found)
         self.match_tried = len(self.copied)
-        if pairs:
+        proved, undecided = set(), set()
+        for start in range(0, len(pairs), equal.PROOF_GROUP):
             with tempfile.TemporaryDirectory() as work:
-                proved, _, undecided = equal.prove(old_cone, new_cone, pairs, work, self.log)
-        else:
-            proved, undecided = set(), set()
+                group_proved, _, group_undecided = equal.prove(old_cone, new_cone, pairs[start:start + equal.PROOF_GROUP],
+                                                               work, self.log, rounds=equal.PROOF_GROUP)
+            proved |= group_proved
+            undecided |= group_undecided
         self.match_undecided = len(undecided)
         for label in proved:
             new_net, found = candidates[label]

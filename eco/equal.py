@@ -8,6 +8,7 @@ import tempfile
 
 LEAF_INVERSE = {"Q_N": "Q"}
 SIMULATION_BITS = 2048
+PROOF_GROUP = 48
 
 
 class Functions:
@@ -202,6 +203,15 @@ def compare(old_cone, new_cone, pairs, log):
             alike.append((label, old_net, new_net))
         else:
             different.add(label)
-    with tempfile.TemporaryDirectory() as work:
-        proved, found, undecided = prove(old_cone, new_cone, alike, work, log)
+    # prove in small groups, since each failing run of the checker names only
+    # a few of the outputs that differ
+    proved, found, undecided = set(), set(), set()
+    groups = [alike[start:start + PROOF_GROUP] for start in range(0, len(alike), PROOF_GROUP)]
+    for group in groups:
+        with tempfile.TemporaryDirectory() as work:
+            group_proved, group_found, group_undecided = prove(old_cone, new_cone, group, work, log,
+                                                               rounds=PROOF_GROUP)
+        proved |= group_proved
+        found |= group_found
+        undecided |= group_undecided
     return proved, different | found, undecided, len(different)
