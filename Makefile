@@ -207,6 +207,7 @@ help:
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
 	@echo "make check-views  read the views back as a top would: abstract, models, netlist and the written SDCs' timing"
+	@echo "make check-views-pins   the abstract's pins against release 1.0's final layout, with its -fails twin"
 	@echo "make check-views-gds    the views' GDS: top cell, SRAM layouts or references, nothing on TopMetal2"
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
@@ -324,8 +325,27 @@ check-views-lef-fails: $(VIEW_FILES)
 	  echo "check-views-lef-fails: the check failed, but not on ahb_haddr[0]"; exit 1; fi
 	@echo "check-views-lef-fails: caught"
 
+# the abstract's pins against release 1.0's final layout, which the ECO keeps
+check-views-pins: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/8_eco.def
+	$(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FLOW_DIR)/8_eco.def --top $(TOP) \
+	  | tee $(VIEWS_DIR)/check_pins.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same must fail on an abstract whose ahb_haddr[0] has moved to the south edge
+check-views-pins-fails: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/8_eco.def
+	@mkdir -p $(VIEWS_DIR)_pins_bad
+	@awk '/^  SIZE / { height = $$4 } /^  PIN ahb_haddr\[0\]$$/ { moving = 1 } /^  END ahb_haddr\[0\]$$/ { moving = 0 } \
+	  moving && $$1 == "RECT" { low = height - $$5; $$5 = height - $$3; $$3 = low; $$0 = "        " $$0; moved++ } \
+	  { print } END { exit moved ? 0 : 1 }' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)_pins_bad/$(TOP).lef
+	@if $(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)_pins_bad/$(TOP).lef --def $(FLOW_DIR)/8_eco.def --top $(TOP) \
+	  > $(VIEWS_DIR)_pins_bad/check_pins.log 2>&1; then \
+	  echo "check-views-pins-fails: the check passed ahb_haddr[0] on the south edge"; exit 1; fi
+	@grep "^FAIL" $(VIEWS_DIR)_pins_bad/check_pins.log
+	@grep -q "^FAIL pins: ahb_haddr\[0\] shapes differ" $(VIEWS_DIR)_pins_bad/check_pins.log \
+	  || { echo "check-views-pins-fails: the check failed, but not on ahb_haddr[0]"; exit 1; }
+	@echo "check-views-pins-fails: caught"
+
 # the GDS of the views: its top, the SRAM layouts and nothing on TopMetal2
-.PHONY: check-views-gds check-views-lef-fails
+.PHONY: check-views-gds check-views-lef-fails check-views-pins check-views-pins-fails
 check-views-gds: $(VIEWS_DIR)/$(TOP).gds
 	$(PYTHON_EXE) scripts/check_gds.py $< --top $(TOP) --def $(FINAL_STEM).def --layer-map $(KIT_DIR)/sg13g2.map \
 	  $(foreach macro,$(MACROS),--macro $(macro)) | tee $(VIEWS_DIR)/check_gds.log; test $${PIPESTATUS[0]} -eq 0
