@@ -80,6 +80,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SOURCES := $(shell find rtl tb model tests -type f ! -name '*.pyc' 2>/dev/null | sort)
 ECO_START := $(ECO_DIR)/start.txt
 ECO_SIGNOFF_CONFIG := signoff/paterna_ssp_eco.toml
+ECO_SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)-eco
 
 $(ECO_DIR)/src.inputs: $(ECO_SOURCES) $(wildcard eco/rtl.patch eco/tests.patch) FORCE
 	$(content_stamp)
@@ -267,7 +268,9 @@ SIGNOFF_ARGS ?=
 signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in check-clocks check-final check-resets margins equivalence-final; do \
-	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" || status=1; done; exit $$status
+	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" \
+	      SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS) SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics || status=1; \
+	  done; exit $$status
 
 signoff-1.0: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \

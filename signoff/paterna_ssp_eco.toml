@@ -1,7 +1,7 @@
 # paterna_ssp release 1.1 sign-off configuration
 
 include = ["signoff/paterna_ssp.limits.toml", "signoff/paterna_ssp_eco.frozen.toml"]
-name = "paterna_ssp"
+name = "paterna_ssp-eco"
 design = "eco/design.json"
 
 [files]
