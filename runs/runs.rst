@@ -72,6 +72,20 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 1,635
      - 0 (DRC and LVS pass)
      - 4.42 mm2 (frozen), 51.7% routed
+   * - eco_7d0f2e9
+     - ECO repair (stopped)
+     - -15.662
+     - not measured
+     - +0.082
+     - not run
+     - 3,214 after route, 17,572 after repair
+     - release 1.0's core, 5,288 nets rerouted
+
+Run eco_7d0f2e9 is the first layout of release 1.1, the ECO patch on
+release 1.0's final database. Its slack is the ECO stage's own timing on
+extracted wires before repair, at the slow corner in func, and its DRC the
+router's count. It stopped in its repair stage and wrote no final layout, so
+sign-off did not run on it.
 
 Run route_b766c5f is the release run. Its routed DEF is the same file as
 that of run route_a97e068, and so are those of run 328bf8b, the first whole
