@@ -431,6 +431,37 @@ The GDS contains the layouts of all ten SRAMs and of every standard cell, so
 the chip supplies no cell for the block. Four of the kit's SRAM structures
 are empty in the kit's own GDS as well.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the function in two places and keeps the layout of
+release 1.0 around them. It is built as an ECO on release 1.0's final
+database, so the outline, the pins and their order, the placement of every
+unchanged cell and the clock trees stay as they are. The views of this
+document are still those of release 1.0 (run route_b766c5f), because the
+release 1.1 layout is not signed off yet (README, section Release 1.1).
+
+What changes for the chip:
+
+* The pins do not change. ``make check-views-pins`` compares the abstract's
+  pins with release 1.0's final layout in name, direction, use, layer and
+  shape, and sign-off's frozen check keeps ports, pins, pin order and
+  outline.
+* Connection close is bounded. After the target's DONE, each step of the
+  close ends within B = max(ACK_TIMEOUT, 64) core cycles, with BREAK (code
+  0x34) as the last step. ACK_TIMEOUT therefore bounds these waits as well
+  as the ACK timeout of each frame, and its floor is 64 core cycles. The
+  Interface document, section Closing with a bound, gives the rules and the
+  three that the initiator must keep.
+* The data reader keeps 2 words in 3 core cycles in every phase of the
+  lanes' writes, so the backend's rate no longer depends on that phase.
+* Scan chains grow. The patch adds 22 flops, all on ``core_clk`` (12
+  refusal counts of the data buffer's queue heads and five flops of each
+  lane's link), and removes the two flops of the CLOSE request. Each new flop
+  is stitched next to a neighbour on its own clock, so only the core chains
+  change length. The length of each chain comes with the release 1.1 run,
+  and the chip's test patterns must be generated again from its netlist.
+
 Not checked at block level
 --------------------------
 

@@ -1204,6 +1204,14 @@ findings.
   the tag RAMs' input registers, is the block's closest setup path at the
   slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
   pipelined.
+* Two mutants of release 1.1's bank arbiter survive the system bench. One
+  holds the decoded top bit of bank 5's rotation pointer at 1, which only
+  makes the reader's out-of-turn grant more cautious, and no rate check
+  tells it apart. The other inverts the slack comparison in bank 0's
+  out-of-turn rule, which breaks the five-cycle bound. The system bench
+  cannot see a bank's waits at the ports, and the data buffer's unit bench
+  catches it (one_bank_saturated), but sign-off's mutant run uses the system
+  bench alone.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a

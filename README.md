@@ -11,6 +11,10 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 
 ![Routed layout](runs/route_b766c5f.png)
 
+Release 1.1, a functional ECO on this layout, is in progress and not signed
+off (section Release 1.1). The layout, the targets table and the hand-off
+views below are those of release 1.0.
+
 This is release 1.0 of the block. All figures below come from the release
 run, route_b766c5f: `make signoff SIGNOFF_ARGS=--release` and `make views`
 from a clean checkout of commit b766c5f. The whole sign-off under the
@@ -58,15 +62,23 @@ The test command, which CI runs, is
     make test
 
 It runs the unit benches, sign-off's function checks (lock, design, bench,
-coverage and mutants), the flow through placement with its checks,
-equivalence and sign-off's early checks, and the scan shift and reset checks
-on the placed netlist, and ends with a count of passed and failed steps.
+coverage and mutants), the same for release 1.1 on the patched sources with
+their unit benches, the release 1.1 tests on the release 1.0 RTL (each must
+fail), the flow through placement with its checks, equivalence and
+sign-off's early checks, and the scan shift and reset checks on the placed
+netlist, and ends with a count of passed and failed steps.
 
-`make signoff` builds the block from the checkout to the routed GDS, runs the
-whole sign-off and then the project's own checks of the final layout
-(`check-clocks`, `check-final`, `check-resets`, `margins`,
-`equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars. A
-clean build and run take about an hour. `make views` then writes the hand-off
+`make signoff` builds release 1.1: release 1.0 from the checkout to its
+final GDS, checked against its committed checksums, then the ECO patch on
+that layout (section Release 1.1), the whole sign-off with
+`signoff/paterna_ssp_eco.toml` and the project's own checks of the final
+layout (`check-clocks`, `check-final`, `check-resets`, `margins`,
+`equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars. It
+stops in the ECO's repair stage today. `make signoff-1.0` runs release 1.0's
+sign-off on its own final layout. Release 1.0 itself is built and signed off
+by `make signoff SIGNOFF_ARGS=--release` in a checkout of commit 2c63bf0,
+whose flow gives the same final DEF as this checkout's. A clean build and
+run of release 1.0 take about an hour. `make views` then writes the hand-off
 views into `build/flow/views`, `make check-views` and `make check-views-gds`
 read them back, and `make time-top` times a top built on the models. `make
 model` runs the protocol models (outside CI, with the `rumur` package). `make
@@ -129,12 +141,70 @@ Known weaknesses:
   open points give the reasons.
 - Connection close depends on the initiator: a frame that the target must
   send after its own DONE waits for the initiator's DONE, with no timeout.
+  Release 1.1's RTL bounds it.
 - The data buffer's unit bench fails its page read rate test on 3 of seeds
   100 to 400: the data reader falls into step with both lanes writing every
   other cycle and takes 1,509 words in 3,000 cycles, against the 2,000 that
   the backend's rate needs. The bench runs that seed as a known miss
   (tests/unit/buffer/README.rst), and its other runs use a fixed seed.
+  Release 1.1's RTL fixes it.
 - The margins are thin: setup +0.137 ns on the tag engine's modify path at
   the slow corner, removal +0.015 ns from `hresetn` into its synchronizer in
   shift at the fast corner, and core insertion 0.18 ns under its limit. The
   run record lists the five worst endpoints of each mode and corner.
+
+## Release 1.1
+
+Release 1.1 fixes the two functional weaknesses of release 1.0 as an ECO on
+its layout. `rtl/` stays at release 1.0, and the change is the patch
+`eco/rtl.patch`, with its tests in `eco/tests.patch`; `make eco-src` applies
+both to a copy in `build/eco/src`.
+
+- Connection close is bounded. After the target's DONE each wait ends within
+  max(ACK_TIMEOUT, 64) core cycles, with CLOSE and then BREAK (a new
+  primitive, code 0x34), and a frame that waits goes out in a new
+  connection (Interface document, section Closing with a bound).
+- The data reader may take a bank out of turn where every other requester
+  keeps its five-cycle bound, so it reads 2 words in 3 cycles in every phase
+  of the lanes' writes (Unit interfaces document, section Data buffer
+  ports).
+
+Function, from CI's run on commit 7d0f2e9 (sign-off's function checks with
+`signoff/paterna_ssp_eco.toml` on the patched sources):
+
+| Check | Result |
+| --- | --- |
+| Bench runs passing, Verilator | 12 of 12, the close tests in `link_rules_close` |
+| Backend write data, turnaround | 99%, 21 core cycles |
+| Coverage, lines and branches | 98.97%, 96.93% |
+| Mutants caught, all and control | 96.7% (29 of 30), 90% (18 of 20) |
+| Link unit bench, data buffer unit bench with seeds 100 to 400 | all pass, the data reader 2,999 to 3,000 words in 3,000 cycles |
+| New tests on the release 1.0 RTL | all 40 fail (`make eco-tests-1v0`) |
+| Message model with the timed close and BREAK | passes; the naive rules of findings E-R1, E-R4 and E-R5 fail (`make model`) |
+
+Layout: not signed off. The ECO stage (doc/flow.rst, section Release 1.1
+ECO) rebuilds release 1.0's final DEF and GDS, checks them against
+`eco/release_1_0.sha256`, and patches the changed cones into that database.
+Its first run, eco_7d0f2e9 (runs/eco_7d0f2e9.rst), copies 3,064 gates for
+815 changed endpoints, moves no start cell, and stops in its repair stage
+with 17,572 router violations and a setup miss of 15.7 ns at the data
+reader's queue. No release 1.1 layout, sign-off run or view exists yet, and
+every sign-off item that needs one stands in `signoff/pending`. The pins
+are to stay those of release 1.0, which `make check-views-pins` checks once
+views exist.
+
+Known weaknesses of release 1.1:
+
+- The ECO copies whole cones. Most of the 815 endpoints lie behind the
+  transmitter's free slot and `tx_ready`, so each lane's transmit path is
+  copied. A patch at those signals and at the arbiter grants is the next
+  step.
+- Two mutants of the new arbiter logic survive the system bench: the
+  decoded top pointer bit of one bank stuck at 1 (it only makes the reader
+  more cautious) and an inverted slack comparison in bank 0, which breaks
+  the five-cycle bound where only the data buffer's unit bench sees it
+  (`one_bank_saturated` catches it). The third survivor is release 1.0's
+  response read valid flag.
+- The close rests on three rules of the initiator, and a BREAK drops the
+  target's unsent ACK and NAK (specification, section Open points).
+
