@@ -172,9 +172,13 @@ eco-unit: $(ECO_DIR)/src.txt
 	cd $(ECO_SRC) && mkdir -p build && LINK_BUILD=build/link bash tests/unit/link/run.sh
 	cd $(ECO_SRC) && bash tests/unit/buffer/run.sh
 
+# the release 1.1 bench with the RTL's assertions on, outside CI
+eco-bench-assertions: $(ECO_DIR)/src.txt
+	BENCH_JOBS=$(SYNTH_THREADS) bash scripts/bench_assertions.sh eco/design.json $(ECO_DIR)/bench_assertions
+
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
+.PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
 eco-synth: $(ECO_NETLIST)
@@ -219,6 +223,7 @@ help:
 	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"
 	@echo "make eco-unit     the patched copy's link and data buffer unit benches"
 	@echo "make eco-tests-1v0  the release 1.1 tests on the release 1.0 RTL, where each listed one must fail"
+	@echo "make eco-bench-assertions  the release 1.1 bench built with the RTL's assertions on (outside CI)"
 	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.0's final database"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
