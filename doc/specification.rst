@@ -1212,6 +1212,13 @@ findings.
   cannot see a bank's waits at the ports, and the data buffer's unit bench
   catches it (one_bank_saturated), but sign-off's mutant run uses the system
   bench alone.
+* Frame assembly's DATA check, found by reading the logic after the fix of
+  its check hold: the flag that a check result is known is not cleared when
+  a frame resolves or a check is issued, so a frame that ends before its
+  own result returns could take the result of the frame before it, and an
+  end of a DATA frame in the same cycle as the resolve of the frame before
+  it drops that resolve. Neither was simulated, and no assertion covers the
+  second.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a
