@@ -208,12 +208,15 @@ Known weaknesses of release 1.1:
 - The close rests on three rules of the initiator, and a BREAK drops the
   target's unsent ACK and NAK (specification, section Open points).
 - Sign-off builds the bench without the RTL's assertions. Built with them
-  (`make eco-bench-assertions`, outside CI), the patch of commit 28a35f5
+  (`scripts/bench_assertions.sh`, which `make eco-bench-assertions` runs on
+  the patched copy outside CI; the runs here used a copy of the checkout
+  with both patches applied), the patch of commit 28a35f5
   failed link_errors on frame assembly's `one_check`: a bad DATA frame that
   ended the cycle after its header, with the tag engine's port busy, held
   back its own check for good and hung lane B's DATA path. Release 1.0's
   frame assembly has the same hold, though no run of 1.0 was seen to hit
-  it. The patch now fixes it (commit db814ff). Only that one run reaches the
+  it. The patch now fixes it (commit db814ff), and with it all twelve runs
+  pass with assertions on. Only that one run reaches the
   case, no directed test does, and two more hazards of the same logic,
   found by reading it, are open (specification, section Open points).
 
