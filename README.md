@@ -169,7 +169,7 @@ both to a copy in `build/eco/src`.
   of the lanes' writes (Unit interfaces document, section Data buffer
   ports).
 
-Function, from CI's run on commit 7d0f2e9 (sign-off's function checks with
+Function, from a CI run on commit 41e3d90 (sign-off's function checks with
 `signoff/paterna_ssp_eco.toml` on the patched sources):
 
 | Check | Result |
