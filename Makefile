@@ -160,9 +160,33 @@ $(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.inputs
 	  grep -v "^cone:   " $(ECO_DIR)/cone.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "eco cone: FAIL, see $(ECO_DIR)/cone.log"; exit 1; fi
 
+# the frozen exceptions of this build, against the committed list
+# The list is generated from the patch stage's cell report. eco-frozen-write
+# renews the committed copy after a change of the patch.
+ECO_FROZEN := signoff/paterna_ssp_eco.frozen.toml
+ECO_FROZEN_LIST = $(PYTHON) eco/frozen_list.py $(ECO_REPORTS)/patch_cells.txt --start $(FLOW_DIR)/8_eco.def
+eco-frozen: $(ECO_FLOW_DIR)/9_1_patch.odb
+	@$(ECO_FROZEN_LIST) --out $(ECO_DIR)/frozen.toml --committed $(ECO_FROZEN)
+
+eco-frozen-write: $(ECO_FLOW_DIR)/9_1_patch.odb
+	@$(ECO_FROZEN_LIST) --out $(ECO_FROZEN)
+
+# the same must fail on a committed list that has lost one added sink
+eco-frozen-fails: $(ECO_FLOW_DIR)/9_1_patch.odb
+	@mkdir -p $(ECO_DIR)/frozen_bad
+	@awk '/# added sinks/ { sinks = 1; print; next } sinks && !dropped && /^  "/ { dropped = 1; \
+	  print "eco-frozen-fails: dropped " $$1 > "/dev/stderr"; next } /^  #/ { sinks = 0 } { print } \
+	  END { exit dropped ? 0 : 1 }' $(ECO_FROZEN) > $(ECO_DIR)/frozen_bad/committed.toml
+	@if $(ECO_FROZEN_LIST) --out $(ECO_DIR)/frozen_bad/built.toml --committed $(ECO_DIR)/frozen_bad/committed.toml \
+	  > $(ECO_DIR)/frozen_bad/check.log 2>&1; then \
+	  cat $(ECO_DIR)/frozen_bad/check.log; echo "eco-frozen-fails: the check passed a list without one added sink"; exit 1; fi
+	@grep "FAIL" $(ECO_DIR)/frozen_bad/check.log
+	@echo "eco-frozen-fails: caught"
+
 # the merged GDS of the ECO
 $(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/9_eco.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(KIT_DIR)/sg13g2.map \
+	@echo "eco gds: merging $< with the cells' and SRAMs' GDS"
+	@$(PYTHON_EXE) scripts/merge_gds.py $< $@ $(KIT_DIR)/sg13g2.map \
 	  $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -178,7 +202,8 @@ eco-bench-assertions: $(ECO_DIR)/src.txt
 
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch eco-route eco-repair eco-layout eco-gds eco-timing
+.PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
+  eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
 eco-synth: $(ECO_NETLIST)

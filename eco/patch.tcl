@@ -65,8 +65,13 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# the database's own spelling of a name, with its brackets escaped
+proc db_name {name} {
+  regsub -all {\\?([][])} $name {\\\1}
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
     error "eco patch: $name is not in the database"
   }
@@ -134,10 +139,23 @@ proc new_inst {master name} {
 }
 
 set pending {}
+# A gate that drives a release net anew takes that net over once every pin
+# is connected, since the pins may still name the net by its old driver.
+set redefinitions {}
 foreach entry $eco_cells {
-  lassign $entry name master output net_name connections origin
+  lassign $entry name master output target connections origin
   set inst [new_inst $master $name]
-  [$inst findITerm $output] connect [new_net $net_name]
+  lassign $target kind value
+  if {$kind eq "new"} {
+    [$inst findITerm $output] connect [new_net $value]
+  } else {
+    lassign $value driver_name driver_pin
+    set driver [find_inst $driver_name]
+    if {[[$driver findITerm $driver_pin] getNet] eq "NULL"} {
+      error "eco patch: $driver_name/$driver_pin drives no net to take over"
+    }
+    lappend redefinitions [list $inst $output $driver $driver_pin]
+  }
   foreach connection $connections {
     lappend pending [list $inst {*}$connection]
   }
@@ -145,7 +163,7 @@ foreach entry $eco_cells {
 set added_registers {}
 foreach entry $eco_registers {
   lassign $entry name master outputs connections
-  set inst [new_inst $master $name]
+  set inst [new_inst $master [db_name $name]]
   lappend added_registers $inst
   foreach output $outputs {
     lassign $output pin net_name
@@ -220,6 +238,11 @@ set core_center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core 
 foreach inst $new_cells {
   dict set place [$inst getName] $core_center
 }
+foreach item $redefinitions {
+  lassign $item inst output driver driver_pin
+  add_neighbour $inst [list fixed [center $driver]]
+  add_neighbour $inst [list fixed [center $driver]]
+}
 for {set round 0} {$round < 30} {incr round} {
   set next [dict create]
   foreach inst $new_cells {
@@ -241,6 +264,42 @@ for {set round 0} {$round < 30} {incr round} {
     dict set next $name [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
   }
   set place $next
+}
+
+# a net and the nets that its buffers drive, each with the pin of it
+# nearest a point is found later; here each tap keeps its driver's place
+# The release buffered long and wide nets, so a new load can take the tap of
+# the same signal that lies nearest, rather than the root.
+proc buffer_tree {root} {
+  set taps {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue] && [llength $taps] < 256} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      set bterms [$net getBTerms]
+      set at [expr {[llength $bterms] ? [lrange [[lindex $bterms 0] getFirstPinLocation] 1 2] : {0 0}}]
+    } else {
+      set at [center [$driver getInst]]
+    }
+    lappend taps [list $net $at]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set out [[$cell findITerm X] getNet]
+        if {$out ne "NULL" && ![$out isSpecial]} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return $taps
 }
 
 # connect every pending pin
@@ -270,16 +329,18 @@ foreach item $pending {
       set best ""
       set best_room ""
       foreach candidate $value {
-        lassign [reference_net {*}$candidate] net at
-        if {[$net isDoNotTouch]} {
-          continue
-        }
-        set far [distance $here $at]
-        if {$best eq "" || $far < [lindex $best 1]} {
-          set best [list $net $far]
-        }
-        if {[net_loads $net] < $fanout_limit && ($best_room eq "" || $far < [lindex $best_room 1])} {
-          set best_room [list $net $far]
+        foreach tap [buffer_tree [lindex [reference_net {*}$candidate] 0]] {
+          lassign $tap net at
+          if {[$net isDoNotTouch]} {
+            continue
+          }
+          set far [distance $here $at]
+          if {$best eq "" || $far < [lindex $best 1]} {
+            set best [list $net $far]
+          }
+          if {[net_loads $net] < $fanout_limit && ($best_room eq "" || $far < [lindex $best_room 1])} {
+            set best_room [list $net $far]
+          }
         }
       }
       if {$best eq ""} {
@@ -318,11 +379,29 @@ foreach name [lsort -unique $over_limit] {
   puts "eco patch:   over the fanout limit: $name"
 }
 
+# take over the release nets that new gates drive anew
+# The old driver keeps a dead net of its own, so that the sweep below removes
+# it with the rest of what it alone fed.
+set taken_over 0
+foreach item $redefinitions {
+  lassign $item inst output driver driver_pin
+  set iterm [$driver findITerm $driver_pin]
+  set net [$iterm getNet]
+  $iterm disconnect
+  incr taken_over
+  set dead [new_net ${eco_prefix}_dead_$taken_over]
+  $iterm connect $dead
+  lappend lost $dead
+  [$inst findITerm $output] connect $net
+  touch $net
+}
+puts "eco patch: $taken_over release nets taken over by new drivers"
+
 # hang each new register on the nearest clock leaf with room
 proc clock_leaves {peers} {
   set leaves [dict create]
   foreach peer $peers {
-    set inst [$::block findInst $peer]
+    set inst [$::block findInst [db_name $peer]]
     if {$inst eq "NULL"} {
       continue
     }
@@ -419,12 +498,24 @@ foreach line $clock_report {
 
 # the next scan pin after a flop, through buffers and delay cells
 proc next_scan_pin {flop} {
-  set nets [list [[$flop findITerm Q] getNet]]
-  for {set hop 0} {$hop < 8 && [llength $nets]} {incr hop} {
+  scan_pin_after [[$flop findITerm Q] getNet]
+}
+
+proc scan_pin_after {start} {
+  set nets [list $start]
+  set port ""
+  set seen [dict create]
+  for {set hop 0} {$hop < 16 && [llength $nets]} {incr hop} {
     set next {}
     foreach net $nets {
-      if {[llength [$net getBTerms]]} {
-        return [list port [lindex [$net getBTerms] 0]]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          set port $bterm
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -435,7 +526,7 @@ proc next_scan_pin {flop} {
         if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
           return [list pin $iterm]
         }
-        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        if {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
           foreach out [$cell getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]
@@ -446,8 +537,43 @@ proc next_scan_pin {flop} {
     }
     set nets $next
   }
+  if {$port ne ""} {
+    return [list port $port]
+  }
   return {}
 }
+
+# length of every scan chain, from its scan_in to its scan_out
+proc chain_lengths {} {
+  set lengths {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set after [scan_pin_after [[$::block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {[lindex $after 0] ne "pin"} {
+      error "eco patch: scan_in\[$chain\] reaches no scan flop"
+    }
+    set first [[lindex $after 1] getInst]
+    set length 1
+    set flop $first
+    while 1 {
+      set after [next_scan_pin $flop]
+      if {[lindex $after 0] eq "port"} {
+        set tail [[lindex $after 1] getName]
+        break
+      }
+      if {[lindex $after 0] ne "pin" || $length > 20000} {
+        error "eco patch: chain $chain breaks after [$flop getName]"
+      }
+      set flop [[lindex $after 1] getInst]
+      incr length
+    }
+    if {$tail ne "scan_out\[$chain\]"} {
+      error "eco patch: chain $chain ends on $tail"
+    }
+    lappend lengths $length
+  }
+  return $lengths
+}
+set start_lengths [chain_lengths]
 
 # stitch each new flop behind the nearest flop of its clock
 set stitch_report {}
@@ -462,7 +588,7 @@ foreach inst $added_registers {
   }
   set best ""
   foreach peer $peers {
-    set flop [$block findInst $peer]
+    set flop [$block findInst [db_name $peer]]
     if {$flop eq "NULL" || ![string match sg13g2_sdf* [[$flop getMaster] getName]]} {
       continue
     }
@@ -493,7 +619,7 @@ foreach inst $added_registers {
     set enable ""
     set best_far 0
     foreach peer $peers {
-      set other [$block findInst $peer]
+      set other [$block findInst [db_name $peer]]
       if {$other eq "NULL" || [[$other findITerm SCE] getNet] eq "NULL"} {
         continue
       }
@@ -544,6 +670,7 @@ foreach name $eco_removed {
 # same endpoints can take its place.
 set removed_cells {}
 set removed_places {}
+set dropped_new {}
 set queue $lost
 while {[llength $queue]} {
   set net [lindex $queue 0]
@@ -580,8 +707,14 @@ while {[llength $queue]} {
       }
     }
   }
-  lappend removed_cells [list [$cell getName] $master]
-  lappend removed_places [list [center $cell] $ends]
+  set index [lsearch -exact $new_cells $cell]
+  if {$index >= 0} {
+    set new_cells [lreplace $new_cells $index $index]
+    lappend dropped_new [$cell getName]
+  } else {
+    lappend removed_cells [list [$cell getName] $master]
+    lappend removed_places [list [center $cell] $ends]
+  }
   odb::dbInst_destroy $cell
 
   # drop the dead net and its antenna diodes
@@ -593,7 +726,7 @@ while {[llength $queue]} {
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
 }
-puts "eco patch: [llength $removed_cells] cells left without loads removed"
+puts "eco patch: [llength $removed_cells] cells left without loads removed, and [llength $dropped_new] new gates that nothing loads"
 foreach entry $removed_cells {
   puts "eco patch:   removed [lindex $entry 0] ([lindex $entry 1])"
 }
@@ -634,7 +767,7 @@ proc ends_of_cell {inst} {
   return $ends
 }
 set matched 0
-foreach inst $new_cells {
+foreach inst [expr {$eco_start_at_removed ? $new_cells : {}}] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
@@ -730,21 +863,33 @@ proc local_density {x y half} {
   expr {$total ? 1.0 - double($free) / $total : 1.0}
 }
 
-# local density where the new cells go
+# local density where the new cells go, by the unit that they serve
+# The rows are counted after the fillers and the dead cones are gone, so the
+# figure is the share of each row that start cells still hold.
+proc unit_of {inst} {
+  set ends [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? [list [plain [$inst getName]]] : [ends_of_cell $inst]}]
+  foreach {pattern unit} {u_link_* "connection managers (lane region)" u_data_buffer.g_bank* "bank arbiters (bank channels)"
+      u_data_buffer.g_* "data buffer queues (bank column)"} {
+    if {[llength [lsearch -all -glob $ends $pattern]]} {
+      return $unit
+    }
+  }
+  return "other units"
+}
 set half [expr {int($density_bin * $dbu)}]
 set density_report {}
-set worst 0.0
-set sum 0.0
+set units [dict create]
 foreach inst $new_cells {
   lassign [dict get $place [$inst getName]] x y
   set density [local_density $x $y $half]
-  set worst [expr {max($worst, $density)}]
-  set sum [expr {$sum + $density}]
+  dict lappend units [unit_of $inst] $density
   lappend density_report [list $density [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+dict for {unit values} $units {
+  puts [format "eco patch: row use within %.0f um of the new cells for the %s: %d cells, mean %.2f, worst %.2f" \
+    $density_bin $unit [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
 set density_report [lsort -real -decreasing -index 0 $density_report]
-puts [format "eco patch: row use within %.0f um of the new cells' estimates: mean %.2f, worst %.2f" \
-  $density_bin [expr {$sum / max(1, [llength $new_cells])}] $worst]
 foreach entry [lrange $density_report 0 9] {
   puts [format "eco patch:   %.2f at %s (%.1f, %.1f)" {*}$entry]
 }
@@ -765,8 +910,11 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-if {$eco_spread} {
-  global_placement -incremental -density $eco_place_density
+switch $eco_spread {
+  plain { global_placement -incremental -density $eco_place_density }
+  timing { global_placement -incremental -timing_driven -density $eco_place_density }
+  none {}
+  default { error "eco patch: eco_spread is $eco_spread, not plain, timing or none" }
 }
 
 # legalize the new cells around the locked start cells
@@ -809,6 +957,13 @@ foreach name $moved {
   puts "eco patch:   moved $name"
 }
 
+# compare the chains with the release's
+set chain_lengths [chain_lengths]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  puts [format "eco patch: chain %2d holds %5d flops, %5d in the release" $chain \
+    [lindex $chain_lengths $chain] [lindex $start_lengths $chain]]
+}
+
 # bounding-box wire of the nets on the new cells
 set new_names [dict create]
 foreach inst $new_cells {
@@ -845,6 +1000,11 @@ foreach net [$block getNets] {
 puts [format "eco patch: nets on the new cells span %.0f um by bounding box, the longest %.0f um (%s)" \
   [expr {$wire / double($dbu)}] [expr {$longest / double($dbu)}] $long_name]
 
+# setup on the placement, before routing
+estimate_parasitics -placement
+puts [format "eco patch: worst setup %.3f ns and hold %.3f ns on the placement, at the slow corner" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
 # supplies of the new cells
 global_connect
 
@@ -873,6 +1033,7 @@ puts $figures "cells_removed [llength $removed_cells]"
 puts $figures "endpoints_rewired [llength $rewired]"
 puts $figures "start_cells_moved [llength $moved]"
 puts $figures "nets_rerouted $rerouted"
+puts $figures "chain_lengths $chain_lengths"
 close $figures
 set names [open $reports/patch_cells.txt w]
 foreach inst $new_cells {

@@ -11,13 +11,36 @@ set_wires
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# lock every cell, so that repair and legalizing move none of them
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  $inst setPlacementStatus LOCKED
+# hold every start cell as it is
+# The cells that the patch added may be sized and moved by the repair; every
+# other cell is locked in place and kept from sizing and removal.
+set added [dict create]
+set listing [open $reports/patch_cells.txt]
+foreach line [split [read $listing] "\n"] {
+  if {[lindex $line 0] eq "added"} {
+    dict set added [lindex $line 1] 1
+  }
 }
+close $listing
+set before [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  if {[dict exists $added $name]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "eco repair: [llength [dict keys $added]] cells of the patch open to repair, [expr {[dict size $before] - [dict size $added]}] start cells held"
 proc unlock {} {
+  foreach inst $::held {
+    $inst setDoNotTouch 0
+  }
   dict for {name entry} $::before {
     set inst [$::block findInst $name]
     if {$inst ne "NULL"} {
@@ -43,31 +66,35 @@ proc under_margin {side margin} {
 
 # time on extracted parasitics
 # The SRAM pins are counted by sign-off on its own Liberty models only.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+run_hook eco_extract
 set hold_ends [under_margin min $eco_hold_margin]
 set setup_ends [under_margin max $eco_setup_margin]
 puts [format "eco repair: before repair, worst setup %.3f ns, worst hold %.3f ns; %d ends under the hold margin, %d under the setup margin" \
   [sta::worst_slack -max] [sta::worst_slack -min] $hold_ends $setup_ends]
 
-# repair slew, load and fanout, then hold, then setup
-# No cell is moved or removed: the repair sizes cells and adds new ones, which
-# are legalized around the locked start cells.
+# repair hold first, on its own, where an end misses the hold margin
+set repaired 0
 set_max_transition $repair_max_slew [current_design]
-global_route -start_incremental
-repair_design
-set hold_ends [under_margin min $eco_hold_margin]
+run_hook eco_repair_options
 if {$hold_ends} {
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/repair_drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer
+  run_hook eco_extract
+  set repaired 1
 }
-set setup_ends [under_margin max $eco_setup_margin]
-if {$setup_ends} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffer_removal -skip_remap
+
+# then limits, setup and hold in rounds on extracted parasitics, routing each
+if {[under_margin min $eco_hold_margin] || [under_margin max $eco_setup_margin]} {
+  run_hook eco_routed_repair
+  run_hook eco_extract
+  set repaired 1
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/repair_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer
-set repaired 1
+puts [format "eco repair: after the rounds, worst setup %.3f ns, worst hold %.3f ns; %d ends under the hold margin, %d under the setup margin" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [under_margin min $eco_hold_margin] [under_margin max $eco_setup_margin]]
 
 # repair antennas and route again until clean
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -91,27 +118,40 @@ unlock
 check_placement
 
 # what the repair changed
-set moved 0
-set resized 0
+set moved [dict create start 0 patch 0]
+set resized [dict create start 0 patch 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     continue
   }
   lassign [dict get $before $name] location master
+  set kind [expr {[dict exists $added $name] ? "patch" : "start"}]
   if {[$inst getLocation] ne $location} {
-    incr moved
-    puts "eco repair:   moved $name"
+    dict incr moved $kind
+    if {$kind eq "start"} {
+      puts "eco repair:   moved start cell $name"
+    }
   }
   if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-    puts "eco repair:   resized $name from $master to [[$inst getMaster] getName]"
+    dict incr resized $kind
+    if {$kind eq "start"} {
+      puts "eco repair:   resized start cell $name from $master to [[$inst getMaster] getName]"
+    }
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco repair: $added cells added, $resized resized, $moved moved"
+set removed_start 0
+dict for {name entry} $before {
+  if {![dict exists $added $name] && [$block findInst $name] eq "NULL"} {
+    incr removed_start
+    puts "eco repair:   removed start cell $name"
+  }
+}
+set added_count [expr {[llength [$block getInsts]] - [dict size $before] + $removed_start}]
+puts [format "eco repair: %d cells added, %d cells of the patch resized and %d moved, %d start cells resized, %d moved and %d removed" \
+  $added_count [dict get $resized patch] [dict get $moved patch] [dict get $resized start] [dict get $moved start] $removed_start]
 if {$repaired} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  run_hook eco_extract
 }
 puts [format "eco repair: after repair, worst setup %.3f ns, worst hold %.3f ns (SRAM pins included)" \
   [sta::worst_slack -max] [sta::worst_slack -min]]

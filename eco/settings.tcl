@@ -14,13 +14,18 @@ set density_bin 20.0
 # A leaf farther than the tree's cluster diameter would stretch its wire
 # beyond what the tree builder allowed, so a new leaf buffer is added instead.
 set leaf_reach 60.0
-set leaf_buffer_cell sg13g2_buf_2
 
 # placement of the new cells
 # The start fills the rows around the new logic to about 95%, so the placer
 # may pack the new cells that tightly where it finds room.
 set eco_place_density 0.9
-set eco_spread 1
+set eco_spread plain
+set eco_start_at_removed 1
+foreach name {eco_spread eco_start_at_removed eco_place_density} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+  }
+}
 set eco_max_displacement 40
 
 # repair
@@ -30,3 +35,4 @@ set eco_max_displacement 40
 set eco_hold_margin 0.015
 set eco_setup_margin $routed_setup_margin
 set antenna_rounds 4
+set repair_rounds 3

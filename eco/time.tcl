@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 set_wires
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+run_hook eco_extract
 
 # worst slack and failing endpoints
 # The SRAM pins are left out: sign-off times them on Liberty models of its
