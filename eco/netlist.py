@@ -246,6 +246,13 @@ class Netlist:
             if direction == "output" and name not in self.aliases:
                 self.loads[name].append(("port", name))
 
+    def rename(self, mapping):
+        """Give cells other names, and connect the netlist again."""
+        self.cells = {mapping.get(name, name): entry for name, entry in self.cells.items()}
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self._connect()
+
     def resolve(self, net):
         seen = 0
         while net in self.aliases and self.ports.get(net) != "input":
