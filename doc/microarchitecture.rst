@@ -245,26 +245,45 @@ done in order per port. A write and a later read of the same word by
 different ports are ordered only by the units that issue them.
 
 The arbiter is a round robin over the five ports, indexed 0 to 4 as lane A,
-lane B, response write, data read and response read. Its pointer L is the
-port last granted in a cycle where two or more requesters met, and the ports
-after L come first. In release 1.1 the data reader may also take the bank out
-of turn. Each port counts the cycles in which its queue head was refused
-(``head_waited``, 3 bits, cleared when the head is empty or popped), and the
-data reader is granted ahead of the rotation when every other requester p at
-the bank meets ``waited(p) + 1 + ((p - L - 1) mod 5) <= 4``. Such a grant
-leaves the pointer where it is. In every other cycle the rotation decides.
-Release 1.0 used the rotation alone, and there the data reader could fall
-into step with both lanes writing every other cycle and read one word in two
-cycles.
+lane B, response write, data read and response read. The ports after its
+pointer L come first, and the grant is this rotation alone. Release 1.0
+moved the pointer to the winner in a cycle where two or more requesters met
+and left it otherwise; there the data reader could fall into step with both
+lanes writing every other cycle and read one word in two cycles, because the
+rotation gave every meeting of the reader and lane B to lane B.
 
-The term ``(p - L - 1) mod 5`` is the number of places between the pointer
-and p, which is the most that the rotation can still refuse p while the
-pointer stays. A rotation grant to another port moves the pointer past that
-port, so p loses at least one place for each refusal. An out-of-turn grant
-costs p one refusal and leaves its places unchanged, and the rule allows it
-only while refusals and places add up to four or fewer. No requester is
-therefore refused more than four times, the same bound as plain rotation, so
-the page, response slot and command slot ordering margins are unchanged.
+In release 1.1 only the pointer's next value changes. Each port counts the
+cycles in which its queue head was refused (``head_waited``, 3 bits, cleared
+when the head is empty or popped). In each cycle:
+
+* if the data reader asks and is refused, the pointer goes to the winner, as
+  in plain rotation, so the reader comes next;
+* otherwise, if every port p that asks and is refused in this cycle meets
+  ``waited(p) + 1 + ((p - 3) mod 5) <= 4``, the pointer goes to port 2, just
+  before the data reader, so the reader goes first at this bank from the next
+  cycle on;
+* otherwise, where some refused port would break that, the pointer goes to
+  the winner.
+
+A cycle with one requester or none refuses no port, so the pointer then goes
+before the reader.
+
+The grant logic and the paths from the queue heads through the grants to the
+pops are those of release 1.0; only the pointer's input and the refusal
+counts are new.
+
+The bound rests on one invariant: for every port p that asks, its refusals so
+far plus the number of ports ahead of it in the present order (its places,
+``(p - L - 1) mod 5``) are at most four. A port that starts to ask has no
+refusals and at most four places. A grant by rotation to another port moves
+the pointer to that port, which stood ahead of p, so p loses at least one
+place for the refusal that it gains. A move to the place before the reader puts
+p at ``(p - 3) mod 5`` places, and the rule makes that move only where every
+refused port then still meets the invariant. No port is therefore refused
+more than four times, the bound of plain rotation, so the page, response
+slot and command slot ordering margins are unchanged. The data buffer's unit
+bench shows the rule doing its work: with the safety condition taken out,
+``one_bank_saturated`` sees a lane write wait over 1,000 cycles.
 
 Transport to target port
 ------------------------

@@ -330,16 +330,20 @@ two lane writers, the response writer, the target port reader and the
 response reader. A requester that is refused keeps its request and is served
 within five cycles, and sequential streams fall into step after one conflict.
 
-In release 1.1 the target port reader (the data reader) may also take a bank
-out of turn. Each port counts the refusals of its queue head, and the reader
-goes first only where every other requester at that bank would still be
-served within its five cycles, counting its refusals so far, this one and
-its places behind the rotation pointer. Such a grant leaves the pointer where
-it is. With plain rotation, as in release 1.0, the reader could fall into
-step with both lane writers at half rate (1,509 words in 3,000 cycles, where
-the backend's rate needs 2 in 3), because the rotation gave every meeting of
-the reader and one lane to the lane. The Unit interfaces document, section
-Data buffer ports, gives the argument for the bound.
+In release 1.1 each bank's arbiter favours the target port reader (the data
+reader) through its rotation pointer alone; the grant stays the plain
+rotation. Each port counts the refusals of its queue head. A meeting that the
+reader loses moves the pointer to the winner, as before. In any other cycle
+the pointer goes to the place just before the reader, so that the reader
+wins the bank's next meeting, but only where every requester refused in that
+cycle would still be served within its five cycles, counting its refusals so
+far, this one and its places behind the reader; where one would not, a
+meeting moves the pointer to the winner. With plain rotation, as in release
+1.0, the reader could fall into step with both lane writers at half rate
+(1,509 words in 3,000 cycles, where the backend's rate needs 2 in 3),
+because the rotation gave every meeting of the reader and one lane to the
+lane. The Unit interfaces document, section Data buffer ports, gives the
+argument for the bound.
 
 The load is light. The two lanes write at most one word every two core cycles
 each, and the target port reads at most 8 bytes per tgt cycle, or 0.67 words
@@ -1176,9 +1180,9 @@ stays at the release 1.0 RTL and make still rebuilds that release's final
 database from it. The release 1.1 RTL is the 1.0 RTL with the patch
 ``eco/rtl.patch`` applied to a copy (``make eco-src``), and its test changes
 are the patch ``eco/tests.patch``. The patch bounds the connection close and
-adds BREAK (section Ordering and replay rules) and lets the data reader take
-a bank out of turn (section Bank interleave), the two functional open points
-of release 1.0.
+adds BREAK (section Ordering and replay rules) and lets each bank's rotation
+pointer favour the data reader (section Bank interleave), the two functional
+open points of release 1.0.
 
 Open points
 -----------

@@ -1,8 +1,8 @@
 diff --git a/rtl/ssp_bank_arbiter.sv b/rtl/ssp_bank_arbiter.sv
-index ea159bd..9710c87 100644
+index ea159bd..c095cb2 100644
 --- a/rtl/ssp_bank_arbiter.sv
 +++ b/rtl/ssp_bank_arbiter.sv
-@@ -1,30 +1,62 @@
+@@ -1,30 +1,61 @@
  // Bank round-robin arbiter
  
  module ssp_bank_arbiter #(
@@ -19,52 +19,53 @@ index ea159bd..9710c87 100644
  );
  
    logic [REQUESTERS-1:0] last_grant;
-+  logic [REQUESTERS-1:0] pointer;
    logic [REQUESTERS-1:0] after_last;
    logic [REQUESTERS-1:0] masked;
-+  logic [REQUESTERS-1:0] rotation;
-+  logic                  reader_first;
++  logic                  meet;
++  logic                  reader_refused;
++  logic                  reader_next;
  
    // requesters after the last grant go first
    assign after_last = ~((last_grant << 1) - REQUESTERS'(1));
    assign masked = request & after_last;
--  assign grant = (masked != '0) ? (masked & (~masked + REQUESTERS'(1))) : (request & (~request + REQUESTERS'(1)));
-+  assign rotation = (masked != '0) ? (masked & (~masked + REQUESTERS'(1))) : (request & (~request + REQUESTERS'(1)));
-+
-+  // Decode the top pointer bit from the others, which is exact because the
-+  // pointer is one-hot. The rotation never reads that flop, so it is left
-+  // without a load and synthesis removes it in every bank.
-+  assign pointer = {last_grant[REQUESTERS-2:0] == '0, last_grant[REQUESTERS-2:0]};
-+
-+  // The reader may take the bank out of turn only if every other requester
-+  // is still served within REQUESTERS cycles. With the pointer held, the
-+  // rotation refuses a requester at most once for each place between the
-+  // pointer and it, so a requester is safe while its refusals so far, the
-+  // one taken here and those places add up to REQUESTERS - 1 or fewer.
+   assign grant = (masked != '0) ? (masked & (~masked + REQUESTERS'(1))) : (request & (~request + REQUESTERS'(1)));
++  assign meet = (request & (request - REQUESTERS'(1))) != '0;
++  assign reader_refused = request[READER] && !grant[READER];
+ 
+-  // Move the pointer only when two or more requesters meet. Moving it on a
+-  // lone request let a lane writer that was refused once win every later
+-  // meeting with the page reader on each bank, which then read at half rate.
++  // The pointer may go to the place just before the reader, so that the
++  // reader wins its next meeting, only if every requester refused in this
++  // cycle is still served within REQUESTERS cycles from that place: its
++  // refusals so far, the one taken here and the requesters ahead of it in
++  // the new order add up to REQUESTERS - 1 or fewer. Only the pointer
++  // changes; the grant is the plain rotation.
 +  always_comb begin
-+    reader_first = request[READER];
-+    for (int last = 0; last < REQUESTERS; last++) begin
-+      for (int port = 0; port < REQUESTERS; port++) begin
-+        if (port != READER && pointer[last] && request[port]
-+            && int'(waited[port]) + (port - last + REQUESTERS - 1) % REQUESTERS > REQUESTERS - 2) begin
-+          reader_first = 1'b0;
-+        end
++    reader_next = 1'b1;
++    for (int port = 0; port < REQUESTERS; port++) begin
++      if (port != READER && request[port] && !grant[port]
++          && int'(waited[port]) + 1 + (port - READER + REQUESTERS) % REQUESTERS > REQUESTERS - 1) begin
++        reader_next = 1'b0;
 +      end
 +    end
 +  end
 +
-+  assign grant = reader_first ? REQUESTERS'(1) << READER : rotation;
- 
-   // Move the pointer only when two or more requesters meet. Moving it on a
-   // lone request let a lane writer that was refused once win every later
-   // meeting with the page reader on each bank, which then read at half rate.
-+  // A grant taken out of turn leaves it too, so that no other requester
-+  // moves back in the rotation.
++  // A meeting that the reader loses moves the pointer to the winner, so the
++  // reader comes next in the rotation. Otherwise the pointer goes just before
++  // the reader where that is safe, and the reader, once through, stays first
++  // at this bank: the rotation alone gave every meeting of the reader and
++  // lane B to lane B, with the reader in step with both lanes at half rate.
++  // Where it is not safe, a meeting moves the pointer to the winner.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        last_grant <= REQUESTERS'(1) << (REQUESTERS - 1);
 -    end else if ((request & (request - REQUESTERS'(1))) != '0) begin
-+    end else if (!reader_first && (request & (request - REQUESTERS'(1))) != '0) begin
++    end else if (meet && reader_refused) begin
++      last_grant <= grant;
++    end else if (reader_next) begin
++      last_grant <= REQUESTERS'(1) << ((READER + REQUESTERS - 1) % REQUESTERS);
++    end else if (meet) begin
        last_grant <= grant;
      end
    end
