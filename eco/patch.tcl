@@ -243,28 +243,32 @@ foreach item $redefinitions {
   add_neighbour $inst [list fixed [center $driver]]
   add_neighbour $inst [list fixed [center $driver]]
 }
-for {set round 0} {$round < 30} {incr round} {
-  set next [dict create]
-  foreach inst $new_cells {
-    set name [$inst getName]
-    if {![dict exists $neighbours $name]} {
-      dict set next $name [dict get $place $name]
-      continue
+proc settle {rounds} {
+  global new_cells neighbours place
+  for {set round 0} {$round < $rounds} {incr round} {
+    set next [dict create]
+    foreach inst $new_cells {
+      set name [$inst getName]
+      if {![dict exists $neighbours $name]} {
+        dict set next $name [dict get $place $name]
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach neighbour [dict get $neighbours $name] {
+        lassign $neighbour kind value
+        set point [expr {$kind eq "fixed" ? $value : [dict get $place $value]}]
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+      }
+      dict set next $name [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach neighbour [dict get $neighbours $name] {
-      lassign $neighbour kind value
-      set point [expr {$kind eq "fixed" ? $value : [dict get $place $value]}]
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
-      incr count
-    }
-    dict set next $name [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    set place $next
   }
-  set place $next
 }
+settle $eco_first_rounds
 
 # a net and the nets that its buffers drive, each with the pin of it
 # nearest a point is found later; here each tap keeps its driver's place
@@ -315,6 +319,41 @@ proc position_of {inst} {
   }
   return [center $inst]
 }
+# New loads reach a database net through a tap buffer of their own, one for
+# each database net, so that the start cells' own paths see one small load
+# more and no long wire: without it, start gates that the repair may not
+# size drove the new loads far off, and start paths lost up to 1.6 ns.
+set taps [dict create]
+set tap_count 0
+set direct_loads 0
+proc tap_of {net inst} {
+  set name [$net getName]
+  if {[string match "${::eco_prefix}_tap_net_*" $name] || [dict exists $::new_nets $name]} {
+    return $net
+  }
+  # a load next to a pin of the net joins it at once: a tap there would only
+  # take a site in rows that are already full
+  set here [position_of $inst]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![dict exists $::place [$cell getName]] && [distance $here [center $cell]] <= $::tap_reach * $::dbu} {
+      incr ::direct_loads
+      return $net
+    }
+  }
+  if {![dict exists $::taps $name]} {
+    incr ::tap_count
+    set buffer [new_inst $::tap_buffer_cell ${::eco_prefix}_tap_$::tap_count]
+    set out [new_net ${::eco_prefix}_tap_net_$::tap_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    touch $net
+    dict set ::taps $name [list $buffer $out {}]
+  }
+  lassign [dict get $::taps $name] buffer out loads
+  dict set ::taps $name [list $buffer $out [lappend loads [position_of $inst]]]
+  return $out
+}
 set ties 0
 set clock_pins {}
 foreach item $pending {
@@ -352,6 +391,7 @@ foreach item $pending {
         set net [lindex $best 0]
         lappend over_limit [$net getName]
       }
+      set net [tap_of $net $inst]
     }
     port {
       set net [lindex [reference_net port $value ""] 0]
@@ -374,6 +414,31 @@ foreach item $pending {
   [$inst findITerm $pin] connect $net
   touch $net
 }
+# each tap buffer starts at the pin of its database net that lies nearest
+# the mean of its new loads, which adds the least wire to that net
+dict for {name entry} $taps {
+  lassign $entry buffer out loads
+  set sum_x 0
+  set sum_y 0
+  foreach point $loads {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set mean [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set best ""
+  foreach iterm [[$block findNet $name] getITerms] {
+    set cell [$iterm getInst]
+    if {$cell eq $buffer || [dict exists $place [$cell getName]] || [[$cell getMaster] isBlock]} {
+      continue
+    }
+    set far [distance $mean [center $cell]]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far [center $cell]]
+    }
+  }
+  dict set place [$buffer getName] [expr {$best eq "" || !$tap_at_net ? $mean : [lindex $best 1]}]
+}
+puts "eco patch: $tap_count database nets reach their far new loads through a tap buffer, $direct_loads new loads join a database net next to one of its pins"
 puts "eco patch: [llength $pending] pins connected, [llength $over_limit] database nets taken past the fanout limit"
 foreach name [lsort -unique $over_limit] {
   puts "eco patch:   over the fanout limit: $name"
@@ -768,7 +833,7 @@ proc ends_of_cell {inst} {
 }
 set matched 0
 foreach inst [expr {$eco_start_at_removed ? $new_cells : {}}] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match "${eco_prefix}_tap_*" [$inst getName]]} {
     continue
   }
   set ends [ends_of_cell $inst]
@@ -795,6 +860,42 @@ foreach inst [expr {$eco_start_at_removed ? $new_cells : {}}] {
   }
 }
 puts "eco patch: $matched new gates start at a removed gate of the same endpoints"
+
+# or at the mean place of the start cells and new registers that they feed,
+# so that a gate sits by the registers that its value must reach
+if {$eco_start_at_ends} {
+  set at_ends 0
+  foreach inst $new_cells {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match "${eco_prefix}_tap_*" [$inst getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach end [ends_of_cell $inst] {
+      set cell [$block findInst [db_name $end]]
+      if {$cell eq "NULL"} {
+        continue
+      }
+      lassign [position_of $cell] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count} {
+      dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      incr at_ends
+    }
+  }
+  puts "eco patch: $at_ends new gates start at the mean place of the registers that they feed"
+}
+
+# then let every new cell settle between its neighbours from there, so that a
+# chain of new gates runs straight between its fixed ends
+if {$eco_settle_rounds} {
+  settle $eco_settle_rounds
+  puts "eco patch: new cells settled between their neighbours in $eco_settle_rounds rounds"
+}
 
 
 # free sites of every row, with the start cells, macros and blockages taken out
@@ -916,6 +1017,21 @@ switch $eco_spread {
   none {}
   default { error "eco patch: eco_spread is $eco_spread, not plain, timing or none" }
 }
+# the timing-driven placer buffers and takes buffers out on its own
+proc refresh_new_cells {} {
+  set ::new_cells {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      lappend ::new_cells $inst
+    }
+  }
+}
+refresh_new_cells
+foreach inst $new_cells {
+  if {![dict exists $place [$inst getName]]} {
+    dict set place [$inst getName] [$inst getLocation]
+  }
+}
 
 # legalize the new cells around the locked start cells
 # Each start cell gets its own status back afterwards.
@@ -956,6 +1072,67 @@ puts [format "eco patch: legalizing moved %d new cells over %.0f um, the farthes
 foreach name $moved {
   puts "eco patch:   moved $name"
 }
+
+# repair the new logic on the placement, with every start cell held
+# The copied gates come from synthesis at the smallest sizes and now drive
+# wires across the bank channels, and some start nets gain loads far away.
+# Start cells keep their size and place; the repair sizes the new gates and
+# buffers the nets that reach them, and its buffers join the patch.
+set held {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+# nets that start cells drive keep their loads, so that the repair neither
+# takes out a tap buffer nor hangs a new load on a start net
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne "" && [dict exists $start_cells [[$driver getInst] getName]]
+      && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+puts [format "eco patch: worst setup %.3f ns on the placement before its repair, at the slow corner" [sta::worst_slack -max]]
+if {$eco_place_repair} {
+  set_max_transition $repair_max_slew [current_design]
+  run_hook eco_repair_options
+  repair_design
+  repair_timing -setup -setup_margin $eco_place_setup_margin
+  detailed_placement
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+dict for {name entry} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus [lindex $entry 2]
+  }
+}
+check_placement
+set before_repair [llength $new_cells]
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+set repair_cells [expr {[llength $new_cells] - $before_repair}]
+puts "eco patch: the placement repair added $repair_cells cells"
 
 # compare the chains with the release's
 set chain_lengths [chain_lengths]

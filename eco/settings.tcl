@@ -8,6 +8,13 @@ set shift_sdc $::env(SHIFT_SDC)
 # exceptions can find them.
 set eco_prefix eco11
 set fanout_limit 8
+# buffer between a database net and its new loads
+set tap_buffer_cell sg13g2_buf_2
+# a new load within this reach (um) of a pin of its database net joins it
+set tap_reach 0.0
+# a tap buffer starts at its database net's pin nearest its loads (1) or at
+# the mean of its loads (0)
+set tap_at_net 1
 set density_bin 20.0
 
 # clock and scan hook-up
@@ -21,12 +28,19 @@ set leaf_reach 60.0
 set eco_place_density 0.9
 set eco_spread plain
 set eco_start_at_removed 1
-foreach name {eco_spread eco_start_at_removed eco_place_density} {
+set eco_first_rounds 30
+set eco_settle_rounds 30
+set eco_place_repair 1
+set eco_start_at_ends 1
+foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds eco_settle_rounds eco_place_repair eco_start_at_ends tap_reach tap_at_net} {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
   }
 }
 set eco_max_displacement 40
+# setup margin of the repair on the placement: the routed patch read about
+# 3 ns worse than its placement estimate, and the routed repair mends little
+set eco_place_setup_margin 0.3
 
 # repair
 # Hold is repaired up to the release's own worst hold slack, so that the
