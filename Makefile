@@ -84,7 +84,7 @@ ECO_SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)-eco
 
 $(ECO_DIR)/src.inputs: $(ECO_SOURCES) $(wildcard eco/rtl.patch eco/tests.patch) FORCE
 	$(content_stamp)
-$(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py FORCE
+$(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py eco/clone.txt FORCE
 	$(content_stamp)
 $(ECO_DIR)/patch.inputs: $(ECO_START) $(ECO_DIR)/cone.tcl flow/settings.tcl eco/settings.tcl eco/patch.tcl FORCE
 	$(content_stamp)
@@ -156,7 +156,7 @@ $(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.inputs
 	@$(PYTHON) eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --final $(FLOW_DIR)/8_eco.v \
 	  --lef $(ECO_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(ECO_LEF)/$(macro).lef) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --log $(ECO_DIR)/cone_proof.log --out $@ > $(ECO_DIR)/cone.log 2>&1; status=$$?; \
+	  --clone "$$(cat eco/clone.txt)" --log $(ECO_DIR)/cone_proof.log --out $@ > $(ECO_DIR)/cone.log 2>&1; status=$$?; \
 	  grep -v "^cone:   " $(ECO_DIR)/cone.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "eco cone: FAIL, see $(ECO_DIR)/cone.log"; exit 1; fi
 

@@ -209,7 +209,10 @@ def tcl(value):
 
 
 class Patch:
-    def __init__(self, old, new, final, prefix, functions, log):
+    def __init__(self, old, new, final, prefix, functions, log, clone=None):
+        self.clone_pattern = re.compile(clone) if clone else None
+        self.clones = {}
+        self.clone_fanout = set()
         self.functions = functions
         self.log = log
         self.old = old
@@ -264,6 +267,7 @@ class Patch:
         self.added = sorted(new_registers - old_registers)
         self.removed = sorted(old_registers - new_registers)
         self.new_points = new_points
+        self.find_clones()
 
         # gates of the release netlist that the final database still drives
         # from the same cell carry the same signal there
@@ -289,6 +293,45 @@ class Patch:
                 continue
             signature = self.new_signatures.of(new_points[(inst, pin)])
             self.anchors[signature].append(("at", inst, pin))
+
+    def find_clones(self):
+        """Registers whose changed logic gets a copy of its own next to the patch.
+
+        A cloned register keeps its place and loads in the database and takes
+        its new next state from the patch, and a new twin beside the patch
+        carries the same state for the patch's own logic. That logic is then
+        built from the twin and other registers, and reads no database net
+        that depends on the register, so it hangs no new load on the crowded
+        rows around the original.
+        """
+        if not self.clone_pattern:
+            return
+        changed = {inst for inst, pin in self.changed}
+        for name, (master, pins) in sorted(self.new.cells.items()):
+            if kind_of(master) == "register" and self.clone_pattern.fullmatch(name) and name in changed \
+                    and name in self.final.cells and name not in self.added:
+                self.clones[name] = f"{register_base(name)}_clone"
+        # nets that depend on a cloned register through logic alone
+        queue = []
+        for name in self.clones:
+            master, pins = self.new.cells[name]
+            for pin, net in pins.items():
+                if self.new.library.direction(master, pin) == "output":
+                    queue.append(self.new.resolve(net))
+        while queue:
+            net = queue.pop()
+            if net in self.clone_fanout:
+                continue
+            self.clone_fanout.add(net)
+            for inst, pin in self.new.loads.get(net, []):
+                if inst == "port":
+                    continue
+                master, pins = self.new.cells[inst]
+                if kind_of(master) not in ("logic", "inverter", "buffer"):
+                    continue
+                for out_pin, out_net in pins.items():
+                    if self.new.library.direction(master, out_pin) == "output":
+                        queue.append(self.new.resolve(out_net))
 
     # check that every name the patch leans on is in the final database
     def check_final(self):
@@ -323,7 +366,16 @@ class Patch:
             leaf_inst, leaf_pin = inst.rsplit("/", 1)
             if leaf_inst in self.added:
                 return ["net", self.register_net(leaf_inst, leaf_pin)]
+            if leaf_inst in self.clones:
+                return ["net", self.register_net(self.clones[leaf_inst], leaf_pin)]
             return ["pick", [("out", leaf_inst, leaf_pin)] + candidates]
+        if net in self.clone_fanout:
+            # built anew from the twins, with no database net of the same value
+            if kind == "buffer":
+                return self.source(self.new.cells[inst][1]["A"])
+            if kind == "port":
+                return ["pick", [("port", inst, "")]]
+            return ["net", self.copy(inst)]
         if kind == "port":
             return ["pick", [("port", inst, "")] + candidates]
         candidates += self.kept_nets.get(signature, [])[:8]
@@ -412,6 +464,20 @@ class Patch:
                 else:
                     connections.append([pin, self.source(net)])
             self.registers.append([name, SCAN_TWIN[master], outputs, connections])
+        for name, twin in sorted(self.clones.items()):
+            master, pins = self.new.cells[name]
+            connections = []
+            outputs = []
+            for pin, net in sorted(pins.items()):
+                direction = self.new.library.direction(master, pin)
+                if direction == "output":
+                    outputs.append([pin, self.register_net(twin, pin)])
+                elif pin == "CLK":
+                    clock = self.new_signatures.of(self.new.net_of(name, "CLK"))
+                    connections.append([pin, ["clock", self.clock_peers(name), clock]])
+                else:
+                    connections.append([pin, self.source(net)])
+            self.registers.append([twin, SCAN_TWIN.get(master, master), outputs, connections])
         self.rewired = []
         for point in self.changed:
             inst, pin = point
@@ -471,6 +537,10 @@ class Patch:
               f"{len(self.undecided)} undecided", file=stream)
         print(f"cone: {len(self.changed)} endpoints changed, {len(self.added)} registers added, "
               f"{len(self.removed)} removed", file=stream)
+        print(f"cone: {len(self.clones)} changed registers get a twin beside the patch, "
+              f"{len(self.clone_fanout)} nets of the new netlist depend on them", file=stream)
+        for name, twin in sorted(self.clones.items()):
+            print(f"cone:   twin {twin} of {name}", file=stream)
         for inst, pin in self.undecided:
             print(f"cone:   undecided, copied as changed: {inst}/{pin}", file=stream)
         units = defaultdict(int)
@@ -509,6 +579,7 @@ def main():
     parser.add_argument("--log", required=True, help="log of the equivalence proofs")
     parser.add_argument("--prefix", default="eco11")
     parser.add_argument("--out", required=True, help="Tcl patch data")
+    parser.add_argument("--clone", help="changed registers (a regular expression) that get a twin beside the patch")
     args = parser.parse_args()
     sys.setrecursionlimit(10000)
 
@@ -523,7 +594,7 @@ def main():
               f"which differs only in the flop type")
         functions = equal.Functions(args.liberty)
         open(args.log, "w").close()
-        patch = Patch(old, new, final, args.prefix, functions, args.log)
+        patch = Patch(old, new, final, args.prefix, functions, args.log, clone=args.clone)
         print("cone: comparing the endpoints")
         patch.compare()
         patch.check_final()
