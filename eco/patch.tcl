@@ -306,6 +306,69 @@ proc buffer_tree {root} {
   return $taps
 }
 
+# room in the rows around a point, from a grid of 10 um bins over the start
+# cells as they stand before the patch (dead cells still counted, fillers
+# gone), so that a tap buffer can go by a pin of its net that has free sites
+# near it instead of being pushed hundreds of um off by legalizing
+set room_bin [expr {int(10 * $dbu)}]
+set room [dict create]
+proc build_room {} {
+  global block room room_bin
+  set room [dict create]
+  set step [expr {int($::row_height * $::dbu)}]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [expr {[$box yMin] - [$box yMin] % $step}]} {$y < [$box yMax]} {incr y $step} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set by [expr {$y / $room_bin}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $room_bin} {
+      set bx [expr {$x / $room_bin}]
+      dict set room "$bx,$by" total [expr {[dict exists $room "$bx,$by"] ? [dict get $room "$bx,$by" total] + $room_bin : $room_bin}]
+      if {![dict exists $room "$bx,$by" used]} {
+        dict set room "$bx,$by" used 0
+      }
+    }
+    if {[dict exists $taken $y]} {
+      foreach interval [dict get $taken $y] {
+        lassign $interval x0 x1
+        for {set x $x0} {$x < $x1} {set x [expr {($x / $room_bin + 1) * $room_bin}]} {
+          set end [expr {min($x1, ($x / $room_bin + 1) * $room_bin)}]
+          set key "[expr {$x / $room_bin}],$by"
+          if {[dict exists $room $key]} {
+            dict set room $key used [expr {[dict get $room $key used] + $end - $x}]
+          }
+        }
+      }
+    }
+  }
+}
+proc roomy {point} {
+  global room room_bin
+  lassign $point x y
+  set total 0
+  set used 0
+  for {set dx -1} {$dx <= 1} {incr dx} {
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      set key "[expr {$x / $room_bin + $dx}],[expr {$y / $room_bin + $dy}]"
+      if {[dict exists $room $key]} {
+        incr total [dict get $room $key total]
+        incr used [dict get $room $key used]
+      }
+    }
+  }
+  expr {$total > 0 && double($used) / $total <= $::tap_room}
+}
+build_room
+
 # connect every pending pin
 # A pick takes the nearest candidate whose net has room under the fanout
 # limit, and the nearest one where none has.
@@ -326,6 +389,7 @@ proc position_of {inst} {
 set taps [dict create]
 set tap_count 0
 set direct_loads 0
+set roomy_picks 0
 proc tap_of {net inst} {
   set name [$net getName]
   if {[string match "${::eco_prefix}_tap_net_*" $name] || [dict exists $::new_nets $name]} {
@@ -367,11 +431,23 @@ foreach item $pending {
     pick {
       set best ""
       set best_room ""
+      set best_roomy ""
       foreach candidate $value {
         foreach tap [buffer_tree [lindex [reference_net {*}$candidate] 0]] {
           lassign $tap net at
           if {[$net isDoNotTouch]} {
             continue
+          }
+          foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[dict exists $::place [$cell getName]] || [[$cell getMaster] isBlock]} {
+              continue
+            }
+            set pin_at [center $cell]
+            set pin_far [distance $here $pin_at]
+            if {($best_roomy eq "" || $pin_far < [lindex $best_roomy 1]) && [roomy $pin_at]} {
+              set best_roomy [list $net $pin_far]
+            }
           }
           set far [distance $here $at]
           if {$best eq "" || $far < [lindex $best 1]} {
@@ -385,7 +461,10 @@ foreach item $pending {
       if {$best eq ""} {
         error "eco patch: no usable database net for [$inst getName]/$pin"
       }
-      if {$best_room ne ""} {
+      if {$best_roomy ne "" && $tap_reach == 0} {
+        set net [lindex $best_roomy 0]
+        incr roomy_picks
+      } elseif {$best_room ne ""} {
         set net [lindex $best_room 0]
       } else {
         set net [lindex $best 0]
@@ -432,13 +511,16 @@ dict for {name entry} $taps {
       continue
     }
     set far [distance $mean [center $cell]]
+    if {![roomy [center $cell]]} {
+      set far [expr {$far + 1000000000}]
+    }
     if {$best eq "" || $far < [lindex $best 0]} {
       set best [list $far [center $cell]]
     }
   }
   dict set place [$buffer getName] [expr {$best eq "" || !$tap_at_net ? $mean : [lindex $best 1]}]
 }
-puts "eco patch: $tap_count database nets reach their far new loads through a tap buffer, $direct_loads new loads join a database net next to one of its pins"
+puts "eco patch: $tap_count database nets reach their far new loads through a tap buffer, $direct_loads new loads join a database net next to one of its pins, $roomy_picks loads take a net with free sites by one of its pins"
 puts "eco patch: [llength $pending] pins connected, [llength $over_limit] database nets taken past the fanout limit"
 foreach name [lsort -unique $over_limit] {
   puts "eco patch:   over the fanout limit: $name"
@@ -486,8 +568,8 @@ proc clock_leaves {peers} {
 set leaf_buffers 0
 set new_leaves [dict create]
 set clock_report {}
-foreach item $clock_pins {
-  lassign $item inst pin peers clock
+proc hang {inst pin peers clock} {
+  global dbu leaf_reach fanout_limit new_leaves leaf_buffers clock_report eco_prefix place
   set here [position_of $inst]
   set leaves [clock_leaves $peers]
   set best ""
@@ -555,6 +637,9 @@ foreach item $clock_pins {
   touch $net
   lappend clock_report [format "eco patch:   %s on %s, %.1f um from its driver, %d sinks now" \
     [$inst getName] [$net getName] [expr {$far / double($dbu)}] [net_loads $net]]
+}
+foreach item $clock_pins {
+  hang {*}$item
 }
 puts "eco patch: [llength $clock_pins] clock pins hung on leaves, $leaf_buffers leaf buffers added"
 foreach line $clock_report {
@@ -1133,6 +1218,74 @@ foreach inst [$block getInsts] {
 }
 set repair_cells [expr {[llength $new_cells] - $before_repair}]
 puts "eco patch: the placement repair added $repair_cells cells"
+
+# hang again each new flop that legalizing took beyond the leaf reach of its
+# clock driver, from where it now stands, so that no leaf gains a long wire
+# and its other sinks keep their latency
+foreach inst $new_cells {
+  dict set place [$inst getName] [center $inst]
+}
+set rehung 0
+foreach item $clock_pins {
+  lassign $item inst pin peers clock
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[distance [center $inst] [center $driver]] <= $leaf_reach * $dbu} {
+    continue
+  }
+  $iterm disconnect
+  touch $net
+  hang {*}$item
+  incr rehung
+}
+# leaf buffers of this patch that lost every sink go
+set dropped_leaves 0
+dict for {name leaf} $new_leaves {
+  lassign $leaf net driver
+  if {[net_loads $net] == 0} {
+    dict unset new_leaves $name
+    set index [lsearch -exact $new_cells $driver]
+    set new_cells [lreplace $new_cells $index $index]
+    odb::dbInst_destroy $driver
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    incr dropped_leaves
+  }
+}
+if {$rehung} {
+  dict for {name entry} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $new_cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lassign [dict get $place [$inst getName]] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+    }
+  }
+  detailed_placement -max_displacement $eco_max_displacement
+  dict for {name entry} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus [lindex $entry 2]
+    }
+  }
+  check_placement
+}
+set leaf_count 0
+foreach inst $new_cells {
+  if {[string match "${eco_prefix}_clock_leaf_*" [$inst getName]]} {
+    incr leaf_count
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "eco patch: $rehung new flops hung again on a leaf within reach after legalizing, $dropped_leaves leaf buffers left without sinks removed, $leaf_count leaf buffers in the patch"
 
 # compare the chains with the release's
 set chain_lengths [chain_lengths]

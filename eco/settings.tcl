@@ -15,6 +15,8 @@ set tap_reach 0.0
 # a tap buffer starts at its database net's pin nearest its loads (1) or at
 # the mean of its loads (0)
 set tap_at_net 1
+# most row use (a share) around a pin where a tap buffer may go
+set tap_room 0.9
 set density_bin 20.0
 
 # clock and scan hook-up
@@ -32,7 +34,7 @@ set eco_first_rounds 30
 set eco_settle_rounds 30
 set eco_place_repair 1
 set eco_start_at_ends 1
-foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds eco_settle_rounds eco_place_repair eco_start_at_ends tap_reach tap_at_net} {
+foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds eco_settle_rounds eco_place_repair eco_start_at_ends tap_reach tap_at_net tap_room} {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
   }
@@ -40,7 +42,7 @@ foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds
 set eco_max_displacement 40
 # setup margin of the repair on the placement: the routed patch read about
 # 3 ns worse than its placement estimate, and the routed repair mends little
-set eco_place_setup_margin 0.3
+set eco_place_setup_margin 0.5
 
 # repair
 # Hold is repaired up to the release's own worst hold slack, so that the
@@ -49,4 +51,4 @@ set eco_place_setup_margin 0.3
 set eco_hold_margin 0.015
 set eco_setup_margin $routed_setup_margin
 set antenna_rounds 4
-set repair_rounds 3
+set repair_rounds 10
