@@ -168,6 +168,11 @@ ECO_FROZEN_LIST = $(PYTHON) eco/frozen_list.py $(ECO_REPORTS)/patch_cells.txt --
 eco-frozen: $(ECO_FLOW_DIR)/9_1_patch.odb
 	@$(ECO_FROZEN_LIST) --out $(ECO_DIR)/frozen.toml --committed $(ECO_FROZEN)
 
+# the list of this build, which sign-off's rebuilt check compares with the
+# committed one
+$(ECO_DIR)/frozen.toml: $(ECO_FLOW_DIR)/9_1_patch.odb eco/frozen_list.py
+	@$(ECO_FROZEN_LIST) --out $@
+
 eco-frozen-write: $(ECO_FLOW_DIR)/9_1_patch.odb
 	@$(ECO_FROZEN_LIST) --out $(ECO_FROZEN)
 
@@ -295,7 +300,7 @@ SIGNOFF_ARGS ?=
 # Release 1.1 is the ECO on release 1.0's final layout, so make signoff builds
 # release 1.0, checks it against its checksums, patches it and signs off the
 # result. signoff-1.0 runs release 1.0's own sign-off on its final layout.
-signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST)
+signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST) $(ECO_DIR)/frozen.toml
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in check-clocks check-final check-resets margins equivalence-final; do \
 	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" \
