@@ -109,20 +109,23 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_
 VIEW_SPEF_NAMES := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
 VIEW_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 # The hand-off SDCs name the run that wrote them.
-VIEW_RUN = route_$(shell git rev-parse HEAD | cut -c1-7)
-$(VIEW_FILES) &: $(FLOW_DIR)/8_eco.odb flow/views.tcl flow/views_sdc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_RUN = $(VIEW_RUN_PREFIX)_$(shell git rev-parse HEAD | cut -c1-7)
+# release 1.0's final database by default; release 1.1's through eco-views
+VIEW_STEM ?= $(FLOW_DIR)/8_eco
+VIEW_RUN_PREFIX ?= route
+$(VIEW_FILES) &: $(VIEW_STEM).odb flow/views.tcl flow/views_sdc.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).shift.sdc
 	@for pair in $(VIEW_SPEF_NAMES); do \
 	  corner=$${pair%%:*}; spef=$(SIGNOFF_SPEF)/$${pair#*:}.spef; \
 	  test -f $$spef || { echo "views: $$spef is missing; run make signoff first"; exit 1; }; \
 	  echo "views: $$corner"; \
-	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SPEF=$$spef timeout 1800 \
+	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_STEM).odb VIEW_CORNER=$$corner VIEW_SPEF=$$spef timeout 1800 \
 	    laypnr -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	  for entry in $(VIEW_MODES); do \
 	    mode=$${entry%%:*}; log=$(VIEWS_DIR)/$$mode.$$corner.log; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_MODE=$$mode VIEW_SDC=$${entry#*:} \
+	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_STEM).odb VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_MODE=$$mode VIEW_SDC=$${entry#*:} \
 	      VIEW_RUN=$(VIEW_RUN) timeout 1800 laypnr -threads $(PNR_THREADS) -exit flow/views_sdc.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    grep -h "^views: " $$log; \
