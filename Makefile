@@ -196,6 +196,23 @@ $(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/9_eco.def scripts/merge_gds.py
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# release 1.1's hand-off views from its final database and sign-off's
+# parasitics, read back, timed as a top, and their pins against release 1.0's
+ECO_VIEWS_DIR := $(ECO_FLOW_DIR)/views
+ECO_VIEWS_ARGS = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_STEM=$(ECO_FLOW_DIR)/9_eco VIEW_GDS=$(ECO_FLOW_DIR)/$(TOP).gds \
+  VIEW_RUN_PREFIX=eco SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics FINAL_STEM=$(ECO_FLOW_DIR)/9_eco
+eco-views:
+	$(MAKE) views $(ECO_VIEWS_ARGS)
+	$(MAKE) check-views check-views-gds check-views-pins time-top $(ECO_VIEWS_ARGS)
+
+# the release 1.1 layout with every cell that the ECO added marked
+$(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW_DIR)/9_eco.def $(FLOW_DIR)/8_eco.def scripts/eco_picture.tcl
+	LAYOUT_DEF=$(ECO_FLOW_DIR)/9_eco.def START_DEF=$(FLOW_DIR)/8_eco.def PICTURE_DIR=$(ECO_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit scripts/eco_picture.tcl \
+	  > $(ECO_REPORTS)/eco_picture.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco_picture.log; exit 1; }
+	@grep "^eco picture:" $(ECO_REPORTS)/eco_picture.log
+eco-picture: $(ECO_REPORTS)/eco_cells.png
+
 # the release 1.1 unit benches on the patched copy
 eco-unit: $(ECO_DIR)/src.txt
 	cd $(ECO_SRC) && mkdir -p build && LINK_BUILD=build/link bash tests/unit/link/run.sh
@@ -208,7 +225,7 @@ eco-bench-assertions: $(ECO_DIR)/src.txt
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
 .PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
-  eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails
+  eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails eco-views eco-picture
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
 eco-synth: $(ECO_NETLIST)
@@ -255,6 +272,8 @@ help:
 	@echo "make eco-tests-1v0  the release 1.1 tests on the release 1.0 RTL, where each listed one must fail"
 	@echo "make eco-bench-assertions  the release 1.1 bench built with the RTL's assertions on (outside CI)"
 	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.0's final database"
+	@echo "make eco-views    release 1.1's hand-off views (after make signoff), read back, timed as a top, pins against release 1.0"
+	@echo "make eco-picture  release 1.1's layout with the ECO's cells marked"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
 	@echo "make margins      the five worst setup and hold endpoints of each mode and corner, from sign-off"
@@ -280,8 +299,9 @@ cts: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/7_route.def
 eco: $(FLOW_DIR)/8_eco.def
 gds: $(FLOW_DIR)/$(TOP).gds
-views: $(VIEW_FILES) $(FLOW_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/$(TOP).gds $(VIEWS_DIR)/
+VIEW_GDS ?= $(FLOW_DIR)/$(TOP).gds
+views: $(VIEW_FILES) $(VIEW_GDS)
+	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds
 	@ls $(VIEWS_DIR)
 
 # merge the routed layout with the kit's GDS

@@ -4,7 +4,8 @@ source [file dirname [info script]]/settings.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 load_views $corner
-read_db $results/8_eco.odb
+# the final database: release 1.0's, or VIEW_DB (release 1.1's)
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$results/8_eco.odb"}]
 set ::clock_tree_built 1
 
 # read the constraints without their driving cell

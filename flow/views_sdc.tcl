@@ -5,11 +5,12 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set run $::env(VIEW_RUN)
 set views $::env(VIEWS_DIR)
-if {![regexp {^route_[0-9a-f]{7}$} $run]} {
-  error "views: the run name '$run' is not route_ and a short commit"
+if {![regexp {^(route|eco)_[0-9a-f]{7}$} $run]} {
+  error "views: the run name '$run' is not route_ or eco_ and a short commit"
 }
 load_views $corner
-read_db $results/8_eco.odb
+# the final database: release 1.0's, or VIEW_DB (release 1.1's)
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$results/8_eco.odb"}]
 
 # read the project's constraints on this corner's parasitics
 # at_mean_arrival picks each reference pin from the clock latencies of the
