@@ -164,13 +164,13 @@ $(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.inputs
 # The list is generated from the patch stage's cell report. eco-frozen-write
 # renews the committed copy after a change of the patch.
 ECO_FROZEN := signoff/paterna_ssp_eco.frozen.toml
-ECO_FROZEN_LIST = $(PYTHON) eco/frozen_list.py $(ECO_REPORTS)/patch_cells.txt --start $(FLOW_DIR)/8_eco.def
+ECO_FROZEN_LIST = $(PYTHON) eco/frozen_list.py $(ECO_REPORTS)/patch_cells.txt --start $(FLOW_DIR)/8_eco.def --cone $(ECO_DIR)/cone.tcl
 eco-frozen: $(ECO_FLOW_DIR)/9_1_patch.odb
 	@$(ECO_FROZEN_LIST) --out $(ECO_DIR)/frozen.toml --committed $(ECO_FROZEN)
 
 # the list of this build, which sign-off's rebuilt check compares with the
 # committed one
-$(ECO_DIR)/frozen.toml: $(ECO_FLOW_DIR)/9_1_patch.odb eco/frozen_list.py
+$(ECO_DIR)/frozen.toml: $(ECO_FLOW_DIR)/9_1_patch.odb $(ECO_DIR)/cone.tcl eco/frozen_list.py
 	@$(ECO_FROZEN_LIST) --out $@
 
 eco-frozen-write: $(ECO_FLOW_DIR)/9_1_patch.odb

@@ -1187,7 +1187,11 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 puts [format "eco patch: worst setup %.3f ns on the placement before its repair, at the slow corner" [sta::worst_slack -max]]
 if {$eco_place_repair} {
-  set_max_transition $repair_max_slew [current_design]
+  # New wires reach across the bank column, and sign-off reads them with 12%
+  # more capacitance than this estimate: the new nets, the only ones that the
+  # repair may change here, are held to a tighter slew, so that long ones get
+  # repeaters and strong drivers.
+  set_max_transition $eco_new_slew [current_design]
   run_hook eco_repair_options
   repair_design
   repair_timing -setup -setup_margin $eco_place_setup_margin

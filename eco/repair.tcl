@@ -36,10 +36,51 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-puts "eco repair: [llength [dict keys $added]] cells of the patch open to repair, [expr {[dict size $before] - [dict size $added]}] start cells held"
+# the reset tree's nets keep their loads, so that the repair puts no stage
+# into a recovery path: the nets into the flops' reset pins and, through
+# buffers and inverters, the nets that feed them
+set held_nets {}
+set queue {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend queue [$iterm getNet]
+  }
+}
+set seen [dict create]
+while {[llength $queue]} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set cell [$driver getInst]
+  if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+    set input [[$cell findITerm A] getNet]
+    if {$input ne "NULL"} {
+      lappend queue $input
+    }
+  }
+}
+puts "eco repair: [llength [dict keys $added]] cells of the patch open to repair, [expr {[dict size $before] - [dict size $added]}] start cells and [llength $held_nets] reset tree nets held"
 proc unlock {} {
   foreach inst $::held {
     $inst setDoNotTouch 0
+  }
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
   }
   dict for {name entry} $::before {
     set inst [$::block findInst $name]

@@ -43,6 +43,8 @@ set eco_max_displacement 40
 # setup margin of the repair on the placement: the routed patch read about
 # 3 ns worse than its placement estimate, and the routed repair mends little
 set eco_place_setup_margin 0.5
+# slew that the placement repair holds the new nets to (ns)
+set eco_new_slew 0.25
 
 # repair
 # Hold is repaired up to the release's own worst hold slack, so that the
