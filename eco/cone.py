@@ -221,6 +221,12 @@ class Patch:
         self.prefix = prefix
         self.old_signatures = Signatures(old)
         self.new_signatures = Signatures(new)
+        # every database net that the patch takes must carry the new net's
+        # value in the final database itself: the release's repair rebuilt
+        # some gates there, and a net of the same name and driver can differ
+        self.final_values = equal.Cone(final, Signatures(final), functions)
+        self.new_values = equal.Cone(new, self.new_signatures, functions)
+        self.dropped_candidates = 0
         self.copied = {}
         self.new_nets = {}
         self.cells = []
@@ -351,6 +357,26 @@ class Patch:
             if name not in self.final.cells:
                 self.problems.append(f"removed register {name} is not in the final database")
 
+    def final_net(self, candidate):
+        kind, inst, pin = candidate
+        if kind == "port":
+            return self.final.resolve(inst)
+        if inst not in self.final.cells or pin not in self.final.cells[inst][1]:
+            return None
+        return self.final.resolve(self.final.cells[inst][1][pin])
+
+    def checked(self, candidates, net):
+        """The candidates whose database net simulates equal to the new net."""
+        kept = []
+        value = self.new_values.value(net)
+        for candidate in candidates:
+            final_net = self.final_net(candidate)
+            if final_net is not None and self.final_values.value(final_net) == value:
+                kept.append(candidate)
+            else:
+                self.dropped_candidates += 1
+        return kept
+
     def source(self, net):
         """How a copied pin finds its signal: a new net, database pins, a port or a constant."""
         net = self.new.resolve(net)
@@ -368,7 +394,7 @@ class Patch:
                 return ["net", self.register_net(leaf_inst, leaf_pin)]
             if leaf_inst in self.clones:
                 return ["net", self.register_net(self.clones[leaf_inst], leaf_pin)]
-            return ["pick", [("out", leaf_inst, leaf_pin)] + candidates]
+            return ["pick", [("out", leaf_inst, leaf_pin)] + self.checked(candidates, net)]
         if net in self.clone_fanout:
             # built anew from the twins, with no database net of the same value
             if kind == "buffer":
@@ -377,9 +403,10 @@ class Patch:
                 return ["pick", [("port", inst, "")]]
             return ["net", self.copy(inst)]
         if kind == "port":
-            return ["pick", [("port", inst, "")] + candidates]
+            return ["pick", [("port", inst, "")] + self.checked(candidates, net)]
         candidates += self.kept_nets.get(signature, [])[:8]
         candidates += self.matched.get(net, [])
+        candidates = self.checked(candidates, net)
         if candidates:
             return ["pick", candidates]
         if kind == "buffer":
@@ -558,6 +585,8 @@ class Patch:
               f"release nets, {self.match_undecided} undecided", file=stream)
         picks = sum(1 for cell in self.cells for _, source in cell[4] if source[0] == "pick")
         print(f"cone: {len(self.cells)} gates copied, {picks} gate inputs taken from the database", file=stream)
+        print(f"cone: {self.dropped_candidates} database nets of the same structure left out, since they simulate "
+              f"otherwise in the final database", file=stream)
         for problem in self.problems:
             print(f"cone: FAIL {problem}", file=stream)
 
