@@ -342,12 +342,15 @@ that ``make model`` requires to fail.
        R, B, R, W, R, R, A, so lane A waits 7 cycles and the ordering margins
        that rest on the five-cycle bound fail.
      - serious
-     - The five-cycle bound stays the first rule. The reader goes first only
-       where every other requester keeps its bound, and such a grant leaves
-       the rotation pointer where it is.
+     - The five-cycle bound stays the first rule, and the grant stays the
+       plain rotation. Only the rotation pointer changes: after any cycle
+       that the reader does not lose it goes just before the reader, and
+       only where every requester refused in that cycle keeps its bound
+       (Unit interfaces document, section Data buffer ports).
      - data buffer unit tests one_bank_saturated (unchanged),
        page_read_sweep (seeds 100 to 400) and page_read_phase (48 fixed
-       phases)
+       phases); with the bound condition taken out of the patched RTL,
+       one_bank_saturated sees a lane write wait 1,010 cycles
    * - E-R3
      - Leaves hold up to 7 sinks against a fanout limit of 8, so three new
        flops on the nearest leaf fail the fanout check, a leaf buffer is a
@@ -358,8 +361,10 @@ that ``make model`` requires to fail.
        listed under the frozen exceptions. Every path is timed and repaired
        after the reroute, and antenna repair and detailed routing are
        repeated until clean.
-     - the release 1.1 run's sign-off (fanout, slack in both modes at every
-       corner, antenna, frozen)
+     - sign-off of run eco_9116450: fanout, antenna, frozen and hold in both
+       modes at every corner pass; setup misses at the slow corner in func by
+       1.474 ns in the arbiters' rebuilt pointer logic (open, in
+       signoff/pending)
    * - E-R4
      - A BREAK after a COMMAND's first dword leaves the tag picked at that
        dword busy, and after 64 such BREAKs every COMMAND gets TASK SET FULL.

@@ -743,28 +743,42 @@ which includes the same locked limits.
        enables, macro inputs, outputs) of the two synthesized netlists.
        Synthesis maps untouched logic in another way too, so endpoints whose
        structure differs are simulated on 2,048 random patterns and the rest
-       proved equal in groups of 48 by combinational equivalence. The changed
+       proved equal in groups of 48 by combinational equivalence. A new
+       register whose name differs from the release's only in the flop type
+       that synthesis appends keeps the release's name. The changed
        endpoints' cones are then taken from the new netlist, and each copied
        gate whose function a release net already has is replaced by that net.
+       The changed registers that ``eco/clone.txt`` names (the bank arbiters'
+       pointers, which sit in the full bank channels) get a twin beside the
+       patch: the patch's logic is built from the twins and reads no
+       database net that depends on them.
    * - ``eco-patch``
      - creates the copied gates and new registers in release 1.0's final
-       database, rewires the changed endpoints, removes the gates left
-       without loads, hangs each new flop on the nearest clock leaf with
-       room under the fanout limit of 8 (or on an added leaf buffer),
-       stitches it into a chain of its clock next to its nearest flop,
-       starts each new gate where a removed gate of the same endpoints stood,
-       spreads the new cells with every start cell locked and legalizes
-       them. It reports the local row use, the cells that legalizing moved
-       far and every added, removed and moved cell.
+       database and rewires the changed endpoints. A new load reaches a
+       database net through a tap buffer of that net's own, placed at the
+       net's pin nearest its loads that has free sites around it, so that
+       start paths see one small load more. The gates left without loads
+       are removed. Each new gate starts at a removed gate of the same
+       endpoints, then at the mean place of the registers that it feeds,
+       settles between its neighbours, and the new cells are spread and
+       legalized with every start cell locked. The new logic is then
+       repaired on the placement with every start cell and start net held.
+       Each new flop hangs on the nearest clock leaf with room under the
+       fanout limit of 8, or on an added leaf buffer, and is hung again from
+       its legal place if legalizing took it beyond 60 um of its leaf. It is
+       stitched into a chain of its clock next to its nearest flop. The stage
+       reports the local row use, the cells that legalizing moved far, every
+       added, removed and moved cell and each chain's length.
    * - ``eco-route``
      - routes the touched nets incrementally.
    * - ``eco-repair``
      - times the functional constraints with the scan enable left free, so
        that shift paths count too, at the slow and fast corners on extracted
-       wires, and repairs slew, load and fanout, then hold and then setup
-       with every start cell locked. It then repeats antenna repair and
-       detailed routing. ``make eco-timing`` times both modes at every
-       corner.
+       wires, and repairs hold first and then slew, load, fanout and setup
+       in up to ten routed rounds, each taken back if it ends worse, with
+       every start cell locked and kept at its size. It then repeats antenna
+       repair and detailed routing. ``make eco-timing`` times both modes at
+       every corner, one session each.
    * - ``eco-layout``
      - fills the rows and writes ``build/eco/flow/9_eco.def``, ``.odb`` and
        ``.v``; ``eco-gds`` merges the GDS.
@@ -776,13 +790,20 @@ added leaf buffers and the removed cells, each group with its reason.
 ``make eco-tests-1v0`` runs the new tests on the release 1.0 RTL, where each
 test listed in ``eco/fail_on_1v0.txt`` must fail.
 
-On release 1.1's patch the cone comparison finds 815 changed endpoints of
-45,788 and copies 3,064 gates, and the patched layout does not yet route
-clean or meet setup (run record eco_7d0f2e9). Most of the changed endpoints
-lie behind two combinational signals that the RTL patch changes, the
-transmitter's free slot and ``tx_ready``, so the whole transmit data path of
-each lane is copied. A patch at those signals alone, instead of whole cones,
-is the next step.
+A database net joins the patch only where it simulates equal to the new net
+in release 1.0's final database itself: the release's repair rebuilt gates
+there, and 246 nets that kept their name and driver carry another function.
+An earlier patch that took nets by name alone failed every gate-level run of
+sign-off (run record eco_9116450, section How the layout got here).
+
+On release 1.1's patch the cone comparison finds 831 changed endpoints of
+45,788 and copies 3,176 gates; the layout routes with no violation, leaves
+every start cell in place and at its size, and passes every sign-off check
+but setup at the slow corner in func, which the bank arbiters' rebuilt
+pointer logic misses by 1.474 ns (run record eco_9116450). Most of the
+changed endpoints lie behind two combinational signals that the RTL patch
+changes, the transmitter's free slot and ``tx_ready``, so the whole transmit
+data path of each lane is copied; it meets timing in the lane region.
 
 What is not done yet
 --------------------

@@ -455,12 +455,63 @@ What changes for the chip:
   three that the initiator must keep.
 * The data reader keeps 2 words in 3 core cycles in every phase of the
   lanes' writes, so the backend's rate no longer depends on that phase.
-* Scan chains grow. The patch adds 22 flops, all on ``core_clk`` (12
-  refusal counts of the data buffer's queue heads and five flops of each
-  lane's link), and removes the two flops of the CLOSE request. Each new flop
-  is stitched next to a neighbour on its own clock, so only the core chains
-  change length. The length of each chain comes with the release 1.1 run,
-  and the chip's test patterns must be generated again from its netlist.
+* Scan chains grow. The patch adds 51 flops, all on ``core_clk``: 9
+  refusal counts of the data buffer's queue heads (the data reader's own
+  count has no load and is left out), five flops of each lane's link, and a
+  twin beside the patch for each of the 32 bank arbiter pointer flops that
+  the patch changes. It removes the two flops of the CLOSE request. Each new
+  flop is stitched next to a neighbour on its own clock, so only the core
+  chains change length. The chip's test patterns must be generated again
+  from the release 1.1 netlist. Chain lengths, traced by the ECO's patch
+  stage on the release 1.1 run's database:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 28 28
+
+     * - Chain
+       - Clock
+       - Release 1.0
+       - Release 1.1
+     * - 0
+       - ``core_clk``
+       - 1,581
+       - 1,580
+     * - 1
+       - ``core_clk``
+       - 1,581
+       - 1,581
+     * - 2
+       - ``core_clk``
+       - 1,581
+       - 1,585
+     * - 3
+       - ``core_clk``
+       - 1,581
+       - 1,586
+     * - 4
+       - ``core_clk``
+       - 1,581
+       - 1,581
+     * - 5
+       - ``core_clk``
+       - 1,581
+       - 1,620
+     * - 6
+       - ``core_clk``
+       - 1,581
+       - 1,583
+     * - 7
+       - ``core_clk``
+       - 1,578
+       - 1,578
+     * - 8 to 11
+       - ``rx_a_clk``, ``rx_b_clk``, ``tgt_clk``, ``hclk``
+       - 380, 380, 445, 280
+       - unchanged
+
+  The longest chain, and so the shift time, grows from 1,581 to 1,620
+  flops.
 
 Not checked at block level
 --------------------------

@@ -1208,14 +1208,16 @@ findings.
   the tag RAMs' input registers, is the block's closest setup path at the
   slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
   pipelined.
-* Two mutants of release 1.1's bank arbiter survive the system bench. One
-  holds the decoded top bit of bank 5's rotation pointer at 1, which only
-  makes the reader's out-of-turn grant more cautious, and no rate check
-  tells it apart. The other inverts the slack comparison in bank 0's
-  out-of-turn rule, which breaks the five-cycle bound. The system bench
-  cannot see a bank's waits at the ports, and the data buffer's unit bench
-  catches it (one_bank_saturated), but sign-off's mutant run uses the system
-  bench alone.
+* A mutant of release 1.1's bank arbiter survives the system bench: the
+  condition that a meeting lost by the data reader moves the pointer to the
+  winner, stuck at 1 in bank 5, so that this bank's pointer follows plain
+  rotation in every cycle. The other seven banks carry the reader's rate and
+  no check at the ports tells the two apart; the data buffer's unit bench
+  was not run on this mutant.
+* Release 1.1's layout misses setup at the slow corner in func by 1.474 ns
+  in the bank arbiters' rebuilt pointer logic (run record eco_9116450): the
+  channel rows that hold the pointers are full, so the logic stands at the
+  mouth of the bank column and reaches back over long wires.
 * Frame assembly's DATA check, found by reading the logic after the fix of
   its check hold: the flag that a check result is known is not cleared when
   a frame resolves or a check is issued, so a frame that ends before its

@@ -80,6 +80,20 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 3,214 after route, 17,572 after repair
      - release 1.0's core, 5,288 nets rerouted
+   * - eco_9116450
+     - routed ECO, whole sign-off (not signed off: setup)
+     - -1.474
+     - -13.650
+     - +0.014
+     - not run
+     - 0 (DRC DRC_RESULT, LVS passes)
+     - release 1.0's core, 10,020 nets rerouted
+
+Run eco_9116450 is the first final layout of release 1.1 and its first
+whole sign-off, with the data reader's fix recast onto the arbiters'
+pointers, twins of the pointer flops beside the patch and tap buffers
+between the start and the new logic. Its slack and hold are sign-off's, and
+everything passes but setup at the slow corner in func.
 
 Run eco_7d0f2e9 is the first layout of release 1.1, the ECO patch on
 release 1.0's final database. Its slack is the ECO stage's own timing on

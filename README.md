@@ -164,47 +164,59 @@ both to a copy in `build/eco/src`.
   max(ACK_TIMEOUT, 64) core cycles, with CLOSE and then BREAK (a new
   primitive, code 0x34), and a frame that waits goes out in a new
   connection (Interface document, section Closing with a bound).
-- The data reader may take a bank out of turn where every other requester
-  keeps its five-cycle bound, so it reads 2 words in 3 cycles in every phase
-  of the lanes' writes (Unit interfaces document, section Data buffer
-  ports).
+- Each bank arbiter favours the data reader through its rotation pointer
+  alone, where every other requester keeps its five-cycle bound, so the
+  reader reads 2 words in 3 cycles in every phase of the lanes' writes
+  (Unit interfaces document, section Data buffer ports). The grant stays
+  release 1.0's rotation.
 
-Function, from a CI run on commit 41e3d90 (sign-off's function checks with
-`signoff/paterna_ssp_eco.toml` on the patched sources):
+Function, from the sign-off run eco_9116450 (`signoff/paterna_ssp_eco.toml`
+on the patched sources):
 
 | Check | Result |
 | --- | --- |
 | Bench runs passing, Verilator | 12 of 12, the close tests in `link_rules_close` |
 | Backend write data, turnaround | 99%, 21 core cycles |
-| Coverage, lines and branches | 98.97%, 96.93% |
-| Mutants caught, all and control | 96.7% (29 of 30), 90% (18 of 20) |
-| Link unit bench, data buffer unit bench with seeds 100 to 400 | all pass, the data reader 2,999 to 3,000 words in 3,000 cycles |
+| Coverage, lines and branches | 98.97%, 96.84% |
+| Mutants caught, all and control | 96.7% (29 of 30), 95% (19 of 20) |
+| Link unit bench, data buffer unit bench with seeds 100 to 400 | all pass, the data reader 3,000 words in 3,000 cycles |
 | New tests on the release 1.0 RTL | all 40 fail (`make eco-tests-1v0`) |
 | Message model with the timed close and BREAK | passes; the naive rules of findings E-R1, E-R4 and E-R5 fail (`make model`) |
 
-Layout: not signed off. The ECO stage (doc/flow.rst, section Release 1.1
-ECO) rebuilds release 1.0's final DEF and GDS, checks them against
-`eco/release_1_0.sha256`, and patches the changed cones into that database.
-Its first run, eco_7d0f2e9 (runs/eco_7d0f2e9.rst), copies 3,064 gates for
-815 changed endpoints, moves no start cell, and stops in its repair stage
-with 17,572 router violations and a setup miss of 15.7 ns at the data
-reader's queue. No release 1.1 layout, sign-off run or view exists yet, and
-every sign-off item that needs one stands in `signoff/pending`. The pins
-are to stay those of release 1.0, which `make check-views-pins` checks once
-views exist.
+Layout: **not signed off.** `make signoff` rebuilds release 1.0, checks its
+final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
+cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
+release 1.1's sign-off. Its run eco_9116450 (runs/eco_9116450.rst, layout
+threads 12) passes every check but setup at the slow corner in func:
+
+| Item | Result, run eco_9116450 |
+| --- | --- |
+| Setup, func slow | -1.474 ns on 28 endpoints, all in the bank arbiters' rebuilt pointer logic (in `signoff/pending`) |
+| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.014 ns (release 1.0's `hresetn` removal) |
+| Equivalence with the resynthesized RTL, gate-level runs, LVS | pass |
+| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 17 leaf buffers and 2,816 removed cells listed |
+| Routing, antennas, electrical, IR | pass |
+| Patch | 831 changed endpoints, 3,176 gates copied, 7,438 cells added in all, 10,020 nets rerouted |
+
+The views of release 1.1 are not written (`make eco-views` waits for a
+signed-off layout), so `make check-views-pins` has not run on them.
 
 Known weaknesses of release 1.1:
 
-- The ECO copies whole cones. Most of the 815 endpoints lie behind the
-  transmitter's free slot and `tx_ready`, so each lane's transmit path is
-  copied. A patch at those signals and at the arbiter grants is the next
-  step.
-- Two mutants of the new arbiter logic survive the system bench: the
-  decoded top pointer bit of one bank stuck at 1 (it only makes the reader
-  more cautious) and an inverted slack comparison in bank 0, which breaks
-  the five-cycle bound where only the data buffer's unit bench sees it
-  (`one_bank_saturated` catches it). The third survivor is release 1.0's
-  response read valid flag.
+- The ECO copies whole cones of the changed endpoints. Most of the 831 lie
+  behind the transmitter's free slot and `tx_ready`, so each lane's transmit
+  path is copied in the lane region, where it meets timing.
+- The bank arbiters' pointer logic cannot be placed next to the pointers,
+  whose channel rows are full, so it is rebuilt from twins of the pointer
+  flops at the mouth of the bank column, and its long wires back into the
+  channels miss setup by up to 1.474 ns at the slow corner (run
+  eco_9116450). The ECO stage's own extraction reads these wires up to
+  0.6 ns better than sign-off's.
+- Two mutants survive the system bench: `meet && reader_refused` stuck at 1
+  in bank 5's arbiter, which moves that bank's pointer by plain rotation
+  and leaves the other seven banks to carry the reader's rate (not run on
+  the data buffer's unit bench), and release 1.0's response read valid
+  flag.
 - The close rests on three rules of the initiator, and a BREAK drops the
   target's unsent ACK and NAK (specification, section Open points).
 - Sign-off builds the bench without the RTL's assertions. Built with them
@@ -216,7 +228,9 @@ Known weaknesses of release 1.1:
   back its own check for good and hung lane B's DATA path. Release 1.0's
   frame assembly has the same hold, though no run of 1.0 was seen to hit
   it. The patch now fixes it (commit db814ff), and with it all twelve runs
-  pass with assertions on. Only that one run reaches the
+  passed with assertions on, before the arbiter's rule was recast onto its
+  pointer; the assertion build has not been run on the recast patch. Only
+  that one run reaches the
   case, no directed test does, and two more hazards of the same logic,
   found by reading it, are open (specification, section Open points).
 
