@@ -101,19 +101,100 @@ Sign-off
     PASS  lvs          11 of 11 items passed
     PASS  ir           2 of 2 items passed
 
-SIGNOFF_LINES
+::
 
-Worst endpoints of each mode and corner (``make margins`` on this run's
-reports; slack in ns):
+    PASS  drc          3 of 3 items passed, 2435 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for paterna_ssp-eco: run once with --record, and commit it
+    FAIL  rtl          5 of 6 items passed, 914 s
+            fail registers: 1411 of 14075 registers' next states differ from the RTL: u_data_buffer.g_bank[0].u_bank.mem_addr[0], u_data_buffer.g_bank[0].u_bank.mem_addr[1], u_data_buffer.g_bank[0].u_bank.mem_addr[2], u_data_buffer.g_bank[0].u_bank.mem_addr[3], u_data_buffer.g_bank[0].u_bank.mem_addr[4] and 1406 more
+    SIGNOFF FAIL paterna_ssp-eco (not signed off): 29 passed; failed: rtl, slack, record; not applicable: levels, faults
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 60
+The rtl check matches the final netlist's registers to the patched RTL by
+name and leaves the data buffer's unmatched: it names the queue heads'
+refusal counts through the bank arbiters' ``waited`` port, where the netlist
+has ``u_data_buffer.head_waited``, and the pointer flops have twins; 1,411
+registers behind them are then compared unmatched. The equivalence check of
+the same netlist with the resynthesized RTL passes, and so do the gate-level
+runs. The run was not recorded (``--record``), since it is not signed off.
 
-   * - Mode, corner, check
-     - Slack
-     - Endpoint
-WORST_ROWS
+Worst endpoints of each mode and corner (``scripts/worst_endpoints.py``, which
+``make margins`` runs, on this run's reports; slack in ns)
+
+::
+
+    func slow_1p08V_125C setup, 34027 checks
+        -1.474  setup          u_data_buffer.g_bank[5].u_arbiter.last_grant[3]_clone/D  from u_data_buffer.g_bank[5].u_arbiter.last_grant[0]_clone/Q
+        -1.428  setup          u_data_buffer.g_bank[5].u_arbiter.last_grant[1]$_DFFE_PP0P_/D  from u_data_buffer.g_bank[5].u_arbiter.last_grant[0]_clone/Q
+        -1.398  setup          u_data_buffer.g_bank[5].u_arbiter.last_grant[0]$_DFFE_PP0P_/D  from u_data_buffer.g_bank[5].u_arbiter.last_grant[0]_clone/Q
+        -1.368  setup          u_data_buffer.g_bank[5].u_arbiter.last_grant[1]_clone/D  from u_data_buffer.g_bank[5].u_arbiter.last_grant[0]_clone/Q
+        -1.367  setup          u_data_buffer.g_bank[5].u_arbiter.last_grant[3]$_DFFE_PP0P_/D  from u_data_buffer.g_bank[5].u_arbiter.last_grant[0]_clone/Q
+    func slow_1p08V_125C hold, 33381 checks
+         0.042  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[32]  from u_data_buffer.g_bank[4].u_bank.mem_din[32]$_DFF_P_/Q
+         0.073  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[34]  from u_data_buffer.g_bank[4].u_bank.mem_din[34]$_DFF_P_/Q
+         0.084  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[33]  from u_data_buffer.g_bank[4].u_bank.mem_din[33]$_DFF_P_/Q
+         0.099  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[16]  from u_data_buffer.g_bank[4].u_bank.mem_din[16]$_DFF_P_/Q
+         0.119  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[24]  from u_data_buffer.g_bank[4].u_bank.mem_din[24]$_DFF_P_/Q
+    func typ_1p20V_25C setup, 34027 checks
+         0.550  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[1]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[1]$_DFFE_PP0P_/Q
+         0.555  setup          u_registers.u_ack_sync.stage1[9]$_DFF_PP0_/D  from u_registers.u_core.irq_req[6]$_DFFE_PP0P_/Q
+         0.555  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[0]$_DFFE_PP0P_/Q
+         0.557  setup          u_backend_port.u_count_sync.stage1[2]$_DFF_PP0_/D  from u_backend_port.count_gray[2]$_DFFE_PP0P_/Q
+         0.557  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[4]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[4]$_DFFE_PP0P_/Q
+    func typ_1p20V_25C hold, 33381 checks
+         0.049  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[32]  from u_data_buffer.g_bank[4].u_bank.mem_din[32]$_DFF_P_/Q
+         0.066  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_WEN  from u_data_buffer.g_bank[4].u_bank.mem_write$_DFF_P_/Q
+         0.068  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[34]  from u_data_buffer.g_bank[4].u_bank.mem_din[34]$_DFF_P_/Q
+         0.074  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_MEN  from u_data_buffer.g_bank[4].u_bank.mem_enable$_DFF_P_/Q
+         0.075  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[33]  from u_data_buffer.g_bank[4].u_bank.mem_din[33]$_DFF_P_/Q
+    func fast_1p32V_m40C setup, 34027 checks
+         0.714  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[1]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[1]$_DFFE_PP0P_/Q
+         0.715  setup          u_backend_port.u_count_sync.stage1[2]$_DFF_PP0_/D  from u_backend_port.count_gray[2]$_DFFE_PP0P_/Q
+         0.716  setup          u_backend_port.u_count_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.count_gray[0]$_DFFE_PP0P_/Q
+         0.717  setup          u_registers.u_ack_sync.stage1[9]$_DFF_PP0_/D  from u_registers.u_core.irq_req[6]$_DFFE_PP0P_/Q
+         0.717  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[0]$_DFFE_PP0P_/Q
+    func fast_1p32V_m40C hold, 33381 checks
+         0.038  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_WEN  from u_data_buffer.g_bank[4].u_bank.mem_write$_DFF_P_/Q
+         0.042  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_MEN  from u_data_buffer.g_bank[4].u_bank.mem_enable$_DFF_P_/Q
+         0.045  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[39]  from u_data_buffer.g_bank[4].u_bank.mem_din[39]$_DFF_P_/Q
+         0.047  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[40]  from u_data_buffer.g_bank[4].u_bank.mem_din[40]$_DFF_P_/Q
+         0.055  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[48]  from u_data_buffer.g_bank[4].u_bank.mem_din[48]$_DFF_P_/Q
+    shift slow_1p08V_125C setup, 37367 checks
+         0.277  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[1]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[1]$_DFFE_PP0P_/Q
+         0.285  setup          u_registers.u_ack_sync.stage1[9]$_DFF_PP0_/D  from u_registers.u_core.irq_req[6]$_DFFE_PP0P_/Q
+         0.286  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[0]$_DFFE_PP0P_/Q
+         0.288  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[4]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[4]$_DFFE_PP0P_/Q
+         0.292  setup          u_registers.u_ack_sync.stage1[6]$_DFF_PP0_/D  from u_registers.u_core.irq_req[3]$_DFFE_PP0P_/Q
+    shift slow_1p08V_125C hold, 33394 checks
+         0.042  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[32]  from u_data_buffer.g_bank[4].u_bank.mem_din[32]$_DFF_P_/Q
+         0.073  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[34]  from u_data_buffer.g_bank[4].u_bank.mem_din[34]$_DFF_P_/Q
+         0.084  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[33]  from u_data_buffer.g_bank[4].u_bank.mem_din[33]$_DFF_P_/Q
+         0.100  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[16]  from u_data_buffer.g_bank[4].u_bank.mem_din[16]$_DFF_P_/Q
+         0.119  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[24]  from u_data_buffer.g_bank[4].u_bank.mem_din[24]$_DFF_P_/Q
+    shift typ_1p20V_25C setup, 37367 checks
+         0.550  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[1]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[1]$_DFFE_PP0P_/Q
+         0.555  setup          u_registers.u_ack_sync.stage1[9]$_DFF_PP0_/D  from u_registers.u_core.irq_req[6]$_DFFE_PP0P_/Q
+         0.555  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[0]$_DFFE_PP0P_/Q
+         0.557  setup          u_backend_port.u_count_sync.stage1[2]$_DFF_PP0_/D  from u_backend_port.count_gray[2]$_DFFE_PP0P_/Q
+         0.557  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[4]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[4]$_DFFE_PP0P_/Q
+    shift typ_1p20V_25C hold, 33394 checks
+         0.049  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[32]  from u_data_buffer.g_bank[4].u_bank.mem_din[32]$_DFF_P_/Q
+         0.066  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_WEN  from u_data_buffer.g_bank[4].u_bank.mem_write$_DFF_P_/Q
+         0.068  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_DIN[34]  from u_data_buffer.g_bank[4].u_bank.mem_din[34]$_DFF_P_/Q
+         0.070  removal        u_resets.u_hclk_reset.stage1$_DFF_PN0_/RESET_B  from hresetn
+         0.074  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_MEN  from u_data_buffer.g_bank[4].u_bank.mem_enable$_DFF_P_/Q
+    shift fast_1p32V_m40C setup, 37367 checks
+         0.714  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[1]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[1]$_DFFE_PP0P_/Q
+         0.715  setup          u_backend_port.u_count_sync.stage1[2]$_DFF_PP0_/D  from u_backend_port.count_gray[2]$_DFFE_PP0P_/Q
+         0.716  setup          u_backend_port.u_count_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.count_gray[0]$_DFFE_PP0P_/Q
+         0.717  setup          u_registers.u_ack_sync.stage1[9]$_DFF_PP0_/D  from u_registers.u_core.irq_req[6]$_DFFE_PP0P_/Q
+         0.717  setup          u_backend_port.u_request_fifo.u_wr_ptr_sync.stage1[0]$_DFF_PP0_/D  from u_backend_port.u_request_fifo.wr_gray[0]$_DFFE_PP0P_/Q
+    shift fast_1p32V_m40C hold, 33394 checks
+         0.014  removal        u_resets.u_hclk_reset.stage1$_DFF_PN0_/RESET_B  from hresetn
+         0.038  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_WEN  from u_data_buffer.g_bank[4].u_bank.mem_write$_DFF_P_/Q
+         0.042  hold           u_link_b.u_rx_front.in_data[24]$_DFF_P_/D  from phy_b_rx_data[24]
+         0.042  hold           u_data_buffer.g_bank[4].u_bank.u_macro/A_MEN  from u_data_buffer.g_bank[4].u_bank.mem_enable$_DFF_P_/Q
+         0.045  hold           u_link_b.u_rx_front.in_data[25]$_DFF_P_/D  from phy_b_rx_data[25]
 
 Setup misses only at the slow corner in func, and only in the logic of the
 arbiters' twins: bank 5's twin flops and pointer flops, from the twins
@@ -121,7 +202,37 @@ through the rotation that the patch rebuilds beside the bank column, and
 back over a long wire into the channel. Hold keeps +0.014 ns (release 1.0's
 removal path from ``hresetn`` in shift at the fast corner).
 
-CLOCK_LINES
+The project's own checks of the final layout (``make signoff`` runs them
+after sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.0 (route_a97e068)
+     - This run
+   * - core insertion, slow corner (limit 3.0 ns)
+     - 2.823 ns
+     - 3.031 ns, FAIL
+   * - core skew, slow corner (limit 0.6 ns)
+     - 0.471 ns (2.352 to 2.823)
+     - 0.669 ns (2.363 to 3.031), FAIL
+   * - other domains' insertion and skew, Gray bus spread, fast corner
+     - pass
+     - pass
+   * - utilization of the routed layout (at most 52%)
+     - 51.7%
+     - 52.9%, FAIL
+   * - scan chains, grid, floorplan, TopMetal2 (check-final)
+     - pass
+     - pass
+   * - recovery and removal on every reset pin (check-resets)
+     - pass
+     - pass, worst removal 0.014 ns (shift, fast)
+
+Which core sinks came latest was not traced. The ECO adds 51 core sinks and
+17 leaf buffers, each beside a sibling leaf driver on that driver's parent.
 
 The layout picture ``runs/eco_9116450.png`` (``make eco-picture``) marks
 every cell that is not in release 1.0's final DEF: the connection managers'

@@ -86,7 +86,7 @@ over every mode and corner. Area is the core area with the placed utilization.
      - -13.650
      - +0.014
      - not run
-     - 0 (DRC DRC_RESULT, LVS passes)
+     - 0 (DRC and LVS pass)
      - release 1.0's core, 10,020 nets rerouted
 
 Run eco_9116450 is the first final layout of release 1.1 and its first

@@ -187,7 +187,7 @@ Layout: **not signed off.** `make signoff` rebuilds release 1.0, checks its
 final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
 cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
 release 1.1's sign-off. Its run eco_9116450 (runs/eco_9116450.rst, layout
-threads 12) passes every check but setup at the slow corner in func:
+threads 12) ends SIGNOFF FAIL on slack, rtl and record (not recorded):
 
 | Item | Result, run eco_9116450 |
 | --- | --- |
@@ -197,6 +197,9 @@ threads 12) passes every check but setup at the slow corner in func:
 | Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 17 leaf buffers and 2,816 removed cells listed |
 | Routing, antennas, electrical, IR | pass |
 | Patch | 831 changed endpoints, 3,176 gates copied, 7,438 cells added in all, 10,020 nets rerouted |
+| DRC, LVS | pass |
+| RTL register match (rtl) | fails: 1,411 data buffer registers unmatched by name behind the refusal counts and the pointer twins (in `signoff/pending`) |
+| Own checks | core insertion 3.031 ns and skew 0.669 ns at the slow corner miss 3.0 and 0.6 (release 1.0: 2.823, 0.471); utilization 52.9% misses 52%; resets, scan chains and floorplan pass |
 
 The views of release 1.1 are not written (`make eco-views` waits for a
 signed-off layout), so `make check-views-pins` has not run on them.
