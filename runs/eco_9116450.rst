@@ -230,6 +230,9 @@ after sign-off):
    * - recovery and removal on every reset pin (check-resets)
      - pass
      - pass, worst removal 0.014 ns (shift, fast)
+   * - final netlist against the RTL (equivalence-final)
+     - pass
+     - inconclusive after 755 s (no register relation found), FAIL
 
 Which core sinks came latest was not traced. The ECO adds 51 core sinks and
 17 leaf buffers, each beside a sibling leaf driver on that driver's parent.

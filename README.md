@@ -199,7 +199,7 @@ threads 12) ends SIGNOFF FAIL on slack, rtl and record (not recorded):
 | Patch | 831 changed endpoints, 3,176 gates copied, 7,438 cells added in all, 10,020 nets rerouted |
 | DRC, LVS | pass |
 | RTL register match (rtl) | fails: 1,411 data buffer registers unmatched by name behind the refusal counts and the pointer twins (in `signoff/pending`) |
-| Own checks | core insertion 3.031 ns and skew 0.669 ns at the slow corner miss 3.0 and 0.6 (release 1.0: 2.823, 0.471); utilization 52.9% misses 52%; resets, scan chains and floorplan pass |
+| Own checks | core insertion 3.031 ns and skew 0.669 ns at the slow corner miss 3.0 and 0.6 (release 1.0: 2.823, 0.471); utilization 52.9% misses 52%; the own equivalence of the final netlist with the RTL ends inconclusive; resets, scan chains and floorplan pass |
 
 The views of release 1.1 are not written (`make eco-views` waits for a
 signed-off layout), so `make check-views-pins` has not run on them.
