@@ -6,7 +6,8 @@ The first final layout of release 1.1 and its first whole sign-off:
 then ``make signoff SIGNOFF_ARGS="-j 14"``. The start was a copy of a
 release 1.0 build of the same flow, which the stage's start check accepted
 (DEF sha256 1eacb57a...bf63, GDS digest b24f6ce5...c9012). The layout
-stages took 9 minutes and sign-off 13. ``make signoff`` with the default of
+stages took 9 minutes and sign-off 41, DRC most of it, and the project's own
+checks that follow it 20 more. ``make signoff`` with the default of
 8 layout threads has not been run from a clean checkout, and the placement
 and repair steps are not known to give the same layout at 8 threads.
 
