@@ -254,16 +254,21 @@ rotation gave every meeting of the reader and lane B to lane B.
 
 In release 1.1 only the pointer's next value changes. Each port counts the
 cycles in which its queue head was refused (``head_waited``, 3 bits, cleared
-when the head is empty or popped). In each cycle:
+when the head is empty or popped). From the count register alone the data
+buffer derives one flag a port, ``head_urgent(p)``, set where
+``waited(p) + 1 + ((p - 3) mod 5) > 4``, and gives the five flags to every
+bank arbiter (port ``urgent``). In each cycle:
 
 * if the data reader asks and is refused, the pointer goes to the winner, as
   in plain rotation, so the reader comes next;
-* otherwise, if every port p that asks and is refused in this cycle meets
-  ``waited(p) + 1 + ((p - 3) mod 5) <= 4``, the pointer goes to port 2, just
-  before the data reader, so the reader goes first at this bank from the next
-  cycle on;
-* otherwise, where some refused port would break that, the pointer goes to
-  the winner.
+* otherwise, if no port other than the reader asks, is refused in this cycle
+  and is urgent, the pointer goes to port 2, just before the data reader, so
+  the reader goes first at this bank from the next cycle on;
+* otherwise, where some refused port is urgent, the pointer goes to the
+  winner.
+
+The flags are ready early in the cycle, so the arbiter's added logic after
+the grant is one AND-OR level and the pointer's multiplexer.
 
 A cycle with one requester or none refuses no port, so the pointer then goes
 before the reader.

@@ -1,20 +1,19 @@
 diff --git a/rtl/ssp_bank_arbiter.sv b/rtl/ssp_bank_arbiter.sv
-index ea159bd..c095cb2 100644
+index ea159bd..f20c3ef 100644
 --- a/rtl/ssp_bank_arbiter.sv
 +++ b/rtl/ssp_bank_arbiter.sv
-@@ -1,30 +1,61 @@
+@@ -1,30 +1,53 @@
  // Bank round-robin arbiter
  
  module ssp_bank_arbiter #(
 -  parameter int REQUESTERS = 5
 +  parameter int REQUESTERS = 5,
-+  parameter int READER = 3,
-+  parameter int WAIT_BITS = 3
++  parameter int READER = 3
  ) (
    input  logic                  clk,
    input  logic                  rst_n,
    input  logic [REQUESTERS-1:0] request,
-+  input  logic [WAIT_BITS-1:0]  waited [REQUESTERS],
++  input  logic [REQUESTERS-1:0] urgent,
    output logic [REQUESTERS-1:0] grant
  );
  
@@ -37,19 +36,12 @@ index ea159bd..c095cb2 100644
 -  // meeting with the page reader on each bank, which then read at half rate.
 +  // The pointer may go to the place just before the reader, so that the
 +  // reader wins its next meeting, only if every requester refused in this
-+  // cycle is still served within REQUESTERS cycles from that place: its
-+  // refusals so far, the one taken here and the requesters ahead of it in
-+  // the new order add up to REQUESTERS - 1 or fewer. Only the pointer
-+  // changes; the grant is the plain rotation.
-+  always_comb begin
-+    reader_next = 1'b1;
-+    for (int port = 0; port < REQUESTERS; port++) begin
-+      if (port != READER && request[port] && !grant[port]
-+          && int'(waited[port]) + 1 + (port - READER + REQUESTERS) % REQUESTERS > REQUESTERS - 1) begin
-+        reader_next = 1'b0;
-+      end
-+    end
-+  end
++  // cycle is still served within REQUESTERS cycles from that place. A
++  // requester is urgent when its refusals so far, the one taken here and the
++  // requesters ahead of it in that order would add up to more than
++  // REQUESTERS - 1; the requester's side counts that from its refusals.
++  // Only the pointer changes; the grant is the plain rotation.
++  assign reader_next = ((request & ~grant & urgent) & ~(REQUESTERS'(1) << READER)) == '0;
 +
 +  // A meeting that the reader loses moves the pointer to the winner, so the
 +  // reader comes next in the rotation. Otherwise the pointer goes just before
@@ -371,7 +363,7 @@ index b0ddb61..ba60105 100644
 +
  endmodule
 diff --git a/rtl/ssp_data_buffer.sv b/rtl/ssp_data_buffer.sv
-index aeff27a..b65d8e2 100644
+index aeff27a..009a984 100644
 --- a/rtl/ssp_data_buffer.sv
 +++ b/rtl/ssp_data_buffer.sv
 @@ -45,7 +45,9 @@ module ssp_data_buffer
@@ -384,47 +376,60 @@ index aeff27a..b65d8e2 100644
    localparam int WRITE_WIDTH = WORD_ADDR_BITS + 64 + 2;
    localparam int PAIRS = BANKS / 2;
  
-@@ -61,6 +63,7 @@ module ssp_data_buffer
+@@ -61,6 +63,8 @@ module ssp_data_buffer
    logic [PORTS-1:0]          head_valid;
    logic [BANKS-1:0]          head_request [PORTS];
    logic [PORTS-1:0]          head_pop;
-+  logic [WAIT_BITS-1:0]      head_waited [PORTS];
++  logic [PORTS*WAIT_BITS-1:0] head_waited;
++  logic [PORTS-1:0]          head_urgent;
    logic [PORTS-1:0]          bank_request [BANKS];
    logic [PORTS-1:0]          bank_grant [BANKS];
  
-@@ -150,11 +153,14 @@ module ssp_data_buffer
+@@ -150,11 +154,13 @@ module ssp_data_buffer
      end
  
      ssp_bank_arbiter #(
 -      .REQUESTERS(PORTS)
 +      .REQUESTERS(PORTS),
-+      .READER(DATA_READER),
-+      .WAIT_BITS(WAIT_BITS)
++      .READER(DATA_READER)
      ) u_arbiter (
        .clk(clk),
        .rst_n(rst_n),
        .request(bank_request[bank]),
-+      .waited(head_waited),
++      .urgent(head_urgent),
        .grant(bank_grant[bank])
      );
  
-@@ -209,6 +215,22 @@ module ssp_data_buffer
+@@ -209,6 +215,35 @@ module ssp_data_buffer
      end
    end
  
 +  // Count the refusals of each head. A head stays on its bank until it is
-+  // popped, so the count is that bank's refusals of the head.
++  // popped, so the count is that bank's refusals of the head. The counts lie
++  // in one vector, port p's in bits WAIT_BITS * p and up, so that each flop
++  // keeps one name from the RTL to the netlist.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      head_waited <= '{default: '0};
++      head_waited <= '0;
 +    end else begin
 +      for (int port = 0; port < PORTS; port++) begin
 +        if (!head_valid[port] || head_pop[port]) begin
-+          head_waited[port] <= '0;
-+        end else if (head_waited[port] != '1) begin
-+          head_waited[port] <= head_waited[port] + 1'b1;
++          head_waited[port*WAIT_BITS +: WAIT_BITS] <= '0;
++        end else if (head_waited[port*WAIT_BITS +: WAIT_BITS] != '1) begin
++          head_waited[port*WAIT_BITS +: WAIT_BITS] <= head_waited[port*WAIT_BITS +: WAIT_BITS] + 1'b1;
 +        end
 +      end
++    end
++  end
++
++  // A head is urgent when one more refusal, with the requesters that stand
++  // between it and the data reader in the rotation, would take it past
++  // PORTS - 1 refusals: the bank arbiters then keep their pointer off the
++  // place before the reader. The flag comes from the count register alone,
++  // so it is ready early in the cycle, ahead of the grant.
++  always_comb begin
++    for (int port = 0; port < PORTS; port++) begin
++      head_urgent[port] = int'(head_waited[port*WAIT_BITS +: WAIT_BITS]) + 1 + (port - DATA_READER + PORTS) % PORTS > PORTS - 1;
 +    end
 +  end
 +
