@@ -305,10 +305,12 @@ class Patch:
 
         A cloned register keeps its place and loads in the database and takes
         its new next state from the patch, and a new twin beside the patch
-        carries the same state for the patch's own logic. That logic is then
-        built from the twin and other registers, and reads no database net
-        that depends on the register, so it hangs no new load on the crowded
-        rows around the original.
+        carries the same state for the patch's own logic. The logic of the
+        cloned registers' next states is then built from the twins and other
+        registers, and reads no database net that depends on the register, so
+        it hangs no new load on the crowded rows around the original. Other
+        changed endpoints read the database's nets of the same value, which
+        the original drives, rather than a copy of that logic from the twins.
         """
         if not self.clone_pattern:
             return
@@ -317,7 +319,10 @@ class Patch:
             if kind_of(master) == "register" and self.clone_pattern.fullmatch(name) and name in changed \
                     and name in self.final.cells and name not in self.added:
                 self.clones[name] = f"{register_base(name)}_clone"
-        # nets that depend on a cloned register through logic alone
+        # nets that depend on a cloned register through logic alone, and that
+        # the cloned registers' own next states read: other endpoints read
+        # the database's nets of the same value, which the original drives
+        forward = set()
         queue = []
         for name in self.clones:
             master, pins = self.new.cells[name]
@@ -326,9 +331,9 @@ class Patch:
                     queue.append(self.new.resolve(net))
         while queue:
             net = queue.pop()
-            if net in self.clone_fanout:
+            if net in forward:
                 continue
-            self.clone_fanout.add(net)
+            forward.add(net)
             for inst, pin in self.new.loads.get(net, []):
                 if inst == "port":
                     continue
@@ -338,6 +343,28 @@ class Patch:
                 for out_pin, out_net in pins.items():
                     if self.new.library.direction(master, out_pin) == "output":
                         queue.append(self.new.resolve(out_net))
+        backward = set()
+        queue = []
+        for name in self.clones:
+            master, pins = self.new.cells[name]
+            for pin, net in pins.items():
+                if self.new.library.direction(master, pin) != "output" and pin not in CLOCK_PINS:
+                    queue.append(self.new.resolve(net))
+        while queue:
+            net = queue.pop()
+            if net in backward:
+                continue
+            backward.add(net)
+            driver = self.new.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            master, pins = self.new.cells[driver[0]]
+            if kind_of(master) not in ("logic", "inverter", "buffer"):
+                continue
+            for in_pin, in_net in pins.items():
+                if self.new.library.direction(master, in_pin) != "output":
+                    queue.append(self.new.resolve(in_net))
+        self.clone_fanout = forward & backward
 
     # check that every name the patch leans on is in the final database
     def check_final(self):
@@ -565,7 +592,7 @@ class Patch:
         print(f"cone: {len(self.changed)} endpoints changed, {len(self.added)} registers added, "
               f"{len(self.removed)} removed", file=stream)
         print(f"cone: {len(self.clones)} changed registers get a twin beside the patch, "
-              f"{len(self.clone_fanout)} nets of the new netlist depend on them", file=stream)
+              f"{len(self.clone_fanout)} nets of their own next states depend on them", file=stream)
         for name, twin in sorted(self.clones.items()):
             print(f"cone:   twin {twin} of {name}", file=stream)
         for inst, pin in self.undecided:

@@ -17,12 +17,24 @@ set tap_reach 0.0
 set tap_at_net 1
 # most row use (a share) around a pin where a tap buffer may go
 set tap_room 0.9
+# buffers of a reset tree whose net may feed the new flops' resets
+set reset_feed_cells {sg13g2_buf_8 sg13g2_buf_16}
+# rows above and below a pin that the search for a tap's free site covers
+set tap_rows 12
+# farthest (um, across plus along the rows) that a tap's free site may lie
+# from a pin of its net; a tap with none so near starts at the pin
+set tap_site_reach 40.0
 set density_bin 20.0
 
 # clock and scan hook-up
 # A leaf farther than the tree's cluster diameter would stretch its wire
 # beyond what the tree builder allowed, so a new leaf buffer is added instead.
 set leaf_reach 60.0
+# a new leaf buffer
+set leaf_buffer_cell sg13g2_buf_8
+# a new leaf buffer's sibling within this reach (um) whose parent has no new
+# leaf yet goes before a nearer one whose parent has
+set leaf_parent_reach 200.0
 
 # placement of the new cells
 # The start fills the rows around the new logic to about 95%, so the placer
@@ -40,6 +52,13 @@ foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds
   }
 }
 set eco_max_displacement 40
+# each bank arbiter's new gates start in one window of (2 * half + 1) bins
+# of cluster_bin um, within cluster_reach um of its pointer, whose free row
+# length is cluster_room times their width
+set cluster_bin 10.0
+set cluster_half 3
+set cluster_room 2.0
+set cluster_reach 1000.0
 # setup margin of the repair on the placement: the routed patch read about
 # 3 ns worse than its placement estimate, and the routed repair mends little
 set eco_place_setup_margin 0.5

@@ -67,6 +67,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches twelve chains after the first placement"
 
+# the bank arbiters' pointer flops and their twins
+# Each changed pointer flop stays in its full bank channel and gets a twin
+# beside the new pointer logic; both carry the RTL's last_grant, and what
+# they feed rests on the random runs.
+[[retimed]]
+registers = ["u_data_buffer.g_bank[*].u_arbiter.last_grant"]
+reason = "the ECO duplicates each changed bank arbiter pointer flop as a twin beside its new pointer logic"
+
 # pulse catchers
 # A lock drop, backend idle or the chip reset sets its core catch flop at
 # once, and the flop is cleared on the next core edge and read through two
