@@ -78,7 +78,7 @@ define equivalence_check
 	  -o $(realpath $(BUILD))/$(2)/inputs/reference.v $(or $(4),$(RTL_FILES)) > $(BUILD)/$(2)/reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(2)/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(2)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/hints $(realpath $(BUILD))/$(2)/inputs/hints
+	cp -r $(EQUIV_HINTS) $(realpath $(BUILD))/$(2)/inputs/hints
 	@# An x in the reference (an out-of-range read, say) may take any value in
 	@# the netlist; golden_x free would demand that the netlist follow every one.
 	golden_x=free; if grep -q "^\(x\|z\|undriven\|full_case\|parallel_case\) " $(realpath $(BUILD))/$(2)/inputs/reference.findings; then \
@@ -97,6 +97,8 @@ $(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equiva
 	$(call equivalence_check,$(FLOW_DIR)/5_place.v,equivalence,placed)
 
 FINAL_RTL_FILES ?= $(RTL_FILES)
+# the synthesis hints that belong to the RTL under check
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
 $(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(FINAL_RTL_FILES) tools/equivalence.yaml
 	$(call equivalence_check,$(FINAL_STEM).v,equivalence_final,final,$(FINAL_RTL_FILES))
 
