@@ -323,7 +323,7 @@ SIGNOFF_ARGS ?=
 signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST) $(ECO_DIR)/frozen.toml
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in check-clocks check-final check-resets margins equivalence-final; do \
-	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" \
+	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints \
 	      SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS) SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics || status=1; \
 	  done; exit $$status
 

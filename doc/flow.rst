@@ -750,25 +750,35 @@ which includes the same locked limits.
        gate whose function a release net already has is replaced by that net.
        The changed registers that ``eco/clone.txt`` names (the bank arbiters'
        pointers, which sit in the full bank channels) get a twin beside the
-       patch: the patch's logic is built from the twins and reads no
-       database net that depends on them.
+       patch: the logic of their next states is built from the twins and
+       reads no database net that depends on them, while other changed
+       endpoints (the queue heads' refusal counts) read the database's nets
+       of the same value.
    * - ``eco-patch``
      - creates the copied gates and new registers in release 1.0's final
        database and rewires the changed endpoints. A new load reaches a
-       database net through a tap buffer of that net's own, placed at the
-       net's pin nearest its loads that has free sites around it, so that
-       start paths see one small load more. The gates left without loads
-       are removed. Each new gate starts at a removed gate of the same
-       endpoints, then at the mean place of the registers that it feeds,
-       settles between its neighbours, and the new cells are spread and
-       legalized with every start cell locked. The new logic is then
-       repaired on the placement with every start cell and start net held.
-       Each new flop hangs on the nearest clock leaf with room under the
-       fanout limit of 8, or on an added leaf buffer, and is hung again from
-       its legal place if legalizing took it beyond 60 um of its leaf. It is
-       stitched into a chain of its clock next to its nearest flop. The stage
-       reports the local row use, the cells that legalizing moved far, every
-       added, removed and moved cell and each chain's length.
+       database net through a tap buffer of that net's own, so that start
+       paths see one small load more. The gates left without loads are
+       removed. Each new gate starts at a removed gate of the same
+       endpoints, then at the mean place of the registers that it feeds, and
+       settles between its neighbours. Then, on the rows as the removal left
+       them: each tap buffer takes the free site nearest a pin of its
+       database net, within 40 um; each bank arbiter's new gates and twins
+       take the nearest window of 70 x 70 um whose free row length is twice
+       their width; each new flop's reset joins, through a tap, the nearest
+       net of its reset tree that a strong buffer (``buf_8``, ``buf_16``)
+       drives and that has room. The other new cells are spread with every
+       start cell, tap and gathered gate held, and legalized. The new logic
+       is then repaired on the placement with every start cell and start net
+       held. Each new flop hangs on the nearest clock leaf with room under
+       the fanout limit of 8, or on a new branch: a branch buffer on the net
+       that feeds the nearest leaf's parent and a leaf buffer below it, both
+       ``buf_8`` at the sinks, one branch to an upper net where another is
+       near; it is hung again from its legal place if legalizing took it
+       beyond 60 um of its leaf. It is stitched into a chain of its clock
+       next to its nearest flop. The stage reports the local row use, where
+       the taps and arbiter gates went, the cells that legalizing moved far,
+       every added, removed and moved cell and each chain's length.
    * - ``eco-route``
      - routes the touched nets incrementally.
    * - ``eco-repair``
