@@ -762,12 +762,13 @@ which includes the same locked limits.
        removed. Each new gate starts at a removed gate of the same
        endpoints, then at the mean place of the registers that it feeds, and
        settles between its neighbours. Then, on the rows as the removal left
-       them: each tap buffer takes the free site nearest a pin of its
-       database net, within 40 um; each bank arbiter's new gates and twins
-       take the nearest window of 70 x 70 um whose free row length is twice
-       their width; each new flop's reset joins, through a tap, the nearest
-       net of its reset tree that a strong buffer (``buf_8``, ``buf_16``)
-       drives and that has room. The other new cells are spread with every
+       them: each bank arbiter's new gates and twins take the nearest window
+       of 70 x 70 um whose free row length is twice their width; each tap
+       buffer takes the free site nearest a pin of its database net, within
+       40 um, or 100 um where its loads lie more than 200 um off; each new
+       flop's reset joins, through a tap, the nearest net of its reset tree
+       that a strong buffer (``buf_8``, ``buf_16``) drives and that has room
+       under the fanout limit. The other new cells are spread with every
        start cell, tap and gathered gate held, and legalized. The new logic
        is then repaired on the placement with every start cell and start net
        held. Each new flop hangs on the nearest clock leaf with room under

@@ -20,10 +20,14 @@ set tap_room 0.9
 # buffers of a reset tree whose net may feed the new flops' resets
 set reset_feed_cells {sg13g2_buf_8 sg13g2_buf_16}
 # rows above and below a pin that the search for a tap's free site covers
-set tap_rows 12
+set tap_rows 26
 # farthest (um, across plus along the rows) that a tap's free site may lie
 # from a pin of its net; a tap with none so near starts at the pin
 set tap_site_reach 40.0
+# a tap whose loads' mean lies beyond tap_far_loads um of its site may take a
+# site up to tap_site_reach_far um from a pin
+set tap_far_loads 200.0
+set tap_site_reach_far 100.0
 set density_bin 20.0
 
 # clock and scan hook-up
@@ -52,11 +56,19 @@ foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds
   }
 }
 set eco_max_displacement 40
-# each bank arbiter's new gates start in one window of (2 * half + 1) bins
-# of cluster_bin um, within cluster_reach um of its pointer, whose free row
+# each group's new gates start in one window of (2 * half + 1) bins
+# of cluster_bin um, within cluster_reach um of the registers that they feed, whose free row
 # length is cluster_room times their width
 set cluster_bin 10.0
+# the groups: a pattern for the registers that a gate feeds, whose first
+# capture names the group's member, and the group's name; a gate joins a
+# group when every register it feeds is of one member
+set cluster_groups {
+  {u_data_buffer\.g_bank\[(\d+)\]\.u_arbiter\.} {bank arbiter}
+}
 set cluster_half 3
+# the largest half width a group's window may grow to
+set cluster_half_most 8
 set cluster_room 2.0
 set cluster_reach 1000.0
 # setup margin of the repair on the placement: the routed patch read about
