@@ -350,20 +350,26 @@ that ``make model`` requires to fail.
      - data buffer unit tests one_bank_saturated (unchanged),
        page_read_sweep (seeds 100 to 400) and page_read_phase (48 fixed
        phases); with the bound condition taken out of the patched RTL,
-       one_bank_saturated sees a lane write wait 1,010 cycles
+       one_bank_saturated sees a lane write wait 1,010 cycles, and, in the
+       present form where the data buffer passes each head's urgent flag,
+       with the flags ignored, both lane writes and the response write wait
+       more than 5 cycles at cycle 2,813
    * - E-R3
      - Leaves hold up to 7 sinks against a fanout limit of 8, so three new
        flops on the nearest leaf fail the fanout check, a leaf buffer is a
        clock cell that the frozen check rejects unless listed, and a new sink
        moves its leaf's other sinks by more than the 0.015 ns hold margin.
      - serious
-     - Each new flop goes on a leaf with room or on an added leaf buffer,
-       listed under the frozen exceptions. Every path is timed and repaired
-       after the reroute, and antenna repair and detailed routing are
-       repeated until clean.
-     - sign-off of run eco_9116450: fanout, antenna, frozen and hold in both
-       modes at every corner pass; setup misses at the slow corner in func by
-       1.474 ns in the arbiters' rebuilt pointer logic (open, in
+     - Each new flop goes on a leaf with room or on an added branch of a
+       branch and a leaf buffer at its sinks, one branch to an upper net
+       where another is near, all listed under the frozen exceptions. Every
+       path is timed and repaired after the reroute, and antenna repair and
+       detailed routing are repeated until clean.
+     - sign-off of run eco_fa4112c: fanout, antenna, frozen and hold in both
+       modes at every corner pass (hold +0.012 ns), and the core clock keeps
+       its targets (insertion 2.838 ns, skew 0.514 ns at the slow corner,
+       ``make check-clocks``); setup misses at the slow corner in func by
+       0.093 ns behind the tap on a request flop in a full channel (open, in
        signoff/pending)
    * - E-R4
      - A BREAK after a COMMAND's first dword leaves the tag picked at that

@@ -456,14 +456,17 @@ What changes for the chip:
 * The data reader keeps 2 words in 3 core cycles in every phase of the
   lanes' writes, so the backend's rate no longer depends on that phase.
 * Scan chains grow. The patch adds 51 flops, all on ``core_clk``: 9
-  refusal counts of the data buffer's queue heads (the data reader's own
-  count has no load and is left out), five flops of each lane's link, and a
+  refusal counts of the data buffer's queue heads (the counts of the data
+  reader and of the response writer have no load and are left out: the
+  reader's own is never read, and the response writer, just before the
+  reader in the rotation, is urgent whenever it is refused), five flops of
+  each lane's link, and a
   twin beside the patch for each of the 32 bank arbiter pointer flops that
   the patch changes. It removes the two flops of the CLOSE request. Each new
   flop is stitched next to a neighbour on its own clock, so only the core
   chains change length. The chip's test patterns must be generated again
   from the release 1.1 netlist. Chain lengths, traced by the ECO's patch
-  stage on the release 1.1 run's database:
+  stage on the database of run eco_fa4112c:
 
   .. list-table::
      :header-rows: 1
@@ -480,15 +483,15 @@ What changes for the chip:
      * - 1
        - ``core_clk``
        - 1,581
-       - 1,581
+       - 1,580
      * - 2
        - ``core_clk``
        - 1,581
-       - 1,585
+       - 1,588
      * - 3
        - ``core_clk``
        - 1,581
-       - 1,586
+       - 1,584
      * - 4
        - ``core_clk``
        - 1,581

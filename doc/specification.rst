@@ -1214,10 +1214,15 @@ findings.
   rotation in every cycle. The other seven banks carry the reader's rate and
   no check at the ports tells the two apart; the data buffer's unit bench
   was not run on this mutant.
-* Release 1.1's layout misses setup at the slow corner in func by 1.474 ns
-  in the bank arbiters' rebuilt pointer logic (run record eco_9116450): the
-  channel rows that hold the pointers are full, so the logic stands at the
-  mouth of the bank column and reaches back over long wires.
+* Release 1.1's layout misses setup at the slow corner in func by 0.093 ns
+  on lane B's write queue (run record eco_fa4112c): the bank arbiters'
+  rebuilt pointer logic stands in windows of free rows outside the full bank
+  channels, and the tap that brings it the data reader's bank 7 request
+  stands 280 um from that request's flop, which sits in another full
+  channel, so release 1.0's paths from the flop lose about 0.4 ns.
+* Release 1.1's routed layout uses 52.8% of the core at release 1.0's
+  frozen outline, over the 52% of the floorplan target (run record
+  eco_fa4112c).
 * Frame assembly's DATA check, found by reading the logic after the fix of
   its check hold: the flag that a check result is known is not cleared when
   a frame resolves or a check is issued, so a frame that ends before its

@@ -88,6 +88,22 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - release 1.0's core, 10,020 nets rerouted
+   * - eco_fa4112c
+     - routed ECO, whole sign-off under the release bars (not signed off:
+       setup)
+     - -0.093
+     - -0.597
+     - +0.012
+     - not run
+     - 0 (DRC and LVS pass)
+     - release 1.0's core, 52.8% used, 10,233 nets rerouted
+
+Run eco_fa4112c is release 1.1's second whole sign-off, on a layout whose
+new cells are placed by the steps of its record: each bank arbiter's logic
+in one window, taps by their nets, resets from strong nets and clock
+branches at the new sinks. Every check passes but setup (lane B's write
+queue, behind the tap on one request flop in a full channel) and the record
+that follows it; the rtl check, which run eco_9116450 failed, passes.
 
 Run eco_9116450 is the first final layout of release 1.1 and its first
 whole sign-off, with the data reader's fix recast onto the arbiters'

@@ -12,7 +12,7 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 ![Routed layout](runs/route_b766c5f.png)
 
 Release 1.1, a functional ECO on this layout, is in progress and not signed
-off (section Release 1.1). The layout, the targets table and the hand-off
+off: its last run misses setup by 0.093 ns (section Release 1.1). The layout, the targets table and the hand-off
 views below are those of release 1.0.
 
 This is release 1.0 of the block. All figures below come from the release
@@ -73,8 +73,8 @@ final GDS, checked against its committed checksums, then the ECO patch on
 that layout (section Release 1.1), the whole sign-off with
 `signoff/paterna_ssp_eco.toml` and the project's own checks of the final
 layout (`check-clocks`, `check-final`, `check-resets`, `margins`,
-`equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars. It
-stops in the ECO's repair stage today. `make signoff-1.0` runs release 1.0's
+`equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars.
+`make signoff-1.0` runs release 1.0's
 sign-off on its own final layout. Release 1.0 itself is built and signed off
 by `make signoff SIGNOFF_ARGS=--release` in a checkout of commit 2c63bf0,
 whose flow gives the same final DEF as this checkout's. A clean build and
@@ -170,14 +170,14 @@ both to a copy in `build/eco/src`.
   (Unit interfaces document, section Data buffer ports). The grant stays
   release 1.0's rotation.
 
-Function, from the sign-off run eco_9116450 (`signoff/paterna_ssp_eco.toml`
+Function, from the sign-off run eco_fa4112c (`signoff/paterna_ssp_eco.toml`
 on the patched sources):
 
 | Check | Result |
 | --- | --- |
 | Bench runs passing, Verilator | 12 of 12, the close tests in `link_rules_close` |
 | Backend write data, turnaround | 99%, 21 core cycles |
-| Coverage, lines and branches | 98.97%, 96.84% |
+| Coverage, lines and branches | 98.97%, 96.83% |
 | Mutants caught, all and control | 96.7% (29 of 30), 95% (19 of 20) |
 | Link unit bench, data buffer unit bench with seeds 100 to 400 | all pass, the data reader 3,000 words in 3,000 cycles |
 | New tests on the release 1.0 RTL | all 40 fail (`make eco-tests-1v0`) |
@@ -186,20 +186,22 @@ on the patched sources):
 Layout: **not signed off.** `make signoff` rebuilds release 1.0, checks its
 final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
 cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
-release 1.1's sign-off. Its run eco_9116450 (runs/eco_9116450.rst, layout
-threads 12) ends SIGNOFF FAIL on slack, rtl and record (not recorded):
+release 1.1's sign-off. Its run eco_fa4112c (runs/eco_fa4112c.rst,
+`make signoff SIGNOFF_ARGS=--release` on commit fa4112c) ends SIGNOFF FAIL
+with 30 checks passing and two failing, slack and record, both in
+`signoff/pending`:
 
-| Item | Result, run eco_9116450 |
+| Item | Result, run eco_fa4112c |
 | --- | --- |
-| Setup, func slow | -1.474 ns on 28 endpoints, all in the bank arbiters' rebuilt pointer logic (in `signoff/pending`) |
-| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.014 ns (release 1.0's `hresetn` removal) |
-| Equivalence with the resynthesized RTL, gate-level runs, LVS | pass |
-| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 17 leaf buffers and 2,816 removed cells listed |
-| Routing, antennas, electrical, IR | pass |
-| Patch | 831 changed endpoints, 3,176 gates copied, 7,438 cells added in all, 10,020 nets rerouted |
-| DRC, LVS | pass |
-| RTL register match (rtl) | fails: 1,411 data buffer registers unmatched by name behind the refusal counts and the pointer twins (in `signoff/pending`) |
-| Own checks | core insertion 3.031 ns and skew 0.669 ns at the slow corner miss 3.0 and 0.6 (release 1.0: 2.823, 0.471); utilization 52.9% misses 52%; the own equivalence of the final netlist with the RTL ends inconclusive; resets, scan chains and floorplan pass |
+| Setup, func slow | -0.093 ns on 9 endpoints of lane B's write queue, every path from the data reader's bank 7 request flop (in `signoff/pending`); run eco_9116450 had -1.474 ns on 28 |
+| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.012 ns (shift, fast) |
+| Equivalence with the resynthesized RTL, rtl (the RTL, pointer flops and twins taken as retimed), gate-level runs | pass |
+| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 19 leaf and 19 branch clock buffers and 2,864 removed cells listed |
+| Routing, antennas, electrical, IR, DRC, LVS | pass |
+| Patch | 831 changed endpoints, 3,233 gates copied, 7,535 cells added in all, 10,233 nets rerouted |
+| Core clock, slow corner | insertion 2.838 ns, skew 0.514 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
+| Record | not recorded, since not signed off (in `signoff/pending`) |
+| Own checks | utilization 52.8% misses 52% (release 1.0: 51.7%); the own equivalence of the final netlist with the RTL ends inconclusive on the pointer flops' twins; both in `signoff/pending` |
 
 The views of release 1.1 are not written (`make eco-views` waits for a
 signed-off layout), so `make check-views-pins` has not run on them.
@@ -211,10 +213,16 @@ Known weaknesses of release 1.1:
   path is copied in the lane region, where it meets timing.
 - The bank arbiters' pointer logic cannot be placed next to the pointers,
   whose channel rows are full, so it is rebuilt from twins of the pointer
-  flops at the mouth of the bank column, and its long wires back into the
-  channels miss setup by up to 1.474 ns at the slow corner (run
-  eco_9116450). The ECO stage's own extraction reads these wires up to
-  0.6 ns better than sign-off's.
+  flops, each arbiter's in one window of free rows 190 to 510 um from its
+  pointers. It meets timing there, but it reads the data reader's request
+  flops, which stand in another full channel: the tap on bank 7's request
+  stands 280 um from its flop and puts lane B's write queue 0.093 ns over
+  at the slow corner (run eco_fa4112c). The ECO stage's own extraction
+  reads about 0.17 ns better than sign-off's on these paths.
+- The twins keep the ECO from a full register-by-register check against
+  the RTL: sign-off's rtl check takes them as retimed, so what they feed
+  rests on its random runs, and the project's own equivalence check finds
+  no register relation within its budget.
 - Two mutants survive the system bench: `meet && reader_refused` stuck at 1
   in bank 5's arbiter, which moves that bank's pointer by plain rotation
   and leaves the other seven banks to carry the reader's rate (not run on
