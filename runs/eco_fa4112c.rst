@@ -343,6 +343,12 @@ flop fed from its data net would move the load to that net, whose paths
 keep only +0.208 ns on the same parasitics. What is left is a change of the
 start's placement: moving the fewest start cells out of that channel's
 stretch to give the tap a site by the flop, each listed under the frozen
-exceptions with its reason, as the ECO's rules allow. Until then release 1.1
-is not signed off, its views are not written, and the misses stand in
+exceptions with its reason, as the ECO's rules allow. One such trial after
+this run, not kept: taps with no free site near their net and with far
+loads took the site of one of a bank macro's tie cells there, whose pin
+joined a neighbouring tie of the same value (7 taps, 7 tie cells removed).
+Its layout moved the miss to another of the reader's request flops:
+sign-off's slack -0.129 ns on 5 endpoints behind
+``out_request[5]``, electrical passing. Until then release 1.1 is not
+signed off, its views are not written, and the misses stand in
 ``signoff/pending``.
