@@ -222,7 +222,8 @@ path from
 request for bank 7. That flop stands in the full channel between banks 2 and
 3, and its net now also feeds a tap for bank 7's twin logic, 280 um away at
 the channel's west end: the flop's delay grows from about 0.35 to 0.76 ns on
-sign-off's parasitics. Release 1.0's paths from it had about +0.3 ns. Hold
+sign-off's parasitics. In release 1.0 the worst path into the worst of these
+endpoints had +0.47 ns (run route_b766c5f's layout, slow corner). Hold
 keeps +0.012 ns (shift, fast; release 1.0's own worst was +0.015 ns).
 
 The project's own checks of the final layout (``make signoff`` runs them
