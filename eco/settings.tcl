@@ -28,6 +28,11 @@ set tap_site_reach 40.0
 # site up to tap_site_reach_far um from a pin
 set tap_far_loads 200.0
 set tap_site_reach_far 100.0
+# a tap with no free site so near its database net looks for one by the
+# first tap_chain_nets nets that its start buffers and inverters drive, and
+# there takes the signal, through an inverter where it is inverted
+set tap_chain_nets 32
+set tap_inverter_cell sg13g2_inv_2
 set density_bin 20.0
 
 # clock and scan hook-up
@@ -75,7 +80,11 @@ set cluster_reach 1000.0
 # 3 ns worse than its placement estimate, and the routed repair mends little
 set eco_place_setup_margin 0.5
 # slew that the placement repair holds the new nets to (ns)
-set eco_new_slew 0.25
+# At 0.25 ns the repair strung repeaters on the long new nets into full bank
+# and tag RAM channels, where legalizing scattered them up to 300 um off
+# their wire (the tag RAM address path zigzagged through four buf_16 and
+# missed by 0.37 ns); at 0.5 ns it buffers less and sizes the drivers.
+set eco_new_slew 0.5
 
 # repair
 # Hold is repaired up to the release's own worst hold slack, so that the
