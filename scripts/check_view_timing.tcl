@@ -235,7 +235,7 @@ foreach mode $modes {
     set header [lrange $lines 0 3]
     set sourced [regexp -all -line {^\s*source\s} $text]
     set referenced [regexp -all -- {-reference_pin} $text]
-    check [expr {[string match "# *" [lindex $header 0]] && [lsearch -glob $header "# run route_???????"] >= 0
+    check [expr {[string match "# *" [lindex $header 0]] && [lsearch -regexp $header {^# run (route|eco)_[0-9a-f]{7}$}] >= 0
       && [lsearch $header "# mode $mode"] >= 0}] "$mode $corner: the hand-off SDC names its run and mode ([join $header { / }])"
     check [expr {!$sourced && $referenced > 0}] \
       "$mode $corner: the hand-off SDC is plain ($sourced source commands, $referenced delays with a reference pin)"
