@@ -365,12 +365,11 @@ that ``make model`` requires to fail.
        where another is near, all listed under the frozen exceptions. Every
        path is timed and repaired after the reroute, and antenna repair and
        detailed routing are repeated until clean.
-     - sign-off of run eco_fa4112c: fanout, antenna, frozen and hold in both
-       modes at every corner pass (hold +0.012 ns), and the core clock keeps
-       its targets (insertion 2.838 ns, skew 0.514 ns at the slow corner,
-       ``make check-clocks``); setup misses at the slow corner in func by
-       0.093 ns behind the tap on a request flop in a full channel (open, in
-       signoff/pending)
+     - sign-off of run eco_c518f74 (SIGNOFF PASS): fanout, antenna, frozen
+       (16 leaf and 16 branch buffers listed), setup (+0.007 ns) and hold
+       (+0.014 ns) in both modes at every corner pass, and the core clock
+       keeps its targets (insertion 2.835 ns, skew 0.508 ns at the slow
+       corner, ``make check-clocks``)
    * - E-R4
      - A BREAK after a COMMAND's first dword leaves the tag picked at that
        dword busy, and after 64 such BREAKs every COMMAND gets TASK SET FULL.

@@ -765,13 +765,20 @@ which includes the same locked limits.
        them: each bank arbiter's new gates and twins take the nearest window
        of 70 x 70 um whose free row length is twice their width; each tap
        buffer takes the free site nearest a pin of its database net, within
-       40 um, or 100 um where its loads lie more than 200 um off; each new
+       40 um, or 100 um where its loads lie more than 200 um off; a tap with
+       no free site within 40 um looks along the first 32 nets that its
+       net's start buffers and inverters drive, takes the free site nearest
+       a pin of one of them and takes the signal there (through an inverter
+       where it is inverted), so that a start driver in a full channel does
+       not drive a long wire to a tap at the channel's end; each new
        flop's reset joins, through a tap, the nearest net of its reset tree
        that a strong buffer (``buf_8``, ``buf_16``) drives and that has room
        under the fanout limit. The other new cells are spread with every
        start cell, tap and gathered gate held, and legalized. The new logic
        is then repaired on the placement with every start cell and start net
-       held. Each new flop hangs on the nearest clock leaf with room under
+       held, new nets to a slew of 0.5 ns: at 0.25 ns the repair strung
+       repeaters into the full channels, where legalizing scattered them
+       hundreds of um off their wires. Each new flop hangs on the nearest clock leaf with room under
        the fanout limit of 8, or on a new branch: a branch buffer on the net
        that feeds the nearest leaf's parent and a leaf buffer below it, both
        ``buf_8`` at the sinks, one branch to an upper net where another is
@@ -810,17 +817,21 @@ sign-off (run record eco_9116450, section How the layout got here).
 
 On release 1.1's patch the cone comparison finds 831 changed endpoints of
 45,788 and copies 3,233 gates; the layout routes with no violation, leaves
-every start cell in place and at its size, and passes every sign-off check
-but setup at the slow corner in func, which lane B's write queue misses by
-0.093 ns behind the tap on a request flop in a full channel, and the record
-that follows it (run record eco_fa4112c). Most of the changed endpoints lie
-behind two combinational signals that the RTL patch changes, the
-transmitter's free slot and ``tx_ready``, so the whole transmit data path
-of each lane is copied; it meets timing in the lane region. The steps that
-place the new cells (gathering, tap sites, reset feeds, clock branches)
-came from the layouts of that run's record, section How the layout got
-here: with the new gates left to the placer, run eco_9116450 missed by
-1.474 ns.
+every start cell in place and at its size, and ends SIGNOFF PASS (run
+record eco_c518f74; setup +0.007 ns at the slow corner in func, hold
++0.014 ns). Most of the changed endpoints lie behind two combinational
+signals that the RTL patch changes, the transmitter's free slot and
+``tx_ready``, so the whole transmit data path of each lane is copied; it
+meets timing in the lane region. The steps that place the new cells
+(gathering, tap sites, reset feeds, clock branches) came from the layouts
+of run record eco_fa4112c, section How the layout got here: with the new
+gates left to the placer, run eco_9116450 missed by 1.474 ns. The taps
+that take their signal down the start's chain, and the 0.5 ns slew of the
+placement repair, came from those of run record eco_c518f74: without them
+the data reader's request flops drove long wires to taps at the end of
+their full channel (-0.093 ns in run eco_fa4112c), and repeaters that
+legalizing scattered below the tag RAM channel cost the tag RAM address
+0.37 ns.
 
 What is not done yet
 --------------------

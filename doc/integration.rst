@@ -437,9 +437,15 @@ Release 1.1
 Release 1.1 changes the function in two places and keeps the layout of
 release 1.0 around them. It is built as an ECO on release 1.0's final
 database, so the outline, the pins and their order, the placement of every
-unchanged cell and the clock trees stay as they are. The views of this
-document are still those of release 1.0 (run route_b766c5f), because the
-release 1.1 layout is not signed off yet (README, section Release 1.1).
+unchanged cell and the clock trees stay as they are. Its views come from
+the signed-off layout of run eco_c518f74: ``make eco-views`` writes them
+into ``build/eco/flow/views`` from the final database and sign-off's
+parasitics, and reads them back. ``make check-views``, ``make
+check-views-gds`` and ``make check-views-pins`` pass on them, and ``make
+time-top`` differs from the flat block in the same five figures as release
+1.0, by about as much (section Timing with the models): backend inputs
+-75.0 and -55.9 ps, backend outputs -10.9 ps, asynchronous inputs +317.9
+and +122.9 ps at the slow and typical corners.
 
 What changes for the chip:
 
@@ -466,7 +472,8 @@ What changes for the chip:
   flop is stitched next to a neighbour on its own clock, so only the core
   chains change length. The chip's test patterns must be generated again
   from the release 1.1 netlist. Chain lengths, traced by the ECO's patch
-  stage on the database of run eco_fa4112c:
+  stage on the database of run eco_c518f74 and shifted through by ``make
+  scan-shift`` on its final netlist:
 
   .. list-table::
      :header-rows: 1

@@ -1214,15 +1214,16 @@ findings.
   rotation in every cycle. The other seven banks carry the reader's rate and
   no check at the ports tells the two apart; the data buffer's unit bench
   was not run on this mutant.
-* Release 1.1's layout misses setup at the slow corner in func by 0.093 ns
-  on lane B's write queue (run record eco_fa4112c): the bank arbiters'
-  rebuilt pointer logic stands in windows of free rows outside the full bank
-  channels, and the tap that brings it the data reader's bank 7 request
-  stands 280 um from that request's flop, which sits in another full
-  channel, so release 1.0's paths from the flop lose about 0.4 ns.
-* Release 1.1's routed layout uses 52.8% of the core at release 1.0's
+* Release 1.1's layout meets setup at the slow corner in func with
+  +0.007 ns (run record eco_c518f74): the bank arbiters' rebuilt pointer
+  logic stands in windows of free rows outside the full bank channels and
+  reads the data reader's request flops, which sit in another full channel,
+  through taps that take the signal further down the release's own buffers
+  and inverters. The worst path runs from bank 6's request flop to lane A's
+  write queue; the reset tree's recovery paths follow at +0.056 ns.
+* Release 1.1's routed layout uses 52.5% of the core at release 1.0's
   frozen outline, over the 52% of the floorplan target (run record
-  eco_fa4112c).
+  eco_c518f74).
 * Frame assembly's DATA check, found by reading the logic after the fix of
   its check hold: the flag that a check result is known is not cleared when
   a frame resolves or a check is issued, so a frame that ends before its

@@ -3,10 +3,11 @@ Runs
 
 Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. ``signoff.csv`` holds the main
-figures of the current layout, written by ``signoff run
+figures of release 1.0's layout, written by ``signoff run
 signoff/paterna_ssp.toml --record`` (the figures of run 158600f, recorded on
-the groups that carry them), against which sign-off's record check compares
-every later whole run. Slack
+the groups that carry them), and under ``paterna_ssp-eco`` those of release
+1.1, written by ``make signoff SIGNOFF_ARGS=--record`` in run eco_c518f74,
+against which sign-off's record check compares every later whole run. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Routed runs give sign-off's slack with extracted parasitics
@@ -97,6 +98,20 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - release 1.0's core, 52.8% used, 10,233 nets rerouted
+   * - eco_c518f74
+     - routed ECO, whole sign-off (SIGNOFF PASS, recorded), then the same
+       under the release bars
+     - +0.007
+     - 0.000
+     - +0.014
+     - not run
+     - 0 (DRC and LVS pass)
+     - release 1.0's core, 52.5% used, 9,052 nets rerouted
+
+Run eco_c518f74 is release 1.1's signed-off layout: taps in full channels
+take their signal further down the start's buffers and inverters, and the
+placement repair holds new nets to 0.5 ns of slew. Its figures are in
+``signoff.csv`` under ``paterna_ssp-eco``, beside release 1.0's.
 
 Run eco_fa4112c is release 1.1's second whole sign-off, on a layout whose
 new cells are placed by the steps of its record: each bank arbiter's logic

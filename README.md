@@ -11,9 +11,12 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 
 ![Routed layout](runs/route_b766c5f.png)
 
-Release 1.1, a functional ECO on this layout, is in progress and not signed
-off: its last run misses setup by 0.093 ns (section Release 1.1). The layout, the targets table and the hand-off
-views below are those of release 1.0.
+Release 1.1, a functional ECO on this layout, is signed off (section
+Release 1.1): its run eco_c518f74 ends SIGNOFF PASS, and so
+does the same layout under the release bars.
+Two of the project's own checks stay open for it, utilization (52.5%
+against 52%) and the own equivalence of its final netlist. The layout, the
+targets table and the hand-off views below are those of release 1.0.
 
 This is release 1.0 of the block. All figures below come from the release
 run, route_b766c5f: `make signoff SIGNOFF_ARGS=--release` and `make views`
@@ -170,12 +173,13 @@ both to a copy in `build/eco/src`.
   (Unit interfaces document, section Data buffer ports). The grant stays
   release 1.0's rotation.
 
-Function, from the sign-off run eco_fa4112c (`signoff/paterna_ssp_eco.toml`
+Function, from the sign-off run eco_c518f74 (`signoff/paterna_ssp_eco.toml`
 on the patched sources):
 
 | Check | Result |
 | --- | --- |
 | Bench runs passing, Verilator | 12 of 12, the close tests in `link_rules_close` |
+| Bench runs with the RTL's assertions on | 12 of 12 (`make eco-bench-assertions` on commit 06690f4, whose patch the run carries) |
 | Backend write data, turnaround | 99%, 21 core cycles |
 | Coverage, lines and branches | 98.97%, 96.83% |
 | Mutants caught, all and control | 96.7% (29 of 30), 95% (19 of 20) |
@@ -183,28 +187,28 @@ on the patched sources):
 | New tests on the release 1.0 RTL | all 40 fail (`make eco-tests-1v0`) |
 | Message model with the timed close and BREAK | passes; the naive rules of findings E-R1, E-R4 and E-R5 fail (`make model`) |
 
-Layout: **not signed off.** `make signoff` rebuilds release 1.0, checks its
+Layout: **signed off.** `make signoff` rebuilds release 1.0, checks its
 final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
 cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
-release 1.1's sign-off. Its run eco_fa4112c (runs/eco_fa4112c.rst,
-`make signoff SIGNOFF_ARGS=--release` on commit fa4112c) ends SIGNOFF FAIL
-with 30 checks passing and two failing, slack and record, both in
-`signoff/pending`:
+release 1.1's sign-off. Its run eco_c518f74 (runs/eco_c518f74.rst, picture
+runs/eco_c518f74.png, `make signoff SIGNOFF_ARGS=--record` on commit
+c518f74) ends SIGNOFF PASS and recorded release 1.1's figures in
+`runs/signoff.csv`; `make signoff SIGNOFF_ARGS=--release` on commit
+622c355 (the same layout) then ended SIGNOFF PASS under the release bars,
+32 checks passing, the record among them.
 
-| Item | Result, run eco_fa4112c |
+| Item | Result, run eco_c518f74 |
 | --- | --- |
-| Setup, func slow | -0.093 ns on 9 endpoints of lane B's write queue, every path from the data reader's bank 7 request flop (in `signoff/pending`); run eco_9116450 had -1.474 ns on 28 |
-| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.012 ns (shift, fast) |
+| Setup, func slow | +0.007 ns (bank 6's data reader request flop to lane A's write queue); run eco_fa4112c had -0.093 ns on 9 endpoints |
+| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.014 ns (shift, fast, hresetn removal, as in release 1.0) |
 | Equivalence with the resynthesized RTL, rtl (the RTL, pointer flops and twins taken as retimed), gate-level runs | pass |
-| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 19 leaf and 19 branch clock buffers and 2,864 removed cells listed |
+| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 16 leaf and 16 branch clock buffers and 2,866 removed cells listed |
 | Routing, antennas, electrical, IR, DRC, LVS | pass |
-| Patch | 831 changed endpoints, 3,233 gates copied, 7,535 cells added in all, 10,233 nets rerouted |
-| Core clock, slow corner | insertion 2.838 ns, skew 0.514 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
-| Record | not recorded, since not signed off (in `signoff/pending`) |
-| Own checks | utilization 52.8% misses 52% (release 1.0: 51.7%); the own equivalence of the final netlist with the RTL ends inconclusive on the pointer flops' twins; both in `signoff/pending` |
-
-The views of release 1.1 are not written (`make eco-views` waits for a
-signed-off layout), so `make check-views-pins` has not run on them.
+| Patch | 831 changed endpoints, 3,233 gates copied, 6,432 cells added and 2,866 removed, 13,966 nets with new wires |
+| Core clock, slow corner | insertion 2.835 ns, skew 0.508 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
+| Scan chains, reset from X | 12 chains shift 1,064 bits each, the longest core chain 1,620 flops; no control output unknown after reset (`make scan-shift reset-x` on the final netlist) |
+| Views | `make eco-views`: check-views, check-views-gds and check-views-pins (403 pins equal to release 1.0's) pass; time-top differs from the flat block in release 1.0's five figures (integration notes, section Release 1.1) |
+| Own checks open | utilization 52.5% misses the specification's 52% at the frozen outline (release 1.0: 51.7%); the own equivalence of the final netlist with the RTL ends inconclusive on the pointer flops' twins; both in `signoff/pending` |
 
 Known weaknesses of release 1.1:
 
@@ -214,11 +218,13 @@ Known weaknesses of release 1.1:
 - The bank arbiters' pointer logic cannot be placed next to the pointers,
   whose channel rows are full, so it is rebuilt from twins of the pointer
   flops, each arbiter's in one window of free rows 190 to 510 um from its
-  pointers. It meets timing there, but it reads the data reader's request
-  flops, which stand in another full channel: the tap on bank 7's request
-  stands 280 um from its flop and puts lane B's write queue 0.093 ns over
-  at the slow corner (run eco_fa4112c). The ECO stage's own extraction
-  reads about 0.17 ns better than sign-off's on these paths.
+  pointers. It reads the data reader's request flops, which stand in
+  another full channel, through taps that take the signal further down the
+  release's own buffers and inverters. The margin is thin: setup +0.007 ns
+  at the slow corner on that path, and the reset tree's recovery paths at
+  +0.056 ns; the trial layouts of run eco_c518f74's record moved between
+  -0.233 and +0.007 ns with each change of placement. The ECO stage's own
+  extraction reads these paths 0.09 to 0.2 ns better than sign-off's.
 - The twins keep the ECO from a full register-by-register check against
   the RTL: sign-off's rtl check takes them as retimed, so what they feed
   rests on its random runs, and the project's own equivalence check finds
@@ -232,16 +238,13 @@ Known weaknesses of release 1.1:
   target's unsent ACK and NAK (specification, section Open points).
 - Sign-off builds the bench without the RTL's assertions. Built with them
   (`scripts/bench_assertions.sh`, which `make eco-bench-assertions` runs on
-  the patched copy outside CI; the runs here used a copy of the checkout
-  with both patches applied), the patch of commit 28a35f5
-  failed link_errors on frame assembly's `one_check`: a bad DATA frame that
-  ended the cycle after its header, with the tag engine's port busy, held
-  back its own check for good and hung lane B's DATA path. Release 1.0's
-  frame assembly has the same hold, though no run of 1.0 was seen to hit
-  it. The patch now fixes it (commit db814ff), and with it all twelve runs
-  passed with assertions on, before the arbiter's rule was recast onto its
-  pointer; the assertion build has not been run on the recast patch. Only
-  that one run reaches the
-  case, no directed test does, and two more hazards of the same logic,
-  found by reading it, are open (specification, section Open points).
-
+  the patched copy outside CI), the patch of commit 28a35f5 failed
+  link_errors on frame assembly's `one_check`: a bad DATA frame that ended
+  the cycle after its header, with the tag engine's port busy, held back its
+  own check for good and hung lane B's DATA path. Release 1.0's frame
+  assembly has the same hold, though no run of 1.0 was seen to hit it. The
+  patch fixes it (commit db814ff), and all twelve runs pass with assertions
+  on the present patch (commit 06690f4, 23 minutes). Only that one run
+  reaches the case, no directed test does, and two more hazards of the same
+  logic, found by reading it, are open (specification, section Open
+  points).
