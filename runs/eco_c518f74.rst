@@ -16,7 +16,7 @@ applicable; the record was written, ``runs/signoff.csv``). Setup at the slow
 corner in func, which run eco_fa4112c missed by 0.093 ns on 9 endpoints,
 now meets with +0.007 ns; hold +0.014 ns. Of the project's own checks the
 clocks, the reset timing, the scan chains and the grid pass; utilization
-(52.5%) misses the requirement's 52%, and the own equivalence of the final
+(52.5%) misses the specification's 52%, and the own equivalence of the final
 netlist with the RTL ends inconclusive, both in ``signoff/pending``.
 The run under the release bars that follows this record is in section
 Release run below.
@@ -237,7 +237,7 @@ both corners, static drop 0.11% (VDD) and 0.08% (VSS).
 Own checks that fail
 --------------------
 
-* ``make check-final``: utilization 52.5% against the requirement's 52%
+* ``make check-final``: utilization 52.5% against the specification's 52%
   (release 1.0 51.7%; run eco_fa4112c 52.8%). The outline is frozen, and the
   patch adds 6,432 cells and removes 2,866 (``signoff/pending``,
   eco-utilization).
