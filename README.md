@@ -77,7 +77,10 @@ that layout (section Release 1.1), the whole sign-off with
 `signoff/paterna_ssp_eco.toml` and the project's own checks of the final
 layout (`check-clocks`, `check-final`, `check-resets`, `margins`,
 `equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars.
-`make signoff-1.0` runs release 1.0's
+With the layout built it takes 40 to 70 minutes. `make eco-views` then
+writes release 1.1's hand-off views into `build/eco/flow/views` and reads
+them back (`check-views`, `check-views-gds`, `check-views-pins`,
+`time-top`). `make signoff-1.0` runs release 1.0's
 sign-off on its own final layout. Release 1.0 itself is built and signed off
 by `make signoff SIGNOFF_ARGS=--release` in a checkout of commit 2c63bf0,
 whose flow gives the same final DEF as this checkout's. A clean build and
