@@ -274,6 +274,16 @@ its bounds of the record above), levels and faults not applicable. Its
 figures equal this run's (setup +0.007485 ns, hold +0.014461 ns). Sign-off
 took 1,131 s, DRC 1,046 s.
 
+From a clean checkout of commit a822f6c in an empty build folder, ``make
+signoff SIGNOFF_ARGS=--release`` built release 1.0 (the start check passed
+on both checksums), patched it into a final DEF that is the same file, byte
+for byte, as this run's, and ended **SIGNOFF PASS** under the release bars
+23 minutes after it started: 31 checks passing, lock not applicable there
+(the checkout stood outside the project's folder, so there was no lock to
+compare), record 17 of 17. Under the release bars sign-off leaves out the
+kit's extra DRC rules for a design of over 10,000 cells, so DRC took 1,046 s
+and 885 s there against 2,788 s in the recording run.
+
 Views and netlist checks on this layout (after the first run, on its
 parasitics):
 

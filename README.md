@@ -198,7 +198,9 @@ runs/eco_c518f74.png, `make signoff SIGNOFF_ARGS=--record` on commit
 c518f74) ends SIGNOFF PASS and recorded release 1.1's figures in
 `runs/signoff.csv`; `make signoff SIGNOFF_ARGS=--release` on commit
 622c355 (the same layout) then ended SIGNOFF PASS under the release bars,
-32 checks passing, the record among them.
+32 checks passing, the record among them, and so did the same command from
+a clean checkout of commit a822f6c in an empty build folder, in 23 minutes,
+with the same final DEF.
 
 | Item | Result, run eco_c518f74 |
 | --- | --- |
