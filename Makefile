@@ -281,6 +281,7 @@ help:
 	@echo "make check-resets recovery and removal on every reset pin, and the drop on each rail"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make equivalence-final  prove the final netlist equal to the RTL"
+	@echo "make merge-twins-fails  the twin merge of the equivalence checks on a twin with a constant D, which must fail"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
 	@echo "make ci-flow      all of the above, as CI runs them"
@@ -467,6 +468,28 @@ check-clocks:
 	done; exit $$status
 equivalence: $(BUILD)/equivalence/result.txt
 equivalence-final: $(BUILD)/equivalence_final/result.txt
+
+# The equivalence checks take each register twin of the patch as its original
+# (scripts/merge_twins.py, which first checks that both share D, clock, reset
+# and scan enable). On a final netlist whose first twin takes D from a constant
+# it must fail.
+TWIN_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+.PHONY: merge-twins-fails
+merge-twins-fails: $(ECO_FLOW_DIR)/9_eco.v
+	@rm -rf $(BUILD)/merge_twins_bad && mkdir -p $(BUILD)/merge_twins_bad
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  twin = re.search(r"_clone\s*\((.*?)\);", text, re.S); \
+	  sys.exit("merge-twins-fails: no twin in " + sys.argv[1]) if not twin else None; \
+	  body = re.sub(r"\.D\([^()]*\)", ".D(1'"'"'b0)", twin.group(1), count=1); \
+	  open(sys.argv[2], "w").write(text[:twin.start(1)] + body + text[twin.end(1):])' \
+	  $< $(BUILD)/merge_twins_bad/netlist.v
+	@if $(PYTHON) scripts/merge_twins.py $(BUILD)/merge_twins_bad/netlist.v $(BUILD)/merge_twins_bad/merged.v \
+	  $(foreach lef,$(TWIN_LEFS),--lef $(lef)) > $(BUILD)/merge_twins_bad/merge.log 2>&1; then \
+	  echo "merge-twins-fails: the merge passed a twin whose D is a constant"; exit 1; fi
+	@grep "FAIL" $(BUILD)/merge_twins_bad/merge.log
+	@grep -q "FAIL .*_clone takes its D from 1'b0" $(BUILD)/merge_twins_bad/merge.log \
+	  || { echo "merge-twins-fails: the merge failed, but not on the twin's D"; exit 1; }
+	@echo "merge-twins-fails: caught"
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(PLACED_DEF)
