@@ -69,7 +69,8 @@ $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/e
 # equivalence of a netlist with the RTL
 # The check refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs one folder below. Scan is held off and
-# the scan outputs are taken off both designs.
+# the scan outputs are taken off both designs. Register twins are merged into
+# their originals once their D, clock, reset and scan enable are seen to agree.
 define equivalence_check
 	@echo "equivalence: $(3) netlist against the RTL"
 	@rm -rf $(BUILD)/$(2) && mkdir -p $(BUILD)/$(2)/inputs
@@ -77,7 +78,11 @@ define equivalence_check
 	  --remove-port scan_out --findings $(realpath $(BUILD))/$(2)/inputs/reference.findings \
 	  -o $(realpath $(BUILD))/$(2)/inputs/reference.v $(or $(4),$(RTL_FILES)) > $(BUILD)/$(2)/reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(2)/reference.log; exit 1; }
-	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(2)/inputs/netlist.v
+	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(2)/netlist_no_scan_out.v
+	@# each register twin of the patch stands for its original, as in the RTL
+	$(PYTHON) scripts/merge_twins.py $(realpath $(BUILD))/$(2)/netlist_no_scan_out.v $(realpath $(BUILD))/$(2)/inputs/netlist.v \
+	  $(foreach lef,$(TWIN_LEFS),--lef $(lef)) > $(BUILD)/$(2)/merge_twins.log 2>&1 || { cat $(BUILD)/$(2)/merge_twins.log; exit 1; }
+	@tail -1 $(BUILD)/$(2)/merge_twins.log
 	cp -r $(EQUIV_HINTS) $(realpath $(BUILD))/$(2)/inputs/hints
 	@# An x in the reference (an out-of-range read, say) may take any value in
 	@# the netlist; golden_x free would demand that the netlist follow every one.
@@ -93,13 +98,13 @@ define equivalence_check
 	@cat $(BUILD)/$(2)/result.txt
 endef
 
-$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml
+$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml scripts/merge_twins.py
 	$(call equivalence_check,$(FLOW_DIR)/5_place.v,equivalence,placed)
 
 FINAL_RTL_FILES ?= $(RTL_FILES)
 # the synthesis hints that belong to the RTL under check
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
-$(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(FINAL_RTL_FILES) tools/equivalence.yaml
+$(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(FINAL_RTL_FILES) tools/equivalence.yaml scripts/merge_twins.py
 	$(call equivalence_check,$(FINAL_STEM).v,equivalence_final,final,$(FINAL_RTL_FILES))
 
 # hand-off views, one session a corner
