@@ -86,7 +86,7 @@ $(ECO_DIR)/src.inputs: $(ECO_SOURCES) $(wildcard eco/rtl.patch eco/tests.patch) 
 	$(content_stamp)
 $(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py eco/clone.txt FORCE
 	$(content_stamp)
-$(ECO_DIR)/patch.inputs: $(ECO_START) $(ECO_DIR)/cone.tcl flow/settings.tcl eco/settings.tcl eco/patch.tcl FORCE
+$(ECO_DIR)/patch.inputs: $(ECO_START) $(ECO_DIR)/cone.tcl flow/settings.tcl eco/settings.tcl eco/patch.tcl $(HOOKS) FORCE
 	$(content_stamp)
 $(ECO_DIR)/route.inputs: $(ECO_FLOW_DIR)/9_1_patch.odb flow/settings.tcl eco/settings.tcl eco/route.tcl FORCE
 	$(content_stamp)

@@ -10,8 +10,11 @@ set eco_prefix eco11
 set fanout_limit 8
 # buffer between a database net and its new loads
 set tap_buffer_cell sg13g2_buf_2
-# a new load within this reach (um) of a pin of its database net joins it
-set tap_reach 0.0
+# a new load within this reach (um) of a pin of its database net joins it,
+# where the net's start driver has this much setup slack (ns) on the
+# placement's estimate and room under the fanout limit
+set tap_reach 120.0
+set tap_slack 1.0
 # a tap buffer starts at its database net's pin nearest its loads (1) or at
 # the mean of its loads (0)
 set tap_at_net 1
@@ -34,6 +37,10 @@ set tap_site_reach_far 100.0
 set tap_chain_nets 32
 set tap_inverter_cell sg13g2_inv_2
 set density_bin 20.0
+# SRAM test input pins that share one tie cell, at most, and their farthest
+# spread along the macro edge (um)
+set tie_share 8
+set tie_share_span 45.0
 
 # clock and scan hook-up
 # A leaf farther than the tree's cluster diameter would stretch its wire
@@ -55,7 +62,7 @@ set eco_first_rounds 30
 set eco_settle_rounds 30
 set eco_place_repair 1
 set eco_start_at_ends 1
-foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds eco_settle_rounds eco_place_repair eco_start_at_ends tap_reach tap_at_net tap_room} {
+foreach name {eco_spread eco_start_at_removed eco_place_density eco_first_rounds eco_settle_rounds eco_place_repair eco_start_at_ends tap_reach tap_slack tap_at_net tap_room} {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
   }

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 check [expr {[llength $unplaced] == 0}] "every instance is placed ([llength $unplaced] are not)"
 check [expr {$used <= $utilization && $used >= $utilization / $layout_growth - 0.05}] \
-  [format "utilization %.1f%% lies below %.0f%%, and on a placed layout leaves the tree and repair room" [expr {100 * $used}] [expr {100 * $utilization}]]
+  [format "utilization %.2f%% lies below %.0f%%, and on a placed layout leaves the tree and repair room" [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # macros by kind, in index order
 proc macros_of {name} {
