@@ -9,7 +9,7 @@ set shift_sdc $::env(SHIFT_SDC)
 set eco_prefix eco11
 set fanout_limit 8
 # buffer between a database net and its new loads
-set tap_buffer_cell sg13g2_buf_2
+set tap_buffer_cell sg13g2_buf_1
 # a new load within this reach (um) of a pin of its database net joins it,
 # where the net's start driver has this much setup slack (ns) on the
 # placement's estimate and room under the fanout limit
