@@ -365,10 +365,10 @@ that ``make model`` requires to fail.
        where another is near, all listed under the frozen exceptions. Every
        path is timed and repaired after the reroute, and antenna repair and
        detailed routing are repeated until clean.
-     - sign-off of run eco_c518f74 (SIGNOFF PASS): fanout, antenna, frozen
-       (16 leaf and 16 branch buffers listed), setup (+0.007 ns) and hold
+     - sign-off of run eco_b31bad5 (SIGNOFF PASS): fanout, antenna, frozen
+       (16 leaf and 16 branch buffers listed), setup (+0.009 ns) and hold
        (+0.014 ns) in both modes at every corner pass, and the core clock
-       keeps its targets (insertion 2.835 ns, skew 0.508 ns at the slow
+       keeps its targets (insertion 2.877 ns, skew 0.555 ns at the slow
        corner, ``make check-clocks``)
    * - E-R4
      - A BREAK after a COMMAND's first dword leaves the tag picked at that

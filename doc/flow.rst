@@ -86,7 +86,11 @@ Run every target from the repository root. Results go to ``build/synth``,
        measures its utilization.
    * - ``make equivalence-final``
      - Proves the final netlist equal to the RTL, as ``make equivalence``
-       does for the placed one.
+       does for the placed one. Both first merge each register twin of the
+       release 1.1 patch into its original, where the two take D, clock,
+       reset and scan enable from the same sources (``make
+       merge-twins-fails`` gives the merge a twin with a constant D, which
+       it must refuse).
    * - ``make check-resets``
      - Reads recovery and removal on every reset pin, in both modes at the
        slow and fast corners, and the drop of each rail from sign-off's
@@ -756,10 +760,18 @@ which includes the same locked limits.
        of the same value.
    * - ``eco-patch``
      - creates the copied gates and new registers in release 1.0's final
-       database and rewires the changed endpoints. A new load reaches a
-       database net through a tap buffer of that net's own, so that start
-       paths see one small load more. The gates left without loads are
-       removed. Each new gate starts at a removed gate of the same
+       database and rewires the changed endpoints. A new load joins its
+       database net directly where it lies within 120 um of a pin of that
+       net, the net's start driver has 1 ns of setup slack on the
+       placement's wire estimate and the net has room under the fanout
+       limit; elsewhere it reaches the net through a tap buffer of that
+       net's own, so that start paths see one small load more. The gates
+       left without loads are removed. The tie cells of the SRAMs' test
+       inputs are then shared: up to eight neighbouring pins on one macro
+       edge, within 45 um, take the tie nearest their middle, and the other
+       ties go. The tied test clock keeps its own tie, which sign-off's
+       frozen check reads as that pin's clock tree. Tap buffers start as
+       ``buf_1``. Each new gate starts at a removed gate of the same
        endpoints, then at the mean place of the registers that it feeds, and
        settles between its neighbours. Then, on the rows as the removal left
        them: each bank arbiter's new gates and twins take the nearest window
@@ -786,7 +798,8 @@ which includes the same locked limits.
        beyond 60 um of its leaf. It is stitched into a chain of its clock
        next to its nearest flop. The stage reports the local row use, where
        the taps and arbiter gates went, the cells that legalizing moved far,
-       every added, removed and moved cell and each chain's length.
+       every added, removed and moved cell, the shared ties and each
+       chain's length.
    * - ``eco-route``
      - routes the touched nets incrementally.
    * - ``eco-repair``
@@ -817,21 +830,32 @@ sign-off (run record eco_9116450, section How the layout got here).
 
 On release 1.1's patch the cone comparison finds 831 changed endpoints of
 45,788 and copies 3,233 gates; the layout routes with no violation, leaves
-every start cell in place and at its size, and ends SIGNOFF PASS (run
-record eco_c518f74; setup +0.007 ns at the slow corner in func, hold
-+0.014 ns). Most of the changed endpoints lie behind two combinational
-signals that the RTL patch changes, the transmitter's free slot and
-``tx_ready``, so the whole transmit data path of each lane is copied; it
-meets timing in the lane region. The steps that place the new cells
-(gathering, tap sites, reset feeds, clock branches) came from the layouts
-of run record eco_fa4112c, section How the layout got here: with the new
-gates left to the placer, run eco_9116450 missed by 1.474 ns. The taps
-that take their signal down the start's chain, and the 0.5 ns slew of the
-placement repair, came from those of run record eco_c518f74: without them
-the data reader's request flops drove long wires to taps at the end of
+every start cell in place and at its size, uses 51.99% of the core, and
+ends SIGNOFF PASS (run record eco_b31bad5; setup +0.009 ns at the slow
+corner in func, hold +0.014 ns). Most of the changed endpoints lie behind
+two combinational signals that the RTL patch changes, the transmitter's
+free slot and ``tx_ready``, so the whole transmit data path of each lane is
+copied; it meets timing in the lane region. The steps that place the new
+cells (gathering, tap sites, reset feeds, clock branches) came from the
+layouts of run record eco_fa4112c, section How the layout got here: with
+the new gates left to the placer, run eco_9116450 missed by 1.474 ns. The
+taps that take their signal down the start's chain, and the 0.5 ns slew of
+the placement repair, came from those of run record eco_c518f74: without
+them the data reader's request flops drove long wires to taps at the end of
 their full channel (-0.093 ns in run eco_fa4112c), and repeaters that
 legalizing scattered below the tag RAM channel cost the tag RAM address
 0.37 ns.
+
+With a tap on every database net, run eco_c518f74 used 52.49% of the core,
+over the specification's 52%: its 2,268 taps alone took 0.39%. The
+direct joins, the slack rule and the shared ties came from the layouts of
+run record eco_b31bad5, section How the layout got here. Loads joined
+within 30 or 80 um of their nets regardless of slack hung new loads on the
+transmit CRC's xnor tree, whose start gates drive seven loads at 0.5 ns of
+slew, and lost 0.15 to 0.6 ns there; with the slack rule 576 taps remain
+(350 for start drivers under 1 ns of slack, 64 for nets at the fanout
+limit and 162 for loads beyond 120 um), and sharing the SRAM ties removes
+1,216 cells from the bank and tag RAM channels.
 
 What is not done yet
 --------------------

@@ -472,7 +472,7 @@ What changes for the chip:
   flop is stitched next to a neighbour on its own clock, so only the core
   chains change length. The chip's test patterns must be generated again
   from the release 1.1 netlist. Chain lengths, traced by the ECO's patch
-  stage on the database of run eco_c518f74 and shifted through by ``make
+  stage on the database of run eco_b31bad5 and shifted through by ``make
   scan-shift`` on its final netlist:
 
   .. list-table::

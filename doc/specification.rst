@@ -1215,15 +1215,18 @@ findings.
   no check at the ports tells the two apart; the data buffer's unit bench
   was not run on this mutant.
 * Release 1.1's layout meets setup at the slow corner in func with
-  +0.007 ns (run record eco_c518f74): the bank arbiters' rebuilt pointer
-  logic stands in windows of free rows outside the full bank channels and
-  reads the data reader's request flops, which sit in another full channel,
-  through taps that take the signal further down the release's own buffers
-  and inverters. The worst path runs from bank 6's request flop to lane A's
-  write queue; the reset tree's recovery paths follow at +0.056 ns.
-* Release 1.1's routed layout uses 52.5% of the core at release 1.0's
-  frozen outline, over the 52% of the floorplan target (run record
-  eco_c518f74).
+  +0.009 ns (run record eco_b31bad5). The worst paths run between the data
+  reader's and the lane writers' request queues through start gates alone,
+  from bank 6's request flop to lane A's write queue first; the patch
+  rerouted their nets, and they moved by about 0.1 ns with each change of
+  the patch's placement (release 1.0 had 0.29 ns there). The reset tree's
+  recovery paths follow at +0.077 ns, and the core clock's skew is 0.555 ns
+  against its 0.6 ns limit.
+* Release 1.1's routed layout uses 51.99% of the core at release 1.0's
+  frozen outline (run record eco_b31bad5), about 300 um2 under the 52% of
+  the floorplan target. It gets there by joining new loads to database
+  nets without a tap where the start has slack, and by sharing the SRAM
+  test inputs' tie cells; a further ECO at this outline has no area left.
 * Frame assembly's DATA check, found by reading the logic after the fix of
   its check hold: the flag that a check result is known is not cleared when
   a frame resolves or a check is issued, so a frame that ends before its

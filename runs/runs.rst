@@ -6,7 +6,7 @@ its record is the file of the same name. ``signoff.csv`` holds the main
 figures of release 1.0's layout, written by ``signoff run
 signoff/paterna_ssp.toml --record`` (the figures of run 158600f, recorded on
 the groups that carry them), and under ``paterna_ssp-eco`` those of release
-1.1, written by ``make signoff SIGNOFF_ARGS=--record`` in run eco_c518f74,
+1.1, written by ``make signoff SIGNOFF_ARGS=--record`` in run eco_b31bad5,
 against which sign-off's record check compares every later whole run. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
@@ -98,6 +98,14 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - release 1.0's core, 52.8% used, 10,233 nets rerouted
+   * - eco_b31bad5
+     - routed ECO, whole sign-off (SIGNOFF PASS, recorded)
+     - +0.009
+     - 0.000
+     - +0.014
+     - not run
+     - 0 (DRC and LVS pass)
+     - release 1.0's core, 51.99% used, 13,553 nets rerouted
    * - eco_c518f74
      - routed ECO, whole sign-off (SIGNOFF PASS, recorded), then the same
        under the release bars
@@ -108,10 +116,18 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 0 (DRC and LVS pass)
      - release 1.0's core, 52.5% used, 9,052 nets rerouted
 
-Run eco_c518f74 is release 1.1's signed-off layout: taps in full channels
+Run eco_b31bad5 is release 1.1's signed-off layout and the source of its
+figures in ``signoff.csv``. A new load joins its database net without a tap
+where the start driver has slack and fanout to spare, and neighbouring SRAM
+test inputs share their tie cells, so the layout uses 51.99% of the core,
+within the specification's 52%; the project's own equivalence of the final
+netlist passes once the arbiters' twin flops are merged into their
+originals.
+
+Run eco_c518f74 was release 1.1's first signed-off layout: taps in full channels
 take their signal further down the start's buffers and inverters, and the
-placement repair holds new nets to 0.5 ns of slew. Its figures are in
-``signoff.csv`` under ``paterna_ssp-eco``, beside release 1.0's.
+placement repair holds new nets to 0.5 ns of slew. It used 52.49% of the
+core, and its own equivalence ended inconclusive.
 
 Run eco_fa4112c is release 1.1's second whole sign-off, on a layout whose
 new cells are placed by the steps of its record: each bank arbiter's logic

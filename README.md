@@ -12,11 +12,10 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 ![Routed layout](runs/route_b766c5f.png)
 
 Release 1.1, a functional ECO on this layout, is signed off (section
-Release 1.1): its run eco_c518f74 ends SIGNOFF PASS, and so
-does the same layout under the release bars.
-Two of the project's own checks stay open for it, utilization (52.5%
-against 52%) and the own equivalence of its final netlist. The layout, the
-targets table and the hand-off views below are those of release 1.0.
+Release 1.1): its run eco_b31bad5 ends SIGNOFF PASS, and the
+project's own checks pass on it, utilization (51.99%) and the equivalence
+of its final netlist with the RTL among them. The layout, the targets
+table and the hand-off views below are those of release 1.0.
 
 This is release 1.0 of the block. All figures below come from the release
 run, route_b766c5f: `make signoff SIGNOFF_ARGS=--release` and `make views`
@@ -176,7 +175,7 @@ both to a copy in `build/eco/src`.
   (Unit interfaces document, section Data buffer ports). The grant stays
   release 1.0's rotation.
 
-Function, from the sign-off run eco_c518f74 (`signoff/paterna_ssp_eco.toml`
+Function, from the sign-off run eco_b31bad5 (`signoff/paterna_ssp_eco.toml`
 on the patched sources):
 
 | Check | Result |
@@ -193,27 +192,24 @@ on the patched sources):
 Layout: **signed off.** `make signoff` rebuilds release 1.0, checks its
 final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
 cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
-release 1.1's sign-off. Its run eco_c518f74 (runs/eco_c518f74.rst, picture
-runs/eco_c518f74.png, `make signoff SIGNOFF_ARGS=--record` on commit
-c518f74) ends SIGNOFF PASS and recorded release 1.1's figures in
-`runs/signoff.csv`; `make signoff SIGNOFF_ARGS=--release` on commit
-622c355 (the same layout) then ended SIGNOFF PASS under the release bars,
-32 checks passing, the record among them, and so did the same command from
-a clean checkout of commit a822f6c in an empty build folder, in 23 minutes,
-with the same final DEF.
+release 1.1's sign-off and the project's own checks. Its run eco_b31bad5
+(runs/eco_b31bad5.rst, picture runs/eco_b31bad5.png, `make signoff
+SIGNOFF_ARGS=--record` on commit b31bad5) ends SIGNOFF PASS with every own
+check passing, and recorded release 1.1's figures in `runs/signoff.csv`.
 
-| Item | Result, run eco_c518f74 |
+| Item | Result, run eco_b31bad5 |
 | --- | --- |
-| Setup, func slow | +0.007 ns (bank 6's data reader request flop to lane A's write queue); run eco_fa4112c had -0.093 ns on 9 endpoints |
+| Setup, func slow | +0.009 ns (bank 6's data reader request flop to lane A's write queue, start gates only); run eco_c518f74 had +0.007 ns on the same path |
 | Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.014 ns (shift, fast, hresetn removal, as in release 1.0) |
 | Equivalence with the resynthesized RTL, rtl (the RTL, pointer flops and twins taken as retimed), gate-level runs | pass |
-| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 16 leaf and 16 branch clock buffers and 2,866 removed cells listed |
+| Own equivalence of the final netlist with the RTL | proved (`make equivalence-final`, the 32 pointer twins merged into their originals once their D, clock, reset and scan enable agree) |
+| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 16 leaf and 16 branch clock buffers, 2,869 removed gates and 1,216 shared SRAM test-input ties listed |
 | Routing, antennas, electrical, IR, DRC, LVS | pass |
-| Patch | 831 changed endpoints, 3,233 gates copied, 6,432 cells added and 2,866 removed, 13,966 nets with new wires |
-| Core clock, slow corner | insertion 2.835 ns, skew 0.508 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
+| Utilization | 51.99% (`make check-final`; run eco_c518f74: 52.49%; release 1.0: 51.7%) |
+| Patch | 831 changed endpoints, 3,233 gates copied, 2,437 new loads on database nets and 576 taps, 4,701 cells added and 4,087 removed, 13,553 nets with new wires |
+| Core clock, slow corner | insertion 2.877 ns, skew 0.555 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
 | Scan chains, reset from X | 12 chains shift 1,064 bits each, the longest core chain 1,620 flops; no control output unknown after reset (`make scan-shift reset-x` on the final netlist) |
-| Views | `make eco-views`: check-views, check-views-gds and check-views-pins (403 pins equal to release 1.0's) pass; time-top differs from the flat block in release 1.0's five figures (integration notes, section Release 1.1) |
-| Own checks open | utilization 52.5% misses the specification's 52% at the frozen outline (release 1.0: 51.7%); the own equivalence of the final netlist with the RTL ends inconclusive on the pointer flops' twins; both in `signoff/pending` |
+| Views | not yet written from this layout (those of run eco_c518f74 passed their checks) |
 
 Known weaknesses of release 1.1:
 
@@ -225,15 +221,19 @@ Known weaknesses of release 1.1:
   flops, each arbiter's in one window of free rows 190 to 510 um from its
   pointers. It reads the data reader's request flops, which stand in
   another full channel, through taps that take the signal further down the
-  release's own buffers and inverters. The margin is thin: setup +0.007 ns
-  at the slow corner on that path, and the reset tree's recovery paths at
-  +0.056 ns; the trial layouts of run eco_c518f74's record moved between
-  -0.233 and +0.007 ns with each change of placement. The ECO stage's own
-  extraction reads these paths 0.09 to 0.2 ns better than sign-off's.
-- The twins keep the ECO from a full register-by-register check against
-  the RTL: sign-off's rtl check takes them as retimed, so what they feed
-  rests on its random runs, and the project's own equivalence check finds
-  no register relation within its budget.
+  release's own buffers and inverters.
+- The margins are thin. Setup is +0.009 ns at the slow corner, on paths
+  between the data reader's and the lane writers' request queues that run
+  through start gates alone: the patch rerouted their nets, and they moved
+  by about 0.1 ns with each change of the patch's placement in the trials of
+  run eco_b31bad5's record (release 1.0 had 0.29 ns there). The core
+  clock's skew has 45 ps left to its limit, and the layout is about
+  300 um2 under the 52% utilization, so a further ECO at this outline has
+  no area left.
+- Sign-off's rtl check takes the twins as retimed, so what they feed rests
+  on its random runs there. The project's own equivalence check proves the
+  whole netlist after merging each twin into its original, which rests on
+  the merge's own check that both share D, clock, reset and scan enable.
 - Two mutants survive the system bench: `meet && reader_refused` stuck at 1
   in bank 5's arbiter, which moves that bank's pointer by plain rotation
   and leaves the other seven banks to carry the reader's rate (not run on
