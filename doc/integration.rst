@@ -438,14 +438,14 @@ Release 1.1 changes the function in two places and keeps the layout of
 release 1.0 around them. It is built as an ECO on release 1.0's final
 database, so the outline, the pins and their order, the placement of every
 unchanged cell and the clock trees stay as they are. Its views come from
-the signed-off layout of run eco_c518f74: ``make eco-views`` writes them
+the signed-off layout of run eco_b31bad5: ``make eco-views`` writes them
 into ``build/eco/flow/views`` from the final database and sign-off's
 parasitics, and reads them back. ``make check-views``, ``make
 check-views-gds`` and ``make check-views-pins`` pass on them, and ``make
 time-top`` differs from the flat block in the same five figures as release
 1.0, by about as much (section Timing with the models): backend inputs
--75.0 and -55.9 ps, backend outputs -10.9 ps, asynchronous inputs +317.9
-and +122.9 ps at the slow and typical corners.
+-79.0 and -57.7 ps, backend outputs -11.0 ps, asynchronous inputs +319.8
+and +124.0 ps at the slow and typical corners.
 
 What changes for the chip:
 

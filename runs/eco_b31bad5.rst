@@ -318,4 +318,26 @@ All pass in this run:
   14,179 scan flops on the 12 chains, each shifting 1,064 bits; no control
   output unknown after reset.
 
-Views: not yet written from this layout at this commit.
+Views on this layout (``make eco-views`` after the run, on its
+parasitics): ``check-views``, ``check-views-gds`` and ``check-views-pins``
+pass (all 403 pins, 556 shapes, equal release 1.0's final layout in name,
+direction, use, layer and shape). ``make time-top`` exits with an error on
+the same five figures as release 1.0, by about as much: 54 comparisons, 5
+over 10 ps, 0 failures (backend inputs -79.0 and -57.7 ps, backend outputs
+-11.0 ps, asynchronous inputs +319.8 and +124.0 ps; integration notes,
+section Timing with the models).
+
+Release run
+-----------
+
+From a clean checkout of commit 3d98bb3 (this run's layout; its only
+change after b31bad5 to a flow file is a rewrite of two averages in the
+patch script, which gave the same final DEF) in an empty build folder,
+``make signoff SIGNOFF_ARGS=--release`` built release 1.0 (the start check
+passed on both checksums), patched it into a final DEF that is the same
+file, byte for byte, as this run's, and ended **SIGNOFF PASS** under the
+release bars: 32 checks passing, lock and record (17 of 17 figures within
+their bounds of the record above) among them, levels and faults not
+applicable, and every own check passing (utilization 51.99%, equivalence
+proved), 35 minutes after it started. Under the release bars sign-off
+leaves out the kit's extra DRC rules, so DRC took 931 s.

@@ -99,7 +99,8 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 0 (DRC and LVS pass)
      - release 1.0's core, 52.8% used, 10,233 nets rerouted
    * - eco_b31bad5
-     - routed ECO, whole sign-off (SIGNOFF PASS, recorded)
+     - routed ECO, whole sign-off (SIGNOFF PASS, recorded), then the same
+       under the release bars from a clean checkout
      - +0.009
      - 0.000
      - +0.014

@@ -12,8 +12,9 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 ![Routed layout](runs/route_b766c5f.png)
 
 Release 1.1, a functional ECO on this layout, is signed off (section
-Release 1.1): its run eco_b31bad5 ends SIGNOFF PASS, and the
-project's own checks pass on it, utilization (51.99%) and the equivalence
+Release 1.1): its run eco_b31bad5 ends SIGNOFF PASS, so does `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 3d98bb3,
+with `signoff/pending` empty, and the project's own checks pass on it, utilization (51.99%) and the equivalence
 of its final netlist with the RTL among them. The layout, the targets
 table and the hand-off views below are those of release 1.0.
 
@@ -196,6 +197,12 @@ release 1.1's sign-off and the project's own checks. Its run eco_b31bad5
 (runs/eco_b31bad5.rst, picture runs/eco_b31bad5.png, `make signoff
 SIGNOFF_ARGS=--record` on commit b31bad5) ends SIGNOFF PASS with every own
 check passing, and recorded release 1.1's figures in `runs/signoff.csv`.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+3d98bb3 in an empty build folder then rebuilt release 1.0 (start checksums
+pass), patched it into the same final DEF, byte for byte, and ended SIGNOFF
+PASS under the release bars, 32 checks passing with lock and record among
+them, and every own check passing, 35 minutes after it started. The
+commits after 3d98bb3 change documents only.
 
 | Item | Result, run eco_b31bad5 |
 | --- | --- |
@@ -209,7 +216,7 @@ check passing, and recorded release 1.1's figures in `runs/signoff.csv`.
 | Patch | 831 changed endpoints, 3,233 gates copied, 2,437 new loads on database nets and 576 taps, 4,701 cells added and 4,087 removed, 13,553 nets with new wires |
 | Core clock, slow corner | insertion 2.877 ns, skew 0.555 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
 | Scan chains, reset from X | 12 chains shift 1,064 bits each, the longest core chain 1,620 flops; no control output unknown after reset (`make scan-shift reset-x` on the final netlist) |
-| Views | not yet written from this layout (those of run eco_c518f74 passed their checks) |
+| Views | `make eco-views`: check-views, check-views-gds and check-views-pins (403 pins equal to release 1.0's) pass; time-top differs from the flat block in release 1.0's five figures (integration notes, section Release 1.1) |
 
 Known weaknesses of release 1.1:
 
