@@ -42,9 +42,9 @@ The equivalence checks now merge each register twin of the patch into its
 original before the proof, once both are seen to take D, clock, reset and
 scan enable from the same sources (``scripts/merge_twins.py``, commit
 cdb2b3e; ``make merge-twins-fails`` gives it a twin whose D is a constant
-and must see it refused, which it is: ``merge-twins: FAIL
+and must see it refused, which it is on this layout: ``merge-twins: FAIL
 u_data_buffer.g_bank[0].u_arbiter.last_grant[0]_clone takes its D from
-1'b0, its original from remap30284/X``).
+1'b0, its original from eco11_cell_128/X``).
 
 Why the utilization moved
 -------------------------
