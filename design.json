@@ -97,7 +97,7 @@
       "+test=lane_loss",
       "+test=backend_idle",
       "+test=registers",
-      "+test=link_rules"
+      "+test=link_rules_close"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ package ssp_ref_model;
   localparam logic [7:0] P_OPEN_REJECT = 8'h31;
   localparam logic [7:0] P_DONE = 8'h32;
   localparam logic [7:0] P_CLOSE = 8'h33;
+  localparam logic [7:0] P_BREAK = 8'h34;
 
   localparam logic [3:0] CTRL_PRIMITIVE = 4'b1000;
   localparam logic [3:0] CTRL_DATA = 4'b0000;
@@ -56,6 +57,10 @@ package ssp_ref_model;
   localparam int TURNAROUND_LIMIT = 24;
   localparam int READY_LIMIT_RX_CYCLES = 256;
   localparam int RESPONSE_MAX_BYTES = 128;
+  localparam int CLOSE_BOUND_FLOOR = 64;
+  localparam int CLOSE_DRAIN_LIMIT = 64;
+  localparam int BREAK_ANSWER_LIMIT = 16;
+  localparam int REOPEN_LIMIT = 64;
 
   // register offsets
   localparam logic [11:0] R_ID = 12'h000;
@@ -131,7 +136,7 @@ package ssp_ref_model;
   function automatic bit known_code(logic [7:0] code);
     case (code)
       8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h10, 8'h11, 8'h12, 8'h13,
-      8'h20, 8'h21, 8'h22, 8'h30, 8'h31, 8'h32, 8'h33: return 1;
+      8'h20, 8'h21, 8'h22, 8'h30, 8'h31, 8'h32, 8'h33, 8'h34: return 1;
       default: return 0;
     endcase
   endfunction
@@ -235,6 +240,10 @@ package ssp_ref_model;
     endcase
   endfunction
 
+  // how a bench initiator answers the target's CLOSE and BREAK
+  typedef enum int {CLOSE_ANSWER, CLOSE_DROP, CLOSE_IGNORE} close_answer_e;
+  typedef enum int {REPLY_NOW, REPLY_LATE, REPLY_NEVER} break_reply_e;
+
   typedef logic [31:0] information_unit_t[7];
 
   // one command as the bench follows it
@@ -271,6 +280,7 @@ package ssp_ref_model;
     bit hold = 0;
     int eof_connection = 0;
     bit response_retransmit_expected = 0;
+    bit response_retransmit_either = 0;
     realtime done_time = 0;
     realtime lost_time = 0;
     realtime abort_done_time = 0;
@@ -438,6 +448,11 @@ package ssp_ref_model;
         generation_known[i] = 0;
       end
       counters_exact = 0;
+    endfunction
+
+    // close bound after the target's DONE and in its CLOSE wait
+    function int close_bound();
+      return ack_timeout > CLOSE_BOUND_FLOOR ? ack_timeout : CLOSE_BOUND_FLOOR;
     endfunction
 
     // XFER_RDY against the command and the burst rules

@@ -20,6 +20,8 @@ module ssp_connection
   input  logic        prim_open_reject,
   input  logic        prim_done,
   input  logic        prim_close,
+  input  logic        prim_break,
+  input  logic        frame_receiving,
   input  logic        identify_received,
   input  logic        open_received,
   input  logic        open_match,
@@ -27,6 +29,7 @@ module ssp_connection
   input  logic        take_open_answer,
   input  logic        take_rrdy,
   input  logic        take_close,
+  input  logic        take_break,
   input  logic        take_done,
   input  logic        take_address,
   input  logic        address_sent,
@@ -38,12 +41,14 @@ module ssp_connection
   output logic        open_answer_accept,
   output logic        rrdy_request,
   output logic        close_request,
+  output logic        break_request,
   output logic        done_request,
   output logic        address_request,
   output logic        address_open,
   output logic        frame_permit,
   output logic        identified,
   output logic        connected,
+  output logic        frame_accept,
   output logic        peer_locked,
   output logic        rx_credit_granted,
   output logic [1:0]  credits_outstanding,
@@ -54,6 +59,7 @@ module ssp_connection
 
   localparam logic [6:0] OPEN_RETRY_CYCLES = 7'd64;
   localparam logic [4:0] CONFIG_SETTLE_CYCLES = 5'd31;
+  localparam logic [19:0] WAIT_RESTART = 20'd1;
 
   typedef enum logic [1:0] {
     CLOSED,
@@ -74,6 +80,17 @@ module ssp_connection
   logic        close_sent;
   logic        close_received;
   logic        closing_done;
+  logic        close_expired;
+  logic        break_window;
+  logic        wait_reached;
+  logic        drain_done;
+  logic        done_wait_over;
+  logic        close_wait_over;
+  logic        open_takes_close;
+  logic        connection_end;
+  logic        wait_restart;
+  logic        frame_cut;
+  logic        sent_push;
   logic [11:0] idle_count;
   logic        idle;
   logic [2:0]  tx_credit;
@@ -122,6 +139,10 @@ module ssp_connection
         identify_in_flight <= 1'b0;
         identify_sent <= 1'b1;
       end
+      if (take_break && identify_in_flight) begin
+        identify_pending <= 1'b1;
+        identify_in_flight <= 1'b0;
+      end
       if (identify_received) begin
         identify_seen <= 1'b1;
       end
@@ -131,9 +152,11 @@ module ssp_connection
   assign identified = identify_sent && identify_seen;
   assign peer_locked = identify_seen;
   assign connected = state == OPEN;
+  assign frame_accept = (state == OPEN) && !close_sent;
 
   // open a connection when a frame waits
-  assign address_request = (identify_pending && (settle_count == 5'd0)) || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request);
+  assign address_request = (identify_pending && (settle_count == 5'd0))
+                           || ((state == CLOSED) && identified && tx_req && (retry_count == 7'd0) && !open_answer_request && !break_window);
   assign address_open = !identify_pending;
 
   // track the connection
@@ -158,12 +181,22 @@ module ssp_connection
         open_answer_request <= 1'b0;
       end
 
-      // An OPEN that meets our own unanswered OPEN wins, so ours is withdrawn.
-      if (open_received && (state != OPEN)) begin
+      // Any BREAK and an unanswered CLOSE end the connection at once. An
+      // OPEN that meets our own unanswered OPEN wins, so ours is withdrawn,
+      // and one that arrives after our CLOSE stands for the initiator's CLOSE.
+      // An OPEN in the window after our own BREAK left the initiator before
+      // it saw that BREAK, since its reply would come first on the line, so
+      // it is stale and gets no answer.
+      if (prim_break || close_wait_over) begin
+        state <= CLOSED;
+        open_answer_request <= 1'b0;
+      end else if (open_received && !break_window && ((state != OPEN) || close_sent)) begin
         open_answer_request <= 1'b1;
         open_answer_accept <= identified && open_match;
         if (identified && open_match) begin
           state <= OPEN;
+        end else if (close_sent) begin
+          state <= CLOSED;
         end
       end else if (take_address && !identify_pending) begin
         state <= OPENING;
@@ -178,8 +211,22 @@ module ssp_connection
     end
   end
 
-  // send DONE when idle and CLOSE after both DONEs
+  // The close waits share the ACK timer of the oldest frame, which is idle
+  // from DONE to the end of the connection because DONE waits for every
+  // answer. Each wait ends at max(cfg_ack_timeout, 64) cycles.
+  assign wait_reached = (sent_timer[0] >= cfg_ack_timeout) && (sent_timer[0][19:6] != '0);
+  assign drain_done = sent_timer[0][19:4] != '0;
+  assign done_wait_over = (state == OPEN) && done_sent && !done_received && !close_expired && wait_reached;
+  assign close_wait_over = (state == OPEN) && close_sent && !close_received && !prim_close && wait_reached;
+  assign open_takes_close = open_received && close_sent;
+  assign connection_end = closing_done || open_takes_close || prim_break || close_wait_over;
+  assign wait_restart = take_done || (done_sent && frame_end) || done_wait_over || take_close || take_break;
+
+  // send DONE when idle, and CLOSE after both DONEs or the wait, with the
+  // receive path drained
   assign idle = (state == OPEN) && !tx_req && !frame_active && (sent_valid == 2'b00) && !done_sent;
+  assign close_request = (state == OPEN) && done_sent && !close_sent && !frame_receiving
+                         && (done_received || (close_expired && drain_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,15 +234,15 @@ module ssp_connection
       done_request <= 1'b0;
       done_sent <= 1'b0;
       done_received <= 1'b0;
-      close_request <= 1'b0;
+      close_expired <= 1'b0;
       close_sent <= 1'b0;
       close_received <= 1'b0;
-    end else if (lane_down || closing_done || (state != OPEN)) begin
+    end else if (lane_down || connection_end || (state != OPEN)) begin
       idle_count <= '0;
       done_request <= 1'b0;
       done_sent <= 1'b0;
       done_received <= 1'b0;
-      close_request <= 1'b0;
+      close_expired <= 1'b0;
       close_sent <= 1'b0;
       close_received <= 1'b0;
     end else begin
@@ -215,11 +262,11 @@ module ssp_connection
       if (prim_done) begin
         done_received <= 1'b1;
       end
+      if (done_wait_over) begin
+        close_expired <= 1'b1;
+      end
       if (take_close) begin
-        close_request <= 1'b0;
         close_sent <= 1'b1;
-      end else if (done_sent && done_received && !close_sent) begin
-        close_request <= 1'b1;
       end
       if (prim_close) begin
         close_received <= 1'b1;
@@ -227,9 +274,32 @@ module ssp_connection
     end
   end
 
+  // Answer a BREAK that we did not start. After our own, open nothing until
+  // the first BREAK comes back or the wait ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_request <= 1'b0;
+      break_window <= 1'b0;
+    end else if (lane_down) begin
+      break_request <= 1'b0;
+      break_window <= 1'b0;
+    end else begin
+      if ((prim_break && !break_window) || close_wait_over) begin
+        break_request <= 1'b1;
+      end else if (take_break) begin
+        break_request <= 1'b0;
+      end
+      if (close_wait_over) begin
+        break_window <= 1'b1;
+      end else if (prim_break || (!break_request && wait_reached)) begin
+        break_window <= 1'b0;
+      end
+    end
+  end
+
   // Grant a credit only when rx_credit_ok has been high for two cycles with
   // no rx_end and no grant in them, so the transport has seen every change.
-  assign grant_allowed = (state == OPEN) && !done_received && !close_sent && !closing_done
+  assign grant_allowed = (state == OPEN) && !done_received && !close_sent && !close_expired && !closing_done
                          && rx_credit_ok && credit_ok_last && !rx_end && !rx_end_last
                          && !rx_credit_granted && !granted_last && !rrdy_request
                          && (credits_outstanding < 2'(CREDIT_MAX));
@@ -242,7 +312,7 @@ module ssp_connection
       rrdy_request <= 1'b0;
       rx_credit_granted <= 1'b0;
       credits_outstanding <= '0;
-    end else if (lane_down || closing_done) begin
+    end else if (lane_down || connection_end) begin
       credit_ok_last <= 1'b0;
       rx_end_last <= 1'b0;
       granted_last <= 1'b0;
@@ -254,7 +324,7 @@ module ssp_connection
       rx_end_last <= rx_end;
       granted_last <= rx_credit_granted;
       rx_credit_granted <= take_rrdy;
-      if (take_rrdy) begin
+      if (take_rrdy || done_wait_over) begin
         rrdy_request <= 1'b0;
       end else if (grant_allowed) begin
         rrdy_request <= 1'b1;
@@ -276,7 +346,7 @@ module ssp_connection
     if (!rst_n) begin
       answer_count <= '0;
       answer_negative <= '0;
-    end else if (lane_down) begin
+    end else if (lane_down || connection_end) begin
       answer_count <= '0;
       answer_negative <= '0;
     end else begin
@@ -307,7 +377,7 @@ module ssp_connection
       tx_credit <= '0;
       frame_active <= 1'b0;
     end else begin
-      if (closing_done || (state != OPEN)) begin
+      if (connection_end || (state != OPEN)) begin
         tx_credit <= '0;
       end else if (prim_rrdy && !take_frame && (tx_credit != 3'd7)) begin
         tx_credit <= tx_credit + 3'd1;
@@ -316,7 +386,7 @@ module ssp_connection
       end
       if (take_frame) begin
         frame_active <= 1'b1;
-      end else if (frame_sent) begin
+      end else if (frame_sent || take_break) begin
         frame_active <= 1'b0;
       end
     end
@@ -324,8 +394,12 @@ module ssp_connection
 
   assign frame_permit = (state == OPEN) && (tx_credit != 3'd0) && !frame_active && !sent_valid[1] && !done_sent;
 
-  // track unanswered frames, oldest first
-  assign sent_expired = sent_valid[0] && (sent_timer[0] >= cfg_ack_timeout);
+  // Track unanswered frames, oldest first. A frame cut by BREAK counts as
+  // sent, and once the connection is gone every frame left is timed out at
+  // once, so the transport sends it again in a later connection.
+  assign frame_cut = take_break && frame_active;
+  assign sent_push = frame_sent || frame_cut;
+  assign sent_expired = sent_valid[0] && ((sent_timer[0] >= cfg_ack_timeout) || (state != OPEN));
   assign sent_pop = sent_valid[0] && (prim_ack || prim_nak || sent_expired);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -343,7 +417,7 @@ module ssp_connection
       tx_acked <= sent_valid[0] && prim_ack;
       tx_naked <= sent_valid[0] && prim_nak;
       tx_timeout <= sent_valid[0] && !prim_ack && !prim_nak && sent_expired;
-      case ({sent_pop, frame_sent})
+      case ({sent_pop, sent_push})
         2'b10: sent_valid <= {1'b0, sent_valid[1]};
         2'b01: sent_valid <= {sent_valid[0], 1'b1};
         2'b11: sent_valid <= {1'b0, 1'b1} | {sent_valid[1], 1'b0};
@@ -352,9 +426,10 @@ module ssp_connection
     end
   end
 
-  // The timers run freely and are only read while their entry is valid.
+  // The timers run freely and are only read while their entry is valid or
+  // during a close wait.
   always_ff @(posedge clk) begin
-    case ({sent_pop, frame_sent})
+    case ({sent_pop, sent_push})
       2'b10: begin
         sent_timer[0] <= sent_timer[1] + 20'd1;
         sent_timer[1] <= sent_timer[1] + 20'd1;
@@ -372,6 +447,15 @@ module ssp_connection
         sent_timer[1] <= sent_timer[1] + 20'd1;
       end
     endcase
+    if (wait_restart) begin
+      sent_timer[0] <= WAIT_RESTART;
+    end
   end
+
+  // the close waits count on the oldest frame's timer, which DONE leaves free
+  // Lint reads the reset in disable iff as a synchronous use of it.
+  // verilator lint_off SYNCASYNCNET
+  wait_timer_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !done_sent || (sent_valid == 2'b00));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

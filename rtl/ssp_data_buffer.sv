@@ -45,7 +45,9 @@ module ssp_data_buffer
 
   localparam int PORTS = 5;
   localparam int WRITERS = 3;
+  localparam int DATA_READER = 3;
   localparam int RESPONSE_READER = 4;
+  localparam int WAIT_BITS = 3;
   localparam int WRITE_WIDTH = WORD_ADDR_BITS + 64 + 2;
   localparam int PAIRS = BANKS / 2;
 
@@ -61,6 +63,8 @@ module ssp_data_buffer
   logic [PORTS-1:0]          head_valid;
   logic [BANKS-1:0]          head_request [PORTS];
   logic [PORTS-1:0]          head_pop;
+  logic [PORTS*WAIT_BITS-1:0] head_waited;
+  logic [PORTS-1:0]          head_urgent;
   logic [PORTS-1:0]          bank_request [BANKS];
   logic [PORTS-1:0]          bank_grant [BANKS];
 
@@ -150,11 +154,13 @@ module ssp_data_buffer
     end
 
     ssp_bank_arbiter #(
-      .REQUESTERS(PORTS)
+      .REQUESTERS(PORTS),
+      .READER(DATA_READER)
     ) u_arbiter (
       .clk(clk),
       .rst_n(rst_n),
       .request(bank_request[bank]),
+      .urgent(head_urgent),
       .grant(bank_grant[bank])
     );
 
@@ -206,6 +212,35 @@ module ssp_data_buffer
     head_pop = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       head_pop = head_pop | bank_grant[bank];
+    end
+  end
+
+  // Count the refusals of each head. A head stays on its bank until it is
+  // popped, so the count is that bank's refusals of the head. The counts lie
+  // in one vector, port p's in bits WAIT_BITS * p and up, so that each flop
+  // keeps one name from the RTL to the netlist.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_waited <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (!head_valid[port] || head_pop[port]) begin
+          head_waited[port*WAIT_BITS +: WAIT_BITS] <= '0;
+        end else if (head_waited[port*WAIT_BITS +: WAIT_BITS] != '1) begin
+          head_waited[port*WAIT_BITS +: WAIT_BITS] <= head_waited[port*WAIT_BITS +: WAIT_BITS] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // A head is urgent when one more refusal, with the requesters that stand
+  // between it and the data reader in the rotation, would take it past
+  // PORTS - 1 refusals: the bank arbiters then keep their pointer off the
+  // place before the reader. The flag comes from the count register alone,
+  // so it is ready early in the cycle, ahead of the grant.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      head_urgent[port] = int'(head_waited[port*WAIT_BITS +: WAIT_BITS]) + 1 + (port - DATA_READER + PORTS) % PORTS > PORTS - 1;
     end
   end
 

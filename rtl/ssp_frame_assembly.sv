@@ -161,6 +161,7 @@ module ssp_frame_assembly
   logic [12:0]         result_next_rel;
   logic [12:0]         result_bytes;
   logic                end_pending;
+  logic                check_held;
   logic                end_good;
   logic [8:0]          end_dwords;
   logic [TAG_BITS-1:0] end_index;
@@ -467,7 +468,11 @@ module ssp_frame_assembly
 
   // requests to the tag engine, one frame's action ahead of the next check
 
-  assign req_valid = action_want || (check_want && !end_pending);
+  // Hold a check back only while an earlier frame's end waits on its result.
+  // A DATA frame can end the cycle after its header, before its own check
+  // is taken, and that check must still go out or the end never resolves.
+  assign check_held = end_pending && (check_issued_pending || result_known);
+  assign req_valid = action_want || (check_want && !check_held);
   assign req_op = action_want ? action_op : REQ_CHECK;
   assign req_index = action_want ? action_index : check_index;
   assign req_tag = action_want ? action_tag : check_tag;

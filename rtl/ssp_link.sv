@@ -54,6 +54,9 @@ module ssp_link
   logic        prim_open_reject;
   logic        prim_done;
   logic        prim_close;
+  logic        prim_break;
+  logic        frame_receiving;
+  logic        frame_accept;
   logic        identify_received;
   logic        open_received;
   logic        open_match;
@@ -65,6 +68,7 @@ module ssp_link
   logic        open_answer_accept;
   logic        rrdy_request;
   logic        close_request;
+  logic        break_request;
   logic        done_request;
   logic        address_request;
   logic        address_open;
@@ -73,6 +77,7 @@ module ssp_link
   logic        take_open_answer;
   logic        take_rrdy;
   logic        take_close;
+  logic        take_break;
   logic        take_done;
   logic        take_address;
   logic        address_sent;
@@ -110,7 +115,7 @@ module ssp_link
     .lane_down(lane_down),
     .read_valid(read_valid),
     .read_dword(read_dword),
-    .connected(connected),
+    .frame_accept(frame_accept),
     .peer_locked(peer_locked),
     .cfg_sas_addr(cfg_sas_addr),
     .rx_valid(rx_valid),
@@ -127,6 +132,8 @@ module ssp_link
     .prim_open_reject(prim_open_reject),
     .prim_done(prim_done),
     .prim_close(prim_close),
+    .prim_break(prim_break),
+    .frame_receiving(frame_receiving),
     .identify_received(identify_received),
     .open_received(open_received),
     .open_match(open_match),
@@ -155,6 +162,8 @@ module ssp_link
     .prim_open_reject(prim_open_reject),
     .prim_done(prim_done),
     .prim_close(prim_close),
+    .prim_break(prim_break),
+    .frame_receiving(frame_receiving),
     .identify_received(identify_received),
     .open_received(open_received),
     .open_match(open_match),
@@ -162,6 +171,7 @@ module ssp_link
     .take_open_answer(take_open_answer),
     .take_rrdy(take_rrdy),
     .take_close(take_close),
+    .take_break(take_break),
     .take_done(take_done),
     .take_address(take_address),
     .address_sent(address_sent),
@@ -173,12 +183,14 @@ module ssp_link
     .open_answer_accept(open_answer_accept),
     .rrdy_request(rrdy_request),
     .close_request(close_request),
+    .break_request(break_request),
     .done_request(done_request),
     .address_request(address_request),
     .address_open(address_open),
     .frame_permit(frame_permit),
     .identified(identified),
     .connected(connected),
+    .frame_accept(frame_accept),
     .peer_locked(peer_locked),
     .rx_credit_granted(rx_credit_granted),
     .credits_outstanding(credits_outstanding),
@@ -204,6 +216,7 @@ module ssp_link
     .open_answer_accept(open_answer_accept),
     .rrdy_request(rrdy_request),
     .close_request(close_request),
+    .break_request(break_request),
     .done_request(done_request),
     .address_request(address_request),
     .address_open(address_open),
@@ -218,6 +231,7 @@ module ssp_link
     .take_open_answer(take_open_answer),
     .take_rrdy(take_rrdy),
     .take_close(take_close),
+    .take_break(take_break),
     .take_done(take_done),
     .take_address(take_address),
     .address_sent(address_sent),

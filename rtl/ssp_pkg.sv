@@ -43,6 +43,7 @@ package ssp_pkg;
   localparam logic [7:0] P_OPEN_REJECT = 8'h31;
   localparam logic [7:0] P_DONE = 8'h32;
   localparam logic [7:0] P_CLOSE = 8'h33;
+  localparam logic [7:0] P_BREAK = 8'h34;
 
   // address frame types
   localparam logic [7:0] AF_IDENTIFY = 8'h00;

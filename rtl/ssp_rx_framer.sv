@@ -9,7 +9,7 @@ module ssp_rx_framer
   input  logic        lane_down,
   input  logic        read_valid,
   input  logic [35:0] read_dword,
-  input  logic        connected,
+  input  logic        frame_accept,
   input  logic        peer_locked,
   input  logic [63:0] cfg_sas_addr,
   output logic        rx_valid,
@@ -26,6 +26,8 @@ module ssp_rx_framer
   output logic        prim_open_reject,
   output logic        prim_done,
   output logic        prim_close,
+  output logic        prim_break,
+  output logic        frame_receiving,
   output logic        identify_received,
   output logic        open_received,
   output logic        open_match,
@@ -63,6 +65,7 @@ module ssp_rx_framer
   logic        d_open_reject;
   logic        d_done;
   logic        d_close;
+  logic        d_break;
   logic        d_invalid;
 
   logic        in_ssp;
@@ -85,6 +88,7 @@ module ssp_rx_framer
   logic        data_here;
   logic        end_here;
   logic        cut_here;
+  logic        break_here;
   logic        crc_match;
   logic        ssp_good;
   logic        address_good;
@@ -116,7 +120,7 @@ module ssp_rx_framer
     case (raw_code)
       P_ALIGN0, P_ALIGN1, P_ALIGN2, P_ALIGN3, P_NOTIFY,
       P_SOF, P_EOF, P_SOAF, P_EOAF, P_ACK, P_NAK, P_RRDY,
-      P_OPEN_ACCEPT, P_OPEN_REJECT, P_DONE, P_CLOSE: raw_known = raw_primitive;
+      P_OPEN_ACCEPT, P_OPEN_REJECT, P_DONE, P_CLOSE, P_BREAK: raw_known = raw_primitive;
       default: raw_known = 1'b0;
     endcase
   end
@@ -153,6 +157,7 @@ module ssp_rx_framer
       d_open_reject <= 1'b0;
       d_done <= 1'b0;
       d_close <= 1'b0;
+      d_break <= 1'b0;
       d_invalid <= 1'b0;
     end else begin
       d_valid <= read_valid && !lane_down;
@@ -168,6 +173,7 @@ module ssp_rx_framer
       d_open_reject <= raw_primitive && (raw_code == P_OPEN_REJECT);
       d_done <= raw_primitive && (raw_code == P_DONE);
       d_close <= raw_primitive && (raw_code == P_CLOSE);
+      d_break <= raw_primitive && (raw_code == P_BREAK);
       d_invalid <= !raw_data_dword && !raw_known;
     end
   end
@@ -184,6 +190,7 @@ module ssp_rx_framer
   assign prim_open_reject = d_valid && d_open_reject;
   assign prim_done = d_valid && d_done;
   assign prim_close = d_valid && d_close;
+  assign prim_break = d_valid && d_break;
 
   // check the CRC over every data dword
   ssp_crc32 u_crc (
@@ -196,6 +203,8 @@ module ssp_rx_framer
   assign data_here = d_valid && d_data_dword && in_frame;
   assign end_here = d_valid && (d_eof || d_eoaf) && in_frame;
   assign cut_here = d_valid && (d_sof || d_soaf) && in_ssp;
+  assign break_here = prim_break && in_frame;
+  assign frame_receiving = in_ssp || (d_valid && d_sof);
   assign crc_match = crc == CRC_RESIDUE;
   assign ssp_good = crc_match && d_eof && !frame_bad && !too_long && (dword_count != 9'd0);
   assign address_good = crc_match && d_eoaf && !frame_bad && (dword_count == ADDRESS_DWORDS);
@@ -204,7 +213,7 @@ module ssp_rx_framer
   // is passed on once the dword after it is seen, and the last one only when
   // EOF is next in the buffer, so rx_end always follows it by one cycle.
   assign next_known = read_valid && (raw_data_dword || raw_end);
-  assign emit = in_frame && (data_here ? (hold_valid && next_known) : (pending_valid && next_known));
+  assign emit = in_frame && !break_here && (data_here ? (hold_valid && next_known) : (pending_valid && next_known));
   assign emit_data = data_here ? hold_data : pending_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,7 +236,7 @@ module ssp_rx_framer
     end else if (d_valid && (d_sof || d_soaf)) begin
       in_ssp <= d_sof;
       in_address <= d_soaf;
-      deliver <= d_sof && connected;
+      deliver <= d_sof && frame_accept;
       frame_bad <= 1'b0;
       too_long <= 1'b0;
       dword_count <= '0;
@@ -235,7 +244,7 @@ module ssp_rx_framer
       hold_valid <= 1'b0;
       pending_valid <= 1'b0;
       first_pending <= 1'b1;
-    end else if (end_here) begin
+    end else if (end_here || break_here) begin
       in_ssp <= 1'b0;
       in_address <= 1'b0;
       hold_valid <= 1'b0;
@@ -289,7 +298,9 @@ module ssp_rx_framer
   end
 
   // A frame cut by a new SOF or SOAF, after a lost EOF, is ended as bad, so
-  // its credit is returned and the initiator gets a NAK for it.
+  // its credit is returned and the initiator gets a NAK for it. A frame cut
+  // by BREAK also ends as bad towards the transport, which frees its tag,
+  // but stays out of frame_end, so it gets no answer.
   assign frame_end = (end_here || cut_here) && in_ssp && deliver && !lane_down;
   assign frame_good = ssp_good;
 
@@ -303,7 +314,7 @@ module ssp_rx_framer
     end else begin
       rx_valid <= emit && in_ssp && deliver && !lane_down;
       rx_first <= emit && first_pending && in_ssp && deliver && !lane_down;
-      rx_end <= frame_end;
+      rx_end <= frame_end || (break_here && in_ssp && deliver && !lane_down);
       rx_good <= ssp_good;
       crc_error <= (end_here || cut_here) && !lane_down && (in_ssp ? (deliver && !ssp_good) : !address_good);
     end

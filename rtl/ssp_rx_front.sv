@@ -29,10 +29,11 @@ module ssp_rx_front
   assign is_primitive = (in_ctrl == CTRL_PRIM) && (in_data[31:24] == K28_5) && (in_data[15:0] == PRIM_FILL);
   assign clock_fill = is_primitive && (in_data[23:16] >= P_ALIGN0) && (in_data[23:16] <= P_NOTIFY);
   assign frame_open = is_primitive && ((in_data[23:16] == P_SOF) || (in_data[23:16] == P_SOAF));
-  assign frame_close = is_primitive && ((in_data[23:16] == P_EOF) || (in_data[23:16] == P_EOAF));
+  assign frame_close = is_primitive && ((in_data[23:16] == P_EOF) || (in_data[23:16] == P_EOAF) || (in_data[23:16] == P_BREAK));
 
   // Keep every primitive but ALIGN and NOTIFY, and any other dword only
-  // inside a frame, so idle data never reaches the buffer.
+  // inside a frame, so idle data never reaches the buffer. BREAK ends a
+  // frame here as EOF does, because no EOF follows a frame that it cuts.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       in_frame <= 1'b0;

@@ -15,6 +15,7 @@ module ssp_tx_framer
   input  logic        open_answer_accept,
   input  logic        rrdy_request,
   input  logic        close_request,
+  input  logic        break_request,
   input  logic        done_request,
   input  logic        address_request,
   input  logic        address_open,
@@ -29,6 +30,7 @@ module ssp_tx_framer
   output logic        take_open_answer,
   output logic        take_rrdy,
   output logic        take_close,
+  output logic        take_break,
   output logic        take_done,
   output logic        take_address,
   output logic        address_sent,
@@ -53,6 +55,7 @@ module ssp_tx_framer
   logic        address_kind_open;
   logic [2:0]  address_index;
   logic        body_started;
+  logic        discard;
   logic [10:0] align_count;
   logic [1:0]  align_left;
   logic [1:0]  align_code;
@@ -70,6 +73,7 @@ module ssp_tx_framer
   logic        frame_dword;
   logic        start_wanted;
   logic        send_content;
+  logic        frame_ready;
   logic        take_data;
   logic        fill;
   logic        send_check;
@@ -85,8 +89,9 @@ module ssp_tx_framer
   logic        send_primitive;
   logic [7:0]  primitive_code;
 
-  // choose this cycle's dword
-  assign slot_free = !lane_down && (align_left == 2'd0);
+  // choose this cycle's dword; BREAK goes first and cuts any frame
+  assign take_break = break_request && !lane_down && (align_left == 2'd0);
+  assign slot_free = !lane_down && (align_left == 2'd0) && !break_request;
   assign idle_slot = slot_free && (state == IDLE);
   assign frame_slot = slot_free && (state != IDLE);
   assign insert_ok = body_started && ((state == BODY) || (state == CRC_DWORD));
@@ -102,9 +107,10 @@ module ssp_tx_framer
   assign take_address = idle_slot && !ack_nak_request && !open_answer_request && !rrdy_request && !start_wanted && !close_request && !done_request && address_request;
 
   assign frame_dword = frame_slot && !inserting;
-  assign tx_ready = frame_dword && (state == BODY) && !address_mode;
-  assign take_data = tx_ready && tx_valid;
-  assign fill = tx_ready && !tx_valid;
+  assign frame_ready = frame_dword && (state == BODY) && !address_mode;
+  assign tx_ready = frame_ready || discard;
+  assign take_data = frame_ready && tx_valid;
+  assign fill = frame_ready && !tx_valid;
   assign send_content = take_data || (frame_dword && (state == BODY) && address_mode);
   assign send_check = frame_dword && (state == CRC_DWORD);
   assign send_end = frame_dword && (state == END_DWORD);
@@ -174,6 +180,9 @@ module ssp_tx_framer
       state <= IDLE;
       address_mode <= 1'b0;
       body_started <= 1'b0;
+    end else if (take_break) begin
+      state <= IDLE;
+      address_mode <= 1'b0;
     end else if (take_frame || take_address) begin
       state <= BODY;
       address_mode <= take_address;
@@ -195,6 +204,20 @@ module ssp_tx_framer
     end else if (send_end) begin
       state <= IDLE;
       address_mode <= 1'b0;
+    end
+  end
+
+  // A frame cut by BREAK in its body is drained from the transport and
+  // not sent, so the transport's frame ends as usual.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+    end else if (lane_down) begin
+      discard <= 1'b0;
+    end else if (take_break) begin
+      discard <= discard || ((state == BODY) && !address_mode);
+    end else if (tx_valid && tx_last) begin
+      discard <= 1'b0;
     end
   end
 
@@ -230,6 +253,8 @@ module ssp_tx_framer
     primitive_code = P_ALIGN0 + {6'd0, align_code};
     if (send_align) begin
       primitive_code = P_ALIGN0 + {6'd0, align_code};
+    end else if (take_break) begin
+      primitive_code = P_BREAK;
     end else if (take_ack_nak) begin
       primitive_code = ack_nak_negative ? P_NAK : P_ACK;
     end else if (take_rrdy) begin

@@ -38,6 +38,7 @@ module paterna_ssp_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.666;
+    if ($value$plusargs("error_limit=%d", error_limit)) $display("error limit %0d", error_limit);
     core_period = period_ns;
     rx_a_period = period_ns * 1.0003;
     rx_b_period = period_ns * 0.9997;
@@ -558,6 +559,7 @@ module paterna_ssp_tb;
   endtask
 
   `include "tb/ssp_tests.svh"
+  `include "tb/ssp_close_tests.svh"
 
   initial begin
     #1;
@@ -575,6 +577,30 @@ module paterna_ssp_tb;
       "backend_idle": test_backend_idle();
       "registers": test_registers();
       "link_rules": test_link_rules();
+      "close_timeout": test_close_timeout();
+      "close_break": test_close_break();
+      "close_cuts": test_close_cuts();
+      "close_resets": test_close_resets();
+      "link_rules_close": begin
+        test_link_rules();
+        close_restart();
+        test_close_timeout();
+        close_restart();
+        test_close_break();
+        close_restart();
+        test_close_cuts();
+        close_restart();
+        test_close_resets();
+      end
+      "close": begin
+        test_close_timeout();
+        close_restart();
+        test_close_break();
+        close_restart();
+        test_close_cuts();
+        close_restart();
+        test_close_resets();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

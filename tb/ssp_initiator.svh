@@ -58,6 +58,20 @@ module ssp_initiator #(
   int open_retry_min = 1000000;
   int open_retries_seen = 0;
 
+  // close and BREAK options, all off in the runs that predate BREAK
+  realtime done_hold_until = 0;
+  bit hold_frames = 0;
+  close_answer_e close_answer = CLOSE_ANSWER;
+  bit drop_next_close = 0;
+  break_reply_e break_reply = REPLY_NOW;
+  int break_reply_delay = 0;
+  bit break_now = 0;
+  int break_frame_kind = -1;
+  int break_frame_position = 2;
+  int break_target_dword = -1;
+  bit break_target_open = 0;
+  int open_answer_limit = 0;
+
   // link state
   bit target_identify_seen = 0;
   bit identify_sent = 0;
@@ -73,6 +87,49 @@ module ssp_initiator #(
   bit collision_seen = 0;
   int connections = 0;
   int open_rejects = 0;
+
+  // close and BREAK state
+  realtime target_done_time = 0;
+  realtime own_eof_time = 0;
+  realtime target_close_time = 0;
+  realtime own_close_time = 0;
+  realtime open_line_time = 0;
+  realtime open_answer_time = 0;
+  realtime close_end_time = 0;
+  realtime target_open_time = 0;
+  realtime lower_anchor = 0;
+  realtime upper_anchor = 0;
+  int done_bound_min = 0;
+  int done_bound_max = 0;
+  int wait_bound_min = 0;
+  int wait_bound_max = 0;
+  bit close_wait_reported = 0;
+  bit target_close_wait = 0;
+  bit close_sent_on_line = 0;
+  realtime answer_time = 0;
+  bit break_wait_reported = 0;
+  bit open_wait_reported = 0;
+  bit break_wait = 0;
+  realtime own_break_time = 0;
+  bit break_reply_due = 0;
+  realtime break_reply_at = 0;
+  realtime target_break_time = 0;
+  realtime break_seen_time = 0;
+  int target_break_bound = 0;
+  realtime reply_time = 0;
+  realtime either_break_until = 0;
+  int current_break_at = 0;
+  int closes_by_target = 0;
+  int closes_normal = 0;
+  int closes_dropped = 0;
+  int breaks_sent = 0;
+  int breaks_answered = 0;
+  int breaks_received = 0;
+  int replies_sent = 0;
+  int frames_cut = 0;
+  int frames_dropped = 0;
+  int target_frames_discarded = 0;
+  int break_answer_max = 0;
 
   // transmit state
   ssp_frame address_queue[$];
@@ -265,6 +322,12 @@ module ssp_initiator #(
     identify_sent = 0;
     identify_queued = 0;
     reject_reported = 0;
+    break_wait = 0;
+    break_reply_due = 0;
+    current_break_at = 0;
+    target_close_wait = 0;
+    target_break_time = 0;
+    either_break_until = 0;
     close_connection();
     model.counters_exact = 0;
   endfunction
@@ -279,7 +342,46 @@ module ssp_initiator #(
     granted = 0;
     target_done = 0;
     target_sending = 0;
+    close_end_time = $realtime;
     for (int i = urgent.size() - 1; i >= 0; i--) if (urgent[i] == P_RRDY) urgent.delete(i);
+  endfunction
+
+  // frames that the target will never answer go out again in the next connection
+  function automatic void requeue_frame(ssp_frame frame);
+    if (frame.address) return;
+    if (frame.kind == FT_DATA) begin
+      if (frame.command.state == CMD_SENT && frame.transfer_tag == frame.command.transfer_tag &&
+          frame.offset < frame.command.send_offset)
+        frame.command.send_offset = frame.offset;
+    end else begin
+      resend.push_back(frame.copy());
+    end
+  endfunction
+
+  function automatic void requeue_unanswered();
+    foreach (unacked[i]) requeue_frame(unacked[i]);
+    frames_dropped += unacked.size();
+    unacked.delete();
+  endfunction
+
+  // a BREAK ends the connection at once: cut the frame in progress, take back the unanswered ones
+  function automatic void end_by_break();
+    if (frame_active) begin
+      if (current.address) begin
+        if (current.kind == AF_IDENTIFY) address_queue.push_front(address_frame(AF_IDENTIFY));
+      end else begin
+        frames_cut++;
+        requeue_frame(current);
+      end
+      frame_active = 0;
+    end
+    current_break_at = 0;
+    foreach (outstanding[i]) outstanding[i].response_retransmit_either = 1;
+    requeue_unanswered();
+    urgent.delete();
+    control.delete();
+    target_close_wait = 0;
+    close_connection();
   endfunction
 
   // lock edges
@@ -302,6 +404,14 @@ module ssp_initiator #(
       address_queue.push_back(address_frame(AF_IDENTIFY));
       identify_queued = 1;
     end
+  endfunction
+
+  function automatic bit connected();
+    return connection == CONNECTED;
+  endfunction
+
+  function automatic string connection_name();
+    return connection.name();
   endfunction
 
   function automatic bit identified();
@@ -464,6 +574,17 @@ module ssp_initiator #(
       return;
     end
 
+    // BREAK reply that is due, the initiator's own BREAK, or a frame cut at the chosen dword
+    if (break_reply_due && $realtime >= break_reply_at) begin
+      send_reply(data);
+      return;
+    end
+    if (!break_wait && !break_reply_due && (break_now && unacked.size() == 0 ||
+                                            frame_active && current_break_at > 0 && position == current_break_at)) begin
+      send_own_break(data);
+      return;
+    end
+
     // frame in progress
     if (frame_active) begin
       if (position > 0 && position <= current.content.size() && gap_percent > 0 &&
@@ -475,9 +596,18 @@ module ssp_initiator #(
       return;
     end
 
-    // connection primitives
+    // connection primitives, with a CLOSE that the line may lose
     if (control.size() > 0) begin
-      data = primitive_dword(control.pop_front());
+      logic [7:0] code = control.pop_front();
+      if (code == P_CLOSE && drop_next_close) begin
+        drop_next_close = 0;
+        closes_dropped++;
+        data = 32'h0;
+        ctrl = CTRL_DATA;
+        return;
+      end
+      if (code == P_CLOSE) close_on_line();
+      data = primitive_dword(code);
       return;
     end
 
@@ -505,7 +635,7 @@ module ssp_initiator #(
       position = 0;
       return 1;
     end
-    if (!identified()) return 0;
+    if (!identified() || break_wait || break_reply_due) return 0;
     case (connection)
       CLOSED: begin
         if ((have_work() || open_now) && open_backoff == 0) begin
@@ -516,6 +646,10 @@ module ssp_initiator #(
           connection = OPENING;
           collision_seen = 0;
           open_wait = 0;
+          open_line_time = $realtime;
+          open_answer_time = 0;
+          open_wait_reported = 0;
+          if (target_close_wait && answer_time == 0) answer_time = $realtime;
           if (corrupt_next_open) begin
             corrupt_next_open = 0;
             current.flip_dword = 2;
@@ -534,20 +668,25 @@ module ssp_initiator #(
         end
       end
       CONNECTED: begin
-        if (!done_sent && credit > 0) begin
+        if (!done_sent && credit > 0 && !close_received && !hold_frames && !break_now &&
+            !(break_frame_kind >= 0 && unacked.size() > 0)) begin
           frame = next_frame();
           if (frame != null) begin
             credit--;
             current = frame;
             frame_active = 1;
             position = 0;
+            if (frame.kind == break_frame_kind) begin
+              current_break_at = break_frame_position;
+              break_frame_kind = -1;
+            end
             return 1;
           end
         end
         // close after the target's DONE once nothing can be sent, also when only credit is missing
         if (done_received && credit == 0 && !frame_active) stalled_cycles++;
         else stalled_cycles = 0;
-        if (!done_sent && done_received && unacked.size() == 0 &&
+        if (!done_sent && done_received && unacked.size() == 0 && !close_received && $realtime >= done_hold_until &&
             (!have_work() || stalled_cycles > STALL_LIMIT)) begin
           control.push_back(P_DONE);
           control.push_back(P_CLOSE);
@@ -602,6 +741,12 @@ module ssp_initiator #(
       frame.command.turnaround_valid = connection == CONNECTED && !target_done && !target_sending;
       frame.command.eof_connection = connections;
     end
+    own_frame_end(frame.eof_time);
+    if (connection != CONNECTED || close_received) begin
+      frames_dropped++;
+      requeue_frame(frame);
+      return;
+    end
     unacked.push_back(frame);
   endfunction
 
@@ -609,6 +754,11 @@ module ssp_initiator #(
   function automatic void frame_answered(bit nak, realtime presented);
     ssp_frame frame;
     int latency;
+    if (close_received || connection != CONNECTED) begin
+      string when = close_received ? "after the target's CLOSE" : "outside a connection";
+      fail($sformatf("%s: %s %s", name, nak ? "NAK" : "ACK", when));
+      return;
+    end
     if (unacked.size() == 0) begin
       fail($sformatf("%s: %s with no frame outstanding", name, nak ? "NAK" : "ACK"));
       return;
@@ -670,6 +820,178 @@ module ssp_initiator #(
     foreach (late[i]) late[i].late_copy = 1;
   endfunction
 
+  function automatic int cycles_since(realtime start, realtime now);
+    return $floor((now - start) / core_period + 0.01);
+  endfunction
+
+  function automatic bit close_waiting();
+    return connection == CONNECTED && done_received && !done_sent && !close_received;
+  endfunction
+
+  // the target restarts its close wait at the EOF of every SSP frame; one that may end after the expiry
+  // moves only the upper bound
+  function automatic void own_frame_end(realtime eof_time);
+    own_eof_time = eof_time;
+    if (!close_waiting()) return;
+    upper_anchor = eof_time;
+    if (eof_time < lower_anchor + (done_bound_min - ACK_LATENCY_LIMIT) * core_period) lower_anchor = eof_time;
+  endfunction
+
+  function automatic void close_on_line();
+    close_sent_on_line = 1;
+    own_close_time = $realtime;
+    if (target_close_wait && answer_time == 0) answer_time = $realtime;
+  endfunction
+
+  // the initiator's own BREAK, which the target must answer
+  function automatic void send_own_break(output logic [31:0] data);
+    data = primitive_dword(P_BREAK);
+    breaks_sent++;
+    break_now = 0;
+    break_wait = 1;
+    break_wait_reported = 0;
+    own_break_time = $realtime;
+    if (rx_in_frame) target_frames_discarded++;
+    rx_in_frame = 0;
+    end_by_break();
+  endfunction
+
+  // the reply to the target's BREAK; one that comes after the target's window is a new BREAK to it
+  function automatic void send_reply(output logic [31:0] data);
+    int late = cycles_since(target_break_time, $realtime);
+    data = primitive_dword(P_BREAK);
+    replies_sent++;
+    break_reply_due = 0;
+    reply_time = $realtime;
+    close_end_time = $realtime;
+    if (late > target_break_bound + 1) begin
+      break_wait = 1;
+      break_wait_reported = 0;
+      own_break_time = $realtime;
+    end else if (late >= target_break_bound - ACK_LATENCY_LIMIT) begin
+      either_break_until = $realtime + (BREAK_ANSWER_LIMIT + 2) * core_period;
+    end
+  endfunction
+
+  function automatic void break_received(realtime presented);
+    int since;
+    breaks_received++;
+    if (rx_in_frame) target_frames_discarded++;
+    rx_in_frame = 0;
+    target_sending = 0;
+
+    // the answer to the initiator's BREAK, or the target's own BREAK that crossed it
+    if (break_wait) begin
+      since = $ceil((presented - own_break_time) / core_period - 0.01);
+      if (since < 0) since = 0;
+      if (since > break_answer_max) break_answer_max = since;
+      if (since > BREAK_ANSWER_LIMIT)
+        fail($sformatf("%s: BREAK answered %0d core cycles after the initiator's BREAK", name, since));
+      break_wait = 0;
+      breaks_answered++;
+      break_seen_time = presented;
+      close_end_time = presented;
+      return;
+    end
+    if (either_break_until > 0 && presented <= either_break_until) begin
+      either_break_until = 0;
+      return;
+    end
+
+    // the target's own BREAK must end an unanswered CLOSE wait at its bound
+    break_now = 0;
+    if (!target_close_wait) begin
+      fail($sformatf("%s: BREAK from the target with no CLOSE wait and no BREAK of the initiator's to answer (%s)",
+                     name, connection.name()));
+    end else begin
+      since = cycles_since(target_close_time, presented);
+      if (answer_time > 0 && answer_time < target_close_time + (wait_bound_min - ACK_LATENCY_LIMIT) * core_period)
+        fail($sformatf("%s: BREAK %0d core cycles after the target's CLOSE, which the initiator answered after %0d",
+                       name, since, cycles_since(target_close_time, answer_time)));
+      else if (since < wait_bound_min - 1 || since > wait_bound_max + BREAK_ANSWER_LIMIT + 1)
+        fail($sformatf("%s: BREAK %0d core cycles after the target's CLOSE, close bound %0d", name, since,
+                       wait_bound_max));
+    end
+    target_break_time = presented;
+    break_seen_time = presented;
+    target_break_bound = model.close_bound();
+    reply_time = 0;
+    end_by_break();
+    case (break_reply)
+      REPLY_NOW: begin
+        break_reply_due = 1;
+        break_reply_at = $realtime;
+      end
+      REPLY_LATE: begin
+        break_reply_due = 1;
+        break_reply_at = presented + break_reply_delay * core_period;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // the target's OPEN after its own BREAK must wait for the reply or the bound
+  function automatic void check_open_after_break(realtime presented);
+    int since;
+    if (target_break_time == 0) return;
+    since = cycles_since(target_break_time, presented);
+    if (since < target_break_bound - 1 && (reply_time == 0 || presented < reply_time))
+      fail($sformatf("%s: target OPEN %0d core cycles after its BREAK, before the initiator's reply and the bound %0d",
+                     name, since, target_break_bound));
+    target_break_time = 0;
+  endfunction
+
+  // bounds of the close waits, as the initiator sees them on the line
+  always @(posedge core_clk) if (rst_n && lock) close_monitor();
+
+  function automatic void close_monitor();
+    int bound = model.close_bound();
+    int since;
+    if (close_waiting()) begin
+      if (bound < done_bound_min) done_bound_min = bound;
+      if (bound > done_bound_max) done_bound_max = bound;
+
+      // a frame of the initiator's that the target may still be receiving moves the bound to its EOF
+      if (frame_active && !current.address) upper_anchor = $realtime;
+      since = cycles_since(upper_anchor, $realtime);
+      if (!close_wait_reported && since > done_bound_max + CLOSE_DRAIN_LIMIT + ACK_LATENCY_LIMIT) begin
+        fail($sformatf("%s: no CLOSE %0d core cycles after the target's DONE and the last frame, close bound %0d",
+                       name, since, done_bound_max));
+        close_wait_reported = 1;
+      end
+    end
+    if (target_close_wait) begin
+      if (bound < wait_bound_min) wait_bound_min = bound;
+      if (bound > wait_bound_max) wait_bound_max = bound;
+      since = cycles_since(target_close_time, $realtime);
+      if (answer_time == 0 && !close_wait_reported && since > wait_bound_max + BREAK_ANSWER_LIMIT + 2) begin
+        fail($sformatf("%s: no BREAK %0d core cycles after the target's CLOSE went unanswered, close bound %0d",
+                       name, since, wait_bound_max));
+        close_wait_reported = 1;
+      end
+      if (answer_time > 0 && since > wait_bound_max + BREAK_ANSWER_LIMIT + 4) target_close_wait = 0;
+    end
+    if (break_wait) begin
+      since = cycles_since(own_break_time, $realtime);
+      if (!break_wait_reported && since > BREAK_ANSWER_LIMIT + 1) begin
+        fail($sformatf("%s: no BREAK answer %0d core cycles after the initiator's BREAK", name, since));
+        break_wait_reported = 1;
+      end
+      if (since > 4000) begin
+        break_wait = 0;
+        close_end_time = $realtime;
+      end
+    end
+    if (either_break_until > 0 && $realtime > either_break_until) either_break_until = 0;
+    if (open_answer_limit > 0 && connection == OPENING && !bad_open_pending && !open_wait_reported) begin
+      since = cycles_since(open_line_time, $realtime);
+      if (since > open_answer_limit) begin
+        fail($sformatf("%s: OPEN unanswered %0d core cycles after its SOAF", name, since));
+        open_wait_reported = 1;
+      end
+    end
+  endfunction
+
   // receive one dword a core cycle
   always @(posedge core_clk) begin
     if (!rst_n) rx_run = 0;
@@ -683,6 +1005,7 @@ module ssp_initiator #(
       if (!(ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && data[23:16] == P_SOAF)) return;
       rx_resync = 0;
     end
+    if (break_wait && !is_primitive(data, ctrl)) return;
     if (ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && known_code(data[23:16])) begin
       logic [7:0] code = data[23:16];
       if (code >= P_ALIGN0 && code <= P_ALIGN3) begin
@@ -692,6 +1015,16 @@ module ssp_initiator #(
       rx_run++;
       if (rx_run > ALIGN_INTERVAL && target_identify_seen) align_missing();
       if (code == P_NOTIFY) return;
+      if (code == P_BREAK) begin
+        break_received(presented);
+        return;
+      end
+      if (break_wait) begin
+        if (code == P_ACK || code == P_NAK)
+          fail($sformatf("%s: %s after the initiator's BREAK, for the frame that it cut", name,
+                         code == P_NAK ? "NAK" : "ACK"));
+        return;
+      end
       if (rx_in_frame && !(code inside {P_ACK, P_NAK, P_RRDY, P_EOF, P_EOAF, P_SOF, P_SOAF}))
         fail($sformatf("%s: primitive 0x%02h inside a target frame", name, code));
       case (code)
@@ -707,6 +1040,10 @@ module ssp_initiator #(
             target_sending = 1;
           end
           rx_sof_time = presented;
+          if (rx_address && break_target_open && connection == CLOSED && identified()) begin
+            break_target_open = 0;
+            break_now = 1;
+          end
 
           // open at once when the target starts its own OPEN, so that the two collide
           if (rx_address && collide_next_open && connection == CLOSED && identified()) begin
@@ -735,16 +1072,19 @@ module ssp_initiator #(
         end
         P_ACK, P_NAK: frame_answered(code == P_NAK, presented);
         P_RRDY: begin
-          if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection (%s)", name, connection.name()));
+          if (close_received) fail($sformatf("%s: RRDY after the target's CLOSE", name));
+          else if (connection != CONNECTED) fail($sformatf("%s: RRDY outside a connection (%s)", name, connection.name()));
           else credit++;
           if (credit > CREDIT_MAX) fail($sformatf("%s: %0d credits outstanding from the target", name, credit));
         end
         P_OPEN_ACCEPT: begin
+          open_answer_time = presented;
           if (bad_open_pending) fail($sformatf("%s: OPEN with a bad CRC was accepted", name));
           if (connection != OPENING) fail($sformatf("%s: OPEN_ACCEPT with no OPEN pending", name));
           else open_connection();
         end
         P_OPEN_REJECT: begin
+          open_answer_time = presented;
           if (bad_open_pending) fail($sformatf("%s: OPEN with a bad CRC was answered", name));
           if (connection != OPENING) fail($sformatf("%s: OPEN_REJECT with no OPEN pending", name));
           else begin
@@ -766,12 +1106,14 @@ module ssp_initiator #(
                            quiet, model.done_timeout));
           done_received = 1;
           target_done = 1;
+          target_done_time = presented;
+          lower_anchor = presented > own_eof_time ? presented : own_eof_time;
+          upper_anchor = lower_anchor;
+          done_bound_min = model.close_bound();
+          done_bound_max = done_bound_min;
+          close_wait_reported = 0;
         end
-        P_CLOSE: begin
-          if (!(done_sent && done_received)) fail($sformatf("%s: CLOSE before both DONEs", name));
-          close_received = 1;
-          if (close_sent) close_connection();
-        end
+        P_CLOSE: close_received_now(presented);
         default: ;
       endcase
       return;
@@ -789,10 +1131,60 @@ module ssp_initiator #(
     end
     rx_content.push_back(data ^ scramble_mask(rx_scrambler));
     rx_scrambler = scramble_next(rx_scrambler);
+    if (!rx_address && break_target_dword > 0 && rx_content.size() == break_target_dword) begin
+      break_target_dword = -1;
+      break_now = 1;
+    end
     if (rx_content.size() > 300) begin
       fail($sformatf("%s: target frame longer than 300 dwords", name));
       rx_in_frame = 0;
     end
+  endfunction
+
+  // the target's CLOSE: after both DONEs, or on its own once the wait after its DONE has expired
+  function automatic void close_received_now(realtime presented);
+    int since;
+    target_close_time = presented;
+    if (connection != CONNECTED) begin
+      fail($sformatf("%s: CLOSE outside a connection (%s)", name, connection.name()));
+      return;
+    end
+    if (!done_received) fail($sformatf("%s: CLOSE before the target's DONE", name));
+    else if (!done_sent) begin
+      closes_by_target++;
+      since = cycles_since(lower_anchor, presented);
+      if (since < done_bound_min - 1)
+        fail($sformatf("%s: CLOSE %0d core cycles after the target's DONE and the last frame, close bound %0d", name,
+                       since, done_bound_min));
+      since = cycles_since(upper_anchor, presented);
+      if (since > done_bound_max + CLOSE_DRAIN_LIMIT + ACK_LATENCY_LIMIT && !close_wait_reported)
+        fail($sformatf("%s: CLOSE %0d core cycles after the target's DONE and the last frame, close bound %0d", name,
+                       since, done_bound_max));
+    end else begin
+      closes_normal++;
+    end
+    close_received = 1;
+
+    // the target answers nothing after its CLOSE
+    requeue_unanswered();
+    target_close_wait = !close_sent_on_line;
+    answer_time = 0;
+    wait_bound_min = model.close_bound();
+    wait_bound_max = wait_bound_min;
+    close_wait_reported = 0;
+    if (close_sent) begin
+      close_connection();
+      return;
+    end
+    case (close_answer)
+      CLOSE_ANSWER, CLOSE_DROP: begin
+        if (close_answer == CLOSE_DROP) drop_next_close = 1;
+        control.push_back(P_CLOSE);
+        close_sent = 1;
+        close_connection();
+      end
+      default: ;
+    endcase
   endfunction
 
   function automatic void align_missing();
@@ -804,6 +1196,9 @@ module ssp_initiator #(
     target_activity_time = $realtime - core_period;
     connection = CONNECTED;
     connections++;
+    close_sent_on_line = 0;
+    target_close_wait = 0;
+    target_break_time = 0;
     done_sent = 0;
     done_received = 0;
     close_sent = 0;
@@ -863,6 +1258,9 @@ module ssp_initiator #(
           fail($sformatf("%s: target OPEN to %016h", name, {rx_content[1], rx_content[2]}));
         case (connection)
           CLOSED: begin
+            check_open_after_break(rx_sof_time);
+            target_open_time = rx_sof_time;
+            if (break_reply_due) return;
             if (reject_time > 0) begin
               int cycles = $floor((rx_sof_time - reject_time) / core_period + 0.01);
               open_retries_seen++;
@@ -1016,7 +1414,7 @@ module ssp_initiator #(
       return;
     end
     if (retransmit) retransmitted_responses++;
-    if (retransmit != command.response_retransmit_expected)
+    if (retransmit != command.response_retransmit_expected && !command.response_retransmit_either)
       fail($sformatf("%s: RESPONSE RETRANSMIT flag %0d (serial %0d)", name, retransmit, command.serial));
     if (bytes >= 12 && iu[11] == STATUS_TASK_SET_FULL) begin
       if (bytes != 24) fail($sformatf("%s: TASK SET FULL of %0d bytes", name, bytes));

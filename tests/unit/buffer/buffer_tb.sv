@@ -11,6 +11,7 @@ module buffer_tb;
   localparam int READERS = 2;
   localparam int WORDS = 2048;
   localparam int RESETS = 200;
+  localparam int PHASE_CYCLES = 600;
 
   // A write is at the macro 4 to 12 cycles after it was taken, and a read
   // passes the same stages to the macro, so a read taken 9 or more cycles
@@ -114,6 +115,7 @@ module buffer_tb;
   int    errors = 0;
   string fault = "none";
   string current_test = "";
+  string last_test = "";
 
   task automatic check(input bit ok, input string what);
     if (!ok) begin
@@ -136,6 +138,15 @@ module buffer_tb;
       failed++;
     end
     errors = 0;
+
+    // End the run at the test that a sweep over seeds looks at. The finish
+    // takes effect at the end of the time step, so the sequence is held here
+    // until then.
+    if (name == last_test) begin
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+      wait (1'b0);
+    end
   endtask
 
   function automatic string port_name(input int port);
@@ -301,6 +312,8 @@ module buffer_tb;
   bit         pair_mode = 1'b0;
   int         reader_pair = -1;
   int         period [PORTS];
+  int         period_offset [PORTS];
+  int         start_cycle [PORTS];
   int         stream [PORTS];
   int         taken [PORTS];
   access_list plan [PORTS];
@@ -308,6 +321,7 @@ module buffer_tb;
   int         first_requests = 0;
   int         first_accepted = 0;
   bit         first_cycle = 1'b0;
+  bit         ask_after_reset = 1'b1;
 
   function automatic logic [10:0] pick_address(input int port);
     int bank;
@@ -433,7 +447,7 @@ module buffer_tb;
         valid[port] <= 1'b0;
         waited[port] = 0;
       end
-    end else if (release_next) begin
+    end else if (release_next && ask_after_reset) begin
       // every port asks in the first cycle after the reset
       for (int port = 0; port < PORTS; port++) begin
         valid[port] <= 1'b1;
@@ -463,7 +477,8 @@ module buffer_tb;
             valid[port] <= 1'b0;
           end else begin
             bit ask;
-            ask = period[port] > 0 ? cycle % period[port] == 0 : $urandom_range(99) < rate[port];
+            ask = period[port] > 0 ? cycle % period[port] == period_offset[port] : $urandom_range(99) < rate[port];
+            ask = ask && cycle >= start_cycle[port];
             valid[port] <= ask;
             address[port] <= stream[port] >= 0 ? stream_address(port) : pick_address(port);
             if (ask && stream[port] >= 0) begin
@@ -605,8 +620,68 @@ module buffer_tb;
              write_latency_low, write_latency_high, read_latency_low, read_latency_high, longest_wait);
   endtask
 
+  // One start of the page read against both lanes, from a core reset, so
+  // that every arbiter starts from its reset state and no seed sets the
+  // phase. The delays are in cycles after the first cycle of the window.
+  int phase_words_low;
+  int phase_words_high;
+  int phase_lane_low;
+
+  task automatic page_read_phase_case(input int lane_a_delay, input int lane_b_delay, input int reader_bank, input int reader_delay);
+    int first;
+    int words;
+    set_traffic(0, 8'hff);
+    core_reset(3);
+
+    // streams from the window's first cycle, each lane on its own parity
+    first = cycle + 2;
+    for (int port = 0; port < PORTS; port++) begin
+      taken[port] = 0;
+    end
+    stream[0] = 0;
+    stream[1] = 0;
+    stream[DATA_READ] = reader_bank;
+    period[0] = 2;
+    period[1] = 2;
+    start_cycle[0] = first + lane_a_delay;
+    start_cycle[1] = first + lane_b_delay;
+    period_offset[0] = start_cycle[0] % 2;
+    period_offset[1] = start_cycle[1] % 2;
+    rate[DATA_READ] = 100;
+    start_cycle[DATA_READ] = first + reader_delay;
+
+    // the injected fault lets the data reader ask only every other cycle
+    if (fault == "phase_reader_rate") begin
+      period[DATA_READ] = 2;
+      period_offset[DATA_READ] = start_cycle[DATA_READ] % 2;
+    end
+
+    // count the words taken in the window
+    do begin
+      @(negedge clk);
+    end while (cycle < first + PHASE_CYCLES);
+    words = taken[DATA_READ];
+    phase_words_low = words < phase_words_low ? words : phase_words_low;
+    phase_words_high = words > phase_words_high ? words : phase_words_high;
+    phase_lane_low = taken[0] < phase_lane_low ? taken[0] : phase_lane_low;
+    phase_lane_low = taken[1] < phase_lane_low ? taken[1] : phase_lane_low;
+    check(words * 3 >= PHASE_CYCLES * 2,
+          $sformatf("in phase lane A +%0d, lane B +%0d, reader at bank %0d +%0d the data reader took %0d words in %0d cycles, below 2 in 3",
+                    lane_a_delay, lane_b_delay, reader_bank, reader_delay, words, PHASE_CYCLES));
+
+    // stop the streams
+    for (int port = 0; port < PORTS; port++) begin
+      period[port] = 0;
+      period_offset[port] = 0;
+      start_cycle[port] = 0;
+      stream[port] = -1;
+    end
+    drain();
+  endtask
+
   initial begin
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("last_test=%s", last_test));
     case (fault)
       "write_latency_min": write_latency_min = 5;
       "write_latency_max": write_latency_max = 11;
@@ -619,6 +694,8 @@ module buffer_tb;
     for (int port = 0; port < PORTS; port++) begin
       plan[port] = new();
       period[port] = 0;
+      period_offset[port] = 0;
+      start_cycle[port] = 0;
       stream[port] = -1;
       valid[port] = 1'b0;
       address[port] = '0;
@@ -792,6 +869,34 @@ module buffer_tb;
     $display("  %0d requests in the first cycle after a reset, %0d taken in that cycle", first_requests, first_accepted);
     check(first_requests == PORTS * RESETS, $sformatf("%0d requests in the first cycles after reset", first_requests));
     finish_test("reset_traffic");
+
+    // The data reader meets lane B at a bank in the same cycle, with lane A
+    // one cycle behind, which held it at half rate on the RTL of release 1.0.
+    // The first case is that phase; the others start the reader at every bank
+    // and cycle offset against each order of the lanes.
+    current_test = "page_read_phase";
+    $display("test page_read_phase: the data reader starts at every bank and cycle offset against both lanes, from a core reset");
+    clear_figures();
+    ask_after_reset = 1'b0;
+    for (int order = 0; order < 3; order++) begin
+      int lane_a_delay;
+      int lane_b_delay;
+      lane_a_delay = order == 0 ? 1 : 0;
+      lane_b_delay = order == 1 ? 1 : 0;
+      phase_words_low = PHASE_CYCLES;
+      phase_words_high = 0;
+      phase_lane_low = PHASE_CYCLES;
+      for (int reader_delay = 0; reader_delay < 2; reader_delay++) begin
+        for (int reader_bank = 0; reader_bank < BANKS; reader_bank++) begin
+          page_read_phase_case(lane_a_delay, lane_b_delay, reader_bank, reader_delay);
+        end
+      end
+      $display("  lane A +%0d, lane B +%0d: data reader took %0d to %0d words in %0d cycles over 16 starts, each lane at least %0d",
+               lane_a_delay, lane_b_delay, phase_words_low, phase_words_high, PHASE_CYCLES, phase_lane_low);
+    end
+    ask_after_reset = 1'b1;
+    report_figures();
+    finish_test("page_read_phase");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -6,11 +6,12 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUFFER_BUILD:-$root/build/tests/buffer}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+jobs=${BUFFER_JOBS:-2}
 passed=0
 failed=0
 
 # check the tools and the kit models
-for tool in verilator make; do
+for tool in verilator make xargs; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL $tool not found"
     echo "0 passed, 1 failed"
@@ -44,7 +45,7 @@ sources=(
   "$root/tests/unit/buffer/buffer_tb.sv"
   "${models[@]}"
 )
-if ! timeout 600 verilator --binary --timing --assert -j 4 --threads 1 -DFUNCTIONAL \
+if ! timeout 600 verilator --binary --timing --assert -j "$jobs" --threads 1 -DFUNCTIONAL \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module buffer_tb --Mdir "$build/obj" -o buffer_tb \
     "${sources[@]}" > "$build/build.log" 2>&1; then
@@ -105,25 +106,58 @@ expect_fault order random_all_banks 'data read of word .* returned'
 expect_fault write_record random_all_banks 'matches no writer'
 expect_fault pair_skew reader_pair 'cycles with both readers returning from one pair'
 expect_fault reader_rate page_read_rate 'below 2 in 3'
+expect_fault phase_reader_rate page_read_phase 'in phase .* below 2 in 3'
 
 # A reset one cycle short leaves a stale word, which the design's own
 # assertions may also see, so they are let run on for this fault alone.
 expect_fault short_reset reset_traffic 'read latency [0-6], below 7' +verilator+error+limit+100000
 
-# known miss
-# On seeds 197, 280 and 306 of 100 to 400 the data reader falls into step
-# with both lanes in page_read_rate and takes 1,509 words in 3,000 cycles,
-# below the 2 in 3 that the backend needs. The run must still fail that way,
-# so that a change to it is seen. It is counted apart from the results.
-known_log="$build/known_miss.log"
-echo "running the known miss: page_read_rate with seed 197"
-timeout 300 "$build/obj/buffer_tb" +verilator+seed+197 > "$known_log" 2>&1
-if grep -q "^FAIL page_read_rate$" "$known_log" && grep -q "data reader took 1509 words in 3000 cycles, below 2 in 3" "$known_log"; then
-  echo "KNOWN MISS page_read_rate, seed 197: data reader took 1509 words in 3000 cycles"
+# page read sweep
+# The phase in which the data reader meets both lanes in page_read_rate is
+# set by the traffic of the tests before it, so each seed runs the bench up
+# to that test. Seeds run in parallel, BUFFER_JOBS at a time.
+sweep="$build/sweep"
+rm -rf "$sweep"
+mkdir -p "$sweep"
+echo "running page_read_rate on seeds 100 to 400, $jobs at a time"
+seq 100 400 | xargs -P "$jobs" -I {} sh -c \
+  'timeout 300 "$1" +verilator+seed+{} +last_test=page_read_rate > "$2/seed_{}.log" 2>&1; echo $? > "$2/seed_{}.status"' \
+  sh "$build/obj/buffer_tb" "$sweep"
+
+# check every seed's run and its word count
+sweep_failed=0
+words_low=
+words_high=
+for seed in $(seq 100 400); do
+  log="$sweep/seed_$seed.log"
+  status=$(cat "$sweep/seed_$seed.status" 2> /dev/null)
+  words=$(sed -n 's/^  data reader took \([0-9]*\) words in 3000 cycles, .*/\1/p' "$log" 2> /dev/null)
+  problem=
+  if [ "$status" != 0 ]; then
+    problem="exited with status ${status:-none}"
+  elif ! grep -q '^[0-9]* passed, 0 failed$' "$log"; then
+    problem="$(grep -m1 '^FAIL ' "$log" || echo 'no summary line')"
+  elif ! grep -q '^PASS page_read_rate$' "$log"; then
+    problem="page_read_rate did not run"
+  elif [ -z "$words" ]; then
+    problem="no word count"
+  fi
+  if [ -n "$words" ]; then
+    if [ -z "$words_low" ] || [ "$words" -lt "$words_low" ]; then words_low=$words; fi
+    if [ -z "$words_high" ] || [ "$words" -gt "$words_high" ]; then words_high=$words; fi
+  fi
+  if [ -n "$problem" ] || [ "$words" -lt 2000 ]; then
+    echo "  seed $seed: data reader took ${words:-no} words in 3000 cycles${problem:+, $problem}, see $log"
+    sweep_failed=$((sweep_failed + 1))
+  fi
+done
+if [ "$sweep_failed" -eq 0 ]; then
+  echo "PASS page_read_sweep: data reader took $words_low to $words_high words in 3000 cycles on seeds 100 to 400"
+  passed=$((passed + 1))
 else
-  echo "FAIL the known miss of page_read_rate with seed 197 changed, see $known_log"
+  echo "FAIL page_read_sweep: $sweep_failed of 301 seeds failed, data reader $words_low to $words_high words in 3000 cycles"
   failed=$((failed + 1))
 fi
 
-echo "$passed passed, $failed failed, 1 known miss"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -12,6 +12,10 @@ module tb_link;
   localparam logic [63:0] INITIATOR_ADDR = 64'h5000_C500_AAAA_BB01;
   localparam logic [35:0] IDLE_DWORD = 36'h0;
 
+  // Define BREAK here as well, so that the bench also builds against the
+  // release 1.0 package, which has no such code.
+  localparam logic [7:0] P_BREAK = 8'h34;
+
   typedef logic [31:0] dword_list_t[$];
 
   typedef struct {
@@ -246,6 +250,7 @@ module tb_link;
   logic [35:0] rx_queue[$];
   int          rx_sent_since_align = 0;
   int          last_end_cycle = 0;
+  int          last_start_cycle = 0;
   logic        inject_bad_crc = 1'b0;
 
   // The initiator sends two clock-compensation dwords after every
@@ -271,6 +276,9 @@ module tb_link;
     if (dword == prim_dword(P_EOF) || dword == prim_dword(P_EOAF)) begin
       last_end_cycle = cycle;
     end
+    if (dword == prim_dword(P_SOF) || dword == prim_dword(P_SOAF)) begin
+      last_start_cycle = cycle;
+    end
     if (dword[35:32] == CTRL_PRIM) begin
       last_primitive_cycle[dword[23:16]] = cycle;
     end
@@ -282,14 +290,19 @@ module tb_link;
     rx_queue.push_back(prim_dword(code));
   endtask
 
-  // Build a frame: ALIGN at every index in align_before, CRC damaged on request.
-  task automatic send_frame(logic address, dword_list_t content, logic bad_crc = 1'b0, int align_before = -1, int align_before_end = 0, int invalid_before = -1);
+  // Build a frame: ALIGN at every index in align_before, CRC damaged on
+  // request, or BREAK in place of content dword cut_at and all after it.
+  task automatic send_frame(logic address, dword_list_t content, logic bad_crc = 1'b0, int align_before = -1, int align_before_end = 0, int invalid_before = -1, int cut_at = -1);
     logic [15:0] state;
     logic [31:0] crc;
     crc = CRC_SEED;
     state = SCRAMBLE_SEED;
     rx_queue.push_back(prim_dword(address ? P_SOAF : P_SOF));
     foreach (content[i]) begin
+      if (i == cut_at) begin
+        rx_queue.push_back(prim_dword(P_BREAK));
+        return;
+      end
       if (i == align_before) begin
         rx_queue.push_back(prim_dword(P_ALIGN1));
         rx_queue.push_back(prim_dword(P_NOTIFY));
@@ -347,6 +360,14 @@ module tb_link;
   logic          lane_down_last = 1'b1;
   int            align_last_code = -1;
   int            inserted_in_frame = 0;
+  int            tx_cut_count = 0;
+
+  // The initiator answers the target's CLOSE and BREAK after these delays,
+  // or never when a delay is negative.
+  int close_reply_delay = -1;
+  int break_reply_delay = -1;
+  int close_reply_due = -1;
+  int break_reply_due = -1;
 
   // The output seen in a cycle was chosen in the cycle before it.
   always @(negedge core_clk) begin
@@ -415,12 +436,25 @@ module tb_link;
               tx_current.end_cycle = cycle;
               tx_frames.push_back(tx_current);
             end
+            P_BREAK: begin
+              if (tx_in_frame) begin
+                tx_in_frame = 1'b0;
+                tx_cut_count++;
+              end
+              tx_primitives.push_back('{code: code, cycle: cycle});
+              if (break_reply_delay >= 0) begin
+                break_reply_due = cycle + break_reply_delay;
+              end
+            end
             P_ACK, P_NAK, P_RRDY, P_OPEN_ACCEPT, P_OPEN_REJECT, P_DONE, P_CLOSE: begin
               if (tx_in_frame && !(tx_last_was_data && (code == P_ACK || code == P_NAK || code == P_RRDY))) begin
                 protocol_error($sformatf("primitive %02h inside a frame", code));
               end
               inserted_in_frame += int'(tx_in_frame);
               tx_primitives.push_back('{code: code, cycle: cycle});
+              if (code == P_CLOSE && close_reply_delay >= 0) begin
+                close_reply_due = cycle + close_reply_delay;
+              end
             end
             default: protocol_error($sformatf("unknown primitive %02h", code));
           endcase
@@ -446,6 +480,18 @@ module tb_link;
     lane_down_last = lane_down;
   end
 
+  // send the initiator's replies
+  always @(negedge core_clk) begin
+    if (close_reply_due >= 0 && cycle >= close_reply_due) begin
+      rx_queue.push_back(prim_dword(P_CLOSE));
+      close_reply_due = -1;
+    end
+    if (break_reply_due >= 0 && cycle >= break_reply_due) begin
+      rx_queue.push_back(prim_dword(P_BREAK));
+      break_reply_due = -1;
+    end
+  end
+
   // No control output may be unknown once core is out of reset. Only a
   // four-state simulator can fail this check.
   always @(negedge core_clk) begin
@@ -468,6 +514,7 @@ module tb_link;
   rx_frame_t rx_frames[$];
   rx_frame_t rx_current;
   int        rx_last_valid = -10;
+  int        rx_valid_count = 0;
   logic      rx_in_frame = 1'b0;
 
   // The transport flushes while the lane is down.
@@ -486,6 +533,7 @@ module tb_link;
       end
       rx_current.content.push_back(rx_data);
       rx_last_valid = cycle;
+      rx_valid_count++;
     end
     if (rx_end && !lane_down) begin
       if (rx_good && rx_in_frame && rx_last_valid != cycle - 1) begin
@@ -602,11 +650,22 @@ module tb_link;
 
   // transport transmit side
   // A gap holds tx_valid low for two cycles before dword gap_at.
+  // A hand-over that makes no progress for transport_stall_limit cycles
+  // after its SOF is abandoned, when the limit is set.
+  int   transport_stall_limit = 0;
+  logic transport_stalled = 1'b0;
+  int   transport_sends_done = 0;
+
   task automatic transport_send(dword_list_t content, int gap_at = -1, output int request_cycle);
     int index;
     int gap_left;
+    int started;
+    int last_progress;
     index = 0;
     gap_left = 2;
+    started = 0;
+    last_progress = 0;
+    transport_stalled = 1'b0;
     @(negedge core_clk);
     tx_req = 1'b1;
     request_cycle = cycle;
@@ -617,20 +676,28 @@ module tb_link;
       #1;
       if (tx_ready && tx_valid) begin
         index++;
+        last_progress = cycle;
       end else if (tx_ready && gap_left != 0) begin
         gap_left--;
       end
       @(negedge core_clk);
       if (tx_start) begin
         tx_req = 1'b0;
+        started = 1;
+        last_progress = cycle;
       end
       if (lane_down) begin
+        break;
+      end
+      if (started != 0 && transport_stall_limit != 0 && cycle - last_progress > transport_stall_limit) begin
+        transport_stalled = 1'b1;
         break;
       end
     end
     tx_req = 1'b0;
     tx_valid = 1'b0;
     tx_last = 1'b0;
+    transport_sends_done++;
   endtask
 
   function automatic logic same_content(dword_list_t got, dword_list_t expected);
@@ -727,6 +794,1242 @@ module tb_link;
       error("connection still open after CLOSE both ways");
     end
     cfg_done_timeout = 12'd4095;
+    end_test();
+  endtask
+
+  // close and BREAK steps
+
+  // The close bound reads ACK_TIMEOUT with a floor of 64 cycles.
+  function automatic int close_bound();
+    return (cfg_ack_timeout > 20'd64) ? int'(cfg_ack_timeout) : 64;
+  endfunction
+
+  function automatic string primitive_name(logic [7:0] code);
+    case (code)
+      P_ACK: return "ACK";
+      P_NAK: return "NAK";
+      P_RRDY: return "RRDY";
+      P_OPEN_ACCEPT: return "OPEN_ACCEPT";
+      P_OPEN_REJECT: return "OPEN_REJECT";
+      P_DONE: return "DONE";
+      P_CLOSE: return "CLOSE";
+      P_BREAK: return "BREAK";
+      default: return $sformatf("primitive %02h", code);
+    endcase
+  endfunction
+
+  // first target primitive of a kind in a range of cycles, -1 if none
+  function automatic int primitive_cycle(logic [7:0] code, int from, int last = 32'h7FFF_FFFF);
+    foreach (tx_primitives[i]) begin
+      if (tx_primitives[i].code == code && tx_primitives[i].cycle >= from && tx_primitives[i].cycle <= last) begin
+        return tx_primitives[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int primitive_count(logic [7:0] code, int from, int last = 32'h7FFF_FFFF);
+    int count = 0;
+    foreach (tx_primitives[i]) begin
+      if (tx_primitives[i].code == code && tx_primitives[i].cycle >= from && tx_primitives[i].cycle <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_until(int target);
+    while (cycle < target) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Send a primitive and return the cycle in which it reached the pins.
+  task automatic send_primitive_now(logic [7:0] code, output int pin_cycle);
+    send_primitive(code);
+    while (rx_queue.size() != 0) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    pin_cycle = last_primitive_cycle[code];
+  endtask
+
+  // Expect the target's next primitive of a kind after a reference cycle,
+  // from earliest to latest cycles after it.
+  task automatic expect_primitive(logic [7:0] code, string after, int reference, int earliest, int latest, output int seen);
+    seen = primitive_cycle(code, reference + 1);
+    while (seen < 0 && cycle <= reference + latest) begin
+      @(negedge core_clk);
+      seen = primitive_cycle(code, reference + 1);
+    end
+    if (seen < 0) begin
+      error($sformatf("no %s within %0d cycles of %s", primitive_name(code), latest, after));
+    end else begin
+      $display("  %s %0d cycles after %s", primitive_name(code), seen - reference, after);
+      if (seen - reference < earliest || seen - reference > latest) begin
+        error($sformatf("%s %0d cycles after %s, expected %0d to %0d", primitive_name(code), seen - reference, after, earliest, latest));
+      end
+    end
+  endtask
+
+  task automatic expect_no_primitive(logic [7:0] code, string when, int from, int last);
+    int count;
+    wait_until(last);
+    count = primitive_count(code, from, last);
+    if (count != 0) begin
+      error($sformatf("%0d %s %s", count, primitive_name(code), when));
+    end
+  endtask
+
+  function automatic logic is_target_open(tx_frame_t frame);
+    return frame.address && frame.content.size() != 0 && frame.content[0][31:24] == AF_OPEN;
+  endfunction
+
+  // Expect the target's first OPEN that starts after cycle from, at earliest
+  // to latest cycles after a reference.
+  task automatic expect_target_open(string after, int from, int reference, int earliest, int latest, output int start);
+    int index;
+    start = -1;
+    forever begin
+      index = -1;
+      foreach (tx_frames[i]) begin
+        if (index < 0 && is_target_open(tx_frames[i]) && tx_frames[i].start_cycle > from) begin
+          index = i;
+        end
+      end
+      if (index >= 0 || cycle > reference + latest + 12) begin
+        break;
+      end
+      @(negedge core_clk);
+    end
+    if (index < 0) begin
+      error($sformatf("no OPEN within %0d cycles of %s", latest, after));
+      return;
+    end
+    start = tx_frames[index].start_cycle;
+    $display("  OPEN %0d cycles after %s", start - reference, after);
+    if (start - reference < earliest || start - reference > latest) begin
+      error($sformatf("OPEN %0d cycles after %s, expected %0d to %0d", start - reference, after, earliest, latest));
+    end
+    if (!tx_frames[index].crc_ok || !same_content(tx_frames[index].content, address_frame(AF_OPEN, INITIATOR_ADDR, TARGET_ADDR))) begin
+      error("OPEN content or CRC wrong");
+    end
+    tx_frames.delete(index);
+  endtask
+
+  // Accept the target's OPEN, grant one credit and check the frame it sends.
+  task automatic accept_and_check_frame(dword_list_t content, string what);
+    tx_frame_t frame;
+    logic found;
+    tx_frames = {};
+    send_primitive(P_OPEN_ACCEPT);
+    send_primitive(P_RRDY);
+    wait_tx_frame(100 + content.size(), frame, found);
+    if (found && (frame.address || !frame.crc_ok || !same_content(frame.content, content))) begin
+      error($sformatf("%s wrong in the target's connection", what));
+    end
+    send_primitive(P_ACK);
+    wait_idle_queue();
+  endtask
+
+  // Start from a new lane: lock dropped and regained, IDENTIFY both ways and,
+  // on request, the initiator's OPEN accepted. DONE follows 64 idle cycles.
+  task automatic fresh_connection(logic open_it = 1'b1);
+    int seen;
+    logic found;
+    close_reply_delay = -1;
+    break_reply_delay = -1;
+    close_reply_due = -1;
+    break_reply_due = -1;
+    transport_stall_limit = 0;
+    cfg_done_timeout = 12'd64;
+    rx_credit_ok = 1'b1;
+    lock = 1'b0;
+    #200000;
+    rx_queue = {};
+    tx_frames = {};
+    tx_primitives = {};
+    lock = 1'b1;
+    found = 1'b0;
+    for (int waited = 0; waited < 400 && !found; waited++) begin
+      @(negedge core_clk);
+      found = tx_frames.size() != 0;
+    end
+    if (!found) begin
+      error("no IDENTIFY after the relock");
+    end
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    wait_idle_queue();
+    if (!identified) begin
+      error("lane not identified after the relock");
+    end
+    if (open_it) begin
+      send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+      wait_primitive(P_OPEN_ACCEPT, 60, seen);
+      wait_cycles(2);
+      if (!connected) begin
+        error("not connected after OPEN_ACCEPT");
+      end
+    end
+    if (primitive_count(P_CLOSE, 0) + primitive_count(P_BREAK, 0) != 0) begin
+      error("CLOSE or BREAK sent after the relock");
+    end
+    tx_frames = {};
+    tx_primitives = {};
+    rx_frames = {};
+    rx_valid_count = 0;
+    tx_cut_count = 0;
+    acked_count = 0;
+    naked_count = 0;
+    timeout_count = 0;
+  endtask
+
+  // Core reset, then IDENTIFY both ways and, on request, the initiator's OPEN.
+  task automatic reset_and_reconnect(logic open_it = 1'b1);
+    int seen;
+    logic found;
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rx_queue = {};
+    tx_frames = {};
+    tx_primitives = {};
+    rst_n = 1'b1;
+    found = 1'b0;
+    for (int waited = 0; waited < 400 && !found; waited++) begin
+      @(negedge core_clk);
+      found = tx_frames.size() != 0;
+    end
+    if (!found) begin
+      error("no IDENTIFY after core reset");
+    end
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    wait_idle_queue();
+    if (!identified) begin
+      error("lane not identified after core reset");
+    end
+    if (open_it) begin
+      send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+      wait_primitive(P_OPEN_ACCEPT, 60, seen);
+      wait_cycles(2);
+    end
+  endtask
+
+  // Close after the target's DONE with no DONE from the initiator: CLOSE
+  // within the bound, answered at once, and no BREAK after it.
+  task automatic check_timed_close(string when, int from);
+    int done_cycle;
+    int close_cycle;
+    int bound;
+    bound = close_bound();
+    expect_primitive(P_DONE, "the connection", from, 1, 400, done_cycle);
+    expect_primitive(P_CLOSE, $sformatf("DONE %s", when), done_cycle, bound - 2, bound + 64, close_cycle);
+    send_primitive(P_CLOSE);
+    wait_idle_queue();
+    if (connected) begin
+      error($sformatf("connection %s still open after CLOSE both ways", when));
+    end
+    expect_no_primitive(P_BREAK, $sformatf("after the close %s", when), done_cycle, done_cycle + 2 * bound + 100);
+  endtask
+
+  // Expect the target's BREAK in answer to the initiator's, and the connection closed.
+  task automatic expect_break_answer(int initiator_break, output int answer);
+    expect_primitive(P_BREAK, "the initiator's BREAK", initiator_break, 1, 16, answer);
+    wait_cycles(2);
+    if (connected || credits_outstanding != 2'd0) begin
+      error("connection not closed by the BREAK");
+    end
+  endtask
+
+  // close tests
+
+  task automatic test_close_wait_expiry();
+    int done_cycle;
+    int close_cycle;
+    begin_test("close_wait_expiry");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    close_reply_delay = 150;
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_until(close_cycle + 180);
+    if (connected || credits_outstanding != 2'd0) begin
+      error("connection still open after CLOSE both ways");
+    end
+    expect_no_primitive(P_BREAK, "after a CLOSE answered within the bound", close_cycle, close_cycle + 250);
+    end_test();
+  endtask
+
+  // Frames good and bad, each within the bound of the last, hold the close off.
+  task automatic test_close_wait_restarted_by_frames();
+    int done_cycle;
+    int close_cycle;
+    int last_eof;
+    int early;
+    begin_test("close_wait_restarted_by_frames");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    for (int index = 0; index < 4; index++) begin
+      wait_until(done_cycle + 150 * index + 130);
+      send_frame(1'b0, ssp_content(20, 500 + index), index == 1);
+    end
+    wait_idle_queue();
+    last_eof = last_end_cycle;
+    early = primitive_cycle(P_CLOSE, done_cycle, last_eof);
+    if (early >= 0) begin
+      error($sformatf("CLOSE %0d cycles after DONE while frames arrived within the bound", early - done_cycle));
+    end
+    expect_primitive(P_CLOSE, "the last EOF", last_eof, 198, 264, close_cycle);
+    if (rx_frames.size() != 4 || primitive_count(P_ACK, done_cycle) != 3 || primitive_count(P_NAK, done_cycle) != 1) begin
+      error($sformatf("%0d frames delivered, %0d ACK and %0d NAK, expected 4, 3 and 1", rx_frames.size(),
+                      primitive_count(P_ACK, done_cycle), primitive_count(P_NAK, done_cycle)));
+    end
+    send_primitive(P_CLOSE);
+    wait_idle_queue();
+    if (connected) begin
+      error("connection still open after CLOSE both ways");
+    end
+    end_test();
+  endtask
+
+  // The initiator's DONE arrives around the expiry, and in late cases after
+  // the target's own CLOSE.
+  task automatic test_initiator_done_around_expiry();
+    int offsets[$];
+    int done_cycle;
+    int close_cycle;
+    int reply_cycle;
+    begin_test("initiator_done_around_expiry");
+    for (int offset = -14; offset <= 6; offset++) begin
+      offsets.push_back(offset);
+    end
+    offsets.push_back(24);
+    offsets.push_back(48);
+    offsets.push_back(72);
+    cfg_ack_timeout = 20'd100;
+    foreach (offsets[i]) begin
+      fresh_connection();
+      wait_primitive(P_DONE, 300, done_cycle);
+      wait_until(done_cycle + 100 + offsets[i] - 1);
+      send_primitive_now(P_DONE, reply_cycle);
+      expect_primitive(P_CLOSE, $sformatf("DONE (initiator's DONE at %0d)", offsets[i]), done_cycle,
+                       (offsets[i] < 0) ? 100 + offsets[i] : 98, 164, close_cycle);
+      wait_until(close_cycle + 1);
+      send_primitive(P_CLOSE);
+      wait_idle_queue();
+      if (connected || credits_outstanding != 2'd0) begin
+        error($sformatf("initiator's DONE at %0d: connection still open after CLOSE both ways", offsets[i]));
+      end
+      wait_until(done_cycle + 400);
+      if (primitive_count(P_CLOSE, done_cycle) > 1 || primitive_count(P_BREAK, done_cycle) != 0) begin
+        error($sformatf("initiator's DONE at %0d: %0d CLOSE and %0d BREAK sent", offsets[i],
+                        primitive_count(P_CLOSE, done_cycle), primitive_count(P_BREAK, done_cycle)));
+      end
+    end
+    end_test();
+  endtask
+
+  // A frame that is being received when the wait expires is received,
+  // answered ahead of CLOSE and followed by no RRDY.
+  task automatic test_frame_across_expiry_answered();
+    int done_cycle;
+    int close_cycle;
+    int ack_cycle;
+    int eof_pin;
+    int early;
+    logic found;
+    rx_frame_t got;
+    dword_list_t content;
+    begin_test("frame_across_expiry_answered");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    close_reply_delay = 0;
+    wait_primitive(P_DONE, 300, done_cycle);
+    wait_until(done_cycle + 170);
+    content = ssp_content(100, 600);
+    send_frame(1'b0, content);
+    wait_rx_frame(300, got, found);
+    eof_pin = last_end_cycle;
+    if (found && (!got.good || !same_content(got.content, content))) begin
+      error("frame across the expiry not delivered good");
+    end
+    early = primitive_cycle(P_CLOSE, done_cycle, eof_pin);
+    if (early >= 0) begin
+      error($sformatf("CLOSE sent %0d cycles before the EOF of a frame in reception", eof_pin - early));
+    end
+    expect_primitive(P_ACK, "the EOF", eof_pin, 1, 16, ack_cycle);
+    expect_primitive(P_CLOSE, "the EOF", eof_pin, 1, 264, close_cycle);
+    if (ack_cycle >= 0 && close_cycle >= 0 && close_cycle < ack_cycle) begin
+      error("CLOSE ahead of the ACK");
+    end
+    wait_cycles(40);
+    if (primitive_count(P_RRDY, done_cycle + 202) != 0) begin
+      error($sformatf("RRDY %0d cycles after DONE, past the expiry", primitive_cycle(P_RRDY, done_cycle + 202) - done_cycle));
+    end
+    if (primitive_count(P_NAK, done_cycle) != 0 || primitive_count(P_ACK, done_cycle) != 1) begin
+      error("frame not answered exactly once with ACK");
+    end
+    if (connected) begin
+      error("connection still open after CLOSE both ways");
+    end
+    end_test();
+  endtask
+
+  // A COMMAND-sized and a DATA-sized frame started in each cycle around the
+  // expiry are either received and answered ahead of CLOSE, or dropped with
+  // nothing delivered and no answer. The receive path drains before CLOSE,
+  // so a frame whose SOF reached the pins before the expiry is received.
+  task automatic test_frames_around_expiry();
+    int lengths[2] = '{13, 22};
+    int done_cycle;
+    int close_cycle;
+    int sof_pin;
+    int eof_pin;
+    int answers;
+    int delivered;
+    int dropped;
+    string label;
+    rx_frame_t got;
+    dword_list_t content;
+    begin_test("frames_around_expiry");
+    cfg_ack_timeout = 20'd100;
+    delivered = 0;
+    dropped = 0;
+    foreach (lengths[l]) begin
+      for (int offset = -16; offset <= 40; offset++) begin
+        label = $sformatf("%0d dwords at %0d", lengths[l], offset);
+        fresh_connection();
+        close_reply_delay = 0;
+        wait_primitive(P_DONE, 300, done_cycle);
+        wait_until(done_cycle + 100 + offset - 1);
+        content = ssp_content(lengths[l], 700 + offset);
+        send_frame(1'b0, content);
+        wait_idle_queue();
+        sof_pin = last_start_cycle;
+        eof_pin = last_end_cycle;
+        close_cycle = primitive_cycle(P_CLOSE, done_cycle);
+        for (int waited = 0; waited < 300 && close_cycle < 0; waited++) begin
+          @(negedge core_clk);
+          close_cycle = primitive_cycle(P_CLOSE, done_cycle);
+        end
+        wait_cycles(60);
+        answers = primitive_count(P_ACK, done_cycle) + primitive_count(P_NAK, done_cycle);
+        if (close_cycle < 0) begin
+          error($sformatf("%s: no CLOSE", label));
+        end else if (close_cycle - done_cycle < 98) begin
+          error($sformatf("%s: CLOSE %0d cycles after DONE", label, close_cycle - done_cycle));
+        end
+        if (rx_frames.size() == 1) begin
+          delivered++;
+          got = rx_frames[0];
+          if (!got.good || !same_content(got.content, content)) begin
+            error($sformatf("%s: frame delivered bad", label));
+          end
+          if (answers != 1 || primitive_count(P_ACK, done_cycle) != 1) begin
+            error($sformatf("%s: delivered frame got %0d answers", label, answers));
+          end else if (close_cycle >= 0 && primitive_cycle(P_ACK, done_cycle) > close_cycle) begin
+            error($sformatf("%s: ACK %0d cycles after CLOSE", label, primitive_cycle(P_ACK, done_cycle) - close_cycle));
+          end
+          if (close_cycle >= 0 && close_cycle - eof_pin > 164) begin
+            error($sformatf("%s: CLOSE %0d cycles after the EOF", label, close_cycle - eof_pin));
+          end
+          if (got.end_cycle <= done_cycle + 97 && close_cycle >= 0 && close_cycle - got.end_cycle < 96) begin
+            error($sformatf("%s: CLOSE %0d cycles after a frame's rx_end, the wait was not restarted", label, close_cycle - got.end_cycle));
+          end
+          if (got.end_cycle >= done_cycle + 103 && primitive_count(P_RRDY, done_cycle + 103) != 0) begin
+            error($sformatf("%s: RRDY after the expiry", label));
+          end
+        end else if (rx_frames.size() == 0) begin
+          dropped++;
+          if (sof_pin <= done_cycle + 97) begin
+            error($sformatf("%s: SOF %0d cycles after DONE, ahead of the expiry, but the frame was dropped", label, sof_pin - done_cycle));
+          end
+          if (rx_valid_count != 0) begin
+            error($sformatf("%s: %0d dwords delivered with no rx_end", label, rx_valid_count));
+          end
+          if (answers != 0) begin
+            error($sformatf("%s: dropped frame answered", label));
+          end
+          if (close_cycle >= 0 && close_cycle - done_cycle > 164) begin
+            error($sformatf("%s: CLOSE %0d cycles after DONE", label, close_cycle - done_cycle));
+          end
+        end else begin
+          error($sformatf("%s: %0d frame ends for one frame", label, rx_frames.size()));
+        end
+        if (connected) begin
+          error($sformatf("%s: connection still open after CLOSE both ways", label));
+        end
+      end
+    end
+    $display("  %0d frames received and answered ahead of CLOSE, %0d dropped", delivered, dropped);
+    if (delivered == 0 || dropped == 0) begin
+      error("the frames did not span the CLOSE");
+    end
+    end_test();
+  endtask
+
+  task automatic test_frame_after_close_dropped();
+    int done_cycle;
+    int close_cycle;
+    begin_test("frame_after_close_dropped");
+    cfg_ack_timeout = 20'd100;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 98, 164, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_until(close_cycle + 4);
+    send_frame(1'b0, ssp_content(13, 800));
+    send_frame(1'b0, ssp_content(22, 801));
+    wait_idle_queue();
+    wait_cycles(30);
+    if (rx_frames.size() != 0 || rx_valid_count != 0) begin
+      error($sformatf("frames after CLOSE delivered: %0d ends, %0d dwords", rx_frames.size(), rx_valid_count));
+    end
+    if (primitive_count(P_ACK, done_cycle) + primitive_count(P_NAK, done_cycle) != 0) begin
+      error("frames after CLOSE answered");
+    end
+    send_primitive(P_CLOSE);
+    wait_idle_queue();
+    if (connected) begin
+      error("connection still open after CLOSE both ways");
+    end
+    end_test();
+  endtask
+
+  task automatic test_close_wait_break();
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    begin_test("close_wait_break");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    expect_primitive(P_BREAK, "CLOSE", close_cycle, 198, 216, break_cycle);
+    if (break_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_cycles(2);
+    if (connected || credits_outstanding != 2'd0) begin
+      error("connection not closed by the target's BREAK");
+    end
+    if (break_cycle >= 0) begin
+      expect_no_primitive(P_BREAK, "after the first with no reply", break_cycle + 1, break_cycle + 500);
+    end
+    end_test();
+  endtask
+
+  // BREAK tests
+
+  // The target's BREAK after an unanswered CLOSE, with a frame waiting. The
+  // initiator's BREAK reply comes after reply_delay cycles, or never.
+  task automatic test_break_window(string name, int reply_delay);
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    int reply_cycle;
+    int open_start;
+    int request;
+    dword_list_t content;
+    begin_test(name);
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    break_reply_delay = reply_delay;
+    wait_primitive(P_DONE, 300, done_cycle);
+    content = ssp_content(13, 810 + reply_delay);
+    fork
+      transport_send(content, -1, request);
+    join_none
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    expect_primitive(P_BREAK, "CLOSE", close_cycle, 198, 216, break_cycle);
+    if (break_cycle < 0) begin
+      end_test();
+      return;
+    end
+    if (reply_delay >= 0) begin
+      reply_cycle = -1;
+      for (int waited = 0; waited < reply_delay + 20 && reply_cycle < 0; waited++) begin
+        @(negedge core_clk);
+        if (last_primitive_cycle[P_BREAK] > break_cycle) begin
+          reply_cycle = last_primitive_cycle[P_BREAK];
+        end
+      end
+      expect_target_open("the initiator's BREAK", break_cycle, reply_cycle, 1, 64, open_start);
+    end else begin
+      expect_target_open("the target's BREAK", break_cycle, break_cycle, 198, 266, open_start);
+    end
+    if (primitive_count(P_BREAK, break_cycle + 1) != 0) begin
+      error("BREAK sent again in the BREAK window");
+    end
+    accept_and_check_frame(content, "frame waiting since DONE");
+    end_test();
+  endtask
+
+  // The initiator's BREAK comes only after the window, while the target's
+  // OPEN is out, and is answered.
+  task automatic test_break_reply_after_window();
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    int late_break;
+    int answer;
+    int open_start;
+    int request;
+    dword_list_t content;
+    begin_test("break_reply_after_window");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    content = ssp_content(13, 830);
+    fork
+      transport_send(content, -1, request);
+    join_none
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    expect_primitive(P_BREAK, "CLOSE", close_cycle, 198, 216, break_cycle);
+    if (break_cycle < 0) begin
+      end_test();
+      return;
+    end
+    expect_target_open("the target's BREAK", break_cycle, break_cycle, 198, 266, open_start);
+    send_primitive_now(P_BREAK, late_break);
+    expect_break_answer(late_break, answer);
+    if (answer >= 0) begin
+      expect_target_open("the target's answering BREAK", answer, answer, 1, 64, open_start);
+      accept_and_check_frame(content, "frame waiting since DONE");
+    end
+    end_test();
+  endtask
+
+  task automatic test_break_answered_in_connection();
+    int initiator_break;
+    int answer;
+    int seen;
+    begin_test("break_answered_in_connection");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    cfg_done_timeout = 12'd4095;
+    wait_cycles(20);
+    send_primitive_now(P_BREAK, initiator_break);
+    expect_break_answer(initiator_break, answer);
+    expect_no_primitive(P_CLOSE, "after the BREAK", initiator_break, initiator_break + 300);
+    if (primitive_count(P_BREAK, initiator_break) > 1 || primitive_count(P_DONE, initiator_break) != 0) begin
+      error("BREAK or DONE sent after the answering BREAK");
+    end
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 60, seen);
+    wait_cycles(2);
+    if (!connected) begin
+      error("initiator's OPEN after the BREAK not accepted");
+    end
+    end_test();
+  endtask
+
+  // A BREAK cuts the target's frame, which is still handed over to its end,
+  // reported for sending again and sent again in a later connection.
+  task automatic test_break_answered_while_sending();
+    int initiator_break;
+    int answer;
+    int request;
+    int open_start;
+    int sends_before;
+    dword_list_t content;
+    begin_test("break_answered_while_sending");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    cfg_done_timeout = 12'd4095;
+    send_primitive(P_RRDY);
+    wait_idle_queue();
+    content = ssp_content(120, 840);
+    transport_stall_limit = 300;
+    sends_before = transport_sends_done;
+    fork
+      transport_send(content, -1, request);
+    join_none
+    for (int waited = 0; waited < 100 && !tx_in_frame; waited++) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(20);
+    send_primitive_now(P_BREAK, initiator_break);
+    expect_break_answer(initiator_break, answer);
+    if (tx_cut_count != 1 || tx_frames.size() != 0) begin
+      error($sformatf("frame being sent not cut by the BREAK (%0d cut, %0d ended)", tx_cut_count, tx_frames.size()));
+    end
+    for (int waited = 0; waited < 400 && transport_sends_done == sends_before; waited++) begin
+      @(negedge core_clk);
+    end
+    if (transport_sends_done == sends_before || transport_stalled) begin
+      error("hand-over of the cut frame did not end");
+    end
+    wait_until(initiator_break + 64);
+    if (acked_count != 0 || timeout_count + naked_count != 1) begin
+      error($sformatf("cut frame reported %0d times for sending again (tx_timeout %0d, tx_naked %0d, tx_acked %0d)",
+                      timeout_count + naked_count, timeout_count, naked_count, acked_count));
+    end
+    transport_stall_limit = 0;
+    fork
+      transport_send(content, -1, request);
+    join_none
+    wait_cycles(1);
+    expect_target_open("the request to send again", cycle - 1, cycle - 1, 1, 64, open_start);
+    accept_and_check_frame(content, "cut frame sent again");
+    end_test();
+  endtask
+
+  // Frames sent and not answered when a BREAK ends the connection are
+  // reported as after an ACK timeout and sent again.
+  task automatic test_break_unanswered_frames_resent();
+    int initiator_break;
+    int answer;
+    int request;
+    int open_start;
+    logic found;
+    tx_frame_t sent;
+    dword_list_t first;
+    dword_list_t second;
+    begin_test("break_unanswered_frames_resent");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    cfg_done_timeout = 12'd4095;
+    send_primitive(P_RRDY);
+    send_primitive(P_RRDY);
+    wait_idle_queue();
+    first = ssp_content(9, 850);
+    second = ssp_content(11, 851);
+    transport_send(first, -1, request);
+    transport_send(second, -1, request);
+    wait_tx_frame(100, sent, found);
+    wait_tx_frame(100, sent, found);
+    send_primitive_now(P_BREAK, initiator_break);
+    expect_break_answer(initiator_break, answer);
+    send_primitive(P_ACK);
+    wait_until(initiator_break + 64);
+    $display("  tx_timeout %0d, tx_naked %0d, tx_acked %0d after the BREAK", timeout_count, naked_count, acked_count);
+    if (acked_count != 0 || timeout_count + naked_count != 2) begin
+      error($sformatf("%0d of 2 unanswered frames reported for sending again, %0d acknowledged", timeout_count + naked_count, acked_count));
+    end
+    fork
+      begin
+        transport_send(first, -1, request);
+        transport_send(second, -1, request);
+      end
+    join_none
+    wait_cycles(1);
+    expect_target_open("the request to send again", cycle - 1, cycle - 1, 1, 64, open_start);
+    tx_frames = {};
+    send_primitive(P_OPEN_ACCEPT);
+    send_primitive(P_RRDY);
+    send_primitive(P_RRDY);
+    wait_tx_frame(120, sent, found);
+    if (found && !same_content(sent.content, first)) begin
+      error("first frame not sent again first");
+    end
+    wait_tx_frame(120, sent, found);
+    if (found && !same_content(sent.content, second)) begin
+      error("second frame not sent again");
+    end
+    send_primitive(P_ACK);
+    send_primitive(P_ACK);
+    wait_idle_queue();
+    if (acked_count != 2) begin
+      error($sformatf("%0d of 2 frames sent again acknowledged", acked_count));
+    end
+    end_test();
+  endtask
+
+  // A BREAK after the target's OPEN is answered, and a second BREAK, sent
+  // from 1 to 64 cycles after the first, meets the next OPEN before, on or
+  // after the line. The frame goes out after the last OPEN.
+  task automatic test_break_answered_while_opening();
+    int first_break;
+    int second_break;
+    int answer;
+    int request;
+    int open_start;
+    int asked;
+    int cut_opens;
+    string label;
+    dword_list_t content;
+    begin_test("break_answered_while_opening");
+    cfg_ack_timeout = 20'd200;
+    cut_opens = 0;
+    for (int delay = 1; delay <= 64; delay++) begin
+      label = $sformatf("second BREAK %0d cycles after the first", delay);
+      fresh_connection(1'b0);
+      content = ssp_content(13, 860 + delay);
+      asked = cycle;
+      fork
+        transport_send(content, -1, request);
+      join_none
+      expect_target_open("the request", asked, asked, 1, 64, open_start);
+      send_primitive_now(P_BREAK, first_break);
+      wait_until(first_break + delay - 1);
+      send_primitive_now(P_BREAK, second_break);
+      expect_primitive(P_BREAK, "the initiator's first BREAK", first_break, 1, 16, answer);
+      expect_break_answer(second_break, answer);
+      if (answer < 0) begin
+        break;
+      end
+      cut_opens += tx_cut_count;
+      expect_target_open($sformatf("the answer to a %s", label), answer, answer, 1, 64, open_start);
+      accept_and_check_frame(content, label);
+    end
+    $display("  %0d OPEN cut by an answering BREAK", cut_opens);
+    if (cut_opens == 0) begin
+      error("no second BREAK met an OPEN on the line");
+    end
+    end_test();
+  endtask
+
+  task automatic test_break_answered_while_closed();
+    int initiator_break;
+    int answer;
+    int seen;
+    begin_test("break_answered_while_closed");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection(1'b0);
+    send_primitive_now(P_BREAK, initiator_break);
+    expect_break_answer(initiator_break, answer);
+    wait_cycles(300);
+    if (tx_frames.size() != 0 || primitive_count(P_BREAK, initiator_break) > 1) begin
+      error("OPEN or more BREAK sent after the answer while closed");
+    end
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 60, seen);
+    end_test();
+  endtask
+
+  // The initiator's BREAK in the wait after the target's DONE or CLOSE is
+  // answered, and nothing of the close follows.
+  task automatic test_break_answered_in_wait(string name, logic after_close);
+    int done_cycle;
+    int close_cycle;
+    int initiator_break;
+    int answer;
+    begin_test(name);
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    if (after_close) begin
+      expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+      if (close_cycle < 0) begin
+        end_test();
+        return;
+      end
+      wait_until(close_cycle + 50);
+    end else begin
+      wait_until(done_cycle + 50);
+    end
+    send_primitive_now(P_BREAK, initiator_break);
+    expect_break_answer(initiator_break, answer);
+    expect_no_primitive(P_CLOSE, "after the answering BREAK", initiator_break, initiator_break + 500);
+    if (primitive_count(P_BREAK, initiator_break) > 1) begin
+      error("BREAK sent again after the answering BREAK");
+    end
+    end_test();
+  endtask
+
+  // A BREAK after some content dwords of a frame ends the frame towards the
+  // transport as bad, with no ACK or NAK.
+  task automatic test_frame_cut_by_break_ended_bad();
+    int lengths[2] = '{13, 22};
+    int cuts[5] = '{0, 1, 2, 3, 8};
+    int partly_delivered;
+    int initiator_break;
+    int answer;
+    string label;
+    dword_list_t content;
+    begin_test("frame_cut_by_break_ended_bad");
+    cfg_ack_timeout = 20'd200;
+    partly_delivered = 0;
+    foreach (lengths[l]) begin
+      foreach (cuts[c]) begin
+        label = $sformatf("%0d dwords cut at %0d", lengths[l], cuts[c]);
+        fresh_connection();
+        cfg_done_timeout = 12'd4095;
+        content = ssp_content(lengths[l], 870 + c);
+        send_frame(1'b0, content, 1'b0, -1, 0, -1, cuts[c]);
+        wait_idle_queue();
+        initiator_break = last_primitive_cycle[P_BREAK];
+        expect_break_answer(initiator_break, answer);
+        wait_cycles(30);
+        if (rx_frames.size() != 1) begin
+          error($sformatf("%s: %0d frame ends towards the transport, expected 1", label, rx_frames.size()));
+        end else begin
+          if (rx_frames[0].good) begin
+            error($sformatf("%s: ended with rx_good high", label));
+          end
+          if (rx_frames[0].content.size() > cuts[c]) begin
+            error($sformatf("%s: %0d dwords delivered", label, rx_frames[0].content.size()));
+          end
+          $display("  %s: %0d dwords delivered, then rx_end with rx_good low", label, rx_frames[0].content.size());
+          partly_delivered += int'(rx_frames[0].content.size() != 0);
+        end
+        if (primitive_count(P_ACK, 0) + primitive_count(P_NAK, 0) != 0) begin
+          error($sformatf("%s: cut frame answered", label));
+        end
+      end
+    end
+    if (partly_delivered == 0) begin
+      error("no cut frame reached the transport before its end");
+    end
+    end_test();
+  endtask
+
+  // Idle dwords after a frame cut by BREAK stay out of the elastic buffer,
+  // as they do after EOF. With the initiator clock 10% fast, a buffer that
+  // filled with idle would drop a dword of the OPEN that follows.
+  task automatic test_idle_after_break_not_buffered();
+    int initiator_break;
+    int answer;
+    int errors_before;
+    int seen;
+    logic found;
+    rx_frame_t got;
+    dword_list_t content;
+    begin_test("idle_after_break_not_buffered");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    cfg_done_timeout = 12'd4095;
+    errors_before = protocol_errors;
+    crc_error_count = 0;
+    rx_half_period = (CORE_PERIOD * 45) / 100;
+    send_frame(1'b0, ssp_content(13, 920), 1'b0, -1, 0, -1, 3);
+    wait_idle_queue();
+    initiator_break = last_primitive_cycle[P_BREAK];
+    expect_break_answer(initiator_break, answer);
+    wait_cycles(400);
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 60, seen);
+    rx_half_period = RX_PERIOD / 2;
+    if (crc_error_count != 0) begin
+      error("OPEN after the idle received bad");
+    end
+    content = ssp_content(20, 921);
+    send_frame(1'b0, content);
+    rx_frames = {};
+    wait_rx_frame(200, got, found);
+    if (found && (!got.good || !same_content(got.content, content))) begin
+      error("frame after the idle delivered wrong");
+    end
+    if (protocol_errors != errors_before) begin
+      error($sformatf("%0d protocol errors after the BREAK", protocol_errors - errors_before));
+    end
+    end_test();
+  endtask
+
+  // An OPEN in the wait for the initiator's CLOSE is taken as the close and
+  // answered as in a closed connection.
+  task automatic test_open_in_close_wait(string name, logic matching);
+    int done_cycle;
+    int close_cycle;
+    int seen;
+    logic found;
+    rx_frame_t got;
+    begin_test(name);
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_until(close_cycle + 10);
+    cfg_done_timeout = 12'd4095;
+    send_frame(1'b1, address_frame(AF_OPEN, matching ? TARGET_ADDR : TARGET_ADDR ^ 64'h1, INITIATOR_ADDR));
+    wait_primitive(matching ? P_OPEN_ACCEPT : P_OPEN_REJECT, 60, seen);
+    wait_cycles(2);
+    if (connected != matching) begin
+      error($sformatf("connected %0d after the OPEN in the CLOSE wait", connected));
+    end
+    expect_no_primitive(P_BREAK, "after the OPEN in the CLOSE wait", close_cycle, close_cycle + 300);
+    if (matching) begin
+      if (credits_outstanding != 2'(CREDIT_MAX)) begin
+        error($sformatf("%0d credits granted in the new connection", credits_outstanding));
+      end
+      send_frame(1'b0, ssp_content(13, 880));
+      wait_rx_frame(200, got, found);
+      if (found && !got.good) begin
+        error("frame in the new connection delivered bad");
+      end
+      wait_primitive(P_ACK, 40, seen);
+      cfg_done_timeout = 12'd64;
+      check_timed_close("in the connection opened in the CLOSE wait", cycle);
+    end
+    end_test();
+  endtask
+
+  // ACK_TIMEOUT read live
+
+  task automatic test_ack_timeout_lowered_in_wait();
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    int change;
+    begin_test("ack_timeout_lowered_in_wait");
+    cfg_ack_timeout = 20'd3000;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    wait_until(done_cycle + 200);
+    cfg_ack_timeout = 20'd100;
+    change = cycle;
+    if (primitive_count(P_CLOSE, done_cycle) != 0) begin
+      error("CLOSE before ACK_TIMEOUT was lowered");
+    end
+    expect_primitive(P_CLOSE, "ACK_TIMEOUT was lowered", change, 1, 64, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    cfg_ack_timeout = 20'd3000;
+    wait_until(close_cycle + 150);
+    cfg_ack_timeout = 20'd100;
+    change = cycle;
+    if (primitive_count(P_BREAK, close_cycle) != 0) begin
+      error("BREAK before ACK_TIMEOUT was lowered");
+    end
+    expect_primitive(P_BREAK, "ACK_TIMEOUT was lowered in the CLOSE wait", change, 1, 18, break_cycle);
+    end_test();
+  endtask
+
+  task automatic test_ack_timeout_raised_in_wait();
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    begin_test("ack_timeout_raised_in_wait");
+    cfg_ack_timeout = 20'd100;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    wait_until(done_cycle + 50);
+    cfg_ack_timeout = 20'd400;
+    expect_primitive(P_CLOSE, "DONE, ACK_TIMEOUT raised to 400", done_cycle, 398, 464, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    cfg_ack_timeout = 20'd100;
+    wait_until(close_cycle + 50);
+    cfg_ack_timeout = 20'd300;
+    expect_primitive(P_BREAK, "CLOSE, ACK_TIMEOUT raised to 300", close_cycle, 298, 316, break_cycle);
+    end_test();
+  endtask
+
+  // ACK_TIMEOUT below 64, zero included, gives the floor of 64 to every wait.
+  task automatic test_ack_timeout_floor();
+    logic [19:0] values[2] = '{20'd0, 20'd40};
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    int open_start;
+    int request;
+    dword_list_t content;
+    begin_test("ack_timeout_floor");
+    foreach (values[v]) begin
+      cfg_ack_timeout = values[v];
+      $display("  ACK_TIMEOUT %0d", values[v]);
+      fresh_connection();
+      wait_primitive(P_DONE, 300, done_cycle);
+      content = ssp_content(13, 890 + v);
+      fork
+        transport_send(content, -1, request);
+      join_none
+      expect_primitive(P_CLOSE, "DONE", done_cycle, 62, 128, close_cycle);
+      if (close_cycle < 0) begin
+        continue;
+      end
+      expect_primitive(P_BREAK, "CLOSE", close_cycle, 62, 80, break_cycle);
+      if (break_cycle < 0) begin
+        continue;
+      end
+      expect_target_open("the target's BREAK", break_cycle, break_cycle, 62, 130, open_start);
+      accept_and_check_frame(content, "frame waiting since DONE");
+    end
+    end_test();
+  endtask
+
+  // ACK_TIMEOUT of 0, 63 and 64 gives the same waits, and 65 one cycle more.
+  // Each connection starts on a new lane, so no ALIGN pair falls into them.
+  task automatic test_ack_timeout_floor_edge();
+    logic [19:0] values[4] = '{20'd0, 20'd63, 20'd64, 20'd65};
+    int close_wait[4];
+    int break_wait[4];
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    begin_test("ack_timeout_floor_edge");
+    foreach (values[v]) begin
+      close_wait[v] = -1;
+      break_wait[v] = -1;
+      cfg_ack_timeout = values[v];
+      fresh_connection();
+      wait_primitive(P_DONE, 300, done_cycle);
+      expect_primitive(P_CLOSE, "DONE", done_cycle, 62, 130, close_cycle);
+      if (close_cycle < 0) begin
+        continue;
+      end
+      expect_primitive(P_BREAK, "CLOSE", close_cycle, 62, 82, break_cycle);
+      if (break_cycle < 0) begin
+        continue;
+      end
+      close_wait[v] = close_cycle - done_cycle;
+      break_wait[v] = break_cycle - close_cycle;
+    end
+    if (close_wait[0] != close_wait[2] || close_wait[1] != close_wait[2] || close_wait[3] != close_wait[2] + 1) begin
+      error($sformatf("CLOSE %0d, %0d, %0d and %0d cycles after DONE for ACK_TIMEOUT 0, 63, 64 and 65",
+                      close_wait[0], close_wait[1], close_wait[2], close_wait[3]));
+    end
+    if (break_wait[0] != break_wait[2] || break_wait[1] != break_wait[2] || break_wait[3] != break_wait[2] + 1) begin
+      error($sformatf("BREAK %0d, %0d, %0d and %0d cycles after CLOSE for ACK_TIMEOUT 0, 63, 64 and 65",
+                      break_wait[0], break_wait[1], break_wait[2], break_wait[3]));
+    end
+    end_test();
+  endtask
+
+  // lane loss and core reset in each wait
+
+  // Lose the lane in a wait, then check that the next connection starts with
+  // no trace of it.
+  task automatic lose_lane(string when);
+    lock = 1'b0;
+    #(300 * CORE_PERIOD);
+    if (!lane_down || connected || identified) begin
+      error($sformatf("lane state not cleared by the loss %s", when));
+    end
+  endtask
+
+  task automatic test_lane_loss_in_done_wait();
+    int done_cycle;
+    begin_test("lane_loss_in_done_wait");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    wait_until(done_cycle + 150);
+    lose_lane("in the wait after DONE");
+    fresh_connection();
+    check_timed_close("after the relock", cycle - 1);
+    end_test();
+  endtask
+
+  task automatic test_lane_loss_in_drain();
+    int done_cycle;
+    begin_test("lane_loss_in_drain");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    wait_until(done_cycle + 170);
+    send_frame(1'b0, ssp_content(100, 900));
+    wait_until(done_cycle + 230);
+    lose_lane("with a frame in reception after the expiry");
+    if (rx_frames.size() != 0 || primitive_count(P_ACK, done_cycle) + primitive_count(P_NAK, done_cycle) != 0) begin
+      error("frame cut by the loss ended or answered");
+    end
+    fresh_connection();
+    wait_cycles(20);
+    if (credits_outstanding != 2'(CREDIT_MAX)) begin
+      error($sformatf("%0d credits granted after the relock", credits_outstanding));
+    end
+    check_timed_close("after the relock", cycle - 1);
+    end_test();
+  endtask
+
+  task automatic test_lane_loss_in_close_wait();
+    int done_cycle;
+    int close_cycle;
+    begin_test("lane_loss_in_close_wait");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_until(close_cycle + 100);
+    lose_lane("in the CLOSE wait");
+    fresh_connection();
+    check_timed_close("after the relock", cycle - 1);
+    end_test();
+  endtask
+
+  // A window of 3,000 cycles, cut by a lane loss or core reset, must not
+  // hold the next OPEN.
+  task automatic test_loss_in_break_window(string name, logic core_reset);
+    int done_cycle;
+    int close_cycle;
+    int break_cycle;
+    int open_start;
+    int request;
+    int asked;
+    dword_list_t content;
+    begin_test(name);
+    cfg_ack_timeout = 20'd3000;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 2998, 3064, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    expect_primitive(P_BREAK, "CLOSE", close_cycle, 2998, 3016, break_cycle);
+    if (break_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_cycles(50);
+    if (core_reset) begin
+      reset_and_reconnect(1'b0);
+    end else begin
+      lose_lane("in the BREAK window");
+      fresh_connection(1'b0);
+    end
+    content = ssp_content(13, 910);
+    asked = cycle;
+    fork
+      transport_send(content, -1, request);
+    join_none
+    expect_target_open("the request", asked, asked, 1, 64, open_start);
+    accept_and_check_frame(content, "frame after the window was cut");
+    end_test();
+  endtask
+
+  task automatic test_core_reset_in_close_wait();
+    int done_cycle;
+    int close_cycle;
+    begin_test("core_reset_in_close_wait");
+    cfg_ack_timeout = 20'd200;
+    fresh_connection();
+    wait_primitive(P_DONE, 300, done_cycle);
+    expect_primitive(P_CLOSE, "DONE", done_cycle, 198, 264, close_cycle);
+    if (close_cycle < 0) begin
+      end_test();
+      return;
+    end
+    wait_until(close_cycle + 100);
+    reset_and_reconnect();
+    check_timed_close("after core reset", cycle - 1);
+    if (primitive_count(P_BREAK, 0) != 0) begin
+      error("BREAK sent after core reset");
+    end
     end_test();
   endtask
 
@@ -1107,10 +2410,11 @@ module tb_link;
     credit_model = 1'b0;
     end_test();
 
-    // A frame requested after the target's DONE waits for both CLOSEs and
-    // then goes out in a connection of the target's own.
-    begin_test("frame_after_done_waits_for_close");
+    // A frame requested after the target's DONE leaves in a connection of
+    // the target's own, after a close that the initiator's DONE never starts.
+    begin_test("frame_after_done_leaves_after_timed_close");
     cfg_done_timeout = 12'd64;
+    cfg_ack_timeout = 20'd300;
     wait_primitive(P_DONE, 200, seen);
     tx_frames = {};
     tx_primitives = {};
@@ -1122,29 +2426,58 @@ module tb_link;
     if (tx_frames.size() != 0 || tx_start_cycle != start_before) begin
       error("frame or OPEN sent in the connection after DONE");
     end
-    send_primitive(P_DONE);
-    wait_primitive(P_CLOSE, 60, seen);
-    if (tx_frames.size() != 0) begin
-      error("frame or OPEN sent before the initiator's CLOSE");
+    expect_primitive(P_CLOSE, "DONE", seen, 298, 364, reject_cycle);
+    if (tx_frames.size() != 0 || tx_start_cycle != start_before) begin
+      error("frame or OPEN sent before the close");
     end
-    send_primitive(P_CLOSE);
-    wait_tx_frame(100, sent, found);
-    if (found && (!sent.address || !same_content(sent.content, address_frame(AF_OPEN, INITIATOR_ADDR, TARGET_ADDR)))) begin
-      error("no OPEN of the target's own after the close");
-    end
-    send_primitive(P_OPEN_ACCEPT);
-    send_primitive(P_RRDY);
-    wait_tx_frame(100, sent, found);
-    if (found && (sent.address || !sent.crc_ok || !same_content(sent.content, ssp_content(5, 15)))) begin
-      error("frame in the new connection wrong");
-    end
-    send_primitive(P_ACK);
-    wait_idle_queue();
+    send_primitive_now(P_CLOSE, eof_pin);
+    expect_target_open("the initiator's CLOSE", eof_pin, eof_pin, 1, 64, reject_cycle);
+    accept_and_check_frame(ssp_content(5, 15), "frame requested after DONE");
     if (!connected) begin
       error("not connected after the target's OPEN");
     end
     cfg_done_timeout = 12'd4095;
     end_test();
+
+    // close and BREAK
+    test_close_wait_expiry();
+    test_close_wait_restarted_by_frames();
+    test_initiator_done_around_expiry();
+    test_frame_across_expiry_answered();
+    test_frames_around_expiry();
+    test_frame_after_close_dropped();
+    test_close_wait_break();
+    test_break_window("break_reply_at_once", 0);
+    test_break_window("break_reply_late", 100);
+    test_break_window("break_reply_never", -1);
+    test_break_reply_after_window();
+    test_break_answered_in_connection();
+    test_break_answered_while_sending();
+    test_break_unanswered_frames_resent();
+    test_break_answered_while_opening();
+    test_break_answered_while_closed();
+    test_break_answered_in_wait("break_answered_in_done_wait", 1'b0);
+    test_break_answered_in_wait("break_answered_in_close_wait", 1'b1);
+    test_frame_cut_by_break_ended_bad();
+    test_idle_after_break_not_buffered();
+    test_open_in_close_wait("open_in_close_wait_accepted", 1'b1);
+    test_open_in_close_wait("open_in_close_wait_rejected", 1'b0);
+    test_ack_timeout_lowered_in_wait();
+    test_ack_timeout_raised_in_wait();
+    test_ack_timeout_floor();
+    test_ack_timeout_floor_edge();
+    test_lane_loss_in_done_wait();
+    test_lane_loss_in_drain();
+    test_lane_loss_in_close_wait();
+    test_loss_in_break_window("lane_loss_in_break_window", 1'b0);
+    test_core_reset_in_close_wait();
+    test_loss_in_break_window("core_reset_in_break_window", 1'b1);
+
+    // Return to an open connection with the default timeouts for the tests
+    // that follow.
+    fresh_connection();
+    cfg_done_timeout = 12'd4095;
+    cfg_ack_timeout = 20'd150000;
 
     // lane loss
     begin_test("lane_down_mid_frame");
@@ -1251,6 +2584,13 @@ module tb_link;
     if (seen < 30) begin
       error("too few frames delivered");
     end
+
+    // A frame whose EOF was lost in the overflow stays open in the framer
+    // until the next SOF ends it as bad. End it here with a whole frame, so
+    // that the next test does not see that end.
+    send_frame(1'b0, ssp_content(1, 399));
+    wait_idle_queue();
+    wait_cycles(20);
     rx_frames = {};
     tx_primitives = {};
     end_test();
@@ -1411,7 +2751,7 @@ module tb_link;
 
   // watchdog
   initial begin
-    #(200_000 * CORE_PERIOD);
+    #(1_000_000 * CORE_PERIOD);
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
