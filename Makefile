@@ -529,6 +529,14 @@ ci-flow:
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(BUILD)/equivalence
 
+# the formal proofs under tests/formal, each with its controls
+.PHONY: formal
+formal:
+	@status=0; for runner in tests/formal/*/run.sh; do \
+	  name=$$(basename $$(dirname $$runner)); echo "formal: $$name"; \
+	  FORMAL_BUILD=$(BUILD)/formal/$$name bash $$runner || status=1; \
+	done; exit $$status
+
 # the CI suite
 .PHONY: test
 test:

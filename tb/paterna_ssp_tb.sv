@@ -567,7 +567,8 @@ module paterna_ssp_tb;
     case (test)
       "workload": begin watchdog_us = 2000.0; test_workload(0); end
       "workload_limit8": begin watchdog_us = 2000.0; test_workload(1); end
-      "turnaround": test_turnaround();
+      "turnaround": begin test_turnaround(); test_response_pacing(); end
+      "response_pacing": begin power_on(); test_response_pacing(); end
       "stop_restart": test_stop_restart();
       "resets": test_resets();
       "link_errors": test_link_errors();

@@ -70,6 +70,186 @@
     final_checks();
   endtask
 
+  // RESPONSE frame pacing on lane A
+  // Each frame's content dwords are recorded by their offset from SOF. The
+  // ALIGN pair that the transmitter sends after every 2,046 other dwords is
+  // followed as well, so that a frame that it may have delayed is left out.
+  // An ALIGN outside a frame can only belong to that pair.
+  int pacing_since_pair = -1;
+  int pacing_pair_left = 0;
+  realtime pacing_pair_time = 0;
+  realtime pacing_sof_time = 0;
+  bit pacing_in_frame = 0;
+  bit pacing_lost = 0;
+  bit pacing_inserted = 0;
+  int pacing_position = 0;
+  int pacing_offsets[$];
+  int pacing_last[$];
+  bit pacing_last_clean = 0;
+  int pacing_frames = 0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n || !phy_a_lock) begin
+      pacing_since_pair = -1;
+      pacing_pair_left = 0;
+      pacing_in_frame = 0;
+    end else begin
+      pacing_sample(phy_a_tx_data, phy_a_tx_ctrl);
+    end
+  end
+
+  function automatic void pacing_sample(logic [31:0] data, logic [3:0] ctrl);
+    bit is_prim = ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl);
+    logic [7:0] code = data[23:16];
+    bit align = is_prim && code >= P_ALIGN0 && code <= P_ALIGN3;
+
+    // follow the ALIGN pair
+    if (pacing_pair_left > 0) begin
+      pacing_pair_left--;
+      pacing_pair_time = $realtime;
+      if (!align) pacing_since_pair = -1;
+      else if (pacing_pair_left == 0) pacing_since_pair = 0;
+    end else if (align) begin
+      if (pacing_since_pair == ALIGN_INTERVAL) begin
+        pacing_pair_left = 1;
+        pacing_pair_time = $realtime;
+      end else if (!pacing_in_frame) begin
+        pacing_since_pair = 0;
+        pacing_pair_time = $realtime;
+      end
+    end else if (pacing_since_pair >= 0) begin
+      pacing_since_pair++;
+      if (pacing_since_pair > ALIGN_INTERVAL) pacing_since_pair = -1;
+    end
+    if (pacing_since_pair < 0) pacing_lost = 1;
+
+    // record the content dwords of each frame
+    if (is_prim && code == P_SOF) begin
+      pacing_in_frame = 1;
+      pacing_sof_time = $realtime;
+      pacing_position = 0;
+      pacing_lost = pacing_since_pair < 0;
+      pacing_inserted = 0;
+      pacing_offsets.delete();
+      return;
+    end
+    if (!pacing_in_frame) return;
+    pacing_position++;
+    if (is_prim && code == P_EOF) begin
+      pacing_in_frame = 0;
+      pacing_last = pacing_offsets;
+      pacing_last_clean = !pacing_lost && !pacing_inserted && pacing_pair_time < pacing_sof_time - 40 * core_period;
+      pacing_frames++;
+    end else if (is_prim && !align) begin
+      pacing_inserted = 1;
+    end else if (!is_prim) begin
+      pacing_offsets.push_back(pacing_position);
+    end
+  endfunction
+
+  // NAK the next RESPONSE frame on lane A, or ACK it, and wait for its EOF
+  task automatic pacing_frame(bit nak);
+    int frames = pacing_frames;
+    int waited = 0;
+    u_init_a.nak_next_response = nak;
+    while (pacing_frames == frames && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (pacing_frames == frames) begin
+      fail("no RESPONSE frame on lane A for 20000 core cycles");
+      finish_bench();
+    end
+    core_cycles(1);
+  endtask
+
+  // RESPONSE frames sent again while lane B writes
+  // With only lane B's writes and the response reads at the banks, no
+  // requester is refused while urgent, so every bank arbiter's pointer stands
+  // before the data reader and the response reader wins each meeting with
+  // lane B (Unit interfaces, section Data buffer ports). A RESPONSE frame sent
+  // again must then keep the pacing that it has with lane B idle. Lane B's
+  // DATA frames all carry a bad CRC, so that no page completes and the data
+  // reader stays idle. Their words still meet the response reader because
+  // frame assembly writes a frame's words before its CRC is known, and
+  // without that the check would see no meeting at all.
+  task automatic test_response_pacing(int rounds = 160);
+    ssp_command command;
+    ssp_command writer;
+    int baseline[$];
+    int clean = 0;
+    int differing = 0;
+    progress("RESPONSE frames on lane A sent again, with lane B idle and then writing");
+    for (int guard = 0; guard < 2 * ALIGN_INTERVAL && pacing_since_pair < 0; guard++) core_cycles(1);
+    if (pacing_since_pair < 0) fail("no ALIGN pair seen on lane A outside a frame");
+
+    // hold one 128-byte RESPONSE at the backend
+    u_backend.response_length_min = 128;
+    u_backend.response_length_max = 128;
+    u_backend.hold_responses = 1;
+    command = issue(0, OP_TEST_UNIT_READY, 0);
+    for (int guard = 0; guard < 2000 && !command.response_planned; guard++) core_cycles(8);
+    if (!command.response_planned) fail("the backend got no COMMAND record for the held RESPONSE");
+
+    // measure the pacing with lane B idle
+    u_init_a.nak_next_response = 1;
+    u_backend.hold_responses = 0;
+    pacing_frame(1);
+    for (int i = 0; i < 6; i++) begin
+      pacing_frame(1);
+      if (!pacing_last_clean) continue;
+      if (baseline.size() == 0) baseline = pacing_last;
+      else if (pacing_last != baseline) fail("RESPONSE frames sent again with lane B idle differ in pacing");
+    end
+    if (baseline.size() == 0) begin
+      fail("no RESPONSE frame with lane B idle was clear of the ALIGN pair");
+      return;
+    end
+    progress($sformatf("with lane B idle: %0d content dwords, the last %0d cycles after SOF", baseline.size(),
+                       baseline[baseline.size() - 1]));
+
+    // send only damaged DATA frames on lane B
+    u_init_b.hold_data = 1;
+    writer = issue(1, OP_WRITE10, 4096);
+    for (int guard = 0; guard < 100 && writer.xfer_rdys == 0; guard++) pacing_frame(1);
+    if (writer.xfer_rdys == 0) fail("lane B got no XFER_RDY");
+    u_init_b.corrupt_percent = 100;
+    u_init_b.gap_percent = 10;
+    u_init_b.hold_data = 0;
+    repeat (3) pacing_frame(1);
+
+    // compare each frame clear of the ALIGN pair with the idle pacing
+    for (int i = 0; i < rounds; i++) begin
+      pacing_frame(1);
+      if (!pacing_last_clean) continue;
+      clean++;
+      if (pacing_last == baseline) continue;
+      differing++;
+      if (pacing_last.size() != baseline.size()) begin
+        fail($sformatf("RESPONSE frame %0d sent again with lane B writing has %0d content dwords, %0d with lane B idle",
+                       i, pacing_last.size(), baseline.size()));
+        continue;
+      end
+      foreach (pacing_last[k]) begin
+        if (pacing_last[k] != baseline[k]) begin
+          fail($sformatf("RESPONSE frame %0d sent again with lane B writing: content dword %0d %0d cycles after SOF, %0d with lane B idle",
+                         i, k, pacing_last[k], baseline[k]));
+          break;
+        end
+      end
+    end
+    progress($sformatf("%0d of %0d frames clear of the ALIGN pair, %0d paced otherwise than with lane B idle",
+                       clean, rounds, differing));
+    if (clean < rounds * 3 / 4) fail($sformatf("only %0d of %0d RESPONSE frames were clear of the ALIGN pair", clean, rounds));
+
+    // let both commands complete
+    u_init_b.corrupt_percent = 0;
+    u_init_b.gap_percent = 0;
+    pacing_frame(0);
+    u_backend.response_length_min = 24;
+    final_checks();
+  endtask
+
   // stop and restart of rx_a, rx_b and tgt under load
   task automatic lane_restart(bit lane);
     wait_ns(8000.0 + $urandom_range(8000));
