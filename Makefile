@@ -26,8 +26,8 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(FLOW_DIR)/5_place.def
 SIGNOFF_CONFIG := signoff/paterna_ssp.toml
 
-# the final layout that the checks of the final layout read: release 1.0's
-# by default, release 1.1's when make signoff passes FINAL_STEM
+# the final layout that the checks of the final layout read: the flow's own
+# by default, an ECO's when FINAL_STEM names it
 FINAL_STEM ?= $(FLOW_DIR)/8_eco
 
 # write a stamp whose date moves only when its inputs' content changes
@@ -43,7 +43,7 @@ define content_stamp
 endef
 
 FORCE:
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-1.0 check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-eco bench-assertions check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -67,9 +67,13 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/7_route.odb $(FUNC_SDC) flow/settings.tcl fl
 
 include tools/flow.mk
 
-# release 1.1 ECO on the final layout of release 1.0
+# functional ECO on the final layout of release 1.2
 # The ECO never edits the release's RTL or scripts. It patches a copy of the
-# sources, synthesizes that copy and patches the release's final database.
+# sources with eco/rtl.patch and eco/tests.patch, synthesizes that copy and
+# patches the release's final database. Without patches it reproduces the
+# release's final DEF.
+ECO_RELEASE := 1.2
+ECO_CHECKSUMS := eco/release_1_2.sha256
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -102,11 +106,11 @@ include tools/eco.mk
 # The rule runs every time, and rewrites its record only when the result
 # changes, so the patch stage restarts only on a new start.
 $(ECO_START): FORCE
-	@echo "eco start: building release 1.0 to its final DEF and GDS"
+	@echo "eco start: building release $(ECO_RELEASE) to its final DEF and GDS"
 	@$(MAKE) --no-print-directory gds
 	@mkdir -p $(ECO_DIR)
-	@echo "eco start: checking the DEF and GDS against eco/release_1_0.sha256"
-	@$(PYTHON) scripts/gds_digest.py --check eco/release_1_0.sha256 $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
+	@echo "eco start: checking the DEF and GDS against $(ECO_CHECKSUMS)"
+	@$(PYTHON) scripts/gds_digest.py --check $(ECO_CHECKSUMS) $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
 	  > $@.new; status=$$?; cat $@.new; \
 	  if [ $$status -ne 0 ]; then rm -f $@.new; echo "eco start: FAIL, the rebuilt release differs from its checksums"; exit 1; fi
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -121,7 +125,7 @@ eco-start-fails: $(ECO_START)
 	  match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	  sub(/\( [0-9]+ /, "( " (x + 480) " "); moved = 1; print "eco-start-fails: " $$2 " moved by one site" > "/dev/stderr" } \
 	  { print } END { exit moved ? 0 : 1 }' $(FLOW_DIR)/8_eco.def > $(ECO_START_BAD)/8_eco.def
-	@if $(PYTHON) scripts/gds_digest.py --check eco/release_1_0.sha256 $(ECO_START_BAD)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
+	@if $(PYTHON) scripts/gds_digest.py --check $(ECO_CHECKSUMS) $(ECO_START_BAD)/8_eco.def $(FLOW_DIR)/$(TOP).gds \
 	  > $(ECO_START_BAD)/check.log 2>&1; then \
 	  cat $(ECO_START_BAD)/check.log; echo "eco-start-fails: the check passed a start with a moved cell"; exit 1; fi
 	@cat $(ECO_START_BAD)/check.log
@@ -196,7 +200,7 @@ $(ECO_FLOW_DIR)/$(TOP).gds: $(ECO_FLOW_DIR)/9_eco.def scripts/merge_gds.py
 	  -- $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_DIR)/gds/$(macro).gds) 2>&1 | grep -v "^Warning"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# release 1.1's hand-off views from its final database and sign-off's
+# the ECO's hand-off views from its final database and sign-off's
 # parasitics, read back, timed as a top, and their pins against release 1.0's
 ECO_VIEWS_DIR := $(ECO_FLOW_DIR)/views
 ECO_VIEWS_ARGS = VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_STEM=$(ECO_FLOW_DIR)/9_eco VIEW_GDS=$(ECO_FLOW_DIR)/$(TOP).gds \
@@ -205,7 +209,7 @@ eco-views:
 	$(MAKE) views $(ECO_VIEWS_ARGS)
 	$(MAKE) check-views check-views-gds check-views-pins time-top $(ECO_VIEWS_ARGS)
 
-# the release 1.1 layout with every cell that the ECO added marked
+# the ECO's layout with every cell that it added marked
 $(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW_DIR)/9_eco.def $(FLOW_DIR)/8_eco.def scripts/eco_picture.tcl
 	LAYOUT_DEF=$(ECO_FLOW_DIR)/9_eco.def START_DEF=$(FLOW_DIR)/8_eco.def PICTURE_DIR=$(ECO_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  timeout 900 $(OPENROAD) -no_init -no_splash -gui -exit scripts/eco_picture.tcl \
@@ -213,12 +217,12 @@ $(ECO_REPORTS)/eco_cells.png: $(ECO_FLOW_DIR)/9_eco.def $(FLOW_DIR)/8_eco.def sc
 	@grep "^eco picture:" $(ECO_REPORTS)/eco_picture.log
 eco-picture: $(ECO_REPORTS)/eco_cells.png
 
-# the release 1.1 unit benches on the patched copy
+# the unit benches on the patched copy
 eco-unit: $(ECO_DIR)/src.txt
 	cd $(ECO_SRC) && mkdir -p build && LINK_BUILD=build/link bash tests/unit/link/run.sh
 	cd $(ECO_SRC) && bash tests/unit/buffer/run.sh
 
-# the release 1.1 bench with the RTL's assertions on, outside CI
+# the patched copy's system bench with the RTL's assertions on
 eco-bench-assertions: $(ECO_DIR)/src.txt
 	BENCH_JOBS=$(SYNTH_THREADS) bash scripts/bench_assertions.sh eco/design.json $(ECO_DIR)/bench_assertions
 
@@ -259,21 +263,23 @@ help:
 	@echo "make gds          the routed layout merged with the cells' and SRAMs' GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC, PHY pin order"
 	@echo "make check-views  read the views back as a top would: abstract, models, netlist and the written SDCs' timing"
-	@echo "make check-views-pins   the abstract's pins against release 1.0's final layout, with its -fails twin"
+	@echo "make check-views-pins   the abstract's pins against release 1.0's, with its -fails twin"
 	@echo "make check-views-gds    the views' GDS: top cell, SRAM layouts or references, nothing on TopMetal2"
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
 	@echo "make time-top     a top of the block's Liberty models against the flat block, at each corner"
-	@echo "make signoff      release 1.1: release 1.0 rebuilt and checked, the ECO patch laid out, the whole sign-off and the own checks"
-	@echo "make signoff-1.0  release 1.0's whole sign-off on its own final layout, then the own checks of that layout"
-	@echo "make eco-start    release 1.0's final DEF and GDS rebuilt and checked against their committed checksums"
+	@echo "make signoff      release 1.2 from synthesis to GDS, the whole sign-off and the own checks of the final layout"
+	@echo "make bench-assertions  the system bench built with the RTL's assertions on, every run"
+	@echo "make formal       the proofs under tests/formal, each with its controls"
+	@echo "make release-pins write $(RELEASE_PINS) from release 1.0's final DEF (PINS_FROM=DEF)"
+	@echo "make eco-start    release 1.2's final DEF and GDS rebuilt and checked against their committed checksums"
+	@echo "make signoff-eco  the whole sign-off and the own checks of the ECO's final layout"
 	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"
 	@echo "make eco-unit     the patched copy's link and data buffer unit benches"
-	@echo "make eco-tests-1v0  the release 1.1 tests on the release 1.0 RTL, where each listed one must fail"
-	@echo "make eco-bench-assertions  the release 1.1 bench built with the RTL's assertions on (outside CI)"
-	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.0's final database"
-	@echo "make eco-views    release 1.1's hand-off views (after make signoff), read back, timed as a top, pins against release 1.0"
-	@echo "make eco-picture  release 1.1's layout with the ECO's cells marked"
+	@echo "make eco-bench-assertions  the patched copy's system bench built with the RTL's assertions on"
+	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.2's final database"
+	@echo "make eco-views    the ECO's hand-off views (after make signoff-eco), read back, timed as a top, pins against release 1.0"
+	@echo "make eco-picture  the ECO's layout with its cells marked"
 	@echo "make check-clocks insertion, skew and Gray bus spread on sign-off's parasitics"
 	@echo "make check-final  floorplan, grid and TopMetal2 rules and utilization on the routed DEF"
 	@echo "make margins      the five worst setup and hold endpoints of each mode and corner, from sign-off"
@@ -318,19 +324,26 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-# Release 1.1 is the ECO on release 1.0's final layout, so make signoff builds
-# release 1.0, checks it against its checksums, patches it and signs off the
-# result. signoff-1.0 runs release 1.0's own sign-off on its final layout.
-signoff: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST) $(ECO_DIR)/frozen.toml
+# make signoff builds release 1.2 from synthesis to its final GDS, runs the
+# whole sign-off and then the project's own checks of the final layout.
+# signoff-eco does the same for an ECO on release 1.2's final layout.
+OWN_CHECKS := check-clocks check-final check-resets margins equivalence-final scan-shift reset-x bench-assertions
+signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
+
+signoff-eco: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST) $(ECO_DIR)/frozen.toml
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	  for check in check-clocks check-final check-resets margins equivalence-final; do \
+	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints \
-	      SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS) SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics || status=1; \
+	      SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS) SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics GATE_NETLIST=$(ECO_FLOW_DIR)/9_eco.v \
+	      BENCH_DESIGN=eco/design.json || { status=1; echo "own check $$check: FAIL"; }; \
 	  done; exit $$status
 
-signoff-1.0: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	  for check in check-clocks check-final check-resets margins equivalence-final; do $(MAKE) $$check || status=1; done; exit $$status
+# the system bench with the RTL's assertions on, every run of the design
+BENCH_DESIGN ?= design.json
+bench-assertions:
+	BENCH_JOBS=$(SYNTH_THREADS) bash scripts/bench_assertions.sh $(BENCH_DESIGN) $(BUILD)/bench_assertions
 
 # the hand-off views read back as a top would read them
 check-views: $(VIEW_FILES)
@@ -384,24 +397,36 @@ check-views-lef-fails: $(VIEW_FILES)
 	  echo "check-views-lef-fails: the check failed, but not on ahb_haddr[0]"; exit 1; fi
 	@echo "check-views-lef-fails: caught"
 
-# the abstract's pins against release 1.0's final layout, which the ECO keeps
-check-views-pins: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/8_eco.def
-	$(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FLOW_DIR)/8_eco.def --top $(TOP) \
+# the abstract's pins against release 1.0's final layout, which every later
+# release keeps
+RELEASE_PINS := flow/release_1_0_pins.def
+check-views-pins: $(VIEWS_DIR)/$(TOP).lef $(RELEASE_PINS)
+	$(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(RELEASE_PINS) --top $(TOP) \
 	  | tee $(VIEWS_DIR)/check_pins.log; test $${PIPESTATUS[0]} -eq 0
 
 # the same must fail on an abstract whose ahb_haddr[0] has moved to the south edge
-check-views-pins-fails: $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/8_eco.def
+check-views-pins-fails: $(VIEWS_DIR)/$(TOP).lef $(RELEASE_PINS)
 	@mkdir -p $(VIEWS_DIR)_pins_bad
 	@awk '/^  SIZE / { height = $$4 } /^  PIN ahb_haddr\[0\]$$/ { moving = 1 } /^  END ahb_haddr\[0\]$$/ { moving = 0 } \
 	  moving && $$1 == "RECT" { low = height - $$5; $$5 = height - $$3; $$3 = low; $$0 = "        " $$0; moved++ } \
 	  { print } END { exit moved ? 0 : 1 }' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)_pins_bad/$(TOP).lef
-	@if $(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)_pins_bad/$(TOP).lef --def $(FLOW_DIR)/8_eco.def --top $(TOP) \
+	@if $(PYTHON) scripts/check_pins.py --lef $(VIEWS_DIR)_pins_bad/$(TOP).lef --def $(RELEASE_PINS) --top $(TOP) \
 	  > $(VIEWS_DIR)_pins_bad/check_pins.log 2>&1; then \
 	  echo "check-views-pins-fails: the check passed ahb_haddr[0] on the south edge"; exit 1; fi
 	@grep "^FAIL" $(VIEWS_DIR)_pins_bad/check_pins.log
 	@grep -q "^FAIL pins: ahb_haddr\[0\] shapes differ" $(VIEWS_DIR)_pins_bad/check_pins.log \
 	  || { echo "check-views-pins-fails: the check failed, but not on ahb_haddr[0]"; exit 1; }
 	@echo "check-views-pins-fails: caught"
+
+# release 1.0's pins, written once from its final DEF (sha256 in
+# eco/release_1_0.sha256) and kept as the reference of every later release
+.PHONY: release-pins
+release-pins:
+	@test -n "$(PINS_FROM)" || { echo "release-pins: give PINS_FROM=DEF"; exit 1; }
+	@{ echo "# PINS of release 1.0's final DEF (sha256 $$(sha256sum $(PINS_FROM) | cut -c1-16)...), written by make release-pins"; \
+	  awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) / { print } /^PINS / { inside = 1 } inside { print } \
+	    /^END PINS/ { inside = 0 } END { print "END DESIGN" }' $(PINS_FROM); } > $(RELEASE_PINS)
+	@grep -c "^    - " $(RELEASE_PINS) | sed 's/^/release-pins: /; s/$$/ pins/'
 
 # the GDS of the views: its top, the SRAM layouts and nothing on TopMetal2
 .PHONY: check-views-gds check-views-lef-fails check-views-pins check-views-pins-fails
