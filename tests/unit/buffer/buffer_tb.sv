@@ -109,6 +109,17 @@ module buffer_tb;
     assign macro_bm[bank] = u_dut.g_bank[bank].u_bank.u_macro.A_BM;
   end
 
+  // bank arbiter ports
+  logic [PORTS-1:0] arbiter_request [BANKS];
+  logic [PORTS-1:0] arbiter_urgent [BANKS];
+  logic [PORTS-1:0] arbiter_grant [BANKS];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter_probe
+    assign arbiter_request[bank] = u_dut.g_bank[bank].u_arbiter.request;
+    assign arbiter_urgent[bank] = u_dut.g_bank[bank].u_arbiter.urgent;
+    assign arbiter_grant[bank] = u_dut.g_bank[bank].u_arbiter.grant;
+  end
+
   // results
   int    passed = 0;
   int    failed = 0;
@@ -172,6 +183,7 @@ module buffer_tb;
   int write_latency_max = 12;
   int read_latency_min = 7;
   int read_latency_max = 15;
+  int urgent_limit = PORTS - 1;
 
   // reference memory, pending writes and outstanding reads
   version_list history [WORDS];
@@ -188,6 +200,8 @@ module buffer_tb;
   int read_latency_low;
   int read_latency_high;
   int pair_returns;
+  int bank_meetings;
+  int reader_refusals;
   bit order_broken = 1'b0;
   bit record_broken = 1'b0;
 
@@ -201,6 +215,8 @@ module buffer_tb;
     read_latency_low = 1000;
     read_latency_high = 0;
     pair_returns = 0;
+    bank_meetings = 0;
+    reader_refusals = 0;
     for (int port = 0; port < PORTS; port++) begin
       taken[port] = 0;
     end
@@ -304,6 +320,98 @@ module buffer_tb;
       end
     end
     check(found, $sformatf("write at bank %0d row %0d data %h matches no writer's oldest pending write", bank, macro_row[bank], macro_din[bank]));
+  endtask
+
+  // Each bank's pointer as the rule of the Microarchitecture document,
+  // section Data buffer ports, moves it, and each port's refusals of its
+  // queue head. Port p comes first after a pointer at p - 1.
+  int rule_pointer [BANKS];
+  int refusals [PORTS];
+
+  function automatic string grant_name(input logic [PORTS-1:0] grant);
+    if (grant == '0) return "none";
+    for (int port = 0; port < PORTS; port++) begin
+      if (grant == PORTS'(1) << port) return port_name(port);
+    end
+    return $sformatf("%b", grant);
+  endfunction
+
+  task automatic reset_arbiter_rule();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rule_pointer[bank] = PORTS - 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      refusals[port] = 0;
+    end
+  endtask
+
+  // The grant is the plain rotation from the pointer. The data reader loses
+  // a bank only where that rotation puts another port first, and the pointer
+  // leaves the place before the reader only after a meeting that the reader
+  // lost or in which a refused port other than the reader was urgent.
+  task automatic check_arbiters();
+    logic [PORTS-1:0] urgent;
+    logic [PORTS-1:0] refused_anywhere;
+    refused_anywhere = '0;
+
+    // urgent flags from the refusal counts
+    for (int port = 0; port < PORTS; port++) begin
+      urgent[port] = refusals[port] + 1 + (port - DATA_READ + PORTS) % PORTS > urgent_limit;
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [PORTS-1:0] request;
+      logic [PORTS-1:0] expected;
+      logic [PORTS-1:0] refused;
+      int               winner;
+      request = arbiter_request[bank];
+
+      // grant by rotation from the pointer
+      winner = -1;
+      for (int place = 1; place <= PORTS; place++) begin
+        int port;
+        port = (rule_pointer[bank] + place) % PORTS;
+        if (winner < 0 && request[port]) begin
+          winner = port;
+        end
+      end
+      expected = winner < 0 ? '0 : PORTS'(1) << winner;
+      refused = request & ~expected;
+      bank_meetings += refused != '0 ? 1 : 0;
+      reader_refusals += refused[DATA_READ] ? 1 : 0;
+
+      // The messages are formatted only on a miss, which keeps the check
+      // cheap in the page read sweep.
+      if ((arbiter_urgent[bank] & request) != (urgent & request)) begin
+        check(1'b0, $sformatf("bank %0d arbiter has urgent flags %b where the refusal counts give %b (requests %b)",
+                              bank, arbiter_urgent[bank] & request, urgent & request, request));
+      end
+      if (arbiter_grant[bank] != expected) begin
+        check(1'b0, $sformatf("bank %0d arbiter granted %s where the pointer rule grants %s (requests %b, urgent %b, pointer at %s)",
+                              bank, grant_name(arbiter_grant[bank]), grant_name(expected), request, urgent & request,
+                              port_name(rule_pointer[bank])));
+      end
+
+      // move the pointer
+      if (refused[DATA_READ]) begin
+        rule_pointer[bank] = winner;
+      end else if ((refused & urgent & ~(PORTS'(1) << DATA_READ)) == '0) begin
+        rule_pointer[bank] = DATA_READ - 1;
+      end else begin
+        rule_pointer[bank] = winner;
+      end
+
+      // the injected fault lets bank 5 follow the winner in every cycle
+      if (bank == 5 && winner >= 0 && fault == "pointer_rule") begin
+        rule_pointer[bank] = winner;
+      end
+      refused_anywhere |= request & ~arbiter_grant[bank];
+    end
+
+    // count the refusals that the heads met
+    for (int port = 0; port < PORTS; port++) begin
+      refusals[port] = !refused_anywhere[port] ? 0 : refusals[port] == 7 ? 7 : refusals[port] + 1;
+    end
   endtask
 
   // traffic settings
@@ -436,6 +544,13 @@ module buffer_tb;
       if (macro_write[bank]) begin
         check_macro_write(bank);
       end
+    end
+
+    // bank grants against the pointer rule
+    if (rst_n) begin
+      check_arbiters();
+    end else begin
+      reset_arbiter_rule();
     end
 
     cycle++;
@@ -618,6 +733,7 @@ module buffer_tb;
     $display("  %0d reads checked, %0d of them racing a write, %0d writes seen at the macro", reads_checked, reads_raced, writes_seen);
     $display("  write latency %0d to %0d, read latency %0d to %0d, longest wait %0d cycles",
              write_latency_low, write_latency_high, read_latency_low, read_latency_high, longest_wait);
+    $display("  %0d bank meetings checked against the pointer rule, %0d of them refusing the data reader", bank_meetings, reader_refusals);
   endtask
 
   // One start of the page read against both lanes, from a core reset, so
@@ -688,6 +804,7 @@ module buffer_tb;
       "read_latency_min": read_latency_min = 8;
       "read_latency_max": read_latency_max = 14;
       "service": service_limit = 4;
+      "urgent_limit": urgent_limit = PORTS - 2;
       default: ;
     endcase
     $display("data buffer unit test, fault injection: %s", fault);

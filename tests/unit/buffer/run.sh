@@ -5,52 +5,17 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUFFER_BUILD:-$root/build/tests/buffer}
-kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 jobs=${BUFFER_JOBS:-2}
 passed=0
 failed=0
 
-# check the tools and the kit models
-for tool in verilator make xargs; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "FAIL $tool not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
-models=(
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-)
-for model in "${models[@]}"; do
-  if [ ! -f "$model" ]; then
-    echo "FAIL kit model $model not found"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
-
-# build the bench
-mkdir -p "$build"
-echo "building the data buffer testbench in $build"
-sources=(
-  "$root/rtl/ssp_pkg.sv"
-  "$root/rtl/ssp_clock_gate.sv"
-  "$root/rtl/ssp_sram_256x64.sv"
-  "$root/rtl/ssp_bank_arbiter.sv"
-  "$root/rtl/ssp_buffer_queue.sv"
-  "$root/rtl/ssp_data_buffer.sv"
-  "$root/tests/unit/buffer/buffer_tb.sv"
-  "${models[@]}"
-)
-if ! timeout 600 verilator --binary --timing --assert -j "$jobs" --threads 1 -DFUNCTIONAL \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-    --top-module buffer_tb --Mdir "$build/obj" -o buffer_tb \
-    "${sources[@]}" > "$build/build.log" 2>&1; then
-  tail -20 "$build/build.log"
-  echo "FAIL testbench build"
+# check the sweep's tools, then build the bench
+if ! command -v xargs > /dev/null; then
+  echo "FAIL xargs not found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if ! bash "$root/tests/unit/buffer/build.sh" "${BUFFER_RTL:-$root/rtl}" "$build"; then
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -107,6 +72,8 @@ expect_fault write_record random_all_banks 'matches no writer'
 expect_fault pair_skew reader_pair 'cycles with both readers returning from one pair'
 expect_fault reader_rate page_read_rate 'below 2 in 3'
 expect_fault phase_reader_rate page_read_phase 'in phase .* below 2 in 3'
+expect_fault pointer_rule one_bank_saturated 'bank 5 arbiter granted .* where the pointer rule grants'
+expect_fault urgent_limit fill_readback 'urgent flags .* where the refusal counts give'
 
 # A reset one cycle short leaves a stale word, which the design's own
 # assertions may also see, so they are let run on for this fault alone.
