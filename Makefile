@@ -290,6 +290,7 @@ help:
 	@echo "make scan-shift-fails  the shift check on two broken copies of the netlist, which must fail"
 	@echo "make reset-x-fails     the reset check on a broken copy of the netlist, which must fail"
 	@echo "make model        the protocol models"
+	@echo "make buffer-mutants  the data buffer bench on the RTL, which must pass, and on one arbiter mutant a bank, which must fail"
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_scan.odb
@@ -536,6 +537,12 @@ formal:
 	  name=$$(basename $$(dirname $$runner)); echo "formal: $$name"; \
 	  FORMAL_BUILD=$(BUILD)/formal/$$name bash $$runner || status=1; \
 	done; exit $$status
+
+# the data buffer bench on the RTL and on eight copies, each with the pointer
+# rule of one bank arbiter lost, where each copy must fail the arbiter check
+.PHONY: buffer-mutants
+buffer-mutants:
+	BUFFER_MUTANTS_BUILD=$(BUILD)/tests/buffer_mutants bash tests/unit/buffer/mutants.sh
 
 # the CI suite
 .PHONY: test
