@@ -288,7 +288,9 @@ refused port then still meets the invariant. No port is therefore refused
 more than four times, the bound of plain rotation, so the page, response
 slot and command slot ordering margins are unchanged. The data buffer's unit
 bench shows the rule doing its work: with the safety condition taken out,
-``one_bank_saturated`` sees a lane write wait over 1,000 cycles.
+``one_bank_saturated`` sees a lane write wait over 1,000 cycles. The same
+bench keeps each bank's pointer by the rule above and checks every grant and
+urgent flag against it in every cycle.
 
 Transport to target port
 ------------------------

@@ -1208,12 +1208,15 @@ findings.
   the tag RAMs' input registers, is the block's closest setup path at the
   slow corner, 0.02 to 0.14 ns in the routed runs after the data buffer was
   pipelined.
-* A mutant of release 1.1's bank arbiter survives the system bench: the
+* A mutant of release 1.1's bank arbiter survived the system bench: the
   condition that a meeting lost by the data reader moves the pointer to the
-  winner, stuck at 1 in bank 5, so that this bank's pointer follows plain
-  rotation in every cycle. The other seven banks carry the reader's rate and
-  no check at the ports tells the two apart; the data buffer's unit bench
-  was not run on this mutant.
+  winner, stuck at 1 in bank 5, so that this bank's pointer follows the
+  winner in every cycle. The other seven banks carry the reader's rate, so
+  no rate check tells the two apart. The system bench's turnaround run now
+  catches it with its RESPONSE pacing check, and the data buffer's unit
+  bench checks every bank arbiter's grant against the pointer rule, which
+  fails on the same mutant at each of the eight banks
+  (``make buffer-mutants``).
 * Release 1.1's layout meets setup at the slow corner in func with
   +0.009 ns (run record eco_b31bad5). The worst paths run between the data
   reader's and the lane writers' request queues through start gates alone,
