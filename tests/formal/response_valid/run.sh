@@ -38,7 +38,9 @@ run_task() {
   fi
 }
 
+# Take the build folder as an absolute path, since sby runs from this folder.
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 run_task flag_rule PASS
 run_task flag_functional PASS
 run_task flag_any_reset FAIL
