@@ -11,8 +11,9 @@ set_propagated_clock [all_clocks]
 
 # repair on extracted parasitics
 # Sign-off extracts with 1.12 times the nominal capacitance at the slow
-# corner, which cost 0.1 ns more than the margin of a first routed run, so
-# setup keeps 0.2 ns here. The repair reroutes only the nets that it changes.
+# corner. With a setup margin of 0.2 ns here, release 1.2's first routed run
+# kept +0.216 ns by its own extraction and +0.001 ns at sign-off, so setup
+# keeps routed_setup_margin. The repair reroutes only the nets that it changes.
 run_hook routed_repair
 
 # fill the rows with filler cells alone

@@ -68,7 +68,7 @@ set strap_top_pitch 100.0
 set signal_layers Metal1-Metal5
 set min_signal_layer Metal1
 set max_signal_layer Metal5
-set routed_setup_margin 0.2
+set routed_setup_margin 0.4
 
 # placement
 # Repair holds slews to 0.75 ns, well inside the kit's limits, because a weak
