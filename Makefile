@@ -88,7 +88,7 @@ ECO_SIGNOFF_REPORTS := $(BUILD)/signoff/$(TOP)-eco
 
 $(ECO_DIR)/src.inputs: $(ECO_SOURCES) $(wildcard eco/rtl.patch eco/tests.patch) FORCE
 	$(content_stamp)
-$(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py eco/clone.txt FORCE
+$(ECO_DIR)/cone.inputs: $(ECO_START) $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/8_eco.v eco/cone.py eco/equal.py eco/netlist.py $(wildcard eco/clone.txt) FORCE
 	$(content_stamp)
 $(ECO_DIR)/patch.inputs: $(ECO_START) $(ECO_DIR)/cone.tcl flow/settings.tcl eco/settings.tcl eco/patch.tcl $(HOOKS) FORCE
 	$(content_stamp)
@@ -116,6 +116,15 @@ $(ECO_START): FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 	@echo "eco start: PASS"
+
+# the checksums of the start, written once from the release's final layout
+eco-checksums: $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/$(TOP).gds
+	@{ echo "# Release $(ECO_RELEASE) final layout, rebuilt by make gds from the release commit, written by make eco-checksums"; \
+	  echo "# The GDS digest is the sha256 of the file with the BGNLIB and BGNSTR dates"; \
+	  echo "# zeroed, since the GDS writer stamps the time of each run."; \
+	  echo "$$(sha256sum $(FLOW_DIR)/8_eco.def | cut -d' ' -f1)  sha256      8_eco.def"; \
+	  $(PYTHON) scripts/gds_digest.py $(FLOW_DIR)/$(TOP).gds | sed 's|  $(FLOW_DIR)/|  |'; } > $(ECO_CHECKSUMS)
+	@cat $(ECO_CHECKSUMS)
 
 # the same check must fail on a start with one moved cell
 ECO_START_BAD := $(ECO_DIR)/start_bad
@@ -160,7 +169,7 @@ $(ECO_DIR)/cone.tcl: $(ECO_DIR)/cone.inputs
 	@$(PYTHON) eco/cone.py --old $(NETLIST) --new $(ECO_NETLIST) --final $(FLOW_DIR)/8_eco.v \
 	  --lef $(ECO_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(ECO_LEF)/$(macro).lef) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --clone "$$(cat eco/clone.txt)" --log $(ECO_DIR)/cone_proof.log --out $@ > $(ECO_DIR)/cone.log 2>&1; status=$$?; \
+	  $(if $(wildcard eco/clone.txt),--clone "$$(cat eco/clone.txt)") --log $(ECO_DIR)/cone_proof.log --out $@ > $(ECO_DIR)/cone.log 2>&1; status=$$?; \
 	  grep -v "^cone:   " $(ECO_DIR)/cone.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "eco cone: FAIL, see $(ECO_DIR)/cone.log"; exit 1; fi
 
@@ -228,7 +237,7 @@ eco-bench-assertions: $(ECO_DIR)/src.txt
 
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
+.PHONY: eco-bench-assertions eco-checksums eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
   eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails eco-views eco-picture
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
@@ -272,6 +281,7 @@ help:
 	@echo "make bench-assertions  the system bench built with the RTL's assertions on, every run"
 	@echo "make formal       the proofs under tests/formal, each with its controls"
 	@echo "make release-pins write $(RELEASE_PINS) from release 1.0's final DEF (PINS_FROM=DEF)"
+	@echo "make eco-checksums  write $(ECO_CHECKSUMS) from release 1.2's final DEF and GDS"
 	@echo "make eco-start    release 1.2's final DEF and GDS rebuilt and checked against their committed checksums"
 	@echo "make signoff-eco  the whole sign-off and the own checks of the ECO's final layout"
 	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"

@@ -113,6 +113,14 @@ set setup_ends [under_margin max $eco_setup_margin]
 puts [format "eco repair: before repair, worst setup %.3f ns, worst hold %.3f ns; %d ends under the hold margin, %d under the setup margin" \
   [sta::worst_slack -max] [sta::worst_slack -min] $hold_ends $setup_ends]
 
+# repair only a patch that added cells
+# Every start cell is held, so without new cells the start stays as it was
+# signed off, and an empty patch gives the release's final layout again.
+if {[dict size $added] == 0} {
+  puts "eco repair: the patch added no cells, so nothing is repaired"
+  set hold_ends 0
+}
+
 # repair hold first, on its own, where an end misses the hold margin
 set repaired 0
 set_max_transition $repair_max_slew [current_design]
@@ -129,7 +137,7 @@ if {$hold_ends} {
 }
 
 # then limits, setup and hold in rounds on extracted parasitics, routing each
-if {[under_margin min $eco_hold_margin] || [under_margin max $eco_setup_margin]} {
+if {[dict size $added] && ([under_margin min $eco_hold_margin] || [under_margin max $eco_setup_margin])} {
   run_hook eco_routed_repair
   run_hook eco_extract
   set repaired 1

@@ -1,4 +1,4 @@
-# paterna_ssp release 1.1 sign-off configuration
+# paterna_ssp sign-off configuration of an ECO on release 1.2's final layout
 
 include = ["signoff/paterna_ssp.limits.toml", "signoff/paterna_ssp_eco.frozen.toml"]
 name = "paterna_ssp-eco"
@@ -66,14 +66,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for a scan flop and stitches twelve chains after the first placement"
-
-# the bank arbiters' pointer flops and their twins
-# Each changed pointer flop stays in its full bank channel and gets a twin
-# beside the new pointer logic; both carry the RTL's last_grant, and what
-# they feed rests on the random runs.
-[[retimed]]
-registers = ["u_data_buffer.g_bank[*].u_arbiter.last_grant"]
-reason = "the ECO duplicates each changed bank arbiter pointer flop as a twin beside its new pointer logic"
 
 # pulse catchers
 # A lock drop, backend idle or the chip reset sets its core catch flop at
