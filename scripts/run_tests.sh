@@ -38,13 +38,14 @@ step unit_buffer bash tests/unit/buffer/run.sh
 step signoff_function signoff run signoff/paterna_ssp.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out build/signoff/ci_function
 
-# release 1.1: the patched sources, their unit benches and sign-off's function
-# checks on the patched RTL, and the new tests on the release 1.0 RTL
-step eco_src make eco-src
-step eco_unit make eco-unit
-step eco_function signoff run signoff/paterna_ssp_eco.toml --only lock,design,bench,coverage,mutants \
-  -j "$jobs" --out build/signoff/ci_eco_function
-step eco_tests_1v0 make eco-tests-1v0
+# the proofs, each with its controls
+step formal make formal
+
+# the data buffer bench on the eight bank arbiter mutants, each of which must fail
+step buffer_mutants make buffer-mutants
+
+# tests that must fail on the RTL of the releases they fix
+step tests_on_releases make tests-on-releases
 
 # the flow through placement, its checks, equivalence and the early sign-off checks
 step flow make ci-flow
@@ -52,7 +53,7 @@ step flow make ci-flow
 # scan shift through every chain and reset from X, on the placed netlist
 step gate make scan-shift reset-x GATE_NETLIST=build/flow/5_place.v
 
-grep -h "^SIGNOFF\|^PASS \|^FAIL " "$log_dir/signoff_function.log" "$log_dir/eco_function.log" || true
+grep -h "^SIGNOFF\|^PASS \|^FAIL " "$log_dir/signoff_function.log" || true
 echo "failed: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
