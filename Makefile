@@ -43,6 +43,7 @@ define content_stamp
 endef
 
 FORCE:
+.PHONY: check-channels check-channels-fails
 .PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-eco bench-assertions check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
@@ -300,6 +301,7 @@ help:
 	@echo "make merge-twins-fails  the twin merge of the equivalence checks on a twin with a constant D, which must fail"
 	@echo "make early        sign-off's early checks on the placed DEF"
 	@echo "make check-layout floorplan and scan rules on the placed DEF"
+	@echo "make check-channels  cell density in each SRAM channel of the placed DEF, with its -fails twin"
 	@echo "make ci-flow      all of the above, as CI runs them"
 	@echo "make scan-shift   shift patterns through every scan chain of the routed netlist"
 	@echo "make reset-x      reset the routed netlist from X and look for unknown outputs"
@@ -537,6 +539,26 @@ check-layout: $(PLACED_DEF)
 	LAYOUT_DEF=$(PLACED_DEF) timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl \
 	  2>&1 | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_layout.log; test $${PIPESTATUS[0]} -eq 0
 
+# cell density in the SRAM channels of the placed layout
+# The bank pair channels hold both banks' input registers and arbiters. The
+# core is placed at a target density of 0.60, and release 1.0's channels
+# routed clean at 0.69 to 0.72 after the tree and repair.
+CHANNEL_DEF ?= $(PLACED_DEF)
+CHANNEL_LIMIT ?= 0.70
+CHANNEL_LEFS := $(foreach lef,$(TWIN_LEFS),--lef $(lef))
+check-channels: $(CHANNEL_DEF)
+	@mkdir -p $(PLACE_DIR)
+	$(PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) $(CHANNEL_LEFS) --limit $(CHANNEL_LIMIT) \
+	  | tee $(PLACE_DIR)/channels.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same must fail with a limit under the densest channel
+check-channels-fails: $(CHANNEL_DEF)
+	@if $(PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) $(CHANNEL_LEFS) --limit 0.50 \
+	  > $(PLACE_DIR)/channels_fails.log 2>&1; then \
+	  echo "check-channels-fails: the check passed channels over a limit of 0.50"; exit 1; fi
+	@grep "^FAIL" $(PLACE_DIR)/channels_fails.log
+	@echo "check-channels-fails: caught"
+
 # the same rules must fail on a layout with a turned macro
 check-layout-fails: $(PLACED_DEF)
 	@sed -E '0,/(RM_IHPSG13_1P_256x64_c2_bm_bist \+ (PLACED|FIXED) \( [0-9]+ [0-9]+ \)) (N|FS)/s//\1 W/' \
@@ -559,6 +581,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) report
 	$(MAKE) check-layout
+	$(MAKE) check-channels
 	$(MAKE) equivalence
 	$(MAKE) early
 

@@ -71,10 +71,16 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Times a top built on the block's Liberty models against the flat
        block.
    * - ``make signoff``
-     - Runs the whole sign-off on the routed layout, outside CI, and then
-       ``check-clocks``, ``check-final``, ``check-resets``, ``margins`` and
-       ``equivalence-final``. ``SIGNOFF_ARGS=--release`` applies the release
+     - Builds the layout to its GDS, runs the whole sign-off on it, outside
+       CI, and then the project's own checks of the final layout:
+       ``check-clocks``, ``check-final``, ``check-resets``, ``margins``,
+       ``equivalence-final``, ``scan-shift``, ``reset-x`` and
+       ``bench-assertions``. ``SIGNOFF_ARGS=--release`` applies the release
        bars.
+   * - ``make bench-assertions``
+     - Builds the system testbench with the RTL's concurrent assertions on
+       and runs every bench run of ``design.json``. Sign-off's bench runs
+       without them.
    * - ``make margins``
      - Lists the five worst setup and hold endpoints of each mode and corner
        from sign-off's timing tables.
@@ -86,8 +92,8 @@ Run every target from the repository root. Results go to ``build/synth``,
        measures its utilization.
    * - ``make equivalence-final``
      - Proves the final netlist equal to the RTL, as ``make equivalence``
-       does for the placed one. Both first merge each register twin of the
-       release 1.1 patch into its original, where the two take D, clock,
+       does for the placed one. Both first merge each register twin of an
+       ECO patch into its original, where the two take D, clock,
        reset and scan enable from the same sources (``make
        merge-twins-fails`` gives the merge a twin with a constant D, which
        it must refuse).
@@ -714,15 +720,17 @@ Failing runs
 Neither check covers timing, the capture cycle, reset of the chains in test
 mode, or traffic through the lanes and the data buffer.
 
-Release 1.1 ECO
----------------
+ECO on the final layout
+-----------------------
 
-Release 1.1 is a functional ECO on release 1.0's final layout. The flow
-above, the constraints and ``rtl/`` stay those of release 1.0, so that make
-rebuilds its final database, and release 1.1's RTL and test changes are the
-patches ``eco/rtl.patch`` and ``eco/tests.patch``. ``make signoff`` runs the
-stages below in order and then sign-off with ``signoff/paterna_ssp_eco.toml``,
-which includes the same locked limits.
+A functional change after release 1.2 can go into release 1.2's final
+layout as an ECO. Its RTL and test changes are the patches ``eco/rtl.patch``
+and ``eco/tests.patch``, which the stages apply to a copy of the sources, and
+``make signoff-eco`` signs off the result with
+``signoff/paterna_ssp_eco.toml``, which includes the same locked limits and
+the frozen table of the patch. Release 1.1 was built this way on release
+1.0's layout (run record eco_b31bad5 gives its stages and figures). The
+stages are these.
 
 .. list-table::
    :header-rows: 1
@@ -731,131 +739,41 @@ which includes the same locked limits.
    * - Stage
      - What it does
    * - ``eco-start``
-     - builds release 1.0 to its final DEF and GDS with the flow above and
-       compares them with ``eco/release_1_0.sha256``: the DEF's sha256 and
-       the GDS's digest with its date fields zeroed, since the GDS writer
-       stamps dates. It stops on a difference (``eco-start-fails`` moves one
-       cell by a site in a copy and must be caught).
+     - builds release 1.2 to its final DEF and GDS with the flow above and
+       compares them with ``eco/release_1_2.sha256`` (written by ``make
+       eco-checksums``): the DEF's sha256 and the GDS's digest with its date
+       fields zeroed, since the GDS writer stamps dates. It stops on a
+       difference (``eco-start-fails`` moves one cell by a site in a copy and
+       must be caught).
    * - ``eco-src``
      - copies ``rtl``, ``tb``, ``model`` and ``tests`` to
-       ``build/eco/src`` and applies both patches there.
+       ``build/eco/src`` and applies the patches that exist there.
    * - ``eco-synth``
-     - synthesizes the patched RTL with release 1.0's script, settings and
+     - synthesizes the patched RTL with the release's script, settings and
        constraints.
    * - ``eco-cone``
-     - compares every endpoint (register data and other pins, clock-gate
-       enables, macro inputs, outputs) of the two synthesized netlists.
-       Synthesis maps untouched logic in another way too, so endpoints whose
-       structure differs are simulated on 2,048 random patterns and the rest
-       proved equal in groups of 48 by combinational equivalence. A new
-       register whose name differs from the release's only in the flop type
-       that synthesis appends keeps the release's name. The changed
-       endpoints' cones are then taken from the new netlist, and each copied
-       gate whose function a release net already has is replaced by that net.
-       The changed registers that ``eco/clone.txt`` names (the bank arbiters'
-       pointers, which sit in the full bank channels) get a twin beside the
-       patch: the logic of their next states is built from the twins and
-       reads no database net that depends on them, while other changed
-       endpoints (the queue heads' refusal counts) read the database's nets
-       of the same value.
+     - compares every endpoint of the two synthesized netlists, by
+       structure, by random simulation and by combinational proofs, and takes
+       the changed endpoints' cones from the new netlist. Registers that
+       ``eco/clone.txt`` names, where it exists, get a twin beside the patch.
    * - ``eco-patch``
-     - creates the copied gates and new registers in release 1.0's final
-       database and rewires the changed endpoints. A new load joins its
-       database net directly where it lies within 120 um of a pin of that
-       net, the net's start driver has 1 ns of setup slack on the
-       placement's wire estimate and the net has room under the fanout
-       limit; elsewhere it reaches the net through a tap buffer of that
-       net's own, so that start paths see one small load more. The gates
-       left without loads are removed. The tie cells of the SRAMs' test
-       inputs are then shared: up to eight neighbouring pins on one macro
-       edge, within 45 um, take the tie nearest their middle, and the other
-       ties go. The tied test clock keeps its own tie, which sign-off's
-       frozen check reads as that pin's clock tree. Tap buffers start as
-       ``buf_1``. Each new gate starts at a removed gate of the same
-       endpoints, then at the mean place of the registers that it feeds, and
-       settles between its neighbours. Then, on the rows as the removal left
-       them: each bank arbiter's new gates and twins take the nearest window
-       of 70 x 70 um whose free row length is twice their width; each tap
-       buffer takes the free site nearest a pin of its database net, within
-       40 um, or 100 um where its loads lie more than 200 um off; a tap with
-       no free site within 40 um looks along the first 32 nets that its
-       net's start buffers and inverters drive, takes the free site nearest
-       a pin of one of them and takes the signal there (through an inverter
-       where it is inverted), so that a start driver in a full channel does
-       not drive a long wire to a tap at the channel's end; each new
-       flop's reset joins, through a tap, the nearest net of its reset tree
-       that a strong buffer (``buf_8``, ``buf_16``) drives and that has room
-       under the fanout limit. The other new cells are spread with every
-       start cell, tap and gathered gate held, and legalized. The new logic
-       is then repaired on the placement with every start cell and start net
-       held, new nets to a slew of 0.5 ns: at 0.25 ns the repair strung
-       repeaters into the full channels, where legalizing scattered them
-       hundreds of um off their wires. Each new flop hangs on the nearest clock leaf with room under
-       the fanout limit of 8, or on a new branch: a branch buffer on the net
-       that feeds the nearest leaf's parent and a leaf buffer below it, both
-       ``buf_8`` at the sinks, one branch to an upper net where another is
-       near; it is hung again from its legal place if legalizing took it
-       beyond 60 um of its leaf. It is stitched into a chain of its clock
-       next to its nearest flop. The stage reports the local row use, where
-       the taps and arbiter gates went, the cells that legalizing moved far,
-       every added, removed and moved cell, the shared ties and each
-       chain's length.
+     - creates the copied gates and new registers in the final database,
+       rewires the changed endpoints, joins new loads to database nets
+       directly or through tap buffers, places and repairs the new logic with
+       every start cell held, and hangs and stitches new flops. Where it adds
+       cells, neighbouring SRAM test inputs share tie cells to make room.
    * - ``eco-route``
      - routes the touched nets incrementally.
    * - ``eco-repair``
-     - times the functional constraints with the scan enable left free, so
-       that shift paths count too, at the slow and fast corners on extracted
-       wires, and repairs hold first and then slew, load, fanout and setup
-       in up to ten routed rounds, each taken back if it ends worse, with
-       every start cell locked and kept at its size. It then repeats antenna
-       repair and detailed routing. ``make eco-timing`` times both modes at
-       every corner, one session each.
+     - repairs hold, then slew, load and setup on extracted wires in routed
+       rounds, with every start cell locked and kept at its size, and then
+       antennas. A patch that adds no cells is not repaired.
    * - ``eco-layout``
      - fills the rows and writes ``build/eco/flow/9_eco.def``, ``.odb`` and
        ``.v``; ``eco-gds`` merges the GDS.
 
-The frozen table of the release 1.1 sign-off
-(``signoff/paterna_ssp_eco.frozen.toml``) is generated by
-``eco/frozen_list.py`` from the patch's cell report: the added sinks, the
-added leaf and branch buffers and the removed cells, each group with its
-reason.
-``make eco-tests-1v0`` runs the new tests on the release 1.0 RTL, where each
-test listed in ``eco/fail_on_1v0.txt`` must fail.
-
-A database net joins the patch only where it simulates equal to the new net
-in release 1.0's final database itself: the release's repair rebuilt gates
-there, and 246 nets that kept their name and driver carry another function.
-An earlier patch that took nets by name alone failed every gate-level run of
-sign-off (run record eco_9116450, section How the layout got here).
-
-On release 1.1's patch the cone comparison finds 831 changed endpoints of
-45,788 and copies 3,233 gates; the layout routes with no violation, leaves
-every start cell in place and at its size, uses 51.99% of the core, and
-ends SIGNOFF PASS (run record eco_b31bad5; setup +0.009 ns at the slow
-corner in func, hold +0.014 ns). Most of the changed endpoints lie behind
-two combinational signals that the RTL patch changes, the transmitter's
-free slot and ``tx_ready``, so the whole transmit data path of each lane is
-copied; it meets timing in the lane region. The steps that place the new
-cells (gathering, tap sites, reset feeds, clock branches) came from the
-layouts of run record eco_fa4112c, section How the layout got here: with
-the new gates left to the placer, run eco_9116450 missed by 1.474 ns. The
-taps that take their signal down the start's chain, and the 0.5 ns slew of
-the placement repair, came from those of run record eco_c518f74: without
-them the data reader's request flops drove long wires to taps at the end of
-their full channel (-0.093 ns in run eco_fa4112c), and repeaters that
-legalizing scattered below the tag RAM channel cost the tag RAM address
-0.37 ns.
-
-With a tap on every database net, run eco_c518f74 used 52.49% of the core,
-over the specification's 52%: its 2,268 taps alone took 0.39%. The
-direct joins, the slack rule and the shared ties came from the layouts of
-run record eco_b31bad5, section How the layout got here. Loads joined
-within 30 or 80 um of their nets regardless of slack hung new loads on the
-transmit CRC's xnor tree, whose start gates drive seven loads at 0.5 ns of
-slew, and lost 0.15 to 0.6 ns there; with the slack rule 576 taps remain
-(350 for start drivers under 1 ns of slack, 64 for nets at the fanout
-limit and 162 for loads beyond 120 um), and sharing the SRAM ties removes
-1,216 cells from the bank and tag RAM channels.
+With no patch in ``eco/``, the stages give release 1.2's final DEF again,
+byte for byte (run record r12_RUN, section ECO start).
 
 What is not done yet
 --------------------
