@@ -31,6 +31,7 @@ step() {
 # unit benches
 step unit_link env LINK_BUILD=build/tests/link bash tests/unit/link/run.sh
 step unit_transport bash tests/unit/transport/run.sh
+step unit_assembly bash tests/unit/assembly/run.sh
 step unit_backend bash tests/unit/backend/run.sh
 step unit_buffer bash tests/unit/buffer/run.sh
 
