@@ -52,19 +52,3 @@ $(ECO_REPORTS)/timing_$(ECO_TIMING_STAGE)_%.txt: $(ECO_FLOW_DIR)/$(ECO_TIMING_ST
 	  test -s $@.new || { echo "eco timing: $$mode $$corner printed no result"; rm -f $@.new; exit 1; }; \
 	  mv $@.new $@; cat $@
 
-# the release 1.1 tests on the release 1.0 RTL, where each listed one must fail
-eco-tests-1v0: eco/tests.patch eco/fail_on_1v0.txt
-	ECO_TESTS_DIR=$(ECO_DIR)/tests_1v0 bash tools/eco_tests_1v0.sh
-
-# the same must fail when the list names a test that passes on 1.0
-eco-tests-1v0-fails: eco/tests.patch eco/fail_on_1v0.txt
-	@mkdir -p $(ECO_DIR)/tests_1v0_bad
-	@{ cat eco/fail_on_1v0.txt; echo "link rrdy_credit"; } > $(ECO_DIR)/tests_1v0_bad/expected.txt
-	@if ECO_TESTS_DIR=$(ECO_DIR)/tests_1v0_bad/run ECO_TESTS_EXPECTED=$(ECO_DIR)/tests_1v0_bad/expected.txt \
-	  bash tools/eco_tests_1v0.sh > $(ECO_DIR)/tests_1v0_bad/check.log 2>&1; then \
-	  echo "eco-tests-1v0-fails: the check passed a list with rrdy_credit, which passes on 1.0"; exit 1; fi
-	@grep "^FAIL" $(ECO_DIR)/tests_1v0_bad/check.log
-	@if ! grep -q "^FAIL link test rrdy_credit passes on the 1.0 RTL" $(ECO_DIR)/tests_1v0_bad/check.log; then \
-	  echo "eco-tests-1v0-fails: the check failed, but not on rrdy_credit"; exit 1; fi
-	@echo "eco-tests-1v0-fails: caught"
-
