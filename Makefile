@@ -97,6 +97,7 @@ $(ECO_DIR)/fill.inputs: $(ECO_FLOW_DIR)/9_3_repair.odb flow/settings.tcl eco/set
 	$(content_stamp)
 
 include tools/eco.mk
+include tools/tests.mk
 
 # check the rebuilt start against the release's checksums
 # The rule runs every time, and rewrites its record only when the result
@@ -224,7 +225,7 @@ eco-bench-assertions: $(ECO_DIR)/src.txt
 
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-bench-assertions eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
+.PHONY: eco-bench-assertions eco-start eco-start-fails eco-unit eco-src eco-synth eco-cone eco-patch \
   eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails eco-views eco-picture
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
@@ -269,7 +270,8 @@ help:
 	@echo "make eco-start    release 1.0's final DEF and GDS rebuilt and checked against their committed checksums"
 	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"
 	@echo "make eco-unit     the patched copy's link and data buffer unit benches"
-	@echo "make eco-tests-1v0  the release 1.1 tests on the release 1.0 RTL, where each listed one must fail"
+	@echo "make tests-on-releases  the tests of tests/fail_on_release.txt on their releases' RTL, where each must fail"
+	@echo "make tests-on-releases-fails  the same on a list with a test that passes, which must fail"
 	@echo "make eco-bench-assertions  the release 1.1 bench built with the RTL's assertions on (outside CI)"
 	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.0's final database"
 	@echo "make eco-views    release 1.1's hand-off views (after make signoff), read back, timed as a top, pins against release 1.0"

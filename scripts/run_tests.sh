@@ -45,7 +45,7 @@ step eco_src make eco-src
 step eco_unit make eco-unit
 step eco_function signoff run signoff/paterna_ssp_eco.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out build/signoff/ci_eco_function
-step eco_tests_1v0 make eco-tests-1v0
+step tests_on_releases make tests-on-releases
 
 # the flow through placement, its checks, equivalence and the early sign-off checks
 step flow make ci-flow
