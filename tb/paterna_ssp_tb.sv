@@ -560,6 +560,7 @@ module paterna_ssp_tb;
 
   `include "tb/ssp_tests.svh"
   `include "tb/ssp_close_tests.svh"
+  `include "tb/ssp_frame_check_tests.svh"
 
   initial begin
     #1;
@@ -571,7 +572,8 @@ module paterna_ssp_tb;
       "response_pacing": begin power_on(); test_response_pacing(); end
       "stop_restart": test_stop_restart();
       "resets": test_resets();
-      "link_errors": test_link_errors();
+      "link_errors": begin test_link_errors(); test_frame_check(); end
+      "frame_check": begin power_on(); test_frame_check(); end
       "credit": test_credit();
       "reseq_depth": test_reseq_depth();
       "lane_loss": test_lane_loss();

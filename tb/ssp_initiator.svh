@@ -536,6 +536,24 @@ module ssp_initiator #(
     resend.push_back(frame);
   endfunction
 
+  // A DATA frame with no payload and a bad CRC, which the target's frame
+  // assembly ends in the cycle after its header. It sits at the end of the
+  // burst, so that its NAK takes the command's send offset back nowhere.
+  function automatic void inject_bad_empty(ssp_command command);
+    ssp_frame frame = data_frame(command, command.burst_offset + command.burst_length, 0, command.transfer_tag,
+                                 command.serial);
+    frame.flip_dword = 5;
+    resend.push_back(frame);
+  endfunction
+
+  // a short DATA frame with a good CRC and a wrong offset, sent next
+  function automatic void inject_short_damaged(ssp_command command, int offset, int bytes,
+                                               int unsigned pattern_serial);
+    ssp_frame frame = data_frame(command, offset, bytes, command.transfer_tag, pattern_serial);
+    frame.damaged = 1;
+    resend.push_back(frame);
+  endfunction
+
   // transmit one dword a cycle
   always @(posedge clk) begin
     logic [31:0] data;

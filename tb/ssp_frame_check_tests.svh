@@ -1,0 +1,57 @@
+// DATA frame check runs
+
+  // Lane A keeps the tag engine's port busy with one-dword DATA frames while
+  // lane B sends its own, so that lane B's checks meet lane A's requests and
+  // the modify-stage writes of lane A's commits.
+  task automatic frame_check_burst(string label, int lane_a_bytes, int lane_b_bytes, int bad_empty, int wrong_offset);
+    ssp_command busy;
+    ssp_command command;
+    int injected_empty = 0;
+    int injected_wrong = 0;
+    int errors_before = errors;
+    busy = issue(0, OP_WRITE10, lane_a_bytes, 4);
+    command = issue(1, OP_WRITE10, lane_b_bytes, 4);
+    progress($sformatf("%s: %0d and %0d bytes in one-dword DATA frames on lanes A and B", label, lane_a_bytes,
+                       lane_b_bytes));
+    while (command.xfer_rdys == 0 || busy.xfer_rdys == 0) core_cycles(8);
+
+    // spread the injected frames over lane B's burst
+    while ((injected_empty < bad_empty || injected_wrong < wrong_offset) && command.state == CMD_SENT) begin
+      core_cycles(40 + $urandom_range(60));
+      if (!command.burst_valid || command.send_offset + 16 > command.burst_offset + command.burst_length) continue;
+      if (injected_empty < bad_empty) begin
+        u_init_b.inject_bad_empty(command);
+        injected_empty++;
+      end
+      if (injected_wrong < wrong_offset) begin
+        u_init_b.inject_short_damaged(command, command.send_offset + 8, 4, command.serial + 2000 + injected_wrong);
+        injected_wrong++;
+      end
+    end
+    wait_quiet(200.0);
+    progress($sformatf("%s: %0d empty DATA frames with a bad CRC and %0d with a wrong offset sent on lane B", label,
+                       injected_empty, injected_wrong));
+    if (injected_empty != bad_empty || injected_wrong != wrong_offset)
+      fail($sformatf("%s: lane B's burst ended after %0d of %0d empty and %0d of %0d wrong-offset frames", label,
+                     injected_empty, bad_empty, injected_wrong, wrong_offset));
+    if (busy.state != CMD_DONE || busy.data_next != busy.length)
+      fail($sformatf("%s: lane A's write ended %s with %0d of %0d bytes at the backend", label, busy.state.name(),
+                     busy.data_next, busy.length));
+    if (command.state != CMD_DONE || command.data_next != command.length)
+      fail($sformatf("%s: lane B's write ended %s with %0d of %0d bytes at the backend", label, command.state.name(),
+                     command.data_next, command.length));
+    if (errors == errors_before)
+      progress($sformatf("%s: every short frame committed, its data at the backend in order", label));
+  endtask
+
+  task automatic test_frame_check();
+    progress("DATA frame checks with the tag engine's port busy");
+    u_backend.response_delay_max = 20;
+
+    // the empty bad frame that ends in the cycle after its header
+    frame_check_burst("empty bad frames", 2048, 1024, 24, 0);
+
+    // short frames back to back, wrong offsets among them
+    frame_check_burst("wrong offsets", 2048, 2048, 0, 24);
+    final_checks();
+  endtask
