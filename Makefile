@@ -102,6 +102,7 @@ $(ECO_DIR)/fill.inputs: $(ECO_FLOW_DIR)/9_3_repair.odb flow/settings.tcl eco/set
 	$(content_stamp)
 
 include tools/eco.mk
+include tools/tests.mk
 
 # check the rebuilt start against the release's checksums
 # The rule runs every time, and rewrites its record only when the result
@@ -238,7 +239,7 @@ eco-bench-assertions: $(ECO_DIR)/src.txt
 
 # The release flow's last stage is already called eco, so the whole ECO
 # layout is eco-layout.
-.PHONY: eco-bench-assertions eco-checksums eco-start eco-start-fails eco-tests-1v0 eco-tests-1v0-fails eco-unit eco-src eco-synth eco-cone eco-patch \
+.PHONY: eco-bench-assertions eco-checksums eco-start eco-start-fails eco-unit eco-src eco-synth eco-cone eco-patch \
   eco-route eco-repair eco-layout eco-gds eco-timing eco-frozen eco-frozen-write eco-frozen-fails eco-views eco-picture
 eco-start: $(ECO_START)
 eco-src: $(ECO_DIR)/src.txt
@@ -287,6 +288,8 @@ help:
 	@echo "make signoff-eco  the whole sign-off and the own checks of the ECO's final layout"
 	@echo "make eco-src      the sources copied to build/eco/src with the RTL and test patches of eco/ applied"
 	@echo "make eco-unit     the patched copy's link and data buffer unit benches"
+	@echo "make tests-on-releases  the tests of tests/fail_on_release.txt on their releases' RTL, where each must fail"
+	@echo "make tests-on-releases-fails  the same on a list with a test that passes, which must fail"
 	@echo "make eco-bench-assertions  the patched copy's system bench built with the RTL's assertions on"
 	@echo "make eco-layout   the ECO's cone comparison, patch, routing, repair and fill on release 1.2's final database"
 	@echo "make eco-views    the ECO's hand-off views (after make signoff-eco), read back, timed as a top, pins against release 1.0"
