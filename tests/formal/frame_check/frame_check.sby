@@ -1,0 +1,39 @@
+[tasks]
+frame_check order rtl
+frame_room room rtl
+frame_actions actions rtl
+port_wait order rtl
+release_1_1 order control
+
+[options]
+port_wait: mode cover
+port_wait: depth 24
+order: depth 40
+actions: depth 40
+room: multiclock on
+room: depth 84
+~port_wait: mode bmc
+
+[engines]
+port_wait: smtbmc yices
+~port_wait: abc bmc3
+
+[script]
+order: read_verilog -formal -DORDER cells.v ghost.v harness.v
+actions: read_verilog -formal -DACTIONS cells.v ghost.v harness.v
+room: read_verilog -formal -DROOM -DGATED_CLOCKS cells.v ghost.v harness.v
+read_slang --ignore-assertions --top ssp_frame_assembly ssp_pkg.sv ssp_frame_assembly.sv ssp_clock_gate.sv bind.sv
+hierarchy -top frame_check
+order: cutpoint -blackbox
+actions: cutpoint -blackbox
+prep -flatten -top frame_check
+
+[files]
+cells.v
+ghost.v
+harness.v
+bind.sv
+../../../rtl/ssp_pkg.sv
+../../../rtl/ssp_clock_gate.sv
+rtl: ../../../rtl/ssp_frame_assembly.sv
+control: ssp_frame_assembly.sv ${FRAME_CHECK_RELEASE_1_1}

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Frame assembly proofs
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${FORMAL_BUILD:-$root/build/formal/frame_check}
+passed=0
+failed=0
+
+# check the tools
+for tool in sby yosys yices-smt2 yosys-abc git; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL $tool not found"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# Take release 1.1's frame assembly from its commit for the control, so
+# that no copy of it is kept beside the RTL.
+mkdir -p "$build/sources"
+export FRAME_CHECK_RELEASE_1_1="$build/sources/ssp_frame_assembly_1_1.sv"
+if ! git -C "$root" show 483e5c4:rtl/ssp_frame_assembly.sv > "$FRAME_CHECK_RELEASE_1_1"; then
+  echo "FAIL release 1.1's frame assembly could not be read from commit 483e5c4"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Each proof must end PASS and each control FAIL with a counterexample. An
+# error, a time-out or an unknown result counts as a failure either way.
+run_task() {
+  local task=$1
+  local expected=$2
+  local log="$build/$task.log"
+  echo "running $task, expecting $expected"
+  (cd "$here" && timeout 900 sby -f -d "$build/$task" frame_check.sby "$task") > "$log" 2>&1
+  local status
+  status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' "$log" | tail -1)
+  local seconds
+  seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$log" | tail -1)
+  if [ "$status" = "$expected" ]; then
+    echo "PASS $task: $status in ${seconds:-?} s"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $task: ${status:-no result} where $expected was expected, see $log"
+    failed=$((failed + 1))
+  fi
+  grep -E "failed assertion|reached cover" "$log" | sed 's/^.*summary: */  /'
+}
+
+run_task frame_check PASS
+run_task frame_room PASS
+run_task frame_actions PASS
+run_task port_wait PASS
+run_task release_1_1 FAIL
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
