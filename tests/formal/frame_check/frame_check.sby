@@ -8,10 +8,10 @@ release_1_1 order control
 [options]
 port_wait: mode cover
 port_wait: depth 24
-order: depth 40
-actions: depth 40
+order: depth 44
+actions: depth 44
 room: multiclock on
-room: depth 84
+room: depth 92
 ~port_wait: mode bmc
 
 [engines]
