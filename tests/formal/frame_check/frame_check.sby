@@ -1,9 +1,10 @@
 [tasks]
-frame_check order rtl
-frame_room room rtl
-frame_actions actions rtl
+frame_check order rtl first
+frame_room room rtl first
+frame_actions actions rtl first
 port_wait order rtl
-release_1_1 order control
+release_1_1 order control first
+release_1_1_each order control each
 
 [options]
 port_wait: mode cover
@@ -12,11 +13,13 @@ order: depth 44
 actions: depth 44
 room: multiclock on
 room: depth 92
+each: depth 32
 ~port_wait: mode bmc
 
 [engines]
 port_wait: smtbmc yices
-~port_wait: abc bmc3
+each: smtbmc --keep-going yices
+first: abc bmc3
 
 [script]
 order: read_verilog -formal -DORDER cells.v ghost.v harness.v

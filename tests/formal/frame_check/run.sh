@@ -48,6 +48,24 @@ run_task() {
     failed=$((failed + 1))
   fi
   grep -E "failed assertion|reached cover" "$log" | sed 's/^.*summary: */  /'
+
+  # list the failures that the log's summary leaves out
+  if [ -f "$build/$task/FAIL" ]; then
+    grep "failed assertion" "$build/$task/FAIL" | tail -n +7 | sed 's/^ */  /'
+  fi
+}
+
+# The second control keeps going after each failure, and every ordering
+# assertion must be among those that it sees fail.
+run_each() {
+  run_task release_1_1_each FAIL
+  local name
+  for name in own_result resolve_due end_room check_after_commit commit_once commit_owed_first commit_kept one_check check_header; do
+    if ! grep -Eq "Assert failed in .*u_ghost\.$name( |$)" "$build/release_1_1_each.log"; then
+      echo "FAIL release_1_1_each: $name was not seen to fail"
+      failed=$((failed + 1))
+    fi
+  done
 }
 
 run_task frame_check PASS
@@ -55,6 +73,7 @@ run_task frame_room PASS
 run_task frame_actions PASS
 run_task port_wait PASS
 run_task release_1_1 FAIL
+run_each
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
