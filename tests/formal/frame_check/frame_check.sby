@@ -5,16 +5,19 @@ frame_actions actions rtl first
 port_wait order rtl
 release_1_1 order control first
 release_1_1_each order control each
+release_1_1_actions actions control each
 
 [options]
 port_wait: mode cover
-port_wait: depth 24
-order: depth 44
-actions: depth 44
-room: multiclock on
-room: depth 92
-each: depth 32
 ~port_wait: mode bmc
+room: multiclock on
+frame_check: depth 44
+frame_room: depth 92
+frame_actions: depth 44
+port_wait: depth 24
+release_1_1: depth 44
+release_1_1_each: depth 32
+release_1_1_actions: depth 37
 
 [engines]
 port_wait: smtbmc yices

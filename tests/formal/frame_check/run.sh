@@ -55,14 +55,16 @@ run_task() {
   fi
 }
 
-# The second control keeps going after each failure, and every ordering
-# assertion must be among those that it sees fail.
+# The controls that keep going after each failure must see every named
+# assertion fail.
 run_each() {
-  run_task release_1_1_each FAIL
+  local task=$1
+  shift
+  run_task "$task" FAIL
   local name
-  for name in own_result resolve_due end_room check_after_commit commit_once commit_owed_first commit_kept one_check check_header; do
-    if ! grep -Eq "Assert failed in .*u_ghost\.$name( |$)" "$build/release_1_1_each.log"; then
-      echo "FAIL release_1_1_each: $name was not seen to fail"
+  for name in "$@"; do
+    if ! grep -Eq "Assert failed in .*u_ghost\.$name( |$)" "$build/$task.log"; then
+      echo "FAIL $task: $name was not seen to fail"
       failed=$((failed + 1))
     fi
   done
@@ -73,7 +75,8 @@ run_task frame_room PASS
 run_task frame_actions PASS
 run_task port_wait PASS
 run_task release_1_1 FAIL
-run_each
+run_each release_1_1_each own_result resolve_due end_room check_after_commit commit_once commit_owed_first commit_kept one_check check_header
+run_each release_1_1_actions commit_own alloc_kept
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
