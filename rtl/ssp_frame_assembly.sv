@@ -147,28 +147,44 @@ module ssp_frame_assembly
   logic [GEN_BITS-1:0] check_gen;
   logic [15:0]         check_tag;
   logic [31:0]         check_offset;
-  logic                action_want;
-  logic [1:0]          action_op;
-  logic [TAG_BITS-1:0] action_index;
-  logic [15:0]         action_tag;
-  logic [GEN_BITS-1:0] action_gen;
-  logic [31:0]         action_value;
+  logic                check_open;
+  logic                check_held;
+  logic                check_taken;
+  logic                check_room;
+  logic                data_header;
   logic                check_issued_pending;
   logic                issued_frame;
-  logic                resolve;
+  logic [TAG_BITS-1:0] issued_index;
+  logic [GEN_BITS-1:0] issued_gen;
+  logic [15:0]         issued_tag;
   logic                result_known;
   logic                result_accept;
   logic [12:0]         result_next_rel;
   logic [12:0]         result_bytes;
-  logic                end_pending;
-  logic                check_held;
+  logic                action_want;
+  logic [TAG_BITS-1:0] action_index;
+  logic [15:0]         action_tag;
+  logic [31:0]         action_value;
+  logic                command_alloc;
+  logic                data_end;
+  logic                end_held;
+  logic                end_ended;
   logic                end_good;
   logic [8:0]          end_dwords;
-  logic [TAG_BITS-1:0] end_index;
-  logic [GEN_BITS-1:0] end_gen;
-  logic [15:0]         end_tag;
+  logic                held_ended;
+  logic                held_good;
+  logic [8:0]          held_dwords;
   logic [12:0]         end_rel;
   logic                end_fits;
+  logic                decided;
+  logic                result_now;
+  logic                frame_accept;
+  logic [12:0]         frame_next_rel;
+  logic [12:0]         frame_bytes;
+  logic                frame_commits;
+  logic                commit_want;
+  logic                commit_taken;
+  logic                resolve;
 
   // completions waiting for their words to reach the banks
   logic [1:0]          hold_valid;
@@ -178,6 +194,9 @@ module ssp_frame_assembly
   logic [4:0]          hold_words [2];
   logic [3:0]          hold_settle [2];
   logic [4:0]          words_outstanding;
+  logic                hold_last;
+  logic                hold_same;
+  logic                hold_leaves;
 
   // header decode
   assign index_now = rx_first ? 9'd0 : dword_count;
@@ -215,7 +234,7 @@ module ssp_frame_assembly
         check_issued <= 1'b0;
       end
       if (is_data && (index_now == 9'd5)) begin
-        check_issued <= 1'b1;
+        check_issued <= check_room;
       end
     end else if (rx_end) begin
       in_frame <= 1'b0;
@@ -466,23 +485,45 @@ module ssp_frame_assembly
   end
 
 
-  // requests to the tag engine, one frame's action ahead of the next check
+  // requests to the tag engine: an allocation first, then a commit, then a check
 
-  // Hold a check back only while an earlier frame's end waits on its result.
-  // A DATA frame can end the cycle after its header, before its own check
-  // is taken, and that check must still go out or the end never resolves.
-  assign check_held = end_pending && (check_issued_pending || result_known);
-  assign req_valid = action_want || (check_want && !check_held);
-  assign req_op = action_want ? action_op : REQ_CHECK;
-  assign req_index = action_want ? action_index : check_index;
-  assign req_tag = action_want ? action_tag : check_tag;
-  assign req_gen = action_want ? action_gen : check_gen;
-  assign req_value = action_want ? action_value : check_offset;
+  // A lane has one DATA check open, from its request to its frame's resolve.
+  // The next header's check waits in the check registers, and only the
+  // held frame's length and CRC flag wait beside it if that frame ends
+  // first, so the payload of every frame goes on into the word queue.
+  assign check_open = check_issued_pending || result_known;
+  assign check_held = check_open;
 
-  assign end_rel = result_next_rel + {2'd0, end_dwords[8:0], 2'd0} - 13'd24;
-  assign end_fits = (end_dwords > 9'd6) && (end_rel <= result_bytes);
+  // A frame resolves once its own result and its own end are both in, on
+  // the result as it arrives or as it was kept. A commit resolves it when
+  // the tag engine takes the request, so the next check always reads the
+  // context that the commit wrote.
+  assign result_now = check_valid && check_issued_pending;
+  assign frame_accept = result_known ? result_accept : check_accept;
+  assign frame_next_rel = result_known ? result_next_rel : check_next_rel;
+  assign frame_bytes = result_known ? result_bytes : check_bytes;
+  assign end_rel = frame_next_rel + {2'd0, end_dwords[8:0], 2'd0} - 13'd24;
+  assign end_fits = (end_dwords > 9'd6) && (end_rel <= frame_bytes);
+  assign decided = (result_known || result_now) && end_ended;
+  assign frame_commits = end_good && frame_accept && end_fits;
+  assign commit_want = decided && frame_commits;
+  assign req_valid = action_want || commit_want || (check_want && !check_held);
+  assign req_op = action_want ? REQ_ALLOC : (commit_want ? REQ_COMMIT : REQ_CHECK);
+  assign req_index = action_want ? action_index : (commit_want ? issued_index : check_index);
+  assign req_tag = action_want ? action_tag : (commit_want ? issued_tag : check_tag);
+  assign req_gen = action_want ? '0 : (commit_want ? issued_gen : check_gen);
+  assign req_value = action_want ? action_value : (commit_want ? {6'd0, frame_next_rel, end_rel} : check_offset);
+  assign check_taken = check_want && !check_held && !action_want && req_ready;
+  assign commit_taken = commit_want && !action_want && req_ready;
+  assign resolve = commit_taken || (decided && !frame_commits);
 
-  assign resolve = end_pending && result_known;
+  // A header finds room for its check only where no other check waits, and
+  // a DATA frame without room is not written.
+  assign data_header = rx_valid && in_frame && is_data && (index_now == 9'd5);
+  assign check_room = !check_want || check_taken;
+  assign data_end = rx_end && in_frame && is_data && check_issued;
+  assign end_held = check_want && !check_taken;
+  assign command_alloc = rx_end && in_frame && is_command && has_tag && rx_good && command_whole;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -491,9 +532,9 @@ module ssp_frame_assembly
       check_frame <= 1'b0;
       issued_frame <= 1'b0;
       result_known <= 1'b0;
+      end_ended <= 1'b0;
+      held_ended <= 1'b0;
       action_want <= 1'b0;
-      action_op <= REQ_ALLOC;
-      end_pending <= 1'b0;
       tsf_push <= 1'b0;
       ev_command <= 1'b0;
       ev_data_frame <= 1'b0;
@@ -504,87 +545,101 @@ module ssp_frame_assembly
       check_want <= 1'b0;
       check_issued_pending <= 1'b0;
       result_known <= 1'b0;
+      end_ended <= 1'b0;
+      held_ended <= 1'b0;
       action_want <= 1'b0;
-      end_pending <= 1'b0;
       tsf_push <= 1'b0;
       ev_command <= 1'b0;
       ev_data_frame <= 1'b0;
       ev_data_dropped <= 1'b0;
       unpick_valid <= has_tag;
-      unpick_late_valid <= action_want && (action_op == REQ_ALLOC);
+      unpick_late_valid <= action_want;
     end else begin
       ev_command <= rx_end && in_frame && is_command && rx_good && command_whole;
       ev_data_frame <= commit_valid && commit_ok;
-      ev_data_dropped <= (commit_valid && !commit_ok) || (resolve && end_good && !(result_accept && end_fits));
+      ev_data_dropped <= (commit_valid && !commit_ok) || (decided && end_good && !frame_commits);
       tsf_push <= rx_end && in_frame && is_command && !has_tag && rx_good && command_whole;
       unpick_valid <= rx_end && in_frame && is_command && has_tag && !(rx_good && command_whole);
       unpick_late_valid <= 1'b0;
 
-      // DATA header complete, check issued, result back
-      if (rx_valid && in_frame && is_data && (index_now == 9'd5)) begin
-        check_want <= 1'b1;
-        check_frame <= frame_id;
-        result_known <= 1'b0;
-      end else if (check_want && req_ready && !action_want) begin
+      // check requested, taken and answered
+      if (check_taken) begin
         check_want <= 1'b0;
         check_issued_pending <= 1'b1;
         issued_frame <= check_frame;
       end
-      if (check_valid && check_issued_pending) begin
+      if (data_header && check_room) begin
+        check_want <= 1'b1;
+        check_frame <= frame_id;
+      end
+      if (result_now) begin
         check_issued_pending <= 1'b0;
+      end
+      if (resolve) begin
+        result_known <= 1'b0;
+      end else if (result_now) begin
         result_known <= 1'b1;
       end
 
-      // frame end and the action it needs
+      // frame ends, the held frame's end moving up with its check
+      if (resolve) begin
+        end_ended <= 1'b0;
+      end
+      if (check_taken && held_ended) begin
+        end_ended <= 1'b1;
+        held_ended <= 1'b0;
+      end
+      if (data_end && end_held) begin
+        held_ended <= 1'b1;
+      end else if (data_end) begin
+        end_ended <= 1'b1;
+      end
+
+      // allocation of a whole COMMAND frame's tag
       if (action_want && req_ready) begin
         action_want <= 1'b0;
       end
-      if (rx_end && in_frame && is_command && has_tag && rx_good && command_whole) begin
+      if (command_alloc) begin
         action_want <= 1'b1;
-        action_op <= REQ_ALLOC;
-      end
-      if (rx_end && in_frame && is_data && check_issued) begin
-        end_pending <= 1'b1;
-      end else if (resolve) begin
-        end_pending <= 1'b0;
-        if (end_good && result_accept && end_fits) begin
-          action_want <= 1'b1;
-          action_op <= REQ_COMMIT;
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_valid && in_frame && is_data && (index_now == 9'd5)) begin
+    if (data_header && check_room) begin
       check_index <= hdr_transfer_tag[5:0];
       check_gen <= hdr_transfer_tag[15:6];
       check_tag <= hdr_tag;
       check_offset <= rx_data;
+    end
+    if (check_taken) begin
+      issued_index <= check_index;
+      issued_gen <= check_gen;
+      issued_tag <= check_tag;
     end
     if (check_valid && check_issued_pending) begin
       result_accept <= check_accept;
       result_next_rel <= check_next_rel;
       result_bytes <= check_bytes;
     end
-    if (rx_end && in_frame) begin
+    if (check_taken && held_ended) begin
+      end_good <= held_good;
+      end_dwords <= held_dwords;
+    end
+    if (data_end && end_held) begin
+      held_good <= rx_good;
+      held_dwords <= dword_count;
+    end else if (data_end) begin
       end_good <= rx_good;
       end_dwords <= dword_count;
-      end_index <= check_index;
-      end_gen <= check_gen;
-      end_tag <= check_tag;
+    end
+    if (rx_end && in_frame) begin
       tsf_tag <= hdr_tag;
     end
-    if (rx_end && in_frame && is_command) begin
+    if (command_alloc) begin
       action_index <= cmd_index;
       action_tag <= hdr_tag;
-      action_gen <= '0;
       action_value <= {9'd0, blocks_clamped[0], write_pages};
-    end else if (resolve) begin
-      action_index <= end_index;
-      action_tag <= end_tag;
-      action_gen <= end_gen;
-      action_value <= {6'd0, result_next_rel, end_rel};
     end
     if (lane_down) begin
       unpick_index <= cmd_index;
@@ -617,6 +672,13 @@ module ssp_frame_assembly
     end
   end
 
+  // A report of the entry and tag that the last held report carries
+  // replaces it, since each report gives the pages complete so far.
+  assign hold_last = hold_valid[1] ? 1'b1 : 1'b0;
+  assign hold_same = complete_valid && hold_valid[hold_last] && (hold_entry[hold_last] == complete_entry)
+    && (hold_tag[hold_last] == complete_tag);
+  assign hold_leaves = hold_valid[0] && (hold_words[0] == '0) && (hold_settle[0] == '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= '0;
@@ -646,7 +708,7 @@ module ssp_frame_assembly
           end
         end
       end
-      if (hold_valid[0] && (hold_words[0] == '0) && (hold_settle[0] == '0)) begin
+      if (hold_leaves && !(hold_same && !hold_last)) begin
         done_valid <= 1'b1;
         done_entry <= hold_entry[0];
         done_tag <= hold_tag[0];
@@ -658,7 +720,11 @@ module ssp_frame_assembly
         hold_words[0] <= (hold_words[1] > 5'(finished)) ? hold_words[1] - 5'(finished) : 5'd0;
         hold_settle[0] <= hold_settle[1];
         hold_valid[1] <= 1'b0;
-        if (complete_valid) begin
+        if (hold_same) begin
+          hold_pages[0] <= complete_pages;
+          hold_words[0] <= words_outstanding;
+          hold_settle[0] <= 4'(SETTLE_CYCLES);
+        end else if (complete_valid) begin
           hold_valid[hold_valid[1]] <= 1'b1;
           hold_entry[hold_valid[1]] <= complete_entry;
           hold_tag[hold_valid[1]] <= complete_tag;
@@ -666,6 +732,10 @@ module ssp_frame_assembly
           hold_words[hold_valid[1]] <= words_outstanding;
           hold_settle[hold_valid[1]] <= 4'(SETTLE_CYCLES);
         end
+      end else if (hold_same) begin
+        hold_pages[hold_last] <= complete_pages;
+        hold_words[hold_last] <= words_outstanding;
+        hold_settle[hold_last] <= 4'(SETTLE_CYCLES);
       end else if (complete_valid) begin
         hold_valid[hold_valid[0]] <= 1'b1;
         hold_entry[hold_valid[0]] <= complete_entry;
@@ -681,10 +751,16 @@ module ssp_frame_assembly
   // Lint reads the reset in disable iff as a synchronous use of it.
   // verilator lint_off SYNCASYNCNET
   queue_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !push || (queue_count != 4'(QUEUE_DEPTH)) || pop);
-  hold_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !complete_valid || (hold_valid != 2'b11));
-  one_action: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(action_want && !req_ready && ((rx_end && in_frame && is_command && has_tag && rx_good) || resolve)));
-  one_check: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_want && rx_valid && in_frame && is_data && (index_now == 9'd5)));
-  one_end: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(end_pending && !resolve && rx_end && in_frame && is_data && check_issued));
+  hold_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !complete_valid || hold_same || (hold_valid != 2'b11) || hold_leaves);
+  decision_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_valid && check_issued_pending && decision_valid[issued_frame] && !(pop && head_last && (head_frame == issued_frame))));
+
+  // one allocation, one open check and one end of each kind at a time
+  one_action: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(action_want && !req_ready && command_alloc));
+  check_room_kept: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(data_header && !check_room));
+  one_open: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_taken && check_open));
+  no_resolve_lost: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(data_end && !end_held && end_ended && !resolve));
+  end_with_check: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(end_ended && !check_open));
+  commit_first: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_taken && (commit_want || resolve)));
   end_apart: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(rx_end && rx_valid && rx_first));
   // verilator lint_on SYNCASYNCNET
 
