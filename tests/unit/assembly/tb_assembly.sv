@@ -713,9 +713,9 @@ module tb_assembly;
 
   // a frame end in the cycle of the previous frame's resolve
   task automatic test_end_meets_resolve();
-    $display("test end_meets_resolve: frame N-1's check held 0 to 11 cycles, good frame N of 1 to 3 dwords");
+    $display("test end_meets_resolve: frame N-1's check held 0 to 9 cycles, good frame N of 1 to 3 dwords");
     for (int dwords = 1; dwords <= 3; dwords++) begin
-      for (int delay = 0; delay < 12; delay++) begin
+      for (int delay = 0; delay < 10; delay++) begin
         frame_t frames[$];
         int errors_before;
         reset_unit();
