@@ -207,6 +207,108 @@ frame stay out of the elastic buffer.
 An OPEN received in the BREAK window is not answered, so no connection
 opens inside the window and the shared timer runs undisturbed to B.
 
+Frame assembly to tag engine
+----------------------------
+
+One set per lane. Frame assembly asks the tag engine for one operation at a
+time, and the tag engine takes lane A's request ahead of lane B's and ahead
+of every other source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Signals
+     - Dir
+     - Meaning
+   * - ``req_valid``, ``req_ready``, ``req_op[1:0]``, ``req_index[5:0]``,
+       ``req_tag[15:0]``, ``req_gen[9:0]``, ``req_value[31:0]``
+     - to engine
+     - Allocation (0), DATA check (1) or commit (2), taken in a cycle with
+       ``req_ready`` high
+   * - ``check_valid``, ``check_accept``, ``check_pages[15:0]``,
+       ``check_next_rel[12:0]``, ``check_bytes[12:0]``
+     - from engine
+     - Result of a DATA check, four cycles after it was taken
+   * - ``commit_valid``, ``commit_ok``
+     - from engine
+     - Result of a commit, four cycles after it was taken
+
+A DATA frame's check is requested when its header dword 5 arrives, and its
+payload is written once the result accepts it. These registers carry a
+frame from its header to its resolve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Register
+     - Set
+     - Cleared
+   * - ``check_want`` and the check fields
+     - header dword 5 of a DATA frame that finds no other check waiting
+     - the check is taken
+   * - ``check_issued_pending``, ``issued_index``, ``issued_tag``, ``issued_gen``
+     - the check is taken
+     - its result returns
+   * - ``result_known`` and the result fields
+     - the result returns and the frame does not resolve in that cycle
+     - the frame resolves
+   * - ``end_ended``, ``end_good``, ``end_dwords``
+     - ``rx_end`` of the frame whose check is open, or its check taken
+       after it ended
+     - the frame resolves
+   * - ``held_ended``, ``held_good``, ``held_dwords``
+     - ``rx_end`` of the frame whose check waits
+     - that check is taken
+   * - ``action_want`` and the allocation fields
+     - ``rx_end`` of a whole good COMMAND frame with a tag
+     - the allocation is taken
+
+A frame is decided once its result and its end are both in, on the result
+in the cycle it arrives (``check_valid``) or as kept. A frame that commits
+requests the commit from the registers that hold its result and end, and
+resolves when the engine takes it; any other frame resolves in the cycle it
+is decided. The check that waits is taken one cycle after the resolve at
+the earliest, so it reaches the engine's modify stage one cycle after the
+commit's write and reads the new next offset through the engine's bypass.
+A frame's own end never holds its check, so a DATA frame that ends the
+cycle after its header still gets its result. The request multiplexer
+serves the allocation, then the commit, then the check. Lane loss and the
+core reset clear ``check_want``, ``check_issued_pending``,
+``result_known``, both end flags and ``action_want``.
+
+The module's assertions state these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Assertion
+     - Rule
+   * - ``check_room_kept``
+     - no DATA header completes while a check still waits
+   * - ``one_open``
+     - no check is taken while another is open
+   * - ``no_resolve_lost``
+     - no DATA end of an open check arrives while an end waits, unless that
+       end resolves in the same cycle
+   * - ``end_with_check``
+     - an end waits only with its check open
+   * - ``commit_first``
+     - no check is taken while a commit waits or a frame resolves
+   * - ``one_action``
+     - no allocation arrives while one waits
+   * - ``queue_room``
+     - no word is pushed into a full word queue unless one leaves
+   * - ``decision_free``
+     - no decision slot is loaded while its frame still has words queued
+   * - ``hold_room``
+     - no complete page report of another command arrives while both hold
+       entries are full
+   * - ``end_apart``
+     - ``rx_end`` and a first dword never fall in one cycle
+
 Data buffer ports
 -----------------
 

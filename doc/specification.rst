@@ -191,6 +191,91 @@ allocation grants the first burst in its modify stage and stages the
 XFER_RDY into a register in frame build. The XFER_RDY is built from that
 register, never from a tag RAM read.
 
+Frame check
+~~~~~~~~~~~
+
+Each lane's frame assembly asks the tag engine to check a DATA frame when
+its header is complete (dword 5) and decides the frame at its end. A frame
+is decided on the result of its own check alone. One check is open per
+lane, from the cycle its request is taken to the cycle its frame resolves.
+The check of the next header waits in the check registers meanwhile, and
+if that frame ends first only its length and CRC flag wait beside them. The
+receive stream never stalls, so the payload of every frame goes on into the
+word queue of 8 words, where it waits for its frame's decision.
+
+A frame is decided once its result and its end are both in, on the result
+in the cycle it arrives or as kept. A frame that commits asks for its
+commit from the registers that hold its result and end, and it resolves
+when the tag engine takes the commit. The next check is then taken one
+cycle later at the earliest, so it reads the next offset that the commit
+writes (the engine's bypass serves it). A frame that does not commit
+resolves in the cycle it is decided. The allocation of a COMMAND frame has
+a register of its own and goes first at the port, then a commit, then a
+check. Lane loss and core reset clear the open check, the held check and
+both ends.
+
+A request of lane B waits at most 5 cycles at the engine's issue stage, up
+to 3 behind the writes issued in the 3 cycles before it and up to 2 behind
+lane A's allocation or commit and its check. A commit of lane B and the
+check held behind it are both taken within 8 cycles of the commit request,
+since the same 3 writes and 2 requests of lane A, the write of lane A's
+action, the commit itself and the commit's own write can each take one
+cycle. The worst case for the word queue is a DATA frame N-1 with one
+payload dword, the shortest frame that commits, followed at once by frame
+N. Cycles count from the core edge that brings N-1's header dword 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - header dword 5 of N-1
+   * - 1
+     - check of N-1 requested, payload dword of N-1
+   * - 2
+     - ``rx_end`` of N-1
+   * - 4
+     - first dword of N, two cycles after ``rx_end``
+   * - 6
+     - check of N-1 taken, after 5 cycles at the issue stage
+   * - 9
+     - header dword 5 of N
+   * - 10
+     - result of N-1, N-1 decided and its commit requested, the check of N
+       requested and held
+   * - 11
+     - the word of N-1 leaves the queue
+   * - 18
+     - check of N taken, 8 cycles after the commit request
+   * - 22
+     - result of N, N decided
+   * - 23
+     - the first word of N leaves the queue
+
+The payload of N arrives at one dword per core cycle at most, so up to 14
+dwords arrive in cycles 10 to 23. They fill 7 words, or 7 words and the
+half word of an odd first dword, so the queue holds 8 words at most when
+the first word of N leaves, and nothing is pushed in a cycle in which it is
+full. From then on a word can leave in every cycle while one is pushed only
+every second cycle. The derivation rests on three conditions. Dwords reach
+frame assembly at one per core cycle at most, and a frame's first dword
+comes two cycles after the ``rx_end`` before it at the earliest, both from
+the link. The check of N-1 is not held itself. The write port takes the head
+word in each cycle from cycle 23 on, which holds while the data buffer's
+port queue, empty since cycle 12, keeps its five-cycle bound.
+
+A third DATA header that completes while a check still waits (a lane whose
+check is held for 10 cycles or more) finds no room, and frame assembly
+writes that frame not at all, so the initiator's transport retry resends
+it. The bounds above keep that from happening, and the RTL asserts it
+(``check_room_kept``). Back-to-back frames of one command also report
+complete pages at every commit, and a report of the entry and tag that the
+last held report carries replaces it, because each report gives the pages
+complete so far. The two-entry report hold therefore fills only with
+reports of three commands within the hold's time.
+
 Page allocator
 ~~~~~~~~~~~~~~
 
@@ -1175,14 +1260,15 @@ review). A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message, and the
 function checks of sign-off, coverage among them, run in CI on every change.
 
-Release 1.1 is a functional ECO on the layout of release 1.0, so ``rtl/``
-stays at the release 1.0 RTL and make still rebuilds that release's final
-database from it. The release 1.1 RTL is the 1.0 RTL with the patch
-``eco/rtl.patch`` applied to a copy (``make eco-src``), and its test changes
-are the patch ``eco/tests.patch``. The patch bounds the connection close and
-adds BREAK (section Ordering and replay rules) and lets each bank's rotation
-pointer favour the data reader (section Bank interleave), the two functional
-open points of release 1.0.
+Release 1.1 was a functional ECO on the layout of release 1.0: its RTL was
+the release 1.0 RTL with a patch that bounds the connection close and adds
+BREAK (section Ordering and replay rules) and lets each bank's rotation
+pointer favour the data reader (section Bank interleave). Release 1.2 lays
+the block out again from synthesis. Its ``rtl/`` is release 1.0's RTL with
+release 1.1's patch applied (commit 483e5c4) and the frame check of section
+Frame check (commit a2fedc9), which fixes the frame assembly unit tests
+late_result_wrong_offset, end_meets_resolve and short_frame_burst. The RTL
+of release 1.2 is frozen at commit RTL_FREEZE_12.
 
 Open points
 -----------
@@ -1230,13 +1316,27 @@ findings.
   the floorplan target. It gets there by joining new loads to database
   nets without a tap where the start has slack, and by sharing the SRAM
   test inputs' tie cells; a further ECO at this outline has no area left.
-* Frame assembly's DATA check, found by reading the logic after the fix of
-  its check hold: the flag that a check result is known is not cleared when
-  a frame resolves or a check is issued, so a frame that ends before its
-  own result returns could take the result of the frame before it, and an
-  end of a DATA frame in the same cycle as the resolve of the frame before
-  it drops that resolve. Neither was simulated, and no assertion covers the
-  second.
+* Frame assembly's DATA check is fixed in release 1.2 (section Frame
+  check). In release 1.1 the flag that a check result is known was cleared
+  only by the next header, so a frame that ended before its own result
+  returned could be decided on the result of the frame before it, and an
+  end in the cycle of the previous frame's resolve dropped that resolve.
+  Four more faults of the same logic in release 1.1 were found by the
+  frame assembly proof and fixed with it. Any frame end loaded the end
+  registers, so a short frame of another kind overwrote a waiting DATA
+  frame's length and CRC flag. A COMMAND frame's end could overwrite a
+  commit that waited at the port, and one in the cycle of a committing
+  resolve lost its allocation. A held check taken in the cycle of the next
+  header was lost.
+* A lane's frame check holds two frames at most, the open one and the held
+  one. A third DATA header while a check still waits finds no room and its
+  frame is not written, which the port wait bound of section Frame check
+  excludes; the proof's port model rests on the tag engine's issue order,
+  and a slower port would cost a frame and a transport retry, not data.
+* The two-entry hold of complete-page reports in frame assembly merges
+  reports of one command, so back-to-back short frames of one command fit.
+  Reports of three commands within a hold's time would overflow it (RTL
+  assertion ``hold_room``); no bench reaches that case.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a
