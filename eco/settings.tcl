@@ -37,10 +37,6 @@ set tap_site_reach_far 100.0
 set tap_chain_nets 32
 set tap_inverter_cell sg13g2_inv_2
 set density_bin 20.0
-# SRAM test input pins that share one tie cell, at most, and their farthest
-# spread along the macro edge (um)
-set tie_share 8
-set tie_share_span 45.0
 
 # clock and scan hook-up
 # A leaf farther than the tree's cluster diameter would stretch its wire

@@ -159,6 +159,87 @@ estimate_parasitics -placement
 set_max_transition $repair_max_slew [current_design]
 buffer_ports
 repair_design
+
+# share the ties of the SRAMs' test inputs
+# Repair gives every tied SRAM pin a tie cell of its own, about 1,400 in
+# the bank and tag RAM channels, where rows are the densest of the core. Up
+# to tie_share neighbouring pins of one kind on one macro edge, within
+# tie_share_span, take the tie nearest their middle, which later repair
+# leaves alone, since it would give each pin its own tie again. A tied
+# clock pin (the test clock) keeps a tie of its own.
+proc share_ties {group} {
+  if {[llength $group] < 2} {
+    return 0
+  }
+  set sum_x 0
+  foreach pin $group {
+    incr sum_x [lindex $pin 0]
+  }
+  set middle [expr {$sum_x / [llength $group]}]
+  set keeper [lindex $group 0]
+  foreach pin $group {
+    if {abs([lindex $pin 0] - $middle) < abs([lindex $keeper 0] - $middle)} {
+      set keeper $pin
+    }
+  }
+  set shared [[lindex $keeper 1] getNet]
+  set removed 0
+  foreach pin $group {
+    lassign $pin x iterm tie
+    if {$pin eq $keeper} {
+      continue
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $shared
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old
+    incr removed
+  }
+  [lindex $keeper 2] setDoNotTouch 1
+  $shared setDoNotTouch 1
+  return $removed
+}
+set shared_ties 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set tied [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set tie [$driver getInst]
+    set master [[$tie getMaster] getName]
+    if {$master ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend tied [list $master $y] [list $x $iterm $tie]
+  }
+  dict for {kind pins} $tied {
+    set group {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      if {[llength $group] == $tie_share
+          || ([llength $group] && [lindex $pin 0] - [lindex $group 0 0] > $tie_share_span * [$block getDbUnitsPerMicron])} {
+        incr shared_ties [share_ties $group]
+        set group {}
+      }
+      lappend group $pin
+    }
+    incr shared_ties [share_ties $group]
+  }
+}
+puts "scan stitch: $shared_ties tie cells of SRAM test inputs removed, their pins sharing a neighbour's tie"
 detailed_placement
 
 # hold the SRAM read registers where they are

@@ -77,6 +77,11 @@ set place_density 0.60
 set scan_chains 12
 set repair_max_slew 0.75
 
+# SRAM test input pins that share one tie cell, at most, and their farthest
+# spread along the macro edge in um
+set tie_share 8
+set tie_share_span 45.0
+
 # clock tree
 # The kit's fanout limit of 8 binds the leaves, and each SRAM clock pin joins
 # a leaf of its own registers after the tree is built, so leaves take 7 sinks.
