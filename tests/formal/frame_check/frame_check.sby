@@ -2,36 +2,45 @@
 frame_check order rtl first
 frame_room room rtl first
 frame_actions actions rtl first
-port_wait order rtl
+lane_a lane_a rtl first
+frame_check_real real rtl first
+port_wait order rtl wait
 release_1_1 order control first
 release_1_1_each order control each
 release_1_1_actions actions control each
+check_before_commit order hazard each
+lane_a_release_1_1 lane_a control first
 
 [options]
-port_wait: mode cover
-~port_wait: mode bmc
+wait: mode cover
+~wait: mode bmc
 room: multiclock on
 frame_check: depth 44
 frame_room: depth 92
 frame_actions: depth 44
-port_wait: depth 24
+lane_a: depth 48
+frame_check_real: depth 30
+port_wait: depth 40
 release_1_1: depth 44
 release_1_1_each: depth 32
-release_1_1_actions: depth 37
+release_1_1_actions: depth 44
+check_before_commit: depth 20
+lane_a_release_1_1: depth 48
 
 [engines]
-port_wait: smtbmc yices
+wait: smtbmc yices
 each: smtbmc --keep-going yices
 first: abc bmc3
 
 [script]
 order: read_verilog -formal -DORDER cells.v ghost.v harness.v
 actions: read_verilog -formal -DACTIONS cells.v ghost.v harness.v
+real: read_verilog -formal -DORDER -DREAL_LANE_A cells.v ghost.v harness.v
+lane_a: read_verilog -formal -DLANE_A cells.v ghost.v harness.v
 room: read_verilog -formal -DROOM -DGATED_CLOCKS cells.v ghost.v harness.v
 read_slang --ignore-assertions --top ssp_frame_assembly ssp_pkg.sv ssp_frame_assembly.sv ssp_clock_gate.sv bind.sv
 hierarchy -top frame_check
-order: cutpoint -blackbox
-actions: cutpoint -blackbox
+~room: cutpoint -blackbox
 prep -flatten -top frame_check
 
 [files]
@@ -43,3 +52,4 @@ bind.sv
 ../../../rtl/ssp_clock_gate.sv
 rtl: ../../../rtl/ssp_frame_assembly.sv
 control: ssp_frame_assembly.sv ${FRAME_CHECK_RELEASE_1_1}
+hazard: ssp_frame_assembly.sv ${FRAME_CHECK_HAZARD}

@@ -31,23 +31,47 @@ module frame_ghost (
   localparam [1:0] REQ_CHECK = 2'd1;
   localparam [1:0] REQ_COMMIT = 2'd2;
   localparam [1:0] RESOLVE_WAIT = 2'd2;
-  localparam [1:0] ACTION_WAIT = 2'd2;
-
-  integer i;
+  localparam [1:0] COMMIT_WAIT = 2'd2;
 
   // frame as the lane delivers it
   reg       frame_open;
   reg       frame_data;
   reg       frame_command;
   reg       frame_tag;
-  reg       header_done;
+  reg       frame_checked;
   reg [8:0] dword_count;
 
   wire live = rst_n && !lane_down;
   wire dword_taken = live && rx_valid && (rx_first || frame_open);
   wire header_now = dword_taken && !rx_first && frame_data && (dword_count == 9'd5);
-  wire data_end = live && rx_end && frame_open && frame_data && header_done;
+  wire data_end = live && rx_end && frame_open && frame_data && frame_checked;
   wire command_end = live && rx_end && frame_open && frame_command && frame_tag && rx_good && (dword_count >= 9'd13);
+
+  // requests at the port
+  wire check_request = req_valid && (req_op == REQ_CHECK);
+  wire commit_request = req_valid && (req_op == REQ_COMMIT);
+  wire alloc_request = req_valid && (req_op == REQ_ALLOC);
+  wire check_taken = live && check_request && req_ready;
+  wire commit_taken = live && commit_request && req_ready;
+  wire alloc_taken = live && alloc_request && req_ready;
+
+  // Number the DATA headers that find room, their checks and their results.
+  // A header finds room while no other header waits for its check to be
+  // taken, and a frame without room is not written.
+  reg [3:0] header_id;
+  reg [3:0] checked_id;
+  reg [3:0] answered_id;
+  reg [3:0] resolved_id;
+  reg [3:0] rtl_resolved_id;
+  reg [2:0] flight_count;
+  reg [2:0] stale_count;
+
+  wire       header_has_room = (header_id == checked_id) || check_taken;
+  wire [3:0] next_header_id = header_id + 4'd1;
+  wire [3:0] next_check_id = checked_id + 4'd1;
+  wire [3:0] next_answer_id = answered_id + 4'd1;
+  wire       fresh_result = live && check_valid && (stale_count == 3'd0);
+  wire [2:0] flight_next = flight_count + (check_taken ? 3'd1 : 3'd0) - (check_valid ? 3'd1 : 3'd0);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,167 +79,148 @@ module frame_ghost (
       frame_data <= 1'b0;
       frame_command <= 1'b0;
       frame_tag <= 1'b0;
-      header_done <= 1'b0;
+      frame_checked <= 1'b0;
       dword_count <= 9'd0;
     end else if (lane_down) begin
       frame_open <= 1'b0;
-      header_done <= 1'b0;
+      frame_checked <= 1'b0;
     end else if (dword_taken) begin
       if (rx_first) begin
         frame_open <= 1'b1;
         frame_data <= rx_type == FT_DATA;
         frame_command <= rx_type == FT_COMMAND;
         frame_tag <= pick_ok;
-        header_done <= 1'b0;
+        frame_checked <= 1'b0;
         dword_count <= 9'd1;
       end else if (dword_count != 9'h1FF) begin
         dword_count <= dword_count + 9'd1;
       end
       if (header_now) begin
-        header_done <= 1'b1;
+        frame_checked <= header_has_room;
       end
     end else if (rx_end) begin
       frame_open <= 1'b0;
     end
   end
 
-  // Number every DATA header. The n-th check accepted since the last lane
-  // loss belongs to the n-th header, and its result comes back in order.
-  reg [3:0]  header_id;
-  reg [3:0]  checked_id;
-  reg [31:0] header_offset [0:1];
-  reg [3:0]  asked_id [0:3];
-  reg [2:0]  asked_count;
+  // DATA frames by the parity of their number: header offset, result, end
+  reg [31:0] slot_offset [0:1];
+  reg        slot_result [0:1];
+  reg        slot_accept [0:1];
+  reg [12:0] slot_next_rel [0:1];
+  reg [12:0] slot_bytes [0:1];
+  reg        slot_ended [0:1];
+  reg        slot_good [0:1];
+  reg [8:0]  slot_dwords [0:1];
 
-  wire [3:0] next_check_id = checked_id + 4'd1;
-  wire       check_request = req_valid && (req_op == REQ_CHECK);
-  wire       check_taken = live && check_request && req_ready;
-  wire       commit_taken = live && req_valid && req_ready && (req_op == REQ_COMMIT);
-  wire       alloc_taken = live && req_valid && req_ready && (req_op == REQ_ALLOC);
-  wire       action_request = req_valid && ((req_op == REQ_ALLOC) || (req_op == REQ_COMMIT));
+  always @(posedge clk) begin
+    if (fresh_result) begin
+      slot_result[next_answer_id[0]] <= 1'b1;
+      slot_accept[next_answer_id[0]] <= check_accept;
+      slot_next_rel[next_answer_id[0]] <= check_next_rel;
+      slot_bytes[next_answer_id[0]] <= check_bytes;
+    end
+    if (data_end) begin
+      slot_ended[header_id[0]] <= 1'b1;
+      slot_good[header_id[0]] <= rx_good;
+      slot_dwords[header_id[0]] <= dword_count;
+    end
+    if (header_now && header_has_room) begin
+      slot_offset[next_header_id[0]] <= rx_offset;
+      slot_result[next_header_id[0]] <= 1'b0;
+      slot_ended[next_header_id[0]] <= 1'b0;
+    end
+  end
+
+  // The oldest frame not yet resolved decides once its own end is in and
+  // its own result is in or arriving. It resolves then if it drops, or when
+  // its commit is taken.
+  wire [3:0]  head_id = resolved_id + 4'd1;
+  wire        head_checked = resolved_id != checked_id;
+  wire        head_result_now = fresh_result && (next_answer_id == head_id);
+  wire        head_known = slot_result[head_id[0]];
+  wire        head_decided = live && head_checked && slot_ended[head_id[0]] && (head_known || head_result_now);
+  wire        head_accept = head_known ? slot_accept[head_id[0]] : check_accept;
+  wire [12:0] head_next_rel = head_known ? slot_next_rel[head_id[0]] : check_next_rel;
+  wire [12:0] head_bytes = head_known ? slot_bytes[head_id[0]] : check_bytes;
+  wire [8:0]  head_dwords = slot_dwords[head_id[0]];
+  wire [12:0] end_rel = head_next_rel + {2'd0, head_dwords, 2'd0} - 13'd24;
+  wire        end_fits = (head_dwords > 9'd6) && (end_rel <= head_bytes);
+  wire        head_commits = slot_good[head_id[0]] && head_accept && end_fits;
+  wire        commit_due = head_decided && head_commits;
+  wire        head_resolve = head_decided && (!head_commits || commit_taken);
+
+  // the frame that the RTL resolves next
+  wire [3:0]  rtl_head_id = rtl_resolved_id + 4'd1;
+  wire        rtl_head_ready = (rtl_resolved_id != checked_id) && slot_ended[rtl_head_id[0]]
+    && (slot_result[rtl_head_id[0]] || (fresh_result && (next_answer_id == rtl_head_id)));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_id <= 4'd0;
       checked_id <= 4'd0;
-    end else if (lane_down) begin
-      checked_id <= header_id;
+      answered_id <= 4'd0;
+      resolved_id <= 4'd0;
+      rtl_resolved_id <= 4'd0;
+      flight_count <= 3'd0;
+      stale_count <= 3'd0;
     end else begin
-      if (header_now) begin
-        header_id <= header_id + 4'd1;
-      end
-      if (check_taken) begin
-        checked_id <= next_check_id;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (header_now) begin
-      header_offset[header_id[0] ^ 1'b1] <= rx_offset;
-    end
-  end
-
-  // checks in flight, answered in order even across a lane loss
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      asked_count <= 3'd0;
-    end else begin
-      if (check_valid) begin
-        for (i = 0; i < 3; i = i + 1) begin
-          asked_id[i] <= asked_id[i + 1];
+      flight_count <= flight_next;
+      if (lane_down) begin
+        header_id <= 4'd0;
+        checked_id <= 4'd0;
+        answered_id <= 4'd0;
+        resolved_id <= 4'd0;
+        rtl_resolved_id <= 4'd0;
+        stale_count <= flight_next;
+      end else begin
+        if (check_valid && (stale_count != 3'd0)) begin
+          stale_count <= stale_count - 3'd1;
+        end
+        if (header_now && header_has_room) begin
+          header_id <= next_header_id;
+        end
+        if (check_taken) begin
+          checked_id <= next_check_id;
+        end
+        if (fresh_result) begin
+          answered_id <= next_answer_id;
+        end
+        if (head_resolve) begin
+          resolved_id <= head_id;
+        end
+        if (resolve) begin
+          rtl_resolved_id <= rtl_head_id;
         end
       end
-      if (check_taken) begin
-        asked_id[asked_count - (check_valid ? 3'd1 : 3'd0)] <= next_check_id;
-      end
-      asked_count <= asked_count + (check_taken ? 3'd1 : 3'd0) - (check_valid ? 3'd1 : 3'd0);
     end
   end
 
-  // the last result given to the lane
-  reg        result_seen;
-  reg [3:0]  result_id;
-  reg        result_accept;
-  reg [12:0] result_next_rel;
-  reg [12:0] result_bytes;
+  // cycles that a decided frame, its commit or an allocation waits
+  reg [1:0] resolve_wait;
+  reg [1:0] commit_idle;
+  reg [1:0] alloc_owed;
+
+  wire port_refused = req_valid && !req_ready;
+  wire commit_offered = commit_request || (alloc_request && (alloc_owed != 2'd0));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_seen <= 1'b0;
-    end else if (check_valid) begin
-      result_seen <= 1'b1;
-      result_id <= asked_id[0];
-      result_accept <= check_accept;
-      result_next_rel <= check_next_rel;
-      result_bytes <= check_bytes;
-    end
-  end
-
-  // DATA frames that ended and wait for their resolve
-  reg [1:0]  ended_count;
-  reg [3:0]  ended_id [0:1];
-  reg        ended_good [0:1];
-  reg [8:0]  ended_dwords [0:1];
-
-  wire       resolve_now = live && resolve;
-  wire [12:0] end_rel = result_next_rel + {2'd0, ended_dwords[0], 2'd0} - 13'd24;
-  wire       end_fits = (ended_dwords[0] > 9'd6) && (end_rel <= result_bytes);
-  wire       resolve_commits = resolve_now && ended_good[0] && result_accept && end_fits;
-  wire [1:0] ended_left = ended_count - (resolve_now ? 2'd1 : 2'd0);
-  wire [3:0] left_id = resolve_now ? ended_id[1] : ended_id[0];
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ended_count <= 2'd0;
-    end else if (lane_down) begin
-      ended_count <= 2'd0;
-    end else begin
-      if (resolve_now) begin
-        ended_id[0] <= ended_id[1];
-        ended_good[0] <= ended_good[1];
-        ended_dwords[0] <= ended_dwords[1];
-      end
-      if (data_end && (ended_left < 2'd2)) begin
-        ended_id[ended_left[0]] <= header_id;
-        ended_good[ended_left[0]] <= rx_good;
-        ended_dwords[ended_left[0]] <= dword_count;
-      end
-      ended_count <= ended_left + ((data_end && (ended_left < 2'd2)) ? 2'd1 : 2'd0);
-    end
-  end
-
-  // actions owed to the tag engine
-  reg        commit_owed;
-  reg [25:0] commit_value;
-  reg [1:0]  alloc_owed;
-  reg [1:0]  action_idle;
-  reg [1:0]  due_cycles;
-
-  wire result_due = (ended_count != 2'd0) && result_seen && (result_id == ended_id[0]);
-  wire action_owed = commit_owed || (alloc_owed != 2'd0);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_owed <= 1'b0;
+      resolve_wait <= 2'd0;
+      commit_idle <= 2'd0;
       alloc_owed <= 2'd0;
-      action_idle <= 2'd0;
-      due_cycles <= 2'd0;
     end else if (lane_down) begin
-      commit_owed <= 1'b0;
+      resolve_wait <= 2'd0;
+      commit_idle <= 2'd0;
       alloc_owed <= 2'd0;
-      action_idle <= 2'd0;
-      due_cycles <= 2'd0;
     end else begin
-      if (resolve_commits) begin
-        commit_owed <= 1'b1;
-        commit_value <= {result_next_rel, end_rel};
-      end else if (commit_taken) begin
-        commit_owed <= 1'b0;
+      if (!(rtl_head_ready && !resolve)) begin
+        resolve_wait <= 2'd0;
+      end else if (!port_refused && (resolve_wait != 2'd3)) begin
+        resolve_wait <= resolve_wait + 2'd1;
       end
+      commit_idle <= (commit_due && !commit_offered && (commit_idle != 2'd3)) ? commit_idle + 2'd1 : 2'd0;
       alloc_owed <= alloc_owed + (command_end ? 2'd1 : 2'd0) - ((alloc_taken && (alloc_owed != 2'd0)) ? 2'd1 : 2'd0);
-      action_idle <= (action_owed && !action_request && (action_idle != 2'd3)) ? action_idle + 2'd1 : 2'd0;
-      due_cycles <= (result_due && !resolve_now && (due_cycles != 2'd3)) ? due_cycles + 2'd1 : 2'd0;
     end
   end
 
@@ -223,40 +228,44 @@ module frame_ghost (
   always @* begin
     if (live) begin
 `ifdef ORDER
-      // each resolve uses the result of the ending frame's own check
+      // each resolve uses the ending frame's own result
       if (resolve) begin
-        own_result: assert (ended_count != 2'd0 && result_seen && result_id == ended_id[0]);
+        own_result: assert (rtl_head_ready);
       end
 
-      // an ended frame is resolved once its own result is back
-      resolve_due: assert (!(result_due && !resolve && (due_cycles == RESOLVE_WAIT)));
-      end_room: assert (!(data_end && (ended_left == 2'd2)));
+      // a frame with its end and result in resolves, the port permitting
+      resolve_due: assert (!(rtl_head_ready && !resolve && (resolve_wait == RESOLVE_WAIT)));
+      header_room: assert (!(header_now && !header_has_room));
 
-      // no check from a resolve that commits until its commit is taken
-      check_after_commit: assert (!(check_request && (commit_owed || resolve_commits || ((ended_left != 2'd0) && (left_id != next_check_id)))));
+      // no check from a committing decision until its commit is taken
+      check_after_commit: assert (!(check_request && commit_due));
 
-      // one commit at a time, each requested and taken once
-      commit_once: assert (!(resolve_commits && commit_owed && !commit_taken));
-      if (commit_taken) begin
-        commit_owed_first: assert (commit_owed);
+      // one commit a decision, requested at once and taken once
+      commit_once: assert (!(resolve && commit_due && (rtl_resolved_id != resolved_id)));
+      if (commit_request) begin
+        commit_owed_first: assert (commit_due);
       end
-      commit_kept: assert (!(commit_owed && !action_request && (action_idle == ACTION_WAIT)));
+      commit_kept: assert (!(commit_due && !commit_offered && (commit_idle == COMMIT_WAIT)));
 
-      // one check outstanding, each for a header of its own
+      // one check open, from its request to its frame's resolve, each for
+      // a header of its own and asked for as soon as it may be
+      if (check_request) begin
+        one_check: assert (resolved_id == checked_id);
+      end
       if (check_taken) begin
-        one_check: assert (asked_count == 3'd0);
-        check_header: assert (checked_id != header_id && req_value == header_offset[next_check_id[0]]);
+        check_header: assert ((header_id != checked_id) && (req_value == slot_offset[next_check_id[0]]));
       end
+      check_kept: assert (!((header_id != checked_id) && (resolved_id == checked_id) && !check_request && !(alloc_request && (alloc_owed != 2'd0))));
 `endif
 `ifdef ACTIONS
       // a commit carries its own frame's offsets, and no allocation is lost
-      if (commit_taken) begin
-        commit_own: assert (req_value[25:0] == commit_value);
+      if (commit_request && commit_due) begin
+        commit_own: assert (req_value[25:0] == {head_next_rel, end_rel});
       end
-      if (alloc_taken) begin
+      if (alloc_request) begin
         alloc_own: assert (alloc_owed != 2'd0);
       end
-      alloc_kept: assert (!(alloc_owed != 2'd0 && !action_request && (action_idle == ACTION_WAIT)));
+      alloc_kept: assert (!((alloc_owed != 2'd0) && !alloc_request));
 `endif
 `ifdef ROOM
       // the word queue never overflows

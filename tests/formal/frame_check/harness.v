@@ -1,125 +1,31 @@
 // Frame assembly proof harness
 
-`ifndef RESULT_WAIT
-`define RESULT_WAIT 4
+// Lane A is the real unit where its rules are checked or where it is asked for.
+`ifdef LANE_A
+`define LANE_A_UNIT
 `endif
-`ifndef WRITE_WAIT
-`define WRITE_WAIT 4
+`ifdef REAL_LANE_A
+`define LANE_A_UNIT
 `endif
 
-module frame_check (
-  input wire        any_clock,
-  input wire        any_lane_down,
-  input wire        any_rx_valid,
-  input wire [31:0] any_rx_data,
-  input wire        any_rx_first,
-  input wire        any_rx_end,
-  input wire        any_rx_good,
-  input wire [1:0]  any_credits,
-  input wire        any_pick_free,
-  input wire [5:0]  any_pick_index,
-  input wire        any_other_valid,
-  input wire        any_other_writes,
-  input wire        any_own_valid,
-  input wire        any_own_writes,
-  input wire        any_result_give,
-  input wire        any_check_accept,
-  input wire [15:0] any_check_pages,
-  input wire [12:0] any_check_next_rel,
-  input wire [12:0] any_check_bytes,
-  input wire        any_commit_ok,
-  input wire [4:0]  any_complete_entry,
-  input wire [5:0]  any_complete_tag,
-  input wire [2:0]  any_complete_pages,
-  input wire [1:0]  any_tsf_used,
-  input wire        any_wr_ready
+`ifndef PORT_WAIT
+`define PORT_WAIT 5
+`endif
+
+// Link framing of one lane
+module frame_link (
+  input wire clk,
+  input wire rst_n,
+  input wire lane_down,
+  input wire rx_valid,
+  input wire rx_first,
+  input wire rx_end
 );
 
-  localparam [1:0] REQ_CHECK = 2'd1;
-  localparam [1:0] REQ_COMMIT = 2'd2;
-
-  integer i;
-
-  // Drive the core clock with one edge every other step where the gated
-  // registers count. Elsewhere every step is a clock cycle of its own.
-`ifdef GATED_CLOCKS
-  reg clk = 1'b0;
-  always @($global_clock) begin
-    clk <= !clk;
-  end
-`else
-  wire clk = any_clock;
-`endif
-
-  // core reset for the first cycle
-  reg rst_n = 1'b0;
-  always @(posedge clk) begin
-    rst_n <= 1'b1;
-  end
-
-  // Take every free input through a register, so that it changes only at
-  // the clock edge, as the link's and the tag engine's outputs do.
-  reg        lane_down;
-  reg        rx_valid;
-  reg [31:0] rx_data;
-  reg        rx_first;
-  reg        rx_end;
-  reg        rx_good;
-  reg [1:0]  credits_outstanding;
-  reg        pick_free;
-  reg [5:0]  pick_index;
-  reg        other_valid;
-  reg        other_writes;
-  reg        own_valid;
-  reg        own_writes;
-  reg        result_give;
-  reg        check_accept;
-  reg [15:0] check_pages;
-  reg [12:0] check_next_rel;
-  reg [12:0] check_bytes;
-  reg        result_ok;
-  reg [4:0]  complete_entry;
-  reg [5:0]  complete_tag;
-  reg [2:0]  complete_pages;
-  reg [1:0]  tsf_used;
-  reg        write_offer;
-
-  always @(posedge clk) begin
-    lane_down <= any_lane_down;
-    rx_valid <= any_rx_valid;
-    rx_data <= any_rx_data;
-    rx_first <= any_rx_first;
-    rx_end <= any_rx_end;
-    rx_good <= any_rx_good;
-    credits_outstanding <= any_credits;
-    pick_free <= any_pick_free;
-    pick_index <= any_pick_index;
-    other_valid <= any_other_valid;
-    other_writes <= any_other_writes;
-    own_valid <= any_own_valid;
-    own_writes <= any_own_writes;
-    result_give <= any_result_give;
-    check_accept <= any_check_accept;
-    check_pages <= any_check_pages;
-    check_next_rel <= any_check_next_rel;
-    check_bytes <= any_check_bytes;
-    result_ok <= any_commit_ok;
-    complete_entry <= any_complete_entry;
-    complete_tag <= any_complete_tag;
-    complete_pages <= any_complete_pages;
-    tsf_used <= any_tsf_used;
-    write_offer <= any_wr_ready;
-  end
-
-  wire                req_valid;
-  wire                pick_req;
-  wire [1:0]          req_op;
-  wire [31:0]         req_value;
-
-  // Link framing: dwords only inside a frame, header first, and the end a
-  // cycle or more after the last dword. The framer passes a dword on only
-  // once it has seen the next one, so a first dword also comes two cycles or
-  // more after the end before it.
+  // Take dwords only inside a frame, header first, and the end a cycle or
+  // more after the last dword. The framer passes a dword on only once it
+  // has seen the next one, so a first dword also comes two cycles or more
+  // after the end before it.
   reg link_open;
   reg end_before;
 
@@ -147,34 +53,304 @@ module frame_check (
     end
   end
 
-  // tag engine port: a tag only for a COMMAND's first dword, as it asks
-  wire pick_ok = pick_req && pick_free;
+endmodule
 
-  // The port issues one operation a cycle into the engine's pipeline, lane A
-  // first, then this lane, then the engine's own work. Nothing is issued
-  // while an operation that writes the tag RAM is in the modify stage, three
-  // cycles after its issue. Lane A is taken at most twice in six cycles,
-  // because a lane sends a commit only on its check's result, four cycles
-  // after that check was taken, and it holds one action and one check.
-  reg [2:0] write_stage;
-  reg [4:0] other_taken;
-  wire      ram_free = !write_stage[2];
-  wire      other_grant = other_valid && ram_free;
-  wire      req_ready = req_valid && !lane_down && ram_free && !other_valid;
-  wire      request_taken = req_valid && req_ready;
-  wire      own_grant = !other_valid && !request_taken && ram_free && own_valid;
+// Lane A's use of the tag engine port
+module lane_a_rules (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       taken,
+  input wire [1:0] op
+);
+
+  localparam [1:0] REQ_ALLOC = 2'd0;
+  localparam [1:0] REQ_CHECK = 2'd1;
+  localparam [1:0] REQ_COMMIT = 2'd2;
+
+  // Follow lane A's open check and its last operations. A lane holds one
+  // check open until its frame resolves, four cycles or more after the
+  // check, and its allocation comes at the end of a COMMAND frame, far from
+  // any DATA frame's requests.
+  reg       check_open;
+  reg [2:0] check_age;
+  reg [3:0] taken_before;
+  reg [3:0] alloc_before;
+  reg       alloc_last;
+
+  wire check_now = taken && (op == REQ_CHECK);
+  wire commit_now = taken && (op == REQ_COMMIT);
+  wire alloc_now = taken && (op == REQ_ALLOC);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_stage <= 3'd0;
-      other_taken <= 5'd0;
+      check_open <= 1'b0;
+      check_age <= 3'd0;
+      taken_before <= 4'd0;
+      alloc_before <= 4'd0;
+      alloc_last <= 1'b0;
     end else begin
-      write_stage <= {write_stage[1:0], (other_grant && other_writes) || (request_taken && (req_op != REQ_CHECK)) || (own_grant && own_writes)};
-      other_taken <= {other_taken[3:0], other_grant};
+      taken_before <= {taken_before[2:0], taken};
+      alloc_before <= {alloc_before[2:0], alloc_now};
+      if (taken) begin
+        alloc_last <= alloc_now;
+      end
+      if (check_now) begin
+        check_open <= 1'b1;
+        check_age <= 3'd1;
+      end else if (commit_now) begin
+        check_open <= 1'b0;
+      end else if (check_age != 3'd7) begin
+        check_age <= check_age + 3'd1;
+      end
     end
   end
 
-  // count this lane's refusals in a row, five at most
+  always @* begin
+    if (rst_n) begin
+`ifdef LANE_A_UNIT
+      lane_a_op: assert (!taken || (op != 2'd3));
+      lane_a_commit: assert (!(commit_now && !(check_open && (check_age >= 3'd4))));
+      lane_a_check: assert (!(check_now && check_open && (check_age < 3'd5)));
+      lane_a_alloc: assert (!(alloc_now && (taken_before != 4'd0)));
+      lane_a_after_alloc: assert (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
+`else
+      assume (!taken || (op != 2'd3));
+      assume (!(commit_now && !(check_open && (check_age >= 3'd4))));
+      assume (!(check_now && check_open && (check_age < 3'd5)));
+      assume (!(alloc_now && (taken_before != 4'd0)));
+      assume (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
+`endif
+    end
+  end
+
+endmodule
+
+module frame_check (
+  input wire        any_clock,
+  input wire        any_lane_down,
+  input wire        any_rx_valid,
+  input wire [31:0] any_rx_data,
+  input wire        any_rx_first,
+  input wire        any_rx_end,
+  input wire        any_rx_good,
+  input wire        any_a_lane_down,
+  input wire        any_a_rx_valid,
+  input wire [31:0] any_a_rx_data,
+  input wire        any_a_rx_first,
+  input wire        any_a_rx_end,
+  input wire        any_a_rx_good,
+  input wire        any_a_pick_free,
+  input wire        any_a_taken,
+  input wire [1:0]  any_a_op,
+  input wire [1:0]  any_credits,
+  input wire        any_pick_free,
+  input wire [5:0]  any_pick_index,
+  input wire        any_other_valid,
+  input wire        any_other_writes,
+  input wire        any_check_accept,
+  input wire [15:0] any_check_pages,
+  input wire [12:0] any_check_next_rel,
+  input wire [12:0] any_check_bytes,
+  input wire        any_commit_ok,
+  input wire [4:0]  any_complete_entry,
+  input wire [5:0]  any_complete_tag,
+  input wire [2:0]  any_complete_pages,
+  input wire [1:0]  any_tsf_used,
+  input wire        any_bank_grant
+);
+
+  localparam [1:0] REQ_CHECK = 2'd1;
+  localparam [1:0] REQ_COMMIT = 2'd2;
+
+  // Drive the core clock with one edge every other step where the gated
+  // registers count. Elsewhere every step is a clock cycle of its own.
+`ifdef GATED_CLOCKS
+  reg clk = 1'b0;
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+`else
+  wire clk = any_clock;
+`endif
+
+  // core reset for the first cycle
+  reg rst_n = 1'b0;
+  always @(posedge clk) begin
+    rst_n <= 1'b1;
+  end
+
+  // Take every free input through a register, so that it changes only at
+  // the clock edge, as the link's and the tag engine's outputs do.
+  reg        lane_down;
+  reg        rx_valid;
+  reg [31:0] rx_data;
+  reg        rx_first;
+  reg        rx_end;
+  reg        rx_good;
+  reg        a_lane_down;
+  reg        a_rx_valid;
+  reg [31:0] a_rx_data;
+  reg        a_rx_first;
+  reg        a_rx_end;
+  reg        a_rx_good;
+  reg        a_pick_free;
+  reg        a_taken_free;
+  reg [1:0]  a_op_free;
+  reg [1:0]  credits_outstanding;
+  reg        pick_free;
+  reg [5:0]  pick_index;
+  reg        other_valid;
+  reg        other_writes;
+  reg        check_accept;
+  reg [15:0] check_pages;
+  reg [12:0] check_next_rel;
+  reg [12:0] check_bytes;
+  reg        commit_ok;
+  reg [4:0]  complete_entry;
+  reg [5:0]  complete_tag;
+  reg [2:0]  complete_pages;
+  reg [1:0]  tsf_used;
+  reg        bank_grant;
+
+  always @(posedge clk) begin
+    lane_down <= any_lane_down;
+    rx_valid <= any_rx_valid;
+    rx_data <= any_rx_data;
+    rx_first <= any_rx_first;
+    rx_end <= any_rx_end;
+    rx_good <= any_rx_good;
+    a_lane_down <= any_a_lane_down;
+    a_rx_valid <= any_a_rx_valid;
+    a_rx_data <= any_a_rx_data;
+    a_rx_first <= any_a_rx_first;
+    a_rx_end <= any_a_rx_end;
+    a_rx_good <= any_a_rx_good;
+    a_pick_free <= any_a_pick_free;
+    a_taken_free <= any_a_taken;
+    a_op_free <= any_a_op;
+    credits_outstanding <= any_credits;
+    pick_free <= any_pick_free;
+    pick_index <= any_pick_index;
+    other_valid <= any_other_valid;
+    other_writes <= any_other_writes;
+    check_accept <= any_check_accept;
+    check_pages <= any_check_pages;
+    check_next_rel <= any_check_next_rel;
+    check_bytes <= any_check_bytes;
+    commit_ok <= any_commit_ok;
+    complete_entry <= any_complete_entry;
+    complete_tag <= any_complete_tag;
+    complete_pages <= any_complete_pages;
+    tsf_used <= any_tsf_used;
+    bank_grant <= any_bank_grant;
+  end
+
+  frame_link u_link_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lane_down(a_lane_down),
+    .rx_valid(a_rx_valid),
+    .rx_first(a_rx_first),
+    .rx_end(a_rx_end)
+  );
+
+  frame_link u_link_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lane_down(lane_down),
+    .rx_valid(rx_valid),
+    .rx_first(rx_first),
+    .rx_end(rx_end)
+  );
+
+  wire        a_req_valid;
+  wire [1:0]  a_req_op;
+  wire        a_pick_req;
+  wire        req_valid;
+  wire [1:0]  req_op;
+  wire        pick_req;
+  wire        wr_valid;
+
+  // tags only for a COMMAND's first dword, as each lane asks
+  wire a_pick_ok = a_pick_req && a_pick_free;
+  wire pick_ok = pick_req && pick_free;
+
+  // Issue one operation a cycle while the tag RAM port is free: lane A's
+  // frame assembly, then lane B's, then frame build, grants and the engine's
+  // own work. An operation that writes the RAM takes the port in stage 3.
+  // Lane A is the real unit where its own rules are checked, and elsewhere
+  // a free source held to those rules.
+  reg  [2:0] stage_writes;
+  reg  [2:0] stage_check_a;
+  reg  [2:0] stage_check_b;
+  reg  [2:0] stage_commit_a;
+  reg  [2:0] stage_commit_b;
+  wire       ram_free = !stage_writes[2];
+`ifdef LANE_A_UNIT
+  wire       a_req_ready = a_req_valid && !a_lane_down && ram_free;
+`ifdef LANE_A
+  wire       req_ready = 1'b0;
+  assign     req_valid = 1'b0;
+  assign     req_op = REQ_CHECK;
+  assign     pick_req = 1'b0;
+  assign     wr_valid = 1'b0;
+`else
+  wire       req_ready = req_valid && !lane_down && ram_free && !a_req_ready;
+`endif
+`else
+  wire       a_req_ready = a_taken_free && ram_free;
+  wire       req_ready = req_valid && !lane_down && ram_free && !a_req_ready;
+  assign     a_req_valid = a_req_ready;
+  assign     a_req_op = a_op_free;
+`endif
+  wire       other_taken = other_valid && ram_free && !a_req_ready && !req_ready;
+  wire       issue_writes = (a_req_ready && (a_req_op != REQ_CHECK)) || (req_ready && (req_op != REQ_CHECK)) || (other_taken && other_writes);
+
+  lane_a_rules u_lane_a_rules (
+    .clk(clk),
+    .rst_n(rst_n),
+    .taken(a_req_ready),
+    .op(a_req_op)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_writes <= 3'd0;
+      stage_check_a <= 3'd0;
+      stage_check_b <= 3'd0;
+      stage_commit_a <= 3'd0;
+      stage_commit_b <= 3'd0;
+    end else begin
+      stage_writes <= {stage_writes[1:0], issue_writes};
+      stage_check_a <= {stage_check_a[1:0], a_req_ready && (a_req_op == REQ_CHECK)};
+      stage_check_b <= {stage_check_b[1:0], req_ready && (req_op == REQ_CHECK)};
+      stage_commit_a <= {stage_commit_a[1:0], a_req_ready && (a_req_op == REQ_COMMIT)};
+      stage_commit_b <= {stage_commit_b[1:0], req_ready && (req_op == REQ_COMMIT)};
+    end
+  end
+
+  // Register each result out of stage 3, four cycles after its issue, also
+  // for a lane that went down since.
+  reg a_check_valid;
+  reg a_commit_valid;
+  reg check_valid;
+  reg commit_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_check_valid <= 1'b0;
+      a_commit_valid <= 1'b0;
+      check_valid <= 1'b0;
+      commit_valid <= 1'b0;
+    end else begin
+      a_check_valid <= stage_check_a[2];
+      a_commit_valid <= stage_commit_a[2];
+      check_valid <= stage_check_b[2];
+      commit_valid <= stage_commit_b[2];
+    end
+  end
+
+  // count lane B's refusals in a row
   reg [3:0] port_refused;
 
   always @(posedge clk or negedge rst_n) begin
@@ -189,75 +365,92 @@ module frame_check (
 
   always @* begin
     if (rst_n) begin
-      assume (!(other_grant && ((other_taken[0] + other_taken[1] + other_taken[2] + other_taken[3] + other_taken[4]) > 1)));
-      port_wait: assert (port_refused <= 4'd5);
-      cover (port_refused == 4'd5);
+      port_wait: assert (port_refused <= `PORT_WAIT);
+      cover (port_refused == `PORT_WAIT);
     end
   end
 
-  // Results leave in request order, each 1 to RESULT_WAIT cycles after its
-  // request was taken. The pipeline holds four requests, and the results of
-  // a lane that went down still come back, as they do from the tag engine.
-  reg [1:0] asked_op [0:3];
-  reg [2:0] asked_age [0:3];
-  reg [2:0] asked_count;
-
-  wire      answer = (asked_count != 3'd0) && (result_give || (asked_age[0] == `RESULT_WAIT));
-  wire      check_valid = answer && (asked_op[0] == REQ_CHECK);
-  wire      commit_valid = answer && (asked_op[0] == REQ_COMMIT);
-  wire      commit_ok = result_ok;
-  wire      complete_valid = commit_valid && result_ok;
+  // Model lane B's two-entry queue at the data buffer: the port is ready
+  // while the spare entry is free, and the bank pops the head one to five
+  // cycles after it loads, refusing it four times at most.
+  reg       write_head;
+  reg       write_spare;
+  reg [2:0] head_refused;
+  wire      wr_ready = !write_spare;
+  wire      write_push = wr_valid && wr_ready;
+  wire      head_pop = write_head && (bank_grant || (head_refused == 3'd4));
+  wire      load_head = (write_push || write_spare) && (!write_head || head_pop);
+  wire      load_spare = write_push && write_head && !head_pop;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      asked_count <= 3'd0;
+      write_head <= 1'b0;
+      write_spare <= 1'b0;
+      head_refused <= 3'd0;
     end else begin
-      for (i = 0; i < 4; i = i + 1) begin
-        asked_age[i] <= asked_age[i] + 3'd1;
-      end
-      if (answer) begin
-        for (i = 0; i < 3; i = i + 1) begin
-          asked_op[i] <= asked_op[i + 1];
-          asked_age[i] <= asked_age[i + 1] + 3'd1;
-        end
-      end
-      if (request_taken) begin
-        asked_op[asked_count - (answer ? 3'd1 : 3'd0)] <= req_op;
-        asked_age[asked_count - (answer ? 3'd1 : 3'd0)] <= 3'd1;
-      end
-      asked_count <= asked_count + (request_taken ? 3'd1 : 3'd0) - (answer ? 3'd1 : 3'd0);
+      write_head <= load_head || (write_head && !head_pop);
+      write_spare <= load_spare || (write_spare && !load_head);
+      head_refused <= (write_head && !head_pop) ? head_refused + 3'd1 : 3'd0;
     end
   end
 
-  // The deadline keeps the pipeline within its four places.
-  always @* begin
-    if (rst_n) begin
-      pipeline_room: assert (!(request_taken && (asked_count == 3'd4) && !answer));
-    end
-  end
+`ifdef LANE_A_UNIT
+  ssp_frame_assembly u_lane_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .lane_down(a_lane_down),
+    .rx_valid(a_rx_valid),
+    .rx_data(a_rx_data),
+    .rx_first(a_rx_first),
+    .rx_end(a_rx_end),
+    .rx_good(a_rx_good),
+    .rx_credit_ok(),
+    .credits_outstanding(credits_outstanding),
+    .pick_req(a_pick_req),
+    .pick_ok(a_pick_ok),
+    .pick_index(pick_index),
+    .unpick_valid(),
+    .unpick_index(),
+    .unpick_late_valid(),
+    .unpick_late_index(),
+    .req_valid(a_req_valid),
+    .req_ready(a_req_ready),
+    .req_op(a_req_op),
+    .req_index(),
+    .req_tag(),
+    .req_gen(),
+    .req_value(),
+    .check_valid(a_check_valid),
+    .check_accept(check_accept),
+    .check_pages(check_pages),
+    .check_next_rel(check_next_rel),
+    .check_bytes(check_bytes),
+    .commit_valid(a_commit_valid),
+    .commit_ok(commit_ok),
+    .complete_valid(a_commit_valid && commit_ok),
+    .complete_entry(complete_entry),
+    .complete_tag(complete_tag),
+    .complete_pages(complete_pages),
+    .done_valid(),
+    .done_entry(),
+    .done_tag(),
+    .done_pages(),
+    .tsf_push(),
+    .tsf_tag(),
+    .tsf_used(tsf_used),
+    .wr_valid(),
+    .wr_ready(1'b1),
+    .wr_addr(),
+    .wr_data(),
+    .wr_mask(),
+    .ev_command(),
+    .ev_data_frame(),
+    .ev_data_dropped()
+  );
+`endif
 
-  // Data buffer write port: a write is refused for at most WRITE_WAIT cycles
-  // in a row, and a run of refusals is followed by as many cycles of room.
-  reg [2:0] write_wait;
-  reg [2:0] write_room;
-  wire      wr_ready = write_offer || (write_wait == `WRITE_WAIT) || (write_room != 3'd0);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_wait <= 3'd0;
-      write_room <= 3'd0;
-    end else if (!wr_ready) begin
-      write_wait <= write_wait + 3'd1;
-    end else begin
-      write_wait <= 3'd0;
-      if (write_wait != 3'd0) begin
-        write_room <= write_wait - 3'd1;
-      end else if (write_room != 3'd0) begin
-        write_room <= write_room - 3'd1;
-      end
-    end
-  end
-
+`ifndef LANE_A
   ssp_frame_assembly u_assembly (
     .clk(clk),
     .rst_n(rst_n),
@@ -283,7 +476,7 @@ module frame_check (
     .req_index(),
     .req_tag(),
     .req_gen(),
-    .req_value(req_value),
+    .req_value(),
     .check_valid(check_valid),
     .check_accept(check_accept),
     .check_pages(check_pages),
@@ -291,7 +484,7 @@ module frame_check (
     .check_bytes(check_bytes),
     .commit_valid(commit_valid),
     .commit_ok(commit_ok),
-    .complete_valid(complete_valid),
+    .complete_valid(commit_valid && commit_ok),
     .complete_entry(complete_entry),
     .complete_tag(complete_tag),
     .complete_pages(complete_pages),
@@ -302,7 +495,7 @@ module frame_check (
     .tsf_push(),
     .tsf_tag(),
     .tsf_used(tsf_used),
-    .wr_valid(),
+    .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_addr(),
     .wr_data(),
@@ -311,5 +504,7 @@ module frame_check (
     .ev_data_frame(),
     .ev_data_dropped()
   );
+
+`endif
 
 endmodule

@@ -28,6 +28,18 @@ if ! git -C "$root" show 483e5c4:rtl/ssp_frame_assembly.sv > "$FRAME_CHECK_RELEA
   exit 1
 fi
 
+# Make the control that lets a check out while its frame's commit waits,
+# from the RTL at run time, and stop if either edit no longer applies.
+export FRAME_CHECK_HAZARD="$build/sources/ssp_frame_assembly_hazard.sv"
+sed -e 's/assign check_held = check_open;/assign check_held = check_open \&\& !decided;/' \
+  -e 's/assign commit_want = decided \&\& frame_commits;/assign commit_want = decided \&\& frame_commits \&\& !(check_want \&\& !check_held);/' \
+  "$root/rtl/ssp_frame_assembly.sv" > "$FRAME_CHECK_HAZARD"
+if [ "$(diff "$root/rtl/ssp_frame_assembly.sv" "$FRAME_CHECK_HAZARD" | grep -c '^>')" -ne 2 ]; then
+  echo "FAIL the check hazard control could not be made from rtl/ssp_frame_assembly.sv"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # Each proof must end PASS and each control FAIL with a counterexample. An
 # error, a time-out or an unknown result counts as a failure either way.
 run_task() {
@@ -70,13 +82,17 @@ run_each() {
   done
 }
 
+run_task lane_a PASS
+run_task lane_a_release_1_1 FAIL
+run_task port_wait PASS
 run_task frame_check PASS
+run_task frame_check_real PASS
 run_task frame_room PASS
 run_task frame_actions PASS
-run_task port_wait PASS
 run_task release_1_1 FAIL
-run_each release_1_1_each own_result resolve_due end_room check_after_commit commit_once commit_owed_first commit_kept one_check check_header
+run_each release_1_1_each own_result commit_once commit_kept one_check check_header check_after_commit commit_owed_first resolve_due
 run_each release_1_1_actions commit_own alloc_kept
+run_each check_before_commit check_after_commit
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
