@@ -56,45 +56,123 @@ module frame_link (
 endmodule
 
 // Lane A's use of the tag engine port
+`ifdef LANE_A_UNIT
+`define LANE_A_RULE assert
+`else
+`define LANE_A_RULE assume
+`endif
+
 module lane_a_rules (
   input wire       clk,
   input wire       rst_n,
+  input wire       lane_down,
+  input wire       rx_valid,
+  input wire       rx_first,
+  input wire [7:0] rx_type,
+  input wire       rx_end,
+  input wire       valid,
   input wire       taken,
   input wire [1:0] op
 );
 
+  localparam [7:0] FT_DATA = 8'h01;
   localparam [1:0] REQ_ALLOC = 2'd0;
   localparam [1:0] REQ_CHECK = 2'd1;
   localparam [1:0] REQ_COMMIT = 2'd2;
 
-  // Follow lane A's open check and its last operations. A lane holds one
-  // check open until its frame resolves, four cycles or more after the
-  // check, and its allocation comes at the end of a COMMAND frame, far from
-  // any DATA frame's requests.
+  // Follow lane A's DATA headers and ends on its link, its open check and
+  // its refused request. A check's result comes exactly four cycles after
+  // the check is taken, so a commit first asked for later than that was
+  // decided on its own frame's end, the first end after its header.
+  reg       frame_data;
+  reg [2:0] dword_index;
+  reg       header_waiting;
+  reg       header_ended;
+  reg       open_ended;
+  reg       own_end_before;
+  reg       command_end_before;
   reg       check_open;
   reg [2:0] check_age;
+  reg       refused;
+  reg [1:0] refused_op;
   reg [3:0] taken_before;
   reg [3:0] alloc_before;
   reg       alloc_last;
 
+  wire up = rst_n && !lane_down;
+  wire header_now = up && rx_valid && !rx_first && frame_data && (dword_index == 3'd4);
+  wire check_request = up && valid && (op == REQ_CHECK);
+  wire commit_request = up && valid && (op == REQ_COMMIT);
+  wire alloc_request = up && valid && (op == REQ_ALLOC);
   wire check_now = taken && (op == REQ_CHECK);
   wire commit_now = taken && (op == REQ_COMMIT);
   wire alloc_now = taken && (op == REQ_ALLOC);
+  wire commit_first = commit_request && !(refused && (refused_op == REQ_COMMIT));
+  wire alloc_first = alloc_request && !(refused && (refused_op == REQ_ALLOC));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_data <= 1'b0;
+      dword_index <= 3'd0;
+      header_waiting <= 1'b0;
+      header_ended <= 1'b0;
+      open_ended <= 1'b0;
+      own_end_before <= 1'b0;
+      command_end_before <= 1'b0;
       check_open <= 1'b0;
       check_age <= 3'd0;
+      refused <= 1'b0;
+      refused_op <= REQ_ALLOC;
       taken_before <= 4'd0;
       alloc_before <= 4'd0;
       alloc_last <= 1'b0;
     end else begin
+      own_end_before <= up && rx_end && check_open && !open_ended;
+      command_end_before <= up && rx_end && !frame_data;
+      refused <= up && valid && !taken;
+      refused_op <= op;
       taken_before <= {taken_before[2:0], taken};
       alloc_before <= {alloc_before[2:0], alloc_now};
       if (taken) begin
         alloc_last <= alloc_now;
       end
+
+      // count the dwords up to the header
+      if (!up) begin
+        frame_data <= 1'b0;
+      end else if (rx_valid && rx_first) begin
+        frame_data <= rx_type == FT_DATA;
+        dword_index <= 3'd0;
+      end else if (rx_valid && (dword_index != 3'd7)) begin
+        dword_index <= dword_index + 3'd1;
+      end
+
+      // Keep one header waiting for its check, since a header that finds
+      // another one waiting is not written.
+      if (!up) begin
+        header_waiting <= 1'b0;
+      end else if (header_now && (!header_waiting || check_now)) begin
+        header_waiting <= 1'b1;
+      end else if (check_now) begin
+        header_waiting <= 1'b0;
+      end
+      if (header_now) begin
+        header_ended <= 1'b0;
+      end else if (rx_end) begin
+        header_ended <= 1'b1;
+      end
+
+      // mark the end of the open check's own frame
       if (check_now) begin
+        open_ended <= header_ended || rx_end;
+      end else if (rx_end) begin
+        open_ended <= 1'b1;
+      end
+
+      // age of the open check
+      if (!up) begin
+        check_open <= 1'b0;
+      end else if (check_now) begin
         check_open <= 1'b1;
         check_age <= 3'd1;
       end else if (commit_now) begin
@@ -105,21 +183,19 @@ module lane_a_rules (
     end
   end
 
+  // A request stays until it is taken, and only an allocation can take
+  // its place, since each of the three has a register of its own.
   always @* begin
-    if (rst_n) begin
-`ifdef LANE_A_UNIT
-      lane_a_op: assert (!taken || (op != 2'd3));
-      lane_a_commit: assert (!(commit_now && !(check_open && (check_age >= 3'd4))));
-      lane_a_check: assert (!(check_now && check_open && (check_age < 3'd5)));
-      lane_a_alloc: assert (!(alloc_now && (taken_before != 4'd0)));
-      lane_a_after_alloc: assert (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
-`else
-      assume (!taken || (op != 2'd3));
-      assume (!(commit_now && !(check_open && (check_age >= 3'd4))));
-      assume (!(check_now && check_open && (check_age < 3'd5)));
-      assume (!(alloc_now && (taken_before != 4'd0)));
-      assume (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
-`endif
+    if (up) begin
+      lane_a_op: `LANE_A_RULE (!valid || (op != 2'd3));
+      lane_a_kept: `LANE_A_RULE (!(refused && !(valid && ((op == refused_op) || (op == REQ_ALLOC)))));
+      lane_a_header: `LANE_A_RULE (!(check_request && !header_waiting));
+      lane_a_check: `LANE_A_RULE (!(check_request && check_open && (check_age < 3'd5)));
+      lane_a_commit: `LANE_A_RULE (!(commit_request && !(check_open && (check_age >= 3'd4))));
+      lane_a_commit_end: `LANE_A_RULE (!(commit_first && (check_age > 3'd4) && !own_end_before));
+      lane_a_alloc_end: `LANE_A_RULE (!(alloc_first && !command_end_before));
+      lane_a_alloc: `LANE_A_RULE (!(alloc_now && (taken_before != 4'd0)));
+      lane_a_after_alloc: `LANE_A_RULE (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
     end
   end
 
@@ -140,7 +216,7 @@ module frame_check (
   input wire        any_a_rx_end,
   input wire        any_a_rx_good,
   input wire        any_a_pick_free,
-  input wire        any_a_taken,
+  input wire        any_a_valid,
   input wire [1:0]  any_a_op,
   input wire [1:0]  any_credits,
   input wire        any_pick_free,
@@ -194,7 +270,7 @@ module frame_check (
   reg        a_rx_end;
   reg        a_rx_good;
   reg        a_pick_free;
-  reg        a_taken_free;
+  reg        a_valid_free;
   reg [1:0]  a_op_free;
   reg [1:0]  credits_outstanding;
   reg        pick_free;
@@ -226,7 +302,7 @@ module frame_check (
     a_rx_end <= any_a_rx_end;
     a_rx_good <= any_a_rx_good;
     a_pick_free <= any_a_pick_free;
-    a_taken_free <= any_a_taken;
+    a_valid_free <= any_a_valid;
     a_op_free <= any_a_op;
     credits_outstanding <= any_credits;
     pick_free <= any_pick_free;
@@ -298,9 +374,9 @@ module frame_check (
   wire       req_ready = req_valid && !lane_down && ram_free && !a_req_ready;
 `endif
 `else
-  wire       a_req_ready = a_taken_free && ram_free;
+  wire       a_req_ready = a_req_valid && !a_lane_down && ram_free;
   wire       req_ready = req_valid && !lane_down && ram_free && !a_req_ready;
-  assign     a_req_valid = a_req_ready;
+  assign     a_req_valid = a_valid_free;
   assign     a_req_op = a_op_free;
 `endif
   wire       other_taken = other_valid && ram_free && !a_req_ready && !req_ready;
@@ -309,6 +385,12 @@ module frame_check (
   lane_a_rules u_lane_a_rules (
     .clk(clk),
     .rst_n(rst_n),
+    .lane_down(a_lane_down),
+    .rx_valid(a_rx_valid),
+    .rx_first(a_rx_first),
+    .rx_type(a_rx_data[31:24]),
+    .rx_end(a_rx_end),
+    .valid(a_req_valid),
     .taken(a_req_ready),
     .op(a_req_op)
   );
