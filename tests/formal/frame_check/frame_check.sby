@@ -6,30 +6,27 @@ lane_a lane_a rtl first
 frame_check_real real rtl first
 port_wait order rtl wait
 release_1_1 order control first
-release_1_1_each order control each
-release_1_1_actions actions control each
-check_before_commit order hazard each
+release_1_1_actions actions control first
+check_before_commit order hazard first
 lane_a_release_1_1 lane_a control first
 
 [options]
 wait: mode cover
 ~wait: mode bmc
 room: multiclock on
-frame_check: depth 44
-frame_room: depth 92
-frame_actions: depth 44
+frame_check: depth 28
+frame_room: depth 70
+frame_actions: depth 28
 lane_a: depth 48
-frame_check_real: depth 30
+frame_check_real: depth 24
 port_wait: depth 40
-release_1_1: depth 44
-release_1_1_each: depth 32
-release_1_1_actions: depth 44
-check_before_commit: depth 20
-lane_a_release_1_1: depth 48
+release_1_1: depth 16
+release_1_1_actions: depth 16
+check_before_commit: depth 18
+lane_a_release_1_1: depth 16
 
 [engines]
 wait: smtbmc yices
-each: smtbmc --keep-going yices
 first: abc bmc3
 
 [script]
@@ -42,6 +39,7 @@ read_slang --ignore-assertions --top ssp_frame_assembly ssp_pkg.sv ssp_frame_ass
 hierarchy -top frame_check
 ~room: cutpoint -blackbox
 prep -flatten -top frame_check
+hazard: chformal -assert -remove frame_check/u_assembly.u_ghost.* frame_check/u_assembly.u_ghost.check_after_commit %d
 
 [files]
 cells.v

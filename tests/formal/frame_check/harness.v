@@ -82,14 +82,14 @@ module lane_a_rules (
 
   // Follow lane A's DATA headers and ends on its link, its open check and
   // its refused request. A check's result comes exactly four cycles after
-  // the check is taken, so a commit first asked for later than that was
-  // decided on its own frame's end, the first end after its header.
+  // the check is taken, and its frame is decided once that result and the
+  // frame's own end, the first end after its header, are both in.
   reg       frame_data;
   reg [2:0] dword_index;
   reg       header_waiting;
   reg       header_ended;
   reg       open_ended;
-  reg       own_end_before;
+  reg       decided_before;
   reg       command_end_before;
   reg       check_open;
   reg [2:0] check_age;
@@ -109,6 +109,7 @@ module lane_a_rules (
   wire alloc_now = taken && (op == REQ_ALLOC);
   wire commit_first = commit_request && !(refused && (refused_op == REQ_COMMIT));
   wire alloc_first = alloc_request && !(refused && (refused_op == REQ_ALLOC));
+  wire decided_now = check_open && open_ended && (check_age >= 3'd4) && !decided_before;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +118,7 @@ module lane_a_rules (
       header_waiting <= 1'b0;
       header_ended <= 1'b0;
       open_ended <= 1'b0;
-      own_end_before <= 1'b0;
+      decided_before <= 1'b0;
       command_end_before <= 1'b0;
       check_open <= 1'b0;
       check_age <= 3'd0;
@@ -127,7 +128,6 @@ module lane_a_rules (
       alloc_before <= 4'd0;
       alloc_last <= 1'b0;
     end else begin
-      own_end_before <= up && rx_end && check_open && !open_ended;
       command_end_before <= up && rx_end && !frame_data;
       refused <= up && valid && !taken;
       refused_op <= op;
@@ -156,10 +156,30 @@ module lane_a_rules (
       end else if (check_now) begin
         header_waiting <= 1'b0;
       end
-      if (header_now) begin
+      if (header_now && (!header_waiting || check_now)) begin
         header_ended <= 1'b0;
       end else if (rx_end) begin
         header_ended <= 1'b1;
+      end
+
+      // Age the open check, and close it at its commit or, for a frame
+      // that drops, in the cycle after its decision.
+      if (!up) begin
+        check_open <= 1'b0;
+      end else if (check_now) begin
+        check_open <= 1'b1;
+        check_age <= 3'd1;
+        decided_before <= 1'b0;
+      end else begin
+        if (commit_now || (decided_now && !commit_request)) begin
+          check_open <= 1'b0;
+        end
+        if (decided_now) begin
+          decided_before <= 1'b1;
+        end
+        if (check_age != 3'd7) begin
+          check_age <= check_age + 3'd1;
+        end
       end
 
       // mark the end of the open check's own frame
@@ -167,18 +187,6 @@ module lane_a_rules (
         open_ended <= header_ended || rx_end;
       end else if (rx_end) begin
         open_ended <= 1'b1;
-      end
-
-      // age of the open check
-      if (!up) begin
-        check_open <= 1'b0;
-      end else if (check_now) begin
-        check_open <= 1'b1;
-        check_age <= 3'd1;
-      end else if (commit_now) begin
-        check_open <= 1'b0;
-      end else if (check_age != 3'd7) begin
-        check_age <= check_age + 3'd1;
       end
     end
   end
@@ -190,9 +198,10 @@ module lane_a_rules (
       lane_a_op: `LANE_A_RULE (!valid || (op != 2'd3));
       lane_a_kept: `LANE_A_RULE (!(refused && !(valid && ((op == refused_op) || (op == REQ_ALLOC)))));
       lane_a_header: `LANE_A_RULE (!(check_request && !header_waiting));
-      lane_a_check: `LANE_A_RULE (!(check_request && check_open && (check_age < 3'd5)));
-      lane_a_commit: `LANE_A_RULE (!(commit_request && !(check_open && (check_age >= 3'd4))));
-      lane_a_commit_end: `LANE_A_RULE (!(commit_first && (check_age > 3'd4) && !own_end_before));
+      lane_a_check: `LANE_A_RULE (!(check_request && check_open));
+      lane_a_check_prompt: `LANE_A_RULE (!(header_waiting && !check_open && !valid));
+      lane_a_commit: `LANE_A_RULE (!(commit_request && !check_open));
+      lane_a_commit_decided: `LANE_A_RULE (!(commit_first && !decided_now));
       lane_a_alloc_end: `LANE_A_RULE (!(alloc_first && !command_end_before));
       lane_a_alloc: `LANE_A_RULE (!(alloc_now && (taken_before != 4'd0)));
       lane_a_after_alloc: `LANE_A_RULE (!(taken && ((alloc_before[2:0] != 3'd0) || (alloc_last && (op == REQ_COMMIT)))));
