@@ -9,6 +9,8 @@ release_1_1 order control first
 release_1_1_actions actions control first
 check_before_commit order hazard first
 lane_a_release_1_1 lane_a control first
+lane_a_check_late lane_a late first
+lane_a_request_lost lane_a lost first
 
 [options]
 wait: mode cover
@@ -24,6 +26,8 @@ release_1_1: depth 16
 release_1_1_actions: depth 16
 check_before_commit: depth 18
 lane_a_release_1_1: depth 16
+lane_a_check_late: depth 12
+lane_a_request_lost: depth 12
 
 [engines]
 wait: smtbmc yices
@@ -39,6 +43,7 @@ read_slang --ignore-assertions --top ssp_frame_assembly ssp_pkg.sv ssp_frame_ass
 hierarchy -top frame_check
 ~room: cutpoint -blackbox
 prep -flatten -top frame_check
+lost: chformal -assert -remove frame_check/u_lane_a_rules.* frame_check/u_lane_a_rules.lane_a_kept %d
 hazard: chformal -assert -remove frame_check/u_assembly.u_ghost.* frame_check/u_assembly.u_ghost.check_after_commit %d
 
 [files]
@@ -51,3 +56,5 @@ bind.sv
 rtl: ../../../rtl/ssp_frame_assembly.sv
 control: ssp_frame_assembly.sv ${FRAME_CHECK_RELEASE_1_1}
 hazard: ssp_frame_assembly.sv ${FRAME_CHECK_HAZARD}
+late: ssp_frame_assembly.sv ${FRAME_CHECK_LATE}
+lost: ssp_frame_assembly.sv ${FRAME_CHECK_LOST}

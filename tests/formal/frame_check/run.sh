@@ -40,6 +40,23 @@ if [ "$(diff "$root/rtl/ssp_frame_assembly.sv" "$FRAME_CHECK_HAZARD" | grep -c '
   exit 1
 fi
 
+# Make the lane A controls from the RTL in the same way. In the first a
+# waiting check is held while dwords arrive, and in the second a refused
+# check request is withdrawn while they arrive.
+export FRAME_CHECK_LATE="$build/sources/ssp_frame_assembly_check_late.sv"
+sed -e 's/assign check_held = check_open;/assign check_held = check_open || rx_valid;/' \
+  "$root/rtl/ssp_frame_assembly.sv" > "$FRAME_CHECK_LATE"
+export FRAME_CHECK_LOST="$build/sources/ssp_frame_assembly_request_lost.sv"
+sed -e 's/assign req_valid = action_want || commit_want || (check_want \&\& !check_held);/assign req_valid = action_want || commit_want || (check_want \&\& !check_held \&\& !rx_valid);/' \
+  "$root/rtl/ssp_frame_assembly.sv" > "$FRAME_CHECK_LOST"
+for control in "$FRAME_CHECK_LATE" "$FRAME_CHECK_LOST"; do
+  if [ "$(diff "$root/rtl/ssp_frame_assembly.sv" "$control" | grep -c '^>')" -ne 1 ]; then
+    echo "FAIL the lane A control $control could not be made from rtl/ssp_frame_assembly.sv"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
 # Each proof must end PASS and each control FAIL with a counterexample, on
 # the assertion named for it. An error, a time-out or an unknown result
 # counts as a failure either way.
@@ -93,6 +110,10 @@ start_task lane_a
 judge_task lane_a PASS
 start_task lane_a_release_1_1
 judge_task lane_a_release_1_1 FAIL lane_a_commit_decided
+start_task lane_a_check_late
+judge_task lane_a_check_late FAIL lane_a_check_prompt
+start_task lane_a_request_lost
+judge_task lane_a_request_lost FAIL lane_a_kept
 start_task port_wait
 judge_task port_wait PASS
 start_task release_1_1
