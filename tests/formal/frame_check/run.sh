@@ -124,10 +124,16 @@ start_task check_before_commit
 judge_task check_before_commit FAIL check_after_commit
 
 # The word queue does not hold under the write port's five-cycle bound
-# alone, so frame_room is recorded as a known miss that is not counted.
+# alone, so frame_room is recorded as a known miss that is not counted,
+# unless it ends without a result.
 start_task frame_room
 read_task frame_room
-echo "MISS frame_room: ${status:-no result} in ${seconds:-?} s, depth ${depth:-?}${failing:+, $failing}, known miss, not counted"
+if [ "$status" = PASS ] || [ "$status" = FAIL ]; then
+  echo "MISS frame_room: $status in ${seconds:-?} s, depth ${depth:-?}${failing:+, $failing}, known miss, not counted"
+else
+  echo "FAIL frame_room: ${status:-no result}, the known miss did not run, see $build/frame_room.log"
+  failed=$((failed + 1))
+fi
 
 echo "waiting for $long_tasks"
 wait
