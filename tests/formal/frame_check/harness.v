@@ -364,7 +364,7 @@ module frame_check (
   // frame assembly, then lane B's, then frame build, grants and the engine's
   // own work. An operation that writes the RAM takes the port in stage 3.
   // Lane A is the real unit where its own rules are checked, and elsewhere
-  // a free source held to those rules.
+  // a free requester held to those rules.
   reg  [2:0] stage_writes;
   reg  [2:0] stage_check_a;
   reg  [2:0] stage_check_b;
