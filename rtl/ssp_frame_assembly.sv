@@ -194,7 +194,7 @@ module ssp_frame_assembly
   logic [4:0]          hold_words [2];
   logic [3:0]          hold_settle [2];
   logic [4:0]          words_outstanding;
-  logic                hold_last;
+  logic [1:0]          hold_match;
   logic                hold_same;
   logic                hold_leaves;
 
@@ -672,11 +672,13 @@ module ssp_frame_assembly
     end
   end
 
-  // A report of the entry and tag that the last held report carries
-  // replaces it, since each report gives the pages complete so far.
-  assign hold_last = hold_valid[1] ? 1'b1 : 1'b0;
-  assign hold_same = complete_valid && hold_valid[hold_last] && (hold_entry[hold_last] == complete_entry)
-    && (hold_tag[hold_last] == complete_tag);
+  // A report of the entry and tag that a held report carries replaces it,
+  // since each report gives the pages complete so far.
+  for (genvar h = 0; h < 2; h++) begin : g_hold_match
+    assign hold_match[h] = complete_valid && hold_valid[h] && (hold_entry[h] == complete_entry)
+      && (hold_tag[h] == complete_tag);
+  end
+  assign hold_same = hold_match != 2'b00;
   assign hold_leaves = hold_valid[0] && (hold_words[0] == '0) && (hold_settle[0] == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -708,7 +710,7 @@ module ssp_frame_assembly
           end
         end
       end
-      if (hold_leaves && !(hold_same && !hold_last)) begin
+      if (hold_leaves && !hold_match[0]) begin
         done_valid <= 1'b1;
         done_entry <= hold_entry[0];
         done_tag <= hold_tag[0];
@@ -720,7 +722,7 @@ module ssp_frame_assembly
         hold_words[0] <= (hold_words[1] > 5'(finished)) ? hold_words[1] - 5'(finished) : 5'd0;
         hold_settle[0] <= hold_settle[1];
         hold_valid[1] <= 1'b0;
-        if (hold_same) begin
+        if (hold_match[1]) begin
           hold_pages[0] <= complete_pages;
           hold_words[0] <= words_outstanding;
           hold_settle[0] <= 4'(SETTLE_CYCLES);
@@ -733,9 +735,9 @@ module ssp_frame_assembly
           hold_settle[hold_valid[1]] <= 4'(SETTLE_CYCLES);
         end
       end else if (hold_same) begin
-        hold_pages[hold_last] <= complete_pages;
-        hold_words[hold_last] <= words_outstanding;
-        hold_settle[hold_last] <= 4'(SETTLE_CYCLES);
+        hold_pages[hold_match[1]] <= complete_pages;
+        hold_words[hold_match[1]] <= words_outstanding;
+        hold_settle[hold_match[1]] <= 4'(SETTLE_CYCLES);
       end else if (complete_valid) begin
         hold_valid[hold_valid[0]] <= 1'b1;
         hold_entry[hold_valid[0]] <= complete_entry;
