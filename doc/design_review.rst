@@ -307,7 +307,7 @@ The plan of release 1.1 (a bounded connection close with BREAK, and the data
 reader's rate in the banks, placed and routed into the final database of
 release 1.0) was reviewed in the same way before its RTL was written.
 E-R1 to E-R5 are serious, E-m1 to E-m3 minor. Each new test was first seen
-to fail on the release 1.0 RTL (``make eco-tests-1v0``). The system
+to fail on the release 1.0 RTL (``make tests-on-releases`` keeps them so). The system
 testbench's close tests (close_timeout, close_break, close_cuts and
 close_resets) run one after another in its run link_rules_close, the unit
 tests are named by their bench, and the message model's variants are those
@@ -420,6 +420,87 @@ that ``make model`` requires to fail.
        connection.
      - close_timeout (CLOSE dropped on the line, then OPEN), link unit tests
        open_in_close_wait_accepted and open_in_close_wait_rejected
+
+Release 1.2 frame check and new layout
+--------------------------------------
+
+The plan of release 1.2 (each DATA frame decided on its own check, tests
+for the two surviving mutants, and the whole block laid out again at the
+same outline) was reviewed in the same way before its RTL was written.
+F-R1 to F-R3 are serious, F-m1 to F-m3 minor. Each new test was first seen
+to fail on the RTL that the finding names, and ``make tests-on-releases``
+keeps it so (``tests/fail_on_release.txt``). The proofs are those of
+``make formal``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-R1
+     - Back-to-back DATA frames with one payload dword on lane B, with
+       frame N-1's check delayed 3 cycles at the tag engine's port: a held
+       header would stall the receive stream, which has no stall input, so
+       dwords are dropped, the frame fails its CRC and the resent frame
+       meets the same timing.
+     - serious
+     - The receive stream never stalls. Only the next header's check and,
+       if that frame ends first, its length and CRC flag wait, and the
+       payload goes on into the word queue. The Specification (section
+       Frame check) derives the longest wait against the queue's 8 words.
+     - frame assembly unit test short_frame_burst (fails on release 1.1);
+       system run frame_check in link_errors; proof frame_check
+       (``header_room``, ``own_result``, ``resolve_due``) to 28 cycles;
+       the RTL's ``queue_room`` in ``make bench-assertions``. The proof
+       frame_room is a known miss: the write port's sustained rate is not
+       derived (tests/formal/frame_check/README.rst).
+   * - F-R2
+     - With N-1's check delayed 5 cycles, N's check released at N-1's
+       resolve reads the context before N-1's commit writes the next
+       offset, so the good frame N and every later frame of the burst are
+       rejected.
+     - serious
+     - A frame that commits resolves when the tag engine takes its commit,
+       and the held check is taken one cycle later at the earliest.
+     - proof frame_check (``check_after_commit``), with the control
+       check_before_commit (a copy whose check goes ahead of the commit),
+       which fails at step 16; unit tests end_meets_resolve and
+       short_frame_burst (both fail on release 1.1)
+   * - F-R3
+     - Margins taken from single routed runs would likely be missed by a
+       fresh layout that passes every limit.
+     - serious
+     - The release condition is every locked limit, 52% utilization and
+       margins better than release 1.1's. The aims are setup +0.100 ns at
+       the slow corner and hold and removal +0.015 ns at the fast corner in
+       both modes, core insertion 2.85 ns and skew 0.50 ns.
+     - release run RUN12 (run record RUN12, section Margins)
+   * - F-m1
+     - The hold and removal aim named the slow corner, while the tightest
+       hold lies at the fast corner.
+     - minor
+     - The aim is at the fast corner in both modes.
+     - release run RUN12, ``make margins``
+   * - F-m2
+     - The test of the bad DATA frame that ends the cycle after its header
+       with the port busy cannot fail on release 1.1, which fixed it.
+     - minor
+     - It is seen to fail on release 1.0's RTL.
+     - unit test bad_frame_port_busy and system run frame_check, both
+       listed under release 1.0
+   * - F-m3
+     - The data buffer bench's bound of 2,000 words in 3,000 cycles misses
+       the bank arbiter mutant on one bank, since the reader still gets
+       about 2,400 words.
+     - minor
+     - The bench checks every bank arbiter's grant against the pointer rule
+       in every cycle.
+     - ``make buffer-mutants``: the mutant of each of the eight banks fails
+       the check at its own bank (tests/unit/buffer/README.rst)
 
 Changes from the plan
 ---------------------

@@ -38,6 +38,11 @@ Run every target from the repository root. Results go to ``build/synth``,
    * - ``make check-layout``
      - Holds the placed DEF and ``flow/settings.tcl`` to the floorplan and
        scan rules below.
+   * - ``make check-channels``
+     - Measures the cell density of each SRAM channel on the placed DEF,
+       where the bank pairs' input registers and arbiters sit, and fails
+       above 0.70 (``check-channels-fails`` gives it a limit of 0.50, which
+       it must fail).
    * - ``make equivalence``
      - Proves the placed netlist equal to the RTL.
    * - ``make early``
@@ -314,8 +319,15 @@ broke the pin's load limit.
 
 After the scan stitch, every port gets a buffer, ``repair_design`` buffers
 the high-fanout nets (the scan enable among them) with slews held to 0.75 ns,
-and the placement is legalized. Setup is then
-repaired on the legal placement, once, with ideal clocks.
+and the placement is legalized. Repair gives every tied SRAM pin a tie cell
+of its own, about 1,400 of them in the bank and tag RAM channels, so up to
+eight neighbouring test inputs of one kind on a macro edge, within 45 um,
+then share the tie nearest their middle, which later repair leaves alone
+(1,216 ties fewer, 0.20% of the core). Setup is then repaired on the legal
+placement, once, with ideal clocks. Every repair from here gives slack
+beyond its margin back for area, a setting that the database keeps: on
+release 1.2's RTL the final utilization went from 52.50% to 51.88% with both
+steps (run record RUN12, section How the layout got here).
 
 Checks
 ------
@@ -473,9 +485,11 @@ Metal1 to Metal5. It writes ``build/flow/7_route.odb`` and fails on any
 violation that the router leaves.
 
 ``flow/eco.tcl`` is the ECO stage on that routed database. It repairs setup
-and hold on extracted parasitics, with 0.2 ns of setup margin because
-sign-off extracts with 1.12 times the nominal capacitance at the slow corner,
-and reroutes only the nets that the repair changes. It then fills the rows
+and hold on extracted parasitics, with 0.4 ns of setup margin because
+sign-off extracts with 1.12 times the nominal capacitance at the slow corner
+(at a margin of 0.2 ns a first routed run of release 1.2 kept +0.216 ns by
+its own extraction and +0.001 ns at sign-off), and reroutes only the nets
+that the repair changes. It then fills the rows
 with filler cells alone, since decap cells break the kit's Metal1 spacing
 where they meet the rails, and writes ``build/flow/8_eco.def``, which the GDS,
 the hand-off views and sign-off read. When a later change leaves a few

@@ -523,6 +523,90 @@ What changes for the chip:
   The longest chain, and so the shift time, grows from 1,581 to 1,620
   flops.
 
+Release 1.2
+-----------
+
+Release 1.2 is laid out again from synthesis at release 1.0's outline, die,
+pin positions and order, macro placement and power grid. Its RTL is release
+1.1's with the frame check of the Specification (section Frame check). Its
+views come from the signed-off layout of run RUN12: ``make views`` writes
+them into ``build/flow/views`` from the final database and sign-off's
+parasitics. VIEWS_RESULT
+
+What changes for the chip:
+
+* The pins do not change. ``make check-views-pins`` compares the abstract's
+  pins with release 1.0's in name, direction, use, layer and shape
+  (``flow/release_1_0_pins.def``, taken from release 1.0's final DEF).
+* The netlist, the Liberty models, the SPEF and the SDCs are new, since
+  every cell is placed and routed again. Timing at the ports is within the
+  same budgets, and the hand-off SDCs name run RUN12.
+* Each DATA frame is decided on its own check result. A frame whose check
+  result returns after the next frame's header, or whose end falls in the
+  cycle in which the frame before it resolves, is now committed or dropped
+  by its own result, where release 1.1 could take the previous frame's
+  result or lose a commit. Back-to-back short DATA frames on both lanes all
+  commit. The ports' behaviour is otherwise that of release 1.1.
+* Scan chains are stitched again by location, so the chip's test patterns
+  must be generated again from the release 1.2 netlist. The register twins
+  of release 1.1's ECO are gone, and the core chains come back to about
+  release 1.0's length. Chain lengths, from the layout's scan stitch and
+  shifted through by ``make scan-shift`` on the final netlist of run
+  RUN12:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 18 18 20
+
+     * - Chain
+       - Clock
+       - Release 1.0
+       - Release 1.1
+       - Release 1.2
+     * - 0, 1
+       - ``core_clk``
+       - 1,581
+       - 1,580
+       - 1,583
+     * - 2
+       - ``core_clk``
+       - 1,581
+       - 1,588
+       - 1,583
+     * - 3
+       - ``core_clk``
+       - 1,581
+       - 1,584
+       - 1,583
+     * - 4
+       - ``core_clk``
+       - 1,581
+       - 1,581
+       - 1,583
+     * - 5
+       - ``core_clk``
+       - 1,581
+       - 1,620
+       - 1,583
+     * - 6
+       - ``core_clk``
+       - 1,581
+       - 1,583
+       - 1,583
+     * - 7
+       - ``core_clk``
+       - 1,578
+       - 1,578
+       - 1,579
+     * - 8 to 11
+       - ``rx_a_clk``, ``rx_b_clk``, ``tgt_clk``, ``hclk``
+       - 380, 380, 445, 280
+       - unchanged
+       - unchanged
+
+  The longest chain, and so the shift time, is 1,583 flops (release 1.1:
+  1,620).
+
 Not checked at block level
 --------------------------
 
