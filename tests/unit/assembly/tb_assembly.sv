@@ -441,8 +441,15 @@ module tb_assembly;
   localparam int BASE_KB = 2;
   localparam logic [15:0] PAGES [2] = '{16'h1937, 16'h4B2A};
 
-  int next_offset [2];
-  int expected_rel [2];
+  // a second write on lane B, from byte 10,240 and in pages of its own
+  localparam logic [5:0] OTHER_INDEX = 6'd17;
+  localparam logic [15:0] OTHER_TAG = 16'h2B77;
+  localparam logic [9:0] OTHER_GEN = 10'h0C6;
+  localparam logic [15:0] OTHER_PAGES = 16'h6C5D;
+  localparam int OTHER_BASE_KB = 10;
+
+  int next_offset [64];
+  int expected_rel [64];
 
   task automatic reset_unit();
     @(negedge clk);
@@ -465,51 +472,56 @@ module tb_assembly;
       delay_offsets[l].delete();
       written[l].delete();
       frame_serial = 0;
-      next_offset[l] = 1024 * BASE_KB;
-      expected_rel[l] = 0;
       for (int w = 0; w < 2048; w++) begin
         memory[l][w] = '0;
       end
     end
     for (int t = 0; t < 64; t++) begin
       contexts[t].active = 1'b0;
+      next_offset[t] = 1024 * BASE_KB;
+      expected_rel[t] = 0;
     end
     for (int l = 0; l < 2; l++) begin
       contexts[INDEX[l]] = '{1'b1, TAG[l], GEN[l], l, BASE_KB, PAGES[l], 4, 0};
     end
+    contexts[OTHER_INDEX] = '{1'b1, OTHER_TAG, OTHER_GEN, 1, OTHER_BASE_KB, OTHER_PAGES, 4, 0};
+    next_offset[OTHER_INDEX] = 1024 * OTHER_BASE_KB;
     wait_cycles(4);
     rst_n = 1'b1;
     wait_cycles(4);
   endtask
 
-  // A frame of the lane's burst. Kinds: good at the next offset, or with a
-  // wrong offset, a damaged TAG or a bad CRC. The reference decides each
-  // frame as the specification says: on its own check alone.
-  function automatic frame_t make_frame(input int lane, input string kind, input int dwords);
+  // A frame of the lane's burst, or of lane B's second write. Kinds: good at
+  // the next offset, or with a wrong offset, a damaged TAG or a bad CRC. The
+  // reference decides each frame as the specification says: on its own check
+  // alone.
+  function automatic frame_t make_frame(input int lane, input string kind, input int dwords, input bit other_write = 1'b0);
     frame_t f;
+    int t;
     frame_serial++;
     f.lane = lane;
     f.serial = frame_serial;
-    f.tag = TAG[lane];
-    f.index = INDEX[lane];
-    f.gen = GEN[lane];
-    f.offset = next_offset[lane];
+    f.tag = other_write ? OTHER_TAG : TAG[lane];
+    f.index = other_write ? OTHER_INDEX : INDEX[lane];
+    f.gen = other_write ? OTHER_GEN : GEN[lane];
+    t = int'(f.index);
+    f.offset = next_offset[t];
     f.dwords = dwords;
     f.good = 1'b1;
     case (kind)
-      "wrong_offset": f.offset = next_offset[lane] + 8;
-      "wrong_tag": f.tag = TAG[lane] ^ 16'h0100;
+      "wrong_offset": f.offset = next_offset[t] + 8;
+      "wrong_tag": f.tag = f.tag ^ 16'h0100;
       "bad_crc": f.good = 1'b0;
       default: begin
       end
     endcase
     f.check_passes = (kind != "wrong_offset") && (kind != "wrong_tag");
     f.commits = f.good && f.check_passes && (dwords > 0);
-    f.start_rel = expected_rel[lane];
-    f.end_rel = expected_rel[lane] + 4 * dwords;
+    f.start_rel = expected_rel[t];
+    f.end_rel = expected_rel[t] + 4 * dwords;
     if (f.commits) begin
-      next_offset[lane] += 4 * dwords;
-      expected_rel[lane] += 4 * dwords;
+      next_offset[t] += 4 * dwords;
+      expected_rel[t] += 4 * dwords;
     end
     sent[lane].push_back(f);
     return f;
@@ -557,10 +569,14 @@ module tb_assembly;
           if (break_expected && (commit_count == 1)) begin
             end_rel += 4;
           end
-          check((int'(s.value[25:13]) == f.start_rel) && (int'(s.value[12:0]) == end_rel) && (s.index == f.index) && (s.tag == f.tag) && (s.gen == f.gen),
+          check((int'(s.value[25:13]) == f.start_rel) && (int'(s.value[12:0]) == end_rel),
                 $sformatf("%s lane %0d: COMMIT request %0d at cycle %0d has start %0d end %0d, frame %0d needs start %0d end %0d",
                           label, lane, commit_count, taken_cycle[lane][r], s.value[25:13], s.value[12:0],
                           f.serial, f.start_rel, end_rel));
+          check((s.index == f.index) && (s.tag == f.tag) && (s.gen == f.gen),
+                $sformatf("%s lane %0d: COMMIT request %0d at cycle %0d carries index %0d TAG %h generation %h, frame %0d has index %0d TAG %h generation %h",
+                          label, lane, commit_count, taken_cycle[lane][r], s.index, s.tag, s.gen, f.serial, f.index,
+                          f.tag, f.gen));
         end
         commit_count++;
       end
@@ -628,7 +644,7 @@ module tb_assembly;
             logic [31:0] want;
             rel = sent[lane][f].start_rel + 4 * i;
             word = rel / 8;
-            addr = {PAGES[lane][4 * (word / 128) +: 4], 7'(word % 128)};
+            addr = {contexts[sent[lane][f].index].pages[4 * (word / 128) +: 4], 7'(word % 128)};
             got = (rel % 8 == 0) ? memory[lane][addr][63:32] : memory[lane][addr][31:0];
             want = payload_dword(lane, sent[lane][f].serial, sent[lane][f].offset + 4 * i);
             if (break_expected && (f == 0) && (i == 0)) begin
@@ -807,6 +823,54 @@ module tb_assembly;
     finish_test("bad_frame_port_busy");
   endtask
 
+  // Two writes on lane B whose DATA frames alternate, one payload dword for
+  // the first and second_dwords for the second. The check of each frame of
+  // the first write is held, and from 4 cycles on the next frame's header,
+  // which is the other write's, reaches the check registers before the
+  // COMMIT of the frame ahead is taken. Each COMMIT must still carry its own
+  // frame's index, TAG and generation.
+  localparam int INTERLEAVED_PAIRS = 6;
+
+  task automatic run_interleaved(input string name, input int second_dwords, input int max_delay);
+    $display("test %s: %0d frame pairs of two writes alternating on lane B, 1 and %0d dwords, the first write's checks held 0 to %0d cycles",
+             name, INTERLEAVED_PAIRS, second_dwords, max_delay);
+    for (int delay = 0; delay <= max_delay; delay++) begin
+      frame_t frames [2][$];
+      int errors_before;
+      reset_unit();
+      gap_cycles = 2;
+      for (int k = 0; k < 2 * INTERLEAVED_PAIRS; k++) begin
+        frames[0].push_back(make_frame(0, "good", 1));
+      end
+      for (int k = 0; k < INTERLEAVED_PAIRS; k++) begin
+        frames[1].push_back(make_frame(1, "good", 1));
+        frames[1].push_back(make_frame(1, "good", second_dwords, 1'b1));
+      end
+      for (int k = 0; k < 2 * INTERLEAVED_PAIRS; k += 2) begin
+        delay_offsets[1].push_back(frames[1][k].offset);
+      end
+      delay_cycles[1] = delay;
+      errors_before = errors;
+      fork
+        drive_frames(0, frames[0]);
+        drive_frames(1, frames[1]);
+      join
+      settle();
+      check(checks_delayed[1] == ((delay > 0) ? INTERLEAVED_PAIRS : 0), $sformatf("delay %0d: %0d of the first write's checks held",
+                                                                              delay, checks_delayed[1]));
+      check(contexts[INDEX[1]].next_rel == 4 * INTERLEAVED_PAIRS, $sformatf("delay %0d: the first write's context ends at %0d",
+                                                                         delay, contexts[INDEX[1]].next_rel));
+      check(contexts[OTHER_INDEX].next_rel == 4 * second_dwords * INTERLEAVED_PAIRS,
+            $sformatf("delay %0d: the second write's context ends at %0d", delay, contexts[OTHER_INDEX].next_rel));
+      check_lane(0, $sformatf("delay %0d", delay));
+      check_lane(1, $sformatf("delay %0d", delay));
+      if (errors != errors_before) begin
+        $display("  the first write's checks held %0d cycles: %0d errors", delay, errors - errors_before);
+      end
+    end
+    finish_test(name);
+  endtask
+
   initial begin
     if ($test$plusargs("break_expected")) begin
       break_expected = 1'b1;
@@ -830,6 +894,8 @@ module tb_assembly;
     if ((test_name == "all") || (test_name == "end_meets_resolve")) test_end_meets_resolve();
     if ((test_name == "all") || (test_name == "short_frame_burst")) test_short_frame_burst();
     if ((test_name == "all") || (test_name == "bad_frame_port_busy")) test_bad_frame_port_busy();
+    if ((test_name == "all") || (test_name == "interleaved_commands")) run_interleaved("interleaved_commands", 8, 7);
+    if ((test_name == "all") || (test_name == "interleaved_short_frames")) run_interleaved("interleaved_short_frames", 2, 6);
     if ((passed + failed) == 0) begin
       $display("FAIL unknown test %s", test_name);
       failed++;
