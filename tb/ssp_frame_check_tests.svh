@@ -44,6 +44,46 @@
       progress($sformatf("%s: every short frame committed, its data at the backend in order", label));
   endtask
 
+  // Two writes on lane B whose DATA frames alternate, one dword for the first
+  // and two for the second, back to back while lane A's one-dword frames
+  // run alongside. Each commit must carry its own frame's tag and index, and
+  // the page reports of the two writes alternate.
+  task automatic frame_check_interleaved(string label, int lane_a_bytes, int lane_b_bytes);
+    ssp_command busy;
+    ssp_command first;
+    ssp_command second;
+    int switches_before;
+    int errors_before = errors;
+    u_init_b.hold_data = 1;
+    busy = issue(0, OP_WRITE10, lane_a_bytes, 4);
+    first = issue(1, OP_WRITE10, lane_b_bytes, 4);
+    second = issue(1, OP_WRITE10, lane_b_bytes, 8);
+    progress($sformatf("%s: %0d bytes on lane A, two writes of %0d bytes in 4- and 8-byte DATA frames on lane B", label,
+                       lane_a_bytes, lane_b_bytes));
+
+    // release lane B's data once both writes have their first burst
+    while (first.xfer_rdys == 0 || second.xfer_rdys == 0 || busy.xfer_rdys == 0) core_cycles(8);
+    switches_before = u_init_b.data_switches;
+    u_init_b.hold_data = 0;
+    wait_quiet(200.0);
+    progress($sformatf("%s: %0d of lane B's DATA frames followed the other write's", label,
+                       u_init_b.data_switches - switches_before));
+    if (u_init_b.data_switches - switches_before < 2 * (lane_b_bytes / 8))
+      fail($sformatf("%s: lane B's DATA frames switched writes %0d times, expected %0d at least", label,
+                     u_init_b.data_switches - switches_before, 2 * (lane_b_bytes / 8)));
+    if (busy.state != CMD_DONE || busy.data_next != busy.length)
+      fail($sformatf("%s: lane A's write ended %s with %0d of %0d bytes at the backend", label, busy.state.name(),
+                     busy.data_next, busy.length));
+    if (first.state != CMD_DONE || first.data_next != first.length)
+      fail($sformatf("%s: lane B's first write ended %s with %0d of %0d bytes at the backend", label,
+                     first.state.name(), first.data_next, first.length));
+    if (second.state != CMD_DONE || second.data_next != second.length)
+      fail($sformatf("%s: lane B's second write ended %s with %0d of %0d bytes at the backend", label,
+                     second.state.name(), second.data_next, second.length));
+    if (errors == errors_before)
+      progress($sformatf("%s: both writes committed frame by frame, their data at the backend in order", label));
+  endtask
+
   task automatic test_frame_check();
     progress("DATA frame checks with the tag engine's port busy");
     u_backend.response_delay_max = 20;
@@ -53,5 +93,8 @@
 
     // short frames back to back, wrong offsets among them
     frame_check_burst("wrong offsets", 2048, 2048, 0, 24);
+
+    // short frames of two writes alternating on lane B
+    frame_check_interleaved("interleaved writes", 2048, 1024);
     final_checks();
   endtask

@@ -147,6 +147,8 @@ module ssp_initiator #(
   ssp_frame resend[$];
   ssp_frame late[$];
   int data_turn = 0;
+  ssp_command last_data_command = null;
+  int data_switches = 0;
   int stalled_cycles = 0;
   localparam int STALL_LIMIT = 200;
   bit command_turn = 0;
@@ -470,6 +472,9 @@ module ssp_initiator #(
       if (command.send_offset + bytes > end_offset) bytes = end_offset - command.send_offset;
       frame = data_frame(command, command.send_offset, bytes, command.transfer_tag, command.serial);
       command.send_offset += bytes;
+      // count DATA frames that follow another command's
+      if (last_data_command != null && last_data_command != command) data_switches++;
+      last_data_command = command;
       if (corrupt_next_frames > 0) begin
         corrupt_next_frames--;
         frame.flip_dword = $urandom_range(frame.content.size() - 1);
