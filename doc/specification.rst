@@ -1335,8 +1335,13 @@ findings.
   and a slower port would cost a frame and a transport retry, not data.
 * The two-entry hold of complete-page reports in frame assembly merges
   reports of one command, so back-to-back short frames of one command fit.
-  Reports of three commands within a hold's time would overflow it (RTL
-  assertion ``hold_room``); no bench reaches that case.
+  A report merges only with the last one held, so reports that alternate
+  between two commands on one lane overflow it (RTL assertion
+  ``hold_room``). The frame assembly unit test ``interleaved_short_frames``
+  reaches this with one- and two-dword DATA frames of two writes back to
+  back on lane B. Whether a report is then lost or only late has not been
+  checked. The system bench's frame_check run, with 4- and 8-byte frames of
+  two writes, does not reach it.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a
