@@ -246,6 +246,16 @@ Known weaknesses of release 1.1:
   and leaves the other seven banks to carry the reader's rate (not run on
   the data buffer's unit bench), and release 1.0's response read valid
   flag.
+- Sign-off's mutants check at commit 8755551 (lock, design, bench, coverage
+  and mutants only) caught 100% (30 of 30) of all mutants and 90% (18 of 20)
+  of the control mutants. Two control mutants survive the system bench.
+  One never resets the data buffer's response read valid flag. The other
+  loads lane B's `issued_index`, `issued_gen` and `issued_tag` in every
+  cycle but the one in which the check is taken, so that a COMMIT carries
+  the fields of the latest DATA header. The system bench cannot make a
+  check wait long enough through the ports for the next header to arrive
+  first, and the frame assembly unit test `interleaved_commands` catches it
+  (tests/unit/assembly).
 - The close rests on three rules of the initiator, and a BREAK drops the
   target's unsent ACK and NAK (specification, section Open points).
 - Sign-off builds the bench without the RTL's assertions. Built with them
