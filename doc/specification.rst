@@ -1333,15 +1333,23 @@ findings.
   frame is not written, which the port wait bound of section Frame check
   excludes; the proof's port model rests on the tag engine's issue order,
   and a slower port would cost a frame and a transport retry, not data.
-* The two-entry hold of complete-page reports in frame assembly merges
-  reports of one command, so back-to-back short frames of one command fit.
-  A report merges only with the last one held, so reports that alternate
-  between two commands on one lane overflow it (RTL assertion
-  ``hold_room``). The frame assembly unit test ``interleaved_short_frames``
-  reaches this with one- and two-dword DATA frames of two writes back to
-  back on lane B. Whether a report is then lost or only late has not been
-  checked. The system bench's frame_check run, with 4- and 8-byte frames of
-  two writes, does not reach it.
+* The two-entry hold of complete-page reports in frame assembly merges a
+  report into a held report of the same command in either place, so
+  back-to-back short frames of one command, and of two commands that
+  alternate on one lane (frame assembly unit test
+  ``interleaved_short_frames``), fit. Reports of three commands within a
+  hold's time would overflow it (RTL assertion ``hold_room``); no bench
+  reaches that case.
+* A mutant of lane B's frame assembly that loads the open check's index,
+  TAG and generation in every cycle but the one in which its check is taken
+  survives sign-off's mutants check: the COMMIT then carries the latest
+  header's fields, which differ only where the next frame of another
+  command arrives before the COMMIT is taken. The frame assembly unit test
+  ``interleaved_commands`` catches it from a check delay of 4 cycles. The
+  system bench's frame_check run alternates the DATA frames of two writes
+  on lane B, but through the ports lane B's checks waited 1 cycle at most
+  and each COMMIT was taken before the next header, so it does not reach
+  the case.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a
