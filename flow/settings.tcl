@@ -91,7 +91,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 7
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
-set hold_margin 0.1
+# Hold repair keeps 0.08 ns: at 0.1 ns release 1.2's final layout held
+# 0.05 ns at sign-off's fast corner and missed the 52% utilization by its
+# hold cells, 55,000 um2 of them.
+set hold_margin 0.08
 
 # load the kit and the design's views, at the slow corner or at several
 proc load_views {{corners slow}} {
