@@ -1265,10 +1265,12 @@ the release 1.0 RTL with a patch that bounds the connection close and adds
 BREAK (section Ordering and replay rules) and lets each bank's rotation
 pointer favour the data reader (section Bank interleave). Release 1.2 lays
 the block out again from synthesis. Its ``rtl/`` is release 1.0's RTL with
-release 1.1's patch applied (commit 483e5c4) and the frame check of section
-Frame check (commit a2fedc9), which fixes the frame assembly unit tests
-late_result_wrong_offset, end_meets_resolve and short_frame_burst. The RTL
-of release 1.2 is frozen at commit RTL_FREEZE_12.
+release 1.1's patch applied (commit 483e5c4), then the frame check of
+section Frame check (commit a2fedc9, which fixes the frame assembly unit
+tests late_result_wrong_offset, end_meets_resolve and short_frame_burst)
+and the page report hold's merge in either place (commit 9632261, which
+fixes interleaved_short_frames). The RTL of release 1.2 is frozen at commit
+9632261.
 
 Open points
 -----------
