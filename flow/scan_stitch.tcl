@@ -146,6 +146,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {[llength [$old_net getITerms]] == 0} {
       odb::dbNet_destroy $old_net
+    } else {
+      # A net left with the port's name, behind the buffer that synthesis put
+      # before the port, reads as the port to a tool that goes by the DEF's
+      # names, and repair may later hang loads on it.
+      $old_net rename "scan_out_${chain}_constant"
     }
   }
   $out_term connect [output_net [lindex $order end]]
