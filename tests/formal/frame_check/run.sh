@@ -20,7 +20,9 @@ done
 
 # Take release 1.1's frame assembly from its commit for the control, so
 # that no copy of it is kept beside the RTL.
+# Take the build folder as an absolute path, since each task runs from here.
 mkdir -p "$build/sources"
+build=$(cd "$build" && pwd)
 export FRAME_CHECK_RELEASE_1_1="$build/sources/ssp_frame_assembly_1_1.sv"
 if ! git -C "$root" show 483e5c4:rtl/ssp_frame_assembly.sv > "$FRAME_CHECK_RELEASE_1_1"; then
   echo "FAIL release 1.1's frame assembly could not be read from commit 483e5c4"
