@@ -116,7 +116,11 @@ module buffer_tb;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter_probe
     assign arbiter_request[bank] = u_dut.g_bank[bank].u_arbiter.request;
+`ifdef PLAIN_ARBITER
+    assign arbiter_urgent[bank] = '0;
+`else
     assign arbiter_urgent[bank] = u_dut.g_bank[bank].u_arbiter.urgent;
+`endif
     assign arbiter_grant[bank] = u_dut.g_bank[bank].u_arbiter.grant;
   end
 
@@ -547,7 +551,13 @@ module buffer_tb;
     end
 
     // bank grants against the pointer rule
+    // An arbiter of plain rotation, as release 1.0 has, has no pointer rule
+    // to check.
+`ifdef PLAIN_ARBITER
+    if (1'b0) begin
+`else
     if (rst_n) begin
+`endif
       check_arbiters();
     end else begin
       reset_arbiter_rule();

@@ -47,9 +47,15 @@ for source in "${sources[@]}"; do
     exit 1
   fi
 done
+# leave the pointer rule check out for an arbiter without urgent inputs
+defines=(-DFUNCTIONAL)
+if ! grep -q "urgent" "$rtl/ssp_bank_arbiter.sv"; then
+  echo "the arbiter in $rtl has no urgent inputs: plain rotation, no pointer rule check"
+  defines+=(-DPLAIN_ARBITER)
+fi
 mkdir -p "$build"
 echo "building the data buffer testbench from $rtl in $build"
-if ! timeout 600 verilator --binary --timing --assert -j "$jobs" --threads 1 -DFUNCTIONAL \
+if ! timeout 600 verilator --binary --timing --assert -j "$jobs" --threads 1 "${defines[@]}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module buffer_tb --Mdir "$build/obj" -o buffer_tb \
     "${sources[@]}" > "$build/build.log" 2>&1; then
