@@ -2,7 +2,7 @@
 # Installed tools of the build
 
 missing=0
-for tool in make python3 sha256sum patch verilator openroad klayout signoff gatesyn laypnr eqcheck poppy; do
+for tool in make python3 sha256sum patch git verilator sby yosys yosys-abc yices-smt2 openroad klayout signoff gatesyn laypnr eqcheck poppy; do
   if ! command -v "$tool" > /dev/null; then
     echo "tools: $tool is not installed"
     missing=1
