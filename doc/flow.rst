@@ -327,7 +327,7 @@ then share the tie nearest their middle, which later repair leaves alone
 placement, once, with ideal clocks. Every repair from here gives slack
 beyond its margin back for area, a setting that the database keeps: on
 release 1.2's RTL the final utilization went from 52.50% to 51.88% with both
-steps (run record RUN12, section How the layout got here).
+steps (run record route_1a794c7, section How the layout got here).
 
 Checks
 ------
@@ -787,7 +787,7 @@ stages are these.
        ``.v``; ``eco-gds`` merges the GDS.
 
 With no patch in ``eco/``, the stages give release 1.2's final DEF again,
-byte for byte (run record r12_RUN, section ECO start).
+byte for byte (run record route_1a794c7, section ECO start).
 
 What is not done yet
 --------------------

@@ -529,7 +529,7 @@ Release 1.2
 Release 1.2 is laid out again from synthesis at release 1.0's outline, die,
 pin positions and order, macro placement and power grid. Its RTL is release
 1.1's with the frame check of the Specification (section Frame check). Its
-views come from the signed-off layout of run RUN12: ``make views`` writes
+views come from the signed-off layout of run route_1a794c7: ``make views`` writes
 them into ``build/flow/views`` from the final database and sign-off's
 parasitics. VIEWS_RESULT
 
@@ -540,7 +540,7 @@ What changes for the chip:
   (``flow/release_1_0_pins.def``, taken from release 1.0's final DEF).
 * The netlist, the Liberty models, the SPEF and the SDCs are new, since
   every cell is placed and routed again. Timing at the ports is within the
-  same budgets, and the hand-off SDCs name run RUN12.
+  same budgets, and the hand-off SDCs name run route_1a794c7.
 * Each DATA frame is decided on its own check result. A frame whose check
   result returns after the next frame's header, or whose end falls in the
   cycle in which the frame before it resolves, is now committed or dropped
@@ -552,7 +552,7 @@ What changes for the chip:
   of release 1.1's ECO are gone, and the core chains come back to about
   release 1.0's length. Chain lengths, from the layout's scan stitch and
   shifted through by ``make scan-shift`` on the final netlist of run
-  RUN12:
+  route_1a794c7:
 
   .. list-table::
      :header-rows: 1

@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. ``signoff.csv`` holds the main
-figures of release 1.0's layout, written by ``signoff run
-signoff/paterna_ssp.toml --record`` (the figures of run 158600f, recorded on
-the groups that carry them), and under ``paterna_ssp-eco`` those of release
-1.1, written by ``make signoff SIGNOFF_ARGS=--record`` in run eco_b31bad5,
-against which sign-off's record check compares every later whole run. Slack
+figures of release 1.2's layout, written by ``make signoff
+SIGNOFF_ARGS=--record`` in run route_1a794c7, against which sign-off's
+record check compares every later whole run. The figures of releases 1.0
+and 1.1 that it held before (runs 158600f and eco_b31bad5) are in its
+history and in the run records. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Routed runs give sign-off's slack with extracted parasitics
@@ -116,8 +116,32 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - release 1.0's core, 52.5% used, 9,052 nets rerouted
+   * - route_225a422
+     - routed, whole sign-off (not signed off: structure, equiv, rtl)
+     - +0.250
+     - 0.000
+     - +0.053
+     - not run
+     - 0 (router); DRC stopped unfinished
+     - 4.42 mm2 (frozen), 51.90% routed
+   * - route_1a794c7
+     - routed, whole sign-off (RECORD_VERDICT), then the same under the
+       release bars from a clean checkout of RELEASE_COMMIT
+     - +0.214
+     - 0.000
+     - +0.048
+     - not run
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 51.92% routed
 
-Run eco_b31bad5 is release 1.1's signed-off layout and the source of its
+Run route_1a794c7 is release 1.2's signed-off layout and the source of the
+figures in ``signoff.csv``: the whole block laid out again from synthesis at
+release 1.0's outline, pins and macro placement, on the RTL with the frame
+check. Run route_225a422 had the same flow but for one step and failed
+sign-off's structure, equiv and rtl checks on a net that kept a scan
+output's name (run record route_1a794c7, section How the layout got here).
+
+Run eco_b31bad5 is release 1.1's signed-off layout and was the source of its
 figures in ``signoff.csv``. A new load joins its database net without a tap
 where the start driver has slack and fanout to spare, and neighbouring SRAM
 test inputs share their tie cells, so the layout uses 51.99% of the core,
