@@ -478,13 +478,14 @@ keeps it so (``tests/fail_on_release.txt``). The proofs are those of
        margins better than release 1.1's. The aims are setup +0.100 ns at
        the slow corner and hold and removal +0.015 ns at the fast corner in
        both modes, core insertion 2.85 ns and skew 0.50 ns.
-     - release run RUN12 (run record RUN12, section Margins)
+     - release run route_e44f35b and record run route_1a794c7 (run record
+       route_1a794c7, sections Against releases 1.0 and 1.1 and Margins)
    * - F-m1
      - The hold and removal aim named the slow corner, while the tightest
        hold lies at the fast corner.
      - minor
      - The aim is at the fast corner in both modes.
-     - release run RUN12, ``make margins``
+     - run record route_1a794c7, section Margins (``make margins``)
    * - F-m2
      - The test of the bad DATA frame that ends the cycle after its header
        with the port busy cannot fail on release 1.1, which fixed it.

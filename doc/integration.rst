@@ -531,7 +531,15 @@ pin positions and order, macro placement and power grid. Its RTL is release
 1.1's with the frame check of the Specification (section Frame check). Its
 views come from the signed-off layout of run route_1a794c7: ``make views`` writes
 them into ``build/flow/views`` from the final database and sign-off's
-parasitics. VIEWS_RESULT
+parasitics. ``make check-views``, ``make check-views-gds`` and ``make
+check-views-pins`` pass on them, and ``make time-top`` differs from the flat
+block by more than 10 ps in 7 of its 54 figures: release 1.0's five
+(section Timing with the models), ``async_in`` setup at slow and typical
+(+864.6 and +434.6 ps), ``backend_in`` setup at slow and typical (-92.2 and
+-66.3 ps) and ``backend_out`` setup at slow (-11.6 ps), and two more.
+``async_in`` setup at fast (+156.8 ps) ends at the same reset mux input as
+at slow. ``ahb_in`` hold at slow (-11.3 ps) is the more pessimistic on the
+models, and its cause was not looked into.
 
 What changes for the chip:
 

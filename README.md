@@ -9,25 +9,19 @@ over two 64-bit streams. Backend RESPONSE records go back to the initiator on
 the command's lane. Registers are on AHB-Lite. The block is signed off flat as
 one level, `paterna_ssp`, in modes `func` and `shift`.
 
-![Routed layout](runs/route_b766c5f.png)
+![Routed layout of release 1.2](runs/route_1a794c7.png)
 
-Release 1.1, a functional ECO on this layout, is signed off (section
-Release 1.1): its run eco_b31bad5 ends SIGNOFF PASS, so does `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 3d98bb3,
-with `signoff/pending` empty, and the project's own checks pass on it, utilization (51.99%) and the equivalence
-of its final netlist with the RTL among them. The layout, the targets
-table and the hand-off views below are those of release 1.0.
-
-This is release 1.0 of the block. All figures below come from the release
-run, route_b766c5f: `make signoff SIGNOFF_ARGS=--release` and `make views`
-from a clean checkout of commit b766c5f. The whole sign-off under the
-release bars ends **SIGNOFF PASS** with nothing open, and so do the project's
-own checks of the final layout and the hand-off views, apart from the five
-listed differences of the top timed on the models. The RTL is frozen at
-commit e494d22, and the routed DEF of the release run is the same file as
-that of run route_a97e068. The commits after b766c5f change documents,
-checks and one flow step that adds nothing on this placement: a rebuild
-with that step gave the same routed DEF.
+This is release 1.2 of the block. Its release run, route_e44f35b, is `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of commit e44f35b in
+an empty build folder: it ends **SIGNOFF PASS** under the release bars, 30 checks passing with
+lock and record (17 of 17) among them and `signoff/pending` empty, and every
+own check of the final layout passes (section Release 1.2). Its final DEF
+(sha256 47b2e3ad...b333) is the one that `eco/release_1_2.sha256` holds. The figures below are sign-off's
+and the own checks' of that layout, which is the same file, byte for byte,
+as that of run route_1a794c7, whose `make signoff SIGNOFF_ARGS=--record`
+recorded them in `runs/signoff.csv` (run record
+[runs/route_1a794c7.rst](runs/route_1a794c7.rst)). The RTL is frozen at
+commit 9632261. The commits after e44f35b change documents only.
 
 ## Targets and results
 
@@ -36,27 +30,43 @@ with that step gave the same routed DEF.
 | Backend write data, sustained workload | at least 95% of tgt cycles | 99% | bench `workload` |
 | XFER_RDY turnaround, pages free, lane idle | at most 24 core cycles | 21 | bench `turnaround` |
 | Bench runs passing, Verilator | all 12 | 12 | sign-off bench |
+| Bench runs with the RTL's assertions on | all 12 | 12 of 12 | `make bench-assertions` |
 | Gate-level bench, synthesized and final netlists | all runs, four starts | 24 of 24 | sign-off gatesim |
-| Coverage, lines and branches | 90% each | 99.0%, 97.2% | sign-off coverage |
-| Mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
-| Cells, synthesized, buffers and ties aside | about 46,000 planned (the requirement's estimate was about 32,000), at most 64,000 | 47,233 | sign-off size |
+| Coverage, lines and branches | 90% each | 98.8%, 96.9% | sign-off coverage |
+| Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 90% (18 of 20) | sign-off mutants |
+| Cells, synthesized, buffers and ties aside | about 46,000 planned (the requirement's estimate was about 32,000), at most 64,000 | 47,682 | sign-off size |
 | Die area at the frozen outline | at most 4,510,400 um2 | 4,510,308 um2 (2,593.92 x 1,738.80 um) | sign-off goals |
-| Setup slack, every mode and corner | 0 or more | +0.137 ns (func, slow) | sign-off slack, `make margins` |
-| Hold, recovery, removal slack | 0 or more | +0.015 ns (shift, fast) | sign-off slack, `make check-resets` |
-| Core clock insertion, skew | 3.0 ns, 0.6 ns | 2.823 ns, 0.471 ns (slow) | `make check-clocks` |
-| Other clocks insertion, skew | 2.7 ns, 0.6 ns | at most 1.222 ns, 0.111 ns (slow) | `make check-clocks` |
-| Gray bus bit-to-bit spread | 1.5 ns | 0.056 ns (slow) | `make check-clocks` |
-| Static IR drop per rail | 3% | 0.11% (VDD), 0.08% (VSS) | sign-off ir, `make check-resets` |
+| Setup slack, every mode and corner | 0 or more (aim +0.100 ns at the slow corner) | +0.214 ns (func, slow), +0.271 ns (shift, slow) | sign-off slack, `make margins` |
+| Hold, recovery, removal slack | 0 or more (aim +0.015 ns at the fast corner) | +0.048 ns (func and shift, fast) | sign-off slack, `make check-resets` |
+| Core clock insertion, skew | 3.0 ns, 0.6 ns (aims 2.85 ns, 0.50 ns) | 2.437 ns, 0.393 ns (slow) | `make check-clocks` |
+| Other clocks insertion, skew | 2.7 ns, 0.6 ns | at most 1.254 ns, 0.085 ns (slow) | `make check-clocks` |
+| Gray bus bit-to-bit spread | 1.5 ns | 0.074 ns (slow) | `make check-clocks` |
+| Static IR drop per rail | 3% | 0.105% (VDD), 0.120% (VSS) | sign-off ir |
 | Router violations, antennas | none | 0, 0 | sign-off routing, antenna |
 | DRC (main and extra rules), LVS | clean | clean | sign-off drc, lvs |
-| Utilization, cells and macros over the core | 52% | 51.7% | `make check-final` |
-| Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um | the Specification, section Outline |
-| Equivalence, final netlist | proved | proved equal to the synthesized netlist; to the RTL by proof except 7 of 45,374 compare points, which rest on 20,000 random cycles (scan enable held at 0) | sign-off equiv, rtl |
-| Equivalence, final netlist to RTL | proved | proved (scan enable held at 0) | `make equivalence-final` |
+| Utilization, cells and macros over the core | 52% | 51.92% | `make check-final` |
+| Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um, as release 1.0 | the Specification, section Outline |
+| Pins of the abstract | release 1.0's | all 403 equal release 1.0's in name, direction, use, layer and shape | `make check-views-pins` |
+| Equivalence, final netlist | proved | proved equal to the synthesized netlist; to the RTL by proof except 6 of 14,147 registers, which rest on 64 random runs of 20,000 cycles (scan enable held at 0) | sign-off equiv, rtl |
+| Equivalence, final netlist to RTL | proved | proved EQUIVALENT (scan enable held at 0) | `make equivalence-final` |
 | Scan shift through all twelve chains | every bit | 1,064 of 1,064 on each chain | `make scan-shift` |
+| Reset from X | no unknown output | no checked output unknown | `make reset-x` |
 | Hand-off SDC against the project's constraints | within 1 ps | every clock, port group and port, both modes, slow and fast | `make check-views` |
-| Top on the Liberty models against the flat block | within 10 ps | 49 of 54 port group figures; five differences explained in the integration notes | `make time-top` |
-| Power, bench workload, typical corner | | 88.3 mW | sign-off power |
+| Top on the Liberty models against the flat block | within 10 ps | 47 of 54 port group figures; seven differences, five as in release 1.0, in the integration notes | `make time-top` |
+| Power, bench workload, typical corner | | 90.0 mW | sign-off power |
+
+## Releases
+
+| Release | Commit | Run | What changed |
+| --- | --- | --- | --- |
+| 1.0 | 2c63bf0 | route_b766c5f | the first signed-off layout |
+| 1.1 | 5da6aaa | eco_b31bad5 | functional ECO on 1.0's layout: bounded connection close with BREAK, the data reader's rate in every phase of the lanes' writes |
+| 1.2 | e44f35b | route_e44f35b (record run route_1a794c7) | each DATA frame decided on its own check, tests for the two surviving mutants, the whole block laid out again from synthesis at 1.0's outline, pins and macro placement |
+
+Each release is built and signed off by `make signoff SIGNOFF_ARGS=--release`
+in a checkout of its commit; release 1.1's commit builds release 1.0 first
+and patches its final layout. The figures of releases 1.0 and 1.1 stay in
+[runs/releases.md](runs/releases.md) and their run records.
 
 ## Using it
 
@@ -64,36 +74,41 @@ The test command, which CI runs, is
 
     make test
 
-It runs the unit benches, sign-off's function checks (lock, design, bench,
-coverage and mutants), the same for release 1.1 on the patched sources with
-their unit benches, the release 1.1 tests on the release 1.0 RTL (each must
-fail), the flow through placement with its checks, equivalence and
-sign-off's early checks, and the scan shift and reset checks on the placed
-netlist, and ends with a count of passed and failed steps.
+It runs the unit benches (link, transport, frame assembly, backend, data
+buffer), sign-off's function checks (lock, design, bench, coverage and
+mutants), the proofs of `make formal`, the data buffer bench on the eight
+bank arbiter mutants (`make buffer-mutants`), the tests that must fail on
+the RTL of earlier releases (`make tests-on-releases`), the flow through
+placement with its checks, equivalence and sign-off's early checks, and the
+scan shift and reset checks on the placed netlist, and ends with a count of
+passed and failed steps. On this machine it took 30 minutes with four
+jobs beside two layout and sign-off runs (`env -i PATH=$PATH HOME= bash
+.ci/run` on commit e44f35b, 11 steps passed).
 
-`make signoff` builds release 1.1: release 1.0 from the checkout to its
-final GDS, checked against its committed checksums, then the ECO patch on
-that layout (section Release 1.1), the whole sign-off with
-`signoff/paterna_ssp_eco.toml` and the project's own checks of the final
-layout (`check-clocks`, `check-final`, `check-resets`, `margins`,
-`equivalence-final`); `SIGNOFF_ARGS=--release` applies the release bars.
-With the layout built it takes 40 to 70 minutes. `make eco-views` then
-writes release 1.1's hand-off views into `build/eco/flow/views` and reads
-them back (`check-views`, `check-views-gds`, `check-views-pins`,
-`time-top`). `make signoff-1.0` runs release 1.0's
-sign-off on its own final layout. Release 1.0 itself is built and signed off
-by `make signoff SIGNOFF_ARGS=--release` in a checkout of commit 2c63bf0,
-whose flow gives the same final DEF as this checkout's. A clean build and
-run of release 1.0 take about an hour. `make views` then writes the hand-off
-views into `build/flow/views`, `make check-views` and `make check-views-gds`
-read them back, and `make time-top` times a top built on the models. `make
-model` runs the protocol models (outside CI, with the `rumur` package). `make
-help` lists the other targets, which [doc/flow.rst](doc/flow.rst) describes.
+`make signoff` builds the layout from synthesis to its final GDS, runs the
+whole sign-off with `signoff/paterna_ssp.toml` and then the project's own
+checks of the final layout: `check-clocks`, `check-final`, `check-resets`,
+`margins`, `equivalence-final`, `scan-shift`, `reset-x` and
+`bench-assertions` (the system bench with the RTL's assertions on).
+`SIGNOFF_ARGS=--release` applies the release bars. From an empty build
+folder the release run took RELTIME minutes: 4 for synthesis and layout, 19
+for sign-off, whose DRC takes the most, and the rest for the own checks, of
+which the bench with the RTL's assertions takes most of its time to
+build. `make views`
+then writes the hand-off views into `build/flow/views`, `make check-views`,
+`make check-views-gds` and `make check-views-pins` read them back, and
+`make time-top` times a top built on the models. The ECO stages stay for
+the next functional change on release 1.2's final layout (`make eco-layout`,
+`make signoff-eco`; doc/flow.rst, section ECO on the final layout). `make
+model` runs the protocol models (outside CI, with the `rumur` package).
+`make help` lists the other targets, which [doc/flow.rst](doc/flow.rst)
+describes.
 
 The project needs the installed `signoff` command, which is its sign-off,
-Verilator, OpenROAD and KLayout, and the team's synthesis, layout, simulation
-and equivalence tools, which [tools/README.rst](tools/README.rst) names with
-their versions and the step each one runs. Everything is built under `build/`.
+Verilator, SymbiYosys with Yosys and Yices, OpenROAD and KLayout, and the
+team's synthesis, layout, simulation and equivalence tools, which
+[tools/README.rst](tools/README.rst) names with their versions and the step
+each one runs. Everything is built under `build/`.
 
 ## Documents
 
@@ -109,164 +124,111 @@ their versions and the step each one runs. Everything is built under `build/`.
 - [doc/flow.rst](doc/flow.rst): the implementation flow
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
 
-## Release 1.0
+## Release 1.2
 
-Signed off, on run route_b766c5f:
+Release 1.2 fixes frame assembly's DATA check, gives the two mutants that
+survived release 1.1's bench tests of their own, and lays the whole block
+out again from synthesis with release 1.1's function in the RTL, keeping
+the outline, die, pins, pin order, macro placement and power grid. `rtl/`
+is release 1.0's RTL with release 1.1's patch applied (commit 483e5c4) and
+the frame check (commits a2fedc9 and 9632261); the ECO stages of release
+1.1 stay for the next change, with release 1.2's final layout as their
+start.
 
-- the whole sign-off under the release bars, SIGNOFF PASS, with
-  `signoff/pending` empty;
-- the project's own checks of the final layout: clock insertion, skew and
-  Gray bus spread, the floorplan, grid and TopMetal2 rules, recovery and
-  removal on every reset pin, equivalence of the final netlist with the RTL,
-  scan shift through all twelve chains and reset from X;
-- the hand-off views: GDS, LEF, netlist, an SDC of each mode for each
-  corner, Liberty and SPEF for each corner and the PHY-side pin order, read
-  back by `make check-views` and `make check-views-gds`.
+- Each DATA frame is decided on its own check result (Specification,
+  section Frame check). One check is open per lane, the next header's check
+  and, if that frame ends first, its length and CRC flag wait, and the
+  payload goes on into the word queue, so the receive stream never stalls.
+  A committing frame resolves when the tag engine takes its commit, so the
+  next check reads the context that the commit wrote. Four more faults of
+  the same logic in release 1.1, found by the proof, are fixed with it, and
+  complete-page reports of one command merge in the report hold.
+- Tests first: the frame assembly unit bench (new, with a scripted tag
+  engine port) has the tests late_result_wrong_offset, end_meets_resolve,
+  short_frame_burst, bad_frame_port_busy, interleaved_commands and
+  interleaved_short_frames, and the system bench's frame_check run (inside
+  link_errors) sends bad empty DATA frames with the port busy and
+  interleaved short frames of two writes. Each failed on the RTL named in
+  `tests/fail_on_release.txt` before the RTL changed, and `make
+  tests-on-releases` keeps them failing there.
+- A bounded proof of frame assembly (`make formal`): every resolve uses the
+  ending frame's own result, no resolve is lost, no check falls between a
+  committing decision and its commit's acceptance, each check carries its
+  own header's offset. It passes to 28 cycles, and its controls fail on
+  release 1.1's logic and on a copy that lets a check overtake a commit.
+- The surviving mutants: the RESPONSE pacing check in the turnaround run
+  catches the bank arbiter mutant, the data buffer bench checks every
+  arbiter against the pointer rule (`make buffer-mutants`: the mutant of
+  each of the eight banks fails at its own bank), and the response read
+  valid flag's lost reset is proved to change no output under the
+  Interface's reset rules (`tests/formal/response_valid`).
 
-Not checked at block level:
-
-- The SRAMs are black boxes to DRC and LVS. Metal density is the chip's, and
-  sign-off's DRC does not check it.
-- The static drop is the block's own, fed from every TopMetal1 strap, so the
-  chip's grid adds to it.
-- Timing with the real PHY and backend. `make time-top` on the models differs
-  from the flat block by more than 10 ps in five figures, on the asynchronous
-  inputs, the backend inputs and the backend outputs; the integration notes
-  give each cause.
-- The single-pair trial global route that the plan asks for to set the
-  channel width was not run; the channels stay at 90 um, and the whole
-  layout routes with no violation.
-- Sign-off's comparison of the final netlist with the RTL is a proof except
-  for 7 of 45,374 compare points (a CRC bit and the tag engine's tags in use
-  count), which rest on 20,000 random cycles.
-
-Known weaknesses:
-
-- Two mutants survive within the bars: a bank arbiter order bit on one bank,
-  and a valid flag's reset that no legal reset can reach. The specification's
-  open points give the reasons.
-- Connection close depends on the initiator: a frame that the target must
-  send after its own DONE waits for the initiator's DONE, with no timeout.
-  Release 1.1's RTL bounds it.
-- The data buffer's unit bench fails its page read rate test on 3 of seeds
-  100 to 400: the data reader falls into step with both lanes writing every
-  other cycle and takes 1,509 words in 3,000 cycles, against the 2,000 that
-  the backend's rate needs. The bench runs that seed as a known miss
-  (tests/unit/buffer/README.rst), and its other runs use a fixed seed.
-  Release 1.1's RTL fixes it.
-- The margins are thin: setup +0.137 ns on the tag engine's modify path at
-  the slow corner, removal +0.015 ns from `hresetn` into its synchronizer in
-  shift at the fast corner, and core insertion 0.18 ns under its limit. The
-  run record lists the five worst endpoints of each mode and corner.
-
-## Release 1.1
-
-Release 1.1 fixes the two functional weaknesses of release 1.0 as an ECO on
-its layout. `rtl/` stays at release 1.0, and the change is the patch
-`eco/rtl.patch`, with its tests in `eco/tests.patch`; `make eco-src` applies
-both to a copy in `build/eco/src`.
-
-- Connection close is bounded. After the target's DONE each wait ends within
-  max(ACK_TIMEOUT, 64) core cycles, with CLOSE and then BREAK (a new
-  primitive, code 0x34), and a frame that waits goes out in a new
-  connection (Interface document, section Closing with a bound).
-- Each bank arbiter favours the data reader through its rotation pointer
-  alone, where every other requester keeps its five-cycle bound, so the
-  reader reads 2 words in 3 cycles in every phase of the lanes' writes
-  (Unit interfaces document, section Data buffer ports). The grant stays
-  release 1.0's rotation.
-
-Function, from the sign-off run eco_b31bad5 (`signoff/paterna_ssp_eco.toml`
-on the patched sources):
+The new checks, as `make test` runs them:
 
 | Check | Result |
 | --- | --- |
-| Bench runs passing, Verilator | 12 of 12, the close tests in `link_rules_close` |
-| Bench runs with the RTL's assertions on | 12 of 12 (`make eco-bench-assertions` on commit 06690f4, whose patch the run carries) |
-| Backend write data, turnaround | 99%, 21 core cycles |
-| Coverage, lines and branches | 98.97%, 96.83% |
-| Mutants caught, all and control | 96.7% (29 of 30), 95% (19 of 20) |
-| Link unit bench, data buffer unit bench with seeds 100 to 400 | all pass, the data reader 3,000 words in 3,000 cycles |
-| New tests on the release 1.0 RTL | all 40 fail (`make eco-tests-1v0`) |
-| Message model with the timed close and BREAK | passes; the naive rules of findings E-R1, E-R4 and E-R5 fail (`make model`) |
+| Frame assembly unit bench | 8 of 8 tests, and its bench fault is caught |
+| Link, transport, backend and data buffer unit benches | all pass; the data buffer bench checks every arbiter against the pointer rule |
+| Tests on the RTL of earlier releases (`make tests-on-releases`) | all 48 listed tests fail on the RTL of their release (1.0 or 1.1) |
+| Proofs (`make formal`) | frame assembly: 11 tasks end as they must, frame_check passing to 28 cycles, and frame_room is a known miss that is not counted; response read valid flag: 6 of 6 |
+| Data buffer bench on the bank arbiter mutants (`make buffer-mutants`) | the RTL passes, and the mutant of each of the eight banks fails at its own bank |
 
-Layout: **signed off.** `make signoff` rebuilds release 1.0, checks its
-final DEF and GDS against `eco/release_1_0.sha256`, patches the changed
-cones into that database (doc/flow.rst, section Release 1.1 ECO) and runs
-release 1.1's sign-off and the project's own checks. Its run eco_b31bad5
-(runs/eco_b31bad5.rst, picture runs/eco_b31bad5.png, `make signoff
-SIGNOFF_ARGS=--record` on commit b31bad5) ends SIGNOFF PASS with every own
-check passing, and recorded release 1.1's figures in `runs/signoff.csv`.
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-3d98bb3 in an empty build folder then rebuilt release 1.0 (start checksums
-pass), patched it into the same final DEF, byte for byte, and ended SIGNOFF
-PASS under the release bars, 32 checks passing with lock and record among
-them, and every own check passing, 35 minutes after it started. The
-commits after 3d98bb3 change documents only.
+The layout against the release condition (every locked limit, 52%
+utilization and margins better than release 1.1's) and the aims:
 
-| Item | Result, run eco_b31bad5 |
-| --- | --- |
-| Setup, func slow | +0.009 ns (bank 6's data reader request flop to lane A's write queue, start gates only); run eco_c518f74 had +0.007 ns on the same path |
-| Setup elsewhere, hold | func typ +0.550, fast +0.714, shift +0.277 to +0.714; hold +0.014 ns (shift, fast, hresetn removal, as in release 1.0) |
-| Equivalence with the resynthesized RTL, rtl (the RTL, pointer flops and twins taken as retimed), gate-level runs | pass |
-| Own equivalence of the final netlist with the RTL | proved (`make equivalence-final`, the 32 pointer twins merged into their originals once their D, clock, reset and scan enable agree) |
-| Frozen (ports, pins, order, outline, placement, clock tree) | pass: 0 start cells moved or resized; 51 added flops, 16 leaf and 16 branch clock buffers, 2,869 removed gates and 1,216 shared SRAM test-input ties listed |
-| Routing, antennas, electrical, IR, DRC, LVS | pass |
-| Utilization | 51.99% (`make check-final`; run eco_c518f74: 52.49%; release 1.0: 51.7%) |
-| Patch | 831 changed endpoints, 3,233 gates copied, 2,437 new loads on database nets and 576 taps, 4,701 cells added and 4,087 removed, 13,553 nets with new wires |
-| Core clock, slow corner | insertion 2.877 ns, skew 0.555 ns (limits 3.0, 0.6; release 1.0: 2.823, 0.471) |
-| Scan chains, reset from X | 12 chains shift 1,064 bits each, the longest core chain 1,620 flops; no control output unknown after reset (`make scan-shift reset-x` on the final netlist) |
-| Views | `make eco-views`: check-views, check-views-gds and check-views-pins (403 pins equal to release 1.0's) pass; time-top differs from the flat block in release 1.0's five figures (integration notes, section Release 1.1) |
+| Item | Release 1.1 | Aim | Release 1.2 |
+| --- | --- | --- | --- |
+| Setup, slow corner, func and shift | +0.009 ns | at least +0.100 ns | +0.214 ns, +0.271 ns |
+| Hold and removal, fast corner, func and shift | +0.014 ns | at least +0.015 ns | +0.048 ns, +0.048 ns |
+| Core insertion, slow | 2.877 ns | at most 2.85 ns | 2.437 ns |
+| Core skew, slow | 0.555 ns | at most 0.50 ns | 0.393 ns |
+| Utilization | 51.99% | at most 52% | 51.92% |
 
-Known weaknesses of release 1.1:
+The layout got there in four steps, each read from the worst paths and
+the area of a trial layout (run record, section How the layout got here):
+the routed repair aims 0.4 ns past setup, since sign-off's extraction read
+a first layout 0.2 ns slower than the repair's own; neighbouring SRAM test
+inputs share one tie cell; repairs give slack beyond their margin back for
+area; and hold repair keeps 0.08 ns instead of 0.1, since hold cells
+(mostly at the SRAM inputs, whose Liberty asks 0.41 ns of hold) took the
+last 0.1% of the core. The bank pair channels hold 0.55 to 0.62 of cell
+density at placement (`make check-channels`), and the estimated routing
+demand peaks at their SRAM pin rows (runs/route_1a794c7_placed_congestion.png).
 
-- The ECO copies whole cones of the changed endpoints. Most of the 831 lie
-  behind the transmitter's free slot and `tx_ready`, so each lane's transmit
-  path is copied in the lane region, where it meets timing.
-- The bank arbiters' pointer logic cannot be placed next to the pointers,
-  whose channel rows are full, so it is rebuilt from twins of the pointer
-  flops, each arbiter's in one window of free rows 190 to 510 um from its
-  pointers. It reads the data reader's request flops, which stand in
-  another full channel, through taps that take the signal further down the
-  release's own buffers and inverters.
-- The margins are thin. Setup is +0.009 ns at the slow corner, on paths
-  between the data reader's and the lane writers' request queues that run
-  through start gates alone: the patch rerouted their nets, and they moved
-  by about 0.1 ns with each change of the patch's placement in the trials of
-  run eco_b31bad5's record (release 1.0 had 0.29 ns there). The core
-  clock's skew has 45 ps left to its limit, and the layout is about
-  300 um2 under the 52% utilization, so a further ECO at this outline has
-  no area left.
-- Sign-off's rtl check takes the twins as retimed, so what they feed rests
-  on its random runs there. The project's own equivalence check proves the
-  whole netlist after merging each twin into its original, which rests on
-  the merge's own check that both share D, clock, reset and scan enable.
-- Two mutants survive the system bench: `meet && reader_refused` stuck at 1
-  in bank 5's arbiter, which moves that bank's pointer by plain rotation
-  and leaves the other seven banks to carry the reader's rate (not run on
-  the data buffer's unit bench), and release 1.0's response read valid
-  flag.
-- Sign-off's mutants check at commit 8755551 (lock, design, bench, coverage
-  and mutants only) caught 100% (30 of 30) of all mutants and 90% (18 of 20)
-  of the control mutants. Two control mutants survive the system bench.
-  One never resets the data buffer's response read valid flag. The other
-  loads lane B's `issued_index`, `issued_gen` and `issued_tag` in every
-  cycle but the one in which the check is taken, so that a COMMIT carries
-  the fields of the latest DATA header. The system bench cannot make a
-  check wait long enough through the ports for the next header to arrive
-  first, and the frame assembly unit test `interleaved_commands` catches it
-  (tests/unit/assembly).
-- The close rests on three rules of the initiator, and a BREAK drops the
-  target's unsent ACK and NAK (specification, section Open points).
-- Sign-off builds the bench without the RTL's assertions. Built with them
-  (`scripts/bench_assertions.sh`, which `make eco-bench-assertions` runs on
-  the patched copy outside CI), the patch of commit 28a35f5 failed
-  link_errors on frame assembly's `one_check`: a bad DATA frame that ended
-  the cycle after its header, with the tag engine's port busy, held back its
-  own check for good and hung lane B's DATA path. Release 1.0's frame
-  assembly has the same hold, though no run of 1.0 was seen to hit it. The
-  patch fixes it (commit db814ff), and all twelve runs pass with assertions
-  on the present patch (commit 06690f4, 23 minutes). Only that one run
-  reaches the case, no directed test does, and two more hazards of the same
-  logic, found by reading it, are open (specification, section Open
+Not checked at block level:
+
+- The SRAMs are black boxes to DRC and LVS. Metal density is the chip's,
+  and sign-off's DRC does not check it.
+- The static drop is the block's own, fed from every TopMetal1 strap, so
+  the chip's grid adds to it.
+- Timing with the real PHY and backend. `make time-top` on the models
+  differs from the flat block by more than 10 ps in seven figures: release
+  1.0's five, on the asynchronous inputs, the backend inputs and the backend
+  outputs, and two more, the asynchronous inputs at the fast corner and
+  `ahb_in` hold at the slow corner, whose cause was not looked into
+  (integration notes, section Release 1.2).
+- The proof of frame assembly is bounded (28 cycles, 35 in a longer run
+  outside `make formal`) and covers one lane with a modelled lane A. Its
+  task frame_room, the word queue under the data buffer's five-cycle
+  service bound alone, fails and is a known miss: the queue rests on the
+  Specification's derivation and the RTL's `queue_room` assertion in `make
+  bench-assertions`.
+
+Known weaknesses:
+
+- Two control mutants survive the system bench: the response read valid
+  flag's reset (proved harmless, see above) and a mutant that loads lane B's
+  open check fields in every cycle but the one its check is taken. The
+  frame assembly unit test interleaved_commands catches the second; through
+  the ports lane B's checks wait one cycle at most, so the system bench
+  cannot reach it (Specification, section Open points).
+- A third DATA header that completes while a check still waits finds no
+  room and its frame is not written, so the initiator's transport retry
+  resends it; the port wait bound of section Frame check excludes it, and
+  the RTL asserts it (`check_room_kept`).
+- Reports of three commands that alternate on one lane within a report
+  hold's time would overflow the two-entry hold (`hold_room`); no bench
+  reaches that case.
+- The close of release 1.1 rests on three rules of the initiator, and a
+  BREAK drops the target's unsent ACK and NAK (Specification, section Open
   points).
