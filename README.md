@@ -21,7 +21,8 @@ and the own checks' of that layout, which is the same file, byte for byte,
 as that of run route_1a794c7, whose `make signoff SIGNOFF_ARGS=--record`
 recorded them in `runs/signoff.csv` (run record
 [runs/route_1a794c7.rst](runs/route_1a794c7.rst)). The RTL is frozen at
-commit 9632261. The commits after e44f35b change documents only.
+commit 9632261. The commits after e44f35b change documents and log
+excerpts only.
 
 ## Targets and results
 
@@ -142,7 +143,7 @@ start.
   A committing frame resolves when the tag engine takes its commit, so the
   next check reads the context that the commit wrote. Four more faults of
   the same logic in release 1.1, found by the proof, are fixed with it, and
-  complete-page reports of one command merge in the report hold.
+  a complete-page report merges with a held report of its command.
 - Tests first: the frame assembly unit bench (new, with a scripted tag
   engine port) has the tests late_result_wrong_offset, end_meets_resolve,
   short_frame_burst, bad_frame_port_busy, interleaved_commands and
