@@ -443,7 +443,8 @@ folder. It built the same final DEF (sha256 47b2e3ad...b333) and ended:
 
 with ``signoff/pending`` empty. Its own checks all passed, as this run's
 did: check-clocks, check-final (51.92%), check-resets, equivalence-final
-(EQUIVALENT), scan-shift, reset-x and RELEASE_BA. It took RELTIME minutes.
+(EQUIVALENT), scan-shift, reset-x and bench-assertions (12 of 12). It took
+62 minutes.
 
 The hand-off views were written from this run's final database and
 parasitics (``make views`` on commit 1a794c7, so that the SDCs name run

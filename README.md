@@ -92,7 +92,7 @@ checks of the final layout: `check-clocks`, `check-final`, `check-resets`,
 `margins`, `equivalence-final`, `scan-shift`, `reset-x` and
 `bench-assertions` (the system bench with the RTL's assertions on).
 `SIGNOFF_ARGS=--release` applies the release bars. From an empty build
-folder the release run took RELTIME minutes: 4 for synthesis and layout, 19
+folder the release run took 62 minutes: 4 for synthesis and layout, 19
 for sign-off, whose DRC takes the most, and the rest for the own checks, of
 which the bench with the RTL's assertions takes most of its time to
 build. `make views`
