@@ -183,3 +183,22 @@ reset-x-fails: $(GATE_NETLIST)
 	  echo "reset-x-fails: the check failed, but did not find be_req_valid unknown"; exit 1; fi
 	@echo "reset-x-fails: caught"
 	@rm -f $(RESET_FAILS)/open_output.v
+
+# one input's hold arc of a Liberty model against the flat block, timed in
+# laypnr (which writes the models, from the final database) and in the
+# stand-alone sta (from the views' netlist), as make views timed it
+PROBE_PORT ?= ahb_haddr[10]
+PROBE_CORNER ?= slow
+PROBE_EDGE ?= fall
+PROBE_ENV = VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(FUNC_SDC) PROBE_CORNER=$(PROBE_CORNER) PROBE_PORT='$(PROBE_PORT)' PROBE_EDGE=$(PROBE_EDGE)
+.PHONY: hold-probe
+hold-probe:
+	@$(LAYOUT_ENV) $(PROBE_ENV) PROBE_DB=$(VIEW_STEM).odb timeout 900 laypnr -threads $(PNR_THREADS) -exit scripts/hold_probe.tcl \
+	  > $(VIEWS_DIR)/hold_probe_writer.log 2>&1 || { tail -5 $(VIEWS_DIR)/hold_probe_writer.log; exit 1; }
+	@$(PROBE_ENV) timeout 900 sta -no_init -no_splash -exit scripts/hold_probe.tcl \
+	  > $(VIEWS_DIR)/hold_probe_alone.log 2>&1 || { tail -5 $(VIEWS_DIR)/hold_probe_alone.log; exit 1; }
+	@grep -h "^hold probe: .*constraint\|^hold probe: model " $(VIEWS_DIR)/hold_probe_writer.log $(VIEWS_DIR)/hold_probe_alone.log
+	@test $$(cat $(VIEWS_DIR)/hold_probe_writer.log $(VIEWS_DIR)/hold_probe_alone.log | grep -c "^hold probe: .*constraint") -eq 2 \
+	  && grep -q "^hold probe: model " $(VIEWS_DIR)/hold_probe_alone.log \
+	  || { echo "hold-probe: FAIL, a session gave no constraint or the model no table entry"; exit 1; }
+	@echo "hold-probe: paths with slews and loads in $(VIEWS_DIR)/hold_probe_writer.log and hold_probe_alone.log"
