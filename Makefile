@@ -279,6 +279,7 @@ help:
 	@echo "make check-views-lef-fails  the views check on an abstract with a pin on the wrong edge, which must fail"
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
 	@echo "make time-top     a top of the block's Liberty models against the flat block, at each corner"
+	@echo "make hold-probe   one input's hold arc of a model against the flat block in both timers (PROBE_PORT, PROBE_CORNER, PROBE_EDGE)"
 	@echo "make signoff      release 1.2 from synthesis to GDS, the whole sign-off and the own checks of the final layout"
 	@echo "make bench-assertions  the system bench built with the RTL's assertions on, every run"
 	@echo "make formal       the proofs under tests/formal, each with its controls"

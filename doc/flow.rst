@@ -75,6 +75,11 @@ Run every target from the repository root. Results go to ``build/synth``,
    * - ``make time-top``
      - Times a top built on the block's Liberty models against the flat
        block.
+   * - ``make hold-probe``
+     - Times one input's worst hold path (``PROBE_PORT``, ``PROBE_CORNER``,
+       ``PROBE_EDGE``) as the models were written, in the timer that writes
+       them and in the stand-alone timer, against the model's table entry at
+       zero slews.
    * - ``make signoff``
      - Builds the layout to its GDS, runs the whole sign-off on it, outside
        CI, and then the project's own checks of the final layout:
@@ -553,6 +558,16 @@ compared with the flat block's in the same corner, and a difference above
 propagated through the port drivers, so the model's arcs keep the block's own
 clock latency, and each budget is moved by the block's derated mean clock
 arrival, from which the flat block counts it.
+
+``make hold-probe`` looks into one such difference. It times one input's
+worst hold path as ``make views`` timed it for the models (the func
+constraints without their driving cell, ideal drivers, sign-off's parasitics
+of one corner), once in the timer that writes the models, from the final
+database, and once in the stand-alone timer that ``make time-top`` uses for
+the flat block, from the views' netlist. Each prints the path's hold
+constraint, the input's arrival less its slack with no clock uncertainty,
+and the stand-alone session also the model's table entry at zero slews. It
+fails where a session gives no path or the model no table.
 
 Each check has a target that must fail on a broken copy.
 

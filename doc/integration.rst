@@ -539,7 +539,20 @@ block by more than 10 ps in 7 of its 54 figures: release 1.0's five
 -66.3 ps) and ``backend_out`` setup at slow (-11.6 ps), and two more.
 ``async_in`` setup at fast (+156.8 ps) ends at the same reset mux input as
 at slow. ``ahb_in`` hold at slow (-11.3 ps) is the more pessimistic on the
-models, and its cause was not looked into.
+models, and the cause lies in the two timers. ``make hold-probe`` times its
+worst path, ``ahb_haddr[10]`` falling into ``u_registers.phase_addr[10]``, as
+the models were written (ideal drivers, sign-off's slow parasitics). The timer
+that writes the models gives a hold constraint of 0.5525 ns, which the model
+holds at zero slews (0.5524 ns); the stand-alone timer, which times the flat
+block in ``make time-top``, gives 0.5446 ns. Of the 7.9 ps, 6.4 ps lie on the
+data path: the first timer takes a faster slew at the AND-OR-invert gate's
+output ahead of the register (0.076 against 0.092 ns), so the inverter after
+it is 6.2 ps quicker (65.5 against 71.7 ps); the clock path and the register's
+hold time give the other 1.5 ps. The remaining 3.4 ps of the difference come
+from the top's port and clock slews, at which the model's table is
+interpolated. A top on the models therefore keeps about 11 ps more hold
+margin at the AHB inputs than the flat block shows at slow. Every other hold
+figure, the AHB inputs' at typical and fast among them, agrees within 10 ps.
 
 What changes for the chip:
 

@@ -454,6 +454,26 @@ time-top`` differs from the flat block by more than 10 ps in 7 of 54
 figures, release 1.0's five and two more (integration notes, section
 Release 1.2).
 
+The netlist, Liberty models and SPEF of the views were written once more
+from this run's database (final DEF sha256 47b2e3ad...b333, sign-off's
+parasitics), ``flow/views.tcl`` once a corner on a checkout of 6cfbb7a, and
+``make time-top`` gave the same 54 figures. ``make hold-probe`` then timed the worst
+path of ``ahb_in`` hold at slow, the one of the two new differences whose
+cause was open, in both timers:
+
+.. code-block:: text
+
+   hold probe: model writer timer, ahb_haddr[10] fall at slow to u_registers.phase_addr[10]$_DFFE_PP0P_/D: input 1.0670, data 0.3763, slack 0.5145, constraint 0.5525 ns
+   hold probe: stand-alone timer, ahb_haddr[10] fall at slow to u_registers.phase_addr[10]$_DFFE_PP0P_/D: input 1.0668, data 0.3827, slack 0.5222, constraint 0.5446 ns
+   hold probe: model paterna_ssp_slow.lib, ahb_haddr[10] fall hold at zero slews 0.5524 ns
+
+The model holds its writer's figure; the 7.9 ps between the timers lie
+mostly on the data path, where the writer takes a slew of 0.076 ns at the
+AND-OR-invert gate's output (``_067736_``) and the stand-alone timer the
+path's 0.092 ns, so the inverter ahead of the register is 6.2 ps quicker.
+With ``PROBE_PORT='ahb_hrdata[0]'``, an output, the probe stops with ``hold
+probe: FAIL, ahb_hrdata[0] is not one input of paterna_ssp``.
+
 What failed or went unchecked
 -----------------------------
 

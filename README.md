@@ -206,8 +206,11 @@ Not checked at block level:
   differs from the flat block by more than 10 ps in seven figures: release
   1.0's five, on the asynchronous inputs, the backend inputs and the backend
   outputs, and two more, the asynchronous inputs at the fast corner and
-  `ahb_in` hold at the slow corner, whose cause was not looked into
-  (integration notes, section Release 1.2).
+  `ahb_in` hold at the slow corner. The latter is pessimistic on the
+  models: `make hold-probe` finds the timer that writes them 7.9 ps more
+  pessimistic on its worst path than the stand-alone timer that times the
+  flat block, from a faster slew ahead of the last inverter (integration
+  notes, section Release 1.2).
 - The proof of frame assembly is bounded (28 cycles, 35 in a longer run
   outside `make formal`) and covers one lane with a modelled lane A. Its
   task frame_room, the word queue under the data buffer's five-cycle
