@@ -73,6 +73,15 @@ wires inside the block use Metal1 to Metal5, and the abstract covers Metal1
 to Metal5 and TopMetal1 over the whole block except at the pins, so your
 router reaches the block only at its pins.
 
+Each signal pin of the abstract carries the antenna data of the final
+layout, as the layout tool writes it: the gate area behind each input, the
+diffusion area of each output's driver, the partial metal area of the
+block's wiring on each pin's net, and a diode's diffusion where one joins an
+input's net (``ahb_hwdata[6]`` only). ``ahb_htrans[0]`` has none, since nothing inside
+the block connects to it: the register file takes NONSEQ and SEQ transfers
+alike and reads ``ahb_htrans[1]`` only. In the views of run route_1a794c7,
+214 of the 215 inputs have a gate area and all 186 outputs a diffusion area.
+
 Clocks
 ------
 
