@@ -12,13 +12,7 @@
 # Environment: VIEWS_DIR, PROBE_CORNER (typ, slow or fast), PROBE_PORT (one
 # input), PROBE_EDGE (rise or fall at the port), PROBE_DB (optional).
 
-set views $env(VIEWS_DIR)
-set env(RESULTS_DIR) $views
-set env(REPORTS_DIR) $views
-if {![info exists env(FUNC_SDC)]} {
-  set env(FUNC_SDC) constraints/paterna_ssp.func.sdc
-}
-source flow/settings.tcl
+source [file join [file dirname [info script]] views_session.tcl]
 set corner $env(PROBE_CORNER)
 set port_name $env(PROBE_PORT)
 set edge $env(PROBE_EDGE)

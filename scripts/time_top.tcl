@@ -1,12 +1,6 @@
 # Block models timed in a top
 
-set views $env(VIEWS_DIR)
-set env(RESULTS_DIR) $views
-set env(REPORTS_DIR) $views
-if {![info exists env(FUNC_SDC)]} {
-  set env(FUNC_SDC) constraints/paterna_ssp.func.sdc
-}
-source flow/settings.tcl
+source [file join [file dirname [info script]] views_session.tcl]
 set script [file normalize [info script]]
 source [file join [file dirname $script] group_slack.tcl]
 set work $views/time_top
