@@ -639,6 +639,24 @@ module tb_link;
     wait_cycles(12);
   endtask
 
+  // a frame from the target within limit cycles, left in the queue
+  task automatic wait_tx_queued(int limit, output logic found);
+    found = tx_frames.size() != 0;
+    for (int waited = 0; waited < limit && !found; waited++) begin
+      @(negedge core_clk);
+      found = tx_frames.size() != 0;
+    end
+  endtask
+
+  // the initiator's IDENTIFY, after which the lane must be identified
+  task automatic identify_lane(string when);
+    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+    wait_idle_queue();
+    if (!identified) begin
+      error($sformatf("lane not identified %s", when));
+    end
+  endtask
+
   function automatic logic primitive_seen(logic [7:0] code);
     foreach (tx_primitives[i]) begin
       if (tx_primitives[i].code == code) begin
@@ -725,11 +743,7 @@ module tb_link;
     rx_running = 1'b1;
     lock = 1'b1;
     lock_time = $time;
-    found = 1'b0;
-    for (int waited = 0; waited < 400 && !found; waited++) begin
-      @(negedge core_clk);
-      found = tx_frames.size() != 0;
-    end
+    wait_tx_queued(400, found);
     if (!found) begin
       error("no IDENTIFY sent");
     end else begin
@@ -950,19 +964,11 @@ module tb_link;
     tx_frames = {};
     tx_primitives = {};
     lock = 1'b1;
-    found = 1'b0;
-    for (int waited = 0; waited < 400 && !found; waited++) begin
-      @(negedge core_clk);
-      found = tx_frames.size() != 0;
-    end
+    wait_tx_queued(400, found);
     if (!found) begin
       error("no IDENTIFY after the relock");
     end
-    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
-    wait_idle_queue();
-    if (!identified) begin
-      error("lane not identified after the relock");
-    end
+    identify_lane("after the relock");
     if (open_it) begin
       send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
       wait_primitive(P_OPEN_ACCEPT, 60, seen);
@@ -994,19 +1000,11 @@ module tb_link;
     tx_frames = {};
     tx_primitives = {};
     rst_n = 1'b1;
-    found = 1'b0;
-    for (int waited = 0; waited < 400 && !found; waited++) begin
-      @(negedge core_clk);
-      found = tx_frames.size() != 0;
-    end
+    wait_tx_queued(400, found);
     if (!found) begin
       error("no IDENTIFY after core reset");
     end
-    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
-    wait_idle_queue();
-    if (!identified) begin
-      error("lane not identified after core reset");
-    end
+    identify_lane("after core reset");
     if (open_it) begin
       send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
       wait_primitive(P_OPEN_ACCEPT, 60, seen);
@@ -2617,11 +2615,7 @@ module tb_link;
       if (rx_frames.size() != 0) begin
         error($sformatf("phase %0d: cut frame reached rx_end", phase));
       end
-      found = tx_frames.size() != 0;
-      for (int waited = 0; waited < 300 && !found; waited++) begin
-        @(negedge core_clk);
-        found = tx_frames.size() != 0;
-      end
+      wait_tx_queued(300, found);
       if (!found) begin
         error($sformatf("phase %0d: no IDENTIFY after the drop", phase));
       end
@@ -2710,11 +2704,7 @@ module tb_link;
     @(posedge core_rst_n);
     wait_cycles(18);
     cfg_sas_addr = WRITTEN_ADDR;
-    found = 1'b0;
-    for (int waited = 0; waited < 300 && !found; waited++) begin
-      @(negedge core_clk);
-      found = tx_frames.size() != 0;
-    end
+    wait_tx_queued(300, found);
     if (!found) begin
       error("no IDENTIFY after core reset");
     end else begin
@@ -2723,11 +2713,7 @@ module tb_link;
         error($sformatf("IDENTIFY carries %08h%08h", sent.content[3], sent.content[4]));
       end
     end
-    send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
-    wait_idle_queue();
-    if (!identified) begin
-      error("lane not identified after core reset");
-    end
+    identify_lane("after core reset");
     cfg_sas_addr = TARGET_ADDR;
     end_test();
 
