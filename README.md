@@ -82,9 +82,11 @@ bank arbiter mutants (`make buffer-mutants`), the tests that must fail on
 the RTL of earlier releases (`make tests-on-releases`), the flow through
 placement with its checks, equivalence and sign-off's early checks, and the
 scan shift and reset checks on the placed netlist, and ends with a count of
-passed and failed steps. On this machine it took 30 minutes with four
-jobs beside two layout and sign-off runs (`env -i PATH=$PATH HOME= bash
-.ci/run` on commit e44f35b, 11 steps passed).
+passed and failed steps. On this machine it took 26 minutes beside a
+sign-off run (`env -i PATH=$PATH HOME= bash .ci/run` on a clean clone of
+commit c668d79, 11 steps passed) and 22 minutes alone (commit 6cfbb7a). It
+writes about 4 GB into `build/`, and `.ci/run` stops at once when the disk
+has less than 6 GB free.
 
 `make signoff` builds the layout from synthesis to its final GDS, runs the
 whole sign-off with `signoff/paterna_ssp.toml` and then the project's own
