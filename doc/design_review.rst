@@ -478,7 +478,8 @@ keeps it so (``tests/fail_on_release.txt``). The proofs are those of
        margins better than release 1.1's. The aims are setup +0.100 ns at
        the slow corner and hold and removal +0.015 ns at the fast corner in
        both modes, core insertion 2.85 ns and skew 0.50 ns.
-     - release run route_e44f35b and record run route_1a794c7 (run record
+     - release runs route_e44f35b and route_71d442f and record run
+       route_1a794c7 (run record
        route_1a794c7, sections Against releases 1.0 and 1.1 and Margins)
    * - F-m1
      - The hold and removal aim named the slow corner, while the tightest

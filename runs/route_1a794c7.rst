@@ -446,6 +446,31 @@ did: check-clocks, check-final (51.92%), check-resets, equivalence-final
 (EQUIVALENT), scan-shift, reset-x and bench-assertions (12 of 12). It took
 62 minutes.
 
+Run route_71d442f is the same on commit 71d442f, the code that release 1.2
+lands with: it adds to e44f35b documents, the hold probe, the shared view
+session settings, a link bench clean-up and CI's disk check, none of which
+the layout or sign-off reads. In an empty build folder it built the same final
+DEF (sha256 47b2e3ad...b333) and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 943 s
+   PASS  rtl          7 of 7 items passed, 1216 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS paterna_ssp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``signoff/pending`` empty, and every own check passed: check-clocks (0
+rules failed at slow and fast), check-final (51.92%), check-resets (worst
+removal 0.325 ns func fast), margins (setup +0.214 ns func slow),
+equivalence-final (EQUIVALENT), scan-shift, reset-x and bench-assertions
+(12 of 12). It took 70 minutes, its own checks beside another run's build
+of the assertions bench. That other run, the same on commit c668d79 from a
+checkout with no locked limits beside it, ended SIGNOFF PASS with 29 checks
+and lock not applicable, with the same DEF, and its own checks passed; the
+release run was therefore repeated from a checkout that the lock check
+reads.
+
 The hand-off views were written from this run's final database and
 parasitics (``make views`` on commit 1a794c7, so that the SDCs name run
 route_1a794c7). ``make check-views``, ``make check-views-gds`` and ``make

@@ -126,7 +126,8 @@ over every mode and corner. Area is the core area with the placed utilization.
      - 4.42 mm2 (frozen), 51.90% routed
    * - route_1a794c7
      - routed, whole sign-off (SIGNOFF PASS, recorded), then the same under the
-       release bars from a clean checkout of e44f35b (run route_e44f35b)
+       release bars from clean checkouts of e44f35b (run route_e44f35b)
+       and 71d442f (run route_71d442f)
      - +0.214
      - 0.000
      - +0.048

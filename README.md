@@ -11,18 +11,19 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 
 ![Routed layout of release 1.2](runs/route_1a794c7.png)
 
-This is release 1.2 of the block. Its release run, route_e44f35b, is `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of commit e44f35b in
-an empty build folder: it ends **SIGNOFF PASS** under the release bars, 30 checks passing with
-lock and record (17 of 17) among them and `signoff/pending` empty, and every
-own check of the final layout passes (section Release 1.2). Its final DEF
-(sha256 47b2e3ad...b333) is the one that `eco/release_1_2.sha256` holds. The figures below are sign-off's
-and the own checks' of that layout, which is the same file, byte for byte,
-as that of run route_1a794c7, whose `make signoff SIGNOFF_ARGS=--record`
-recorded them in `runs/signoff.csv` (run record
+This is release 1.2 of the block. Its release run, route_71d442f, is `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 71d442f in
+an empty build folder: it ends **SIGNOFF PASS** under the release bars, 30
+checks passing with lock and record (17 of 17) among them and
+`signoff/pending` empty, and every own check of the final layout passes
+(section Release 1.2). Its final DEF (sha256 47b2e3ad...b333) is the one
+that `eco/release_1_2.sha256` holds, as was that of the first release run,
+route_e44f35b on commit e44f35b. The figures below are sign-off's and the
+own checks' of that layout, which is the same file, byte for byte, as that
+of run route_1a794c7, whose `make signoff SIGNOFF_ARGS=--record` recorded
+them in `runs/signoff.csv` (run record
 [runs/route_1a794c7.rst](runs/route_1a794c7.rst)). The RTL is frozen at
-commit 9632261. The commits after e44f35b change documents and log
-excerpts only.
+commit 9632261. The commits after 71d442f change documents only.
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ excerpts only.
 | --- | --- | --- | --- |
 | 1.0 | 2c63bf0 | route_b766c5f | the first signed-off layout |
 | 1.1 | 5da6aaa | eco_b31bad5 | functional ECO on 1.0's layout: bounded connection close with BREAK, the data reader's rate in every phase of the lanes' writes |
-| 1.2 | e44f35b | route_e44f35b (record run route_1a794c7) | each DATA frame decided on its own check, tests for the two surviving mutants, the whole block laid out again from synthesis at 1.0's outline, pins and macro placement |
+| 1.2 | 71d442f | route_71d442f (record run route_1a794c7, first release run route_e44f35b) | each DATA frame decided on its own check, tests for the two surviving mutants, the whole block laid out again from synthesis at 1.0's outline, pins and macro placement |
 
 Each release is built and signed off by `make signoff SIGNOFF_ARGS=--release`
 in a checkout of its commit; release 1.1's commit builds release 1.0 first
@@ -94,10 +95,10 @@ checks of the final layout: `check-clocks`, `check-final`, `check-resets`,
 `margins`, `equivalence-final`, `scan-shift`, `reset-x` and
 `bench-assertions` (the system bench with the RTL's assertions on).
 `SIGNOFF_ARGS=--release` applies the release bars. From an empty build
-folder the release run took 62 minutes: 4 for synthesis and layout, 19
-for sign-off, whose DRC takes the most, and the rest for the own checks, of
-which the bench with the RTL's assertions takes most of its time to
-build. `make views`
+folder the release run took 70 minutes: 4 for synthesis and layout, 20
+for sign-off, and the rest for the own checks, of which the bench with the
+RTL's assertions takes most of its time to build (here beside another
+run's build of that bench; the first release run took 62 minutes). `make views`
 then writes the hand-off views into `build/flow/views`, `make check-views`,
 `make check-views-gds` and `make check-views-pins` read them back, and
 `make time-top` times a top built on the models. The ECO stages stay for
