@@ -44,7 +44,7 @@ endef
 
 FORCE:
 .PHONY: check-channels check-channels-fails
-.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-eco bench-assertions check-clocks equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
+.PHONY: FORCE help synth floorplan grid place report cts route eco gds views signoff signoff-eco bench-assertions check-clocks check-lock-pulse check-lock-pulse-fails check-idle-paths equivalence early check-layout check-layout-fails check-final check-resets check-resets-fails margins margins-fails check-views check-views-fails equivalence-final scan-shift scan-shift-fails reset-x reset-x-fails picture ci-flow clean-flow
 
 # stage inputs
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(FUNC_SDC) flow/settings.tcl flow/floorplan.tcl FORCE
@@ -300,6 +300,9 @@ help:
 	@echo "make margins      the five worst setup and hold endpoints of each mode and corner, from sign-off"
 	@echo "make margins-fails     the same on a copy without one corner's table, which must fail"
 	@echo "make check-resets recovery and removal on every reset pin, and the drop on each rail"
+	@echo "make check-lock-pulse  the lock-low time that each reset and set pin behind a lock input needs, against the Interface's minimum"
+	@echo "make check-lock-pulse-fails  the same against a 0.5 ns minimum, which must fail"
+	@echo "make check-idle-paths  be_idle's timed paths into every tgt endpoint kept through idle that takes an idle-reset register"
 	@echo "make equivalence  prove the placed netlist equal to the RTL"
 	@echo "make equivalence-final  prove the final netlist equal to the RTL"
 	@echo "make merge-twins-fails  the twin merge of the equivalence checks on a twin with a constant D, which must fail"
@@ -344,7 +347,7 @@ SIGNOFF_ARGS ?=
 # make signoff builds release 1.2 from synthesis to its final GDS, runs the
 # whole sign-off and then the project's own checks of the final layout.
 # signoff-eco does the same for an ECO on release 1.2's final layout.
-OWN_CHECKS := check-clocks check-final check-resets margins equivalence-final scan-shift reset-x bench-assertions
+OWN_CHECKS := check-clocks check-final check-resets check-lock-pulse check-idle-paths margins equivalence-final scan-shift reset-x bench-assertions
 signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in $(OWN_CHECKS); do $(MAKE) $$check || { status=1; echo "own check $$check: FAIL"; }; done; exit $$status
@@ -508,6 +511,45 @@ check-clocks:
 	    | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_clocks_$${corner%%:*}.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; exit $$status
+# lock-low time that every reset and set pin behind a lock input needs, at
+# the slow and fast corners, against the Interface's minimum at the worst
+# slew that repair allows
+LOCK_MINIMUM := 2.0
+LOCK_MARGIN := 1.25
+LOCK_SLEW := $(shell awk '$$1 == "set" && $$2 == "repair_max_slew" { print $$3 }' flow/settings.tcl)
+define lock_pulse
+	@mkdir -p $(PLACE_DIR)
+	@status=0; for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  LAYOUT_DEF=$(FINAL_STEM).def CORNER=$${corner%%:*} SPEF=$(SIGNOFF_SPEF)/$${corner#*:}.spef \
+	    LOCK_TABLE=$(PLACE_DIR)/lock_pulse_$${corner%%:*}.tsv \
+	    timeout 900 $(OPENROAD) -no_init -no_splash -exit scripts/lock_pulse.tcl 2>&1 | grep "^lock pulse\|Error" \
+	    || { echo "$(2): FAIL, no pin table at $${corner%%:*}"; status=1; continue; }; \
+	  $(PYTHON) scripts/lock_pulse.py --table $(PLACE_DIR)/lock_pulse_$${corner%%:*}.tsv --corner $${corner%%:*} \
+	    --liberty $(KIT_DIR)/lib/sg13g2_stdcell_$${corner#*:}.lib --minimum $(1) --allowed-slew $(LOCK_SLEW) \
+	    --margin $(LOCK_MARGIN) || status=1; \
+	done; exit $$status
+endef
+check-lock-pulse:
+	$(call lock_pulse,$(LOCK_MINIMUM),check-lock-pulse) | tee $(PLACE_DIR)/check_lock_pulse.log; test $${PIPESTATUS[0]} -eq 0
+
+# the same against release 1.2's 0.5 ns, which must fail
+check-lock-pulse-fails:
+	@if $(MAKE) --no-print-directory check-lock-pulse LOCK_MINIMUM=0.5 > $(PLACE_DIR)/check_lock_pulse_fails.log 2>&1; then \
+	  echo "check-lock-pulse-fails: the check passed a 0.5 ns minimum"; exit 1; \
+	else grep "^FAIL" $(PLACE_DIR)/check_lock_pulse_fails.log; echo "check-lock-pulse-fails: caught"; fi
+
+# be_idle to every tgt endpoint that is kept through idle and takes a
+# register of the idle reset, each mode at the slow and fast corners
+check-idle-paths:
+	@mkdir -p $(PLACE_DIR)
+	@status=0; for mode in func shift; do \
+	  LAYOUT_DEF=$(FINAL_STEM).def MODE=$$mode CROSSINGS=$(PLACE_DIR)/idle_crossings.txt \
+	    SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	    timeout 1800 $(OPENROAD) -no_init -no_splash -exit scripts/idle_paths.tcl 2>&1 \
+	    | grep -v "^\[INFO\|^read " | tee $(PLACE_DIR)/check_idle_paths_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
 equivalence: $(BUILD)/equivalence/result.txt
 equivalence-final: $(BUILD)/equivalence_final/result.txt
 
