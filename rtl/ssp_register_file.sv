@@ -7,6 +7,7 @@ module ssp_register_file
 ) (
   input  logic        hclk,
   input  logic        hclk_rst_n,
+  input  logic        hclk_early_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
@@ -72,6 +73,18 @@ module ssp_register_file
 
   phase_t       phase;
   logic         bus_ready;
+  logic [1:0]   start_count;
+  logic         settling;
+  logic         held_valid;
+  logic [11:0]  held_addr;
+  logic         held_write;
+  logic [2:0]   held_size;
+  logic         use_held;
+  logic         take_phase;
+  logic         take_valid;
+  logic [11:0]  take_addr;
+  logic         take_write;
+  logic [2:0]   take_size;
   logic [11:2]  phase_addr;
   logic         phase_config;
   logic         address_valid;
@@ -169,12 +182,49 @@ module ssp_register_file
     .q({irq_req_seen, core_active_seen, fetch_ack_seen, cfg_ack_seen})
   );
 
-  // address phase decode
   assign address_valid = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
-  assign address_config = ahb_haddr >= R_CONTROL && ahb_haddr <= R_PORT_B_ADDR_HI;
-  assign address_fetch = ahb_haddr == R_STATUS || (ahb_haddr >= R_CNT_COMMANDS && ahb_haddr <= R_CNT_RECORDS_RESENT);
+
+  // count the cycles after the reset
+  // The machine waits two cycles after the release, until the handshake
+  // synchronizers hold core levels again, so that a fetch taken at once
+  // does not read zero from a core that is running.
+  always_ff @(posedge hclk or negedge hclk_rst_n) begin
+    if (!hclk_rst_n) begin
+      start_count <= '0;
+    end else if (settling) begin
+      start_count <= start_count + 2'd1;
+    end
+  end
+
+  assign settling = start_count != 2'd3;
+
+  // hold the address phase seen while settling
+  // These flops have no reset, so that the address phase of the first
+  // cycle after hresetn rises is taken at the first edge, while the
+  // synchronizer still holds the rest of the slave in reset. They also
+  // load at every edge in reset, so they hold no unknown by then.
+  always_ff @(posedge hclk) begin
+    if (settling && (ahb_hready || !hclk_early_rst_n)) begin
+      held_valid <= address_valid;
+      held_addr <= ahb_haddr;
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+  end
+
+  // take the held address phase when settled, else the bus
+  assign use_held = start_count == 2'd2 && held_valid;
+  assign take_phase = use_held || (ahb_hready && start_count[1]);
+  assign take_valid = use_held || address_valid;
+  assign take_addr = use_held ? held_addr : ahb_haddr;
+  assign take_write = use_held ? held_write : ahb_hwrite;
+  assign take_size = use_held ? held_size : ahb_hsize;
+
+  // address phase decode
+  assign address_config = take_addr >= R_CONTROL && take_addr <= R_PORT_B_ADDR_HI;
+  assign address_fetch = take_addr == R_STATUS || (take_addr >= R_CNT_COMMANDS && take_addr <= R_CNT_RECORDS_RESENT);
   assign cfg_busy = cfg_req || cfg_ack_seen;
-  assign config_write_pending = phase == PHASE_WRITE || phase == PHASE_WRITE_WAIT || (address_valid && ahb_hwrite && address_config);
+  assign config_write_pending = phase == PHASE_WRITE || phase == PHASE_WRITE_WAIT || (take_valid && take_write && address_config);
 
   // A write lands at the end of its data phase. A configuration write waits
   // while a copy to core is in flight, so core never samples a changing
@@ -186,27 +236,27 @@ module ssp_register_file
       phase <= PHASE_IDLE;
       phase_addr <= '0;
       phase_config <= 1'b0;
-      bus_ready <= 1'b0;
+      bus_ready <= 1'b1;
       ahb_hresp <= 1'b0;
       fetch_req <= 1'b0;
       fetch_index <= '0;
-    end else if (ahb_hready) begin
+    end else if (take_phase) begin
       ahb_hresp <= 1'b0;
       bus_ready <= 1'b1;
       phase <= PHASE_IDLE;
-      if (address_valid) begin
-        phase_addr <= ahb_haddr[11:2];
+      if (take_valid) begin
+        phase_addr <= take_addr[11:2];
         phase_config <= address_config;
-        if (ahb_hsize != 3'b010) begin
+        if (take_size != 3'b010) begin
           phase <= PHASE_ERROR_FIRST;
           bus_ready <= 1'b0;
           ahb_hresp <= 1'b1;
-        end else if (ahb_hwrite) begin
+        end else if (take_write) begin
           phase <= (address_config && cfg_busy) ? PHASE_WRITE_WAIT : PHASE_WRITE;
           bus_ready <= !(address_config && cfg_busy);
         end else if (address_fetch && core_active_seen) begin
           phase <= PHASE_FETCH;
-          fetch_index <= ahb_haddr[6:2];
+          fetch_index <= take_addr[6:2];
           bus_ready <= 1'b0;
         end else begin
           phase <= PHASE_READ;
@@ -377,10 +427,9 @@ module ssp_register_file
     endcase
   end
 
-  // The bus is held from reset until the first edge after the synchronizer
-  // releases it, so a transfer presented as hresetn rises waits instead of
-  // being lost.
-  assign ahb_hreadyout = bus_ready;
+  // Answer at once in reset, and hold a data phase taken while settling
+  // until the machine has taken its address phase from the held copy.
+  assign ahb_hreadyout = bus_ready && !(settling && held_valid && hclk_early_rst_n);
 
   assign ahb_hrdata = phase == PHASE_FETCH_DONE ? fetch_hold : (phase == PHASE_READ ? read_word : '0);
 

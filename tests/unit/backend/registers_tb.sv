@@ -10,6 +10,7 @@ module registers_tb;
   logic hresetn = 1'b0;
   logic rst_n = 1'b0;
   logic hclk_rst_n;
+  logic hclk_early_rst_n;
   logic core_rst_n;
 
   always #6.666 hclk = ~hclk;
@@ -21,7 +22,8 @@ module registers_tb;
     .arst_n(hresetn),
     .test_mode(1'b0),
     .test_rst_n(hresetn),
-    .rst_n(hclk_rst_n)
+    .rst_n(hclk_rst_n),
+    .early_rst_n(hclk_early_rst_n)
   );
 
   ssp_reset_sync u_core_reset (
@@ -66,6 +68,7 @@ module registers_tb;
   ) u_registers (
     .hclk(hclk),
     .hclk_rst_n(hclk_rst_n),
+    .hclk_early_rst_n(hclk_early_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .test_mode(1'b0),
