@@ -17,6 +17,10 @@ module ssp_rx_front
   logic        clock_fill;
   logic        frame_open;
   logic        frame_close;
+  logic        dword_primitive;
+  logic        dword_fill;
+  logic        dword_open;
+  logic        dword_close;
   logic        in_frame;
 
   // register the pins
@@ -31,25 +35,33 @@ module ssp_rx_front
   assign frame_open = is_primitive && ((in_data[23:16] == P_SOF) || (in_data[23:16] == P_SOAF));
   assign frame_close = is_primitive && ((in_data[23:16] == P_EOF) || (in_data[23:16] == P_EOAF) || (in_data[23:16] == P_BREAK));
 
-  // Keep every primitive but ALIGN and NOTIFY, and any other dword only
-  // inside a frame, so idle data never reaches the buffer. BREAK ends a
-  // frame here as EOF does, because no EOF follows a frame that it cuts.
+  // register the dword with its class
+  // These flops have no reset, like the pin registers, so that the dword
+  // taken at the first rx edge after the reset ends is still here at the
+  // first edge out of reset and is written then.
+  always_ff @(posedge rx_clk) begin
+    write_dword <= {in_ctrl, in_data};
+    dword_primitive <= is_primitive;
+    dword_fill <= clock_fill;
+    dword_open <= frame_open;
+    dword_close <= frame_close;
+  end
+
+  // BREAK ends a frame here as EOF does, because no EOF follows a frame
+  // that it cuts.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       in_frame <= 1'b0;
-      write_enable <= 1'b0;
-    end else begin
-      write_enable <= is_primitive ? !clock_fill : in_frame;
-      if (frame_open) begin
-        in_frame <= 1'b1;
-      end else if (frame_close) begin
-        in_frame <= 1'b0;
-      end
+    end else if (dword_open) begin
+      in_frame <= 1'b1;
+    end else if (dword_close) begin
+      in_frame <= 1'b0;
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    write_dword <= {in_ctrl, in_data};
-  end
+  // Keep every primitive but ALIGN and NOTIFY, and any other dword only
+  // inside a frame, so idle data never reaches the buffer. Nothing is
+  // written in reset, so the buffer's entry clocks stay off then.
+  assign write_enable = rx_rst_n && (dword_primitive ? !dword_fill : in_frame);
 
 endmodule
