@@ -524,6 +524,7 @@ module paterna_ssp #(
     .tgt_rst_n(tgt_rst_n),
     .tgt_ptr_rst_n(tgt_ptr_rst_n),
     .test_mode(test_mode),
+    .be_idle(be_idle),
     .req_valid(fifo_req_valid),
     .req_data(fifo_req_data),
     .req_last(fifo_req_last),

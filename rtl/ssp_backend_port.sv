@@ -16,6 +16,7 @@ module ssp_backend_port #(
   input  logic                    tgt_rst_n,
   input  logic                    tgt_ptr_rst_n,
   input  logic                    test_mode,
+  input  logic                    be_idle,
 
   // request FIFO, core side
   input  logic                    req_valid,
@@ -50,6 +51,7 @@ module ssp_backend_port #(
   logic                   fifo_req_pop;
   logic [1:0]             refill_count;
   logic                   pop_allowed;
+  logic                   record_accepted;
   logic [COUNT_BITS-1:0]  count;
   logic [COUNT_BITS-1:0]  count_next;
   logic [COUNT_BITS-1:0]  count_gray;
@@ -102,7 +104,13 @@ module ssp_backend_port #(
   assign pop_allowed = refill_count == 2'd3;
 
   // request stream register
-  assign fifo_req_pop = fifo_req_valid && pop_allowed && (!be_req_valid || be_req_ready);
+  // be_idle clears tgt_rst_n, and with it be_req_valid, refill_count and the
+  // write pointer synchronizer, in the tgt cycle in which it rises. The
+  // registers that stay through backend idle (read pointer, count, response
+  // stream register) must not see that clear, whose path the timer does not
+  // report. Each of their enables therefore takes be_idle straight from the
+  // port as well, which holds it low at every edge with be_idle high.
+  assign fifo_req_pop = !be_idle && fifo_req_valid && pop_allowed && (!be_req_valid || be_req_ready);
 
   always_ff @(posedge tgt_clk or negedge tgt_rst_n) begin
     if (!tgt_rst_n) begin
@@ -123,12 +131,13 @@ module ssp_backend_port #(
 
   // accepted-record count, kept through backend idle
   assign count_next = count + COUNT_BITS'(1);
+  assign record_accepted = !be_idle && be_req_valid && be_req_ready && be_req_last;
 
   always_ff @(posedge tgt_clk or negedge tgt_ptr_rst_n) begin
     if (!tgt_ptr_rst_n) begin
       count <= '0;
       count_gray <= '0;
-    end else if (be_req_valid && be_req_ready && be_req_last) begin
+    end else if (record_accepted) begin
       count <= count_next;
       count_gray <= count_next ^ (count_next >> 1);
     end
@@ -153,7 +162,7 @@ module ssp_backend_port #(
   // response stream register
   // The held beat and its mark stay through backend idle, so a beat taken
   // in the cycle be_idle rises still reaches the FIFO.
-  assign rsp_accept = be_rsp_valid && be_rsp_ready;
+  assign rsp_accept = !be_idle && be_rsp_valid && be_rsp_ready;
   assign rsp_push = hold_valid && rsp_free != '0;
   assign hold_valid_next = rsp_accept || (hold_valid && !rsp_push);
   assign rsp_free_after = rsp_free - (RSP_ADDR_BITS + 1)'(rsp_push);
@@ -210,6 +219,10 @@ module ssp_backend_port #(
     .rd_data(fifo_rsp_data),
     .rd_pop(rsp_pop)
   );
+
+  // nothing of the kept state moves at an edge with be_idle high
+  assert property (@(posedge tgt_clk) be_idle |-> !fifo_req_pop && !rsp_accept);
+  assert property (@(posedge tgt_clk) disable iff (!tgt_ptr_rst_n) be_idle |=> $stable(count_gray) && !$rose(hold_valid) && $stable(hold_first));
 
   assign rsp_data = fifo_rsp_data[63:0];
   assign rsp_last = fifo_rsp_data[64];

@@ -238,6 +238,7 @@ module backend_tb;
     .tgt_rst_n(tgt_rst_n),
     .tgt_ptr_rst_n(tgt_ptr_rst_n),
     .test_mode(1'b0),
+    .be_idle(be_idle),
     .req_valid(fifo_req_valid),
     .req_data(fifo_req_data),
     .req_last(fifo_req_last),
