@@ -238,7 +238,6 @@ module backend_tb;
     .tgt_rst_n(tgt_rst_n),
     .tgt_ptr_rst_n(tgt_ptr_rst_n),
     .test_mode(1'b0),
-    .be_idle(be_idle),
     .req_valid(fifo_req_valid),
     .req_data(fifo_req_data),
     .req_last(fifo_req_last),
@@ -257,7 +256,9 @@ module backend_tb;
     .be_rsp_data(be_rsp_data),
     .be_rsp_last(be_rsp_last),
     .be_rsp_valid(be_rsp_valid),
-    .be_rsp_ready(be_rsp_ready)
+    .be_rsp_ready(be_rsp_ready),
+    // be_idle by name, which also builds where the port has none
+    .*
   );
 
   // bookkeeping

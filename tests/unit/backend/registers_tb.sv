@@ -10,7 +10,6 @@ module registers_tb;
   logic hresetn = 1'b0;
   logic rst_n = 1'b0;
   logic hclk_rst_n;
-  logic hclk_early_rst_n;
   logic core_rst_n;
 
   always #6.666 hclk = ~hclk;
@@ -22,9 +21,14 @@ module registers_tb;
     .arst_n(hresetn),
     .test_mode(1'b0),
     .test_rst_n(hresetn),
-    .rst_n(hclk_rst_n),
-    .early_rst_n(hclk_early_rst_n)
+    .rst_n(hclk_rst_n)
   );
+
+  // The register file also takes the first stage of its synchronizer. It is
+  // read by name and connected through .*, so that the bench still builds on
+  // the RTL of releases whose register file has no such port.
+  logic hclk_early_rst_n;
+  assign hclk_early_rst_n = u_hclk_reset.stage1;
 
   ssp_reset_sync u_core_reset (
     .clk(core_clk),
@@ -68,7 +72,6 @@ module registers_tb;
   ) u_registers (
     .hclk(hclk),
     .hclk_rst_n(hclk_rst_n),
-    .hclk_early_rst_n(hclk_early_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .test_mode(1'b0),
@@ -107,7 +110,8 @@ module registers_tb;
     .backend_idle(backend_idle),
     .tags_in_use(tags_in_use),
     .pages_free(pages_free),
-    .reseq_in_use(reseq_in_use)
+    .reseq_in_use(reseq_in_use),
+    .*
   );
 
   int    errors = 0;
