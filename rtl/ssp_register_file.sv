@@ -182,6 +182,7 @@ module ssp_register_file
     .q({irq_req_seen, core_active_seen, fetch_ack_seen, cfg_ack_seen})
   );
 
+  // see a transfer on the bus
   assign address_valid = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
 
   // count the cycles after the reset
