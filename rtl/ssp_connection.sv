@@ -187,17 +187,19 @@ module ssp_connection
       // An OPEN in the window after our own BREAK left the initiator before
       // it saw that BREAK, since its reply would come first on the line, so
       // it is stale and gets no answer.
+      // An accepted OPEN opens the connection only when its OPEN_ACCEPT is
+      // sent, which keeps every RRDY, ACK and NAK of it behind the answer.
       if (prim_break || close_wait_over) begin
         state <= CLOSED;
         open_answer_request <= 1'b0;
       end else if (open_received && !break_window && ((state != OPEN) || close_sent)) begin
         open_answer_request <= 1'b1;
         open_answer_accept <= identified && open_match;
-        if (identified && open_match) begin
-          state <= OPEN;
-        end else if (close_sent) begin
+        if ((identified && open_match) || close_sent) begin
           state <= CLOSED;
         end
+      end else if (take_open_answer && open_answer_accept) begin
+        state <= OPEN;
       end else if (take_address && !identify_pending) begin
         state <= OPENING;
       end else if (prim_open_accept && (state == OPENING)) begin
@@ -456,6 +458,10 @@ module ssp_connection
   // Lint reads the reset in disable iff as a synchronous use of it.
   // verilator lint_off SYNCASYNCNET
   wait_timer_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !done_sent || (sent_valid == 2'b00));
+
+  // nothing of the connection ahead of its OPEN_ACCEPT
+  open_accept_first: assert property (@(posedge clk) disable iff (!rst_n || lane_down)
+    !(open_answer_request && open_answer_accept) || ((state == CLOSED) && !ack_nak_request && !rrdy_request));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -94,7 +94,9 @@ module ssp_tx_framer
   assign slot_free = !lane_down && (align_left == 2'd0) && !break_request;
   assign idle_slot = slot_free && (state == IDLE);
   assign frame_slot = slot_free && (state != IDLE);
-  assign insert_ok = body_started && ((state == BODY) || (state == CRC_DWORD));
+  // ACK, NAK and RRDY go into SSP frames only, because an address frame is
+  // sent outside the connection that they belong to.
+  assign insert_ok = body_started && !address_mode && ((state == BODY) || (state == CRC_DWORD));
   assign inserting = frame_slot && insert_ok && (ack_nak_request || rrdy_request);
   assign start_wanted = tx_req && frame_permit;
 
