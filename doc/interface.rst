@@ -260,7 +260,10 @@ destination differs. When the target has a frame to send and no connection
 is open, it sends its own OPEN (destination: the address from the
 initiator's IDENTIFY) and waits for OPEN_ACCEPT. If it receives an OPEN
 while its own is unanswered, it withdraws its OPEN and answers
-OPEN_ACCEPT. After OPEN_REJECT it tries again 64 core cycles later.
+OPEN_ACCEPT. After OPEN_REJECT it tries again 64 core cycles later. If
+neither answer has arrived B core cycles after the EOAF of its OPEN (B as in
+Closing with a bound), the target sends BREAK within 16 core cycles, as at
+the end of a CLOSE wait, and opens again when the BREAK window ends.
 
 When the target has no frame to send, all its frames are answered and
 DONE_TIMEOUT core cycles have passed since its last frame, it sends DONE.

@@ -86,6 +86,9 @@ module ssp_connection
   logic        drain_done;
   logic        done_wait_over;
   logic        close_wait_over;
+  logic        open_waiting;
+  logic        open_wait_over;
+  logic        own_break;
   logic        open_takes_close;
   logic        connection_end;
   logic        wait_restart;
@@ -181,15 +184,16 @@ module ssp_connection
         open_answer_request <= 1'b0;
       end
 
-      // Any BREAK and an unanswered CLOSE end the connection at once. An
-      // OPEN that meets our own unanswered OPEN wins, so ours is withdrawn,
-      // and one that arrives after our CLOSE stands for the initiator's CLOSE.
-      // An OPEN in the window after our own BREAK left the initiator before
-      // it saw that BREAK, since its reply would come first on the line, so
-      // it is stale and gets no answer.
-      // An accepted OPEN opens the connection only when its OPEN_ACCEPT is
-      // sent, which keeps every RRDY, ACK and NAK of it behind the answer.
-      if (prim_break || close_wait_over) begin
+      // Any BREAK ends the connection at once, and so does our own BREAK
+      // after an unanswered CLOSE or OPEN. An OPEN that meets our own
+      // unanswered OPEN wins, so ours is withdrawn, and one that arrives
+      // after our CLOSE stands for the initiator's CLOSE. An OPEN in the
+      // window after our own BREAK left the initiator before it saw that
+      // BREAK, since its reply would come first on the line, so it is stale
+      // and gets no answer. An accepted OPEN opens the connection only when
+      // its OPEN_ACCEPT is sent, which keeps every RRDY, ACK and NAK of it
+      // behind the answer.
+      if (prim_break || own_break) begin
         state <= CLOSED;
         open_answer_request <= 1'b0;
       end else if (open_received && !break_window && ((state != OPEN) || close_sent)) begin
@@ -213,16 +217,32 @@ module ssp_connection
     end
   end
 
-  // The close waits share the ACK timer of the oldest frame, which is idle
-  // from DONE to the end of the connection because DONE waits for every
-  // answer. Each wait ends at max(cfg_ack_timeout, 64) cycles.
+  // flag our OPEN as waiting for an answer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_waiting <= 1'b0;
+    end else if (lane_down || (state != OPENING)) begin
+      open_waiting <= 1'b0;
+    end else if (address_sent) begin
+      open_waiting <= 1'b1;
+    end
+  end
+
+  // The close waits and the wait for an answer to our OPEN share the ACK
+  // timer of the oldest frame. It is idle from DONE to the end of the
+  // connection because DONE waits for every answer, and idle while opening
+  // because every frame left is timed out once the connection is gone. Each
+  // wait ends at max(cfg_ack_timeout, 64) cycles.
   assign wait_reached = (sent_timer[0] >= cfg_ack_timeout) && (sent_timer[0][19:6] != '0);
   assign drain_done = sent_timer[0][19:4] != '0;
   assign done_wait_over = (state == OPEN) && done_sent && !done_received && !close_expired && wait_reached;
   assign close_wait_over = (state == OPEN) && close_sent && !close_received && !prim_close && wait_reached;
+  assign open_wait_over = (state == OPENING) && open_waiting && !prim_open_accept && !prim_open_reject && !open_received && wait_reached;
+  assign own_break = close_wait_over || open_wait_over;
   assign open_takes_close = open_received && close_sent;
   assign connection_end = closing_done || open_takes_close || prim_break || close_wait_over;
-  assign wait_restart = take_done || (done_sent && frame_end) || done_wait_over || take_close || take_break;
+  assign wait_restart = take_done || (done_sent && frame_end) || done_wait_over || take_close || take_break
+                        || (address_sent && (state == OPENING));
 
   // send DONE when idle, and CLOSE after both DONEs or the wait, with the
   // receive path drained
@@ -286,12 +306,12 @@ module ssp_connection
       break_request <= 1'b0;
       break_window <= 1'b0;
     end else begin
-      if ((prim_break && !break_window) || close_wait_over) begin
+      if ((prim_break && !break_window) || own_break) begin
         break_request <= 1'b1;
       end else if (take_break) begin
         break_request <= 1'b0;
       end
-      if (close_wait_over) begin
+      if (own_break) begin
         break_window <= 1'b1;
       end else if (prim_break || (!break_request && wait_reached)) begin
         break_window <= 1'b0;
@@ -454,10 +474,10 @@ module ssp_connection
     end
   end
 
-  // the close waits count on the oldest frame's timer, which DONE leaves free
+  // the waits count on the oldest frame's timer, which DONE and OPEN leave free
   // Lint reads the reset in disable iff as a synchronous use of it.
   // verilator lint_off SYNCASYNCNET
-  wait_timer_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !done_sent || (sent_valid == 2'b00));
+  wait_timer_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(done_sent || open_waiting) || (sent_valid == 2'b00));
 
   // nothing of the connection ahead of its OPEN_ACCEPT
   open_accept_first: assert property (@(posedge clk) disable iff (!rst_n || lane_down)
