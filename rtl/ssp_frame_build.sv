@@ -35,8 +35,11 @@ module ssp_frame_build
   input  logic                      req_ready,
   output logic [1:0]                req_op,
   output logic [TAG_BITS-1:0]       req_index,
+  output logic [GEN_BITS-1:0]       req_gen,
+  output logic [1:0]                req_epoch,
   input  logic                      tag_result_valid,
   input  logic [15:0]               context_tag,
+  input  logic [1:0]                context_epoch,
 
   // response slots of this lane
   input  logic [RSP_SLOTS-1:0]      rsp_ready_mask,
@@ -102,6 +105,7 @@ module ssp_frame_build
   logic [TAG_BITS-1:0] cur_index;
   logic [15:0]         cur_tag;
   logic [15:0]         cur_transfer_tag;
+  logic [1:0]          cur_epoch;
   logic [31:0]         cur_offset;
   logic [12:0]         cur_length;
   logic [3:0]          cur_slot;
@@ -135,6 +139,8 @@ module ssp_frame_build
   logic [1:0]          sent_kind [4];
   logic [TAG_BITS-1:0] sent_index [4];
   logic [3:0]          sent_slot [4];
+  logic [GEN_BITS-1:0] sent_gen [4];
+  logic [1:0]          sent_epoch [4];
   logic [3:0]          sent_place;
   logic [1:0]          sent_head;
   logic [1:0]          sent_tail;
@@ -149,6 +155,8 @@ module ssp_frame_build
   // requests to the tag engine
   logic [1:0]          queued_op [4];
   logic [TAG_BITS-1:0] queued_index [4];
+  logic [GEN_BITS-1:0] queued_gen [4];
+  logic [1:0]          queued_epoch [4];
   logic [1:0]          request_head;
   logic [1:0]          request_tail;
   logic [2:0]          request_count;
@@ -294,6 +302,7 @@ module ssp_frame_build
     end
     if (tag_wait && tag_result_valid) begin
       cur_tag <= context_tag;
+      cur_epoch <= context_epoch;
     end
   end
 
@@ -443,6 +452,8 @@ module ssp_frame_build
       sent_kind[sent_tail] <= cur_kind;
       sent_index[sent_tail] <= cur_index;
       sent_slot[sent_tail] <= cur_slot;
+      sent_gen[sent_tail] <= cur_transfer_tag[15:TAG_BITS];
+      sent_epoch[sent_tail] <= cur_epoch;
       sent_place[sent_tail] <= cur_place;
     end
   end
@@ -488,12 +499,16 @@ module ssp_frame_build
     if (request_push && !rsp_naked) begin
       queued_op[request_tail] <= request_op;
       queued_index[request_tail] <= head_index;
+      queued_gen[request_tail] <= sent_gen[sent_head];
+      queued_epoch[request_tail] <= sent_epoch[sent_head];
     end
   end
 
   assign req_valid = tag_want || (request_count != '0);
   assign req_op = tag_want ? REQ_TAG : queued_op[request_head];
   assign req_index = tag_want ? cur_index : queued_index[request_head];
+  assign req_gen = queued_gen[request_head];
+  assign req_epoch = queued_epoch[request_head];
 
   // TASK SET FULL places
   assign place_free = place_valid[0];

@@ -78,6 +78,7 @@ module ssp_frame_response_table
   logic [1:0]           bump;
   logic [RSP_SLOTS-1:0] free_pending;
   logic [RSP_SLOTS-1:0] free_add;
+  logic                 result_live;
   logic [3:0]           free_pick;
   logic                 free_found;
 
@@ -113,10 +114,14 @@ module ssp_frame_response_table
   assign scan_clear = valid[scan_slot] && !cleared[scan_slot] && !query_cmd_busy && !query_page_busy;
   assign bump = lane_down & ~down_last;
 
+  // A check kept just before a loss is seen returns after the bump has freed
+  // the lane's slots, so a result for a lane that is down is dropped too.
+  assign result_live = result_valid && result_keep && !lane_down[result_lane];
+
   always_comb begin
     for (int s = 0; s < RSP_SLOTS; s++) begin
       free_add[s] = (bump[0] && valid[s] && !lane[s]) || (bump[1] && valid[s] && lane[s]);
-      free_add[s] = free_add[s] || (result_valid && !result_keep && (hold_slot == 4'(s)));
+      free_add[s] = free_add[s] || (result_valid && !result_live && (hold_slot == 4'(s)));
       free_add[s] = free_add[s] || (a_acked && (a_answered_slot == 4'(s))) || (b_acked && (b_answered_slot == 4'(s)));
     end
   end
@@ -137,7 +142,7 @@ module ssp_frame_response_table
         cleared[scan_slot] <= 1'b1;
         offered[scan_slot] <= 1'b1;
       end
-      if (result_valid && result_keep) begin
+      if (result_live) begin
         valid[hold_slot] <= 1'b1;
         cleared[hold_slot] <= 1'b0;
         offered[hold_slot] <= 1'b0;
@@ -175,7 +180,7 @@ module ssp_frame_response_table
 
     ssp_clock_gate u_gate (
       .clk(clk),
-      .enable(result_valid && result_keep && (hold_slot == 4'(s))),
+      .enable(result_live && (hold_slot == 4'(s))),
       .test_enable(test_mode),
       .gclk(slot_clk)
     );

@@ -48,6 +48,8 @@ module ssp_tag_engine
   output logic [1:0]                fb_req_ready,
   input  logic [1:0]                fb_req_op [2],
   input  logic [TAG_BITS-1:0]       fb_req_index [2],
+  input  logic [GEN_BITS-1:0]       fb_req_gen [2],
+  input  logic [1:0]                fb_req_epoch [2],
 
   // XFER_RDY staging
   input  logic [1:0]                stage_busy,
@@ -69,6 +71,7 @@ module ssp_tag_engine
   // initiator TAG of a context, for a RESPONSE frame
   output logic [1:0]                tag_result_valid,
   output logic [15:0]               context_tag,
+  output logic [1:0]                context_epoch,
 
   // records of a tag still with the backend
   input  logic [TAG_BITS-1:0]       query_index,
@@ -244,6 +247,7 @@ module ssp_tag_engine
   logic [21:0]         expected_high;
   logic                lane_current;
   logic                owner_match;
+  logic                answer_match;
   logic [21:0]         grant_left;
   logic                grant_last_half;
   logic [21:0]         grant_base;
@@ -252,6 +256,7 @@ module ssp_tag_engine
   logic                grant_possible;
   logic                grant_half;
   logic [21:0]         alloc_left;
+  logic                alloc_current;
   logic                alloc_possible;
   logic [21:0]         offset_sum;
   logic [20:0]         offset_carry;
@@ -419,6 +424,8 @@ module ssp_tag_engine
         s0.index = fb_req_index[0];
         s0.lane = 1'b0;
         s0.stage = fb_req_op[0] == FB_XRETRY;
+        s0.epoch = fb_req_epoch[0];
+        s0.gen = fb_req_gen[0];
       end else if (fb_req_valid[1] && !lane_down[1] && ((fb_req_op[1] != FB_XRETRY) || stage_free[1])) begin
         fb_req_ready[1] = 1'b1;
         s0.valid = 1'b1;
@@ -426,6 +433,8 @@ module ssp_tag_engine
         s0.index = fb_req_index[1];
         s0.lane = 1'b1;
         s0.stage = fb_req_op[1] == FB_XRETRY;
+        s0.epoch = fb_req_epoch[1];
+        s0.gen = fb_req_gen[1];
       end else if (rsp_check_valid && !rsp_inflight) begin
         rsp_check_ready = 1'b1;
         s0.valid = 1'b1;
@@ -590,6 +599,7 @@ module ssp_tag_engine
   assign next_at_burst = (ctx.next_rel[12:9] == ctx_halves) && (ctx.next_rel[8:0] == '0);
   assign lane_current = (ctx.epoch == epoch[ctx.lane]) && !stale[t3];
   assign owner_match = busy[t3] && ctx.active && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen) && (ctx.init_tag == s3.tag);
+  assign answer_match = busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && lane_current && (ctx.lane == s3.lane) && (ctx.gen == s3.gen);
   assign start_rel = s3.value[25:13];
   assign end_rel = s3.value[12:0];
 
@@ -619,9 +629,12 @@ module ssp_tag_engine
   end
 
   // The same decision for an allocation, from the request alone, which
-  // keeps the tag RAM data off the paths into the wait lists.
+  // keeps the tag RAM data off the paths into the wait lists. An allocation
+  // issued just before its lane is lost reaches this stage after the epoch
+  // bump, so it must carry the current epoch to get a burst.
   assign alloc_left = s3.value[21:0];
-  assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage;
+  assign alloc_current = s3.epoch == epoch[s3.lane];
+  assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage && alloc_current;
 
   // modify
   always_comb begin
@@ -668,7 +681,7 @@ module ssp_tag_engine
             if (queue_empty && !order_valid && alloc_possible) begin
               do_grant = 1'b1;
               order_append = grant_left != 22'(grant_take);
-            end else if (!queued[t3]) begin
+            end else if (!queued[t3] && alloc_current) begin
               queue_push = 1'b1;
             end
           end
@@ -691,9 +704,10 @@ module ssp_tag_engine
         end
 
         // The next burst waits for the ACK of this one's XFER_RDY, because
-        // a resend after an ACK timeout must still find this burst.
+        // a resend after an ACK timeout must still find this burst. An
+        // answer acts only on the generation that its XFER_RDY carried.
         OP_XACK: begin
-          if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
+          if (answer_match) begin
             next_ctx.acked = 1'b1;
             burst_done = next_at_burst;
           end
@@ -702,14 +716,16 @@ module ssp_tag_engine
         // A resend keeps the expected offset, so data taken under the old
         // generation stands and its copies below that offset are dropped.
         OP_XRETRY: begin
-          if (busy[t3] && ctx.active && ctx.burst_active && !ctx.acked && (ctx.lane == s3.lane)) begin
+          if (answer_match) begin
             next_ctx.gen = ctx.gen + 1'b1;
             stage_now[s3.lane] = 1'b1;
           end
         end
 
+        // A release acts only on the context that its RESPONSE was built
+        // for, so it carries the epoch read with the initiator TAG.
         OP_RELEASE: begin
-          if (busy[t3] && ctx.active && (ctx.lane == s3.lane)) begin
+          if (busy[t3] && ctx.active && (ctx.lane == s3.lane) && (ctx.epoch == s3.epoch)) begin
             next_ctx.gen = ctx.gen + 1'b1;
             next_ctx.active = 1'b0;
             next_ctx.burst_active = 1'b0;
@@ -852,6 +868,7 @@ module ssp_tag_engine
   assign stage_length = hist0_bytes;
   assign rsp_result_lane = hist0_data.lane;
   assign context_tag = hist0_data.init_tag;
+  assign context_epoch = hist0_data.epoch;
 
   assign grant_valid = do_grant;
   assign grant_count = grant_take;

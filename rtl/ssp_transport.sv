@@ -163,6 +163,8 @@ module ssp_transport
   logic [1:0]                fb_req_ready;
   logic [1:0]                fb_req_op [2];
   logic [TAG_BITS-1:0]       fb_req_index [2];
+  logic [GEN_BITS-1:0]       fb_req_gen [2];
+  logic [1:0]                fb_req_epoch [2];
   logic [1:0]                stage_busy;
   logic [1:0]                stage_valid;
   logic [TAG_BITS-1:0]       stage_index;
@@ -215,6 +217,7 @@ module ssp_transport
   logic                      rsp_result_lane;
   logic [1:0]                tag_result_valid;
   logic [15:0]               context_tag;
+  logic [1:0]                context_epoch;
   logic [TAG_BITS-1:0]       query_index;
   logic                      query_cmd_busy;
   logic                      query_page_busy;
@@ -384,8 +387,11 @@ module ssp_transport
     .req_ready(fb_req_ready[0]),
     .req_op(fb_req_op[0]),
     .req_index(fb_req_index[0]),
+    .req_gen(fb_req_gen[0]),
+    .req_epoch(fb_req_epoch[0]),
     .tag_result_valid(tag_result_valid[0]),
     .context_tag(context_tag),
+    .context_epoch(context_epoch),
     .rsp_ready_mask(ready_mask[0]),
     .rsp_take(rsp_take[0]),
     .rsp_slot(lane_slot[0]),
@@ -434,8 +440,11 @@ module ssp_transport
     .req_ready(fb_req_ready[1]),
     .req_op(fb_req_op[1]),
     .req_index(fb_req_index[1]),
+    .req_gen(fb_req_gen[1]),
+    .req_epoch(fb_req_epoch[1]),
     .tag_result_valid(tag_result_valid[1]),
     .context_tag(context_tag),
+    .context_epoch(context_epoch),
     .rsp_ready_mask(ready_mask[1]),
     .rsp_take(rsp_take[1]),
     .rsp_slot(lane_slot[1]),
@@ -498,6 +507,8 @@ module ssp_transport
     .fb_req_ready(fb_req_ready),
     .fb_req_op(fb_req_op),
     .fb_req_index(fb_req_index),
+    .fb_req_gen(fb_req_gen),
+    .fb_req_epoch(fb_req_epoch),
     .stage_busy(stage_busy),
     .stage_valid(stage_valid),
     .stage_index(stage_index),
@@ -513,6 +524,7 @@ module ssp_transport
     .rsp_result_lane(rsp_result_lane),
     .tag_result_valid(tag_result_valid),
     .context_tag(context_tag),
+    .context_epoch(context_epoch),
     .query_index(query_index),
     .query_cmd_busy(query_cmd_busy),
     .reseq_ready(reseq_ready),
