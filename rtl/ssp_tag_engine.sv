@@ -11,6 +11,7 @@ module ssp_tag_engine
   input  logic [1:0]                lane_down,
   input  logic [1:0]                writer_busy,
   input  logic [2:0]                cfg_max_burst,
+  input  logic [4:0]                cfg_reseq_limit,
 
   // speculative tag for a COMMAND in reception, one port per lane
   input  logic [1:0]                pick_req,
@@ -80,6 +81,7 @@ module ssp_tag_engine
   // resequencer
   input  logic                      reseq_ready,
   input  logic [4:0]                reseq_entry,
+  input  logic [4:0]                reseq_in_use,
   output logic                      reseq_alloc,
   output logic [4:0]                reseq_alloc_entry,
   output logic [21:0]               reseq_base,
@@ -96,6 +98,7 @@ module ssp_tag_engine
   // page allocator
   input  logic [2:0]                free_count,
   input  logic [15:0]               free_pages,
+  input  logic [3:0]                pages_free,
   output logic                      grant_valid,
   output logic [2:0]                grant_count,
   output logic [TAG_BITS-1:0]       grant_tag,
@@ -239,6 +242,10 @@ module ssp_tag_engine
   logic [TAG_BITS-1:0] next_tag;
   logic                next_started;
   logic                head_lane;
+  logic [TAGS-1:0]     order_waiting;
+  logic [TAG_BITS:0]   wait_count;
+  logic [9:0]          room_pages;
+  logic                bypass_room;
 
   // modify stage
   context_t            ctx;
@@ -282,6 +289,7 @@ module ssp_tag_engine
   logic                keep_now;
   logic [1:0]          tag_now;
   logic                s4_grant;
+  logic                s5_grant;
   logic [4:0]          s4_prev_entry;
   logic                s4_prev_valid;
   logic                s4_stage;
@@ -636,6 +644,16 @@ module ssp_tag_engine
   assign alloc_current = s3.epoch == epoch[s3.lane];
   assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage && alloc_current;
 
+  // A new write may take its first burst ahead of started writes that wait
+  // for their next, so that their grants stay out of the XFER_RDY turnaround.
+  // It does so only while the free pages and entries cover a full burst for
+  // each waiting write and for itself. No waiting write then loses a page,
+  // and the order list stays within its depth, because every write in it
+  // holds an entry or has one set aside. The room is counted from registers
+  // alone, to keep it off the grant size.
+  assign room_pages = 10'(wait_count + 1'b1) * 10'(cfg_max_burst);
+  assign bypass_room = (10'(pages_free) >= room_pages) && ((8'(reseq_in_use) + 8'(s4_grant) + 8'(s5_grant) + 8'(wait_count) + 8'd1) <= 8'(cfg_reseq_limit));
+
   // modify
   always_comb begin
     next_ctx = ctx;
@@ -678,7 +696,7 @@ module ssp_tag_engine
           next_ctx.last_half = grant_last_half;
           set_cmd_pending = 1'b1;
           if (alloc_left != '0) begin
-            if (queue_empty && !order_valid && alloc_possible) begin
+            if (queue_empty && (!order_valid || bypass_room) && alloc_possible) begin
               do_grant = 1'b1;
               order_append = grant_left != 22'(grant_take);
             end else if (!queued[t3] && alloc_current) begin
@@ -826,6 +844,7 @@ module ssp_tag_engine
       rsp_result_keep <= 1'b0;
       tag_result_valid <= '0;
       s4_grant <= 1'b0;
+      s5_grant <= 1'b0;
       s4_prev_entry <= '0;
       s4_prev_valid <= 1'b0;
       s4_stage <= 1'b0;
@@ -845,6 +864,7 @@ module ssp_tag_engine
       rsp_result_keep <= keep_now;
       tag_result_valid <= tag_now;
       s4_grant <= do_grant;
+      s5_grant <= s4_grant;
       s4_prev_entry <= ctx.entry;
       s4_prev_valid <= (s3.op == OP_GRANT) && (ctx.npages != 3'd0);
       s4_stage <= s3.valid && s3.stage;
@@ -917,6 +937,22 @@ module ssp_tag_engine
     .pick_valid(order_valid),
     .pick_tag(order_tag)
   );
+
+  // count the started writes that wait, as the order list marks them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_waiting <= '0;
+      wait_count <= '0;
+    end else begin
+      if (order_mark) begin
+        order_waiting[t3] <= 1'b1;
+        wait_count <= wait_count + 1'b1;
+      end else if ((order_take || order_remove) && order_waiting[t3]) begin
+        order_waiting[t3] <= 1'b0;
+        wait_count <= wait_count - 1'b1;
+      end
+    end
+  end
 
   ssp_tag_wait_queue u_queue (
     .clk(clk),
@@ -1135,6 +1171,7 @@ module ssp_tag_engine
   // verilator lint_off SYNCASYNCNET
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
   grant_lane: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
+  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) order_valid == (wait_count != '0));
   // verilator lint_on SYNCASYNCNET
 
 endmodule
