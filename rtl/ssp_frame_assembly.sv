@@ -75,6 +75,7 @@ module ssp_frame_assembly
   localparam logic [1:0] REQ_COMMIT = 2'd2;
   localparam int QUEUE_DEPTH = 8;
   localparam int SETTLE_CYCLES = 12;
+  localparam int HOLD_DEPTH = 5;
   localparam logic [10:0] CMD_SLOT_BASE = 11'd1536;
 
   // frame header
@@ -187,15 +188,18 @@ module ssp_frame_assembly
   logic                resolve;
 
   // completions waiting for their words to reach the banks
-  logic [1:0]          hold_valid;
-  logic [4:0]          hold_entry [2];
-  logic [TAG_BITS-1:0] hold_tag [2];
-  logic [2:0]          hold_pages [2];
-  logic [4:0]          hold_words [2];
-  logic [3:0]          hold_settle [2];
+  logic [4:0]          hold_entry [HOLD_DEPTH];
+  logic [TAG_BITS-1:0] hold_tag [HOLD_DEPTH];
+  logic [2:0]          hold_pages [HOLD_DEPTH];
+  logic [4:0]          hold_words [HOLD_DEPTH];
+  logic [3:0]          hold_settle [HOLD_DEPTH];
+  logic [2:0]          hold_head;
+  logic [2:0]          hold_tail;
+  logic [2:0]          hold_newest;
+  logic [2:0]          hold_count;
   logic [4:0]          words_outstanding;
-  logic [1:0]          hold_match;
   logic                hold_same;
+  logic                hold_append;
   logic                hold_leaves;
 
   // header decode
@@ -672,23 +676,28 @@ module ssp_frame_assembly
     end
   end
 
-  // A report of the entry and tag that a held report carries replaces it,
-  // since each report gives the pages complete so far.
-  for (genvar h = 0; h < 2; h++) begin : g_hold_match
-    assign hold_match[h] = complete_valid && hold_valid[h] && (hold_entry[h] == complete_entry)
-      && (hold_tag[h] == complete_tag);
-  end
-  assign hold_same = hold_match != 2'b00;
-  assign hold_leaves = hold_valid[0] && (hold_words[0] == '0) && (hold_settle[0] == '0);
+  // The hold is a ring of places, passed on oldest first. A report of the
+  // entry and tag of the newest held report replaces it, since each report
+  // gives the pages complete so far. Five places are enough because a
+  // report leaves within 30 cycles and one lane's commits give at most five
+  // reports in that time, whatever the commands.
+  assign hold_newest = (hold_tail == 3'd0) ? 3'(HOLD_DEPTH - 1) : hold_tail - 3'd1;
+  assign hold_same = complete_valid && (hold_count != 3'd0) && (hold_entry[hold_newest] == complete_entry)
+    && (hold_tag[hold_newest] == complete_tag);
+  assign hold_append = complete_valid && !hold_same;
+  assign hold_leaves = (hold_count != 3'd0) && (hold_words[hold_head] == '0) && (hold_settle[hold_head] == '0)
+    && !(hold_same && (hold_count == 3'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid <= '0;
+      hold_head <= '0;
+      hold_tail <= '0;
+      hold_count <= '0;
       done_valid <= 1'b0;
       done_entry <= '0;
       done_tag <= '0;
       done_pages <= '0;
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < HOLD_DEPTH; h++) begin
         hold_entry[h] <= '0;
         hold_tag[h] <= '0;
         hold_pages[h] <= '0;
@@ -696,11 +705,13 @@ module ssp_frame_assembly
         hold_settle[h] <= '0;
       end
     end else if (lane_down) begin
-      hold_valid <= '0;
+      hold_head <= '0;
+      hold_tail <= '0;
+      hold_count <= '0;
       done_valid <= 1'b0;
     end else begin
-      done_valid <= 1'b0;
-      for (int h = 0; h < 2; h++) begin
+      // count down the words ahead, then the settle cycles
+      for (int h = 0; h < HOLD_DEPTH; h++) begin
         if (hold_words[h] > 5'(finished)) begin
           hold_words[h] <= hold_words[h] - 5'(finished);
         end else begin
@@ -710,42 +721,30 @@ module ssp_frame_assembly
           end
         end
       end
-      if (hold_leaves && !hold_match[0]) begin
-        done_valid <= 1'b1;
-        done_entry <= hold_entry[0];
-        done_tag <= hold_tag[0];
-        done_pages <= hold_pages[0];
-        hold_valid[0] <= hold_valid[1];
-        hold_entry[0] <= hold_entry[1];
-        hold_tag[0] <= hold_tag[1];
-        hold_pages[0] <= hold_pages[1];
-        hold_words[0] <= (hold_words[1] > 5'(finished)) ? hold_words[1] - 5'(finished) : 5'd0;
-        hold_settle[0] <= hold_settle[1];
-        hold_valid[1] <= 1'b0;
-        if (hold_match[1]) begin
-          hold_pages[0] <= complete_pages;
-          hold_words[0] <= words_outstanding;
-          hold_settle[0] <= 4'(SETTLE_CYCLES);
-        end else if (complete_valid) begin
-          hold_valid[hold_valid[1]] <= 1'b1;
-          hold_entry[hold_valid[1]] <= complete_entry;
-          hold_tag[hold_valid[1]] <= complete_tag;
-          hold_pages[hold_valid[1]] <= complete_pages;
-          hold_words[hold_valid[1]] <= words_outstanding;
-          hold_settle[hold_valid[1]] <= 4'(SETTLE_CYCLES);
-        end
-      end else if (hold_same) begin
-        hold_pages[hold_match[1]] <= complete_pages;
-        hold_words[hold_match[1]] <= words_outstanding;
-        hold_settle[hold_match[1]] <= 4'(SETTLE_CYCLES);
-      end else if (complete_valid) begin
-        hold_valid[hold_valid[0]] <= 1'b1;
-        hold_entry[hold_valid[0]] <= complete_entry;
-        hold_tag[hold_valid[0]] <= complete_tag;
-        hold_pages[hold_valid[0]] <= complete_pages;
-        hold_words[hold_valid[0]] <= words_outstanding;
-        hold_settle[hold_valid[0]] <= 4'(SETTLE_CYCLES);
+
+      // pass on the oldest report
+      done_valid <= hold_leaves;
+      if (hold_leaves) begin
+        done_entry <= hold_entry[hold_head];
+        done_tag <= hold_tag[hold_head];
+        done_pages <= hold_pages[hold_head];
+        hold_head <= (hold_head == 3'(HOLD_DEPTH - 1)) ? 3'd0 : hold_head + 3'd1;
       end
+
+      // take the new report, in the newest place or the next one
+      for (int h = 0; h < HOLD_DEPTH; h++) begin
+        if ((hold_same && (hold_newest == 3'(h))) || (hold_append && (hold_tail == 3'(h)))) begin
+          hold_entry[h] <= complete_entry;
+          hold_tag[h] <= complete_tag;
+          hold_pages[h] <= complete_pages;
+          hold_words[h] <= words_outstanding;
+          hold_settle[h] <= 4'(SETTLE_CYCLES);
+        end
+      end
+      if (hold_append) begin
+        hold_tail <= (hold_tail == 3'(HOLD_DEPTH - 1)) ? 3'd0 : hold_tail + 3'd1;
+      end
+      hold_count <= hold_count + 3'(hold_append) - 3'(hold_leaves);
     end
   end
 
@@ -753,7 +752,7 @@ module ssp_frame_assembly
   // Lint reads the reset in disable iff as a synchronous use of it.
   // verilator lint_off SYNCASYNCNET
   queue_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !push || (queue_count != 4'(QUEUE_DEPTH)) || pop);
-  hold_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !complete_valid || hold_same || (hold_valid != 2'b11) || hold_leaves);
+  hold_room: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !complete_valid || hold_same || (hold_count != 3'(HOLD_DEPTH)) || hold_leaves);
   decision_free: assert property (@(posedge clk) disable iff (!rst_n || lane_down) !(check_valid && check_issued_pending && decision_valid[issued_frame] && !(pop && head_last && (head_frame == issued_frame))));
 
   // one allocation, one open check and one end of each kind at a time
