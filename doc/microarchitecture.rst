@@ -304,8 +304,8 @@ The module's assertions state these rules.
    * - ``decision_free``
      - no decision slot is loaded while its frame still has words queued
    * - ``hold_room``
-     - no complete page report of another command arrives while both hold
-       entries are full
+     - no complete page report that needs a place of its own arrives while
+       all five places of the report hold are taken and none leaves
    * - ``end_apart``
      - ``rx_end`` and a first dword never fall in one cycle
 

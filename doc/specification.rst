@@ -270,11 +270,65 @@ A third DATA header that completes while a check still waits (a lane whose
 check is held for 10 cycles or more) finds no room, and frame assembly
 writes that frame not at all, so the initiator's transport retry resends
 it. The bounds above keep that from happening, and the RTL asserts it
-(``check_room_kept``). Back-to-back frames of one command also report
-complete pages at every commit, and a report of the entry and tag that the
-last held report carries replaces it, because each report gives the pages
-complete so far. The two-entry report hold therefore fills only with
-reports of three commands within the hold's time.
+(``check_room_kept``).
+
+Every commit that the tag engine accepts reports the pages of its burst
+that are complete so far, four cycles after the engine takes the commit.
+Frame assembly keeps each report in its report hold until the write port
+has accepted every word queued ahead of it and 14 cycles more have passed
+(section Ordering and replay rules). Reports are passed on to the
+resequencer in the order in which they arrived, one a cycle. A report of the
+entry and tag of the newest held report replaces it, because each report
+gives the pages complete so far, and any other report takes a place of its
+own. The hold has five places, which the bounds above give as follows.
+Cycles count from the core edge that brings the report of frame k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - report of k, with at most 8 words in the word queue and 1 at the
+       write port
+   * - 4
+     - check of k+1 taken at the latest, 8 cycles after the commit request
+       of k or 5 cycles after its own request
+   * - 8
+     - result of k+1, whose words leave the queue from cycle 9
+   * - 14
+     - result of k+2 at the latest, where a word of k+2 is queued at cycle 0
+   * - 16
+     - the last word queued at cycle 0 leaves the queue
+   * - 17
+     - the write port accepts that word
+   * - 30
+     - the report leaves its place
+   * - 31
+     - the report is passed on, 14 cycles after that word was accepted
+
+A word of k+2 is queued at cycle 0 only where the header of k+2 came by
+cycle -2. The check of k+1 was then taken by that header, so k+1 was decided
+by cycle 2, and the check of k+2 was taken by cycle 10, within 8 cycles of
+the commit request of k+1. A place is therefore taken from cycle 1 to
+cycle 30 at the latest, and a report that arrives in the cycle in which the
+oldest report leaves takes its place, so two reports share the hold only
+where they arrive at most 29 cycles apart.
+
+A report of frame k arrives at least 9 cycles after the header dword 5 of
+k (the check request, its result four cycles later, the commit in that
+cycle and its report four cycles after it). It arrives at most 3 cycles
+after the header dword 5 of frame k+2, because the commit of k is taken
+before the check of k+1, and that check by the header of k+2
+(``check_room_kept``). The DATA headers of one lane are at least 8 cycles
+apart, and 9 after a frame with payload. Where the reports of frames j and
+m share the hold, the header of m therefore comes at most 29 - 9 + 3 = 23
+cycles after the header of j+2. Three more headers would take 24 cycles, so
+m is j+4 at most and no more than five reports ever share the hold. The
+derivation rests on the conditions of the word queue above, with the write
+port taking a word in every cycle in which one is ready. The RTL asserts
+that no report finds every place taken (``hold_room``).
 
 Page allocator
 ~~~~~~~~~~~~~~
@@ -1335,13 +1389,11 @@ findings.
   frame is not written, which the port wait bound of section Frame check
   excludes; the proof's port model rests on the tag engine's issue order,
   and a slower port would cost a frame and a transport retry, not data.
-* The two-entry hold of complete-page reports in frame assembly merges a
-  report into a held report of the same command in either place, so
-  back-to-back short frames of one command, and of two commands that
-  alternate on one lane (frame assembly unit test
-  ``interleaved_short_frames``), fit. Reports of three commands within a
-  hold's time would overflow it (RTL assertion ``hold_room``); no bench
-  reaches that case.
+* The five places of the report hold in frame assembly rest on the port
+  bounds of section Frame check and on a write port that takes a word in
+  every cycle in which one is ready. A write port that refuses words keeps
+  each report longer, and a report that found every place taken would take
+  the place of the oldest report (RTL assertion ``hold_room``).
 * A mutant of lane B's frame assembly that loads the open check's index,
   TAG and generation in every cycle but the one in which its check is taken
   survives sign-off's mutants check: the COMMIT then carries the latest

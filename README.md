@@ -233,9 +233,11 @@ Known weaknesses:
   room and its frame is not written, so the initiator's transport retry
   resends it; the port wait bound of section Frame check excludes it, and
   the RTL asserts it (`check_room_kept`).
-- Reports of three commands that alternate on one lane within a report
-  hold's time would overflow the two-entry hold (`hold_room`); no bench
-  reaches that case.
+- The five places of frame assembly's report hold rest on the port bounds
+  of the Specification, section Frame check, and on a write port that takes
+  a word in every cycle in which one is ready. A write port that refuses
+  words keeps each report longer, and a report that found every place
+  taken would take the place of the oldest report (`hold_room`).
 - The close of release 1.1 rests on three rules of the initiator, and a
   BREAK drops the target's unsent ACK and NAK (Specification, section Open
   points).
