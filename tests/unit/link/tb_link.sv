@@ -2031,6 +2031,127 @@ module tb_link;
     end_test();
   endtask
 
+  // connections that meet the target's own OPEN
+
+  // The initiator's OPEN reaches the target from before its own OPEN starts
+  // to after it ends. OPEN_ACCEPT must go ahead of every RRDY, because the
+  // initiator takes credit only inside the connection.
+  task automatic test_open_collision_in_own_open();
+    int round_start;
+    int request;
+    int initiator_eoaf;
+    int accept;
+    int early;
+    int granted;
+    int met;
+    int started;
+    int delivered;
+    tx_frame_t own_open;
+    tx_frame_t sent;
+    logic own_open_sent;
+    logic found;
+    string label;
+    dword_list_t content;
+    begin_test("open_collision_in_own_open");
+    cfg_ack_timeout = 20'd2000;
+    met = 0;
+    for (int delay = 0; delay <= 24; delay++) begin
+      label = $sformatf("request %0d cycles after the initiator's OPEN", delay);
+      fresh_connection(1'b0);
+      round_start = cycle;
+      started = transport_sends_done;
+      send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+      wait_cycles(delay);
+      content = ssp_content(13, 940 + delay);
+      fork
+        transport_send(content, -1, request);
+      join_none
+
+      // wait for the answer to the initiator's OPEN
+      while (rx_queue.size() != 0) begin
+        @(negedge core_clk);
+      end
+      initiator_eoaf = last_end_cycle;
+      accept = primitive_cycle(P_OPEN_ACCEPT, round_start);
+      while (accept < 0 && cycle <= initiator_eoaf + 60) begin
+        @(negedge core_clk);
+        accept = primitive_cycle(P_OPEN_ACCEPT, round_start);
+      end
+      if (accept < 0) begin
+        error($sformatf("%s: no OPEN_ACCEPT within 60 cycles of its EOAF", label));
+        continue;
+      end
+
+      // The target acts on an OPEN about 10 cycles after its EOAF is driven,
+      // which must fall inside its own OPEN for the two to meet on the line.
+      own_open_sent = 1'b0;
+      foreach (tx_frames[i]) begin
+        if (!own_open_sent && is_target_open(tx_frames[i]) && tx_frames[i].start_cycle > round_start) begin
+          own_open = tx_frames[i];
+          own_open_sent = 1'b1;
+        end
+      end
+      if (own_open_sent) begin
+        $display("  %s: initiator's EOAF %0d cycles after the target's SOAF, OPEN_ACCEPT %0d after its EOAF",
+                 label, initiator_eoaf - own_open.start_cycle, accept - own_open.end_cycle);
+        if (own_open.start_cycle < initiator_eoaf + 10 && initiator_eoaf + 10 < own_open.end_cycle) begin
+          met++;
+        end
+      end else begin
+        $display("  %s: no OPEN of the target's own", label);
+      end
+
+      // no credit ahead of the connection, and all of it inside
+      early = primitive_cycle(P_RRDY, round_start, accept - 1);
+      if (early >= 0) begin
+        error($sformatf("%s: %0d RRDY before OPEN_ACCEPT, the first %0d cycles ahead of it",
+                        label, primitive_count(P_RRDY, round_start, accept - 1), accept - early));
+      end
+      wait_until(accept + 40);
+      granted = primitive_count(P_RRDY, accept + 1, cycle);
+      if (granted != CREDIT_MAX) begin
+        error($sformatf("%s: %0d RRDY in the 40 cycles after OPEN_ACCEPT, expected %0d", label, granted, CREDIT_MAX));
+      end
+
+      // one frame for each credit of the connection, and the target's own
+      rx_frames = {};
+      for (int index = 0; index < granted; index++) begin
+        send_frame(1'b0, ssp_content(13, 970 + 2 * delay + index));
+      end
+      send_primitive(P_RRDY);
+      wait_idle_queue();
+      wait_cycles(20);
+      delivered = 0;
+      foreach (rx_frames[i]) begin
+        delivered += int'(rx_frames[i].good);
+      end
+      if (delivered != granted || primitive_count(P_ACK, accept) != granted) begin
+        error($sformatf("%s: %0d of %0d frames delivered good, %0d ACK", label, delivered, granted,
+                        primitive_count(P_ACK, accept)));
+      end
+      found = 1'b0;
+      while (tx_frames.size() != 0 && !found) begin
+        sent = tx_frames.pop_front();
+        found = !sent.address;
+      end
+      if (!found || !sent.crc_ok || !same_content(sent.content, content)) begin
+        error($sformatf("%s: the target's frame not sent in the connection", label));
+      end
+      send_primitive(P_ACK);
+      wait_idle_queue();
+      if (transport_sends_done == started) begin
+        error($sformatf("%s: the transport's hand-over did not end", label));
+      end
+    end
+    $display("  %0d initiator OPEN seen while the target's own was on the line", met);
+    if (met == 0) begin
+      error("no initiator OPEN was seen while the target's own OPEN was on the line");
+    end
+    cfg_ack_timeout = 20'd150000;
+    end_test();
+  endtask
+
+
   // tests
   initial begin
     int seen;
@@ -2470,6 +2591,7 @@ module tb_link;
     test_loss_in_break_window("lane_loss_in_break_window", 1'b0);
     test_core_reset_in_close_wait();
     test_loss_in_break_window("core_reset_in_break_window", 1'b1);
+    test_open_collision_in_own_open();
 
     // Return to an open connection with the default timeouts for the tests
     // that follow.
