@@ -2152,6 +2152,38 @@ module tb_link;
   endtask
 
 
+  // The target's OPEN gets no answer, as when the line damaged it, and the
+  // initiator sends nothing else. The target must open again within the
+  // bound and send its frame.
+  task automatic test_target_open_unanswered();
+    int asked;
+    int request;
+    int first_open;
+    int second_open;
+    int bound;
+    dword_list_t content;
+    begin_test("target_open_unanswered");
+    cfg_ack_timeout = 20'd2000;
+    bound = close_bound();
+    fresh_connection(1'b0);
+    content = ssp_content(13, 990);
+    asked = cycle;
+    fork
+      transport_send(content, -1, request);
+    join_none
+    expect_target_open("the request", asked, asked, 1, 64, first_open);
+    if (first_open < 0) begin
+      end_test();
+      return;
+    end
+    expect_target_open("the unanswered OPEN", first_open, first_open, 1, 2 * bound + 64, second_open);
+    if (second_open >= 0) begin
+      accept_and_check_frame(content, "frame behind an unanswered OPEN");
+    end
+    cfg_ack_timeout = 20'd150000;
+    end_test();
+  endtask
+
   // tests
   initial begin
     int seen;
@@ -2592,6 +2624,7 @@ module tb_link;
     test_core_reset_in_close_wait();
     test_loss_in_break_window("core_reset_in_break_window", 1'b1);
     test_open_collision_in_own_open();
+    test_target_open_unanswered();
 
     // Return to an open connection with the default timeouts for the tests
     // that follow.
