@@ -2184,6 +2184,105 @@ module tb_link;
     end_test();
   endtask
 
+  // IDENTIFY at the first rx edge after a reset
+
+  // rx pins as sampled at each rx edge, and lane losses seen by core
+  logic [35:0] rx_pins_sampled;
+  int          lane_down_rises = 0;
+
+  always @(posedge rx_clk) begin
+    rx_pins_sampled <= {phy_rx_ctrl, phy_rx_data};
+  end
+
+  always @(posedge lane_down) begin
+    lane_down_rises++;
+  end
+
+  // Hold lock or rst_n low for low_time ps, ending rise_phase ps after the
+  // rx edge that launches the SOAF of the initiator's IDENTIFY, so that the
+  // SOAF is on the pins at the first rx edge after the reset ends.
+  task automatic reset_under_identify(logic chip_reset, int low_time, int rise_phase, output logic on_time);
+    int edges;
+    edges = low_time / RX_PERIOD + 2;
+    rx_queue = {};
+    rx_sent_since_align = 0;
+    @(posedge rx_clk);
+    fork
+      begin
+        #(edges * RX_PERIOD + rise_phase - low_time);
+        if (chip_reset) begin
+          rst_n = 1'b0;
+          #(low_time);
+          rst_n = 1'b1;
+        end else begin
+          lock = 1'b0;
+          #(low_time);
+          lock = 1'b1;
+        end
+      end
+      begin
+        repeat (edges - 1) @(posedge rx_clk);
+        @(negedge rx_clk);
+        tx_frames = {};
+        send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+      end
+    join
+    @(posedge rx_clk);
+    #1;
+    on_time = rx_pins_sampled == prim_dword(P_SOAF);
+  endtask
+
+  // The lane must come up identified from that IDENTIFY alone and accept
+  // an OPEN, after each lock drop or chip reset at each phase.
+  task automatic test_identify_at_first_rx_edge(string name, logic chip_reset);
+    int low_times[$];
+    int rise_phases[$];
+    int downs_before;
+    int seen;
+    logic on_time;
+    logic found;
+    string reset_name;
+    string label;
+    begin_test(name);
+    if (chip_reset) begin
+      reset_name = "rst_n";
+      low_times = '{300000};
+    end else begin
+      reset_name = "lock";
+      low_times = '{500, 2000, 6600, 13000, 30000};
+    end
+    rise_phases = '{400, 1500, 2600, 3700, 4800, 5900};
+    foreach (low_times[drop]) begin
+      foreach (rise_phases[phase]) begin
+        label = $sformatf("%s low for %0d ps, rising %0d ps after an rx edge", reset_name, low_times[drop],
+                          rise_phases[phase]);
+        wait_cycles(20);
+        downs_before = lane_down_rises;
+        reset_under_identify(chip_reset, low_times[drop], rise_phases[phase], on_time);
+        if (!on_time) begin
+          error($sformatf("%s: bench did not present the SOAF at the first rx edge", label));
+        end
+        wait_tx_queued(400, found);
+        if (lane_down_rises == downs_before) begin
+          error($sformatf("%s: the lane never went down", label));
+        end
+        if (!found) begin
+          error($sformatf("%s: no IDENTIFY from the target", label));
+        end
+        wait_idle_queue();
+        wait_cycles(60);
+        if (!identified) begin
+          error($sformatf("%s: IDENTIFY whose SOAF was at the first rx edge not taken, lane not identified", label));
+          identify_lane("from a second IDENTIFY");
+        end
+        tx_primitives = {};
+        send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+        wait_primitive(P_OPEN_ACCEPT, 100, seen);
+      end
+    end
+    end_test();
+  endtask
+
   // tests
   initial begin
     int seen;
@@ -2819,6 +2918,9 @@ module tb_link;
       wait_primitive(P_OPEN_ACCEPT, 100, seen);
     end
     end_test();
+
+    test_identify_at_first_rx_edge("identify_at_first_rx_edge_after_relock", 1'b0);
+    test_identify_at_first_rx_edge("identify_at_first_rx_edge_after_reset", 1'b1);
 
     // A lane held down well past the relock fills the buffer with the start
     // of a frame that it cannot finish. That start must neither count as a
