@@ -571,7 +571,8 @@ module paterna_ssp_tb;
       "turnaround": begin test_turnaround(); test_response_pacing(); end
       "response_pacing": begin power_on(); test_response_pacing(); end
       "stop_restart": test_stop_restart();
-      "resets": test_resets();
+      "resets": begin test_resets(); test_identify_first_edge(); end
+      "identify_first_edge": begin power_on(); test_identify_first_edge(); end
       "link_errors": begin test_link_errors(); test_frame_check(); end
       "frame_check": begin power_on(); test_frame_check(); end
       "credit": test_credit();

@@ -28,6 +28,7 @@ module ssp_initiator #(
   int gap_percent = 0;
   bit eager_identify = 0;
   int identify_delay = 0;
+  bit identify_placed = 0;
   int open_retry_cycles = 40;
   bit hold_data = 0;
   bit nak_next_xfer_rdy = 0;
@@ -143,6 +144,7 @@ module ssp_initiator #(
   int align_count = 0;
   int align_left = 0;
   int align_phase = 0;
+  logic [35:0] placed_dwords[$];
   ssp_frame unacked[$];
   ssp_frame resend[$];
   ssp_frame late[$];
@@ -402,7 +404,7 @@ module ssp_initiator #(
   end
 
   function automatic void queue_identify();
-    if (!identify_queued) begin
+    if (!identify_queued && !identify_placed) begin
       address_queue.push_back(address_frame(AF_IDENTIFY));
       identify_queued = 1;
     end
@@ -559,11 +561,35 @@ module ssp_initiator #(
     resend.push_back(frame);
   endfunction
 
+  // Place an IDENTIFY on the pins whatever the lock, for a test that times
+  // it against the end of a reset. It stands for the model's own IDENTIFY
+  // until the test clears identify_placed, and it survives a link reset.
+  function automatic void place_identify();
+    ssp_frame frame = address_frame(AF_IDENTIFY);
+    logic [15:0] scrambler = 16'hFFFF;
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    identify_placed = 1;
+    placed_dwords.push_back({CTRL_PRIMITIVE, primitive_dword(P_SOAF)});
+    foreach (frame.content[i]) begin
+      crc = crc_step(crc, frame.content[i]);
+      placed_dwords.push_back({CTRL_DATA, frame.content[i] ^ scramble_mask(scrambler)});
+      scrambler = scramble_next(scrambler);
+    end
+    placed_dwords.push_back({CTRL_DATA, ~crc ^ scramble_mask(scrambler)});
+    placed_dwords.push_back({CTRL_PRIMITIVE, primitive_dword(P_EOAF)});
+  endfunction
+
   // transmit one dword a cycle
   always @(posedge clk) begin
     logic [31:0] data;
     logic [3:0] ctrl;
-    if (!lock) begin
+    if (placed_dwords.size() > 0) begin
+      {ctrl, data} = placed_dwords.pop_front();
+      if (placed_dwords.size() == 0) begin
+        frames_sent++;
+        identify_sent = 1;
+      end
+    end else if (!lock) begin
       data = 32'h0;
       ctrl = 4'h0;
     end else begin

@@ -484,6 +484,93 @@
     final_checks();
   endtask
 
+  // rx pins as sampled at each rx edge
+  logic [35:0] rx_a_sampled;
+  logic [35:0] rx_b_sampled;
+
+  always @(posedge rx_a_clk) rx_a_sampled <= {phy_a_rx_ctrl, phy_a_rx_data};
+  always @(posedge rx_b_clk) rx_b_sampled <= {phy_b_rx_ctrl, phy_b_rx_data};
+
+  task automatic rx_edge(bit lane);
+    if (lane) @(posedge rx_b_clk);
+    else @(posedge rx_a_clk);
+  endtask
+
+  // The initiator's IDENTIFY with its SOAF on the pins at the first rx edge
+  // after phy_X_lock or rst_n rises, on each lane, with the lock dropped for
+  // 0.5 to 30 ns or rst_n held low for 300 ns, each ending at three phases
+  // of the rx period. The lane must be identified from it and take a command.
+  task automatic test_identify_first_edge();
+    real low_times[$] = '{0.5, 2.0, 13.0, 30.0, 300.0};
+    real phases[$] = '{0.15, 0.5, 0.85};
+    progress("IDENTIFY at the first rx edge after phy_X_lock or rst_n rises, both lanes");
+    feed_enable = '{0, 0};
+    wait_quiet(200.0);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (low_times[kind]) begin
+        foreach (phases[phase]) begin
+          identify_first_edge_round(lane, kind == low_times.size() - 1, low_times[kind], phases[phase]);
+        end
+      end
+    end
+    progress("IDENTIFY at the first rx edge: 30 rounds done");
+  endtask
+
+  task automatic identify_first_edge_round(bit lane, bit chip, real low_ns, real phase);
+    real period = lane ? rx_b_period : rx_a_period;
+    int edges = $rtoi(low_ns / period) + 2;
+    string label = $sformatf("lane %s, %s low for %0.1f ns, rising %0.2f of an rx period after an edge",
+                             lane ? "B" : "A", chip ? "rst_n" : "lock", low_ns, phase);
+    logic [35:0] sampled;
+    logic [31:0] status;
+    ssp_command probe;
+
+    // Time the end of the reset against the rx edge that launches the SOAF.
+    rx_edge(lane);
+    fork
+      begin
+        wait_ns((edges + phase) * period - low_ns);
+        if (chip) begin
+          chip_reset(low_ns);
+        end else begin
+          if (lane) phy_b_lock = 0;
+          else phy_a_lock = 0;
+          wait_ns(low_ns);
+          if (lane) phy_b_lock = 1;
+          else phy_a_lock = 1;
+        end
+      end
+      begin
+        repeat (edges - 1) rx_edge(lane);
+        wait_ns(0.1);
+        if (lane) u_init_b.place_identify();
+        else u_init_a.place_identify();
+      end
+    join
+    rx_edge(lane);
+    wait_ns(0.05);
+    sampled = lane ? rx_b_sampled : rx_a_sampled;
+    if (sampled != {CTRL_PRIMITIVE, primitive_dword(P_SOAF)})
+      fail($sformatf("%s: the bench put %09h, not the SOAF, on the pins at the first rx edge", label, sampled));
+
+    // wait for the target's IDENTIFY, then read the lane's STATUS bit
+    for (int guard = 0; guard < 2000 && !lane_identified(lane); guard++) core_cycles(1);
+    core_cycles(40);
+    read_register(R_STATUS, status);
+    if (lane) u_init_b.identify_placed = 0;
+    else u_init_a.identify_placed = 0;
+    if (!lane_identified(lane) || !status[lane]) begin
+      fail($sformatf("%s: IDENTIFY at the first rx edge not taken, STATUS %08h, bit %0d expected 1", label, status, lane));
+      lane_stop(lane, 200.0, 0);
+      wait_identified(lane);
+    end else begin
+      probe = issue(lane, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 1000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+      if (probe.state != CMD_DONE) fail($sformatf("%s: no RESPONSE to a command after the IDENTIFY", label));
+    end
+    if (chip) wait_identified(!lane, 2000);
+  endtask
+
   // CRC errors, NAKs, lost ACKs and damaged headers
   task automatic test_link_errors();
     ssp_command command;
