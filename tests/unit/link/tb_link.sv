@@ -912,6 +912,9 @@ module tb_link;
     return frame.address && frame.content.size() != 0 && frame.content[0][31:24] == AF_OPEN;
   endfunction
 
+  // EOAF cycle of the last OPEN that expect_target_open found
+  int target_open_end = -1;
+
   // Expect the target's first OPEN that starts after cycle from, at earliest
   // to latest cycles after a reference.
   task automatic expect_target_open(string after, int from, int reference, int earliest, int latest, output int start);
@@ -941,6 +944,7 @@ module tb_link;
     if (!tx_frames[index].crc_ok || !same_content(tx_frames[index].content, address_frame(AF_OPEN, INITIATOR_ADDR, TARGET_ADDR))) begin
       error("OPEN content or CRC wrong");
     end
+    target_open_end = tx_frames[index].end_cycle;
     tx_frames.delete(index);
   endtask
 
@@ -2166,32 +2170,75 @@ module tb_link;
 
 
   // The target's OPEN gets no answer, as when the line damaged it, and the
-  // initiator sends nothing else. The target must open again within the
-  // bound and send its frame.
+  // initiator sends nothing but, in one round, its reply to the BREAK. The
+  // target must send BREAK B cycles after the OPEN's EOAF, open again when
+  // the BREAK window ends and send its frame.
   task automatic test_target_open_unanswered();
+    int timeouts[$] = '{2000, 2000, 0};
+    int replies[$] = '{-1, 0, -1};
     int asked;
     int request;
     int first_open;
+    int open_end;
+    int break_cycle;
+    int reply_cycle;
     int second_open;
     int bound;
+    string reply_name;
+    string label;
     dword_list_t content;
     begin_test("target_open_unanswered");
-    cfg_ack_timeout = 20'd2000;
-    bound = close_bound();
-    fresh_connection(1'b0);
-    content = ssp_content(13, 990);
-    asked = cycle;
-    fork
-      transport_send(content, -1, request);
-    join_none
-    expect_target_open("the request", asked, asked, 1, 64, first_open);
-    if (first_open < 0) begin
-      end_test();
-      return;
-    end
-    expect_target_open("the unanswered OPEN", first_open, first_open, 1, 2 * bound + 64, second_open);
-    if (second_open >= 0) begin
-      accept_and_check_frame(content, "frame behind an unanswered OPEN");
+    foreach (timeouts[round]) begin
+      cfg_ack_timeout = 20'(timeouts[round]);
+      bound = close_bound();
+      reply_name = replies[round] < 0 ? "BREAK not answered" : "BREAK answered at once";
+      label = $sformatf("ACK_TIMEOUT %0d, %s", timeouts[round], reply_name);
+      fresh_connection(1'b0);
+      break_reply_delay = replies[round];
+      content = ssp_content(13, 990 + round);
+      asked = cycle;
+      fork
+        transport_send(content, -1, request);
+      join_none
+      expect_target_open("the request", asked, asked, 1, 64, first_open);
+      if (first_open < 0) begin
+        continue;
+      end
+      open_end = target_open_end;
+
+      // BREAK at the bound, and nothing opened again ahead of it
+      expect_primitive(P_BREAK, $sformatf("the EOAF of an unanswered OPEN (%s)", label), open_end, bound - 2, bound + 16,
+                       break_cycle);
+      if (break_cycle < 0) begin
+        continue;
+      end
+      foreach (tx_frames[i]) begin
+        if (is_target_open(tx_frames[i]) && tx_frames[i].start_cycle <= break_cycle) begin
+          error($sformatf("%s: OPEN sent again %0d cycles after the first, ahead of the BREAK", label,
+                          tx_frames[i].start_cycle - first_open));
+        end
+      end
+
+      // the next OPEN when the window ends, at the reply or after B more cycles
+      if (replies[round] >= 0) begin
+        reply_cycle = -1;
+        for (int waited = 0; waited < replies[round] + 20 && reply_cycle < 0; waited++) begin
+          @(negedge core_clk);
+          if (last_primitive_cycle[P_BREAK] > break_cycle) begin
+            reply_cycle = last_primitive_cycle[P_BREAK];
+          end
+        end
+        expect_target_open($sformatf("the initiator's BREAK (%s)", label), break_cycle, reply_cycle, 1, 64, second_open);
+      end else begin
+        expect_target_open($sformatf("the target's BREAK (%s)", label), break_cycle, break_cycle, bound - 2, bound + 66,
+                           second_open);
+      end
+      if (primitive_count(P_BREAK, break_cycle + 1) != 0) begin
+        error($sformatf("%s: BREAK sent again before the next OPEN", label));
+      end
+      if (second_open >= 0) begin
+        accept_and_check_frame(content, $sformatf("frame behind an unanswered OPEN (%s)", label));
+      end
     end
     cfg_ack_timeout = 20'd150000;
     end_test();
