@@ -2258,6 +2258,34 @@ module tb_link;
     lane_down_rises++;
   end
 
+  // Move the rx edges to offset ps after the core edges by stretching one
+  // low half of the rx clock. The clock process has already started the
+  // high half when this wakes at a rising edge, so the new half period
+  // takes effect at the next falling edge and is restored there.
+  time core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $time;
+  end
+
+  task automatic shift_rx_clock(int offset);
+    int delta;
+    int reached;
+    @(posedge rx_clk);
+    delta = (offset - int'($time - core_edge_time) + 2 * CORE_PERIOD) % CORE_PERIOD;
+    rx_half_period = RX_PERIOD / 2 + delta;
+    @(negedge rx_clk);
+    rx_half_period = RX_PERIOD / 2;
+
+    // check the new phase
+    @(posedge rx_clk);
+    #1;
+    reached = int'($time - 1 - core_edge_time) % CORE_PERIOD;
+    if (reached - offset > 50 || offset - reached > 50) begin
+      error($sformatf("bench: rx edges %0d ps after core edges, %0d ps wanted", reached, offset));
+    end
+  endtask
+
   // Hold lock or rst_n low for low_time ps, ending rise_phase ps after the
   // rx edge that launches the SOAF of the initiator's IDENTIFY, so that the
   // SOAF is on the pins at the first rx edge after the reset ends.
@@ -2297,6 +2325,7 @@ module tb_link;
   task automatic test_identify_at_first_rx_edge(string name, logic chip_reset);
     int low_times[$];
     int rise_phases[$];
+    int core_offsets[$];
     int downs_before;
     int seen;
     logic on_time;
@@ -2312,32 +2341,36 @@ module tb_link;
       low_times = '{500, 2000, 6600, 13000, 30000};
     end
     rise_phases = '{400, 1500, 2600, 3700, 4800, 5900};
+    core_offsets = '{0, 1300, 2600, 3900, 5200};
     foreach (low_times[drop]) begin
       foreach (rise_phases[phase]) begin
-        label = $sformatf("%s low for %0d ps, rising %0d ps after an rx edge", reset_name, low_times[drop],
-                          rise_phases[phase]);
-        wait_cycles(20);
-        downs_before = lane_down_rises;
-        reset_under_identify(chip_reset, low_times[drop], rise_phases[phase], on_time);
-        if (!on_time) begin
-          error($sformatf("%s: bench did not present the SOAF at the first rx edge", label));
+        foreach (core_offsets[offset]) begin
+          label = $sformatf("%s low for %0d ps, rising %0d ps after an rx edge, rx edges %0d ps after core edges",
+                            reset_name, low_times[drop], rise_phases[phase], core_offsets[offset]);
+          wait_cycles(20);
+          shift_rx_clock(core_offsets[offset]);
+          downs_before = lane_down_rises;
+          reset_under_identify(chip_reset, low_times[drop], rise_phases[phase], on_time);
+          if (!on_time) begin
+            error($sformatf("%s: bench did not present the SOAF at the first rx edge", label));
+          end
+          wait_tx_queued(400, found);
+          if (lane_down_rises == downs_before) begin
+            error($sformatf("%s: the lane never went down", label));
+          end
+          if (!found) begin
+            error($sformatf("%s: no IDENTIFY from the target", label));
+          end
+          wait_idle_queue();
+          wait_cycles(60);
+          if (!identified) begin
+            error($sformatf("%s: IDENTIFY whose SOAF was at the first rx edge not taken, lane not identified", label));
+            identify_lane("from a second IDENTIFY");
+          end
+          tx_primitives = {};
+          send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+          wait_primitive(P_OPEN_ACCEPT, 100, seen);
         end
-        wait_tx_queued(400, found);
-        if (lane_down_rises == downs_before) begin
-          error($sformatf("%s: the lane never went down", label));
-        end
-        if (!found) begin
-          error($sformatf("%s: no IDENTIFY from the target", label));
-        end
-        wait_idle_queue();
-        wait_cycles(60);
-        if (!identified) begin
-          error($sformatf("%s: IDENTIFY whose SOAF was at the first rx edge not taken, lane not identified", label));
-          identify_lane("from a second IDENTIFY");
-        end
-        tx_primitives = {};
-        send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
-        wait_primitive(P_OPEN_ACCEPT, 100, seen);
       end
     end
     end_test();
