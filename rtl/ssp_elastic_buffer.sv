@@ -29,6 +29,7 @@ module ssp_elastic_buffer (
   logic [3:0]  read_binary_next;
   logic [1:0]  flush_tail;
   logic        flush;
+  logic        hold;
   logic [1:0]  flush_age;
   logic        writer_reset_seen;
   logic        writer_zero_last;
@@ -106,6 +107,11 @@ module ssp_elastic_buffer (
   end
 
   assign flush = lane_down || (flush_tail != 2'd0);
+
+  // Read again as lane_down falls once the writer's reset has been seen,
+  // because a writer that restarts at the first rx edge after relock fills
+  // the buffer during the tail.
+  assign hold = lane_down || (flush && !writer_reset_seen);
   assign empty = read_gray == write_gray_core;
   assign read_binary_next = read_binary + 4'd1;
 
@@ -146,7 +152,7 @@ module ssp_elastic_buffer (
       read_binary <= '0;
       read_gray <= '0;
       read_valid <= 1'b0;
-    end else if (flush) begin
+    end else if (hold) begin
       if (!writer_reset_seen) begin
         read_binary <= write_binary_core;
         read_gray <= write_gray_core;
