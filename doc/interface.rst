@@ -174,9 +174,10 @@ NAK. Outside a frame it is ignored.
 Outside frames the transmitter sends the idle dword ``32'h00000000`` with
 ``ctrl`` zero, and the receiver ignores data dwords outside frames.
 
-The transmitter sends ALIGN(0) to ALIGN(3) in rotation, two in a row, after
-every 2,046 other dwords. It may also put an ALIGN between two data dwords of
-a frame when the next dword is not ready. ACK, NAK and RRDY may be sent
+The transmitter sends two ALIGNs in a row after every 2,046 other dwords. It
+may also put an ALIGN between two data dwords of a frame when the next dword
+is not ready. Each ALIGN sent takes the next code of the rotation ALIGN(0) to
+ALIGN(3), so a pair holds two consecutive codes. ACK, NAK and RRDY may be sent
 between two data dwords of a frame. The receiver accepts all of these.
 
 Frames, scrambling and CRC
