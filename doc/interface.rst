@@ -224,7 +224,9 @@ raises its port-lost interrupt, as a loss does). Once it comes up, the
 target sends its IDENTIFY address frame and waits for the initiator's
 IDENTIFY. The lane is identified when it has both sent and received an
 IDENTIFY. The target sends the SOAF of its IDENTIFY within 256 ``rx_X_clk``
-periods after ``phy_X_lock`` rises, which is the lane's ready time.
+periods after ``phy_X_lock`` rises, which is the lane's ready time. The same
+bound holds from the end of the core reset and from the completion of the
+CONTROL write that enables the lane.
 
 Address frames hold seven content dwords:
 
@@ -261,13 +263,14 @@ destination differs. When the target has a frame to send and no connection
 is open, it sends its own OPEN (destination: the address from the
 initiator's IDENTIFY) and waits for OPEN_ACCEPT. If it receives an OPEN
 while its own is unanswered, it withdraws its OPEN and answers
-OPEN_ACCEPT. After OPEN_REJECT it tries again 64 core cycles later. If
+OPEN_ACCEPT. It tries again 64 core cycles after it sees an OPEN_REJECT. If
 neither answer has arrived B core cycles after the EOAF of its OPEN (B as in
 Closing with a bound), the target sends BREAK within 16 core cycles, as at
 the end of a CLOSE wait, and opens again when the BREAK window ends.
 
-When the target has no frame to send, all its frames are answered and
-DONE_TIMEOUT core cycles have passed since its last frame, it sends DONE.
+The target sends DONE once DONE_TIMEOUT core cycles have passed since the
+last cycle in which it had a frame to send, being sent or unanswered, or
+since the connection opened.
 After DONE it sends no frame in that connection, but still grants credit
 and answers frames. A side that has both sent and received DONE sends CLOSE,
 and the target sends it with no ACK or NAK left to send. The connection is
@@ -318,7 +321,8 @@ that is received to its end and answered with ACK or NAK. The target sends
 CLOSE once no frame is being received and no answer is left to send, at most
 B + 64 core cycles after the later of its DONE and the EOF of the last frame
 it received. An SSP frame whose SOF the target sees after it has sent CLOSE,
-on either path, is dropped: it gets no tag, no record and no ACK or NAK.
+on either path, is dropped: it gets no tag, no record and no ACK or NAK, and
+counts in no counter.
 
 An OPEN address frame received in the CLOSE wait is taken as the close,
 because the initiator's CLOSE was lost, and it is answered as in a closed
@@ -338,13 +342,14 @@ with BREAK within 16 core cycles of its arrival at the rx pins and closes
 the connection at once. ACK and NAK that the target has not yet sent are
 dropped with it. A frame being received when the BREAK arrives is cut. It
 ends towards the transport as a bad frame, so a tag picked at its first
-dword is released, and it gets neither ACK nor NAK.
+dword is released, and it gets neither ACK nor NAK and counts in no counter.
 
 The target's own frames that were sent and not answered when a connection
 ends by BREAK are sent again in a later connection, as after an ACK timeout,
 and each counts as an ACK timeout in ACK_TIMEOUTS and IRQ_STATUS. A frame of
 the target that is still being sent when the target must send BREAK is cut
-without its EOF. It counts as not sent and is sent again in the same way. An
+without its EOF. It also counts as an ACK timeout and is sent again as after
+one (an XFER_RDY with the next generation, a RESPONSE with RETRANSMIT set). An
 IDENTIFY cut by BREAK is sent again at once.
 
 The initiator must keep three rules for the close to end on both sides.
@@ -377,7 +382,14 @@ Every SSP frame is answered in order with ACK (good frame) or NAK (bad
 frame). The target's ACK or NAK for a frame leaves within 16 core cycles of
 the frame's EOF. When the target receives neither for one of its frames
 within ACK_TIMEOUT core cycles of that frame's EOF, it counts an ACK timeout
-and sends the frame again, as for a NAK. Address frames get no ACK.
+and sends the frame again, as for a NAK. The count runs from the cycle in
+which the target sends the frame's EOF to the cycle in which it sees the
+answer, about 7 core cycles after the answer is on the rx pins. A new
+ACK_TIMEOUT value, the reset value that ``hresetn`` restores included, also
+applies to frames already sent. At most two frames of the target are
+unanswered at once. A frame sent again after a NAK or a time-out waits for a
+free place like any other, so it can wait for the time-outs of frames sent
+after it. Address frames get no ACK.
 
 SSP frames
 ----------
