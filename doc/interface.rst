@@ -444,10 +444,12 @@ Every SSP frame begins with a six-dword header:
      - initiator to target
      - acknowledged and discarded
 
-The target fills the header of its own frames with the initiator's hashed
-address as destination and its port's hashed address as source. TAG is the
-initiator's tag from the COMMAND. In a RESPONSE the target port transfer tag
-is 0xFFFF and DATA_OFFSET is zero. The target ignores the hashed addresses of
+The target fills the header of its own frames with the hashed sender address
+of the initiator's IDENTIFY as destination and its port's hashed address as
+source. TAG is the initiator's tag from the COMMAND. In a RESPONSE the target
+port transfer tag is 0xFFFF. DATA_OFFSET is zero in every frame of the target,
+and an XFER_RDY has RETRANSMIT clear, also when it is sent again. The target
+ignores the hashed addresses of
 received frames. DATA frames carry whole dwords, and their FILL_BYTES field
 is ignored. A COMMAND frame with fewer than 13 content dwords is acknowledged
 (if good) and discarded.
@@ -482,16 +484,20 @@ Transfer ready
 ~~~~~~~~~~~~~~
 
 A write with data is granted in bursts. Each burst takes a resequencer entry
-and 1 to MAX_BURST free data pages, one page for each kilobyte, and is
-announced by an XFER_RDY frame with REQUESTED_OFFSET at the burst's start
-and WRITE_DATA_LENGTH up to the end of its last page or of the write,
-whichever comes first. The next burst of a tag is granted when the current
+and as many free data pages as MAX_BURST and the rest of the write allow, one
+page for each kilobyte, and is announced by an XFER_RDY frame with
+REQUESTED_OFFSET at the burst's start and WRITE_DATA_LENGTH up to the end of
+its last page or of the write, whichever comes first. The entry is freed when
+the burst's last page is passed on for its DATA record, while the pages stay
+held until their records are wholly accepted. The next burst of a tag is
+granted when the current
 one is complete. A write waits while no page or no entry is free, and
 bursts are granted to waiting tags in the order in which their COMMANDs
 arrived.
 
 With pages and an entry free, the connection open, the initiator's credit in
-hand and the lane idle, the
+hand and the lane idle (no other frame of the target being sent or waiting to
+be sent, and at most one unanswered), the
 XFER_RDY's SOF appears at ``phy_X_tx_*`` within 24 core cycles of the rx
 edge that presents the COMMAND's EOF at ``phy_X_rx_*``.
 
@@ -535,7 +541,9 @@ a RESPONSE frame on the tag's lane once every record of that tag has been
 wholly accepted by the backend. Its information unit is the record's payload,
 and FILL_BYTES makes the length up to whole dwords. A RESPONSE frame that is
 answered with NAK or not answered is sent again with RETRANSMIT set. The tag
-is released once the RESPONSE frame is acknowledged.
+is released once the RESPONSE frame is acknowledged. The 16 response slots are
+shared by both lanes, so RESPONSEs that one lane's initiator is slow to take
+can hold back the other lane's.
 
 TASK SET FULL
 ~~~~~~~~~~~~~
@@ -552,9 +560,14 @@ Lane loss
 ~~~~~~~~~
 
 When a lane goes down, every frame in flight on it is dropped, its
-connection is closed and every tag of that lane is released. A released tag
+connection is closed and every tag of that lane is released. A frame whose
+EOF was on the rx pins less than 40 core cycles before ``phy_X_lock`` fell
+may be taken as received or dropped. A released tag
 whose COMMAND record was issued to the backend gets an ABORT record, and
-its index stays in use until the backend's ABORT_DONE arrives. A released
+its index stays in use until the backend's ABORT_DONE arrives. An ABORT
+record is sent only when no COMMAND or DATA record is ready to go, so it can
+follow the loss by as long as those records take, and the index stays in use
+for that time too. A released
 tag's pages return to the free pool once their records, if any, have been
 wholly accepted. A RESPONSE for a released tag is dropped. Frames of the
 other lane are not affected.
