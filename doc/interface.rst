@@ -591,7 +591,8 @@ Every record begins with a one-beat header:
    * - 47:32
      - length in bytes
    * - 31:0
-     - offset (DATA), write data length (COMMAND), zero otherwise
+     - offset (DATA), write data length (COMMAND, zero for a command that moves
+       no data), zero otherwise
 
 Bits 58 and 51:48 are zero. Payload beats carry bytes in order, the first
 byte in bits 63:56.
@@ -630,11 +631,15 @@ comes before its DATA records, which come in offset order, and its ABORT
 comes after all of its other records. Records of different tags may come in
 any order. A RESPONSE longer than 128 bytes is cut to 128 bytes, the rest of
 its beats are accepted and discarded, and it is counted in RESPONSES_CUT.
-``be_rsp_ready`` is low while every response slot is full.
+When every response slot is full, the next RESPONSE waits in the block's
+response FIFO, and ``be_rsp_ready`` falls only once that FIFO and the stream
+register are full. Nothing is lost.
 
-The backend must answer each COMMAND record with exactly one RESPONSE record,
-sent after it has received all of that command's DATA records, and each
-ABORT with exactly one ABORT_DONE, sent after any RESPONSE of that tag.
+The backend must answer each COMMAND record that gets no ABORT with exactly
+one RESPONSE record, sent after it has received all of that command's DATA
+records. A COMMAND that gets an ABORT is answered with at most one RESPONSE,
+sent before its ABORT_DONE, and the block drops that RESPONSE. Each ABORT is
+answered with exactly one ABORT_DONE.
 
 Backend idle
 ~~~~~~~~~~~~
