@@ -659,9 +659,12 @@ Registers
 
 Registers are 32 bits wide at word addresses. Only 32-bit transfers are
 supported, and a transfer of another size gets an ERROR response. An unmapped
-address reads zero and ignores writes. Configuration registers live on
-``hclk`` and are copied to the core domain after each write. A write while
-the core domain is in reset is kept and copied when that reset ends. Counter
+address reads zero and ignores writes. Bits outside the listed fields read
+zero and ignore writes, and writes to RO registers are ignored. Configuration
+registers live on ``hclk`` and are copied to the core domain after each write.
+A write while the core domain is in reset is kept and copied when that reset
+ends. IRQ_STATUS and IRQ_ENABLE also live on ``hclk``. They read with no wait
+state and keep their values through a core reset. Counter
 and status reads are fetched from the core domain, with wait states. While
 the core domain is in reset they read zero with no wait state.
 
@@ -693,13 +696,16 @@ the core domain is in reset they read zero with no wait state.
      - RESEQ_LIMIT
      - RW
      - RESEQ_DEPTH
-     - [4:0] resequencer entries in use, 8 to RESEQ_DEPTH (clamped)
+     - [4:0] resequencer entries in use, 8 to RESEQ_DEPTH (a value outside is
+       stored and read as the nearer end)
    * - 0x010
      - ACK_TIMEOUT
      - RW
      - 150000
      - [19:0] core cycles (1 ms); bounds the answer to each frame sent and,
-       as max(ACK_TIMEOUT, 64), every close wait (release 1.1)
+       as max(ACK_TIMEOUT, 64), every close wait (release 1.1). The frame
+       bound has no floor, so a value shorter than an answer's round trip
+       times every frame out and sends it again. Write 64 or more.
    * - 0x014
      - DONE_TIMEOUT
      - RW
@@ -728,7 +734,9 @@ the core domain is in reset they read zero with no wait state.
      - 0
      - [0] CRC error, [1] NAK received, [2] ACK timeout, [3] port A lost,
        [4] port B lost, [5] backend idle, [6] response cut, [7] TASK SET
-       FULL, [8] data dropped
+       FULL, [8] data dropped. A core reset sets neither [3] nor [4], and
+       neither does disabling a lane that is already down. ``be_idle``
+       rising while ``rst_n`` is low does not set [5].
    * - 0x048
      - IRQ_ENABLE
      - RW
@@ -738,12 +746,13 @@ the core domain is in reset they read zero with no wait state.
      - COMMANDS
      - RO
      - 0
-     - good COMMAND frames, both lanes
+     - good COMMAND frames of 13 content dwords or more, both lanes
    * - 0x054
      - XFER_RDYS
      - RO
      - 0
-     - XFER_RDY frames sent, retransmissions included
+     - XFER_RDY frames whose SOF was sent, retransmissions and frames cut by
+       BREAK or by a lane loss included
    * - 0x058
      - DATA_FRAMES
      - RO
@@ -753,7 +762,7 @@ the core domain is in reset they read zero with no wait state.
      - CRC_ERRORS
      - RO
      - 0
-     - bad frames received
+     - bad frames received, address frames included
    * - 0x060
      - NAKS_RECEIVED
      - RO
@@ -784,12 +793,14 @@ the core domain is in reset they read zero with no wait state.
      - RECORDS_RESENT
      - RO
      - 0
-     - request records sent again after backend idle
+     - request records sent again after backend idle, every one from the
+       oldest that was not wholly accepted
 
 Counters are 32 bits, wrap, and are cleared by the core reset only.
 TASK_SET_FULL counts each TASK SET FULL once, however often its RESPONSE is
-sent. RESPONSES_CUT counts every over-long RESPONSE record received, a record
-sent again after backend idle included. An event sets its IRQ_STATUS bit in
+sent. RESPONSES_CUT counts every over-long RESPONSE record once, when it has
+been received whole, so a record that backend idle cut short counts only when
+the backend sends it again. An event sets its IRQ_STATUS bit in
 the same way whether or not it is enabled.
 
 Resets
@@ -818,8 +829,10 @@ it is in reset.
        count of the backend FIFOs are cleared by ``rst_n`` alone
    * - hclk
      - ``hresetn`` low
-     - Registers return to their reset values and are copied to the core
-       domain again; traffic goes on with the new values
+     - Registers return to their reset values. The core domain keeps its
+       old copy of the configuration until the copy that follows, a few
+       hclk cycles after ``hresetn`` rises, and traffic goes on with the new
+       values from then
 
 Each reset has a minimum length:
 
