@@ -99,8 +99,8 @@ Units
      - Eight 256x64 banks, word-interleaved, one access per bank per cycle
    * - resequencer
      - core
-     - ``RESEQ_DEPTH`` bursts reordered at once, pages released in offset
-       order
+     - ``RESEQ_DEPTH`` bursts reordered at once, pages passed on in offset
+       order, an entry freed with its burst's last page
    * - target port
      - core
      - COMMAND, DATA and ABORT records out, RESPONSE and ABORT_DONE records
@@ -679,8 +679,11 @@ more.
 Resequencer depth
 ~~~~~~~~~~~~~~~~~
 
-A burst holds one resequencer entry and 1 to ``MAX_BURST`` pages until its
-pages are released. A second workload run sets RESEQ_LIMIT to 8, the low end
+A burst holds one resequencer entry until its last page is passed to the
+target port for its DATA record, and 1 to ``MAX_BURST`` pages until the
+backend has wholly accepted their records. With no record accepted, a ninth
+burst can therefore be granted at RESEQ_LIMIT 8 while STATUS shows 8 entries
+in use. A second workload run sets RESEQ_LIMIT to 8, the low end
 of the accepted range of 8 to 24. Even if every one of the 8 bursts held a
 single page, 8 buffered pages last 10.2 us, which is still twice the credit
 loop, so 8 entries keep the backend busy.
