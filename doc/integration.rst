@@ -282,7 +282,8 @@ Lane lock
 ---------
 
 ``phy_X_lock`` is high while the PHY's recovered clock is valid. A low level
-of 0.5 ns or more, even far shorter than a core cycle, is a lane loss. Every frame in
+must last at least 2 ns, and every such drop, even one far shorter than a core
+cycle, is a lane loss. Your PHY must not make a shorter one. Every frame in
 flight on that lane is dropped, its connection is closed and its tags are
 released. The other lane goes on. ``rx_X_clk`` may stop while lock is low.
 Once lock returns, the block sends its IDENTIFY on that lane within 256

@@ -646,7 +646,9 @@ Backend idle
 
 The backend raises ``be_idle`` from a register on ``tgt_clk``. While it is
 high the block's tgt logic is held in reset, ``be_req_valid`` and
-``be_rsp_ready`` are low, and ``tgt_clk`` may stop. The backend drops any
+``be_rsp_ready`` are low, and ``tgt_clk`` may stop. At a ``tgt_clk`` edge at
+which ``be_idle`` is high, the backend must take no request beat and send no
+response beat, because the two signals fall only during that cycle. The backend drops any
 request record that it had not wholly accepted, and sends again, after
 restart, any response record that it had not wholly sent. ``be_idle`` must
 stay high for at least 300 ns, and ``tgt_clk`` must run for at least 8
@@ -838,11 +840,13 @@ Each reset has a minimum length:
 
 * ``rst_n`` low for 300 ns with ``core_clk`` and ``hclk`` running (the rx and
   tgt domains are released on their own clocks once they run)
-* ``hresetn`` low for 4 ``hclk`` cycles
+* ``hresetn`` low for 4 ``hclk`` cycles, released just after an ``hclk``
+  rising edge as AHB-Lite requires (the block times the release as a bus
+  input)
 * ``be_idle`` high for 300 ns, as above
 
-A ``phy_X_lock`` drop of 0.5 ns or more, even far shorter than a core cycle,
-is seen as a lane loss.
+A ``phy_X_lock`` drop must last at least 2 ns. Every such drop, even one far
+shorter than a core cycle, is a lane loss in both the rx_X domain and the core.
 
 While the core domain is in reset, ``be_rsp_ready`` and ``be_req_valid`` are
 low and register writes still complete. In the first cycle after a reset

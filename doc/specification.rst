@@ -627,8 +627,9 @@ come back.
 
 The response FIFO is drained by the faster clock, so the same round trip only
 decides whether the backend ever waits for ``be_rsp_ready``. RESPONSE records
-are short (at most 17 beats) and rare next to the write data, so 8 entries,
-the round trip and no more, are enough.
+are short (at most 17 beats) and rare next to the write data, so 4 entries
+are enough. The backend may then wait for ``be_rsp_ready`` within a long
+record.
 
 Throughput
 ----------
@@ -953,11 +954,15 @@ covers the derived need with margin.
      - 193 ns
      - 300 ns
    * - ``phy_X_lock``
-     - Any drop is caught by the pulse-catching flop, so there is no minimum.
-       The lane is ready again within 256 ``rx_X_clk`` cycles of lock
-       returning.
-     - none
-     - none
+     - The drop must clear both rx synchronizer flops and the pulse-catching
+       flop, or the rx side and the core disagree about the loss. Their
+       ``RESET_B`` pins need a low pulse of 1.24 ns at the 0.75 ns slew that
+       repair allows, and the paths from the pin shorten it by up to 0.11 ns,
+       so 1.34 ns is needed, and 2 ns leaves a margin over 1.25 (``make
+       check-lock-pulse`` reads the pins of the final layout). The lane is
+       ready again within 256 ``rx_X_clk`` cycles of lock returning.
+     - 1.34 ns
+     - 2 ns
 
 After the core reset ends, the tag engine writes zero into every context
 before it issues anything, because the macros power up unknown and an
