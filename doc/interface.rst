@@ -311,7 +311,7 @@ on the rx pins, and its counts see received dwords at that time.
      - the initiator's CLOSE or OPEN
      - BREAK, and the connection is closed
    * - BREAK window
-     - BREAK after a CLOSE wait
+     - BREAK after a CLOSE wait or an unanswered OPEN (see Connections)
      - the first BREAK received
      - the target may open again
 
