@@ -8,7 +8,7 @@ build=${ASSEMBLY_BUILD:-$root/build/assembly}
 rtl=${ASSEMBLY_RTL:-$root/rtl}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 tests=(frames_apart late_result_wrong_offset end_meets_resolve short_frame_burst bad_frame_port_busy interleaved_commands
-  interleaved_short_frames)
+  interleaved_short_frames three_commands_in_turn)
 passed=0
 failed=0
 

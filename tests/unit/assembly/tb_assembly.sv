@@ -357,6 +357,47 @@ module tb_assembly;
     end
   end
 
+  // longest wait of a lane's request at the port, by kind
+  int wait_now [2];
+  int wait_most [2][4];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (!rst_n || !req_valid[l] || req_ready[l]) begin
+        wait_now[l] <= 0;
+      end else begin
+        wait_now[l] <= wait_now[l] + 1;
+        if (wait_now[l] + 1 > wait_most[l][req_op[l]]) begin
+          wait_most[l][req_op[l]] <= wait_now[l] + 1;
+        end
+      end
+    end
+  end
+
+  // page reports into and out of each lane's hold
+  typedef struct {
+    logic [4:0] entry;
+    logic [5:0] tag;
+    logic [2:0] pages;
+    int         cycle;
+  } report_t;
+
+  report_t reports_in [2][$];
+  report_t reports_out [2][$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < 2; l++) begin
+        if (complete_valid[l]) begin
+          reports_in[l].push_back('{complete_entry, complete_tag, complete_pages, cycle});
+        end
+        if (done_valid[l]) begin
+          reports_out[l].push_back('{done_entry[l], done_tag[l], done_pages[l], cycle});
+        end
+      end
+    end
+  end
+
   // Data buffer write ports, always ready. Every half written is kept, so
   // that a dword written twice, never or by the wrong frame shows.
   logic [63:0] memory [2][2048];
@@ -471,6 +512,9 @@ module tb_assembly;
       delay_cycles[l] = 0;
       delay_offsets[l].delete();
       written[l].delete();
+      reports_in[l].delete();
+      reports_out[l].delete();
+      wait_most[l] = '{default: 0};
       frame_serial = 0;
       for (int w = 0; w < 2048; w++) begin
         memory[l][w] = '0;
@@ -496,14 +540,18 @@ module tb_assembly;
   // reference decides each frame as the specification says: on its own check
   // alone.
   function automatic frame_t make_frame(input int lane, input string kind, input int dwords, input bit other_write = 1'b0);
+    return make_context_frame(lane, other_write ? OTHER_INDEX : INDEX[lane], kind, dwords);
+  endfunction
+
+  function automatic frame_t make_context_frame(input int lane, input logic [5:0] index, input string kind, input int dwords);
     frame_t f;
     int t;
     frame_serial++;
     f.lane = lane;
     f.serial = frame_serial;
-    f.tag = other_write ? OTHER_TAG : TAG[lane];
-    f.index = other_write ? OTHER_INDEX : INDEX[lane];
-    f.gen = other_write ? OTHER_GEN : GEN[lane];
+    f.tag = contexts[index].tag;
+    f.index = index;
+    f.gen = contexts[index].gen;
     t = int'(f.index);
     f.offset = next_offset[t];
     f.dwords = dwords;
@@ -673,6 +721,31 @@ module tb_assembly;
       check(refused == 0, $sformatf("%s lane %0d: %0d dwords of frames that fail their own check written", label, lane, refused));
       check(stray == 0, $sformatf("%s lane %0d: %0d writes carry no dword that was sent", label, lane, stray));
     end
+    check_reports(lane, label);
+  endtask
+
+  // Every page report that enters a lane's hold must leave it, or be
+  // replaced there by a later report of the same entry and tag, which
+  // carries at least as many pages.
+  task automatic check_reports(input int lane, input string label);
+    int lost;
+    lost = 0;
+    foreach (reports_in[lane][i]) begin
+      bit passed_on;
+      passed_on = 1'b0;
+      foreach (reports_out[lane][k]) begin
+        if ((reports_out[lane][k].cycle > reports_in[lane][i].cycle) && (reports_out[lane][k].entry == reports_in[lane][i].entry)
+            && (reports_out[lane][k].tag == reports_in[lane][i].tag) && (reports_out[lane][k].pages >= reports_in[lane][i].pages)) begin
+          passed_on = 1'b1;
+        end
+      end
+      if (!passed_on) begin
+        lost++;
+        if (lost <= 3) check(1'b0, $sformatf("%s lane %0d: report of index %0d with %0d pages, taken at cycle %0d, never passed on",
+                                             label, lane, reports_in[lane][i].tag, reports_in[lane][i].pages, reports_in[lane][i].cycle));
+      end
+    end
+    check(lost == 0, $sformatf("%s lane %0d: %0d of %0d page reports never passed on", label, lane, lost, reports_in[lane].size()));
   endtask
 
   // wait for both lanes to settle after the last frame
@@ -871,6 +944,121 @@ module tb_assembly;
     finish_test(name);
   endtask
 
+  // The last 48 bytes of three 1 KB writes on lane B, whose DATA frames of
+  // 1 to 5 dwords come in turn, with lane A's write in 4-dword frames
+  // alongside. The check of each frame of the first write is held 0 to 4
+  // cycles, so that reports of the other two writes can fill both entries
+  // of the hold when a report of the third arrives. Each write's last
+  // report is the one that passes its page on.
+  localparam logic [5:0] TURN_INDEX [3] = '{6'd41, 6'd17, 6'd29};
+  localparam logic [15:0] TURN_TAG [3] = '{16'h2B02, 16'h2B77, 16'h2B4C};
+  localparam logic [9:0] TURN_GEN [3] = '{10'h0C5, 10'h0C6, 10'h0C7};
+  localparam logic [15:0] TURN_PAGES [3] = '{16'h0005, 16'h0008, 16'h000B};
+  localparam int TURN_BASE_KB [3] = '{0, 2, 4};
+  localparam int TURN_SENT_REL = 976;
+  localparam int TURN_PATTERNS = 40;
+
+  task automatic test_three_commands_in_turn();
+    int rounds;
+    int failing;
+    int check_wait;
+    int commit_wait;
+    $display("test three_commands_in_turn: the last 48 bytes of three 1 KB writes in turn on lane B, frames of 1 to 5 dwords, the first write's checks held 0 to 4 cycles");
+    rounds = 0;
+    failing = 0;
+    check_wait = 0;
+    commit_wait = 0;
+    for (int pattern = 0; pattern < TURN_PATTERNS; pattern++) begin
+      for (int delay = 0; delay <= 4; delay++) begin
+        frame_t frames [2][$];
+        int left [3];
+        int errors_before;
+        int k;
+        int unsigned state;
+        string label;
+        label = $sformatf("pattern %0d delay %0d", pattern, delay);
+        reset_unit();
+        gap_cycles = 2;
+
+        // one-page contexts, each with all but its last 48 bytes in
+        for (int w = 0; w < 3; w++) begin
+          contexts[TURN_INDEX[w]] = '{1'b1, TURN_TAG[w], TURN_GEN[w], 1, TURN_BASE_KB[w], TURN_PAGES[w], 1, TURN_SENT_REL};
+          next_offset[TURN_INDEX[w]] = 1024 * TURN_BASE_KB[w] + TURN_SENT_REL;
+          expected_rel[TURN_INDEX[w]] = TURN_SENT_REL;
+          left[w] = (1024 - TURN_SENT_REL) / 4;
+        end
+
+        // frames in turn, lengths from a fixed sequence for each pattern
+        state = 32'(pattern) * 32'd2654435761 + 32'd1;
+        k = 0;
+        while (left[0] + left[1] + left[2] > 0) begin
+          int w;
+          int dwords;
+          w = k % 3;
+          state = state * 32'd1103515245 + 32'd12345;
+          dwords = 1 + int'(state[27:16] % 5);
+          if (dwords > left[w]) begin
+            dwords = left[w];
+          end
+          if (dwords > 0) begin
+            frames[1].push_back(make_context_frame(1, TURN_INDEX[w], "good", dwords));
+            left[w] -= dwords;
+            if (w == 0) begin
+              delay_offsets[1].push_back(frames[1][$].offset);
+            end
+          end
+          k++;
+        end
+        for (int f = 0; f < 16; f++) begin
+          frames[0].push_back(make_frame(0, "good", 4));
+        end
+        delay_cycles[1] = delay;
+        errors_before = errors;
+        fork
+          drive_frames(0, frames[0]);
+          drive_frames(1, frames[1]);
+        join
+        settle();
+
+        // each write complete and its page passed on
+        for (int w = 0; w < 3; w++) begin
+          int last_pages;
+          last_pages = -1;
+          foreach (reports_out[1][r]) begin
+            if (reports_out[1][r].tag == TURN_INDEX[w]) begin
+              last_pages = int'(reports_out[1][r].pages);
+            end
+          end
+          check(contexts[TURN_INDEX[w]].next_rel == 1024, $sformatf("%s: write %0d's context ends at %0d, expected 1024", label, w,
+                                                                   contexts[TURN_INDEX[w]].next_rel));
+          check(last_pages == 1, $sformatf("%s: write %0d's last report passed on gives %0d pages, expected 1", label, w, last_pages));
+        end
+        check_lane(0, label);
+        check_lane(1, label);
+
+        // the waits stay inside the Specification's bounds
+        check(wait_most[1][REQ_CHECK] <= 5, $sformatf("%s: a CHECK of lane B waited %0d cycles at the port, the bound is 5", label,
+                                                      wait_most[1][REQ_CHECK]));
+        check(wait_most[1][REQ_COMMIT] <= 8, $sformatf("%s: a COMMIT of lane B waited %0d cycles at the port, the bound is 8", label,
+                                                       wait_most[1][REQ_COMMIT]));
+        if (wait_most[1][REQ_CHECK] > check_wait) begin
+          check_wait = wait_most[1][REQ_CHECK];
+        end
+        if (wait_most[1][REQ_COMMIT] > commit_wait) begin
+          commit_wait = wait_most[1][REQ_COMMIT];
+        end
+        rounds++;
+        if (errors != errors_before) begin
+          failing++;
+          $display("  frame pattern %0d, the first write's checks held %0d cycles: %0d errors", pattern, delay, errors - errors_before);
+        end
+      end
+    end
+    $display("  %0d rounds, %0d with errors, lane B's requests waited at most %0d cycles with a CHECK and %0d with a COMMIT", rounds,
+             failing, check_wait, commit_wait);
+    finish_test("three_commands_in_turn");
+  endtask
+
   initial begin
     if ($test$plusargs("break_expected")) begin
       break_expected = 1'b1;
@@ -896,6 +1084,7 @@ module tb_assembly;
     if ((test_name == "all") || (test_name == "bad_frame_port_busy")) test_bad_frame_port_busy();
     if ((test_name == "all") || (test_name == "interleaved_commands")) run_interleaved("interleaved_commands", 8, 7);
     if ((test_name == "all") || (test_name == "interleaved_short_frames")) run_interleaved("interleaved_short_frames", 2, 6);
+    if ((test_name == "all") || (test_name == "three_commands_in_turn")) test_three_commands_in_turn();
     if ((passed + failed) == 0) begin
       $display("FAIL unknown test %s", test_name);
       failed++;
