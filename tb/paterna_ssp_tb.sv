@@ -117,6 +117,7 @@ module paterna_ssp_tb;
   logic ahb_hwrite;
   logic [2:0] ahb_hsize;
   logic [31:0] ahb_hwdata;
+  logic ahb_hready;
   logic ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
@@ -156,7 +157,7 @@ module paterna_ssp_tb;
     .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp),
@@ -203,6 +204,18 @@ module paterna_ssp_tb;
     .idle(be_idle)
   );
 
+  // HREADY as the interconnect gives it: the register file's HREADYOUT in
+  // the data phase of a transfer that selected it, high from the default
+  // slave otherwise and in reset
+  logic ahb_data_phase;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) ahb_data_phase <= 0;
+    else if (ahb_hready) ahb_data_phase <= ahb_hsel;
+  end
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
   ssp_ahb_master u_ahb (
     .hclk(hclk),
     .hsel(ahb_hsel),
@@ -211,7 +224,7 @@ module paterna_ssp_tb;
     .hwrite(ahb_hwrite),
     .hsize(ahb_hsize),
     .hwdata(ahb_hwdata),
-    .hreadyout(ahb_hreadyout),
+    .hready(ahb_hready),
     .hrdata(ahb_hrdata),
     .hresp(ahb_hresp)
   );
@@ -579,7 +592,8 @@ module paterna_ssp_tb;
       "reseq_depth": test_reseq_depth();
       "lane_loss": test_lane_loss();
       "backend_idle": test_backend_idle();
-      "registers": test_registers();
+      "registers": begin test_registers(); test_bus_first_cycle(); end
+      "bus_first_cycle": begin power_on(); test_bus_first_cycle(); end
       "link_rules": test_link_rules();
       "close_timeout": test_close_timeout();
       "close_break": test_close_break();

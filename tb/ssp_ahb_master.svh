@@ -8,7 +8,7 @@ module ssp_ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hresp
 );
@@ -42,7 +42,7 @@ module ssp_ahb_master (
     htrans <= 2'b10;
     hwrite <= write;
     hsize <= size;
-    do @(posedge hclk); while (!hreadyout);
+    do @(posedge hclk); while (!hready);
 
     // data phase
     hsel <= 0;
@@ -51,7 +51,7 @@ module ssp_ahb_master (
     wait_states = 0;
     forever begin
       @(posedge hclk);
-      if (hreadyout) break;
+      if (hready) break;
       if (hresp) first_error_cycle = 1;
       wait_states++;
     end
@@ -60,6 +60,47 @@ module ssp_ahb_master (
     if (error && !first_error_cycle)
       fail($sformatf("AHB ERROR response at 0x%03h without its first cycle", address));
     if (wait_states > max_wait_states) max_wait_states = wait_states;
+    transfers++;
+    busy = 0;
+  endtask
+
+  // One transfer, NONSEQ or IDLE, whose address phase is driven 1 ns after
+  // the next rising edge of hclk, so that the edge after that samples it.
+  task automatic transfer_after_edge(input bit nonseq, input logic [11:0] address, input bit write,
+                                     input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
+                                     output int address_waits, output int waits);
+    while (busy) @(posedge hclk);
+    busy = 1;
+    @(posedge hclk);
+    #1;
+    hsel = 1;
+    haddr = address;
+    htrans = nonseq ? 2'b10 : 2'b00;
+    hwrite = write;
+    hsize = 3'd2;
+
+    // address phase
+    address_waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hready) break;
+      address_waits++;
+    end
+
+    // data phase
+    #1;
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = write ? wdata : 32'h0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hready) break;
+      waits++;
+      if (waits == 32) break;
+    end
+    rdata = hrdata;
+    error = hresp;
     transfers++;
     busy = 0;
   endtask
@@ -76,7 +117,7 @@ module ssp_ahb_master (
     htrans <= 2'b10;
     hwrite <= 0;
     hsize <= 3'd2;
-    do @(posedge hclk); while (!hreadyout);
+    do @(posedge hclk); while (!hready);
 
     // Second address phase in the first data phase. The address changes 1 ns
     // after the edge, as a real master's output would: changed in the edge's
@@ -93,7 +134,7 @@ module ssp_ahb_master (
     first_waits = 0;
     forever begin
       @(posedge hclk);
-      if (hreadyout) break;
+      if (hready) break;
       first_waits++;
     end
     first_data = hrdata;
@@ -103,14 +144,14 @@ module ssp_ahb_master (
       hsel <= 1;
       haddr <= second;
       htrans <= 2'b10;
-      do @(posedge hclk); while (!hreadyout);
+      do @(posedge hclk); while (!hready);
     end
     hsel <= 0;
     htrans <= 2'b00;
     second_waits = 0;
     forever begin
       @(posedge hclk);
-      if (hreadyout) break;
+      if (hready) break;
       second_waits++;
     end
     second_data = hrdata;

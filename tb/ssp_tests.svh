@@ -1486,6 +1486,75 @@
     final_checks();
   endtask
 
+  // An access in the first hclk cycle after hresetn rises: a read of
+  // DONE_TIMEOUT, a write to it and an IDLE transfer, each after hresetn
+  // low for 5 hclk cycles and rising at one of five phases of hclk. HREADY
+  // is high in that cycle, as no data phase is pending.
+  task automatic test_bus_first_cycle();
+    real phases[5] = '{0.5, 3.3, 6.6, 10.0, 12.8};
+    string kinds[3] = '{"write", "read", "IDLE"};
+    int errors_before = errors;
+    progress("access in the first hclk cycle after hresetn, at five phases of its rise");
+    for (int p = 0; p < 5; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [31:0] rdata;
+        bit error;
+        int address_waits;
+        int waits;
+        int samples = 0;
+        int low = 0;
+        string round = $sformatf("%s in the first hclk cycle, hresetn rising %0.1f ns after an hclk edge", kinds[k],
+                                 phases[p]);
+
+        // hresetn low for 5 hclk cycles, HREADYOUT watched at every edge
+        @(posedge hclk);
+        #1 hresetn = 0;
+        #0.5;
+        samples++;
+        low += !ahb_hreadyout;
+        repeat (5) begin
+          @(negedge hclk);
+          samples++;
+          low += !ahb_hreadyout;
+          @(posedge hclk);
+          samples++;
+          low += !ahb_hreadyout;
+        end
+        #(phases[p]);
+        samples++;
+        low += !ahb_hreadyout;
+        hresetn = 1;
+        registers_reset();
+        model.counters_exact = 0;
+        if (low != 0)
+          fail($sformatf("%s: HREADYOUT low at %0d of %0d samples while hresetn was low, expected high", round, low,
+                         samples));
+
+        // the access, its address phase sampled at the second edge after the rise
+        u_ahb.transfer_after_edge(k != 2, R_DONE_TIMEOUT, k == 0, 32'h123, rdata, error, address_waits, waits);
+        if (address_waits != 0)
+          fail($sformatf("%s: HREADY low in the address phase for %0d cycles", round, address_waits));
+        if (error) fail($sformatf("%s: ERROR response", round));
+        case (k)
+          0: begin
+            u_ahb.expect_read(R_DONE_TIMEOUT, 32'h123, 32'hFFFF_FFFF, {"after a ", round});
+            model.done_timeout = 12'h123;
+          end
+          1: begin
+            if (rdata !== DONE_TIMEOUT_RESET)
+              fail($sformatf("%s: DONE_TIMEOUT reads %08h after %0d wait states, expected %08h", round, rdata, waits,
+                             DONE_TIMEOUT_RESET));
+          end
+          default: begin
+            if (waits != 0) fail($sformatf("%s: %0d wait states, expected none", round, waits));
+          end
+        endcase
+        progress($sformatf("%s: %0d wait states", round, waits));
+      end
+    end
+    if (errors == errors_before) progress("every access in the first hclk cycle after hresetn handled");
+  endtask
+
   // connection and framing rules
   task automatic test_link_rules();
     ssp_command command;
