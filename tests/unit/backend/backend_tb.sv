@@ -221,6 +221,27 @@ module backend_tb;
     .ev_record_resent(ev_record_resent)
   );
 
+  // Idle reset of the backend port. In the late_clear run its assertion
+  // reaches the port 0.1 ns after the first tgt edge at which be_idle is
+  // high, as a clear path from be_idle that ends after that edge would.
+  // The timing of that path must rule this out, and the port must not act
+  // on that edge in any case.
+  bit   late_clear = 1'b0;
+  logic port_tgt_rst_n = 1'b0;
+
+  always @(tgt_rst_n or rst_n) begin
+    if (tgt_rst_n || !late_clear || !rst_n) begin
+      port_tgt_rst_n = tgt_rst_n;
+    end
+  end
+
+  always @(posedge tgt_clk) begin
+    if (late_clear && port_tgt_rst_n && !tgt_rst_n) begin
+      #0.1;
+      port_tgt_rst_n = 1'b0;
+    end
+  end
+
   // backend port
   logic [63:0] be_req_data;
   logic        be_req_last;
@@ -235,7 +256,7 @@ module backend_tb;
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .tgt_clk(tgt_clk),
-    .tgt_rst_n(tgt_rst_n),
+    .tgt_rst_n(port_tgt_rst_n),
     .tgt_ptr_rst_n(tgt_ptr_rst_n),
     .test_mode(1'b0),
     .req_valid(fifo_req_valid),
@@ -390,18 +411,24 @@ module backend_tb;
     end
   end
 
+  bit hold_requests = 1'b0;
+
   always @(posedge tgt_clk) begin
     #0.1;
     record_end_taken = 1'b0;
-    be_req_ready = !be_idle && (throughput || $urandom_range(0, 9) < 7);
+    be_req_ready = !be_idle && !hold_requests && (throughput || $urandom_range(0, 9) < 7);
   end
 
   // backend model: responses, sent again from the header after idle
   int send_beat = 0;
   bit rsp_taken = 1'b0;
+  int rsp_beats_sent = 0;
 
   always @(negedge tgt_clk) begin
-    rsp_taken = be_rsp_valid && be_rsp_ready;
+    rsp_taken = be_rsp_valid && be_rsp_ready && !be_idle;
+    if (rsp_taken) begin
+      rsp_beats_sent++;
+    end
   end
 
   always @(posedge tgt_clk) begin
@@ -419,7 +446,7 @@ module backend_tb;
       send_beat = 0;
     end else if (!be_rsp_valid || rsp_taken) begin
       be_rsp_valid = 1'b0;
-      if (to_send.size() != 0 && $urandom_range(0, 3) != 0) begin
+      if (to_send.size() != 0 && (late_clear || $urandom_range(0, 3) != 0)) begin
         response_t sending;
         int beats;
         sending = to_send[0];
@@ -471,6 +498,8 @@ module backend_tb;
       be_idle = 1'b0;
       return;
     end
+    repeat (20) @(negedge core_clk);
+    check_accepted_count("20 core cycles after be_idle rose");
     #(hold / 2);
     if ($urandom_range(0, 1) == 1) begin
       tgt_running = 1'b0;
@@ -478,6 +507,52 @@ module backend_tb;
       tgt_running = 1'b1;
     end
     #(hold / 2);
+    repeat (8) @(posedge tgt_clk);
+    #0.2;
+    be_idle = 1'b0;
+  endtask
+
+  // The late-clear case. The backend holds back an ABORT record, whose
+  // header is its last beat, with more records behind it in the request
+  // FIFO. Just after a tgt edge at which a response beat is taken it
+  // raises be_idle, and in that cycle it holds be_req_ready high and
+  // offers the next response beat. At the next edge the port must count
+  // no record, pop no request entry and take no response beat, and after
+  // restart the ABORT must reach the backend.
+  task automatic late_clear_episode();
+    int patience;
+    int sent_before;
+    patience = 4000;
+    hold_requests = 1'b1;
+    wait (issued.size() >= 3);
+    repeat (50) @(negedge core_clk);
+    do begin
+      @(negedge tgt_clk);
+      patience--;
+    end while (patience > 0 && !(be_req_valid && be_req_last && be_rsp_valid && be_rsp_ready));
+    if (patience == 0) begin
+      fail("late clear: no cycle with an ABORT held back and a response beat taken");
+      hold_requests = 1'b0;
+      return;
+    end
+    @(posedge tgt_clk);
+    #0.2;
+    be_idle = 1'b1;
+    be_req_ready = 1'b1;
+    idle_events++;
+    $display("late clear: be_idle high with the ABORT's last beat and response beat %0d on offer", send_beat);
+
+    // the edge at which the clear comes late
+    @(posedge tgt_clk);
+    #0.5;
+    hold_requests = 1'b0;
+    repeat (40) @(negedge core_clk);
+    check_accepted_count("40 core cycles after be_idle rose");
+    if (rsp_beats_pushed != rsp_beats_sent) begin
+      fail($sformatf("%0d response beats entered the response FIFO, the backend sent %0d", rsp_beats_pushed,
+                     rsp_beats_sent));
+    end
+    #300;
     repeat (8) @(posedge tgt_clk);
     #0.2;
     be_idle = 1'b0;
@@ -529,6 +604,37 @@ module backend_tb;
       fail("request FIFO rewound after tgt left the idle reset");
     end
   end
+
+  // At a tgt edge with be_idle high the request FIFO's read pointer holds.
+  // Response beats that enter the response FIFO are counted, to compare
+  // with the beats that the backend has sent.
+  logic [4:0] read_gray_before;
+  bit         idle_before_edge = 1'b0;
+  int         rsp_beats_pushed = 0;
+
+  always @(negedge tgt_clk) begin
+    idle_before_edge = be_idle;
+    read_gray_before = u_backend.u_request_fifo.rd_gray;
+    if (u_backend.u_response_fifo.wr_valid) begin
+      rsp_beats_pushed++;
+    end
+  end
+
+  always @(posedge tgt_clk) begin
+    #0.5;
+    if (idle_before_edge && u_backend.u_request_fifo.rd_gray != read_gray_before) begin
+      fail($sformatf("request FIFO read pointer moved from %h to %h at a tgt edge with be_idle high", read_gray_before,
+                     u_backend.u_request_fifo.rd_gray));
+    end
+  end
+
+  // the core's accepted-record count while the backend idles
+  task automatic check_accepted_count(input string when);
+    if (accepted_records != 4'(accepted_count)) begin
+      fail($sformatf("accepted-record count %0d at the core %s, the backend accepted %0d records (%0d mod 16)",
+                     accepted_records, when, accepted_count, accepted_count % 16));
+    end
+  endtask
 
   // resend sequence timing, first episode only
   realtime idle_rise_time = 0;
@@ -700,11 +806,12 @@ module backend_tb;
   initial begin
     void'($value$plusargs("fault=%s", fault));
     throughput = $test$plusargs("throughput");
+    late_clear = $test$plusargs("late_clear");
     void'($value$plusargs("lane_gap=%d", lane_gap));
     if (throughput) begin
       responses = 0;
     end
-    $display("backend unit test, fault injection: %s, throughput run: %0d", fault, throughput);
+    $display("backend unit test, fault injection: %s, throughput run: %0d, late idle clear: %0d", fault, throughput, late_clear);
 
     // The reset starts low with no edge, as a two-state simulator sees it.
 
@@ -750,7 +857,10 @@ module backend_tb;
     // idle episodes in the background
     fork
       begin
-        for (int episode = 0; episode < (throughput ? 0 : 8); episode++) begin
+        if (late_clear) begin
+          late_clear_episode();
+        end
+        for (int episode = 0; episode < (throughput || late_clear ? 0 : 8); episode++) begin
           #($urandom_range(2000, 9000));
           backend_idle_episode(episode + 1);
         end
@@ -762,6 +872,10 @@ module backend_tb;
       record_t record;
       int pick;
       pick = throughput ? 50 : $urandom_range(0, 99);
+      // the late-clear case starts with an ABORT and three COMMANDs
+      if (late_clear && count < 4) begin
+        pick = count == 0 ? 90 : 10;
+      end
       record.tag = 6'($urandom_range(0, 63));
       record.lane = 1'($urandom_range(0, 1));
       record.page = '0;

@@ -43,7 +43,7 @@ run_bench() {
   echo "running $name (seed $seed)"
   timeout 120 "$build/$top/V$top" +verilator+seed+$seed "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(resend|records|responses|idle edges|registers|throughput):" "$log" | sed 's/^/  /'
+  grep -E "^(resend|records|responses|idle edges|late clear|registers|throughput):" "$log" | sed 's/^/  /'
   local verdict
   verdict=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
   if [ "$expect" = pass ]; then
@@ -52,7 +52,7 @@ run_bench() {
       echo "  pass"
     else
       failed=$((failed + 1))
-      echo "  FAIL (exit $status, '$verdict'), see $log"
+      echo "FAIL $name (exit $status, '$verdict'), see $log"
     fi
   else
     if [ "$verdict" = "0 passed, 1 failed" ] && grep -q "^FAIL.*$pattern" "$log"; then
@@ -60,7 +60,7 @@ run_bench() {
       echo "  fault caught: $(grep -m1 "^FAIL.*$pattern" "$log")"
     else
       failed=$((failed + 1))
-      echo "  FAIL: injected fault not caught (exit $status), see $log"
+      echo "FAIL $name: injected fault not caught (exit $status), see $log"
     fi
   fi
 }
@@ -71,6 +71,7 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb pass records_1 -
   run_bench backend_tb pass records_2 -
   run_bench backend_tb pass records_3 -
+  run_bench backend_tb pass idle_clear_late - +late_clear
   run_bench backend_tb pass throughput_lanes_half_rate - +throughput +lane_gap=1
   run_bench backend_tb pass throughput_lanes_random - +throughput
   run_bench backend_tb fault fault_early_done 'before the backend accepted' +fault=early_done
@@ -78,7 +79,7 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb fault fault_short_idle 'rewound after' +fault=short_idle
   run_bench backend_tb fault fault_service 'refused 2 cycles' +fault=service +throughput +lane_gap=1
 else
-  failed=$((failed + 9))
+  failed=$((failed + 10))
 fi
 
 if build_bench registers_tb rtl/ssp_core_registers.sv rtl/ssp_register_file.sv \
