@@ -2,13 +2,13 @@
 # Tests on the releases' RTL
 
 # Each line of the list names a release, its commit, a bench and a test of
-# that bench: link, buffer, transport or assembly for a unit bench, and
-# bench for a run of the system bench in Poppy. The commit's rtl/ is taken
-# with git archive into a folder of its own, beside the current benches,
-# model and tools, and every listed test must fail there. A test that
-# passes, a bench that does not build or gives no summary, a run that does
-# not fail a check of its own and a commit that cannot be read all fail the
-# check.
+# that bench: link, buffer, transport, assembly or backend for a unit
+# bench, and bench for a run of the system bench in Poppy. The commit's
+# rtl/ is taken with git archive into a folder of its own, beside the
+# current benches, model and tools, and every listed test must fail there.
+# A test that passes, a bench that does not build or gives no summary, a
+# run that does not fail a check of its own and a commit that cannot be
+# read all fail the check.
 
 set -u
 
