@@ -67,8 +67,8 @@ module ssp_ahb_master (
   // One transfer, NONSEQ or IDLE, whose address phase is driven 1 ns after
   // the next rising edge of hclk, so that the edge after that samples it.
   task automatic transfer_after_edge(input bit nonseq, input logic [11:0] address, input bit write,
-                                     input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
-                                     output int address_waits, output int waits);
+                                     input logic [2:0] size, input logic [31:0] wdata, output logic [31:0] rdata,
+                                     output bit error, output int address_waits, output int waits);
     while (busy) @(posedge hclk);
     busy = 1;
     @(posedge hclk);
@@ -77,7 +77,7 @@ module ssp_ahb_master (
     haddr = address;
     htrans = nonseq ? 2'b10 : 2'b00;
     hwrite = write;
-    hsize = 3'd2;
+    hsize = size;
 
     // address phase
     address_waits = 0;

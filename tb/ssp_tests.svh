@@ -1486,17 +1486,28 @@
     final_checks();
   endtask
 
-  // An access in the first hclk cycle after hresetn rises: a read of
-  // DONE_TIMEOUT, a write to it and an IDLE transfer, each after hresetn
-  // low for 5 hclk cycles and rising at one of five phases of hclk. HREADY
-  // is high in that cycle, as no data phase is pending.
+  // An access in the first hclk cycle after hresetn rises, after hresetn
+  // low for 5 hclk cycles and rising at one of five phases of hclk: a write
+  // to DONE_TIMEOUT, a read of it, an IDLE transfer, a COMMANDS fetch and a
+  // byte write. HREADY is high in that cycle, as no data phase is pending.
   task automatic test_bus_first_cycle();
     real phases[5] = '{0.5, 3.3, 6.6, 10.0, 12.8};
-    string kinds[3] = '{"write", "read", "IDLE"};
+    string kinds[5] = '{"write", "read", "IDLE", "COMMANDS fetch", "byte write"};
     int errors_before = errors;
-    progress("access in the first hclk cycle after hresetn, at five phases of its rise");
+    logic [31:0] commands;
+
+    // a COMMANDS count that a lost fetch cannot give
+    read_register(R_COMMANDS, commands);
+    if (commands == 0) begin
+      void'(issue(0, OP_TEST_UNIT_READY, 0));
+      void'(issue(1, OP_TEST_UNIT_READY, 0));
+      wait_quiet(100.0);
+      read_register(R_COMMANDS, commands);
+    end
+    progress($sformatf("access in the first hclk cycle after hresetn, at five phases of its rise, COMMANDS %0d",
+                       commands));
     for (int p = 0; p < 5; p++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 5; k++) begin
         logic [31:0] rdata;
         bit error;
         int address_waits;
@@ -1531,10 +1542,18 @@
                          samples));
 
         // the access, its address phase sampled at the second edge after the rise
-        u_ahb.transfer_after_edge(k != 2, R_DONE_TIMEOUT, k == 0, 32'h123, rdata, error, address_waits, waits);
+        case (k)
+          0: u_ahb.transfer_after_edge(1, R_DONE_TIMEOUT, 1, 3'd2, 32'h123, rdata, error, address_waits, waits);
+          1: u_ahb.transfer_after_edge(1, R_DONE_TIMEOUT, 0, 3'd2, 32'h0, rdata, error, address_waits, waits);
+          2: u_ahb.transfer_after_edge(0, R_DONE_TIMEOUT, 0, 3'd2, 32'h0, rdata, error, address_waits, waits);
+          3: u_ahb.transfer_after_edge(1, R_COMMANDS, 0, 3'd2, 32'h0, rdata, error, address_waits, waits);
+          default: u_ahb.transfer_after_edge(1, R_DONE_TIMEOUT, 1, 3'd0, 32'h5, rdata, error, address_waits, waits);
+        endcase
         if (address_waits != 0)
           fail($sformatf("%s: HREADY low in the address phase for %0d cycles", round, address_waits));
-        if (error) fail($sformatf("%s: ERROR response", round));
+        if (waits == 32) fail($sformatf("%s: HREADYOUT still low after 32 hclk cycles", round));
+        if (error != (k == 4))
+          fail($sformatf("%s: %s response, expected %s", round, error ? "ERROR" : "OKAY", k == 4 ? "ERROR" : "OKAY"));
         case (k)
           0: begin
             u_ahb.expect_read(R_DONE_TIMEOUT, 32'h123, 32'hFFFF_FFFF, {"after a ", round});
@@ -1545,8 +1564,16 @@
               fail($sformatf("%s: DONE_TIMEOUT reads %08h after %0d wait states, expected %08h", round, rdata, waits,
                              DONE_TIMEOUT_RESET));
           end
-          default: begin
+          2: begin
             if (waits != 0) fail($sformatf("%s: %0d wait states, expected none", round, waits));
+          end
+          3: begin
+            if (rdata !== commands)
+              fail($sformatf("%s: COMMANDS reads %0d after %0d wait states, expected %0d", round, rdata, waits,
+                             commands));
+          end
+          default: begin
+            u_ahb.expect_read(R_DONE_TIMEOUT, DONE_TIMEOUT_RESET, 32'hFFFF_FFFF, {"after a ", round});
           end
         endcase
         progress($sformatf("%s: %0d wait states", round, waits));
