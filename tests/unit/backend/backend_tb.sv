@@ -521,7 +521,6 @@ module backend_tb;
   // restart the ABORT must reach the backend.
   task automatic late_clear_episode();
     int patience;
-    int sent_before;
     patience = 4000;
     hold_requests = 1'b1;
     wait (issued.size() >= 3);
