@@ -204,18 +204,6 @@ module paterna_ssp_tb;
     .idle(be_idle)
   );
 
-  // HREADY as the interconnect gives it: the register file's HREADYOUT in
-  // the data phase of a transfer that selected it, high from the default
-  // slave otherwise and in reset
-  logic ahb_data_phase;
-
-  always @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) ahb_data_phase <= 0;
-    else if (ahb_hready) ahb_data_phase <= ahb_hsel;
-  end
-
-  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
-
   ssp_ahb_master u_ahb (
     .hclk(hclk),
     .hsel(ahb_hsel),
@@ -224,6 +212,7 @@ module paterna_ssp_tb;
     .hwrite(ahb_hwrite),
     .hsize(ahb_hsize),
     .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
     .hready(ahb_hready),
     .hrdata(ahb_hrdata),
     .hresp(ahb_hresp)

@@ -8,12 +8,19 @@ module ssp_ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
-  input  logic        hready,
+  input  logic        hreadyout,
+  output logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hresp
 );
 
   import ssp_ref_model::*;
+
+  // HREADY as the interconnect gives it: the register file's HREADYOUT in
+  // the data phase of a transfer, high from the default slave otherwise
+  bit data_phase = 0;
+
+  assign hready = data_phase ? hreadyout : 1'b1;
 
   int wait_states = 0;
   int max_wait_states = 0;
@@ -45,6 +52,7 @@ module ssp_ahb_master (
     do @(posedge hclk); while (!hready);
 
     // data phase
+    data_phase <= 1;
     hsel <= 0;
     htrans <= 2'b00;
     hwdata <= write ? wdata : 32'h0;
@@ -55,6 +63,7 @@ module ssp_ahb_master (
       if (hresp) first_error_cycle = 1;
       wait_states++;
     end
+    data_phase <= 0;
     rdata = hrdata;
     error = hresp;
     if (error && !first_error_cycle)
@@ -89,6 +98,7 @@ module ssp_ahb_master (
 
     // data phase
     #1;
+    data_phase = 1;
     hsel = 0;
     htrans = 2'b00;
     hwdata = write ? wdata : 32'h0;
@@ -99,6 +109,7 @@ module ssp_ahb_master (
       waits++;
       if (waits == 32) break;
     end
+    data_phase <= 0;
     rdata = hrdata;
     error = hresp;
     transfers++;
@@ -118,6 +129,7 @@ module ssp_ahb_master (
     hwrite <= 0;
     hsize <= 3'd2;
     do @(posedge hclk); while (!hready);
+    data_phase <= 1;
 
     // Second address phase in the first data phase. The address changes 1 ns
     // after the edge, as a real master's output would: changed in the edge's
@@ -140,11 +152,13 @@ module ssp_ahb_master (
     first_data = hrdata;
     if (hresp) fail($sformatf("AHB read of 0x%03h got ERROR", first));
     if (gap > 0) begin
+      data_phase <= 0;
       repeat (gap - 1) @(posedge hclk);
       hsel <= 1;
       haddr <= second;
       htrans <= 2'b10;
       do @(posedge hclk); while (!hready);
+      data_phase <= 1;
     end
     hsel <= 0;
     htrans <= 2'b00;
@@ -154,6 +168,7 @@ module ssp_ahb_master (
       if (hready) break;
       second_waits++;
     end
+    data_phase <= 0;
     second_data = hrdata;
     if (hresp) fail($sformatf("AHB read of 0x%03h got ERROR", second));
     transfers += 2;
