@@ -45,6 +45,7 @@ type
     valid: boolean;
     op: Op;
     index: TagIndex;
+    epoch: Epoch;
     gen: Generation;
   end;
 
@@ -278,9 +279,12 @@ ruleset l: Lane; t: TagIndex; op: Op do
        | op = OP_RELEASE)
   ==>
   begin
+    -- the answer carries the generation and epoch its frame was built with
     build[l].valid := true;
     build[l].op := op;
     build[l].index := t;
+    build[l].epoch := shadow[t].epoch;
+    build[l].gen := shadow[t].gen;
   end;
 endruleset;
 
@@ -387,6 +391,8 @@ var head_lane: Lane;
 var lane_current: boolean;
 var owner_match: boolean;
 var take: 0..1;
+var answer_match: boolean;
+var restage: boolean;
 var grant_possible: boolean;
 var do_grant: boolean;
 var burst_done: boolean;
@@ -422,9 +428,11 @@ begin
       clear_request(assembly[1]);
     elsif build[0].valid & !lane_down[0] then
       s0.valid := true; s0.op := build[0].op; s0.index := build[0].index; s0.lane := 0;
+      s0.epoch := build[0].epoch; s0.gen := build[0].gen;
       clear_request(build[0]);
     elsif build[1].valid & !lane_down[1] then
       s0.valid := true; s0.op := build[1].op; s0.index := build[1].index; s0.lane := 1;
+      s0.epoch := build[1].epoch; s0.gen := build[1].gen;
       clear_request(build[1]);
     elsif rsp_check.valid & !rsp_inflight then
       s0.valid := true; s0.op := OP_RSP; s0.index := rsp_check.index;
@@ -456,6 +464,7 @@ begin
   make_zombie := false;
   cancel := false;
   load_cmd := false;
+  restage := false;
   set_cmd_pending := false;
   clear_cmd_pending := false;
   undefine next;
@@ -475,6 +484,13 @@ begin
     take := (free_count() > 0 ? 1 : 0);
     grant_possible := take != 0;
 
+    -- an XFER_RDY's answer acts only on the generation that it carried
+    answer_match := false;
+    if s3.op = OP_XACK | s3.op = OP_XRETRY then
+      answer_match := busy[s3.index] & ctx.active & ctx.burst & !ctx.acked & lane_current
+                      & ctx.lane = s3.lane & ctx.gen = s3.gen;
+    endif;
+
     switch s3.op
     case OP_ALLOC:
       idle_context(next, ctx.gen);
@@ -486,7 +502,7 @@ begin
       next.written := false;
       next.left := (s3.gen = 1 ? WRITE_PAGES : 0);
       set_cmd_pending := true;
-      if next.left != 0 then
+      if next.left != 0 & s3.epoch = epoch[s3.lane] then
         if queue_count = 0 & grant_possible then
           do_grant := true;
         elsif !queued[s3.index] then
@@ -503,16 +519,17 @@ begin
         endif;
       endif;
     case OP_XACK:
-      if busy[s3.index] & ctx.active & ctx.burst & !ctx.acked & ctx.lane = s3.lane then
+      if answer_match then
         next.acked := true;
         burst_done := ctx.written;
       endif;
     case OP_XRETRY:
-      if busy[s3.index] & ctx.active & ctx.burst & !ctx.acked & ctx.lane = s3.lane then
+      if answer_match then
         next.gen := (ctx.gen + 1) % GEN_COUNT;
+        restage := true;
       endif;
     case OP_RELEASE:
-      if busy[s3.index] & ctx.active & ctx.lane = s3.lane then
+      if busy[s3.index] & ctx.active & ctx.lane = s3.lane & ctx.epoch = s3.epoch then
         idle_context(next, (ctx.gen + 1) % GEN_COUNT);
         cancel := true;
         free_now := true;
@@ -546,6 +563,10 @@ begin
     case OP_RSP:
     endswitch;
 
+    -- no XFER_RDY for an older epoch
+    if (do_grant | restage) & next.epoch != epoch[next.lane] then
+      error "an XFER_RDY was staged for a context of an older epoch";
+    endif;
     if do_grant then
       next.burst := true;
       next.acked := false;
