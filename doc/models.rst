@@ -161,7 +161,10 @@ release scan with lane epochs all act in the same cycle.
 
 Lane A is lost and restored at any cycle. Lane B goes on allocating and
 releasing tags meanwhile, so that its COMMANDs arrive during lane A's scan.
-Each DATA commit may carry the current or a stale generation.
+Each DATA commit may carry the current or a stale generation. An XFER_RDY's
+ACK or retry and a release carry the generation and epoch that the context
+had when frame build asked for them, so an answer still in the pipeline at
+a loss meets the new epoch.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -177,6 +180,8 @@ Each DATA commit may carry the current or a stale generation.
      - check of every freed context
    * - When the scan is over, no context from before the loss is left
      - check in every cycle after the scan
+   * - No grant or retry stages an XFER_RDY for a context of an older epoch
+     - check in the modify stage
 
 What the models leave out
 -------------------------
@@ -219,15 +224,21 @@ property of the protocol, not of the proxy.
 
 The pipeline model reduces a context to the fields that steer the pipeline.
 Lane B is never lost, and its requests are limited to COMMANDs and tag
-releases. The model leaves out the XFER_RDY staging registers, the frame assembly check that
-does not write the context, the resequencer (any granted page may be issued
-at any time) and MAX_BURST above 1.
+releases. The model leaves out the XFER_RDY staging registers, the frame
+assembly check that does not write the context, the resequencer (any
+granted page may be issued at any time) and MAX_BURST above 1. It also
+leaves out the order list of started writes. Its one wait queue takes new
+writes and next bursts alike, so the rule by which an allocation takes its
+first burst ahead of started writes that wait, while the free pages and
+resequencer entries cover each of them, is not checked. The response slot
+table, which drops a RESPONSE check result that arrives while its lane is
+down, is outside the model.
 
 Results
 -------
 
 The figures below come from one run of ``make -f model/model.mk model`` on
-commit 52904de, on one thread, which took 6 min 38 s with the variants.
+commit e403880, on one thread, which took 6 min 32 s with the variants.
 Before connections were added, the message model reached 4,829,645 states at
 a depth of 19 in 150 s (figures recorded at commit 73cf2a6).
 
@@ -248,8 +259,8 @@ a depth of 19 in 150 s (figures recorded at commit 73cf2a6).
      - pass
    * - ``ssp_pipeline``
      - 16
-     - 15,131,611
-     - 41,526,686
+     - 14,867,720
+     - 40,722,749
      - 162 s
      - pass
 
@@ -276,6 +287,11 @@ run to a depth of 20:
    * - Pipeline model: the bypass from the write two cycles back removed
      - ``the modify stage read a context older than its last write``, after
        8 steps
+   * - Pipeline model, copy of commit e403880: the allocation grants its
+       first burst without the epoch test
+     - ``an XFER_RDY was staged for a context of an older epoch``, after 6
+       steps (COMMAND taken, lane A lost while the allocation is in the
+       pipeline)
 
 Close rule variants
 -------------------
@@ -382,9 +398,14 @@ Each decision must be kept by the specification and the RTL.
        the older epoch still exists. If it sends an XFER_RDY or RESPONSE,
        the initiator takes it for a new command with the same TAG.
      - No frame is built for a context whose epoch is not its lane's
-       current epoch. In the RTL the grant and the RESPONSE check test the
-       epoch. The XFER_RDY retry does not, and relies on frame build
-       forgetting every frame of a lost lane.
+       current epoch. In the RTL every grant, the allocation's first one
+       included, and the RESPONSE check test the epoch. An XFER_RDY's ACK
+       or retry acts only on a current context with the generation that the
+       XFER_RDY carried, and a release only on the epoch that its RESPONSE
+       was built with, because an operation issued before the loss is seen
+       can reach the modify stage after the epoch bump. The pipeline model
+       follows these tests and checks that no grant or retry stages an
+       XFER_RDY for an older epoch.
    * - 4
      - When core computes the resend point from an accepted-record count
        that has not yet crossed from tgt, a record that the backend had

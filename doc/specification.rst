@@ -186,10 +186,15 @@ flops beside the RAM.
 A COMMAND frame takes a free tag speculatively when its first dword arrives
 (lane A the lowest free index, lane B the highest), and gives it back if the
 frame turns out bad. The allocation at ``rx_end`` therefore needs no search.
-When pages and a resequencer entry are free and no burst is waiting, the
-allocation grants the first burst in its modify stage and stages the
-XFER_RDY into a register in frame build. The XFER_RDY is built from that
-register, never from a tag RAM read.
+The allocation grants the first burst in its modify stage and stages the
+XFER_RDY into a register in frame build when pages and a resequencer entry
+are free, no new write is queued and the allocation carries its lane's
+current epoch. Started writes that wait for their next burst hold it back
+only when the free pages cannot cover ``MAX_BURST`` pages for each of them
+and for the new write, or the resequencer limit leaves no entry for each of
+them and one for the new write. Otherwise the allocation joins the wait
+queue. The XFER_RDY is built from the staging register, never from a tag
+RAM read.
 
 Frame check
 ~~~~~~~~~~~
@@ -1274,8 +1279,15 @@ settled these rules, which the RTL must keep:
   it looking current. The models proposed holding the lane down until its
   scan ends, and the RTL closes the same case with the mark instead.
 * No frame is built for a context whose epoch is not its lane's current
-  epoch. The grant and the RESPONSE check test the epoch, and an XFER_RDY
-  retry relies on frame build dropping every frame of a lost lane.
+  epoch, and no answer to a frame of an older epoch acts on the context. An
+  operation issued before the loss is seen can complete after the epoch
+  bump and after ``lane_down`` has fallen, so the test is made where the
+  operation completes. Every grant, the allocation's first one included,
+  and the RESPONSE check test the epoch, and the response slot table drops
+  a check result that arrives while its lane is down. An XFER_RDY's ACK or
+  retry acts only on a current context with the generation that the
+  XFER_RDY carried, and a release only on a context with the epoch that its
+  RESPONSE was built with.
 * The next burst of a tag is granted only once the XFER_RDY of the current
   burst has been acknowledged, so a retried XFER_RDY never makes a newer
   burst's generation stale.
