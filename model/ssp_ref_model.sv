@@ -293,6 +293,7 @@ package ssp_ref_model;
     int data_next = 0;
     int abort_records = 0;
     bit response_sent = 0;
+    realtime response_sent_time = 0;
     bit response_planned = 0;
     int response_length = 0;
     bit abort_done_sent = 0;

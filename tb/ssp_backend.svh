@@ -320,6 +320,7 @@ module ssp_backend (
     end else begin
       response_records++;
       command.response_sent = 1;
+      command.response_sent_time = $realtime;
       if (command.response_length > RESPONSE_MAX_BYTES) begin
         cut_responses++;
         model.count_responses_cut++;

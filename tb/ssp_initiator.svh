@@ -175,6 +175,8 @@ module ssp_initiator #(
 
   // figures and counts
   realtime lock_rise_time = 0;
+  realtime lock_fall_time = 0;
+  localparam int LOSS_SEEN_CYCLES = 4;
   bit ready_pending = 0;
   int ready_cycles_max = 0;
   int turnaround_max = -1;
@@ -392,6 +394,7 @@ module ssp_initiator #(
   always @(negedge lock) begin
     link_down(0);
     ready_pending = 0;
+    lock_fall_time = $realtime;
   end
 
   always @(posedge lock) begin
@@ -1052,6 +1055,10 @@ module ssp_initiator #(
     realtime presented = $realtime - core_period;
     if (rx_resync) begin
       if (!(ctrl == CTRL_PRIMITIVE && is_primitive(data, ctrl) && data[23:16] == P_SOAF)) return;
+
+      // The target sees a lock drop up to 3 core cycles late, so an OPEN that
+      // it starts in that time is cut by the loss and is no resync point.
+      if (presented - lock_fall_time < LOSS_SEEN_CYCLES * core_period) return;
       rx_resync = 0;
     end
     if (break_wait && !is_primitive(data, ctrl)) return;

@@ -1140,6 +1140,101 @@
     final_checks();
   endtask
 
+  // Lane B lost while a WRITE's allocation is in the tag engine's pipeline.
+  // The lock drops 5 to 13 core cycles after the COMMAND's EOF, with the rx
+  // clock running, so that some allocation is issued in the cycle before the
+  // loss is seen and reaches its modify stage after the epoch bump.
+  task automatic test_loss_xfer_rdy();
+    ssp_command command;
+    real drops_ns[5] = '{0.5, 3.0, 7.0, 15.0, 30.0};
+    int steps = 0;
+    int stale = 0;
+    progress("lane B lost 5 to 13 core cycles after the EOF of a WRITE(10) with TAG 0003");
+    for (int quarter = 0; quarter <= 32; quarter++) begin
+      foreach (drops_ns[k]) begin
+        real offset = 5.0 + 0.25 * quarter;
+        int xfer_rdys_before;
+        u_init_b.dead_tag[16'h0003] = 0;
+        command = u_init_b.add_command_with_tag(16'h0003, OP_WRITE10, 1024);
+        for (int guard = 0; guard < 4000 && command.eof_time == 0; guard++) core_cycles(1);
+        if (command.eof_time == 0) begin
+          fail("lane B's WRITE with TAG 0003 was never sent");
+          return;
+        end
+
+        // drop the lock at the offset, then count every XFER_RDY of lane B
+        wait_ns(command.eof_time + offset * core_period - $realtime);
+        xfer_rdys_before = u_init_b.xfer_rdys;
+        u_init_b.dead_tag[16'h0003] = 1;
+        lane_stop(1, drops_ns[k], 0);
+        wait_identified(1, 600);
+        wait_ns(1500.0);
+        steps++;
+        if (u_init_b.xfer_rdys != xfer_rdys_before) begin
+          stale++;
+          fail($sformatf("%0d XFER_RDY for TAG 0003 after lane B's loss, expected none (lock dropped %0.2f core cycles after the COMMAND EOF for %0.1f ns)",
+                         u_init_b.xfer_rdys - xfer_rdys_before, offset, drops_ns[k]));
+        end
+      end
+    end
+    progress($sformatf("%0d drops of lock B after the WRITE's EOF, %0d followed by an XFER_RDY for the released tag",
+                       steps, stale));
+    final_checks();
+  endtask
+
+  // Lane A lost while the check of a RESPONSE record is in the tag engine's
+  // pipeline. The lock drops 10 to 40 core cycles after the backend has sent
+  // the record of TAG 000c on index 0, the ABORT is answered within 10 tgt
+  // cycles, and TAG 000d is sent as soon as lane A is identified again, so
+  // that it takes index 0.
+  task automatic test_loss_response();
+    ssp_command old_command;
+    ssp_command command;
+    real drops_ns[4] = '{0.5, 4.0, 12.0, 30.0};
+    int steps = 0;
+    int stale = 0;
+    int reused = 0;
+    progress("lane A lost 10 to 40 core cycles after the RESPONSE record of TAG 000c, TAG 000d sent after it");
+    u_backend.response_delay_max = 10;
+    for (int quarter = 0; quarter <= 120; quarter++) begin
+      real offset = 10.0 + 0.25 * quarter;
+      real drop_ns = drops_ns[quarter % 4];
+      int frames_before;
+      u_init_a.dead_tag[16'h000c] = 0;
+      old_command = u_init_a.add_command_with_tag(16'h000c, OP_TEST_UNIT_READY, 0);
+      for (int guard = 0; guard < 4000 && !old_command.response_sent; guard++) core_cycles(1);
+      if (!old_command.response_sent) begin
+        fail("the backend never sent the RESPONSE record of TAG 000c");
+        return;
+      end
+
+      // drop the lock at the offset, with TAG 000d queued behind the loss
+      wait_ns(old_command.response_sent_time + offset * core_period - $realtime);
+      frames_before = u_init_a.response_frames.exists(16'h000c) ? u_init_a.response_frames[16'h000c] : 0;
+      u_init_a.dead_tag[16'h000c] = 1;
+      lane_stop(0, drop_ns, 0);
+      command = u_init_a.add_command_with_tag(16'h000d, OP_TEST_UNIT_READY, 0);
+      wait_identified(0, 600);
+      for (int guard = 0; guard < 400 && command.state != CMD_DONE; guard++) core_cycles(8);
+      steps++;
+      if (command.index == 0 && old_command.index == 0) reused++;
+      if ((u_init_a.response_frames.exists(16'h000c) ? u_init_a.response_frames[16'h000c] : 0) != frames_before) begin
+        stale++;
+        fail($sformatf("RESPONSE for TAG 000c after lane A's loss, expected none (lock dropped %0.2f core cycles after its record for %0.1f ns)",
+                       offset, drop_ns));
+      end
+      if (command.state != CMD_DONE)
+        fail($sformatf("TAG 000d on index %0d not answered within 21 us, state %s, %0d COMMAND records, RESPONSE record %0s (lock dropped %0.2f core cycles after TAG 000c's record)",
+                       command.index, command.state.name(), command.command_records,
+                       command.response_sent ? "sent" : "not sent", offset));
+      for (int guard = 0; guard < 400 && (u_init_a.busy() > 0 || u_backend.pending() > 0); guard++) core_cycles(16);
+      wait_ns(1000.0);
+    end
+    progress($sformatf("%0d drops of lock A after TAG 000c's RESPONSE record, TAG 000d on index 0 after %0d, %0d followed by a RESPONSE for TAG 000c",
+                       steps, reused, stale));
+    final_checks();
+  endtask
+
   // backend idle at every beat of a record
   task automatic test_backend_idle();
     int positions[10] = '{0, 1, 2, 3, 4, 5, 63, 64, 127, 128};
