@@ -24,6 +24,7 @@ module ssp_initiator #(
 
   // options set by the tests
   int max_outstanding = 16;
+  int frame_plan[$];
   int credit_window = 2;
   int gap_percent = 0;
   bit eager_identify = 0;
@@ -474,6 +475,7 @@ module ssp_initiator #(
     if (data_ready(command)) begin
       int end_offset = command.burst_offset + command.burst_length;
       int bytes = command.frame_bytes;
+      if (frame_plan.size() > 0) bytes = frame_plan.pop_front();
       if (command.send_offset + bytes > end_offset) bytes = end_offset - command.send_offset;
       frame = data_frame(command, command.send_offset, bytes, command.transfer_tag, command.serial);
       command.send_offset += bytes;

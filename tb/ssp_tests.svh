@@ -41,6 +41,93 @@
     final_checks();
   endtask
 
+  // Lane A's WRITE ends just after the DATA frame that completes the first
+  // burst of lane B's write, so that lane A's allocation meets lane B's wait
+  // for its next burst. Lane B's frames of 4 to 12 bytes and to the page end
+  // fill the 2-page burst, its last frame is 976 bytes and its next COMMAND
+  // follows it. The backend stalls, so the record of the burst's first page
+  // is still being accepted when that frame ends.
+  task automatic test_turnaround_burst_wait();
+    int steps = 24;
+    int samples_before = u_init_a.turnaround_samples;
+    int worst = 0;
+    int records_open = 0;
+    int stall_before = u_backend.stall_percent;
+    progress("lane A's WRITE ends -1.5 to 4.25 core cycles after lane B's DATA frame that completes a burst, MAX_BURST 2");
+    u_init_a.measure_turnaround = 1;
+    model.exact_bursts = 1;
+    set_register(R_MAX_BURST, 2);
+    set_register(R_DONE_TIMEOUT, 4095);
+    for (int step = 0; step < steps; step++) begin
+      real offset = -1.5 + 0.25 * step;
+      ssp_command write_a;
+      ssp_command write_b;
+      ssp_command next_b;
+      ssp_frame last_frame;
+      bit record_open;
+      int cycles;
+
+      // lane A connected with credit, its COMMAND held
+      u_init_a.hold_commands = 1;
+      write_a = issue(0, OP_WRITE10, 1024);
+      for (int guard = 0; guard < 4000 && !(u_init_a.connected() && u_init_a.credit > 0); guard++) core_cycles(1);
+      if (!(u_init_a.connected() && u_init_a.credit > 0)) begin
+        fail("lane A has no connection with credit for its held COMMAND");
+        u_init_a.hold_commands = 0;
+        break;
+      end
+
+      // lane B's first burst in short frames, then the SOF of its last frame
+      u_init_b.frame_plan = '{4, 8, 12, 8, 4, 12, 976, 12, 4, 8, 12, 8, 4, 976};
+      u_backend.stall_percent = 50;
+      write_b = issue(1, OP_WRITE10, 3072);
+      for (int guard = 0; guard < 20000 && !(u_init_b.frame_active && !u_init_b.current.address &&
+           u_init_b.current.command == write_b && u_init_b.current.offset == 1072); guard++) @(posedge rx_b_clk);
+      if (!(u_init_b.frame_active && u_init_b.current.command == write_b && u_init_b.current.offset == 1072)) begin
+        fail("lane B never sent the DATA frame at offset 1072 that ends its first burst");
+        u_init_a.hold_commands = 0;
+        break;
+      end
+      last_frame = u_init_b.current;
+      next_b = issue(1, OP_WRITE10, 1024);
+
+      // wait for the dword 21 rx cycles ahead of lane B's EOF, just after the initiator has moved on
+      while (u_init_b.frame_active && u_init_b.current == last_frame && u_init_b.position < 232) begin
+        @(posedge rx_b_clk);
+        #0.1;
+      end
+
+      // release lane A's COMMAND, which takes 15 rx cycles from SOF to EOF
+      wait_ns(21 * rx_b_period + offset * core_period - 15.5 * rx_a_period - 0.1);
+      u_init_a.hold_commands = 0;
+      for (int guard = 0; guard < 200 && last_frame.eof_time == 0; guard++) core_cycles(1);
+      record_open = u_backend.request.size() > 0 && u_backend.request[0][63:60] == REC_DATA &&
+                    u_backend.request[0][59] == 1'b1 && u_backend.request[0][31:0] == 0;
+      if (record_open) records_open++;
+      u_backend.stall_percent = stall_before;
+      for (int guard = 0; guard < 2000 && (u_init_a.busy() + u_init_b.busy() > 0 || u_backend.pending() > 0); guard++)
+        core_cycles(16);
+      wait_ns(500.0);
+
+      // lane A's turnaround as the bench measures it
+      cycles = $ceil((write_a.first_xfer_rdy_time - write_a.eof_time) / core_period - 0.01);
+      if (cycles > worst) worst = cycles;
+      progress($sformatf("lane A's COMMAND EOF %0.2f core cycles after lane B's, XFER_RDY SOF %0d cycles after it, first page's record %0s",
+                         (write_a.eof_time - last_frame.eof_time) / core_period, cycles,
+                         record_open ? "being accepted" : "accepted"));
+    end
+    u_init_a.hold_commands = 0;
+    u_init_b.frame_plan.delete();
+    u_backend.stall_percent = stall_before;
+    set_register(R_DONE_TIMEOUT, 64);
+    set_register(R_MAX_BURST, 4);
+    progress($sformatf("%0d of %0d turnarounds of lane A measured, worst %0d cycles, %0d with the first page's record being accepted",
+                       u_init_a.turnaround_samples - samples_before, steps, worst, records_open));
+    if (u_init_a.turnaround_samples - samples_before != steps)
+      fail($sformatf("%0d of %0d turnarounds of lane A were measured", u_init_a.turnaround_samples - samples_before,
+                     steps));
+  endtask
+
   // COMMAND EOF to XFER_RDY SOF
   task automatic test_turnaround();
     int samples;
@@ -62,6 +149,7 @@
         core_cycles($urandom_range(200));
       end
     join
+    test_turnaround_burst_wait();
     samples = u_init_a.turnaround_samples + u_init_b.turnaround_samples;
     worst = u_init_a.turnaround_max > u_init_b.turnaround_max ? u_init_a.turnaround_max : u_init_b.turnaround_max;
     progress($sformatf("%0d turnarounds measured", samples));
