@@ -1443,8 +1443,8 @@ module ssp_initiator #(
     cycles = $ceil((rx_sof_time - command.eof_time) / core_period - 0.01);
     if (cycles > turnaround_max) turnaround_max = cycles;
     if (cycles > TURNAROUND_LIMIT)
-      fail($sformatf("%s: XFER_RDY SOF %0d core cycles after the COMMAND EOF (serial %0d)", name, cycles,
-                     command.serial));
+      fail($sformatf("%s: XFER_RDY SOF %0d core cycles after the COMMAND EOF, limit %0d (serial %0d)", name, cycles,
+                     TURNAROUND_LIMIT, command.serial));
   endfunction
 
   function automatic void response_received(ssp_command command, logic [15:0] tag, output bit nak);
