@@ -499,9 +499,10 @@ MAX_BURST pages for each waiting write and for itself, and RESEQ_LIMIT
 leaves an entry for each of them and one for itself. First bursts therefore
 keep COMMAND order on each lane.
 
-With pages and an entry free, the connection open, the initiator's credit in
-hand and the lane idle (no other frame of the target being sent or waiting to
-be sent, and at most one unanswered), the
+With pages and an entry free (free pages that cover MAX_BURST pages for each
+waiting write and for the new one), the connection open, the initiator's
+credit in hand and the lane idle (no other frame of the target being sent or
+waiting to be sent, and at most one unanswered), the
 XFER_RDY's SOF appears at ``phy_X_tx_*`` within 24 core cycles of the rx
 edge that presents the COMMAND's EOF at ``phy_X_rx_*``.
 
@@ -649,10 +650,11 @@ Backend idle
 ~~~~~~~~~~~~
 
 The backend raises ``be_idle`` from a register on ``tgt_clk``. While it is
-high the block's tgt logic is held in reset, ``be_req_valid`` and
-``be_rsp_ready`` are low, and ``tgt_clk`` may stop. At a ``tgt_clk`` edge at
-which ``be_idle`` is high, the backend must take no request beat and send no
-response beat, because the two signals fall only during that cycle. The backend drops any
+high the block's tgt logic is held in reset and ``tgt_clk`` may stop.
+``be_req_valid`` and ``be_rsp_ready`` fall during the first cycle with
+``be_idle`` high and are low from the next ``tgt_clk`` edge on, so the backend
+takes no request beat and sends no response beat at any edge at which its
+``be_idle`` is high. The backend drops any
 request record that it had not wholly accepted, and sends again, after
 restart, any response record that it had not wholly sent. ``be_idle`` must
 stay high for at least 300 ns, and ``tgt_clk`` must run for at least 8
@@ -854,7 +856,12 @@ shorter than a core cycle, is a lane loss in both the rx_X domain and the core.
 
 While the core domain is in reset, ``be_rsp_ready`` and ``be_req_valid`` are
 low and register writes still complete. In the first cycle after a reset
-ends, a port may present a transfer and it is handled normally.
+ends, a port may present a transfer and it is handled normally. For the rx_X
+domain that cycle begins with the first ``rx_X_clk`` edge that comes at least
+3 ns after ``phy_X_lock`` or ``rst_n`` rises at the pin, which a lock that the
+PHY launches on ``rx_X_clk`` within its receive budget meets. The block's
+constraints bound the path from each of these pins to its synchronizer to
+3.0 ns, recovery included.
 
 Test
 ----
