@@ -490,14 +490,10 @@ REQUESTED_OFFSET at the burst's start and WRITE_DATA_LENGTH up to the end of
 its last page or of the write, whichever comes first. The entry is freed when
 the burst's last page is passed on for its DATA record, while the pages stay
 held until their records are wholly accepted. The next burst of a tag is
-granted when the current one is complete. A write waits while no page or no
-entry is free. Bursts go to waiting writes in turn, first to those that have
-had a burst, in the order of their first bursts, and then to the others in
-the order in which their COMMANDs arrived. A new write does not wait behind
-started writes or the other lane's writes while the free pages cover
-MAX_BURST pages for each waiting write and for itself, and RESEQ_LIMIT
-leaves an entry for each of them and one for itself. First bursts therefore
-keep COMMAND order on each lane.
+granted when the current
+one is complete. A write waits while no page or no entry is free, and
+bursts are granted to waiting tags in the order in which their COMMANDs
+arrived.
 
 With pages and an entry free (free pages that cover MAX_BURST pages for each
 waiting write and for the new one), the connection open, the initiator's

@@ -229,9 +229,8 @@ assembly check that does not write the context, the resequencer (any
 granted page may be issued at any time) and MAX_BURST above 1. It also
 leaves out the order list of started writes. Its one wait queue takes new
 writes and next bursts alike, so the rule by which an allocation takes its
-first burst ahead of started writes and the other lane's queued writes,
-while the free pages and resequencer entries cover each of them, is not
-checked. The response slot
+first burst ahead of started writes that wait, while the free pages and
+resequencer entries cover each of them, is not checked. The response slot
 table, which drops a RESPONSE check result that arrives while its lane is
 down, is outside the model.
 

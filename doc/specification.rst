@@ -187,17 +187,14 @@ A COMMAND frame takes a free tag speculatively when its first dword arrives
 (lane A the lowest free index, lane B the highest), and gives it back if the
 frame turns out bad. The allocation at ``rx_end`` therefore needs no search.
 The allocation grants the first burst in its modify stage and stages the
-XFER_RDY into a register in frame build when pages, a resequencer entry and
-its lane's staging register are free, no write of its own lane is in the
-wait queue and the allocation carries its lane's current epoch. The other
-writes that wait, started ones for their next burst and the other lane's
-new ones in the wait queue, hold it back only when the free pages cannot
-cover ``MAX_BURST`` pages for each of them and for the new write, or the
-resequencer limit leaves no entry for each of them and one for the new
-write. The engine keeps the number of waiting writes in a register, so this
-room is decided from registers alone. A held allocation of the current
-epoch joins the wait queue. The XFER_RDY is built from the staging
-register, never from a tag RAM read.
+XFER_RDY into a register in frame build when pages and a resequencer entry
+are free, no new write is queued and the allocation carries its lane's
+current epoch. Started writes that wait for their next burst hold it back
+only when the free pages cannot cover ``MAX_BURST`` pages for each of them
+and for the new write, or the resequencer limit leaves no entry for each of
+them and one for the new write. Otherwise the allocation joins the wait
+queue. The XFER_RDY is built from the staging register, never from a tag
+RAM read.
 
 Frame check
 ~~~~~~~~~~~
@@ -395,8 +392,6 @@ The path takes 16 cycles against the limit of 24. The margin of 8 cycles
 covers the phase of the rx clock at the synchronizer (up to one cycle), an
 RRDY that goes out ahead of the SOF (one cycle), and a tag RAM write or a
 DATA check of the other lane that delays the allocation by a cycle or two.
-Started writes and the other lane's writes that wait for a burst are not on
-the path while the free pages and entries cover them (section Tag engine).
 The ACK of the COMMAND leaves at about cycle 10, while the tag engine works,
 so it is not on the path. The operation code and transfer length are decoded
 while the CDB passes, and the information unit goes to its command slot in

@@ -246,7 +246,6 @@ module ssp_tag_engine
   logic [TAG_BITS:0]   wait_count;
   logic [9:0]          room_pages;
   logic                bypass_room;
-  logic                lane_queued;
 
   // modify stage
   context_t            ctx;
@@ -646,16 +645,14 @@ module ssp_tag_engine
   assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage && alloc_current;
 
   // A new write may take its first burst ahead of started writes that wait
-  // for their next and of the other lane's queued writes, so that neither a
-  // next burst nor a write that the other lane's staging register holds back
-  // delays its XFER_RDY. It does so only while the free pages and entries
-  // cover a full burst for each waiting write and for itself, so no waiting
-  // write loses a page or an entry to it. The room is counted from registers
-  // alone, to keep it off the grant size. A queued write of its own lane is
-  // never passed, because first bursts keep COMMAND order within a lane.
+  // for their next, so that their grants stay out of the XFER_RDY turnaround.
+  // It does so only while the free pages and entries cover a full burst for
+  // each waiting write and for itself. No waiting write then loses a page,
+  // and the order list stays within its depth, because every write in it
+  // holds an entry or has one set aside. The room is counted from registers
+  // alone, to keep it off the grant size.
   assign room_pages = 10'(wait_count + 1'b1) * 10'(cfg_max_burst);
   assign bypass_room = (10'(pages_free) >= room_pages) && ((8'(reseq_in_use) + 8'(s4_grant) + 8'(s5_grant) + 8'(wait_count) + 8'd1) <= 8'(cfg_reseq_limit));
-  assign lane_queued = s3.lane ? ((queued & tag_lane) != '0) : ((queued & ~tag_lane) != '0);
 
   // modify
   always_comb begin
@@ -699,7 +696,7 @@ module ssp_tag_engine
           next_ctx.last_half = grant_last_half;
           set_cmd_pending = 1'b1;
           if (alloc_left != '0) begin
-            if (!queued[t3] && !lane_queued && ((queue_empty && !order_valid) || bypass_room) && alloc_possible) begin
+            if (queue_empty && (!order_valid || bypass_room) && alloc_possible) begin
               do_grant = 1'b1;
               order_append = grant_left != 22'(grant_take);
             end else if (!queued[t3] && alloc_current) begin
@@ -925,8 +922,8 @@ module ssp_tag_engine
     cmd_wait[cmd_hold_tag] = cmd_pending[cmd_hold_tag] || cmd_hold_valid;
   end
 
-  // Bursts go to waiting writes, started writes first in the order of their
-  // first burst, then new writes from the queue in COMMAND order.
+  // Bursts go to waiting writes in COMMAND order: started writes first, in
+  // the order of their first burst, then new writes from the queue.
   ssp_tag_order #(
     .DEPTH(RESEQ_DEPTH)
   ) u_order (
@@ -941,9 +938,7 @@ module ssp_tag_engine
     .pick_tag(order_tag)
   );
 
-  // Count the writes that wait: started ones as the order list marks them,
-  // new ones as they enter and leave the queue. The modify stage makes at
-  // most one of these changes a cycle.
+  // count the started writes that wait, as the order list marks them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order_waiting <= '0;
@@ -954,10 +949,6 @@ module ssp_tag_engine
         wait_count <= wait_count + 1'b1;
       end else if ((order_take || order_remove) && order_waiting[t3]) begin
         order_waiting[t3] <= 1'b0;
-        wait_count <= wait_count - 1'b1;
-      end else if (queue_push) begin
-        wait_count <= wait_count + 1'b1;
-      end else if (queue_pop) begin
         wait_count <= wait_count - 1'b1;
       end
     end
@@ -1180,8 +1171,7 @@ module ssp_tag_engine
   // verilator lint_off SYNCASYNCNET
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
   grant_lane: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
-  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) (order_valid || !queue_empty) == (wait_count != '0));
-  wait_single: assert property (@(posedge clk) disable iff (!rst_n) (3'(order_mark) + 3'((order_take || order_remove) && order_waiting[t3]) + 3'(queue_push) + 3'(queue_pop)) <= 3'd1);
+  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) order_valid == (wait_count != '0));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -20,14 +20,15 @@ module ssp_tag_order
   output logic [TAG_BITS-1:0] pick_tag
 );
 
-  // Slot 0 holds the write that started first. A write joins at its first
-  // burst and leaves at its last burst or its release. It joins only while
-  // no write here waits, or while the free pages cover a full burst for
-  // each write that waits and for itself. Every write here that does not
-  // wait holds pages of its current burst, so the list holds no more writes
-  // than there are data pages, and DEPTH slots are enough. A burst whose
-  // pages the backend has all taken before its XFER_RDY is acknowledged
-  // holds none, and order_room flags a list that outgrows DEPTH that way.
+  // Slot 0 holds the oldest write. A write joins at its first burst, so
+  // every write here is older than every write not yet started, and it
+  // leaves at its last burst or its release. A write joins only while no
+  // write here waits, or while the free pages cover a full burst for each
+  // one that waits and for itself. Every write here that does not wait
+  // holds pages of its current burst, so the list holds no more writes than
+  // there are data pages, and DEPTH slots are enough. A burst whose pages
+  // the backend has all taken before its XFER_RDY is acknowledged holds
+  // none, and order_room flags a list that outgrows DEPTH that way.
   logic [DEPTH-1:0]    used;
   logic [DEPTH-1:0]    waiting;
   logic [TAG_BITS-1:0] slot_tag [DEPTH];
