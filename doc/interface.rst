@@ -490,13 +490,18 @@ REQUESTED_OFFSET at the burst's start and WRITE_DATA_LENGTH up to the end of
 its last page or of the write, whichever comes first. The entry is freed when
 the burst's last page is passed on for its DATA record, while the pages stay
 held until their records are wholly accepted. The next burst of a tag is
-granted when the current
-one is complete. A write waits while no page or no entry is free, and
-bursts are granted to waiting tags in the order in which their COMMANDs
-arrived.
+granted when the current one is complete. A write waits while no page or no
+entry is free. Bursts go to waiting writes in turn, first to those that have
+had a burst, in the order of their first bursts, and then to the others in
+the order in which their COMMANDs arrived. A new write does not wait behind
+started writes that wait for their next burst while no write is queued for
+its first burst, the free pages cover MAX_BURST pages for each waiting write
+and for itself, and RESEQ_LIMIT leaves an entry for each of them and one for
+itself.
 
-With pages and an entry free (free pages that cover MAX_BURST pages for each
-waiting write and for the new one), the connection open, the initiator's
+With pages and an entry free (no write queued for its first burst, and free
+pages that cover MAX_BURST pages for each waiting write and for the new one),
+the connection open, the initiator's
 credit in hand and the lane idle (no other frame of the target being sent or
 waiting to be sent, and at most one unanswered), the
 XFER_RDY's SOF appears at ``phy_X_tx_*`` within 24 core cycles of the rx
