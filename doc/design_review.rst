@@ -504,6 +504,68 @@ keeps it so (``tests/fail_on_release.txt``). The proofs are those of
      - ``make buffer-mutants``: the mutant of each of the eight banks fails
        the check at its own bank (tests/unit/buffer/README.rst)
 
+Release 1.3 mends
+-----------------
+
+The mends of release 1.3 (the register file's first cycle after hresetn,
+the OPEN collision and the bounded OPEN wait, lane loss against the tag
+engine's pipeline, the first rx edge after relock, the report hold, the
+XFER_RDY turnaround beside the other lane's next burst, the lock-low time
+and the be_idle paths) were reviewed after their RTL was written, in the
+same way, against the Interface, the Specification and AHB-Lite. G-R1 and
+G-R2 are serious, G-m1 and G-m2 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-R1
+     - ``phy_X_lock`` rises at the pin 1.0 ns before the first rx edge,
+       and its path to the rx reset synchronizer takes 1.5 ns. The
+       synchronizer is released one edge later, so the SOAF taken at the
+       first edge is dropped, as before the mend.
+     - serious
+     - The Interface (section Resets) states that the first cycle begins
+       with the first ``rx_X_clk`` edge at least 3 ns after ``phy_X_lock``
+       or ``rst_n`` rises at the pin, the bound that the constraints put on
+       those paths with recovery.
+     - sign-off slack (the 3.0 ns bound on the asynchronous inputs); link
+       unit tests identify_at_first_rx_edge_after_relock and
+       _after_reset at zero wire delay
+   * - G-R2
+     - MAX_BURST 4, 7 of 12 pages free and lane B's write waiting for its
+       next burst: the new write needs 8 pages of room, so it waits its
+       turn and its XFER_RDY comes 25 cycles after the EOF. The same
+       holds behind a queued write of the other lane.
+     - serious
+     - Not changed in the RTL. The Interface (section Transfer ready)
+       promises the 24 cycles with free pages that cover MAX_BURST for each
+       waiting write and the new one and no write queued for its first
+       burst. A rule that also passed queued writes missed setup by
+       0.532 ns on its layout and was taken out.
+     - system run turnaround_burst_wait inside turnaround, within that
+       room; the narrower cases are known weaknesses in the README
+   * - G-m1
+     - The Interface said that ``be_req_valid`` and ``be_rsp_ready`` are low
+       while ``be_idle`` is high, which the 5.0 ns input and output budgets
+       cannot give at the first tgt edge.
+     - minor
+     - The Interface (section Backend idle) says that both fall during the
+       first cycle with ``be_idle`` high, and that the backend moves no
+       beat at an edge at which its ``be_idle`` is high.
+     - backend unit test idle_clear_late; ``make check-idle-paths``
+   * - G-m2
+     - The Specification's Tag engine section still said that the
+       allocation grants only when no burst is waiting.
+     - minor
+     - The section states the room rule.
+     - the Specification, section Tag engine
+
 Changes from the plan
 ---------------------
 
