@@ -69,7 +69,9 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/7_route.odb $(FUNC_SDC) flow/settings.tcl fl
 include tools/flow.mk
 
 # functional ECO on the final layout of release 1.2
-# The ECO never edits the release's RTL or scripts. It patches a copy of the
+# These stages run in a checkout of commit 71d442f, whose sources build
+# release 1.2; later releases were laid out from synthesis, so their builds
+# fail the start checksums. The ECO never edits the release's RTL or scripts. It patches a copy of the
 # sources with eco/rtl.patch and eco/tests.patch, synthesizes that copy and
 # patches the release's final database. Without patches it reproduces the
 # release's final DEF.
@@ -280,7 +282,7 @@ help:
 	@echo "make check-views-sdc-fails  the views' timing check on an SDC without the ahb_hwdata input delays, which must fail"
 	@echo "make time-top     a top of the block's Liberty models against the flat block, at each corner"
 	@echo "make hold-probe   one input's hold arc of a model against the flat block in both timers (PROBE_PORT, PROBE_CORNER, PROBE_EDGE)"
-	@echo "make signoff      release 1.2 from synthesis to GDS, the whole sign-off and the own checks of the final layout"
+	@echo "make signoff      the block from synthesis to GDS, the whole sign-off and the own checks of the final layout"
 	@echo "make bench-assertions  the system bench built with the RTL's assertions on, every run"
 	@echo "make formal       the proofs under tests/formal, each with its controls"
 	@echo "make release-pins write $(RELEASE_PINS) from release 1.0's final DEF (PINS_FROM=DEF)"
@@ -344,7 +346,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.def scripts/merge_gds.py
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-# make signoff builds release 1.2 from synthesis to its final GDS, runs the
+# make signoff builds the block from synthesis to its final GDS, runs the
 # whole sign-off and then the project's own checks of the final layout.
 # signoff-eco does the same for an ECO on release 1.2's final layout.
 OWN_CHECKS := check-clocks check-final check-resets check-lock-pulse check-idle-paths margins equivalence-final scan-shift reset-x bench-assertions
