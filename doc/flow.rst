@@ -83,7 +83,8 @@ Run every target from the repository root. Results go to ``build/synth``,
    * - ``make signoff``
      - Builds the layout to its GDS, runs the whole sign-off on it, outside
        CI, and then the project's own checks of the final layout:
-       ``check-clocks``, ``check-final``, ``check-resets``, ``margins``,
+       ``check-clocks``, ``check-final``, ``check-resets``,
+       ``check-lock-pulse``, ``check-idle-paths``, ``margins``,
        ``equivalence-final``, ``scan-shift``, ``reset-x`` and
        ``bench-assertions``. ``SIGNOFF_ARGS=--release`` applies the release
        bars.
@@ -111,6 +112,21 @@ Run every target from the repository root. Results go to ``build/synth``,
      - Reads recovery and removal on every reset pin, in both modes at the
        slow and fast corners, and the drop of each rail from sign-off's
        reports.
+   * - ``make check-lock-pulse``
+     - Finds every reset and set pin behind ``phy_a_lock`` and
+       ``phy_b_lock`` on the final layout and reads its slew and the pulse
+       shrink of its path (latest fall against earliest rise) on sign-off's
+       parasitics, at the slow and fast corners. The low pulse width that
+       the kit asks at the slew that repair allows, plus the shrink, must
+       stay within the Interface's 2 ns lock-low minimum divided by 1.25.
+       ``make check-lock-pulse-fails`` runs it against 0.5 ns, which must
+       fail.
+   * - ``make check-idle-paths``
+     - Lists the tgt endpoints whose registers are kept through backend
+       idle and whose fan-in holds a register of the idle reset, then times
+       ``be_idle`` into each of them, in both modes at the slow and fast
+       corners. Every such endpoint must have a timed path from ``be_idle``
+       with setup and hold met, because the idle reset's clear is not timed.
    * - ``make scan-shift``
      - Traces the scan chains of the routed netlist and shifts patterns
        through all of them in simulation.
