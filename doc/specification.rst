@@ -1437,3 +1437,35 @@ findings.
 * The first IDENTIFY after a core reset waits 32 core cycles, so that it
   carries the port address copied from the register bus at 75 MHz; a slower
   hclk is not covered.
+* A new write whose free pages do not cover MAX_BURST pages for each
+  waiting write and for itself, or that finds a write of either lane queued
+  for its first burst, waits its turn, and its XFER_RDY can then come later
+  than 24 core cycles after the COMMAND (Interface, section Transfer
+  ready). In a probe with the other lane's XFER_RDY staging register held
+  by long RESPONSE frames, such a write waited up to 180 cycles. A rule that
+  also passed the other lane's queued writes missed setup by 0.532 ns at the
+  slow corner on its layout and was taken out.
+* No bench run tells the grant room rule apart from a rule that always lets
+  a new write pass: with the room forced true every system bench run still
+  passes. The release checks of the tag engine (the epoch read with a
+  RESPONSE's TAG, the generation carried by an XFER_RDY's answer) are not
+  reached by a run either, and an XFER_RDY retry staged across a lane loss
+  is not exercised. The allocation's epoch check and the response slot
+  table's drop on a lost lane are each caught by a lane_loss test.
+* The order list's depth rests on every listed write that is not waiting
+  holding an entry. A burst whose pages the backend has all accepted before
+  its XFER_RDY is acknowledged holds none, so five such bursts at once could
+  pass the list's 16 places. Only the RTL assertion ``order_room`` guards it.
+* The OPEN wait's bound can fire in the one or two cycles before an
+  OPEN_REJECT for a wrong-destination OPEN goes out, and the BREAK then
+  takes its place. This was found by reasoning and is not reached by a
+  test.
+* A frame whose EOF was on the rx pins less than 40 core cycles before a
+  lock drop may be taken or dropped (Interface, section Lane loss). The
+  bound rests on the longest path found in the RTL, about 30 cycles from
+  the EOF to the tag engine's commit, and no test probes the window.
+* Some lane_loss seeds report an SOF inside a target frame when a short
+  lock drop lands as the target starts a frame: the target sends the SOF
+  before it sees the loss and then its IDENTIFY. This is seen on release
+  1.2's RTL too and is not analysed, so it may lie in the initiator model
+  or in the transmitter.
