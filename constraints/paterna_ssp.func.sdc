@@ -91,9 +91,9 @@ set_false_path -hold -from $async_in
 
 # hclk reset
 # The bus releases hresetn just after an hclk edge, and the register file
-# takes the first cycle's transfer from the synchronizer's first stage, so
-# time the release as a bus input. Its assertion is asynchronous, so the
-# removal check is dropped.
+# reads hresetn itself to hold the first cycle's transfer while the
+# synchronizer still holds the slave in reset, so time it as a bus input.
+# Its assertion is asynchronous, so the removal check is dropped.
 set_input_delay {*}[at_mean_arrival hclk] -max 6.0 [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

@@ -71,7 +71,6 @@ module paterna_ssp #(
   logic tgt_rst_n;
   logic tgt_ptr_rst_n;
   logic hclk_rst_n;
-  logic hclk_early_rst_n;
   logic lane_a_down;
   logic lane_b_down;
   logic backend_idle;
@@ -235,7 +234,6 @@ module paterna_ssp #(
     .tgt_rst_n(tgt_rst_n),
     .tgt_ptr_rst_n(tgt_ptr_rst_n),
     .hclk_rst_n(hclk_rst_n),
-    .hclk_early_rst_n(hclk_early_rst_n),
     .lane_a_down(lane_a_down),
     .lane_b_down(lane_b_down),
     .backend_idle(backend_idle)
@@ -551,7 +549,7 @@ module paterna_ssp #(
   ) u_registers (
     .hclk(hclk),
     .hclk_rst_n(hclk_rst_n),
-    .hclk_early_rst_n(hclk_early_rst_n),
+    .hresetn(hresetn),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),

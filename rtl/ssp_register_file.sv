@@ -7,7 +7,7 @@ module ssp_register_file
 ) (
   input  logic        hclk,
   input  logic        hclk_rst_n,
-  input  logic        hclk_early_rst_n,
+  input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
@@ -202,11 +202,16 @@ module ssp_register_file
   // hold the address phase seen while settling
   // These flops have no reset, so that the address phase of the first
   // cycle after hresetn rises is taken at the first edge, while the
-  // synchronizer still holds the rest of the slave in reset. They also
-  // load at every edge in reset, so they hold no unknown by then.
+  // synchronizer still holds the rest of the slave in reset. hresetn is
+  // read here as the bus input that it is, released just after an hclk
+  // edge, and not from the synchronizer. The flops load at every edge in
+  // reset and hold no transfer there, and the held transfer is dropped once
+  // taken, so that HREADYOUT is high as soon as a later reset asserts.
   always_ff @(posedge hclk) begin
-    if (settling && (ahb_hready || !hclk_early_rst_n)) begin
-      held_valid <= address_valid;
+    if (use_held) begin
+      held_valid <= 1'b0;
+    end else if (settling && (ahb_hready || !hresetn)) begin
+      held_valid <= address_valid && hresetn;
       held_addr <= ahb_haddr;
       held_write <= ahb_hwrite;
       held_size <= ahb_hsize;
@@ -430,7 +435,7 @@ module ssp_register_file
 
   // Answer at once in reset, and hold a data phase taken while settling
   // until the machine has taken its address phase from the held copy.
-  assign ahb_hreadyout = bus_ready && !(settling && held_valid && hclk_early_rst_n);
+  assign ahb_hreadyout = bus_ready && !(settling && held_valid);
 
   assign ahb_hrdata = phase == PHASE_FETCH_DONE ? fetch_hold : (phase == PHASE_READ ? read_word : '0);
 

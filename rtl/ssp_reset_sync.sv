@@ -5,8 +5,7 @@ module ssp_reset_sync (
   input  logic arst_n,
   input  logic test_mode,
   input  logic test_rst_n,
-  output logic rst_n,
-  output logic early_rst_n
+  output logic rst_n
 );
 
   logic stage1;
@@ -25,8 +24,5 @@ module ssp_reset_sync (
 
   // take the reset straight from the pin in test mode
   assign rst_n = test_mode ? test_rst_n : stage2;
-
-  // first stage, high from the first edge after the release
-  assign early_rst_n = test_mode ? test_rst_n : stage1;
 
 endmodule

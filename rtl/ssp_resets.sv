@@ -19,7 +19,6 @@ module ssp_resets (
   output logic       tgt_rst_n,
   output logic       tgt_ptr_rst_n,
   output logic       hclk_rst_n,
-  output logic       hclk_early_rst_n,
   output logic       lane_a_down,
   output logic       lane_b_down,
   output logic       backend_idle
@@ -87,8 +86,7 @@ module ssp_resets (
     .arst_n(hresetn),
     .test_mode(test_mode),
     .test_rst_n(hresetn),
-    .rst_n(hclk_rst_n),
-    .early_rst_n(hclk_early_rst_n)
+    .rst_n(hclk_rst_n)
   );
 
   // Catch lock loss and idle with an asynchronous set, so a drop shorter

@@ -24,12 +24,6 @@ module registers_tb;
     .rst_n(hclk_rst_n)
   );
 
-  // The register file also takes the first stage of its synchronizer. It is
-  // read by name and connected through .*, so that the bench still builds on
-  // the RTL of releases whose register file has no such port.
-  logic hclk_early_rst_n;
-  assign hclk_early_rst_n = u_hclk_reset.stage1;
-
   ssp_reset_sync u_core_reset (
     .clk(core_clk),
     .arst_n(rst_n),
