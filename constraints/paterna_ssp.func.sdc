@@ -95,6 +95,7 @@ set_false_path -hold -from $async_in
 # synchronizer still holds the slave in reset, so time it as a bus input.
 # Its assertion is asynchronous, so the removal check is dropped.
 set_input_delay {*}[at_mean_arrival hclk] -max 6.0 [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # crossings into synchronizers
