@@ -82,21 +82,12 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 
 # asynchronous inputs
-# rst_n and the lock inputs only assert resets or set pulse catchers.
+# rst_n, hresetn and the lock inputs only assert resets or set pulse catchers.
 # Bound each one's wire so that every synchronizer it feeds sees the change
 # within the same cycle, and drop the hold check, which has no meaning there.
-set async_in [get_ports {rst_n phy_a_lock phy_b_lock}]
+set async_in [get_ports {rst_n hresetn phy_a_lock phy_b_lock}]
 set_max_delay 3.0 -from $async_in
 set_false_path -hold -from $async_in
-
-# hclk reset
-# The bus releases hresetn just after an hclk edge, and the register file
-# reads hresetn itself to hold the first cycle's transfer while the
-# synchronizer still holds the slave in reset, so time it as a bus input.
-# Its assertion is asynchronous, so the removal check is dropped.
-set_input_delay {*}[at_mean_arrival hclk] -max 6.0 [get_ports hresetn]
-set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # crossings into synchronizers
 # Every first stage of ssp_sync takes one register bit of another domain, either

@@ -847,9 +847,7 @@ Each reset has a minimum length:
 
 * ``rst_n`` low for 300 ns with ``core_clk`` and ``hclk`` running (the rx and
   tgt domains are released on their own clocks once they run)
-* ``hresetn`` low for 4 ``hclk`` cycles, released just after an ``hclk``
-  rising edge as AHB-Lite requires (the block times the release as a bus
-  input)
+* ``hresetn`` low for 4 ``hclk`` cycles
 * ``be_idle`` high for 300 ns, as above
 
 A ``phy_X_lock`` drop must last at least 2 ns. Every such drop, even one far

@@ -549,7 +549,6 @@ module paterna_ssp #(
   ) u_registers (
     .hclk(hclk),
     .hclk_rst_n(hclk_rst_n),
-    .hresetn(hresetn),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .test_mode(test_mode),

@@ -7,7 +7,6 @@ module ssp_register_file
 ) (
   input  logic        hclk,
   input  logic        hclk_rst_n,
-  input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
@@ -202,16 +201,15 @@ module ssp_register_file
   // hold the address phase seen while settling
   // These flops have no reset, so that the address phase of the first
   // cycle after hresetn rises is taken at the first edge, while the
-  // synchronizer still holds the rest of the slave in reset. hresetn is
-  // read here as the bus input that it is, released just after an hclk
-  // edge, and not from the synchronizer. The flops load at every edge in
-  // reset and hold no transfer there, and the held transfer is dropped once
-  // taken, so that HREADYOUT is high as soon as a later reset asserts.
+  // synchronizer still holds the rest of the slave in reset. They load at
+  // every HREADY edge until the machine takes over, which includes every
+  // edge in reset, where masters drive IDLE. The held transfer is dropped
+  // once taken, so that HREADYOUT is high as soon as a later reset asserts.
   always_ff @(posedge hclk) begin
     if (use_held) begin
       held_valid <= 1'b0;
-    end else if (settling && (ahb_hready || !hresetn)) begin
-      held_valid <= address_valid && hresetn;
+    end else if (!start_count[1] && ahb_hready) begin
+      held_valid <= address_valid;
       held_addr <= ahb_haddr;
       held_write <= ahb_hwrite;
       held_size <= ahb_hsize;

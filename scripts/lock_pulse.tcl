@@ -11,7 +11,7 @@ foreach port {phy_a_lock phy_b_lock} {
 }
 
 # bring back the early arrivals that the dropped hold check removes
-unset_path_exceptions -hold -from [get_ports {rst_n phy_a_lock phy_b_lock}]
+unset_path_exceptions -hold -from [get_ports {rst_n hresetn phy_a_lock phy_b_lock}]
 
 # follow each lock net through gates to the asynchronous pins of flops
 proc sequential {master} {
