@@ -962,11 +962,12 @@ covers the derived need with margin.
      - The drop must clear both rx synchronizer flops and the pulse-catching
        flop, or the rx side and the core disagree about the loss. Their
        ``RESET_B`` pins need a low pulse of 1.24 ns at the 0.75 ns slew that
-       repair allows, and the paths from the pin shorten it by up to 0.11 ns,
-       so 1.34 ns is needed, and 2 ns leaves a margin over 1.25 (``make
-       check-lock-pulse`` reads the pins of the final layout). The lane is
-       ready again within 256 ``rx_X_clk`` cycles of lock returning.
-     - 1.34 ns
+       repair allows, and on the layout of run route_94a2ceb the paths from
+       the pin shorten it by up to 0.12 ns, so 1.35 ns is needed, and 2 ns
+       leaves a margin over 1.25 (``make check-lock-pulse`` reads the pins
+       of the final layout). The lane is ready again within 256
+       ``rx_X_clk`` cycles of lock returning.
+     - 1.35 ns
      - 2 ns
 
 After the core reset ends, the tag engine writes zero into every context
