@@ -294,9 +294,12 @@ Backend idle
 
 The backend drives ``be_idle`` from a register on ``tgt_clk``, and the block
 times it as a tgt input with the backend's budget. While it is high, the
-block's tgt logic is held in reset, ``be_req_valid`` and ``be_rsp_ready`` are
-low, and ``tgt_clk`` may stop.
+block's tgt logic is held in reset and ``tgt_clk`` may stop. ``be_req_valid``
+and ``be_rsp_ready`` fall during the first cycle with ``be_idle`` high and
+are low from the next edge on.
 
+* Take no request beat and send no response beat at a ``tgt_clk`` edge at
+  which ``be_idle`` is high.
 * Keep ``be_idle`` high for at least 300 ns.
 * Run ``tgt_clk`` for at least 8 cycles before ``be_idle`` falls.
 * On idle, the backend drops any request record that it had not wholly
@@ -637,6 +640,39 @@ What changes for the chip:
 
   The longest chain, and so the shift time, is 1,583 flops (release 1.1:
   1,620).
+
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from synthesis at release 1.0's outline, die,
+pin positions and order, macro placement and power grid, with release 1.2's
+RTL and the mends of the README's section Release 1.3. Its views come from the layout of run route_94a2ceb (``make views`` on that
+layout and sign-off's parasitics). ``make check-views``, ``make
+check-views-gds`` and ``make check-views-pins`` pass on them, and ``make
+time-top`` differs from the flat block by more than 10 ps in 7 of its 54
+figures: ``ahb_in`` setup and hold and ``ahb_out`` setup and hold at slow
+(+17.3, -18.3, -23.2 and +17.5 ps) and ``async_in`` setup at slow, typical
+and fast (+368.6, +177.0 and +69.3 ps). These are not analysed for this
+layout, and the models are not changed.
+
+What changes for the chip:
+
+* The pins do not change (``make check-views-pins``). The netlist, the
+  Liberty models, the SPEF and the SDCs are new, and the scan chains are
+  stitched again, so test patterns must be generated again from the release
+  1.3 netlist. Chains 0 to 6 hold 1,636 flops and chain 7 1,630 on
+  ``core_clk``, chains 8 and 9 383 each, chain 10 445 and chain 11 299, from
+  the layout's scan stitch of run route_94a2ceb.
+* ``phy_X_lock`` must stay low for at least 2 ns when it drops (section Lane
+  lock). A dword is taken at the first ``rx_X_clk`` edge that comes at least
+  3 ns after ``phy_X_lock`` or ``rst_n`` rises at the pin.
+* The backend takes no request beat and sends no response beat at an edge
+  at which ``be_idle`` is high (section Backend idle).
+* ``ahb_hreadyout`` is high while ``hresetn`` is low, and a transfer in the
+  first cycles after ``hresetn`` rises gets wait states and completes
+  normally.
+* The target's OPEN is answered or ended by BREAK after B core cycles, and
+  no RRDY, ACK or NAK goes out ahead of the OPEN_ACCEPT of its connection.
 
 Not checked at block level
 --------------------------
