@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. ``signoff.csv`` holds the main
-figures of release 1.2's layout, written by ``make signoff
-SIGNOFF_ARGS=--record`` in run route_1a794c7, against which sign-off's
-record check compares every later whole run. The figures of releases 1.0
-and 1.1 that it held before (runs 158600f and eco_b31bad5) are in its
-history and in the run records. Slack
+figures of release 1.3's layout, written by ``signoff run
+signoff/paterna_ssp.toml --record`` in run route_94a2ceb, against which
+sign-off's record check compares every later whole run. The figures of
+releases 1.0 to 1.2 that it held before (runs 158600f, eco_b31bad5 and
+route_1a794c7) are in its history and in the run records. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Routed runs give sign-off's slack with extracted parasitics
@@ -134,6 +134,22 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - 4.42 mm2 (frozen), 51.92% routed
+   * - route_94a2ceb
+     - routed, whole sign-off (SIGNOFF PASS, recorded), then the same under
+       the release bars from a clean checkout of e2328f0 (run route_e2328f0)
+     - +0.272
+     - 0.000
+     - +0.020
+     - not run
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 52.87% routed
+
+Run route_94a2ceb is release 1.3's signed-off layout, apart from its
+utilization, and the source of the figures in ``signoff.csv``: the block
+laid out again from synthesis at release 1.0's outline with release 1.3's
+mends. Its record lists the four layouts before it on the way, two of them
+stopped record runs on commits 8c619e3 and da85950 that failed sign-off's
+crossings check.
 
 Run route_1a794c7 is release 1.2's signed-off layout and the source of the
 figures in ``signoff.csv``: the whole block laid out again from synthesis at
