@@ -98,14 +98,45 @@ define equivalence_check
 	@cat $(BUILD)/$(2)/result.txt
 endef
 
-$(BUILD)/equivalence/result.txt: $(FLOW_DIR)/5_place.v $(RTL_FILES) tools/equivalence.yaml scripts/merge_twins.py
-	$(call equivalence_check,$(FLOW_DIR)/5_place.v,equivalence,placed)
+# equivalence of a layout's netlist with the synthesized netlist
+# Both are gate netlists without an x, and scan is held off, so the job is
+# the same as above with golden_x free and no synthesis hints.
+define netlist_equivalence_check
+	@echo "equivalence: $(4) netlist against the synthesized netlist"
+	@rm -rf $(BUILD)/$(3) && mkdir -p $(BUILD)/$(3)/inputs
+	$(PYTHON) scripts/remove_port.py scan_out $(1) $(realpath $(BUILD))/$(3)/inputs/golden.v
+	$(PYTHON) scripts/remove_port.py scan_out $(2) $(realpath $(BUILD))/$(3)/netlist_no_scan_out.v
+	$(PYTHON) scripts/merge_twins.py $(realpath $(BUILD))/$(3)/netlist_no_scan_out.v $(realpath $(BUILD))/$(3)/inputs/netlist.v \
+	  $(foreach lef,$(TWIN_LEFS),--lef $(lef)) > $(BUILD)/$(3)/merge_twins.log 2>&1 || { cat $(BUILD)/$(3)/merge_twins.log; exit 1; }
+	@tail -1 $(BUILD)/$(3)/merge_twins.log
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW),'$(lib)'))|g" \
+	  -e 's|@THREADS@|$(EQUIV_THREADS)|g' \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|g' tools/equivalence_netlists.yaml > $(realpath $(BUILD))/$(3)/job.yaml
+	cd $(realpath $(BUILD))/$(3) && timeout $$(( $(EQUIV_WALL_S) + 120 )) eqcheck --config job.yaml > check.log 2>&1; \
+	  status=$$?; grep -h "Verdict\|PASS\|FAIL" check.log | tail -5; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; \
+	  echo "equivalence: PASS" > result.txt
+	@cat $(BUILD)/$(3)/result.txt
+endef
+
+# A layout's netlist is proved equal to the RTL in two steps, through the
+# synthesized netlist: the search for a register relation between the RTL
+# and a placed netlist ends without an answer on this RTL, while each step
+# alone ends in a proof.
+EQUIV_SYNTH ?= $(NETLIST)
+$(BUILD)/equivalence_synth/result.txt: $(NETLIST) $(RTL_FILES) tools/equivalence.yaml scripts/merge_twins.py
+	$(call equivalence_check,$(NETLIST),equivalence_synth,synthesized)
+
+$(BUILD)/equivalence/result.txt: $(BUILD)/equivalence_synth/result.txt $(FLOW_DIR)/5_place.v tools/equivalence_netlists.yaml
+	$(call netlist_equivalence_check,$(NETLIST),$(FLOW_DIR)/5_place.v,equivalence,placed)
 
 FINAL_RTL_FILES ?= $(RTL_FILES)
 # the synthesis hints that belong to the RTL under check
 EQUIV_HINTS ?= $(SYNTH_DIR)/hints
-$(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(FINAL_RTL_FILES) tools/equivalence.yaml scripts/merge_twins.py
-	$(call equivalence_check,$(FINAL_STEM).v,equivalence_final,final,$(FINAL_RTL_FILES))
+$(BUILD)/equivalence_final/result.txt: $(FINAL_STEM).v $(EQUIV_SYNTH) $(FINAL_RTL_FILES) tools/equivalence.yaml tools/equivalence_netlists.yaml \
+  scripts/merge_twins.py
+	$(call equivalence_check,$(EQUIV_SYNTH),equivalence_final_synth,synthesized,$(FINAL_RTL_FILES))
+	$(call netlist_equivalence_check,$(EQUIV_SYNTH),$(FINAL_STEM).v,equivalence_final,final)
 
 # hand-off views, one session a corner
 # With several corners loaded, every timing model would take the slow
