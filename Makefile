@@ -357,7 +357,7 @@ signoff: $(FLOW_DIR)/$(TOP).gds $(NETLIST)
 signoff-eco: $(ECO_FLOW_DIR)/$(TOP).gds $(ECO_NETLIST) $(ECO_DIR)/frozen.toml
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints \
+	    $(MAKE) $$check FINAL_STEM=$(ECO_FLOW_DIR)/9_eco FINAL_RTL_FILES="$(ECO_RTL_FILES)" EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints EQUIV_SYNTH=$(ECO_NETLIST) \
 	      SIGNOFF_REPORTS=$(ECO_SIGNOFF_REPORTS) SIGNOFF_SPEF=$(ECO_SIGNOFF_REPORTS)/parasitics GATE_NETLIST=$(ECO_FLOW_DIR)/9_eco.v \
 	      BENCH_DESIGN=eco/design.json || { status=1; echo "own check $$check: FAIL"; }; \
 	  done; exit $$status
