@@ -44,7 +44,11 @@ Run every target from the repository root. Results go to ``build/synth``,
        above 0.70 (``check-channels-fails`` gives it a limit of 0.50, which
        it must fail).
    * - ``make equivalence``
-     - Proves the placed netlist equal to the RTL.
+     - Proves the placed netlist equal to the RTL in two steps: the
+       synthesized netlist against the RTL, then the placed netlist against
+       the synthesized one. A direct proof of the placed netlist against
+       the RTL ends without an answer on release 1.3's RTL, as its search
+       for a register relation runs out, while each step ends in a proof.
    * - ``make early``
      - Runs sign-off's early checks (constraints, exceptions, locked files)
        on the placed DEF.
