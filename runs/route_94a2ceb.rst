@@ -181,6 +181,21 @@ Run on this run's reports and final layout (the release run repeats them):
 * ``make check-final``: **utilization 52.87%, over the 52%**, the one miss,
   in ``signoff/pending``.
 
+The release run route_e2328f0 (``make signoff SIGNOFF_ARGS=--release`` from
+a clean checkout of commit e2328f0 with an empty build folder) rebuilt the
+same final DEF (sha256 9de80e64...16e3), ended SIGNOFF PASS with 30 checks,
+lock and record (17 of 17) among them, and repeated the own checks with the
+same figures. There ``make scan-shift`` shifted 1,064 bits through each of
+the 12 chains, ``make reset-x`` found no checked output unknown, and ``make
+bench-assertions`` passed all 12 runs. Its ``make equivalence-final`` was
+stopped after the direct proof of the final netlist against the RTL had
+searched for 12 minutes without an answer (the CI check of the placed
+netlist ended INCONCLUSIVE the same way, after 749 s, also with the resets
+named, in mode settled and with 2,400 s). The check now runs in two steps,
+the synthesized netlist against the RTL and the final netlist against the
+synthesized one; on the release run's build both end EQUIVALENT, in 10 s
+each. The whole release run took 119 minutes.
+
 Views
 -----
 
