@@ -15,12 +15,17 @@ This is release 1.3 of the block. Its release run, route_e2328f0, is `make signo
 SIGNOFF_ARGS=--release` from a clean checkout of commit e2328f0 in an empty
 build folder, beside the locked limits: it ends **SIGNOFF PASS** under the
 release bars, 30 checks passing with lock and record (17 of 17) among them.
-@OWN@ Its final DEF (sha256
+The project's own checks of the final layout pass, except `check-final`,
+whose utilization of 52.87% misses the 52% at which the outline was frozen
+(section Release 1.3, and `signoff/pending`), and `equivalence-final`,
+which the run stopped while its direct proof searched; run again on the
+run's build with the two-step proof of the next commits, it ends
+EQUIVALENT. Its final DEF (sha256
 9de80e64...16e3) is the same file as that of the record run route_94a2ceb,
 whose `signoff run --record` wrote the figures in `runs/signoff.csv` (run
 record [runs/route_94a2ceb.rst](runs/route_94a2ceb.rst)). The figures below
 are sign-off's and the own checks' of that layout. The RTL is frozen at
-commit 94a2ceb, and the commits after e2328f0 change documents only.
+commit 94a2ceb. The commits after e2328f0 change documents and the own equivalence check's recipe, and none of the RTL, constraints or layout scripts.
 
 ## Targets and results
 
@@ -29,7 +34,7 @@ commit 94a2ceb, and the commits after e2328f0 change documents only.
 | Backend write data, sustained workload | at least 95% of tgt cycles | 99% | bench `workload` |
 | XFER_RDY turnaround, pages free, lane idle | at most 24 core cycles | 21 | bench `turnaround` |
 | Bench runs passing, Verilator | all 12 | 12 | sign-off bench |
-| Bench runs with the RTL's assertions on | all 12 | @BA@ | `make bench-assertions` |
+| Bench runs with the RTL's assertions on | all 12 | 12 of 12 | `make bench-assertions` |
 | Gate-level bench, synthesized and final netlists | all runs, four starts | 24 of 24 | sign-off gatesim |
 | Coverage, lines and branches | 90% each | 99.1%, 97.5% | sign-off coverage |
 | Mutants caught, all and control | 85%, 70% | 100% (30 of 30), 80% (16 of 20) | sign-off mutants |
@@ -47,9 +52,9 @@ commit 94a2ceb, and the commits after e2328f0 change documents only.
 | Core outline, 3:2 | frozen at RTL freeze | 2,573.76 x 1,716.12 um, as release 1.0 | the Specification, section Outline |
 | Pins of the abstract | release 1.0's | all 403 equal release 1.0's in name, direction, use, layer and shape | `make check-views-pins` |
 | Equivalence, final netlist | proved | proved equal to the synthesized netlist; to the RTL by proof except 7 of 14,593 registers, which rest on 64 random runs of 20,000 cycles (scan enable held at 0) | sign-off equiv, rtl |
-| Equivalence, final netlist to RTL | proved | @EQF@ | `make equivalence-final` |
-| Scan shift through all twelve chains | every bit | @SCAN@ | `make scan-shift` |
-| Reset from X | no unknown output | @RESETX@ | `make reset-x` |
+| Equivalence, final netlist to RTL | proved | proved EQUIVALENT in two steps, through the synthesized netlist (scan enable held at 0) | `make equivalence-final` |
+| Scan shift through all twelve chains | every bit | 1,064 of 1,064 on each chain | `make scan-shift` |
+| Reset from X | no unknown output | no checked output unknown | `make reset-x` |
 | Hand-off SDC against the project's constraints | within 1 ps | every clock, port group and port, both modes, slow and fast | `make check-views` |
 | Top on the Liberty models against the flat block | within 10 ps | 47 of 54 port group figures; seven differences, not analysed for this layout (section Release 1.3) | `make time-top` |
 | Power, bench workload, typical corner | | 92.4 mW | sign-off power |
@@ -83,7 +88,9 @@ bank arbiter mutants (`make buffer-mutants`), the tests that must fail on
 the RTL of earlier releases (`make tests-on-releases`), the flow through
 placement with its checks, equivalence and sign-off's early checks, and the
 scan shift and reset checks on the placed netlist, and ends with a count of
-passed and failed steps. @CITIME@ It
+passed and failed steps. On this machine it took 29 minutes (`env -i PATH=$PATH HOME= bash
+.ci/run` on a clean clone of commit 50e8aaf, 11 steps passed, beside the
+end of a release run). It
 writes about 4 GB into `build/`, and `.ci/run` stops at once when the disk
 has less than 6 GB free.
 
@@ -93,7 +100,9 @@ checks of the final layout: `check-clocks`, `check-final`, `check-resets`,
 `check-lock-pulse`, `check-idle-paths`, `margins`, `equivalence-final`,
 `scan-shift`, `reset-x` and `bench-assertions` (the system bench with the
 RTL's assertions on). `SIGNOFF_ARGS=--release` applies the release bars.
-@RELTIME@ `make views`
+From an empty build folder the release run took 119 minutes, beside CI
+runs and the hand-off views, of which sign-off's DRC and the bench with the
+RTL's assertions took the most. `make views`
 then writes the hand-off views into `build/flow/views`, `make check-views`,
 `make check-views-gds` and `make check-views-pins` read them back, and
 `make time-top` times a top built on the models. The ECO stages on release
@@ -157,7 +166,7 @@ The new checks, as `make test` and `make signoff` run them:
 
 | Check | Result |
 | --- | --- |
-| Link, transport, frame assembly, backend and data buffer unit benches | @UNIT@ |
+| Link, transport, frame assembly, backend and data buffer unit benches | all pass: link 78, transport 14, frame assembly 9, backend 12 and data buffer 22 tests |
 | Tests on the RTL of earlier releases (`make tests-on-releases`) | all 75 listed tests fail on the RTL of their release (1.0, 1.1 or 1.2) |
 | Proofs (`make formal`) | as release 1.2: frame assembly 11 tasks as they must end, frame_room a known miss not counted; response read valid flag 6 of 6 |
 | Lock-low need of each reset and set pin behind a lock input (`make check-lock-pulse`) | both lanes at both corners: at most 1.35 ns needed at the 0.75 ns slew that repair allows (limit 1.60 ns), at most 0.52 ns at this layout's slews; 0.5 ns fails, as it must |
