@@ -477,8 +477,8 @@ blocks, so that the write data length fits the COMMAND record's 32-bit field.
 
 A write of length zero, and any other command, moves no data and is
 answered once the backend's RESPONSE arrives. Read data is not part of this
-block: the backend answers every command with one RESPONSE record, and the
-block carries no DATA frames to the initiator.
+block: the backend answers every command that gets no ABORT with one
+RESPONSE record, and the block carries no DATA frames to the initiator.
 
 Transfer ready
 ~~~~~~~~~~~~~~

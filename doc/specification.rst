@@ -23,9 +23,10 @@ Scope
 
 The block has no read path. Every COMMAND, with or without data, is
 forwarded to the backend as a COMMAND record as soon as it has a tag, and the
-backend answers each one with exactly one RESPONSE record. The block never
-sends a DATA frame to an initiator. A COMMAND that finds no free tag is
-answered on its own lane with TASK SET FULL and never reaches the backend.
+backend answers each one with exactly one RESPONSE record unless it gets an
+ABORT (Interface, Backend records). The block never sends a DATA frame to an
+initiator. A COMMAND that finds no free tag is answered on its own lane with
+TASK SET FULL and never reaches the backend.
 
 Data flow
 ---------
