@@ -611,6 +611,15 @@ writer therefore sees about 3 entries in flight towards the reader and up to
 Seven entries are needed, and 8 leaves one spare, so the buffer never
 reports full in normal operation.
 
+A lane loss resets the writer to zero at once, but core moves its reader to
+the writer's zero only in its flush. The flush reaches the reader at most
+four core cycles after the lock drop, and the writer's copy of the reader
+follows two rx cycles later, about 40 ns after the drop. The writer can be a
+lap ahead only after eight writes since its reset, because the reader never
+stands behind the writer's restart, so it takes no full flag before then.
+Its ninth write comes at least ten rx cycles after lock rises, more than
+55 ns after the drop, when its copy already shows the flushed reader.
+
 Core and tgt FIFOs
 ~~~~~~~~~~~~~~~~~~
 

@@ -21,6 +21,7 @@ module ssp_elastic_buffer (
   logic [3:0]  write_binary_next;
   logic [3:0]  read_gray_rx;
   logic        full;
+  logic        lap_written;
   logic        write_accept;
   logic [3:0]  write_gray_core;
   logic [3:0]  write_binary_core;
@@ -45,7 +46,19 @@ module ssp_elastic_buffer (
     .q(read_gray_rx)
   );
 
-  assign full = write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]};
+  // A writer can be a lap ahead only after eight writes since its reset,
+  // because the reader never stands behind the writer's restart. Until then
+  // the synchronized reader may still hold where the reader stood before a
+  // lane loss, since core moves it only in its flush, so it is not compared.
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      lap_written <= 1'b0;
+    end else if (write_binary[3]) begin
+      lap_written <= 1'b1;
+    end
+  end
+
+  assign full = (lap_written || write_binary[3]) && (write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]});
   assign write_accept = write_enable && !full;
   assign write_binary_next = write_binary + 4'd1;
 
