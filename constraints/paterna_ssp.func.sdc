@@ -82,9 +82,12 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 
 # asynchronous inputs
-# rst_n, hresetn and the lock inputs only assert resets or set pulse catchers.
-# Bound each one's wire so that every synchronizer it feeds sees the change
-# within the same cycle, and drop the hold check, which has no meaning there.
+# rst_n, hresetn and the lock inputs only assert resets or set pulse catchers,
+# and hresetn also clears the register file's held transfer flag. Bound each
+# one's wire so that every synchronizer it feeds sees the change within the
+# same cycle, and drop the hold check, which has no meaning there. The bound
+# also covers the held flag's recovery, because hresetn rises at least 3 ns
+# ahead of the hclk edge that takes the first address phase.
 set async_in [get_ports {rst_n hresetn phy_a_lock phy_b_lock}]
 set_max_delay 3.0 -from $async_in
 set_false_path -hold -from $async_in

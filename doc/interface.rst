@@ -858,9 +858,11 @@ low and register writes still complete. In the first cycle after a reset
 ends, a port may present a transfer and it is handled normally. For the rx_X
 domain that cycle begins with the first ``rx_X_clk`` edge that comes at least
 3 ns after ``phy_X_lock`` or ``rst_n`` rises at the pin, which a lock that the
-PHY launches on ``rx_X_clk`` within its receive budget meets. The block's
-constraints bound the path from each of these pins to its synchronizer to
-3.0 ns, recovery included.
+PHY launches on ``rx_X_clk`` within its receive budget meets. For the hclk
+domain it ends with the first ``hclk`` edge that comes at least 3 ns after
+``hresetn`` rises, which a reset released after an ``hclk`` edge, as AHB-Lite
+asks, meets. The block's constraints bound the path from each of these pins
+to its synchronizer to 3.0 ns, recovery included.
 
 Test
 ----

@@ -548,6 +548,7 @@ module paterna_ssp #(
     .RESEQ_DEPTH(RESEQ_DEPTH)
   ) u_registers (
     .hclk(hclk),
+    .hresetn(hresetn),
     .hclk_rst_n(hclk_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),

@@ -6,6 +6,7 @@ module ssp_register_file
   parameter int RESEQ_DEPTH = 16
 ) (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hclk_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -199,17 +200,24 @@ module ssp_register_file
   assign settling = start_count != 2'd3;
 
   // hold the address phase seen while settling
-  // These flops have no reset, so that the address phase of the first
-  // cycle after hresetn rises is taken at the first edge, while the
-  // synchronizer still holds the rest of the slave in reset. They load at
-  // every HREADY edge until the machine takes over, which includes every
-  // edge in reset, where masters drive IDLE. The held transfer is dropped
-  // once taken, so that HREADYOUT is high as soon as a later reset asserts.
-  always_ff @(posedge hclk) begin
-    if (use_held) begin
+  // The held flops take the address phase of the first cycle after hresetn
+  // rises at the first edge, while the synchronizer still holds the rest of
+  // the slave in reset. They load at every HREADY edge until the machine
+  // takes over. The address flops have no reset. The valid flag is cleared
+  // by hresetn itself, so that HREADYOUT rises as soon as a reset asserts
+  // while a held transfer waits.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      held_valid <= 1'b0;
+    end else if (use_held) begin
       held_valid <= 1'b0;
     end else if (!start_count[1] && ahb_hready) begin
       held_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!use_held && !start_count[1] && ahb_hready) begin
       held_addr <= ahb_haddr;
       held_write <= ahb_hwrite;
       held_size <= ahb_hsize;

@@ -78,6 +78,18 @@ to = ["u_resets.lock_a_caught", "u_resets.lock_b_caught", "u_resets.idle_caught"
 modes = ["func"]
 reason = "pulse catchers: asynchronous set, clear on the core edge, then two flops"
 
+# held transfer flag
+# hresetn clears the register file's flag of a first-cycle transfer at once,
+# so that HREADYOUT rises in reset. The flag is released with hresetn, which
+# rises at least 3 ns ahead of the hclk edge that loads it, so no synchronizer
+# sits in between.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_registers.held_valid"]
+modes = ["func"]
+reason = "asynchronous clear of the held transfer flag; hresetn rises 3 ns ahead of the edge that loads it, within the path bound of the functional constraints"
+
 # resets
 [[crossing]]
 scheme = "reset"

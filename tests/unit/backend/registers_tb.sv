@@ -65,6 +65,7 @@ module registers_tb;
     .RESEQ_DEPTH(16)
   ) u_registers (
     .hclk(hclk),
+    .hresetn(hresetn),
     .hclk_rst_n(hclk_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
