@@ -580,9 +580,15 @@ module paterna_ssp_tb;
       "frame_check": begin power_on(); test_frame_check(); end
       "credit": test_credit();
       "reseq_depth": test_reseq_depth();
-      "lane_loss": begin test_lane_loss(); test_loss_xfer_rdy(); test_loss_response(); end
+      "lane_loss": begin
+        test_lane_loss();
+        test_loss_xfer_rdy();
+        test_loss_response();
+        test_identify_after_short_drop();
+      end
       "loss_xfer_rdy": begin power_on(); test_loss_xfer_rdy(); end
       "loss_response": begin power_on(); test_loss_response(); end
+      "identify_after_short_drop": begin power_on(); test_identify_after_short_drop(); end
       "backend_idle": test_backend_idle();
       "registers": begin test_registers(); test_bus_first_cycle(); end
       "bus_first_cycle": begin power_on(); test_bus_first_cycle(); end

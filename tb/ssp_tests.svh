@@ -659,6 +659,101 @@
     if (chip) wait_identified(!lane, 2000);
   endtask
 
+  // The initiator's IDENTIFY from the first rx edge that counts after a lock
+  // drop of 2 to 6 ns with the rx clock running, on each lane in turn, at
+  // rest after 0 to 3 commands or with a write's DATA frames on the lane.
+  // The lane must be identified from it and take the next command.
+  task automatic test_identify_after_short_drop();
+    int rounds = 96;
+    int missed = 0;
+    bit taken;
+    progress("IDENTIFY at the first rx edge after lock drops of 2 to 6 ns, both lanes, at rest and busy");
+    feed_enable = '{0, 0};
+    wait_quiet(200.0);
+    for (int round = 0; round < rounds; round++) begin
+      bit lane = round % 2;
+      real period = lane ? rx_b_period : rx_a_period;
+      short_drop_round(lane, (round / 2) % 2, (round / 4) % 4, 2.0 + 0.5 * ((round * 5) % 9),
+                       3.05 + period * ((round * 7) % 16) / 17.0, taken);
+      if (!taken) missed++;
+    end
+    progress($sformatf("%0d short drops, %0d IDENTIFYs from the first rx edge not taken", rounds, missed));
+    final_checks();
+  endtask
+
+  task automatic short_drop_round(bit lane, bit busy, int commands, real low_ns, real gap_ns, output bit taken);
+    real period = lane ? rx_b_period : rx_a_period;
+    int edges = $rtoi((gap_ns + low_ns) / period) + 2;
+    realtime rise_time;
+    realtime edge_time;
+    string traffic = busy ? "DATA frames on the lane" : $sformatf("at rest after %0d commands", commands);
+    string label = $sformatf("lane %s, %s, lock low for %0.2f ns, first rx edge %0.2f ns after the rise",
+                             lane ? "B" : "A", traffic, low_ns, gap_ns);
+    logic [35:0] sampled;
+    logic [31:0] status;
+    ssp_command command;
+    ssp_command probe;
+
+    // traffic before the drop
+    if (busy) begin
+      command = issue(lane, OP_WRITE10, 4096 * (commands + 1));
+      for (int guard = 0; guard < 4000 && command.send_offset == 0; guard++) core_cycles(1);
+      core_cycles($urandom_range(120));
+    end else begin
+      for (int i = 0; i < commands; i++) void'(issue(lane, i % 2 ? OP_WRITE10 : OP_TEST_UNIT_READY, 1024 * (i % 2) * i));
+      for (int guard = 0; guard < 4000 && lane_busy(lane) > 0; guard++) core_cycles(4);
+      wait_ns($urandom_range(2000));
+    end
+
+    // Drop the lock so that the first rx edge at least 3 ns after the rise
+    // comes gap_ns after it, with the SOAF launched at the edge before.
+    rx_edge(lane);
+    fork
+      begin
+        wait_ns(edges * period - gap_ns - low_ns);
+        if (lane) phy_b_lock = 0;
+        else phy_a_lock = 0;
+        wait_ns(low_ns);
+        if (lane) phy_b_lock = 1;
+        else phy_a_lock = 1;
+        rise_time = $realtime;
+      end
+      begin
+        repeat (edges - 2) rx_edge(lane);
+        wait_ns(0.1);
+        if (lane) u_init_b.place_identify();
+        else u_init_a.place_identify();
+      end
+    join
+    edge_time = $realtime;
+    while (edge_time < rise_time + 3.0) begin
+      rx_edge(lane);
+      edge_time = $realtime;
+    end
+    wait_ns(0.05);
+    sampled = lane ? rx_b_sampled : rx_a_sampled;
+    if (sampled != {CTRL_PRIMITIVE, primitive_dword(P_SOAF)} || edge_time - rise_time > 3.0 + period)
+      fail($sformatf("%s: the bench put %09h on the pins %0.2f ns after the rise, not the SOAF at the first rx edge",
+                     label, sampled, edge_time - rise_time));
+
+    // the lane identified from that IDENTIFY, then a command through it
+    for (int guard = 0; guard < 2000 && !lane_identified(lane); guard++) core_cycles(1);
+    core_cycles(40);
+    read_register(R_STATUS, status);
+    if (lane) u_init_b.identify_placed = 0;
+    else u_init_a.identify_placed = 0;
+    taken = lane_identified(lane) && status[lane];
+    if (!taken) begin
+      fail($sformatf("%s: IDENTIFY from the first rx edge not taken, STATUS %08h, bit %0d expected 1", label, status,
+                     lane));
+      lane_stop(lane, 200.0, 0);
+      wait_identified(lane);
+    end
+    probe = issue(lane, OP_TEST_UNIT_READY, 0);
+    for (int guard = 0; guard < 1000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+    if (probe.state != CMD_DONE) fail($sformatf("%s: no RESPONSE to a command after the drop", label));
+  endtask
+
   // CRC errors, NAKs, lost ACKs and damaged headers
   task automatic test_link_errors();
     ssp_command command;

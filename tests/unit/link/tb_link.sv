@@ -2376,6 +2376,195 @@ module tb_link;
     end_test();
   endtask
 
+  // IDENTIFY after a short lock drop, with the buffer away from zero
+
+  // dwords that the elastic buffer took and refused
+  int buffer_taken = 0;
+  int buffer_refused = 0;
+
+  always @(posedge rx_clk) begin
+    if (rx_rst_n && u_dut.u_elastic_buffer.write_enable) begin
+      if (u_dut.u_elastic_buffer.write_accept) begin
+        buffer_taken++;
+      end else begin
+        buffer_refused++;
+      end
+    end
+  end
+
+  // content length of a frame that leaves the writer at position
+  function automatic int frame_length_to(int position);
+    int length;
+    length = ((position - int'(u_dut.u_elastic_buffer.write_binary) - 3) % 16 + 16) % 16;
+    return (length == 0) ? 16 : length;
+  endfunction
+
+  // Open a connection and receive one frame whose length leaves both
+  // pointers at rest at position, or, on a busy lane, start a long frame and
+  // return once the writer has reached position inside it.
+  task automatic buffer_to_position(int position, logic busy, int core_offset, string label);
+    int seen;
+    logic found;
+    rx_frame_t got;
+    dword_list_t content;
+    tx_primitives = {};
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 100, seen);
+    if (seen < 0) begin
+      error($sformatf("%s: OPEN before the drop not accepted", label));
+    end
+    rx_frames = {};
+    if (busy) begin
+      shift_rx_clock(core_offset);
+      send_frame(1'b0, ssp_content(40, 600 + position));
+      wait_cycles(8);
+      while (u_dut.u_elastic_buffer.write_binary != 4'(position)) begin
+        @(posedge rx_clk);
+      end
+      return;
+    end
+    content = ssp_content(frame_length_to(position), 500 + position);
+    send_frame(1'b0, content);
+    wait_rx_frame(200, got, found);
+    if (found && (!got.good || !same_content(got.content, content))) begin
+      error($sformatf("%s: frame before the drop wrong", label));
+    end
+    wait_primitive(P_ACK, 40, seen);
+    wait_idle_queue();
+    if (u_dut.u_elastic_buffer.write_binary != 4'(position) || u_dut.u_elastic_buffer.read_binary != 4'(position)) begin
+      error($sformatf("bench: %s: pointers at %0d and %0d before the drop", label,
+                      u_dut.u_elastic_buffer.write_binary, u_dut.u_elastic_buffer.read_binary));
+    end
+    shift_rx_clock(core_offset);
+  endtask
+
+  // Hold lock low for low_time ps so that the first rx edge at least 3 ns
+  // after the rise comes edge_gap ps after it, and present the initiator's
+  // IDENTIFY from that edge on. A frame still being sent is cut.
+  task automatic short_drop_under_identify(int low_time, int edge_gap, output time rise_time, output logic on_time);
+    int edges;
+    time first_edge;
+    edges = (edge_gap + low_time) / RX_PERIOD + 2;
+    rx_sent_since_align = 0;
+    @(posedge rx_clk);
+    first_edge = $time + edges * RX_PERIOD;
+    fork
+      begin
+        #(edges * RX_PERIOD - edge_gap - low_time);
+        lock = 1'b0;
+        #(low_time);
+        lock = 1'b1;
+        rise_time = $time;
+      end
+      begin
+        repeat (edges - 2) @(posedge rx_clk);
+        @(negedge rx_clk);
+        rx_queue = {};
+        tx_frames = {};
+        send_frame(1'b1, address_frame(AF_IDENTIFY, 64'h0, INITIATOR_ADDR));
+      end
+    join
+    while ($time < first_edge) begin
+      @(posedge rx_clk);
+    end
+    buffer_taken = 0;
+    buffer_refused = 0;
+    #1;
+    on_time = $time - 1 == first_edge && first_edge - rise_time >= 3000 && first_edge - rise_time < 3000 + RX_PERIOD
+              && rx_pins_sampled == prim_dword(P_SOAF);
+  endtask
+
+  // After each short drop the lane must come up identified from the
+  // initiator's IDENTIFY alone, every dword of it written into the buffer.
+  task automatic test_identify_after_short_drop(string name, logic busy);
+    int low_times[$];
+    int edge_gaps[$];
+    int core_offsets[$];
+    int offset;
+    int round;
+    int downs_before;
+    int crc_errors_before;
+    int rise_cycle;
+    int seen;
+    time rise_time;
+    logic on_time;
+    logic found;
+    logic [11:0] done_timeout;
+    tx_frame_t frame;
+    string state;
+    string label;
+    begin_test(name);
+    state = busy ? "writer inside a frame" : "pointers at rest";
+    low_times = '{2000, 3000, 4000, 5000, 6000};
+    edge_gaps = '{3000, 4600, 6200, 7800, 9400};
+    core_offsets = '{0, 1700, 3300, 5000, 900, 2500, 4100, 5800};
+    done_timeout = cfg_done_timeout;
+    cfg_done_timeout = 12'd4095;
+    rx_credit_ok = 1'b1;
+
+    // start from a new lane
+    lock = 1'b0;
+    #200000;
+    rx_queue = {};
+    lock = 1'b1;
+    wait_tx_queued(400, found);
+    identify_lane("before the drops");
+
+    round = 0;
+    foreach (low_times[drop]) begin
+      foreach (edge_gaps[gap]) begin
+        for (int position = 0; position < 16; position++) begin
+          offset = core_offsets[(position + gap + drop) % core_offsets.size()];
+          label = $sformatf("%s at %0d, lock low for %0d ps, first rx edge %0d ps after the rise, rx edges %0d ps after core edges",
+                            state, position, low_times[drop], edge_gaps[gap], offset);
+          wait_cycles(10);
+          buffer_to_position(position, busy, offset, label);
+          downs_before = lane_down_rises;
+          crc_errors_before = crc_error_count;
+          short_drop_under_identify(low_times[drop], edge_gaps[gap], rise_time, on_time);
+          rise_cycle = cycle;
+          if (!on_time) begin
+            error($sformatf("bench: %s: SOAF not on the pins at the first rx edge that counts", label));
+          end
+
+          // the target's IDENTIFY, then the initiator's taken whole
+          wait_tx_queued(400, found);
+          if (lane_down_rises == downs_before) begin
+            error($sformatf("%s: the lane never went down", label));
+          end
+          if (!found) begin
+            error($sformatf("%s: no IDENTIFY from the target", label));
+          end else begin
+            frame = tx_frames[0];
+            if ((frame.start_cycle - rise_cycle) * CORE_PERIOD > 256 * RX_PERIOD) begin
+              error($sformatf("%s: target's SOAF %0d core cycles after lock rose", label, frame.start_cycle - rise_cycle));
+            end
+          end
+          wait_idle_queue();
+          wait_cycles(60);
+          if (buffer_refused != 0 || buffer_taken != 10) begin
+            error($sformatf("%s: elastic buffer took %0d and refused %0d of the IDENTIFY's 10 dwords", label,
+                            buffer_taken, buffer_refused));
+          end
+          if (!identified || crc_error_count != crc_errors_before) begin
+            error($sformatf("%s: IDENTIFY from the first rx edge not taken, lane %s, %0d CRC errors", label,
+                            identified ? "identified" : "not identified", crc_error_count - crc_errors_before));
+            identify_lane("from a second IDENTIFY");
+          end
+          round++;
+        end
+      end
+    end
+
+    // the last IDENTIFY must also lead to a connection
+    tx_primitives = {};
+    send_frame(1'b1, address_frame(AF_OPEN, TARGET_ADDR, INITIATOR_ADDR));
+    wait_primitive(P_OPEN_ACCEPT, 100, seen);
+    $display("  %0d drops", round);
+    cfg_done_timeout = done_timeout;
+    end_test();
+  endtask
+
   // tests
   initial begin
     int seen;
@@ -3014,6 +3203,8 @@ module tb_link;
 
     test_identify_at_first_rx_edge("identify_at_first_rx_edge_after_relock", 1'b0);
     test_identify_at_first_rx_edge("identify_at_first_rx_edge_after_reset", 1'b1);
+    test_identify_after_short_drop("identify_after_short_drop", 1'b0);
+    test_identify_after_short_drop("identify_after_short_drop_in_frame", 1'b1);
 
     // A lane held down well past the relock fills the buffer with the start
     // of a frame that it cannot finish. That start must neither count as a
