@@ -206,6 +206,7 @@ module paterna_ssp_tb;
 
   ssp_ahb_master u_ahb (
     .hclk(hclk),
+    .hresetn(hresetn),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -590,8 +591,9 @@ module paterna_ssp_tb;
       "loss_response": begin power_on(); test_loss_response(); end
       "identify_after_short_drop": begin power_on(); test_identify_after_short_drop(); end
       "backend_idle": test_backend_idle();
-      "registers": begin test_registers(); test_bus_first_cycle(); end
+      "registers": begin test_registers(); test_bus_first_cycle(); test_bus_reset_in_first_cycle_wait(); end
       "bus_first_cycle": begin power_on(); test_bus_first_cycle(); end
+      "bus_reset_in_first_cycle_wait": begin power_on(); test_bus_reset_in_first_cycle_wait(); end
       "link_rules": test_link_rules();
       "close_timeout": test_close_timeout();
       "close_break": test_close_break();

@@ -2,6 +2,7 @@
 
 module ssp_ahb_master (
   input  logic        hclk,
+  input  logic        hresetn,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -34,6 +35,15 @@ module ssp_ahb_master (
     hwrite = 0;
     hsize = 3'd2;
     hwdata = 32'h0;
+  end
+
+  // drop to IDLE in reset
+  // The interconnect's data phase select is reset too, so HREADY comes from
+  // the default slave, high, as soon as hresetn falls.
+  always @(negedge hresetn) begin
+    hsel = 0;
+    htrans = 2'b00;
+    data_phase = 0;
   end
 
   // one transfer, started right after a rising edge of hclk
@@ -113,6 +123,71 @@ module ssp_ahb_master (
     rdata = hrdata;
     error = hresp;
     transfers++;
+    busy = 0;
+  endtask
+
+  // One word transfer driven as transfer_after_edge, which hresetn can cut
+  // short in either phase. The task stops at once when hresetn falls and
+  // leaves the bus to the reset, and cut tells whether it did.
+  task automatic transfer_until_reset(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                                      output logic [31:0] rdata, output bit error, output int address_waits,
+                                      output int waits, output bit cut);
+    while (busy) @(posedge hclk);
+    busy = 1;
+    rdata = 32'h0;
+    error = 0;
+    address_waits = 0;
+    waits = 0;
+    cut = 0;
+    @(posedge hclk);
+    #1;
+    if (!hresetn) cut = 1;
+
+    // address phase
+    if (!cut) begin
+      hsel = 1;
+      haddr = address;
+      htrans = 2'b10;
+      hwrite = write;
+      hsize = 3'd2;
+      forever begin
+        @(posedge hclk or negedge hresetn);
+        if (!hresetn) begin
+          cut = 1;
+          break;
+        end
+        if (hready) break;
+        address_waits++;
+      end
+    end
+
+    // data phase
+    if (!cut) begin
+      #1;
+      if (!hresetn) cut = 1;
+    end
+    if (!cut) begin
+      data_phase = 1;
+      hsel = 0;
+      htrans = 2'b00;
+      hwdata = write ? wdata : 32'h0;
+      forever begin
+        @(posedge hclk or negedge hresetn);
+        if (!hresetn) begin
+          cut = 1;
+          break;
+        end
+        if (hready) break;
+        waits++;
+        if (waits == 32) break;
+      end
+    end
+    if (!cut) begin
+      data_phase <= 0;
+      rdata = hrdata;
+      error = hresp;
+      transfers++;
+    end
     busy = 0;
   endtask
 

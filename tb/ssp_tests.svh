@@ -1860,6 +1860,162 @@
     if (errors == errors_before) progress("every access in the first hclk cycle after hresetn handled");
   endtask
 
+  // Hold hresetn low from now, after_edge_ns past a rising edge of hclk, for
+  // 5 hclk cycles and release it release_ns after the fifth edge. HREADYOUT
+  // is sampled 0.3 ns after the fall, 0.2 ns ahead of each edge, which is
+  // the level that edge takes, and again at the edge.
+  task automatic bus_reset_watched(real after_edge_ns, real release_ns, string round, string which);
+    int samples = 0;
+    string low[$];
+    string where = "";
+
+    // fall and first sample
+    hresetn = 0;
+    #0.3;
+    samples++;
+    if (!ahb_hreadyout) low.push_back("0.3 ns after the fall");
+    #(hclk_period - after_edge_ns - 0.5);
+
+    // sample around each edge in reset
+    for (int number = 1; number <= 5; number++) begin
+      if (number > 1) #(hclk_period - 0.2);
+      samples++;
+      if (!ahb_hreadyout) low.push_back($sformatf("ahead of edge %0d", number));
+      @(posedge hclk);
+      samples++;
+      if (!ahb_hreadyout) low.push_back($sformatf("at edge %0d", number));
+    end
+    #(release_ns);
+    samples++;
+    if (!ahb_hreadyout) low.push_back("at the release");
+    hresetn = 1;
+    registers_reset();
+    model.counters_exact = 0;
+
+    // report the low samples
+    if (low.size() != 0) begin
+      foreach (low[i]) where = i == 0 ? low[i] : {where, ", ", low[i]};
+      fail($sformatf("%s: HREADYOUT low at %0d of %0d samples in the %s reset (%s), expected high", round, low.size(),
+                     samples, which, where));
+    end
+  endtask
+
+  // STATUS with both lanes identified and nothing in use
+  function automatic void check_status_at_rest(logic [31:0] status, string round);
+    if (status[1:0] != 2'b11 || status[14:8] != 0 || status[19:16] != DATA_PAGES)
+      fail($sformatf("%s: STATUS reads %08h, expected both lanes identified, no tags and %0d pages free", round, status,
+                     DATA_PAGES));
+  endfunction
+
+  // A word access in the first hclk cycle after hresetn, cut by hresetn
+  // while its data phase waits for the held address phase. hresetn is low
+  // for 5 hclk cycles and rises 0.3 to 6 ns after an edge, the access is
+  // taken at the second edge after the rise with HREADY high, and hresetn
+  // falls again 0, 1 or 2 edges into the data phase, 0.5 to 12 ns after the
+  // edge, for another 5 hclk cycles. One round of each kind has no second
+  // reset and must complete.
+  task automatic test_bus_reset_in_first_cycle_wait();
+    real releases[4] = '{0.3, 2.0, 4.0, 6.0};
+    real falls[4] = '{0.5, 4.0, 8.0, 12.0};
+    string kinds[4] = '{"DONE_TIMEOUT write", "DONE_TIMEOUT read", "STATUS read", "STATUS write"};
+    logic [11:0] addresses[4] = '{R_DONE_TIMEOUT, R_DONE_TIMEOUT, R_STATUS, R_STATUS};
+    bit writes[4] = '{1, 0, 0, 1};
+    int errors_before = errors;
+    int rounds = 0;
+    int cut_rounds = 0;
+
+    progress("hresetn again while an access of the first hclk cycle after hresetn waits");
+    for (int k = 0; k < 4; k++) begin
+      for (int e = -1; e < 3; e++) begin
+        for (int f = 0; f < 2; f++) begin
+          real first_release = releases[(k + e + f + 1) % 4];
+          real fall = falls[(2 * f + k) % 4];
+          real second_release = releases[(k + 2 * e + f + 4) % 4];
+          logic [31:0] wdata = k == 0 ? 32'h100 + rounds : 32'hFFFF_FFFF;
+          logic [31:0] rdata;
+          logic [31:0] after;
+          bit error;
+          bit cut;
+          int address_waits;
+          int waits;
+          string round;
+          if (e < 0 && f > 0) continue;
+          rounds++;
+          if (e < 0)
+            round = $sformatf("%s in the first hclk cycle, hresetn rising %0.1f ns after an edge", kinds[k],
+                              first_release);
+          else
+            round = $sformatf("%s in the first hclk cycle, hresetn rising %0.1f ns after an edge, falling again %0d edge%s and %0.1f ns into the data phase",
+                              kinds[k], first_release, e, e == 1 ? "" : "s", fall);
+
+          // first reset, then the access and the second reset
+          @(posedge hclk);
+          #1;
+          bus_reset_watched(1.0, first_release, round, "first");
+          fork
+            u_ahb.transfer_until_reset(addresses[k], writes[k], wdata, rdata, error, address_waits, waits, cut);
+            begin
+              if (e >= 0) begin
+                repeat (e + 2) @(posedge hclk);
+                #(fall);
+                bus_reset_watched(fall, second_release, round, "second");
+              end
+            end
+          join
+          if (address_waits != 0)
+            fail($sformatf("%s: HREADY low in the address phase for %0d cycles", round, address_waits));
+
+          // the access completes when no reset follows
+          if (e < 0) begin
+            if (cut || waits == 32 || error)
+              fail($sformatf("%s: %s after %0d wait states", round, cut ? "cut" : error ? "ERROR" : "no end", waits));
+            case (k)
+              0: begin
+                u_ahb.expect_read(R_DONE_TIMEOUT, wdata, 32'hFFFF_FFFF, {"after a ", round});
+                model.done_timeout = wdata[11:0];
+              end
+              1: begin
+                if (rdata !== DONE_TIMEOUT_RESET)
+                  fail($sformatf("%s: DONE_TIMEOUT reads %08h, expected %08h", round, rdata, DONE_TIMEOUT_RESET));
+              end
+              2: check_status_at_rest(rdata, round);
+              default: begin
+                read_register(R_STATUS, rdata);
+                check_status_at_rest(rdata, {"after a ", round});
+              end
+            endcase
+            progress($sformatf("%s: %0d wait states", round, waits));
+            continue;
+          end
+
+          // an access cut by the reset, and the bus idle after it
+          // The read comes after the held copy would have been taken, so that
+          // a cut write carried over the reset shows. A write that landed
+          // before the reset cannot show, because the reset clears it.
+          cut_rounds++;
+          if (!cut)
+            fail($sformatf("%s: completed after %0d wait states, before hresetn fell", round, waits));
+          repeat (4) @(posedge hclk);
+          read_register(R_DONE_TIMEOUT, after);
+          if (after !== DONE_TIMEOUT_RESET)
+            fail($sformatf("%s: DONE_TIMEOUT reads %08h after the second reset, expected %08h", round, after,
+                           DONE_TIMEOUT_RESET));
+
+          // a normal write and reads after it
+          u_ahb.write(R_DONE_TIMEOUT, 32'h200 + rounds);
+          u_ahb.expect_read(R_DONE_TIMEOUT, 32'h200 + rounds, 32'hFFFF_FFFF, {"after a ", round});
+          model.done_timeout = 12'h200 + rounds;
+          read_register(R_STATUS, rdata);
+          check_status_at_rest(rdata, {"after a ", round});
+          progress($sformatf("%s: cut, DONE_TIMEOUT %0d after the second reset", round, after));
+        end
+      end
+    end
+    if (errors == errors_before)
+      progress($sformatf("%0d rounds, %0d with hresetn in the data phase: HREADYOUT high in every reset", rounds,
+                         cut_rounds));
+  endtask
+
   // connection and framing rules
   task automatic test_link_rules();
     ssp_command command;
