@@ -573,6 +573,7 @@ module paterna_ssp_tb;
       "workload_limit8": begin watchdog_us = 2000.0; test_workload(1); end
       "turnaround": begin test_turnaround(); test_response_pacing(); end
       "turnaround_burst_wait": begin power_on(); test_turnaround_burst_wait(); final_checks(); end
+      "turnaround_other_lane_queued": begin power_on(); test_turnaround_other_lane_queued(); final_checks(); end
       "response_pacing": begin power_on(); test_response_pacing(); end
       "stop_restart": test_stop_restart();
       "resets": begin test_resets(); test_identify_first_edge(); end

@@ -128,6 +128,144 @@
                      steps));
   endtask
 
+  // both lanes at rest, with no connection open
+  task automatic wait_lanes_closed(string label);
+    for (int guard = 0; guard < 8000 && (u_init_a.busy() + u_init_b.busy() > 0 || u_backend.pending() > 0 ||
+         u_init_a.connected() || u_init_b.connected()); guard++)
+      core_cycles(1);
+    if (u_init_a.connected() || u_init_b.connected())
+      fail($sformatf("%s: a connection is still open, lane A %s, lane B %s", label, u_init_a.connection_name(),
+                     u_init_b.connection_name()));
+  endtask
+
+  // Lane B's initiator grants no RRDY in a new connection and sends three
+  // WRITEs, so that the first two hold their XFER_RDYs in the target (one
+  // waiting for credit, one staged) and the third waits for its first burst.
+  // Lane A's WRITE then arrives with pages free on an idle lane, in a
+  // connection with three RRDYs granted, and lane B grants its RRDYs only
+  // 300 core cycles after lane A's COMMAND.
+  task automatic test_turnaround_other_lane_queued();
+    int rounds = 4;
+    int samples_before = u_init_a.turnaround_samples;
+    int window_a = u_init_a.credit_window;
+    int window_b = u_init_b.credit_window;
+    bit measure_b = u_init_b.measure_turnaround;
+    int worst = 0;
+    int before_credit = 0;
+    progress("lane A's WRITE while lane B holds back RRDY with three WRITEs in the target, MAX_BURST 1 to 4");
+    u_init_a.measure_turnaround = 1;
+    model.exact_bursts = 1;
+    set_register(R_DONE_TIMEOUT, 64);
+    wait_lanes_closed("before the first round");
+
+    // lane B's XFER_RDYs wait for its own credit, so only lane A's turnaround counts
+    u_init_b.measure_turnaround = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int max_burst = round + 1;
+      int pages_least = max_burst == 1 ? 10 : 4;
+      int blocks[3];
+      ssp_command writes_b[3];
+      ssp_command write_a;
+      int connections_b;
+      int xfer_rdys_b;
+      logic [31:0] status;
+      realtime credit_time;
+      int cycles;
+      bit setup_done = 1;
+
+      // lane A to grant three RRDYs and lane B none in their next connections
+      u_init_a.credit_window = 3;
+      u_init_b.credit_window = 0;
+      set_register(R_MAX_BURST, max_burst);
+      set_register(R_DONE_TIMEOUT, 4095);
+
+      // lane A connected with credit, its COMMAND held
+      u_init_a.hold_commands = 1;
+      write_a = issue(0, OP_WRITE10, 512 * (1 + (round + 3) % 4));
+      for (int guard = 0; guard < 4000 && !(u_init_a.connected() && u_init_a.credit > 0); guard++) core_cycles(1);
+      if (!(u_init_a.connected() && u_init_a.credit > 0 && u_init_a.granted == 3)) begin
+        fail($sformatf("MAX_BURST %0d: lane A has no connection with credit and three RRDYs granted for its held COMMAND",
+                       max_burst));
+        setup_done = 0;
+      end
+
+      // lane B's three WRITEs, each acknowledged and its record taken, one after the other
+      connections_b = u_init_b.connections;
+      xfer_rdys_b = u_init_b.xfer_rdys;
+      foreach (writes_b[k]) begin
+        if (!setup_done) break;
+        blocks[k] = 1 + (round + k) % 4;
+        writes_b[k] = issue(1, OP_WRITE10, 512 * blocks[k]);
+        for (int guard = 0; guard < 4000 && (writes_b[k].command_records == 0 || u_init_b.unacked.size() > 0); guard++)
+          core_cycles(1);
+        if (writes_b[k].command_records != 1 || u_init_b.unacked.size() > 0) begin
+          fail($sformatf("MAX_BURST %0d: lane B's WRITE %0d was not acknowledged and taken by the backend", max_burst,
+                         k + 1));
+          setup_done = 0;
+        end
+      end
+      if (setup_done && (u_init_b.connections != connections_b + 1 || u_init_b.granted != 0 ||
+                        u_init_b.xfer_rdys != xfer_rdys_b)) begin
+        fail($sformatf("MAX_BURST %0d: lane B's WRITEs were not sent in one new connection with no RRDY granted",
+                       max_burst));
+        setup_done = 0;
+      end
+      core_cycles(32);
+      read_register(R_STATUS, status);
+      if (setup_done && status[19:16] < pages_least) begin
+        fail($sformatf("MAX_BURST %0d: %0d data pages free before lane A's COMMAND, at least %0d needed", max_burst,
+                       status[19:16], pages_least));
+        setup_done = 0;
+      end
+
+      // lane A's COMMAND, then lane B's RRDYs well after lane A's turnaround
+      u_init_a.hold_commands = 0;
+      for (int guard = 0; guard < 400 && write_a.eof_time == 0; guard++) core_cycles(1);
+      if (setup_done && write_a.eof_time == 0) begin
+        fail($sformatf("MAX_BURST %0d: lane A's WRITE was never sent", max_burst));
+        setup_done = 0;
+      end
+      if (write_a.eof_time > 0) wait_ns(write_a.eof_time + 300 * core_period - $realtime);
+      credit_time = $realtime;
+      u_init_b.credit_window = window_b;
+      u_init_b.grant_credit();
+
+      // every write of both lanes done
+      for (int guard = 0; guard < 2000 && (u_init_a.busy() + u_init_b.busy() > 0 || u_backend.pending() > 0); guard++)
+        core_cycles(16);
+      if (u_init_a.busy() + u_init_b.busy() > 0)
+        fail($sformatf("MAX_BURST %0d: %0d commands of lane A and %0d of lane B still open", max_burst, u_init_a.busy(),
+                       u_init_b.busy()));
+
+      // lane A's turnaround as the bench measures it
+      if (write_a.first_xfer_rdy_time == 0) begin
+        if (setup_done) fail($sformatf("MAX_BURST %0d: lane A's WRITE got no XFER_RDY", max_burst));
+      end else begin
+        cycles = $ceil((write_a.first_xfer_rdy_time - write_a.eof_time) / core_period - 0.01);
+        if (cycles > worst) worst = cycles;
+        if (write_a.first_xfer_rdy_time < credit_time) before_credit++;
+        progress($sformatf("MAX_BURST %0d, lane B's WRITEs of %0d, %0d and %0d blocks, %0d pages free: lane A's XFER_RDY SOF %0d cycles after its COMMAND EOF, %0s lane B's RRDYs 300 cycles after that EOF",
+                           max_burst, blocks[0], blocks[1], blocks[2], status[19:16], cycles,
+                           write_a.first_xfer_rdy_time < credit_time ? "before" : "after"));
+      end
+
+      // end the round with both lanes closed
+      u_init_a.credit_window = window_a;
+      set_register(R_DONE_TIMEOUT, 64);
+      wait_lanes_closed($sformatf("after the round with MAX_BURST %0d", max_burst));
+    end
+    u_init_a.hold_commands = 0;
+    u_init_a.credit_window = window_a;
+    u_init_b.credit_window = window_b;
+    u_init_b.measure_turnaround = measure_b;
+    set_register(R_MAX_BURST, 4);
+    progress($sformatf("%0d of %0d turnarounds of lane A measured, worst %0d cycles, %0d before lane B's RRDY",
+                       u_init_a.turnaround_samples - samples_before, rounds, worst, before_credit));
+    if (u_init_a.turnaround_samples - samples_before != rounds)
+      fail($sformatf("%0d of %0d turnarounds of lane A were measured", u_init_a.turnaround_samples - samples_before,
+                     rounds));
+  endtask
+
   // COMMAND EOF to XFER_RDY SOF
   task automatic test_turnaround();
     int samples;
@@ -150,6 +288,7 @@
       end
     join
     test_turnaround_burst_wait();
+    test_turnaround_other_lane_queued();
     samples = u_init_a.turnaround_samples + u_init_b.turnaround_samples;
     worst = u_init_a.turnaround_max > u_init_b.turnaround_max ? u_init_a.turnaround_max : u_init_b.turnaround_max;
     progress($sformatf("%0d turnarounds measured", samples));
