@@ -100,11 +100,11 @@ def main():
         return 1
     print(f"reset pins: {len(pins)} in {args.netlist}")
 
-    # A reset synchronizer's own flops and the pulse catchers take their
-    # reset straight from the port, which is asynchronous to their clock by
-    # design, so the functional SDC bounds it by a maximum delay alone and
-    # they carry no removal check there.
-    asynchronous = re.compile(r"^u_resets\.(u_\w+_reset\.stage[12]|\w+_caught)\$")
+    # A reset synchronizer's own flops, the pulse catchers and the register
+    # file's held transfer flag take their reset straight from the port,
+    # which is asynchronous to their clock by design, so the functional SDC
+    # bounds it by a maximum delay alone and they carry no removal check there.
+    asynchronous = re.compile(r"^(u_resets\.(u_\w+_reset\.stage[12]|\w+_caught)|u_registers\.held_valid)\$")
 
     for mode in MODES:
         for corner in CORNERS:
