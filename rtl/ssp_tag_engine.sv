@@ -227,25 +227,41 @@ module ssp_tag_engine
   logic [63:0]         ram_rdata_low;
   logic [63:0]         ram_rdata_high;
 
-  // wait queue
-  logic                queue_empty;
-  logic [TAG_BITS-1:0] queue_head;
+  // wait lists, one of each a lane
+  logic [1:0]          queue_empty;
+  logic [TAG_BITS-1:0] queue_head [2];
+  logic [TAG_BITS:0]   queue_count [2];
   logic                queue_push;
   logic                queue_pop;
   logic                order_append;
   logic                order_mark;
   logic                order_take;
   logic                order_remove;
-  logic                order_valid;
-  logic [TAG_BITS-1:0] order_tag;
-  logic                next_valid;
-  logic [TAG_BITS-1:0] next_tag;
-  logic                next_started;
-  logic                head_lane;
+  logic [1:0]          order_valid;
+  logic [TAG_BITS-1:0] order_tag [2];
+  logic [1:0]          next_valid;
+  logic [TAG_BITS-1:0] next_tag [2];
+  logic [1:0]          next_started;
+  logic [1:0]          next_able;
+  logic                prefer_b;
+  logic                grant_pick;
+  logic                last_lane;
   logic [TAGS-1:0]     order_waiting;
-  logic [TAG_BITS:0]   wait_count;
-  logic [9:0]          room_pages;
-  logic                bypass_room;
+  logic                wait_up;
+  logic                wait_down;
+  logic                wait_lane;
+  logic [TAG_BITS:0]   own_count [2];
+  logic [TAG_BITS:0]   ahead_count [2];
+  logic [3:0]          room_pages;
+  logic [7:0]          room_entries;
+  logic [1:0]          own_up;
+  logic [1:0]          ahead_up;
+  logic [1:0]          own_fits [2];
+  logic [1:0]          ahead_fits [2];
+  logic [1:0]          other_able;
+  logic [1:0]          own_room;
+  logic [1:0]          ahead_room;
+  logic [1:0]          alloc_clear;
 
   // modify stage
   context_t            ctx;
@@ -332,32 +348,45 @@ module ssp_tag_engine
   logic [6:0]          busy_count;
 
   assign stage_free = ~stage_busy & ~stage_reserved;
-  // Next burst: the oldest started write that waits, else the oldest new
-  // one. The choice is registered, and a grant stays in flight until it is
-  // a cycle past its modify stage, so the register always shows the lists
-  // after that grant.
+
+  // Next burst of each lane: its oldest started write that waits, else its
+  // oldest new one. The candidates are registered, and a grant stays in
+  // flight until it is a cycle past its modify stage, so the registers
+  // always show the lists after that grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-      next_started <= 1'b0;
-      next_tag <= '0;
-      head_lane <= 1'b0;
+      next_valid <= '0;
+      next_started <= '0;
+      next_tag[0] <= '0;
+      next_tag[1] <= '0;
       grant_room <= 1'b0;
     end else begin
       grant_room <= (free_count != 3'd0) && reseq_ready;
-      next_valid <= order_valid || !queue_empty;
-      next_started <= order_valid;
-      next_tag <= order_valid ? order_tag : queue_head;
-      head_lane <= tag_lane[order_valid ? order_tag : queue_head];
+      for (int l = 0; l < 2; l++) begin
+        next_valid[l] <= order_valid[l] || !queue_empty[l];
+        next_started[l] <= order_valid[l];
+        next_tag[l] <= order_valid[l] ? order_tag[l] : queue_head[l];
+      end
     end
   end
 
+  // A lane's candidate waits only for that lane's staging register, so a
+  // lane held back by its initiator never holds back the other. When both
+  // can take a grant, a started write goes ahead of a new one, and the
+  // lanes take turns between two of a kind.
+  assign next_able[0] = next_valid[0] && (lane_down[0] || (grant_room && stage_free[0]));
+  assign next_able[1] = next_valid[1] && (lane_down[1] || (grant_room && stage_free[1]));
+  assign prefer_b = (next_started[0] == next_started[1]) ? !last_lane : next_started[1];
+  assign grant_pick = next_able[1] && (!next_able[0] || prefer_b);
+
   // Speculative picks, lane A from the bottom and lane B from the top. The
   // candidates are registered; the search leaves out the picks of this
-  // cycle, so a candidate is always free when it is used.
+  // cycle, so a candidate is always free when it is used. A released tag
+  // that is still in a wait queue is not picked until its entry is dropped,
+  // because the queue it is in may be the other lane's.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      free_after[t] = !busy[t] && !((pick_ok[0] && (low_free == 6'(t))) || (pick_ok[1] && (high_free == 6'(t))));
+      free_after[t] = !busy[t] && !queued[t] && !((pick_ok[0] && (low_free == 6'(t))) || (pick_ok[1] && (high_free == 6'(t))));
     end
     low_next = '0;
     high_next = '0;
@@ -448,13 +477,13 @@ module ssp_tag_engine
         s0.valid = 1'b1;
         s0.op = OP_RSP;
         s0.index = rsp_check_index;
-      end else if (next_valid && !grant_inflight && (lane_down[head_lane] || (grant_room && stage_free[head_lane]))) begin
+      end else if ((next_able != 2'b00) && !grant_inflight) begin
         s0.valid = 1'b1;
         s0.op = OP_GRANT;
-        s0.index = next_tag;
-        s0.lane = head_lane;
-        s0.stage = !lane_down[head_lane];
-        s0.value[0] = next_started;
+        s0.index = next_tag[grant_pick];
+        s0.lane = grant_pick;
+        s0.stage = !lane_down[grant_pick];
+        s0.value[0] = next_started[grant_pick];
       end else if ((cmd_pending != '0) && !cmd_rec_valid && !cmd_inflight) begin
         s0.valid = 1'b1;
         s0.op = OP_CMD;
@@ -489,6 +518,7 @@ module ssp_tag_engine
     if (!rst_n) begin
       stage_reserved <= '0;
       grant_inflight <= 1'b0;
+      last_lane <= 1'b0;
       cmd_inflight <= 1'b0;
       rsp_inflight <= 1'b0;
     end else begin
@@ -501,6 +531,7 @@ module ssp_tag_engine
       end
       if (s0.valid && (s0.op == OP_GRANT)) begin
         grant_inflight <= 1'b1;
+        last_lane <= s0.lane;
       end else if (s4_grant_op) begin
         grant_inflight <= 1'b0;
       end
@@ -644,15 +675,58 @@ module ssp_tag_engine
   assign alloc_current = s3.epoch == epoch[s3.lane];
   assign alloc_possible = (alloc_left != '0) && (free_count != 3'd0) && reseq_ready && s3.stage && alloc_current;
 
-  // A new write may take its first burst ahead of started writes that wait
-  // for their next, so that their grants stay out of the XFER_RDY turnaround.
-  // It does so only while the free pages and entries cover a full burst for
-  // each waiting write and for itself. No waiting write then loses a page,
-  // and the order list stays within its depth, because every write in it
-  // holds an entry or has one set aside. The room is counted from registers
-  // alone, to keep it off the grant size.
-  assign room_pages = 10'(wait_count + 1'b1) * 10'(cfg_max_burst);
-  assign bypass_room = (10'(pages_free) >= room_pages) && ((8'(reseq_in_use) + 8'(s4_grant) + 8'(s5_grant) + 8'(wait_count) + 8'd1) <= 8'(cfg_reseq_limit));
+  // A new write takes its first burst at once while no write of its lane
+  // is queued and every write that could take a burst ahead of it leaves
+  // room: the started writes of its lane that wait for their next burst,
+  // and every waiting write of the other lane while that lane can take a
+  // grant. With any of them waiting, the free pages and entries must cover
+  // a full burst for each of them and for itself. No such write then loses
+  // a page, and each lane's order list stays within its depth, because
+  // every write in it holds an entry or has one set aside. The other
+  // lane's writes are not counted while its staging register is taken,
+  // because they cannot take a grant then.
+  function automatic logic burst_room(input logic [TAG_BITS+1:0] writes, input logic [3:0] pages,
+                                      input logic [7:0] entries, input logic [2:0] max_burst, input logic [4:0] limit);
+    burst_room = (10'(pages) >= (10'(writes) * 10'(max_burst))) && ((entries + 8'(writes)) <= 8'(limit));
+  endfunction
+
+  // Decide the room a cycle ahead, for the count as it stands and for one
+  // more write, and pick the case in the cycle of use, so that only
+  // registers reach the grant. pages_free does not yet show the burst
+  // granted two cycles back, so its pages are taken off here. A grant never
+  // follows a grant in the next cycle, because free_count is zero then, so
+  // the entries counted a cycle early are never fewer than the true ones.
+  assign room_pages = pages_free - (s4_grant ? 4'(hist0_data.npages) : 4'd0);
+  assign room_entries = 8'(reseq_in_use) + 8'(s4_grant) + 8'(s5_grant);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 2; l++) begin
+        own_fits[l] <= '0;
+        ahead_fits[l] <= '0;
+      end
+      own_up <= '0;
+      ahead_up <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        own_fits[l][0] <= burst_room(8'(own_count[l]) + 8'd1, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
+        own_fits[l][1] <= burst_room(8'(own_count[l]) + 8'd2, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
+        ahead_fits[l][0] <= burst_room(8'(ahead_count[l]) + 8'd1, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
+        ahead_fits[l][1] <= burst_room(8'(ahead_count[l]) + 8'd2, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
+        own_up[l] <= wait_up && (wait_lane == 1'(l));
+        ahead_up[l] <= wait_up || (queue_push && (s3.lane != 1'(l)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      other_able[l] = !lane_down[1 - l] && stage_free[1 - l];
+      own_room[l] = (own_count[l] == '0) || own_fits[l][own_up[l]];
+      ahead_room[l] = (ahead_count[l] == '0) || ahead_fits[l][ahead_up[l]];
+      alloc_clear[l] = queue_empty[l] && (other_able[l] ? ahead_room[l] : own_room[l]);
+    end
+  end
 
   // modify
   always_comb begin
@@ -696,10 +770,10 @@ module ssp_tag_engine
           next_ctx.last_half = grant_last_half;
           set_cmd_pending = 1'b1;
           if (alloc_left != '0) begin
-            if (queue_empty && (!order_valid || bypass_room) && alloc_possible) begin
+            if (alloc_clear[s3.lane] && alloc_possible) begin
               do_grant = 1'b1;
               order_append = grant_left != 22'(grant_take);
-            end else if (!queued[t3] && alloc_current) begin
+            end else if (alloc_current) begin
               queue_push = 1'b1;
             end
           end
@@ -922,36 +996,24 @@ module ssp_tag_engine
     cmd_wait[cmd_hold_tag] = cmd_pending[cmd_hold_tag] || cmd_hold_valid;
   end
 
-  // Bursts go to waiting writes in COMMAND order: started writes first, in
-  // the order of their first burst, then new writes from the queue.
-  ssp_tag_order #(
-    .DEPTH(RESEQ_DEPTH)
-  ) u_order (
-    .clk(clk),
-    .rst_n(rst_n),
-    .append(order_append),
-    .mark(order_mark),
-    .take(order_take),
-    .remove(order_remove),
-    .tag(t3),
-    .pick_valid(order_valid),
-    .pick_tag(order_tag)
-  );
-
-  // count the started writes that wait, as the order list marks them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_waiting <= '0;
-      wait_count <= '0;
-    end else begin
-      if (order_mark) begin
-        order_waiting[t3] <= 1'b1;
-        wait_count <= wait_count + 1'b1;
-      end else if ((order_take || order_remove) && order_waiting[t3]) begin
-        order_waiting[t3] <= 1'b0;
-        wait_count <= wait_count - 1'b1;
-      end
-    end
+  // Bursts go to each lane's waiting writes in COMMAND order: started
+  // writes first, in the order of their first burst, then new writes from
+  // the lane's queue. A tag is in one list at most, so a removal goes to
+  // both.
+  for (genvar l = 0; l < 2; l++) begin : g_order
+    ssp_tag_order #(
+      .DEPTH(RESEQ_DEPTH)
+    ) u_order (
+      .clk(clk),
+      .rst_n(rst_n),
+      .append(order_append && (s3.lane == 1'(l))),
+      .mark(order_mark && (s3.lane == 1'(l))),
+      .take(order_take && (s3.lane == 1'(l))),
+      .remove(order_remove),
+      .tag(t3),
+      .pick_valid(order_valid[l]),
+      .pick_tag(order_tag[l])
+    );
   end
 
   ssp_tag_wait_queue u_queue (
@@ -959,11 +1021,50 @@ module ssp_tag_engine
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(queue_push),
+    .push_lane(s3.lane),
     .push_tag(t3),
     .pop(queue_pop),
+    .pop_lane(s3.lane),
     .empty(queue_empty),
-    .head_tag(queue_head)
+    .head_tag(queue_head),
+    .count(queue_count)
   );
+
+  // Count the writes that wait for a burst: own_count holds a lane's
+  // started writes that wait, as its order list marks them, and
+  // ahead_count adds every waiting write of the other lane, started or
+  // queued. The modify stage makes at most one of these changes a cycle.
+  assign wait_up = order_mark;
+  assign wait_down = (order_take || order_remove) && order_waiting[t3];
+  assign wait_lane = tag_lane[t3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_waiting <= '0;
+      own_count[0] <= '0;
+      own_count[1] <= '0;
+      ahead_count[0] <= '0;
+      ahead_count[1] <= '0;
+    end else begin
+      if (wait_up) begin
+        order_waiting[t3] <= 1'b1;
+      end else if (wait_down) begin
+        order_waiting[t3] <= 1'b0;
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (wait_up || (queue_push && (s3.lane != 1'(l)))) begin
+          ahead_count[l] <= ahead_count[l] + 1'b1;
+        end else if (wait_down || (queue_pop && (s3.lane != 1'(l)))) begin
+          ahead_count[l] <= ahead_count[l] - 1'b1;
+        end
+        if (wait_up && (wait_lane == 1'(l))) begin
+          own_count[l] <= own_count[l] + 1'b1;
+        end else if (wait_down && (wait_lane == 1'(l))) begin
+          own_count[l] <= own_count[l] - 1'b1;
+        end
+      end
+    end
+  end
 
   // lane epochs and the release scan
   assign bump = lane_down & ~down_last;
@@ -1171,7 +1272,18 @@ module ssp_tag_engine
   // verilator lint_off SYNCASYNCNET
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
   grant_lane: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
-  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) order_valid == (wait_count != '0));
+  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) (order_valid[0] == (own_count[0] != '0)) && (order_valid[1] == (own_count[1] != '0)));
+  ahead_counted: assert property (@(posedge clk) disable iff (!rst_n) (ahead_count[0] == (own_count[0] + own_count[1] + queue_count[1]))
+    && (ahead_count[1] == (own_count[1] + own_count[0] + queue_count[0])));
+  wait_single: assert property (@(posedge clk) disable iff (!rst_n) (3'(wait_up) + 3'(wait_down) + 3'(queue_push) + 3'(queue_pop)) <= 3'd1);
+  wait_lane_known: assert property (@(posedge clk) disable iff (!rst_n) !(order_mark || order_take) || (s3.lane == tag_lane[t3]));
+  grant_spaced: assert property (@(posedge clk) disable iff (!rst_n) !(do_grant && s4_grant));
+  room_kept: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_ALLOC) && do_grant)
+    || (other_able[s3.lane] ? ((ahead_count[s3.lane] == '0)
+                               || burst_room(8'(ahead_count[s3.lane]) + 8'd1, pages_free, room_entries, cfg_max_burst, cfg_reseq_limit))
+                            : ((own_count[s3.lane] == '0)
+                               || burst_room(8'(own_count[s3.lane]) + 8'd1, pages_free, room_entries, cfg_max_burst, cfg_reseq_limit))));
+  alloc_unqueued: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_ALLOC)) || !queued[t3]);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -1,4 +1,4 @@
-// Started writes in COMMAND order
+// Started writes of one lane in COMMAND order
 
 module ssp_tag_order
   import ssp_pkg::*;
@@ -21,8 +21,8 @@ module ssp_tag_order
 );
 
   // Slot 0 holds the oldest write. A write joins at its first burst, so
-  // every write here is older than every write not yet started, and it
-  // leaves at its last burst or its release. A write joins only while no
+  // every write here is older than every write of the lane not yet
+  // started, and it leaves at its last burst or its release. A write joins only while no
   // write here waits, or while the free pages cover a full burst for each
   // one that waits and for itself. Every write here that does not wait
   // holds pages of its current burst, so the list holds no more writes than
