@@ -491,21 +491,34 @@ its last page or of the write, whichever comes first. The entry is freed when
 the burst's last page is passed on for its DATA record, while the pages stay
 held until their records are wholly accepted. The next burst of a tag is
 granted when the current one is complete. A write waits while no page or no
-entry is free. Bursts go to waiting writes in turn, first to those that have
-had a burst, in the order of their first bursts, and then to the others in
-the order in which their COMMANDs arrived. A new write does not wait behind
-started writes that wait for their next burst while no write is queued for
-its first burst, the free pages cover MAX_BURST pages for each waiting write
-and for itself, and RESEQ_LIMIT leaves an entry for each of them and one for
-itself.
+entry is free.
 
-With pages and an entry free (no write queued for its first burst, and free
-pages that cover MAX_BURST pages for each waiting write and for the new one),
-the connection open, the initiator's
-credit in hand and the lane idle (no other frame of the target being sent or
-waiting to be sent, and at most one unanswered), the
-XFER_RDY's SOF appears at ``phy_X_tx_*`` within 24 core cycles of the rx
-edge that presents the COMMAND's EOF at ``phy_X_rx_*``.
+Each lane's waiting writes get their bursts in turn: first those that have
+had a burst, in the order of their first bursts, and then the others in the
+order in which their COMMANDs arrived. First bursts therefore keep COMMAND
+order on each lane. A lane cannot take a burst while it is down or while an
+XFER_RDY of that lane waits behind another of its frames (one that waits for
+credit or is being sent, or four unanswered frames). Its writes then wait,
+and the other lane's writes are served without waiting for them. When writes
+of both lanes can take a burst, a write that has had a burst goes first, and
+between two writes of the same kind the lanes take turns.
+
+A new write takes its first burst ahead of the writes that wait when no
+earlier write of its lane waits for its first burst, the free pages cover
+MAX_BURST pages for each waiting write that could take a burst ahead of it
+and for itself, and RESEQ_LIMIT leaves an entry for each of them and one for
+itself. The writes counted are the started writes of its own lane that wait
+for their next burst and, while the other lane can take a burst, every
+waiting write of the other lane. With none of them waiting, one free page and
+one entry are enough.
+
+When a new write finds that room, the connection open, the initiator's credit
+in hand and the lane idle (no other frame of the target being sent or waiting
+to be sent, and at most one unanswered), the XFER_RDY's SOF appears at
+``phy_X_tx_*`` within 24 core cycles of the rx edge that presents the
+COMMAND's EOF at ``phy_X_rx_*``. Writes of the other lane that wait while
+that lane cannot take a burst are not counted in the room, so the bound holds
+whatever the other lane's initiator does with its credit.
 
 The target port transfer tag of an XFER_RDY is ``{GENERATION[9:0],
 INDEX[5:0]}``. Each tag's generation is advanced when its XFER_RDY is sent

@@ -188,14 +188,31 @@ A COMMAND frame takes a free tag speculatively when its first dword arrives
 (lane A the lowest free index, lane B the highest), and gives it back if the
 frame turns out bad. The allocation at ``rx_end`` therefore needs no search.
 The allocation grants the first burst in its modify stage and stages the
-XFER_RDY into a register in frame build when pages and a resequencer entry
-are free, no new write is queued and the allocation carries its lane's
-current epoch. Started writes that wait for their next burst hold it back
-only when the free pages cannot cover ``MAX_BURST`` pages for each of them
-and for the new write, or the resequencer limit leaves no entry for each of
-them and one for the new write. Otherwise the allocation joins the wait
-queue. The XFER_RDY is built from the staging register, never from a tag
-RAM read.
+XFER_RDY into a register in frame build when pages, a resequencer entry and
+its lane's staging register are free, no write of its lane is queued and the
+allocation carries its lane's current epoch. The writes that could take a
+burst ahead of it hold it back only when the free pages cannot cover
+``MAX_BURST`` pages for each of them and for the new write, or the
+resequencer limit leaves no entry for each of them and one for the new
+write. These are the started writes of its lane that wait for their next
+burst and, while the other lane's staging register is free and that lane is
+up, every waiting write of the other lane. Otherwise the allocation joins
+its lane's wait queue. The XFER_RDY is built from the staging register,
+never from a tag RAM read.
+
+Each lane has its own order list of started writes and its own wait queue
+of new writes, so a write that waits for its lane's staging register holds
+back only the writes of that lane. Each lane's candidate for the next grant
+(its oldest started write that waits, else the head of its queue) is
+registered a cycle ahead, and a grant is issued for a lane whose staging
+register is free, or for a lane that is down, which drops the write. When
+both lanes' candidates can be issued, a started write goes ahead of a new
+one, and the lane that did not have the last grant goes first between two
+of a kind. The engine counts the waiting writes of each lane in registers
+and decides the room for a new write of each lane a cycle ahead, so that
+only registers and the staging flags reach the grant. A released tag that
+is still queued is not picked for a new COMMAND until its entry reaches the
+head and is dropped, so a queue only holds writes of its own lane.
 
 Frame check
 ~~~~~~~~~~~
@@ -393,6 +410,10 @@ The path takes 16 cycles against the limit of 24. The margin of 8 cycles
 covers the phase of the rx clock at the synchronizer (up to one cycle), an
 RRDY that goes out ahead of the SOF (one cycle), and a tag RAM write or a
 DATA check of the other lane that delays the allocation by a cycle or two.
+Writes that wait for a burst are not on the path while the free pages and
+entries cover them, because the allocation then takes its burst ahead of
+them (section Tag engine), and the other lane's writes are not counted while
+that lane cannot take a burst.
 The ACK of the COMMAND leaves at about cycle 10, while the tag engine works,
 so it is not on the path. The operation code and transfer length are decoded
 while the CDB passes, and the information unit goes to its command slot in
@@ -1448,25 +1469,20 @@ findings.
 * The first IDENTIFY after a core reset waits 32 core cycles, so that it
   carries the port address copied from the register bus at 75 MHz; a slower
   hclk is not covered.
-* A new write whose free pages do not cover MAX_BURST pages for each
-  waiting write and for itself, or that finds a write of either lane queued
-  for its first burst, waits its turn, and its XFER_RDY can then come later
-  than 24 core cycles after the COMMAND (Interface, section Transfer
-  ready). In a probe with the other lane's XFER_RDY staging register held
-  by long RESPONSE frames, such a write waited up to 180 cycles. A rule that
-  also passed the other lane's queued writes missed setup by 0.532 ns at the
-  slow corner on its layout and was taken out.
 * No bench run tells the grant room rule apart from a rule that always lets
-  a new write pass: with the room forced true every system bench run still
-  passes. The release checks of the tag engine (the epoch read with a
+  a new write pass: with the room forced true every transport unit test
+  still passes, and the system bench has not been run that way on the
+  lanes' own lists. The RTL assertion ``room_kept`` checks every grant taken
+  on the room against the room counted in its own cycle. The release checks of the tag engine (the epoch read with a
   RESPONSE's TAG, the generation carried by an XFER_RDY's answer) are not
   reached by a run either, and an XFER_RDY retry staged across a lane loss
   is not exercised. The allocation's epoch check and the response slot
   table's drop on a lost lane are each caught by a lane_loss test.
-* The order list's depth rests on every listed write that is not waiting
-  holding an entry. A burst whose pages the backend has all accepted before
-  its XFER_RDY is acknowledged holds none, so five such bursts at once could
-  pass the list's 16 places. Only the RTL assertion ``order_room`` guards it.
+* The depth of each lane's order list rests on every listed write that is
+  not waiting holding an entry. A burst whose pages the backend has all
+  accepted before its XFER_RDY is acknowledged holds none, so several such
+  bursts at once could pass the list's RESEQ_DEPTH places. Only the RTL
+  assertion ``order_room`` guards it.
 * The OPEN wait's bound can fire in the one or two cycles before an
   OPEN_REJECT for a wrong-destination OPEN goes out, and the BREAK then
   takes its place. This was found by reasoning and is not reached by a

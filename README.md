@@ -211,13 +211,6 @@ Not checked at block level:
 
 Known weaknesses:
 
-- The 24-cycle turnaround holds only while the free pages cover MAX_BURST
-  pages for each waiting write and the new one and no write is queued for
-  its first burst. Below that room, or behind a queued write of the other
-  lane held back by its lane's XFER_RDY staging register, a new write waits
-  its turn (up to 180 cycles in a probe with long RESPONSE frames on the
-  other lane). A rule that also passed the other lane's queued writes missed
-  setup by 0.532 ns on its layout and was taken out.
 - No bench run tells the grant room rule apart from a rule that always lets
   a new write pass, and the tag engine's release and XFER_RDY answer checks
   of epoch and generation are not reached by a run.
