@@ -242,6 +242,7 @@ module ssp_tag_engine
   logic [1:0]          next_valid;
   logic [TAG_BITS-1:0] next_tag [2];
   logic [1:0]          next_started;
+  logic [1:0]          next_dead;
   logic [1:0]          next_able;
   logic                prefer_b;
   logic                grant_pick;
@@ -357,6 +358,7 @@ module ssp_tag_engine
     if (!rst_n) begin
       next_valid <= '0;
       next_started <= '0;
+      next_dead <= '0;
       next_tag[0] <= '0;
       next_tag[1] <= '0;
       grant_room <= 1'b0;
@@ -365,6 +367,7 @@ module ssp_tag_engine
       for (int l = 0; l < 2; l++) begin
         next_valid[l] <= order_valid[l] || !queue_empty[l];
         next_started[l] <= order_valid[l];
+        next_dead[l] <= !order_valid[l] && !queue_empty[l] && (!busy[queue_head[l]] || stale[queue_head[l]]);
         next_tag[l] <= order_valid[l] ? order_tag[l] : queue_head[l];
       end
     end
@@ -373,9 +376,11 @@ module ssp_tag_engine
   // A lane's candidate waits only for that lane's staging register, so a
   // lane held back by its initiator never holds back the other. When both
   // can take a grant, a started write goes ahead of a new one, and the
-  // lanes take turns between two of a kind.
-  assign next_able[0] = next_valid[0] && (lane_down[0] || (grant_room && stage_free[0]));
-  assign next_able[1] = next_valid[1] && (lane_down[1] || (grant_room && stage_free[1]));
+  // lanes take turns between two of a kind. A queue head whose tag was
+  // released or lost is dropped without pages or staging, because its tag
+  // cannot be picked again until then.
+  assign next_able[0] = next_valid[0] && (lane_down[0] || next_dead[0] || (grant_room && stage_free[0]));
+  assign next_able[1] = next_valid[1] && (lane_down[1] || next_dead[1] || (grant_room && stage_free[1]));
   assign prefer_b = (next_started[0] == next_started[1]) ? !last_lane : next_started[1];
   assign grant_pick = next_able[1] && (!next_able[0] || prefer_b);
 
@@ -482,7 +487,7 @@ module ssp_tag_engine
         s0.op = OP_GRANT;
         s0.index = next_tag[grant_pick];
         s0.lane = grant_pick;
-        s0.stage = !lane_down[grant_pick];
+        s0.stage = !lane_down[grant_pick] && !next_dead[grant_pick];
         s0.value[0] = next_started[grant_pick];
       end else if ((cmd_pending != '0) && !cmd_rec_valid && !cmd_inflight) begin
         s0.valid = 1'b1;
@@ -991,9 +996,13 @@ module ssp_tag_engine
     end
   end
 
+  // The target port takes an ABORT record only in a cycle with no DATA
+  // record at its input, so every tag's DATA waits while an ABORT record
+  // waits. Otherwise a lane that streams without a pause would keep the lost
+  // lane's ABORTs, and with them its tags, from ever leaving.
   always_comb begin
-    cmd_wait = cmd_pending;
-    cmd_wait[cmd_hold_tag] = cmd_pending[cmd_hold_tag] || cmd_hold_valid;
+    cmd_wait = cmd_pending | {TAGS{abort_rec_valid}};
+    cmd_wait[cmd_hold_tag] = cmd_pending[cmd_hold_tag] || cmd_hold_valid || abort_rec_valid;
   end
 
   // Bursts go to each lane's waiting writes in COMMAND order: started
