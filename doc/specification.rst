@@ -212,7 +212,14 @@ of a kind. The engine counts the waiting writes of each lane in registers
 and decides the room for a new write of each lane a cycle ahead, so that
 only registers and the staging flags reach the grant. A released tag that
 is still queued is not picked for a new COMMAND until its entry reaches the
-head and is dropped, so a queue only holds writes of its own lane.
+head and is dropped, so a queue only holds writes of its own lane. A queue
+head whose tag was released or belongs to a lost lane is dropped without
+pages or staging, so such a tag is free again within a few cycles.
+
+The target port takes an ABORT record only in a cycle with no DATA record at
+its input, so the DATA records of every tag wait while an ABORT record
+waits. A lane that streams DATA without a pause would otherwise keep the
+ABORTs of a lost lane, and with them its tags, back without a bound.
 
 Frame check
 ~~~~~~~~~~~
