@@ -247,12 +247,10 @@ module ssp_tag_engine
   logic                prefer_b;
   logic                grant_pick;
   logic                last_lane;
-  logic [TAGS-1:0]     order_waiting;
-  logic                wait_up;
-  logic                wait_down;
-  logic                wait_lane;
   logic [TAG_BITS:0]   own_count [2];
   logic [TAG_BITS:0]   ahead_count [2];
+  logic [1:0]          own_none;
+  logic [1:0]          ahead_none;
   logic [3:0]          room_pages;
   logic [7:0]          room_entries;
   logic [1:0]          own_up;
@@ -718,8 +716,8 @@ module ssp_tag_engine
         own_fits[l][1] <= burst_room(8'(own_count[l]) + 8'd2, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
         ahead_fits[l][0] <= burst_room(8'(ahead_count[l]) + 8'd1, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
         ahead_fits[l][1] <= burst_room(8'(ahead_count[l]) + 8'd2, room_pages, room_entries, cfg_max_burst, cfg_reseq_limit);
-        own_up[l] <= wait_up && (wait_lane == 1'(l));
-        ahead_up[l] <= wait_up || (queue_push && (s3.lane != 1'(l)));
+        own_up[l] <= order_mark && (s3.lane == 1'(l));
+        ahead_up[l] <= order_mark || (queue_push && (s3.lane != 1'(l)));
       end
     end
   end
@@ -727,8 +725,10 @@ module ssp_tag_engine
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       other_able[l] = !lane_down[1 - l] && stage_free[1 - l];
-      own_room[l] = (own_count[l] == '0) || own_fits[l][own_up[l]];
-      ahead_room[l] = (ahead_count[l] == '0) || ahead_fits[l][ahead_up[l]];
+      own_none[l] = !order_valid[l];
+      ahead_none[l] = !order_valid[0] && !order_valid[1] && queue_empty[1 - l];
+      own_room[l] = own_none[l] || own_fits[l][own_up[l]];
+      ahead_room[l] = ahead_none[l] || ahead_fits[l][ahead_up[l]];
       alloc_clear[l] = queue_empty[l] && (other_able[l] ? ahead_room[l] : own_room[l]);
     end
   end
@@ -1021,7 +1021,8 @@ module ssp_tag_engine
       .remove(order_remove),
       .tag(t3),
       .pick_valid(order_valid[l]),
-      .pick_tag(order_tag[l])
+      .pick_tag(order_tag[l]),
+      .wait_count(own_count[l])
     );
   end
 
@@ -1039,41 +1040,11 @@ module ssp_tag_engine
     .count(queue_count)
   );
 
-  // Count the writes that wait for a burst: own_count holds a lane's
-  // started writes that wait, as its order list marks them, and
-  // ahead_count adds every waiting write of the other lane, started or
-  // queued. The modify stage makes at most one of these changes a cycle.
-  assign wait_up = order_mark;
-  assign wait_down = (order_take || order_remove) && order_waiting[t3];
-  assign wait_lane = tag_lane[t3];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_waiting <= '0;
-      own_count[0] <= '0;
-      own_count[1] <= '0;
-      ahead_count[0] <= '0;
-      ahead_count[1] <= '0;
-    end else begin
-      if (wait_up) begin
-        order_waiting[t3] <= 1'b1;
-      end else if (wait_down) begin
-        order_waiting[t3] <= 1'b0;
-      end
-      for (int l = 0; l < 2; l++) begin
-        if (wait_up || (queue_push && (s3.lane != 1'(l)))) begin
-          ahead_count[l] <= ahead_count[l] + 1'b1;
-        end else if (wait_down || (queue_pop && (s3.lane != 1'(l)))) begin
-          ahead_count[l] <= ahead_count[l] - 1'b1;
-        end
-        if (wait_up && (wait_lane == 1'(l))) begin
-          own_count[l] <= own_count[l] + 1'b1;
-        end else if (wait_down && (wait_lane == 1'(l))) begin
-          own_count[l] <= own_count[l] - 1'b1;
-        end
-      end
-    end
-  end
+  // Count the writes that wait ahead of a new write of each lane: the
+  // started writes of its lane that wait, and with them every waiting write
+  // of the other lane, started or queued.
+  assign ahead_count[0] = own_count[0] + own_count[1] + queue_count[1];
+  assign ahead_count[1] = own_count[1] + own_count[0] + queue_count[0];
 
   // lane epochs and the release scan
   assign bump = lane_down & ~down_last;
@@ -1281,16 +1252,12 @@ module ssp_tag_engine
   // verilator lint_off SYNCASYNCNET
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) !s3.valid || (ram_rvalid_low && ram_rvalid_high));
   grant_lane: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_GRANT) && do_grant) || (ctx.lane == s3.lane));
-  wait_counted: assert property (@(posedge clk) disable iff (!rst_n) (order_valid[0] == (own_count[0] != '0)) && (order_valid[1] == (own_count[1] != '0)));
-  ahead_counted: assert property (@(posedge clk) disable iff (!rst_n) (ahead_count[0] == (own_count[0] + own_count[1] + queue_count[1]))
-    && (ahead_count[1] == (own_count[1] + own_count[0] + queue_count[0])));
-  wait_single: assert property (@(posedge clk) disable iff (!rst_n) (3'(wait_up) + 3'(wait_down) + 3'(queue_push) + 3'(queue_pop)) <= 3'd1);
   wait_lane_known: assert property (@(posedge clk) disable iff (!rst_n) !(order_mark || order_take) || (s3.lane == tag_lane[t3]));
   grant_spaced: assert property (@(posedge clk) disable iff (!rst_n) !(do_grant && s4_grant));
   room_kept: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_ALLOC) && do_grant)
-    || (other_able[s3.lane] ? ((ahead_count[s3.lane] == '0)
+    || (other_able[s3.lane] ? (ahead_none[s3.lane]
                                || burst_room(8'(ahead_count[s3.lane]) + 8'd1, pages_free, room_entries, cfg_max_burst, cfg_reseq_limit))
-                            : ((own_count[s3.lane] == '0)
+                            : (own_none[s3.lane]
                                || burst_room(8'(own_count[s3.lane]) + 8'd1, pages_free, room_entries, cfg_max_burst, cfg_reseq_limit))));
   alloc_unqueued: assert property (@(posedge clk) disable iff (!rst_n) !(s3.valid && (s3.op == OP_ALLOC)) || !queued[t3]);
   // verilator lint_on SYNCASYNCNET

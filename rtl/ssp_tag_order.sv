@@ -15,9 +15,10 @@ module ssp_tag_order
   input  logic                remove,
   input  logic [TAG_BITS-1:0] tag,
 
-  // oldest write that waits for its next burst
+  // oldest write that waits for its next burst, and how many wait
   output logic                pick_valid,
-  output logic [TAG_BITS-1:0] pick_tag
+  output logic [TAG_BITS-1:0] pick_tag,
+  output logic [TAG_BITS:0]   wait_count
 );
 
   // Slot 0 holds the oldest write. A write joins at its first burst, so
@@ -52,11 +53,13 @@ module ssp_tag_order
   always_comb begin
     pick_valid = 1'b0;
     pick_tag = slot_tag[0];
+    wait_count = '0;
     for (int s = DEPTH - 1; s >= 0; s--) begin
       if (used[s] && waiting[s]) begin
         pick_valid = 1'b1;
         pick_tag = slot_tag[s];
       end
+      wait_count = wait_count + (TAG_BITS + 1)'(used[s] && waiting[s]);
     end
   end
 
