@@ -208,9 +208,10 @@ registered a cycle ahead, and a grant is issued for a lane whose staging
 register is free, or for a lane that is down, which drops the write. When
 both lanes' candidates can be issued, a started write goes ahead of a new
 one, and the lane that did not have the last grant goes first between two
-of a kind. The engine counts the waiting writes of each lane in registers
-and decides the room for a new write of each lane a cycle ahead, so that
-only registers and the staging flags reach the grant. A released tag that
+of a kind. The engine counts each lane's waiting writes from its order list's
+flags and its queue's length, and decides the room for a new write of each
+lane a cycle ahead, so that only registers and the staging flags reach the
+grant. A released tag that
 is still queued is not picked for a new COMMAND until its entry reaches the
 head and is dropped, so a queue only holds writes of its own lane. A queue
 head whose tag was released or belongs to a lost lane is dropped without
