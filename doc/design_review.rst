@@ -543,13 +543,12 @@ G-R2 are serious, G-m1 and G-m2 minor.
        turn and its XFER_RDY comes 25 cycles after the EOF. The same
        holds behind a queued write of the other lane.
      - serious
-     - Not changed in the RTL. The Interface (section Transfer ready)
-       promises the 24 cycles with free pages that cover MAX_BURST for each
-       waiting write and the new one and no write queued for its first
-       burst. A rule that also passed queued writes missed setup by
-       0.532 ns on its layout and was taken out.
-     - system run turnaround_burst_wait inside turnaround, within that
-       room; the narrower cases are known weaknesses in the README
+     - Each lane's writes wait in an order list and a queue of their own,
+       and the room that a new write needs counts the other lane's waiting
+       writes only while that lane can take a burst. The Interface (section
+       Transfer ready) promises the 24 cycles with that room.
+     - system runs turnaround_burst_wait and turnaround_other_lane_queued
+       inside turnaround
    * - G-m1
      - The Interface said that ``be_req_valid`` and ``be_rsp_ready`` are low
        while ``be_idle`` is high, which the 5.0 ns input and output budgets

@@ -227,10 +227,11 @@ Lane B is never lost, and its requests are limited to COMMANDs and tag
 releases. The model leaves out the XFER_RDY staging registers, the frame
 assembly check that does not write the context, the resequencer (any
 granted page may be issued at any time) and MAX_BURST above 1. It also
-leaves out the order list of started writes. Its one wait queue takes new
-writes and next bursts alike, so the rule by which an allocation takes its
-first burst ahead of started writes that wait, while the free pages and
-resequencer entries cover each of them, is not checked. The response slot
+leaves out the order lists of started writes. Its one wait queue, where the
+RTL has an order list and a queue for each lane, takes new writes and next
+bursts alike, so the rule by which an allocation takes its first burst ahead
+of writes that wait, while the free pages and resequencer entries cover each
+of them, is not checked. The response slot
 table, which drops a RESPONSE check result that arrives while its lane is
 down, is outside the model.
 
