@@ -582,6 +582,7 @@ module paterna_ssp_tb;
       "frame_check": begin power_on(); test_frame_check(); end
       "credit": test_credit();
       "reseq_depth": test_reseq_depth();
+      "order_full_lane_b": begin power_on(); test_order_full_lane_b(); final_checks(); end
       "lane_loss": begin
         test_lane_loss();
         test_loss_xfer_rdy();

@@ -1239,7 +1239,89 @@
       foreach (blockers[i]) blockers[i].hold = 0;
       foreach (writes[i]) writes[i].hold = 0;
     end
+    test_order_full_lane_b();
     final_checks();
+  endtask
+
+  // Lane B's order list at its depth
+  // Two writes leave the list first, the older one while the younger is
+  // still in it. Then as many 3 KB writes as there are resequencer entries
+  // take their first burst with their data held, so that every slot of the
+  // list is taken. Each write is let go for its first burst alone, in
+  // COMMAND order, and every one must get its second burst while all are
+  // still in the list, and its third once the data flows.
+  task automatic test_order_full_lane_b();
+    ssp_command pair[2];
+    ssp_command writes[];
+    int count = reseq_depth;
+    int guard;
+    int errors_before = errors;
+    progress($sformatf("lane B's order list filled with %0d started writes of three bursts, MAX_BURST 1", count));
+    wait_quiet(200.0);
+    set_register(R_MAX_BURST, 1);
+    u_backend.stall_percent = 0;
+    u_init_b.max_outstanding = 16;
+
+    // two started writes, the older one leaving the list first
+    foreach (pair[i]) begin
+      pair[i] = issue(1, OP_WRITE10, 2048);
+      pair[i].hold = 1;
+    end
+    for (guard = 0; guard < 4000 && (pair[0].xfer_rdys == 0 || pair[1].xfer_rdys == 0); guard++) core_cycles(8);
+    pair[0].hold = 0;
+    for (guard = 0; guard < 4000 && pair[0].state != CMD_DONE; guard++) core_cycles(8);
+    pair[1].hold = 0;
+    for (guard = 0; guard < 4000 && pair[1].state != CMD_DONE; guard++) core_cycles(8);
+    if (pair[0].state != CMD_DONE || pair[1].state != CMD_DONE)
+      fail($sformatf("lane B's two 2 KB writes ended %s and %s", pair[0].state.name(), pair[1].state.name()));
+
+    // every slot taken by a write whose first burst is granted
+    writes = new[count];
+    foreach (writes[i]) begin
+      writes[i] = issue(1, OP_WRITE10, 3072);
+      writes[i].hold = 1;
+    end
+    for (guard = 0; guard < 4000 && writes[count - 1].xfer_rdys == 0; guard++) core_cycles(8);
+    core_cycles(200);
+    foreach (writes[i])
+      if (writes[i].xfer_rdys != 1)
+        fail($sformatf("write %0d of %0d on lane B (serial %0d) has %0d XFER_RDYs with its data held", i + 1, count,
+                       writes[i].serial, writes[i].xfer_rdys));
+
+    // first bursts one at a time, so that no write leaves the list yet
+    foreach (writes[i]) begin
+      writes[i].hold = 0;
+      for (guard = 0; guard < 4000 && writes[i].send_offset < 1024; guard++) core_cycles(1);
+      writes[i].hold = 1;
+    end
+    for (guard = 0; guard < 4000; guard++) begin
+      int granted = 0;
+      foreach (writes[i]) if (writes[i].xfer_rdys >= 2) granted++;
+      if (granted == count) break;
+      core_cycles(8);
+    end
+    core_cycles(200);
+    foreach (writes[i])
+      if (writes[i].xfer_rdys != 2)
+        fail($sformatf("write %0d of %0d on lane B (serial %0d) has %0d XFER_RDYs after its first burst, 2 expected",
+                       i + 1, count, writes[i].serial, writes[i].xfer_rdys));
+
+    // the rest of the data
+    foreach (writes[i]) writes[i].hold = 0;
+    for (guard = 0; guard < 4000; guard++) begin
+      int done = 0;
+      foreach (writes[i]) if (writes[i].state == CMD_DONE) done++;
+      if (done == count) break;
+      core_cycles(8);
+    end
+    foreach (writes[i])
+      if (writes[i].state != CMD_DONE || writes[i].xfer_rdys != 3)
+        fail($sformatf("write %0d of %0d on lane B (serial %0d) ended %s with %0d XFER_RDYs and %0d of 3072 bytes at the backend",
+                       i + 1, count, writes[i].serial, writes[i].state.name(), writes[i].xfer_rdys,
+                       writes[i].data_next));
+    set_register(R_MAX_BURST, 4);
+    if (errors == errors_before)
+      progress($sformatf("all %0d writes got their bursts with lane B's order list full", count));
   endtask
 
   // lane loss cases
