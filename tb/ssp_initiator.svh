@@ -158,6 +158,7 @@ module ssp_initiator #(
 
   // receive state
   bit rx_in_frame = 0;
+  bit rx_inserted = 0;
   bit rx_address = 0;
   bit rx_bad = 0;
   logic [15:0] rx_scrambler;
@@ -1085,10 +1086,21 @@ module ssp_initiator #(
       end
       if (rx_in_frame && !(code inside {P_ACK, P_NAK, P_RRDY, P_EOF, P_EOAF, P_SOF, P_SOAF}))
         fail($sformatf("%s: primitive 0x%02h inside a target frame", name, code));
+
+      // ACK, NAK and RRDY only between two data dwords of a frame
+      if (rx_in_frame && code inside {P_ACK, P_NAK, P_RRDY}) begin
+        if (rx_content.size() == 0)
+          fail($sformatf("%s: %s between the SOF and the first data dword of a target frame", name,
+                         code == P_ACK ? "ACK" : (code == P_NAK ? "NAK" : "RRDY")));
+        rx_inserted = 1;
+      end
+      if (rx_in_frame && rx_inserted && code inside {P_EOF, P_EOAF})
+        fail($sformatf("%s: ACK, NAK or RRDY between the CRC dword and the EOF of a target frame", name));
       case (code)
         P_SOF, P_SOAF: begin
           if (rx_in_frame) fail($sformatf("%s: SOF inside a target frame", name));
           rx_in_frame = 1;
+          rx_inserted = 0;
           rx_address = code == P_SOAF;
           rx_bad = 0;
           rx_scrambler = 16'hFFFF;
@@ -1188,6 +1200,7 @@ module ssp_initiator #(
       return;
     end
     rx_content.push_back(data ^ scramble_mask(rx_scrambler));
+    rx_inserted = 0;
     rx_scrambler = scramble_next(rx_scrambler);
     if (!rx_address && break_target_dword > 0 && rx_content.size() == break_target_dword) begin
       break_target_dword = -1;
