@@ -84,6 +84,68 @@
       progress($sformatf("%s: both writes committed frame by frame, their data at the backend in order", label));
   endtask
 
+  // Lane B's one-dword DATA frames of two writes alternate while lane A's
+  // short lock drops start the tag engine's release scan again and again.
+  // The backend holds the RESPONSEs of 30 TEST UNIT READYs on lane B and the
+  // ABORT_DONEs of lane A's lost writes, so that the scan writes a context in
+  // each free cycle of the engine's port. Lane A comes back at once with a
+  // write in one-dword frames, whose checks and commits go ahead of lane B's,
+  // and lane B's commits then wait until the next frame's header is in.
+  task automatic frame_check_scan(string label, int rounds);
+    ssp_command first;
+    ssp_command second;
+    int drops = 0;
+    int guard;
+    int errors_before = errors;
+    int outstanding_a = u_init_a.max_outstanding;
+    int outstanding_b = u_init_b.max_outstanding;
+    bit eager = u_init_a.eager_identify;
+    progress($sformatf("%s: lane A drops for 3 to 5 ns while lane B's one-dword DATA frames of two writes alternate",
+                       label));
+    u_init_a.max_outstanding = 64;
+    u_init_b.max_outstanding = 64;
+    u_init_a.eager_identify = 1;
+    u_init_b.hold_data = 1;
+    first = issue(1, OP_WRITE10, 6144, 4);
+    second = issue(1, OP_WRITE10, 6144, 4);
+    for (guard = 0; guard < 4000 && (first.xfer_rdys == 0 || second.xfer_rdys == 0); guard++) core_cycles(8);
+    while (drops < rounds && (first.state == CMD_SENT || second.state == CMD_SENT)) begin
+
+      // answer the last batch, then hold 30 tags on lane B
+      u_init_b.hold_data = 1;
+      u_backend.hold_responses = 0;
+      for (guard = 0; guard < 4000 && tags_held() > 2; guard++) core_cycles(8);
+      u_backend.hold_responses = 1;
+      for (int i = 0; i < 30; i++) void'(issue(1, OP_TEST_UNIT_READY, 0));
+      for (guard = 0; guard < 4000 && tags_held() < 32; guard++) core_cycles(8);
+      u_init_b.hold_data = 0;
+
+      // drop lock A every 230 to 290 cycles, a new write after each
+      for (int k = 0; k < 30 && drops < rounds && (first.state == CMD_SENT || second.state == CMD_SENT); k++) begin
+        lane_stop(0, 3.0 + 0.25 * $urandom_range(8), 0);
+        drops++;
+        void'(issue(0, OP_WRITE10, 1024, 4));
+        core_cycles(230 + $urandom_range(60));
+      end
+    end
+    u_backend.hold_responses = 0;
+    u_init_a.eager_identify = eager;
+    wait_identified(0);
+    wait_quiet(200.0);
+    u_init_a.max_outstanding = outstanding_a;
+    u_init_b.max_outstanding = outstanding_b;
+    progress($sformatf("%s: %0d drops of lane A", label, drops));
+    if (first.state != CMD_DONE || first.data_next != first.length)
+      fail($sformatf("%s: lane B's first write ended %s with %0d of %0d bytes at the backend", label,
+                     first.state.name(), first.data_next, first.length));
+    if (second.state != CMD_DONE || second.data_next != second.length)
+      fail($sformatf("%s: lane B's second write ended %s with %0d of %0d bytes at the backend", label,
+                     second.state.name(), second.data_next, second.length));
+    if (errors == errors_before)
+      progress($sformatf("%s: both of lane B's writes committed frame by frame, their data at the backend in order",
+                         label));
+  endtask
+
   task automatic test_frame_check();
     progress("DATA frame checks with the tag engine's port busy");
     u_backend.response_delay_max = 20;
@@ -96,5 +158,8 @@
 
     // short frames of two writes alternating on lane B
     frame_check_interleaved("interleaved writes", 2048, 1024);
+
+    // lane B's commits behind the release scan and lane A's requests
+    frame_check_scan("scan", 120);
     final_checks();
   endtask
