@@ -1456,14 +1456,11 @@ findings.
   the place of the oldest report (RTL assertion ``hold_room``).
 * A mutant of lane B's frame assembly that loads the open check's index,
   TAG and generation in every cycle but the one in which its check is taken
-  survives sign-off's mutants check: the COMMIT then carries the latest
-  header's fields, which differ only where the next frame of another
-  command arrives before the COMMIT is taken. The frame assembly unit test
-  ``interleaved_commands`` catches it from a check delay of 4 cycles. The
-  system bench's frame_check run alternates the DATA frames of two writes
-  on lane B, but through the ports lane B's checks waited 1 cycle at most
-  and each COMMIT was taken before the next header, so it does not reach
-  the case.
+  is caught by the frame assembly unit test ``interleaved_commands`` from a
+  check delay of 4 cycles, and by the system bench's frame_check test, whose
+  last part alternates the DATA frames of two writes on lane B while lane A
+  drops its lock 120 times and the backend holds lane B's RESPONSEs back, so
+  that the tag engine's release scan delays lane B's checks and commits.
 * The close of release 1.1 rests on three rules of the initiator (Interface
   document, section Closing with a bound). An initiator that answers a late
   BREAK reply with another BREAK starts a second exchange, one that sends a
