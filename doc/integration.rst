@@ -346,25 +346,26 @@ chain mixes clocks, and no chain inverts.
      - Flops
    * - 0 to 6
      - ``core_clk``
-     - 1,581 each
+     - 1,641 each
    * - 7
      - ``core_clk``
-     - 1,578
+     - 1,634
    * - 8
      - ``rx_a_clk``
-     - 380
+     - 384
    * - 9
      - ``rx_b_clk``
-     - 380
+     - 384
    * - 10
      - ``tgt_clk``
      - 445
    * - 11
      - ``hclk``
-     - 280
+     - 299
 
-The twelve chains hold all 14,130 flops. A full load of the longest chain
-takes 1,581 test clock cycles, 63 us at 25 MHz. ``scan_out`` carries the
+The twelve chains hold all 14,633 flops. A full load of the longest chain
+takes 1,641 test clock cycles, 66 us at 25 MHz. These lengths come from the
+scan stitch of run route_d94e9de. ``scan_out`` carries the
 chains' last flops only in shift mode, and its value in functional mode has
 no meaning.
 
@@ -660,9 +661,7 @@ What changes for the chip:
 * The pins do not change (``make check-views-pins``). The netlist, the
   Liberty models, the SPEF and the SDCs are new, and the scan chains are
   stitched again, so test patterns must be generated again from the release
-  1.3 netlist. Chains 0 to 6 hold 1,636 flops and chain 7 1,630 on
-  ``core_clk``, chains 8 and 9 383 each, chain 10 445 and chain 11 299, from
-  the layout's scan stitch of run route_94a2ceb.
+  1.3 netlist.
 * ``phy_X_lock`` must stay low for at least 2 ns when it drops (section Lane
   lock). A dword is taken at the first ``rx_X_clk`` edge that comes at least
   3 ns after ``phy_X_lock`` or ``rst_n`` rises at the pin.
@@ -673,6 +672,30 @@ What changes for the chip:
   normally.
 * The target's OPEN is answered or ended by BREAK after B core cycles, and
   no RRDY, ACK or NAK goes out ahead of the OPEN_ACCEPT of its connection.
+
+Release 1.4
+-----------
+
+Release 1.4 is laid out again from synthesis at release 1.0's outline, die,
+pin positions and order, macro placement and power grid, with release 1.3's
+RTL and the mends of the README's section Release 1.4. Its views come from
+the layout of run route_d94e9de (``make views`` on that layout and sign-off's
+parasitics).
+
+What changes for the chip:
+
+* The pins do not change (``make check-views-pins``). The netlist, the
+  Liberty models, the SPEF and the SDCs are new, and the scan chains are
+  stitched again (section Test), so test patterns must be generated again
+  from the release 1.4 netlist.
+* ``hresetn`` must rise at least 3 ns ahead of the ``hclk`` edge that takes
+  the first address phase after the reset, which a reset released after an
+  ``hclk`` edge, as AHB-Lite asks, meets. ``ahb_hreadyout`` rises as soon as
+  ``hresetn`` falls, also while a transfer of the first cycles waits.
+* Each lane's writes get their bursts in an order of their own, so a lane
+  whose initiator holds back its credit no longer delays the other lane's
+  XFER_RDY (Interface, section Transfer ready). While an ABORT record waits
+  for the backend port, the DATA records of every tag wait behind it.
 
 Not checked at block level
 --------------------------
