@@ -2258,6 +2258,17 @@ module tb_link;
     lane_down_rises++;
   end
 
+  // wait for the target's IDENTIFY after a lane loss
+  task automatic wait_target_identify(string label, int downs_before, output logic found);
+    wait_tx_queued(400, found);
+    if (lane_down_rises == downs_before) begin
+      error($sformatf("%s: the lane never went down", label));
+    end
+    if (!found) begin
+      error($sformatf("%s: no IDENTIFY from the target", label));
+    end
+  endtask
+
   // Move the rx edges to offset ps after the core edges by stretching one
   // low half of the rx clock. The clock process has already started the
   // high half when this wakes at a rising edge, so the new half period
@@ -2354,13 +2365,7 @@ module tb_link;
           if (!on_time) begin
             error($sformatf("%s: bench did not present the SOAF at the first rx edge", label));
           end
-          wait_tx_queued(400, found);
-          if (lane_down_rises == downs_before) begin
-            error($sformatf("%s: the lane never went down", label));
-          end
-          if (!found) begin
-            error($sformatf("%s: no IDENTIFY from the target", label));
-          end
+          wait_target_identify(label, downs_before, found);
           wait_idle_queue();
           wait_cycles(60);
           if (!identified) begin
@@ -2528,13 +2533,8 @@ module tb_link;
           end
 
           // the target's IDENTIFY, then the initiator's taken whole
-          wait_tx_queued(400, found);
-          if (lane_down_rises == downs_before) begin
-            error($sformatf("%s: the lane never went down", label));
-          end
-          if (!found) begin
-            error($sformatf("%s: no IDENTIFY from the target", label));
-          end else begin
+          wait_target_identify(label, downs_before, found);
+          if (found) begin
             frame = tx_frames[0];
             if ((frame.start_cycle - rise_cycle) * CORE_PERIOD > 256 * RX_PERIOD) begin
               error($sformatf("%s: target's SOAF %0d core cycles after lock rose", label, frame.start_cycle - rise_cycle));
