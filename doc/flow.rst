@@ -386,10 +386,10 @@ specification's target counts.
 ``make check-resets`` lists the reset and set pins of the final netlist,
 leaving out those tied off, and requires a recovery and a removal slack of
 zero or more for each in sign-off's slack tables, in both modes at the slow
-and fast corners. The two flops of each reset synchronizer and the pulse
-catchers take their reset straight from a port, asynchronously to their
-clock by design, so in ``func`` they carry no removal check and are counted
-apart. It also reads the static drop of each rail from sign-off's report
+and fast corners. The two flops of each reset synchronizer, the pulse
+catchers and the register file's held transfer flag take their reset
+straight from a port, asynchronously to their clock by design, so in
+``func`` they carry no removal check and are counted apart. It also reads the static drop of each rail from sign-off's report
 against 3%. ``make check-resets-fails`` removes one removal line from copies
 of the slack tables and must fail.
 
