@@ -680,7 +680,12 @@ Release 1.4 is laid out again from synthesis at release 1.0's outline, die,
 pin positions and order, macro placement and power grid, with release 1.3's
 RTL and the mends of the README's section Release 1.4. Its views come from
 the layout of run route_d94e9de (``make views`` on that layout and sign-off's
-parasitics).
+parasitics). ``make check-views``, ``make check-views-gds`` and ``make
+check-views-pins`` pass on them, and ``make time-top`` differs from the flat
+block by more than 10 ps in 4 of its 54 figures: ``ahb_in`` hold and
+``ahb_out`` setup at slow (-10.3 and -15.2 ps), ``ahb_out`` setup at fast
+(-10.1 ps) and ``async_in`` setup at slow (+116.1 ps). These are not
+analysed for this layout, and the models are not changed.
 
 What changes for the chip:
 

@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of the flow from a clean copy of the named commit, and
 its record is the file of the same name. ``signoff.csv`` holds the main
-figures of release 1.3's layout, written by ``signoff run
-signoff/paterna_ssp.toml --record`` in run route_94a2ceb, against which
+figures of release 1.4's layout, written by ``signoff run
+signoff/paterna_ssp.toml --record`` in run route_d94e9de, against which
 sign-off's record check compares every later whole run. The figures of
-releases 1.0 to 1.2 that it held before (runs 158600f, eco_b31bad5 and
-route_1a794c7) are in its history and in the run records. Slack
+releases 1.0 to 1.3 that it held before (runs 158600f, eco_b31bad5,
+route_1a794c7 and route_94a2ceb) are in its history and in the run records. Slack
 is in ns at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal
 clocks until the clock tree exists. Overflow is the total of the trial global
 route, in tracks. Routed runs give sign-off's slack with extracted parasitics
@@ -143,16 +143,39 @@ over every mode and corner. Area is the core area with the placed utilization.
      - not run
      - 0 (DRC and LVS pass)
      - 4.42 mm2 (frozen), 52.87% routed
+   * - route_c2eac97
+     - routed, whole sign-off (not signed off: record)
+     - +0.133
+     - 0.000
+     - +0.035
+     - not run
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 52.96% routed
+   * - route_d94e9de
+     - routed, whole sign-off (SIGNOFF PASS, recorded), then the same under
+       the release bars from a clean checkout of 327acef (run route_327acef)
+     - +0.225
+     - 0.000
+     - +0.023
+     - not run
+     - 0 (DRC and LVS pass)
+     - 4.42 mm2 (frozen), 53.20% routed
+
+Run route_d94e9de is release 1.4's signed-off layout, apart from its
+utilization, and the source of the figures in ``signoff.csv``: the block
+laid out again from synthesis at release 1.0's outline with release 1.4's
+mends. Run route_c2eac97 came before it, with the elastic buffer's and the
+register file's mends but release 1.3's tag engine.
 
 Run route_94a2ceb is release 1.3's signed-off layout, apart from its
-utilization, and the source of the figures in ``signoff.csv``: the block
+utilization, and was the source of its figures in ``signoff.csv``: the block
 laid out again from synthesis at release 1.0's outline with release 1.3's
 mends. Its record lists the four layouts before it on the way, two of them
 stopped record runs on commits 8c619e3 and da85950 that failed sign-off's
 crossings check.
 
-Run route_1a794c7 is release 1.2's signed-off layout and the source of the
-figures in ``signoff.csv``: the whole block laid out again from synthesis at
+Run route_1a794c7 is release 1.2's signed-off layout and was the source of
+its figures in ``signoff.csv``: the whole block laid out again from synthesis at
 release 1.0's outline, pins and macro placement, on the RTL with the frame
 check. Run route_225a422 had the same flow but for one step and failed
 sign-off's structure, equiv and rtl checks on a net that kept a scan
