@@ -184,3 +184,29 @@ time-top``::
     time-top: 54 comparisons, 4 missed by over 10.0 ps, 0 failures
 
 The four differences are not analysed for this layout.
+
+Release run
+-----------
+
+The release run route_327acef (``make signoff SIGNOFF_ARGS=--release`` from
+a clean checkout of commit 327acef with an empty build folder) rebuilt the
+same final DEF (sha256 ce4e046d...6454) and ended SIGNOFF PASS with 30
+checks, lock and record (17 of 17) among them. Commit 327acef adds the bench
+tests for the mutants that survived this run's draw, so there sign-off's
+mutants check caught 30 of 30 mutants and 18 of 20 control mutants, and its
+coverage was 99.26% of lines and 97.79% of branches. Its own checks gave the
+same figures as above, and also:
+
+* ``make check-lock-pulse``: the worst pin needs 1.369 ns of lock low at the
+  0.75 ns slew that repair allows, within 2 ns / 1.25 = 1.60 ns, and 0.443 ns
+  at this layout's own slews (phy_b_lock, slow).
+* ``make check-idle-paths``: 150 endpoints kept through idle, each with a
+  timed path from ``be_idle``, worst setup +1.433 ns and hold +0.336 ns in
+  func.
+* ``make equivalence-final``: the synthesized netlist against the RTL and
+  the final netlist against the synthesized one, both EQUIVALENT.
+* ``make scan-shift``: 1,064 pattern bits through each of the 12 chains;
+  ``make reset-x``: no checked output unknown.
+* ``make bench-assertions``: all 12 runs pass.
+
+The whole release run took 153 minutes.
