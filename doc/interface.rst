@@ -498,8 +498,9 @@ had a burst, in the order of their first bursts, and then the others in the
 order in which their COMMANDs arrived. First bursts therefore keep COMMAND
 order on each lane. A lane cannot take a burst while it is down or while an
 XFER_RDY of that lane waits behind another of its frames (one that waits for
-credit or is being sent, or four unanswered frames). Its writes then wait,
-and the other lane's writes are served without waiting for them. When writes
+credit or is being sent, or four unanswered frames). Its writes then wait (a
+lane that is down loses them, section Lane loss), and the other lane's writes
+are served without waiting for them. When writes
 of both lanes can take a burst, a write that has had a burst goes first, and
 between two writes of the same kind the lanes take turns.
 
