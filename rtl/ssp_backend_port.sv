@@ -57,13 +57,7 @@ module ssp_backend_port #(
   logic [COUNT_BITS-1:0]  count_gray;
   logic [COUNT_BITS-1:0]  count_gray_seen;
   logic                   expect_first;
-  logic                   hold_valid;
-  logic                   hold_valid_next;
-  logic                   hold_first;
-  logic                   hold_last;
-  logic [63:0]            hold_data;
   logic                   rsp_accept;
-  logic                   rsp_push;
   logic [RSP_ADDR_BITS:0] rsp_free;
   logic [RSP_ADDR_BITS:0] rsp_free_after;
   logic [65:0]            fifo_rsp_data;
@@ -107,7 +101,7 @@ module ssp_backend_port #(
   // be_idle clears tgt_rst_n, and with it be_req_valid, refill_count and the
   // write pointer synchronizer, in the tgt cycle in which it rises. The
   // registers that stay through backend idle (read pointer, count, response
-  // stream register) must not see that clear, whose path the timer does not
+  // FIFO write pointer and entries) must not see that clear, whose path the timer does not
   // report. Each of their enables therefore takes be_idle straight from the
   // port as well, which holds it low at every edge with be_idle high.
   assign fifo_req_pop = !be_idle && fifo_req_valid && pop_allowed && (!be_req_valid || be_req_ready);
@@ -159,32 +153,15 @@ module ssp_backend_port #(
     end
   end
 
-  // response stream register
-  // The held beat and its mark stay through backend idle, so a beat taken
-  // in the cycle be_idle rises still reaches the FIFO.
+  // response stream
+  // Each beat that the backend moves is written into the response FIFO at
+  // the edge that takes it, because the backend counts a record as sent once
+  // its last beat is taken and tgt_clk may make no further edge while the
+  // backend idles. The FIFO's entries and write pointer stay through backend
+  // idle. be_rsp_ready is high only while the FIFO has room for the beat
+  // after those already written.
   assign rsp_accept = !be_idle && be_rsp_valid && be_rsp_ready;
-  assign rsp_push = hold_valid && rsp_free != '0;
-  assign hold_valid_next = rsp_accept || (hold_valid && !rsp_push);
-  assign rsp_free_after = rsp_free - (RSP_ADDR_BITS + 1)'(rsp_push);
-
-  always_ff @(posedge tgt_clk or negedge tgt_ptr_rst_n) begin
-    if (!tgt_ptr_rst_n) begin
-      hold_valid <= 1'b0;
-      hold_first <= 1'b0;
-    end else begin
-      hold_valid <= hold_valid_next;
-      if (rsp_accept) begin
-        hold_first <= expect_first;
-      end
-    end
-  end
-
-  always_ff @(posedge tgt_clk) begin
-    if (rsp_accept) begin
-      hold_data <= be_rsp_data;
-      hold_last <= be_rsp_last;
-    end
-  end
+  assign rsp_free_after = rsp_free - (RSP_ADDR_BITS + 1)'(rsp_accept);
 
   // the first beat after idle starts a record again
   always_ff @(posedge tgt_clk or negedge tgt_rst_n) begin
@@ -195,7 +172,7 @@ module ssp_backend_port #(
       if (rsp_accept) begin
         expect_first <= be_rsp_last;
       end
-      be_rsp_ready <= !hold_valid_next || rsp_free_after != '0;
+      be_rsp_ready <= rsp_free_after != '0;
     end
   end
 
@@ -208,8 +185,8 @@ module ssp_backend_port #(
     .wr_clk(tgt_clk),
     .wr_rst_n(tgt_ptr_rst_n),
     .wr_sync_rst_n(tgt_ptr_rst_n),
-    .wr_valid(rsp_push),
-    .wr_data({hold_first, hold_last, hold_data}),
+    .wr_valid(rsp_accept),
+    .wr_data({expect_first, be_rsp_last, be_rsp_data}),
     .wr_rewind(1'b0),
     .wr_free(rsp_free),
     .rd_clk(core_clk),
@@ -222,7 +199,7 @@ module ssp_backend_port #(
 
   // nothing of the kept state moves at an edge with be_idle high
   assert property (@(posedge tgt_clk) be_idle |-> !fifo_req_pop && !rsp_accept);
-  assert property (@(posedge tgt_clk) disable iff (!tgt_ptr_rst_n) be_idle |=> $stable(count_gray) && !$rose(hold_valid) && $stable(hold_first));
+  assert property (@(posedge tgt_clk) disable iff (!tgt_ptr_rst_n) be_idle |=> $stable(count_gray));
 
   assign rsp_data = fifo_rsp_data[63:0];
   assign rsp_last = fifo_rsp_data[64];
