@@ -205,7 +205,7 @@ var
   sending_kind: ResponseKind;
   sending_tag: TagIndex;
   sending_beat: 0..1;
-  stream: Beat;
+  fifo_beat: Beat;
   expect_first: boolean;
   writer_partial: boolean;
   writer_tag: TagIndex;
@@ -777,7 +777,7 @@ begin
   undefine sending_kind;
   undefine sending_tag;
   undefine sending_beat;
-  clear_beat(stream);
+  clear_beat(fifo_beat);
   expect_first := true;
   writer_partial := false;
   undefine writer_tag;
@@ -1125,28 +1125,28 @@ ruleset t: TagIndex do
   end;
 endruleset;
 
-rule "response beat enters the stream register"
-  !backend_idle & sending & !stream.valid & slots_used < RESPONSE_SLOTS
+rule "response beat enters the response FIFO"
+  !backend_idle & sending & !fifo_beat.valid & slots_used < RESPONSE_SLOTS
 ==>
 var t: TagIndex;
 begin
   t := sending_tag;
-  stream.valid := true;
-  stream.first := expect_first;
-  stream.kind := sending_kind;
-  stream.tag := t;
-  stream.last := sending_kind = S_ABORT_DONE | sending_beat = 1;
+  fifo_beat.valid := true;
+  fifo_beat.first := expect_first;
+  fifo_beat.kind := sending_kind;
+  fifo_beat.tag := t;
+  fifo_beat.last := sending_kind = S_ABORT_DONE | sending_beat = 1;
   if sending_kind = S_RESPONSE then
-    stream.task := backend[t].task;
-    stream.instance := backend[t].instance;
+    fifo_beat.task := backend[t].task;
+    fifo_beat.instance := backend[t].instance;
   endif;
-  expect_first := stream.last;
-  if stream.last then
+  expect_first := fifo_beat.last;
+  if fifo_beat.last then
     sending := false;
     undefine sending_kind;
     undefine sending_tag;
     undefine sending_beat;
-    if stream.kind = S_RESPONSE then
+    if fifo_beat.kind = S_RESPONSE then
       undefine backend[t];
       backend[t].state := B_FREE;
       backend[t].response_due := false;
@@ -1159,15 +1159,16 @@ begin
   endif;
 end;
 
--- The stream register keeps its beat across backend idle, because the
--- backend counts a record as sent once its last beat is taken.
+-- The FIFO keeps its beat across backend idle and the core reads it while
+-- the backend idles, because the backend counts a record as sent once its
+-- last beat is taken and tgt_clk may stop.
 rule "response writer takes a beat"
-  !backend_idle & stream.valid
+  fifo_beat.valid
 ==>
 var beat: Beat;
 begin
-  beat := stream;
-  clear_beat(stream);
+  beat := fifo_beat;
+  clear_beat(fifo_beat);
   if beat.first then
     if writer_partial then
       writer_partial := false;
