@@ -215,9 +215,11 @@ the Specification.
        RESPONSE is accepted. The idle reset clears the beat before it
        reaches the FIFO, and the backend, which saw it accepted, never sends
        it again.
-     - The response stream register, its valid bit and its first-beat mark
-       are on the ``rst_n``-only reset, so an accepted beat is kept.
-     - backend_idle
+     - The response FIFO takes each beat, with its first-beat mark, at the
+       edge that accepts it, and its entries and write pointer are on the
+       ``rst_n``-only reset. An accepted beat is kept and reaches the core
+       whether or not ``tgt_clk`` makes another edge.
+     - backend_idle, with response_in_stopped_idle inside it
    * - 6
      - Core samples the tgt read pointer and the accepted-record count as
        soon as it sees idle, while their last change can still be on its way

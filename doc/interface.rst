@@ -652,8 +652,8 @@ comes after all of its other records. Records of different tags may come in
 any order. A RESPONSE longer than 128 bytes is cut to 128 bytes, the rest of
 its beats are accepted and discarded, and it is counted in RESPONSES_CUT.
 When every response slot is full, the next RESPONSE waits in the block's
-response FIFO, and ``be_rsp_ready`` falls only once that FIFO and the stream
-register are full. Nothing is lost.
+response FIFO, and ``be_rsp_ready`` falls only once that FIFO is full.
+Nothing is lost.
 
 The backend must answer each COMMAND record that gets no ABORT with exactly
 one RESPONSE record, sent after it has received all of that command's DATA

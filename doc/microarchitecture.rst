@@ -61,8 +61,7 @@ backend levels.
      - asserted by ``rst_n`` or ``be_idle``
    * - ``tgt_ptr_rst_n``
      - tgt
-     - asserted by ``rst_n`` alone: FIFO pointers, accepted-record count,
-       response stream register
+     - asserted by ``rst_n`` alone: FIFO pointers, accepted-record count
    * - ``hclk_rst_n``
      - hclk
      - asserted by ``hresetn``

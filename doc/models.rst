@@ -114,8 +114,9 @@ The model covers:
 * backend idle at any point, with request records resent from the oldest
   that the count has not passed, and pages freed only when the count passes
   their record;
-* response records with a first-beat mark, cut by idle and sent again, and a
-  stream register that keeps its beat across idle;
+* response records with a first-beat mark, cut by idle and sent again, each
+  beat taken into the response FIFO at the edge that accepts it and read by
+  the core while the backend idles;
 * connections opened by either side, with crossing OPENs, the close and
   BREAK rules above, and lane loss in any of their waits.
 
@@ -238,8 +239,8 @@ down, is outside the model.
 Results
 -------
 
-The figures below come from one run of ``make -f model/model.mk model`` on
-commit e403880, on one thread, which took 6 min 32 s with the variants.
+The figures below come from one run of ``make model`` on commit 9b57a4f, on
+one thread, which took about 8 min with the variants, beside a layout run.
 Before connections were added, the message model reached 4,829,645 states at
 a depth of 19 in 150 s (figures recorded at commit 73cf2a6).
 
@@ -255,14 +256,14 @@ a depth of 19 in 150 s (figures recorded at commit 73cf2a6).
    * - ``ssp_messages``
      - 20
      - 2,828,683
-     - 12,981,678
-     - 106 s
+     - 12,992,807
+     - 112 s
      - pass
    * - ``ssp_pipeline``
      - 16
      - 14,867,720
      - 40,722,749
-     - 162 s
+     - 158 s
      - pass
 
 A step of the message model is one message, one primitive or one internal

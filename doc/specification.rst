@@ -108,7 +108,8 @@ Units
        in, resend after backend idle
    * - backend port
      - tgt
-     - Stream registers, count of records wholly accepted
+     - Request stream register, response beats into the response FIFO at
+       the edge that takes them, count of records wholly accepted
    * - register file
      - hclk
      - AHB-Lite slave, configuration, status, counters, interrupt
@@ -161,9 +162,13 @@ that the RTL is built to. They are counted in cycles of the unit's clock.
    * - frame build to PHY
      - ``tx_req`` register, SOF chosen and output register
      - 2
-   * - backend port
-     - stream register in each direction
+   * - backend port, requests
+     - request stream register
      - 1 tgt cycle
+   * - backend port, responses
+     - none, a beat is written into the response FIFO at the edge that
+       accepts it
+     - 0
 
 Tag engine
 ~~~~~~~~~~
@@ -937,7 +942,7 @@ behind it is in reset.
    * - tgt
      - ``rst_n`` low or ``be_idle`` high
      - tgt synchronizer
-   * - tgt FIFO pointers, accepted-record count, response stream register
+   * - tgt FIFO pointers, accepted-record count
      - ``rst_n`` low
      - tgt synchronizer
    * - hclk
@@ -1335,10 +1340,10 @@ settled these rules, which the RTL must keep:
   synchronized accepted-record count has settled. The minimum high time of
   ``be_idle`` covers the idle synchronizer, the count synchronizer and this
   flush (section Resets).
-* The first-beat flag of the response stream is cleared by the idle reset,
-  while the stream register that holds a beat already taken keeps it across
-  idle, because the backend counts a record as sent once its last beat is
-  taken.
+* The first-beat flag of the response stream is cleared by the idle reset.
+  Each beat is written into the response FIFO at the edge that takes it, and
+  the FIFO keeps it across idle, because the backend counts a record as sent
+  once its last beat is taken and ``tgt_clk`` may make no further edge.
 * A RESPONSE frame sent again, TASK SET FULL included, has RETRANSMIT set.
 
 The connection close of release 1.1 follows the rules of the Interface
