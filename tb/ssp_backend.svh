@@ -34,6 +34,7 @@ module ssp_backend (
   int keep_response_percent = 50;
   int idle_hold_ns = 320;
   bit idle_stop_clock = 0;
+  bit idle_stop_at_once = 0;
   int idle_stop_ns = 200;
   int idle_run_cycles = 8;
 
@@ -42,6 +43,9 @@ module ssp_backend (
   bit idle_at_request_stalled = 0;
   int idle_at_response_beat = -1;
   bit idle_at_response_last = 0;
+  bit idle_at_abort_done = 0;
+  realtime idle_trigger_time = 0;
+  realtime clock_run_time = 0;
   bit release_pending = 0;
   bit watch_lane_valid = 0;
   bit watch_lane = 0;
@@ -274,9 +278,12 @@ module ssp_backend (
   function automatic void response_edge();
     if (rsp_valid && rsp_ready && sending_valid) begin
       if (idle_at_response_beat == sending_beat ||
-          (idle_at_response_last && sending_beat == sending.beats.size() - 1 && !sending.abort_done)) begin
+          (idle_at_response_last && sending_beat == sending.beats.size() - 1 && !sending.abort_done) ||
+          (idle_at_abort_done && sending.abort_done)) begin
         idle_at_response_beat = -1;
         idle_at_response_last = 0;
+        idle_at_abort_done = 0;
+        idle_trigger_time = $realtime;
         raise_idle();
       end
       if (watch_lane_valid && !sending.abort_done && sending.command.lane == watch_lane &&
@@ -331,12 +338,15 @@ module ssp_backend (
   endfunction
 
   // hold idle, stop the clock if asked, then run it before the release
+  // A stop at once comes in the edge that raised idle, so the clock's next
+  // falling edge is its last one until the restart.
   always @(posedge idle) begin
-    #(idle_hold_ns * 1.0);
-    if (idle_stop_clock) begin
+    if (!idle_stop_at_once) #(idle_hold_ns * 1.0);
+    if (idle_stop_clock || idle_stop_at_once) begin
       clock_run = 0;
       #(idle_stop_ns * 1.0);
       clock_run = 1;
+      clock_run_time = $realtime;
     end
     repeat (idle_run_cycles + $urandom_range(3)) @(posedge clk);
     release_pending = 1;
