@@ -592,7 +592,8 @@ module paterna_ssp_tb;
       "loss_xfer_rdy": begin power_on(); test_loss_xfer_rdy(); end
       "loss_response": begin power_on(); test_loss_response(); end
       "identify_after_short_drop": begin power_on(); test_identify_after_short_drop(); end
-      "backend_idle": test_backend_idle();
+      "backend_idle": begin test_backend_idle(); test_response_in_stopped_idle(); end
+      "response_in_stopped_idle": begin power_on(); test_response_in_stopped_idle(); end
       "registers": begin test_registers(); test_bus_first_cycle(); test_bus_reset_in_first_cycle_wait(); end
       "bus_first_cycle": begin power_on(); test_bus_first_cycle(); end
       "bus_reset_in_first_cycle_wait": begin power_on(); test_bus_reset_in_first_cycle_wait(); end

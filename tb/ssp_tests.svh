@@ -1754,6 +1754,206 @@
     end
   endtask
 
+  // Backend idle raised at the edge that takes the last beat of a RESPONSE
+  // or ABORT_DONE record, with tgt_clk stopped at once for 20 us. Nothing of
+  // the record may wait for a later tgt edge. With the clock running, the
+  // RESPONSE frame's EOF follows that edge by up to about 155 core cycles
+  // for a 128-byte record, as the reference rounds print, so 300 cycles
+  // bound it here, far inside the stop.
+  task automatic test_response_in_stopped_idle();
+    int lengths[8] = '{24, 128, 72, 40, 104, 56, 120, 88};
+    int bound_cycles = 300;
+    int running_min = 1000000;
+    int running_max = 0;
+    int stopped_min = 1000000;
+    int stopped_max = 0;
+    int late = 0;
+    u_backend.response_delay_max = 10;
+    u_backend.idle_stop_ns = 20000;
+    progress("RESPONSE and ABORT_DONE records whose last beat is taken just before be_idle rises and tgt_clk stops");
+
+    // measure with the clock running
+    for (int round = 0; round < 4; round++) begin
+      ssp_command command;
+      int cycles;
+      u_backend.response_length_min = lengths[round];
+      u_backend.response_length_max = lengths[round];
+      command = issue(round % 2, OP_WRITE10, 512 * (1 + round));
+      response_round(command, 0, bound_cycles, cycles);
+      if (cycles >= 0 && cycles < running_min) running_min = cycles;
+      if (cycles > running_max) running_max = cycles;
+    end
+    progress($sformatf("clock running: RESPONSE EOF %0d to %0d core cycles after the record's last beat",
+                       running_min, running_max));
+
+    // stop the clock at the last RESPONSE beat
+    for (int round = 0; round < 8; round++) begin
+      ssp_command command;
+      int cycles;
+      u_backend.response_length_min = lengths[round];
+      u_backend.response_length_max = lengths[round];
+      command = issue(round % 2, OP_WRITE10, 512 * (1 + (round / 2) % 4));
+      response_round(command, 1, bound_cycles, cycles);
+      if (cycles < 0) late++;
+      else begin
+        if (cycles < stopped_min) stopped_min = cycles;
+        if (cycles > stopped_max) stopped_max = cycles;
+      end
+    end
+    u_backend.response_length_min = 24;
+    u_backend.response_length_max = 128;
+    if (late < 8)
+      progress($sformatf("clock stopped: %0d of 8 RESPONSE frames within %0d core cycles, EOF %0d to %0d cycles after the record's last beat",
+                         8 - late, bound_cycles, stopped_min, stopped_max));
+    else
+      progress($sformatf("clock stopped: none of 8 RESPONSE frames within %0d core cycles", bound_cycles));
+
+    // stop the clock at an ABORT_DONE
+    for (int lane = 0; lane < 2; lane++) abort_done_round(lane, 2 + lane);
+    u_backend.idle_stop_ns = 200;
+    u_backend.response_delay_max = 40;
+    final_checks();
+  endtask
+
+  // One WRITE(10) and its RESPONSE. With stop set, be_idle rises at the
+  // edge that takes the record's last beat and tgt_clk stops at once.
+  // cycles is the RESPONSE EOF's distance from that edge, or -1.
+  task automatic response_round(ssp_command command, bit stop, int bound_cycles, output int cycles);
+    string lane_name = command.lane ? "B" : "A";
+    realtime last_beat;
+    realtime eof = 0;
+    int frames;
+    cycles = -1;
+    if (stop) begin
+      u_backend.idle_stop_at_once = 1;
+      u_backend.idle_at_response_last = 1;
+    end
+
+    // wait for the record's last beat
+    for (int guard = 0; guard < 40000 && !command.response_sent; guard++) core_cycles(1);
+    if (!command.response_sent) begin
+      fail($sformatf("lane %s: the backend never sent the RESPONSE record of serial %0d", lane_name, command.serial));
+      u_backend.idle_at_response_last = 0;
+      u_backend.idle_stop_at_once = 0;
+      return;
+    end
+    last_beat = command.response_sent_time;
+    if (stop && (u_backend.idle_trigger_time != last_beat || u_backend.clock_run))
+      fail($sformatf("lane %s: be_idle was not raised at the last beat of serial %0d's RESPONSE record", lane_name,
+                     command.serial));
+
+    // look for the EOF while stopped
+    while (command.state != CMD_DONE && $realtime - last_beat < bound_cycles * core_period &&
+           !(stop && u_backend.clock_run)) core_cycles(1);
+    if (command.state == CMD_DONE && !(stop && u_backend.clock_run)) begin
+      eof = command.lane ? u_init_b.rx_eof_time : u_init_a.rx_eof_time;
+      cycles = int'($floor((eof - last_beat) / core_period));
+    end
+    if (stop) begin
+      u_backend.idle_stop_at_once = 0;
+      if (cycles < 0)
+        fail($sformatf("lane %s: no RESPONSE frame within %0d core cycles of the last beat of a %0d-byte record, tgt_clk stopped (serial %0d, %0d-block WRITE(10))",
+                       lane_name, bound_cycles, command.response_length, command.serial, command.length / 512));
+      wait_backend_running();
+    end else if (cycles < 0) begin
+      fail($sformatf("lane %s: no RESPONSE frame within %0d core cycles of the record's last beat, clock running",
+                     lane_name, bound_cycles));
+    end
+
+    // count the RESPONSE frames
+    for (int guard = 0; guard < 4000 && command.state != CMD_DONE; guard++) core_cycles(4);
+    if (command.state == CMD_DONE && cycles < 0)
+      progress($sformatf("lane %s: RESPONSE frame of serial %0d %0.0f ns after tgt_clk ran again", lane_name,
+                         command.serial, command.done_time - u_backend.clock_run_time));
+    wait_ns(2000.0);
+    frames = command.lane ? (u_init_b.response_frames.exists(command.tag) ? u_init_b.response_frames[command.tag] : 0) :
+                            (u_init_a.response_frames.exists(command.tag) ? u_init_a.response_frames[command.tag] : 0);
+    if (command.state != CMD_DONE || frames != 1)
+      fail($sformatf("lane %s: serial %0d ended %s with %0d RESPONSE frames", lane_name, command.serial,
+                     command.state.name(), frames));
+    if (cycles >= 0)
+      progress($sformatf("lane %s, %0d-block WRITE(10), %0d-byte RESPONSE, clock %s: EOF %0d core cycles after the last beat",
+                         lane_name, command.length / 512, command.response_length, stop ? "stopped" : "running", cycles));
+  endtask
+
+  // A WRITE(10) whose RESPONSE the backend holds is lost with its lane, so
+  // that its index stays in use, counted in STATUS, until the ABORT_DONE.
+  // be_idle rises at the edge that takes the ABORT_DONE and tgt_clk stops
+  // at once. STATUS must show no tag in use while the clock is stopped.
+  task automatic abort_done_round(bit lane, int blocks);
+    string lane_name = lane ? "B" : "A";
+    int bound_ns = 2000;
+    ssp_command command;
+    ssp_command probe;
+    realtime taken;
+    realtime freed = 0;
+    logic [31:0] status;
+    u_backend.hold_responses = 1;
+    u_backend.keep_response_percent = 0;
+    command = issue(lane, OP_WRITE10, 512 * blocks);
+    for (int guard = 0; guard < 40000 && !command.response_planned; guard++) core_cycles(1);
+    if (!command.response_planned) begin
+      fail($sformatf("lane %s: the backend never got the data of serial %0d", lane_name, command.serial));
+      u_backend.hold_responses = 0;
+      return;
+    end
+
+    // lose the lane
+    wait_ns(200.0);
+    if (lane) u_init_b.dead_tag[command.tag] = 1;
+    else u_init_a.dead_tag[command.tag] = 1;
+    lane_stop(lane, 50.0, 0);
+    wait_identified(lane);
+    for (int guard = 0; guard < 4000 && command.abort_records == 0; guard++) core_cycles(1);
+    wait_ns(500.0);
+    read_register(R_STATUS, status);
+    if (command.abort_records != 1 || status[14:8] != 1)
+      fail($sformatf("lane %s: %0d ABORT records and %0d tags in use before the ABORT_DONE, expected 1 and 1",
+                     lane_name, command.abort_records, status[14:8]));
+
+    // release the ABORT_DONE
+    u_backend.idle_stop_at_once = 1;
+    u_backend.idle_at_abort_done = 1;
+    u_backend.hold_responses = 0;
+    for (int guard = 0; guard < 40000 && !command.abort_done_sent; guard++) core_cycles(1);
+    if (!command.abort_done_sent) begin
+      fail($sformatf("lane %s: the backend never sent the ABORT_DONE of serial %0d", lane_name, command.serial));
+      u_backend.idle_at_abort_done = 0;
+      u_backend.idle_stop_at_once = 0;
+      return;
+    end
+    taken = command.abort_done_time;
+    if (u_backend.idle_trigger_time != taken || u_backend.clock_run)
+      fail($sformatf("lane %s: be_idle was not raised at the ABORT_DONE of serial %0d", lane_name, command.serial));
+
+    // poll STATUS while stopped
+    while ($realtime - taken < bound_ns && !u_backend.clock_run) begin
+      read_register(R_STATUS, status);
+      if (status[14:8] == 0 && !u_backend.clock_run) begin
+        freed = $realtime;
+        break;
+      end
+    end
+    u_backend.idle_stop_at_once = 0;
+    if (freed == 0)
+      fail($sformatf("lane %s: STATUS still shows %0d tag(s) in use %0d ns after the ABORT_DONE was taken, tgt_clk stopped",
+                     lane_name, status[14:8], bound_ns));
+    else
+      progress($sformatf("lane %s: STATUS shows no tag in use %0.0f ns after the ABORT_DONE was taken, tgt_clk stopped",
+                         lane_name, freed - taken));
+
+    // send a command after the restart
+    wait_backend_running();
+    probe = issue(lane, OP_TEST_UNIT_READY, 0);
+    for (int guard = 0; guard < 4000 && probe.state != CMD_DONE; guard++) core_cycles(4);
+    if (probe.state != CMD_DONE || command.state != CMD_LOST)
+      fail($sformatf("lane %s: after the restart the lost write is %s and a TEST UNIT READY %s", lane_name,
+                     command.state.name(), probe.state.name()));
+    if (lane) u_init_b.dead_tag[command.tag] = 0;
+    else u_init_a.dead_tag[command.tag] = 0;
+    u_backend.keep_response_percent = 50;
+  endtask
+
   // register map, interrupts and bus rules
   task automatic test_registers();
     logic [11:0] config_registers[5] = '{R_MAX_BURST, R_RESEQ_LIMIT, R_ACK_TIMEOUT, R_DONE_TIMEOUT, R_IRQ_ENABLE};
