@@ -321,6 +321,7 @@ module backend_tb;
   int        window_cycles = 0;
   int        window_data_beats = 0;
   bit        stimulus_done = 1'b0;
+  bit        response_end_stop = 1'b0;
 
   function automatic logic [63:0] buffer_word(input logic [10:0] address);
     return {16'(address) ^ 16'h5A5A, 16'hC0DE, 5'd0, address, 16'(~address)};
@@ -424,10 +425,37 @@ module backend_tb;
   bit rsp_taken = 1'b0;
   int rsp_beats_sent = 0;
 
+  logic [64:0] rsp_beats_in_flight [$];
+  int rsp_records_sent = 0;
+
   always @(negedge tgt_clk) begin
     rsp_taken = be_rsp_valid && be_rsp_ready && !be_idle;
     if (rsp_taken) begin
       rsp_beats_sent++;
+      rsp_beats_in_flight.push_back({be_rsp_last, be_rsp_data});
+      if (be_rsp_last) begin
+        rsp_records_sent++;
+      end
+    end
+  end
+
+  // check the response beats in order
+  int rsp_records_out = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && fifo_rsp_valid && fifo_rsp_pop) begin
+      if (rsp_beats_in_flight.size() == 0) begin
+        fail($sformatf("response beat %h at the core side, none sent", fifo_rsp_data));
+      end else if ({fifo_rsp_last, fifo_rsp_data} !== rsp_beats_in_flight[0]) begin
+        fail($sformatf("response beat %h last %0d at the core side, the backend sent %h last %0d", fifo_rsp_data,
+                       fifo_rsp_last, rsp_beats_in_flight[0][63:0], rsp_beats_in_flight[0][64]));
+        void'(rsp_beats_in_flight.pop_front());
+      end else begin
+        void'(rsp_beats_in_flight.pop_front());
+      end
+      if (fifo_rsp_last) begin
+        rsp_records_out++;
+      end
     end
   end
 
@@ -507,6 +535,72 @@ module backend_tb;
       tgt_running = 1'b1;
     end
     #(hold / 2);
+    repeat (8) @(posedge tgt_clk);
+    #0.2;
+    be_idle = 1'b0;
+  endtask
+
+  // The response_end_stopped_idle run. be_idle rises just after an edge
+  // that takes the last beat of a RESPONSE or ABORT_DONE record, and tgt_clk
+  // stops at once, so that edge is the last one for 3 us. All the beats sent
+  // must leave the response FIFO, and the record must reach the transport
+  // side, before the clock runs again.
+  localparam real STOP_NS = 3000.0;
+  int stopped_episodes = 0;
+  int stopped_whole = 0;
+
+  task automatic stopped_idle_episode(input bit abort_done);
+    int patience;
+    int beats;
+    int sent_records;
+    string kind_name;
+    realtime edge_time;
+    realtime out_time;
+    realtime whole_time;
+    patience = 4000;
+    kind_name = abort_done ? "ABORT_DONE" : "RESPONSE";
+    do begin
+      @(posedge tgt_clk);
+      patience--;
+    end while (patience > 0 && !(rsp_taken && be_rsp_last && to_send.size() != 0 &&
+                                 (to_send[0].kind == REC_ABORT_DONE) == abort_done));
+    if (patience == 0) begin
+      fail($sformatf("stopped idle: no %s record ended within 4000 tgt cycles", kind_name));
+      return;
+    end
+    edge_time = $realtime;
+    beats = abort_done ? 1 : (to_send[0].length + 7) / 8 + 1;
+    #0.2;
+    be_idle = 1'b1;
+    tgt_running = 1'b0;
+    idle_events++;
+    stopped_episodes++;
+    sent_records = rsp_records_sent;
+
+    // watch the core while stopped
+    out_time = 0;
+    whole_time = 0;
+    while ($realtime - edge_time < STOP_NS) begin
+      @(negedge core_clk);
+      if (out_time == 0 && rsp_beats_in_flight.size() == 0 && rsp_records_out == sent_records) begin
+        out_time = $realtime;
+      end
+      if (whole_time == 0 && out_time != 0 && responses_checked + abort_dones_checked == sent_records) begin
+        whole_time = $realtime;
+      end
+    end
+    if (whole_time == 0) begin
+      fail($sformatf("stopped idle: %s record of %0d beat(s) not whole at the core with tgt_clk stopped %0.0f ns, %0d beat(s) still in the port, %0d of %0d records out of the response FIFO, %0d at the transport side",
+                     kind_name, beats, STOP_NS, rsp_beats_in_flight.size(), rsp_records_out, sent_records,
+                     responses_checked + abort_dones_checked));
+    end else begin
+      stopped_whole++;
+      $display("stopped idle: %s record of %0d beat(s) out of the response FIFO %0.1f ns and at the transport side %0.1f ns after its last beat, tgt_clk stopped",
+               kind_name, beats, out_time - edge_time, whole_time - edge_time);
+    end
+
+    // restart the clock
+    tgt_running = 1'b1;
     repeat (8) @(posedge tgt_clk);
     #0.2;
     be_idle = 1'b0;
@@ -806,6 +900,7 @@ module backend_tb;
     void'($value$plusargs("fault=%s", fault));
     throughput = $test$plusargs("throughput");
     late_clear = $test$plusargs("late_clear");
+    response_end_stop = $test$plusargs("response_end_stop");
     void'($value$plusargs("lane_gap=%d", lane_gap));
     if (throughput) begin
       responses = 0;
@@ -839,7 +934,8 @@ module backend_tb;
       response.serial = serial;
       response.tag = 6'($urandom_range(0, 63));
       response.lane = 1'($urandom_range(0, 1));
-      if ($urandom_range(0, 5) == 0) begin
+      // every third record is an ABORT_DONE in the stopped idle run
+      if (response_end_stop ? serial % 3 == 2 : $urandom_range(0, 5) == 0) begin
         response.kind = REC_ABORT_DONE;
         response.length = 0;
       end else begin
@@ -859,7 +955,13 @@ module backend_tb;
         if (late_clear) begin
           late_clear_episode();
         end
-        for (int episode = 0; episode < (throughput || late_clear ? 0 : 8); episode++) begin
+        if (response_end_stop) begin
+          for (int episode = 0; episode < 6; episode++) begin
+            #($urandom_range(100, 600));
+            stopped_idle_episode(episode % 2 == 1);
+          end
+        end
+        for (int episode = 0; episode < (throughput || late_clear || response_end_stop ? 0 : 8); episode++) begin
           #($urandom_range(2000, 9000));
           backend_idle_episode(episode + 1);
         end
@@ -929,6 +1031,16 @@ module backend_tb;
     end
     if (idle_events == 0 && !throughput) begin
       fail("no backend idle episode ran");
+    end
+    if (rsp_beats_in_flight.size() != 0) begin
+      fail($sformatf("%0d response beats sent by the backend never left the response FIFO", rsp_beats_in_flight.size()));
+    end
+    if (response_end_stop) begin
+      $display("stopped idle: %0d of %0d records whole at the transport side with tgt_clk stopped", stopped_whole,
+               stopped_episodes);
+      if (stopped_episodes != 6) begin
+        fail($sformatf("stopped idle: %0d episodes, expected 6", stopped_episodes));
+      end
     end
     // A DATA record of 128 payload beats and its header bound this at 99.2%.
     if (throughput) begin

@@ -43,7 +43,7 @@ run_bench() {
   echo "running $name (seed $seed)"
   timeout 120 "$build/$top/V$top" +verilator+seed+$seed "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(resend|records|responses|idle edges|late clear|registers|throughput):" "$log" | sed 's/^/  /'
+  grep -E "^(resend|records|responses|idle edges|late clear|stopped idle|registers|throughput):" "$log" | sed 's/^/  /'
   local verdict
   verdict=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
   if [ "$expect" = pass ]; then
@@ -72,6 +72,7 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb pass records_2 -
   run_bench backend_tb pass records_3 -
   run_bench backend_tb pass idle_clear_late - +late_clear
+  run_bench backend_tb pass response_end_stopped_idle - +response_end_stop
   run_bench backend_tb pass throughput_lanes_half_rate - +throughput +lane_gap=1
   run_bench backend_tb pass throughput_lanes_random - +throughput
   run_bench backend_tb fault fault_early_done 'before the backend accepted' +fault=early_done
@@ -79,7 +80,7 @@ if build_bench backend_tb rtl/ssp_resets.sv rtl/ssp_bank_arbiter.sv rtl/ssp_buff
   run_bench backend_tb fault fault_short_idle 'rewound after' +fault=short_idle
   run_bench backend_tb fault fault_service 'refused 2 cycles' +fault=service +throughput +lane_gap=1
 else
-  failed=$((failed + 10))
+  failed=$((failed + 11))
 fi
 
 if build_bench registers_tb rtl/ssp_core_registers.sv rtl/ssp_register_file.sv \
