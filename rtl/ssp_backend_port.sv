@@ -163,15 +163,24 @@ module ssp_backend_port #(
   assign rsp_accept = !be_idle && be_rsp_valid && be_rsp_ready;
   assign rsp_free_after = rsp_free - (RSP_ADDR_BITS + 1)'(rsp_accept);
 
-  // the first beat after idle starts a record again
+  // The first beat after idle starts a record again. The mark goes into
+  // the FIFO entries, which stay through idle, so it is set from be_idle at
+  // an edge rather than by the idle reset, whose path the timer does not
+  // report. tgt_clk runs for 8 edges before be_idle falls.
+  always_ff @(posedge tgt_clk or negedge tgt_ptr_rst_n) begin
+    if (!tgt_ptr_rst_n) begin
+      expect_first <= 1'b1;
+    end else if (be_idle) begin
+      expect_first <= 1'b1;
+    end else if (rsp_accept) begin
+      expect_first <= be_rsp_last;
+    end
+  end
+
   always_ff @(posedge tgt_clk or negedge tgt_rst_n) begin
     if (!tgt_rst_n) begin
-      expect_first <= 1'b1;
       be_rsp_ready <= 1'b0;
     end else begin
-      if (rsp_accept) begin
-        expect_first <= be_rsp_last;
-      end
       be_rsp_ready <= rsp_free_after != '0;
     end
   end
