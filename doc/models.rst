@@ -419,10 +419,10 @@ Each decision must be kept by the specification and the RTL.
      - The tgt side marks the first beat of a response record from a flag
        that follows ``last``. If that flag kept its value across idle, the
        header of a record sent again would be joined to the cut one.
-     - The first-beat flag is cleared by the idle reset. The stream
-       register that holds a beat already taken keeps it across idle,
-       because the backend counts a record as sent once its last beat is
-       taken.
+     - The first-beat flag is set again at every edge with ``be_idle``
+       high. A beat already taken is in the response FIFO, which keeps it
+       across idle, because the backend counts a record as sent once its
+       last beat is taken.
    * - 6
      - An XFER_RDY whose ACK is lost can be sent again after its burst is
        already complete. If the next burst was granted meanwhile, its

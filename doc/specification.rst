@@ -1340,10 +1340,15 @@ settled these rules, which the RTL must keep:
   synchronized accepted-record count has settled. The minimum high time of
   ``be_idle`` covers the idle synchronizer, the count synchronizer and this
   flush (section Resets).
-* The first-beat flag of the response stream is cleared by the idle reset.
-  Each beat is written into the response FIFO at the edge that takes it, and
-  the FIFO keeps it across idle, because the backend counts a record as sent
-  once its last beat is taken and ``tgt_clk`` may make no further edge.
+* Each beat of the response stream is written into the response FIFO at
+  the edge that takes it, and the FIFO keeps it across idle, because the
+  backend counts a record as sent once its last beat is taken and
+  ``tgt_clk`` may make no further edge.
+* The first-beat flag of the response stream is set again at every tgt
+  edge with ``be_idle`` high, of which there are at least 8 before it
+  falls. It is on ``rst_n`` alone, not on the idle reset, because it goes
+  into the FIFO entries, which stay through idle, and the timer does not
+  report the idle reset's clear.
 * A RESPONSE frame sent again, TASK SET FULL included, has RETRANSMIT set.
 
 The connection close of release 1.1 follows the rules of the Interface
