@@ -87,6 +87,32 @@ foreach {macro root} $macro_clocks {
     [$macro getName] [$best getName] [expr {$best_load - 1}] [expr {$best_distance / 1000.0}]]
 }
 
+# hold the SRAM interface registers in place
+# Their leaves were built where they stand, and each macro clock pin has
+# joined one of them. Hold repair after routing makes way in the packed bank
+# channels, and once pushed four of bank 0's address flops under the macro,
+# so that their leaf, which also clocks the macro, ran 959 um around it.
+set held 0
+foreach {macro root} $macro_clocks {
+  set flops [read_registers $macro]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set cell [$other getInst]
+      if {[$other isOutputSignal] && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        lappend flops $cell
+      }
+    }
+  }
+  foreach flop [lsort -unique $flops] {
+    $flop setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "clock tree: $held SRAM interface registers held in place"
+
 # time the ports against the built trees
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -27,6 +27,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# let the SRAM interface registers go again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 write_db $results/8_eco.odb
 write_def $results/8_eco.def
 write_verilog $results/8_eco.v
