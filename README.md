@@ -11,6 +11,17 @@ one level, `paterna_ssp`, in modes `func` and `shift`.
 
 ![Routed layout of release 1.4](runs/route_d94e9de.png)
 
+**Release 1.5 is in progress and not signed off.** Its RTL writes each
+response beat into the response FIFO at the edge that takes it, so that a
+RESPONSE or ABORT_DONE record whose last beat is taken just before
+`be_idle` rises reaches the initiator while `tgt_clk` is stopped (section
+Release 1.5). Its layout, built in a scratch checkout from commit 28d3e74's
+RTL with the clock tree stage of commit 465a657, passes `signoff run --only
+slack,electrical,clocks` (setup +0.131 ns, hold +0.049 ns), but the whole
+sign-off, the record run, the release run and the own checks of that layout
+have not been run, and `signoff/pending` lists what is open. The figures
+below are release 1.4's.
+
 This is release 1.4 of the block. Its release run, route_327acef, is `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 327acef in an
 empty build folder, beside the locked limits: it ends **SIGNOFF PASS** under
@@ -134,6 +145,50 @@ each one runs. Everything is built under `build/`.
 - [doc/models.rst](doc/models.rst): the protocol models
 - [doc/flow.rst](doc/flow.rst): the implementation flow
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records
+
+## Release 1.5
+
+Release 1.5 mends one fault of release 1.4's function: a response record
+whose last beat the backend moved at the last tgt edge before `be_idle`
+rose stayed in a hold register until `tgt_clk` ran again, so its RESPONSE
+frame, or its ABORT_DONE's release of the tag, waited for the end of the
+idle. The backend port now writes each beat into the response FIFO at the
+edge that takes it, and `be_rsp_ready` falls once that FIFO is full. The
+first-beat mark is set from `be_idle` at every edge with idle high and is
+kept on `rst_n`. Both tests below fail on the RTL of every release from 1.0
+to 1.4 (`tests/fail_on_release.txt`, 102 entries, all failing on their
+release in one run of `tools/tests_on_releases.sh`).
+
+| Test | What it checks |
+| --- | --- |
+| system run response_in_stopped_idle (in backend_idle) | be_idle rises at the edge that takes a RESPONSE record's last beat and tgt_clk stops at once for 20 us: the RESPONSE frame's EOF must come within 300 core cycles (79 to 152 on the mend); an ABORT_DONE taken so must free the tag in STATUS within 2 us (about 105 ns on the mend) |
+| backend unit test response_end_stopped_idle | six such idles, RESPONSE and ABORT_DONE in turn, with the tgt clock stopped for 3 us: every beat must leave the response FIFO in order and reach the transport side before the clock runs again |
+
+Also in this release: the Interface's section Transfer ready says that a
+lane that is down loses its waiting writes (section Lane loss), and the
+message model takes response beats into the FIFO whether or not the
+backend idles (`make model` passes, every close variant fails).
+
+What was run and what is open:
+
+- Sign-off on the layout of commit 28d3e74's RTL with the earlier clock
+  tree stage (not kept): every check passed but electrical and clocks (the
+  leaf of bank 0's macro clock ran 959 um around the macro after hold
+  repair pushed four address flops under it) and record. The clock tree
+  stage now holds the SRAM interface registers in place, and the rebuilt
+  layout passes slack, electrical and clocks. The whole sign-off of that
+  layout is not yet run.
+- On the layout of commit 2659003's RTL (the mend before the first-beat
+  mark moved to `rst_n`) the whole sign-off passed but record, and `make
+  check-idle-paths` found the entries' first-beat bits untimed from
+  `be_idle`, which led to commit 28d3e74.
+- Survivor 108 of that sign-off's mutant draw (lane B's credit count,
+  `!rx_end` stuck at 1) was shown equivalent by a bounded proof outside the
+  tree, because an RRDY is never taken in the cycle in which `rx_end` is
+  high (an ACK or NAK is then waiting and goes first). The proof is not
+  committed.
+- The system test's bound (300 core cycles) is loose against the measured
+  155, and the unit test is bounded only by its 3 us stop.
 
 ## Release 1.4
 
